@@ -1,0 +1,917 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+from collections import namedtuple
+
+OVERRUN = 1
+BAD_POSITION = 2
+MISSING_END = 3
+TRAILING_DATA = 4
+
+SLICE_I = 0
+SLICE_P = 1
+SLICE_B = 2
+
+LCU_SIZE = 128
+
+
+class SliceError(Exception):
+    def __init__(self, code):
+        super().__init__(code)
+        self.code = code
+
+
+# CONTEXT VALUES
+
+def pack_context(rate, fast, slow):
+    return rate << 30 | fast << 15 | slow
+
+
+def unpack_context(value):
+    return value >> 30 & 3, value >> 15 & 0x7FFF, value & 0x7FFF
+
+
+def split_range(value, range_):
+    rate, fast, slow = unpack_context(value)
+    p = (fast + slow) >> 1
+    if p >= 16384:
+        mps = 1
+        q = 32767 - p
+    else:
+        mps = 0
+        q = p
+    lps_range = (((range_ >> 5) * (q >> 9)) >> 1) + 4
+    return mps, lps_range
+
+
+def update_context(value, bin_value):
+    rate, fast, slow = unpack_context(value)
+    fast_shift = 4 + (rate >> 1)
+    slow_shift = 7 + (rate & 1)
+    if bin_value:
+        fast += (32768 - fast) >> fast_shift
+        slow += (32768 - slow) >> slow_shift
+    else:
+        fast -= fast >> fast_shift
+        slow -= slow >> slow_shift
+    return pack_context(rate, fast, slow)
+
+
+# ARITHMETIC DECODING ENGINE
+
+class ArithmeticDecoder:
+    def __init__(self, words, range_=510, offset=0, position=0):
+        self.words = words
+        self.end = 64 * len(words)
+        self.range = range_
+        self.offset = offset
+        self.position = position
+
+    @classmethod
+    def start(cls, words):
+        engine = cls(words)
+        engine.offset = engine.read_bits(9)
+        return engine
+
+    def read_bits(self, count):
+        value = 0
+        for _ in range(count):
+            if self.position >= self.end:
+                raise SliceError(OVERRUN)
+            word = self.words[self.position >> 6]
+            value = value << 1 | (word >> (63 - (self.position & 63)) & 1)
+            self.position += 1
+        return value
+
+    def renormalize(self):
+        while self.range < 256:
+            self.range <<= 1
+            self.offset = self.offset << 1 | self.read_bits(1)
+
+    def decode_context(self, value):
+        mps, lps_range = split_range(value, self.range)
+        mps_range = self.range - lps_range
+        if self.offset < mps_range:
+            bin_value = mps
+            self.range = mps_range
+        else:
+            bin_value = 1 - mps
+            self.offset -= mps_range
+            self.range = lps_range
+        self.renormalize()
+        return bin_value, update_context(value, bin_value)
+
+    def decode_bypass(self):
+        self.offset = self.offset << 1 | self.read_bits(1)
+        if self.offset >= self.range:
+            self.offset -= self.range
+            return 1
+        return 0
+
+    def decode_terminate(self):
+        self.range -= 2
+        if self.offset >= self.range:
+            return 1
+        self.renormalize()
+        return 0
+
+
+# CONTEXT STORAGE
+
+RESIDENT_CONTEXTS = [
+    ('SAO_FLAG', 3), ('ALF_FLAG', 3), ('QT', 3), ('BET', 6), ('SPLIT_TYPE', 2), ('SPLIT_DIR', 3),
+    ('SKIP', 3), ('DIRECT', 2), ('INTRA', 3), ('UMVE', 1), ('AFFINE', 3), ('DT', 1),
+    ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 2), ('CTP', 1), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 2),
+]
+
+# bank -> words, each word (slot 0, slot 1)
+BANK_WORDS = [
+    [(('CHROMA', 0), ('CHROMA', 1)), (('QP_DELTA', 0), ('QP_DELTA', 1)), (('QP_DELTA', 2), None)],
+    [(('REF', 0), ('REF', 1)), (('AMVR', 0), ('AMVR', 1)), (('AMVR', 2), ('AMVR', 3))],
+    [(('MVD_GT0', 0), ('MVD_GT0', 1)), (('MVD_GT1', 0), ('MVD_GT1', 1))],
+    [(('SKIP_IDX', 0), ('SKIP_IDX', 1)), (('SKIP_IDX', 2), ('SKIP_IDX', 3)), (('SKIP_IDX', 4), ('UMVE_BASE', 0)),
+     (('UMVE_STEP', 0), ('UMVE_STEP', 1)), (('UMVE_STEP', 2), ('UMVE_STEP', 3)),
+     (('AFF_MERGE', 0), ('AFF_MERGE', 1)), (('AFF_MERGE', 2), ('AFF_MERGE', 3))],
+]
+
+BANK_COUNT = 4
+BANK_DEPTH = 64
+SIZE_CLASSES = 5
+WORDS_PER_CLASS = 8
+
+# (init_p, rate code) per context index
+INITIAL_CONTEXTS = {
+    'SAO_FLAG': [(16384, 1)] * 3,
+    'ALF_FLAG': [(16384, 1)] * 3,
+    'QT': [(8192, 0), (16384, 0), (24576, 0)],
+    'BET': [(6144, 0), (12288, 0), (20480, 0), (8192, 0), (16384, 0), (24576, 0)],
+    'SPLIT_TYPE': [(12288, 1), (12288, 1)],
+    'SPLIT_DIR': [(16384, 1), (8192, 1), (24576, 1)],
+    'SKIP': [(10240, 0), (16384, 0), (22528, 0)],
+    'DIRECT': [(12288, 1), (8192, 1)],
+    'INTRA': [(6144, 1), (12288, 1), (18432, 1)],
+    'UMVE': [(8192, 2)],
+    'AFFINE': [(8192, 2)] * 3,
+    'DT': [(8192, 2)],
+    'MPM_FLAG': [(20480, 0)],
+    'MPM_IDX': [(12288, 1)],
+    'INTER_DIR': [(10240, 1), (16384, 1)],
+    'CTP': [(16384, 0)],
+    'CBF_U': [(10240, 1)],
+    'CBF_V': [(10240, 1)],
+    'CBF_Y': [(22528, 1), (14336, 1)],
+    'CHROMA': [(20480, 1), (12288, 1)],
+    'QP_DELTA': [(8192, 3), (12288, 3), (16384, 3)],
+    'REF': [(14336, 1), (12288, 1)],
+    'AMVR': [(12288, 1), (10240, 1), (8192, 1), (8192, 1)],
+    'MVD_GT0': [(18432, 0), (18432, 0)],
+    'MVD_GT1': [(14336, 0), (14336, 0)],
+    'SKIP_IDX': [(20480, 1), (16384, 1), (12288, 1), (12288, 1), (8192, 1)],
+    'UMVE_BASE': [(16384, 1)],
+    'UMVE_STEP': [(16384, 1), (14336, 1), (12288, 1), (10240, 1)],
+    'AFF_MERGE': [(16384, 1), (14336, 1), (12288, 1), (10240, 1)],
+}
+
+
+def initial_value(name, index):
+    init_p, rate = INITIAL_CONTEXTS[name][index]
+    return pack_context(rate, init_p, init_p)
+
+
+def build_locations():
+    locations = {}
+    resident_index = 0
+    for name, count in RESIDENT_CONTEXTS:
+        for index in range(count):
+            locations[(name, index)] = ('resident', resident_index)
+            resident_index += 1
+    for bank, words in enumerate(BANK_WORDS):
+        for word, slots in enumerate(words):
+            for slot, key in enumerate(slots):
+                if key is not None:
+                    locations[key] = ('bank', bank, word, slot)
+    return locations, resident_index
+
+
+CONTEXT_LOCATIONS, RESIDENT_COUNT = build_locations()
+
+
+class ContextStore:
+    def __init__(self):
+        self.resident = [0] * RESIDENT_COUNT
+        self.banks = [[[0, 0] for _ in range(BANK_DEPTH)] for _ in range(BANK_COUNT)]
+        for (name, index), location in CONTEXT_LOCATIONS.items():
+            if location[0] == 'resident':
+                self.resident[location[1]] = initial_value(name, index)
+            else:
+                _, bank, word, slot = location
+                for size_class in range(SIZE_CLASSES):
+                    self.banks[bank][size_class * WORDS_PER_CLASS + word][slot] = initial_value(name, index)
+
+    def read(self, key, size_class):
+        location = CONTEXT_LOCATIONS[key]
+        if location[0] == 'resident':
+            return self.resident[location[1]]
+        _, bank, word, slot = location
+        return self.banks[bank][size_class * WORDS_PER_CLASS + word][slot]
+
+    def write(self, key, size_class, value):
+        location = CONTEXT_LOCATIONS[key]
+        if location[0] == 'resident':
+            self.resident[location[1]] = value
+        else:
+            _, bank, word, slot = location
+            self.banks[bank][size_class * WORDS_PER_CLASS + word][slot] = value
+
+
+# SLICE COMMAND
+
+SliceCommand = namedtuple('SliceCommand', [
+    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr',
+    'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8'])
+
+
+def parse_command(cfg0, cfg1, cfg2):
+    return SliceCommand(
+        slice_type=cfg0 & 3, num_ref_l0=cfg0 >> 2 & 7, num_ref_l1=cfg0 >> 5 & 7,
+        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
+        umve=cfg0 >> 12 & 1, dt=cfg0 >> 13 & 1, amvr=cfg0 >> 14 & 1,
+        first_lcu_x=cfg1 & 0x3F, first_lcu_y=cfg1 >> 8 & 0x3F, pic_width_lcu=cfg1 >> 16 & 0x7F,
+        lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF)
+
+
+def build_command(command):
+    cfg0 = (command.slice_type | command.num_ref_l0 << 2 | command.num_ref_l1 << 5 | command.sao << 8
+            | command.alf << 9 | command.qp_delta << 10 | command.affine << 11 | command.umve << 12
+            | command.dt << 13 | command.amvr << 14)
+    cfg1 = command.first_lcu_x | command.first_lcu_y << 8 | command.pic_width_lcu << 16
+    cfg2 = command.lcu_count | command.pic_height8 << 16
+    return cfg0, cfg1, cfg2
+
+
+# PARTITION GEOMETRY
+
+SplitOptions = namedtuple('SplitOptions', ['qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
+
+
+def split_options(width, height, mtt_depth):
+    qt = width == height and width >= 16 and mtt_depth == 0
+    mtt = max(width, height) <= 64 and mtt_depth < 4
+    return SplitOptions(
+        qt=qt,
+        bt_hor=mtt and height >= 16,
+        bt_ver=mtt and width >= 16,
+        eqt_hor=mtt and height >= 32 and width >= 16,
+        eqt_ver=mtt and width >= 32 and height >= 16)
+
+
+def child_nodes(x, y, w, h, split):
+    if split == 'QT':
+        return [(x, y, w // 2, h // 2), (x + w // 2, y, w // 2, h // 2),
+                (x, y + h // 2, w // 2, h // 2), (x + w // 2, y + h // 2, w // 2, h // 2)]
+    if split == 'BT_HOR':
+        return [(x, y, w, h // 2), (x, y + h // 2, w, h // 2)]
+    if split == 'BT_VER':
+        return [(x, y, w // 2, h), (x + w // 2, y, w // 2, h)]
+    if split == 'EQT_HOR':
+        return [(x, y, w, h // 4), (x, y + h // 4, w // 2, h // 2),
+                (x + w // 2, y + h // 4, w // 2, h // 2), (x, y + 3 * h // 4, w, h // 4)]
+    if split == 'EQT_VER':
+        return [(x, y, w // 4, h), (x + w // 4, y, w // 2, h // 2),
+                (x + w // 4, y + h // 2, w // 2, h // 2), (x + 3 * w // 4, y, w // 4, h)]
+    raise ValueError(split)
+
+
+def log2(value):
+    return value.bit_length() - 1
+
+
+# NEIGHBOR ENTRIES
+
+Neighbor = namedtuple('Neighbor', ['log2_width', 'log2_height', 'skip', 'intra', 'affine', 'intra_mode',
+                                   'inter_dir', 'ref_l0', 'ref_l1'])
+
+UNAVAILABLE = Neighbor(0, 0, 0, 0, 0, 0, 0, 0, 0)
+
+
+# RECORDS
+
+PRED_INTRA = 0
+PRED_INTER = 1
+PRED_SKIP = 2
+PRED_DIRECT = 3
+
+
+def lcu_record(lcu_x, lcu_y, sao, alf):
+    record = 1 << 124 | lcu_x << 118 | lcu_y << 112
+    for c in range(3):
+        flag, sao_type, band_pos, offsets = sao[c]
+        record |= flag << (109 + c)
+        field = sao_type << 17 | band_pos << 12 | offsets[0] << 9 | offsets[1] << 6 | offsets[2] << 3 | offsets[3]
+        record |= field << (91 - 18 * c)
+        record |= alf[c] << (52 + c)
+    return record
+
+
+def cu_record(cu):
+    modes = cu.modes
+    return (2 << 124 | (cu.x >> 2) << 113 | (cu.y >> 2) << 102 | log2(cu.w) << 99 | log2(cu.h) << 96
+            | cu.qt_depth << 93 | cu.mtt_depth << 90 | cu.pred << 88 | cu.umve << 87 | cu.affine << 86
+            | cu.dt << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
+            | cu.merge_idx << 72 | cu.umve_step << 69 | cu.umve_dir << 67
+            | modes[0] << 61 | modes[1] << 55 | modes[2] << 49 | modes[3] << 43 | cu.chroma << 40
+            | cu.cbf_y << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | (cu.qp_delta & 0x7F) << 30 | cu.tag << 22)
+
+
+def mvd_record(list_index, mvd, tag):
+    (x0, y0), (x1, y1) = mvd
+    return (3 << 124 | list_index << 123 | (x0 & 0xFFFF) << 107 | (y0 & 0xFFFF) << 91
+            | (x1 & 0xFFFF) << 75 | (y1 & 0xFFFF) << 59 | tag << 51)
+
+
+def slice_end_record(code, slice_count):
+    return 4 << 124 | code << 120 | (slice_count & 0xFF) << 112
+
+
+def coef_tx_word(range_, offset, position, cu):
+    return (range_ | offset << 9 | position << 18 | (cu.x >> 2) << 50 | (cu.y >> 2) << 61
+            | log2(cu.w) << 72 | log2(cu.h) << 75 | (cu.pred == PRED_INTRA) << 78
+            | cu.cbf_v << 79 | cu.cbf_u << 80 | cu.cbf_y << 81 | cu.modes[0] << 82 | cu.tag << 88)
+
+
+def coef_rx_word(range_, offset, position, tag):
+    return range_ | offset << 9 | position << 18 | tag << 88
+
+
+def unpack_coef_rx(word):
+    return word & 0x1FF, word >> 9 & 0x1FF, word >> 18 & 0xFFFFFFFF, word >> 88 & 0xFF
+
+
+class CodingUnit:
+    def __init__(self, x, y, w, h, qt_depth, mtt_depth, tag):
+        self.x, self.y, self.w, self.h = x, y, w, h
+        self.qt_depth = qt_depth
+        self.mtt_depth = mtt_depth
+        self.tag = tag
+        self.pred = PRED_INTRA
+        self.umve = 0
+        self.affine = 0
+        self.dt = 0
+        self.inter_dir = 0
+        self.ref = [0, 0]
+        self.amvr = 0
+        self.merge_idx = 0
+        self.umve_step = 0
+        self.umve_dir = 0
+        self.modes = [0, 0, 0, 0]
+        self.chroma = 0
+        self.cbf_y = 0
+        self.cbf_u = 0
+        self.cbf_v = 0
+        self.qp_delta = 0
+        self.mvds = []
+
+
+SliceResult = namedtuple('SliceResult', ['records', 'handoffs', 'error', 'lcu_stats'])
+
+
+# SLICE DECODER
+
+class SliceDecoder:
+    def __init__(self, command, words, coefficient_decoder, slice_count=0, trace=None):
+        self.command = command
+        self.trace = trace
+        self.words = words
+        self.coefficient_decoder = coefficient_decoder
+        self.slice_count = slice_count
+        self.pic_height = 8 * command.pic_height8
+        self.first_lcu = command.first_lcu_y * command.pic_width_lcu + command.first_lcu_x
+        self.contexts = ContextStore()
+        self.neighbors = {}
+        self.records = []
+        self.handoffs = []
+        self.cu_count = 0
+        self.size_class = 0
+        self.phase = 'lcu'
+        self.lcu_stats = []
+        self.stats = None
+        self.bypass_half = False
+        self.engine = None
+
+    def run(self):
+        try:
+            self.slice_data()
+            error = 0
+        except SliceError as error_event:
+            error = error_event.code
+        self.records.append(slice_end_record(error, self.slice_count))
+        return SliceResult(self.records, self.handoffs, error, self.lcu_stats)
+
+    def slice_data(self):
+        self.engine = ArithmeticDecoder.start(self.words)
+
+        width = self.command.pic_width_lcu
+        for index in range(self.command.lcu_count):
+            raster = self.first_lcu + index
+            self.lcu(index, raster % width, raster // width)
+            self.phase = 'end'
+            end_of_slice = self.terminate('end_of_slice_flag')
+            last = index == self.command.lcu_count - 1
+            if end_of_slice != last:
+                raise SliceError(MISSING_END)
+        self.finish_slice()
+
+    def finish_slice(self):
+        if (self.engine.position - 1) >> 6 != len(self.words) - 1:
+            raise SliceError(TRAILING_DATA)
+
+    # BIN PRIMITIVES
+
+    def context_bin(self, element, key):
+        state = self.engine_state()
+        value = self.contexts.read(key, self.size_class)
+        bin_value, value = self.engine.decode_context(value)
+        self.contexts.write(key, self.size_class, value)
+        self.count_bin('context')
+        self.trace_bin(element, key, state, bin_value)
+        return bin_value
+
+    def bypass_bin(self, element):
+        state = self.engine_state()
+        bin_value = self.engine.decode_bypass()
+        self.count_bin('bypass')
+        self.trace_bin(element, None, state, bin_value)
+        return bin_value
+
+    def engine_state(self):
+        return self.engine.range, self.engine.offset, self.engine.position
+
+    def trace_bin(self, element, key, state, bin_value):
+        if self.trace is None:
+            return
+        if key is None:
+            where = 'bypass'
+        elif key == 'terminating':
+            where = key
+        elif CONTEXT_LOCATIONS[key][0] == 'resident':
+            where = f'{key[0]}+{key[1]} resident {CONTEXT_LOCATIONS[key][1]}'
+        else:
+            _, bank, word, slot = CONTEXT_LOCATIONS[key]
+            where = f'{key[0]}+{key[1]} bank {bank} address {self.size_class * WORDS_PER_CLASS + word} slot {slot}'
+        self.trace.append(f'{self.cu_count:5d} {element:24s} {where:40s} R {state[0]:3d} V {state[1]:3d} '
+                          f'P {state[2]:7d} bin {bin_value}')
+
+    def count_bin(self, kind):
+        if self.stats is None:
+            return
+        if kind == 'bypass':
+            self.stats[self.phase + '_bypass'] += 1
+            if not self.bypass_half:
+                self.stats[self.phase + '_bypass_cycles'] += 1
+            self.bypass_half = not self.bypass_half
+        else:
+            self.stats[self.phase + '_' + kind] += 1
+            self.bypass_half = False
+
+    # BINARIZATIONS
+
+    def flag(self, element, key):
+        return self.context_bin(element, key)
+
+    def truncated_unary(self, element, maximum, keys):
+        # keys[k] is the context of bin k, None for a bypass bin
+        value = 0
+        while value < maximum:
+            key = keys[value]
+            bin_value = self.context_bin(element, key) if key is not None else self.bypass_bin(element)
+            if bin_value == 0:
+                break
+            value += 1
+        return value
+
+    def bypass_value(self, element, bits):
+        value = 0
+        for _ in range(bits):
+            value = value << 1 | self.bypass_bin(element)
+        return value
+
+    def exp_golomb(self, element):
+        # prefix capped at 15 ones, so a corrupt stream cannot run away
+        prefix = 0
+        while prefix < 15 and self.bypass_bin(element):
+            prefix += 1
+        suffix = 0
+        for _ in range(prefix):
+            suffix = suffix << 1 | self.bypass_bin(element)
+        return (1 << prefix) - 1 + suffix
+
+    def terminate(self, element):
+        state = self.engine_state()
+        bin_value = self.engine.decode_terminate()
+        self.count_bin('terminate')
+        self.trace_bin(element, 'terminating', state, bin_value)
+        return bin_value
+
+    # NEIGHBORS
+
+    def neighbor(self, x, y):
+        if x < 0 or y < 0:
+            return UNAVAILABLE
+        return self.neighbors.get((x >> 2, y >> 2), UNAVAILABLE)
+
+    def store_neighbors(self, cu):
+        inter_dir = cu.inter_dir if cu.pred == PRED_INTER else 0
+        for uy in range(cu.y >> 2, (cu.y + cu.h) >> 2):
+            for ux in range(cu.x >> 2, (cu.x + cu.w) >> 2):
+                pu = 0
+                if cu.dt:
+                    pu = (2 if 4 * uy >= cu.y + cu.h // 2 else 0) + (1 if 4 * ux >= cu.x + cu.w // 2 else 0)
+                self.neighbors[(ux, uy)] = Neighbor(
+                    log2_width=log2(cu.w), log2_height=log2(cu.h), skip=int(cu.pred == PRED_SKIP),
+                    intra=int(cu.pred == PRED_INTRA), affine=cu.affine, intra_mode=cu.modes[pu],
+                    inter_dir=inter_dir, ref_l0=cu.ref[0], ref_l1=cu.ref[1])
+
+    # LCU
+
+    def lcu(self, index, lcu_x, lcu_y):
+        self.phase = 'lcu'
+        self.stats = {key: 0 for key in STAT_KEYS}
+        self.stats['lcu_x'] = lcu_x
+        self.stats['lcu_y'] = lcu_y
+        self.lcu_stats.append(self.stats)
+        self.bypass_half = False
+
+        sao = []
+        for c in range(3):
+            flag = sao_type = band_pos = 0
+            offsets = [0, 0, 0, 0]
+            if self.command.sao:
+                flag = self.flag('sao_flag', ('SAO_FLAG', c))
+                if flag:
+                    sao_type = self.bypass_value('sao_type', 1)
+                    if sao_type == 1:
+                        band_pos = self.bypass_value('sao_band_pos', 5)
+                    offsets = [self.bypass_value('sao_offset', 3) for _ in range(4)]
+            sao.append((flag, sao_type, band_pos, offsets))
+        alf = [0, 0, 0]
+        if self.command.alf:
+            alf = [self.flag('alf_flag', ('ALF_FLAG', c)) for c in range(3)]
+        self.records.append(lcu_record(lcu_x, lcu_y, sao, alf))
+        self.stats['records'] += 1
+
+        self.coding_tree(lcu_x * LCU_SIZE, lcu_y * LCU_SIZE, LCU_SIZE, LCU_SIZE, 0, 0)
+
+    # CODING TREE
+
+    def split_neighbor_count(self, x, y, w, h):
+        left = self.neighbor(x - 1, y)
+        above = self.neighbor(x, y - 1)
+        count = 0
+        if left.log2_width and left.log2_height < log2(h):
+            count += 1
+        if above.log2_width and above.log2_width < log2(w):
+            count += 1
+        return count
+
+    def coding_tree(self, x, y, w, h, qt_depth, mtt_depth):
+        if y >= self.pic_height:
+            return
+        if y + h > self.pic_height:
+            for child in child_nodes(x, y, w, h, 'QT'):
+                self.coding_tree(*child, qt_depth + 1, mtt_depth)
+            return
+
+        self.phase = 'partition'
+        options = split_options(w, h, mtt_depth)
+        self.node = (x, y, w, h, qt_depth, mtt_depth, options)
+        n = self.split_neighbor_count(x, y, w, h)
+        split = 'NONE'
+        if options.qt:
+            if self.flag('qt_split_flag', ('QT', n)):
+                split = 'QT'
+        bt_any = options.bt_hor or options.bt_ver
+        eqt_any = options.eqt_hor or options.eqt_ver
+        if split == 'NONE' and (bt_any or eqt_any):
+            if self.flag('bet_split_flag', ('BET', n + (0 if w * h >= 1024 else 3))):
+                if bt_any and eqt_any:
+                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', 0 if mtt_depth == 0 else 1))
+                else:
+                    eqt = int(eqt_any)
+                if eqt:
+                    hor_ok, ver_ok = options.eqt_hor, options.eqt_ver
+                else:
+                    hor_ok, ver_ok = options.bt_hor, options.bt_ver
+                if hor_ok and ver_ok:
+                    vertical = self.flag('split_dir_flag', ('SPLIT_DIR', 0 if w == h else (1 if w > h else 2)))
+                else:
+                    vertical = int(ver_ok)
+                split = ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
+
+        if split == 'NONE':
+            self.coding_unit(x, y, w, h, qt_depth, mtt_depth)
+        elif split == 'QT':
+            for child in child_nodes(x, y, w, h, split):
+                self.coding_tree(*child, qt_depth + 1, mtt_depth)
+        else:
+            for child in child_nodes(x, y, w, h, split):
+                self.coding_tree(*child, qt_depth, mtt_depth + 1)
+
+    # CODING UNIT
+
+    def coding_unit(self, x, y, w, h, qt_depth, mtt_depth):
+        self.phase = 'cu'
+        cu = CodingUnit(x, y, w, h, qt_depth, mtt_depth, self.cu_count & 0xFF)
+        self.cu = cu
+        self.size_class = log2(max(w, h)) - 3
+        self.stats['cus'] += 1
+        left = self.neighbor(x - 1, y)
+        above = self.neighbor(x, y - 1)
+
+        if self.command.slice_type != SLICE_I:
+            if self.flag('skip_flag', ('SKIP', left.skip + above.skip)):
+                cu.pred = PRED_SKIP
+                self.merge_syntax(cu, left, above)
+            elif self.flag('direct_flag', ('DIRECT', 0 if w * h >= 256 else 1)):
+                cu.pred = PRED_DIRECT
+                self.merge_syntax(cu, left, above)
+                self.residual_syntax(cu, intra=False)
+            elif self.flag('intra_flag', ('INTRA', left.intra + above.intra)):
+                cu.pred = PRED_INTRA
+                self.intra_syntax(cu)
+            else:
+                cu.pred = PRED_INTER
+                self.inter_syntax(cu, left, above)
+        else:
+            cu.pred = PRED_INTRA
+            self.intra_syntax(cu)
+
+        self.records.append(cu_record(cu))
+        self.stats['records'] += 1 + len(cu.mvds)
+        for list_index, mvd in cu.mvds:
+            self.records.append(mvd_record(list_index, mvd, cu.tag))
+        if cu.cbf_y or cu.cbf_u or cu.cbf_v:
+            self.residual_handoff(cu)
+        self.store_neighbors(cu)
+        self.cu_count += 1
+
+    def merge_syntax(self, cu, left, above):
+        if self.command.umve:
+            cu.umve = self.flag('umve_flag', ('UMVE', 0))
+        if cu.umve:
+            cu.merge_idx = self.truncated_unary('umve_base_idx', 1, [('UMVE_BASE', 0)])
+            cu.umve_step = self.truncated_unary('umve_step_idx', 4, [('UMVE_STEP', k) for k in range(4)])
+            cu.umve_dir = self.bypass_value('umve_dir_idx', 2)
+            return
+        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+            cu.affine = self.flag('affine_flag', ('AFFINE', left.affine + above.affine))
+        if cu.affine:
+            cu.merge_idx = self.truncated_unary('affine_merge_idx', 4, [('AFF_MERGE', k) for k in range(4)])
+        else:
+            keys = [('SKIP_IDX', k) for k in range(5)] + [None] * 6
+            cu.merge_idx = self.truncated_unary('cu_skip_idx', 11, keys)
+
+    def inter_syntax(self, cu, left, above):
+        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+            cu.affine = self.flag('affine_flag', ('AFFINE', left.affine + above.affine))
+        if self.command.slice_type == SLICE_B:
+            if self.flag('inter_dir_bi', ('INTER_DIR', 0)):
+                cu.inter_dir = 3
+            else:
+                cu.inter_dir = 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
+        else:
+            cu.inter_dir = 1
+        if self.command.amvr:
+            maximum = 2 if cu.affine else 4
+            cu.amvr = self.truncated_unary('amvr_idx', maximum, [('AMVR', k) for k in range(maximum)])
+
+        num_ref = (self.command.num_ref_l0, self.command.num_ref_l1)
+        for list_index in (0, 1):
+            if not cu.inter_dir >> list_index & 1:
+                continue
+            if num_ref[list_index] > 1:
+                keys = [('REF', 0), ('REF', 1), None]
+                cu.ref[list_index] = self.truncated_unary('ref_idx', num_ref[list_index] - 1, keys)
+            first = self.mvd()
+            second = self.mvd() if cu.affine else (0, 0)
+            cu.mvds.append((list_index, (first, second)))
+        self.residual_syntax(cu, intra=False)
+
+    def mvd(self):
+        values = []
+        for component in (0, 1):
+            value = 0
+            if self.flag('mvd_gt0', ('MVD_GT0', component)):
+                magnitude = 1
+                if self.flag('mvd_gt1', ('MVD_GT1', component)):
+                    magnitude = 2 + self.exp_golomb('mvd_abs_minus2')
+                value = -magnitude if self.bypass_value('mvd_sign', 1) else magnitude
+            values.append(value)
+        return tuple(values)
+
+    def intra_syntax(self, cu):
+        if self.command.dt and 16 <= cu.w <= 64 and 16 <= cu.h <= 64:
+            cu.dt = self.flag('intra_dt_flag', ('DT', 0))
+        half_w = cu.w // 2
+        half_h = cu.h // 2
+        for pu in range(4 if cu.dt else 1):
+            if cu.dt:
+                px = cu.x + (pu & 1) * half_w
+                py = cu.y + (pu >> 1) * half_h
+            else:
+                px, py = cu.x, cu.y
+            left = self.neighbor(px - 1, py)
+            above = self.neighbor(px, py - 1)
+            mode_left = left.intra_mode if left.intra else 0
+            mode_above = above.intra_mode if above.intra else 0
+            if pu == 1:
+                mode_left = cu.modes[0]
+            elif pu == 2:
+                mode_above = cu.modes[0]
+            elif pu == 3:
+                mode_left = cu.modes[2]
+                mode_above = cu.modes[1]
+            if mode_left == mode_above:
+                mpm = (mode_left, 1 if mode_left == 0 else 0)
+            else:
+                mpm = (min(mode_left, mode_above), max(mode_left, mode_above))
+
+            if self.flag('mpm_flag', ('MPM_FLAG', 0)):
+                mode = mpm[self.flag('mpm_idx', ('MPM_IDX', 0))]
+            else:
+                mode = self.bypass_value('rem_mode', 5)
+                if mode >= min(mpm):
+                    mode += 1
+                if mode >= max(mpm):
+                    mode += 1
+            cu.modes[pu] = mode
+        cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
+                                         [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
+        self.residual_syntax(cu, intra=True)
+
+    def residual_syntax(self, cu, intra):
+        if not intra and self.flag('ctp_zero_flag', ('CTP', 0)):
+            return
+        cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+        cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+        if intra or cu.cbf_u or cu.cbf_v:
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0 if intra else 1))
+        else:
+            cu.cbf_y = 1
+        if (cu.cbf_y or cu.cbf_u or cu.cbf_v) and self.command.qp_delta:
+            keys = [('QP_DELTA', min(k, 2)) for k in range(26)]
+            magnitude = self.truncated_unary('cu_qp_delta_abs', 26, keys)
+            negative = self.bypass_value('cu_qp_delta_sign', 1) if magnitude else 0
+            cu.qp_delta = -magnitude if negative else magnitude
+
+    # RESIDUAL HANDOFF
+
+    def residual_handoff(self, cu):
+        engine = self.engine
+        tx = coef_tx_word(engine.range, engine.offset, engine.position, cu)
+        rx = self.coefficient_decoder(tx)
+        self.handoffs.append((tx, rx))
+        self.stats['handoffs'] += 1
+        if self.trace is not None:
+            self.trace.append(f'{self.cu_count:5d} handoff tx {tx:024x} rx {rx:024x}')
+        self.bypass_half = False
+        range_, offset, position, tag = unpack_coef_rx(rx)
+        if position - engine.position > 384:
+            self.stats['long_residuals'] += 1
+        if tag != cu.tag or position > engine.end or position < engine.position:
+            raise SliceError(BAD_POSITION)
+        engine.range = range_
+        engine.offset = offset
+        engine.position = position
+
+
+STAT_KEYS = ['lcu_context', 'lcu_bypass', 'lcu_bypass_cycles', 'partition_context',
+             'cu_context', 'cu_bypass', 'cu_bypass_cycles', 'end_terminate', 'cus', 'handoffs', 'records',
+             'long_residuals']
+
+
+def decode_slice(cfg0, cfg1, cfg2, words, coefficient_decoder, slice_count=0, trace=None):
+    return SliceDecoder(parse_command(cfg0, cfg1, cfg2), words, coefficient_decoder, slice_count, trace).run()
+
+
+# CASE FILES
+
+def read_hex(path):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split('//')[0].strip()
+            if line:
+                values.append(line)
+    return values
+
+
+class Case:
+    def __init__(self, directory):
+        self.name = os.path.basename(os.path.normpath(directory))
+        slice_words = [int(text, 16) for text in read_hex(os.path.join(directory, 'slices.hex'))]
+        self.slices = []
+        for index in range(0, len(slice_words), 4):
+            if slice_words[index] == 0xFFFFFFFF:
+                break
+            self.slices.append(tuple(slice_words[index:index + 4]))
+
+        self.streams = []
+        words = []
+        for text in read_hex(os.path.join(directory, 'stream.hex')):
+            if text.upper() == 'F' * 17:
+                break
+            value = int(text, 16)
+            words.append(value & (2 ** 64 - 1))
+            if value >> 64:
+                self.streams.append(words)
+                words = []
+        if words:
+            raise ValueError('stream.hex ends without bs_last')
+
+        self.records = []
+        for text in read_hex(os.path.join(directory, 'records.hex')):
+            if text.upper() == 'F' * 32:
+                break
+            self.records.append(int(text, 16))
+
+        self.handoffs = []
+        for text in read_hex(os.path.join(directory, 'handoffs.hex')):
+            if text.upper() == 'F' * 48:
+                break
+            value = int(text, 16)
+            self.handoffs.append((value >> 96, value & (2 ** 96 - 1)))
+
+
+def check_case(directory, report=print, trace_path=None):
+    case = Case(directory)
+    if len(case.streams) != len(case.slices):
+        report(f'{case.name}: {len(case.slices)} slices but {len(case.streams)} bs_last words')
+        return False
+    failures = 0
+    record_index = 0
+    handoff_index = 0
+    for slice_index, (cfg0, cfg1, cfg2, expected) in enumerate(case.slices):
+        sent = []
+
+        def coefficient_decoder(tx):
+            nonlocal handoff_index
+            if handoff_index >= len(case.handoffs):
+                raise SliceError(BAD_POSITION)
+            expected_tx, rx = case.handoffs[handoff_index]
+            handoff_index += 1
+            sent.append((tx, expected_tx))
+            return rx
+
+        trace = [] if trace_path else None
+        result = decode_slice(cfg0, cfg1, cfg2, case.streams[slice_index], coefficient_decoder, slice_index, trace)
+        if trace_path:
+            with open(trace_path, 'a') as handle:
+                handle.write(f'slice {slice_index} {parse_command(cfg0, cfg1, cfg2)}\n' + '\n'.join(trace)
+                             + f'\nslice {slice_index} error {result.error}\n')
+        expected_code = expected & 0xF
+        if result.error != expected_code:
+            report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
+            failures += 1
+        for position, (tx, expected_tx) in enumerate(sent):
+            if tx != expected_tx:
+                report(f'{case.name} slice {slice_index} handoff {position}: tx {tx:024x}, expected {expected_tx:024x}')
+                failures += 1
+                break
+        records = result.records if result.error == 0 else result.records[-1:]
+        expected_records = case.records[record_index:record_index + len(records)]
+        record_index += len(records)
+        if records != expected_records:
+            for position, record in enumerate(records):
+                if position >= len(expected_records) or record != expected_records[position]:
+                    other = expected_records[position] if position < len(expected_records) else None
+                    report(f'{case.name} slice {slice_index} record {position}: {record:032x}, expected '
+                           + (f'{other:032x}' if other is not None else 'none'))
+                    break
+            failures += 1
+    if record_index != len(case.records):
+        report(f'{case.name}: {len(case.records) - record_index} records left over')
+        failures += 1
+    if handoff_index != len(case.handoffs):
+        report(f'{case.name}: {len(case.handoffs) - handoff_index} handoffs left over')
+        failures += 1
+    return failures == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Decode test case directories with the reference model.')
+    parser.add_argument('cases', nargs='+')
+    parser.add_argument('--trace', help='write every bin of every slice to this file')
+    arguments = parser.parse_args()
+    if arguments.trace:
+        open(arguments.trace, 'w').close()
+    passed = True
+    for directory in arguments.cases:
+        ok = check_case(directory, trace_path=arguments.trace)
+        print(f'{directory}: {"PASS" if ok else "FAIL"}')
+        passed = passed and ok
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == '__main__':
+    main()

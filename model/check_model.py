@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from avs3_model import ArithmeticDecoder, check_case, pack_context  # noqa: E402
+from stream_generator import ArithmeticEncoder  # noqa: E402
+
+
+def random_context(rng):
+    init_p = rng.choice([0, 1, 512, 8192, 16383, 16384, 24576, 32767, rng.randrange(32768)])
+    return pack_context(rng.randrange(4), init_p, rng.choice([init_p, rng.randrange(32768)]))
+
+
+def engine_round_trip(seed, bins):
+    rng = random.Random(seed)
+    contexts = [random_context(rng) for _ in range(8)]
+    skew = [rng.random() for _ in contexts]
+    sequence = []
+    for _ in range(bins):
+        draw = rng.random()
+        if draw < 0.6:
+            index = rng.randrange(len(contexts))
+            sequence.append(('context', index, int(rng.random() < skew[index])))
+        elif draw < 0.98:
+            sequence.append(('bypass', None, rng.randint(0, 1)))
+        else:
+            sequence.append(('terminate', None, 0))
+    sequence.append(('terminate', None, 1))
+
+    encoder = ArithmeticEncoder()
+    encoder_contexts = list(contexts)
+    for kind, index, value in sequence:
+        if kind == 'context':
+            encoder_contexts[index] = encoder.encode_context(encoder_contexts[index], value)
+        elif kind == 'bypass':
+            encoder.encode_bypass(value)
+        else:
+            encoder.encode_terminate(value)
+    words = encoder.words()
+
+    decoder = ArithmeticDecoder.start(words)
+    decoder_contexts = list(contexts)
+    for position, (kind, index, value) in enumerate(sequence):
+        if kind == 'context':
+            decoded, decoder_contexts[index] = decoder.decode_context(decoder_contexts[index])
+        elif kind == 'bypass':
+            decoded = decoder.decode_bypass()
+        else:
+            decoded = decoder.decode_terminate()
+        if decoded != value:
+            return f'seed {seed}: bin {position} ({kind}) decodes {decoded}, encoded {value}'
+        if not 256 <= decoder.range <= 510 and kind != 'terminate':
+            return f'seed {seed}: range {decoder.range} after bin {position}'
+    if decoder.position != len(encoder.bits):
+        return f'seed {seed}: final position {decoder.position}, {len(encoder.bits)} bits written'
+    if decoder_contexts != encoder_contexts:
+        return f'seed {seed}: contexts differ at the end'
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Self-test of the reference model and the written cases.')
+    parser.add_argument('--cases', default='tests/cases')
+    parser.add_argument('--rounds', type=int, default=200)
+    arguments = parser.parse_args()
+
+    failures = 0
+    for seed in range(arguments.rounds):
+        message = engine_round_trip(seed, 50 + seed * 10)
+        if message:
+            print('engine round trip FAIL:', message)
+            failures += 1
+    print(f'engine round trip: {arguments.rounds - failures} of {arguments.rounds} sequences pass')
+
+    directories = sorted(os.path.join(arguments.cases, name) for name in os.listdir(arguments.cases)
+                         if os.path.isdir(os.path.join(arguments.cases, name)))
+    if not directories:
+        print(f'no cases under {arguments.cases}')
+        failures += 1
+    for directory in directories:
+        try:
+            ok = check_case(directory)
+        except (OSError, ValueError) as problem:
+            print(f'{directory}: {problem}')
+            ok = False
+        print(f'{directory}: {"PASS" if ok else "FAIL"}')
+        failures += not ok
+
+    print('check_model:', 'PASS' if failures == 0 else 'FAIL')
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == '__main__':
+    main()
