@@ -1,0 +1,759 @@
+=========================
+Interface specification
+=========================
+
+The block has four data interfaces on ``clk`` (bitstream in, CU headers out, and the arithmetic decoder state to and
+from the coefficient decoder), an AHB-Lite register slave on ``hclk``, and scan ports. Every port is registered at the
+block edge, and no input reaches an output without passing a flop. A transfer on a valid/ready interface happens at a
+rising clock edge at which both valid and ready are 1. The sender holds valid and its data stable from the cycle in
+which valid rises until that transfer, and ready may change at any time.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 16 8 10 30
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Ext. delay
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - south, center
+     -
+     -
+     - Core clock, 850 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - south, center
+     -
+     -
+     - Core reset, active low, asynchronous at the pin
+   * - ``bs_valid``
+     - 1
+     - in
+     - west, upper
+     - ``clk``
+     - 470 ps
+     - Bitstream word valid
+   * - ``bs_data``
+     - 64
+     - in
+     - west, upper
+     - ``clk``
+     - 470 ps
+     - Bitstream word, bit 63 first in stream order
+   * - ``bs_last``
+     - 1
+     - in
+     - west, upper
+     - ``clk``
+     - 470 ps
+     - Last word of the slice
+   * - ``bs_ready``
+     - 1
+     - out
+     - west, upper
+     - ``clk``
+     - 470 ps
+     - Block takes a word
+   * - ``hdr_valid``
+     - 1
+     - out
+     - east, upper
+     - ``clk``
+     - 530 ps
+     - Record valid
+   * - ``hdr_data``
+     - 128
+     - out
+     - east, upper
+     - ``clk``
+     - 530 ps
+     - Record (formats below)
+   * - ``hdr_ready``
+     - 1
+     - in
+     - east, upper
+     - ``clk``
+     - 530 ps
+     - Consumer takes a record
+   * - ``coef_tx_valid``
+     - 1
+     - out
+     - east, lower
+     - ``clk``
+     - 440 ps
+     - State to the coefficient decoder valid
+   * - ``coef_tx_data``
+     - 96
+     - out
+     - east, lower
+     - ``clk``
+     - 440 ps
+     - State and CU fields
+   * - ``coef_tx_ready``
+     - 1
+     - in
+     - east, lower
+     - ``clk``
+     - 440 ps
+     - Coefficient decoder takes the state
+   * - ``coef_rx_valid``
+     - 1
+     - in
+     - east, lower
+     - ``clk``
+     - 440 ps
+     - Returned state valid
+   * - ``coef_rx_data``
+     - 96
+     - in
+     - east, lower
+     - ``clk``
+     - 440 ps
+     - Returned state
+   * - ``coef_rx_ready``
+     - 1
+     - out
+     - east, lower
+     - ``clk``
+     - 440 ps
+     - Block takes the returned state
+   * - ``hclk``
+     - 1
+     - in
+     - west, lower
+     -
+     -
+     - AHB fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - 1
+     - in
+     - west, lower
+     - ``hclk``
+     - 1,250 ps
+     - AHB reset, active low, deasserted synchronously to ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     -
+     - in
+     - west, lower
+     - ``hclk``
+     - 1,250 ps
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     -
+     - out
+     - west, lower
+     - ``hclk``
+     - 1,250 ps
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - 1
+     - out
+     - west, lower
+     - ``hclk``
+     - 1,250 ps
+     - Interrupt, active high, level
+   * - ``scan_mode``
+     - 1
+     - in
+     - south
+     -
+     -
+     - 1 in test. Held at 0 in function
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - ``clk``, ``hclk``
+     - (shift mode)
+     - Scan shift enable. Held at 0 in function
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - south
+     - ``clk`` (0 to 6), ``hclk`` (7)
+     - (shift mode)
+     - Scan chains
+
+The external delay of an interface applies to its inputs and its outputs. Inputs may change from 0 ps after the clock
+edge (minimum delay 0). Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. ``hburst``, ``hprot`` and
+``hmastlock`` are not taken. In shift mode both clocks run at 100 MHz.
+
+
+Bitstream input
+===============
+
+The source sends the slices' data as 64-bit words, bit 63 first, each slice starting on a new word and padded with
+zeros after its last bit to a word boundary. ``bs_last`` is 1 on the word that holds the slice's last bit (the bit
+before the decoder's final bit position, as defined in the Arithmetic decoding chapter of the specification).
+
+``bs_ready`` is 0 while the core is in reset and in the first cycle after it, and while the four-word skid buffer is
+full. It is 1 otherwise, and it does not depend on ``bs_valid``.
+
+Words after a slice's ``bs_last`` word are taken into the skid buffer while it has room, but they wait there until the
+next slice command. The bit window never holds them while the slice before is decoded. Words may therefore be presented
+before START, and the order between a START and the next slice's words is free.
+
+After an error the block takes and discards words up to and including the one with ``bs_last``, so the next slice's
+first word is the word after it. The block waits for that word. A source that never sends it leaves the block busy until
+a core reset.
+
+
+CU header output
+================
+
+The block writes records in decoding order: for each LCU its LCU header record, then for each CU its CU header record
+followed by its MVD records (list 0 first), and after the slice's last LCU one slice end record.
+
+- ``hdr_valid`` and ``hdr_data`` change only after a transfer or while ``hdr_valid`` is 0. Once ``hdr_valid`` is 1 it
+  stays 1 with the same ``hdr_data`` until the consumer takes the record.
+- ``hdr_ready`` may be 0 for any time. The block then holds decoding when its FIFO is full.
+- ``hdr_valid`` is 0 while the core is in reset. A core reset discards every record in the FIFO.
+- For a slice that ends in error, only the slice end record is specified. The records before it may be partial.
+
+Record formats
+--------------
+
+Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
+
+.. list-table:: Type 1, LCU header (one per LCU, before its CUs)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[127:124]``
+     - 1
+   * - ``[123:118]``
+     - ``lcu_x``
+   * - ``[117:112]``
+     - ``lcu_y``
+   * - ``[111:109]``
+     - ``sao_flag`` of components 2, 1, 0 (bit 109 is component 0)
+   * - ``[108:91]``, ``[90:73]``, ``[72:55]``
+     - SAO fields of components 0, 1 and 2, each {``sao_type``, ``band_pos[4:0]``, ``offset0[2:0]``, ``offset1``,
+       ``offset2``, ``offset3``}. All 0 where ``sao_flag`` is 0, and ``band_pos`` 0 where the type is edge (0)
+   * - ``[54:52]``
+     - ``alf_flag`` of components 2, 1, 0 (bit 52 is component 0)
+
+.. list-table:: Type 2, CU header (one per CU)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[127:124]``
+     - 2
+   * - ``[123:113]``, ``[112:102]``
+     - CU x / 4, CU y / 4 within the picture
+   * - ``[101:99]``, ``[98:96]``
+     - log2 of width, log2 of height
+   * - ``[95:93]``, ``[92:90]``
+     - Quad-tree depth, multi-type-tree depth
+   * - ``[89:88]``
+     - Prediction: 0 intra, 1 inter, 2 skip, 3 direct
+   * - ``[87]``, ``[86]``, ``[85]``
+     - UMVE, affine, DT
+   * - ``[84:83]``
+     - ``inter_dir``: 0 for intra, skip and direct, else 1 list 0, 2 list 1, 3 bi
+   * - ``[82:81]``, ``[80:79]``
+     - ``ref_idx`` list 0, list 1
+   * - ``[78:76]``
+     - ``amvr_idx``
+   * - ``[75:72]``
+     - Merge index (``cu_skip_idx``, ``affine_merge_idx`` or ``umve_base_idx``)
+   * - ``[71:69]``, ``[68:67]``
+     - ``umve_step_idx``, ``umve_dir_idx``
+   * - ``[66:61]``, ``[60:55]``, ``[54:49]``, ``[48:43]``
+     - Luma intra mode of PU 0, 1, 2, 3 (0 where absent)
+   * - ``[42:40]``
+     - Chroma intra mode
+   * - ``[39:37]``
+     - ``cbf_y``, ``cbf_u``, ``cbf_v`` (bit 39 is ``cbf_y``)
+   * - ``[36:30]``
+     - ``cu_qp_delta``, 7-bit two's complement
+   * - ``[29:22]``
+     - CU tag: CU count within the slice modulo 256, the slice's first CU is 0
+
+.. list-table:: Type 3, MVD record (one per used list of an AMVP inter CU, after its CU header)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[127:124]``
+     - 3
+   * - ``[123]``
+     - List
+   * - ``[122:107]``, ``[106:91]``
+     - MVD x and y of control point 0, 16-bit two's complement
+   * - ``[90:75]``, ``[74:59]``
+     - MVD x and y of control point 1 (0 when the CU is not affine)
+   * - ``[58:51]``
+     - CU tag
+
+.. list-table:: Type 4, slice end (one per slice command, last record of the slice)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[127:124]``
+     - 4
+   * - ``[123:120]``
+     - Error code, 0 for none
+   * - ``[119:112]``
+     - Slice count since the core's reset, modulo 256 (the first slice is 0)
+
+
+Coefficient decoder handoff
+===========================
+
+At each CU with a residual (any cbf is 1) the block sends the engine state after the CU's last header bin on
+``coef_tx`` and stops decoding. The coefficient decoder decodes the residual from the same arithmetic-coded stream and
+returns the state after it on ``coef_rx``. At most one handoff is outstanding.
+
+- ``coef_tx_valid`` rises in the cycle after the CU's last header bin and stays 1 with the same data until the
+  transfer.
+- A handoff is outstanding from the cycle after the ``coef_tx`` transfer up to and including the cycle of the
+  ``coef_rx`` transfer. ``coef_rx_ready`` is 1 in exactly those cycles and 0 in every other cycle, so ``coef_rx_valid``
+  before a handoff waits.
+- In the cycle after the ``coef_rx`` transfer the block loads R and V and moves its bit window to P. The next bin is
+  decoded in the cycle after that.
+- ``coef_tx_valid`` and ``coef_rx_ready`` are 0 while the core is in reset. A core reset abandons an outstanding
+  handoff, and the coefficient decoder is reset with the core.
+
+.. list-table:: ``coef_tx_data``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[8:0]``
+     - R
+   * - ``[17:9]``
+     - V
+   * - ``[49:18]``
+     - P, the position of the next stream bit not yet read into V, counted from bit 63 of the slice's first word
+   * - ``[60:50]``, ``[71:61]``
+     - CU x / 4, CU y / 4 within the picture
+   * - ``[74:72]``, ``[77:75]``
+     - log2 of CU width, log2 of CU height (3 to 7)
+   * - ``[78]``
+     - Intra CU
+   * - ``[81:79]``
+     - ``cbf_y``, ``cbf_u``, ``cbf_v`` (bit 81 is ``cbf_y``)
+   * - ``[87:82]``
+     - Luma intra mode of PU 0 (0 for inter)
+   * - ``[95:88]``
+     - CU tag
+
+.. list-table:: ``coef_rx_data``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[8:0]``
+     - R
+   * - ``[17:9]``
+     - V
+   * - ``[49:18]``
+     - P after the residual
+   * - ``[95:88]``
+     - CU tag of the handoff
+   * - other bits
+     - Reserved, ignored
+
+The returned state is the bad-position error (code 2) when its tag differs from the sent tag, when P is less than the
+sent P, or when P lies past the end of the slice's last word. The block does not check R and V.
+
+
+Error codes
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Code
+     - Name
+     - Condition
+   * - 0
+     - none
+     - The slice ended with its terminating bin after its last LCU, on the ``bs_last`` word
+   * - 1
+     - overrun
+     - The engine needs a bit past the slice's last word (a truncated slice, or ``bs_last`` too early). Raised by the
+       first renormalization or bypass read that takes such a bit, and no bin is decoded after it
+   * - 2
+     - bad position
+     - A returned ``coef_rx`` state has a wrong tag, or a position behind the sent one or past the slice's last word
+   * - 3
+     - missing end
+     - ``end_of_slice_flag`` is 0 after the slice's last LCU (by ``lcu_count``), or 1 before it
+   * - 4
+     - trailing data
+     - ``end_of_slice_flag`` is 1, but the word that holds the slice's last bit did not come with ``bs_last``
+
+An error ends the slice at the first bin that meets it. The block discards stream words through the ``bs_last`` word,
+writes the slice end record with the code, and returns the status with the error. It is then ready for the next
+command. Parameters outside the ranges given for CFG0 to CFG2 are not checked. The slice then decodes wrongly and ends
+with some code, and the block stays responsive.
+
+
+AHB register slave
+==================
+
+Transfers
+---------
+
+The slave takes an address phase at an ``hclk`` edge where ``hsel`` is 1, ``htrans`` is NONSEQ or SEQ and ``hready``
+is 1. While ``hready`` is 0 no address phase is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transfer
+     - Response
+   * - Write to a mapped address
+     - No wait state, OKAY. The register takes ``hwdata`` at the edge that ends the data phase
+   * - Read of a mapped address
+     - One wait state. ``hreadyout`` is 0 in the first data-phase cycle and 1 with ``hrdata`` and OKAY in the second.
+       ``hrdata`` holds the register's value at the edge that ends the first data-phase cycle
+   * - Any access to an unmapped address
+     - Two-cycle ERROR: ``hreadyout`` 0 and ``hresp`` 1, then ``hreadyout`` 1 and ``hresp`` 1. No effect
+   * - IDLE or BUSY
+     - No wait state, OKAY
+   * - Write to a read-only register
+     - No wait state, OKAY, no effect
+
+Registers are word aligned and decoded on ``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are ignored, so a sub-word
+access acts on the whole word, and a sub-word write writes all 32 bits of ``hwdata``. ``hrdata`` is specified only in
+the last data-phase cycle of a read. ``hresp`` is 0 outside an ERROR response. Mapped addresses are 0x000 to 0x024.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 16 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4156_5333
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - WO
+     - reads 0
+     - Bit 0 START: writing 1 sends the slice command held in CFG0 to CFG2. Writing 0 and the other bits have no effect
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - Slice status (fields below)
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0x0000_0000
+     - Interrupt events (fields below)
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - Bits 2:0 enable the bits of IRQ_STATUS
+   * - 0x014
+     - CFG0
+     - RW
+     - none
+     - Slice type and tool enables
+   * - 0x018
+     - CFG1
+     - RW
+     - none
+     - First LCU and picture width
+   * - 0x01C
+     - CFG2
+     - RW
+     - none
+     - LCU count and picture height
+   * - 0x020
+     - PERF0
+     - RO
+     - 0x0000_0000
+     - Throughput maxima of the last finished slice
+   * - 0x024
+     - PERF1
+     - RO
+     - 0x0000_0000
+     - Cycles of the last finished slice outside residual decoding
+
+"Reset" is the value after ``hresetn``. CFG0 to CFG2 have no reset. They read unknown until written and keep their
+values through an AHB reset. Bits not listed in the field tables read 0 and ignore writes.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - busy
+     - 1 from the cycle after an accepted START until the cycle in which that slice's status is written, or in which
+       the command is dropped. After an AHB reset, also 1 while the core reports a slice in flight
+   * - 1
+     - done
+     - The last slice finished (with or without error). Cleared when a START is accepted
+   * - 2
+     - error
+     - The last finished slice had a non-zero error code. Cleared when a START is accepted
+   * - 3
+     - aborted
+     - The last accepted command, or the slice it started, was dropped by a core reset. Cleared when a START is
+       accepted
+   * - 4
+     - refused
+     - A START was refused since the last accepted START. Cleared when a START is accepted
+   * - 11:8
+     - code
+     - Error code of the last finished slice. Cleared when a START is accepted
+   * - 31:16
+     - slices
+     - Slices finished since the AHB reset (with or without error), modulo 65,536. Dropped commands do not count
+
+.. list-table:: IRQ_STATUS and IRQ_ENABLE
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Event
+   * - 0
+     - A slice finished (with or without error)
+   * - 1
+     - A slice finished with an error
+   * - 2
+     - A command was aborted, or a START was refused
+
+An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. ``irq`` is a register, set in each cycle to the
+OR of (IRQ_STATUS and IRQ_ENABLE) of the cycle before, and 0 while ``hresetn`` is 0.
+
+.. list-table:: CFG0
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Bits
+     - Field
+     - Range
+   * - 1:0
+     - ``slice_type``
+     - 0 I, 1 P, 2 B
+   * - 4:2
+     - ``num_ref_l0``
+     - 1 to 4
+   * - 7:5
+     - ``num_ref_l1``
+     - 1 to 4
+   * - 8
+     - ``sao``
+     - 1 enables the tool
+   * - 9
+     - ``alf``
+     - 1 enables the tool
+   * - 10
+     - ``qp_delta``
+     - 1 enables the tool
+   * - 11
+     - ``affine``
+     - 1 enables the tool
+   * - 12
+     - ``umve``
+     - 1 enables the tool
+   * - 13
+     - ``dt``
+     - 1 enables the tool
+   * - 14
+     - ``amvr``
+     - 1 enables the tool
+
+.. list-table:: CFG1 and CFG2
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Bits
+     - Field
+     - Range
+   * - CFG1 5:0
+     - ``first_lcu_x``
+     - Below ``pic_width_lcu``
+   * - CFG1 13:8
+     - ``first_lcu_y``
+     - Below the picture's LCU rows, ceil(``pic_height8`` / 16)
+   * - CFG1 22:16
+     - ``pic_width_lcu``
+     - 1 to 60
+   * - CFG2 15:0
+     - ``lcu_count``
+     - 1 to 2,040, and the slice must end inside the picture
+   * - CFG2 25:16
+     - ``pic_height8``
+     - 1 to 540 (picture height in 8-pixel units)
+
+.. list-table:: PERF0 and PERF1
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Bits
+     - Field
+     - Meaning
+   * - PERF0 15:0
+     - ``lcu_cycles_max``
+     - Saturates at 65,535
+   * - PERF0 23:16
+     - ``cu_gap_max``
+     - Saturates at 255
+   * - PERF0 31:24
+     - ``cu_gap_raw_max``
+     - Saturates at 255
+   * - PERF1 31:0
+     - Slice cycles
+     - Saturates at 2\ :sup:`32` - 1
+
+The figures are defined in the specification (Throughput, Definitions). They belong to the same snapshot as STATUS.
+
+
+Command and status
+==================
+
+Software runs a slice as follows:
+
+#. Read STATUS until busy is 0.
+#. Write CFG0, CFG1 and CFG2.
+#. Write CTRL with bit 0 set. The START is accepted when busy is 0 and the core is not in reset.
+#. From the next cycle STATUS reads busy 1 and done, error, aborted, refused and code 0.
+#. When the slice ends, in one ``hclk`` cycle busy falls, done and slices are updated, error and code are set from the
+   slice, PERF0 and PERF1 are written, and IRQ_STATUS bit 0 (and bit 1 for an error) is set. ``irq`` follows in the
+   next cycle if enabled.
+
+A START while busy is 1, or while the core is in reset as seen from ``hclk``, is refused. Refused sets STATUS.refused
+and IRQ_STATUS bit 2 and changes nothing else, and the slice in flight is not affected. A write to CFG0, CFG1 or CFG2
+while busy is 1 completes with OKAY and has no effect.
+
+The slice end record and STATUS.done are independent. STATUS may show done before the consumer has taken the slice end
+record, and the order between the two is free.
+
+Resets
+======
+
+The core is in reset from the second or third ``clk`` edge after ``rst_n`` falls until the second or third edge after it
+rises. ``rst_n`` must stay low for at least three ``clk`` cycles. The AHB slave is in reset at every ``hclk`` edge at
+which ``hresetn`` is 0.
+
+.. list-table:: Outputs in reset
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Output
+     - Value
+   * - ``bs_ready``, ``hdr_valid``, ``coef_tx_valid``, ``coef_rx_ready``
+     - 0 while the core is in reset and in the first cycle after it
+   * - ``hreadyout``
+     - 1 while ``hresetn`` is 0
+   * - ``hresp``, ``irq``
+     - 0 while ``hresetn`` is 0
+
+Core reset alone
+----------------
+
+- The slice in flight, its records in the FIFO, an outstanding handoff and the words in the front end are abandoned.
+  The neighbors on ``clk`` are reset with the core.
+- AHB reads and writes complete normally.
+- The AHB side sees the core reset two or three ``hclk`` edges after it begins, and for at least two ``hclk`` cycles
+  however short it is. If a command is pending or a slice is in flight, in one cycle busy falls, STATUS.aborted is set
+  and IRQ_STATUS bit 2 is set.
+- A START is refused from then until two or three ``hclk`` edges after the core reset ends.
+- A START whose data phase falls in the synchronizer's uncertain cycle at the start of a core reset is either refused or
+  accepted and then aborted. At the end of a core reset it is either refused or accepted and run. It is never lost,
+  repeated or run on other parameters.
+- If the status of a slice and a core reset meet, the slice is reported either done or aborted, never both and never
+  neither.
+- The slice count in slice end records restarts at 0.
+
+AHB reset alone
+---------------
+
+- The registers take their reset values, except CFG0 to CFG2, which keep theirs. No transfer is taken while
+  ``hresetn`` is 0, and a transfer in the first cycle after it rises is taken normally.
+- A slice in flight completes on its captured parameters. If the AHB side is out of reset when its status returns, the
+  status is written as usual (slices reads 1). If the AHB side is in reset then, the status is lost and the core does
+  not wait for it.
+- After the AHB reset, busy reads 1 while the core reports a slice in flight, and falls when its status is written.
+- A command whose request is pending at the AHB reset runs once on its parameters or not at all. Which of the two
+  depends on the synchronizers.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Case
+     - Outcome
+   * - IRQ_STATUS write of 1 to a bit in the same cycle as a new event on that bit
+     - The bit stays set
+   * - IRQ_STATUS write and an event on another bit in the same cycle
+     - Both take effect
+   * - IRQ_ENABLE write and an event in the same cycle
+     - Both take effect, ``irq`` follows one cycle later
+   * - START whose data phase ends at the edge where busy falls
+     - Refused (busy is judged before the edge)
+   * - START while busy, or while the core is in reset
+     - Refused, STATUS.refused and IRQ_STATUS bit 2 set, nothing else changes
+   * - Status of a finished slice in the same cycle as a refused START
+     - Both take effect (done and refused are set)
+   * - CFG0 to CFG2 write while busy, or at the edge where busy falls
+     - OKAY, no effect
+   * - CFG write followed directly by START
+     - The START uses the written value
+   * - Read of a register directly after a write to it
+     - Returns the value after the write (IRQ_STATUS after the clear, CTRL 0)
+   * - STATUS, PERF0, PERF1 or IRQ_STATUS read while a status is written
+     - The whole old or the whole new value, never a mix. Two registers read one after the other may come from
+       different slices, so software reads them after done and before the next START
+   * - Command request and core reset
+     - Aborted or refused, as listed under Core reset alone
+   * - Command request and AHB reset
+     - Runs once or not at all
+   * - Status request and AHB reset
+     - Status lost, core not blocked
+   * - Status request and core reset
+     - Done or aborted, exactly one
+   * - ``coef_rx_valid`` before a handoff is outstanding
+     - Waits until ``coef_rx_ready`` is 1
+   * - Next slice's words and its START
+     - Order free. Words after ``bs_last`` wait in the skid buffer until the command is captured
+   * - Slice end record leaving the FIFO and STATUS.done
+     - Order free
+   * - Core reset with ``hdr_valid``, ``coef_tx_valid`` or ``bs_valid`` high
+     - No transfer in reset. The records, the handoff and the words are abandoned, and the neighbors are reset with
+       the core

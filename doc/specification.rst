@@ -1,0 +1,858 @@
+=====================================
+AVS3 coding-unit syntax decoder
+=====================================
+
+The block decodes the arithmetic-coded coding-unit syntax of one AVS3 slice per command and hands every CU header to the
+reconstruction pipeline through a 128-bit FIFO. It decodes every syntax element of a coding unit except the residual
+coefficients. Those are decoded by the neighboring coefficient decoder, which takes our arithmetic decoder state at each
+residual and returns it when the residual ends. One instance keeps up with an 8K60 stream, and the chip carries two
+instances that decode alternate pictures for 8K120.
+
+The block is one flat level, ``avs3_syntax_decoder``, on ASAP7. The core clock ``clk`` runs at 850 MHz and the AHB
+fabric clock ``hclk`` at 400 MHz, asynchronous to it. The timing closes on the long-life grade described at the end of
+this document. What is seen at the ports and registers is specified in the Interface specification, and this document
+refers to it for port timing, register fields, record formats and error codes.
+
+We have not checked bit-exact conformance with the tables of the AVS3 standard. The arithmetic engine, binarizations,
+context selection and initial context values below follow the structure of the standard (quad, binary and extended-quad
+splits, skip, direct, UMVE and affine modes, adaptive MV resolution, DT intra partitions, two-rate probability
+estimation), but the standard's text is not part of the project, so the values here are this block's own specification.
+The reference model and the testbench follow this document, not the standard.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Bitstream front end
+     - ``bitstream_frontend``
+     - Four-word input skid buffer, 128-bit bit window with an absolute bit position, up to 9 bits a cycle to the
+       engine, realignment to a returned bit position, slice end at ``bs_last``
+   * - Arithmetic decoding engine
+     - ``arithmetic_decoder``
+     - Range and offset, one context bin or two bypass bins a cycle, terminating bin, update of both probability
+       estimates, state export and import for the residual handoff
+   * - Context modeler
+     - ``context_modeler``
+     - Resident contexts, the working set and the four context banks, index derivation from the neighbors, the two
+       next-bin candidates, slice initialization, neighbor storage and its updates at each CU end
+   * - Partition walker
+     - ``partition_walker``
+     - Quad, binary and extended-quad tree walk of a 128x128 LCU, implicit splits at the picture bottom
+   * - Syntax sequencer
+     - ``syntax_sequencer``
+     - LCU-level elements (SAO and ALF controls), every CU element, binarizations, CU header records, handoff requests
+   * - CU header FIFO
+     - ``header_fifo``
+     - ``HDR_FIFO_DEPTH`` entries of 128 bits in flops (8 to 14, 12 as built), one clock gate per entry
+   * - AHB register slave
+     - ``ahb_register_slave``
+     - Registers, slice command and status, ``irq``, and every crossing between ``hclk`` and ``clk``
+   * - Wrappers
+     - ``context_bank``, ``line_buffer_bank``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - One kit macro or cell each
+
+The macros are four ``fakeregfile_64x64`` (context banks, one read and one write port) and eight ``fakeram7_256x32``
+(above-neighbor line buffer, single port). Every macro, clock gate and synchronizer sits behind its wrapper, and the
+units use only the wrappers.
+
+A slice runs as follows. Software writes the slice parameters and START over AHB. The command crosses to the core,
+which initializes the contexts (64 cycles), fills the bit window and loads the engine with the first 9 bits. The
+partition walker then walks each LCU in raster order, the sequencer decodes the LCU's SAO and ALF controls, the coding
+tree and each CU, and writes one LCU header record, one CU header record per CU and one MVD record per used list of
+each AMVP inter CU into the FIFO. At a CU with a residual the engine state goes to the coefficient decoder and decoding
+stops until it returns. The terminating bin after the slice's last LCU ends the slice. A slice end record closes the
+slice's records, and the status returns to AHB.
+
+
+.. The chapters Arithmetic decoding, Syntax and binarization, and Contexts are kept in their own file and included here.
+
+.. include:: spec_syntax.rst.part
+
+
+Bin loop and candidate pipeline
+===============================
+
+The bin loop closes in one cycle. At the start of the cycle in which bin *t* is decoded, the engine holds in flops the
+range R, the offset V and the context of bin *t* (the current context). In the same cycle the sequencer presents the
+two candidate contexts for bin *t+1*, one for each value of bin *t*. In that cycle the engine:
+
+- subdivides the range and compares the offset, which decides bin *t*,
+- renormalizes R and V with bits from the window (the window's registered 16 bits cover the 6 bits a context bin can
+  take and the 2 bits of a bypass pair),
+- selects the next current context from four values: candidate 0, candidate 1, and the current context updated for a
+  0 and for a 1,
+- registers the current context updated for a 0 and for a 1, of which the bin selects the one written back to where
+  the context lives (resident flops or working set) in the next cycle.
+
+The updated values are computed from the current context in parallel with the decision, and the decision only selects.
+The updated inputs are taken when a candidate's index equals the current index, and that comparison also runs beside the
+decision. In the loop the engine adds the two estimates, forms rLPS from a 4-bit by 5-bit product, and tests the offset
+against the LPS interval as V - R + rLPS >= 0, which does not wait for rMPS.
+
+The sequencer runs one bin ahead. While the engine decodes bin *t*, the sequencer holds the syntax state after bin
+*t-1*. For each value of bin *t* it computes the next syntax state and the context index of bin *t+1*, reads both
+candidate contexts from the resident flops or the working set. At the end of the cycle bin *t* selects one next state
+and one candidate. The contexts that a candidate reads must therefore be in flops at the start of cycle *t*, which is
+what the context storage below guarantees. The index logic and the candidate read run beside the decision, and only the
+final select waits for the bin.
+
+.. list-table:: Cycle *t*, decoding bin *t*
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Part
+     - Work in cycle *t*
+   * - Engine
+     - rLPS, rMPS, offset compare, decision of bin *t*, renormalization of R and V for both outcomes, select by the bin
+   * - Engine, context update
+     - Current context updated for 0 and for 1, in parallel with the decision. Both are registered, and the bin selects
+       the one written back in cycle *t+1*
+   * - Sequencer
+     - Next syntax state for both values of bin *t*, indices of bin *t+1* for both, candidate reads, index compare with
+       the current index
+   * - End of cycle
+     - Bin *t* selects R, V, the bit position, the next current context (one of four) and the next syntax state
+   * - Registered copies
+     - The bin value, registered, for header assembly, neighbor fields and counters in cycle *t+1*
+
+The decision drives about 200 loads. It is split into copies of at most 24 loads each, by duplicating the final compare
+where a buffer tree would cost more, and logic that only needs the bin one cycle later takes a registered copy. The engine, the
+resident contexts, the working set, the candidate muxes and the bin-dependent next-state logic of the sequencer form
+one placement group beside the context banks, so the decision never leaves that group inside the cycle. Only registered
+data (neighbor results, header fields, line-buffer entries) crosses between the group and the rest of the die.
+
+Two bypass bins take one cycle when they are consecutive bins of one element or of two adjacent elements. A run of *k*
+bypass bins therefore takes ceil(*k*/2) cycles, and a context bin after an odd run starts in the next cycle. The
+terminating bin takes one cycle.
+
+
+Context storage
+===============
+
+Resident flops
+--------------
+
+The 42 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
+
+Context banks and the working set
+---------------------------------
+
+The contexts of multi-bin elements live in the four context banks, grouped by syntax element, two contexts per 64-bit
+word, one set of words per CU size class *s* = log2(max(w, h)) - 3. A bank word is usable only in the cycle after its
+address is sampled, and its read data goes straight into flops.
+
+The working set holds the bank words of one size class in flops: 15 slots (bank 0: 3, bank 1: 3, bank 2: 2, bank 3: 7),
+each with a valid bit, under one class tag. Candidates read bank contexts only from the working set.
+
+- When the sequencer fixes a CU's size and its class differs from the tag, the tag takes the new class, every slot is
+  invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Banks 0 and 2 load
+  their words in address order, bank 1 loads w1, w0, w2, and bank 3 loads w0, w2, w5, w1, w3, w6, w4, which is the
+  order in which the syntax can first need them. A CU of the same class as the tag reloads nothing.
+- A candidate that reads a slot not yet valid waits (bubble B1).
+- Every update of a bank context is written into its slot at the end of the bin and written through to the bank, so a
+  slot can be dropped at any time without a write-back.
+- The bank wrapper forwards a write to a read of the same address sampled in the same cycle. A class change from A to B
+  and back to A therefore reads A's words with A's last update, even when that update is still being written.
+- The update of a bin reaches its slot or resident flop in the cycle after the bin. A candidate read in that cycle whose
+  index matches takes the written value directly, and a candidate that matches the bin being decoded takes the engine's
+  updated value (the four-way select).
+
+There is exactly one live copy of each context. An element that repeats (the four PUs of a DT CU coded with
+``mpm_flag`` and ``mpm_idx``, list 1 MVDs after list 0, a binary-split child using its parent's split context) reads
+the copy that the previous bin updated, through the four-way select when it is the bin just decoded and through the
+slot or resident flop otherwise.
+
+Slice initialization
+--------------------
+
+On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
+parallel (64 cycles), into the 42 resident contexts, and invalidates the working set. The window fills and the above
+line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
+not part of any LCU time, but they are part of PERF1.
+
+
+Neighbor storage
+================
+
+The above line has 1,920 entries (7,680 / 4) of 32 bits, interleaved over the eight line-buffer banks by column: entry
+*x* is in bank *x* mod 8 at address *x* / 8, which uses addresses 0 to 239 of each bank. An edge of *W* pixels has *W*/4
+entries and touches each bank at most ceil(*W*/32) times, so a 128-pixel edge is read or written in four cycles and an
+edge of 32 pixels or less in one. The left column holds 32 entries in flops, each with the 21 bits that are not always 0. The entry layout and the
+availability rule are given with the syntax above.
+
+- The line buffer is written in place with each CU's bottom edge as the CU ends, so it serves both the LCU row above
+  and CUs above within the current LCU. The left column is written in place with each CU's right edge.
+- Writes wait in a queue of two CU edges. A CU edge is stored compactly (position, length and at most two distinct
+  entries, because only the intra modes of DT PUs differ along an edge), and it drains at one bank access per bank and
+  cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read.
+- A read of an entry that the current CU has not yet written is served from the CU's own fields, which the sequencer
+  holds.
+- When the walker announces the next node, the neighbor unit reads the entries left of and above its top-left unit and
+  passes them, registered, to the sequencer, which derives the context offsets. The reads overlap the decoding of the
+  CU before.
+- A neighbor that lies outside the picture, in another slice or not yet decoded reads as an all-zero entry.
+
+The neighbor unit and the index derivation sit between the two rows of line-buffer banks and pass registered results
+to the bin-loop group.
+
+
+Where the engine waits
+======================
+
+A bubble is a cycle in which the engine decodes no bin while the slice is running and no residual is outstanding. The
+handoffs cost one cycle each way by design and are listed in the throughput budget, not here. Every other bubble must be
+in the table below, and the testbench asserts that no bin waits anywhere else.
+
+.. Bubble table: rows B1 to B5 follow from the plan and the interface. Condition details and costs are completed from
+   the RTL before RTL freeze.
+
+.. list-table:: Bubbles (to be completed from the RTL)
+   :header-rows: 1
+   :widths: 6 24 44 12 14
+
+   * - ID
+     - Place
+     - Condition
+     - Cost
+     - Counted in
+   * - B1
+     - Working-set load after a size-class change
+     - The CU's class differs from the class in the working set and the CU's first bank-context bin falls less than
+       four cycles after the bin that fixed its size (the first word is sampled in the cycle after that bin, read in
+       the next, and read by a candidate in the third)
+     - up to 2 cycles
+     - LCU time, CU gap
+   * - B2
+     - Neighbor read after a CU that ends immediately before its neighbor is needed
+     - The next node's first context depends on an entry of a CU that ended fewer than three cycles earlier and is no
+       longer the current CU, so its entry has not yet passed the registered neighbor path
+     - up to 2 cycles
+     - LCU time, CU gap
+   * - B3
+     - Header FIFO full
+     - A record is ready and the FIFO has no free entry. The engine holds before the next CU's first bin
+     - 1 cycle per full cycle
+     - LCU time, ``cu_gap_raw`` (not ``cu_gap``)
+   * - B4
+     - Window refill after realignment
+     - A returned bit position lies beyond the buffered bits, so the front end drops words before the window refills
+     - 1 cycle per dropped word, plus 2 to refill
+     - LCU time
+   * - B5
+     - Bitstream starvation
+     - The window holds fewer bits than the next cycle may take and the source holds ``bs_valid`` low
+     - 1 cycle per cycle without data
+     - LCU time (the source must sustain the stream)
+
+A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
+depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,
+``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), so back-to-back CUs have a gap of
+one cycle unless B1 to B3 apply, and the gap stays within 3 cycles as required.
+
+
+Throughput
+==========
+
+Definitions
+-----------
+
+The core counts these figures for each slice and returns them with the slice status (PERF0 and PERF1 in the Interface
+specification). The testbench reads them and prints ``FIGURE lcu_cycles_max``, ``FIGURE cu_gap_max`` and
+``FIGURE cu_gap_raw_max`` for the workload.
+
+- Residual cycles of a handoff run from the cycle of the transfer on ``coef_tx`` to the cycle of the matching transfer
+  on ``coef_rx``, both included.
+- LCU time counts the cycles from the LCU's first bin to the next LCU's first bin, or for the slice's last LCU to its
+  terminating bin, less residual cycles. Cycles in which the header FIFO is full are counted. ``lcu_cycles_max`` is
+  the maximum over the slice, saturating at 65,535. The limit is 3,400 cycles.
+- The CU gap of a CU without residual counts the cycles from its last bin to the next CU's first bin, less cycles in
+  which a partition, LCU-level or terminating bin was decoded, less cycles in which the header FIFO was full. Back to
+  back is 1. ``cu_gap_max`` is the maximum over the slice, saturating at 255. The limit is 3.
+- ``cu_gap_raw`` is the same gap with the FIFO-full cycles counted. It is reported beside ``cu_gap_max`` and has no
+  limit, because a consumer that averages 8 cycles an entry must stall a decoder that writes an entry every 6 to 7
+  cycles (the dense skip LCU), at any FIFO depth.
+- PERF1 counts the cycles from the cycle after the core captures the command to the cycle of the slice end, less
+  residual cycles.
+
+At 850 MHz an 8K60 stream leaves 6,944 cycles per LCU (122,400 LCUs per second), of which the block may spend 3,400
+outside residual decoding. The budget must hold against a header consumer that averages one entry per 8 cycles, at every
+``HDR_FIFO_DEPTH`` from 8 to 14.
+
+Handoff timing
+--------------
+
+A residual handoff costs at most one cycle each way outside residual decoding, and the budget allows both. With a
+coefficient decoder that is ready, only the import cycle counts.
+
+- The CU's last header bin (``cu_qp_delta`` included) is decoded in cycle *t*. At the end of that cycle the
+  ``coef_tx`` register takes the engine's next R and V and the position after the bin, and ``coef_tx_valid`` is high
+  from cycle *t+1*. The register is placed beside the bin-loop group, and its outputs reach the east pins within the
+  port budget (701 ps). Cycles in which ``coef_tx_valid`` waits for ``coef_tx_ready`` count outside residual
+  decoding.
+- The matching ``coef_rx`` transfer is in cycle *u*. In cycle *u+1* the port register's R and V load into the engine
+  and the front end moves the window to the returned position. The next bin is decoded in cycle *u+2*.
+- A move within the buffered bits (the 128-bit window and the four-word skid buffer, 384 bits) is a pointer move done
+  in cycle *u+1*. A position beyond them costs bubble B4.
+
+Budget per LCU
+--------------
+
+The budget counts cycles element by element from the syntax. Context bins take one cycle each, a run of *k* bypass bins
+takes ceil(*k*/2), a handoff takes 2, and back-to-back CUs add nothing. The "budget" columns assume the value
+statistics stated in each table. They are design assumptions, and the workload measures the real figure.
+
+The LCU start covers the SAO and ALF controls and the terminating bin: 3 SAO flags, up to 18 bypass bins (9 cycles) for
+each component with SAO, 3 ALF flags and 1 terminating bin, at most 34 cycles, plus 6 cycles for the LCU change. We
+budget 40. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 85 split flags (1 + 4 + 16 +
+64), because an 8x8 node has no split bin.
+
+.. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual, QP delta enabled
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Element
+     - Bins
+     - Cycles
+     - Budget per CU
+   * - ``mpm_flag``
+     - 1 context
+     - 1
+     - 1
+   * - ``mpm_idx`` or ``rem_mode``
+     - 1 context, or 5 bypass
+     - 1 or 3
+     - 2 (half MPM)
+   * - ``intra_chroma_pred_mode``
+     - TU max 4, context
+     - 1 to 4
+     - 2
+   * - ``cbf_u``, ``cbf_v``, ``cbf_y``
+     - 3 context
+     - 3
+     - 3
+   * - ``cu_qp_delta_abs``
+     - TU max 26, context
+     - 1 to 26
+     - 1.2
+   * - ``cu_qp_delta`` sign
+     - 1 bypass when the value is not 0
+     - 0 or 1
+     - 0.2
+   * - Handoff
+     - 1 cycle out, 1 in
+     - 2
+     - 2
+   * - CU total
+     -
+     -
+     - 11.4
+
+The dense intra LCU takes 40 + 85 + 256 x 11.4 = about 3,040 cycles, with no B1 (the class does not change) and no B2
+(the handoffs leave time for the neighbor path). Its 257 header entries take the consumer 2,056 cycles, less than the
+decoder, so the FIFO does not fill. The LCU stays within 3,400 cycles while its CUs average at most 10.8 cycles of bins
+(3,400 - 125 = 3,275 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 10% of
+margin.
+
+.. list-table:: Dense skip LCU: B slice, 256 skip CUs of 8x8, UMVE enabled (no affine flag at 8x8), a quarter UMVE
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Element
+     - Bins
+     - Cycles
+     - Budget per CU
+   * - ``skip_flag``
+     - 1 context
+     - 1
+     - 1
+   * - ``umve_flag``
+     - 1 context
+     - 1
+     - 1
+   * - ``cu_skip_idx`` (non-UMVE CUs)
+     - TU max 11, bins 0 to 4 context, 5 to 10 bypass
+     - 1 to 8
+     - 2
+   * - ``umve_base_idx``, ``umve_step_idx``, ``umve_dir_idx`` (UMVE CUs)
+     - 1 context, TU max 4 context, 2 bypass
+     - 3 to 6
+     - 4
+   * - Merge syntax, weighted
+     -
+     -
+     - 2.5
+   * - Listed bubbles (B2, the class does not change)
+     -
+     - 0 to 2
+     - 1
+   * - CU total
+     -
+     -
+     - 5.5
+
+The decoder needs 40 + 85 + 256 x 5.5 = about 1,530 cycles, but the LCU's 257 entries take the consumer 2,056 cycles.
+In steady state the FIFO is full for the difference (bubble B3) and the LCU takes about 2,060 cycles at any depth from
+8 to 14. ``cu_gap_max`` excludes those cycles, and ``cu_gap_raw_max`` shows them.
+
+.. list-table:: Mixed inter LCU: B slice, every tool enabled, 160 CUs from 8x8 to 64x64, 100 with a residual
+   :header-rows: 1
+   :widths: 22 48 12 18
+
+   * - CU kind (count)
+     - Elements and budget assumptions
+     - Per CU
+     - Per LCU
+   * - Skip (50)
+     - ``skip_flag``, ``umve_flag``. A fifth are UMVE (4 cycles), the others have ``affine_flag`` on half (0.5) and
+       a merge index (2)
+     - 4.8
+     - 240
+   * - Direct (10, all with residual)
+     - ``skip_flag``, ``direct_flag``, merge syntax 2.8, ``ctp_zero_flag``, three cbf flags, QP delta 1.4
+     - 10.2
+     - 102
+   * - AMVP inter (80, 70 with residual)
+     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``affine_flag`` 0.5, ``inter_dir`` 1.5, ``amvr_idx`` 1.5,
+       1.3 lists each with ``ref_idx`` 1 and MVDs of 5.85 cycles per control point (1.2 control points), ``ctp_zero_flag``,
+       cbf flags and QP delta on 7 of 8
+     - 21.8
+     - 1,742
+   * - Intra (20, all with residual)
+     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` 0.5, 1.75 PUs of 3 cycles, chroma 2, cbf
+       flags 3, QP delta 1.4
+     - 15.2
+     - 303
+   * - Partition bins
+     - About 1.9 per CU over a tree of 8x8 to 64x64 leaves
+     -
+     - 300
+   * - Handoffs
+     - 100, 2 cycles each
+     -
+     - 200
+   * - Realignment beyond the buffer
+     - Bubble B4 on the few residuals longer than the buffered bits
+     -
+     - 100
+   * - Listed bubbles
+     - B1 on skip and direct CUs after a class change, B2
+     -
+     - 60
+   * - LCU start
+     -
+     -
+     - 40
+   * - Total
+     -
+     -
+     - about 3,090
+
+An MVD component costs ``abs_gt0`` (1), then with probability 0.7 ``abs_gt1`` (1) and a bypass run, which is 2.5
+cycles when ``abs_gt1`` is 1 (half the time) and 1 cycle (the sign) otherwise, so 2.9 cycles on average. The mixed LCU
+writes about 265 entries (1 LCU header, 160 CU headers, 104 MVD records), 2,120 cycles of consumer time, so it is bound
+by the decoder. It keeps the least margin of the three (about 9%) and is the most sensitive to the statistics. Each
+further bypass pair per MVD component adds about 2.2 cycles per AMVP CU, or about 175 cycles per LCU.
+
+General formula
+---------------
+
+For any LCU,
+
+   T = C\ :sub:`start` + N\ :sub:`part` + sum over its CUs of (c\ :sub:`i` + 2 h\ :sub:`i` + b\ :sub:`i`) + D + F
+
+where c\ :sub:`i` is the CU's context bins plus its bypass cycles, h\ :sub:`i` is 1 for a CU with a residual, b\ :sub:`i`
+the listed bubbles B1 and B2 before its bins, D the realignment cycles (B4) and F the FIFO-full cycles (B3). Against a
+consumer at 8 cycles an entry, F is in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
+
+For *N* CUs of the dense intra kind this gives T(*N*) = 125 + 11.4 *N*, and for the dense skip kind
+T(*N*) = max(125 + 5.5 *N*, 8 (*N* + 1)). The syntax of this specification has no CU smaller than 8x8, so an LCU holds at
+most 256 CUs. An LCU of more than 256 coded CUs would need a smaller CU than this syntax allows. If it were allowed, the
+formula puts the dense intra kind over 3,400 cycles above 287 CUs. Such LCUs are outside the sustained workload.
+
+
+Slice end and errors
+====================
+
+The front end never reads past ``bs_last``. Bits past the slice's last word read as 0 and raise the overrun error.
+
+The slice ends in one of these ways, and each ends with a slice end record and the status returned to AHB:
+
+- The terminating bin after the slice's last LCU is 1 and the word that holds the last bit read came with
+  ``bs_last``. The slice ends without error, and nothing is dropped.
+- An error (codes in the Interface specification): overrun, a bad returned position or tag, a missing end (the
+  terminating bin is 0 after the last LCU, or 1 before it), or trailing data after the terminating bin.
+
+An error ends the slice at the first bin that meets it, with no further bin decoded. The front end then drops stream
+words up to and including the one with ``bs_last``, the sequencer writes the slice end record with the code, and the
+core returns the status. The block is then ready for the next command. The records of an error slice before its slice
+end record are not specified, and the handoffs it makes before the error are the ones of a correct decoder up to that
+bin.
+
+A returned position behind the sent one is also the bad-position error. The block does not check a returned R or V. A
+corrupt state decodes wrongly, and the slice then ends with whatever error the stream meets, or without one. The block
+stays responsive as long as the source delivers the slice's ``bs_last`` word.
+
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - Clock
+     - Frequency
+     - Reset
+     - Domain
+   * - ``clk``
+     - 850 MHz (1,176 ps)
+     - ``rst_n`` through ``reset_synchronizer``
+     - Every unit except the AHB half of the register slave
+   * - ``hclk``
+     - 400 MHz (2,500 ps)
+     - ``hresetn``, used directly
+     - AHB register slave, ``irq``, the AHB halves of the crossings
+
+``rst_n`` is asynchronous at its pin. A two-flop ``reset_synchronizer`` turns it into ``reset``, a synchronous
+active-high reset of the whole core domain. ``rst_n`` must stay low for at least three ``clk`` cycles with the clock
+running. It is the reset of the whole core clock domain, and the bitstream source, the coefficient decoder and the header
+consumer belong to that domain, so that no handoff, stream word or record of an old slice survives a reset on one side
+only.
+
+``hresetn`` is deasserted synchronously to ``hclk`` (the AHB convention). It is timed like the other AHB inputs and used
+directly as the slave's synchronous reset, so the slave takes a transfer in the first cycle after reset. Only the copy
+that goes to the core passes a synchronizer. There are no asynchronous resets in the block, and synchronizers have no
+reset.
+
+Crossings
+---------
+
+- Slice command, ``hclk`` to ``clk``: four-phase request and acknowledge. CFG0 to CFG2 are held stable from request to
+  acknowledge and captured in the core on the synchronized request. The holding registers have no reset, so an AHB
+  reset cannot change parameters that the core is capturing.
+- Slice status, ``clk`` to ``hclk``: four-phase request and acknowledge with the snapshot (error code, PERF0, PERF1)
+  held by the core from request to acknowledge. The AHB side writes all of it into STATUS, PERF0, PERF1 and IRQ_STATUS
+  in one ``hclk`` cycle.
+- Core busy, ``clk`` to ``hclk``: one synchronized level, used after an AHB reset to know that a slice is in flight.
+- Reset state, each way: each domain's "was reset" flag is set by its reset and cleared only when the other domain's
+  synchronized copy of it comes back. A reset of either side, however short, is therefore seen by the other side.
+
+A request pending while the other side is in reset is dropped, and the side that remains marks it aborted where it can.
+A START while the core is in reset is refused. A reset of either side at any phase of either handshake never deadlocks,
+repeats or corrupts a command. Every crossing path is constrained with ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period (1,176 ps) and ``set_false_path -hold``, never with clock groups.
+
+Reset of one domain
+-------------------
+
+The outcomes that software and the neighbors see are given in the Interface specification (Resets). In short:
+
+- A core reset alone abandons the slice in flight and every record, handoff and stream word in the block. The ports
+  towards the neighbors are inactive while it lasts (``bs_ready``, ``hdr_valid``, ``coef_tx_valid`` and
+  ``coef_rx_ready`` low). The AHB side keeps its registers, completes every access normally, marks a pending command or
+  a slice in flight as aborted, and refuses a START until the core is out of reset. The slice count in slice end records
+  restarts at 0.
+- An AHB reset alone returns the registers to their reset values, except CFG0 to CFG2, which have no reset. A slice in
+  flight completes on its captured parameters, and its status reaches the registers if the AHB side is out of reset by
+  then. A command whose request is pending runs once or not at all, never twice and never on changed parameters.
+
+
+Scan and clock gating
+=====================
+
+The design has full scan with synchronous reset and eight chains. Chains 0 to 6 share the ``clk`` flops in about equal
+lengths, and chain 7 holds the ``hclk`` flops, which are fewer, so chain 7 is the shortest. No chain mixes
+clocks, and no chain ends on a synchronizer's first stage. Flops are swapped to ``SDFH`` scan flops after the floorplan
+and stitched by location after a first global placement. ``scan_out`` is tied to 0 in the RTL and connected by the
+stitching. In scan mode ``reset_synchronizer`` passes ``rst_n`` straight through, so the tester controls the core reset.
+
+- ``func``: both clocks at speed, ``scan_mode`` and ``scan_en`` held at 0 by case analysis.
+- ``shift``: ``clk`` and ``hclk`` at 100 MHz, ``scan_mode`` held at 1, ``scan_en`` a timed input with its own buffer
+  tree to every scan flop and clock gate.
+
+Clock gating covers the header FIFO entries, the left-column entries, the working set, the AHB registers and every
+internal pipeline stage with an enable. Every gate is a ``clock_gate`` instance (an ``ICG`` cell with its SE pin on
+``scan_en``), and every gate's enable includes its domain's reset, so gated registers take their synchronous reset.
+Port registers are never gated. They use enables on the D side, so that they stay within the port-skew window of 30 ps
+around the mean clock arrival.
+
+
+Floorplan
+=========
+
+Size
+----
+
+The core holds the standard cells and the twelve macros at 56% utilization. The die is a 1.4:1 rectangle (within the rounding to rows
+and sites), wider than tall, with a margin of 1.08 um (four rows) all round the core for the pins and the edge of the power grid. The
+floorplan script computes the die from the synthesized netlist, with every flop counted as its scan version, and rounds
+the core to whole rows and sites. The table gives the estimate that the first synthesis replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Size
+     - Area (um2)
+   * - Standard cells, scan flops and about 4,500 hold buffers at macro inputs (estimate, about 50,000 cells)
+     -
+     - 7,000
+   * - Four ``fakeregfile_64x64``
+     - 8.36 x 28.00 um
+     - 936
+   * - Eight ``fakeram7_256x32``
+     - 8.36 x 42.00 um
+     - 2,809
+   * - Cells and macros
+     -
+     - 10,745
+   * - Core at 56%: 433 rows of 0.27 um by 3,040 sites of 0.054 um
+     - 164.16 x 116.91 um
+     - 19,192
+   * - Die
+     - 166.32 x 119.07 um
+     -
+
+The hold-buffer count comes from the macros' 904 data and control inputs (42 on each line-buffer bank, 142 on each
+context bank) at about five buffers each, because the macros need about 50 ps of hold.
+
+Placement
+---------
+
+The floorplan follows the data flow from west to east in five columns. The macros and the two line-buffer pin channels
+take a fixed width (82.6 um at the estimate), and the rest of the core width is shared out by the logic that each
+column holds.
+
+.. code-block:: text
+
+                                           north
+        +------------+-----------------+---------+-----------------------------+----------+
+        | front end  |                 |         | LB0 | ch | LB1 LB2 | ch | LB3 | header   |
+        | bs_* pins  |    bin-loop     | modeler |                             | FIFO     |
+        |            |  CB0 ->   <- CB1|         |  neighbor unit, left column,| hdr_*    |
+   west |            |  CB2 ->   <- CB3|  index  |  write queue                | pins     | east
+        | AHB slave  |     group       | deriva- |                             | coef_rx  |
+        | AHB pins   |                 |  tion   | LB4 | ch | LB5 LB6 | ch | LB7 | coef_*   |
+        +------------+-----------------+---------+-----------------------------+----------+
+                  south: clk, rst_n, scan_* near the center
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Column
+     - Width
+     - Content
+   * - Front end and AHB
+     - 25% of the free width (about 20 um)
+     - Front end at the ``bs_*`` pins in the upper half, AHB slave at the AHB pins in the lower half
+   * - Context banks and bin loop
+     - two banks and 25% (about 20 um between the banks)
+     - The four context banks in two facing pairs stacked at mid-height, the west bank of each pair mirrored
+       (``MY``) so that both pin edges face the bin-loop group between them
+   * - Modeler
+     - 20% (about 16 um)
+     - Index derivation, candidate preparation outside the loop, walker
+   * - Line buffer
+     - 65.8 um
+     - A north row and a south row of four banks flush with the core edge. In each row two facing pairs share one
+       16.2 um pin channel each, and the backs of the pairs abut. The band between the rows (about 33 um) holds the
+       neighbor unit, the left column and the write queue
+   * - East
+     - 30% (about 24 um)
+     - Header FIFO, record assembly and the ``coef_rx`` port register. The ``coef_tx`` register is loaded from the
+       engine and stands beside the bin-loop group
+
+Line-buffer read data goes into flops placed in the pin channel beside the pins, and the registered results travel at
+most about 45 um to the band. A pin channel is 14 um of rows plus a 1.08 um halo on each side, so that its rows get
+well taps and each macro input has room for its hold buffers.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 14 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - West, upper half
+     - ``bs_*``
+     - 67
+     - M4, spread over the upper half of the west edge
+   * - West, lower half
+     - AHB ports and ``hclk``
+     - 89
+     - M4, ``hclk`` on M6 at a quarter of the die height
+   * - East, upper half
+     - ``hdr_*``
+     - 130
+     - M4, spread over the upper half of the east edge
+   * - East, lower half
+     - ``coef_tx_*``, ``coef_rx_*``
+     - 196
+     - M4, spread over the lower half of the east edge (about 0.3 um apart)
+   * - South, center
+     - ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20
+     - M5 within 24 um around the center, ``clk`` on M7 at the center
+
+Macro placement, pin placement, the power grid and the clock trunk are scripts that find objects by query and derive
+positions from the macro sizes and the die.
+
+
+Clock and power structure
+=========================
+
+Power
+-----
+
+Standard-cell rails are on M1 and M2. The straps are on M9: VDD and VSS straps 1.6 um wide, each net at a pitch of
+6.48 um, which is less than a bank's width less one strap, so both supplies cross every bank wherever it stands. Every
+crossing of a strap and a rail gets one stacked via from M9 to M2, and the banks' M4 supply pins get stacked vias from
+M9. M8 carries only these via stacks. A horizontal M8 strap would lie over rails that then could take no stacked via
+along their length, so we use none. The block's supply pins are its M9 straps. Signals use M2 to M7.
+
+The grid is fed where the SoC's bumps land on it. Each rail's bumps are on a 50 um grid, and the supply enters at the
+straps under each 16 um pad, not along whole straps. A 16 um pad always covers at least two straps of its net. The die
+holds at least three columns and two rows of bump points per rail at any alignment, and the IR analysis uses that worst
+alignment.
+
+The IR limit is 2.5% of the supply on each rail (about 16 mV at 0.63 V). The whole 2.5% belongs to the block, because
+M9 is the chip's top metal and the bumps land on it, so no other level adds its own drop. We split it as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the path
+     - Share of the 2.5%
+   * - Bump point along the M9 straps to the farthest rail crossing
+     - 1.0%
+   * - Stacked vias and M2 and M1 rails to the cell pins
+     - 1.5%
+
+The analysis uses the signoff workload's activity, with 2 mW per context bank and 1.5 mW per line-buffer bank (20 mW
+for the twelve macros). All IR and power figures are estimates.
+
+Clock
+-----
+
+The ``clk`` trunk runs from the south pin to the core center on M7 and branches as an H-tree on M6 and M7 to sixteen tap
+buffers, at the centers of a 4 x 4 array of regions of 41 x 29 um. The trunk uses double width and double spacing. A tap
+that lands on a macro moves to the nearest free site. The tree builder makes only the leaf trees below the taps, with
+every gated leaf net listed, and the macros' clock pins join the register tree after it is built.
+
+``hclk`` has a short trunk on M6 and M7 from its west pin to one tap in the AHB region. Both trunks, from root to last
+trunk buffer, are on M6 and M7 only, and a script on the routed database shows it.
+
+
+Long-life grade and constraints
+===============================
+
+A script reads the installed kit and writes the grade's part of the SDC. Constraints are in ``constraints/``, one file
+per mode and the generated grade file, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Setup corner
+     - SS, 0.63 V, 100 C, aged, with OCV
+   * - Hold corners
+     - SS and FF
+   * - Late cell derate at SS
+     - 1.05 x 1.08 = 1.134 (OCV and ageing)
+   * - OCV on cells and nets, every corner
+     - 5% early and late
+   * - Macros with a typical view only
+     - 10% each way, and 8% ageing on top at SS (late 1.188)
+   * - Maximum transition
+     - 120 ps on data nets, 70 ps on clock nets
+   * - Maximum fanout
+     - 24
+   * - Setup uncertainty
+     - 35 ps on ``clk``, 75 ps on ``hclk``
+   * - Hold uncertainty
+     - 10 ps
+   * - Vt mix
+     - SLVT at most 35% of instances, LVT unrestricted. Flops and clock buffers are LVT
+
+Bin-loop budget
+---------------
+
+The loop runs from the R, V and current-context flops through the decision to the same flops, inside the placement group.
+Gate delays are for LVT cells at SS with the grade's derates, about 34 ps a level with local wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Part
+     - ps
+     - Left (ps)
+   * - Clock period
+     -
+     - 1,176
+   * - Setup uncertainty
+     - 35
+     - 1,141
+   * - Clock to output of the ``SDFH`` flop, derated
+     - 80
+     - 1,061
+   * - Setup of the capturing flop
+     - 25
+     - 1,036
+   * - Clock skew inside the group under OCV
+     - 10
+     - 1,026
+   * - p = (p_fast + p_slow) >> 1 (15-bit add)
+     - 240
+     - 786
+   * - q >> 9 and rLPS from ``R[7:5]`` (product, shift, +4)
+     - 280
+     - 506
+   * - LPS test V - R + rLPS >= 0 (carry-save, 10-bit carry) and the bin
+     - 200
+     - 306
+   * - Decision copies to at most 24 loads each
+     - 70
+     - 236
+   * - Select of R, V and the next context (both outcomes ready)
+     - 70
+     - 166
+   * - Wire within the group
+     - 80
+     - 86
+   * - Margin
+     - 86
+     -
+
+The renormalization of both outcomes (leading-zero count of rLPS, shift of R and V, window bits) and the context updates
+run beside the decision and meet it at the select. The margin is thin for the upsizing that the 120 ps transition limit
+forces at 56% utilization. If placed timing shows the loop over budget, each context value is stored with its most
+probable symbol and ``q >> 9`` already formed when it is written or selected, which takes the 240 ps add out of the
+loop. Placed timing at SS after the first placement replaces these figures, and the run record keeps the worst bin-loop
+path.
+
+Memory paths
+------------
+
+The macros' Liberty is typical only. Their read clock to output is 218 ps, or 259 ps with the 10% and 8% derates, and
+the kit's own cells slow by 1.30 to 1.39 from TT to SS. Every SRAM read path therefore keeps at least 75 ps of slack
+beyond the derated figure, and SRAM outputs go straight into flops. Every figure that rests on these models (SRAM read
+and write paths, the macros' hold, their power) is an estimate.
