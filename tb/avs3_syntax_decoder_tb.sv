@@ -1,0 +1,1169 @@
+module avs3_syntax_decoder_tb;
+  import avs3_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime HCLK_PERIOD = 2.5;
+  localparam realtime HCLK_PHASE = 0.37;
+  localparam int RESET_GRACE = 4;           // clk edges the core may take to enter reset
+  localparam longint STALL_LIMIT = 20000;   // clk cycles without a transfer while a slice runs
+  localparam int LCU_CYCLES_LIMIT = 3400;
+  localparam int CU_GAP_LIMIT = 3;
+  localparam realtime DRIVE_SKEW = 0.1;     // as in the AHB master
+
+  // CLOCKS AND RESETS
+  logic    clk;
+  logic    hclk;
+  logic    rst_n;
+  logic    hresetn;
+  realtime clk_period;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.176;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // hclk keeps a fixed offset from clk, and its period is not a multiple of the clk period.
+  initial begin
+    hclk = 1'b0;
+    #(HCLK_PHASE);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // DESIGN
+  logic         bs_valid;
+  logic [63:0]  bs_data;
+  logic         bs_last;
+  logic         bs_ready;
+  logic         hdr_valid;
+  logic [127:0] hdr_data;
+  logic         hdr_ready;
+  logic         coef_tx_valid;
+  logic [95:0]  coef_tx_data;
+  logic         coef_tx_ready;
+  logic         coef_rx_valid;
+  logic [95:0]  coef_rx_data;
+  logic         coef_rx_ready;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         irq;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  avs3_syntax_decoder dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bs_valid      (bs_valid),
+    .bs_data       (bs_data),
+    .bs_last       (bs_last),
+    .bs_ready      (bs_ready),
+    .hdr_valid     (hdr_valid),
+    .hdr_data      (hdr_data),
+    .hdr_ready     (hdr_ready),
+    .coef_tx_valid (coef_tx_valid),
+    .coef_tx_data  (coef_tx_data),
+    .coef_tx_ready (coef_tx_ready),
+    .coef_rx_valid (coef_rx_valid),
+    .coef_rx_data  (coef_rx_data),
+    .coef_rx_ready (coef_rx_ready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .irq           (irq),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // NEIGHBORS
+  // The bench agents share rst_n with the design, as the whole core clock domain does.
+  bit armed;
+
+  bitstream_source u_source (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .armed    (armed),
+    .bs_valid (bs_valid),
+    .bs_data  (bs_data),
+    .bs_last  (bs_last),
+    .bs_ready (bs_ready)
+  );
+
+  header_consumer u_consumer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .armed     (armed),
+    .hdr_valid (hdr_valid),
+    .hdr_data  (hdr_data),
+    .hdr_ready (hdr_ready)
+  );
+
+  coefficient_decoder_model u_coef (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .armed         (armed),
+    .coef_tx_valid (coef_tx_valid),
+    .coef_tx_data  (coef_tx_data),
+    .coef_tx_ready (coef_tx_ready),
+    .coef_rx_valid (coef_rx_valid),
+    .coef_rx_data  (coef_rx_data),
+    .coef_rx_ready (coef_rx_ready)
+  );
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // BENCH STATE
+  string       test_name;
+  longint      clk_cycles;
+  longint      cycle_limit;
+  int          ahb_slices;          // slices finished since the AHB reset
+  logic [2:0]  irq_enable;          // last value written to IRQ_ENABLE
+  int          next_slice;
+  bit          traffic_expected;
+  longint      idle_cycles;
+  int          core_reset_edges;
+  bit          ahb_reset_sampled;
+  longint      slice_start_cycle;
+  longint      slice_start_residual;
+  logic [31:0] last_perf0;
+  logic [31:0] last_perf1;
+
+  initial begin
+    armed = 0;
+    clk_cycles = 0;
+    cycle_limit = 1_000_000;
+    ahb_slices = 0;
+    irq_enable = '0;
+    next_slice = 0;
+    traffic_expected = 0;
+    idle_cycles = 0;
+    core_reset_edges = 0;
+    ahb_reset_sampled = 0;
+    slice_start_cycle = 0;
+    slice_start_residual = 0;
+    last_perf0 = '0;
+    last_perf1 = '0;
+  end
+
+  // MONITORS
+  always @(posedge clk) begin
+    clk_cycles <= clk_cycles + 1;
+    if (clk_cycles > cycle_limit)
+      bench_fail($sformatf("watchdog: %0d clk cycles", clk_cycles));
+  end
+
+  // No port takes a transfer while the core is in reset. A reset that spans
+  // a clk edge must also hold the ports idle at the first edge after rst_n
+  // rises, when the core is still coming out of reset.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edges >= RESET_GRACE && (bs_ready || hdr_valid || coef_tx_valid || coef_rx_ready))
+        bench_fail($sformatf("core in reset with bs_ready %b hdr_valid %b coef_tx_valid %b coef_rx_ready %b",
+                             bs_ready, hdr_valid, coef_tx_valid, coef_rx_ready));
+      core_reset_edges <= core_reset_edges + 1;
+    end else begin
+      if (core_reset_edges > 0 && (bs_ready || hdr_valid || coef_tx_valid || coef_rx_ready))
+        bench_fail($sformatf("rst_n low for %0d edges, then bs_ready %b hdr_valid %b coef_tx_valid %b coef_rx_ready %b at the next edge",
+                             core_reset_edges, bs_ready, hdr_valid, coef_tx_valid, coef_rx_ready));
+      core_reset_edges <= 0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (ahb_reset_sampled && (!hreadyout || hresp || irq))
+      bench_fail($sformatf("AHB slave in reset with hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
+    ahb_reset_sampled <= !hresetn;
+  end
+
+  always @(posedge clk) begin
+    if (!armed || !rst_n || !traffic_expected
+        || (bs_valid && bs_ready) || (hdr_valid && hdr_ready)
+        || (coef_tx_valid && coef_tx_ready) || (coef_rx_valid && coef_rx_ready))
+      idle_cycles <= 0;
+    else
+      idle_cycles <= idle_cycles + 1;
+    if (idle_cycles > STALL_LIMIT)
+      bench_fail($sformatf("no transfer on any core port for %0d cycles during slice %0d", STALL_LIMIT,
+                           u_consumer.slice_index));
+  end
+
+  // REGISTER ACCESS
+  task automatic ahb_wait();
+    while (!u_ahb.idle())
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_batch(input ahb_request_t requests[$], output ahb_response_t responses[$]);
+    u_ahb.post(requests);
+    ahb_wait();
+    responses = u_ahb.batch_responses;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    u_ahb.post_single(1'b1, address, data, '0, "");
+    ahb_wait();
+    if (address == REG_IRQ_ENABLE)
+      irq_enable = data[2:0];
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    u_ahb.post_single(1'b0, address, '0, '0, "");
+    ahb_wait();
+    data = u_ahb.batch_responses[0].rdata;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    u_ahb.post_single(1'b0, address, expected, mask, what);
+    ahb_wait();
+  endtask
+
+  function automatic string status_text(input logic [31:0] status);
+    return $sformatf("busy %b done %b error %b aborted %b refused %b code %0d finished %0d",
+                     status[0], status[1], status[2], status[3], status[4], status[11:8], status[31:16]);
+  endfunction
+
+  task automatic irq_expect(input string what);
+    logic [31:0] pending;
+    reg_read(REG_IRQ_STATUS, pending);
+    repeat (3) @(posedge hclk);
+    if (irq !== |(pending[2:0] & irq_enable))
+      bench_fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", what, irq, pending[2:0],
+                           irq_enable));
+  endtask
+
+  task automatic irq_clear();
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after clearing");
+  endtask
+
+  // RESETS
+  // rst_n is asynchronous: it is asserted and released at any phase of clk.
+  task automatic core_reset_assert(input int restart_slice);
+    u_source.restart_word = slice_stream_base[restart_slice];
+    rst_n = 1'b0;
+    u_consumer.abandon_slice();
+    traffic_expected = 0;
+  endtask
+
+  task automatic core_reset_pulse(input int restart_slice, input realtime width);
+    core_reset_assert(restart_slice);
+    #(width);
+    rst_n = 1'b1;
+  endtask
+
+  // Call just after a rising edge of hclk. hresetn is low for this many edges.
+  // Transfers given here start in the first cycle in which the slave is out
+  // of reset; the batch is posted between edges to keep clear of the server.
+  task automatic ahb_reset_pulse(input int edges, input ahb_request_t requests[$], output ahb_response_t responses[$]);
+    hresetn <= #(DRIVE_SKEW) 1'b0;
+    repeat (edges - 1) @(posedge hclk);
+    #(HCLK_PERIOD / 2.0);
+    if (requests.size() > 0)
+      u_ahb.post(requests);
+    @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b1;
+    ahb_slices = 0;
+    irq_enable = '0;
+    ahb_wait();
+    responses = u_ahb.batch_responses;
+  endtask
+
+  task automatic power_up(input int unsigned seed);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (20) @(posedge clk);
+    u_source.seed(seed);
+    u_consumer.seed(seed);
+    u_coef.seed(seed);
+    armed = 1;
+    @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b1;
+    #(clk_period * 1.3);
+    rst_n = 1'b1;
+    repeat (40) @(posedge hclk);
+
+    // reset values
+    reg_expect(REG_ID, '1, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, '1, '0, "STATUS after reset");
+    reg_expect(REG_IRQ_STATUS, 32'h7, '0, "IRQ_STATUS after reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h7, '0, "IRQ_ENABLE after reset");
+    reg_expect(REG_CTRL, '1, '0, "CTRL");
+    if (irq !== 1'b0)
+      bench_fail("irq set after reset");
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+  endtask
+
+  // SLICES
+  function automatic int following_slice(input int index);
+    return (index + 1) % slice_total;
+  endfunction
+
+  task automatic write_configuration(input int index);
+    reg_write(REG_CFG0, slice_cfg0[index]);
+    reg_write(REG_CFG1, slice_cfg1[index]);
+    reg_write(REG_CFG2, slice_cfg2[index]);
+  endtask
+
+  task automatic issue_command(input int index, input bit configure = 1'b1);
+    u_consumer.begin_slice(index);
+    u_coef.begin_slice(index);
+    if (configure)
+      write_configuration(index);
+    reg_write(REG_CTRL, 32'h1);
+    slice_start_cycle = clk_cycles;
+    slice_start_residual = u_coef.residual_cycles;
+    traffic_expected = 1;
+  endtask
+
+  task automatic expect_busy(input int index);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      bench_fail($sformatf("STATUS not busy after START of slice %0d (%s)", index, status_text(status)));
+  endtask
+
+  task automatic wait_slice_end(input int ends_before);
+    while (u_consumer.ends_seen == ends_before)
+      @(posedge clk);
+    traffic_expected = 0;
+  endtask
+
+  // Waits for STATUS to count the slice, checks status, interrupt and counters.
+  // command_irq is the expected IRQ_STATUS bit 2, or -1 where either is allowed.
+  task automatic collect_status(input int index, input int command_irq);
+    logic [31:0] status;
+    logic [31:0] pending;
+    longint      window;
+    longint      residual;
+    int          polls;
+    int          expected_count;
+
+    window = u_consumer.last_end_cycle - slice_start_cycle;
+    residual = u_coef.residual_cycles - slice_start_residual;
+    u_coef.end_slice();
+    expected_count = (ahb_slices + 1) % 65536;
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (int'(status[31:16]) == expected_count && !status[0])
+        break;
+      polls++;
+      if (polls > 200)
+        bench_fail($sformatf("STATUS does not show the end of slice %0d: %s, expected %0d finished",
+                             index, status_text(status), expected_count));
+    end
+    ahb_slices = expected_count;
+    if (!status[1])
+      bench_fail($sformatf("done clear after slice %0d: %s", index, status_text(status)));
+    if (int'(status[11:8]) != slice_error[index])
+      bench_fail($sformatf("STATUS error code %0d after slice %0d, expected %0d", status[11:8], index,
+                           slice_error[index]));
+    if (slice_error[index] != 0 && !status[2])
+      bench_fail($sformatf("error bit clear after error slice %0d: %s", index, status_text(status)));
+
+    polls = 0;
+    forever begin
+      reg_read(REG_IRQ_STATUS, pending);
+      if (slice_error[index] != 0 ? pending[1] : pending[0])
+        break;
+      polls++;
+      if (polls > 8)
+        bench_fail($sformatf("IRQ_STATUS 0x%0h after slice %0d", pending[2:0], index));
+    end
+    if (slice_error[index] == 0 && pending[1])
+      bench_fail($sformatf("slice error interrupt after good slice %0d", index));
+    if (command_irq >= 0 && pending[2] != command_irq[0])
+      bench_fail($sformatf("command interrupt is %b after slice %0d, expected %0d", pending[2], index, command_irq));
+    irq_expect($sformatf("after slice %0d", index));
+    irq_clear();
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_fail("irq still set after IRQ_STATUS was cleared");
+
+    reg_read(REG_PERF0, last_perf0);
+    reg_read(REG_PERF1, last_perf1);
+    if (slice_error[index] == 0) begin
+      if (last_perf0[15:0] == 0)
+        bench_fail($sformatf("PERF0 lcu_cycles_max is 0 after slice %0d", index));
+      if (last_perf0[31:24] < last_perf0[23:16])
+        bench_fail($sformatf("PERF0 cu_gap_raw_max %0d below cu_gap_max %0d after slice %0d",
+                             last_perf0[31:24], last_perf0[23:16], index));
+      if (last_perf0[15:0] != 16'hFFFF && longint'(last_perf1) < longint'(last_perf0[15:0]))
+        bench_fail($sformatf("PERF1 %0d below lcu_cycles_max %0d after slice %0d", last_perf1,
+                             last_perf0[15:0], index));
+      // the slice lies between the START write and its end record, less residual decoding
+      if (longint'(last_perf1) + residual > window)
+        bench_fail($sformatf("PERF1 %0d with %0d residual cycles exceeds the %0d cycles from START to the slice end record",
+                             last_perf1, residual, window));
+    end
+  endtask
+
+  // SLICE SERVER
+  // Like the AHB batches, whole slices run in a process of their own, so that
+  // their long check sequence exists once in the simulator's code.
+  bit slice_issue;              // issue the command, else it is already in flight
+  int slice_index;
+  int slice_ends_before;
+  int slice_command_irq;
+  int slices_posted;
+  int slices_served;
+
+  initial begin
+    slice_issue = 0;
+    slice_index = 0;
+    slice_ends_before = 0;
+    slice_command_irq = 0;
+    slices_posted = 0;
+    slices_served = 0;
+    forever begin
+      @(posedge hclk);
+      if (slices_posted != slices_served) begin
+        if (slice_issue) begin
+          slice_ends_before = u_consumer.ends_seen;
+          issue_command(slice_index);
+          expect_busy(slice_index);
+        end
+        wait_slice_end(slice_ends_before);
+        collect_status(slice_index, slice_command_irq);
+        slices_served = slices_posted;
+      end
+    end
+  end
+
+  task automatic slice_wait();
+    while (slices_served != slices_posted)
+      @(posedge hclk);
+  endtask
+
+  task automatic run_slice(input int index);
+    slice_issue = 1;
+    slice_index = index;
+    slice_command_irq = 0;
+    slices_posted++;
+    slice_wait();
+    next_slice = following_slice(index);
+  endtask
+
+  // Completes a slice whose command is already in flight.
+  task automatic finish_slice(input int index, input int ends_before, input int command_irq);
+    slice_issue = 0;
+    slice_index = index;
+    slice_ends_before = ends_before;
+    slice_command_irq = command_irq;
+    slices_posted++;
+    slice_wait();
+    next_slice = following_slice(index);
+  endtask
+
+  // A START shortly after a core reset may be refused; it is then written again.
+  task automatic start_retrying(input int index, input bit configure = 1'b1);
+    logic [31:0] status;
+    logic [31:0] pending;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      issue_command(index, configure && attempt == 0);
+      reg_read(REG_STATUS, status);
+      if (status[0] || u_consumer.records_taken > 0)
+        return;
+      if (!status[3] && !status[4])
+        bench_fail($sformatf("START of slice %0d neither taken nor refused: %s", index, status_text(status)));
+      reg_read(REG_IRQ_STATUS, pending);
+      if (!pending[2])
+        bench_fail($sformatf("START of slice %0d refused without the command interrupt", index));
+      irq_clear();
+      repeat (10) @(posedge hclk);
+    end
+    bench_fail($sformatf("START of slice %0d refused 8 times", index));
+  endtask
+
+  // Waits for a quiet AHB side after a reset: busy clear, and a stable finished count.
+  task automatic settle_status(output logic [31:0] status);
+    int polls;
+    repeat (60) @(posedge hclk);
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        break;
+      polls++;
+      if (polls > 400)
+        bench_fail($sformatf("busy stuck after a reset: %s", status_text(status)));
+    end
+    ahb_slices = int'(status[31:16]);
+  endtask
+
+  task automatic check_figures(input int index, inout int lcu_max, inout int gap_max, inout int raw_max);
+    $display("slice %0d: lcu_cycles_max %0d cu_gap_max %0d cu_gap_raw_max %0d cycles %0d", index,
+             last_perf0[15:0], last_perf0[23:16], last_perf0[31:24], last_perf1);
+    if (int'(last_perf0[15:0]) > lcu_max)
+      lcu_max = int'(last_perf0[15:0]);
+    if (int'(last_perf0[23:16]) > gap_max)
+      gap_max = int'(last_perf0[23:16]);
+    if (int'(last_perf0[31:24]) > raw_max)
+      raw_max = int'(last_perf0[31:24]);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int lcu_max;
+    int gap_max;
+    int raw_max;
+    longint start_ns;
+    lcu_max = 0;
+    gap_max = 0;
+    raw_max = 0;
+    // Cycles in which coef_tx_ready holds back a handoff count as LCU time, so
+    // the workload keeps those stalls short; coef_stall makes them long.
+    u_consumer.ready_one_in = 8;
+    u_coef.stall_percent = 1;
+    u_coef.stall_max = 4;
+    u_coef.immediate_percent = 25;
+    u_coef.latency_max = 40;
+    start_ns = longint'($realtime);
+    for (int s = 0; s < slice_total; s++) begin
+      run_slice(s);
+      check_figures(s, lcu_max, gap_max, raw_max);
+    end
+    all_handoffs_made();
+    $display("FIGURE lcu_cycles_max %0d", lcu_max);
+    $display("FIGURE cu_gap_max %0d", gap_max);
+    $display("FIGURE cu_gap_raw_max %0d", raw_max);
+    $display("FIGURE cycles %0d", clk_cycles);
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    if (lcu_max > LCU_CYCLES_LIMIT)
+      bench_fail($sformatf("lcu_cycles_max %0d is over %0d", lcu_max, LCU_CYCLES_LIMIT));
+    if (gap_max > CU_GAP_LIMIT)
+      bench_fail($sformatf("cu_gap_max %0d is over %0d", gap_max, CU_GAP_LIMIT));
+  endtask
+
+  task automatic all_handoffs_made();
+    if (u_coef.handoff_next != handoff_total)
+      bench_fail($sformatf("%0d of the case's %0d residual handoffs were made", u_coef.handoff_next, handoff_total));
+  endtask
+
+  // Runs every slice of the case in order; gap_check holds cu_gap_max to its limit.
+  task automatic test_sequence(input bit gap_check);
+    int lcu_max;
+    int gap_max;
+    int raw_max;
+    lcu_max = 0;
+    gap_max = 0;
+    raw_max = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      run_slice(s);
+      if (slice_error[s] == 0) begin
+        check_figures(s, lcu_max, gap_max, raw_max);
+        if (gap_check && int'(last_perf0[23:16]) > CU_GAP_LIMIT)
+          bench_fail($sformatf("cu_gap_max %0d in slice %0d is over %0d", last_perf0[23:16], s, CU_GAP_LIMIT));
+      end
+    end
+    all_handoffs_made();
+  endtask
+
+  task automatic test_coef_stall();
+    for (int s = 0; s < slice_total; s++) begin
+      if (s % 2 == 0) begin
+        u_coef.stall_percent = 3;
+        u_coef.stall_max = 300;
+        u_coef.immediate_percent = 10;
+        u_coef.latency_max = 200;
+      end else begin
+        u_coef.stall_percent = 0;
+        u_coef.immediate_percent = 100;
+      end
+      run_slice(s);
+    end
+    $display("coefficient decoder: %0d handoffs, %0d immediate returns, coef_tx held %0d cycles, coef_rx held %0d cycles",
+             u_coef.handoffs_total, u_coef.immediate_returns, u_coef.tx_held_cycles, u_coef.rx_held_cycles);
+    if (u_coef.handoffs_total == 0 || u_coef.immediate_returns == 0 || u_coef.tx_held_cycles == 0)
+      bench_fail("the case gave the coefficient decoder model too few handoffs to stall");
+  endtask
+
+  task automatic test_registers();
+    ahb_request_t  requests[$];
+    ahb_response_t responses[$];
+    ahb_request_t  request;
+    logic [31:0]   status;
+    logic [11:0]   unmapped [6] = '{12'h028, 12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    int            ends_before;
+
+    // read and write masks
+    reg_write(REG_CFG0, 32'hFFFF_FFFF);
+    reg_expect(REG_CFG0, 32'h0000_7FFF, 32'h0000_7FFF, "CFG0 ones");
+    reg_write(REG_CFG0, 32'h0000_2A55);
+    reg_expect(REG_CFG0, 32'h0000_7FFF, 32'h0000_2A55, "CFG0 pattern");
+    reg_write(REG_CFG1, 32'hFFFF_FFFF);
+    reg_expect(REG_CFG1, '1, 32'h007F_3F3F, "CFG1 ones");
+    reg_write(REG_CFG1, 32'h0015_2A15);
+    reg_expect(REG_CFG1, '1, 32'h0015_2A15, "CFG1 pattern");
+    reg_write(REG_CFG2, 32'hFFFF_FFFF);
+    reg_expect(REG_CFG2, 32'h03FF_FFFF, 32'h03FF_FFFF, "CFG2 ones");
+    reg_write(REG_CFG2, 32'h0155_AA55);
+    reg_expect(REG_CFG2, 32'h03FF_FFFF, 32'h0155_AA55, "CFG2 pattern");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE ones");
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h2, "IRQ_ENABLE pattern");
+
+    // read-only registers ignore writes, CTRL reads 0
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, '1, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, '1, '0, "STATUS after a write");
+    reg_write(REG_PERF0, 32'hFFFF_FFFF);
+    reg_write(REG_PERF1, 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, '1, '0, "CTRL");
+    reg_expect(REG_STATUS, '1, '0, "STATUS after CTRL without START");
+
+    // unmapped addresses: two-cycle ERROR, reads and writes, then a mapped read
+    foreach (unmapped[i]) begin
+      requests = {};
+      requests.push_back(ahb_access(1'b1, unmapped[i], 32'h1234_5678));
+      requests.push_back(ahb_access(1'b0, unmapped[i]));
+      requests.push_back(ahb_access(1'b0, REG_ID));
+      ahb_batch(requests, responses);
+      for (int k = 0; k < 2; k++)
+        if (!responses[k].error || responses[k].waits != 1)
+          bench_fail($sformatf("%s of unmapped 0x%03h: error %b after %0d wait cycles, expected ERROR after 1",
+                               k == 0 ? "write" : "read", unmapped[i], responses[k].error, responses[k].waits));
+      if (responses[2].error || responses[2].rdata !== ID_VALUE)
+        bench_fail($sformatf("ID read after an ERROR response gave 0x%08h", responses[2].rdata));
+    end
+
+    // IDLE and BUSY get zero-wait OKAY, also at unmapped addresses
+    requests = {};
+    request = ahb_access(1'b1, REG_CFG0, 32'h0000_0001);
+    request.trans = HTRANS_IDLE;
+    requests.push_back(request);
+    request.trans = HTRANS_BUSY;
+    requests.push_back(request);
+    request = ahb_access(1'b0, 12'h100);
+    request.trans = HTRANS_IDLE;
+    requests.push_back(request);
+    request.trans = HTRANS_BUSY;
+    requests.push_back(request);
+    ahb_batch(requests, responses);
+    foreach (responses[k])
+      if (responses[k].error || responses[k].waits != 0)
+        bench_fail($sformatf("IDLE or BUSY transfer %0d: error %b after %0d waits", k, responses[k].error,
+                             responses[k].waits));
+    reg_expect(REG_CFG0, 32'h0000_7FFF, 32'h0000_2A55, "CFG0 after IDLE and BUSY writes");
+
+    // back to back, with a read right after a write to the same register
+    requests = {};
+    requests.push_back(ahb_access(1'b1, REG_CFG0, 32'h0000_1234));
+    requests.push_back(ahb_access(1'b1, REG_CFG1, 32'h0021_0304));
+    requests.push_back(ahb_access(1'b1, REG_CFG2, 32'h0010_0002));
+    requests.push_back(ahb_access(1'b0, REG_CFG0));
+    requests.push_back(ahb_access(1'b0, REG_CFG1));
+    requests.push_back(ahb_access(1'b0, REG_CFG2));
+    requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h5));
+    requests.push_back(ahb_access(1'b0, REG_IRQ_ENABLE));
+    requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h3));
+    requests.push_back(ahb_access(1'b0, REG_IRQ_ENABLE));
+    requests.push_back(ahb_access(1'b0, REG_ID));
+    ahb_batch(requests, responses);
+    irq_enable = 3'h3;
+    foreach (responses[k])
+      if (responses[k].error)
+        bench_fail($sformatf("back-to-back transfer %0d got ERROR", k));
+    if ((responses[3].rdata & 32'h7FFF) != 32'h1234 || responses[4].rdata != 32'h0021_0304
+        || (responses[5].rdata & 32'h03FF_FFFF) != 32'h0010_0002)
+      bench_fail($sformatf("back-to-back CFG reads gave 0x%08h 0x%08h 0x%08h", responses[3].rdata,
+                           responses[4].rdata, responses[5].rdata));
+    if (responses[7].rdata[2:0] != 3'h5 || responses[9].rdata[2:0] != 3'h3)
+      bench_fail($sformatf("IRQ_ENABLE read right after its write gave %0d and %0d, expected 5 and 3",
+                           responses[7].rdata[2:0], responses[9].rdata[2:0]));
+    if (responses[10].rdata !== ID_VALUE)
+      bench_fail("back-to-back ID read");
+
+    // SEQ transfers, and sub-word sizes acting on the whole word
+    requests = {};
+    request = ahb_access(1'b1, REG_CFG0, 32'h0000_0765);
+    requests.push_back(request);
+    request = ahb_access(1'b1, REG_CFG1, 32'h0003_0201);
+    request.trans = HTRANS_SEQ;
+    requests.push_back(request);
+    request = ahb_access(1'b1, REG_CFG2, 32'h0020_0005);
+    request.trans = HTRANS_SEQ;
+    requests.push_back(request);
+    request = ahb_access(1'b1, REG_IRQ_ENABLE, 32'h0000_0006);
+    request.size = 3'd0;
+    requests.push_back(request);
+    request = ahb_access(1'b0, REG_ID);
+    request.size = 3'd1;
+    requests.push_back(request);
+    ahb_batch(requests, responses);
+    irq_enable = 3'h6;
+    if (responses[4].rdata !== ID_VALUE)
+      bench_fail($sformatf("halfword read of ID gave 0x%08h", responses[4].rdata));
+    reg_expect(REG_CFG0, 32'h0000_7FFF, 32'h0000_0765, "CFG0 by NONSEQ");
+    reg_expect(REG_CFG1, '1, 32'h0003_0201, "CFG1 by SEQ");
+    reg_expect(REG_CFG2, 32'h03FF_FFFF, 32'h0020_0005, "CFG2 by SEQ");
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h6, "IRQ_ENABLE by byte write");
+
+    // Transfers to another slave, whose data phases hold hready low, must not
+    // reach this slave, and an address phase held by hready low is taken once,
+    // with the write data of its own data phase.
+    requests = {};
+    request = ahb_access(1'b1, REG_CFG0, 32'h0000_0111);
+    request.select = 1'b0;
+    request.other_waits = 8'd3;
+    requests.push_back(request);
+    requests.push_back(ahb_access(1'b1, REG_CFG1, 32'h0004_0506));
+    request = ahb_access(1'b0, REG_CFG1);
+    request.select = 1'b0;
+    request.other_waits = 8'd2;
+    requests.push_back(request);
+    requests.push_back(ahb_access(1'b0, REG_CFG1));
+    request = ahb_access(1'b1, REG_CFG1, 32'h0000_0707);
+    request.select = 1'b0;
+    request.other_waits = 8'd4;
+    requests.push_back(request);
+    requests.push_back(ahb_access(1'b0, REG_CFG0));
+    ahb_batch(requests, responses);
+    if (responses[3].rdata !== 32'h0004_0506)
+      bench_fail($sformatf("CFG1 read behind wait states gave 0x%08h, expected 0x00040506", responses[3].rdata));
+    if ((responses[5].rdata & 32'h7FFF) != 32'h0765)
+      bench_fail($sformatf("CFG0 changed by a transfer to another slave: 0x%08h", responses[5].rdata));
+    reg_expect(REG_CFG1, '1, 32'h0004_0506, "CFG1 after a write to another slave");
+
+    // interrupt enable and RW1C on a real slice end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    ends_before = u_consumer.ends_seen;
+    issue_command(0);
+    expect_busy(0);
+
+    // START while busy is refused, and the slice in flight goes on
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_STATUS, status);
+    if (!status[0] || !status[4])
+      bench_fail($sformatf("START while busy not refused: %s", status_text(status)));
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "command interrupt after a refused START");
+    if (irq !== 1'b0)
+      bench_fail("irq set with IRQ_ENABLE 0");
+    wait_slice_end(ends_before);
+
+    begin
+      int polls;
+      logic [31:0] pending;
+      polls = 0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[31:16] == 16'd1 && !status[0])
+          break;
+        polls++;
+        if (polls > 200)
+          bench_fail($sformatf("STATUS does not show the end of slice 0: %s", status_text(status)));
+      end
+      ahb_slices = 1;
+      reg_expect(REG_IRQ_STATUS, 32'h7, 32'h5, "IRQ_STATUS after a slice with a refused START");
+      repeat (3) @(posedge hclk);
+      if (irq !== 1'b0)
+        bench_fail("irq set with IRQ_ENABLE 0");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      repeat (3) @(posedge hclk);
+      if (irq !== 1'b1)
+        bench_fail("irq clear with slice done pending and enabled");
+      reg_write(REG_IRQ_ENABLE, 32'h4);
+      repeat (3) @(posedge hclk);
+      if (irq !== 1'b1)
+        bench_fail("irq clear with command interrupt pending and enabled");
+      reg_write(REG_IRQ_STATUS, 32'h0);
+      reg_expect(REG_IRQ_STATUS, 32'h7, 32'h5, "IRQ_STATUS after writing 0");
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      reg_expect(REG_IRQ_STATUS, 32'h7, 32'h1, "IRQ_STATUS after clearing bit 2");
+      repeat (3) @(posedge hclk);
+      if (irq !== 1'b0)
+        bench_fail("irq set after its only enabled source was cleared");
+      reg_write(REG_IRQ_STATUS, 32'h2);
+      reg_expect(REG_IRQ_STATUS, 32'h7, 32'h1, "IRQ_STATUS after clearing bit 1");
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      reg_expect(REG_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after clearing bit 0");
+      reg_read(REG_PERF0, pending);
+      if (pending[15:0] == 0)
+        bench_fail("PERF0 is 0 after a slice");
+      reg_read(REG_PERF1, pending);
+      if (pending == 0)
+        bench_fail("PERF1 is 0 after a slice");
+      u_coef.end_slice();
+    end
+
+    // the following slices with every interrupt enabled
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    for (int s = 1; s < slice_total; s++)
+      run_slice(s);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] status;
+    int          index;
+    int          ends_before;
+
+    run_slice(0);
+
+    // a core reset with a residual handoff outstanding
+    index = 1;
+    while (slice_handoff_count[index] <= 0) begin
+      index = following_slice(index);
+      if (index == 0)
+        bench_fail("the case has no slice with a residual");
+    end
+    for (int s = 1; s < index; s++)
+      run_slice(s);
+    u_coef.hold_returns = 1;
+    issue_command(index);
+    expect_busy(index);
+    while (!u_coef.outstanding)
+      @(posedge clk);
+    repeat (7) @(posedge clk);
+    #(clk_period * 0.37);
+    core_reset_assert(index);
+    u_coef.hold_returns = 0;
+
+    // Registers work while the core is in reset, and START is refused. CFG0
+    // is written once the killed slice no longer counts as busy.
+    reg_expect(REG_ID, '1, ID_VALUE, "ID during core reset");
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h3, "IRQ_ENABLE during core reset");
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    repeat (20) @(posedge hclk);
+    reg_expect(REG_STATUS, 32'h1, 32'h0, "busy during core reset");
+    reg_write(REG_CFG0, 32'h0000_1555);
+    reg_expect(REG_CFG0, 32'h7FFF, 32'h0000_1555, "CFG0 during core reset");
+    irq_clear();
+    reg_write(REG_CFG0, slice_cfg0[index]);
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_STATUS, status);
+    if (!status[4] || status[0])
+      bench_fail($sformatf("START during core reset not refused: %s", status_text(status)));
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "command interrupt after START during core reset");
+    irq_expect("after START during core reset");
+    irq_clear();
+    repeat (30) @(posedge clk);
+
+    // release at a phase unrelated to either clock, and START in the first hclk cycle after
+    write_configuration(index);
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.45);
+    rst_n = 1'b1;
+    ends_before = u_consumer.ends_seen;
+    start_retrying(index, 1'b0);
+    finish_slice(index, ends_before, -1);
+
+    // a short reset while a header waits for hdr_ready and words wait on bs_ready
+    index = next_slice;
+    u_consumer.ready_hold = 1;
+    issue_command(index);
+    while (!hdr_valid)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    #(clk_period * 0.81);
+    core_reset_pulse(index, clk_period * 1.5);
+    u_consumer.ready_hold = 0;
+    settle_status(status);
+    ends_before = u_consumer.ends_seen;
+    start_retrying(index);
+    finish_slice(index, ends_before, -1);
+
+    // a reset while idle, then the remaining slices
+    @(posedge clk);
+    #(clk_period * 0.5);
+    core_reset_pulse(next_slice, clk_period * 3.2);
+    settle_status(status);
+    for (int s = next_slice; s < slice_total; s++)
+      run_slice(s);
+  endtask
+
+  task automatic test_ahb_reset();
+    ahb_request_t  requests[$];
+    ahb_response_t responses[$];
+    int            index;
+    int            ends_before;
+
+    run_slice(0);
+
+    // An AHB reset while a slice is decoded. Holding hdr_ready low keeps the
+    // slice in flight until well after the reset.
+    index = 1;
+    ends_before = u_consumer.ends_seen;
+    u_consumer.ready_hold = 1;
+    issue_command(index);
+    expect_busy(index);
+    while (!hdr_valid)
+      @(posedge clk);
+    // A write and a read in the first cycle after the reset, then other
+    // parameters. Whether CFG writes are taken while busy is left open.
+    requests = {};
+    requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h7));
+    requests.push_back(ahb_access(1'b0, REG_IRQ_ENABLE));
+    requests.push_back(ahb_access(1'b1, REG_CFG0, ~slice_cfg0[index]));
+    requests.push_back(ahb_access(1'b0, REG_STATUS));
+    @(posedge hclk);
+    ahb_reset_pulse(3, requests, responses);
+    foreach (responses[k])
+      if (responses[k].error)
+        bench_fail($sformatf("transfer %0d after the AHB reset got ERROR", k));
+    if (responses[1].rdata[2:0] != 3'h7)
+      bench_fail($sformatf("IRQ_ENABLE written in the first cycle after the AHB reset reads %0d", responses[1].rdata[2:0]));
+    irq_enable = 3'h7;
+    if (responses[3].rdata[31:16] != 0)
+      bench_fail($sformatf("STATUS after the AHB reset: %s", status_text(responses[3].rdata)));
+    reg_write(REG_CFG1, ~slice_cfg1[index]);
+    reg_write(REG_CFG2, ~slice_cfg2[index]);
+    repeat (50) @(posedge hclk);
+    u_consumer.ready_hold = 0;
+
+    // the slice completes on the parameters it captured
+    finish_slice(index, ends_before, -1);
+    run_slice(next_slice);
+
+    // an AHB reset while idle, with a command in the first cycles after it
+    index = next_slice;
+    ends_before = u_consumer.ends_seen;
+    u_consumer.begin_slice(index);
+    u_coef.begin_slice(index);
+    requests = {};
+    requests.push_back(ahb_access(1'b1, REG_CFG0, slice_cfg0[index]));
+    requests.push_back(ahb_access(1'b1, REG_CFG1, slice_cfg1[index]));
+    requests.push_back(ahb_access(1'b1, REG_CFG2, slice_cfg2[index]));
+    requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h7));
+    requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    @(posedge hclk);
+    ahb_reset_pulse(1, requests, responses);
+    irq_enable = 3'h7;
+    slice_start_cycle = clk_cycles;
+    slice_start_residual = u_coef.residual_cycles;
+    traffic_expected = 1;
+    foreach (responses[k])
+      if (responses[k].error)
+        bench_fail($sformatf("transfer %0d after the AHB reset got ERROR", k));
+    expect_busy(index);
+    finish_slice(index, ends_before, 0);
+    for (int s = next_slice; s < slice_total && s != 0; s++)
+      run_slice(s);
+  endtask
+
+  // One reset of either domain at a given hclk edge after the START write, or
+  // after the slice end record. Each is followed by a slice that must decode.
+  task automatic crossing_command(input bit core, input int delay, input bit short_pulse);
+    ahb_request_t  no_requests[$];
+    ahb_response_t responses[$];
+    logic [31:0] status;
+    logic [31:0] pending;
+    int          index;
+    int          ends_before;
+    bit          ran;
+
+    index = next_slice;
+    ends_before = u_consumer.ends_seen;
+    if (core && delay == 0) begin
+      // the core enters reset during the data phase of the START write
+      u_consumer.begin_slice(index);
+      u_coef.begin_slice(index);
+      write_configuration(index);
+      u_ahb.post_single(1'b1, REG_CTRL, 32'h1, '0, "");
+      do
+        @(posedge hclk);
+      while (!(hsel && htrans[1] && haddr == REG_CTRL && hready));
+      #(HCLK_PERIOD * 0.3);
+      core_reset_assert(index);
+      ahb_wait();
+    end else begin
+      issue_command(index);
+      repeat (delay) @(posedge hclk);
+      if (core) begin
+        #(clk_period * (0.1 + 0.13 * delay));
+        core_reset_assert(index);
+      end
+    end
+    if (core) begin
+      #(short_pulse ? clk_period * 1.5 : clk_period * 30.0);
+      rst_n = 1'b1;
+      settle_status(status);
+      reg_read(REG_IRQ_STATUS, pending);
+      $display("core reset %s, %s: %s, IRQ_STATUS 0x%0h",
+               delay == 0 ? "in the START data phase" : $sformatf("%0d hclk after START", delay),
+               short_pulse ? "short" : "long", status_text(status), pending[2:0]);
+      if (delay == 0 && (!pending[2] || !(status[3] || status[4])))
+        bench_fail("START written while the core enters reset is neither aborted nor refused");
+      if (u_consumer.ends_seen != ends_before)
+        bench_fail("a slice ended across a core reset");
+      irq_clear();
+      if (irq_enable != 3'h7)
+        reg_write(REG_IRQ_ENABLE, 32'h7);
+      ends_before = u_consumer.ends_seen;
+      start_retrying(index);
+      finish_slice(index, ends_before, -1);
+    end else begin
+      ahb_reset_pulse(short_pulse ? 1 : 6, no_requests, responses);
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      repeat (1000) @(posedge clk);
+      ran = u_consumer.records_taken > 0;
+      $display("AHB reset %0d hclk after START, %s: slice %s", delay, short_pulse ? "short" : "long",
+               ran ? "decoded" : "dropped");
+      if (ran) begin
+        finish_slice(index, ends_before, -1);
+      end else begin
+        settle_status(status);
+        reg_read(REG_IRQ_STATUS, pending);
+        $display("  dropped command: %s, IRQ_STATUS 0x%0h", status_text(status), pending[2:0]);
+        irq_clear();
+        run_slice(index);
+      end
+    end
+    next_slice = following_slice(index);
+
+    // a repeated command would show as records with no slice in flight
+    repeat (300) @(posedge clk);
+    run_slice(next_slice);
+  endtask
+
+  task automatic crossing_status(input bit core, input int delay, input bit short_pulse);
+    ahb_request_t  no_requests[$];
+    ahb_response_t responses[$];
+    logic [31:0] status;
+    int          index;
+    int          ends_before;
+
+    index = next_slice;
+    ends_before = u_consumer.ends_seen;
+    issue_command(index);
+    wait_slice_end(ends_before);
+    u_coef.end_slice();
+    @(posedge hclk);
+    repeat (delay) @(posedge hclk);
+    index = following_slice(index);
+    if (core) begin
+      #(clk_period * (0.2 + 0.11 * delay));
+      core_reset_pulse(index, short_pulse ? clk_period * 1.5 : clk_period * 30.0);
+    end else begin
+      ahb_reset_pulse(short_pulse ? 1 : 6, no_requests, responses);
+    end
+    settle_status(status);
+    $display("%s reset %0d hclk after a slice end record, %s: %s", core ? "core" : "AHB", delay,
+             short_pulse ? "short" : "long", status_text(status));
+    irq_clear();
+    if (irq_enable != 3'h7)
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+    run_slice(index);
+  endtask
+
+  task automatic test_crossing();
+    run_slice(0);
+    for (int delay = 0; delay < 10; delay++) begin
+      crossing_command(1'b1, delay, delay % 2 == 0);
+      crossing_command(1'b0, delay, delay % 2 == 1);
+    end
+    for (int delay = 0; delay < 10; delay++) begin
+      crossing_status(1'b1, delay, delay % 2 == 1);
+      crossing_status(1'b0, delay, delay % 2 == 0);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    int unsigned seed;
+    string case_name;
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    case (test_name)
+      "workload", "flags", "repeat", "edge", "errors": case_name = test_name;
+      "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
+      default: bench_fail({"unknown test ", test_name});
+    endcase
+    $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period);
+    load_case(case_name);
+    cycle_limit = test_name == "workload" ? 3_000_000 : 1_500_000;
+
+    power_up(seed);
+    case (test_name)
+      "workload": test_workload();
+      "flags": begin
+        u_consumer.ready_one_in = 2;
+        u_coef.latency_max = 8;
+        test_sequence(1'b1);
+      end
+      "repeat": begin
+        u_consumer.ready_one_in = 3;
+        u_coef.latency_max = 20;
+        test_sequence(1'b1);
+      end
+      "edge": begin
+        u_source.valid_percent = 70;
+        u_consumer.ready_one_in = 2;
+        test_sequence(1'b0);
+      end
+      "errors": begin
+        u_source.valid_percent = 80;
+        u_consumer.ready_one_in = 2;
+        u_coef.latency_max = 12;
+        test_sequence(1'b0);
+      end
+      "coef_stall": test_coef_stall();
+      "registers": test_registers();
+      "core_reset": begin
+        u_source.valid_percent = 85;
+        test_core_reset();
+      end
+      "ahb_reset": test_ahb_reset();
+      "crossing": test_crossing();
+      default: ;
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (u_consumer.slice_open)
+      bench_fail("a slice is still open at the end of the test");
+    $display("test %s: %0d slice end records, %0d residual handoffs, %0d clk cycles", test_name,
+             u_consumer.ends_seen, u_coef.handoffs_total, clk_cycles);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
