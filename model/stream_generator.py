@@ -499,9 +499,9 @@ def wrong_tag(generated, slice_count, which):
     return redecode(generated, generated.command, generated.words, returned, slice_count, BAD_POSITION)
 
 
-def padded(generated, slice_count):
+def padded(generated, slice_count, extra_words):
     returned = [rx for _, rx in generated.handoffs]
-    words = generated.words + [0x0123456789ABCDEF]
+    words = generated.words + [0x0123456789ABCDEF + index for index in range(extra_words)]
     return redecode(generated, generated.command, words, returned, slice_count, TRAILING_DATA)
 
 
@@ -578,7 +578,8 @@ def case_errors(rng):
     slices.append(generate_slice(good[1], rng, 3))
 
     generated = generate_slice(SliceSpec(SLICE_P, ['small'], 1, 16, (0, 0), ALL_TOOLS, (1, 1)), rng, 4)
-    slices.append(padded(generated, 4))
+    # More words follow than the front end buffers, so the end is judged without bs_last.
+    slices.append(padded(generated, 4, 6))
     slices.append(generate_slice(good[2], rng, 5))
 
     generated = generate_slice(SliceSpec(SLICE_B, ['small', 'small'], 2, 16, (0, 0), ALL_TOOLS, (2, 2)), rng, 6)

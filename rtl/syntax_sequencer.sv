@@ -985,7 +985,26 @@ module syntax_sequencer (
   logic        finish_check;
 
   assign end_word_boundary = {window_position[31:6] + {25'd0, window_position[5:0] != 6'd0}, 6'd0};
-  assign finish_check = (state.phase == P_FINISH) & end_known;
+
+  // The word holding the last bit is already in the window, so its bs_last flag is known within two
+  // cycles. Waiting longer for end_known would hang while more than four words follow the slice.
+  logic [1:0] finish_wait;
+  logic       finish_timeout;
+  logic       trailing_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      finish_wait <= 2'd0;
+    end else if (state.phase == P_FINISH) begin
+      finish_wait <= finish_wait + {1'b0, ~finish_timeout};
+    end else begin
+      finish_wait <= 2'd0;
+    end
+  end
+
+  assign finish_timeout = (finish_wait == 2'd3);
+  assign finish_check = (state.phase == P_FINISH) & (end_known | finish_timeout);
+  assign trailing_data = ~end_known | (end_position != end_word_boundary);
 
   logic       emitter_idle;
   logic       end_record_pushed;
@@ -1038,7 +1057,7 @@ module syntax_sequencer (
         slice_code <= {1'b0, error_code};
       end else if (events.error != 3'd0) begin
         slice_code <= {1'b0, events.error};
-      end else if (finish_check & (end_position != end_word_boundary)) begin
+      end else if (finish_check & trailing_data) begin
         slice_code <= 4'd4;
       end
       if ((state.phase == P_END) & end_record_pushed & emitter_idle) begin
