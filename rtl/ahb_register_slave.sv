@@ -365,8 +365,9 @@ module ahb_register_slave (
       if (write_capture) begin
         write_index <= transfer_index;
         write_data <= hwdata;
-        write_busy <= busy_reported;
-        write_locked <= busy;
+        // A START committed in this cycle counts already, so a write right behind it cannot change its command
+        write_busy <= busy_reported | start_accept;
+        write_locked <= busy | start_accept;
         write_core_reset <= core_reset_view;
       end
     end

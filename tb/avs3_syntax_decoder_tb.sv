@@ -830,9 +830,25 @@ module avs3_syntax_decoder_tb;
       u_coef.end_slice();
     end
 
-    // the following slices with every interrupt enabled
+    // CFG writes right behind an accepted START leave its command unchanged
     reg_write(REG_IRQ_ENABLE, 32'h7);
-    for (int s = 1; s < slice_total; s++)
+    ends_before = u_consumer.ends_seen;
+    u_consumer.begin_slice(1);
+    u_coef.begin_slice(1);
+    write_configuration(1);
+    requests = {};
+    requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    requests.push_back(ahb_access(1'b1, REG_CFG0, ~slice_cfg0[1]));
+    requests.push_back(ahb_access(1'b1, REG_CFG1, ~slice_cfg1[1]));
+    requests.push_back(ahb_access(1'b1, REG_CFG2, ~slice_cfg2[1]));
+    ahb_batch(requests, responses);
+    slice_start_cycle = clk_cycles;
+    slice_start_residual = u_coef.residual_cycles;
+    traffic_expected = 1;
+    finish_slice(1, ends_before, 0);
+
+    // the following slices with every interrupt enabled
+    for (int s = 2; s < slice_total; s++)
       run_slice(s);
   endtask
 
