@@ -21,7 +21,20 @@ module reset_synchronizer (
     end
   end
 
-  // Test takes the pin straight, so that scan patterns control the reset
-  assign reset = scan_mode ? ~reset_n_in : ~second_stage;
+  // TEST BYPASS
+  // Test takes the pin straight, so that scan patterns control the reset. A kit cell keeps the bypass a plain
+  // AND-OR: synthesis of the same choice added a consensus term through which the pin reached the whole core in
+  // functional mode.
+  logic scan_mode_n;
+
+  assign scan_mode_n = ~scan_mode;
+
+  AOI22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (scan_mode_n),
+    .B2 (second_stage),
+    .Y  (reset)
+  );
 
 endmodule

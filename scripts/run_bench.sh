@@ -49,6 +49,14 @@ endmodule
 EOF
   DESIGN_FILES+=("$BUILD/cells/$cell.v")
 done
+for cell in $(grep -ohE '\bAOI22x1_ASAP7_75t_(L|R|SL)\b' rtl/*.sv | sort -u); do
+  cat > "$BUILD/cells/$cell.v" <<EOF
+module $cell (output Y, input A1, input A2, input B1, input B2);
+  assign Y = ~((A1 & A2) | (B1 & B2));
+endmodule
+EOF
+  DESIGN_FILES+=("$BUILD/cells/$cell.v")
+done
 
 build() {
   local folder=$1
