@@ -22,7 +22,7 @@ specification and the RTL were written.
      - serious
      - Contexts of one-bin elements and all partition contexts are resident in flops for the slice. The working set
        covers both possible next elements
-     - ``test=flags`` and ``test=edge``, with the assertion that no bin waits outside the listed bubbles
+     - ``test=flags`` and ``test=repeat``, which hold ``cu_gap_max`` to 3 in every slice, and ``test=workload``
    * - R2
      - A repeated element reads a stale context: the PUs of a DT CU, list 1 MVDs after list 0, and a binary-split
        child sharing its parent's split context load a copy before the previous update. The slice decodes wrongly
@@ -43,7 +43,9 @@ specification and the RTL were written.
        Buffering and wire take about 150 ps of the 1,025 ps loop budget at SS
      - serious
      - Engine, resident contexts, working set, candidate muxes and bin-dependent next-state logic form one placement
-       group. The decision is duplicated into copies of at most 24 loads. The loop budget is written in ps
+       group. The loop budget is written in ps. As built, registered copies of the decision serve the write-back
+       select and the retire stage, and the decision drives the lookahead state select in its own cycle through
+       buffers that synthesis adds. This remains a known weakness to be judged on placed timing
      - Signoff setup timing at SS, and the placement run record in ``runs/`` with the worst bin-loop path
    * - R5
      - The four-phase crossings hang or misfire after a reset of one side. A START during a core reset leaves the
@@ -70,7 +72,8 @@ specification and the RTL were written.
        takes it as its own. The bitstream source likewise keeps sending the old slice
      - serious
      - ``rst_n`` is the reset of the whole core clock domain, the neighbors included, and the integration notes say
-       so
+       so. The pin asserts the core reset asynchronously, so the core is in reset whenever its neighbors are,
+       however short the pulse
      - ``test=core_reset``: a core reset mid-slice with a handoff outstanding and the bench's neighbor models reset,
        then a good slice
    * - R9
@@ -112,5 +115,6 @@ specification and the RTL were written.
      - A register behind a clock gate whose enable ignores reset never takes its synchronous reset, so ``irq`` starts
        at 1 from an all-ones state
      - minor
-     - Every gate's enable includes its domain's reset
+     - Every gate's enable includes its domain's reset, except the gates of CFG0 to CFG2 and of the status snapshot,
+       whose registers have no reset by design
      - The four-state simulation after reset, gate-level simulation from all ones, and ``test=registers``

@@ -22,6 +22,11 @@ alternate pictures (instance 0 the even pictures, instance 1 the odd ones).
 - Each instance has the full 8K60 budget of 6,944 cycles per LCU at 850 MHz, of which it uses at most 3,400 outside
   residual decoding.
 
+The 3,400-cycle budget assumes that the coefficient decoder takes the state on ``coef_tx`` within a few cycles.
+Residual decoding starts at the ``coef_tx`` transfer, so every cycle in which ``coef_tx_valid`` waits for
+``coef_tx_ready`` counts as LCU time, and a coefficient decoder that stalls its input for long adds those cycles to the
+LCU. The conditions under which we measured the throughput are in the specification (Throughput, Measured).
+
 
 Clocks
 ======
@@ -56,8 +61,10 @@ bitstream source, the coefficient decoder and the header consumer. They must be 
 reset that is asserted whenever it is. Otherwise a coefficient decoder that survives a block reset returns an old state
 to the next slice, and a source that survives it sends the rest of an old slice.
 
-- ``rst_n`` is asynchronous at the pin, active low, and synchronized inside the block. It must stay low for at least
-  three ``clk`` cycles with ``clk`` running.
+- ``rst_n`` is asynchronous at the pin and active low. It asserts the core reset at once, so the core is in reset from
+  the first ``clk`` edge after ``rst_n`` falls, however short the pulse, and a synchronizer releases it two ``clk``
+  edges after ``rst_n`` rises. ``clk`` must run for the block to leave reset. The block needs no pulse width beyond the
+  minimum of its synchronizer flops' clear pins, so the neighbors on the same ``rst_n`` set the pulse width.
 - ``hresetn`` follows the AHB convention: active low and deasserted synchronously to ``hclk``. It is timed like the
   other AHB inputs and used directly as a synchronous reset, so ``hclk`` must run while it is low.
 - Either reset may be applied alone at any time. What each does alone is specified in the Interface specification

@@ -205,8 +205,9 @@ next slice command. The bit window never holds them while the slice before is de
 before START, and the order between a START and the next slice's words is free.
 
 After an error the block takes and discards words up to and including the one with ``bs_last``, so the next slice's
-first word is the word after it. The block waits for that word. A source that never sends it leaves the block busy until
-a core reset.
+first word is the word after it. For trailing data (code 4) this is the first ``bs_last`` word after the slice's last
+bit, however many words lie between. The block waits for that word. A source that never sends it leaves the block busy
+until a core reset.
 
 
 CU header output
@@ -522,20 +523,20 @@ values through an AHB reset. Bits not listed in the field tables read 0 and igno
        the command is dropped. After an AHB reset, also 1 while the core reports a slice in flight
    * - 1
      - done
-     - The last slice finished (with or without error). Cleared when a START is accepted
+     - Set when a slice's status is written, with or without error. Cleared when a START is accepted
    * - 2
      - error
-     - The last finished slice had a non-zero error code. Cleared when a START is accepted
+     - Written with each slice's status: 1 when that slice's code is not 0, else 0, so it describes the last finished
+       slice only. Cleared when a START is accepted
    * - 3
      - aborted
-     - The last accepted command, or the slice it started, was dropped by a core reset. Cleared when a START is
-       accepted
+     - Set when a core reset drops a pending command or a slice in flight. Stays set until the next accepted START
    * - 4
      - refused
-     - A START was refused since the last accepted START. Cleared when a START is accepted
+     - Set when a START is refused. Stays set until the next accepted START, also across later slice ends
    * - 11:8
      - code
-     - Error code of the last finished slice. Cleared when a START is accepted
+     - Error code of the last finished slice, written with its status. Cleared when a START is accepted
    * - 31:16
      - slices
      - Slices finished since the AHB reset (with or without error), modulo 65,536. Dropped commands do not count
@@ -553,8 +554,9 @@ values through an AHB reset. Bits not listed in the field tables read 0 and igno
    * - 2
      - A command was aborted, or a START was refused
 
-An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. ``irq`` is a register, set in each cycle to the
-OR of (IRQ_STATUS and IRQ_ENABLE) of the cycle before, and 0 while ``hresetn`` is 0.
+An IRQ_STATUS bit is set by its event and cleared only by writing 1 to it. Bit 0 is set for every finished slice,
+error slices included, so an error slice sets bits 0 and 1. An accepted START clears no IRQ_STATUS bit. ``irq`` is a
+register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycle before, and 0 while ``hresetn`` is 0.
 
 .. list-table:: CFG0
    :header-rows: 1
@@ -648,14 +650,22 @@ Software runs a slice as follows:
 #. Read STATUS until busy is 0.
 #. Write CFG0, CFG1 and CFG2.
 #. Write CTRL with bit 0 set. The START is accepted when busy is 0 and the core is not in reset.
-#. From the next cycle STATUS reads busy 1 and done, error, aborted, refused and code 0.
+#. From the next cycle STATUS reads busy 1 and done, error, aborted, refused and code 0. The slice count, PERF0, PERF1
+   and IRQ_STATUS keep their values.
 #. When the slice ends, in one ``hclk`` cycle busy falls, done and slices are updated, error and code are set from the
    slice, PERF0 and PERF1 are written, and IRQ_STATUS bit 0 (and bit 1 for an error) is set. ``irq`` follows in the
    next cycle if enabled.
 
 A START while busy is 1, or while the core is in reset as seen from ``hclk``, is refused. Refused sets STATUS.refused
-and IRQ_STATUS bit 2 and changes nothing else, and the slice in flight is not affected. A write to CFG0, CFG1 or CFG2
-while busy is 1 completes with OKAY and has no effect.
+and IRQ_STATUS bit 2 and changes nothing else, and the slice in flight is not affected.
+
+CFG0 to CFG2 are locked while a command accepted since the last AHB reset is pending or its slice is in flight. A write
+to them then completes with OKAY and has no effect. Two cases differ from STATUS.busy:
+
+- After an AHB reset, busy reads 1 while a slice started before the reset is still in flight, but the CFG registers are
+  not locked by it, because the core captured that slice's parameters long before. A START is still refused then.
+- The lock starts one cycle late. A CFG write whose data phase directly follows the START's data phase is taken, and
+  the command runs on the written value.
 
 The slice end record and STATUS.done are independent. STATUS may show done before the consumer has taken the slice end
 record, and the order between the two is free.
@@ -663,9 +673,11 @@ record, and the order between the two is free.
 Resets
 ======
 
-The core is in reset from the second or third ``clk`` edge after ``rst_n`` falls until the second or third edge after it
-rises. ``rst_n`` must stay low for at least three ``clk`` cycles. The AHB slave is in reset at every ``hclk`` edge at
-which ``hresetn`` is 0.
+``rst_n`` asserts the core reset asynchronously, and every core register takes it at the next ``clk`` edge. The core
+is therefore in reset from the first ``clk`` edge after ``rst_n`` falls, however short the pulse. It leaves reset two
+``clk`` edges after ``rst_n`` rises (three when ``rst_n`` rises within the recovery time of an edge), and the first edge
+at which it runs is the next one. In scan mode ``rst_n`` drives the core reset directly, with no edge of delay. The AHB
+slave is in reset at every ``hclk`` edge at which ``hresetn`` is 0.
 
 .. list-table:: Outputs in reset
    :header-rows: 1
@@ -674,7 +686,8 @@ which ``hresetn`` is 0.
    * - Output
      - Value
    * - ``bs_ready``, ``hdr_valid``, ``coef_tx_valid``, ``coef_rx_ready``
-     - 0 while the core is in reset and in the first cycle after it
+     - 0 from the first ``clk`` edge after ``rst_n`` falls until the first edge at which the core runs. ``bs_ready``
+       rises at that edge, the others stay 0 until a transfer is due
    * - ``hreadyout``
      - 1 while ``hresetn`` is 0
    * - ``hresp``, ``irq``
@@ -689,7 +702,9 @@ Core reset alone
 - The AHB side sees the core reset two or three ``hclk`` edges after it begins, and for at least two ``hclk`` cycles
   however short it is. If a command is pending or a slice is in flight, in one cycle busy falls, STATUS.aborted is set
   and IRQ_STATUS bit 2 is set.
-- A START is refused from then until two or three ``hclk`` edges after the core reset ends.
+- A START is refused from then until the AHB side sees the core out of reset. The core clears its reset flag once the
+  reset has ended, the AHB side's copy of the flag has come back to ``clk`` and no command request is in view, and the
+  AHB side sees it clear two or three ``hclk`` edges later.
 - A START whose data phase falls in the synchronizer's uncertain cycle at the start of a core reset is either refused or
   accepted and then aborted. At the end of a core reset it is either refused or accepted and run. It is never lost,
   repeated or run on other parameters.
@@ -700,11 +715,13 @@ Core reset alone
 AHB reset alone
 ---------------
 
-- The registers take their reset values, except CFG0 to CFG2, which keep theirs. No transfer is taken while
-  ``hresetn`` is 0, and a transfer in the first cycle after it rises is taken normally.
+- STATUS (every field, the slice count included), IRQ_STATUS, IRQ_ENABLE, PERF0 and PERF1 return to 0, and ``irq``
+  is 0. CFG0 to CFG2 keep their values. No transfer is taken while ``hresetn`` is 0, and a transfer in the first cycle
+  after it rises is taken normally.
 - A slice in flight completes on its captured parameters. If the AHB side is out of reset when its status returns, the
   status is written as usual (slices reads 1). If the AHB side is in reset then, the status is lost and the core does
-  not wait for it.
+  not wait for it. If a START has been accepted since the AHB reset, the old slice's status is dropped, and STATUS
+  reports only the new command.
 - After the AHB reset, busy reads 1 while the core reports a slice in flight, and falls when its status is written.
 - A command whose request is pending at the AHB reset runs once on its parameters or not at all. Which of the two
   depends on the synchronizers.
@@ -732,7 +749,9 @@ Where requests meet
    * - Status of a finished slice in the same cycle as a refused START
      - Both take effect (done and refused are set)
    * - CFG0 to CFG2 write while busy, or at the edge where busy falls
-     - OKAY, no effect
+     - OKAY, no effect, except in the two cases under Command and status
+   * - CFG0 to CFG2 write with its data phase directly after a START's data phase
+     - Taken, and the started command runs on the written value
    * - CFG write followed directly by START
      - The START uses the written value
    * - Read of a register directly after a write to it

@@ -50,7 +50,7 @@ Units
      - LCU-level elements (SAO and ALF controls), every CU element, binarizations, CU header records, handoff requests
    * - CU header FIFO
      - ``header_fifo``
-     - ``HDR_FIFO_DEPTH`` entries of 128 bits in flops (8 to 14, 12 as built), one clock gate per entry
+     - ``HDR_FIFO_DEPTH`` entries of 128 bits in flops, one clock gate per entry
    * - AHB register slave
      - ``ahb_register_slave``
      - Registers, slice command and status, ``irq``, and every crossing between ``hclk`` and ``clk``
@@ -61,6 +61,11 @@ Units
 The macros are four ``fakeregfile_64x64`` (context banks, one read and one write port) and eight ``fakeram7_256x32``
 (above-neighbor line buffer, single port). Every macro, clock gate and synchronizer sits behind its wrapper, and the
 units use only the wrappers.
+
+The header FIFO holds ``HDR_FIFO_DEPTH`` gated entries plus its output register, which is the ``hdr_*`` port register
+and is never gated, so it holds up to ``HDR_FIFO_DEPTH`` + 1 records. ``HDR_FIFO_DEPTH`` is 14 as built. We planned 12,
+but the first synthesis at 12 gave 32,928 cells, well under the planned 50,000, and 14, the largest accepted depth,
+comes nearest.
 
 A slice runs as follows. Software writes the slice parameters and START over AHB. The command crosses to the core,
 which initializes the contexts (64 cycles), fills the bit window and loads the engine with the first 9 bits. The
@@ -120,13 +125,17 @@ final select waits for the bin.
    * - End of cycle
      - Bin *t* selects R, V, the bit position, the next current context (one of four) and the next syntax state
    * - Registered copies
-     - The bin value, registered, for header assembly, neighbor fields and counters in cycle *t+1*
+     - The bin value, registered in two copies for the write-back select and in three for the retire stage (header
+       fields, neighbor fields and counters), used in cycle *t+1*
 
-The decision drives about 200 loads. It is split into copies of at most 24 loads each, by duplicating the final compare
-where a buffer tree would cost more, and logic that only needs the bin one cycle later takes a registered copy. The engine, the
-resident contexts, the working set, the candidate muxes and the bin-dependent next-state logic of the sequencer form
-one placement group beside the context banks, so the decision never leaves that group inside the cycle. Only registered
-data (neighbor results, header fields, line-buffer entries) crosses between the group and the rest of the die.
+Logic that needs the bin only in the next cycle takes a registered copy, so the write-back select and the retire stage
+are off the decision. The decision itself, as built, drives the engine's selects and the sequencer's lookahead state
+select in its own cycle with no duplication in the RTL, and synthesis buffers it to the fanout limit of 24. This is a
+known weakness of the loop. Placed timing at SS decides whether the final compare must be duplicated per group of
+loads. The engine, the resident contexts, the working set, the candidate muxes and the bin-dependent next-state logic
+of the sequencer form one placement group beside the context banks, so the decision never leaves that group inside the
+cycle. Only registered data (neighbor results, header fields, line-buffer entries) crosses between the group and the
+rest of the die.
 
 Two bypass bins take one cycle when they are consecutive bins of one element or of two adjacent elements. A run of *k*
 bypass bins therefore takes ceil(*k*/2) cycles, and a context bin after an odd run starts in the next cycle. The
@@ -192,7 +201,8 @@ availability rule are given with the syntax above.
   and CUs above within the current LCU. The left column is written in place with each CU's right edge.
 - Writes wait in a queue of two CU edges. A CU edge is stored compactly (position, length and at most two distinct
   entries, because only the intra modes of DT PUs differ along an edge), and it drains at one bank access per bank and
-  cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read.
+  cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read. While
+  both places hold an edge no bin decodes (bubble B4), so a CU never ends with nowhere to put its edge.
 - A read of an entry that the current CU has not yet written is served from the CU's own fields, which the sequencer
   holds.
 - When the walker announces the next node, the neighbor unit reads the entries left of and above its top-left unit and
@@ -208,15 +218,12 @@ Where the engine waits
 ======================
 
 A bubble is a cycle in which the engine decodes no bin while the slice is running and no residual is outstanding. The
-handoffs cost one cycle each way by design and are listed in the throughput budget, not here. Every other bubble must be
-in the table below, and the testbench asserts that no bin waits anywhere else.
+engine waits only at the places in the table below. Picture-bottom implicit splits and nodes wholly below the picture
+cost no cycles.
 
-.. Bubble table: rows B1 to B5 follow from the plan and the interface. Condition details and costs are completed from
-   the RTL before RTL freeze.
-
-.. list-table:: Bubbles (to be completed from the RTL)
+.. list-table:: Bubbles
    :header-rows: 1
-   :widths: 6 24 44 12 14
+   :widths: 6 22 46 12 14
 
    * - ID
      - Place
@@ -224,38 +231,54 @@ in the table below, and the testbench asserts that no bin waits anywhere else.
      - Cost
      - Counted in
    * - B1
-     - Working-set load after a size-class change
-     - The CU's class differs from the class in the working set and the CU's first bank-context bin falls less than
-       four cycles after the bin that fixed its size (the first word is sampled in the cycle after that bin, read in
-       the next, and read by a candidate in the third)
-     - up to 2 cycles
-     - LCU time, CU gap
+     - Working-set reload
+     - The CU's size class differs from the previous CU's. The first word of the new class is usable three cycles
+       after the CU's size is fixed, and a bank-context bin of the CU that comes earlier waits
+     - up to 2 cycles, inside the CU
+     - LCU time
    * - B2
-     - Neighbor read after a CU that ends immediately before its neighbor is needed
-     - The next node's first context depends on an entry of a CU that ended fewer than three cycles earlier and is no
-       longer the current CU, so its entry has not yet passed the registered neighbor path
-     - up to 2 cycles
+     - Neighbor entries late
+     - The next node's neighbor entries are not yet registered when a CU's last bin decodes. This happens only after
+       a two-bin CU (``skip_flag`` and ``cu_skip_idx`` 0, with no UMVE or affine flag coded) or after a DT CU whose
+       intra modes are resolved late
+     - 1 cycle (gap 2)
      - LCU time, CU gap
    * - B3
      - Header FIFO full
-     - A record is ready and the FIFO has no free entry. The engine holds before the next CU's first bin
-     - 1 cycle per full cycle
+     - A CU's first bin waits until the records of the CU two back have entered the FIFO. A terminating, SAO or ALF
+       bin waits until the previous LCU header has entered it
+     - 1 per full cycle, plus 1 to resume
      - LCU time, ``cu_gap_raw`` (not ``cu_gap``)
    * - B4
-     - Window refill after realignment
-     - A returned bit position lies beyond the buffered bits, so the front end drops words before the window refills
-     - 1 cycle per dropped word, plus 2 to refill
-     - LCU time
+     - Line-buffer write queue full
+     - Two CU bottom edges wait to be written to the line buffer, so no bin decodes until one drains. Not seen in any
+       test
+     - up to 3 cycles
+     - LCU time, CU gap
    * - B5
-     - Bitstream starvation
-     - The window holds fewer bits than the next cycle may take and the source holds ``bs_valid`` low
-     - 1 cycle per cycle without data
-     - LCU time (the source must sustain the stream)
+     - Window not valid
+     - A returned position lies beyond the buffered bits (far realignment), or the source holds ``bs_valid`` low
+       (bitstream starvation)
+     - 1 per dropped or missing word
+     - LCU time, CU gap
+   * - B6
+     - Residual handoff
+     - ``coef_tx_valid`` waits for ``coef_tx_ready``, and the returned state is imported in the cycle after the
+       ``coef_rx`` transfer
+     - 1 plus the wait
+     - LCU time
+   * - B7
+     - Slice start and end
+     - Bank initialization and window fill before the first bin, and the wait for the ``bs_last`` flag
+       after the terminating bin
+     - outside LCU time
+     - PERF1
 
 A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
 depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,
 ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), so back-to-back CUs have a gap of
-one cycle unless B1 to B3 apply, and the gap stays within 3 cycles as required.
+one cycle unless B2, B4 or B5 apply. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
+``test=repeat`` and ``test=workload``. It does not check the places of the table one by one.
 
 
 Throughput
@@ -269,7 +292,9 @@ specification). The testbench reads them and prints ``FIGURE lcu_cycles_max``, `
 ``FIGURE cu_gap_raw_max`` for the workload.
 
 - Residual cycles of a handoff run from the cycle of the transfer on ``coef_tx`` to the cycle of the matching transfer
-  on ``coef_rx``, both included.
+  on ``coef_rx``, both included. Residual decoding starts at the ``coef_tx`` transfer, so cycles in which
+  ``coef_tx_valid`` waits for ``coef_tx_ready`` are not residual cycles, and a coefficient decoder that stalls its input
+  adds them to LCU time.
 - LCU time counts the cycles from the LCU's first bin to the next LCU's first bin, or for the slice's last LCU to its
   terminating bin, less residual cycles. Cycles in which the header FIFO is full are counted. ``lcu_cycles_max`` is
   the maximum over the slice, saturating at 65,535. The limit is 3,400 cycles.
@@ -289,18 +314,17 @@ outside residual decoding. The budget must hold against a header consumer that a
 Handoff timing
 --------------
 
-A residual handoff costs at most one cycle each way outside residual decoding, and the budget allows both. With a
-coefficient decoder that is ready, only the import cycle counts.
+Outside residual decoding a handoff costs the import cycle and the cycles in which ``coef_tx_valid`` waits (bubble B6).
+The budget allows two cycles a handoff, the import and one cycle of wait.
 
 - The CU's last header bin (``cu_qp_delta`` included) is decoded in cycle *t*. At the end of that cycle the
   ``coef_tx`` register takes the engine's next R and V and the position after the bin, and ``coef_tx_valid`` is high
   from cycle *t+1*. The register is placed beside the bin-loop group, and its outputs reach the east pins within the
-  port budget (701 ps). Cycles in which ``coef_tx_valid`` waits for ``coef_tx_ready`` count outside residual
-  decoding.
+  port budget (701 ps).
 - The matching ``coef_rx`` transfer is in cycle *u*. In cycle *u+1* the port register's R and V load into the engine
   and the front end moves the window to the returned position. The next bin is decoded in cycle *u+2*.
 - A move within the buffered bits (the 128-bit window and the four-word skid buffer, 384 bits) is a pointer move done
-  in cycle *u+1*. A position beyond them costs bubble B4.
+  in cycle *u+1*. A position beyond them costs bubble B5.
 
 Budget per LCU
 --------------
@@ -389,16 +413,17 @@ margin.
      -
      -
      - 2.5
-   * - Listed bubbles (B2, the class does not change)
+   * - Listed bubbles (none, because with UMVE enabled every skip CU has at least three bins, and the class does not
+       change)
      -
-     - 0 to 2
-     - 1
+     - 0
+     - 0
    * - CU total
      -
      -
-     - 5.5
+     - 4.5
 
-The decoder needs 40 + 85 + 256 x 5.5 = about 1,530 cycles, but the LCU's 257 entries take the consumer 2,056 cycles.
+The decoder needs 40 + 85 + 256 x 4.5 = about 1,280 cycles, but the LCU's 257 entries take the consumer 2,056 cycles.
 In steady state the FIFO is full for the difference (bubble B3) and the LCU takes about 2,060 cycles at any depth from
 8 to 14. ``cu_gap_max`` excludes those cycles, and ``cu_gap_raw_max`` shows them.
 
@@ -439,11 +464,12 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
      -
      - 200
    * - Realignment beyond the buffer
-     - Bubble B4 on the few residuals longer than the buffered bits
+     - Bubble B5 on the few residuals longer than the buffered bits
      -
      - 100
    * - Listed bubbles
-     - B1 on skip and direct CUs after a class change, B2
+     - B1 after a class change, mostly on skip and direct CUs, whose first bank-context bin comes early, and B2 after
+       DT CUs
      -
      - 60
    * - LCU start
@@ -461,6 +487,73 @@ writes about 265 entries (1 LCU header, 160 CU headers, 104 MVD records), 2,120 
 by the decoder. It keeps the least margin of the three (about 9%) and is the most sensitive to the statistics. Each
 further bypass pair per MVD component adds about 2.2 cycles per AMVP CU, or about 175 cycles per LCU.
 
+Measured
+--------
+
+The reference model counts the bins of each LCU of the workload case. CU bins are context bins plus bypass pairs, as
+the engine takes them. The means per LCU are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 12 10 12 14
+
+   * - LCU kind (LCUs in the workload)
+     - Partition bins
+     - CU bins
+     - CUs
+     - Handoffs
+     - Header entries
+   * - Mixed inter (3)
+     - 209
+     - 2,224
+     - 154
+     - 98
+     - 242
+   * - Dense skip (3)
+     - 85
+     - 1,071
+     - 256
+     - 0
+     - 257
+   * - Dense intra (4)
+     - 85
+     - 2,421
+     - 256
+     - 256
+     - 257
+
+The dense kinds match the budget's tree, and their CU bins lie within about 7% of the budget's assumptions. The mixed
+LCUs have fewer CUs, partition bins and CU bins than the budget assumes.
+
+We ran the testbench's ``test=workload`` on the RTL at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench
+script, which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average, and the
+coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Depth 14
+     - Depth 8
+     - Limit
+   * - ``lcu_cycles_max``
+     - 2,950
+     - 2,950
+     - 3,400
+   * - ``cu_gap_max``
+     - 2
+     - 2
+     - 3
+   * - ``cu_gap_raw_max``
+     - 46
+     - 45
+     - none
+
+The maximum comes from a B slice of mixed and dense skip LCUs. The I slice of dense intra LCUs peaks at
+2,913 cycles. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since
+such stalls add to LCU time.
+
 General formula
 ---------------
 
@@ -469,11 +562,12 @@ For any LCU,
    T = C\ :sub:`start` + N\ :sub:`part` + sum over its CUs of (c\ :sub:`i` + 2 h\ :sub:`i` + b\ :sub:`i`) + D + F
 
 where c\ :sub:`i` is the CU's context bins plus its bypass cycles, h\ :sub:`i` is 1 for a CU with a residual, b\ :sub:`i`
-the listed bubbles B1 and B2 before its bins, D the realignment cycles (B4) and F the FIFO-full cycles (B3). Against a
-consumer at 8 cycles an entry, F is in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
+the listed bubbles B1, B2 and B4 of the CU, D the realignment cycles (B5) and F the FIFO-full cycles (B3). The term
+2 h\ :sub:`i` allows the import and one cycle of ``coef_tx`` wait (B6). Against a consumer at 8 cycles an entry, F is
+in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
 
 For *N* CUs of the dense intra kind this gives T(*N*) = 125 + 11.4 *N*, and for the dense skip kind
-T(*N*) = max(125 + 5.5 *N*, 8 (*N* + 1)). The syntax of this specification has no CU smaller than 8x8, so an LCU holds at
+T(*N*) = max(125 + 4.5 *N*, 8 (*N* + 1)). The syntax of this specification has no CU smaller than 8x8, so an LCU holds at
 most 256 CUs. An LCU of more than 256 coded CUs would need a smaller CU than this syntax allows. If it were allowed, the
 formula puts the dense intra kind over 3,400 cycles above 287 CUs. Such LCUs are outside the sustained workload.
 
@@ -489,6 +583,12 @@ The slice ends in one of these ways, and each ends with a slice end record and t
   ``bs_last``. The slice ends without error, and nothing is dropped.
 - An error (codes in the Interface specification): overrun, a bad returned position or tag, a missing end (the
   terminating bin is 0 after the last LCU, or 1 before it), or trailing data after the terminating bin.
+
+After the final terminating bin the sequencer waits at most three cycles for the ``bs_last`` flag of the word that
+holds the last bit read. That word is already in the window, so its flag is known by then. If the word did not come
+with ``bs_last``, or the slice's end position is not that word's end, the slice ends with trailing data. The front end
+then drops words through the next ``bs_last``, so any number of trailing words is handled, however many more than the
+skid buffer holds.
 
 An error ends the slice at the first bin that meets it, with no further bin decoded. The front end then drops stream
 words up to and including the one with ``bs_last``, the sequencer writes the slice end record with the code, and the
@@ -521,16 +621,18 @@ Clocks, resets and crossings
      - ``hresetn``, used directly
      - AHB register slave, ``irq``, the AHB halves of the crossings
 
-``rst_n`` is asynchronous at its pin. A two-flop ``reset_synchronizer`` turns it into ``reset``, a synchronous
-active-high reset of the whole core domain. ``rst_n`` must stay low for at least three ``clk`` cycles with the clock
-running. It is the reset of the whole core clock domain, and the bitstream source, the coefficient decoder and the header
-consumer belong to that domain, so that no handoff, stream word or record of an old slice survives a reset on one side
-only.
+``rst_n`` is asynchronous at its pin. It clears the two flops of ``reset_synchronizer`` at once, so the core reset
+``reset`` is asserted asynchronously, and the flops release it two ``clk`` edges after ``rst_n`` rises. Every other
+core register takes ``reset`` synchronously, at the next ``clk`` edge. The core is therefore in reset from the first
+``clk`` edge after ``rst_n`` falls, however short the pulse, and its neighbors, which take the same pin, can never be
+in reset while the core runs. In scan mode ``rst_n`` drives ``reset`` directly. ``rst_n`` is the reset of the whole
+core clock domain, and the bitstream source, the coefficient decoder and the header consumer belong to that domain, so
+that no handoff, stream word or record of an old slice survives a reset on one side only.
 
 ``hresetn`` is deasserted synchronously to ``hclk`` (the AHB convention). It is timed like the other AHB inputs and used
 directly as the slave's synchronous reset, so the slave takes a transfer in the first cycle after reset. Only the copy
-that goes to the core passes a synchronizer. There are no asynchronous resets in the block, and synchronizers have no
-reset.
+that goes to the core passes a synchronizer. The two flops of ``reset_synchronizer`` are the only flops with an
+asynchronous reset, and the crossing synchronizers have no reset.
 
 Crossings
 ---------
@@ -572,7 +674,7 @@ The design has full scan with synchronous reset and eight chains. Chains 0 to 6 
 lengths, and chain 7 holds the ``hclk`` flops, which are fewer, so chain 7 is the shortest. No chain mixes
 clocks, and no chain ends on a synchronizer's first stage. Flops are swapped to ``SDFH`` scan flops after the floorplan
 and stitched by location after a first global placement. ``scan_out`` is tied to 0 in the RTL and connected by the
-stitching. In scan mode ``reset_synchronizer`` passes ``rst_n`` straight through, so the tester controls the core reset.
+stitching. The tester controls the core reset through ``rst_n``, which scan mode routes around the synchronizer.
 
 - ``func``: both clocks at speed, ``scan_mode`` and ``scan_en`` held at 0 by case analysis.
 - ``shift``: ``clk`` and ``hclk`` at 100 MHz, ``scan_mode`` held at 1, ``scan_en`` a timed input with its own buffer
@@ -580,7 +682,9 @@ stitching. In scan mode ``reset_synchronizer`` passes ``rst_n`` straight through
 
 Clock gating covers the header FIFO entries, the left-column entries, the working set, the AHB registers and every
 internal pipeline stage with an enable. Every gate is a ``clock_gate`` instance (an ``ICG`` cell with its SE pin on
-``scan_en``), and every gate's enable includes its domain's reset, so gated registers take their synchronous reset.
+``scan_en``). A gate's enable includes its domain's reset, so gated registers take their synchronous reset. The
+exceptions are the gates of registers that have no reset by design: the CFG0 to CFG2 holding registers on ``hclk`` and
+the status snapshot on ``clk``, whose gates open only on a write and on a slice end.
 Port registers are never gated. They use enables on the D side, so that they stay within the port-skew window of 30 ps
 around the mean clock arrival.
 
@@ -829,7 +933,7 @@ Gate delays are for LVT cells at SS with the grade's derates, about 34 ps a leve
    * - LPS test V - R + rLPS >= 0 (carry-save, 10-bit carry) and the bin
      - 200
      - 306
-   * - Decision copies to at most 24 loads each
+   * - Buffer tree of the decision to its loads (fanout 24)
      - 70
      - 236
    * - Select of R, V and the next context (both outcomes ready)
