@@ -1,0 +1,86 @@
+# CORE CLOCK
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# AHB FABRIC CLOCK
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# TEST CONTROLS
+# Functional timing holds scan off: no register shifts and the core reset comes from its synchronizer.
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en is held here and timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# LONG-LIFE GRADE
+source [file join [file dirname [info script]] grade.sdc]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS FROM THE MEAN CLOCK ARRIVAL
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# BITSTREAM INPUT
+set bitstream_inputs [get_ports {bs_valid bs_data[*] bs_last}]
+set_input_delay {*}$core -max 470 $bitstream_inputs
+set_input_delay {*}$core -min 0 $bitstream_inputs
+set_output_delay {*}$core -max 470 [get_ports bs_ready]
+set_output_delay {*}$core -min 0 [get_ports bs_ready]
+
+# CU HEADER OUTPUT
+set header_outputs [get_ports {hdr_valid hdr_data[*]}]
+set_output_delay {*}$core -max 530 $header_outputs
+set_output_delay {*}$core -min 0 $header_outputs
+set_input_delay {*}$core -max 530 [get_ports hdr_ready]
+set_input_delay {*}$core -min 0 [get_ports hdr_ready]
+
+# COEFFICIENT DECODER PORTS
+set coefficient_outputs [get_ports {coef_tx_valid coef_tx_data[*] coef_rx_ready}]
+set coefficient_inputs [get_ports {coef_tx_ready coef_rx_valid coef_rx_data[*]}]
+set_output_delay {*}$core -max 440 $coefficient_outputs
+set_output_delay {*}$core -min 0 $coefficient_outputs
+set_input_delay {*}$core -max 440 $coefficient_inputs
+set_input_delay {*}$core -min 0 $coefficient_inputs
+
+# AHB-LITE SLAVE
+# hresetn is deasserted synchronously to hclk, so it is timed like the other AHB inputs.
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
+set_input_delay {*}$fabric -max 1250 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# SCAN PORTS
+# Chains 0 to 6 shift on clk and chain 7 on hclk. Each scan port has 30% of its clock's period outside
+# the block, in this mode as in shift, so that no path from or to it is left unconstrained.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 353 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 353 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$fabric -max 750 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 750 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+
+# CORE RESET
+# rst_n is asynchronous and enters only the reset synchronizer, so it has a bound of one core period
+# in place of a port budget, and no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS BETWEEN CLK AND HCLK
+# The clocks are asynchronous. Every path between them ends in a synchronizer or in a register that
+# loads a held word after a synchronized request, so it is bounded to one core period and has no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
