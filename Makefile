@@ -1,0 +1,63 @@
+SHELL := /bin/bash
+
+include tools/tools.mk
+-include flow/stages.mk
+
+SIGNOFF ?= signoff
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_CHECKS ?=
+RTL_SOURCES = $(SYNTH_FILES) $(wildcard rtl/*.svh rtl/*.vh)
+
+.PHONY: all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff signoff clean
+.DELETE_ON_ERROR:
+
+all: synth
+
+# GRADE CONSTRAINTS
+# grade.sdc is committed; grade-check shows that it still matches the installed kit.
+grade: $(GRADE_SDC)
+
+$(GRADE_SDC): constraints/make_grade.py
+	python3 constraints/make_grade.py -o $@
+
+grade-check:
+	mkdir -p build/grade
+	python3 constraints/make_grade.py -o build/grade/grade.sdc
+	diff -u $(GRADE_SDC) build/grade/grade.sdc
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(DESIGN_JSON) $(FUNC_SDC) $(GRADE_SDC) tools/synth.tcl tools/tools.mk
+	@test -n "$(SYNTH_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# VERIFICATION
+bench:
+	bash scripts/run_bench.sh
+
+equiv: $(PLACED_STAGE)
+	$(EQUIV_CMD) $(FLOW_NETLIST)
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV_CMD) $(SYNTH_NETLIST)
+
+# SIGN-OFF
+early: $(PLACED_STAGE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+early-synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_STAGE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# CONTINUOUS INTEGRATION
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+
+ci: grade-check ci-signoff early equiv $(CI_CHECKS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/grade

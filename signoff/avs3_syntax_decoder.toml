@@ -1,0 +1,104 @@
+include = "signoff/avs3_syntax_decoder.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/avs3_syntax_decoder.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at its pin and reaches the core only through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift, scan_mode takes rst_n past its synchronizer, and the tester holds it inactive"
+
+# SHIFT AND SCAN PORT BUDGETS
+# In scan shift the functional ports keep their functional budgets. Scan ports have 30% of their
+# clock's period outside the block in both modes.
+[[timing.port]]
+name = "bs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "coef_*"
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hrdata", "hreadyout", "hresp", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_register_slave.core_reset_flag", "u_ahb_register_slave.u_ahb_reset_sync.second_stage", "u_ahb_register_slave.command_acknowledge", "u_ahb_register_slave.status_request", "u_ahb_register_slave.core_active"]
+to = ["u_ahb_register_slave.u_core_reset_sync.first_stage", "u_ahb_register_slave.u_ahb_reset_echo_sync.first_stage", "u_ahb_register_slave.u_command_acknowledge_sync.first_stage", "u_ahb_register_slave.u_status_request_sync.first_stage", "u_ahb_register_slave.u_core_active_sync.first_stage"]
+reason = "core reset state, command acknowledge, status request and core activity enter hclk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_register_slave.ahb_reset_flag", "u_ahb_register_slave.u_core_reset_sync.second_stage", "u_ahb_register_slave.command_request", "u_ahb_register_slave.status_acknowledge"]
+to = ["u_ahb_register_slave.u_ahb_reset_sync.first_stage", "u_ahb_register_slave.u_core_reset_echo_sync.first_stage", "u_ahb_register_slave.u_command_request_sync.first_stage", "u_ahb_register_slave.u_status_acknowledge_sync.first_stage"]
+reason = "AHB reset state, command request and status acknowledge enter clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_register_slave.config0", "u_ahb_register_slave.config1_first_x", "u_ahb_register_slave.config1_first_y", "u_ahb_register_slave.config1_width", "u_ahb_register_slave.config2"]
+reason = "CFG0 to CFG2 are held from request to acknowledge, and the core captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_register_slave.snapshot_error", "u_ahb_register_slave.snapshot_perf0", "u_ahb_register_slave.snapshot_perf1", "u_ahb_register_slave.snapshot_orphaned"]
+reason = "the status snapshot is held from request to acknowledge, and the AHB side takes it on the synchronized request"
