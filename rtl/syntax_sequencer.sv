@@ -1266,6 +1266,10 @@ module syntax_sequencer (
 
   assign mvd_magnitude = mvd_large ? (16'd2 + mvd_prefix + mvd_suffix) : 16'd1;
 
+  logic [15:0] mvd_value;
+
+  assign mvd_value = retire_bin ? (16'd0 - mvd_magnitude) : mvd_magnitude;
+
   // Intra prediction-unit syntax
   logic [3:0] pu_done;
   logic [3:0] pu_mpm_flag;
@@ -1365,14 +1369,18 @@ module syntax_sequencer (
         retire_unit.qp_negative = retire_bin;
       end
       P_MVD_SIGN: begin
-        // Value of one component, stored in two's complement
-        if (retire_state.list) begin
-          retire_unit.mvd_l1[{~retire_state.point, ~retire_state.component, 4'd0} +: 16]
-            = retire_bin ? (16'd0 - mvd_magnitude) : mvd_magnitude;
-        end else begin
-          retire_unit.mvd_l0[{~retire_state.point, ~retire_state.component, 4'd0} +: 16]
-            = retire_bin ? (16'd0 - mvd_magnitude) : mvd_magnitude;
-        end
+        // Value of one component, stored in two's complement. Fields are chosen by a case, not by an indexed part
+        // select, because synthesis front ends disagree on variable part selects written into struct members.
+        case ({retire_state.list, retire_state.point, retire_state.component})
+          3'b000: retire_unit.mvd_l0[63:48] = mvd_value;
+          3'b001: retire_unit.mvd_l0[47:32] = mvd_value;
+          3'b010: retire_unit.mvd_l0[31:16] = mvd_value;
+          3'b011: retire_unit.mvd_l0[15:0] = mvd_value;
+          3'b100: retire_unit.mvd_l1[63:48] = mvd_value;
+          3'b101: retire_unit.mvd_l1[47:32] = mvd_value;
+          3'b110: retire_unit.mvd_l1[31:16] = mvd_value;
+          default: retire_unit.mvd_l1[15:0] = mvd_value;
+        endcase
       end
       default: begin
       end
@@ -1396,7 +1404,12 @@ module syntax_sequencer (
     always_comb begin
       next_unit = retire_here ? retire_unit : units[bank];
       if (mode_here) begin
-        next_unit.modes[{mode_unit, 1'b0} * 3 +: 6] = mode_value;
+        case (mode_unit)
+          2'd0: next_unit.modes[5:0] = mode_value;
+          2'd1: next_unit.modes[11:6] = mode_value;
+          2'd2: next_unit.modes[17:12] = mode_value;
+          default: next_unit.modes[23:18] = mode_value;
+        endcase
       end
     end
 
