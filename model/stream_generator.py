@@ -173,6 +173,7 @@ LEAF_CHANCE = {
     'small': {16384: 0.05, 4096: 0.3, 2048: 0.4, 1024: 0.5, 512: 0.5, 256: 0.6, 128: 0.8},
 }
 LEAF_CHANCE['skip'] = LEAF_CHANCE['small']
+LEAF_CHANCE['wide'] = {16384: 0.6, 4096: 0.95, 2048: 0.9, 1024: 0.9, 512: 0.9, 256: 0.9, 128: 0.9}
 LEAF_CHANCE['intra'] = LEAF_CHANCE['small']
 
 SPLIT_WEIGHTS = {
@@ -183,7 +184,7 @@ DEFAULT_SPLIT_WEIGHTS = {'QT': 2, 'BT_HOR': 1, 'BT_VER': 1, 'EQT_HOR': 1, 'EQT_V
 
 # accepted CU count per LCU of a whole 128x128 LCU
 CU_COUNT_RANGE = {'mixed': (150, 170), 'flags': (30, 70), 'repeat': (30, 70), 'small': (6, 40),
-                  'skip': (6, 40), 'intra': (6, 40)}
+                  'skip': (6, 40), 'intra': (6, 40), 'wide': (1, 6)}
 
 
 def plan_tree(kind, rng, lcu_x, lcu_y, pic_height):
@@ -251,6 +252,7 @@ KIND_CHANCES = {
     'skip': dict(skip=1.0, umve=0.4, affine=0.4, sao=0.5, alf=0.5),
 }
 KIND_CHANCES['intra'] = KIND_CHANCES['small']
+KIND_CHANCES['wide'] = KIND_CHANCES['skip']
 
 
 def random_mvd(rng):
@@ -555,6 +557,10 @@ def case_edge(rng):
         SliceSpec(SLICE_B, ['small', 'small', 'small', 'small'], 3, 21, (2, 0), ALL_TOOLS, (2, 2)),
         SliceSpec(SLICE_I, ['intra'], 2, 13, (1, 0), ALL_TOOLS, (1, 1)),
         SliceSpec(SLICE_P, ['small', 'small'], 2, 27, (1, 0), ALL_TOOLS, (2, 1)),
+        # Wide skip CUs over a line of 8x8 intra entries: the row below takes its skip contexts from every
+        # chunk of their bottom edges.
+        SliceSpec(SLICE_I, ['intra8', 'intra8'], 2, 32, (0, 0), ALL_TOOLS, (1, 1)),
+        SliceSpec(SLICE_B, ['wide', 'wide', 'skip8', 'skip8'], 2, 32, (0, 0), ALL_TOOLS, (2, 2)),
     ]
     return [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
 
