@@ -2,9 +2,10 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/stages.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHECKS ?=
 RTL_SOURCES = $(SYNTH_FILES) $(wildcard rtl/*.svh rtl/*.vh)
 
