@@ -1,0 +1,166 @@
+# Clock trunk and tree, routing, ECO, final layout and hand-off views. The
+# stages write to ROUTE_RESULTS, which is the flow's result folder unless a
+# trial names another, and start from PLACED_ODB.
+ROUTE_RESULTS ?= $(RESULTS)
+PLACED_ODB ?= $(RESULTS)/3_detail_place.odb
+ROUTE_LOGS = $(ROUTE_RESULTS)/logs
+
+# SETTINGS
+# Both corners are loaded in every stage, so the shared set-up reads no
+# library of its own there.
+export SLOW_PNR_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+export FAST_PNR_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+export TYPICAL_PNR_LIBS = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+export CLOCK_BUFFER_CELLS
+export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
+export TRUNK_LAYERS = M6-M7
+export CLOCK_MAX_SKEW = 25
+export SETUP_MARGIN = 0
+# Sessions with both corners loaded take the slow corner's late derate at the
+# fast corner too, which already holds more than the few picoseconds that flat
+# timing of the chip loses, so hold is repaired without a margin of its own.
+export HOLD_MARGIN = 0
+export ROUTING_ADJUSTMENT = 0.25
+export DETAIL_ROUTE_MIN_SLACK = -35
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+export GDS_ALLOW_EMPTY = fake.*
+SIGNOFF_PARASITICS ?= $(wildcard build/signoff/$(DESIGN_TOP)/parasitics/*.spef)
+export SIGNOFF_PARASITICS
+GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Each stage keeps the values of the settings that it reads in a file of its
+# own, so that it is redone when one of them changes, and not when a rule is
+# edited or another stage's setting moves.
+ROUTE_SETUP = flow/setup.tcl tools/tools.mk $(PNR_SETUP_TCL) $(SDC_FILES) $(GRADE_SDC)
+COMMON_SETTINGS = SLOW_PNR_LIBS FAST_PNR_LIBS DONT_USE_CELLS MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
+4_1_clock_trunk_SETTINGS = TRUNK_BUFFER_CELL TRUNK_LAYERS MACRO_HALO
+4_2_clock_tree_SETTINGS = CLOCK_BUFFER_CELLS CLOCK_MAX_SKEW
+4_3_post_tree_repair_SETTINGS = SETUP_MARGIN HOLD_MARGIN
+5_1_global_route_SETTINGS = TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN DETAIL_ROUTE_MIN_SLACK
+5_2_detail_route_SETTINGS = TRUNK_LAYERS RCX_RULES
+5_3_eco_SETTINGS = TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN RCX_RULES
+6_final_SETTINGS = FILL_CELLS RCX_RULES
+
+$(ROUTE_RESULTS)/%.settings: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(COMMON_SETTINGS) $($*_SETTINGS),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+GDS_MERGE ?= klayout -zz
+ROUTE_RUN = RESULTS=$(ROUTE_RESULTS) PLACED_ODB=$(PLACED_ODB) PNR_LIBS= $(PNR_RUN)
+
+define route_stage
+	@mkdir -p $(ROUTE_LOGS)
+	$(1) > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -40 $(ROUTE_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: clock_trunk clock_tree post_tree_repair global_route detail_route eco final views check_clock_trunk
+
+# CLOCK TRUNK
+$(ROUTE_RESULTS)/4_1_clock_trunk.inputs: $(ROUTE_RESULTS)/4_1_clock_trunk.settings $(PLACED_ODB) \
+		flow/clock_trunk.tcl $(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/4_1_clock_trunk.odb: $(ROUTE_RESULTS)/4_1_clock_trunk.inputs
+	$(call route_stage,$(ROUTE_RUN) flow/clock_trunk.tcl,4_1_clock_trunk)
+
+clock_trunk: $(ROUTE_RESULTS)/4_1_clock_trunk.odb
+
+# CLOCK TREE
+$(ROUTE_RESULTS)/4_2_clock_tree.inputs: $(ROUTE_RESULTS)/4_2_clock_tree.settings \
+		$(ROUTE_RESULTS)/4_1_clock_trunk.odb flow/clock_tree.tcl $(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/4_2_clock_tree.odb: $(ROUTE_RESULTS)/4_2_clock_tree.inputs
+	$(call route_stage,$(ROUTE_RUN) flow/clock_tree.tcl,4_2_clock_tree)
+
+clock_tree: $(ROUTE_RESULTS)/4_2_clock_tree.odb
+
+# POST-TREE REPAIR
+$(ROUTE_RESULTS)/4_3_post_tree_repair.inputs: $(ROUTE_RESULTS)/4_3_post_tree_repair.settings \
+		$(ROUTE_RESULTS)/4_2_clock_tree.odb flow/post_tree_repair.tcl $(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/4_3_post_tree_repair.odb: $(ROUTE_RESULTS)/4_3_post_tree_repair.inputs
+	$(call route_stage,$(ROUTE_RUN) flow/post_tree_repair.tcl,4_3_post_tree_repair)
+
+post_tree_repair: $(ROUTE_RESULTS)/4_3_post_tree_repair.odb
+
+# GLOBAL ROUTE
+$(ROUTE_RESULTS)/5_1_global_route.inputs: $(ROUTE_RESULTS)/5_1_global_route.settings \
+		$(ROUTE_RESULTS)/4_3_post_tree_repair.odb flow/global_route.tcl $(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/5_1_global_route.odb: $(ROUTE_RESULTS)/5_1_global_route.inputs
+	$(call route_stage,$(ROUTE_RUN) flow/global_route.tcl,5_1_global_route)
+
+global_route: $(ROUTE_RESULTS)/5_1_global_route.odb
+
+# DETAILED ROUTE
+$(ROUTE_RESULTS)/5_2_detail_route.inputs: $(ROUTE_RESULTS)/5_2_detail_route.settings \
+		$(ROUTE_RESULTS)/5_1_global_route.odb flow/detail_route.tcl $(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/5_2_detail_route.odb: $(ROUTE_RESULTS)/5_2_detail_route.inputs
+	$(call route_stage,$(ROUTE_RUN) flow/detail_route.tcl,5_2_detail_route)
+
+detail_route: $(ROUTE_RESULTS)/5_2_detail_route.odb
+
+# ECO
+# The ECO starts from the detailed route, or from a later database named in
+# ECO_INPUT, and reads sign-off's parasitics of the final layout when a run
+# has left them. A new extraction from sign-off redoes it.
+ECO_INPUT ?= $(ROUTE_RESULTS)/5_2_detail_route.odb
+
+$(ROUTE_RESULTS)/5_3_eco.inputs: $(ROUTE_RESULTS)/5_3_eco.settings $(ECO_INPUT) $(SIGNOFF_PARASITICS) \
+		flow/eco.tcl $(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/5_3_eco.odb: $(ROUTE_RESULTS)/5_3_eco.inputs
+	$(call route_stage,ECO_INPUT=$(ECO_INPUT) $(ROUTE_RUN) flow/eco.tcl,5_3_eco)
+
+eco: $(ROUTE_RESULTS)/5_3_eco.odb
+
+# FINAL LAYOUT
+$(ROUTE_RESULTS)/6_final.inputs: $(ROUTE_RESULTS)/6_final.settings $(ROUTE_RESULTS)/5_3_eco.odb \
+		flow/final.tcl $(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/6_final.odb: $(ROUTE_RESULTS)/6_final.inputs
+	$(call route_stage,$(ROUTE_RUN) flow/final.tcl,6_final)
+
+$(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v: $(ROUTE_RESULTS)/6_final.odb
+
+# GDS
+# KLayout streams the DEF with the cells' layouts. Its technology file finds
+# the LEFs from the DEF's folder, so it is written for that folder; streamed
+# from elsewhere, the GDS loses its vias with only a warning. The macros have
+# no layout and stay empty cells.
+$(ROUTE_RESULTS)/6_klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ROUTE_RESULTS)
+
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_klayout.lyt
+	$(call route_stage,$(GDS_MERGE) -rd design_name=$(DESIGN_TOP) -rd in_def=$< \
+		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(ROUTE_RESULTS)/6_klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+
+final: $(ROUTE_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own.
+VIEW_CORNERS = slow typical fast
+VIEW_LIBS_slow = $(SLOW_PNR_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_PNR_LIBS)
+VIEW_LIBS_fast = $(FAST_PNR_LIBS)
+
+$(ROUTE_RESULTS)/views/$(DESIGN_TOP)_%.lib: $(ROUTE_RESULTS)/6_final.odb flow/views.tcl $(ROUTE_SETUP)
+	$(call route_stage,VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' $(ROUTE_RUN) flow/views.tcl,6_views_$*)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(ROUTE_RESULTS)/views/$(DESIGN_TOP)_$(corner).lib)
+
+# CLOCK TRUNK CHECK
+check_clock_trunk: $(ROUTE_RESULTS)/6_final.def
+	$(LAYOUT_PYTHON) scripts/check_clock_trunk.py $<
