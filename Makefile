@@ -9,7 +9,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHECKS ?=
 RTL_SOURCES = $(SYNTH_FILES) $(wildcard rtl/*.svh rtl/*.vh)
 
-.PHONY: all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff signoff clean
+.PHONY: all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff ci-slvt signoff clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -57,6 +57,12 @@ signoff: $(SYNTH_NETLIST) $(FINAL_STAGE)
 # CONTINUOUS INTEGRATION
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+
+# Project checks on the placed design
+CI_CHECKS += check-outline check-xreset check-scan ci-slvt
+
+ci-slvt:
+	$(MAKE) check-slvt SLVT_DESIGN=$(PLACED_DEF)
 
 ci: grade-check ci-signoff early equiv $(CI_CHECKS)
 
