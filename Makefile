@@ -9,7 +9,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHECKS ?=
 RTL_SOURCES = $(SYNTH_FILES) $(wildcard rtl/*.svh rtl/*.vh)
 
-.PHONY: all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff ci-slvt signoff clean
+.PHONY: all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff ci-slvt bump-sources bump-check signoff clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -58,8 +58,17 @@ signoff: $(SYNTH_NETLIST) $(FINAL_STAGE)
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 
+# IR FEED POINTS
+# signoff/bump_sources.toml is committed; bump-check shows that it still matches the floorplan.
+bump-sources: $(PLACED_STAGE)
+	python3 scripts/make_bump_sources.py $(dir $(PLACED_DEF))1_floorplan.def signoff/bump_sources.toml
+
+bump-check: $(PLACED_STAGE)
+	python3 scripts/make_bump_sources.py $(dir $(PLACED_DEF))1_floorplan.def build/bump_sources.toml
+	diff -I '^# Generated' signoff/bump_sources.toml build/bump_sources.toml
+
 # Project checks on the placed design
-CI_CHECKS += check-outline check-xreset check-scan ci-slvt
+CI_CHECKS += bump-check check-outline check-xreset check-scan ci-slvt
 
 ci-slvt:
 	$(MAKE) check-slvt SLVT_DESIGN=$(PLACED_DEF)

@@ -1,4 +1,4 @@
-include = "signoff/avs3_syntax_decoder.limits.toml"
+include = ["signoff/avs3_syntax_decoder.limits.toml", "signoff/bump_sources.toml"]
 design = "design.json"
 
 [files]
