@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_design $::env(RESULTS)/2_2_scan_stitch.odb
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own next to its pin, so that its
+# load and slew do not depend on where the port register is placed.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 # The grade's transition and fanout limits come from the constraints. Ports
 # under case analysis (scan_en in functional mode) get their own buffer tree.
