@@ -2,6 +2,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/stages.mk
+-include flow/route_stages.mk
 include scripts/checks.mk
 
 SIGNOFF ?= signoff
@@ -51,8 +52,10 @@ early: $(PLACED_STAGE)
 early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_STAGE)
+# The whole sign-off, then the project's own checks on the same layout
+signoff: $(SYNTH_NETLIST) $(FINAL_STAGE) views check_clock_trunk
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION
 ci-signoff:

@@ -151,12 +151,11 @@ foreach corner {slow fast} {
 
 # MACRO CLOCK PINS
 # A macro's clock pins load a leaf net far more than a register does, so each
-# macro gets a clock buffer of its own. The buffer is fed from the nearest net
-# of its clock's ungated register tree, so that the macro is clocked about
-# with the registers around it rather than ahead of them. The buffer
-# is the largest clock buffer and stands at the macro's clock pins, which load
-# it heavily, and a feeding net takes at most two macros, so that the
-# registers below keep their edges.
+# macro gets a clock buffer of its own: the largest, standing at the macro's
+# clock pins. It is fed from a near net of its clock's ungated register tree,
+# so that the macro is clocked with the registers around it rather than ahead
+# of them. A feeding net takes at most two macros, so that the registers below
+# it keep their edges.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -228,7 +227,7 @@ foreach inst [$block getInsts] {
         set feed [lindex $best 1]
         dict incr feed_uses $feed
         set buffer [odb::dbInst_create $block $macro_buffer_master [$inst getName]_$clock]
-        set net [odb::dbNet_create $block [$inst getName]_$clock]
+        set net [odb::dbNet_create $block [$inst getName]_${clock}_net]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net

@@ -78,11 +78,13 @@ proc join_region {inst x y} {
     }
 }
 
-# A trunk buffer centred on (x, y) that drives a new net of its own name
+# A trunk buffer centred on (x, y) that drives a new net named after it. The
+# net takes a suffix because a netlist reader rejects a cell and a signal of
+# one name.
 proc add_trunk_buffer {name x y input} {
     lassign [clear_of_macros $x $y] x y
     set inst [odb::dbInst_create $::block $::trunk_master $name]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -256,12 +258,14 @@ foreach inst $trunk_buffers {
 
 # TRUNK ROUTING RULE
 # The trunk nets are those into the trunk buffers, from the clock ports down
-# to the taps. They take double width and double spacing on the trunk layers
-# only, since the buffers' pins are reached from below on single-width wire.
+# to the taps. The kit's width table on M6 and M7 has no double width, and its
+# next width up (0.16 um) cannot pass between the grid's via stacks on M6, so
+# that the router drops such a wire to M4 there. The trunk therefore keeps the
+# single width and takes double spacing on the trunk layers.
 set first_layer [lindex [split $trunk_layers -] 0]
 set last_layer [lindex [split $trunk_layers -] 1]
 set trunk_nets [lsort -unique [lmap inst $trunk_buffers {[[$inst findITerm A] getNet] getName}]]
-create_ndr -name clock_trunk -width [list $first_layer:$last_layer *2] -spacing [list $first_layer:$last_layer *2]
+create_ndr -name clock_trunk -spacing [list $first_layer:$last_layer *2]
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
     set_dont_touch [get_nets $net]

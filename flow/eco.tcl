@@ -1,38 +1,55 @@
-# CORNERS
-define_corners slow fast
-foreach lib $::env(SLOW_PNR_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_PNR_LIBS) {
-    read_liberty -corner fast $lib
+# MODES AND CORNERS
+# The functional mode holds scan_en at 0, so hold from scan_en into the scan
+# flops and clock gates is timed in the shift mode alone. The ECO loads both
+# modes at both corners and repairs hold in either.
+foreach lib [lsort -unique [concat $::env(SLOW_PNR_LIBS) $::env(FAST_PNR_LIBS)]] {
+    read_liberty $lib
 }
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-read_design $::env(ECO_INPUT)
+read_db $::env(ECO_INPUT)
+set_mode func
+read_constraints
+set_propagated_clock [all_clocks]
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 remove_fillers
 
 # PARASITICS
-# Sign-off's own extraction of the last final layout where a run has left
-# one for each corner, else the router's extraction of this database.
-set read_files 0
-foreach corner {slow fast} names {{slow SS} {fast FF}} {
-    foreach file $::env(SIGNOFF_PARASITICS) {
-        if {[lsearch -exact $names [file rootname [file tail $file]]] >= 0} {
-            read_spef -corner $corner $file
-            incr read_files
+# Sign-off's own extraction of the final layout, where a run has left one for
+# each corner and the ECO restarts from that layout, else the router's
+# extraction of this database.
+set parasitics {slow {} fast {}}
+set signoff_files [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : {}}]
+foreach corner {slow fast} name {SS FF} {
+    foreach file $signoff_files {
+        if {[file rootname [file tail $file]] eq $name} {
+            read_spef -name ${corner}_signoff $file
+            dict set parasitics $corner [list -spef ${corner}_signoff]
         }
     }
 }
-if {$read_files < 2} {
+set scenes {slow fast shift_slow shift_fast}
+foreach scene $scenes mode {func func shift shift} corner {slow fast slow fast} {
+    set libs [expr {$corner eq "slow" ? $::env(SLOW_PNR_LIBS) : $::env(FAST_PNR_LIBS)}]
+    define_scene $scene -mode $mode -liberty $libs {*}[dict get $parasitics $corner]
+}
+source $::env(RC_SETUP)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+if {[llength [dict get $parasitics slow]] == 0 || [llength [dict get $parasitics fast]] == 0} {
     puts "no parasitics from sign-off for both corners; extracting this layout"
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }
-foreach corner {slow fast} {
-    puts [format "before: %s corner: setup slack %.1f ps, hold slack %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+proc report_scenes {when} {
+    foreach scene $::scenes {
+        puts [format "%s: %s: setup slack %.1f ps, hold slack %.1f ps" $when $scene [worst_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene]]
+    }
 }
+report_scenes before
 report_check_types -max_slew -max_fanout -max_capacitance -violators
 
 # REPAIR
@@ -64,10 +81,7 @@ set channel [open $report w]
 puts $channel "router violations $violations"
 puts $channel "antenna violations $antennas"
 close $channel
-foreach corner {slow fast} {
-    puts [format "after: %s corner: setup slack %.1f ps, hold slack %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
+report_scenes after
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report

@@ -110,10 +110,27 @@ bank_west_x = core_x0 + column["front"]
 bank_east_x = bank_west_x + bank_width + column["bin_loop"]
 core_mid_y = core_y0 + snap(core_height / 2, row_height)
 
-# Context banks: two facing pairs, pins towards the bin-loop channel
+# The banks' pins lie on M4 tracks only when a bank's y is a whole number of
+# M4 pitches, so every y is rounded to the pitch, away from its neighbors.
+pin_pitch = float(env["MACRO_Y_PITCH"])
+
+
+def pitch_up(y):
+    return math.ceil(round(y / pin_pitch, 6)) * pin_pitch
+
+
+def pitch_down(y):
+    return math.floor(round(y / pin_pitch, 6)) * pin_pitch
+
+
+# Context banks: two facing pairs, pins towards the bin-loop channel. The two
+# of a column stand one pitch apart at least, so that their pins keep tracks.
 for index, bank in enumerate(context_banks):
     west = index % 2 == 0
-    y = core_mid_y if index < 2 else core_mid_y - bank_height
+    if index < 2:
+        y = pitch_up(core_mid_y + pin_pitch / 2)
+    else:
+        y = pitch_down(core_mid_y - pin_pitch / 2 - bank_height)
     placements.append((bank.getName(), bank_west_x if west else bank_east_x, y, "MY" if west else "R0"))
 
 # Line-buffer banks: facing pairs flush with the north and south core edges,
@@ -123,7 +140,7 @@ pair_offsets = [(0, "MY"), (line_width + channel, "R0"),
                 (2 * line_width + channel, "MY"), (3 * line_width + 2 * channel, "R0")]
 for index, bank in enumerate(line_buffer_banks):
     offset, orientation = pair_offsets[index % 4]
-    y = core_y1 - line_height if index < 4 else core_y0
+    y = pitch_down(core_y1 - line_height) if index < 4 else pitch_up(core_y0)
     placements.append((bank.getName(), line_x0 + offset, y, orientation))
 
 # BIN-LOOP REGION

@@ -25,8 +25,7 @@ report_worst_slack -min
 repair_design -case_ports
 
 # SETUP AND HOLD
-# Setup is repaired at the slow corner and hold at both. The hold margin
-# covers what a flat timing of the chip finds worse than the block alone.
+# Setup binds at the slow corner, and hold is repaired at both.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_design -case_ports

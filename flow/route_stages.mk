@@ -11,7 +11,7 @@ ROUTE_LOGS = $(ROUTE_RESULTS)/logs
 export SLOW_PNR_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 export FAST_PNR_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIBS)
 export TYPICAL_PNR_LIBS = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
-export CLOCK_BUFFER_CELLS
+export CLOCK_BUFFER_CELLS SHIFT_SDC
 export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_LAYERS = M6-M7
 export CLOCK_MAX_SKEW = 25
@@ -23,11 +23,11 @@ export HOLD_MARGIN = 0
 export ROUTING_ADJUSTMENT = 0.25
 export DETAIL_ROUTE_MIN_SLACK = -35
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Every Vt flavour in use needs fill cells of its own implant.
+export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+	DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+	DECAPx10_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY = fake.*
-SIGNOFF_PARASITICS ?= $(wildcard build/signoff/$(DESIGN_TOP)/parasitics/*.spef)
-export SIGNOFF_PARASITICS
 GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Each stage keeps the values of the settings that it reads in a file of its
@@ -109,13 +109,19 @@ $(ROUTE_RESULTS)/5_2_detail_route.odb: $(ROUTE_RESULTS)/5_2_detail_route.inputs
 detail_route: $(ROUTE_RESULTS)/5_2_detail_route.odb
 
 # ECO
-# The ECO starts from the detailed route, or from a later database named in
-# ECO_INPUT, and reads sign-off's parasitics of the final layout when a run
-# has left them. A new extraction from sign-off redoes it.
+# The ECO starts from the detailed route. After a sign-off run it can start
+# again from a copy of the final layout, and then reads sign-off's parasitics
+# of that layout; a new extraction redoes it:
+#   cp build/pnr/6_final.odb build/pnr/5_3_restart.odb
+#   make ECO_INPUT=build/pnr/5_3_restart.odb final
 ECO_INPUT ?= $(ROUTE_RESULTS)/5_2_detail_route.odb
+ifneq ($(ECO_INPUT),$(ROUTE_RESULTS)/5_2_detail_route.odb)
+SIGNOFF_PARASITICS ?= $(wildcard build/signoff/$(DESIGN_TOP)/parasitics/*.spef)
+endif
+export SIGNOFF_PARASITICS
 
 $(ROUTE_RESULTS)/5_3_eco.inputs: $(ROUTE_RESULTS)/5_3_eco.settings $(ECO_INPUT) $(SIGNOFF_PARASITICS) \
-		flow/eco.tcl $(ROUTE_SETUP) FORCE
+		$(SHIFT_SDC) flow/eco.tcl $(ROUTE_SETUP) FORCE
 	$(input_stamp)
 
 $(ROUTE_RESULTS)/5_3_eco.odb: $(ROUTE_RESULTS)/5_3_eco.inputs
@@ -131,7 +137,9 @@ $(ROUTE_RESULTS)/6_final.inputs: $(ROUTE_RESULTS)/6_final.settings $(ROUTE_RESUL
 $(ROUTE_RESULTS)/6_final.odb: $(ROUTE_RESULTS)/6_final.inputs
 	$(call route_stage,$(ROUTE_RUN) flow/final.tcl,6_final)
 
-$(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v: $(ROUTE_RESULTS)/6_final.odb
+# The final stage writes these beside its database. The empty recipe has make
+# read their times again once the database is rebuilt.
+$(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v: $(ROUTE_RESULTS)/6_final.odb ;
 
 # GDS
 # KLayout streams the DEF with the cells' layouts. Its technology file finds
@@ -142,7 +150,7 @@ $(ROUTE_RESULTS)/6_klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ROUTE_RESULTS)
 
-$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_klayout.lyt
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_klayout.lyt
 	$(call route_stage,$(GDS_MERGE) -rd design_name=$(DESIGN_TOP) -rd in_def=$< \
 		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(ROUTE_RESULTS)/6_klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,6_gds)

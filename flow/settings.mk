@@ -15,6 +15,8 @@ export CORE_UTILIZATION = 56
 export DIE_ASPECT = 1.4
 export DIE_MARGIN = 1.08
 export MACRO_HALO = 1.08
+# M4 track pitch: the banks' pins sit on tracks when their y is a multiple of it
+export MACRO_Y_PITCH = 0.048
 export MIN_ROW_WIDTH = 14
 export SOUTH_PIN_SPAN = 24
 export TAP_CELL = TAPCELL_ASAP7_75t_L
