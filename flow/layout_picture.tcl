@@ -4,12 +4,14 @@ if {[catch {
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    read_def $::env(RESULTS)/3_detail_place.def
+    # The placed stage unless another is named
+    set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_detail_place"}]
+    read_def $::env(RESULTS)/$stage.def
 
     # An offscreen window loses its first picture and writes only to a full
     # path, so the picture is taken again once the view is fitted. The supply
     # straps would hide the cells.
-    set picture [file normalize $::env(RESULTS)/3_detail_place.png]
+    set picture [file normalize $::env(RESULTS)/$stage.png]
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]

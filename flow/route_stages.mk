@@ -172,3 +172,11 @@ views: $(foreach corner,$(VIEW_CORNERS),$(ROUTE_RESULTS)/views/$(DESIGN_TOP)_$(c
 # CLOCK TRUNK CHECK
 check_clock_trunk: $(ROUTE_RESULTS)/6_final.def
 	$(LAYOUT_PYTHON) scripts/check_clock_trunk.py $<
+
+# PICTURE OF THE ROUTED LAYOUT
+$(ROUTE_RESULTS)/6_final.png: $(ROUTE_RESULTS)/6_final.def flow/layout_picture.tcl
+	@mkdir -p $(ROUTE_LOGS)
+	PICTURE_STAGE=6_final RESULTS=$(ROUTE_RESULTS) $(LAYOUT_PICTURE) flow/layout_picture.tcl > $(ROUTE_LOGS)/6_picture.log 2>&1 \
+		|| { tail -20 $(ROUTE_LOGS)/6_picture.log; exit 1; }
+
+final_picture: $(ROUTE_RESULTS)/6_final.png
