@@ -102,3 +102,19 @@ reason = "CFG0 to CFG2 are held from request to acknowledge, and the core captur
 scheme = "qualified"
 from = ["u_ahb_register_slave.snapshot_error", "u_ahb_register_slave.snapshot_perf0", "u_ahb_register_slave.snapshot_perf1", "u_ahb_register_slave.snapshot_orphaned"]
 reason = "the status snapshot is held from request to acknowledge, and the AHB side takes it on the synchronized request"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["coef_rx_data[50]", "coef_rx_data[51]", "coef_rx_data[52]", "coef_rx_data[53]", "coef_rx_data[54]", "coef_rx_data[55]", "coef_rx_data[56]", "coef_rx_data[57]", "coef_rx_data[58]", "coef_rx_data[59]", "coef_rx_data[60]", "coef_rx_data[61]", "coef_rx_data[62]", "coef_rx_data[63]", "coef_rx_data[64]", "coef_rx_data[65]", "coef_rx_data[66]", "coef_rx_data[67]", "coef_rx_data[68]", "coef_rx_data[69]", "coef_rx_data[70]", "coef_rx_data[71]", "coef_rx_data[72]", "coef_rx_data[73]", "coef_rx_data[74]", "coef_rx_data[75]", "coef_rx_data[76]", "coef_rx_data[77]", "coef_rx_data[78]", "coef_rx_data[79]", "coef_rx_data[80]", "coef_rx_data[81]", "coef_rx_data[82]", "coef_rx_data[83]", "coef_rx_data[84]", "coef_rx_data[85]", "coef_rx_data[86]", "coef_rx_data[87]"]
+reason = "bits 50 to 87 of the returned state are reserved in the handoff format; the block loads range, offset, position and tag only"
+
+[[allow]]
+what = "unread_input"
+names = ["hsize[0]", "hsize[1]", "hsize[2]", "haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a word: sub-word sizes act on the whole word, and NONSEQ and SEQ are taken alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a field above bit 25"
