@@ -32,7 +32,7 @@ Results
    * - Figure
      - Value
    * - Die, core
-     - 154.332 x 110.430 um, 152.172 x 108.270 um
+     - 154.224 x 110.430 um, 152.064 x 108.270 um
    * - Cells (no fill, decap or tap)
      - 58,204, of which 17,166 hold buffers
    * - Utilization after routing
@@ -51,6 +51,11 @@ Results
      - 9 nets, 740 um, all on M6 and M7 (``check_clock_trunk``)
    * - Static IR drop (VDD / VSS)
      - 8.37% / 14.1% against 2.5%
+
+The project's own checks on the same layout (``make checks``) pass: the scan shift through all eight
+chains of the final netlist (7,757 flops), no unknown control output after reset, SLVT 15.9% of
+standard cells, outline 1.3966:1 at 56.009%, and port registers within 22.0 ps of their clock's mean
+arrival (skew 34 ps on clk at FF, insertion 221 ps at most).
 
 Diagnosis of the IR drop
 ------------------------

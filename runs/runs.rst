@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the aged
 derate, OCV and setup uncertainty; before the clock tree, clocks are ideal and wires estimated from
-placement. Hold is the worst hold slack at the corner named. Area is standard-cell area from the
+placement. Hold is the worst hold slack at the corner named. Area is the design area, cells and macros, from the
 router's report.
 
 .. list-table::
@@ -27,5 +27,25 @@ router's report.
      - -9.9 (SS, no hold repair yet)
      - not routed
      - not routed
-     - 10,080 (61% of core with macros)
+     - 10,080 (61% of core)
      - ``p1_first_placement.rst``
+   * - T5
+     - f776eb4 (scratch)
+     - detailed route, partial sign-off
+     - +116 (sign-off)
+     - 0
+     - -48 (shift, scan_en)
+     - 0 gcell edges short of tracks
+     - 2
+     - not recorded
+     - ``r1_first_full_pass.rst``
+   * - R1
+     - 60fa33b
+     - GDS, views, whole sign-off
+     - +84.7 (sign-off, SS)
+     - 0
+     - +8.7 (FF)
+     - 64 edges over the adjusted capacity by 68 tracks, all with free tracks
+     - 0
+     - 11,822 (72% of core)
+     - ``r1_first_full_pass.rst``

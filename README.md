@@ -8,26 +8,41 @@ slave on its own clock carries the slice command, status and interrupt. The bloc
 ASAP7 with twelve SRAM macros (four context banks, eight above-line banks), built for 850 MHz on the
 long-life grade.
 
-![Placement of run P1](runs/placement_first.png)
+![Routed layout of run R1](runs/routed_r1.png)
 
 The design is described in `doc/specification.rst` (the plan, with floorplan and clocking) and
 `doc/interface.rst` (ports, registers, records and handoff); `doc/integration.rst` has the notes for the
-chip team and `doc/design_review.rst` the review of the plan.
+chip team and `doc/design_review.rst` the review of the plan. `runs/` keeps the run table and a record of
+each run that decided something.
 
 ## Status
 
-**Not signed off.** The figures below come from commit 3e7b62a and the runs named in each row.
+**Not signed off.** The figures below come from commit 60fa33b (run R1, the first full pass from the
+floorplan to GDS with the whole sign-off in both modes) and the bench runs named in each row. The last
+sign-off verdict is SIGNOFF FAIL with 26 checks passed; structure has passed since (commit dfb3576), and
+two items stand in `signoff/pending`.
+
+RTL freeze is declared at commit f0e6379. An RTL change after it needs a reason from a report, a
+review or a failing test, named in its commit message.
+
 What is closed:
 
-- RTL of all units, the reference model and stream generator, and the testbench: all ten bench runs pass
-  in signoff's `bench` check; `coverage` and `mutants` pass (26 of 30 and at least 14 of 20 caught).
-- Constraints for both modes and the generated long-life grade file; synthesis; placement with
-  setup met at the slow corner with ideal clocks (run P1).
+- RTL, reference model, stream generator and testbench: bench, coverage (90% of lines and branches),
+  mutants, gate simulation of the synthesized and final netlists, equivalence and the RTL comparison pass.
+- Layout: placement, routing (no router violation), DRC, LVS, setup and hold in both modes at every
+  corner, clocks and port-register skew, slew, capacitance and fanout, constraints and exceptions.
+- The project's own checks on the same layout: scan shift through all eight chains, no unknown control
+  output after reset, SLVT share, outline, skew, all clock trunk wire on M6 and M7.
 
 What is open:
 
-- Clock trunks and tree, routing, GDS, hand-off views and the full sign-off run in both modes.
-  Until then every layout, timing, power, IR, DRC and LVS check is unmeasured.
+- Static IR drop: 8.37% on VDD and 14.1% on VSS against 2.5%, worst at the context banks, whose M4
+  supply pins reach the M9 straps through single via stacks (M8 carries only thin lines). The banks
+  need a macro grid of their own. Power and IR are estimates (typical-only macro views, the
+  specification's macro power).
+- `runs/signoff.csv` is not written: R1 was not recorded, and the run after the grid fix records it.
+- 17,166 of the 58,204 cells are hold buffers, most on scan-chain links in the shift mode, because the
+  kit's delay cells are excluded from hold repair.
 - The hclk scan chain holds 258 flops against about 1,071 on each clk chain, because only 258 flops
   are on hclk.
 - Half of the above-line banks hold entries that no output reads: every CU edge of this syntax lies on
@@ -35,24 +50,26 @@ What is open:
   read. Two surviving mutants show it. The entry per 4-pixel column is the specification's.
 - Bit-exact conformance with the AVS3 standard's tables (context initial values, binarizations) has
   not been checked, because the standard's text is not in the project.
-- RTL freeze has not been declared.
 
 ## Targets against results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1,176 ps) at SS, aged | WNS +39.5 ps, TNS 0 (placed, ideal clocks) | P1 |
+| Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +84.7 ps (TT +272.8, FF +340.1) | R1 sign-off |
+| Hold at SS and FF, both modes | >= 0 | +8.7 ps (FF), +20.7 ps (SS) | R1 sign-off |
+| Transition 120 ps data / 70 ps clock, fanout 24 | limits | met (electrical 19 of 19) | R1 sign-off |
+| Port-register arrival | 30 ps of the mean | 22.0 ps | R1, `make check-skew` |
+| Static IR drop per rail | 2.5% | 8.37% VDD, 14.1% VSS (estimate) | R1 sign-off |
+| Clock trunk on M6 and M7 only | all trunk wire | 740 um on 9 nets, all on M6 and M7 | R1, `check_clock_trunk` |
+| SLVT share of instances | 35% | 15.9% | R1, `make check-slvt` |
+| Utilization, outline | 56%, 1.4:1 | 56.0%, 1.397:1 (floorplan); 72% after routing | R1 |
 | LCU cycles outside residual decoding | 3,400 | 2,950 | bench test=workload, depth 14 |
 | CU gap, FIFO-full cycles left out | 3 | 2 | bench test=workload |
 | CU gap, FIFO-full cycles counted | reported | 46 (45 at depth 8) | bench test=workload |
 | Throughput at FIFO depth 8 and 14 | 3,400 / 3 | 2,950 / 2 at both | `scripts/run_bench.sh throughput` |
-| Cells | about 50,000 planned | 32,272 synthesized (first synthesis 32,928 at depth 12) | synthesis |
-| SLVT share of instances | 35% | 24.1% | P1 |
-| Utilization, outline | 56%, 1.4:1 | 56.0%, 1.398:1 (floorplan); 61% after repair | P1 |
-| Setup and hold, all modes and corners | 0 | not measured | |
-| Transition 120/70 ps, fanout 24 | | not measured on a routed design | |
-| Static IR drop | 2.5% | not measured | |
-| Clock trunk on M6 and M7 only | all trunk wire | not measured | |
+| Cells | about 50,000 planned | 32,160 synthesized (first synthesis 32,928 at depth 12); 58,204 placed and routed | R1 |
+| Power at the workload | reported | 65.4 mW (estimate) | R1 sign-off |
+| DRC, LVS | clean | pass (the kit's deck; 22,574 markers in rules that stock blocks break too) | R1 sign-off |
 
 ## Building and testing
 
@@ -67,7 +84,9 @@ illegal macro or an unconnected supply), runs sign-off's early check on that DEF
 equal to the RTL, and runs the project's checks on the placed design.
 
 Other targets: `make bench` (all runs in Verilator), `make synth`, `make floorplan`, `make scan_stitch`,
-`make detail_place`, `make early`, `make equiv`, `make checks`, `make signoff`.
+`make detail_place`, `make final` (routing, ECO, fill, GDS), `make views` (LEF, Liberty per corner,
+netlist, SPEF, SDC), `make early`, `make equiv`, `make checks`. `make signoff` rebuilds every result
+from a clean checkout to GDS and views, then runs the whole sign-off and the project's own checks.
 
 ## Tools
 
