@@ -159,10 +159,15 @@ for kind, members in banks.items():
                     and ((other.getBBox().xMin() > inst.getBBox().xMax()) == (side == "east"))]
         check(len(partners) >= 1, f"macros: {inst.getName()} has no facing partner")
 
+# Flush means within one M4 pitch: a bank's y is rounded to the pitch so that
+# its pins lie on tracks.
+pin_pitch = round(float(settings["MACRO_Y_PITCH"]) * dbu)
 for inst in banks["LINE_BUFFER_BANK"]:
     box = inst.getBBox()
-    check(box.yMin() == core.yMin() or box.yMax() == core.yMax(),
+    check(0 <= box.yMin() - core.yMin() < pin_pitch or 0 <= core.yMax() - box.yMax() < pin_pitch,
           f"macros: line-buffer bank {inst.getName()} is not flush with the north or south core edge")
+    check(box.yMin() % pin_pitch == 0,
+          f"macros: line-buffer bank {inst.getName()} is off the M4 pitch, so its pins miss the tracks")
 
 # KEEP-OUTS
 keep_outs = [(inst.getName(), inst.getBBox().xMin() - halo * dbu, inst.getBBox().yMin() - halo * dbu,
