@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 PERIOD_NS=1.176
 LCU_CYCLES_LIMIT=3400
 CU_GAP_LIMIT=3
-BUILD=build/tb
+BUILD=${BENCH_BUILD:-build/tb}
 TOP=avs3_syntax_decoder_tb
 
 RUNS=(workload flags repeat edge errors coef_stall registers core_reset ahb_reset crossing)

@@ -262,6 +262,16 @@ module avs3_syntax_decoder_tb;
                      status[0], status[1], status[2], status[3], status[4], status[11:8], status[31:16]);
   endfunction
 
+  function automatic logic [31:0] status_value(input bit busy, input bit done, input bit aborted, input bit refused,
+                                               input int code, input int finished);
+    return {16'(finished), 4'd0, 4'(code), 3'd0, refused, aborted, code != 0, done, busy};
+  endfunction
+
+  task automatic status_expect(input logic [31:0] status, input logic [31:0] expected, input string what);
+    if (status !== expected)
+      bench_fail($sformatf("%s: %s, expected %s", what, status_text(status), status_text(expected)));
+  endtask
+
   task automatic irq_expect(input string what);
     logic [31:0] pending;
     reg_read(REG_IRQ_STATUS, pending);
@@ -297,6 +307,12 @@ module avs3_syntax_decoder_tb;
   task automatic ahb_reset_pulse(input int edges, input ahb_request_t requests[$], output ahb_response_t responses[$]);
     hresetn <= #(DRIVE_SKEW) 1'b0;
     repeat (edges - 1) @(posedge hclk);
+    ahb_reset_release(requests, responses);
+  endtask
+
+  // Call just after a rising edge of hclk with hresetn low. The next edge is
+  // the last one in reset.
+  task automatic ahb_reset_release(input ahb_request_t requests[$], output ahb_response_t responses[$]);
     #(HCLK_PERIOD / 2.0);
     if (requests.size() > 0)
       u_ahb.post(requests);
@@ -937,6 +953,7 @@ module avs3_syntax_decoder_tb;
     ahb_response_t responses[$];
     int            index;
     int            ends_before;
+    realtime       offsets [4] = '{0.15, 0.8, 1.45, 2.2};
 
     run_slice(0);
 
@@ -999,6 +1016,17 @@ module avs3_syntax_decoder_tb;
     finish_slice(index, ends_before, 0);
     for (int s = next_slice; s < slice_total && s != 0; s++)
       run_slice(s);
+
+    // CFG held through an AHB reset right after START, with noise on the bus
+    for (int reset_edge = 1; reset_edge <= 6; reset_edge++)
+      foreach (offsets[k])
+        crossing_parameters(reset_edge, offsets[k], 1 + (reset_edge + k) % 3);
+
+    // START behind an AHB reset while an older slice runs or has ended in it
+    restart_in_flight(0);
+    restart_in_flight(3);
+    restart_in_flight(20);
+    restart_status_lost();
   endtask
 
   // One reset of either domain at a given hclk edge after the START write, or
@@ -1104,6 +1132,238 @@ module avs3_syntax_decoder_tb;
     if (irq_enable != 3'h7)
       reg_write(REG_IRQ_ENABLE, 32'h7);
     run_slice(index);
+  endtask
+
+  // An AHB reset from the given hclk edge after the START's address phase,
+  // with hresetn falling offset ns after the edge before it and writes of
+  // other data on the bus while it lasts. CFG0 to CFG2 keep their values, and
+  // the slice runs once on them or not at all.
+  task automatic crossing_parameters(input int reset_edge, input realtime offset, input int edges);
+    logic [31:0] status;
+    logic [11:0] address;
+    logic [31:0] noise;
+    int unsigned noise_state;
+    int          index;
+    int          ends_before;
+    bit          ran;
+
+    index = next_slice;
+    ends_before = u_consumer.ends_seen;
+    noise_state = 32'h5a5a_0000 + 32'(reset_edge * 16 + edges);
+    u_consumer.begin_slice(index);
+    u_coef.begin_slice(index);
+    write_configuration(index);
+    u_ahb.post_single(1'b1, REG_CTRL, 32'h1, '0, "");
+    do
+      @(posedge hclk);
+    while (!(hsel && htrans[1] && haddr == REG_CTRL && hready));
+    slice_start_cycle = clk_cycles;
+    slice_start_residual = u_coef.residual_cycles;
+    traffic_expected = 1;
+
+    repeat (reset_edge - 1) @(posedge hclk);
+    #(offset);
+    hresetn = 1'b0;
+
+    // bus noise, driven after the master's own outputs
+    for (int e = 0; e < edges; e++) begin
+      if (e > 0)
+        #(2 * DRIVE_SKEW);
+      case (e % 4)
+        0:       begin address = REG_CFG0; noise = ~slice_cfg0[index]; end
+        1:       begin address = REG_CFG1; noise = next_random(noise_state); end
+        2:       begin address = REG_CFG2; noise = ~slice_cfg2[index]; end
+        default: begin address = REG_CTRL; noise = next_random(noise_state); end
+      endcase
+      u_ahb.hsel = 1'b1;
+      u_ahb.htrans = e % 2 == 0 ? HTRANS_NONSEQ : HTRANS_SEQ;
+      u_ahb.hwrite = 1'b1;
+      u_ahb.haddr = address;
+      u_ahb.hwdata = noise;
+      @(posedge hclk);
+    end
+    hresetn <= #(DRIVE_SKEW) 1'b1;
+    u_ahb.drive_idle();
+    ahb_slices = 0;
+    irq_enable = '0;
+
+    // the START batch may end at the first reset edge
+    ahb_wait();
+    reg_expect(REG_CFG0, 32'h0000_7FFF, slice_cfg0[index], "CFG0 after an AHB reset with bus noise");
+    reg_expect(REG_CFG1, 32'h007F_3F3F, slice_cfg1[index], "CFG1 after an AHB reset with bus noise");
+    reg_expect(REG_CFG2, 32'h03FF_FFFF, slice_cfg2[index], "CFG2 after an AHB reset with bus noise");
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    repeat (1000) @(posedge clk);
+    ran = u_consumer.records_taken > 0;
+    $display("AHB reset from hclk edge %0d after START, hresetn falling %0.2f ns before it, %0d edges: slice %s",
+             reset_edge, HCLK_PERIOD - offset, edges, ran ? "decoded" : "dropped");
+    if (ran) begin
+      finish_slice(index, ends_before, 0);
+    end else begin
+      settle_status(status);
+      status_expect(status, '0, "STATUS after a command dropped by an AHB reset");
+      run_slice(index);
+    end
+    next_slice = following_slice(index);
+
+    // a repeated command would show as records with no slice in flight
+    repeat (300) @(posedge clk);
+  endtask
+
+  // Slice A is held in flight across an AHB reset, and B is configured and
+  // started from the given cycle after it. Each START is refused while A runs,
+  // A's status is then written as usual, and B runs on the CFG written after
+  // the reset.
+  task automatic restart_in_flight(input int delay);
+    ahb_request_t  requests[$];
+    ahb_response_t responses[$];
+    ahb_request_t  filler;
+    logic [31:0]   status;
+    int            first;
+    int            second;
+    int            ends_before;
+    int            polls;
+
+    first = next_slice;
+    second = following_slice(first);
+    ends_before = u_consumer.ends_seen;
+    u_consumer.ready_hold = 1;
+    issue_command(first);
+    expect_busy(first);
+    while (!hdr_valid)
+      @(posedge clk);
+
+    requests = {};
+    filler = ahb_access(1'b0, REG_ID);
+    filler.trans = HTRANS_IDLE;
+    repeat (delay) requests.push_back(filler);
+    requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    requests.push_back(ahb_access(1'b0, REG_STATUS));
+    requests.push_back(ahb_access(1'b1, REG_CFG0, slice_cfg0[second]));
+    requests.push_back(ahb_access(1'b1, REG_CFG1, slice_cfg1[second]));
+    requests.push_back(ahb_access(1'b1, REG_CFG2, slice_cfg2[second]));
+    requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    requests.push_back(ahb_access(1'b0, REG_STATUS));
+    requests.push_back(ahb_access(1'b0, REG_IRQ_STATUS));
+    requests.push_back(ahb_access(1'b0, REG_CFG0));
+    requests.push_back(ahb_access(1'b0, REG_CFG1));
+    requests.push_back(ahb_access(1'b0, REG_CFG2));
+    requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h7));
+    @(posedge hclk);
+    ahb_reset_pulse(2, requests, responses);
+    irq_enable = 3'h7;
+
+    // START refused while the old slice runs, CFG not locked by it
+    foreach (responses[k])
+      if (responses[k].error)
+        bench_fail($sformatf("transfer %0d after the AHB reset got ERROR", k));
+    status_expect(responses[delay + 1].rdata, status_value(1, 0, 0, 1, 0, 0),
+                  $sformatf("STATUS after a START %0d cycles after the AHB reset, old slice in flight", delay));
+    status_expect(responses[delay + 6].rdata, status_value(1, 0, 0, 1, 0, 0),
+                  "STATUS after CFG and START behind the AHB reset, old slice in flight");
+    if (responses[delay + 7].rdata !== 32'h4)
+      bench_fail($sformatf("IRQ_STATUS 0x%08h after a refused START, expected 0x4", responses[delay + 7].rdata));
+    if ((responses[delay + 8].rdata & 32'h0000_7FFF) !== slice_cfg0[second]
+        || (responses[delay + 9].rdata & 32'h007F_3F3F) !== slice_cfg1[second]
+        || (responses[delay + 10].rdata & 32'h03FF_FFFF) !== slice_cfg2[second])
+      bench_fail($sformatf("CFG written behind the AHB reset reads 0x%08h 0x%08h 0x%08h", responses[delay + 8].rdata,
+                           responses[delay + 9].rdata, responses[delay + 10].rdata));
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b1)
+      bench_fail("irq clear with a refused START pending and enabled");
+    $display("AHB reset with slice %0d in flight, START %0d cycles after it: %s, IRQ_STATUS 0x%0h", first, delay,
+             status_text(responses[delay + 1].rdata), responses[delay + 7].rdata[2:0]);
+
+    irq_clear();
+
+    // the old slice reports as usual
+    u_consumer.ready_hold = 0;
+    wait_slice_end(ends_before);
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        break;
+      polls++;
+      if (polls > 200)
+        bench_fail($sformatf("busy stuck after the old slice ended: %s", status_text(status)));
+    end
+    status_expect(status, status_value(0, 1, 0, 1, slice_error[first], 1), "STATUS after the old slice");
+    $display("  slice %0d ended: %s", first, status_text(status));
+    reg_expect(REG_IRQ_STATUS, '1, slice_error[first] != 0 ? 32'h3 : 32'h1, "IRQ_STATUS after the old slice");
+    finish_slice(first, ends_before, 0);
+
+    // B on the CFG written while the old slice ran
+    ends_before = u_consumer.ends_seen;
+    issue_command(second, 1'b0);
+    reg_read(REG_STATUS, status);
+    status_expect(status, status_value(1, 0, 0, 0, 0, 1), "STATUS after START of the new slice");
+    finish_slice(second, ends_before, 0);
+    $display("  slice %0d ended, %0d finished since the AHB reset", second, ahb_slices);
+    repeat (300) @(posedge clk);
+  endtask
+
+  // Slice A ends while hresetn is low. Its status is lost, the core does not
+  // wait for it, and B starts in the first cycles after the reset. A START
+  // refused before the reset leaves STATUS.refused and IRQ_STATUS bit 2 set.
+  task automatic restart_status_lost();
+    ahb_request_t  requests[$];
+    ahb_response_t responses[$];
+    logic [31:0]   status;
+    int            first;
+    int            second;
+    int            ends_before;
+
+    first = next_slice;
+    second = following_slice(first);
+    ends_before = u_consumer.ends_seen;
+    u_consumer.ready_hold = 1;
+    issue_command(first);
+    expect_busy(first);
+    while (!hdr_valid)
+      @(posedge clk);
+    reg_write(REG_CTRL, 32'h1);
+
+    @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b0;
+    repeat (4) @(posedge hclk);
+    u_consumer.ready_hold = 0;
+    wait_slice_end(ends_before);
+    u_coef.end_slice();
+    repeat (100) @(posedge clk);
+    @(posedge hclk);
+
+    ends_before = u_consumer.ends_seen;
+    u_consumer.begin_slice(second);
+    u_coef.begin_slice(second);
+    requests = {};
+    requests.push_back(ahb_access(1'b0, REG_STATUS));
+    requests.push_back(ahb_access(1'b1, REG_CFG0, slice_cfg0[second]));
+    requests.push_back(ahb_access(1'b1, REG_CFG1, slice_cfg1[second]));
+    requests.push_back(ahb_access(1'b1, REG_CFG2, slice_cfg2[second]));
+    requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    requests.push_back(ahb_access(1'b0, REG_STATUS));
+    requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h7));
+    slice_start_cycle = clk_cycles;
+    slice_start_residual = u_coef.residual_cycles;
+    ahb_reset_release(requests, responses);
+    irq_enable = 3'h7;
+    traffic_expected = 1;
+
+    foreach (responses[k])
+      if (responses[k].error)
+        bench_fail($sformatf("transfer %0d after the AHB reset got ERROR", k));
+    status_expect(responses[0].rdata, '0, "STATUS after a slice that ended in AHB reset");
+    status_expect(responses[5].rdata, status_value(1, 0, 0, 0, 0, 0), "STATUS after START behind the AHB reset");
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_fail("irq set after START behind the AHB reset");
+    reg_expect(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after START behind the AHB reset");
+    $display("slice %0d ended in AHB reset: %s, then START of slice %0d: %s", first, status_text(responses[0].rdata),
+             second, status_text(responses[5].rdata));
+    finish_slice(second, ends_before, 0);
+    $display("  slice %0d ended, %0d finished since the AHB reset", second, ahb_slices);
+    repeat (300) @(posedge clk);
   endtask
 
   task automatic test_crossing();
