@@ -10,7 +10,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHECKS ?=
 RTL_SOURCES = $(SYNTH_FILES) $(wildcard rtl/*.svh rtl/*.vh)
 
-.PHONY: all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff ci-slvt bump-sources bump-check signoff clean
+.PHONY: all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff ci-slvt bump-sources bump-check macro-power signoff clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -46,19 +46,33 @@ equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_CMD) $(SYNTH_NETLIST)
 
 # SIGN-OFF
-early: $(PLACED_STAGE)
+# The specification fixes each macro's power for the IR estimate, and sign-off
+# adds that figure to what the macro's Liberty states. So sign-off reads copies
+# of the kit's macro Liberty without their power groups.
+MACRO_POWER_LIBS = $(foreach macro,$(MACROS),build/macro_power/$(macro).lib)
+
+macro-power: $(MACRO_POWER_LIBS)
+
+build/macro_power/%.lib: $(KIT_LIB_DIR)/%.lib scripts/strip_macro_power.py
+	mkdir -p $(@D)
+	python3 scripts/strip_macro_power.py $< $@
+
+early: $(PLACED_STAGE) $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-early-synth: $(SYNTH_NETLIST)
+early-synth: $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
-# The whole sign-off, then the project's own checks on the same layout
-signoff: $(SYNTH_NETLIST) $(FINAL_STAGE) views check_clock_trunk
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# The whole sign-off, then the project's own checks on the same layout.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: $(SYNTH_NETLIST) $(FINAL_STAGE) views check_clock_trunk $(MACRO_POWER_LIBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION
-ci-signoff:
+ci-signoff: $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 
 # IR FEED POINTS

@@ -826,16 +826,26 @@ Clock and power structure
 Power
 -----
 
-Standard-cell rails are on M1 and M2. The straps are on M9: VDD and VSS straps 1.6 um wide, each net at a pitch of
-6.48 um, which is less than a bank's width less one strap, so both supplies cross every bank wherever it stands. Every
-crossing of a strap and a rail gets one stacked via from M9 to M2, and the banks' M4 supply pins get stacked vias from
-M9. M8 carries only these via stacks. A horizontal M8 strap would lie over rails that then could take no stacked via
-along their length, so we use none. The block's supply pins are its M9 straps. Signals use M2 to M7.
+Standard-cell rails are on M1 and M2. The straps are on M9: VDD and VSS straps 0.62 um wide, each net at a pitch of
+3.24 um, so a strap of either net lies every 1.62 um and neighbours stand 1 um apart, the spacing that the
+technology LEF asks between long M9 wires. Every crossing of a strap and a rail gets one stacked via from M9
+to M2. Narrow M8 straps (0.3 um) lie over every third rail, on the rail's own net, and join M9 through that rail's
+stacks. They carry current across the M9 straps. A wider M8 strap would also cover the neighbouring rails of the other
+net, whose stacks could then not pass. The block's supply pins are its M9 straps. Signals use M2 to M7.
 
-The grid is fed where the SoC's bumps land on it. Each rail's bumps are on a 50 um grid, and the supply enters at the
-straps under each 16 um pad, not along whole straps. A 16 um pad always covers at least two straps of its net. The die
-holds at least three columns and two rows of bump points per rail at any alignment, and the IR analysis uses that worst
-alignment.
+Each bank has a grid of its own. M5 straps (0.312 um) cross its M4 supply lines and M6 straps (0.288 um) cross the M5
+straps, each net every 2 um, with via arrays at every crossing. Every crossing of an M6 strap and an M9 strap of the same
+net gets a stacked via of single cuts, the kit's own M6 to M9 vias, because the generated arrays there break the V6
+spacing rule and the M7 minimum width. The straps cover about a third of the M5 and M6 tracks over a bank. The bank grid
+matters most for the line-buffer banks, which stand in columns of 42 um against the core's edge with no rail beside them.
+Their current leaves along the M9 straps over them, and the 1.62 um strap pitch puts at least four M9 straps over every
+bank.
+
+The grid is fed where the SoC's bumps land on it. Each rail has a bump every 50 um along a row, rows are 50 um apart,
+and VDD and VSS alternate along a row and swap places from one row to the next, as in a checkerboard. The supply enters
+at the straps under each 16 um pad, not along whole straps. A 16 um pad covers four or five straps of its net. The
+IR analysis uses one alignment of this pattern, with rows at y = 30 um and 80 um and a VDD bump at x = 27 um in the
+first row (signoff/bump_sources.toml, written by scripts/make_bump_sources.py from the floorplan).
 
 The IR limit is 2.5% of the supply on each rail (about 16 mV at 0.63 V). The whole 2.5% belongs to the block, because
 M9 is the chip's top metal and the bumps land on it, so no other level adds its own drop. We split it as follows:
@@ -852,7 +862,10 @@ M9 is the chip's top metal and the bumps land on it, so no other level adds its 
      - 1.5%
 
 The analysis uses the signoff workload's activity, with 2 mW per context bank and 1.5 mW per line-buffer bank (20 mW
-for the twelve macros). All IR and power figures are estimates.
+for the twelve macros). Sign-off adds that figure to the power that a macro's Liberty states, and the kit's abstract
+views state 4.7 mW per context bank and 2.4 mW per line-buffer bank at this activity. Sign-off therefore reads copies of
+those views without their power groups (make macro-power), and the macros' power is the specification's alone. All IR
+and power figures are estimates.
 
 Clock
 -----

@@ -43,8 +43,11 @@ export RAIL_WIDTH = 0.018
 # An odd row count, so that the M8 straps alternate between the supplies
 export M8_STRAP_ROWS = 3
 export M8_STRAP_WIDTH = 0.3
-export M9_STRAP_WIDTH = 1.6
-export M9_STRAP_PITCH = 6.48
+export M9_STRAP_WIDTH = 0.62
+export M9_STRAP_PITCH = 3.24
+export BANK_M5_WIDTH = 0.312
+export BANK_M6_WIDTH = 0.288
+export BANK_STRAP_PITCH = 2.0
 
 # SCAN
 # Chains are numbered in this order: 0 to 6 on clk, 7 on hclk.

@@ -16,13 +16,17 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The Liberty copies differ from the kit's only in having no power groups, so
+# that a macro's power is the figure under [power] (make macro-power).
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+lib = "build/macro_power/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
+lib = "build/macro_power/fakeram7_256x32.lib"
 
 # SCAN
 [[inserted]]
