@@ -90,7 +90,7 @@ CI_CHECKS += bump-check check-outline check-xreset check-scan ci-slvt
 ci-slvt:
 	$(MAKE) check-slvt SLVT_DESIGN=$(PLACED_DEF)
 
-ci: grade-check ci-signoff early equiv $(CI_CHECKS)
+ci: grade-check ci-signoff bench early equiv $(CI_CHECKS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/grade

@@ -16,6 +16,7 @@ BENCH_FILES=(
   tb/bitstream_source.sv
   tb/header_consumer.sv
   tb/coefficient_decoder_model.sv
+  tb/avs3_core_checks.sv
   tb/avs3_syntax_decoder_tb.sv
 )
 
@@ -105,7 +106,7 @@ if [ "$mode" = throughput ]; then
       echo "could not place the depth parameter in the bench copy"
       exit 1
     fi
-    build "$folder" -GHDR_FIFO_DEPTH="$depth" "${DESIGN_FILES[@]}" "${BENCH_FILES[@]:0:5}" "$folder/$TOP.sv"
+    build "$folder" -GHDR_FIFO_DEPTH="$depth" "${DESIGN_FILES[@]}" "${BENCH_FILES[@]:0:6}" "$folder/$TOP.sv"
     run_one "$folder/obj/sim" "$folder/workload.log" +test=workload || failed=1
     lcu=$(awk '/^FIGURE lcu_cycles_max/ {print $3}' "$folder/workload.log")
     gap=$(awk '/^FIGURE cu_gap_max/ {print $3}' "$folder/workload.log")

@@ -1,0 +1,869 @@
+module avs3_core_checks (
+  input logic        clk,
+  input logic        reset,
+
+  // slice control
+  input logic        context_init,
+  input logic        context_init_done,
+  input logic        engine_abort,
+  input logic        slice_done,
+  input logic [3:0]  slice_error,
+  input logic        lcu_start,
+
+  // engine
+  input logic        bin_go,
+  input logic        bin_first,
+  input logic [2:0]  current_kind,
+  input logic [6:0]  current_index,
+  input logic        current_refetch,
+  input logic [31:0] current_context,
+  input logic        residual_cycle,
+  input logic        handoff_start,
+  input logic        writeback_valid,
+  input logic [6:0]  writeback_index,
+  input logic [31:0] writeback_value,
+
+  // working set and context banks
+  input logic        unit_class_valid,
+  input logic [2:0]  unit_class,
+  input logic [14:0] working_valid,
+  input logic        working_loaded,
+  input logic [3:0]  bank_read_enable,
+  input logic [23:0] bank_read_address,      // bank 3 to 0, six bits each
+  input logic [3:0]  bank_write_enable,
+  input logic [23:0] bank_write_address,
+  input logic [7:0]  bank_write_mask,
+  input logic [255:0] bank_write_data,
+
+  // neighbor unit
+  input logic        node_taken,
+  input logic [10:0] next_column,
+  input logic        above_pending,          // neighbor_above takes the read of the last cycle
+  input logic        unit_pending,           // unit_read_entry takes the read of the last cycle
+  input logic [20:0] neighbor_above,
+  input logic [20:0] unit_read_entry,
+  input logic        unit_write_valid,
+  input logic        unit_write_ready,
+  input logic [10:0] unit_write_column,
+  input logic [2:0]  unit_write_log2_width,
+  input logic [2:0]  unit_write_log2_height,
+  input logic [8:0]  unit_write_flags,
+  input logic        unit_write_dt,
+  input logic [23:0] unit_write_modes,
+  input logic [7:0]  line_enable,
+  input logic [7:0]  line_write_enable,
+  input logic [63:0] line_address,
+  input logic [255:0] line_write_data
+);
+
+  localparam logic [2:0] KIND_CONTEXT = 3'd1;
+  localparam logic [2:0] KIND_TERMINATE = 3'd4;
+  localparam int LINE_ENTRIES = 2048;
+  localparam int EDGE_MAX = 8;
+  localparam int RELOAD_CYCLES = 8;          // seven words of bank 3, each usable two cycles after its read
+  localparam int B1_PER_CU = 2;
+  localparam int FAIL_PRINTS = 3;            // per check
+
+  typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CHECK_COUNT} check_t;
+
+  string check_names [CHECK_COUNT] = '{"above", "line", "node", "writeback", "init", "first_bin", "context", "b1"};
+  int    fails;
+  int    check_fails [CHECK_COUNT];
+
+  task automatic fail(input check_t check, input string reason);
+    fails++;
+    check_fails[check]++;
+    if (check_fails[check] <= FAIL_PRINTS)
+      $display("BENCH FAIL: core checks: %s (at %0.3f ns)", reason, $realtime);
+  endtask
+
+  // INITIAL CONTEXT VALUES
+  // Typed in from the initial value table of the Contexts chapter.
+  function automatic logic [31:0] context_value(input int probability, input int rate);
+    return {2'(rate), 15'(probability), 15'(probability)};
+  endfunction
+
+  function automatic logic [31:0] resident_start(input int index);
+    int values [42] = '{16384, 16384, 16384, 16384, 16384, 16384,
+                        8192, 16384, 24576,
+                        6144, 12288, 20480, 8192, 16384, 24576,
+                        12288, 12288,
+                        16384, 8192, 24576,
+                        10240, 16384, 22528,
+                        12288, 8192,
+                        6144, 12288, 18432,
+                        8192, 8192, 8192, 8192, 8192,
+                        20480, 12288,
+                        10240, 16384,
+                        16384,
+                        10240, 10240,
+                        22528, 14336};
+    int rates [42] = '{1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1, 1,
+                       2, 2, 2, 2, 2, 0, 1, 1, 1, 0, 1, 1, 1, 1};
+    if (index >= 42)
+      return 32'd0;
+    return context_value(values[index], rates[index]);
+  endfunction
+
+  // Slot 0 and slot 1 of each used word; 0 marks an unused slot.
+  function automatic logic [63:0] bank_start(input int bank, input int word);
+    int low;
+    int high;
+    int rate;
+    low = 0;
+    high = 0;
+    rate = 1;
+    case (bank)
+      0: case (word)
+           0: begin low = 20480; high = 12288; end
+           1: begin low = 8192; high = 12288; rate = 3; end
+           2: begin low = 16384; rate = 3; end
+           default: ;
+         endcase
+      1: case (word)
+           0: begin low = 14336; high = 12288; end
+           1: begin low = 12288; high = 10240; end
+           2: begin low = 8192; high = 8192; end
+           default: ;
+         endcase
+      2: case (word)
+           0: begin low = 18432; high = 18432; rate = 0; end
+           1: begin low = 14336; high = 14336; rate = 0; end
+           default: ;
+         endcase
+      default: case (word)
+           0: begin low = 20480; high = 16384; end
+           1: begin low = 12288; high = 12288; end
+           2: begin low = 8192; high = 16384; end
+           3: begin low = 16384; high = 14336; end
+           4: begin low = 12288; high = 10240; end
+           5: begin low = 16384; high = 14336; end
+           6: begin low = 12288; high = 10240; end
+           default: ;
+         endcase
+    endcase
+    return {high == 0 ? 32'd0 : context_value(high, rate), low == 0 ? 32'd0 : context_value(low, rate)};
+  endfunction
+
+  function automatic int bank_word_count(input int bank);
+    return bank == 3 ? 7 : bank == 2 ? 2 : 3;
+  endfunction
+
+  // Bit of working_valid that holds a bank word
+  function automatic int working_bit(input int bank, input int word);
+    return bank == 0 ? word : bank == 1 ? 3 + word : bank == 2 ? 6 + word : 8 + word;
+  endfunction
+
+  // CYCLE COUNT AND SLICE STATE
+  longint cycle;
+  int     command_count;
+  bit     slice_known;        // a command has been seen since the last core reset
+  bit     init_busy;
+  longint init_start;
+  int     init_writes;
+  int     epoch;
+  int     bin_epoch;
+  bit     first_bin_pending;
+  bit     loaded_since_command;
+  logic [14:0] read_since_command;
+
+  // CONTEXT SHADOW
+  logic [31:0] resident_shadow [64];
+  logic [31:0] bank_shadow [512];            // class, bank, word, slot
+  bit          shadow_valid;
+  int          bin_class;
+  int          values_checked;
+
+  function automatic int bank_slot(input int size_class, input logic [6:0] index);
+    return size_class * 64 + int'(index[5:4]) * 16 + int'(index[3:1]) * 2 + int'(index[0]);
+  endfunction
+
+  // WORKING-SET RELOADS AND B1
+  bit     tag_valid;
+  int     tag;
+  longint reload_start;
+  int     class_changes;
+  longint b1_cycles;
+  int     b1_unit;
+  int     b1_unit_max;
+
+  // SLICE TRANSITIONS
+  logic [14:0] adapted;                      // words of the tag class written back in this slice
+  bit          end_seen;
+  bit          end_mid_unit;
+  bit          end_writeback;
+  int          end_class;
+  logic [14:0] end_adapted;
+  int          end_error;
+  bit          previous_known;
+  bit          previous_mid_unit;
+  bit          previous_writeback;
+  int          previous_class;
+  logic [14:0] previous_adapted;
+  int          previous_error;
+  int          first_unit_class;
+  bit          first_unit_open;
+  logic [14:0] first_unit_words;
+  int          reuse_after_error;
+  int          reuse_after_normal;
+
+  // LCU TIME
+  bit     lcu_pending;
+  bit     lcu_running;
+  int     lcu_index;
+  longint lcu_cycles;
+  int     lcu_units;
+  int     lcu_handoffs;
+  int     lcu_intra8;
+  int     lcu_b1;
+  longint dense_intra_max;
+  int     dense_intra_count;
+
+  task automatic lcu_close();
+    bit dense;
+    dense = lcu_units == 256 && lcu_intra8 == 256 && lcu_handoffs == 256;
+    $display("core checks: command %0d LCU %0d: %0d cycles, %0d CUs, %0d handoffs, %0d B1 cycles%s", command_count,
+             lcu_index, lcu_cycles, lcu_units, lcu_handoffs, lcu_b1, dense ? string'(", dense intra") : string'(""));
+    if (dense) begin
+      dense_intra_count++;
+      if (lcu_cycles > dense_intra_max)
+        dense_intra_max = lcu_cycles;
+    end
+    lcu_running = 0;
+  endtask
+
+  // ABOVE LINE COPY
+  // Updated when a CU hands its bottom edge to the neighbor unit. Each handed edge stays listed until every one of
+  // its entries has been written to the line buffer.
+  logic [20:0] line_copy [LINE_ENTRIES];
+  bit          line_known [LINE_ENTRIES];
+
+  typedef struct {
+    int          column;
+    int          units;
+    bit          dt;
+    logic [20:0] left_entry;
+    logic [20:0] right_entry;
+    logic [31:0] unwritten;
+  } edge_record_t;
+
+  edge_record_t edges [$];
+
+  function automatic logic [20:0] edge_entry(input edge_record_t record, input int column);
+    return (record.dt && column - record.column >= record.units / 2) ? record.right_entry : record.left_entry;
+  endfunction
+
+  function automatic bit edge_covers(input edge_record_t record, input int column);
+    return column >= record.column && column < record.column + record.units
+           && record.unwritten[column - record.column];
+  endfunction
+
+  // Read in flight: the entry read from the line buffer in the last cycle
+  bit          read_valid;
+  int          read_column;
+  bit          read_queued;
+  int          read_queued_units;
+  bit          read_queued_dt;
+  bit          read_queued_full;
+  bit          read_queued_overlap;
+  bit          read_last_valid;
+  int          read_last_column;
+  bit          read_last_queued;
+  int          read_last_queued_units;
+  bit          read_last_queued_dt;
+  bit          read_last_queued_full;
+  bit          read_last_queued_overlap;
+
+  // Result due in the next cycle
+  bit          above_due;
+  bit          unit_due;
+  logic [20:0] expected_entry;
+  int          expected_column;
+  bit          above_result_valid;
+  int          above_result_column;
+
+  int above_checked;
+  int unit_checked;
+  int from_queue;
+  int from_queue_width [8];
+  int from_queue_dt;
+  int from_queue_full;
+  int from_queue_overlap;
+  int from_incoming;
+  int edges_full;
+
+  initial begin
+    fails = 0;
+    foreach (check_fails[i])
+      check_fails[i] = 0;
+    cycle = 0;
+    command_count = 0;
+    slice_known = 0;
+    init_busy = 0;
+    epoch = 0;
+    bin_epoch = 0;
+    first_bin_pending = 0;
+    shadow_valid = 0;
+    values_checked = 0;
+    tag_valid = 0;
+    class_changes = 0;
+    b1_cycles = 0;
+    b1_unit = 0;
+    b1_unit_max = 0;
+    adapted = '0;
+    end_seen = 0;
+    previous_known = 0;
+    first_unit_open = 0;
+    first_unit_class = -1;
+    reuse_after_error = 0;
+    reuse_after_normal = 0;
+    lcu_pending = 0;
+    lcu_running = 0;
+    lcu_index = 0;
+    dense_intra_max = 0;
+    dense_intra_count = 0;
+    read_valid = 0;
+    read_last_valid = 0;
+    above_due = 0;
+    unit_due = 0;
+    above_result_valid = 0;
+    above_checked = 0;
+    unit_checked = 0;
+    from_queue = 0;
+    foreach (from_queue_width[i])
+      from_queue_width[i] = 0;
+    from_queue_dt = 0;
+    from_queue_full = 0;
+    from_queue_overlap = 0;
+    from_incoming = 0;
+    edges_full = 0;
+    for (int i = 0; i < LINE_ENTRIES; i++)
+      line_known[i] = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // CORE RESET
+    // Queued edges are lost with the queue, so their entries are no longer known.
+    if (reset) begin
+      foreach (edges[i])
+        for (int k = 0; k < edges[i].units; k++)
+          if (edges[i].unwritten[k])
+            line_known[edges[i].column + k] = 0;
+      edges.delete();
+      read_valid = 0;
+      read_last_valid = 0;
+      above_due = 0;
+      unit_due = 0;
+      above_result_valid = 0;
+      slice_known = 0;
+      init_busy = 0;
+      first_bin_pending = 0;
+      shadow_valid = 0;
+      tag_valid = 0;
+      b1_unit = 0;
+      end_seen = 0;
+      previous_known = 0;
+      first_unit_open = 0;
+      lcu_pending = 0;
+      lcu_running = 0;
+    end else begin
+
+      // NEIGHBOR RESULTS OF THE LAST CYCLE
+      if (above_due) begin
+        above_checked++;
+        if (neighbor_above !== expected_entry)
+          fail(ABOVE, $sformatf("above entry %0d returned as %06h, expected %06h", expected_column, neighbor_above,
+                                expected_entry));
+      end
+      if (unit_due) begin
+        unit_checked++;
+        if (unit_read_entry !== expected_entry)
+          fail(ABOVE, $sformatf("above entry %0d of the second PU returned as %06h, expected %06h", expected_column,
+                                unit_read_entry, expected_entry));
+      end
+      above_due = 0;
+      unit_due = 0;
+
+      // CU BOTTOM EDGE HANDED OVER
+      if (unit_write_valid) begin
+        edge_record_t record;
+        if (!unit_write_ready)
+          fail(LINE, "a CU ended while the line-buffer write queue was full");
+        record.column = int'(unit_write_column);
+        record.units = 1 << (int'(unit_write_log2_width) - 2);
+        record.dt = unit_write_dt;
+        record.left_entry = {unit_write_flags[8:3], unit_write_dt ? unit_write_modes[17:12] : unit_write_modes[5:0],
+                             unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
+        record.right_entry = {unit_write_flags[8:3], unit_write_dt ? unit_write_modes[23:18] : unit_write_modes[5:0],
+                              unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
+        record.unwritten = record.units >= 32 ? '1 : (32'd1 << record.units) - 32'd1;
+        for (int k = 0; k < record.units; k++) begin
+          line_copy[record.column + k] = edge_entry(record, record.column + k);
+          line_known[record.column + k] = 1;
+        end
+        if (read_last_valid && read_last_column >= record.column && read_last_column < record.column + record.units)
+          from_incoming++;
+        edges.push_back(record);
+        if (edges.size() > EDGE_MAX)
+          fail(LINE, "more than eight CU edges wait for the line buffer");
+      end
+
+      // LINE-BUFFER WRITES
+      // Every entry of a handed edge is written once, in the order the edges were handed.
+      for (int bank = 0; bank < 8; bank++) begin
+        if (line_enable[bank] && line_write_enable[bank]) begin
+          int          column;
+          int          owner;
+          logic [31:0] data;
+          column = int'(line_address[bank*8 +: 8]) * 8 + bank;
+          data = line_write_data[bank*32 +: 32];
+          owner = -1;
+          foreach (edges[i])
+            if (owner < 0 && edge_covers(edges[i], column))
+              owner = i;
+          if (owner < 0) begin
+            fail(LINE, $sformatf("line-buffer write of entry %0d, which no handed edge waits to write", column));
+          end else begin
+            if (data !== {11'd0, edge_entry(edges[owner], column)})
+              fail(LINE, $sformatf("line-buffer entry %0d written as %08h, expected %06h", column, data,
+                                   edge_entry(edges[owner], column)));
+            edges[owner].unwritten[column - edges[owner].column] = 1'b0;
+          end
+        end
+      end
+      for (int i = edges.size() - 1; i >= 0; i--)
+        if (edges[i].unwritten == '0)
+          edges.delete(i);
+      if (edges.size() >= 2)
+        edges_full++;
+
+      // RESULT REGISTERED FROM THE READ OF THE LAST CYCLE
+      // It must hold every edge handed up to and including this cycle.
+      if (above_pending || unit_pending) begin
+        if (!read_last_valid) begin
+          fail(ABOVE, "a neighbor result is registered with no line-buffer read in the cycle before");
+        end else begin
+          expected_column = read_last_column;
+          expected_entry = line_copy[read_last_column];
+          if (line_known[read_last_column]) begin
+            above_due = above_pending;
+            unit_due = unit_pending;
+            if (read_last_queued) begin
+              from_queue++;
+              from_queue_width[$clog2(read_last_queued_units) + 2]++;
+              if (read_last_queued_dt)
+                from_queue_dt++;
+              if (read_last_queued_full)
+                from_queue_full++;
+              if (read_last_queued_overlap)
+                from_queue_overlap++;
+            end
+          end
+          if (above_pending) begin
+            above_result_valid = 1;
+            above_result_column = read_last_column;
+          end
+        end
+      end
+
+      // LINE-BUFFER READ OF THIS CYCLE
+      read_valid = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (line_enable[bank] && !line_write_enable[bank]) begin
+          if (read_valid)
+            fail(LINE, "two line-buffer reads in one cycle");
+          read_valid = 1;
+          read_column = int'(line_address[bank*8 +: 8]) * 8 + bank;
+        end
+      end
+      read_queued = 0;
+      read_queued_overlap = 0;
+      if (read_valid) begin
+        int covering;
+        covering = 0;
+        foreach (edges[i]) begin
+          if (edge_covers(edges[i], read_column)) begin
+            covering++;
+            read_queued = 1;
+            read_queued_units = edges[i].units;
+            read_queued_dt = edges[i].dt && edges[i].left_entry != edges[i].right_entry;
+          end
+        end
+        read_queued_overlap = covering >= 2;
+        read_queued_full = edges.size() >= 2;
+      end
+      read_last_valid = read_valid;
+      read_last_column = read_column;
+      read_last_queued = read_queued;
+      read_last_queued_units = read_queued_units;
+      read_last_queued_dt = read_queued_dt;
+      read_last_queued_full = read_queued_full;
+      read_last_queued_overlap = read_queued_overlap;
+
+      // NODE TAKEN
+      // The sequencer takes neighbor_above with the node, so it must be the read of the node's own column.
+      if (node_taken) begin
+        if (!above_result_valid)
+          fail(NODE, $sformatf("node at column %0d taken with no above entry read for it", next_column));
+        else if (above_result_column != int'(next_column))
+          fail(NODE, $sformatf("node at column %0d taken with the above entry of column %0d", next_column,
+                               above_result_column));
+        above_result_valid = 0;
+      end
+
+      // WRITE-BACK OF A CONTEXT BIN
+      // It must land in the slice of its bin, before any later command.
+      if (context_init && writeback_valid)
+        fail(WRITEBACK, "a write-back lands in the cycle of a slice command");
+      if (context_init)
+        epoch++;
+      if (writeback_valid) begin
+        if (bin_epoch != epoch)
+          fail(WRITEBACK, $sformatf("write-back of context %0d from the slice before the command lands after it",
+                                    writeback_index));
+        if (shadow_valid && bin_epoch == epoch) begin
+          if (writeback_index[6]) begin
+            bank_shadow[bank_slot(bin_class, writeback_index)] = writeback_value;
+            if (tag_valid && bin_class == tag)
+              adapted[working_bit(int'(writeback_index[5:4]), int'(writeback_index[3:1]))] = 1'b1;
+          end else begin
+            resident_shadow[writeback_index] = writeback_value;
+          end
+        end
+      end
+
+      // SLICE COMMAND
+      if (context_init) begin
+        command_count++;
+        slice_known = 1;
+        init_busy = 1;
+        init_start = cycle;
+        init_writes = 0;
+        first_bin_pending = 1;
+        read_since_command = '0;
+        loaded_since_command = 0;
+        for (int i = 0; i < 64; i++)
+          resident_shadow[i] = resident_start(i);
+        for (int size_class = 0; size_class < 8; size_class++)
+          for (int bank = 0; bank < 4; bank++)
+            for (int word = 0; word < 8; word++) begin
+              logic [63:0] start;
+              start = bank_start(bank, word);
+              bank_shadow[size_class * 64 + bank * 16 + word * 2] = start[31:0];
+              bank_shadow[size_class * 64 + bank * 16 + word * 2 + 1] = start[63:32];
+            end
+        shadow_valid = 1;
+        tag_valid = 0;
+        if (end_seen) begin
+          previous_known = 1;
+          previous_mid_unit = end_mid_unit;
+          previous_writeback = end_writeback;
+          previous_class = end_class;
+          previous_adapted = end_adapted;
+          previous_error = end_error;
+        end else begin
+          previous_known = 0;
+        end
+        end_seen = 0;
+        adapted = '0;
+        first_unit_open = 0;
+        first_unit_class = -1;
+        first_unit_words = '0;
+        lcu_index = 0;
+        lcu_pending = 0;
+        lcu_running = 0;
+      end
+
+      // BANK WRITES FROM THE COMMAND UNTIL INITIALIZATION IS DONE
+      // Every one must be an initialization write: all four banks, both slots, addresses 0 to 63 in order. Data is
+      // compared for classes 0 to 4 only, because no class reads addresses 40 to 63.
+      if (init_busy && !context_init && context_init_done) begin
+        init_busy = 0;
+        if (init_writes != 64)
+          fail(INIT, $sformatf("initialization done after %0d bank writes, expected 64", init_writes));
+      end
+      if (init_busy) begin
+        if (context_init) begin
+          if (bank_write_enable != 4'd0)
+            fail(INIT, "a bank write in the cycle of the slice command");
+        end else if (bank_write_enable != 4'd0 || init_writes < 64) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            logic [5:0]  address;
+            logic [63:0] data;
+            address = bank_write_address[bank*6 +: 6];
+            data = bank_write_data[bank*64 +: 64];
+            if (!bank_write_enable[bank] || bank_write_mask[bank*2 +: 2] != 2'b11 || int'(address) != init_writes)
+              fail(INIT, $sformatf("bank %0d write (enable %b, mask %b, address %0d) in initialization cycle %0d",
+                                   bank, bank_write_enable[bank], bank_write_mask[bank*2 +: 2], address,
+                                   cycle - init_start));
+            else if (address < 6'd40 && data !== bank_start(bank, int'(address[2:0])))
+              fail(INIT, $sformatf("bank %0d address %0d initialized to %016h, expected %016h", bank, address, data,
+                                   bank_start(bank, int'(address[2:0]))));
+          end
+          init_writes++;
+        end
+      end
+
+      // Bank reads since the command, by bank word
+      for (int bank = 0; bank < 4; bank++)
+        if (slice_known && bank_read_enable[bank] && !context_init) begin
+          loaded_since_command = 1;
+          if (int'(bank_read_address[bank*6 +: 3]) < bank_word_count(bank))
+            read_since_command[working_bit(bank, int'(bank_read_address[bank*6 +: 3]))] = 1'b1;
+        end
+
+      // WORKING-SET CLASS, AS THE CONTEXT STORAGE CHAPTER DEFINES IT
+      if (unit_class_valid && !init_busy && !context_init && slice_known
+          && (!tag_valid || int'(unit_class) != tag)) begin
+        tag_valid = 1;
+        tag = int'(unit_class);
+        reload_start = cycle;
+        class_changes++;
+        adapted = '0;
+      end
+
+      // B1: the engine waits for a candidate that is not ready
+      if (current_refetch && !engine_abort) begin
+        b1_cycles++;
+        b1_unit++;
+        lcu_b1++;
+        if (!tag_valid || cycle - reload_start >= RELOAD_CYCLES)
+          fail(B1, $sformatf("bubble B1 %0d cycles after the last working-set class change", cycle - reload_start));
+      end
+      if (unit_write_valid) begin
+        if (b1_unit > b1_unit_max)
+          b1_unit_max = b1_unit;
+        if (b1_unit > B1_PER_CU)
+          fail(B1, $sformatf("%0d cycles of bubble B1 in one CU", b1_unit));
+        b1_unit = 0;
+      end
+
+      // FIRST BIN OF A SLICE
+      // Every working-set slot is invalid and the class tag is clear, unless loaded since the command.
+      if (bin_go && first_bin_pending) begin
+        first_bin_pending = 0;
+        if ((working_valid & ~read_since_command) != '0)
+          fail(FIRST_BIN, $sformatf("working-set slots %015b valid at the first bin of the slice, %015b loaded since",
+                                    working_valid, read_since_command));
+        if (working_loaded && !loaded_since_command)
+          fail(FIRST_BIN, "working-set class tag set at the first bin of the slice with no load since the command");
+      end
+
+      // CONTEXT OF EVERY CONTEXT BIN
+      // The engine must decode with the one live copy: the initial value, or the last write-back in this slice.
+      if (bin_go && current_kind == KIND_CONTEXT) begin
+        bin_epoch = epoch;
+        if (current_index[6]) begin
+          if (!unit_class_valid)
+            fail(CONTEXT, $sformatf("bank context %0d decoded with no CU open", current_index));
+          bin_class = int'(unit_class);
+          if (first_unit_open && bin_class == first_unit_class)
+            first_unit_words[working_bit(int'(current_index[5:4]), int'(current_index[3:1]))] = 1'b1;
+        end
+        if (shadow_valid) begin
+          logic [31:0] expected;
+          values_checked++;
+          expected = current_index[6] ? bank_shadow[bank_slot(bin_class, current_index)]
+                                      : resident_shadow[current_index];
+          if (current_context !== expected)
+            fail(CONTEXT, $sformatf("context %0d (class %0d) decoded with %08h, its live copy is %08h", current_index,
+                                    bin_class, current_context, expected));
+        end
+      end
+
+      // SLICE END AND THE FIRST CU OF THE NEXT SLICE
+      if (unit_class_valid && first_unit_class < 0 && !init_busy && slice_known) begin
+        first_unit_class = int'(unit_class);
+        first_unit_open = 1;
+      end
+      if (unit_write_valid && first_unit_open)
+        first_unit_open = 0;
+      if (engine_abort && !end_seen && slice_known) begin
+        end_seen = 1;
+        end_mid_unit = unit_class_valid;
+        end_writeback = writeback_valid;
+        end_class = tag_valid ? tag : -1;
+        end_adapted = adapted & working_valid;
+        end_error = -1;
+        if (previous_known) begin
+          int    shared;
+          string ending;
+          string summary;
+          ending = previous_error > 0 ? $sformatf("on error %0d", previous_error) : "normally";
+          if (previous_mid_unit)
+            ending = {ending, " mid-CU"};
+          if (previous_writeback)
+            ending = {ending, " with a write-back pending"};
+          shared = first_unit_class == previous_class ? $countones(previous_adapted & first_unit_words) : 0;
+          summary = $sformatf("command %0d follows a slice that ended %s, class %0d held with %0d adapted words",
+                              command_count, ending, previous_class, $countones(previous_adapted));
+          $display("core checks: %s; its first CU is class %0d and uses %0d bank words, %0d of them adapted before",
+                   summary, first_unit_class, $countones(first_unit_words), shared);
+          if (shared > 0) begin
+            if (previous_error > 0)
+              reuse_after_error++;
+            else
+              reuse_after_normal++;
+          end
+        end
+      end
+      if (slice_done && end_seen)
+        end_error = int'(slice_error);
+
+      // LCU TIME
+      if (lcu_start)
+        lcu_pending = 1;
+      if (bin_go && lcu_pending) begin
+        if (lcu_running)
+          lcu_close();
+        lcu_pending = 0;
+        lcu_running = 1;
+        lcu_index++;
+        lcu_cycles = 0;
+        lcu_units = 0;
+        lcu_handoffs = 0;
+        lcu_intra8 = 0;
+        lcu_b1 = 0;
+      end
+      if (lcu_running) begin
+        if (!residual_cycle)
+          lcu_cycles++;
+        if (unit_write_valid) begin
+          lcu_units++;
+          if (unit_write_flags[1] && unit_write_log2_width == 3'd3 && unit_write_log2_height == 3'd3)
+            lcu_intra8++;
+        end
+        if (handoff_start)
+          lcu_handoffs++;
+        if (bin_go && current_kind == KIND_TERMINATE && bin_first)
+          lcu_close();
+        if (engine_abort)
+          lcu_running = 0;
+      end
+    end
+  end
+
+  final begin
+    $display("FIGURE core_check_fails %0d", fails);
+    for (int check = 0; check < CHECK_COUNT; check++)
+      if (check_fails[check] > 0)
+        $display("FIGURE core_check_fails_%s %0d", check_names[check], check_fails[check]);
+    $display("FIGURE above_reads_checked %0d", above_checked);
+    $display("FIGURE unit_reads_checked %0d", unit_checked);
+    $display("FIGURE above_reads_from_queue %0d", from_queue);
+    for (int width = 3; width <= 7; width++)
+      $display("FIGURE above_reads_from_queue_width%0d %0d", 1 << width, from_queue_width[width]);
+    $display("FIGURE above_reads_from_queue_dt_two_modes %0d", from_queue_dt);
+    $display("FIGURE above_reads_from_queue_both_places %0d", from_queue_full);
+    $display("FIGURE above_reads_from_queue_two_edges %0d", from_queue_overlap);
+    $display("FIGURE above_reads_from_incoming %0d", from_incoming);
+    $display("FIGURE edge_queue_two_cycles %0d", edges_full);
+    $display("FIGURE context_values_checked %0d", values_checked);
+    $display("FIGURE init_after_error_reuse %0d", reuse_after_error);
+    $display("FIGURE init_after_normal_reuse %0d", reuse_after_normal);
+    $display("FIGURE class_changes %0d", class_changes);
+    $display("FIGURE b1_cycles %0d", b1_cycles);
+    $display("FIGURE b1_max_per_cu %0d", b1_unit_max);
+    $display("FIGURE dense_intra_lcus %0d", dense_intra_count);
+    $display("FIGURE dense_intra_lcu_cycles_max %0d", dense_intra_max);
+  end
+
+endmodule
+
+bind avs3_syntax_decoder avs3_core_checks u_core_checks (
+  .clk                    (clk),
+  .reset                  (reset),
+  .context_init           (context_init),
+  .context_init_done      (context_init_done),
+  .engine_abort           (engine_abort),
+  .slice_done             (slice_done),
+  .slice_error            (slice_error),
+  .lcu_start              (u_syntax_sequencer.events.lcu_start),
+  .bin_go                 (bin_go),
+  .bin_first              (bin_first),
+  .current_kind           (current_kind),
+  .current_index          (current_index),
+  .current_refetch        (current_refetch),
+  .current_context        (u_arithmetic_decoder.context_q),
+  .residual_cycle         (residual_cycle),
+  .handoff_start          (coef_tx_valid & coef_tx_ready),
+  .writeback_valid        (writeback_valid),
+  .writeback_index        (writeback_index),
+  .writeback_value        (writeback_value),
+  .unit_class_valid       (unit_class_valid),
+  .unit_class             (unit_class),
+  .working_valid          (u_context_modeler.working_valid),
+  .working_loaded         (u_context_modeler.working_loaded),
+  .bank_read_enable       ({u_context_modeler.g_bank[3].u_bank.read_enable,
+                            u_context_modeler.g_bank[2].u_bank.read_enable,
+                            u_context_modeler.g_bank[1].u_bank.read_enable,
+                            u_context_modeler.g_bank[0].u_bank.read_enable}),
+  .bank_read_address      ({u_context_modeler.g_bank[3].u_bank.read_address,
+                            u_context_modeler.g_bank[2].u_bank.read_address,
+                            u_context_modeler.g_bank[1].u_bank.read_address,
+                            u_context_modeler.g_bank[0].u_bank.read_address}),
+  .bank_write_enable      ({u_context_modeler.g_bank[3].u_bank.write_enable,
+                            u_context_modeler.g_bank[2].u_bank.write_enable,
+                            u_context_modeler.g_bank[1].u_bank.write_enable,
+                            u_context_modeler.g_bank[0].u_bank.write_enable}),
+  .bank_write_address     ({u_context_modeler.g_bank[3].u_bank.write_address,
+                            u_context_modeler.g_bank[2].u_bank.write_address,
+                            u_context_modeler.g_bank[1].u_bank.write_address,
+                            u_context_modeler.g_bank[0].u_bank.write_address}),
+  .bank_write_mask        ({u_context_modeler.g_bank[3].u_bank.write_mask,
+                            u_context_modeler.g_bank[2].u_bank.write_mask,
+                            u_context_modeler.g_bank[1].u_bank.write_mask,
+                            u_context_modeler.g_bank[0].u_bank.write_mask}),
+  .bank_write_data        ({u_context_modeler.g_bank[3].u_bank.write_data,
+                            u_context_modeler.g_bank[2].u_bank.write_data,
+                            u_context_modeler.g_bank[1].u_bank.write_data,
+                            u_context_modeler.g_bank[0].u_bank.write_data}),
+  .node_taken             (node_taken),
+  .next_column            (next_column),
+  .above_pending          (u_context_modeler.prefetch_pending),
+  .unit_pending           (u_context_modeler.unit_read_pending),
+  .neighbor_above         (neighbor_above),
+  .unit_read_entry        (unit_read_entry),
+  .unit_write_valid       (unit_write_valid),
+  .unit_write_ready       (unit_write_ready),
+  .unit_write_column      (unit_write_column),
+  .unit_write_log2_width  (unit_write_log2_width),
+  .unit_write_log2_height (unit_write_log2_height),
+  .unit_write_flags       (unit_write_flags),
+  .unit_write_dt          (unit_write_dt),
+  .unit_write_modes       (unit_write_modes),
+  .line_enable            ({u_context_modeler.g_line[7].u_bank.enable,
+                            u_context_modeler.g_line[6].u_bank.enable,
+                            u_context_modeler.g_line[5].u_bank.enable,
+                            u_context_modeler.g_line[4].u_bank.enable,
+                            u_context_modeler.g_line[3].u_bank.enable,
+                            u_context_modeler.g_line[2].u_bank.enable,
+                            u_context_modeler.g_line[1].u_bank.enable,
+                            u_context_modeler.g_line[0].u_bank.enable}),
+  .line_write_enable      ({u_context_modeler.g_line[7].u_bank.write_enable,
+                            u_context_modeler.g_line[6].u_bank.write_enable,
+                            u_context_modeler.g_line[5].u_bank.write_enable,
+                            u_context_modeler.g_line[4].u_bank.write_enable,
+                            u_context_modeler.g_line[3].u_bank.write_enable,
+                            u_context_modeler.g_line[2].u_bank.write_enable,
+                            u_context_modeler.g_line[1].u_bank.write_enable,
+                            u_context_modeler.g_line[0].u_bank.write_enable}),
+  .line_address           ({u_context_modeler.g_line[7].u_bank.address,
+                            u_context_modeler.g_line[6].u_bank.address,
+                            u_context_modeler.g_line[5].u_bank.address,
+                            u_context_modeler.g_line[4].u_bank.address,
+                            u_context_modeler.g_line[3].u_bank.address,
+                            u_context_modeler.g_line[2].u_bank.address,
+                            u_context_modeler.g_line[1].u_bank.address,
+                            u_context_modeler.g_line[0].u_bank.address}),
+  .line_write_data        ({u_context_modeler.g_line[7].u_bank.write_data,
+                            u_context_modeler.g_line[6].u_bank.write_data,
+                            u_context_modeler.g_line[5].u_bank.write_data,
+                            u_context_modeler.g_line[4].u_bank.write_data,
+                            u_context_modeler.g_line[3].u_bank.write_data,
+                            u_context_modeler.g_line[2].u_bank.write_data,
+                            u_context_modeler.g_line[1].u_bank.write_data,
+                            u_context_modeler.g_line[0].u_bank.write_data})
+);

@@ -78,7 +78,8 @@ The test command, which CI runs, is:
     make ci
 
 It checks that the committed grade constraints match the installed kit, runs sign-off's `lock`,
-`design`, `bench`, `coverage` and `mutants` checks, synthesizes, takes the flow through scan stitching
+`design`, `bench`, `coverage` and `mutants` checks, runs the bench again on the RTL with the core
+checks bound in (`make bench`), synthesizes, takes the flow through scan stitching
 after global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), runs sign-off's early check on that DEF, proves that netlist
 equal to the RTL, and runs the project's checks on the placed design.
