@@ -162,9 +162,13 @@ The working set holds the bank words of one size class in flops: 15 slots (bank 
 each with a valid bit, under one class tag. Candidates read bank contexts only from the working set.
 
 - When the sequencer fixes a CU's size and its class differs from the tag, the tag takes the new class, every slot is
-  invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Banks 0 and 2 load
-  their words in address order, bank 1 loads w1, w0, w2, and bank 3 loads w0, w2, w5, w1, w3, w6, w4, which is the
-  order in which the syntax can first need them. A CU of the same class as the tag reloads nothing.
+  invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
+  reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2 for bank 1, and w0, w2, w5,
+  w1, w3, w6, w4 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
+  either candidate needs, else one of the next two words after the current context's word along its element's run
+  (in bank 3 the merge index w0 to w2, UMVE w2 to w4 and affine merge w5 and w6), else the next word of the fixed
+  order. A fixed order alone made UMVE and affine merge CUs wait up to four cycles. A CU of the same class as the tag
+  reloads nothing.
 - A candidate that reads a slot not yet valid waits (bubble B1).
 - Every update of a bank context is written into its slot at the end of the bin and written through to the bank, so a
   slot can be dropped at any time without a write-back.
@@ -209,6 +213,8 @@ availability rule are given with the syntax above.
   passes them, registered, to the sequencer, which derives the context offsets. The reads overlap the decoding of the
   CU before.
 - A neighbor that lies outside the picture, in another slice or not yet decoded reads as an all-zero entry.
+- In the first cycle after a slice command the walker still offers the last node of the slice before, so the neighbor
+  unit drops any read that is in flight then and reads again for the new slice's first node.
 
 The neighbor unit and the index derivation sit between the two rows of line-buffer banks and pass registered results
 to the bin-loop group.

@@ -162,6 +162,17 @@ module context_modeler (
     endcase
   endfunction
 
+  // Word that the syntax reads after a given word of the bank: the merge index, UMVE and affine merge runs of bank 3
+  function automatic logic [3:0] chain_next(input logic [1:0] bank, input logic [2:0] word);
+    if (bank == 2'd3) begin
+      case (word)
+        3'd0, 3'd1, 3'd2, 3'd3, 3'd5: return {1'b1, word + 3'd1};
+        default: return 4'd0;
+      endcase
+    end
+    return ({1'b0, word} + 4'd1 < {1'b0, bank_words(bank)}) ? {1'b1, word + 3'd1} : 4'd0;
+  endfunction
+
   // INITIALIZATION SEQUENCE
   logic       initializing;
   logic [5:0] init_address;
@@ -326,13 +337,64 @@ module context_modeler (
     logic [63:0] write_data;
     logic [2:0]  word;
 
-    // The first word of a new class is read in the cycle the class changes.
-    logic [2:0] step;
+    // The first word of a new class is read in the cycle the class changes. Later words go in the order of need: a
+    // word that a candidate or the waiting bin reads, then the two words after the one in decode, then the fixed
+    // order, so that the UMVE and affine merge paths of bank 3 do not wait behind the merge index words.
+    logic [6:0] requested;
+    logic [6:0] open_words;
+    logic [2:0] fixed_word;
+    logic [2:0] current_word;
 
-    assign step = class_change ? 3'd0 : load_step;
-    assign word = load_word(2'(bank), step);
-    assign read_enable = (class_change | loading) & (step < bank_words(2'(bank)));
+    assign open_words = (7'((8'd1 << bank_words(2'(bank))) - 8'd1)) & (class_change ? 7'd0 : ~requested);
+    assign current_word = current_index[3:1];
+
+    logic [3:0] after_current;
+    logic [3:0] second_after;
+
+    assign after_current = chain_next(2'(bank), current_word);
+    assign second_after = chain_next(2'(bank), after_current[2:0]);
+
+    always_comb begin
+      fixed_word = load_word(2'(bank), 3'd6);
+      for (int step = 6; step >= 0; step--) begin
+        if (open_words[load_word(2'(bank), 3'(step))]) begin
+          fixed_word = load_word(2'(bank), 3'(step));
+        end
+      end
+      word = fixed_word;
+      if (class_change) begin
+        word = load_word(2'(bank), 3'd0);
+      end else begin
+        if (current_index[6] & (current_index[5:4] == 2'(bank))) begin
+          if (after_current[3] & second_after[3] & open_words[second_after[2:0]]) begin
+            word = second_after[2:0];
+          end
+          if (after_current[3] & open_words[after_current[2:0]]) begin
+            word = after_current[2:0];
+          end
+        end
+        if (next_index1[6] & (next_index1[5:4] == 2'(bank)) & open_words[next_index1[3:1]]) begin
+          word = next_index1[3:1];
+        end
+        if (next_index0[6] & (next_index0[5:4] == 2'(bank)) & open_words[next_index0[3:1]]) begin
+          word = next_index0[3:1];
+        end
+        if (current_refetch & current_index[6] & (current_index[5:4] == 2'(bank)) & open_words[current_word]) begin
+          word = current_word;
+        end
+      end
+    end
+
+    assign read_enable = class_change | (loading & (open_words != 7'd0));
     assign read_address = {class_change ? unit_class : working_class, word};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        requested <= 7'd0;
+      end else if (read_enable) begin
+        requested <= (class_change ? 7'd0 : requested) | (7'd1 << word);
+      end
+    end
 
     always_comb begin
       if (initializing) begin
@@ -615,8 +677,14 @@ module context_modeler (
     );
   end
 
+  // The walker restarts in the cycle after the command and still offers the last node of the slice before, so a read
+  // issued in that cycle is dropped.
+  logic walker_restart;
+
+  assign walker_restart = initializing & (init_address == 6'd0);
+
   always_ff @(posedge clk) begin
-    if (reset | context_init) begin
+    if (reset | context_init | walker_restart) begin
       prefetch_pending <= 1'b0;
       prefetch_done <= 1'b0;
     end else if (prefetch_issue) begin
