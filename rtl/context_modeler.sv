@@ -341,11 +341,11 @@ module context_modeler (
     // word that a candidate or the waiting bin reads, then the two words after the one in decode, then the fixed
     // order, so that the UMVE and affine merge paths of bank 3 do not wait behind the merge index words.
     logic [6:0] requested;
-    logic [6:0] open_words;
+    logic [7:0] open_words;                 // word 7 never exists, so a 3-bit index stays in range
     logic [2:0] fixed_word;
     logic [2:0] current_word;
 
-    assign open_words = (7'((8'd1 << bank_words(2'(bank))) - 8'd1)) & (class_change ? 7'd0 : ~requested);
+    assign open_words = {1'b0, 7'((8'd1 << bank_words(2'(bank))) - 8'd1) & (class_change ? 7'd0 : ~requested)};
     assign current_word = current_index[3:1];
 
     logic [3:0] after_current;
@@ -385,7 +385,7 @@ module context_modeler (
       end
     end
 
-    assign read_enable = class_change | (loading & (open_words != 7'd0));
+    assign read_enable = class_change | (loading & (open_words != 8'd0));
     assign read_address = {class_change ? unit_class : working_class, word};
 
     always_ff @(posedge clk) begin
