@@ -118,3 +118,62 @@ specification and the RTL were written.
      - Every gate's enable includes its domain's reset, except the gates of CFG0 to CFG2 and of the status snapshot,
        whose registers have no reset by design
      - The four-state simulation after reset, gate-level simulation from all ones, and ``test=registers``
+
+A second review of the plan, made on the same terms after the first full layout, raised the cases below. Each was
+worked on the design as built with a directed test or a bench check, and the outcome is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - A 16x16 block is split into four 8x8 CUs. CU0's bottom edge is still queued when the entries above CU2 are read
+       during CU1. If only the current CU's own fields were bypassed, the line buffer would return the CU above the
+       whole block, and CU2 would take a wrong context index
+     - serious as raised, not confirmed
+     - None needed for the case: every read is compared with the incoming edge and both queued edges, youngest first.
+       The check found a smaller fault: in the first cycle after a slice command a read issued for the old slice's last
+       node stood in for the new slice's first node (masked by availability). That read is now dropped
+     - Core checks in ``make bench``: a copy of the above line updated at each edge handover, compared with every entry
+       returned (837 reads served from a queued edge over the ten runs). No run queues two edges at once, so the
+       youngest-first order is not exercised
+   * - R16
+     - A slice ends, normally or on an error, with an adapted bank word in the working set or a write-back pending.
+       If the next slice's initialization left the tags or the write-back, that slice would decode with the old
+       probability
+     - serious as raised, not confirmed
+     - None needed. The slice command clears the class tag and every slot, and a write-back is a pulse in the cycle
+       after its bin, which comes before any command is accepted
+     - Core checks: bank writes during initialization, the slice of every write-back, no valid slot at a slice's first
+       bin, and a live copy of every context compared at each bin. ``test=errors`` has a slice ending on an error
+       mid-CU and one ending normally, each followed by a slice whose first CU uses adapted words of the same class
+   * - R17
+     - A command raises its request, and ``hresetn`` falls before the next ``hclk`` edge. If the reset opened the
+       clock gates of CFG0 to CFG2, they would load whatever ``hwdata`` carries while the core captures them, and
+       the slice would run on changed or mixed parameters
+     - serious as raised, not confirmed
+     - None needed. The gates of CFG0 to CFG2 open only for a committed CFG write, from registered write state that
+       the AHB reset clears, and never for the reset
+     - ``test=ahb_reset``: a reset from each of six ``hclk`` edges after START, at four phases, with writes of other
+       data on the bus during it; CFG0 to CFG2 are read back and the slice runs once on them or not at all
+   * - R18
+     - A banked intra mode is loaded while a one-bin ``mpm_flag`` decodes and waits two bubbles, so 256 dense intra CUs
+       pass 3,400 cycles
+     - serious as raised, not confirmed for intra
+     - None needed for intra: ``mpm_idx`` is resident, and a dense intra LCU keeps one size class, so it has no reload
+       (at most 2,913 cycles, now 2,905). The check found UMVE and affine merge CUs waiting up to four cycles after a
+       class change, against the specification's two. Words now reload in the order of need
+     - Core checks: B1 only within a reload and at most two cycles a CU, in every run; ``test=workload`` per LCU
+   * - R19
+     - After an AHB reset alone, software starts a new command while an older slice still runs. If the START were
+       taken, the older slice's status and ``irq`` would be taken as the new command's, with the older error code
+     - serious as raised, not confirmed
+     - None needed. After the reset, busy reads 1 while the older slice runs, so a START is refused. The older
+       slice's status is written as usual, or lost if it ends in the reset, and a START after it runs normally
+     - ``test=ahb_reset``: START 0, 3 and 20 cycles after the reset with a slice in flight, and a slice that ends
+       inside the reset, with every STATUS field, IRQ_STATUS and ``irq`` checked at each step

@@ -149,19 +149,23 @@ The chip must not route over the block. M1 to M7 carry the block's signals, and 
 Power
 =====
 
-The block's supply pins are its M9 straps, 1.6 um wide, with each net at a pitch of 6.48 um. Stacked vias reach the
-cell rails on M1 and M2 and the macros' M4 supply pins. M8 holds only those via stacks.
+The block's supply pins are its M9 straps, 0.98 um wide, with each net at a pitch of 3.24 um and 0.64 um between
+neighbours. Stacked vias reach the cell rails on M1 and M2, and M8 carries a 0.2 um strap over every rail. Each
+macro has M5 and M6 straps of its own over it, joined to its M4 supply pins and to the M9 straps.
 
-The block assumes that the SoC's bumps land directly on these straps. Each rail's bumps are on a 50 um grid, and the
-supply enters at the straps under each 16 um pad. A 16 um pad always covers a strap of its net. The IR analysis takes the
-worst alignment of the bump grid to the die, which still gives at least three columns and two rows of bump points per
-rail on a die of about 166 x 119 um (the estimate before synthesis).
+The block assumes that the SoC's bumps land directly on these straps. Each rail has a bump every 50 um along a row, rows
+are 50 um apart, and VDD and VSS alternate along a row and swap places from one row to the next. The supply enters at the
+straps under each 16 um pad, which covers four or five straps of its net. The IR analysis uses one alignment of this
+pattern to the die: rows at y = 30 um and 80 um, and a VDD bump at x = 27 um in the first row. Other alignments were not
+analysed. A bump map without the swap from row to row leaves parts of the die 50 um from the nearest bump of one rail,
+and in a trial on the cells of run R1, with 1.2 um M9 straps, it gave about twice the drop on VDD.
 
 The IR limit is 2.5% of the supply per rail. The whole 2.5% belongs to the block, because M9 is the chip's top metal and
 no other level lies between the bumps and the block's grid. If the chip adds a redistribution level or feeds the block
 through its own grid, the drops add, and the limit must be shared out between that level and the block.
 
-The IR analysis uses the power of the signoff workload with 2 mW per context bank and 1.5 mW per line-buffer bank.
+The IR analysis uses the power of the signoff workload with 2 mW per context bank and 1.5 mW per line-buffer bank, and
+no other power for the macros (the kit's abstract views state more, and sign-off reads copies without it).
 
 
 Scan

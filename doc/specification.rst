@@ -284,7 +284,8 @@ A context that depends on the value of the last bin is always one of the two can
 depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,
 ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), so back-to-back CUs have a gap of
 one cycle unless B2, B4 or B5 apply. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
-``test=repeat`` and ``test=workload``. It does not check the places of the table one by one.
+``test=repeat`` and ``test=workload``. It does not check the places of the table one by one. The core checks of
+``make bench`` hold B1 to the cycles after a class change and to two cycles a CU.
 
 
 Throughput
@@ -544,20 +545,22 @@ coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in a
      - Depth 8
      - Limit
    * - ``lcu_cycles_max``
-     - 2,950
-     - 2,950
+     - 2,934
+     - 2,934
      - 3,400
    * - ``cu_gap_max``
      - 2
      - 2
      - 3
    * - ``cu_gap_raw_max``
-     - 46
-     - 45
+     - 49
+     - 49
      - none
 
-The maximum comes from a B slice of mixed and dense skip LCUs. The I slice of dense intra LCUs peaks at
-2,913 cycles. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since
+These figures are from the RTL of commit b423ba2. The maximum comes from a mixed LCU of a B slice. The I slice of dense
+intra LCUs peaks at 2,905 cycles, with no B1 cycle, and the core checks count 88 B1 cycles over the workload, at most
+two in any CU. Before the working set reloaded in the order of need (commit b423ba2), the figures were 2,950, 2 and
+46, with 137 B1 cycles and up to four in a CU. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since
 such stalls add to LCU time.
 
 General formula
@@ -832,12 +835,12 @@ Clock and power structure
 Power
 -----
 
-Standard-cell rails are on M1 and M2. The straps are on M9: VDD and VSS straps 0.62 um wide, each net at a pitch of
-3.24 um, so a strap of either net lies every 1.62 um and neighbours stand 1 um apart, the spacing that the
-technology LEF asks between long M9 wires. Every crossing of a strap and a rail gets one stacked via from M9
-to M2. Narrow M8 straps (0.3 um) lie over every third rail, on the rail's own net, and join M9 through that rail's
-stacks. They carry current across the M9 straps. A wider M8 strap would also cover the neighbouring rails of the other
-net, whose stacks could then not pass. The block's supply pins are its M9 straps. Signals use M2 to M7.
+Standard-cell rails are on M1 and M2. The straps are on M9: VDD and VSS straps 0.98 um wide, each net at a pitch of
+3.24 um, so a strap of either net lies every 1.62 um and neighbours stand 0.64 um apart. The technology LEF asks 0.5 um
+between long M9 wires under 1 um wide and 1 um above. Every crossing of a strap and a rail gets one stacked via from M9
+to M2. An M8 strap 0.2 um wide lies over every rail, on the rail's own net, and joins M9 through that rail's stacks.
+The M8 straps carry current across the M9 straps. A wider M8 strap would also cover the neighbouring rails of the
+other net, whose stacks could then not pass. The block's supply pins are its M9 straps. Signals use M2 to M7.
 
 Each bank has a grid of its own. M5 straps (0.312 um) cross its M4 supply lines and M6 straps (0.288 um) cross the M5
 straps, each net every 2 um, with via arrays at every crossing. Every crossing of an M6 strap and an M9 strap of the same

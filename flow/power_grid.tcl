@@ -32,9 +32,9 @@ pdngen
 # M8 STRAPS
 # A wide M8 strap would cut the stacks of every rail beneath it, which the grid
 # generator reports as a channel it cannot repair. So the M8 straps are drawn
-# over every few rails instead, on the rail's own net and narrow enough to
-# clear the stacks on the neighbouring rails. Each is joined to M9 through the
-# stacks that its rail already has. Where a rail ends under an M9 strap of its
+# over the rails instead, each on its rail's net and narrow enough to clear the
+# stacks on the neighbouring rails. Each is joined to M9 through the stacks that
+# its rail already has. Where a rail ends under an M9 strap of its
 # own net, the M8 strap runs on across that strap, so that the stack's M8 pad
 # leaves no short step at the strap's end.
 set block [ord::get_db_block]

@@ -40,10 +40,11 @@ export BIN_LOOP_DENSITY = 0.6
 
 # POWER GRID
 export RAIL_WIDTH = 0.018
-# An odd row count, so that the M8 straps alternate between the supplies
-export M8_STRAP_ROWS = 3
-export M8_STRAP_WIDTH = 0.3
-export M9_STRAP_WIDTH = 0.62
+# An M8 strap over every rail. A strap 0.2 um wide leaves 0.07 um to the next.
+export M8_STRAP_ROWS = 1
+export M8_STRAP_WIDTH = 0.2
+# Under 1 um wide, M9 straps need 0.5 um of spacing, not 1 um.
+export M9_STRAP_WIDTH = 0.98
 export M9_STRAP_PITCH = 3.24
 export BANK_M5_WIDTH = 0.312
 export BANK_M6_WIDTH = 0.288

@@ -49,3 +49,13 @@ router's report.
      - 0
      - 11,822 (72% of core)
      - ``r1_first_full_pass.rst``
+   * - R2
+     - 0b9082d
+     - GDS, views, whole sign-off
+     - +68.8 (sign-off, SS)
+     - 0
+     - +8.9 (FF)
+     - 107 edges over the adjusted capacity by 107 tracks, all with free tracks
+     - 0
+     - 11,950 (73% of core)
+     - ``r2_bank_grid.rst``
