@@ -59,3 +59,13 @@ router's report.
      - 0
      - 11,950 (73% of core)
      - ``r2_bank_grid.rst``
+   * - R3
+     - cbcd2a0
+     - GDS, views, whole sign-off: SIGNOFF PASS
+     - +82.3 (sign-off, SS)
+     - 0
+     - +8.7 (FF)
+     - 582 edges over the adjusted capacity by 722 tracks, all with free tracks
+     - 0
+     - 11,784 (72% of core)
+     - ``r3_signed_off.rst``

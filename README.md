@@ -8,7 +8,7 @@ slave on its own clock carries the slice command, status and interrupt. The bloc
 ASAP7 with twelve SRAM macros (four context banks, eight above-line banks), built for 850 MHz on the
 long-life grade.
 
-![Routed layout of run R1](runs/routed_r1.png)
+![Routed layout of run R3](runs/routed_r3.png)
 
 The design is described in `doc/specification.rst` (the plan, with floorplan and clocking) and
 `doc/interface.rst` (ports, registers, records and handoff); `doc/integration.rst` has the notes for the
@@ -17,37 +17,46 @@ each run that decided something.
 
 ## Status
 
-**Not signed off.** The figures below come from commit 60fa33b (run R1, the first full pass from the
-floorplan to GDS with the whole sign-off in both modes) and the bench runs named in each row. The last
-sign-off verdict is SIGNOFF FAIL with 26 checks passed; structure has passed since (commit dfb3576), and
-two items stand in `signoff/pending`.
+**Signed off in run R3** (commit cbcd2a0): the whole sign-off gave SIGNOFF PASS with 28 checks passed
+and frozen, antenna, rebuilt, levels, faults and record not applicable, and the project's own checks
+passed on the same layout (`runs/r3_signed_off.rst`). The figures below come from that run unless a row
+names another. `runs/signoff.csv` holds the run's recorded figures, written by `signoff run --record`,
+and a later whole run is held to them within 2%. `signoff/pending` is empty.
 
-RTL freeze is declared at commit f0e6379. An RTL change after it needs a reason from a report, a
-review or a failing test, named in its commit message.
+RTL freeze was declared at commit f0e6379. Two RTL changes followed it, each from a failing check named
+in its commit message (commits b423ba2 and its follow-up): the working set reloads in the order of need,
+and a neighbor read left from the slice before is dropped.
 
 What is closed:
 
-- RTL, reference model, stream generator and testbench: bench, coverage (90% of lines and branches),
-  mutants, gate simulation of the synthesized and final netlists, equivalence and the RTL comparison pass.
-- Layout: placement, routing (no router violation), DRC, LVS, setup and hold in both modes at every
-  corner, clocks and port-register skew, slew, capacitance and fanout, constraints and exceptions.
+- RTL, reference model, stream generator and testbench: bench, coverage, mutants, gate simulation of the
+  synthesized and final netlists, equivalence and the RTL comparison pass. The core checks bound into the
+  RTL bench (`make bench`) hold the above-line reads, the slice start and bubble B1 to the specification.
+- Layout: placement, grid, routing (no router violation), DRC, LVS, static IR drop, setup and hold in
+  both modes at every corner, clocks and port-register skew, slew, capacitance and fanout, constraints and
+  exceptions.
 - The project's own checks on the same layout: scan shift through all eight chains, no unknown control
-  output after reset, SLVT share, outline, skew, all clock trunk wire on M6 and M7.
+  output after reset, SLVT share, outline, port-register skew, all clock trunk wire on M6 and M7.
 
-What is open:
+What is open or not checked:
 
-- Static IR drop: 8.37% on VDD and 14.1% on VSS against 2.5%, worst at the context banks, whose M4
-  supply pins reach the M9 straps through single via stacks (M8 carries only thin lines). The banks
-  need a macro grid of their own. Power and IR are estimates (typical-only macro views, the
-  specification's macro power).
-- `runs/signoff.csv` is not written: R1 was not recorded, and the run after the grid fix records it.
-- 17,166 of the 58,204 cells are hold buffers, most on scan-chain links in the shift mode, because the
-  kit's delay cells are excluded from hold repair.
-- The hclk scan chain holds 258 flops against about 1,071 on each clk chain, because only 258 flops
-  are on hclk.
+- R3 was built in the working build folder with every stage rebuilt; a rebuild of the commit from a
+  clean checkout has not been run yet.
+- Power and IR drop are estimates: the macros' views are typical only, and the macro power is the
+  specification's (2 mW per context bank, 1.5 mW per line-buffer bank). Sign-off reads copies of the
+  kit's macro Liberty without power groups, because it adds the specification's figure to the Liberty's.
+  The IR analysis feeds the grid from one alignment of the assumed bump map (`doc/integration.rst`);
+  other alignments were not analysed.
+- 16,024 of the 58,982 cells are hold buffers. In R1 (17,166) most were on scan-chain links in the
+  shift mode and at the banks' inputs; R3's were not broken down. Freeing the kit's delay cells for
+  hold repair did not reduce the count (run R2's record).
+- The hclk scan chain holds 258 flops against about 1,073 on each clk chain, because only 258 flops are
+  on hclk.
 - Half of the above-line banks hold entries that no output reads: every CU edge of this syntax lies on
   an 8-pixel grid, so the entries of odd 4-pixel columns (banks 1, 3, 5 and 7) are written and never
-  read. Two surviving mutants show it. The entry per 4-pixel column is the specification's.
+  read. Surviving mutants show it. The entry per 4-pixel column is the specification's.
+- No bench run queues two CU edges at once, so the youngest-first order of the neighbor unit's queued-edge
+  compare is not exercised.
 - Bit-exact conformance with the AVS3 standard's tables (context initial values, binarizations) has
   not been checked, because the standard's text is not in the project.
 
@@ -55,21 +64,21 @@ What is open:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +84.7 ps (TT +272.8, FF +340.1) | R1 sign-off |
-| Hold at SS and FF, both modes | >= 0 | +8.7 ps (FF), +20.7 ps (SS) | R1 sign-off |
-| Transition 120 ps data / 70 ps clock, fanout 24 | limits | met (electrical 19 of 19) | R1 sign-off |
-| Port-register arrival | 30 ps of the mean | 22.0 ps | R1, `make check-skew` |
-| Static IR drop per rail | 2.5% | 8.37% VDD, 14.1% VSS (estimate) | R1 sign-off |
-| Clock trunk on M6 and M7 only | all trunk wire | 740 um on 9 nets, all on M6 and M7 | R1, `check_clock_trunk` |
-| SLVT share of instances | 35% | 15.9% | R1, `make check-slvt` |
-| Utilization, outline | 56%, 1.4:1 | 56.0%, 1.397:1 (floorplan); 72% after routing | R1 |
-| LCU cycles outside residual decoding | 3,400 | 2,950 | bench test=workload, depth 14 |
+| Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +82.3 ps (TT +260.5, FF +328.5) | R3 sign-off |
+| Hold at SS and FF, both modes | >= 0 | +8.7 ps (FF), +20.1 ps (SS) | R3 sign-off |
+| Transition 120 ps data / 70 ps clock, fanout 24 | limits | met (electrical 19 of 19) | R3 sign-off |
+| Port-register arrival | 30 ps of the mean | 24.7 ps (sign-off), 26.6 ps (`make check-skew`) | R3 |
+| Static IR drop per rail | 2.5% | 1.67% VDD, 1.70% VSS (estimate) | R3 sign-off |
+| Clock trunk on M6 and M7 only | all trunk wire | all on M6 and M7 | R3, `check_clock_trunk` |
+| SLVT share of instances | 35% | 23.5% | R3, `make check-slvt` |
+| Utilization, outline | 56%, 1.4:1 | 56.0%, 1.397:1 (floorplan); 72% after routing | R3 |
+| LCU cycles outside residual decoding | 3,400 | 2,934 | bench test=workload, depth 14, commit b423ba2 |
 | CU gap, FIFO-full cycles left out | 3 | 2 | bench test=workload |
-| CU gap, FIFO-full cycles counted | reported | 46 (45 at depth 8) | bench test=workload |
-| Throughput at FIFO depth 8 and 14 | 3,400 / 3 | 2,950 / 2 at both | `scripts/run_bench.sh throughput` |
-| Cells | about 50,000 planned | 32,160 synthesized (first synthesis 32,928 at depth 12); 58,204 placed and routed | R1 |
-| Power at the workload | reported | 65.4 mW (estimate) | R1 sign-off |
-| DRC, LVS | clean | pass (the kit's deck; 22,574 markers in rules that stock blocks break too) | R1 sign-off |
+| CU gap, FIFO-full cycles counted | reported | 49 | bench test=workload |
+| Throughput at FIFO depth 8 and 14 | 3,400 / 3 | 2,934 / 2 at both | `scripts/run_bench.sh throughput` |
+| Cells | about 50,000 planned | 32,620 synthesized (first synthesis 32,928 at depth 12); 58,982 placed and routed | R3 |
+| Power at the workload | reported | 27.3 mW, of which 20.0 mW in the macros (estimate) | R3 sign-off |
+| DRC, LVS | clean | pass (the kit's deck; 27,866 markers in rules that stock blocks break too) | R3 sign-off |
 
 ## Building and testing
 
