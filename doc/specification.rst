@@ -707,8 +707,8 @@ Size
 The core holds the standard cells and the twelve macros at 56% utilization. The die is a 1.4:1 rectangle (within the rounding to rows
 and sites), wider than tall, with a margin of 1.08 um (four rows) all round the core for the pins and the edge of the power grid. The
 floorplan script computes the die from the synthesized netlist, with every flop counted as its scan version, and rounds
-the core to whole rows and sites. The table gives the plan's estimate beside the figures of the first full pass
-(run R1, synthesized netlist of 32,160 cells).
+the core to whole rows and sites. The table gives the plan's estimate beside the figures of the signed-off run
+(run R3, synthesized netlist of 32,620 cells).
 
 .. list-table::
    :header-rows: 1
@@ -716,10 +716,10 @@ the core to whole rows and sites. The table gives the plan's estimate beside the
 
    * - Item
      - Estimate
-     - As built (R1)
+     - As built (R3)
    * - Standard cells with scan flops (um2)
      - 7,000 (about 50,000 cells, hold buffers included)
-     - 5,476 (synthesized, hold buffers not counted)
+     - 5,524 (synthesized, hold buffers not counted)
    * - Four ``fakeregfile_64x64``, 8.36 x 28.00 um (um2)
      - 936
      - 936
@@ -728,15 +728,15 @@ the core to whole rows and sites. The table gives the plan's estimate beside the
      - 2,809
    * - Core at 56%
      - 164.16 x 116.91 um
-     - 152.064 x 108.270 um
+     - 152.496 x 108.540 um
    * - Die
      - 166.32 x 119.07 um
-     - 154.224 x 110.430 um
+     - 154.656 x 110.700 um
 
 The core is sized from the synthesized cells, so the hold buffers that repair adds later are not in the
-56%. After routing the core holds 72% (cells and macros): repair, the clock tree and 17,166 hold buffers
-take the rest, most of them on scan-chain links in the shift mode. This is the largest difference from
-the plan, and it is listed as open in the run record of R1.
+56%. After routing the core holds 72% (cells and macros): repair, the clock tree and 16,024 hold buffers
+take the rest (R3). In R1, with 17,166, most of them were on scan-chain links in the shift mode. This is
+the largest difference from the plan, and it stays listed as open.
 
 The hold-buffer count comes from the macros' 904 data and control inputs (42 on each line-buffer bank, 142 on each
 context bank) at about five buffers each, because the macros need about 50 ps of hold.
