@@ -97,6 +97,8 @@ Other targets: `make bench` (all runs in Verilator), `make synth`, `make floorpl
 `make detail_place`, `make final` (routing, ECO, fill, GDS), `make views` (LEF, Liberty per corner,
 netlist, SPEF, SDC), `make early`, `make equiv`, `make checks`. `make signoff` rebuilds every result
 from a clean checkout to GDS and views, then runs the whole sign-off and the project's own checks.
+`SIGNOFF_FLAGS="--release -j 10"` applies the release bars (nothing may be pending, and the figures
+must lie within 2% of `runs/signoff.csv`); `--record` rewrites that file from a run of its own.
 
 ## Tools
 
