@@ -83,5 +83,17 @@ Notes
 - The flow's own slack after the ECO (slow corner, both corners loaded in one session) was -0.0 ps for setup and
   -7.0 ps for hold in the shift mode at the fast corner, while sign-off, one corner at a time, measured +82.3 ps and
   +8.7 ps. The flow's figures are the more pessimistic and are not used as results.
-- Not checked here: other alignments of the bump map to the die, and a rebuild of this commit from a clean checkout
-  (the release run does that).
+- Not checked here: other alignments of the bump map to the die.
+
+Release rebuild
+---------------
+
+Commit 00046e7 (this record's commit, with R3's figures in ``runs/signoff.csv``) was cloned into a new folder with an
+empty build folder and built with ``make signoff SIGNOFF_FLAGS="--release -j 10"`` in 39 minutes. Synthesis gave the
+same netlist, byte for byte, and the placed summary matched R3's. The verdict::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS avs3_syntax_decoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` was not applicable there only because that clone had no locked limits beside it; R3 ran it and passed. The
+project's own checks passed with the same figures as in R3.

@@ -69,3 +69,13 @@ router's report.
      - 0
      - 11,784 (72% of core)
      - ``r3_signed_off.rst``
+   * - R3 release
+     - 00046e7 (clean clone)
+     - GDS, views, whole sign-off with --release: SIGNOFF PASS, record 21 of 21
+     - +82.3 (sign-off, SS)
+     - 0
+     - +8.7 (FF)
+     - as R3
+     - 0
+     - as R3
+     - ``r3_signed_off.rst``

@@ -21,7 +21,11 @@ each run that decided something.
 and frozen, antenna, rebuilt, levels, faults and record not applicable, and the project's own checks
 passed on the same layout (`runs/r3_signed_off.rst`). The figures below come from that run unless a row
 names another. `runs/signoff.csv` holds the run's recorded figures, written by `signoff run --record`,
-and a later whole run is held to them within 2%. `signoff/pending` is empty.
+and a later whole run is held to them within 2%. `signoff/pending` is empty. A release run of commit
+00046e7 from a clean checkout with an empty build folder (`make signoff SIGNOFF_FLAGS="--release -j 10"`,
+39 minutes) rebuilt every result, gave SIGNOFF PASS with all 21 recorded figures within 2% (lock not
+applicable there, because that checkout had no locked limits beside it), and the project's checks
+passed again.
 
 RTL freeze was declared at commit f0e6379. Two RTL changes followed it, each from a failing check named
 in its commit message (commits b423ba2 and its follow-up): the working set reloads in the order of need,
@@ -40,8 +44,6 @@ What is closed:
 
 What is open or not checked:
 
-- R3 was built in the working build folder with every stage rebuilt; a rebuild of the commit from a
-  clean checkout has not been run yet.
 - Power and IR drop are estimates: the macros' views are typical only, and the macro power is the
   specification's (2 mW per context bank, 1.5 mW per line-buffer bank). Sign-off reads copies of the
   kit's macro Liberty without power groups, because it adds the specification's figure to the Liberty's.
