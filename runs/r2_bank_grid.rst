@@ -3,7 +3,7 @@ R2: bank grid and denser M9 straps
 
 Run R1 failed the static IR check by a wide margin (8.37% on VDD, 14.1% on VSS). Before this run we rebuilt the grid on
 R1's routed cells in scratch sessions and solved it with sign-off's layer resistances and feed points. Three causes
-came out, and commit 0b9082d answers each:
+came out, and commit ddaecff answers each:
 
 - Sign-off adds the configured macro power to what a macro's Liberty states, and the kit's abstract views state 4.7 mW
   per context bank and 2.4 mW per line-buffer bank. R1 therefore took 58 mW of macro power where the specification
@@ -16,7 +16,7 @@ came out, and commit 0b9082d answers each:
 The bump map also changed to a checkerboard (VDD and VSS alternate along a row and swap on the next row, one bump per
 rail every 50 um as before).
 
-The design (RTL of f0e6379) was then built from the floorplan to GDS and views with the flow of commit 0b9082d, and the
+The design (RTL of f0e6379) was then built from the floorplan to GDS and views with the flow of commit ddaecff, and the
 whole sign-off was run with ``--record``. Verdict: SIGNOFF FAIL, 26 checks passed::
 
     FAIL  electrical   17 of 19 items passed

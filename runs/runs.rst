@@ -50,7 +50,7 @@ router's report.
      - 11,822 (72% of core)
      - ``r1_first_full_pass.rst``
    * - R2
-     - 0b9082d
+     - ddaecff
      - GDS, views, whole sign-off
      - +68.8 (sign-off, SS)
      - 0
