@@ -177,3 +177,92 @@ worked on the design as built with a directed test or a bench check, and the out
        slice's status is written as usual, or lost if it ends in the reset, and a START after it runs normally
      - ``test=ahb_reset``: START 0, 3 and 20 cycles after the reset with a slice in flight, and a slice that ends
        inside the reset, with every STATUS field, IRQ_STATUS and ``irq`` checked at each step
+
+The specification was changed to the standard's split rules, which allow CUs of 4 pixels in either dimension. The
+changed specification was reviewed on the same terms before the RTL was changed, by a reader who had only the
+requirements and the changed specification. The faults and ambiguities below were raised, and the specification was
+fixed before the RTL change was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - Every 8x8 node now codes ``bet_split_flag``, so an I slice of 256 CUs of 8x8 takes about 3,300 cycles, and
+       three 8x8 nodes split into 4x4 CUs (265 CUs) pass 3,400. Fine intra detail is where such CUs appear
+     - serious
+     - No design at one bin a cycle decodes every LCU that the syntax allows within 3,400 cycles. The specification
+       gives, from its formula, the CU counts at which each dense kind passes 3,400 cycles and the consumer's own
+       limit, and states that LCUs beyond them are outside the sustained workload. This part of the throughput
+       requirement is open for such LCUs and is listed in the README
+     - ``test=workload`` (``lcu_cycles_max``), with LCUs of 4-pixel CUs
+   * - R21
+     - A 4x4 CU with ``cbf_u`` 1 hands over a 2x2 chroma residual, and a 4x16 CU a 2x8 one. The standard codes the
+       chroma of such CUs once for their parent node, and the interface did not say that these blocks occur
+     - serious
+     - The Interface specification now states that chroma blocks 2 pixels wide or high are handed over. The
+       standard's separate chroma tree is not taken over, and the difference is listed as open
+     - ``test=small``: handoffs of 4-pixel CUs with chroma ``cbf`` compared with the reference model
+   * - R22
+     - A 4x4 CU sends log2 width 2 on ``coef_tx``, but the interface gave the range as 3 to 7
+     - moderate
+     - The range is now 2 to 7
+     - ``test=small``
+   * - R23
+     - The budget of the mixed inter LCU was not recounted, although its 8x8 CUs now code a split flag and split
+       16x16, 16x8 and 8x16 nodes code more split bins
+     - moderate
+     - The partition bins of the mixed tree were recounted under the new rules, with the new margin and expected
+       maximum
+     - ``test=workload``
+   * - R24
+     - The workload's LCUs with 4-pixel CUs were not specified, so their share and result could not be checked
+     - moderate
+     - The specification names the kind, its CU counts and budget, and the largest count that the workload holds
+     - ``test=workload``
+   * - R25
+     - Bubble B4 was bounded at three cycles and counted in the CU gap, which allows a gap of 4. Small CUs end at most
+       every three cycles, and no case of two queued edges during a run of 4x4 CUs could be built from the text
+     - minor
+     - B4 is bounded per edge width (one cycle behind an edge of 32 pixels or less, two behind 64 pixels, three only
+       behind the 128-pixel edge of a whole-LCU CU), and the text says that it needs reads to the banks of a queued
+       edge
+     - ``test=small``, core checks (queued-edge counts)
+   * - R26
+     - The measured section said that the dense kinds match the budget's tree, which now has 341 partition bins, not 85
+     - minor
+     - The measured figures are given for the new syntax
+     - ``test=workload``
+   * - R27
+     - The text said that the splits which code the prediction-mode constraint are exactly those with children under
+       64 pixels, which a binary split of a 4x8 node contradicts
+     - minor
+     - Reworded: every CU under 64 pixels lies below one of those splits, so its constraint is decided
+     - ``test=small``
+   * - R28
+     - At a picture height of 1,080 or 4,320 lines the standard splits a node at the lower edge by an implicit
+       horizontal binary split, and this block by a quad split, so the trees and bins differ
+     - serious
+     - Not changed. The quad split at the lower edge stays, and the difference is listed as open in the
+       specification and the README
+     - none; listed open
+   * - R29
+     - Ambiguity: does the working set switch class when a split fixes the sizes of its children, or when each CU
+       becomes current? The B1 counts differ
+     - minor
+     - When the CU becomes current
+     - Core checks (B1 only after a class change, at most two cycles a CU)
+   * - R30
+     - Ambiguities: whether the resume cycle after a full FIFO is in ``cu_gap``, whether split bins between two CUs
+       count as the next CU's bins in the 3-cycle gap, and whether a CU's right edge takes a place in the two-edge
+       write queue
+     - minor
+     - Stated in the specification: the resume cycle counts in ``cu_gap`` and the full cycles do not, cycles of
+       partition bins are left out of the gap, and only bottom edges wait in the queue (the left column is written in
+       place)
+     - ``test=workload``, ``test=small``

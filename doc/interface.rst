@@ -349,7 +349,7 @@ returns the state after it on ``coef_rx``. At most one handoff is outstanding.
    * - ``[60:50]``, ``[71:61]``
      - CU x / 4, CU y / 4 within the picture
    * - ``[74:72]``, ``[77:75]``
-     - log2 of CU width, log2 of CU height (3 to 7)
+     - log2 of CU width, log2 of CU height (2 to 7)
    * - ``[78]``
      - Intra CU
    * - ``[81:79]``
@@ -375,6 +375,11 @@ returns the state after it on ``coef_rx``. At most one handoff is outstanding.
      - CU tag of the handoff
    * - other bits
      - Reserved, ignored
+
+The residual of a CU covers its luma block and, in 4:2:0, two chroma blocks of half its width and height. A CU with
+a side of 4 pixels therefore hands over chroma blocks 2 pixels wide or high (2x2 for a 4x4 CU, 2x8 for a 4x16 CU). The
+standard codes the chroma of such CUs once for their parent node, and this block does not (see the differences from the
+standard in the specification's syntax chapter), so the coefficient decoder must accept these blocks.
 
 The returned state is the bad-position error (code 2) when its tag differs from the sent tag, when P is less than the
 sent P, or when P lies past the end of the slice's last word. The block does not check R and V.

@@ -17,7 +17,9 @@ We have not checked bit-exact conformance with the tables of the AVS3 standard. 
 context selection and initial context values below follow the structure of the standard (quad, binary and extended-quad
 splits, skip, direct, UMVE and affine modes, adaptive MV resolution, DT intra partitions, two-rate probability
 estimation), but the standard's text is not part of the project, so the values here are this block's own specification.
-The reference model and the testbench follow this document, not the standard.
+The reference model and the testbench follow this document, not the standard. The split rules, down to CUs of 4x4
+pixels, are those of the standard's reference decoder, except for the implicit split at the picture's lower edge and the
+separate chroma tree of small CUs. Both differences are open and are described with the coding tree.
 
 
 Units
@@ -148,20 +150,20 @@ Context storage
 Resident flops
 --------------
 
-The 42 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 43 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
 ---------------------------------
 
 The contexts of multi-bin elements live in the four context banks, grouped by syntax element, two contexts per 64-bit
-word, one set of words per CU size class *s* = log2(max(w, h)) - 3. A bank word is usable only in the cycle after its
-address is sampled, and its read data goes straight into flops.
+word, one set of words per CU size class *s* = max(0, log2(max(w, h)) - 3). A bank word is usable only in the cycle
+after its address is sampled, and its read data goes straight into flops.
 
 The working set holds the bank words of one size class in flops: 15 slots (bank 0: 3, bank 1: 3, bank 2: 2, bank 3: 7),
 each with a valid bit, under one class tag. Candidates read bank contexts only from the working set.
 
-- When the sequencer fixes a CU's size and its class differs from the tag, the tag takes the new class, every slot is
+- When a CU becomes the current CU and its class differs from the tag, the tag takes the new class, every slot is
   invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
   reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2 for bank 1, and w0, w2, w5,
   w1, w3, w6, w4 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
@@ -187,7 +189,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 42 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 43 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 
@@ -203,7 +205,7 @@ availability rule are given with the syntax above.
 
 - The line buffer is written in place with each CU's bottom edge as the CU ends, so it serves both the LCU row above
   and CUs above within the current LCU. The left column is written in place with each CU's right edge.
-- Writes wait in a queue of two CU edges. A CU edge is stored compactly (position, length and at most two distinct
+- Bottom edges wait in a queue of two CU edges, and the left column is written in place without waiting. A CU edge is stored compactly (position, length and at most two distinct
   entries, because only the intra modes of DT PUs differ along an edge), and it drains at one bank access per bank and
   cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read. While
   both places hold an edge no bin decodes (bubble B4), so a CU never ends with nowhere to put its edge.
@@ -254,12 +256,13 @@ cost no cycles.
      - A CU's first bin waits until the records of the CU two back have entered the FIFO. A terminating, SAO or ALF
        bin waits until the previous LCU header has entered it
      - 1 per full cycle, plus 1 to resume
-     - LCU time, ``cu_gap_raw`` (not ``cu_gap``)
+     - LCU time, ``cu_gap_raw``, and the resume cycle also in ``cu_gap``
    * - B4
      - Line-buffer write queue full
-     - Two CU bottom edges wait to be written to the line buffer, so no bin decodes until one drains. Not seen in any
-       test
-     - up to 3 cycles
+     - Two CU bottom edges wait to be written to the line buffer, so no bin decodes until the older one drains. Reads
+       take the banks first, so this needs reads to the banks of a queued edge, for example small CUs read below a
+       wide edge that is still queued
+     - 1 cycle behind an edge of 32 pixels or less, 2 behind 64 pixels, 3 behind the 128 pixels of a whole-LCU CU
      - LCU time, CU gap
    * - B5
      - Window not valid
@@ -342,8 +345,9 @@ statistics stated in each table. They are design assumptions, and the workload m
 
 The LCU start covers the SAO and ALF controls and the terminating bin: 3 SAO flags, up to 18 bypass bins (9 cycles) for
 each component with SAO, 3 ALF flags and 1 terminating bin, at most 34 cycles, plus 6 cycles for the LCU change. We
-budget 40. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 85 split flags (1 + 4 + 16 +
-64), because an 8x8 node has no split bin.
+budget 40. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85
+quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a ``bet_split_flag`` of 0 at each 8x8 node, which could
+still split into 8x4 or 4x8 CUs.
 
 .. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual, QP delta enabled
    :header-rows: 1
@@ -386,11 +390,11 @@ budget 40. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs o
      -
      - 11.4
 
-The dense intra LCU takes 40 + 85 + 256 x 11.4 = about 3,040 cycles, with no B1 (the class does not change) and no B2
-(the handoffs leave time for the neighbor path). Its 257 header entries take the consumer 2,056 cycles, less than the
-decoder, so the FIFO does not fill. The LCU stays within 3,400 cycles while its CUs average at most 10.8 cycles of bins
-(3,400 - 125 = 3,275 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 10% of
-margin.
+The dense intra LCU takes 40 + 341 + 256 x 11.4 = about 3,300 cycles, with no B1 (the class does not change) and no
+B2 (the handoffs leave time for the neighbor path). Its 257 header entries take the consumer 2,056 cycles, less than
+the decoder, so the FIFO does not fill. The LCU stays within 3,400 cycles while its CUs average at most 9.8 cycles of
+bins (3,400 - 381 = 3,019 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 3% of
+margin, the least of the kinds. The split flags of the 8x8 nodes cost it 256 cycles.
 
 .. list-table:: Dense skip LCU: B slice, 256 skip CUs of 8x8, UMVE enabled (no affine flag at 8x8), a quarter UMVE
    :header-rows: 1
@@ -430,7 +434,7 @@ margin.
      -
      - 4.5
 
-The decoder needs 40 + 85 + 256 x 4.5 = about 1,280 cycles, but the LCU's 257 entries take the consumer 2,056 cycles.
+The decoder needs 40 + 341 + 256 x 4.5 = about 1,530 cycles, but the LCU's 257 entries take the consumer 2,056 cycles.
 In steady state the FIFO is full for the difference (bubble B3) and the LCU takes about 2,060 cycles at any depth from
 8 to 14. ``cu_gap_max`` excludes those cycles, and ``cu_gap_raw_max`` shows them.
 
@@ -463,9 +467,10 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
      - 15.2
      - 303
    * - Partition bins
-     - About 1.9 per CU over a tree of 8x8 to 64x64 leaves
+     - About 2.4 per CU over a tree of 8x8 to 64x64 leaves, because every 8x8 leaf codes ``bet_split_flag`` and a
+       16x8 or 8x16 node has three splits to choose from
      -
-     - 300
+     - 385
    * - Handoffs
      - 100, 2 cycles each
      -
@@ -486,55 +491,81 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
    * - Total
      -
      -
-     - about 3,090
+     - about 3,175
 
 An MVD component costs ``abs_gt0`` (1), then with probability 0.7 ``abs_gt1`` (1) and a bypass run, which is 2.5
 cycles when ``abs_gt1`` is 1 (half the time) and 1 cycle (the sign) otherwise, so 2.9 cycles on average. The mixed LCU
 writes about 265 entries (1 LCU header, 160 CU headers, 104 MVD records), 2,120 cycles of consumer time, so it is bound
-by the decoder. It keeps the least margin of the three (about 9%) and is the most sensitive to the statistics. Each
+by the decoder. It keeps about 7% of margin and is the most sensitive to the statistics. Each
 further bypass pair per MVD component adds about 2.2 cycles per AMVP CU, or about 175 cycles per LCU.
 
 Measured
 --------
 
 The reference model counts the bins of each LCU of the workload case. CU bins are context bins plus bypass pairs, as
-the engine takes them. The means per LCU are:
+the engine takes them. The last column applies the general formula below to these counts, with no listed bubble and
+8 cycles for each header entry at least. The means per LCU are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 12 10 12 14
+   :widths: 24 12 11 8 11 11 11 12
 
    * - LCU kind (LCUs in the workload)
      - Partition bins
      - CU bins
      - CUs
+     - CUs with a 4-pixel side
      - Handoffs
      - Header entries
-   * - Mixed inter (3)
-     - 209
-     - 2,224
-     - 154
-     - 98
-     - 242
-   * - Dense skip (3)
-     - 85
-     - 1,071
+     - Formula (cycles)
+   * - Mixed inter (2)
+     - 351
+     - 2,121
+     - 145
+     - 0
+     - 92
+     - 224
+     - 2,689
+   * - Small-CU inter (2)
+     - 464
+     - 2,039
+     - 207
+     - 111
+     - 79
+     - 265
+     - 2,685
+   * - Dense skip (2)
+     - 341
+     - 1,105
      - 256
      - 0
+     - 0
      - 257
+     - 2,056
    * - Dense intra (4)
-     - 85
-     - 2,421
+     - 341
+     - 2,424
      - 256
+     - 0
      - 256
      - 257
+     - 3,304
 
-The dense kinds match the budget's tree, and their CU bins lie within about 7% of the budget's assumptions. The mixed
-LCUs have fewer CUs, partition bins and CU bins than the budget assumes.
+The dense kinds match the budget's tree, and their CU bins lie within about 4% of the budget's assumptions. The mixed
+LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,773 (mixed inter),
+2,776 (small-CU inter) and 3,373 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
+does not spend.
 
-We ran the testbench's ``test=workload`` on the RTL at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench
-script, which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average, and the
-coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
+The small-CU kind stands for detailed areas of B pictures. Its LCUs hold 200 to 280 CUs, and between 40% and 60% of
+them have a side of 4 pixels. Nodes of 16x16 and less split often, down to 16x4, 4x16, 8x4, 4x8 and 4x4, and at
+least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and it decodes ``cons_pred_mode_flag`` at
+30 to 35 nodes an LCU.
+
+The figures below were measured on the RTL of commit b423ba2, which precedes the 4-pixel syntax. That workload had
+no LCU with 4-pixel CUs and no split flag at the 8x8 nodes, so the figures are to be measured again on the RTL that
+decodes this syntax. We ran the testbench's ``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of
+the bench script, which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average,
+and the coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
 
 .. list-table::
    :header-rows: 1
@@ -557,11 +588,12 @@ coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in a
      - 49
      - none
 
-These figures are from the RTL of commit b423ba2. The maximum comes from a mixed LCU of a B slice. The I slice of dense
-intra LCUs peaks at 2,905 cycles, with no B1 cycle, and the core checks count 88 B1 cycles over the workload, at most
-two in any CU. Before the working set reloaded in the order of need (commit b423ba2), the figures were 2,950, 2 and
-46, with 137 B1 cycles and up to four in a CU. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since
-such stalls add to LCU time.
+The maximum comes from a mixed LCU of a B slice. The I slice of dense intra LCUs peaks at 2,905 cycles, with no B1
+cycle, and the core checks count 88 B1 cycles over the workload, at most two in any CU. Before the working set reloaded
+in the order of need (commit b423ba2), the figures were 2,950, 2 and 46, with 137 B1 cycles and up to four in a CU.
+With a ``bet_split_flag`` at each 8x8 node the dense intra LCU gains 256 bins, so we expect about 3,160 cycles for it on
+the new RTL. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such
+stalls add to LCU time.
 
 General formula
 ---------------
@@ -575,10 +607,24 @@ the listed bubbles B1, B2 and B4 of the CU, D the realignment cycles (B5) and F 
 2 h\ :sub:`i` allows the import and one cycle of ``coef_tx`` wait (B6). Against a consumer at 8 cycles an entry, F is
 in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
 
-For *N* CUs of the dense intra kind this gives T(*N*) = 125 + 11.4 *N*, and for the dense skip kind
-T(*N*) = max(125 + 4.5 *N*, 8 (*N* + 1)). The syntax of this specification has no CU smaller than 8x8, so an LCU holds at
-most 256 CUs. An LCU of more than 256 coded CUs would need a smaller CU than this syntax allows. If it were allowed, the
-formula puts the dense intra kind over 3,400 cycles above 287 CUs. Such LCUs are outside the sustained workload.
+An LCU holds up to 1,024 CUs, all of them 4x4. The dense kinds go beyond 256 CUs when their 8x8 nodes split further.
+An 8x8 node split into four 4x4 CUs codes ``bet_split_flag``, ``split_dir_flag``, ``cons_pred_mode_flag`` (P and B
+slices only) and a ``bet_split_flag`` in each 8x4 half, so it has 4 partition bins in an I slice and 5 in a P or B
+slice, where an unsplit 8x8 node has 1. For *N* CUs from 256 to 1,024 the formula gives:
+
+- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.4 *N* = 125 + 12.4 *N*. It passes 3,400 cycles from
+  265 CUs.
+- Dense skip kind (B slice): T(*N*) = max(40 + 85 + 256 + 4 (*N* - 256) / 3 + 4.5 *N*, 8 (*N* + 1)), about
+  max(40 + 5.83 *N*, 8 (*N* + 1)). The consumer's term passes 3,400 cycles from 425 CUs. The decoder's own term would
+  pass it from 577 CUs.
+
+The consumer sets a limit of its own. At one header per 8 cycles it takes 3,400 cycles for 425 entries, so an LCU of
+more than 425 entries (LCU header, CU headers and MVD records) passes 3,400 cycles in steady state however fast the
+decoder is. The FIFO holds at most 15 records, about 120 cycles of consumer time, which only moves that time between
+LCUs.
+
+LCUs beyond these counts are outside the sustained workload. The workload holds LCUs with 4-pixel CUs in a
+representative share beside the three kinds above (see Measured).
 
 
 Slice end and errors

@@ -15,6 +15,10 @@ SLICE_B = 2
 
 LCU_SIZE = 128
 
+CONS_NONE = 0
+CONS_INTRA = 1
+CONS_INTER = 2
+
 
 class SliceError(Exception):
     def __init__(self, code):
@@ -123,6 +127,7 @@ RESIDENT_CONTEXTS = [
     ('SAO_FLAG', 3), ('ALF_FLAG', 3), ('QT', 3), ('BET', 6), ('SPLIT_TYPE', 2), ('SPLIT_DIR', 3),
     ('SKIP', 3), ('DIRECT', 2), ('INTRA', 3), ('UMVE', 1), ('AFFINE', 3), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 2), ('CTP', 1), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 2),
+    ('CONS', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -161,6 +166,7 @@ INITIAL_CONTEXTS = {
     'CBF_U': [(10240, 1)],
     'CBF_V': [(10240, 1)],
     'CBF_Y': [(22528, 1), (14336, 1)],
+    'CONS': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
     'QP_DELTA': [(8192, 3), (12288, 3), (16384, 3)],
     'REF': [(14336, 1), (12288, 1)],
@@ -255,15 +261,27 @@ def build_command(command):
 SplitOptions = namedtuple('SplitOptions', ['qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
 
 
-def split_options(width, height, mtt_depth):
-    qt = width == height and width >= 16 and mtt_depth == 0
-    mtt = max(width, height) <= 64 and mtt_depth < 4
+def split_options(width, height, qt_depth, mtt_depth):
+    qt = width == height and width > 8 and mtt_depth == 0
+    mtt = max(width, height) <= 64 and qt_depth + mtt_depth < 6
     return SplitOptions(
         qt=qt,
-        bt_hor=mtt and height >= 16,
-        bt_ver=mtt and width >= 16,
-        eqt_hor=mtt and height >= 32 and width >= 16,
-        eqt_ver=mtt and width >= 32 and height >= 16)
+        bt_hor=mtt and height > 4 and width <= 4 * height,
+        bt_ver=mtt and width > 4 and height <= 4 * width,
+        eqt_hor=mtt and height > 8 and width > 4 and width <= 2 * height,
+        eqt_ver=mtt and width > 8 and height > 4 and height <= 2 * width)
+
+
+def decides_cons(split, width, height):
+    if split in ('QT', 'BT_HOR', 'BT_VER'):
+        return width * height == 64
+    if split in ('EQT_HOR', 'EQT_VER'):
+        return width * height == 128
+    return False
+
+
+def size_class(width, height):
+    return max(0, log2(max(width, height)) - 3)
 
 
 def child_nodes(x, y, w, h, split):
@@ -389,6 +407,7 @@ class SliceDecoder:
         self.first_lcu = command.first_lcu_y * command.pic_width_lcu + command.first_lcu_x
         self.contexts = ContextStore()
         self.neighbors = {}
+        self.column_writers = {}
         self.records = []
         self.handoffs = []
         self.cu_count = 0
@@ -520,7 +539,30 @@ class SliceDecoder:
             return UNAVAILABLE
         return self.neighbors.get((x >> 2, y >> 2), UNAVAILABLE)
 
+    def count_above_read(self, x, y):
+        # line-buffer reads as the model sees them, with the age of the CU that wrote the entry
+        if self.stats is None or y == 0:
+            return
+        column = x >> 2
+        self.stats['above_banks'][column & 7] += 1
+        if y % LCU_SIZE == 0:
+            self.stats['above_banks_top'][column & 7] += 1
+        writers = self.column_writers.get(column)
+        if writers is None:
+            return
+        (latest, latest_width), previous = writers
+        age = self.cu_count - latest
+        if age <= 3:
+            self.stats['above_age'][age] += 1
+            if latest_width == 4 and age >= 2:
+                self.stats['above_age_4wide'] += 1
+            if previous is not None and self.cu_count - previous[0] <= 3:
+                self.stats['above_two_recent'] += 1
+
     def store_neighbors(self, cu):
+        for column in range(cu.x >> 2, (cu.x + cu.w) >> 2):
+            latest = self.column_writers.get(column)
+            self.column_writers[column] = ((self.cu_count, cu.w), latest[0] if latest else None)
         inter_dir = cu.inter_dir if cu.pred == PRED_INTER else 0
         for uy in range(cu.y >> 2, (cu.y + cu.h) >> 2):
             for ux in range(cu.x >> 2, (cu.x + cu.w) >> 2):
@@ -539,6 +581,12 @@ class SliceDecoder:
         self.stats = {key: 0 for key in STAT_KEYS}
         self.stats['lcu_x'] = lcu_x
         self.stats['lcu_y'] = lcu_y
+        self.stats['above_banks'] = [0] * 8
+        self.stats['above_banks_top'] = [0] * 8
+        self.stats['above_age'] = [0] * 4
+        self.stats['above_age_4wide'] = 0
+        self.stats['above_two_recent'] = 0
+        self.stats['cu_sizes'] = {}
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
 
@@ -560,7 +608,7 @@ class SliceDecoder:
         self.records.append(lcu_record(lcu_x, lcu_y, sao, alf))
         self.stats['records'] += 1
 
-        self.coding_tree(lcu_x * LCU_SIZE, lcu_y * LCU_SIZE, LCU_SIZE, LCU_SIZE, 0, 0)
+        self.coding_tree(lcu_x * LCU_SIZE, lcu_y * LCU_SIZE, LCU_SIZE, LCU_SIZE, 0, 0, CONS_NONE)
 
     # CODING TREE
 
@@ -574,18 +622,29 @@ class SliceDecoder:
             count += 1
         return count
 
-    def coding_tree(self, x, y, w, h, qt_depth, mtt_depth):
+    def count_small_neighbors(self, x, y, w, h):
+        left = self.neighbor(x - 1, y)
+        above = self.neighbor(x, y - 1)
+        if left.log2_width and left.log2_height == 2 and log2(h) > 2:
+            self.stats['split_left_4high'] += 1
+        if above.log2_width == 2 and log2(w) > 2:
+            self.stats['split_above_4wide'] += 1
+
+    def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons):
         if y >= self.pic_height:
             return
         if y + h > self.pic_height:
             for child in child_nodes(x, y, w, h, 'QT'):
-                self.coding_tree(*child, qt_depth + 1, mtt_depth)
+                self.coding_tree(*child, qt_depth + 1, mtt_depth, cons)
             return
 
         self.phase = 'partition'
-        options = split_options(w, h, mtt_depth)
+        options = split_options(w, h, qt_depth, mtt_depth)
         self.node = (x, y, w, h, qt_depth, mtt_depth, options)
+        self.count_above_read(x, y)
         n = self.split_neighbor_count(x, y, w, h)
+        if any(options):
+            self.count_small_neighbors(x, y, w, h)
         split = 'NONE'
         if options.qt:
             if self.flag('qt_split_flag', ('QT', n)):
@@ -608,40 +667,47 @@ class SliceDecoder:
                     vertical = int(ver_ok)
                 split = ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
 
+        if self.command.slice_type != SLICE_I and cons == CONS_NONE and decides_cons(split, w, h):
+            cons = CONS_INTRA if self.flag('cons_pred_mode_flag', ('CONS', 0)) else CONS_INTER
+            self.stats['cons_flags'] += 1
+            self.stats['cons_intra'] += cons == CONS_INTRA
+
         if split == 'NONE':
-            self.coding_unit(x, y, w, h, qt_depth, mtt_depth)
+            self.coding_unit(x, y, w, h, qt_depth, mtt_depth, cons)
         elif split == 'QT':
             for child in child_nodes(x, y, w, h, split):
-                self.coding_tree(*child, qt_depth + 1, mtt_depth)
+                self.coding_tree(*child, qt_depth + 1, mtt_depth, cons)
         else:
             for child in child_nodes(x, y, w, h, split):
-                self.coding_tree(*child, qt_depth, mtt_depth + 1)
+                self.coding_tree(*child, qt_depth, mtt_depth + 1, cons)
 
     # CODING UNIT
 
-    def coding_unit(self, x, y, w, h, qt_depth, mtt_depth):
+    def coding_unit(self, x, y, w, h, qt_depth, mtt_depth, cons):
         self.phase = 'cu'
         cu = CodingUnit(x, y, w, h, qt_depth, mtt_depth, self.cu_count & 0xFF)
         self.cu = cu
-        self.size_class = log2(max(w, h)) - 3
+        self.size_class = size_class(w, h)
         self.stats['cus'] += 1
+        if min(w, h) == 4:
+            self.stats['cus_4px'] += 1
+        self.stats['cu_sizes'][(w, h)] = self.stats['cu_sizes'].get((w, h), 0) + 1
         left = self.neighbor(x - 1, y)
         above = self.neighbor(x, y - 1)
 
-        if self.command.slice_type != SLICE_I:
-            if self.flag('skip_flag', ('SKIP', left.skip + above.skip)):
-                cu.pred = PRED_SKIP
-                self.merge_syntax(cu, left, above)
-            elif self.flag('direct_flag', ('DIRECT', 0 if w * h >= 256 else 1)):
-                cu.pred = PRED_DIRECT
-                self.merge_syntax(cu, left, above)
-                self.residual_syntax(cu, intra=False)
-            elif self.flag('intra_flag', ('INTRA', left.intra + above.intra)):
-                cu.pred = PRED_INTRA
-                self.intra_syntax(cu)
-            else:
-                cu.pred = PRED_INTER
-                self.inter_syntax(cu, left, above)
+        if self.command.slice_type == SLICE_I or cons == CONS_INTRA:
+            cu.pred = PRED_INTRA
+            self.intra_syntax(cu)
+        elif self.flag('skip_flag', ('SKIP', left.skip + above.skip)):
+            cu.pred = PRED_SKIP
+            self.merge_syntax(cu, left, above)
+        elif self.flag('direct_flag', ('DIRECT', 0 if w * h >= 256 else 1)):
+            cu.pred = PRED_DIRECT
+            self.merge_syntax(cu, left, above)
+            self.residual_syntax(cu, intra=False)
+        elif cons == CONS_INTER or not self.flag('intra_flag', ('INTRA', left.intra + above.intra)):
+            cu.pred = PRED_INTER
+            self.inter_syntax(cu, left, above)
         else:
             cu.pred = PRED_INTRA
             self.intra_syntax(cu)
@@ -675,7 +741,9 @@ class SliceDecoder:
         if self.command.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', left.affine + above.affine))
         if self.command.slice_type == SLICE_B:
-            if self.flag('inter_dir_bi', ('INTER_DIR', 0)):
+            # no bi-prediction below 64 pixels
+            self.stats['small_b_inter'] += cu.w * cu.h < 64
+            if cu.w * cu.h >= 64 and self.flag('inter_dir_bi', ('INTER_DIR', 0)):
                 cu.inter_dir = 3
             else:
                 cu.inter_dir = 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
@@ -722,6 +790,8 @@ class SliceDecoder:
                 px, py = cu.x, cu.y
             left = self.neighbor(px - 1, py)
             above = self.neighbor(px, py - 1)
+            if pu == 1:
+                self.count_above_read(px, py)
             mode_left = left.intra_mode if left.intra else 0
             mode_above = above.intra_mode if above.intra else 0
             if pu == 1:
@@ -787,7 +857,15 @@ class SliceDecoder:
 
 STAT_KEYS = ['lcu_context', 'lcu_bypass', 'lcu_bypass_cycles', 'partition_context',
              'cu_context', 'cu_bypass', 'cu_bypass_cycles', 'end_terminate', 'cus', 'handoffs', 'records',
-             'long_residuals']
+             'long_residuals', 'cons_flags', 'cus_4px', 'cons_intra', 'small_b_inter', 'split_left_4high',
+             'split_above_4wide']
+
+
+def lcu_cycle_estimate(stats):
+    # LCU-time formula of the specification with the model's bin counts, no listed bubbles and no realignment
+    decoder = (6 + stats['lcu_context'] + stats['lcu_bypass_cycles'] + stats['end_terminate']
+               + stats['partition_context'] + stats['cu_context'] + stats['cu_bypass_cycles'] + 2 * stats['handoffs'])
+    return decoder, max(decoder, 8 * stats['records'])
 
 
 def decode_slice(cfg0, cfg1, cfg2, words, coefficient_decoder, slice_count=0, trace=None):

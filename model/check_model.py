@@ -7,7 +7,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from avs3_model import ArithmeticDecoder, check_case, pack_context  # noqa: E402
+from avs3_model import (  # noqa: E402
+    ArithmeticDecoder, check_case, child_nodes, decides_cons, pack_context, split_options)
 from stream_generator import ArithmeticEncoder  # noqa: E402
 
 
@@ -63,6 +64,33 @@ def engine_round_trip(seed, bins):
     return None
 
 
+def partition_rules():
+    # Every allowed split gives children of 4 pixels or more with an aspect ratio of at most 8, and
+    # cons_pred_mode_flag goes with exactly the splits of nodes of 64 pixels or more whose children are below 64.
+    names = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
+    sizes = [4, 8, 16, 32, 64, 128]
+    problems = []
+    for w in sizes:
+        for h in sizes:
+            for qt_depth in range(5):
+                for mtt_depth in range(6):
+                    options = split_options(w, h, qt_depth, mtt_depth)
+                    if (w, h) == (4, 4) and any(options):
+                        problems.append('4x4 node with a split option')
+                    if qt_depth + mtt_depth >= 6 and any(options):
+                        problems.append(f'{w}x{h} at depths {qt_depth}, {mtt_depth} with a split option')
+                    for name, allowed in zip(names, options):
+                        if not allowed:
+                            continue
+                        children = child_nodes(0, 0, w, h, name)
+                        if any(min(cw, ch) < 4 or max(cw, ch) > 8 * min(cw, ch) for _, _, cw, ch in children):
+                            problems.append(f'{name} of {w}x{h} gives {children}')
+                        small = w * h >= 64 and min(cw * ch for _, _, cw, ch in children) < 64
+                        if decides_cons(name, w, h) != small:
+                            problems.append(f'{name} of {w}x{h}: cons flag {decides_cons(name, w, h)}')
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description='Self-test of the reference model and the written cases.')
     parser.add_argument('--cases', default='tests/cases')
@@ -76,6 +104,12 @@ def main():
             print('engine round trip FAIL:', message)
             failures += 1
     print(f'engine round trip: {arguments.rounds - failures} of {arguments.rounds} sequences pass')
+
+    problems = partition_rules()
+    for problem in problems[:10]:
+        print('partition rules FAIL:', problem)
+    print(f'partition rules: {len(problems)} problems')
+    failures += len(problems) > 0
 
     directories = sorted(os.path.join(arguments.cases, name) for name in os.listdir(arguments.cases)
                          if os.path.isdir(os.path.join(arguments.cases, name)))
