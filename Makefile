@@ -4,6 +4,7 @@ include tools/tools.mk
 -include flow/stages.mk
 -include flow/route_stages.mk
 include scripts/checks.mk
+include scripts/chip_level.mk
 
 SIGNOFF ?= signoff
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants

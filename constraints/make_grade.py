@@ -4,6 +4,7 @@ import gzip
 import os
 import re
 import sys
+import zlib
 from pathlib import Path
 
 # GRADE FIGURES
@@ -20,34 +21,60 @@ TIME_SCALE_PS = {"1ps": 1.0, "1ns": 1000.0}
 CAPACITANCE_SCALE_FF = {("1", "ff"): 1.0, ("1", "pf"): 1000.0}
 
 
+def fail(message):
+    print(f"make_grade: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# A kit file that cannot be read or is cut short stops the script with its
+# name, so that no grade file is written from part of a kit.
 def read_text(path):
     opener = gzip.open if path.suffix == ".gz" else open
-    with opener(path, "rt") as handle:
-        return handle.read()
+    try:
+        with opener(path, "rt") as handle:
+            return handle.read()
+    except (OSError, EOFError, UnicodeDecodeError, zlib.error) as error:
+        fail(f"cannot read {path}: {error}")
 
 
-def header(path):
+def number(path, key, text):
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{path}: {key} is '{text}', not a number")
+
+
+def header(path, cell=None):
     text = read_text(path)
+    if not re.match(r"\s*(?:/\*.*?\*/\s*|//[^\n]*\n\s*)*library\s*\(", text, re.S):
+        fail(f"{path} is not a Liberty library: it does not open with a library group")
+    if text.count("{") != text.count("}"):
+        fail(f"{path} is cut short or malformed: {text.count('{')} '{{' against {text.count('}')} '}}'")
+    if not re.search(r"^\s*cell\s*\(", text, re.M):
+        fail(f"{path} holds no cell")
+    if cell and not re.search(rf"^\s*cell\s*\(\s*\"?{re.escape(cell)}\"?\s*\)", text, re.M):
+        fail(f"{path} holds no cell {cell}")
     found = {}
     for key in ("time_unit", "nom_voltage", "nom_temperature", "default_max_transition"):
         match = re.search(rf"^\s*{key}\s*:\s*\"?([^\";]+)\"?\s*;", text, re.M)
         if not match:
-            sys.exit(f"make_grade: {path} has no {key}")
+            fail(f"{path} has no {key}")
         found[key] = match.group(1).strip()
     match = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)", text)
     if not match:
-        sys.exit(f"make_grade: {path} has no capacitive_load_unit")
+        fail(f"{path} has no capacitive_load_unit")
     found["capacitance_unit"] = (match.group(1), match.group(2).lower())
     if found["time_unit"] not in TIME_SCALE_PS or found["capacitance_unit"] not in CAPACITANCE_SCALE_FF:
-        sys.exit(f"make_grade: {path} has units the script does not know")
+        fail(f"{path} has units the script does not know (time {found['time_unit']}, "
+             f"capacitance {' '.join(found['capacitance_unit'])})")
     scale = TIME_SCALE_PS[found["time_unit"]]
     limits = [float(value) for value in re.findall(r"^\s*max_transition\s*:\s*([0-9.]+)\s*;", text, re.M)]
-    limits.append(float(found["default_max_transition"]))
+    limits.append(number(path, "default_max_transition", found["default_max_transition"]))
     found["least_transition_ps"] = min(limits) * scale
     fanouts = [float(value) for value in re.findall(r"^\s*max_fanout\s*:\s*([0-9.]+)\s*;", text, re.M)]
     found["least_fanout"] = min(fanouts) if fanouts else None
-    found["voltage"] = float(found["nom_voltage"])
-    found["temperature"] = float(found["nom_temperature"])
+    found["voltage"] = number(path, "nom_voltage", found["nom_voltage"])
+    found["temperature"] = number(path, "nom_temperature", found["nom_temperature"])
     return found
 
 
@@ -55,7 +82,7 @@ def cell_library(lib_dir, group, vt, corner):
     matches = sorted(lib_dir.glob(f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_*.lib*"))
     matches = [path for path in matches if "250407" not in path.name]
     if not matches:
-        sys.exit(f"make_grade: no {group} {vt} {corner} library in {lib_dir}")
+        return None
     return matches[0]
 
 
@@ -68,16 +95,26 @@ def main():
     args = parser.parse_args()
 
     lib_dir = Path(args.platform) / "lib" / "NLDM"
+    if not lib_dir.is_dir():
+        fail(f"no Liberty folder {lib_dir}: --platform (or $FLOW_HOME) must name the installed ASAP7 platform")
 
     # CELL LIBRARIES BY CORNER
+    # Every corner needs every cell group in every Vt flavour in use.
     corners = {}
     for corner in CORNERS:
-        headers = [header(cell_library(lib_dir, group, vt, corner)) for group in CELL_GROUPS for vt in args.vt]
+        wanted = [(group, vt) for group in CELL_GROUPS for vt in args.vt]
+        found = {item: cell_library(lib_dir, *item, corner) for item in wanted}
+        missing = [f"{group} {vt}" for (group, vt), path in found.items() if path is None]
+        if len(missing) == len(wanted):
+            fail(f"the kit has no {corner} corner: no cell Liberty asap7sc7p5t_*_{corner}_nldm_* in {lib_dir}")
+        if missing:
+            fail(f"the {corner} corner lacks the Liberty of {', '.join(missing)} in {lib_dir}")
+        headers = [header(path) for path in found.values()]
         supplies = {(item["voltage"], item["temperature"]) for item in headers}
         if len(supplies) != 1:
-            sys.exit(f"make_grade: the {corner} libraries disagree on supply and temperature: {sorted(supplies)}")
+            fail(f"the {corner} libraries disagree on supply and temperature: {sorted(supplies)}")
         if {item["time_unit"] for item in headers} != {"1ps"} or {item["capacitance_unit"] for item in headers} != {("1", "ff")}:
-            sys.exit(f"make_grade: the {corner} libraries are not in ps and fF, as the constraints are")
+            fail(f"the {corner} libraries are not in ps and fF, as the constraints are")
         voltage, temperature = supplies.pop()
         corners[corner] = {
             "voltage": voltage,
@@ -93,7 +130,7 @@ def main():
     roles[slow] = "slow"
     roles[fast] = "fast"
     if len(set(roles.values())) != 3:
-        sys.exit("make_grade: the corners do not separate into slow, typical and fast")
+        fail("the corners do not separate into slow, typical and fast")
     typical = next(name for name, role in roles.items() if role == "typical")
 
     # MACROS WITH A TYPICAL VIEW ONLY
@@ -103,8 +140,8 @@ def main():
         views = sorted(lib_dir.glob(f"{macro}*.lib*"))
         views = [path for path in views if re.fullmatch(rf"{re.escape(macro)}(_\w+)?\.lib(\.gz)?", path.name)]
         if not views:
-            sys.exit(f"make_grade: {macro} has no Liberty in {lib_dir}")
-        found = [header(path) for path in views]
+            fail(f"{macro} has no Liberty in {lib_dir}")
+        found = [header(path, cell=macro) for path in views]
         macro_transition_ps += [item["least_transition_ps"] for item in found]
         if len(views) == 1 and abs(found[0]["voltage"] - corners[typical]["voltage"]) < 1e-6:
             typical_only.append(macro)
@@ -181,7 +218,10 @@ def main():
     ]
 
     output = Path(args.output)
-    output.write_text("\n".join(lines))
+    try:
+        output.write_text("\n".join(lines))
+    except OSError as error:
+        fail(f"cannot write {output}: {error}")
     print(f"make_grade: wrote {output} (slow {slow}, typical {typical}, fast {fast}; "
           f"typical-only macros: {' '.join(typical_only) or 'none'})")
 

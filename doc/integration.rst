@@ -2,9 +2,14 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level. These notes give what the chip needs to place it, clock
-it, reset it, time its ports and connect its supply. The ports, registers and records are specified in the Interface
-specification.
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 154.656 x 110.700 um, with twelve SRAM macros
+inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
+ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
+in the block's specification.
+
+Every figure below names the run that made it. Run R3 (commit cbcd2a0) is the signed-off run, and its figures were
+read again on a rebuild of its layout, which gave the same sign-off slack (+82.3 ps setup, +8.7 ps hold). They will
+change with the next signed-off run.
 
 
 Instances
@@ -28,12 +33,71 @@ Residual decoding starts at the ``coef_tx`` transfer, so every cycle in which ``
 LCU. The conditions under which we measured the throughput are in the specification (Throughput, Measured).
 
 
+Pins
+====
+
+The pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die. The clock pins on M6 and M7 are 0.032 um
+wide and reach 0.07 um. The chip must not route signals over the block.
+
+.. list-table:: Pins of run R3, from the abstract
+   :header-rows: 1
+   :widths: 14 30 8 10 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position (um from the die's lower left corner)
+   * - West
+     - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
+     - 67
+     - M4
+     - y = 86.2 to 107.9
+   * - West
+     - AHB ports, ``irq``
+     - 88
+     - M4
+     - y = 0.7 to 55.3
+   * - West
+     - ``hclk``
+     - 1
+     - M6
+     - y = 27.66
+   * - East
+     - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
+     - 130
+     - M4
+     - y = 55.4 to 99.3
+   * - East
+     - ``coef_tx_*``, ``coef_rx_*``
+     - 196
+     - M4
+     - y = 0.7 to 55.3
+   * - South
+     - ``clk``
+     - 1
+     - M7
+     - x = 77.33 (the center)
+   * - South
+     - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+     - M5
+     - x = 65.3 to 89.2
+   * - Top
+     - ``VDD``, ``VSS``
+     -
+     - M8, M9
+     - The supply straps, given under Power
+
+That makes 502 signal pins. The north edge has none.
+
+
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 18 46
+   :widths: 10 22 14 54
 
    * - Clock
      - Function
@@ -42,15 +106,93 @@ Clocks
    * - ``clk``
      - 850 MHz (1,176 ps)
      - 100 MHz
-     - Pin at the center of the south edge. Drives the core, the bitstream, header and coefficient ports
+     - Drives the core and the bitstream, header and coefficient ports
    * - ``hclk``
      - 400 MHz (2,500 ps)
      - 100 MHz
-     - Pin on the lower west edge with the AHB ports. Asynchronous to ``clk``
+     - Drives the AHB slave and its ports. Asynchronous to ``clk``
 
 The block has no generated clocks. Every crossing between ``clk`` and ``hclk`` is inside the block and synchronized
-there, so the chip treats the two clocks as asynchronous with no path between them at the block's boundary. The block's
-clock insertion delay and the latency of each port register are in its Liberty model.
+there, so the chip treats the two clocks as asynchronous with no path between them at the block's boundary.
+
+Trees
+-----
+
+Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, with double width and
+spacing. The ``clk`` trunk runs from the south pin to the core center on M7 and branches as an H-tree to sixteen tap
+buffers. The ``hclk`` trunk runs from the west pin to one tap in the AHB region. The tree builder made the leaf trees
+below the taps. The script on the routed database (``check_clock_trunk``) found all trunk wire on M6 and M7 in R3.
+
+.. list-table:: Trunk wire, R3
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Clock
+     - Trunk nets
+     - M6 (um)
+     - M7 (um)
+     - Other layers
+   * - ``clk``
+     - 7
+     - 264.4
+     - 410.7
+     - Via access only
+   * - ``hclk``
+     - 2
+     - 3.6
+     - 43.4
+     - Via access only
+
+The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
+skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
+is built, and the latest sink of ``clk`` in the timing model is a context bank.
+
+.. list-table:: Insertion delay and skew, R3 layout, ``make check-skew``
+   :header-rows: 1
+   :widths: 12 10 12 14 14 14 12
+
+   * - Clock
+     - Corner
+     - Flops
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 7,516
+     - 300.6
+     - 326.5
+     - 353.2
+     - 52.6
+   * - ``clk``
+     - FF
+     - 7,516
+     - 177.0
+     - 194.9
+     - 214.4
+     - 37.4
+   * - ``hclk``
+     - SS
+     - 258
+     - 138.1
+     - 142.7
+     - 147.7
+     - 9.7
+   * - ``hclk``
+     - FF
+     - 258
+     - 79.4
+     - 82.6
+     - 85.9
+     - 6.4
+
+Port registers sit within 24.7 ps of their clock's mean arrival in sign-off (R3), against a window of 30 ps. The timing
+models give the clock tree delay without derates, from the pin to the earliest and the latest sink, macros included:
+235.4 and 332.8 ps for ``clk`` and 100.6 and 116.3 ps for ``hclk`` at the slow corner, 150.4 and 198.7 ps and 63.2 and
+72.9 ps at the fast one. The chip's tree must deliver each clock to the block's pin that much earlier than to the
+block's neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port
+budgets below assume exactly that.
 
 
 Resets
@@ -64,11 +206,23 @@ to the next slice, and a source that survives it sends the rest of an old slice.
 - ``rst_n`` is asynchronous at the pin and active low. It asserts the core reset at once, so the core is in reset from
   the first ``clk`` edge after ``rst_n`` falls, however short the pulse, and a synchronizer releases it two ``clk``
   edges after ``rst_n`` rises. ``clk`` must run for the block to leave reset. The block needs no pulse width beyond the
-  minimum of its synchronizer flops' clear pins, so the neighbors on the same ``rst_n`` set the pulse width.
+  minimum of its synchronizer flops' clear pins, so the neighbors on the same ``rst_n`` set the pulse width. In scan
+  mode ``rst_n`` drives the core reset directly.
 - ``hresetn`` follows the AHB convention: active low and deasserted synchronously to ``hclk``. It is timed like the
   other AHB inputs and used directly as a synchronous reset, so ``hclk`` must run while it is low.
-- Either reset may be applied alone at any time. What each does alone is specified in the Interface specification
-  (Resets).
+- While the core is in reset, ``bs_ready``, ``hdr_valid``, ``coef_tx_valid`` and ``coef_rx_ready`` are 0, so no port
+  on ``clk`` accepts or offers a transfer. While ``hresetn`` is 0, ``hreadyout`` is 1 and ``hresp`` and ``irq`` are 0.
+
+Either reset may be applied alone at any time.
+
+- A core reset alone abandons the slice in flight, its records in the FIFO, an outstanding handoff and the words in
+  the front end. AHB accesses complete normally. The AHB side marks a pending command or a slice in flight as aborted
+  and refuses START until it sees the core out of reset. The slice count in slice end records restarts at 0.
+- An AHB reset alone returns the registers to their reset values except CFG0 to CFG2, which keep theirs. A slice in
+  flight completes on its captured parameters, and its status is written if the AHB side is out of reset when it
+  returns. A pending command runs once or not at all, never twice and never on changed parameters.
+
+The outcomes in full, with the cycle counts, are in the Interface specification (Resets).
 
 
 Port timing
@@ -76,7 +230,8 @@ Port timing
 
 The chip owns the external delay of each interface, and the block owns the rest of the cycle less the setup
 uncertainty. Both figures hold in both directions, so an input has the block's share from the pin to its first flop and
-an output from its flop to the pin.
+an output from its flop to the pin. The shares count from the mean clock arrival at the block's registers, which the
+chip's tree must match at the neighbors' registers (see Trees).
 
 .. list-table::
    :header-rows: 1
@@ -111,82 +266,372 @@ an output from its flop to the pin.
 - The minimum external delay is 0 ps, and hold is checked with 10 ps of uncertainty at SS and FF.
 - The block's timing assumes each input driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded with 5 fF (a
   neighbor's input buffer and about 20 um of wire). A longer route at chip level must be buffered there.
-- Every port is registered at the block edge. Port registers are never clock gated and sit within 30 ps of the mean
-  clock arrival.
-- ``rst_n``, ``scan_mode`` and ``scan_in`` have no functional timing. ``scan_en`` is timed in shift mode.
+- Every port is registered at the block edge, and port registers are never clock gated.
+- ``rst_n`` has a bound of one ``clk`` period with no clock latency and no hold check, since it enters only the reset
+  synchronizer. ``scan_mode`` and ``scan_en`` are held at 0 in function. The scan ports have 30% of their clock's period
+  outside the block in both modes, and ``scan_en`` is timed in shift mode against both clocks.
 
-
-Hand-off views
-==============
-
-The Makefile builds every view from the routed database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - View
-     - Content
-   * - GDS
-     - The routed block with the kit's cells merged
-   * - LEF
-     - Abstract with the die outline, signal pins on M4 (east and west) and M5 (south), ``clk`` on M7 and ``hclk`` on
-       M6, VDD and VSS as M9 straps, and obstructions over the die on the layers the block uses
-   * - Liberty
-     - Timing model of the block per corner: SS at 0.63 V and 100 C with the grade's derates for setup and hold, and FF
-       for hold
-   * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - Parasitics of the routed block per corner
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes, with the grade file written by the grade set-up script, which is
-       handed over too
-
-The chip must not route over the block. M1 to M7 carry the block's signals, and M8 and M9 its power grid.
-
-
-Power
-=====
-
-The block's supply pins are its M9 straps, 0.98 um wide, with each net at a pitch of 3.24 um and 0.64 um between
-neighbours. Stacked vias reach the cell rails on M1 and M2, and M8 carries a 0.2 um strap over every rail. Each
-macro has M5 and M6 straps of its own over it, joined to its M4 supply pins and to the M9 straps.
-
-The block assumes that the SoC's bumps land directly on these straps. Each rail has a bump every 50 um along a row, rows
-are 50 um apart, and VDD and VSS alternate along a row and swap places from one row to the next. The supply enters at the
-straps under each 16 um pad, which covers four or five straps of its net. The IR analysis uses one alignment of this
-pattern to the die: rows at y = 30 um and 80 um, and a VDD bump at x = 27 um in the first row. Other alignments were not
-analysed. A bump map without the swap from row to row leaves parts of the die 50 um from the nearest bump of one rail,
-and in a trial on the cells of run R1, with 1.2 um M9 straps, it gave about twice the drop on VDD.
-
-The IR limit is 2.5% of the supply per rail. The whole 2.5% belongs to the block, because M9 is the chip's top metal and
-no other level lies between the bumps and the block's grid. If the chip adds a redistribution level or feeds the block
-through its own grid, the drops add, and the limit must be shared out between that level and the block.
-
-The IR analysis uses the power of the signoff workload with 2 mW per context bank and 1.5 mW per line-buffer bank, and
-no other power for the macros (the kit's abstract views state more, and sign-off reads copies without it).
+The slack that sign-off measured on each group is in the chip-level trial's table below.
 
 
 Scan
 ====
 
-Eight scan chains: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, shifted at 100 MHz. ``scan_mode`` is 1 in test
-and makes ``rst_n`` drive the core reset directly. In function ``scan_mode`` and ``scan_en`` must be held at 0. The chain
-lengths and order are in the netlist.
+The block has full scan with eight chains, shifted at 100 MHz. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
+No chain mixes clocks or ends on a synchronizer's first stage. ``scan_mode`` is 1 through a whole test and makes
+``rst_n`` drive the core reset directly. ``scan_en`` selects shift. In function both must be held at 0.
+
+Every scan flop passes its bit on from its inverted output, so a bit leaves a chain of odd length inverted.
+
+.. list-table:: Chains, R3 (``make check-scan``)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,073 each
+     - Inverted
+   * - 2, 4, 6
+     - ``clk``
+     - 1,074 each
+     - Not inverted
+   * - 7
+     - ``hclk``
+     - 258
+     - Not inverted
+
+That makes 7,772 scan flops, and the order of each chain is in the netlist. The longest chain sets the shift, so a
+pattern takes 1,074 shift cycles, and chain 7 is padded for the other 816. Balanced over the same eight chains, the
+flops would give chains of 971 and 972 and 972 shift cycles a pattern, which saves 102 cycles (9.5%), or 1.02 us a
+pattern at the 100 MHz shift clock. For 1,000 patterns, with load and unload overlapped, that is 1,075,074 shift cycles
+(10.75 ms) against 972,972 (9.73 ms), so balancing saves about 1 ms per 1,000 patterns and instance. Capture cycles are
+the same in both and are not counted. The pattern count is not known yet, because no ATPG has been run on the block.
+
+We did not balance, because the saving does not pay for what a mixed chain needs:
+
+- One chain would carry the 258 ``hclk`` flops and about 714 ``clk`` flops, joined by a lockup latch. The two trees are
+  far apart (their mean insertion delays differ by 184 ps at SS and 112 ps at FF, see Trees), so the hop between the
+  segments is a hold hazard that the latch has to cover.
+- The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
+  between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
+  between them, which is correct only while no chain crosses between the clocks.
+- The chain stitching, the chain checks and a routed, signed-off layout would all have to be redone.
+
+If the chip concatenates the chains of both instances on one set of scan pins, the shift length doubles in either
+arrangement (2,148 against 1,944 cycles a pattern). A ninth scan port pair for ``clk`` would give 940 cycles a pattern
+with chains on one clock each, but it changes the port list and the pin plan, so we have not taken it either.
 
 
-What is estimated
+Power
+=====
+
+The block's supply pins are its straps above the signal layers. M9 carries VDD and VSS straps 0.98 um wide, upright,
+each net at a pitch of 3.24 um with 0.64 um between neighbours. M8 carries a 0.2 um strap over every cell rail, on the
+rail's net, across the die. Stacked vias reach the cell rails on M1 and M2, and each macro has M5 and M6 straps of its
+own, joined to its M4 supply pins and to the M9 straps. The chip must put no other shape on M8 or M9 over the block.
+
+Bumps
+-----
+
+The block assumes that the chip's bumps land directly on its M9 straps. Each rail has a bump every 50 um along a row,
+rows are 50 um apart, and VDD and VSS alternate along a row and swap places from one row to the next. The supply enters
+at the straps under each 16 um pad, which covers four or five straps of its net. The IR analysis uses one alignment of
+this pattern to the die: rows at y = 30 um and 80 um, and a VDD bump at x = 27 um in the first row. A bump map without
+the swap from row to row leaves parts of the die 50 um from the nearest bump of one rail, and in a trial on the cells of
+run R1, with 1.2 um M9 straps, it gave about twice the drop on VDD.
+
+IR budget
+---------
+
+The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
+other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R3's static drop at the
+workload was 1.67% on VDD and 1.70% on VSS (11.9 mV), at the one bump alignment above.
+
+If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
+be shared out between that level and the block. At R3's figures the block needs 1.7% of it, which leaves 0.8% for the
+chip's level at this bump alignment.
+
+Power at the workload
+---------------------
+
+At the signoff workload (one 8K60 stream) R3 draws 27.3 mW per instance, of which 20.0 mW are the macros and 2.9 mW the
+clock. The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
+because those state more and are typical only. The two instances draw 54.6 mW.
+
+
+Grade constraints
 =================
 
-- The cell area, and with it the core and die size, until the first synthesis replaces the estimate.
-- Every timing figure on an SRAM path, because the macros' Liberty is typical only, and the macros' hold. These paths
-  keep 75 ps of slack beyond the derated figure.
-- The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis.
-- The throughput budget's value statistics. The workload measures the real figures.
-- The bin-loop budget, until placed timing replaces it.
+The long-life grade is a set of constraints that a script derives from the installed kit: 5% OCV on cells and nets at
+every corner, the aged late derate of 1.05 x 1.08 = 1.134 on cells at the slow corner, 10% each way and the ageing on
+top for macros that have a typical view only, 120 ps maximum transition on data and 70 ps on clocks, and a fanout of
+24. The limits are taken no looser than the kit's own.
 
-Bit-exact conformance of the decoded syntax with the tables of the AVS3 standard has not been checked. The block follows
-its own specification, which follows the structure of the standard.
+The chip team runs the script on its own installed kit and keeps the output beside the mode constraints, which source
+it from their own folder::
+
+    python3 constraints/make_grade.py --platform $FLOW_HOME/platforms/asap7 -o grade.sdc
+
+- ``--platform`` names the ASAP7 platform (default ``$FLOW_HOME/platforms/asap7``), ``--vt`` the Vt flavours in use
+  (LVT and SLVT) and ``--macros`` the macros (``fakeregfile_64x64``, ``fakeram7_256x32``).
+- It reads the SS, TT and FF Liberty of the AO, INVBUF, OA, SEQ and SIMPLE cells in each flavour and each macro's
+  Liberty. It takes the slow, typical and fast corners from their voltage and temperature, and finds which macros have
+  a typical view alone.
+- The grade file picks its corner from ``SIGNOFF_ROLE`` or ``SIGNOFF_CORNER`` (set by the sign-off command) or from
+  ``GRADE_CORNER`` (``SS``, ``TT``, ``FF``, or ``slow``, ``typical``, ``fast``), as a Tcl or an environment variable.
+  With none of them it applies the slow corner's figures. A session holds one corner.
+- On a kit that lacks what it needs the script writes nothing and exits 1 with a message that names the file or the
+  corner: a missing Liberty folder, a corner with no libraries, a cell group missing at one corner, a macro without
+  Liberty, a file that cannot be read (a gzip file cut short, for example), a file that is not a Liberty library or is
+  cut short (its braces do not balance), a missing header field or unknown unit, or libraries of one corner that
+  disagree on supply and temperature.
+- ``make grade-check`` writes the file again from the installed kit and compares it with the committed one. On this
+  machine's kit it is the same byte for byte.
+
+We saw the script fail on a copy of the kit without the INVBUF LVT library at SS, given by ``--platform`` and also by
+``FLOW_HOME`` through ``make grade-check``::
+
+    make_grade: the SS corner lacks the Liberty of INVBUF LVT in .../platforms/asap7/lib/NLDM
+
+It failed likewise, with exit status 1, on a kit without any SS library, on a gzip file cut short, on a plain file in
+place of a library, on a library cut short, and on a kit without ``fakeram7_256x32``.
+
+At chip level the grade's global cell derate reaches the block instance's delay arcs, which is wanted, because the slow
+model's clock-to-output arcs carry no derate (see Timing models). It leaves the model's setup and hold checks alone,
+which carry the derates already. The macro lines name the kit's macro cells. Where their Liberty is not read, the timer
+warns and applies nothing.
+
+
+Hand-off views
+==============
+
+``make views`` builds the set from the final database into the flow's ``views`` folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``avs3_syntax_decoder.gds``
+     - The routed block with the kit's standard cells merged. The twelve macros are empty cells, because the kit has
+       no layout for them
+   * - LEF
+     - ``avs3_syntax_decoder.lef``
+     - Abstract with the die outline and the 502 signal pins. ``VDD`` and ``VSS`` are made of their M8 and M9 straps
+       whole. Obstructions cover the die on M1 to M7 and on the implant layers, and on M8 and M9 they fill exactly the
+       gaps between the straps
+   * - Liberty
+     - ``avs3_syntax_decoder_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model per corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), each written in a session that held
+       its corner alone, from the functional constraints without their driving cells
+   * - Netlist
+     - ``avs3_syntax_decoder.v``
+     - Routed Verilog netlist with the scan chains stitched, without supply pins
+   * - SPEF
+     - ``avs3_syntax_decoder_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Sign-off's extraction of each corner where sign-off has run on this layout, else the flow's own extraction for
+       every corner. The kit has one set of RC rules, so the three are the same file
+   * - SDC
+     - ``constraints/func.sdc``, ``shift.sdc``, ``grade.sdc``
+     - The constraints of the ``func`` and ``shift`` modes and the grade file that the script wrote from the installed
+       kit
+
+Notes on the views:
+
+- ``make signoff`` builds the views before sign-off runs. Run ``make views`` again after it to hand over sign-off's
+  parasitics, which use its own via resistance. The rule says which source each SPEF came from.
+- A timing model with the clock port's driving cell counts that cell into every arc (about 25 ps on ASAP7), so the
+  models are written without ``set_driving_cell``. With several corners in one session the fast model would take the
+  slow corner's clock-to-output, which hides hold at the top, so each corner has a session of its own.
+- The mode constraints count the port budgets from the mean clock arrival through a helper of the sign-off command
+  (``/opt/signoff/sdc.tcl``, ``at_mean_arrival``). Without that helper, replace ``{*}$core`` and ``{*}$fabric`` by
+  ``-clock clk`` and ``-clock hclk`` and time with the clock latency that the Trees section gives.
+
+Timing models
+-------------
+
+The router writes the models with its own timer, as the flow sets it for sign-off. We compared the slow model with
+models written in trial sessions, one with the grade's derates removed and one without the router's sign-off margin.
+
+- The setup and hold checks at the inputs carry the grade's OCV and aged derate. The setup check at ``bs_valid`` is
+  275.3 ps, and 206.3 ps without the derates.
+- The clock-to-output arcs carry neither (``bs_ready`` 465.0 ps, and 463.6 ps without the derates), and the clock tree
+  arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
+- The arcs carry the router's margin on late data and on coupling, which sign-off does not apply. The slow session
+  read the block's worst setup slack as +4.8 ps where sign-off reads +82.3 ps, and the model's minimum period is
+  1,173.6 ps. Without that margin the setup check at ``bs_valid`` was 182.2 ps. The models are therefore pessimistic
+  for setup, by the amounts in the next table.
+- The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
+  (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
+
+Chip-level trial
+----------------
+
+``make chip-level-timing`` tries the views as a new user would. A fresh OpenROAD session reads the kit's technology
+and cell LEF, the kit's Liberty at one corner (slow unless ``CHIP_CORNER`` names another) and the views alone. It
+checks that every signal pin of the abstract is a pin of the model with the same direction and the other way round,
+writes a top with one instance of the block, each pin on a top port of its own name, and reads the functional
+constraints of the views at the top. Drivers, loads, external delays, clocks and the grade then apply as the block's
+constraints state them. It reports the worst slack of each port group twice: with the clocks ideal, as the constraints
+leave them, and with the clocks propagated and the neighbours taken to be clocked at the middle of the model's clock
+tree delay, as a chip tree balanced to the block would clock them. Beside each it puts sign-off's worst slack of the
+same ports at the same corner. It fails on a missing view, a pin that the abstract and the model do not share, a
+missing sign-off timing report, a port group without figures, or a negative slack with ideal clocks. We saw it fail on
+a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
+of the abstract is not in the timing model``).
+
+.. list-table:: Setup slack at SS (ps), R3 layout, clocks ideal
+   :header-rows: 1
+   :widths: 30 8 14 14 14 20
+
+   * - Port group
+     - Pins
+     - Model
+     - Sign-off
+     - Gap
+     - Hold, model / sign-off
+   * - Bitstream inputs
+     - 66
+     - +126.5
+     - +141.4
+     - -14.9
+     - +115.7 / +37.9
+   * - ``bs_ready``
+     - 1
+     - +470.4
+     - +496.0
+     - -25.6
+     - +100.1 / +125.3
+   * - ``hdr_ready``
+     - 1
+     - +21.3
+     - +82.3
+     - -61.0
+     - +112.1 / +48.5
+   * - CU header outputs
+     - 129
+     - +310.7
+     - +318.9
+     - -8.2
+     - +93.3 / +103.3
+   * - Coefficient inputs
+     - 98
+     - +156.8
+     - +184.1
+     - -27.3
+     - +114.7 / +41.6
+   * - Coefficient outputs
+     - 98
+     - +402.2
+     - +450.8
+     - -48.6
+     - +97.5 / +115.5
+   * - AHB inputs
+     - 53
+     - +592.1
+     - +687.6
+     - -95.5
+     - +47.7 / +34.2
+   * - AHB outputs
+     - 35
+     - +948.9
+     - +998.1
+     - -49.2
+     - +76.2 / +99.1
+
+The model is 8 to 96 ps more pessimistic than sign-off for setup on every group. Most of that is the router's margin.
+With ideal clocks the timer takes the model's clock tree delay off its arcs, so the top's edge stands at the block's
+registers as in the budgets, but it counts from the earliest or the latest sink rather than from the port register's
+own arrival. That is why hold at the inputs reads 14 to 78 ps better than sign-off. Hold at the block's inputs must not
+be judged with ideal clocks.
+
+.. list-table:: Slack at SS (ps), R3 layout, clocks propagated, neighbours at the middle of the clock tree delay
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Port group
+     - Setup, model
+     - Setup, sign-off
+     - Hold, model
+     - Hold, sign-off
+   * - Bitstream inputs
+     - +93.8
+     - +141.4
+     - +45.5
+     - +37.9
+   * - ``bs_ready``
+     - +400.7
+     - +496.0
+     - +67.3
+     - +125.3
+   * - ``hdr_ready``
+     - -11.5
+     - +82.3
+     - +42.0
+     - +48.5
+   * - CU header outputs
+     - +241.0
+     - +318.9
+     - +60.6
+     - +103.3
+   * - Coefficient inputs
+     - +124.0
+     - +184.1
+     - +44.6
+     - +41.6
+   * - Coefficient outputs
+     - +332.4
+     - +450.8
+     - +64.8
+     - +115.5
+   * - AHB inputs
+     - +598.6
+     - +687.6
+     - +20.0
+     - +34.2
+   * - AHB outputs
+     - +921.2
+     - +998.1
+     - +82.8
+     - +99.1
+
+With propagated clocks hold at the inputs reads at most 8 ps better than sign-off, and this is the reading to use for
+hold. Setup is 47 to 118 ps below sign-off. Beyond the router's margin, the grade's OCV now reaches the block's whole
+insertion delay (about 284 ps at SS), which the neighbours' registers do not share, while sign-off counts the budgets
+from the mean arrival with no OCV outside the block. ``hdr_ready`` then misses by 11.5 ps. At the fast corner
+(``CHIP_CORNER=fast``) every group meets both ways, and hold with propagated clocks lies between 34 ps below and 3 ps
+above sign-off's.
+
+The shift mode, the typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read
+but not placed in a chip or merged with one.
+
+
+Estimates and open items
+========================
+
+- Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
+  typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
+- The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
+- The IR analysis used one alignment of the bump pattern. The chip's real bump map must be checked against the block's
+  grid.
+- The timing models carry the router's margin, which sign-off does not apply, so they read setup 8 to 96 ps worse than
+  sign-off. Their clock-to-output arcs need the grade file at the top to carry the derates.
+- With propagated clocks and the chip's OCV on the block's unshared insertion, ``hdr_ready`` reads -11.5 ps at SS. The
+  chip should branch the clocks of the block and of its header consumer late from a common path, or budget
+  ``hdr_ready`` with less than 530 ps outside the block.
+- The GDS holds the macros as empty cells, since the kit has no layout for them.
+- The hand-off constraints need the sign-off command's helper for the port budgets, or the change described under
+  Hand-off views.
+- No ATPG has been run on the block, so its pattern count and test time are not known.
+- Bit-exact conformance of the decoded syntax with the tables of the AVS3 standard has not been checked. The block
+  follows its own specification, which follows the structure of the standard.
 
 The README gives the measured results against the targets and states whether the block is signed off.

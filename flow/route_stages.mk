@@ -158,16 +158,64 @@ $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_fi
 final: $(ROUTE_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own, and the slow
+# session also writes the abstract, the netlist and the flow's own parasitics.
+# The constraints go over by mode with the grade file beside them, since the
+# mode files source it from their own folder.
+VIEWS_DIR = $(ROUTE_RESULTS)/views
 VIEW_CORNERS = slow typical fast
 VIEW_LIBS_slow = $(SLOW_PNR_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_PNR_LIBS)
 VIEW_LIBS_fast = $(FAST_PNR_LIBS)
+VIEW_SPEF = $(ROUTE_RESULTS)/6_views.spef
+VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) LAYOUT_VIEW_CORNER=slow VIEW_SPEF=$(VIEW_SPEF) $(ROUTE_RUN)
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	$(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/constraints/func.sdc $(VIEWS_DIR)/constraints/shift.sdc \
+	$(VIEWS_DIR)/constraints/grade.sdc
 
-$(ROUTE_RESULTS)/views/$(DESIGN_TOP)_%.lib: $(ROUTE_RESULTS)/6_final.odb flow/views.tcl $(ROUTE_SETUP)
-	$(call route_stage,VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' $(ROUTE_RUN) flow/views.tcl,6_views_$*)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(ROUTE_RESULTS)/6_final.odb flow/views.tcl $(ROUTE_SETUP)
+	$(call route_stage,VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' $(VIEW_RUN) flow/views.tcl,6_views_$*)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(ROUTE_RESULTS)/views/$(DESIGN_TOP)_$(corner).lib)
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_SPEF): $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib ;
+
+define copy_view
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(ROUTE_RESULTS)/6_final.gds
+	$(copy_view)
+
+$(VIEWS_DIR)/constraints/func.sdc: $(FUNC_SDC)
+	$(copy_view)
+
+$(VIEWS_DIR)/constraints/shift.sdc: $(SHIFT_SDC)
+	$(copy_view)
+
+$(VIEWS_DIR)/constraints/grade.sdc: $(GRADE_SDC)
+	$(copy_view)
+
+# PARASITICS BY CORNER
+# Sign-off extracts each corner itself, with its own via resistance. Where its
+# extraction is newer than the final DEF, it is of this layout and goes over;
+# else the flow's own extraction stands for every corner, since the kit has
+# one set of RC rules. Run make views again after sign-off to take its files.
+SIGNOFF_PARASITICS_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
+VIEW_SIGNOFF_CORNER_slow = SS
+VIEW_SIGNOFF_CORNER_typical = TT
+VIEW_SIGNOFF_CORNER_fast = FF
+
+define view_spef
+	@spef=$(SIGNOFF_PARASITICS_DIR)/$(VIEW_SIGNOFF_CORNER_$(1)).spef; \
+	if [ ! "$$spef" -nt $(ROUTE_RESULTS)/6_final.def ]; then spef=$(VIEW_SPEF); fi; \
+	cmp -s $$spef $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef || cp $$spef $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef; \
+	echo "views: $(DESIGN_TOP)_$(1).spef from $$spef"
+
+endef
+
+views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_SPEF)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))
+	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/constraints
 
 # CLOCK TRUNK CHECK
 check_clock_trunk: $(ROUTE_RESULTS)/6_final.def
