@@ -61,6 +61,7 @@
       "+test=flags",
       "+test=repeat",
       "+test=edge",
+      "+test=small",
       "+test=errors",
       "+test=coef_stall",
       "+test=registers",

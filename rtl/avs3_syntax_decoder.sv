@@ -151,6 +151,7 @@ module avs3_syntax_decoder #(
   logic        walk_push;
   logic [1:0]  walk_push_kind;
   logic        walk_push_vertical;
+  logic [1:0]  walk_push_cons;
   logic        walk_leaf;
   logic        next_valid;
   logic        next_lcu_start;
@@ -162,6 +163,7 @@ module avs3_syntax_decoder #(
   logic [2:0]  next_log2_height;
   logic [2:0]  next_qt_depth;
   logic [2:0]  next_mtt_depth;
+  logic [1:0]  next_cons;
   logic [10:0] next_column;
   logic        next_left_available;
   logic        next_above_available;
@@ -308,6 +310,7 @@ module avs3_syntax_decoder #(
     .walk_push            (walk_push),
     .walk_push_kind       (walk_push_kind),
     .walk_push_vertical   (walk_push_vertical),
+    .walk_push_cons       (walk_push_cons),
     .walk_leaf            (walk_leaf),
     .next_valid           (next_valid),
     .next_lcu_start       (next_lcu_start),
@@ -319,6 +322,7 @@ module avs3_syntax_decoder #(
     .next_log2_height     (next_log2_height),
     .next_qt_depth        (next_qt_depth),
     .next_mtt_depth       (next_mtt_depth),
+    .next_cons            (next_cons),
     .next_column          (next_column),
     .next_left_available  (next_left_available),
     .next_above_available (next_above_available),
@@ -402,6 +406,7 @@ module avs3_syntax_decoder #(
     .walk_push              (walk_push),
     .walk_push_kind         (walk_push_kind),
     .walk_push_vertical     (walk_push_vertical),
+    .walk_push_cons         (walk_push_cons),
     .walk_leaf              (walk_leaf),
     .next_valid             (next_valid),
     .next_lcu_start         (next_lcu_start),
@@ -413,6 +418,7 @@ module avs3_syntax_decoder #(
     .next_log2_height       (next_log2_height),
     .next_qt_depth          (next_qt_depth),
     .next_mtt_depth         (next_mtt_depth),
+    .next_cons              (next_cons),
     .next_left_available    (next_left_available),
     .next_above_available   (next_above_available)
   );

@@ -99,6 +99,7 @@ module context_modeler (
       38, 39: return context_word(15'd10240, 2'd1);
       40: return context_word(15'd22528, 2'd1);
       41: return context_word(15'd14336, 2'd1);
+      42: return context_word(15'd16384, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -196,7 +197,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 42;
+  localparam int RESIDENT_COUNT = 43;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;

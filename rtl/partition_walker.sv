@@ -16,6 +16,7 @@ module partition_walker (
   input  logic        walk_push,             // the current node splits
   input  logic [1:0]  walk_push_kind,        // 0 quad, 1 binary, 2 extended quad
   input  logic        walk_push_vertical,
+  input  logic [1:0]  walk_push_cons,        // prediction restriction of the children: {intra only, inter only}
   input  logic        walk_leaf,             // the current node is a CU
 
   // next node
@@ -29,6 +30,7 @@ module partition_walker (
   output logic [2:0]  next_log2_height,
   output logic [2:0]  next_qt_depth,
   output logic [2:0]  next_mtt_depth,
+  output logic [1:0]  next_cons,
   output logic [10:0] next_column,           // absolute x in 4-pixel units
   output logic        next_left_available,
   output logic        next_above_available,
@@ -56,6 +58,7 @@ module partition_walker (
     logic [1:0] kind;
     logic       vertical;
     logic       implicit;
+    logic [1:0] cons;           // restriction of the children
     logic [1:0] child;
   } level_t;
 
@@ -144,12 +147,16 @@ module partition_walker (
     WALK_READY
   } walk_state_t;
 
+  // A node splits only below qd + md = 6, so a CU has at most six split ancestors.
+  localparam int LEVELS = 6;
+
   walk_state_t state;
-  level_t      levels [8];
-  logic [3:0]  depth;
+  level_t      levels [LEVELS];
+  logic [2:0]  depth;
   node_t       current;
   node_t       candidate;
   logic        candidate_lcu_start;
+  logic [1:0]  candidate_cons;
   logic [5:0]  lcu_x;
   logic [5:0]  lcu_y;
   logic [10:0] lcu_index;
@@ -180,10 +187,10 @@ module partition_walker (
 
   // Per level: the lower children start below the picture, and the splits the upper and lower children need. Only
   // implicit levels use them; those are written in a search, at least two cycles before the next one.
-  logic [7:0] hint_lower_below;
-  logic [2:0] hint_upper_count [8];
-  logic [2:0] hint_lower_count [8];
-  logic [2:0] hint_root_count;
+  logic [LEVELS-1:0] hint_lower_below;
+  logic [2:0]        hint_upper_count [LEVELS];
+  logic [2:0]        hint_lower_count [LEVELS];
+  logic [2:0]        hint_root_count;
 
   // Root of the following LCU in raster order
   logic [5:0] following_x;
@@ -202,7 +209,7 @@ module partition_walker (
   end
 
   always_ff @(posedge clk) begin
-    for (int level = 0; level < 8; level++) begin
+    for (int level = 0; level < LEVELS; level++) begin
       logic [10:0] upper_row;
       logic [10:0] lower_row;
       logic [2:0]  child_size;
@@ -217,31 +224,51 @@ module partition_walker (
   end
 
   // SUCCESSOR SEARCH
-  // The deepest level with a child left gives the next node; all levels below it are finished.
-  logic        found;
-  logic [2:0]  found_level;
+  // The deepest level with a child left gives the next node; all levels below it are finished. The level is
+  // selected one-hot, which keeps the encoded index out of the entry select.
+  logic [LEVELS-1:0] open_level;
+  logic [LEVELS-1:0] deepest;
+  logic              found;
+  logic [2:0]        found_level;
 
   always_comb begin
-    found = 1'b0;
+    for (int level = 0; level < LEVELS; level++) begin
+      open_level[level] = (3'(level) < depth) && (levels[level].child != last_child(levels[level].kind))
+                        && !(levels[level].implicit && (levels[level].child == 2'd1) && hint_lower_below[level]);
+    end
+    found = open_level != '0;
     found_level = 3'd0;
-    for (int level = 0; level < 8; level++) begin
-      if ((4'(level) < depth) && (levels[level].child != last_child(levels[level].kind))
-          && !(levels[level].implicit && (levels[level].child == 2'd1) && hint_lower_below[level])) begin
-        found = 1'b1;
+    for (int level = 0; level < LEVELS; level++) begin
+      deepest[level] = open_level[level] & ((open_level >> (level + 1)) == '0);
+      if (open_level[level]) begin
         found_level = 3'(level);
       end
     end
   end
 
   level_t     found_entry;
+  logic [2:0] found_upper_count;
+  logic [2:0] found_lower_count;
   node_t      found_child;
   logic [2:0] found_count;
 
-  assign found_entry = levels[found_level];
+  always_comb begin
+    found_entry = '0;
+    found_upper_count = 3'd0;
+    found_lower_count = 3'd0;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (deepest[level]) begin
+        found_entry = found_entry | levels[level];
+        found_upper_count = found_upper_count | hint_upper_count[level];
+        found_lower_count = found_lower_count | hint_lower_count[level];
+      end
+    end
+  end
+
   assign found_child = child_node(found_entry.parent, found_entry.kind, found_entry.vertical, found_entry.child + 2'd1);
   // A split pushed by the sequencer may be searched before its hints are updated, but its children always fit.
   assign found_count = ~found_entry.implicit ? 3'd0
-                     : (found_entry.child == 2'd0) ? hint_upper_count[found_level] : hint_lower_count[found_level];
+                     : (found_entry.child == 2'd0) ? found_upper_count : found_lower_count;
 
 
   // STATE MACHINE
@@ -250,7 +277,8 @@ module partition_walker (
   logic       push_split;
   logic       descending;
   node_t      descent_from;
-  logic [3:0] descent_base;
+  logic [1:0] descent_cons;
+  logic [2:0] descent_base;
   logic [2:0] descent_count_now;
   node_t      descent_node;
 
@@ -263,11 +291,13 @@ module partition_walker (
     descending = ~walk_start & (search | (state == WALK_START));
     if ((state == WALK_START) | ~found) begin
       descent_from = root;
-      descent_base = 4'd0;
+      descent_cons = 2'd0;
+      descent_base = 3'd0;
       descent_count_now = hint_root_count;
     end else begin
       descent_from = found_child;
-      descent_base = {1'b0, found_level} + 4'd1;
+      descent_cons = found_entry.cons;
+      descent_base = found_level + 3'd1;
       descent_count_now = found_count;
     end
     descent_node = descent_from;
@@ -279,11 +309,11 @@ module partition_walker (
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= WALK_IDLE;
-      depth <= 4'd0;
+      depth <= 3'd0;
       candidate_lcu_start <= 1'b0;
     end else if (walk_start) begin
       state <= WALK_ROOT;
-      depth <= 4'd0;
+      depth <= 3'd0;
       lcu_x <= first_lcu_x;
       lcu_y <= first_lcu_y;
       lcu_index <= 11'(first_lcu_y * pic_width_lcu) + {5'd0, first_lcu_x};
@@ -293,8 +323,9 @@ module partition_walker (
       if (state == WALK_READY) begin
         current <= candidate;
       end
-      depth <= descent_base + {1'b0, descent_count_now};
+      depth <= descent_base + descent_count_now;
       candidate <= descent_node;
+      candidate_cons <= descent_cons;
       state <= WALK_READY;
       if (search & ~found) begin
         lcu_x <= following_x;
@@ -316,10 +347,11 @@ module partition_walker (
 
         WALK_IDLE: begin
           if (walk_push) begin
-            depth <= depth + 4'd1;
+            depth <= depth + 3'd1;
             if (walk_leaf) begin
               // A first child that is a CU is followed by its sibling at once
               candidate <= child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
+              candidate_cons <= walk_push_cons;
               state <= WALK_READY;
             end else begin
               current <= child_node(current, walk_push_kind, walk_push_vertical, 2'd0);
@@ -341,30 +373,31 @@ module partition_walker (
   // LEVEL STORE
   // A search moves one level's child index on and pushes the implicit splits below it; a split of the sequencer
   // pushes one level.
-  logic [7:0] level_write;
-  level_t     level_data [8];
+  logic [LEVELS-1:0] level_write;
+  level_t            level_data [LEVELS];
 
   always_comb begin
-    for (int level = 0; level < 8; level++) begin
+    for (int level = 0; level < LEVELS; level++) begin
       level_write[level] = 1'b0;
       level_data[level] = levels[level];
-      if (descending & (4'(level) >= descent_base) & (4'(level) < descent_base + {1'b0, descent_count_now})) begin
+      if (descending & (3'(level) >= descent_base) & (3'(level) < descent_base + descent_count_now)) begin
         level_write[level] = 1'b1;
         level_data[level].parent = descent_from;
-        level_data[level].parent.log2_width = descent_from.log2_width - 3'(4'(level) - descent_base);
-        level_data[level].parent.log2_height = descent_from.log2_height - 3'(4'(level) - descent_base);
-        level_data[level].parent.qt_depth = descent_from.qt_depth + 3'(4'(level) - descent_base);
+        level_data[level].parent.log2_width = descent_from.log2_width - (3'(level) - descent_base);
+        level_data[level].parent.log2_height = descent_from.log2_height - (3'(level) - descent_base);
+        level_data[level].parent.qt_depth = descent_from.qt_depth + (3'(level) - descent_base);
         level_data[level].kind = SPLIT_QT;
         level_data[level].vertical = 1'b0;
         level_data[level].implicit = 1'b1;
+        level_data[level].cons = 2'd0;
         level_data[level].child = 2'd0;
-      end else if (search & found & (3'(level) == found_level)) begin
+      end else if (search & deepest[level]) begin
         level_write[level] = 1'b1;
         level_data[level].child = found_entry.child + 2'd1;
-      end else if (push_split & (4'(level) == depth)) begin
+      end else if (push_split & (3'(level) == depth)) begin
         level_write[level] = 1'b1;
         level_data[level] = '{parent: current, kind: walk_push_kind, vertical: walk_push_vertical, implicit: 1'b0,
-                              child: walk_leaf ? 2'd1 : 2'd0};
+                              cons: walk_push_cons, child: walk_leaf ? 2'd1 : 2'd0};
       end
     end
   end
@@ -380,7 +413,7 @@ module partition_walker (
     .gated_clock (levels_clock)
   );
 
-  for (genvar level = 0; level < 8; level++) begin : g_level
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
     level_t value;
 
     always_ff @(posedge levels_clock) begin
@@ -423,6 +456,7 @@ module partition_walker (
   assign next_log2_height = candidate.log2_height;
   assign next_qt_depth = candidate.qt_depth;
   assign next_mtt_depth = candidate.mtt_depth;
+  assign next_cons = candidate_cons;
   assign next_column = {lcu_x, 5'd0} + {6'd0, candidate.x};
   assign next_left_available = (candidate.x != 5'd0) | ((lcu_x != 6'd0) & (lcu_index > first_index));
   assign next_above_available = (candidate.y != 5'd0)

@@ -85,6 +85,7 @@ module syntax_sequencer (
   output logic         walk_push,
   output logic [1:0]   walk_push_kind,
   output logic         walk_push_vertical,
+  output logic [1:0]   walk_push_cons,
   output logic         walk_leaf,
   input  logic         next_valid,
   input  logic         next_lcu_start,
@@ -96,6 +97,7 @@ module syntax_sequencer (
   input  logic [2:0]   next_log2_height,
   input  logic [2:0]   next_qt_depth,
   input  logic [2:0]   next_mtt_depth,
+  input  logic [1:0]   next_cons,
   input  logic         next_left_available,
   input  logic         next_above_available
 );
@@ -124,36 +126,37 @@ module syntax_sequencer (
   localparam logic [5:0] P_BET = 6'd13;
   localparam logic [5:0] P_SPLIT_TYPE = 6'd14;
   localparam logic [5:0] P_SPLIT_DIR = 6'd15;
-  localparam logic [5:0] P_SKIP = 6'd16;
-  localparam logic [5:0] P_DIRECT = 6'd17;
-  localparam logic [5:0] P_INTRA = 6'd18;
-  localparam logic [5:0] P_UMVE = 6'd19;
-  localparam logic [5:0] P_UMVE_BASE = 6'd20;
-  localparam logic [5:0] P_UMVE_STEP = 6'd21;
-  localparam logic [5:0] P_UMVE_DIR = 6'd22;
-  localparam logic [5:0] P_AFFINE = 6'd23;
-  localparam logic [5:0] P_AFF_MERGE = 6'd24;
-  localparam logic [5:0] P_SKIP_IDX = 6'd25;
-  localparam logic [5:0] P_INTER_DIR0 = 6'd26;
-  localparam logic [5:0] P_INTER_DIR1 = 6'd27;
-  localparam logic [5:0] P_AMVR = 6'd28;
-  localparam logic [5:0] P_REF = 6'd29;
-  localparam logic [5:0] P_MVD_GT0 = 6'd30;
-  localparam logic [5:0] P_MVD_GT1 = 6'd31;
-  localparam logic [5:0] P_MVD_PREFIX = 6'd32;
-  localparam logic [5:0] P_MVD_SUFFIX = 6'd33;
-  localparam logic [5:0] P_MVD_SIGN = 6'd34;
-  localparam logic [5:0] P_DT = 6'd35;
-  localparam logic [5:0] P_MPM_FLAG = 6'd36;
-  localparam logic [5:0] P_MPM_IDX = 6'd37;
-  localparam logic [5:0] P_REM_MODE = 6'd38;
-  localparam logic [5:0] P_CHROMA = 6'd39;
-  localparam logic [5:0] P_CTP = 6'd40;
-  localparam logic [5:0] P_CBF_U = 6'd41;
-  localparam logic [5:0] P_CBF_V = 6'd42;
-  localparam logic [5:0] P_CBF_Y = 6'd43;
-  localparam logic [5:0] P_QP_ABS = 6'd44;
-  localparam logic [5:0] P_QP_SIGN = 6'd45;
+  localparam logic [5:0] P_CONS = 6'd16;
+  localparam logic [5:0] P_SKIP = 6'd17;
+  localparam logic [5:0] P_DIRECT = 6'd18;
+  localparam logic [5:0] P_INTRA = 6'd19;
+  localparam logic [5:0] P_UMVE = 6'd20;
+  localparam logic [5:0] P_UMVE_BASE = 6'd21;
+  localparam logic [5:0] P_UMVE_STEP = 6'd22;
+  localparam logic [5:0] P_UMVE_DIR = 6'd23;
+  localparam logic [5:0] P_AFFINE = 6'd24;
+  localparam logic [5:0] P_AFF_MERGE = 6'd25;
+  localparam logic [5:0] P_SKIP_IDX = 6'd26;
+  localparam logic [5:0] P_INTER_DIR0 = 6'd27;
+  localparam logic [5:0] P_INTER_DIR1 = 6'd28;
+  localparam logic [5:0] P_AMVR = 6'd29;
+  localparam logic [5:0] P_REF = 6'd30;
+  localparam logic [5:0] P_MVD_GT0 = 6'd31;
+  localparam logic [5:0] P_MVD_GT1 = 6'd32;
+  localparam logic [5:0] P_MVD_PREFIX = 6'd33;
+  localparam logic [5:0] P_MVD_SUFFIX = 6'd34;
+  localparam logic [5:0] P_MVD_SIGN = 6'd35;
+  localparam logic [5:0] P_DT = 6'd36;
+  localparam logic [5:0] P_MPM_FLAG = 6'd37;
+  localparam logic [5:0] P_MPM_IDX = 6'd38;
+  localparam logic [5:0] P_REM_MODE = 6'd39;
+  localparam logic [5:0] P_CHROMA = 6'd40;
+  localparam logic [5:0] P_CTP = 6'd41;
+  localparam logic [5:0] P_CBF_U = 6'd42;
+  localparam logic [5:0] P_CBF_V = 6'd43;
+  localparam logic [5:0] P_CBF_Y = 6'd44;
+  localparam logic [5:0] P_QP_ABS = 6'd45;
+  localparam logic [5:0] P_QP_SIGN = 6'd46;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -186,7 +189,11 @@ module syntax_sequencer (
     logic       first_lcu;      // no end_of_slice_flag before the next LCU
     logic       in_unit;        // a CU is open
     node_t      node;
+    logic [4:0] allow;          // splits of the node: {qt, eqt ver, eqt hor, bt ver, bt hor}
     logic       split_eqt;
+    logic       split_vertical;
+    logic       intra_only;     // prediction restriction of the node's CUs
+    logic       inter_only;
     logic       left_available;
     logic [2:0] left_log2_height;
     logic       left_skip;
@@ -214,6 +221,7 @@ module syntax_sequencer (
     logic       push;
     logic [1:0] push_kind;
     logic       push_vertical;
+    logic [1:0] push_cons;
     logic       leaf;
     logic       unit_end;
     logic       handoff;
@@ -306,18 +314,20 @@ module syntax_sequencer (
   assign resolved_above_affine = next_above_available & (above_in_unit ? state.affine : neighbor_above[8]);
 
   // NODE GEOMETRY HELPERS
-  function automatic logic quad_allowed(input node_t node);
-    return (node.log2_width == node.log2_height) & (node.log2_width >= 3'd4) & (node.mtt_depth == 3'd0);
-  endfunction
-
-  function automatic logic [3:0] mtt_options(input node_t node);
-    logic mtt;
-    mtt = (node.log2_width <= 3'd6) & (node.log2_height <= 3'd6) & (node.mtt_depth < 3'd4);
-    // {eqt vertical, eqt horizontal, bt vertical, bt horizontal}
-    return {mtt & (node.log2_width >= 3'd5) & (node.log2_height >= 3'd4),
-            mtt & (node.log2_height >= 3'd5) & (node.log2_width >= 3'd4),
-            mtt & (node.log2_width >= 3'd4),
-            mtt & (node.log2_height >= 3'd4)};
+  // Splits of a node as {qt, eqt vertical, eqt horizontal, bt vertical, bt horizontal}. The aspect terms keep every
+  // child at a ratio of 8 or less. A quad split never meets the depth limit, since it needs md 0 and a side of 16.
+  function automatic logic [4:0] split_allow(input node_t node);
+    logic [3:0] width;
+    logic [3:0] height;
+    logic       mtt;
+    width = {1'b0, node.log2_width};
+    height = {1'b0, node.log2_height};
+    mtt = (width <= 4'd6) & (height <= 4'd6) & (({1'b0, node.qt_depth} + {1'b0, node.mtt_depth}) < 4'd6);
+    return {(width == height) & (width >= 4'd4) & (node.mtt_depth == 3'd0),
+            mtt & (width >= 4'd4) & (height >= 4'd3) & (height <= width + 4'd1),
+            mtt & (height >= 4'd4) & (width >= 4'd3) & (width <= height + 4'd1),
+            mtt & (width >= 4'd3) & (height <= width + 4'd2),
+            mtt & (height >= 4'd3) & (width <= height + 4'd2)};
   endfunction
 
   function automatic node_t first_child(input node_t node, input logic [1:0] kind, input logic vertical);
@@ -338,8 +348,44 @@ module syntax_sequencer (
     return child;
   endfunction
 
+  // SPLIT OPTIONS AHEAD OF THE INDEX PATH
+  // The splits of the node in decode live in its state. Those of each possible first child are derived from the
+  // registered node beside the transition, so that a split only selects them.
+  logic [4:0] child_allow_qt;
+  logic [4:0] child_allow_bt [2];           // horizontal, vertical
+  logic [4:0] child_allow_eqt [2];
+
+  always_comb begin
+    child_allow_qt = split_allow(first_child(state.node, SPLIT_QT, 1'b0));
+    for (int direction = 0; direction < 2; direction++) begin
+      child_allow_bt[direction] = split_allow(first_child(state.node, SPLIT_BT, 1'(direction)));
+      child_allow_eqt[direction] = split_allow(first_child(state.node, SPLIT_EQT, 1'(direction)));
+    end
+  end
+
+  // Splits of the walker's node, registered. A take waits for that node's neighbor entries, which are ready two
+  // cycles after the node is written, so the register always holds the node that is taken.
+  logic [4:0] next_allow;
+
+  always_ff @(posedge clk) begin
+    next_allow <= split_allow('{x: next_x, y: next_y, log2_width: next_log2_width, log2_height: next_log2_height,
+                                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth});
+  end
+
+  // cons_pred_mode_flag follows a binary split of 64 pixels or an extended-quad split of 128 outside I slices,
+  // unless a split above has decided it.
+  logic [3:0] node_area;
+  logic       cons_open;
+  logic       cons_after_bt;
+  logic       cons_after_eqt;
+
+  assign node_area = {1'b0, state.node.log2_width} + {1'b0, state.node.log2_height};
+  assign cons_open = (slice_type != 2'd0) & ~state.intra_only & ~state.inter_only;
+  assign cons_after_bt = cons_open & (node_area == 4'd6);
+  assign cons_after_eqt = cons_open & (node_area == 4'd7);
+
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..41, bank contexts 64 + 16 bank + 2 word + slot.
+  // Resident contexts are 0..42, bank contexts 64 + 16 bank + 2 word + slot.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
     logic       small_block;
@@ -354,6 +400,7 @@ module syntax_sequencer (
       P_SPLIT_TYPE: return (s.node.mtt_depth == 3'd0) ? 7'd15 : 7'd16;
       P_SPLIT_DIR:  return (s.node.log2_width == s.node.log2_height) ? 7'd17
                          : (s.node.log2_width > s.node.log2_height) ? 7'd18 : 7'd19;
+      P_CONS:       return 7'd42;
       P_SKIP:       return 7'd20 + {6'd0, s.left_skip} + {6'd0, s.above_skip};
       P_DIRECT:     return (({1'b0, s.node.log2_width} + {1'b0, s.node.log2_height}) >= 4'd8) ? 7'd23 : 7'd24;
       P_INTRA:      return 7'd25 + {6'd0, s.left_intra} + {6'd0, s.above_intra};
@@ -397,14 +444,19 @@ module syntax_sequencer (
 
   // TRANSITIONS
   // The next state for one value of the bin in decode, as the syntax of the contract orders it.
+  function automatic logic dt_allowed(input node_t node);
+    return dt_enable & (node.log2_width >= 3'd4) & (node.log2_width <= 3'd6)
+         & (node.log2_height >= 3'd4) & (node.log2_height <= 3'd6);
+  endfunction
+
   function automatic move_t leaf_node(input move_t m);
-    // A node whose split flags all decoded 0
+    // A node whose split flags all decoded 0, or that has none
     m.e.leaf = 1'b1;
     m.s.in_unit = 1'b1;
     m.s.cu_first = 1'b1;
     m.s.skip = 1'b0;
     m.s.direct = 1'b0;
-    m.s.intra = (slice_type == 2'd0);
+    m.s.intra = (slice_type == 2'd0) | m.s.intra_only;
     m.s.affine = 1'b0;
     m.s.dt = 1'b0;
     m.s.inter_dir = 2'd0;
@@ -413,10 +465,9 @@ module syntax_sequencer (
     m.s.cbf_y = 1'b0;
     m.s.part = 2'd0;
     m.s.count = 5'd0;
-    if (slice_type != 2'd0) begin
+    if ((slice_type != 2'd0) & ~m.s.intra_only) begin
       m.s.phase = P_SKIP;
-    end else if (dt_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_width <= 3'd6)
-                 & (m.s.node.log2_height >= 3'd4) & (m.s.node.log2_height <= 3'd6)) begin
+    end else if (dt_allowed(m.s.node)) begin
       m.s.phase = P_DT;
     end else begin
       m.s.phase = P_MPM_FLAG;
@@ -426,9 +477,9 @@ module syntax_sequencer (
 
   function automatic move_t enter_node(input move_t m);
     m.s.in_unit = 1'b0;
-    if (quad_allowed(m.s.node)) begin
+    if (m.s.allow[4]) begin
       m.s.phase = P_QT;
-    end else if (mtt_options(m.s.node) != 4'd0) begin
+    end else if (m.s.allow[3:0] != 4'd0) begin
       m.s.phase = P_BET;
     end else begin
       m = leaf_node(m);
@@ -436,27 +487,44 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // Every split is of the node in decode, so the child's options are among those derived ahead.
   function automatic move_t split_node(input move_t m, input logic [1:0] kind, input logic vertical);
     m.e.push = 1'b1;
     m.e.push_kind = kind;
     m.e.push_vertical = vertical;
+    m.e.push_cons = {m.s.intra_only, m.s.inter_only};
     m.s.node = first_child(m.s.node, kind, vertical);
+    case (kind)
+      SPLIT_QT: m.s.allow = child_allow_qt;
+      SPLIT_BT: m.s.allow = child_allow_bt[vertical];
+      default:  m.s.allow = child_allow_eqt[vertical];
+    endcase
     m = enter_node(m);
     return m;
   endfunction
 
+  // The split is known. The cons flag comes before the first child where the split decides it.
+  function automatic move_t split_decided(input move_t m, input logic eqt, input logic vertical);
+    if (eqt ? cons_after_eqt : cons_after_bt) begin
+      m.s.phase = P_CONS;
+      m.s.split_eqt = eqt;
+      m.s.split_vertical = vertical;
+    end else begin
+      m = split_node(m, eqt ? SPLIT_EQT : SPLIT_BT, vertical);
+    end
+    return m;
+  endfunction
+
   function automatic move_t split_direction(input move_t m, input logic eqt);
-    logic [3:0] options;
-    logic       horizontal_ok;
-    logic       vertical_ok;
-    options = mtt_options(m.s.node);
-    horizontal_ok = eqt ? options[2] : options[0];
-    vertical_ok = eqt ? options[3] : options[1];
+    logic horizontal_ok;
+    logic vertical_ok;
+    horizontal_ok = eqt ? m.s.allow[2] : m.s.allow[0];
+    vertical_ok = eqt ? m.s.allow[3] : m.s.allow[1];
     if (horizontal_ok & vertical_ok) begin
       m.s.phase = P_SPLIT_DIR;
       m.s.split_eqt = eqt;
     end else begin
-      m = split_node(m, eqt ? SPLIT_EQT : SPLIT_BT, vertical_ok);
+      m = split_decided(m, eqt, vertical_ok);
     end
     return m;
   endfunction
@@ -485,6 +553,9 @@ module syntax_sequencer (
     m.s.in_unit = 1'b0;
     m.s.node = '{x: next_x, y: next_y, log2_width: next_log2_width, log2_height: next_log2_height,
                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth};
+    m.s.allow = next_allow;
+    m.s.intra_only = next_cons[1];
+    m.s.inter_only = next_cons[0];
     m.s.left_available = next_left_available;
     m.s.left_log2_height = resolved_left_log2_height;
     m.s.left_skip = resolved_left_skip;
@@ -592,12 +663,27 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // CUs under 64 pixels are never bi-predicted, so they code the list bin alone.
   function automatic move_t after_affine(input move_t m);
     if (slice_type == 2'd2) begin
-      m.s.phase = P_INTER_DIR0;
+      if (({1'b0, m.s.node.log2_width} + {1'b0, m.s.node.log2_height}) < 4'd6) begin
+        m.s.phase = P_INTER_DIR1;
+      end else begin
+        m.s.phase = P_INTER_DIR0;
+      end
     end else begin
       m.s.inter_dir = 2'd1;
       m = after_inter_dir(m);
+    end
+    return m;
+  endfunction
+
+  function automatic move_t inter_start(input move_t m);
+    if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
+      m.s.phase = P_AFFINE;
+      m.s.merge = 1'b0;
+    end else begin
+      m = after_affine(m);
     end
     return m;
   endfunction
@@ -632,11 +718,9 @@ module syntax_sequencer (
   function automatic step_t transition(input state_t current, input logic bin);
     move_t   m;
     step_t   result;
-    logic [3:0] options;
     m.s = current;
     m.e = '0;
     m.s.cu_first = 1'b0;
-    options = mtt_options(m.s.node);
     case (current.phase)
       P_INIT: begin
         if (context_init_done) begin
@@ -713,7 +797,7 @@ module syntax_sequencer (
       P_QT: begin
         if (bin) begin
           m = split_node(m, SPLIT_QT, 1'b0);
-        end else if (options != 4'd0) begin
+        end else if (m.s.allow[3:0] != 4'd0) begin
           m.s.phase = P_BET;
         end else begin
           m = leaf_node(m);
@@ -722,17 +806,22 @@ module syntax_sequencer (
       P_BET: begin
         if (!bin) begin
           m = leaf_node(m);
-        end else if ((options[1:0] != 2'd0) & (options[3:2] != 2'd0)) begin
+        end else if ((m.s.allow[1:0] != 2'd0) & (m.s.allow[3:2] != 2'd0)) begin
           m.s.phase = P_SPLIT_TYPE;
         end else begin
-          m = split_direction(m, options[3:2] != 2'd0);
+          m = split_direction(m, m.s.allow[3:2] != 2'd0);
         end
       end
       P_SPLIT_TYPE: begin
         m = split_direction(m, bin);
       end
       P_SPLIT_DIR: begin
-        m = split_node(m, m.s.split_eqt ? SPLIT_EQT : SPLIT_BT, bin);
+        m = split_decided(m, m.s.split_eqt, bin);
+      end
+      P_CONS: begin
+        m.s.intra_only = bin;
+        m.s.inter_only = ~bin;
+        m = split_node(m, m.s.split_eqt ? SPLIT_EQT : SPLIT_BT, m.s.split_vertical);
       end
       P_SKIP: begin
         if (bin) begin
@@ -746,6 +835,8 @@ module syntax_sequencer (
         if (bin) begin
           m.s.direct = 1'b1;
           m = merge_start(m);
+        end else if (m.s.inter_only) begin
+          m = inter_start(m);
         end else begin
           m.s.phase = P_INTRA;
         end
@@ -753,18 +844,14 @@ module syntax_sequencer (
       P_INTRA: begin
         m.s.intra = bin;
         if (bin) begin
-          if (dt_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_width <= 3'd6)
-              & (m.s.node.log2_height >= 3'd4) & (m.s.node.log2_height <= 3'd6)) begin
+          if (dt_allowed(m.s.node)) begin
             m.s.phase = P_DT;
           end else begin
             m.s.phase = P_MPM_FLAG;
             m.s.part = 2'd0;
           end
-        end else if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
-          m.s.phase = P_AFFINE;
-          m.s.merge = 1'b0;
         end else begin
-          m = after_affine(m);
+          m = inter_start(m);
         end
       end
       P_UMVE: begin
@@ -1115,6 +1202,7 @@ module syntax_sequencer (
   assign walk_push = events.push;
   assign walk_push_kind = events.push_kind;
   assign walk_push_vertical = events.push_vertical;
+  assign walk_push_cons = events.push_cons;
   assign walk_leaf = events.leaf;
   assign node_taken = events.take;
 
@@ -1147,7 +1235,7 @@ module syntax_sequencer (
 
   assign larger_side = (state.node.log2_width > state.node.log2_height) ? state.node.log2_width
                                                                         : state.node.log2_height;
-  assign unit_class = larger_side - 3'd3;
+  assign unit_class = (larger_side > 3'd3) ? larger_side - 3'd3 : 3'd0;
   assign unit_class_valid = state.in_unit;
 
   // RETIRE STAGE
@@ -1162,6 +1250,7 @@ module syntax_sequencer (
     logic       component;
     logic       cu_first;
     logic       intra;
+    logic       inter_only;
     logic       cbf_u;
     node_t      node;
   } retire_t;
@@ -1190,8 +1279,8 @@ module syntax_sequencer (
 
   always_ff @(posedge retire_clock) begin
     retire_state <= '{phase: state.phase, count: state.count, part: state.part, list: state.list, point: state.point,
-                      component: state.component, cu_first: state.cu_first, intra: state.intra, cbf_u: state.cbf_u,
-                      node: state.node};
+                      component: state.component, cu_first: state.cu_first, intra: state.intra,
+                      inter_only: state.inter_only, cbf_u: state.cbf_u, node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
     retire_kind <= current_kind;
   end
@@ -1298,8 +1387,14 @@ module syntax_sequencer (
         end
       end
       P_DIRECT: begin
+        // An inter-only CU has no intra_flag, so its direct_flag of 0 makes it inter.
         if (retire_bin) begin
           retire_unit.prediction = PRED_DIRECT;
+        end else if (retire_state.inter_only) begin
+          retire_unit.prediction = PRED_INTER;
+          if (slice_type == 2'd1) begin
+            retire_unit.inter_dir = 2'd1;
+          end
         end
       end
       P_INTRA: begin
@@ -1898,7 +1993,7 @@ module syntax_sequencer (
   logic        gap_running;
   logic [31:0] slice_cycles;
 
-  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_SPLIT_DIR));
+  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS));
 
   // A gap starts in the cycle after a CU's last bin and ends with the next CU's first bin, which counts.
   logic       gap_start;
