@@ -350,7 +350,13 @@ IR budget
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
 farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R3's static drop at the
-workload was 1.67% on VDD and 1.70% on VSS (11.9 mV), at the one bump alignment above.
+workload was 1.67% on VDD and 1.70% on VSS (11.9 mV), at the alignment above.
+
+We also analysed the pattern moved by half its pitch (25 um) in both directions, which puts three rows on the die, and
+an alignment with rows at y = 49 um and 99 um, which leaves the lower line-buffer banks up to 48 um from a row. On R3's
+layout the worst static drop was 1.46% (VDD) and 1.38% (VSS) at the half-pitch alignment and 1.67% and 1.69% at rows
+49 and 99, so the grid holds its 2.5% at each of the three (``runs/ir_alignments.rst``). Other row positions, another
+pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
 be shared out between that level and the block. At R3's figures the block needs 1.7% of it, which leaves 0.8% for the
@@ -620,8 +626,8 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of the bump pattern. The chip's real bump map must be checked against the block's
-  grid.
+- The IR analysis used three alignments of one assumed bump pattern. The chip's real bump map must be checked against
+  the block's grid.
 - The timing models carry the router's margin, which sign-off does not apply, so they read setup 8 to 96 ps worse than
   sign-off. Their clock-to-output arcs need the grade file at the top to carry the derates.
 - With propagated clocks and the chip's OCV on the block's unshared insertion, ``hdr_ready`` reads -11.5 ps at SS. The

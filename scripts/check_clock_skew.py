@@ -9,7 +9,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PORT_WINDOW_PS = 30.0
 SESSION_TIMEOUT_S = 1800
 
 
@@ -18,14 +17,12 @@ def fail(message):
     sys.exit(1)
 
 
-parser = argparse.ArgumentParser(description="Clock skew, insertion delay and port-register arrival on a routed layout.")
+parser = argparse.ArgumentParser(description="Clock skew and insertion delay of each clock on a routed layout.")
 parser.add_argument("layout", help="routed DEF, or the router's own database")
 parser.add_argument("--spef", help="parasitics; without it the routed wires are extracted with --rcx-rules")
 parser.add_argument("--rcx-rules", default=os.path.join(os.environ.get("PLATFORM_DIR") or os.path.join(
     os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"), "rcx_patterns.rules"))
 parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc"])
-parser.add_argument("--skip-ports", default="rst_n scan_mode scan_en",
-                    help="ports whose registers are not held to the window")
 parser.add_argument("--work", default="build/checks/skew")
 args = parser.parse_args()
 
@@ -44,14 +41,13 @@ for path in [args.layout, args.spef or args.rcx_rules] + args.sdc:
 
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-figures = {}
-worst = (0.0, "")
+figures = []
 for corner, libs in corners.items():
     log = work / f"{corner}.log"
     (work / corner).mkdir(exist_ok=True)
     environment = dict(os.environ, GRADE_CORNER=corner, SKEW_LAYOUT=args.layout, SKEW_SPEF=args.spef or "",
                        SKEW_RCX_RULES=args.rcx_rules, SKEW_SDC=" ".join(args.sdc), SKEW_LIBS=libs,
-                       SKEW_SKIP_PORTS=args.skip_ports, SKEW_WORK=str(work / corner))
+                       SKEW_WORK=str(work / corner))
     try:
         with open(log, "w") as output:
             result = subprocess.run(session + [str(ROOT / "scripts/check_clock_skew.tcl")], cwd=ROOT,
@@ -72,39 +68,30 @@ for corner, libs in corners.items():
     clocks = re.findall(r"^SKEW CLOCK (\S+) (\S+)$", text, re.M)
     if not clocks:
         fail(f"{corner}: no clock in {', '.join(args.sdc)}")
-    for clock, _ in clocks:
-        sinks = [(float(arrival) if re.fullmatch(r"-?[\d.]+(e-?\d+)?", arrival) else None, on_port == "1", pin)
-                 for arrival, on_port, pin in re.findall(rf"^SKEW SINK {re.escape(clock)} (\S+) (\d) (\S+)$", text, re.M)]
-        if not sinks:
+    sinks = {clock: [] for clock, _ in clocks}
+    for line in re.findall(r"^SKEW SINK .*$", text, re.M):
+        found = re.fullmatch(r"SKEW SINK (\S+) (-?\d+(?:\.\d*)?(?:e-?\d+)?) (\S+)", line)
+        if not found or found.group(1) not in sinks:
+            fail(f"{corner}: cannot read '{line}' in {log}")
+        sinks[found.group(1)].append((float(found.group(2)), found.group(3)))
+
+    # A clock without a tree arrives at once everywhere, so the routed
+    # layout would not be what the flow built.
+    for clock, arrivals in sinks.items():
+        if not arrivals:
             fail(f"{corner}: clock {clock} reaches no register")
-        unclocked = [pin for arrival, _, pin in sinks if arrival is None]
-        if unclocked:
-            fail(f"{corner}: {len(unclocked)} registers of {clock} have no arrival, such as {unclocked[0]}")
-
-        # A clock without a tree arrives at once everywhere, so the routed
-        # layout would not be what the flow built.
-        arrivals = [arrival for arrival, _, _ in sinks]
-        mean = statistics.fmean(arrivals)
-        if max(arrivals) <= 0.0:
+        arrivals.sort()
+        if arrivals[-1][0] <= 0.0:
             fail(f"{corner}: clock {clock} has no insertion delay, so no tree")
-        figures[(clock, corner)] = (len(sinks), mean, max(arrivals), max(arrivals) - min(arrivals))
+        mean = statistics.fmean(arrival for arrival, _ in arrivals)
+        figures.append((clock, corner, len(arrivals), arrivals[0], mean, arrivals[-1]))
 
-        port_sinks = [(abs(arrival - mean), pin) for arrival, on_port, pin in sinks if on_port]
-        if port_sinks:
-            off, pin = max(port_sinks)
-            if off > worst[0] or not worst[1]:
-                worst = (off, f"{pin}, {clock} {corner}")
-        figures[(clock, corner)] += (len(port_sinks),)
-
-if not worst[1]:
-    fail("no register lies on a port path")
-
-# VERDICT
-# The SDC and the Liberty are in ps.
-verdict = "PASS" if worst[0] <= PORT_WINDOW_PS else "FAIL"
-clock_figures = "; ".join(f"{clock} {corner}: {count} registers, insertion {mean:.0f} ps mean {latest:.0f} max, "
-                          f"skew {skew:.0f} ps, {ports} on ports"
-                          for (clock, corner), (count, mean, latest, skew, ports) in sorted(figures.items()))
-print(f"check-skew {verdict}: port registers up to {worst[0]:.1f} ps from their clock's mean arrival "
-      f"(window {PORT_WINDOW_PS:g} ps; worst {worst[1]}); {clock_figures}")
-sys.exit(0 if verdict == "PASS" else 1)
+# FIGURES
+# The SDC and the Liberty are in ps. Memories are not counted.
+print(f"{'clock':<6} {'corner':<6} {'flops':>6} {'insertion min':>14} {'mean':>6} {'max':>6} {'skew':>6}  latest flop")
+for clock, corner, count, (earliest, _), mean, (latest, latest_pin) in sorted(figures):
+    print(f"{clock:<6} {corner:<6} {count:>6} {earliest:>14.1f} {mean:>6.1f} {latest:>6.1f} "
+          f"{latest - earliest:>6.1f}  {latest_pin}")
+summary = "; ".join(f"{clock} {corner} insertion {mean:.0f} ps mean {latest:.0f} max, skew {latest - earliest:.0f} ps"
+                    for clock, corner, _, (earliest, _), mean, (latest, _) in sorted(figures))
+print(f"check-skew PASS: {len(figures)} clock and corner pairs measured (figures only, no bar); {summary}")

@@ -42,8 +42,7 @@ if {$routed == 0} {
 }
 
 # CONSTRAINTS AND PARASITICS
-# The tree is built: the SDC's port budgets count from the clock arrival,
-# and every clock is propagated whatever the SDC says.
+# The tree is built, so every clock is propagated whatever the SDC says.
 set ::clock_tree_built 1
 foreach sdc [setting SKEW_SDC] {
     read_sdc $sdc
@@ -80,41 +79,10 @@ foreach line [split $annotation "\n"] {
         puts "SKEW UNANNOTATED $pin_name"
     }
 }
-report_worst_slack -max
-
-# PORT REGISTERS
-# Ports under case analysis, and asynchronous ones whose bound ignores clock
-# latency, are left out by name.
-set skipped [expr {[info exists ::env(SKEW_SKIP_PORTS)] ? $::env(SKEW_SKIP_PORTS) : ""}]
-set clock_ports {}
-foreach clock [get_clocks *] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set port_registers {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {[lsearch -exact $skipped $name] >= 0 || [lsearch -exact $clock_ports $name] >= 0} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        set reached [get_fanout -from $port -endpoints_only -flat]
-    } else {
-        set reached [get_fanin -to $port -startpoints_only -flat]
-    }
-    foreach pin $reached {
-        set cell [get_cells -of_objects $pin]
-        foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-            dict set port_registers [get_full_name $clock_pin] 1
-        }
-    }
-}
 
 # ARRIVALS
-# One line a flop's clock pin: clock, late arrival of the rising edge and
-# whether the flop is on a port path. Memories are left out, since the tree
-# joins them apart from the flops.
+# One line a flop's clock pin, with the late arrival of the rising edge.
+# Memories are left out, since the tree joins them apart from the flops.
 foreach clock [get_clocks *] {
     set name [get_full_name $clock]
     puts "SKEW CLOCK $name [get_property $clock period]"
@@ -122,10 +90,7 @@ foreach clock [get_clocks *] {
         if {[get_property [get_cells -of_objects $pin] is_memory]} {
             continue
         }
-        set pin_name [get_full_name $pin]
-        set arrival [get_property $pin arrival_max_rise]
-        set on_port [dict exists $port_registers $pin_name]
-        puts "SKEW SINK $name $arrival $on_port $pin_name"
+        puts "SKEW SINK $name [get_property $pin arrival_max_rise] [get_full_name $pin]"
     }
 }
 puts "SKEW DONE"

@@ -14,9 +14,6 @@ OUTLINE_DEF ?= $(dir $(PLACED_DEF))1_floorplan.def
 SKEW_LAYOUT ?= $(FINAL_DEF)
 SKEW_SPEF ?=
 SKEW_SDC ?= $(FUNC_SDC)
-# rst_n is bounded without clock latency, and the test controls are held by
-# case analysis, so their registers keep no port budget.
-SKEW_SKIP_PORTS ?= rst_n scan_mode scan_en
 
 PROJECT_CHECKS = check-scan check-xreset check-slvt check-outline check-skew
 
@@ -42,10 +39,11 @@ check-slvt:
 check-outline:
 	python3 scripts/check_outline.py $(OUTLINE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# CLOCK SKEW AND PORT REGISTERS
+# CLOCK SKEW AND INSERTION DELAY
+# Figures only: sign-off judges the port registers against their window.
 check-skew:
 	TIMING_RUN='$(TIMING_RUN)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 		TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 		SKEW_SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' SKEW_FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
 		python3 scripts/check_clock_skew.py $(SKEW_LAYOUT) $(if $(SKEW_SPEF),--spef $(SKEW_SPEF)) \
-		--sdc $(SKEW_SDC) --skip-ports '$(SKEW_SKIP_PORTS)' --work $(CHECKS_DIR)/skew
+		--sdc $(SKEW_SDC) --work $(CHECKS_DIR)/skew
