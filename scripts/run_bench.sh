@@ -8,7 +8,7 @@ CU_GAP_LIMIT=3
 BUILD=${BENCH_BUILD:-build/tb}
 TOP=avs3_syntax_decoder_tb
 
-RUNS=(workload flags repeat edge errors coef_stall registers core_reset ahb_reset crossing)
+RUNS=(workload flags repeat edge errors small coef_stall registers core_reset ahb_reset crossing)
 
 BENCH_FILES=(
   tb/avs3_tb_pkg.sv
@@ -136,4 +136,15 @@ for test in "${RUNS[@]}"; do
   run_one "$BUILD/default/obj/sim" "$BUILD/default/logs/$test.log" "+test=$test" || failed=1
 done
 echo "all runs: $((SECONDS - start)) s, logs in $BUILD/default/logs"
+
+# Line-buffer reads per bank, summed over the runs made
+for bank in 0 1 2 3 4 5 6 7; do
+  total=0
+  for test in "${RUNS[@]}"; do
+    count=$(awk -v name="above_line_reads_bank$bank" '$1 == "FIGURE" && $2 == name {print $3}' \
+      "$BUILD/default/logs/$test.log")
+    total=$((total + ${count:-0}))
+  done
+  echo "FIGURE above_line_reads_bank${bank}_all_runs $total"
+done
 exit $failed

@@ -26,6 +26,8 @@ module avs3_core_checks (
   // working set and context banks
   input logic        unit_class_valid,
   input logic [2:0]  unit_class,
+  input logic [2:0]  unit_log2_width,        // node in decode
+  input logic [2:0]  unit_log2_height,
   input logic [14:0] working_valid,
   input logic        working_loaded,
   input logic [3:0]  bank_read_enable,
@@ -38,13 +40,16 @@ module avs3_core_checks (
   // neighbor unit
   input logic        node_taken,
   input logic [10:0] next_column,
+  input logic [4:0]  next_row,
   input logic        above_pending,          // neighbor_above takes the read of the last cycle
   input logic        unit_pending,           // unit_read_entry takes the read of the last cycle
+  input logic [20:0] neighbor_left,
   input logic [20:0] neighbor_above,
   input logic [20:0] unit_read_entry,
   input logic        unit_write_valid,
   input logic        unit_write_ready,
   input logic [10:0] unit_write_column,
+  input logic [4:0]  unit_write_row,
   input logic [2:0]  unit_write_log2_width,
   input logic [2:0]  unit_write_log2_height,
   input logic [8:0]  unit_write_flags,
@@ -63,10 +68,13 @@ module avs3_core_checks (
   localparam int RELOAD_CYCLES = 8;          // seven words of bank 3, each usable two cycles after its read
   localparam int B1_PER_CU = 2;
   localparam int FAIL_PRINTS = 3;            // per check
+  localparam int RESIDENT_COUNT = 43;
 
-  typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CHECK_COUNT} check_t;
+  typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CLASS, LEFT, ORDER, DRAIN, BANKS,
+                    DIRECTED, CHECK_COUNT} check_t;
 
-  string check_names [CHECK_COUNT] = '{"above", "line", "node", "writeback", "init", "first_bin", "context", "b1"};
+  string check_names [CHECK_COUNT] = '{"above", "line", "node", "writeback", "init", "first_bin", "context", "b1",
+                                       "class", "left", "order", "drain", "banks", "directed"};
   int    fails;
   int    check_fails [CHECK_COUNT];
 
@@ -84,23 +92,24 @@ module avs3_core_checks (
   endfunction
 
   function automatic logic [31:0] resident_start(input int index);
-    int values [42] = '{16384, 16384, 16384, 16384, 16384, 16384,
-                        8192, 16384, 24576,
-                        6144, 12288, 20480, 8192, 16384, 24576,
-                        12288, 12288,
-                        16384, 8192, 24576,
-                        10240, 16384, 22528,
-                        12288, 8192,
-                        6144, 12288, 18432,
-                        8192, 8192, 8192, 8192, 8192,
-                        20480, 12288,
-                        10240, 16384,
-                        16384,
-                        10240, 10240,
-                        22528, 14336};
-    int rates [42] = '{1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1, 1,
-                       2, 2, 2, 2, 2, 0, 1, 1, 1, 0, 1, 1, 1, 1};
-    if (index >= 42)
+    int values [RESIDENT_COUNT] = '{16384, 16384, 16384, 16384, 16384, 16384,
+                                   8192, 16384, 24576,
+                                   6144, 12288, 20480, 8192, 16384, 24576,
+                                   12288, 12288,
+                                   16384, 8192, 24576,
+                                   10240, 16384, 22528,
+                                   12288, 8192,
+                                   6144, 12288, 18432,
+                                   8192, 8192, 8192, 8192, 8192,
+                                   20480, 12288,
+                                   10240, 16384,
+                                   16384,
+                                   10240, 10240,
+                                   22528, 14336,
+                                   16384};
+    int rates [RESIDENT_COUNT] = '{1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1, 1,
+                                   2, 2, 2, 2, 2, 0, 1, 1, 1, 0, 1, 1, 1, 1, 1};
+    if (index >= RESIDENT_COUNT)
       return 32'd0;
     return context_value(values[index], rates[index]);
   endfunction
@@ -174,6 +183,13 @@ module avs3_core_checks (
   int          bin_class;
   int          values_checked;
 
+  // Size class of a CU. Sides of 4 share class 0 with 8x8.
+  function automatic int size_class(input logic [2:0] log2_width, input logic [2:0] log2_height);
+    int larger;
+    larger = int'(log2_width > log2_height ? log2_width : log2_height);
+    return larger > 3 ? larger - 3 : 0;
+  endfunction
+
   function automatic int bank_slot(input int size_class, input logic [6:0] index);
     return size_class * 64 + int'(index[5:4]) * 16 + int'(index[3:1]) * 2 + int'(index[0]);
   endfunction
@@ -181,6 +197,8 @@ module avs3_core_checks (
   // WORKING-SET RELOADS AND B1
   bit     tag_valid;
   int     tag;
+  int     unit_size_class;
+  int     class_checked;
   longint reload_start;
   int     class_changes;
   longint b1_cycles;
@@ -274,6 +292,25 @@ module avs3_core_checks (
   bit          read_last_queued_full;
   bit          read_last_queued_overlap;
 
+  // Edges that hold the entry of the read, oldest first: those queued at the read, then one handed in the cycle
+  // after it. The result must be the newest one's entry, also where the line buffer holds an older one.
+  logic [20:0] read_sources [$];
+  logic [20:0] read_last_sources [$];
+  int          read_last_queued_count;
+  bit          read_stored_known;
+  logic [20:0] read_stored;
+  bit          read_last_stored_known;
+  logic [20:0] read_last_stored;
+  bit          order_due;
+  logic [20:0] order_entry;
+  logic [20:0] order_older [$];
+  bit          order_line_known;
+  logic [20:0] order_line;
+
+  // Entries as written to the line buffer, which keeps them through a core reset
+  logic [20:0] line_stored [LINE_ENTRIES];
+  bit          line_stored_known [LINE_ENTRIES];
+
   // Result due in the next cycle
   bit          above_due;
   bit          unit_due;
@@ -291,6 +328,29 @@ module avs3_core_checks (
   int from_queue_overlap;
   int from_incoming;
   int edges_full;
+  int forwarded;
+  int two_sources;
+  int incoming_over_queued;
+  int order_observed;
+  int edge_over_line;
+  int drain_holds;
+  int bank_reads [8];
+
+  // LEFT COLUMN COPY
+  // Rows of the current LCU row, written with each CU's right edge. The snapshot is what the last neighbor read
+  // registered, taken before the writes of its cycle.
+  logic [20:0] left_copy [32];
+  bit          left_known [32];
+  logic [20:0] left_snapshot [32];
+  bit          left_snapshot_known [32];
+  int          left_checked;
+
+  // CU SHAPES
+  int units_total;
+  int units_side4;
+  int units_4x4;
+
+  string test_name;
 
   initial begin
     fails = 0;
@@ -307,6 +367,7 @@ module avs3_core_checks (
     values_checked = 0;
     tag_valid = 0;
     class_changes = 0;
+    class_checked = 0;
     b1_cycles = 0;
     b1_unit = 0;
     b1_unit_max = 0;
@@ -337,8 +398,29 @@ module avs3_core_checks (
     from_queue_overlap = 0;
     from_incoming = 0;
     edges_full = 0;
-    for (int i = 0; i < LINE_ENTRIES; i++)
+    forwarded = 0;
+    two_sources = 0;
+    incoming_over_queued = 0;
+    order_observed = 0;
+    edge_over_line = 0;
+    drain_holds = 0;
+    order_due = 0;
+    foreach (bank_reads[i])
+      bank_reads[i] = 0;
+    for (int row = 0; row < 32; row++) begin
+      left_known[row] = 0;
+      left_snapshot_known[row] = 0;
+    end
+    left_checked = 0;
+    units_total = 0;
+    units_side4 = 0;
+    units_4x4 = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    for (int i = 0; i < LINE_ENTRIES; i++) begin
       line_known[i] = 0;
+      line_stored_known[i] = 0;
+    end
   end
 
   always @(posedge clk) begin
@@ -356,6 +438,11 @@ module avs3_core_checks (
       read_last_valid = 0;
       above_due = 0;
       unit_due = 0;
+      order_due = 0;
+      for (int row = 0; row < 32; row++) begin
+        left_known[row] = 0;
+        left_snapshot_known[row] = 0;
+      end
       above_result_valid = 0;
       slice_known = 0;
       init_busy = 0;
@@ -383,8 +470,38 @@ module avs3_core_checks (
           fail(ABOVE, $sformatf("above entry %0d of the second PU returned as %06h, expected %06h", expected_column,
                                 unit_read_entry, expected_entry));
       end
+      if (order_due && (above_due || unit_due)) begin
+        logic [20:0] actual;
+        actual = above_due ? neighbor_above : unit_read_entry;
+        if (actual !== order_entry) begin
+          string older;
+          older = "";
+          if (order_line_known && actual === order_line)
+            older = ", the line buffer's older entry";
+          foreach (order_older[i])
+            if (actual === order_older[i])
+              older = $sformatf(", the entry of the edge handed %0d before it", order_older.size() - i);
+          fail(ORDER, $sformatf("entry %0d returned as %06h, the newest of %0d waiting edges holds %06h%s",
+                                expected_column, actual, order_older.size() + 1, order_entry, older));
+        end
+      end
       above_due = 0;
       unit_due = 0;
+      order_due = 0;
+
+      // LEFT ENTRY OF A TAKEN NODE
+      // The sequencer takes neighbor_left with the node. It was registered from the left column as it stood before
+      // the writes of the read's cycle.
+      if (node_taken && left_snapshot_known[next_row]) begin
+        left_checked++;
+        if (neighbor_left !== left_snapshot[next_row])
+          fail(LEFT, $sformatf("node at column %0d row %0d taken with left entry %06h, the left column held %06h",
+                               next_column, next_row, neighbor_left, left_snapshot[next_row]));
+      end
+      if (above_pending) begin
+        left_snapshot = left_copy;
+        left_snapshot_known = left_known;
+      end
 
       // CU BOTTOM EDGE HANDED OVER
       if (unit_write_valid) begin
@@ -403,11 +520,69 @@ module avs3_core_checks (
           line_copy[record.column + k] = edge_entry(record, record.column + k);
           line_known[record.column + k] = 1;
         end
-        if (read_last_valid && read_last_column >= record.column && read_last_column < record.column + record.units)
+        if (read_last_valid && edge_covers(record, read_last_column)) begin
           from_incoming++;
+          read_last_sources.push_back(edge_entry(record, read_last_column));
+        end
         edges.push_back(record);
         if (edges.size() > EDGE_MAX)
           fail(LINE, "more than eight CU edges wait for the line buffer");
+
+        // right edge into the left column, PU 1 above PU 3 in a DT CU
+        for (int k = 0; k < 1 << (int'(unit_write_log2_height) - 2); k++) begin
+          int row;
+          bit lower;
+          row = (int'(unit_write_row) + k) % 32;
+          lower = k >= (1 << (int'(unit_write_log2_height) - 2)) / 2;
+          left_copy[row] = {unit_write_flags[8:3],
+                            unit_write_dt ? (lower ? unit_write_modes[23:18] : unit_write_modes[11:6])
+                                          : unit_write_modes[5:0],
+                            unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
+          left_known[row] = 1;
+        end
+
+        units_total++;
+        if (unit_write_log2_width == 3'd2 || unit_write_log2_height == 3'd2)
+          units_side4++;
+        if (unit_write_log2_width == 3'd2 && unit_write_log2_height == 3'd2)
+          units_4x4++;
+      end
+
+      // QUEUE DRAIN
+      // The oldest waiting edge writes its next eight entries in every cycle in which no read takes one of their
+      // banks.
+      begin
+        int       head;
+        int       taken;
+        bit [7:0] head_banks;
+        bit       head_written;
+        bit       read_conflict;
+        head = -1;
+        foreach (edges[i])
+          if (head < 0 && edges[i].unwritten != '0)
+            head = i;
+        if (head >= 0) begin
+          head_banks = '0;
+          taken = 0;
+          for (int k = 0; k < edges[head].units && taken < 8; k++)
+            if (edges[head].unwritten[k]) begin
+              head_banks[(edges[head].column + k) % 8] = 1'b1;
+              taken++;
+            end
+          head_written = 0;
+          read_conflict = 0;
+          for (int bank = 0; bank < 8; bank++) begin
+            if (line_enable[bank] && line_write_enable[bank] && head_banks[bank])
+              head_written = 1;
+            if (line_enable[bank] && !line_write_enable[bank] && head_banks[bank])
+              read_conflict = 1;
+          end
+          if (!head_written && !read_conflict)
+            fail(DRAIN, $sformatf("the edge at column %0d waits with no read in its banks %08b", edges[head].column,
+                                  head_banks));
+          if (!head_written)
+            drain_holds++;
+        end
       end
 
       // LINE-BUFFER WRITES
@@ -430,6 +605,8 @@ module avs3_core_checks (
               fail(LINE, $sformatf("line-buffer entry %0d written as %08h, expected %06h", column, data,
                                    edge_entry(edges[owner], column)));
             edges[owner].unwritten[column - edges[owner].column] = 1'b0;
+            line_stored[column] = data[20:0];
+            line_stored_known[column] = 1;
           end
         end
       end
@@ -460,6 +637,28 @@ module avs3_core_checks (
               if (read_last_queued_overlap)
                 from_queue_overlap++;
             end
+            if (read_last_sources.size() > 0) begin
+              forwarded++;
+              order_due = 1;
+              order_entry = read_last_sources[$];
+              order_older.delete();
+              for (int i = 0; i < read_last_sources.size() - 1; i++)
+                order_older.push_back(read_last_sources[i]);
+              order_line_known = read_last_stored_known;
+              order_line = read_last_stored;
+              if (read_last_stored_known && read_last_stored !== order_entry)
+                edge_over_line++;
+            end
+            if (read_last_sources.size() >= 2) begin
+              two_sources++;
+              if (read_last_queued_count < 2)
+                incoming_over_queued++;
+              foreach (order_older[i])
+                if (order_older[i] !== order_entry) begin
+                  order_observed++;
+                  break;
+                end
+            end
           end
           if (above_pending) begin
             above_result_valid = 1;
@@ -476,16 +675,21 @@ module avs3_core_checks (
             fail(LINE, "two line-buffer reads in one cycle");
           read_valid = 1;
           read_column = int'(line_address[bank*8 +: 8]) * 8 + bank;
+          bank_reads[bank]++;
         end
       end
       read_queued = 0;
       read_queued_overlap = 0;
+      read_sources.delete();
+      read_stored_known = read_valid && line_stored_known[read_column];
+      read_stored = read_valid ? line_stored[read_column] : '0;
       if (read_valid) begin
         int covering;
         covering = 0;
         foreach (edges[i]) begin
           if (edge_covers(edges[i], read_column)) begin
             covering++;
+            read_sources.push_back(edge_entry(edges[i], read_column));
             read_queued = 1;
             read_queued_units = edges[i].units;
             read_queued_dt = edges[i].dt && edges[i].left_entry != edges[i].right_entry;
@@ -501,6 +705,10 @@ module avs3_core_checks (
       read_last_queued_dt = read_queued_dt;
       read_last_queued_full = read_queued_full;
       read_last_queued_overlap = read_queued_overlap;
+      read_last_sources = read_sources;
+      read_last_queued_count = read_sources.size();
+      read_last_stored_known = read_stored_known;
+      read_last_stored = read_stored;
 
       // NODE TAKEN
       // The sequencer takes neighbor_above with the node, so it must be the read of the node's own column.
@@ -615,10 +823,17 @@ module avs3_core_checks (
         end
 
       // WORKING-SET CLASS, AS THE CONTEXT STORAGE CHAPTER DEFINES IT
+      unit_size_class = size_class(unit_log2_width, unit_log2_height);
+      if (unit_class_valid) begin
+        class_checked++;
+        if (int'(unit_class) != unit_size_class)
+          fail(CLASS, $sformatf("CU of %0dx%0d in class %0d, expected %0d", 1 << unit_log2_width,
+                                1 << unit_log2_height, unit_class, unit_size_class));
+      end
       if (unit_class_valid && !init_busy && !context_init && slice_known
-          && (!tag_valid || int'(unit_class) != tag)) begin
+          && (!tag_valid || unit_size_class != tag)) begin
         tag_valid = 1;
-        tag = int'(unit_class);
+        tag = unit_size_class;
         reload_start = cycle;
         class_changes++;
         adapted = '0;
@@ -658,7 +873,7 @@ module avs3_core_checks (
         if (current_index[6]) begin
           if (!unit_class_valid)
             fail(CONTEXT, $sformatf("bank context %0d decoded with no CU open", current_index));
-          bin_class = int'(unit_class);
+          bin_class = unit_size_class;
           if (first_unit_open && bin_class == first_unit_class)
             first_unit_words[working_bit(int'(current_index[5:4]), int'(current_index[3:1]))] = 1'b1;
         end
@@ -675,7 +890,7 @@ module avs3_core_checks (
 
       // SLICE END AND THE FIRST CU OF THE NEXT SLICE
       if (unit_class_valid && first_unit_class < 0 && !init_busy && slice_known) begin
-        first_unit_class = int'(unit_class);
+        first_unit_class = unit_size_class;
         first_unit_open = 1;
       end
       if (unit_write_valid && first_unit_open)
@@ -746,6 +961,17 @@ module avs3_core_checks (
   end
 
   final begin
+    // RUN-LEVEL CHECKS
+    // The workload must spread its neighbor reads over every line-buffer bank, and the directed small case must
+    // make a read choose the newest of two different entries that waiting edges or the line buffer hold for it.
+    if (test_name == "workload")
+      for (int bank = 0; bank < 8; bank++)
+        if (bank_reads[bank] == 0)
+          fail(BANKS, $sformatf("the workload read no entry from line-buffer bank %0d", bank));
+    if (test_name == "small" && order_observed + edge_over_line == 0)
+      fail(DIRECTED, $sformatf("no read took the newest of two different entries (%0d met two waiting edges)",
+                               two_sources));
+
     $display("FIGURE core_check_fails %0d", fails);
     for (int check = 0; check < CHECK_COUNT; check++)
       if (check_fails[check] > 0)
@@ -753,13 +979,26 @@ module avs3_core_checks (
     $display("FIGURE above_reads_checked %0d", above_checked);
     $display("FIGURE unit_reads_checked %0d", unit_checked);
     $display("FIGURE above_reads_from_queue %0d", from_queue);
-    for (int width = 3; width <= 7; width++)
+    for (int width = 2; width <= 7; width++)
       $display("FIGURE above_reads_from_queue_width%0d %0d", 1 << width, from_queue_width[width]);
     $display("FIGURE above_reads_from_queue_dt_two_modes %0d", from_queue_dt);
     $display("FIGURE above_reads_from_queue_both_places %0d", from_queue_full);
     $display("FIGURE above_reads_from_queue_two_edges %0d", from_queue_overlap);
     $display("FIGURE above_reads_from_incoming %0d", from_incoming);
+    $display("FIGURE above_reads_forwarded %0d", forwarded);
+    $display("FIGURE above_reads_two_edges %0d", two_sources);
+    $display("FIGURE above_reads_incoming_over_queued %0d", incoming_over_queued);
+    $display("FIGURE above_reads_two_edges_different %0d", order_observed);
+    $display("FIGURE above_reads_edge_over_line_different %0d", edge_over_line);
+    for (int bank = 0; bank < 8; bank++)
+      $display("FIGURE above_line_reads_bank%0d %0d", bank, bank_reads[bank]);
+    $display("FIGURE left_entries_checked %0d", left_checked);
+    $display("FIGURE units %0d", units_total);
+    $display("FIGURE units_with_side4 %0d", units_side4);
+    $display("FIGURE units_4x4 %0d", units_4x4);
+    $display("FIGURE class_checked_cycles %0d", class_checked);
     $display("FIGURE edge_queue_two_cycles %0d", edges_full);
+    $display("FIGURE edge_writes_held_by_reads %0d", drain_holds);
     $display("FIGURE context_values_checked %0d", values_checked);
     $display("FIGURE init_after_error_reuse %0d", reuse_after_error);
     $display("FIGURE init_after_normal_reuse %0d", reuse_after_normal);
@@ -794,6 +1033,8 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
   .writeback_value        (writeback_value),
   .unit_class_valid       (unit_class_valid),
   .unit_class             (unit_class),
+  .unit_log2_width        (u_syntax_sequencer.state.node.log2_width),
+  .unit_log2_height       (u_syntax_sequencer.state.node.log2_height),
   .working_valid          (u_context_modeler.working_valid),
   .working_loaded         (u_context_modeler.working_loaded),
   .bank_read_enable       ({u_context_modeler.g_bank[3].u_bank.read_enable,
@@ -822,13 +1063,16 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
                             u_context_modeler.g_bank[0].u_bank.write_data}),
   .node_taken             (node_taken),
   .next_column            (next_column),
+  .next_row               (next_y),
   .above_pending          (u_context_modeler.prefetch_pending),
   .unit_pending           (u_context_modeler.unit_read_pending),
+  .neighbor_left          (neighbor_left),
   .neighbor_above         (neighbor_above),
   .unit_read_entry        (unit_read_entry),
   .unit_write_valid       (unit_write_valid),
   .unit_write_ready       (unit_write_ready),
   .unit_write_column      (unit_write_column),
+  .unit_write_row         (unit_write_row),
   .unit_write_log2_width  (unit_write_log2_width),
   .unit_write_log2_height (unit_write_log2_height),
   .unit_write_flags       (unit_write_flags),

@@ -384,6 +384,11 @@ module avs3_syntax_decoder_tb;
     traffic_expected = 0;
   endtask
 
+  // Error code of a slice as run: the case's, or trailing data where the bench sends extra words
+  function automatic int expected_code(input int index);
+    return u_consumer.forced_error != 0 ? u_consumer.forced_error : slice_error[index];
+  endfunction
+
   // Waits for STATUS to count the slice, checks status, interrupt and counters.
   // command_irq is the expected IRQ_STATUS bit 2, or -1 where either is allowed.
   task automatic collect_status(input int index, input int command_irq);
@@ -411,22 +416,22 @@ module avs3_syntax_decoder_tb;
     ahb_slices = expected_count;
     if (!status[1])
       bench_fail($sformatf("done clear after slice %0d: %s", index, status_text(status)));
-    if (int'(status[11:8]) != slice_error[index])
+    if (int'(status[11:8]) != expected_code(index))
       bench_fail($sformatf("STATUS error code %0d after slice %0d, expected %0d", status[11:8], index,
-                           slice_error[index]));
-    if (slice_error[index] != 0 && !status[2])
+                           expected_code(index)));
+    if (expected_code(index) != 0 && !status[2])
       bench_fail($sformatf("error bit clear after error slice %0d: %s", index, status_text(status)));
 
     polls = 0;
     forever begin
       reg_read(REG_IRQ_STATUS, pending);
-      if (slice_error[index] != 0 ? pending[1] : pending[0])
+      if (expected_code(index) != 0 ? pending[1] : pending[0])
         break;
       polls++;
       if (polls > 8)
         bench_fail($sformatf("IRQ_STATUS 0x%0h after slice %0d", pending[2:0], index));
     end
-    if (slice_error[index] == 0 && pending[1])
+    if (expected_code(index) == 0 && pending[1])
       bench_fail($sformatf("slice error interrupt after good slice %0d", index));
     if (command_irq >= 0 && pending[2] != command_irq[0])
       bench_fail($sformatf("command interrupt is %b after slice %0d, expected %0d", pending[2], index, command_irq));
@@ -438,7 +443,7 @@ module avs3_syntax_decoder_tb;
 
     reg_read(REG_PERF0, last_perf0);
     reg_read(REG_PERF1, last_perf1);
-    if (slice_error[index] == 0) begin
+    if (expected_code(index) == 0) begin
       if (last_perf0[15:0] == 0)
         bench_fail($sformatf("PERF0 lcu_cycles_max is 0 after slice %0d", index));
       if (last_perf0[31:24] < last_perf0[23:16])
@@ -614,6 +619,71 @@ module avs3_syntax_decoder_tb;
       end
     end
     all_handoffs_made();
+  endtask
+
+  // SOURCE HOLD AFTER AN ERROR SLICE
+  // Once the armed slice's end record is taken, the source offers no word for 400 cycles.
+  bit hold_armed;
+  bit hold_running;
+  int hold_ends;
+  int hold_last_word;
+  int drops_open;                 // holds that began before the slice's bs_last word was sent
+
+  initial begin
+    hold_armed = 0;
+    hold_running = 0;
+    drops_open = 0;
+    forever begin
+      @(posedge clk);
+      if (hold_armed && u_consumer.ends_seen != hold_ends) begin
+        int valid_percent;
+        hold_armed = 0;
+        hold_running = 1;
+        valid_percent = u_source.valid_percent;
+        u_source.valid_percent = 0;
+        if (u_source.next_word <= hold_last_word)
+          drops_open++;
+        repeat (400) @(posedge clk);
+        u_source.valid_percent = valid_percent;
+        hold_running = 0;
+      end
+    end
+  end
+
+  // A second pass over the case. Each good slice is sent with 1 to 4 extra words after its last word, which then
+  // loses bs_last, so it ends with trailing data and the block drops words through the new bs_last word. After each
+  // other error slice the source stops for a while, so that the next START can meet a drop that is not done.
+  task automatic test_error_recovery();
+    int padding;
+    int padded;
+    padding = 0;
+    padded = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      int last_word;
+      last_word = (s + 1 < slice_total ? slice_stream_base[s + 1] : stream_total) - 1;
+      if (slice_error[s] == 0 && u_source.next_word < last_word) begin
+        padding = padding % 4 + 1;
+        u_source.pad_after = last_word;
+        u_source.pad_words = padding;
+        u_consumer.forced_error = 4;
+        run_slice(s);
+        u_consumer.forced_error = 0;
+        padded++;
+      end else if (slice_error[s] != 0 && slice_error[s] != 1) begin
+        hold_ends = u_consumer.ends_seen;
+        hold_last_word = last_word;
+        hold_armed = 1;
+        run_slice(s);
+      end else begin
+        run_slice(s);
+      end
+    end
+    while (hold_armed || hold_running)
+      @(posedge clk);
+    $display("error recovery: %0d slices with trailing words, %0d error slices left with words to drop", padded,
+             drops_open);
+    if (padded < 4 || drops_open == 0)
+      bench_fail("the second pass over the error case sent too few padded slices or open drops");
   endtask
 
   task automatic test_coef_stall();
@@ -1390,7 +1460,7 @@ module avs3_syntax_decoder_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     case (test_name)
-      "workload", "flags", "repeat", "edge", "errors": case_name = test_name;
+      "workload", "flags", "repeat", "edge", "errors", "small": case_name = test_name;
       "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
       default: bench_fail({"unknown test ", test_name});
     endcase
@@ -1421,7 +1491,9 @@ module avs3_syntax_decoder_tb;
         u_consumer.ready_one_in = 2;
         u_coef.latency_max = 12;
         test_sequence(1'b0);
+        test_error_recovery();
       end
+      "small": test_sequence(1'b0);
       "coef_stall": test_coef_stall();
       "registers": test_registers();
       "core_reset": begin

@@ -19,12 +19,20 @@ module bitstream_source
   longint      words_sent;
   int unsigned random_state;
 
+  // Extra words after one stream word, which then loses its bs_last. Taken once.
+  int          pad_after;         // -1 for none
+  int          pad_words;
+  int          pad_next;          // extra word due next, 0 for a stream word
+
   initial begin
     valid_percent = 100;
     restart_word = 0;
     next_word = 0;
     words_sent = 0;
     random_state = 32'h0b5e_0001;
+    pad_after = -1;
+    pad_words = 0;
+    pad_next = 0;
   end
 
   task automatic seed(input int unsigned value);
@@ -43,18 +51,34 @@ module bitstream_source
       bs_data <= '0;
       bs_last <= 1'b0;
       next_word <= restart_word;
+      pad_next = 0;
     end else if (armed) begin
       int word;
       word = next_word;
       if (bs_valid && bs_ready) begin
-        word = following(word);
-        next_word <= word;
         words_sent <= words_sent + 1;
+        if (pad_next == 0 && word == pad_after && pad_words > 0) begin
+          pad_next = 1;
+        end else if (pad_next > 0 && pad_next < pad_words) begin
+          pad_next++;
+        end else begin
+          if (pad_next > 0) begin
+            pad_next = 0;
+            pad_after = -1;
+          end
+          word = following(word);
+          next_word <= word;
+        end
       end
       if ((bs_valid && !bs_ready) || random_percent(random_state, valid_percent)) begin
         bs_valid <= 1'b1;
-        bs_data <= stream_file[word][63:0];
-        bs_last <= stream_file[word][64];
+        if (pad_next > 0) begin
+          bs_data <= {32'h5A5A_0000 + 32'(pad_next), 32'hA5A5_A5A5};
+          bs_last <= pad_next == pad_words;
+        end else begin
+          bs_data <= stream_file[word][63:0];
+          bs_last <= stream_file[word][64] && word != pad_after;
+        end
       end else begin
         bs_valid <= 1'b0;
       end

@@ -19,6 +19,7 @@ module header_consumer
   bit           slice_open;
   int           slice_index;
   bit           error_slice;
+  int           forced_error;     // slice end code in place of the case's, 0 for none
   int           record_next;
   int           record_end;
   logic [7:0]   slice_count;      // expected count in the slice end record
@@ -37,6 +38,7 @@ module header_consumer
     slice_open = 0;
     slice_index = 0;
     error_slice = 0;
+    forced_error = 0;
     record_next = 0;
     record_end = 0;
     slice_count = '0;
@@ -56,7 +58,7 @@ module header_consumer
   task automatic begin_slice(input int index);
     slice_open = 1;
     slice_index = index;
-    error_slice = slice_error[index] != 0;
+    error_slice = slice_error[index] != 0 || forced_error != 0;
     record_next = slice_record_base[index];
     record_end = slice_record_base[index] + slice_record_count[index];
     slice_count = 8'(slices_since_reset);
@@ -85,7 +87,7 @@ module header_consumer
     records_taken++;
     if (error_slice && actual[127:124] != 4'd4)
       return;
-    expected = expected_record(record_next);
+    expected = forced_error != 0 ? {4'd4, 4'(forced_error), slice_count, 112'd0} : expected_record(record_next);
     if (actual !== expected) begin
       $display("record %0d of slice %0d differs:", records_taken - 1, slice_index);
       show_record_mismatch(expected, actual);
@@ -93,7 +95,7 @@ module header_consumer
     end
     record_next++;
     if (actual[127:124] == 4'd4) begin
-      if (record_next != record_end)
+      if (forced_error == 0 && record_next != record_end)
         bench_fail($sformatf("slice %0d ended after %0d of its %0d records", slice_index,
                              record_next - slice_record_base[slice_index], slice_record_count[slice_index]));
       slice_open = 0;
