@@ -71,10 +71,10 @@ module avs3_core_checks (
   localparam int RESIDENT_COUNT = 43;
 
   typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CLASS, LEFT, ORDER, DRAIN, BANKS,
-                    DIRECTED, CHECK_COUNT} check_t;
+                    DIRECTED, B4, QUEUE_ORDER, CHECK_COUNT} check_t;
 
   string check_names [CHECK_COUNT] = '{"above", "line", "node", "writeback", "init", "first_bin", "context", "b1",
-                                       "class", "left", "order", "drain", "banks", "directed"};
+                                       "class", "left", "order", "drain", "banks", "directed", "b4", "queue_order"};
   int    fails;
   int    check_fails [CHECK_COUNT];
 
@@ -336,6 +336,25 @@ module avs3_core_checks (
   int drain_holds;
   int bank_reads [8];
 
+  // Reads that met both queue places holding their entry
+  int          queued_pairs;
+  int          queued_pairs_different;
+  int          queued_pairs_newest;
+  bit          pair_due;
+
+  // B4: two edges wait
+  bit          queue_full;
+  int          queue_full_run;
+  int          queue_full_run_max;
+
+  // FORCED WRITE HOLDS
+  // With +write_hold=N the write of the queue head is held in N cycles of every 16, so that edges pile up in both
+  // queue places. test=queue_order takes 9. The holds add B4 cycles, so no throughput limit applies to such a run.
+  int          write_hold;
+  int          hold_phase;
+  bit          hold_forced;
+  int          hold_cycles;
+
   // LEFT COLUMN COPY
   // Rows of the current LCU row, written with each CU's right edge. The snapshot is what the last neighbor read
   // registered, taken before the writes of its cycle.
@@ -405,6 +424,15 @@ module avs3_core_checks (
     edge_over_line = 0;
     drain_holds = 0;
     order_due = 0;
+    queued_pairs = 0;
+    queued_pairs_different = 0;
+    queued_pairs_newest = 0;
+    pair_due = 0;
+    queue_full_run = 0;
+    queue_full_run_max = 0;
+    hold_phase = 0;
+    hold_forced = 0;
+    hold_cycles = 0;
     foreach (bank_reads[i])
       bank_reads[i] = 0;
     for (int row = 0; row < 32; row++) begin
@@ -417,9 +445,23 @@ module avs3_core_checks (
     units_4x4 = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("write_hold=%d", write_hold))
+      write_hold = test_name == "queue_order" ? 9 : 0;
     for (int i = 0; i < LINE_ENTRIES; i++) begin
       line_known[i] = 0;
       line_stored_known[i] = 0;
+    end
+  end
+
+  // The hold is set in the low clock phase, so that the queue and the clock gates see it before the next edge.
+  always @(negedge clk) begin
+    if (write_hold > 0) begin
+      hold_forced = hold_phase < write_hold;
+      if (hold_forced)
+        force u_context_modeler.write_held = 1'b1;
+      else
+        release u_context_modeler.write_held;
+      hold_phase = (hold_phase + 1) % 16;
     end
   end
 
@@ -439,6 +481,8 @@ module avs3_core_checks (
       above_due = 0;
       unit_due = 0;
       order_due = 0;
+      pair_due = 0;
+      queue_full_run = 0;
       for (int row = 0; row < 32; row++) begin
         left_known[row] = 0;
         left_snapshot_known[row] = 0;
@@ -483,11 +527,26 @@ module avs3_core_checks (
               older = $sformatf(", the entry of the edge handed %0d before it", order_older.size() - i);
           fail(ORDER, $sformatf("entry %0d returned as %06h, the newest of %0d waiting edges holds %06h%s",
                                 expected_column, actual, order_older.size() + 1, order_entry, older));
+        end else if (pair_due) begin
+          queued_pairs_newest++;
         end
       end
       above_due = 0;
       unit_due = 0;
       order_due = 0;
+      pair_due = 0;
+
+      // B4
+      // While both queue places hold an edge, no bin decodes and the queue takes no edge.
+      queue_full = edges.size() >= 2;
+      if (unit_write_ready === queue_full)
+        fail(B4, $sformatf("write queue %s with %0d edges waiting",
+                           unit_write_ready ? string'("ready") : string'("full"), edges.size()));
+      if (queue_full && bin_go)
+        fail(B4, "a bin decodes while two edges wait for the line buffer");
+      queue_full_run = queue_full ? queue_full_run + 1 : 0;
+      if (queue_full_run > queue_full_run_max)
+        queue_full_run_max = queue_full_run;
 
       // LEFT ENTRY OF A TAKEN NODE
       // The sequencer takes neighbor_left with the node. It was registered from the left column as it stood before
@@ -577,11 +636,17 @@ module avs3_core_checks (
             if (line_enable[bank] && !line_write_enable[bank] && head_banks[bank])
               read_conflict = 1;
           end
-          if (!head_written && !read_conflict)
-            fail(DRAIN, $sformatf("the edge at column %0d waits with no read in its banks %08b", edges[head].column,
-                                  head_banks));
-          if (!head_written)
-            drain_holds++;
+          if (hold_forced) begin
+            if (head_written)
+              fail(DRAIN, $sformatf("the edge at column %0d is written in a forced hold", edges[head].column));
+            hold_cycles++;
+          end else begin
+            if (!head_written && !read_conflict)
+              fail(DRAIN, $sformatf("the edge at column %0d waits with no read in its banks %08b", edges[head].column,
+                                    head_banks));
+            if (!head_written)
+              drain_holds++;
+          end
         end
       end
 
@@ -648,6 +713,13 @@ module avs3_core_checks (
               order_line = read_last_stored;
               if (read_last_stored_known && read_last_stored !== order_entry)
                 edge_over_line++;
+            end
+            if (read_last_queued_count >= 2) begin
+              queued_pairs++;
+              if (read_last_sources[read_last_queued_count - 1] !== read_last_sources[read_last_queued_count - 2]) begin
+                queued_pairs_different++;
+                pair_due = read_last_sources.size() == read_last_queued_count;
+              end
             end
             if (read_last_sources.size() >= 2) begin
               two_sources++;
@@ -964,6 +1036,7 @@ module avs3_core_checks (
     // RUN-LEVEL CHECKS
     // The workload must spread its neighbor reads over every line-buffer bank, and the directed small case must
     // make a read choose the newest of two different entries that waiting edges or the line buffer hold for it.
+    // Under the write holds of test=queue_order, a read must meet two queued edges with different entries.
     if (test_name == "workload")
       for (int bank = 0; bank < 8; bank++)
         if (bank_reads[bank] == 0)
@@ -971,6 +1044,9 @@ module avs3_core_checks (
     if (test_name == "small" && order_observed + edge_over_line == 0)
       fail(DIRECTED, $sformatf("no read took the newest of two different entries (%0d met two waiting edges)",
                                two_sources));
+    if (test_name == "queue_order" && queued_pairs_newest == 0)
+      fail(QUEUE_ORDER, $sformatf("no read took the newer of two queued edges (%0d met two, %0d of them different)",
+                                  queued_pairs, queued_pairs_different));
 
     $display("FIGURE core_check_fails %0d", fails);
     for (int check = 0; check < CHECK_COUNT; check++)
@@ -998,6 +1074,11 @@ module avs3_core_checks (
     $display("FIGURE units_4x4 %0d", units_4x4);
     $display("FIGURE class_checked_cycles %0d", class_checked);
     $display("FIGURE edge_queue_two_cycles %0d", edges_full);
+    $display("FIGURE edge_queue_full_run_max %0d", queue_full_run_max);
+    $display("FIGURE above_reads_two_queued_edges %0d", queued_pairs);
+    $display("FIGURE above_reads_two_queued_edges_different %0d", queued_pairs_different);
+    $display("FIGURE above_reads_two_queued_edges_newest_taken %0d", queued_pairs_newest);
+    $display("FIGURE line_write_hold_cycles %0d", hold_cycles);
     $display("FIGURE edge_writes_held_by_reads %0d", drain_holds);
     $display("FIGURE context_values_checked %0d", values_checked);
     $display("FIGURE init_after_error_reuse %0d", reuse_after_error);

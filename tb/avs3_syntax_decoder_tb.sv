@@ -1461,6 +1461,7 @@ module avs3_syntax_decoder_tb;
       seed = 1;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small": case_name = test_name;
+      "queue_order": case_name = "small";
       "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
       default: bench_fail({"unknown test ", test_name});
     endcase
@@ -1494,6 +1495,8 @@ module avs3_syntax_decoder_tb;
         test_error_recovery();
       end
       "small": test_sequence(1'b0);
+      // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
+      "queue_order": test_sequence(1'b0);
       "coef_stall": test_coef_stall();
       "registers": test_registers();
       "core_reset": begin
