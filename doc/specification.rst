@@ -288,7 +288,11 @@ depends on a decoded value causes a bubble in this syntax. Every CU starts with 
 ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), so back-to-back CUs have a gap of
 one cycle unless B2, B4 or B5 apply. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
 ``test=repeat`` and ``test=workload``. It does not check the places of the table one by one. The core checks of
-``make bench`` hold B1 to the cycles after a class change and to two cycles a CU.
+``make bench`` hold B1 to the cycles after a class change and to two cycles a CU, and hold that no bin decodes while
+two edges wait (B4). No natural run queues two edges, because an edge of 32 pixels or less drains in its first free
+cycle. The run ``queue_order`` of ``make bench`` replays the directed set of 4-pixel CUs while the bound checker holds
+line-buffer writes 9 cycles in 16, so that B4 and the youngest-first compare of two queued edges are exercised. Its
+cycle counts are not held to any limit.
 
 
 Throughput
