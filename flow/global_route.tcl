@@ -57,6 +57,7 @@ report_checks -path_delay max -group_path_count 5 > $::env(RESULTS)/5_1_setup_pa
 report_checks -path_delay min -group_path_count 5 > $::env(RESULTS)/5_1_hold_paths.rpt
 puts "antenna violations on global routes: [check_antennas -report_file $::env(RESULTS)/5_1_antennas.rpt]"
 write_db $::env(RESULTS)/5_1_global_route.odb
+write_def $::env(RESULTS)/5_1_global_route.def
 
 # DETAILED ROUTING GATE
 # Detailed routing is the longest step, so it starts only once timing on the

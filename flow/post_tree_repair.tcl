@@ -48,3 +48,4 @@ report_checks -path_delay max -group_path_count 5 > $::env(RESULTS)/4_3_setup_pa
 report_checks -path_delay min -group_path_count 5 > $::env(RESULTS)/4_3_hold_paths.rpt
 
 write_db $::env(RESULTS)/4_3_post_tree_repair.odb
+write_def $::env(RESULTS)/4_3_post_tree_repair.def

@@ -56,7 +56,8 @@ define route_stage
 	$(1) > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -40 $(ROUTE_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: clock_trunk clock_tree post_tree_repair global_route detail_route eco final views check_clock_trunk
+.PHONY: clock_trunk clock_tree post_tree_repair global_route detail_route eco final views check_clock_trunk \
+	hold_buffers
 
 # CLOCK TRUNK
 $(ROUTE_RESULTS)/4_1_clock_trunk.inputs: $(ROUTE_RESULTS)/4_1_clock_trunk.settings $(PLACED_ODB) \
@@ -172,6 +173,17 @@ views: $(foreach corner,$(VIEW_CORNERS),$(ROUTE_RESULTS)/views/$(DESIGN_TOP)_$(c
 # CLOCK TRUNK CHECK
 check_clock_trunk: $(ROUTE_RESULTS)/6_final.def
 	$(LAYOUT_PYTHON) scripts/check_clock_trunk.py $<
+
+# HOLD BUFFERS BY CLASS
+# Counts the hold buffers of a stage's DEF (the final one unless HOLD_DEF
+# names another) by the endpoint that each serves, and fails over
+# HOLD_MAX_PCT of the instances.
+HOLD_DEF ?= $(ROUTE_RESULTS)/6_final.def
+HOLD_MAX_PCT ?= 10
+
+hold_buffers:
+	TIMING_RUN='$(PNR_RUN)' $(LAYOUT_PYTHON) scripts/count_hold_buffers.py $(HOLD_DEF) --max-pct $(HOLD_MAX_PCT) \
+		--work $(ROUTE_RESULTS)/hold
 
 # PICTURE OF THE ROUTED LAYOUT
 $(ROUTE_RESULTS)/6_final.png: $(ROUTE_RESULTS)/6_final.def flow/layout_picture.tcl
