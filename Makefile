@@ -64,12 +64,14 @@ early-synth: $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
 # The whole sign-off, then the project's own checks on the same layout.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
+# chains are stitched again along the clock tree, so the scan check reads the
+# final netlist with that chain list.
 SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_STAGE) views check_clock_trunk $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+	$(MAKE) checks SCAN_NETLIST=$(dir $(FINAL_DEF))6_final.v SCAN_CHAIN_LIST=$(dir $(FINAL_DEF))4_2_scan_chains.tcl
 
 # CONTINUOUS INTEGRATION
 ci-signoff: $(MACRO_POWER_LIBS)

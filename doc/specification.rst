@@ -682,8 +682,12 @@ Scan and clock gating
 The design has full scan with synchronous reset and eight chains. Chains 0 to 6 share the ``clk`` flops in about equal
 lengths, and chain 7 holds the ``hclk`` flops, which are fewer, so chain 7 is the shortest. No chain mixes
 clocks, and no chain ends on a synchronizer's first stage. Flops are swapped to ``SDFH`` scan flops after the floorplan
-and stitched by location after a first global placement. ``scan_out`` is tied to 0 in the RTL and connected by the
-stitching. The tester controls the core reset through ``rst_n``, which scan mode routes around the synchronizer.
+and stitched by location after a first global placement. Once the clock tree is built, the chains are stitched again
+along it: a chain takes every flop of one leaf buffer before the next leaf, and one branch of the tree before the
+next, and the ``clk`` chains are cut at a change of leaf within 2% of equal length. Nearly every link then joins two
+flops of one leaf net, whose clock paths differ only in the leaf wire, so a link needs no hold delay. ``scan_out`` is
+tied to 0 in the RTL and connected by the stitching. The tester controls the core reset through ``rst_n``, which
+scan mode routes around the synchronizer.
 
 - ``func``: both clocks at speed, ``scan_mode`` and ``scan_en`` held at 0 by case analysis.
 - ``shift``: ``clk`` and ``hclk`` at 100 MHz, ``scan_mode`` held at 1, ``scan_en`` a timed input with its own buffer

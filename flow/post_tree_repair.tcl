@@ -12,7 +12,7 @@ source $::env(FLOW_DIR)/setup.tcl
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints measure once the tree is built.
 set ::clock_tree_built 1
-read_design $::env(RESULTS)/4_2_clock_tree.odb
+read_design $::env(RESULTS)/4_2_scan_order.odb
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

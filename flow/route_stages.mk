@@ -56,7 +56,7 @@ define route_stage
 	$(1) > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -40 $(ROUTE_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: clock_trunk clock_tree post_tree_repair global_route detail_route eco final views check_clock_trunk \
+.PHONY: clock_trunk clock_tree scan_order post_tree_repair global_route detail_route eco final views check_clock_trunk \
 	hold_buffers
 
 # CLOCK TRUNK
@@ -79,9 +79,21 @@ $(ROUTE_RESULTS)/4_2_clock_tree.odb: $(ROUTE_RESULTS)/4_2_clock_tree.inputs
 
 clock_tree: $(ROUTE_RESULTS)/4_2_clock_tree.odb
 
+# SCAN ORDER ALONG THE TREE
+$(ROUTE_RESULTS)/4_2_scan_order.inputs: $(ROUTE_RESULTS)/4_2_clock_tree.odb flow/scan_chains.py flow/scan_order.tcl \
+		$(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/4_2_scan_order.odb: $(ROUTE_RESULTS)/4_2_scan_order.inputs
+	$(call route_stage,$(LAYOUT_PYTHON) flow/scan_chains.py --tree $(ROUTE_RESULTS)/4_2_clock_tree.def \
+		$(ROUTE_RESULTS)/4_2_scan_chains.tcl,4_2_scan_chains)
+	$(call route_stage,$(ROUTE_RUN) flow/scan_order.tcl,4_2_scan_order)
+
+scan_order: $(ROUTE_RESULTS)/4_2_scan_order.odb
+
 # POST-TREE REPAIR
 $(ROUTE_RESULTS)/4_3_post_tree_repair.inputs: $(ROUTE_RESULTS)/4_3_post_tree_repair.settings \
-		$(ROUTE_RESULTS)/4_2_clock_tree.odb flow/post_tree_repair.tcl $(ROUTE_SETUP) FORCE
+		$(ROUTE_RESULTS)/4_2_scan_order.odb flow/post_tree_repair.tcl $(ROUTE_SETUP) FORCE
 	$(input_stamp)
 
 $(ROUTE_RESULTS)/4_3_post_tree_repair.odb: $(ROUTE_RESULTS)/4_3_post_tree_repair.inputs
