@@ -1,15 +1,12 @@
 # CORNERS
-define_corners slow fast
-foreach lib $::env(SLOW_PNR_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_PNR_LIBS) {
-    read_liberty -corner fast $lib
+# Each corner's scene takes its own libraries from these.
+foreach lib [lsort -unique [concat $::env(SLOW_PNR_LIBS) $::env(FAST_PNR_LIBS)]] {
+    read_liberty $lib
 }
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-read_design $::env(RESULTS)/5_1_global_route.odb
-set_propagated_clock [all_clocks]
+read_corners $::env(RESULTS)/5_1_global_route.odb
 set block [ord::get_db_block]
 
 # CLOCK TRUNK LAYERS
@@ -44,8 +41,8 @@ puts $channel "router violations $violations"
 puts $channel "antenna violations $antennas"
 close $channel
 foreach corner {slow fast} {
-    puts [format "%s corner: setup slack %.1f ps, hold slack %.1f ps" $corner [worst_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner]]
+    puts [format "%s corner: setup slack %.1f ps, hold slack %.1f ps" $corner [worst_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner]]
 }
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report

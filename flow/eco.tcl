@@ -6,14 +6,10 @@ foreach lib [lsort -unique [concat $::env(SLOW_PNR_LIBS) $::env(FAST_PNR_LIBS)]]
     read_liberty $lib
 }
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 read_db $::env(ECO_INPUT)
-set_mode func
-read_constraints
-set_propagated_clock [all_clocks]
-set_mode shift
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
+read_corner_constraints {func shift}
 set block [ord::get_db_block]
 remove_fillers
 
@@ -31,11 +27,7 @@ foreach corner {slow fast} name {SS FF} {
         }
     }
 }
-set scenes {slow fast shift_slow shift_fast}
-foreach scene $scenes mode {func func shift shift} corner {slow fast slow fast} {
-    set libs [expr {$corner eq "slow" ? $::env(SLOW_PNR_LIBS) : $::env(FAST_PNR_LIBS)}]
-    define_scene $scene -mode $mode -liberty $libs {*}[dict get $parasitics $corner]
-}
+set scenes [define_corner_scenes {func shift} $parasitics]
 source $::env(RC_SETUP)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)

@@ -1,15 +1,12 @@
 # CORNERS
-define_corners slow fast
-foreach lib $::env(SLOW_PNR_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_PNR_LIBS) {
-    read_liberty -corner fast $lib
+# Each corner's scene takes its own libraries from these.
+foreach lib [lsort -unique [concat $::env(SLOW_PNR_LIBS) $::env(FAST_PNR_LIBS)]] {
+    read_liberty $lib
 }
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-read_design $::env(RESULTS)/5_3_eco.odb
-set_propagated_clock [all_clocks]
+read_corners $::env(RESULTS)/5_3_eco.odb
 
 # FILL
 # Every gap in the rows takes a filler or decap cell, and the router then
@@ -28,14 +25,16 @@ if {$violations > 0} {
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
 write_verilog $::env(RESULTS)/6_final.v
+# The constraints are written as the slow corner reads them, with the aged derate.
+set_mode func_slow
 write_sdc $::env(RESULTS)/6_final.sdc
 
 # REPORTS
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set report $::env(RESULTS)/6_summary.rpt
 foreach corner {slow fast} {
-    puts [format "%s corner: setup slack %.1f ps, hold slack %.1f ps" $corner [worst_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner]]
+    puts [format "%s corner: setup slack %.1f ps, hold slack %.1f ps" $corner [worst_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner]]
 }
 report_worst_slack -max > $report
 report_worst_slack -min >> $report

@@ -1,15 +1,12 @@
 # CORNERS
-define_corners slow fast
-foreach lib $::env(SLOW_PNR_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_PNR_LIBS) {
-    read_liberty -corner fast $lib
+# Each corner's scene takes its own libraries from these.
+foreach lib [lsort -unique [concat $::env(SLOW_PNR_LIBS) $::env(FAST_PNR_LIBS)]] {
+    read_liberty $lib
 }
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-read_design $::env(RESULTS)/4_3_post_tree_repair.odb
-set_propagated_clock [all_clocks]
+set scenes [read_corners $::env(RESULTS)/4_3_post_tree_repair.odb {func shift}]
 set block [ord::get_db_block]
 
 # LAYERS
@@ -46,9 +43,9 @@ estimate_parasitics -global_routing
 set report $::env(RESULTS)/5_1_summary.rpt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
-foreach corner {slow fast} {
-    puts [format "%s corner: setup slack %.1f ps, hold slack %.1f ps" $corner [worst_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner]]
+foreach scene $scenes {
+    puts [format "%s: setup slack %.1f ps, hold slack %.1f ps" $scene [worst_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene]]
 }
 report_tns >> $report
 report_design_area >> $report

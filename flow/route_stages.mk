@@ -16,10 +16,10 @@ export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_LAYERS = M6-M7
 export CLOCK_MAX_SKEW = 25
 export SETUP_MARGIN = 0
-# Sessions with both corners loaded take the slow corner's late derate at the
-# fast corner too, which already holds more than the few picoseconds that flat
-# timing of the chip loses, so hold is repaired without a margin of its own.
-export HOLD_MARGIN = 0
+# Each corner is timed with its own derates, as sign-off times it, so hold is
+# repaired to a margin of 5 ps, which covers what flat timing of the chip was
+# seen to lose inside a block (4 to 6 ps).
+export HOLD_MARGIN = 5
 export ROUTING_ADJUSTMENT = 0.25
 export DETAIL_ROUTE_MIN_SLACK = -35
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -33,7 +33,7 @@ GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 # Each stage keeps the values of the settings that it reads in a file of its
 # own, so that it is redone when one of them changes, and not when a rule is
 # edited or another stage's setting moves.
-ROUTE_SETUP = flow/setup.tcl tools/tools.mk $(PNR_SETUP_TCL) $(SDC_FILES) $(GRADE_SDC)
+ROUTE_SETUP = flow/setup.tcl flow/corners.tcl tools/tools.mk $(PNR_SETUP_TCL) $(SDC_FILES) $(GRADE_SDC)
 COMMON_SETTINGS = SLOW_PNR_LIBS FAST_PNR_LIBS DONT_USE_CELLS MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
 4_1_clock_trunk_SETTINGS = TRUNK_BUFFER_CELL TRUNK_LAYERS MACRO_HALO
 4_2_clock_tree_SETTINGS = CLOCK_BUFFER_CELLS CLOCK_MAX_SKEW
