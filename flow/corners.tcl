@@ -50,3 +50,17 @@ proc read_corners {odb {modes func}} {
     return $scenes
 }
 
+# HOLD REPAIR
+# Hold repair may use the kit's delay cells, which the cell exclusions bar
+# from every other step for their weak drive. At the fast corner one
+# HB4xp67 gives about 30 ps for 1.4 times the area of a BUFx2, which gives 11.
+proc repair_hold {} {
+    set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : {}}]
+    if {[llength $delay_cells] > 0} {
+        unset_dont_use [get_lib_cells $delay_cells]
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {[llength $delay_cells] > 0} {
+        set_dont_use [get_lib_cells $delay_cells]
+    }
+}

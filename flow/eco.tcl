@@ -49,7 +49,7 @@ report_check_types -max_slew -max_fanout -max_capacitance -violators
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 # Hold buffers go in after the electrical repair. In run R2 the inputs of 22 of
 # them broke the 120 ps slew limit, so the repair runs again.
 repair_design -case_ports

@@ -34,7 +34,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_congestion.rpt
 estimate_parasitics -global_routing

@@ -28,7 +28,7 @@ repair_design -case_ports
 # SETUP AND HOLD
 # Setup binds at the slow corner, and hold is repaired in every scene.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 repair_design -case_ports
 detailed_placement
 check_placement -verbose -report_file_name $::env(RESULTS)/4_3_placement.rpt
