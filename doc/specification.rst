@@ -738,12 +738,15 @@ the core to whole rows and sites. The table gives the plan's estimate beside the
      - 154.656 x 110.700 um
 
 The core is sized from the synthesized cells, so the hold buffers that repair adds later are not in the
-56%. After routing the core holds 72% (cells and macros): repair, the clock tree and 16,024 hold buffers
-take the rest (R3). In R1, with 17,166, most of them were on scan-chain links in the shift mode. This is
-the largest difference from the plan, and it stays listed as open.
+56%. After routing the core held 72% in R3 (cells and macros), with 16,024 hold buffers, 10,969 of them on scan links,
+most of which joined flops of different clock taps. With the chains stitched again along the clock tree, each corner timed with
+its own derates and the kit's delay cells given to hold repair, the same netlist routes at 66% with 4,450 hold
+buffers (H1): about 2,500 on paths between registers, most of them on different taps, 770 on port registers, 710 at
+the macros' inputs and 420 on scan links. This stays the largest difference from the plan.
 
-The hold-buffer count comes from the macros' 904 data and control inputs (42 on each line-buffer bank, 142 on each
-context bank) at about five buffers each, because the macros need about 50 ps of hold.
+The plan counted about five buffers for each of the macros' 904 data and control inputs (42 on each line-buffer bank,
+142 on each context bank), because the macros need about 50 ps of hold. With delay cells the macro inputs take about
+700 in all.
 
 Placement
 ---------

@@ -79,3 +79,14 @@ router's report.
      - 0
      - as R3
      - ``r3_signed_off.rst``
+   * - H1
+     - 86abef8
+     - GDS; sign-off of slack and electrical only, both pass
+     - +76.1 (sign-off, SS)
+     - 0
+     - +11.9 (FF)
+     - 529 edges over the adjusted capacity by 647 tracks at the first route, all with free tracks (R3 rebuilt: 429
+       by 528)
+     - 0
+     - 10,907 (66% of core)
+     - ``h1_hold_classes.rst``

@@ -49,9 +49,10 @@ What is open or not checked:
   kit's macro Liberty without power groups, because it adds the specification's figure to the Liberty's.
   The IR analysis feeds the grid from one alignment of the assumed bump map (`doc/integration.rst`);
   other alignments were not analysed.
-- 16,024 of the 58,982 cells are hold buffers. In R1 (17,166) most were on scan-chain links in the
-  shift mode and at the banks' inputs; R3's were not broken down. Freeing the kit's delay cells for
-  hold repair did not reduce the count (run R2's record).
+- 16,024 of R3's 58,982 cells are hold buffers, 10,969 of them on scan links. The flow of run H1
+  stitches the chains again along the clock tree, times each corner with its own derates and gives hold
+  repair the kit's delay cells; on R3's netlist it routes with 4,450 hold buffers of 47,472 cells (66%
+  utilization), and only its slack and electrical sign-off were run (`runs/h1_hold_classes.rst`).
 - The hclk scan chain holds 258 flops against about 1,073 on each clk chain, because only 258 flops are
   on hclk.
 - Half of the above-line banks hold entries that no output reads: every CU edge of this syntax lies on
