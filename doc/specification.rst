@@ -732,8 +732,12 @@ Scan and clock gating
 The design has full scan with synchronous reset and eight chains. Chains 0 to 6 share the ``clk`` flops in about equal
 lengths, and chain 7 holds the ``hclk`` flops, which are fewer, so chain 7 is the shortest. No chain mixes
 clocks, and no chain ends on a synchronizer's first stage. Flops are swapped to ``SDFH`` scan flops after the floorplan
-and stitched by location after a first global placement. ``scan_out`` is tied to 0 in the RTL and connected by the
-stitching. The tester controls the core reset through ``rst_n``, which scan mode routes around the synchronizer.
+and stitched by location after a first global placement. Once the clock tree is built, the chains are stitched again
+along it: a chain takes every flop of one leaf buffer before the next leaf, and one branch of the tree before the
+next, and the ``clk`` chains are cut at a change of leaf within 2% of equal length. Nearly every link then joins two
+flops of one leaf net, whose clock paths differ only in the leaf wire, so a link needs no hold delay. ``scan_out`` is
+tied to 0 in the RTL and connected by the stitching. The tester controls the core reset through ``rst_n``, which
+scan mode routes around the synchronizer.
 
 - ``func``: both clocks at speed, ``scan_mode`` and ``scan_en`` held at 0 by case analysis.
 - ``shift``: ``clk`` and ``hclk`` at 100 MHz, ``scan_mode`` held at 1, ``scan_en`` a timed input with its own buffer
@@ -784,12 +788,15 @@ the core to whole rows and sites. The table gives the plan's estimate beside the
      - 154.656 x 110.700 um
 
 The core is sized from the synthesized cells, so the hold buffers that repair adds later are not in the
-56%. After routing the core holds 72% (cells and macros): repair, the clock tree and 16,024 hold buffers
-take the rest (R3). In R1, with 17,166, most of them were on scan-chain links in the shift mode. This is
-the largest difference from the plan, and it stays listed as open.
+56%. After routing the core held 72% in R3 (cells and macros), with 16,024 hold buffers, 10,969 of them on scan links,
+most of which joined flops of different clock taps. With the chains stitched again along the clock tree, each corner timed with
+its own derates and the kit's delay cells given to hold repair, the same netlist routes at 66% with 4,450 hold
+buffers (H1): about 2,500 on paths between registers, most of them on different taps, 770 on port registers, 710 at
+the macros' inputs and 420 on scan links. This stays the largest difference from the plan.
 
-The hold-buffer count comes from the macros' 904 data and control inputs (42 on each line-buffer bank, 142 on each
-context bank) at about five buffers each, because the macros need about 50 ps of hold.
+The plan counted about five buffers for each of the macros' 904 data and control inputs (42 on each line-buffer bank,
+142 on each context bank), because the macros need about 50 ps of hold. With delay cells the macro inputs take about
+700 in all.
 
 Placement
 ---------

@@ -16,10 +16,12 @@ export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_LAYERS = M6-M7
 export CLOCK_MAX_SKEW = 25
 export SETUP_MARGIN = 0
-# Sessions with both corners loaded take the slow corner's late derate at the
-# fast corner too, which already holds more than the few picoseconds that flat
-# timing of the chip loses, so hold is repaired without a margin of its own.
-export HOLD_MARGIN = 0
+# Each corner is timed with its own derates, as sign-off times it, so hold is
+# repaired to a margin of 5 ps, which covers what flat timing of the chip was
+# seen to lose inside a block (4 to 6 ps).
+export HOLD_MARGIN = 5
+# The kit's delay cells, for hold repair alone (see flow/corners.tcl)
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export ROUTING_ADJUSTMENT = 0.25
 export DETAIL_ROUTE_MIN_SLACK = -35
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -33,14 +35,14 @@ GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 # Each stage keeps the values of the settings that it reads in a file of its
 # own, so that it is redone when one of them changes, and not when a rule is
 # edited or another stage's setting moves.
-ROUTE_SETUP = flow/setup.tcl tools/tools.mk $(PNR_SETUP_TCL) $(SDC_FILES) $(GRADE_SDC)
+ROUTE_SETUP = flow/setup.tcl flow/corners.tcl tools/tools.mk $(PNR_SETUP_TCL) $(SDC_FILES) $(GRADE_SDC)
 COMMON_SETTINGS = SLOW_PNR_LIBS FAST_PNR_LIBS DONT_USE_CELLS MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
 4_1_clock_trunk_SETTINGS = TRUNK_BUFFER_CELL TRUNK_LAYERS MACRO_HALO
 4_2_clock_tree_SETTINGS = CLOCK_BUFFER_CELLS CLOCK_MAX_SKEW
-4_3_post_tree_repair_SETTINGS = SETUP_MARGIN HOLD_MARGIN
-5_1_global_route_SETTINGS = TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN DETAIL_ROUTE_MIN_SLACK
+4_3_post_tree_repair_SETTINGS = SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
+5_1_global_route_SETTINGS = TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS DETAIL_ROUTE_MIN_SLACK
 5_2_detail_route_SETTINGS = TRUNK_LAYERS RCX_RULES
-5_3_eco_SETTINGS = TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN RCX_RULES
+5_3_eco_SETTINGS = TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS RCX_RULES
 6_final_SETTINGS = FILL_CELLS RCX_RULES
 
 $(ROUTE_RESULTS)/%.settings: FORCE
@@ -56,7 +58,8 @@ define route_stage
 	$(1) > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -40 $(ROUTE_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: clock_trunk clock_tree post_tree_repair global_route detail_route eco final views check_clock_trunk
+.PHONY: clock_trunk clock_tree scan_order post_tree_repair global_route detail_route eco final views check_clock_trunk \
+	hold_buffers
 
 # CLOCK TRUNK
 $(ROUTE_RESULTS)/4_1_clock_trunk.inputs: $(ROUTE_RESULTS)/4_1_clock_trunk.settings $(PLACED_ODB) \
@@ -78,9 +81,21 @@ $(ROUTE_RESULTS)/4_2_clock_tree.odb: $(ROUTE_RESULTS)/4_2_clock_tree.inputs
 
 clock_tree: $(ROUTE_RESULTS)/4_2_clock_tree.odb
 
+# SCAN ORDER ALONG THE TREE
+$(ROUTE_RESULTS)/4_2_scan_order.inputs: $(ROUTE_RESULTS)/4_2_clock_tree.odb flow/scan_chains.py flow/scan_order.tcl \
+		$(ROUTE_SETUP) FORCE
+	$(input_stamp)
+
+$(ROUTE_RESULTS)/4_2_scan_order.odb: $(ROUTE_RESULTS)/4_2_scan_order.inputs
+	$(call route_stage,$(LAYOUT_PYTHON) flow/scan_chains.py --tree $(ROUTE_RESULTS)/4_2_clock_tree.def \
+		$(ROUTE_RESULTS)/4_2_scan_chains.tcl,4_2_scan_chains)
+	$(call route_stage,$(ROUTE_RUN) flow/scan_order.tcl,4_2_scan_order)
+
+scan_order: $(ROUTE_RESULTS)/4_2_scan_order.odb
+
 # POST-TREE REPAIR
 $(ROUTE_RESULTS)/4_3_post_tree_repair.inputs: $(ROUTE_RESULTS)/4_3_post_tree_repair.settings \
-		$(ROUTE_RESULTS)/4_2_clock_tree.odb flow/post_tree_repair.tcl $(ROUTE_SETUP) FORCE
+		$(ROUTE_RESULTS)/4_2_scan_order.odb flow/post_tree_repair.tcl $(ROUTE_SETUP) FORCE
 	$(input_stamp)
 
 $(ROUTE_RESULTS)/4_3_post_tree_repair.odb: $(ROUTE_RESULTS)/4_3_post_tree_repair.inputs
@@ -220,6 +235,17 @@ views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v
 # CLOCK TRUNK CHECK
 check_clock_trunk: $(ROUTE_RESULTS)/6_final.def
 	$(LAYOUT_PYTHON) scripts/check_clock_trunk.py $<
+
+# HOLD BUFFERS BY CLASS
+# Counts the hold buffers of a stage's DEF (the final one unless HOLD_DEF
+# names another) by the endpoint that each serves, and fails over
+# HOLD_MAX_PCT of the instances.
+HOLD_DEF ?= $(ROUTE_RESULTS)/6_final.def
+HOLD_MAX_PCT ?= 10
+
+hold_buffers:
+	TIMING_RUN='$(PNR_RUN)' $(LAYOUT_PYTHON) scripts/count_hold_buffers.py $(HOLD_DEF) --max-pct $(HOLD_MAX_PCT) \
+		--work $(ROUTE_RESULTS)/hold
 
 # PICTURE OF THE ROUTED LAYOUT
 $(ROUTE_RESULTS)/6_final.png: $(ROUTE_RESULTS)/6_final.def flow/layout_picture.tcl
