@@ -96,7 +96,7 @@ specification and the RTL were written.
        port registers
      - serious
      - Port registers are never gated. They use enables on the D side
-     - Signoff clock check, and the port-skew script
+     - Sign-off clock check
    * - R12
      - A grid fed along every M9 strap shows almost no drop and hides where the current enters
      - serious

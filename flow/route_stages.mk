@@ -23,7 +23,10 @@ export HOLD_MARGIN = 5
 # The kit's delay cells, for hold repair alone (see flow/corners.tcl)
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export ROUTING_ADJUSTMENT = 0.25
-export DETAIL_ROUTE_MIN_SLACK = -35
+# The router's timer reads setup 70 to 90 ps below sign-off on the same layout
+# (runs R3, H1 and P4), so a miss of 45 ps on global routes is still met at
+# sign-off by some 30 ps.
+export DETAIL_ROUTE_MIN_SLACK = -45
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Every Vt flavour in use needs fill cells of its own implant.
 export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \

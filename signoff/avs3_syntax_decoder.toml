@@ -33,7 +33,7 @@ lib = "build/macro_power/fakeram7_256x32.lib"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and stitched again along the clock tree once it is built"
 
 # CROSSINGS
 [[crossing]]
