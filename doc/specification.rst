@@ -67,7 +67,10 @@ units use only the wrappers.
 The header FIFO holds ``HDR_FIFO_DEPTH`` gated entries plus its output register, which is the ``hdr_*`` port register
 and is never gated, so it holds up to ``HDR_FIFO_DEPTH`` + 1 records. ``HDR_FIFO_DEPTH`` is 14 as built. We planned 12,
 but the first synthesis at 12 gave 32,928 cells, well under the planned 50,000, and 14, the largest accepted depth,
-comes nearest.
+comes nearest. At depth 14 synthesis gave 32,620 cells for the syntax without 4-pixel CUs (run R3) and 32,453 for
+the syntax with them. The new split rules, ``cons_pred_mode_flag`` and the constraint kept per tree level added
+little, and registering the split options of the current and next node took about as much logic out of the index
+path. The planned 50,000 stays the estimate that the limits were set from, and the block is about two thirds of it.
 
 A slice runs as follows. Software writes the slice parameters and START over AHB. The command crosses to the core,
 which initializes the contexts (64 cycles), fills the bit window and loads the engine with the first 9 bits. The

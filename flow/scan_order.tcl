@@ -49,8 +49,8 @@ foreach chain $scan_chains {
 
 # CHAIN ENDS
 # Each chain keeps the net that its scan_in port reaches through the port's
-# buffer, and the buffer ahead of its scan_out port, whose input the last flop
-# drives. Both are found from the ports.
+# buffer, and the cells ahead of its scan_out port. Both are found from the
+# ports.
 proc head_net {index} {
     set net [[$::block findBTerm scan_in\[$index\]] getNet]
     while {$net ne "NULL"} {
@@ -72,17 +72,39 @@ proc head_net {index} {
     error "scan_in\[$index\] reaches no scan input"
 }
 
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The tail is the input of the cell nearest the last flop that serves the
+# scan_out path alone. A buffer or inverter whose output has other loads is
+# functional logic, and rewiring it would change the function: the first
+# stitch can end a chain through such an inverter.
 proc tail_pin {index} {
     set net [[$::block findBTerm scan_out\[$index\]] getNet]
-    while {$net ne "NULL" && [driver $net] ne "NULL"} {
-        set input [lindex [signal_inputs [[driver $net] getInst]] 0]
-        set source [driver [$input getNet]]
-        if {$source ne "NULL" && [dict exists $::scan_flops [[$source getInst] getName]]} {
-            return $input
+    set pin NULL
+    while {$net ne "NULL" && [driver $net] ne "NULL" && [load_count $net] == 1} {
+        set inputs [signal_inputs [[driver $net] getInst]]
+        if {[llength $inputs] != 1} {
+            break
         }
-        set net [$input getNet]
+        set pin [lindex $inputs 0]
+        set source [driver [$pin getNet]]
+        if {$source ne "NULL" && [dict exists $::scan_flops [[$source getInst] getName]]} {
+            return $pin
+        }
+        set net [$pin getNet]
     }
-    error "scan_out\[$index\] is driven from no scan flop"
+    if {$pin eq "NULL"} {
+        error "scan_out\[$index\] is driven through no cell of its own"
+    }
+    return $pin
 }
 
 set heads {}
