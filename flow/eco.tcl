@@ -51,8 +51,10 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 # Hold buffers go in after the electrical repair. In run R2 the inputs of 22 of
-# them broke the 120 ps slew limit, so the repair runs again.
-repair_design -case_ports
+# them broke the 120 ps slew limit, so the repair runs again. Slew on global
+# routes read up to 5% under sign-off's on the routed layout (R4: 125.8 ps on
+# a hold delay cell and an output buffer), so it aims 10% under the limit.
+repair_design -case_ports -slew_margin 10
 detailed_placement
 global_route -end_incremental
 

@@ -90,3 +90,23 @@ router's report.
      - 0
      - 10,907 (66% of core)
      - ``h1_hold_classes.rst``
+   * - P4
+     - ea711e8
+     - GDS with R3's flow; sign-off of slack and electrical only, both pass
+     - +69.8 (sign-off, SS)
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 12,054 (73% of core)
+     - ``r4_four_pixel_cus.rst``
+   * - R4
+     - 0bdb51a
+     - GDS, whole sign-off stopped after gatesim: FAIL (equiv, rtl, gatesim, electrical)
+     - -32.0 (router, SS); slack check passed
+     - -2,638 (router)
+     - +7.0 (router)
+     - 41 edges over the adjusted capacity by 41 tracks at the first route, all with free tracks
+     - 0
+     - 11,032 (67% of core)
+     - ``r4_four_pixel_cus.rst``
