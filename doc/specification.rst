@@ -568,11 +568,10 @@ them have a side of 4 pixels. Nodes of 16x16 and less split often, down to 16x4,
 least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and it decodes ``cons_pred_mode_flag`` at
 30 to 35 nodes an LCU.
 
-The figures below were measured on the RTL of commit b423ba2, which precedes the 4-pixel syntax. That workload had
-no LCU with 4-pixel CUs and no split flag at the 8x8 nodes, so the figures are to be measured again on the RTL that
-decodes this syntax. We ran the testbench's ``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of
-the bench script, which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average,
-and the coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
+The figures below were measured on the RTL of commit ea711e8, which decodes this syntax. We ran the testbench's
+``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench script, which repeats it at depths 8
+and 14. The header consumer takes an entry in one cycle of 8 on average, and the coefficient decoder model starts a
+``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
 
 .. list-table::
    :header-rows: 1
@@ -583,24 +582,26 @@ and the coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cyc
      - Depth 8
      - Limit
    * - ``lcu_cycles_max``
-     - 2,934
-     - 2,934
+     - 3,164
+     - 3,160
      - 3,400
    * - ``cu_gap_max``
      - 2
-     - 2
+     - 3
      - 3
    * - ``cu_gap_raw_max``
-     - 49
-     - 49
+     - 44
+     - 46
      - none
 
-The maximum comes from a mixed LCU of a B slice. The I slice of dense intra LCUs peaks at 2,905 cycles, with no B1
-cycle, and the core checks count 88 B1 cycles over the workload, at most two in any CU. Before the working set reloaded
-in the order of need (commit b423ba2), the figures were 2,950, 2 and 46, with 137 B1 cycles and up to four in a CU.
-With a ``bet_split_flag`` at each 8x8 node the dense intra LCU gains 256 bins, so we expect about 3,160 cycles for it on
-the new RTL. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such
-stalls add to LCU time.
+The maximum comes from the dense intra LCUs of the I slice (3,066 to 3,164 cycles, with no B1 cycle), close to the
+3,160 that the formula's 256 extra split bins predicted from the 2,905 of commit b423ba2. The small-CU LCUs took 2,817
+cycles (200 CUs) and 2,922 cycles (214 CUs), the mixed inter LCUs 3,020 and 2,814, and the dense skip LCUs 1,920 and
+2,098, the consumer's pace. The core checks count 139 B1 cycles over the workload, at most two in any CU. At depth 8
+a CU's first bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a
+gap of 3, the limit. A CU two back with three records in the FIFO could make it 4, which no run has shown.
+Before the 4-pixel syntax (commit b423ba2) the figures were 2,934, 2 and 49 at both depths. ``test=coef_stall``
+holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
 
 General formula
 ---------------
