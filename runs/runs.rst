@@ -110,3 +110,13 @@ router's report.
      - 0
      - 11,032 (67% of core)
      - ``r4_four_pixel_cus.rst``
+   * - R5
+     - 33665c4
+     - GDS, views, whole sign-off: SIGNOFF PASS
+     - +78.3 (sign-off, SS)
+     - 0
+     - +11.8 (FF)
+     - 38 edges over the adjusted capacity by 38 tracks, all with free tracks
+     - 0
+     - 11,041 (67% of core)
+     - ``r5_signed_off.rst``
