@@ -127,6 +127,5 @@ Notes
 - The router's own slack after the ECO was -21.9 ps for setup and +6.2 ps for hold, against sign-off's +78.3 ps and
   +11.8 ps.
 - Global routing ended with 38 gcell edges over the adjusted capacity by 38 tracks (40 after the repair), all with
-  free tracks; detailed routing and the
-  ECO route ended with no marker.
+  free tracks. Detailed routing and the ECO route ended with no marker.
 - Not checked here: the release bars (``--release``), and a rebuild from a clean checkout.
