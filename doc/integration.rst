@@ -2,14 +2,15 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 154.656 x 110.700 um, with twelve SRAM macros
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 154.872 x 110.430 um, with twelve SRAM macros
 inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
 ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
 in the block's specification.
 
-Every figure below names the run that made it. Run R3 (commit cbcd2a0) is the signed-off run, and its figures were
-read again on a rebuild of its layout, which gave the same sign-off slack (+82.3 ps setup, +8.7 ps hold). They will
-change with the next signed-off run.
+Every figure below names the run that made it. Run R5 (commit 33665c4) is the signed-off run, which passed sign-off
+with +78.3 ps of setup slack and +11.8 ps of hold slack. It carries the RTL with CUs of 4 pixels and the flow that
+stitches the scan chains a second time along the clock tree. A few figures were measured on the layout of the earlier
+signed-off run R3 (commit cbcd2a0) and not again on R5's. Those are marked as R3's, and they may differ on R5's layout.
 
 
 Instances
@@ -32,62 +33,80 @@ Residual decoding starts at the ``coef_tx`` transfer, so every cycle in which ``
 ``coef_tx_ready`` counts as LCU time, and a coefficient decoder that stalls its input for long adds those cycles to the
 LCU. The conditions under which we measured the throughput are in the specification (Throughput, Measured).
 
+The block decodes CUs down to 4x4. In 4:2:0 a CU with a side of 4 pixels hands over chroma blocks 2 pixels wide or
+high (2x2 for a 4x4 CU), which the standard would code once for the parent node. The coefficient decoder must accept
+them, as the Interface specification states (Coefficient decoder handoff).
+
 
 Pins
 ====
 
-The pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die. The clock pins on M6 and M7 are 0.032 um
-wide and reach 0.07 um. The chip must not route signals over the block.
+The floorplan script gives each interface half of its edge, and the reset and scan ports the middle 24 um of the south
+edge. It places the two clock pins at fixed points, and the pin placer spreads the other pins within their regions.
+The regions below are those rules on R5's die. The spans that the pins took are from R3's abstract. R5's pins were
+placed by the same scripts, but their spans were not read again from R5's abstract, which gives every pin's position.
 
-.. list-table:: Pins of run R3, from the abstract
+In R3's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6 and
+M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
+
+.. list-table:: Pins (positions in um from the die's lower left corner)
    :header-rows: 1
-   :widths: 14 30 8 10 38
+   :widths: 8 28 6 7 29 22
 
    * - Edge
      - Ports
      - Pins
      - Layer
-     - Position (um from the die's lower left corner)
+     - Region, floorplan script's rule on R5's die
+     - Span in R3's abstract
    * - West
      - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
      - 67
      - M4
+     - Upper half, y = 55.2 to 110.4
      - y = 86.2 to 107.9
    * - West
      - AHB ports, ``irq``
      - 88
      - M4
+     - Lower half, y = 0 to 55.2
      - y = 0.7 to 55.3
    * - West
      - ``hclk``
      - 1
      - M6
+     - A quarter of the die height, y = 27.6
      - y = 27.66
    * - East
      - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 130
      - M4
+     - Upper half, y = 55.2 to 110.4
      - y = 55.4 to 99.3
    * - East
      - ``coef_tx_*``, ``coef_rx_*``
      - 196
      - M4
+     - Lower half, y = 0 to 55.2
      - y = 0.7 to 55.3
    * - South
      - ``clk``
      - 1
      - M7
-     - x = 77.33 (the center)
+     - The center, x = 77.44
+     - x = 77.33
    * - South
      - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - M5
+     - The middle 24 um, x = 65.4 to 89.4
      - x = 65.3 to 89.2
    * - Top
      - ``VDD``, ``VSS``
      -
      - M8, M9
      - The supply straps, given under Power
+     -
 
 That makes 502 signal pins. The north edge has none.
 
@@ -121,7 +140,8 @@ Trees
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, with double width and
 spacing. The ``clk`` trunk runs from the south pin to the core center on M7 and branches as an H-tree to sixteen tap
 buffers. The ``hclk`` trunk runs from the west pin to one tap in the AHB region. The tree builder made the leaf trees
-below the taps. The script on the routed database (``check_clock_trunk``) found all trunk wire on M6 and M7 in R3.
+below the taps. The script on the routed database (``check_clock_trunk``) found all trunk wire on M6 and M7 in R5.
+The lengths below were measured on R3's layout and not again on R5's.
 
 .. list-table:: Trunk wire, R3
    :header-rows: 1
@@ -147,7 +167,7 @@ The insertion delay is counted from the clock pin to the flops' clock pins, with
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
 is built, and the latest sink of ``clk`` in the timing model is a context bank.
 
-.. list-table:: Insertion delay and skew, R3 layout, ``make check-skew``
+.. list-table:: Insertion delay and skew, R5 layout, ``make check-skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -160,39 +180,39 @@ is built, and the latest sink of ``clk`` in the timing model is a context bank.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 7,516
-     - 300.6
-     - 326.5
-     - 353.2
-     - 52.6
+     - 7,507
+     - 316.3
+     - 337.7
+     - 366.5
+     - 50.3
    * - ``clk``
      - FF
-     - 7,516
-     - 177.0
-     - 194.9
-     - 214.4
-     - 37.4
+     - 7,507
+     - 182.5
+     - 204.5
+     - 231.7
+     - 49.2
    * - ``hclk``
      - SS
      - 258
-     - 138.1
-     - 142.7
-     - 147.7
-     - 9.7
+     - 146.3
+     - 150.2
+     - 156.9
+     - 10.6
    * - ``hclk``
      - FF
      - 258
-     - 79.4
-     - 82.6
-     - 85.9
-     - 6.4
+     - 85.3
+     - 88.6
+     - 94.3
+     - 9.1
 
-Port registers sit within 24.7 ps of their clock's mean arrival in sign-off (R3), against a window of 30 ps. The timing
-models give the clock tree delay without derates, from the pin to the earliest and the latest sink, macros included:
-235.4 and 332.8 ps for ``clk`` and 100.6 and 116.3 ps for ``hclk`` at the slow corner, 150.4 and 198.7 ps and 63.2 and
-72.9 ps at the fast one. The chip's tree must deliver each clock to the block's pin that much earlier than to the
-block's neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port
-budgets below assume exactly that.
+Port registers sit within 21.3 ps of their clock's mean arrival in sign-off (R5, ``clk`` at SS), against a window of
+30 ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
+macros included. R5's slow model gives 248.0 and 348.3 ps for ``clk`` and 108.5 and 124.6 ps for ``hclk``. The fast
+model's figures were read on R3's views only: 150.4 and 198.7 ps for ``clk`` and 63.2 and 72.9 ps for ``hclk``. The
+chip's tree must deliver each clock to the block's pin that much earlier than to the block's neighbors, so that the
+neighbors' registers and the block's port registers see the edge together. The port budgets below assume exactly that.
 
 
 Resets
@@ -281,9 +301,12 @@ The block has full scan with eight chains, shifted at 100 MHz. Chain *n* runs fr
 No chain mixes clocks or ends on a synchronizer's first stage. ``scan_mode`` is 1 through a whole test and makes
 ``rst_n`` drive the core reset directly. ``scan_en`` selects shift. In function both must be held at 0.
 
-Every scan flop passes its bit on from its inverted output, so a bit leaves a chain of odd length inverted.
+Every scan flop passes its bit on from its inverted output, and a link between two flops can also pass through an
+inverter, so a chain's polarity does not follow from its length alone. The table gives it as the chain check found it.
+The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
+each chain is the one in the routed netlist.
 
-.. list-table:: Chains, R3 (``make check-scan``)
+.. list-table:: Chains, R5 (``make check-scan``)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -291,38 +314,54 @@ Every scan flop passes its bit on from its inverted output, so a bit leaves a ch
      - Clock
      - Flops
      - Output
-   * - 0, 1, 3, 5
-     - ``clk``
-     - 1,073 each
-     - Inverted
-   * - 2, 4, 6
+   * - 0, 1
      - ``clk``
      - 1,074 each
      - Not inverted
+   * - 2
+     - ``clk``
+     - 1,066
+     - Not inverted
+   * - 3
+     - ``clk``
+     - 1,071
+     - Not inverted
+   * - 4
+     - ``clk``
+     - 1,078
+     - Not inverted
+   * - 5
+     - ``clk``
+     - 1,075
+     - Inverted
+   * - 6
+     - ``clk``
+     - 1,067
+     - Inverted
    * - 7
      - ``hclk``
      - 258
      - Not inverted
 
-That makes 7,772 scan flops, and the order of each chain is in the netlist. The longest chain sets the shift, so a
-pattern takes 1,074 shift cycles, and chain 7 is padded for the other 816. Balanced over the same eight chains, the
-flops would give chains of 971 and 972 and 972 shift cycles a pattern, which saves 102 cycles (9.5%), or 1.02 us a
-pattern at the 100 MHz shift clock. For 1,000 patterns, with load and unload overlapped, that is 1,075,074 shift cycles
-(10.75 ms) against 972,972 (9.73 ms), so balancing saves about 1 ms per 1,000 patterns and instance. Capture cycles are
-the same in both and are not counted. The pattern count is not known yet, because no ATPG has been run on the block.
+That makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7 is
+padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971 shift
+cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000 patterns,
+with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so balancing
+saves about 1 ms per 1,000 patterns and instance. Capture cycles are the same in both and are not counted. The pattern
+count is not known yet, because no ATPG has been run on the block.
 
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
-- One chain would carry the 258 ``hclk`` flops and about 714 ``clk`` flops, joined by a lockup latch. The two trees are
-  far apart (their mean insertion delays differ by 184 ps at SS and 112 ps at FF, see Trees), so the hop between the
-  segments is a hold hazard that the latch has to cover.
+- One chain would carry the 258 ``hclk`` flops and about 713 ``clk`` flops, joined by a lockup latch. The two trees are
+  far apart (their mean insertion delays differ by 188 ps at SS and 116 ps at FF in R5, see Trees), so the hop between
+  the segments is a hold hazard that the latch has to cover.
 - The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
   between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
   between them, which is correct only while no chain crosses between the clocks.
 - The chain stitching, the chain checks and a routed, signed-off layout would all have to be redone.
 
 If the chip concatenates the chains of both instances on one set of scan pins, the shift length doubles in either
-arrangement (2,148 against 1,944 cycles a pattern). A ninth scan port pair for ``clk`` would give 940 cycles a pattern
+arrangement (2,156 against 1,942 cycles a pattern). A ninth scan port pair for ``clk`` would give 939 cycles a pattern
 with chains on one clock each, but it changes the port list and the pin plan, so we have not taken it either.
 
 
@@ -349,25 +388,25 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R3's static drop at the
-workload was 1.67% on VDD and 1.70% on VSS (11.9 mV), at the alignment above.
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R5's static drop at the
+workload was 1.67% on VDD (11.7 mV) and 1.69% on VSS (11.8 mV), at the alignment above.
 
-We also analysed the pattern moved by half its pitch (25 um) in both directions, which puts three rows on the die, and
-an alignment with rows at y = 49 um and 99 um, which leaves the lower line-buffer banks up to 48 um from a row. On R3's
-layout the worst static drop was 1.46% (VDD) and 1.38% (VSS) at the half-pitch alignment and 1.67% and 1.69% at rows
-49 and 99, so the grid holds its 2.5% at each of the three (``runs/ir_alignments.rst``). Other row positions, another
-pitch and dynamic drop were not analysed.
+We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
+directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
+row. R3's worst static drop was 1.46% (VDD) and 1.38% (VSS) at the half-pitch alignment and 1.67% and 1.69% at rows 49
+and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignments.rst``). Neither of the two was
+analysed again on R5's layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R3's figures the block needs 1.7% of it, which leaves 0.8% for the
+be shared out between that level and the block. At R5's figures the block needs 1.7% of it, which leaves 0.8% for the
 chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R3 draws 27.3 mW per instance, of which 20.0 mW are the macros and 2.9 mW the
-clock. The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
-because those state more and are typical only. The two instances draw 54.6 mW.
+At the signoff workload (one 8K60 stream) R5 draws 27.3 mW per instance, of which 20.0 mW are the macros, 2.9 mW the
+clock and 0.28 mW leakage. The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer
+bank), not their views', because those state more and are typical only. The two instances draw 54.6 mW.
 
 
 Grade constraints
@@ -464,17 +503,19 @@ Notes on the views:
 Timing models
 -------------
 
-The router writes the models with its own timer, as the flow sets it for sign-off. We compared the slow model with
+The router writes the models with its own timer, as the flow sets it for sign-off. We compared R3's slow model with
 models written in trial sessions, one with the grade's derates removed and one without the router's sign-off margin.
+The trial sessions were not repeated on R5's views, so the model figures in this list are R3's.
 
 - The setup and hold checks at the inputs carry the grade's OCV and aged derate. The setup check at ``bs_valid`` is
   275.3 ps, and 206.3 ps without the derates.
 - The clock-to-output arcs carry neither (``bs_ready`` 465.0 ps, and 463.6 ps without the derates), and the clock tree
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
 - The arcs carry the router's margin on late data and on coupling, which sign-off does not apply. The slow session
-  read the block's worst setup slack as +4.8 ps where sign-off reads +82.3 ps, and the model's minimum period is
-  1,173.6 ps. Without that margin the setup check at ``bs_valid`` was 182.2 ps. The models are therefore pessimistic
-  for setup, by the amounts in the next table.
+  read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps, and the model's minimum period was
+  1,173.6 ps. Without that margin the setup check at ``bs_valid`` was 182.2 ps. On R5 the router read the block's
+  worst setup slack after the ECO as -21.9 ps, where sign-off reads +78.3 ps. The models are therefore pessimistic for
+  setup, by the amounts in the next table (R5).
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
@@ -494,7 +535,7 @@ missing sign-off timing report, a port group without figures, or a negative slac
 a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
 of the abstract is not in the timing model``).
 
-.. list-table:: Setup slack at SS (ps), R3 layout, clocks ideal
+.. list-table:: Setup slack at SS (ps), R5 layout, clocks ideal
    :header-rows: 1
    :widths: 30 8 14 14 14 20
 
@@ -506,60 +547,60 @@ of the abstract is not in the timing model``).
      - Hold, model / sign-off
    * - Bitstream inputs
      - 66
-     - +126.5
-     - +141.4
-     - -14.9
-     - +115.7 / +37.9
+     - +21.7
+     - +78.3
+     - -56.6
+     - +129.1 / +74.9
    * - ``bs_ready``
      - 1
-     - +470.4
-     - +496.0
-     - -25.6
-     - +100.1 / +125.3
+     - +392.6
+     - +438.9
+     - -46.3
+     - +108.7 / +172.3
    * - ``hdr_ready``
      - 1
-     - +21.3
-     - +82.3
-     - -61.0
-     - +112.1 / +48.5
+     - +24.9
+     - +79.9
+     - -55.0
+     - +141.4 / +45.9
    * - CU header outputs
      - 129
-     - +310.7
-     - +318.9
-     - -8.2
-     - +93.3 / +103.3
+     - +360.0
+     - +382.7
+     - -22.7
+     - +80.3 / +96.2
    * - Coefficient inputs
      - 98
-     - +156.8
-     - +184.1
-     - -27.3
-     - +114.7 / +41.6
+     - +125.4
+     - +177.3
+     - -51.9
+     - +131.7 / +59.5
    * - Coefficient outputs
      - 98
-     - +402.2
-     - +450.8
-     - -48.6
-     - +97.5 / +115.5
+     - +399.1
+     - +442.0
+     - -42.9
+     - +84.9 / +113.7
    * - AHB inputs
      - 53
-     - +592.1
-     - +687.6
-     - -95.5
-     - +47.7 / +34.2
+     - +559.1
+     - +666.1
+     - -107.0
+     - +59.5 / +53.5
    * - AHB outputs
      - 35
-     - +948.9
-     - +998.1
-     - -49.2
-     - +76.2 / +99.1
+     - +803.8
+     - +928.5
+     - -124.8
+     - +95.0 / +133.3
 
-The model is 8 to 96 ps more pessimistic than sign-off for setup on every group. Most of that is the router's margin.
-With ideal clocks the timer takes the model's clock tree delay off its arcs, so the top's edge stands at the block's
-registers as in the budgets, but it counts from the earliest or the latest sink rather than from the port register's
-own arrival. That is why hold at the inputs reads 14 to 78 ps better than sign-off. Hold at the block's inputs must not
-be judged with ideal clocks.
+The model is 23 to 125 ps more pessimistic than sign-off for setup on every group. Most of that is the router's
+margin. With ideal clocks the timer takes the model's clock tree delay off its arcs, so the top's edge stands at the
+block's registers as in the budgets, but it counts from the earliest or the latest sink rather than from the port
+register's own arrival. That is why hold at the inputs reads 6 to 96 ps better than sign-off. Hold at the block's
+inputs must not be judged with ideal clocks.
 
-.. list-table:: Slack at SS (ps), R3 layout, clocks propagated, neighbours at the middle of the clock tree delay
+.. list-table:: Slack at SS (ps), R5 layout, clocks propagated, neighbours at the middle of the clock tree delay
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -569,52 +610,55 @@ be judged with ideal clocks.
      - Hold, model
      - Hold, sign-off
    * - Bitstream inputs
-     - +93.8
-     - +141.4
-     - +45.5
-     - +37.9
+     - -12.5
+     - +78.3
+     - +57.5
+     - +74.9
    * - ``bs_ready``
-     - +400.7
-     - +496.0
-     - +67.3
-     - +125.3
+     - +321.4
+     - +438.9
+     - +74.5
+     - +172.3
    * - ``hdr_ready``
-     - -11.5
-     - +82.3
-     - +42.0
-     - +48.5
+     - -9.2
+     - +79.9
+     - +69.8
+     - +45.9
    * - CU header outputs
-     - +241.0
-     - +318.9
-     - +60.6
-     - +103.3
+     - +288.8
+     - +382.7
+     - +46.1
+     - +96.2
    * - Coefficient inputs
-     - +124.0
-     - +184.1
-     - +44.6
-     - +41.6
+     - +91.2
+     - +177.3
+     - +60.1
+     - +59.5
    * - Coefficient outputs
-     - +332.4
-     - +450.8
-     - +64.8
-     - +115.5
+     - +327.9
+     - +442.0
+     - +50.8
+     - +113.7
    * - AHB inputs
-     - +598.6
-     - +687.6
-     - +20.0
-     - +34.2
+     - +565.2
+     - +666.1
+     - +31.8
+     - +53.5
    * - AHB outputs
-     - +921.2
-     - +998.1
-     - +82.8
-     - +99.1
+     - +776.5
+     - +928.5
+     - +101.1
+     - +133.3
 
-With propagated clocks hold at the inputs reads at most 8 ps better than sign-off, and this is the reading to use for
-hold. Setup is 47 to 118 ps below sign-off. Beyond the router's margin, the grade's OCV now reaches the block's whole
-insertion delay (about 284 ps at SS), which the neighbours' registers do not share, while sign-off counts the budgets
-from the mean arrival with no OCV outside the block. ``hdr_ready`` then misses by 11.5 ps. At the fast corner
-(``CHIP_CORNER=fast``) every group meets both ways, and hold with propagated clocks lies between 34 ps below and 3 ps
-above sign-off's.
+With propagated clocks hold at the inputs lies between 22 ps below and 24 ps above sign-off's (``hdr_ready`` is the
+one above). That is far closer than with ideal clocks, and this is the reading to use for hold. Setup is 86 to 152 ps
+below sign-off. Beyond the router's margin, the grade's OCV now reaches the block's whole insertion delay (about 298 ps
+at SS, the middle of the slow model's clock tree delay), which the neighbours' registers do not share, while sign-off
+counts the budgets from the mean arrival with no OCV outside the block. The bitstream inputs then miss by 12.5 ps and
+``hdr_ready`` by 9.2 ps. On R3's views ``hdr_ready`` alone missed, by 11.5 ps.
+
+The fast corner (``CHIP_CORNER=fast``) was tried on R3's views only. There every group met both ways, and hold with
+propagated clocks lay between 34 ps below and 3 ps above sign-off's.
 
 The shift mode, the typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read
 but not placed in a chip or merged with one.
@@ -626,13 +670,14 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used three alignments of one assumed bump pattern. The chip's real bump map must be checked against
-  the block's grid.
-- The timing models carry the router's margin, which sign-off does not apply, so they read setup 8 to 96 ps worse than
-  sign-off. Their clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, ``hdr_ready`` reads -11.5 ps at SS. The
-  chip should branch the clocks of the block and of its header consumer late from a common path, or budget
-  ``hdr_ready`` with less than 530 ps outside the block.
+- The IR analysis used one alignment of an assumed bump pattern on R5's layout, and three on R3's. The chip's real bump
+  map must be checked against the block's grid.
+- The timing models carry the router's margin, which sign-off does not apply, so R5's read setup 23 to 125 ps worse
+  than sign-off with ideal clocks. Their clock-to-output arcs need the grade file at the top to carry the derates.
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R5's model reads -12.5 ps at the
+  bitstream inputs and -9.2 ps at ``hdr_ready`` at SS. The chip should branch the clocks of the block, its bitstream
+  source and its header consumer late from a common path, or budget these inputs with less than their 470 ps and
+  530 ps outside the block.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The hand-off constraints need the sign-off command's helper for the port budgets, or the change described under
   Hand-off views.
