@@ -120,3 +120,23 @@ router's report.
      - 0
      - 11,041 (67% of core)
      - ``r5_signed_off.rst``
+   * - H2
+     - trial from 0bdb51a, not in the signed-off flow
+     - GDS; sign-off of slack and electrical only, both pass
+     - +58.8 (sign-off, SS)
+     - 0
+     - +9.8 (FF)
+     - 76 edges over the adjusted capacity by 76 tracks at the first route, all with free tracks
+     - 0
+     - 10,909 (66% of core)
+     - ``h2_hold_margin.rst``
+   * - H3
+     - trial from 0bdb51a, not in the signed-off flow
+     - GDS; sign-off of slack and electrical only, both pass
+     - +54.4 (sign-off, SS)
+     - 0
+     - +9.5 (FF)
+     - not recorded
+     - 0
+     - 10,820 (65% of core)
+     - ``h2_hold_margin.rst``
