@@ -56,8 +56,11 @@ What is open or not checked:
 - 8,900 of R5's 50,342 cells are hold buffers (17.7%), over the 10% target, and routed utilization is
   66.8% against the floorplan's 56%. The scan-link class fell from 10,969 (R3) to 446 by stitching the
   chains again along the clock tree; 6,997 are on register-to-register paths, mostly padding the short
-  branches into four wide, setup-critical register groups, and are not fixed at their cause
-  (`runs/r5_signed_off.rst`, `runs/h1_hold_classes.rst`). `make hold_buffers` fails for it.
+  branches into four wide, setup-critical register groups, and about 1,760 come from the shift mode,
+  which times every scan flop's D pin with its unconditional hold arc. Trials with a hold margin just
+  under zero and spare buffers taken out reached 11.2% but cost 24 ps of setup and were not taken into
+  the signed-off flow (`runs/r5_signed_off.rst`, `runs/h2_hold_margin.rst`). `make hold_buffers` fails
+  for it.
 - Throughput: an LCU of more than 265 dense intra CUs or more than 425 header entries passes 3,400
   cycles by the specification's formula. Such LCUs are outside the sustained workload, and that part of
   the throughput requirement is open. At FIFO depth 8 `cu_gap_max` is 3, the limit, and a CU two back
