@@ -766,7 +766,7 @@ The core holds the standard cells and the twelve macros at 56% utilization. The 
 and sites), wider than tall, with a margin of 1.08 um (four rows) all round the core for the pins and the edge of the power grid. The
 floorplan script computes the die from the synthesized netlist, with every flop counted as its scan version, and rounds
 the core to whole rows and sites. The table gives the plan's estimate beside the figures of the signed-off run
-(run R3, synthesized netlist of 32,620 cells).
+(run R5, synthesized netlist of 32,453 cells).
 
 .. list-table::
    :header-rows: 1
@@ -774,10 +774,10 @@ the core to whole rows and sites. The table gives the plan's estimate beside the
 
    * - Item
      - Estimate
-     - As built (R3)
+     - As built (R5)
    * - Standard cells with scan flops (um2)
      - 7,000 (about 50,000 cells, hold buffers included)
-     - 5,524 (synthesized, hold buffers not counted)
+     - 5,514 (synthesized, hold buffers not counted)
    * - Four ``fakeregfile_64x64``, 8.36 x 28.00 um (um2)
      - 936
      - 936
@@ -786,17 +786,20 @@ the core to whole rows and sites. The table gives the plan's estimate beside the
      - 2,809
    * - Core at 56%
      - 164.16 x 116.91 um
-     - 152.496 x 108.540 um
+     - 152.712 x 108.270 um
    * - Die
      - 166.32 x 119.07 um
-     - 154.656 x 110.700 um
+     - 154.872 x 110.430 um
 
 The core is sized from the synthesized cells, so the hold buffers that repair adds later are not in the
 56%. After routing the core held 72% in R3 (cells and macros), with 16,024 hold buffers, 10,969 of them on scan links,
 most of which joined flops of different clock taps. With the chains stitched again along the clock tree, each corner timed with
 its own derates and the kit's delay cells given to hold repair, the same netlist routes at 66% with 4,450 hold
 buffers (H1): about 2,500 on paths between registers, most of them on different taps, 770 on port registers, 710 at
-the macros' inputs and 420 on scan links. This stays the largest difference from the plan.
+the macros' inputs and 420 on scan links. The netlist of the 4-pixel syntax routes at 66.8% with 8,900 hold buffers
+(R5): 6,997 on paths between registers, most of them padding the short branches into a few wide, setup-critical
+register groups, 905 at the macros' inputs, 548 on port registers and 446 on scan links. This stays the largest
+difference from the plan.
 
 The plan counted about five buffers for each of the macros' 904 data and control inputs (42 on each line-buffer bank,
 142 on each context bank), because the macros need about 50 ps of hold. With delay cells the macro inputs take about
