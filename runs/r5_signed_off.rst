@@ -129,3 +129,17 @@ Notes
 - Global routing ended with 38 gcell edges over the adjusted capacity by 38 tracks (40 after the repair), all with
   free tracks. Detailed routing and the ECO route ended with no marker.
 - Not checked here: the release bars (``--release``), and a rebuild from a clean checkout.
+
+Release rebuild
+---------------
+
+Commit bc2fa18 (R5's flow and record, with the README of R5) was cloned into a new folder beside the locked limits,
+with an empty build folder, and built with ``make signoff SIGNOFF_FLAGS="--release -j 10"`` in 51 minutes. Synthesis
+gave the same netlist and the flow the same final DEF as R5, byte for byte. The verdict::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS avs3_syntax_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks passed with R5's figures (scan 8 chains and 7,763 flops, reset X check, SLVT 30.0%, outline
+1.4024 at 56.001%, clock trunk on M6 and M7). This is release 1.0.

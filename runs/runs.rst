@@ -140,3 +140,13 @@ router's report.
      - 0
      - 10,820 (65% of core)
      - ``h2_hold_margin.rst``
+   * - R5 release
+     - bc2fa18 (clean clone)
+     - GDS, views, whole sign-off with --release and the lock: SIGNOFF PASS, record 21 of 21
+     - +78.3 (sign-off, SS)
+     - 0
+     - +11.8 (FF)
+     - as R5
+     - 0
+     - as R5
+     - ``r5_signed_off.rst``

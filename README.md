@@ -22,8 +22,14 @@ each run that decided something.
 and frozen, antenna, rebuilt, levels, faults and record not applicable, and the project's own checks
 passed on the same layout (`runs/r5_signed_off.rst`). The figures below come from that run unless a row
 names another. `runs/signoff.csv` holds the run's recorded figures, written by `signoff run --record`,
-and a later whole run is held to them within 2%. `signoff/pending` is empty. A release run from a clean
-checkout has not been made for R5 (the last one rebuilt run R3, commit 00046e7).
+and a later whole run is held to them within 2%. `signoff/pending` is empty.
+
+**Release 1.0 is commit bc2fa18.** A release run of that commit from a clean checkout with an empty build
+folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--release -j 10"`, 51 minutes)
+rebuilt every result to GDS and views, gave the same netlist and final layout as R5 byte for byte, and
+ended in SIGNOFF PASS with 29 checks passed, the lock and all 21 recorded figures among them; the
+project's checks passed again. Every figure below is therefore also the release run's. Later commits
+change only documents and run records.
 
 RTL freeze is declared at commit ea711e8, the RTL that decodes CUs of 4 pixels; the bench that passes on
 it is at commit 1d80807. The earlier freeze (commit f0e6379) was reopened for that change, whose reason
