@@ -28,7 +28,7 @@ Verdict::
           note: the deck ran on 39 of the die's 192 windows; --seed draws others
           note: 27425 markers lie in 17 rules that stock blocks break too, and are not judged
     PASS  mutants      2 of 2 items passed
-          note: survivor 9, 29, 91, 94, 100, 108 (reasons in doc/design_review.rst and the bench notes)
+          note: survivor 9 (all): rtl/clock_gate.sv:9: ... clk inverted at pin CLK of ... u_gate.u_cell (and five more)
 
 The project's checks (``make checks``) on the same layout::
 
@@ -37,6 +37,23 @@ The project's checks (``make checks``) on the same layout::
     check-slvt PASS: SLVT 15106 of 50342 standard cells, 30.0% (limit 35%; LVT 35236, RVT 0)
     check-skew PASS: 4 clock and corner pairs measured (figures only, no bar)
     PASS clock trunk on M6 and M7 only, from each clock port to its taps
+
+Surviving mutants
+-----------------
+
+Sign-off caught 28 of 30 mutants (16 of 20 in control logic). The six that survive, and why no test kills them:
+
+- 9: a working-set slot's clock gate gets an inverted clock. That is a timing fault, which a simulation without cell
+  delays cannot show.
+- 29: a bit of the picture-bottom descent's level arithmetic. It cannot be reached, because that descent never writes
+  level 4.
+- 91: extra holds on line-buffer writes. They only cost cycles, and no port shows them. The core check ``drain``
+  catches it in ``make bench``, which sign-off's bench does not bind.
+- 94: the walker's successor search outside its idle state. The leaf event never arrives there.
+- 100: a copy of the first-LCU phase with SAO off, in next-state logic that the state never uses; slices with SAO off
+  pass.
+- 108: the throughput counters running outside a slice. They are cleared at each slice start and copied out only at
+  its end, so no output sees them.
 
 Results
 -------

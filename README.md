@@ -83,7 +83,7 @@ What is open or not checked:
   one on R5's.
 - The hclk scan chain holds 258 flops against about 1,070 on each clk chain. The chains stay per clock,
   which costs about 1 ms of shift per 1,000 patterns (`doc/integration.rst`).
-- Six mutants survive, each with its reason in the bench notes: a clock-gate inversion that a zero-delay
+- Six mutants survive, each with its reason in `runs/r5_signed_off.rst`: a clock-gate inversion that a zero-delay
   simulation cannot show, two unreachable conditions in the walker, an extra write hold that only costs
   time (the core check `drain` catches it in `make bench`), and two counters and a state copy that no
   output sees.
