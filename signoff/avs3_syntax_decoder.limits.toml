@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is 50,000 cells; this ceiling is twice that.
-cells = 100000
+# The first synthesis put the planned size at about 33,000 cells; this ceiling is twice that.
+cells = 66000
 
 [timing]
 max_slew_ns = 0.120
@@ -84,3 +84,9 @@ max = 3400
 [[goal]]
 figure = "bench_cu_gap_max"
 max = 3
+
+# OUTLINE
+# The die of the frozen netlist at 56% utilization, 154.872 x 110.430 um.
+[[goal]]
+figure = "die_area_um2"
+max = 17103
