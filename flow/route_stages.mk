@@ -204,12 +204,6 @@ endef
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(ROUTE_RESULTS)/6_final.gds
 	$(copy_view)
 
-$(VIEWS_DIR)/constraints/func.sdc: $(FUNC_SDC)
-	$(copy_view)
-
-$(VIEWS_DIR)/constraints/shift.sdc: $(SHIFT_SDC)
-	$(copy_view)
-
 $(VIEWS_DIR)/constraints/grade.sdc: $(GRADE_SDC)
 	$(copy_view)
 
@@ -222,6 +216,41 @@ SIGNOFF_PARASITICS_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
 VIEW_SIGNOFF_CORNER_slow = SS
 VIEW_SIGNOFF_CORNER_typical = TT
 VIEW_SIGNOFF_CORNER_fast = FF
+
+# MODE CONSTRAINTS
+# The flow's constraints count the port budgets from each clock's mean arrival
+# at the registers through the sign-off helper, which the chip team does not
+# have. The views' constraints take that arrival as numbers instead, measured
+# in each mode at each corner on the final layout with the parasitics that go
+# over with the views.
+VIEW_MODES = func shift
+VIEW_SDC_func = $(FUNC_SDC)
+VIEW_SDC_shift = $(SHIFT_SDC)
+VIEW_HELPER = $(SIGNOFF_SDC_DIR)/sdc.tcl
+view_signoff_spef = $(SIGNOFF_PARASITICS_DIR)/$(VIEW_SIGNOFF_CORNER_$(1)).spef
+
+define view_arrival
+$(ROUTE_RESULTS)/6_arrival_$(1)_$(2).txt: $(ROUTE_RESULTS)/6_final.odb $(VIEW_SDC_$(1)) flow/clock_arrival.tcl \
+		$(ROUTE_SETUP) $(wildcard $(call view_signoff_spef,$(2)))
+	@mkdir -p $(ROUTE_LOGS)
+	spef=$(call view_signoff_spef,$(2)); if [ ! "$$$$spef" -nt $(ROUTE_RESULTS)/6_final.def ]; then spef=; fi; \
+	VIEW_CORNER=$(2) VIEW_LIBS='$(VIEW_LIBS_$(2))' ARRIVAL_SDC=$(VIEW_SDC_$(1)) ARRIVAL_SPEF=$$$$spef ARRIVAL_FILE=$$@ \
+		$(ROUTE_RUN) flow/clock_arrival.tcl > $(ROUTE_LOGS)/6_arrival_$(1)_$(2).log 2>&1 \
+		|| { tail -40 $(ROUTE_LOGS)/6_arrival_$(1)_$(2).log; exit 1; }
+
+endef
+
+define view_constraints
+$(VIEWS_DIR)/constraints/$(1).sdc: $(VIEW_SDC_$(1)) flow/view_constraints.py \
+		$(foreach corner,$(VIEW_CORNERS),$(ROUTE_RESULTS)/6_arrival_$(1)_$(corner).txt)
+	@mkdir -p $$(@D)
+	python3 flow/view_constraints.py $(VIEW_SDC_$(1)) --helper $(VIEW_HELPER) -o $$@ \
+		$(foreach corner,$(VIEW_CORNERS),--arrival $(corner)=$(ROUTE_RESULTS)/6_arrival_$(1)_$(corner).txt)
+
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_arrival,$(mode),$(corner)))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,$(mode))))
 
 define view_spef
 	@spef=$(SIGNOFF_PARASITICS_DIR)/$(VIEW_SIGNOFF_CORNER_$(1)).spef; \
