@@ -262,6 +262,7 @@ endef
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_SPEF)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))
+	python3 scripts/check_view_constraints.py $(VIEWS_DIR)/constraints --modes $(VIEW_MODES)
 	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/constraints
 
 # CLOCK TRUNK CHECK
