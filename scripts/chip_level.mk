@@ -17,6 +17,7 @@ CHIP_SIGNOFF_CORNER_fast = FF
 .PHONY: chip-level-timing
 
 chip-level-timing:
+	python3 scripts/check_view_constraints.py $(CHIP_VIEWS)/constraints
 	DESIGN_TOP='$(DESIGN_TOP)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 		CHIP_LIBS='$(CHIP_LIBS_$(CHIP_CORNER)) $(MACRO_LIBS)' CHIP_TIMING_RUN='$(CHIP_TIMING_RUN)' \
 		python3 scripts/chip_level_timing.py $(CHIP_VIEWS) --signoff $(CHIP_SIGNOFF) \

@@ -95,16 +95,13 @@ if not model:
     fail(f"the session timed no port, see {log}")
 
 # BLOCK INSERTION DELAY
-# The model gives each pin's clock as its related pin, and at each clock pin
-# the delay to the earliest and to the latest sink. With propagated clocks the
-# neighbours are taken to be clocked at the middle of the two, as a top's tree
-# balanced to the block would clock them, so that the slack is counted from
-# the block's registers as at sign-off.
+# The model gives at each clock pin the delay to the earliest and to the
+# latest sink, which propagated clocks add at the top. The constraints place
+# the neighbours' edges at the block's mean arrival in both readings, so the
+# slack counts from the block's registers as at sign-off.
 library = views / f"{top}_{args.corner}.lib"
-related = {}
 insertion = {}
 for name, body in re.findall(r'^    pin\("([^"]+)"\) \{(.*?)^    \}', library.read_text(), re.M | re.S):
-    related[name] = set(re.findall(r'related_pin : "([^"]+)"', body)) - {name}
     found = {kind: re.search(rf"timing_type : {kind}_clock_tree_path;\s*cell_rise\(\w+\) \{{\s*values\(\"([-0-9.]+)",
                              body) for kind in ("min", "max")}
     if all(found.values()):
@@ -133,17 +130,6 @@ for line in facts.read_text().splitlines():
 # TABLES
 # Slack in ps at the corner, by group and direction: the model in the top, and
 # sign-off on the routed block.
-def balanced(clocks, pin, direction, setup, hold):
-    if clocks == "ideal":
-        return setup, hold
-    clock_pins = [clock for clock in related.get(pin, ()) if clock in insertion]
-    if not clock_pins:
-        return UNCONSTRAINED, UNCONSTRAINED
-    middle = sum(insertion[clock_pins[0]]) / 2
-    shift = -middle if direction == "input" else middle
-    return setup + shift, hold - shift
-
-
 misses = []
 tables = {}
 for clocks in ("ideal", "propagated"):
@@ -154,7 +140,7 @@ for clocks in ("ideal", "propagated"):
                     if pin_direction == direction and base(pin) in names]
             if not pins:
                 continue
-            figures = [balanced(clocks, pin, direction, *model[(clocks, pin)][1:]) for pin in pins]
+            figures = [model[(clocks, pin)][1:] for pin in pins]
             model_setup = worst(setup for setup, _ in figures)
             model_hold = worst(hold for _, hold in figures)
             signoff_setup = worst(signoff.get((pin, "setup"), UNCONSTRAINED) for pin in pins)
@@ -171,8 +157,8 @@ for clocks in ("ideal", "propagated"):
 missing_groups = [group for group, names in GROUPS if not any(base(pin) in names for pin in directions)]
 misses += [f"no pin of {group}" for group in missing_groups]
 
-titles = {"ideal": "clocks ideal, as the constraints leave them",
-          "propagated": "clocks propagated, neighbours at the middle of the block's clock tree delay"}
+titles = {"ideal": "clocks ideal, at the latency that the constraints give them",
+          "propagated": "clocks propagated through the model's clock tree"}
 header = ("port group", "pins", "setup, model", "sign-off", "gap", "hold, model", "sign-off", "gap")
 print(f"Chip-level timing of {views}, mode {args.mode}, {args.corner} model against sign-off at "
       f"{args.signoff_corner}; slack in ps")
