@@ -486,8 +486,8 @@ Hand-off views
        every corner. The kit has one set of RC rules, so the three are the same file
    * - SDC
      - ``constraints/func.sdc``, ``shift.sdc``, ``grade.sdc``
-     - The constraints of the ``func`` and ``shift`` modes and the grade file that the script wrote from the installed
-       kit
+     - The constraints of the ``func`` and ``shift`` modes, with the port budgets as numbers, and the grade file that
+       the script wrote from the installed kit. They read no file outside their folder
 
 Notes on the views:
 
@@ -496,9 +496,40 @@ Notes on the views:
 - A timing model with the clock port's driving cell counts that cell into every arc (about 25 ps on ASAP7), so the
   models are written without ``set_driving_cell``. With several corners in one session the fast model would take the
   slow corner's clock-to-output, which hides hold at the top, so each corner has a session of its own.
-- The mode constraints count the port budgets from the mean clock arrival through a helper of the sign-off command
-  (``/opt/signoff/sdc.tcl``, ``at_mean_arrival``). Without that helper, replace ``{*}$core`` and ``{*}$fabric`` by
-  ``-clock clk`` and ``-clock hclk`` and time with the clock latency that the Trees section gives.
+- The flow's constraints count the port budgets from each clock's mean arrival at its registers through a helper of
+  the sign-off command. The views' constraints carry that arrival as numbers instead. ``make views`` measures it with
+  the helper in each mode at each corner on the final layout, with propagated clocks and the parasitics that go over
+  with the views, and writes each port delay as its budget plus the arrival (inputs) or less it (outputs). The
+  delays carry ``-network_latency_included``, and each clock gets the arrival as its ideal latency, so the budgets
+  count from the same edge whether the clocks are ideal or propagated. The grade file's corner selects the numbers.
+- ``make views`` then checks that the mode files read no file outside their folder. It failed on R5's plain copies
+  of the flow's constraints::
+
+    check-view-constraints FAIL: .../views/constraints/func.sdc:25: source /opt/signoff/sdc.tcl reads a file not named from .../views/constraints
+
+.. list-table:: Mean clock arrival at the registers, R5 (ps)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 295.1
+     - 218.0
+     - 181.0
+   * - ``hclk``
+     - 132.9
+     - 97.8
+     - 80.7
+
+The two modes give the same figures, and each is within 0.05 ps of the mean that sign-off read. Timed on the block
+with sign-off's SPEF at SS, the numbers read the inputs about 31 ps better for setup and 36 ps better for hold than
+sign-off's constraints, and the outputs worse by the same amounts. The helper counts from one register near the mean,
+taking its late arrival for setup and its early arrival for hold, while the numbers take the mean, which lies midway.
+The block's worst slack at SS stays positive with the numbers (setup +104.3 ps, hold +33.3 ps, against +80.9 ps and
++33.3 ps with the flow's constraints in the same session).
 
 Timing models
 -------------
@@ -528,10 +559,12 @@ checks that every signal pin of the abstract is a pin of the model with the same
 writes a top with one instance of the block, each pin on a top port of its own name, and reads the functional
 constraints of the views at the top. Drivers, loads, external delays, clocks and the grade then apply as the block's
 constraints state them. It reports the worst slack of each port group twice: with the clocks ideal, as the constraints
-leave them, and with the clocks propagated and the neighbours taken to be clocked at the middle of the model's clock
-tree delay, as a chip tree balanced to the block would clock them. Beside each it puts sign-off's worst slack of the
-same ports at the same corner. It fails on a missing view, a pin that the abstract and the model do not share, a
-missing sign-off timing report, a port group without figures, or a negative slack with ideal clocks. We saw it fail on
+leave them, and with the clocks propagated through the model's clock tree. In both readings the constraints place the
+neighbours' edges at the block's mean arrival. Beside each it puts sign-off's worst slack of the same ports at the same
+corner. It first checks that the constraints read no file outside the views, and it fails on a missing view, a pin
+that the abstract and the model do not share, a missing sign-off timing report, a port group without figures, or a
+negative slack with ideal clocks. With the sign-off helper made unreadable it gave the same tables as below. On R5's
+plain copies of the flow's constraints the session stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on
 a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
 of the abstract is not in the timing model``).
 
@@ -600,7 +633,7 @@ block's registers as in the budgets, but it counts from the earliest or the late
 register's own arrival. That is why hold at the inputs reads 6 to 96 ps better than sign-off. Hold at the block's
 inputs must not be judged with ideal clocks.
 
-.. list-table:: Slack at SS (ps), R5 layout, clocks propagated, neighbours at the middle of the clock tree delay
+.. list-table:: Slack at SS (ps), R5 layout, clocks propagated
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -610,58 +643,61 @@ inputs must not be judged with ideal clocks.
      - Hold, model
      - Hold, sign-off
    * - Bitstream inputs
-     - -12.5
+     - -9.4
      - +78.3
-     - +57.5
+     - +54.5
      - +74.9
    * - ``bs_ready``
-     - +321.4
+     - +318.4
      - +438.9
-     - +74.5
+     - +77.5
      - +172.3
    * - ``hdr_ready``
-     - -9.2
+     - -6.2
      - +79.9
-     - +69.8
+     - +66.8
      - +45.9
    * - CU header outputs
-     - +288.8
+     - +285.8
      - +382.7
-     - +46.1
+     - +49.1
      - +96.2
    * - Coefficient inputs
-     - +91.2
+     - +94.2
      - +177.3
-     - +60.1
+     - +57.1
      - +59.5
    * - Coefficient outputs
-     - +327.9
+     - +324.9
      - +442.0
-     - +50.8
+     - +53.8
      - +113.7
    * - AHB inputs
-     - +565.2
+     - +548.8
      - +666.1
-     - +31.8
+     - +48.2
      - +53.5
    * - AHB outputs
-     - +776.5
+     - +792.9
      - +928.5
-     - +101.1
+     - +84.8
      - +133.3
 
-With propagated clocks hold at the inputs lies between 22 ps below and 24 ps above sign-off's (``hdr_ready`` is the
-one above). That is far closer than with ideal clocks, and this is the reading to use for hold. Setup is 86 to 152 ps
-below sign-off. Beyond the router's margin, the grade's OCV now reaches the block's whole insertion delay (about 298 ps
-at SS, the middle of the slow model's clock tree delay), which the neighbours' registers do not share, while sign-off
-counts the budgets from the mean arrival with no OCV outside the block. The bitstream inputs then miss by 12.5 ps and
-``hdr_ready`` by 9.2 ps. On R3's views ``hdr_ready`` alone missed, by 11.5 ps.
+With propagated clocks hold at the inputs lies between 21 ps below and 21 ps above sign-off's (``hdr_ready`` is the
+one above). That is far closer than with ideal clocks, and this is the reading to use for hold. Setup is 83 to 136 ps
+below sign-off. Beyond the router's margin, the grade's OCV now reaches the block's whole insertion delay (295 ps at
+SS), which the neighbours' registers do not share, while sign-off counts the budgets from the mean arrival with no OCV
+outside the block. The bitstream inputs then miss by 9.4 ps and ``hdr_ready`` by 6.2 ps. With the earlier
+constraints, which needed the helper, the trial put the neighbours at the middle of the model's clock tree delay
+(298.2 ps) instead of the measured mean, and read 12.5 ps and 9.2 ps. On R3's views ``hdr_ready`` alone missed, by
+11.5 ps.
 
-The fast corner (``CHIP_CORNER=fast``) was tried on R3's views only. There every group met both ways, and hold with
-propagated clocks lay between 34 ps below and 3 ps above sign-off's.
+At the fast corner (``CHIP_CORNER=fast``) every group met both ways on R5's views, and hold at the inputs with
+propagated clocks lay between 21 ps below and 5 ps above sign-off's. The shift mode's constraints were read at the top
+with the slow model (``scripts/chip_level_timing.py --mode shift``), and every group met.
 
-The shift mode, the typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read
-but not placed in a chip or merged with one.
+The typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read but not placed
+in a chip or merged with one.
 
 
 Estimates and open items
@@ -674,13 +710,14 @@ Estimates and open items
   map must be checked against the block's grid.
 - The timing models carry the router's margin, which sign-off does not apply, so R5's read setup 23 to 125 ps worse
   than sign-off with ideal clocks. Their clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R5's model reads -12.5 ps at the
-  bitstream inputs and -9.2 ps at ``hdr_ready`` at SS. The chip should branch the clocks of the block, its bitstream
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R5's model reads -9.4 ps at the
+  bitstream inputs and -6.2 ps at ``hdr_ready`` at SS. The chip should branch the clocks of the block, its bitstream
   source and its header consumer late from a common path, or budget these inputs with less than their 470 ps and
   530 ps outside the block.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
-- The hand-off constraints need the sign-off command's helper for the port budgets, or the change described under
-  Hand-off views.
+- The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
+  and hold from its early one. On the block at SS they read the inputs 31 ps (setup) and 36 ps (hold) looser than
+  sign-off, and the outputs tighter by as much (see Hand-off views).
 - No ATPG has been run on the block, so its pattern count and test time are not known.
 - Bit-exact conformance of the decoded syntax with the tables of the AVS3 standard has not been checked. The block
   follows its own specification, which follows the structure of the standard.

@@ -53,8 +53,9 @@ What is closed:
   output after reset, SLVT share, outline, clock skew and insertion figures, all clock trunk wire on M6
   and M7.
 - Hand-off: `make views` writes GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC by mode,
-  and `make chip-level-timing` times the views of R5 in a new session: every port group meets with ideal
-  clocks, and with propagated clocks the bitstream inputs and `hdr_ready` miss by 12.5 and 9.2 ps at the
+  whose port budgets are numbers from the final clock tree, so they read no file outside the views.
+  `make chip-level-timing` times the views of R5 in a new session: every port group meets with ideal
+  clocks, and with propagated clocks the bitstream inputs and `hdr_ready` miss by 9.4 and 6.2 ps at the
   model, which the integration notes explain (`doc/integration.rst`).
 
 What is open or not checked:
