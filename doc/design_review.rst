@@ -266,3 +266,89 @@ fixed before the RTL change was written.
        partition bins are left out of the gap, and only bottom edges wait in the queue (the left column is written in
        place)
      - ``test=workload``, ``test=small``
+
+Release 1.0 and ECO 1
+---------------------
+
+A read of release 1.0 found one fault in function and two in the hand-off. The first is fixed by ECO 1, a functional
+ECO on the released database (release 1.1). A reader who had only the requirements and the changed specification
+then worked concrete cases through ECO 1 and found the faults from R34 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R31
+     - An 8K picture is 4,320 lines high, so its last LCU row holds 96 lines and every LCU in it crosses the lower
+       edge. The block splits such a node by an implicit quad split and the reference decoder otherwise, so from the
+       first split in that row the block parses bins that the encoder did not code, and the rest of the slice
+       decodes wrongly (R28 left this open)
+     - serious
+     - ECO 1 takes the reference decoder's rule at the lower edge (specification, ECO 1)
+     - ``test=lower_edge`` at picture heights of 4,320, 2,160 and 1,080 lines and last LCU rows of 8 to 64 lines,
+       seen to fail on the release 1.0 RTL; the workload with an 8K picture's last LCU row
+   * - R32
+     - The hand-off constraints count the port budgets through a helper of the sign-off command, which a chip team
+       does not have, so the views' constraints cannot be read alone
+     - minor
+     - ``make views`` writes constraints that stand alone, with the budgets as numbers from the final tree
+     - The chip-level trial, which reads only the views
+   * - R33
+     - Mean clock insertion is 338 ps at SS (earliest 316 ps), 29% of the period, in a block 155 um wide. The chip's
+       OCV on that unshared insertion makes the bitstream inputs miss by 12.5 ps and ``hdr_ready`` by 9.2 ps at the
+       chip-level trial with propagated clocks
+     - minor
+     - Not changed by the ECO, which keeps the clock tree. Less insertion is work for the next respin
+     - The chip-level trial with propagated clocks
+   * - R34
+     - The rule matches the reference decoder only for a stream whose ``max_bt_size`` is 64. The reference encoder's
+       own configurations use 128, which allows binary splits of 128x32, 128x16 and 128x128 nodes, so such a stream
+       decodes wrongly at the edge and inside the picture
+     - serious
+     - Not changed: the limit is release 1.0's and the slice command does not carry the parameter. The
+       specification, the Interface specification and the integration notes state the supported split parameters as
+       a stream requirement
+     - none; stated as a requirement on the stream
+   * - R35
+     - In a P or B slice with 96 or 112 lines in the last LCU row, an inside 128x64 node split horizontally gives two
+       128-wide CUs back to back with no split bin between them. Two 2-bin skip CUs then queue two 128-pixel bottom
+       edges, and the CU gap reaches the limit of 3 or passes it
+     - serious
+     - The case is measured on the RTL and its gap is stated with the bubbles (specification, ECO 1)
+     - ``test=lower_edge``, which holds ``cu_gap_max`` to 3
+   * - R36
+     - The reference decoder gives the split flag of every 128x128 node in an I slice a context of its own, and the
+       ECO uses ``QT + n`` at the crossing LCU
+     - minor
+     - Not changed: the same context is release 1.0's at every I-slice LCU, and contexts are among the tables whose
+       conformance is unchecked. The ECO keeps the crossing LCU like the others
+     - none; conformance is listed open
+   * - R37
+     - After a crossing 128x64 node's ``split_dir_flag`` the next node depends on that bin through a chain of
+       implicit splits, which release 1.0 never had behind a decoded bin
+     - minor
+     - The specification states what the chain costs (ECO 1, Throughput)
+     - ``test=lower_edge`` with both bin values at every crossing 128x64 node
+   * - R38
+     - Two statements of release 1.0 no longer hold (every child keeps an aspect ratio of 8 or less, the node at the
+       lower edge is square), and the patch must carry the model and the stream generator too
+     - minor
+     - Stated in the ECO section, which holds where the two disagree. The patch carries the model and the generator
+     - ``python3 model/check_model.py`` on the patched copy
+   * - R39
+     - The listed heights leave out last LCU rows of 24 and 40 lines, where a 128x8 node would follow an inside 128x16
+       or 128x32 CU
+     - minor
+     - Added to the directed cases
+     - ``test=lower_edge``
+   * - R40
+     - New shapes reach the ports (CUs of 128x64, 128x32 and 128x16, and a 128x128 CU and residual that reach below
+       the picture), and the Interface specification and integration notes say nothing of them
+     - minor
+     - Both describe what ECO 1 changes at the ports
+     - ``test=lower_edge``

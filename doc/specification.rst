@@ -1049,3 +1049,98 @@ The macros' Liberty is typical only. Their read clock to output is 218 ps, or 25
 the kit's own cells slow by 1.30 to 1.39 from TT to SS. Every SRAM read path therefore keeps at least 75 ps of slack
 beyond the derated figure, and SRAM outputs go straight into flops. Every figure that rests on these models (SRAM read
 and write paths, the macros' hold, their power) is an estimate.
+
+
+ECO 1: split at the picture's lower edge
+=========================================
+
+Release 1.0 splits every node that crosses the picture's lower edge by an implicit quad split, which the coding tree
+above lists as an open difference. The standard's reference decoder splits such a node otherwise (AVS3 reference
+software HPM: the split-mode check of the common utilities, and the split-mode and coding-tree parsing of the
+decoder). An 8K picture is 4,320 lines high, so its last LCU row holds 96 lines and every LCU in that row crosses the
+edge. From the first split in that row release 1.0 parses bins of nodes that the encoder did not code, and the rest
+of the slice decodes wrongly.
+
+This section gives the rule of release 1.1. The text above stays as release 1.0 has it, and where the two disagree
+this section holds. The picture width stays a multiple of 128, so no node crosses the right edge, and the picture
+height stays a multiple of 8. The change is made as a functional ECO on the routed database of release 1.0, which is
+described in the Integration notes and in the run record of the ECO.
+
+Rule
+----
+
+A node crosses the lower edge when ``y < pic_height`` and ``y + h > pic_height``. The lines of ``coding_tree`` that
+split such a node by a quad split are replaced by these:
+
+.. code-block:: text
+
+   coding_tree(x, y, w, h, qd, md, cons):
+     if y >= pic_height: return                   below the picture, not coded
+     if y + h > pic_height:                       the node crosses the lower edge
+         if w == 128 and h == 64:
+             split_dir_flag                       context SPLIT_DIR_LARGE; 0 BT hor, 1 BT ver
+         else if w == 128 and h == 128 and slice_type == I:
+             qt_split_flag                        context QT + n; 1 QT, 0 coding_unit(x, y, 128, 128, cons)
+         else:
+             implicit BT hor, no bins
+         the children that start inside the picture, each with cons; return
+     if w == 128 and h == 64:                     inside the picture
+         bet_split_flag                           context BET + n
+         if bet_split_flag:
+             split_dir_flag                       context SPLIT_DIR_LARGE; 0 BT hor, 1 BT ver
+         else: coding_unit(x, y, 128, 64, cons)
+     every other node inside the picture follows the rules above
+
+In a P or B slice the LCU at the edge is therefore split horizontally without a bin, and each 128x64 half that
+crosses the edge codes only the direction of its own binary split. In an I slice the LCU codes its quad split flag,
+and a 0 gives a 128x128 CU that crosses the edge. Every other node that crosses the edge is halved horizontally
+without a bin until its upper half lies inside the picture. The boundary splits count in ``md`` like any binary
+split, so no quad split follows them, and the depth limit ``qd + md < 6`` holds below them as elsewhere.
+
+The stream must use the split parameters that release 1.0 supports: LCUs of 128x128, a minimum CU of 4, an aspect
+ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64
+(``max_bt_size`` and ``max_eqt_size`` of 64). The sequence header carries these parameters, and the slice command does
+not, so a stream with a larger ``max_bt_size`` (128 is allowed by the standard) decodes wrongly, at the edge and
+inside the picture alike. The Interface specification and the integration notes state this requirement.
+
+Some consequences follow from the rules above and need no code of their own:
+
+- A 128x32 or 128x16 node inside the picture has no split option, so it is a CU without split bins.
+- A 128x8 node inside the picture has no outcome that the reference decoder allows (its aspect ratio is 16), so a
+  conforming encoder never writes one. The block takes it as a CU without split bins. A crossing 128x64 node can
+  lead to one only through a horizontal split when the node's rows inside the picture are not a multiple of 16.
+- Two statements of the coding tree above no longer hold: a 128x8 CU can occur, whose aspect ratio is 16, and the
+  node at the lower edge need not be square.
+- A crossing node is at least 16 lines high, because 8-line nodes lie on 8-line rows, and it is 64 or 128 pixels wide.
+  It has at least 1,024 pixels, so no ``cons_pred_mode_flag`` is coded at its split, and its ``cons`` is NONE.
+
+New context
+-----------
+
+``split_dir_flag`` of every 128x64 node, inside the picture or crossing its edge, takes a resident context of its own,
+as in the reference decoder. The block then keeps 44 resident contexts.
+
+=================  =======  =====  ======  ====
+Context            Count    Index  init_p  Rate
+=================  =======  =====  ======  ====
+SPLIT_DIR_LARGE    1        43     16384   1
+=================  =======  =====  ======  ====
+
+Records and neighbors at the edge
+---------------------------------
+
+A CU that crosses the edge, which can only be the 128x128 CU of an I slice, is reported with its full size and
+position, and writes its right edge into the left column and its bottom edge into the line buffer like any other CU.
+No coded node reads an entry below the edge, so those entries are never used. Nodes that lie wholly below the edge give
+no record and no neighbor entry, as in release 1.0. The LCU-level elements are unchanged.
+
+Tests
+-----
+
+The run ``test=lower_edge`` decodes directed slices at picture heights of 4,320, 2,160 and 1,080 lines, whose last
+LCU rows hold 96, 112 and 56 lines, and at heights whose last LCU row holds 8, 16, 24, 32, 40 and 64 lines, each in I, P and B
+slices. The stream generator writes only streams that a conforming encoder can write, so at a crossing 128x64 node it
+chooses the horizontal split only when the node's rows inside the picture are a multiple of 16. Together they code both values of ``split_dir_flag`` at crossing and inside 128x64 nodes, both values of
+``bet_split_flag`` at inside 128x64 nodes, and both values of ``qt_split_flag`` at the crossing LCU of an I slice. The
+workload adds the last LCU row of a 7,680x4,320 picture. The ECO's files are kept as a patch that make applies to a copy
+of the frozen RTL, testbench, cases, reference model and stream generator.
