@@ -781,3 +781,23 @@ Where requests meet
    * - Core reset with ``hdr_valid``, ``coef_tx_valid`` or ``bs_valid`` high
      - No transfer in reset. The records, the handoff and the words are abandoned, and the neighbors are reset with
        the core
+
+
+Release 1.1 (ECO 1)
+===================
+
+ECO 1 changes how a node that crosses the picture's lower edge is split (specification, ECO 1). The ports, their
+timing, the registers and the record formats are those of release 1.0. What the records carry changes as follows:
+
+- CUs of 128x64, 128x32 and 128x16 can occur in the last LCU row of a picture. Their records give log2 sizes of 7 and
+  6, 5 or 4 in the fields that release 1.0 already has.
+- In an I slice the LCU that crosses the lower edge can be one 128x128 CU. Its record gives its full size, and its
+  residual handoff covers the whole 128x128 block, part of which lies below the picture. The reconstruction pipeline
+  and the coefficient decoder take what lies inside the picture.
+- A 128x8 CU can occur only in a stream that no conforming encoder writes, and the block then reports it like any
+  other CU.
+
+The stream must use the split parameters that release 1.0 supports: LCUs of 128x128, a minimum CU of 4, an aspect
+ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64
+(``max_bt_size`` and ``max_eqt_size`` of 64). These are fields of the sequence header, which the slice command does not
+carry, so the block cannot see a stream that breaks them and decodes it wrongly without an error code.

@@ -1130,9 +1130,23 @@ Records and neighbors at the edge
 ---------------------------------
 
 A CU that crosses the edge, which can only be the 128x128 CU of an I slice, is reported with its full size and
-position, and writes its right edge into the left column and its bottom edge into the line buffer like any other CU.
-No coded node reads an entry below the edge, so those entries are never used. Nodes that lie wholly below the edge give
+position, and writes its right edge into the left column like any other CU. Nodes that lie wholly below the edge give
 no record and no neighbor entry, as in release 1.0. The LCU-level elements are unchanged.
+
+A CU whose bottom edge reaches the picture's last row (``y + h >= pic_height``) writes no bottom edge into the line
+buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it. This keeps
+two 128-wide CUs at the lower edge from filling the write queue: a 128-pixel edge takes four write cycles in every
+bank, and in a P or B slice with UMVE and affine off, a 128x32 CU and a 128x16 CU below it can each end after two bins,
+which in release 1.0's queue gave a CU gap of 4. With the rule only the upper CU's edge is queued.
+
+Context forwarding
+------------------
+
+ECO 1 also corrects a fault of release 1.0 that the stress runs of the lower-edge work found. When a CU ends with a
+``cu_skip_idx`` bin and the next CU, of another size class, starts with ``skip_flag`` at once, the context lookup
+forwarded a bank context updated in the old size class to a bin of the new one. It needs UMVE off, and affine off or
+a CU under 16 pixels, and the slice decodes wrongly from that bin. The lookup no longer forwards a bank context across
+a change of size class.
 
 Tests
 -----
