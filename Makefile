@@ -3,6 +3,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/stages.mk
 -include flow/route_stages.mk
+-include flow/eco_stages.mk
 include scripts/checks.mk
 include scripts/chip_level.mk
 
