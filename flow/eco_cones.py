@@ -481,6 +481,37 @@ class Simulator:
         return self.memo[net]
 
 
+class Levels:
+    """Gates between a net and the leaves of its cone, buffers and inverters not counted."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def __call__(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            source = self.netlist.driver.get(current)
+            if source is None or source[0] == "port" or self.netlist.kind(source[0]) != "gate":
+                self.memo[current] = 0
+                stack.pop()
+                continue
+            inputs = self.netlist.inputs(source[0])
+            pending = [input_net for input_net in inputs.values() if input_net not in self.memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            function = function_of(self.netlist.cells[source[0]][0])
+            step = 0 if BUFFER.match(function) or INVERTER.match(function) else 1
+            self.memo[current] = max([self.memo[input_net] for input_net in inputs.values()] + [0]) + step
+            stack.pop()
+        return self.memo[net]
+
+
 def simulated_endpoints(netlist, simulator):
     found = {}
     for name in netlist.sequential():
@@ -525,7 +556,7 @@ class Prover:
         return self.covers[key]
 
     def prove(self, pairs):
-        """pairs: ((side, net), (side, net)); returns True for each pair proved equal."""
+        """pairs: ((side, net), (side, net), inverted); returns True for each pair proved equal (or complementary)."""
         if not pairs:
             return []
         names = {}
@@ -570,11 +601,11 @@ class Prover:
             return names[(side, net)]
 
         outputs = []
-        for (side_a, net_a), (side_b, net_b) in pairs:
+        for (side_a, net_a), (side_b, net_b), inverted in pairs:
             a, b = name_of(side_a, net_a), name_of(side_b, net_b)
             output = f"m{len(outputs)}"
             outputs.append(output)
-            lines.append(f".names {a} {b} {output}\n10 1\n01 1")
+            lines.append(f".names {a} {b} {output}\n" + ("11 1\n00 1" if inverted else "10 1\n01 1"))
         miter = os.path.join(self.work, "eco_cones_miter.blif")
         proved = os.path.join(self.work, "eco_cones_proved.blif")
         with open(miter, "w") as out:
@@ -619,6 +650,7 @@ class Patch:
         self.by_hash = {}
         self.reused = 0
         self.proven = {}
+        self.inverter = None
         self.layout_by_hash = {}
         for net in layout.driver:
             value = layout_hash(net)
@@ -649,9 +681,21 @@ class Patch:
         value = self.new_hash(net)
         if value in self.by_hash:
             return self.by_hash[value]
-        if value in self.layout_by_hash or net in self.proven:
+        if value in self.layout_by_hash:
             self.reused += 1
-            result = self.layout_by_hash[value][1] if value in self.layout_by_hash else self.proven[net]
+            result = self.layout_by_hash[value][1]
+            self.by_hash[value] = result
+            return result
+        if net in self.proven:
+            self.reused += 1
+            result, inverted = self.proven[net]
+            if inverted:
+                copy = f"{self.prefix}cell_{len(self.cells)}"
+                self.cells[("inverter", result)] = (copy, self.inverter)
+                output = self.new_net()
+                self.connections.append((copy, "Y", output))
+                self.connections.append((copy, "A", result))
+                result = output
             self.by_hash[value] = result
             return result
         source = self.new.driver.get(net)
@@ -674,10 +718,10 @@ class Patch:
             result = self.realize(next(iter(self.new.inputs(name).values())))
             self.by_hash[value] = result
             return result
-        copy = self.cells.get(name)
+        copy = self.cells.get(name, (None,))[0]
         if copy is None:
             copy = f"{self.prefix}cell_{len(self.cells)}"
-            self.cells[name] = copy
+            self.cells[name] = (copy, master)
         result = self.new_net()
         self.by_hash[value] = result
         self.connections.append((copy, pin, result))
@@ -712,7 +756,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--scan-swap", default="DFFHQN:SDFH", help="register master prefix and its scan twin")
-    parser.add_argument("--check", action="store_true", help="only compare the layout's cones with the new netlist")
+    parser.add_argument("--level-slack", type=int, default=1, help="extra gate levels allowed on a reused net")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L", help="cell for a layout net taken inverted")
     args = parser.parse_args()
     env = os.environ
     library = Library([env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split())
@@ -722,24 +767,6 @@ def main():
     new_hash = Hasher(new)
     layout_hash = Hasher(layout)
     new_ends = endpoints(new, new_hash)
-
-    # STRUCTURAL CHECK OF A LAYOUT
-    # Every endpoint of the new netlist is compared with the layout's; scan
-    # pins that the new netlist lacks are left out.
-    if args.check:
-        layout_ends = endpoints(layout, layout_hash)
-        differ = sorted(key for key, value in new_ends.items() if layout_ends.get(key) != value)
-        missing = sorted({key[0] for key in layout_ends if key[0] != "port"} - {key[0] for key in new_ends})
-        with open(args.changes, "w") as report:
-            report.write(f"endpoints compared {len(new_ends)}\n")
-            report.write(f"endpoints that differ {len(differ)}\n")
-            report.write(f"layout cells without a twin in the new netlist {len(missing)}\n")
-            for name, pin in differ:
-                report.write(f"differs {name} {pin}\n")
-            for name in missing:
-                report.write(f"extra {name}\n")
-        print(f"eco_cones: {len(differ)} of {len(new_ends)} endpoints differ from the new netlist")
-        sys.exit(1 if differ or missing else 0)
 
     old = Netlist(args.old, library)
     old_hash = Hasher(old)
@@ -775,7 +802,7 @@ def main():
     work = os.path.dirname(os.path.abspath(args.changes))
     prover = Prover(functions, {"o": old, "n": new, "l": layout}, work)
     endpoint_net = lambda netlist, key: key[1] if key[0] == "port" else netlist.inputs(key[0])[key[1]]
-    proved = prover.prove([(("o", endpoint_net(old, key)), ("n", endpoint_net(new, key))) for key in rebuilt])
+    proved = prover.prove([(("o", endpoint_net(old, key)), ("n", endpoint_net(new, key)), False) for key in rebuilt])
     unproved = [key for key, equal in zip(rebuilt, proved) if not equal]
     changed = sorted(changed + unproved)
     layout_ends = endpoints(layout, layout_hash)
@@ -789,11 +816,17 @@ def main():
     # proved equal to it, and the patch then takes the layout's net.
     new_simulator = Simulator(new, functions)
     layout_simulator = Simulator(layout, functions)
+    # A layout net stands in for a net of the new netlist only if it is no
+    # deeper in gates, by ECO_LEVEL_SLACK at most: a layout net that the
+    # release computed late, at the end of a long path, would otherwise make
+    # the copied logic behind it later still.
+    new_levels = Levels(new)
+    layout_levels = Levels(layout)
     layout_by_value = {}
     for net in layout.driver:
         if layout.driver[net][0] == "port" or layout.kind(layout.driver[net][0]) not in ("register", "clock_gate", "macro"):
             value = layout_simulator(net)
-            rank = (layout_hash.depth.get(net, 0), net)
+            rank = (layout_levels(net), layout_hash.depth.get(net, 0), net)
             if value not in layout_by_value or rank < layout_by_value[value][0]:
                 layout_by_value[value] = (rank, net)
     roots = [pin if name == "port" else new.inputs(name)[pin] for name, pin in changed if pin != "CLK"]
@@ -809,11 +842,17 @@ def main():
         if source is None or source[0] == "port" or new.kind(source[0]) != "gate":
             continue
         value = new_simulator(net)
-        if value in layout_by_value:
-            candidates.append((net, layout_by_value[value][1]))
+        inverse = new_simulator.mask ^ value
+        limit = new_levels(net) + args.level_slack
+        if value in layout_by_value and layout_by_value[value][0][0] <= limit:
+            candidates.append((net, layout_by_value[value][1], False))
+        elif inverse in layout_by_value and layout_by_value[inverse][0][0] <= limit:
+            candidates.append((net, layout_by_value[inverse][1], True))
         roots.extend(new.inputs(source[0]).values())
-    results = prover.prove([(("n", net), ("l", layout_net)) for net, layout_net in candidates])
-    patch.proven = {net: layout_net for (net, layout_net), equal in zip(candidates, results) if equal}
+    results = prover.prove([(("n", net), ("l", layout_net), inverted) for net, layout_net, inverted in candidates])
+    patch.proven = {net: (layout_net, inverted)
+                    for (net, layout_net, inverted), equal in zip(candidates, results) if equal}
+    patch.inverter = args.inverter
     reconnect = []
     clocks = []
     for key in changed:
@@ -850,8 +889,8 @@ def main():
         script.write("# Written by flow/eco_cones.py\n")
         script.write(f"set eco_prefix {args.prefix}\n")
         script.write("set eco_cells {\n")
-        for source, copy in patch.cells.items():
-            script.write(f"    {{{copy} {new.cells[source][0]} {tcl_word(source)}}}\n")
+        for copy, master in patch.cells.values():
+            script.write(f"    {{{copy} {master}}}\n")
         script.write("}\nset eco_nets {\n")
         for net in patch.nets:
             script.write(f"    {net}\n")

@@ -12,6 +12,7 @@ ECO_RELEASE ?= build/pnr
 ECO_RELEASE_NETLIST ?= build/synth/$(DESIGN_TOP).v
 ECO_START ?= $(ECO_RELEASE)/6_final.odb
 ECO_PREFIX ?= eco_
+ECO_LEVEL_SLACK ?= 1
 ECO_LOGS = $(ECO_RESULTS)/logs
 ECO_RUN = ECO_RESULTS=$(ECO_RESULTS) RESULTS=$(ECO_RESULTS) ECO_START=$(ECO_START) PNR_LIBS= $(PNR_RUN)
 ECO_SETUP = flow/eco_edits.tcl $(ROUTE_SETUP) $(SHIFT_SDC)
@@ -52,7 +53,7 @@ $(ECO_RESULTS)/7_1_cones.inputs: $(ECO_SYNTH_NETLIST) $(ECO_RELEASE_NETLIST) $(E
 
 $(ECO_RESULTS)/7_1_edits.tcl: $(ECO_RESULTS)/7_1_cones.inputs
 	$(call eco_step,python3 flow/eco_cones.py --old $(ECO_RELEASE_NETLIST) --new $(ECO_SYNTH_NETLIST) \
-		--layout $(ECO_RELEASE)/6_final.v --liberty $(SLOW_CELL_LIBS) --prefix $(ECO_PREFIX) \
+		--layout $(ECO_RELEASE)/6_final.v --liberty $(SLOW_CELL_LIBS) --prefix $(ECO_PREFIX) --level-slack $(ECO_LEVEL_SLACK) \
 		--edits $@ --changes $(ECO_RESULTS)/7_1_changes.rpt,7_1_cones)
 
 eco_cones: $(ECO_RESULTS)/7_1_edits.tcl

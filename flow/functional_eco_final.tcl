@@ -23,7 +23,9 @@ if {$violations > 0} {
 write_db $results/7_eco.odb
 write_def $results/7_eco.def
 write_verilog $results/7_eco.v
-set_mode func_slow
+# The constraints are written as the slow corner reads them in the functional
+# mode, with the aged derate. Its mode is named after the corner alone.
+set_mode [scene_name func slow]
 write_sdc $results/7_eco.sdc
 
 # TIMING AFTER
