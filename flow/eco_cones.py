@@ -781,11 +781,11 @@ def main():
         if function_of(old_sequential[name]) != function_of(new_sequential[name]):
             raise ValueError(f"{name} changes from {old_sequential[name]} to {new_sequential[name]}")
     for name in added:
-        if new.kind(name) != "register":
-            raise ValueError(f"new {new.kind(name)} {name}: only registers can be added")
+        if new.kind(name) not in ("register", "clock_gate"):
+            raise ValueError(f"new {new.kind(name)} {name}: only registers and clock gates can be added")
     for name in removed:
-        if old.kind(name) != "register":
-            raise ValueError(f"removed {old.kind(name)} {name}: only registers can be removed")
+        if old.kind(name) not in ("register", "clock_gate"):
+            raise ValueError(f"removed {old.kind(name)} {name}: only registers and clock gates can be removed")
     for name in added:
         if name in layout.cells:
             raise ValueError(f"added register {name} is already in the layout")
@@ -869,8 +869,16 @@ def main():
         scan = master.startswith(swap_from)
         layout_master = swap_to + master[len(swap_from):].replace("_ASAP7_75t_SL", "_ASAP7_75t_L") if scan else master
         clock_net = new.inputs(name)["CLK"]
-        registers.append((name, layout_master, "scan" if scan else "no scan twin", clock_root(new, clock_net)))
-        clocks.append((name, "CLK", clock_net))
+        if new.kind(name) == "clock_gate":
+            status = "clock_gate"
+        else:
+            status = "scan" if scan else "no scan twin with this reset"
+        registers.append((name, layout_master, status, clock_root(new, clock_net)))
+        # A register behind an added clock gate takes that gate's output.
+        if new.driver.get(clock_net, ("port",))[0] in added:
+            reconnect.append((name, "CLK", patch.realize(clock_net)))
+        else:
+            clocks.append((name, "CLK", clock_net))
         for pin, net in new.inputs(name).items():
             if pin != "CLK":
                 reconnect.append((name, pin, patch.realize(net)))

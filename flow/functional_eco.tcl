@@ -97,13 +97,23 @@ foreach name $eco_removed_registers {
         $next connect [$scan_input getNet]
         dict set chains $index [list $clock [lreplace $flops $position $position]]
     }
+    set outputs {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND CLOCK}
-            && [[$iterm getMTerm] getName] ni {SE}} {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend outputs [$iterm getNet]
+        } elseif {[$iterm getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {SE CLK}} {
             lappend seeds [[$iterm getNet] getName]
         }
     }
     odb::dbInst_destroy $inst
+    foreach net $outputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
 }
 
 # ENDPOINTS
@@ -219,6 +229,9 @@ set unscanned {}
 foreach register $eco_added_registers {
     lassign $register name master scan root
     set inst [$block findInst $name]
+    if {$scan eq "clock_gate"} {
+        continue
+    }
     if {$scan ne "scan"} {
         lappend unscanned "$name: $scan"
         continue
