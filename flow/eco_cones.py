@@ -651,6 +651,7 @@ class Patch:
         self.reused = 0
         self.proven = {}
         self.inverter = None
+        self.inverted = {}
         self.layout_by_hash = {}
         for net in layout.driver:
             value = layout_hash(net)
@@ -689,12 +690,15 @@ class Patch:
         if net in self.proven:
             self.reused += 1
             result, inverted = self.proven[net]
-            if inverted:
+            if inverted and ("inverter", result) in self.cells:
+                result = self.inverted[result]
+            elif inverted:
                 copy = f"{self.prefix}cell_{len(self.cells)}"
                 self.cells[("inverter", result)] = (copy, self.inverter)
                 output = self.new_net()
                 self.connections.append((copy, "Y", output))
                 self.connections.append((copy, "A", result))
+                self.inverted[result] = output
                 result = output
             self.by_hash[value] = result
             return result
@@ -891,6 +895,15 @@ def main():
         if not leaves:
             raise ValueError(f"no clock leaf in the layout carries the clock of {name}")
         clock_candidates.append((name, pin, leaves))
+
+    # Every connection must name a cell of the patch and a pin of its master.
+    masters = {copy: master for copy, master in patch.cells.values()}
+    masters.update({name: master for name, master, status, root in registers})
+    if len(masters) != len(patch.cells) + len(registers):
+        raise ValueError("two cells of the patch share a name")
+    for copy, pin, net in patch.connections:
+        if pin not in library.pins.get(masters.get(copy), {}):
+            raise ValueError(f"{copy} ({masters.get(copy)}) has no pin {pin}")
 
     # EDIT SCRIPT
     with open(args.edits, "w") as script:
