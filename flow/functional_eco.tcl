@@ -155,13 +155,19 @@ foreach cell $eco_cells {
 foreach register $eco_added_registers {
     lappend new_cells [$block findInst [lindex $register 0]]
 }
+# Nets of over 50 pins count only in the last rounds, for cells that have
+# no other neighbour.
 set placed {}
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
+    set fanout_limit [expr {$round < 6 ? 50 : 1000000}]
     foreach inst $new_cells {
+        if {$round >= 6 && [dict exists $placed [$inst getName]]} {
+            continue
+        }
         set points {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 50} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $fanout_limit} {
                 continue
             }
             foreach other [$net getITerms] {
