@@ -722,15 +722,24 @@ class Patch:
             result = self.realize(next(iter(self.new.inputs(name).values())))
             self.by_hash[value] = result
             return result
+        # An inverter pair shares its hash with the net before it, so the pair
+        # is left out; a copy of it could close a loop through the memo.
+        if INVERTER.match(function) and len(self.new.inputs(name)) == 1:
+            inner = self.new.driver.get(next(iter(self.new.inputs(name).values())))
+            if inner and inner[0] != "port" and self.new.kind(inner[0]) == "gate" \
+                    and INVERTER.match(function_of(self.new.cells[inner[0]][0])) and len(self.new.inputs(inner[0])) == 1:
+                result = self.realize(next(iter(self.new.inputs(inner[0]).values())))
+                self.by_hash[value] = result
+                return result
         copy = self.cells.get(name, (None,))[0]
         if copy is None:
             copy = f"{self.prefix}cell_{len(self.cells)}"
             self.cells[name] = (copy, master)
+        inputs = [(input_pin, self.realize(input_net)) for input_pin, input_net in self.new.inputs(name).items()]
         result = self.new_net()
-        self.by_hash[value] = result
         self.connections.append((copy, pin, result))
-        for input_pin, input_net in self.new.inputs(name).items():
-            self.connections.append((copy, input_pin, self.realize(input_net)))
+        self.connections.extend((copy, input_pin, input_net) for input_pin, input_net in inputs)
+        self.by_hash[value] = result
         return result
 
 
@@ -748,6 +757,12 @@ def clock_root(netlist, net):
         if net is None:
             return None
     return None
+
+
+def masters_of(patch, registers):
+    masters = {copy: master for copy, master in patch.cells.values()}
+    masters.update({name: master for name, master, status, root in registers})
+    return masters
 
 
 def main():
@@ -896,9 +911,31 @@ def main():
             raise ValueError(f"no clock leaf in the layout carries the clock of {name}")
         clock_candidates.append((name, pin, leaves))
 
+    # The patch must hold no loop: the cells' inputs come from nets that were
+    # realized before their outputs.
+    masters = masters_of(patch, registers)
+    drivers = {net: copy for copy, pin, net in patch.connections if library.direction(masters[copy], pin) == "OUTPUT"}
+    reads = defaultdict(set)
+    for copy, pin, net in patch.connections:
+        if library.direction(masters[copy], pin) != "OUTPUT" and net in drivers:
+            reads[copy].add(drivers[net])
+    state = {}
+    for start in reads:
+        stack = [(start, iter(reads[start]))]
+        state[start] = 1
+        while stack:
+            cell, pending = stack[-1]
+            following = next(pending, None)
+            if following is None:
+                state[cell] = 2
+                stack.pop()
+            elif state.get(following) == 1:
+                raise ValueError(f"the patch has a loop through {following}")
+            elif following not in state:
+                state[following] = 1
+                stack.append((following, iter(reads.get(following, ()))))
+
     # Every connection must name a cell of the patch and a pin of its master.
-    masters = {copy: master for copy, master in patch.cells.values()}
-    masters.update({name: master for name, master, status, root in registers})
     if len(masters) != len(patch.cells) + len(registers):
         raise ValueError("two cells of the patch share a name")
     for copy, pin, net in patch.connections:
