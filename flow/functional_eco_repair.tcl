@@ -25,12 +25,29 @@ report_check_types -max_slew -max_fanout -max_capacitance -violators
 # REPAIR
 # As in the timing ECO: both modes at both corners, hold with the delay
 # cells, and slew aimed 10% under the limit once hold buffers are in.
+# Registers keep their size and place, so that the release's registers stand
+# as they were. Repair makes room for its buffers by moving cells, so the
+# registers are locked as well as kept from sizing.
+set registers [all_registers]
+set_dont_touch $registers
+set locked_registers {}
+foreach register $registers {
+    set inst [[ord::get_db_block] findInst [get_full_name $register]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_registers $inst
+    }
+}
 set snapshot [take_snapshot]
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 repair_design -case_ports -slew_margin 10
+unset_dont_touch $registers
+foreach inst $locked_registers {
+    $inst setPlacementStatus PLACED
+}
 place_changed $snapshot
 set touched [touched_nets $snapshot]
 puts "wires cleared on [clear_wires $touched] of [llength $touched] touched nets"
