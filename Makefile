@@ -12,7 +12,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHECKS ?=
 RTL_SOURCES = $(SYNTH_FILES) $(wildcard rtl/*.svh rtl/*.vh)
 
-.PHONY: eco-cases-patch eco-src eco-synth eco-bench ci-eco check-eco-frozen all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff ci-slvt bump-sources bump-check macro-power signoff clean
+.PHONY: eco-cases-patch eco-src eco-bench ci-eco check-eco-frozen all synth grade grade-check bench early early-synth equiv equiv-synth ci ci-signoff ci-slvt bump-sources bump-check macro-power signoff clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -82,9 +82,6 @@ signoff: $(SYNTH_NETLIST) $(FINAL_STAGE) views check_clock_trunk $(MACRO_POWER_L
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SRC = build/eco/src
 ECO_COPIED = rtl tb tests model design.json scripts/run_bench.sh
-ECO_DESIGN_JSON = eco/design.json
-ECO_SYNTH_DIR = build/eco/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
 
 build/eco/src.inputs: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' 2>/dev/null) FORCE
@@ -100,9 +97,6 @@ $(ECO_SRC)/.applied: build/eco/src.inputs
 	touch $@
 
 eco-src: $(ECO_SRC)/.applied
-
-eco-synth: eco-src
-	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 eco-bench: eco-src
 	cd $(ECO_SRC) && bash scripts/run_bench.sh
@@ -127,7 +121,6 @@ eco-cases-patch:
 
 # The ECO's hand-off keeps release 1.0's pins, and its layout keeps the
 # power grid's special wiring.
-ECO_RESULTS = build/eco/pnr
 check-eco-frozen:
 	python3 scripts/check_eco_frozen.py --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef $(ECO_RESULTS)/views/$(DESIGN_TOP).lef \
 		--def $(FINAL_DEF) $(ECO_RESULTS)/7_eco.def

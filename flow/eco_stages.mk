@@ -41,7 +41,7 @@ endef
 # The flow's own synthesis rule, on the ECO's design description and folder.
 # It runs every time and rewrites the netlist only when its sources changed;
 # the next step goes by the netlist's content.
-eco_synth:
+eco_synth: eco-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
 
 $(ECO_SYNTH_NETLIST): eco_synth ;
