@@ -319,8 +319,11 @@ then worked concrete cases through ECO 1 and found the faults from R34 on.
        128-wide CUs back to back with no split bin between them. Two 2-bin skip CUs then queue two 128-pixel bottom
        edges, and the CU gap reaches the limit of 3 or passes it
      - serious
-     - The case is measured on the RTL and its gap is stated with the bubbles (specification, ECO 1)
-     - ``test=lower_edge``, which holds ``cu_gap_max`` to 3
+     - A CU whose bottom edge reaches the picture's last row writes no line-buffer edge, and an edge with the same
+       first column and width as the newest queued edge replaces it (specification, ECO 1). The first rule alone left
+       the gap at 4 for the two inside CUs, so the second was added
+     - ``test=lower_edge`` slices with UMVE and affine off, which hold ``cu_gap_max`` to 3; the core checks of
+       ``make bench``
    * - R36
      - The reference decoder gives the split flag of every 128x128 node in an I slice a context of its own, and the
        ECO uses ``QT + n`` at the crossing LCU

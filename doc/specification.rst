@@ -1133,11 +1133,16 @@ A CU that crosses the edge, which can only be the 128x128 CU of an I slice, is r
 position, and writes its right edge into the left column like any other CU. Nodes that lie wholly below the edge give
 no record and no neighbor entry, as in release 1.0. The LCU-level elements are unchanged.
 
-A CU whose bottom edge reaches the picture's last row (``y + h >= pic_height``) writes no bottom edge into the line
-buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it. This keeps
-two 128-wide CUs at the lower edge from filling the write queue: a 128-pixel edge takes four write cycles in every
-bank, and in a P or B slice with UMVE and affine off, a 128x32 CU and a 128x16 CU below it can each end after two bins,
-which in release 1.0's queue gave a CU gap of 4. With the rule only the upper CU's edge is queued.
+Two rules keep 128-wide CUs at the lower edge from filling the line-buffer write queue. A 128-pixel edge takes four
+write cycles in every bank, and in a P or B slice with UMVE and affine off, two 128-wide CUs one above the other
+(128x32 and 128x32, or 128x32 and 128x16) can each end after two bins, which in release 1.0's queue gave a CU gap of 4:
+
+- A CU whose bottom edge reaches the picture's last row (``y + h >= pic_height``) writes no bottom edge into the line
+  buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it.
+- A CU edge with the same first column and the same width as the newest queued edge replaces that edge in the queue,
+  and the replaced edge is not written. The replaced edge belongs to the CU directly above, whose only reader, the CU
+  that ends, has finished its reads. If the replaced edge is the one being written, its writing starts again from
+  its first cycle with the new entries. The queue therefore holds at most one 128-pixel edge of the pair.
 
 Context forwarding
 ------------------
