@@ -1141,8 +1141,8 @@ write cycles in every bank, and in a P or B slice with UMVE and affine off, two 
   buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it.
 - A CU edge with the same first column and the same width as the newest queued edge replaces that edge in the queue,
   and the replaced edge is not written. The replaced edge belongs to the CU directly above, whose only reader, the CU
-  that ends, has finished its reads. If the replaced edge is the one being written, its writing starts again from
-  its first cycle with the new entries. The queue therefore holds at most one 128-pixel edge of the pair.
+  that ends, has finished its reads. If the replaced edge is the one being written, the new edge's first write cycle
+  takes its place in that same cycle. The queue therefore holds at most one 128-pixel edge of the pair.
 
 Context forwarding
 ------------------
