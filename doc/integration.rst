@@ -38,6 +38,32 @@ high (2x2 for a 4x4 CU), which the standard would code once for the parent node.
 them, as the Interface specification states (Coefficient decoder handoff).
 
 
+Known faults and ECO 1
+======================
+
+The views are release 1.0's. Release 1.0 decodes two kinds of legal stream wrongly, and the chip must not rely on it
+for them:
+
+- A picture whose height is not a multiple of 128 lines, from the first split in its last LCU row. An 8K picture
+  (4,320 lines) and a 1080-line picture are such pictures. Release 1.0 splits a node that crosses the lower edge by
+  an implicit quad split, where the standard's reference decoder does otherwise.
+- A slice with UMVE off in which a CU ends with ``cu_skip_idx`` and the next CU, of another size class, starts with
+  ``skip_flag`` at once, when affine is off or that CU has a side under 16 pixels. Its ``cu_skip_idx`` takes the old
+  size class's context.
+
+ECO 1 corrects both (specification, ECO 1), and its patch passes every bench run. As an ECO on the released layout it
+did not close: it adds 9,975 cells and removes 10,164, setup falls by 194 ps in the router's view, and detailed
+routing does not converge (run E1). The next respin folds the change into the RTL. ECO 1 changes nothing at the ports:
+the pins, their timing, the registers and the record formats stay as they are. What the records carry changes as the
+Interface specification lists (Release 1.1): CUs of 128x64, 128x32 and 128x16 in the last LCU row, and in an I slice a
+128x128 CU, with its residual, that reaches below the picture.
+
+Every stream must use the split parameters that the block supports: LCUs of 128x128, a minimum CU of 4, an aspect
+ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64
+(``max_bt_size`` and ``max_eqt_size`` of 64). These are fields of the sequence header, which the block does not see,
+so the encoder or the software that starts the slices must hold to them.
+
+
 Pins
 ====
 

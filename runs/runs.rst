@@ -150,3 +150,24 @@ router's report.
      - 0
      - as R5
      - ``r5_signed_off.rst``
+   * - R5 check
+     - 3dc469d, on R5's database rebuilt by make
+     - GDS, views with standalone constraints, whole sign-off: SIGNOFF PASS, 29 passed, record 21 of 21, the
+       die-area goal met (17,102.5 um2)
+     - +78.3 (sign-off, SS)
+     - 0
+     - +11.8 (FF)
+     - as R5
+     - 0
+     - as R5
+     - ``e1_lower_edge_eco.rst``
+   * - E1
+     - b3392ee, ECO 1 on R5's database
+     - repair after the patch; detailed route stopped with 56,833 violations
+     - -216.2 (router, SS)
+     - not recorded
+     - -18.2 (FF), -24.0 (shift, FF)
+     - incremental global route; 17,273 nets opened
+     - 56,833 (router)
+     - 9,975 cells added, 10,164 removed
+     - ``e1_lower_edge_eco.rst``

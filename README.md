@@ -18,23 +18,35 @@ each run that decided something.
 
 ## Status
 
-**Signed off in run R5** (commit 33665c4): the whole sign-off gave SIGNOFF PASS with 28 checks passed
-and frozen, antenna, rebuilt, levels, faults and record not applicable, and the project's own checks
-passed on the same layout (`runs/r5_signed_off.rst`). The figures below come from that run unless a row
-names another. `runs/signoff.csv` holds the run's recorded figures, written by `signoff run --record`,
-and a later whole run is held to them within 2%. `signoff/pending` is empty.
+**Release 1.0 is the signed-off design.** It was signed off in run R5 (commit 33665c4): the whole sign-off gave
+SIGNOFF PASS with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable, and the
+project's own checks passed on the same layout (`runs/r5_signed_off.rst`). The figures below come from that run unless
+a row names another. `runs/signoff.csv` holds the run's recorded figures, written by `signoff run --record`, and a
+later whole run is held to them within 2%. `signoff/pending` is empty. Release 1.0 is commit bc2fa18: a release run
+of that commit from a clean checkout with an empty build folder and the locked limits beside it
+(`make signoff SIGNOFF_FLAGS="--release -j 10"`, 51 minutes) rebuilt every result to GDS and views, gave the same
+netlist and final layout as R5 byte for byte, and ended in SIGNOFF PASS with 29 checks passed, the lock and all 21
+recorded figures among them. At commit 3dc469d `make signoff` passed again on the release database that make rebuilt, with
+29 checks passed and the same figures, the die-area goal of the limits among them (`runs/runs.rst`, row R5 check).
 
-**Release 1.0 is commit bc2fa18.** A release run of that commit from a clean checkout with an empty build
-folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--release -j 10"`, 51 minutes)
-rebuilt every result to GDS and views, gave the same netlist and final layout as R5 byte for byte, and
-ended in SIGNOFF PASS with 29 checks passed, the lock and all 21 recorded figures among them; the
-project's checks passed again. Every figure below is therefore also the release run's. Later commits
-change only documents and run records.
+**ECO 1 is not closed, and there is no release 1.1.** Release 1.0 decodes two kinds of legal stream wrongly: a
+picture whose height is not a multiple of 128 lines (an 8K picture has 4,320) from the first split in its last LCU
+row (design review R31), and a slice with UMVE off where a CU that ends with `cu_skip_idx` is followed by a skip CU of
+another size class (context forwarding, found in the lower-edge stress runs). ECO 1 corrects both. Its
+specification is the last section of `doc/specification.rst`, and its RTL, model, generator, testbench and cases are
+patches in `eco/` that make applies to a copy of the frozen files (`make eco-src`). The lower-edge cases fail on the
+frozen RTL, and every bench run passes on the patched copy, with the throughput of release 1.0 at FIFO depths 8 and
+14. Applied to release 1.0's routed database as an all-layer ECO (the block carries no spare cells), the change copies
+7,924 gates and removes 10,164 cells, setup falls from -21.9 to -216.2 ps in the router's view, hold misses by 24 ps,
+and detailed routing is left with 56,833 violations (run E1, `runs/e1_lower_edge_eco.rst`). The ECO therefore cannot
+be closed on the released layout, and the next respin folds the change into the RTL. The ECO's sign-off configuration
+(`signoff/avs3_syntax_decoder_eco.toml`) passes its lock, design and bench checks in CI and has no layout to judge.
 
 RTL freeze is declared at commit ea711e8, the RTL that decodes CUs of 4 pixels; the bench that passes on
 it is at commit 1d80807. The earlier freeze (commit f0e6379) was reopened for that change, whose reason
 is given in the commit message: the syntax had no CU below 8x8, so a conforming stream with 4-pixel CUs
-could not be decoded and half of the line-buffer banks were never read.
+could not be decoded and half of the line-buffer banks were never read. The locked files hold the RTL, testbench
+and cases at release 1.0, so ECO 1 stays a patch until the next respin.
 
 What is closed:
 
@@ -60,6 +72,13 @@ What is closed:
 
 What is open or not checked:
 
+- ECO 1 (above): release 1.0 splits a node at the picture's lower edge by an implicit quad split, where the
+  standard's reference decoder uses the rule of ECO 1, and it has the context forwarding fault. The patch is verified
+  in simulation only (bench, the model's self-check, the four-state reset check), and the ECO did not route on the
+  released layout. Sign-off's coverage and mutant figures of the patched copy are in `runs/e1_lower_edge_eco.rst`.
+- The stream must use the split parameters that release 1.0 supports (binary and extended-quad splits up to 64x64,
+  among others; Interface specification, Release 1.1). The block cannot see the sequence header, so a stream with
+  the standard's larger `max_bt_size` of 128 decodes wrongly without an error (design review R34).
 - 8,900 of R5's 50,342 cells are hold buffers (17.7%), over the 10% target, and routed utilization is
   66.8% against the floorplan's 56%. The scan-link class fell from 10,969 (R3) to 446 by stitching the
   chains again along the clock tree; 6,997 are on register-to-register paths, mostly padding the short
@@ -72,9 +91,8 @@ What is open or not checked:
   cycles by the specification's formula. Such LCUs are outside the sustained workload, and that part of
   the throughput requirement is open. At FIFO depth 8 `cu_gap_max` is 3, the limit, and a CU two back
   with three records in a full FIFO could make it 4, which no run has shown.
-- Two differences from the standard remain: a node at the picture's lower edge is split by an implicit
-  quad split, where the standard uses a binary split, and the chroma of CUs under 8x8 is coded in every
-  CU, not once for their parent (so the coefficient decoder receives chroma blocks 2 pixels wide).
+- The chroma of CUs under 8x8 is coded in every CU, not once for their parent as in the standard (so the
+  coefficient decoder receives chroma blocks 2 pixels wide).
 - Bit-exact conformance with the AVS3 standard's tables (context initial values, binarizations) has
   not been checked, because the standard's text is not in the project.
 - Power and IR drop are estimates: the macros' views are typical only, and the macro power is the
@@ -110,6 +128,8 @@ What is open or not checked:
 | Cells | about 50,000 planned | 32,453 synthesized (first synthesis 32,928 at depth 12); 50,342 placed and routed | R5 |
 | Power at the workload | reported | 27.3 mW, of which 20.0 mW in the macros (estimate) | R5 sign-off |
 | DRC, LVS | clean | pass (the kit's deck; 27,425 markers in rules that stock blocks break too) | R5 sign-off |
+| ECO 1 on the released layout | routed, signed off | not closed: 9,975 cells added, 10,164 removed, setup -216.2 ps (router), 56,833 router violations | E1, commit b3392ee |
+| ECO 1 throughput, depth 8 / 14 | 3,400 / 3 | 3,160 / 3 and 3,164 / 2; 8K last row 1,715 / 2 | patched copy, `scripts/run_bench.sh throughput` |
 
 ## Building and testing
 
@@ -122,7 +142,8 @@ It checks that the committed grade constraints match the installed kit, runs sig
 checks bound in (`make bench`), synthesizes, takes the flow through scan stitching
 after global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), runs sign-off's early check on that DEF, proves that netlist
-equal to the RTL, and runs the project's checks on the placed design.
+equal to the RTL, and runs the project's checks on the placed design. It also applies ECO 1's patches to a
+copy of the frozen files and runs the ECO configuration's `lock`, `design` and `bench` checks on it (`make ci-eco`).
 
 Other targets: `make bench` (all runs in Verilator, with the core checks bound in), `make synth`,
 `make floorplan`, `make scan_stitch`, `make detail_place`, `make final` (clock tree, second scan stitch,
@@ -130,7 +151,11 @@ routing, ECO, fill, GDS), `make views` (GDS, LEF, Liberty per corner, netlist, S
 mode with the grade file), `make chip-level-timing` (the views timed in a new session as a chip would),
 `make hold_buffers` (hold buffers by endpoint class), `make early`, `make equiv`, `make checks`.
 `make signoff` rebuilds every result from a clean checkout to GDS and views, then runs the whole
-sign-off and the project's own checks. `SIGNOFF_FLAGS="--release -j 10"` applies the release bars
+sign-off and the project's own checks. It covers release 1.0 alone, because ECO 1 has no routed layout.
+ECO 1's targets: `make eco-src` (the patched copy), `make eco-bench`, `make eco-cases-patch` (writes the
+cases' patch again from the generator), and the layout stage `make functional_eco` with its steps
+`eco_synth`, `eco_cones`, `eco_edit`, `eco_repair` and `eco_route` (`flow/eco_stages.mk`), which stops at
+`eco_route` today. `make check-eco-frozen` holds an ECO's LEF pins and supply wiring to the release's. `SIGNOFF_FLAGS="--release -j 10"` applies the release bars
 (nothing may be pending, and the figures must lie within 2% of `runs/signoff.csv`); `--record` rewrites
 that file from a run of its own.
 
