@@ -1144,6 +1144,36 @@ write cycles in every bank, and in a P or B slice with UMVE and affine off, two 
   that ends, has finished its reads. If the replaced edge is the one being written, the new edge's first write cycle
   takes its place in that same cycle. The queue therefore holds at most one 128-pixel edge of the pair.
 
+Throughput
+----------
+
+Implicit splits at the edge cost no cycles, as in release 1.0: the split of a P or B slice's crossing LCU, the chain
+below a node found by a search, the chain below the first child of a coded split at the edge (both values of
+``split_dir_flag`` lead to one), and the step to the sibling of a 128-wide CU. The coded bins at the edge
+(``qt_split_flag``, ``bet_split_flag``, ``split_dir_flag``) are context bins of one cycle each. Nodes below the
+picture are skipped without a cycle. With the two queue rules above, ``test=lower_edge`` keeps ``cu_gap_max`` at 2
+or less in every slice, also in those with UMVE and affine off. The throughput run measured these figures on the
+patched copy (commit b3392ee):
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO depth
+     - ``lcu_cycles_max``
+     - ``cu_gap_max``
+     - Last LCU row of the 8K picture: cycles / gap
+   * - 8
+     - 3,160
+     - 3
+     - 1,715 / 2
+   * - 14
+     - 3,164
+     - 2
+     - 1,715 / 1
+
+The maxima still come from the dense LCUs inside the picture. An LCU at the lower edge holds fewer CUs, because no
+quad split follows a boundary split.
+
 Context forwarding
 ------------------
 
@@ -1157,9 +1187,12 @@ Tests
 -----
 
 The run ``test=lower_edge`` decodes directed slices at picture heights of 4,320, 2,160 and 1,080 lines, whose last
-LCU rows hold 96, 112 and 56 lines, and at heights whose last LCU row holds 8, 16, 24, 32, 40 and 64 lines, each in I, P and B
-slices. The stream generator writes only streams that a conforming encoder can write, so at a crossing 128x64 node it
-chooses the horizontal split only when the node's rows inside the picture are a multiple of 16. Together they code both values of ``split_dir_flag`` at crossing and inside 128x64 nodes, both values of
-``bet_split_flag`` at inside 128x64 nodes, and both values of ``qt_split_flag`` at the crossing LCU of an I slice. The
-workload adds the last LCU row of a 7,680x4,320 picture. The ECO's files are kept as a patch that make applies to a copy
-of the frozen RTL, testbench, cases, reference model and stream generator.
+LCU rows hold 96, 112 and 56 lines, and at heights whose last LCU row holds 8, 16, 24, 32, 40, 64, 88 and 104 lines,
+each in I, P and B slices. Together they code both values of ``split_dir_flag`` at crossing and inside 128x64 nodes,
+both values of ``bet_split_flag`` at inside 128x64 nodes, and both values of ``qt_split_flag`` at the crossing LCU of
+an I slice. Slices with UMVE and affine off put two-bin skip CUs of 128 pixels one above the other (finding R35), and
+two slices meet the context forwarding fault of release 1.0. The stream generator writes only streams that a
+conforming encoder can write, so at a crossing 128x64 node it chooses the horizontal split only when the node's rows
+inside the picture are a multiple of 16. The workload adds the last LCU row of a 7,680x4,320 picture. The ECO's files
+are kept as patches that make applies to a copy of the frozen RTL, testbench, cases, reference model and stream
+generator.
