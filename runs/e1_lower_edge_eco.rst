@@ -51,13 +51,25 @@ coverage, mutants and gatesim, commit b3392ee)::
             error final/build: files.def: there is no file build/eco/pnr/7_eco.def
     PASS  mutants      2 of 2 items passed, 283 s
 
-Coverage is 99.1% of lines and 98.4% of branches, and 29 of 30 mutants and 15 of 20 in control logic are caught. Every
-simulation of the synthesized netlist passes; the final netlist's fails because there is none. Six mutants survive.
-Three match release 1.0's survivors: a clock-gate inversion that a zero-delay simulation cannot show (9), an extra
-line-buffer write hold that only costs time (93) and a state test in the walker's search (95). Three were not
-analysed: a bit of the phase constant ``P_SAO_FLAG`` held at 1 in the logic of a handoff field (107), and two in ECO 1's
-own logic, the walker's test for a quad-split level in ``lower_next`` held at 0 (101) and a bit of the sequencer's
-128x64 branch (104). They need better tests before the respin.
+Every simulation of the synthesized netlist passes; the final netlist's fails because there is none. Six mutants
+survived. Three match release 1.0's survivors: a clock-gate inversion that a zero-delay simulation cannot show (9), an
+extra line-buffer write hold that only costs time (93) and a state test in the walker's search (95). The other three
+were worked through by applying each to a copy of the RTL by hand:
+
+- 104, a bit of the sequencer's 128x64 branch, is taken only where the last SAO offset leads straight into a crossing
+  128x64 node, which needs ALF off. Four P and B slices with ALF off at last LCU rows of 56, 40 and 16 lines now kill
+  it (``BENCH FAIL: header record mismatch in slice 39``).
+- 101, the walker's test for a quad-split level held at 0, acts only at split level 3. A quad node at that level is a
+  16x16 node inside the picture, whose lower children never lie below it, so no legal stream shows it.
+- 107, a bit of ``P_SAO_FLAG`` held at 1, acts in the branch for a slice's first LCU reached from the end of a skip
+  CU, and a slice's first node is taken before any CU ends, so no legal stream shows it.
+
+With those slices, at commit cda8152::
+
+    PASS  coverage     3 of 3 items passed, 71 s
+    PASS  mutants      2 of 2 items passed, 275 s
+
+Coverage is 99.2% of lines and 98.5% of branches, and 29 of 30 mutants and 16 of 20 in control logic are caught.
 
 Two faults came up on the way and are fixed in the patch. Two 128-wide CUs one above the other, each a two-bin skip CU
 with UMVE and affine off, filled the two-place line-buffer write queue and gave a CU gap of 4 (finding R35). A CU at the
