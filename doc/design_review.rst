@@ -271,7 +271,7 @@ Release 1.0 and ECO 1
 ---------------------
 
 A read of release 1.0 found one fault in function and two in the hand-off. The first is fixed by ECO 1, a functional
-ECO on the released database (release 1.1). A reader who had only the requirements and the changed specification
+ECO on the released database, which did not close (run E1). A reader who had only the requirements and the changed specification
 then worked concrete cases through ECO 1 and found the faults from R34 on.
 
 .. list-table::

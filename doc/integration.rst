@@ -55,7 +55,7 @@ ECO 1 corrects both (specification, ECO 1), and its patch passes every bench run
 did not close: it adds 9,975 cells and removes 10,164, setup falls by 194 ps in the router's view, and detailed
 routing does not converge (run E1). The next respin folds the change into the RTL. ECO 1 changes nothing at the ports:
 the pins, their timing, the registers and the record formats stay as they are. What the records carry changes as the
-Interface specification lists (Release 1.1): CUs of 128x64, 128x32 and 128x16 in the last LCU row, and in an I slice a
+Interface specification lists (ECO 1): CUs of 128x64, 128x32 and 128x16 in the last LCU row, and in an I slice a
 128x128 CU, with its residual, that reaches below the picture.
 
 Every stream must use the split parameters that the block supports: LCUs of 128x128, a minimum CU of 4, an aspect

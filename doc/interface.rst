@@ -783,8 +783,8 @@ Where requests meet
        the core
 
 
-Release 1.1 (ECO 1)
-===================
+ECO 1
+=====
 
 ECO 1 changes how a node that crosses the picture's lower edge is split (specification, ECO 1). The ports, their
 timing, the registers and the record formats are those of release 1.0. What the records carry changes as follows:

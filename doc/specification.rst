@@ -1061,10 +1061,10 @@ decoder). An 8K picture is 4,320 lines high, so its last LCU row holds 96 lines 
 edge. From the first split in that row release 1.0 parses bins of nodes that the encoder did not code, and the rest
 of the slice decodes wrongly.
 
-This section gives the rule of release 1.1. The text above stays as release 1.0 has it, and where the two disagree
+This section gives the rule of ECO 1. The text above stays as release 1.0 has it, and where the two disagree
 this section holds. The picture width stays a multiple of 128, so no node crosses the right edge, and the picture
-height stays a multiple of 8. The change is made as a functional ECO on the routed database of release 1.0, which is
-described in the Integration notes and in the run record of the ECO.
+height stays a multiple of 8. The change was applied as a functional ECO to the routed database of release 1.0 and did not
+close there (run E1), so the next respin takes it into the RTL. The Integration notes say what it means for the chip.
 
 Rule
 ----

@@ -77,7 +77,7 @@ What is open or not checked:
   in simulation only (bench, the model's self-check, the four-state reset check), and the ECO did not route on the
   released layout. Sign-off's coverage and mutant figures of the patched copy are in `runs/e1_lower_edge_eco.rst`.
 - The stream must use the split parameters that release 1.0 supports (binary and extended-quad splits up to 64x64,
-  among others; Interface specification, Release 1.1). The block cannot see the sequence header, so a stream with
+  among others; Interface specification, ECO 1). The block cannot see the sequence header, so a stream with
   the standard's larger `max_bt_size` of 128 decodes wrongly without an error (design review R34).
 - 8,900 of R5's 50,342 cells are hold buffers (17.7%), over the 10% target, and routed utilization is
   66.8% against the floorplan's 56%. The scan-link class fell from 10,969 (R3) to 446 by stitching the
