@@ -86,7 +86,8 @@ figure = "bench_cu_gap_max"
 max = 3
 
 # OUTLINE
-# The die of the frozen netlist at 56% utilization, 154.872 x 110.430 um.
+# The die at 56% utilization. Release 1.0 needed 17,103 um2 (154.872 x 110.430 um); the respin may add about 9% of
+# standard-cell area for the lower-edge rule and the chroma tree.
 [[goal]]
 figure = "die_area_um2"
-max = 17103
+max = 18000
