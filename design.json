@@ -62,6 +62,7 @@
       "+test=repeat",
       "+test=edge",
       "+test=small",
+      "+test=lower_edge",
       "+test=errors",
       "+test=coef_stall",
       "+test=registers",

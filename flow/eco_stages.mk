@@ -5,7 +5,6 @@
 # inputs changed.
 ECO_DIR ?= build/eco
 ECO_RESULTS ?= $(ECO_DIR)/pnr
-ECO_DESIGN_JSON ?= eco/design.json
 ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_RELEASE ?= build/pnr
@@ -40,8 +39,10 @@ endef
 # SYNTHESIS OF THE CHANGED RTL
 # The flow's own synthesis rule, on the ECO's design description and folder.
 # It runs every time and rewrites the netlist only when its sources changed;
-# the next step goes by the netlist's content.
-eco_synth: eco-src
+# the next step goes by the netlist's content. ECO_DESIGN_JSON names the
+# design description of the changed RTL, kept in a copy outside rtl/.
+eco_synth:
+	@test -n "$(ECO_DESIGN_JSON)" || { echo "eco_synth: set ECO_DESIGN_JSON to the changed design's description"; exit 1; }
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
 
 $(ECO_SYNTH_NETLIST): eco_synth ;

@@ -127,7 +127,7 @@ RESIDENT_CONTEXTS = [
     ('SAO_FLAG', 3), ('ALF_FLAG', 3), ('QT', 3), ('BET', 6), ('SPLIT_TYPE', 2), ('SPLIT_DIR', 3),
     ('SKIP', 3), ('DIRECT', 2), ('INTRA', 3), ('UMVE', 1), ('AFFINE', 3), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 2), ('CTP', 1), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 2),
-    ('CONS', 1),
+    ('CONS', 1), ('SPLIT_DIR_LARGE', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -167,6 +167,7 @@ INITIAL_CONTEXTS = {
     'CBF_V': [(10240, 1)],
     'CBF_Y': [(22528, 1), (14336, 1)],
     'CONS': [(16384, 1)],
+    'SPLIT_DIR_LARGE': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
     'QP_DELTA': [(8192, 3), (12288, 3), (16384, 3)],
     'REF': [(14336, 1), (12288, 1)],
@@ -630,17 +631,32 @@ class SliceDecoder:
         if above.log2_width == 2 and log2(w) > 2:
             self.stats['split_above_4wide'] += 1
 
-    def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons):
-        if y >= self.pic_height:
-            return
-        if y + h > self.pic_height:
-            for child in child_nodes(x, y, w, h, 'QT'):
-                self.coding_tree(*child, qt_depth + 1, mtt_depth, cons)
-            return
+    def boundary_split(self, x, y, w, h):
+        # Only the root's boundary split gives a 128x64 node that crosses the edge.
+        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
+            self.stats['crossing_' + split[3:].lower()] += 1
+            return split
+        if (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
+            self.count_above_read(x, y)
+            n = self.split_neighbor_count(x, y, w, h)
+            self.count_small_neighbors(x, y, w, h)
+            split = 'QT' if self.flag('qt_split_flag', ('QT', n)) else 'NONE'
+            self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
+            return split
+        return 'BT_HOR'
 
-        self.phase = 'partition'
-        options = split_options(w, h, qt_depth, mtt_depth)
-        self.node = (x, y, w, h, qt_depth, mtt_depth, options)
+    def large_split(self, x, y, w, h):
+        self.count_above_read(x, y)
+        n = self.split_neighbor_count(x, y, w, h)
+        self.count_small_neighbors(x, y, w, h)
+        split = 'NONE'
+        if self.flag('bet_split_flag', ('BET', n)):
+            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
+        self.stats['large_' + ('whole' if split == 'NONE' else split[3:].lower())] += 1
+        return split
+
+    def inside_split(self, x, y, w, h, mtt_depth, options):
         self.count_above_read(x, y)
         n = self.split_neighbor_count(x, y, w, h)
         if any(options):
@@ -666,6 +682,21 @@ class SliceDecoder:
                 else:
                     vertical = int(ver_ok)
                 split = ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
+        return split
+
+    def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons):
+        if y >= self.pic_height:
+            return
+
+        self.phase = 'partition'
+        options = split_options(w, h, qt_depth, mtt_depth)
+        self.node = (x, y, w, h, qt_depth, mtt_depth, options)
+        if y + h > self.pic_height:
+            split = self.boundary_split(x, y, w, h)
+        elif (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+            split = self.large_split(x, y, w, h)
+        else:
+            split = self.inside_split(x, y, w, h, mtt_depth, options)
 
         if self.command.slice_type != SLICE_I and cons == CONS_NONE and decides_cons(split, w, h):
             cons = CONS_INTRA if self.flag('cons_pred_mode_flag', ('CONS', 0)) else CONS_INTER
@@ -858,7 +889,8 @@ class SliceDecoder:
 STAT_KEYS = ['lcu_context', 'lcu_bypass', 'lcu_bypass_cycles', 'partition_context',
              'cu_context', 'cu_bypass', 'cu_bypass_cycles', 'end_terminate', 'cus', 'handoffs', 'records',
              'long_residuals', 'cons_flags', 'cus_4px', 'cons_intra', 'small_b_inter', 'split_left_4high',
-             'split_above_4wide']
+             'split_above_4wide', 'root_whole', 'root_quad', 'crossing_hor', 'crossing_ver', 'large_whole',
+             'large_hor', 'large_ver']
 
 
 def lcu_cycle_estimate(stats):

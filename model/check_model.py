@@ -8,7 +8,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
-    ArithmeticDecoder, check_case, child_nodes, decides_cons, pack_context, split_options)
+    ArithmeticDecoder, Case, check_case, child_nodes, decides_cons, pack_context, split_options, LCU_SIZE, SLICE_I,
+    SLICE_P)
 from stream_generator import ArithmeticEncoder  # noqa: E402
 
 
@@ -91,6 +92,56 @@ def partition_rules():
     return problems
 
 
+def boundary_rules():
+    # The crossing nodes of every height remainder, with both outcomes of the coded boundary bin. Crossing nodes are
+    # 64 or 128 wide and at least 16 high, so none of them codes cons_pred_mode_flag. A BT hor of a crossing 128x64
+    # node leaves a 128x8 node inside exactly when its inside rows are not a multiple of 16, the generator's test.
+    problems = []
+    for remainder in range(8, LCU_SIZE, 8):
+        for slice_type, choices in ((SLICE_I, ('QT', 'NONE')), (SLICE_P, ('BT_HOR', 'BT_VER'))):
+            for choice in choices:
+                inside = []
+                stack = [(0, 0, LCU_SIZE, LCU_SIZE, 0, 0)]
+                while stack:
+                    x, y, w, h, qt_depth, mtt_depth = stack.pop()
+                    if y >= remainder:
+                        continue
+                    if y + h <= remainder:
+                        inside.append((w, h, qt_depth, mtt_depth))
+                        continue
+                    if h < 16 or w not in (64, 128) or w * h < 1024:
+                        problems.append(f'height remainder {remainder}: {w}x{h} node crosses the edge')
+                    coded = (w, h) == (LCU_SIZE, LCU_SIZE // 2) or ((w, h) == (LCU_SIZE, LCU_SIZE)
+                                                                   and slice_type == SLICE_I)
+                    split = choice if coded else 'BT_HOR'
+                    if split == 'NONE':
+                        continue
+                    for child in child_nodes(x, y, w, h, split):
+                        deeper = split == 'QT'
+                        stack.append((*child, qt_depth + deeper, mtt_depth + (not deeper)))
+                where = f'height remainder {remainder}, slice type {slice_type}, {choice}'
+                for w, h, qt_depth, mtt_depth in inside:
+                    if mtt_depth and split_options(w, h, qt_depth, mtt_depth).qt:
+                        problems.append(f'{where}: quad split allowed at {w}x{h} below a boundary split')
+                narrow = any((w, h) == (LCU_SIZE, 8) for w, h, _, _ in inside)
+                crossing_large = slice_type == SLICE_P and remainder != LCU_SIZE // 2
+                if choice == 'BT_HOR' and crossing_large:
+                    if narrow != bool(remainder % (LCU_SIZE // 2) % 16):
+                        problems.append(f'{where}: 128x8 node inside {narrow}')
+                elif narrow:
+                    problems.append(f'{where}: 128x8 node inside')
+    return problems
+
+
+def narrow_units(directory):
+    # CU records of 128x8, which the generator must never write
+    count = 0
+    for record in Case(directory).records:
+        if record >> 124 == 2 and (record >> 99 & 7, record >> 96 & 7) == (7, 3):
+            count += 1
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description='Self-test of the reference model and the written cases.')
     parser.add_argument('--cases', default='tests/cases')
@@ -111,6 +162,12 @@ def main():
     print(f'partition rules: {len(problems)} problems')
     failures += len(problems) > 0
 
+    problems = boundary_rules()
+    for problem in problems[:10]:
+        print('boundary rules FAIL:', problem)
+    print(f'boundary rules: {len(problems)} problems')
+    failures += len(problems) > 0
+
     directories = sorted(os.path.join(arguments.cases, name) for name in os.listdir(arguments.cases)
                          if os.path.isdir(os.path.join(arguments.cases, name)))
     if not directories:
@@ -124,6 +181,9 @@ def main():
             ok = False
         print(f'{directory}: {"PASS" if ok else "FAIL"}')
         failures += not ok
+        if ok and narrow_units(directory):
+            print(f'{directory}: {narrow_units(directory)} CUs of 128x8 inside the picture')
+            failures += 1
 
     print('check_model:', 'PASS' if failures == 0 else 'FAIL')
     sys.exit(1 if failures else 0)

@@ -172,16 +172,26 @@ SPLIT_NAMES = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
 
 # chance that a node is not split, by node area
 LEAF_CHANCE = {
-    'mixed': {16384: 0.0, 4096: 0.1, 2048: 0.1, 1024: 0.12, 512: 0.2, 256: 0.4, 128: 0.7},
-    'flags': {16384: 0.0, 4096: 0.25, 2048: 0.3, 1024: 0.4, 512: 0.5, 256: 0.6, 128: 0.8, 64: 0.8, 32: 0.8},
-    'repeat': {16384: 0.0, 4096: 0.1, 2048: 0.2, 1024: 0.3, 512: 0.4, 256: 0.5, 128: 0.7, 64: 0.8, 32: 0.8},
-    'small': {16384: 0.05, 4096: 0.3, 2048: 0.4, 1024: 0.5, 512: 0.5, 256: 0.6, 128: 0.8, 64: 0.85, 32: 0.85},
-    'mixed4': {16384: 0.0, 4096: 0.05, 2048: 0.05, 1024: 0.1, 512: 0.1, 256: 0.25, 128: 0.55, 64: 0.7, 32: 0.7},
+    'mixed': {16384: 0.0, 8192: 0.05, 4096: 0.1, 2048: 0.1, 1024: 0.12, 512: 0.2, 256: 0.4, 128: 0.7},
+    'flags': {16384: 0.0, 8192: 0.25, 4096: 0.25, 2048: 0.3, 1024: 0.4, 512: 0.5, 256: 0.6, 128: 0.8, 64: 0.8,
+              32: 0.8},
+    'repeat': {16384: 0.0, 8192: 0.1, 4096: 0.1, 2048: 0.2, 1024: 0.3, 512: 0.4, 256: 0.5, 128: 0.7, 64: 0.8,
+               32: 0.8},
+    'small': {16384: 0.05, 8192: 0.2, 4096: 0.3, 2048: 0.4, 1024: 0.5, 512: 0.5, 256: 0.6, 128: 0.8, 64: 0.85,
+              32: 0.85},
+    'mixed4': {16384: 0.0, 8192: 0.0, 4096: 0.05, 2048: 0.05, 1024: 0.1, 512: 0.1, 256: 0.25, 128: 0.55, 64: 0.7,
+               32: 0.7},
 }
 LEAF_CHANCE['skip'] = LEAF_CHANCE['small']
-LEAF_CHANCE['wide'] = {16384: 0.6, 4096: 0.95, 2048: 0.9, 1024: 0.9, 512: 0.9, 256: 0.9, 128: 0.9}
+LEAF_CHANCE['wide'] = {16384: 0.6, 8192: 0.8, 4096: 0.95, 2048: 0.9, 1024: 0.9, 512: 0.9, 256: 0.9, 128: 0.9}
 LEAF_CHANCE['intra'] = LEAF_CHANCE['small']
 LEAF_CHANCE['edge4'] = LEAF_CHANCE['small']
+
+# Kinds of the last LCU row that set the coded boundary choices: a 128x64 node kept whole or split horizontally or
+# vertically, and in an I slice the crossing LCU kept whole (lower_whole) or quad split (every other kind).
+LOWER_KINDS = ('lower_whole', 'lower_split', 'lower_hor', 'lower_ver', 'lower_skip')
+for name in LOWER_KINDS:
+    LEAF_CHANCE[name] = LEAF_CHANCE['small']
 
 SPLIT_WEIGHTS = {
     'mixed': {'QT': 3, 'BT_HOR': 1, 'BT_VER': 1, 'EQT_HOR': 1, 'EQT_VER': 1},
@@ -201,7 +211,7 @@ SMALL_SHARE_RANGE = (0.4, 0.6)
 EIGHT_PIXEL_KINDS = ('mixed', 'wide', 'intra8', 'skip8')
 
 # Directed kinds follow a pattern of their own and have no CU count range.
-DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4')
+DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4', 'class_skip') + LOWER_KINDS
 
 
 def smallest_child_side(x, y, w, h, split):
@@ -225,7 +235,26 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
     x, y, w, h = node
     x0, y0 = origin
     if kind in ('intra8', 'skip8'):
-        return 'QT' if 'QT' in allowed else 'NONE'
+        # Below a boundary split no quad split is left, so binary splits halve the longer side instead.
+        if 'QT' in allowed:
+            return 'QT'
+        halves = ('BT_VER', 'BT_HOR') if w >= h else ('BT_HOR', 'BT_VER')
+        if w * h > 64:
+            for name in halves:
+                if name in allowed:
+                    return name
+        return 'NONE'
+
+    if kind in LOWER_KINDS:
+        if (w, h) != (LCU_SIZE, LCU_SIZE // 2):
+            return None
+        if kind in ('lower_hor', 'lower_skip'):
+            return 'BT_HOR'
+        if kind == 'lower_ver':
+            return 'BT_VER'
+        if kind == 'lower_whole':
+            return 'NONE'
+        return rng.choice(allowed)
 
     if kind in ('skip4', 'inter4'):
         # every other 32x32 region in both directions holds tiny CUs, the others are coded whole or halved
@@ -255,6 +284,17 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
             return 'NONE'
         return tiny_split(w, h, allowed, rng)
 
+    if kind == 'class_skip':
+        # Halving a 64x64 node four times leaves 16x16 nodes at the last split level, so the children of their
+        # extended quad split (16x4 or 4x16, then 8x8) follow each other with no split bin and change size class.
+        if w == LCU_SIZE:
+            return 'QT'
+        if (w, h) == (16, 16):
+            return rng.choice(['EQT_HOR', 'EQT_VER'])
+        if w * h > 256:
+            return 'BT_HOR' if w == h else 'BT_VER'
+        return 'NONE'
+
     if kind == 'edge4':
         # Nodes on an LCU edge or on the picture's lower edge split until a side is 4 pixels.
         on_edge = (x == x0 or y == y0 or x + w == x0 + LCU_SIZE or y + h == y0 + LCU_SIZE
@@ -269,21 +309,42 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
     return None
 
 
-def plan_tree(kind, rng, lcu_x, lcu_y, pic_height):
+def boundary_split(kind, rng, node, pic_height, slice_type):
+    x, y, w, h = node
+    if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+        # A conforming encoder never leaves a 128x8 node inside the picture.
+        if (pic_height - y) % 16:
+            return 'BT_VER'
+        if kind in ('lower_hor', 'lower_ver'):
+            return 'BT_' + kind[-3:].upper()
+        if kind == 'lower_skip':
+            return 'BT_HOR'
+        if kind in ('intra8', 'skip8'):
+            return 'BT_VER'
+        return rng.choice(['BT_HOR', 'BT_VER'])
+    if (w, h) == (LCU_SIZE, LCU_SIZE) and slice_type == SLICE_I:
+        if kind in LOWER_KINDS:
+            return 'NONE' if kind == 'lower_whole' else 'QT'
+        if kind in LEAF_CHANCE and rng.random() < LEAF_CHANCE[kind][w * h]:
+            return 'NONE'
+        return 'QT'
+    return 'BT_HOR'
+
+
+def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type):
     plan = {}
     leaves = []
     x0 = lcu_x * LCU_SIZE
     y0 = lcu_y * LCU_SIZE
 
-    def walk(x, y, w, h, qt_depth, mtt_depth):
-        if y >= pic_height:
-            return
+    def choose_split(x, y, w, h, qt_depth, mtt_depth):
         if y + h > pic_height:
-            for child in child_nodes(x, y, w, h, 'QT'):
-                walk(*child, qt_depth + 1, mtt_depth)
-            return
-        options = split_options(w, h, qt_depth, mtt_depth)
-        allowed = [name for name, ok in zip(SPLIT_NAMES, options) if ok]
+            return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type)
+        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+            allowed = ['BT_HOR', 'BT_VER']
+        else:
+            options = split_options(w, h, qt_depth, mtt_depth)
+            allowed = [name for name, ok in zip(SPLIT_NAMES, options) if ok]
         if kind in EIGHT_PIXEL_KINDS:
             allowed = [name for name in allowed if smallest_child_side(x, y, w, h, name) >= 8]
         split = directed_split(kind, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
@@ -295,6 +356,12 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height):
                 split = rng.choices(allowed, [weights[name] for name in allowed])[0]
         if split != 'NONE' and split not in allowed:
             raise AssertionError(f'{kind}: {split} is not allowed at {w}x{h} depth {qt_depth}, {mtt_depth}')
+        return split
+
+    def walk(x, y, w, h, qt_depth, mtt_depth):
+        if y >= pic_height:
+            return
+        split = choose_split(x, y, w, h, qt_depth, mtt_depth)
         plan[(x, y, w, h)] = split
         if split == 'NONE':
             leaves.append((w, h))
@@ -355,6 +422,10 @@ KIND_CHANCES['intra'] = KIND_CHANCES['small']
 KIND_CHANCES['wide'] = KIND_CHANCES['skip']
 KIND_CHANCES['wide4'] = KIND_CHANCES['skip4']
 KIND_CHANCES['edge4'] = KIND_CHANCES['flags']
+for name in LOWER_KINDS:
+    KIND_CHANCES[name] = KIND_CHANCES['small']
+KIND_CHANCES['lower_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
+KIND_CHANCES['class_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
 
 
 def random_mvd(rng):
@@ -396,7 +467,7 @@ class SliceWriter(SliceDecoder):
     def lcu(self, index, lcu_x, lcu_y):
         self.lcu_index = index
         self.kind = self.kinds[index]
-        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height)
+        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height, self.command.slice_type)
         super().lcu(index, lcu_x, lcu_y)
 
     # ELEMENT VALUES
@@ -631,6 +702,8 @@ def case_workload(rng):
         SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'], 2, 32, (0, 0), ALL_TOOLS, (2, 2)),
         SliceSpec(SLICE_I, ['intra8'] * 4, 2, 32, (0, 0), ALL_TOOLS, (1, 1)),
         SliceSpec(SLICE_B, ['mixed4', 'skip8'], 2, 16, (0, 0), ALL_TOOLS, (2, 2)),
+        # last LCU row of a 7680x4320 picture, 96 lines high
+        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'] * 15, 60, 540, (0, 33), ALL_TOOLS, (2, 2)),
     ]
     generated = [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
 
@@ -738,6 +811,100 @@ def case_short(rng):
     return [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
 
 
+# Picture sizes of the last LCU row: (pic_width_lcu, pic_height8, first LCU column). The small pictures start the
+# slice one LCU above the last row, over the row's last LCU, so that its split contexts see an above neighbor.
+LOWER_PICTURES = [(60, 540, 57), (30, 270, 0), (15, 135, 7), (1, 17, None), (2, 18, None), (2, 20, None),
+                  (3, 24, None), (2, 19, None), (2, 21, None), (3, 27, None), (3, 29, None)]
+
+# Boundary kinds of the last row by slice type and by the remainder of the picture height: the I slice codes
+# qt_split_flag at every crossing LCU, a P or B slice split_dir_flag at a crossing 128x64 node and bet_split_flag
+# at an inside one.
+LOWER_KINDS_I = ['lower_split', 'lower_whole']
+LOWER_KINDS_INTER = {96: ['lower_whole', 'lower_hor', 'lower_ver'], 112: ['lower_whole', 'lower_hor', 'lower_ver'],
+                     64: ['lower_whole', 'lower_hor', 'lower_ver'], 56: ['lower_ver'], 8: ['lower_ver'],
+                     16: ['lower_hor', 'lower_ver'], 32: ['lower_hor', 'lower_ver'], 24: ['lower_ver'],
+                     40: ['lower_ver'], 88: ['lower_whole', 'lower_hor', 'lower_ver'],
+                     104: ['lower_whole', 'lower_hor', 'lower_ver']}
+
+# Boundary choices that each remainder offers, by the model's counts
+LOWER_CHOICES_I = ('root_whole', 'root_quad')
+LOWER_CHOICES_INTER = {96: ('crossing_hor', 'crossing_ver', 'large_whole', 'large_hor', 'large_ver'),
+                       112: ('crossing_hor', 'crossing_ver', 'large_whole', 'large_hor', 'large_ver'),
+                       64: ('large_whole', 'large_hor', 'large_ver'), 56: ('crossing_ver',), 8: ('crossing_ver',),
+                       16: ('crossing_hor', 'crossing_ver'), 32: ('crossing_hor', 'crossing_ver'),
+                       24: ('crossing_ver',), 40: ('crossing_ver',),
+                       88: ('crossing_ver', 'large_whole', 'large_hor', 'large_ver'),
+                       104: ('crossing_ver', 'large_whole', 'large_hor', 'large_ver')}
+
+# Pairs of 128-wide 2-bin skip CUs at the lower edge, whose bottom edges meet in the line-buffer write queue:
+# (slice type, picture width in LCUs, pic_height8, first LCU, kinds, reference counts)
+LOWER_SKIP_SLICES = [(SLICE_P, 60, 540, (40, 33), ['lower_skip', 'lower_ver', 'lower_skip'], (2, 1)),
+                     (SLICE_B, 60, 540, (10, 33), ['lower_skip', 'lower_skip'], (2, 2)),
+                     (SLICE_P, 30, 270, (28, 16), ['lower_skip', 'lower_skip'], (2, 1)),
+                     (SLICE_B, 30, 270, (0, 16), ['lower_skip', 'lower_whole', 'lower_skip'], (2, 2))]
+
+# Slices with ALF off in last LCU rows under 64 lines, where each LCU's first node is a crossing 128x64 node that
+# the last SAO offset bin hands straight to split_dir_flag: (slice type, picture width in LCUs, pic_height8, first
+# LCU, reference counts)
+LOWER_SAO_SLICES = [(SLICE_P, 15, 135, (12, 8), (2, 1)), (SLICE_B, 15, 135, (12, 8), (2, 2)),
+                    (SLICE_P, 3, 21, (0, 1), (2, 1)), (SLICE_B, 3, 18, (0, 1), (2, 2))]
+
+
+def case_lower_edge(rng):
+    slices = []
+    for picture, (width, height8, column) in enumerate(LOWER_PICTURES):
+        remainder = 8 * height8 % LCU_SIZE
+        row = 8 * height8 // LCU_SIZE
+        for slice_type, num_ref in ((SLICE_I, (1, 1)), (SLICE_P, (2, 1)), (SLICE_B, (2, 2))):
+            kinds = LOWER_KINDS_I if slice_type == SLICE_I else LOWER_KINDS_INTER[remainder]
+            # Rotating the order gives each choice neighbors of both kinds, so its bins take several contexts.
+            turn = (picture + slice_type) % len(kinds)
+            kinds = kinds[turn:] + kinds[:turn]
+            if column is None:
+                spec = SliceSpec(slice_type, ['small'] + kinds, len(kinds), height8, (len(kinds) - 1, row - 1),
+                                 ALL_TOOLS, num_ref)
+            else:
+                first = min(column, width - len(kinds))
+                spec = SliceSpec(slice_type, kinds, width, height8, (first, row), ALL_TOOLS, num_ref)
+            slices.append(generate_slice(spec, rng, len(slices)))
+
+    # Every boundary choice of every height and slice type must be taken.
+    for generated in slices:
+        remainder = 8 * generated.command.pic_height8 % LCU_SIZE
+        if generated.command.slice_type == SLICE_I:
+            wanted = LOWER_CHOICES_I
+        else:
+            wanted = LOWER_CHOICES_INTER[remainder]
+        for choice in wanted:
+            if not sum(stats[choice] for stats in generated.lcu_stats):
+                raise AssertionError(f'lower_edge: no {choice} at height {8 * generated.command.pic_height8}, '
+                                     f'slice type {generated.command.slice_type}')
+
+    # With UMVE and affine off a skip CU with cu_skip_idx 0 is two bins long.
+    for slice_type, width, height8, first, kinds, num_ref in LOWER_SKIP_SLICES:
+        spec = SliceSpec(slice_type, kinds, width, height8, first, tools(umve=0, affine=0), num_ref)
+        generated = generate_slice(spec, rng, len(slices))
+        for kind, stats in zip(kinds, generated.lcu_stats):
+            if kind == 'lower_skip' and (stats['large_hor'], stats['crossing_hor']) != (1, 1):
+                raise AssertionError(f'lower_edge: lower_skip LCU at height {8 * height8} is not split horizontally')
+        slices.append(generated)
+
+    # Skip CUs of two size classes in turn with no split bin between them. Each has cu_skip_idx 0, so it ends on the
+    # context that the next CU reads right after its skip_flag. Affine is on in the B slice, where no CU is 16 pixels
+    # in both directions.
+    slices.append(generate_slice(SliceSpec(SLICE_P, ['class_skip'], 1, 32, (0, 0), tools(umve=0, affine=0), (2, 1)),
+                                 rng, len(slices)))
+    slices.append(generate_slice(SliceSpec(SLICE_B, ['class_skip'], 1, 32, (0, 1), tools(umve=0), (2, 2)),
+                                 rng, len(slices)))
+
+    for slice_type, width, height8, first, num_ref in LOWER_SAO_SLICES:
+        kinds = LOWER_KINDS_INTER[8 * height8 % LCU_SIZE]
+        kinds = (kinds * 3)[:3]
+        slices.append(generate_slice(SliceSpec(slice_type, kinds, width, height8, first, tools(alf=0), num_ref),
+                                     rng, len(slices)))
+    return slices
+
+
 CASES = {
     'workload': case_workload,
     'flags': case_flags,
@@ -746,6 +913,7 @@ CASES = {
     'errors': case_errors,
     'short': case_short,
     'small': case_small,
+    'lower_edge': case_lower_edge,
 }
 
 
@@ -796,7 +964,8 @@ def case_details(slices):
     top_banks = [0] * 8
     ages = [0] * 4
     totals = dict(cus=0, cus_4px=0, cons_flags=0, cons_intra=0, small_b_inter=0, split_left_4high=0,
-                  split_above_4wide=0, above_age_4wide=0, above_two_recent=0)
+                  split_above_4wide=0, above_age_4wide=0, above_two_recent=0, root_whole=0, root_quad=0,
+                  crossing_hor=0, crossing_ver=0, large_whole=0, large_hor=0, large_ver=0)
     cons_by_type = {}
     estimates = []
     for generated in slices:
@@ -825,7 +994,10 @@ def case_details(slices):
              '  above reads by bank ' + ' '.join(f'{count:5d}' for count in banks)
              + '   at an LCU top ' + ' '.join(f'{count:4d}' for count in top_banks),
              f'  above entries written 1, 2, 3 CUs back {ages[1]}, {ages[2]}, {ages[3]}; 2 or 3 back by a 4-wide CU '
-             f'{totals["above_age_4wide"]}; column written twice in the last 3 CUs {totals["above_two_recent"]}']
+             f'{totals["above_age_4wide"]}; column written twice in the last 3 CUs {totals["above_two_recent"]}',
+             f'  crossing LCU of an I slice whole/quad {totals["root_whole"]}/{totals["root_quad"]}, crossing 128x64 '
+             f'hor/ver {totals["crossing_hor"]}/{totals["crossing_ver"]}, inside 128x64 whole/hor/ver '
+             f'{totals["large_whole"]}/{totals["large_hor"]}/{totals["large_ver"]}']
     by_kind = {}
     for kind, estimate in estimates:
         by_kind.setdefault(kind, []).append(estimate)

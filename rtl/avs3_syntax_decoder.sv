@@ -139,6 +139,7 @@ module avs3_syntax_decoder #(
   logic [8:0]  unit_write_flags;
   logic        unit_write_dt;
   logic [23:0] unit_write_modes;
+  logic        unit_write_bottom;
   logic        unit_write_ready;
 
   // PARTITION WALK
@@ -146,6 +147,7 @@ module avs3_syntax_decoder #(
   logic [5:0]  first_lcu_y;
   logic [6:0]  pic_width_lcu;
   logic [9:0]  pic_height8;
+  logic        intra_slice;
   logic        walk_start;
   logic        walk_take;
   logic        walk_push;
@@ -293,6 +295,7 @@ module avs3_syntax_decoder #(
     .unit_write_flags       (unit_write_flags),
     .unit_write_dt          (unit_write_dt),
     .unit_write_modes       (unit_write_modes),
+    .unit_write_bottom      (unit_write_bottom),
     .unit_write_ready       (unit_write_ready)
   );
 
@@ -305,6 +308,7 @@ module avs3_syntax_decoder #(
     .first_lcu_y          (first_lcu_y),
     .pic_width_lcu        (pic_width_lcu),
     .pic_height8          (pic_height8),
+    .intra_slice          (intra_slice),
     .walk_start           (walk_start),
     .walk_take            (walk_take),
     .walk_push            (walk_push),
@@ -396,11 +400,13 @@ module avs3_syntax_decoder #(
     .unit_write_flags       (unit_write_flags),
     .unit_write_dt          (unit_write_dt),
     .unit_write_modes       (unit_write_modes),
+    .unit_write_bottom      (unit_write_bottom),
     .unit_write_ready       (unit_write_ready),
     .first_lcu_x            (first_lcu_x),
     .first_lcu_y            (first_lcu_y),
     .pic_width_lcu          (pic_width_lcu),
     .pic_height8            (pic_height8),
+    .intra_slice            (intra_slice),
     .walk_start             (walk_start),
     .walk_take              (walk_take),
     .walk_push              (walk_push),

@@ -58,6 +58,7 @@ module context_modeler (
   input  logic [8:0]  unit_write_flags,      // {ref_l1, ref_l0, inter_dir, affine, intra, skip}
   input  logic        unit_write_dt,
   input  logic [23:0] unit_write_modes,      // PU 3, 2, 1, 0
+  input  logic        unit_write_bottom,     // no bottom edge: the CU reaches the picture's last row
   output logic        unit_write_ready
 );
 
@@ -99,7 +100,7 @@ module context_modeler (
       38, 39: return context_word(15'd10240, 2'd1);
       40: return context_word(15'd22528, 2'd1);
       41: return context_word(15'd14336, 2'd1);
-      42: return context_word(15'd16384, 2'd1);
+      42, 43: return context_word(15'd16384, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -197,7 +198,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 43;
+  localparam int RESIDENT_COUNT = 44;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;
@@ -433,7 +434,8 @@ module context_modeler (
   end
 
   // CANDIDATE LOOKUP
-  // A matching index takes the write-back of the last bin, which is not yet in storage.
+  // A matching index takes the write-back of the last bin, which is not yet in storage. A bank context written back
+  // while the class changes belongs to the old class, so it is not forwarded, and the candidate waits for the load.
   function automatic logic [32:0] lookup(input logic [6:0] index);
     logic [31:0] value;
     logic        ready;
@@ -459,7 +461,7 @@ module context_modeler (
       end
       value = index[0] ? word[63:32] : word[31:0];
     end
-    if (writeback_valid & (writeback_index == index)) begin
+    if (writeback_valid & (writeback_index == index) & ~(index[6] & class_change)) begin
       value = writeback_value;
       ready = 1'b1;
     end
@@ -506,12 +508,31 @@ module context_modeler (
   assign incoming_edge.mode_left = unit_write_dt ? unit_write_modes[17:12] : unit_write_modes[5:0];
   assign incoming_edge.mode_right = unit_write_dt ? unit_write_modes[23:18] : unit_write_modes[5:0];
 
+  logic        edge_valid;
+  edge_t       newest_edge;
+  logic        edge_replace;
+  logic        head_replace;
+  logic        edge_drain;
+  logic [1:0]  write_chunk;
+
+  assign edge_valid = unit_write_valid & ~unit_write_bottom;
   assign edge_from_queue = edge_count != 2'd0;
-  assign edge_active = edge_from_queue | unit_write_valid;
-  assign active_edge = edge_from_queue ? edge_queue[0] : incoming_edge;
+  assign edge_active = edge_from_queue | edge_valid;
+
+  // Replacement of the newest queued edge
+  // An edge in the place of the newest one comes from the CU below it, which has finished its reads of that edge, so
+  // the older edge is dropped. A replaced head restarts its write with the new edge, as from an empty queue.
+  assign newest_edge = (edge_count == 2'd2) ? edge_queue[1] : edge_queue[0];
+  assign edge_replace = edge_valid & edge_from_queue & (incoming_edge.column == newest_edge.column)
+                      & (incoming_edge.log2_width == newest_edge.log2_width);
+  assign head_replace = edge_replace & (edge_count == 2'd1);
+  assign edge_drain = edge_from_queue & ~head_replace;
+  assign write_chunk = edge_drain ? edge_chunk : 2'd0;
+
+  assign active_edge = edge_drain ? edge_queue[0] : incoming_edge;
   // One chunk of eight entries per cycle: edges up to 32 pixels take one, 64 two and 128 four.
   assign edge_chunks = (active_edge.log2_width >= 3'd6) ? 3'(1 << (active_edge.log2_width - 3'd5)) : 3'd1;
-  assign edge_last_chunk = ({1'b0, edge_chunk} + 3'd1) == edge_chunks;
+  assign edge_last_chunk = ({1'b0, write_chunk} + 3'd1) == edge_chunks;
   assign unit_write_ready = edge_count != 2'd2;
 
   // A neighbor read to a bank of the chunk holds the whole chunk for a cycle. The read then takes the entry from the
@@ -524,9 +545,9 @@ module context_modeler (
   logic       chunk_write;
 
   assign chunk_write = edge_active & ~write_held;
-  assign head_done = edge_from_queue & edge_last_chunk & ~write_held;
-  assign incoming_queued = unit_write_valid & (edge_from_queue | ~edge_last_chunk | write_held);
-  assign remaining = edge_count - {1'b0, head_done};
+  assign head_done = edge_drain & edge_last_chunk & ~write_held;
+  assign incoming_queued = edge_valid & (edge_drain | ~edge_last_chunk | write_held);
+  assign remaining = edge_count - {1'b0, head_done} - {1'b0, edge_replace};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -535,7 +556,9 @@ module context_modeler (
     end else begin
       edge_count <= remaining + {1'b0, incoming_queued};
       if (chunk_write) begin
-        edge_chunk <= edge_last_chunk ? 2'd0 : edge_chunk + 2'd1;
+        edge_chunk <= edge_last_chunk ? 2'd0 : write_chunk + 2'd1;
+      end else if (head_replace) begin
+        edge_chunk <= 2'd0;
       end
     end
   end
@@ -646,7 +669,7 @@ module context_modeler (
     logic [5:0]  width_units;
 
     // Entry of this bank in the current chunk of the edge
-    assign offset = {edge_chunk, 3'(3'(bank) - active_edge.column[2:0])};
+    assign offset = {write_chunk, 3'(3'(bank) - active_edge.column[2:0])};
     assign entry = active_edge.column + {6'd0, offset};
     assign width_units = 6'(1 << (active_edge.log2_width - 3'd2));
     assign chunk_banks[bank] = edge_active & ({1'b0, offset} < width_units);

@@ -9,6 +9,7 @@ module partition_walker (
   input  logic [5:0]  first_lcu_y,
   input  logic [6:0]  pic_width_lcu,
   input  logic [9:0]  pic_height8,
+  input  logic        intra_slice,
   input  logic        walk_start,            // pulse: the slice starts at its first LCU
 
   // events of the sequencer, one cycle after the bin that caused them
@@ -57,7 +58,6 @@ module partition_walker (
     node_t      parent;
     logic [1:0] kind;
     logic       vertical;
-    logic       implicit;
     logic [1:0] cons;           // restriction of the children
     logic [1:0] child;
   } level_t;
@@ -166,9 +166,14 @@ module partition_walker (
   assign picture_rows = {pic_height8, 1'b0};
 
   // PICTURE BOTTOM
-  // A square node that reaches past the picture is split implicitly down to its top-left descendant that fits, the
-  // largest power of two within the rows left. The count of those splits is derived for every level and for the next
-  // root one cycle ahead, from registers, so that a search only selects it.
+  // A node that reaches past the picture is halved in height implicitly, width kept, down to its top descendant that
+  // fits, the largest power of two within the rows left. Two nodes code their split instead: the root of an I slice,
+  // and a 128x64 node, which the root of a P or B slice is split into. The count of the implicit splits is derived
+  // for every level and for the next root one cycle ahead, from registers, so that a search only selects it.
+  function automatic logic crosses(input logic [10:0] row, input logic [2:0] size);
+    return (row < picture_rows) & ((row + 11'(12'(1) << size)) > picture_rows);
+  endfunction
+
   function automatic logic [2:0] descent_count(input logic [10:0] row, input logic [2:0] size);
     logic [10:0] rest;
     logic [2:0]  fit;
@@ -179,14 +184,79 @@ module partition_walker (
         fit = 3'(bit_index);
       end
     end
-    if ((row < picture_rows) & ((row + 11'(12'(1) << size)) > picture_rows)) begin
+    if (crosses(row, size)) begin
       return size - fit;
     end
     return 3'd0;
   endfunction
 
-  // Per level: the lower children start below the picture, and the splits the upper and lower children need. Only
-  // implicit levels use them; those are written in a search, at least two cycles before the next one.
+  // Next child of a level is in the lower half of its parent
+  function automatic logic lower_next(input level_t entry);
+    return (entry.kind == SPLIT_QT) ? (entry.child != 2'd0) : ((entry.kind == SPLIT_BT) & ~entry.vertical);
+  endfunction
+
+  // Split of the sequencer: its level, and below it the implicit splits that its first child needs. A first child
+  // that is a CU is followed by its sibling at once.
+  // A coded split at the bottom is of an I slice's root or of a 128x64 node, both in the last LCU row, so a first
+  // child that crosses always has the rows of pic_height8[2:0] left. This keeps the count off the row adders.
+  // There a first child that is a CU is 128 wide, the upper half of the deepest level pushed, and the top set bit
+  // of those rows is its height. Its sibling below gets the rest; with none left, the levels before the split give
+  // the successor.
+  logic              push_split;
+  logic              bottom_root;
+  logic              bottom_large;
+  logic [2:0]        bottom_fit;
+  logic              push_bottom;
+  node_t             push_child;
+  logic [2:0]        push_count;
+  node_t             push_node;
+  logic              push_sibling;
+  logic              bottom_leaf;
+  logic [2:0]        sibling_rest;
+  node_t             sibling;
+  logic [2:0]        sibling_count;
+  logic [LEVELS-1:0] push_write;
+  level_t            push_entry [LEVELS];
+
+  always_comb begin
+    bottom_root = (current.log2_width == 3'd7) & (current.log2_height == 3'd7) & (lcu_y == pic_height8[9:4]);
+    bottom_large = (current.log2_width == 3'd7) & (current.log2_height == 3'd6) & (current.y[4] | ~pic_height8[3]);
+    bottom_fit = pic_height8[2] ? 3'd5 : pic_height8[1] ? 3'd4 : 3'd3;
+    push_bottom = bottom_root | bottom_large;
+    push_child = child_node(current, walk_push_kind, walk_push_vertical, 2'd0);
+    push_count = 3'd0;
+    if ((bottom_large | (bottom_root & ~pic_height8[3])) & (push_child.log2_height > bottom_fit)) begin
+      push_count = push_child.log2_height - bottom_fit;
+    end
+    push_node = push_child;
+    push_node.log2_height = push_child.log2_height - push_count;
+    push_node.mtt_depth = push_child.mtt_depth + push_count;
+    push_sibling = walk_leaf & ~push_bottom;
+    bottom_leaf = push_split & walk_leaf & push_bottom;
+    sibling_rest = pic_height8[2:0] & ~(3'd1 << (push_node.log2_height - 3'd3));
+    sibling = push_node;
+    sibling.y = push_node.y + 5'(6'd1 << (push_node.log2_height - 3'd2));
+    sibling_count = push_node.log2_height - (sibling_rest[1] ? 3'd4 : 3'd3);
+    for (int level = 0; level < LEVELS; level++) begin
+      push_write[level] = push_split & (3'(level) >= depth) & (3'(level) <= depth + push_count);
+      if (3'(level) == depth) begin
+        push_entry[level] = '{parent: current, kind: walk_push_kind, vertical: walk_push_vertical, cons: walk_push_cons,
+                              child: (push_sibling | (walk_leaf & (push_count == 3'd0))) ? 2'd1 : 2'd0};
+      end else begin
+        push_entry[level] = '{parent: push_child, kind: SPLIT_BT, vertical: 1'b0, cons: 2'd0,
+                              child: (walk_leaf & (3'(level) == depth + push_count)) ? 2'd1 : 2'd0};
+        push_entry[level].parent.log2_height = push_child.log2_height - (3'(level) - depth - 3'd1);
+        push_entry[level].parent.mtt_depth = push_child.mtt_depth + (3'(level) - depth - 3'd1);
+      end
+    end
+  end
+
+  // Per level: the lower children start below the picture, and the splits the upper and lower children need. A
+  // level written by a search is searched two cycles later at the earliest, so its hints come from the level. A
+  // level written by a split of the sequencer may be searched in the next cycle, so its hints come from the split.
+  // The other levels at or past the split's take hints from it too, which are replaced before they are used.
+  // Only a coded split has an upper child to find, level with its first child, so it needs the same splits. That
+  // count is held until the next split of the level, and cleared by reset so that no unknown reaches the search.
   logic [LEVELS-1:0] hint_lower_below;
   logic [2:0]        hint_upper_count [LEVELS];
   logic [2:0]        hint_lower_count [LEVELS];
@@ -210,17 +280,26 @@ module partition_walker (
 
   always_ff @(posedge clk) begin
     for (int level = 0; level < LEVELS; level++) begin
+      level_t      entry;
       logic [10:0] upper_row;
       logic [10:0] lower_row;
       logic [2:0]  child_size;
-      upper_row = {lcu_y, 5'd0} + {6'd0, levels[level].parent.y};
-      lower_row = upper_row + 11'(12'(1) << (levels[level].parent.log2_height - 3'd3));
-      child_size = levels[level].parent.log2_height - 3'd3;
-      hint_lower_below[level] <= levels[level].implicit & (lower_row >= picture_rows);
-      hint_upper_count[level] <= levels[level].implicit ? descent_count(upper_row, child_size) : 3'd0;
-      hint_lower_count[level] <= levels[level].implicit ? descent_count(lower_row, child_size) : 3'd0;
+      entry = (push_split & (3'(level) >= depth)) ? push_entry[level] : levels[level];
+      upper_row = {lcu_y, 5'd0} + {6'd0, entry.parent.y};
+      lower_row = upper_row + 11'(12'(1) << (entry.parent.log2_height - 3'd3));
+      child_size = entry.parent.log2_height - 3'd3;
+      hint_lower_below[level] <= lower_row >= picture_rows;
+      if (reset) begin
+        hint_upper_count[level] <= 3'd0;
+      end else if (push_split & (3'(level) == depth)) begin
+        hint_upper_count[level] <= push_count;
+      end
+      // The lower half of a root is a 128x64 node
+      hint_lower_count[level] <= ((entry.parent.log2_height == 3'd7) & (entry.kind == SPLIT_BT)) ? 3'd0
+                               : descent_count(lower_row, child_size);
     end
-    hint_root_count <= descent_count((state == WALK_ROOT) ? {lcu_y, 5'd0} : {following_y, 5'd0}, 3'd5);
+    hint_root_count <= {2'd0, ~intra_slice
+                              & crosses((state == WALK_ROOT) ? {lcu_y, 5'd0} : {following_y, 5'd0}, 3'd5)};
   end
 
   // SUCCESSOR SEARCH
@@ -234,7 +313,7 @@ module partition_walker (
   always_comb begin
     for (int level = 0; level < LEVELS; level++) begin
       open_level[level] = (3'(level) < depth) && (levels[level].child != last_child(levels[level].kind))
-                        && !(levels[level].implicit && (levels[level].child == 2'd1) && hint_lower_below[level]);
+                        && !(lower_next(levels[level]) && hint_lower_below[level]);
     end
     found = open_level != '0;
     found_level = 3'd0;
@@ -266,15 +345,12 @@ module partition_walker (
   end
 
   assign found_child = child_node(found_entry.parent, found_entry.kind, found_entry.vertical, found_entry.child + 2'd1);
-  // A split pushed by the sequencer may be searched before its hints are updated, but its children always fit.
-  assign found_count = ~found_entry.implicit ? 3'd0
-                     : (found_entry.child == 2'd0) ? found_upper_count : found_lower_count;
+  assign found_count = lower_next(found_entry) ? found_lower_count : found_upper_count;
 
 
   // STATE MACHINE
   // A leaf is searched from in the cycle its event arrives, also when it comes with the take of that node.
   logic       search;
-  logic       push_split;
   logic       descending;
   node_t      descent_from;
   logic [1:0] descent_cons;
@@ -283,17 +359,23 @@ module partition_walker (
   node_t      descent_node;
 
   assign search = ~walk_start & (((state == WALK_READY) & walk_take & walk_leaf)
-                                | ((state == WALK_IDLE) & walk_leaf & ~walk_push));
+                                | ((state == WALK_IDLE) & walk_leaf & ~walk_push)
+                                | (bottom_leaf & (sibling_rest == 3'd0)));
   assign push_split = ~walk_start & (state == WALK_IDLE) & walk_push;
 
   // The node found, or the root of an LCU, with the implicit splits it needs
   always_comb begin
-    descending = ~walk_start & (search | (state == WALK_START));
-    if ((state == WALK_START) | ~found) begin
+    descending = ~walk_start & (search | (state == WALK_START) | (bottom_leaf & (sibling_rest != 3'd0)));
+    if ((state == WALK_START) | (search & ~found)) begin
       descent_from = root;
       descent_cons = 2'd0;
       descent_base = 3'd0;
       descent_count_now = hint_root_count;
+    end else if (~search) begin
+      descent_from = sibling;
+      descent_cons = 2'd0;
+      descent_base = depth + push_count + 3'd1;
+      descent_count_now = sibling_count;
     end else begin
       descent_from = found_child;
       descent_cons = found_entry.cons;
@@ -301,9 +383,8 @@ module partition_walker (
       descent_count_now = found_count;
     end
     descent_node = descent_from;
-    descent_node.log2_width = descent_from.log2_width - descent_count_now;
     descent_node.log2_height = descent_from.log2_height - descent_count_now;
-    descent_node.qt_depth = descent_from.qt_depth + descent_count_now;
+    descent_node.mtt_depth = descent_from.mtt_depth + descent_count_now;
   end
 
   always_ff @(posedge clk) begin
@@ -347,14 +428,13 @@ module partition_walker (
 
         WALK_IDLE: begin
           if (walk_push) begin
-            depth <= depth + 3'd1;
-            if (walk_leaf) begin
-              // A first child that is a CU is followed by its sibling at once
+            depth <= depth + 3'd1 + push_count;
+            if (push_sibling) begin
               candidate <= child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
               candidate_cons <= walk_push_cons;
               state <= WALK_READY;
             end else begin
-              current <= child_node(current, walk_push_kind, walk_push_vertical, 2'd0);
+              current <= push_node;
             end
           end
         end
@@ -372,7 +452,7 @@ module partition_walker (
 
   // LEVEL STORE
   // A search moves one level's child index on and pushes the implicit splits below it; a split of the sequencer
-  // pushes one level.
+  // pushes its level and the implicit splits below it.
   logic [LEVELS-1:0] level_write;
   level_t            level_data [LEVELS];
 
@@ -383,21 +463,18 @@ module partition_walker (
       if (descending & (3'(level) >= descent_base) & (3'(level) < descent_base + descent_count_now)) begin
         level_write[level] = 1'b1;
         level_data[level].parent = descent_from;
-        level_data[level].parent.log2_width = descent_from.log2_width - (3'(level) - descent_base);
         level_data[level].parent.log2_height = descent_from.log2_height - (3'(level) - descent_base);
-        level_data[level].parent.qt_depth = descent_from.qt_depth + (3'(level) - descent_base);
-        level_data[level].kind = SPLIT_QT;
+        level_data[level].parent.mtt_depth = descent_from.mtt_depth + (3'(level) - descent_base);
+        level_data[level].kind = SPLIT_BT;
         level_data[level].vertical = 1'b0;
-        level_data[level].implicit = 1'b1;
         level_data[level].cons = 2'd0;
         level_data[level].child = 2'd0;
       end else if (search & deepest[level]) begin
         level_write[level] = 1'b1;
         level_data[level].child = found_entry.child + 2'd1;
-      end else if (push_split & (3'(level) == depth)) begin
+      end else if (push_write[level]) begin
         level_write[level] = 1'b1;
-        level_data[level] = '{parent: current, kind: walk_push_kind, vertical: walk_push_vertical, implicit: 1'b0,
-                              cons: walk_push_cons, child: walk_leaf ? 2'd1 : 2'd0};
+        level_data[level] = push_entry[level];
       end
     end
   end
@@ -434,9 +511,9 @@ module partition_walker (
   always_comb begin
     early_valid = 1'b0;
     early_node = descent_node;
-    if (search) begin
+    if (descending & (state != WALK_START)) begin
       early_valid = 1'b1;
-    end else if (push_split & walk_leaf) begin
+    end else if (push_split & push_sibling) begin
       early_valid = 1'b1;
       early_node = child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
     end

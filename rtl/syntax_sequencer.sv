@@ -73,6 +73,7 @@ module syntax_sequencer (
   output logic [8:0]   unit_write_flags,
   output logic         unit_write_dt,
   output logic [23:0]  unit_write_modes,
+  output logic         unit_write_bottom,     // the CU reaches the picture's last row
   input  logic         unit_write_ready,
 
   // partition walker
@@ -80,6 +81,7 @@ module syntax_sequencer (
   output logic [5:0]   first_lcu_y,
   output logic [6:0]   pic_width_lcu,
   output logic [9:0]   pic_height8,
+  output logic         intra_slice,
   output logic         walk_start,
   output logic         walk_take,
   output logic         walk_push,
@@ -348,28 +350,63 @@ module syntax_sequencer (
     return child;
   endfunction
 
+  // PICTURE BOTTOM
+  // A coded split at the picture bottom is of an I slice's root or of a 128x64 node, both in the last LCU row. Its
+  // first child, when it crosses too, is halved in height implicitly down to the largest power of two within the
+  // rows of pic_height8[2:0], as the walker does. The walker's LCU is the one in decode while a node splits.
+  logic       bottom_root;
+  logic       bottom_large;
+  logic [2:0] bottom_fit;
+
+  assign bottom_root = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd7)
+                     & (next_lcu_y == pic_height8[9:4]);
+  assign bottom_large = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd6)
+                      & (state.node.y[4] | ~pic_height8[3]);
+  assign bottom_fit = pic_height8[2] ? 3'd5 : pic_height8[1] ? 3'd4 : 3'd3;
+
+  function automatic node_t fitted_child(input node_t node, input logic [1:0] kind, input logic vertical);
+    node_t child;
+    child = first_child(node, kind, vertical);
+    if ((bottom_large | (bottom_root & ~pic_height8[3])) & (child.log2_height > bottom_fit)) begin
+      child.mtt_depth = child.mtt_depth + (child.log2_height - bottom_fit);
+      child.log2_height = bottom_fit;
+    end
+    return child;
+  endfunction
+
   // SPLIT OPTIONS AHEAD OF THE INDEX PATH
   // The splits of the node in decode live in its state. Those of each possible first child are derived from the
-  // registered node beside the transition, so that a split only selects them.
+  // registered node beside the transition, so that a split only selects them. So are the first children of the
+  // splits that can meet the picture bottom.
+  node_t      child_qt;
+  node_t      child_bt [2];
   logic [4:0] child_allow_qt;
   logic [4:0] child_allow_bt [2];           // horizontal, vertical
   logic [4:0] child_allow_eqt [2];
 
   always_comb begin
-    child_allow_qt = split_allow(first_child(state.node, SPLIT_QT, 1'b0));
+    child_qt = fitted_child(state.node, SPLIT_QT, 1'b0);
+    child_allow_qt = split_allow(child_qt);
     for (int direction = 0; direction < 2; direction++) begin
-      child_allow_bt[direction] = split_allow(first_child(state.node, SPLIT_BT, 1'(direction)));
+      child_bt[direction] = fitted_child(state.node, SPLIT_BT, 1'(direction));
+      child_allow_bt[direction] = split_allow(child_bt[direction]);
       child_allow_eqt[direction] = split_allow(first_child(state.node, SPLIT_EQT, 1'(direction)));
     end
   end
 
   // Splits of the walker's node, registered. A take waits for that node's neighbor entries, which are ready two
-  // cycles after the node is written, so the register always holds the node that is taken.
+  // cycles after the node is written, so the register always holds the node that is taken. A 128x64 node codes
+  // bet_split_flag only inside the picture, which is when it is the upper one and the last LCU row has 64 lines or
+  // more; at the bottom it codes split_dir_flag alone, with no split option set.
   logic [4:0] next_allow;
+  logic       next_large_inside;
+
+  assign next_large_inside = (next_log2_width == 3'd7) & (next_log2_height == 3'd6) & ~next_y[4] & pic_height8[3];
 
   always_ff @(posedge clk) begin
     next_allow <= split_allow('{x: next_x, y: next_y, log2_width: next_log2_width, log2_height: next_log2_height,
-                                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth});
+                                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth})
+                | {3'd0, next_large_inside, next_large_inside};
   end
 
   // cons_pred_mode_flag follows a binary split of 64 pixels or an extended-quad split of 128 outside I slices,
@@ -385,7 +422,8 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..42, bank contexts 64 + 16 bank + 2 word + slot.
+  // Resident contexts are 0..43, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
+  // direction is 128x64.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
     logic       small_block;
@@ -398,7 +436,8 @@ module syntax_sequencer (
       P_QT:         return 7'd6 + {5'd0, count};
       P_BET:        return 7'd9 + {5'd0, count} + (small_block ? 7'd3 : 7'd0);
       P_SPLIT_TYPE: return (s.node.mtt_depth == 3'd0) ? 7'd15 : 7'd16;
-      P_SPLIT_DIR:  return (s.node.log2_width == s.node.log2_height) ? 7'd17
+      P_SPLIT_DIR:  return (s.node.log2_width == 3'd7) ? 7'd43
+                         : (s.node.log2_width == s.node.log2_height) ? 7'd17
                          : (s.node.log2_width > s.node.log2_height) ? 7'd18 : 7'd19;
       P_CONS:       return 7'd42;
       P_SKIP:       return 7'd20 + {6'd0, s.left_skip} + {6'd0, s.above_skip};
@@ -481,6 +520,10 @@ module syntax_sequencer (
       m.s.phase = P_QT;
     end else if (m.s.allow[3:0] != 4'd0) begin
       m.s.phase = P_BET;
+    end else if ((m.s.node.log2_width == 3'd7) & (m.s.node.log2_height == 3'd6)) begin
+      // 128x64 at the bottom
+      m.s.phase = P_SPLIT_DIR;
+      m.s.split_eqt = 1'b0;
     end else begin
       m = leaf_node(m);
     end
@@ -493,11 +536,19 @@ module syntax_sequencer (
     m.e.push_kind = kind;
     m.e.push_vertical = vertical;
     m.e.push_cons = {m.s.intra_only, m.s.inter_only};
-    m.s.node = first_child(m.s.node, kind, vertical);
     case (kind)
-      SPLIT_QT: m.s.allow = child_allow_qt;
-      SPLIT_BT: m.s.allow = child_allow_bt[vertical];
-      default:  m.s.allow = child_allow_eqt[vertical];
+      SPLIT_QT: begin
+        m.s.node = child_qt;
+        m.s.allow = child_allow_qt;
+      end
+      SPLIT_BT: begin
+        m.s.node = child_bt[vertical];
+        m.s.allow = child_allow_bt[vertical];
+      end
+      default: begin
+        m.s.node = first_child(m.s.node, kind, vertical);
+        m.s.allow = child_allow_eqt[vertical];
+      end
     endcase
     m = enter_node(m);
     return m;
@@ -1198,6 +1249,7 @@ module syntax_sequencer (
   assign last_lcu = (lcu_done == lcu_count);
 
   // WALKER EVENTS
+  assign intra_slice = (slice_type == 2'd0);
   assign walk_take = events.take;
   assign walk_push = events.push;
   assign walk_push_kind = events.push_kind;
@@ -1784,6 +1836,10 @@ module syntax_sequencer (
                              current_unit.prediction == PRED_SKIP};
   assign unit_write_dt = current_unit.dt;
   assign unit_write_modes = current_unit.modes;
+  // No coded node lies below a CU that reaches the picture's last row, so its bottom edge is not written. Such a
+  // 128-wide edge would otherwise fill the write queue behind the edge of a short skip CU above it.
+  assign unit_write_bottom = current_unit.row + 11'(12'(1) << (current_unit.log2_height - 3'd2))
+                          >= {pic_height8, 1'b0};
 
   assign handoff_unit = {current_unit.tag, current_unit.modes[5:0], 3'd0, current_unit.prediction == PRED_INTRA,
                          current_unit.log2_height, current_unit.log2_width, current_unit.row, current_unit.column};

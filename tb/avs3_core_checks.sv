@@ -9,6 +9,10 @@ module avs3_core_checks (
   input logic        slice_done,
   input logic [3:0]  slice_error,
   input logic        lcu_start,
+  input logic [5:0]  first_lcu_x,
+  input logic [5:0]  first_lcu_y,
+  input logic [6:0]  pic_width_lcu,
+  input logic [9:0]  pic_height8,
 
   // engine
   input logic        bin_go,
@@ -68,13 +72,14 @@ module avs3_core_checks (
   localparam int RELOAD_CYCLES = 8;          // seven words of bank 3, each usable two cycles after its read
   localparam int B1_PER_CU = 2;
   localparam int FAIL_PRINTS = 3;            // per check
-  localparam int RESIDENT_COUNT = 43;
+  localparam int RESIDENT_COUNT = 44;
 
   typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CLASS, LEFT, ORDER, DRAIN, BANKS,
-                    DIRECTED, B4, QUEUE_ORDER, CHECK_COUNT} check_t;
+                    DIRECTED, B4, QUEUE_ORDER, REPLACE, CHECK_COUNT} check_t;
 
   string check_names [CHECK_COUNT] = '{"above", "line", "node", "writeback", "init", "first_bin", "context", "b1",
-                                       "class", "left", "order", "drain", "banks", "directed", "b4", "queue_order"};
+                                       "class", "left", "order", "drain", "banks", "directed", "b4", "queue_order",
+                                       "replace"};
   int    fails;
   int    check_fails [CHECK_COUNT];
 
@@ -106,9 +111,10 @@ module avs3_core_checks (
                                    16384,
                                    10240, 10240,
                                    22528, 14336,
+                                   16384,
                                    16384};
     int rates [RESIDENT_COUNT] = '{1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1, 1,
-                                   2, 2, 2, 2, 2, 0, 1, 1, 1, 0, 1, 1, 1, 1, 1};
+                                   2, 2, 2, 2, 2, 0, 1, 1, 1, 0, 1, 1, 1, 1, 1, 1};
     if (index >= RESIDENT_COUNT)
       return 32'd0;
     return context_value(values[index], rates[index]);
@@ -237,6 +243,19 @@ module avs3_core_checks (
   longint dense_intra_max;
   int     dense_intra_count;
 
+  // Place of the LCU in decode, in LCUs
+  bit     lcu_place_known;
+  int     lcu_column;
+  int     lcu_row;
+  int     edges_last_row;
+
+  // A CU whose bottom edge reaches the picture's last row writes no bottom edge.
+  function automatic bit unit_on_last_row();
+    int bottom;
+    bottom = lcu_row * 128 + int'(unit_write_row) * 4 + (1 << int'(unit_write_log2_height));
+    return bottom >= int'(pic_height8) * 8;
+  endfunction
+
   task automatic lcu_close();
     bit dense;
     dense = lcu_units == 256 && lcu_intra8 == 256 && lcu_handoffs == 256;
@@ -275,6 +294,41 @@ module avs3_core_checks (
     return column >= record.column && column < record.column + record.units
            && record.unwritten[column - record.column];
   endfunction
+
+  function automatic logic [31:0] all_entries(input int units);
+    return units >= 32 ? '1 : (32'd1 << units) - 32'd1;
+  endfunction
+
+  // Entries that an edge writes in its next cycle, as offsets from its first column
+  function automatic logic [31:0] next_chunk(input edge_record_t record);
+    logic [31:0] chunk;
+    int          taken;
+    chunk = '0;
+    taken = 0;
+    for (int k = 0; k < record.units && taken < 8; k++)
+      if (record.unwritten[k]) begin
+        chunk[k] = 1'b1;
+        taken++;
+      end
+    return chunk;
+  endfunction
+
+  // EDGE REPLACEMENT
+  // An edge of the same first column and width as the newest queued edge takes its place. The replaced edge is
+  // kept until the next cycle, so that a design that queues the new edge behind it is reported once and then
+  // followed, and the other checks keep their meaning.
+  bit           replace_open;             // a replacement in this cycle or the last
+  bit           replaced_head;            // the replaced edge was the one being written
+  edge_record_t replaced_edge;
+  logic [31:0]  replace_late_mask;        // entries of the replaced edge written in the cycle of the replacement
+  bit           queued_behind;            // the last handed edge took a second queue place
+  edge_record_t queued_ahead;
+  edge_record_t queued_new;
+  int           replacements;
+  int           replacements_started;
+  int           replacements_late;
+  int           replacements_missed;
+  bit           late_writes;
 
   // Read in flight: the entry read from the line buffer in the last cycle
   bit          read_valid;
@@ -402,6 +456,14 @@ module avs3_core_checks (
     lcu_index = 0;
     dense_intra_max = 0;
     dense_intra_count = 0;
+    lcu_place_known = 0;
+    edges_last_row = 0;
+    replace_open = 0;
+    queued_behind = 0;
+    replacements = 0;
+    replacements_started = 0;
+    replacements_late = 0;
+    replacements_missed = 0;
     read_valid = 0;
     read_last_valid = 0;
     above_due = 0;
@@ -476,6 +538,8 @@ module avs3_core_checks (
           if (edges[i].unwritten[k])
             line_known[edges[i].column + k] = 0;
       edges.delete();
+      replace_open = 0;
+      queued_behind = 0;
       read_valid = 0;
       read_last_valid = 0;
       above_due = 0;
@@ -499,6 +563,7 @@ module avs3_core_checks (
       first_unit_open = 0;
       lcu_pending = 0;
       lcu_running = 0;
+      lcu_place_known = 0;
     end else begin
 
       // NEIGHBOR RESULTS OF THE LAST CYCLE
@@ -536,12 +601,34 @@ module avs3_core_checks (
       order_due = 0;
       pair_due = 0;
 
+      // REPLACEMENT SEEN AT THE QUEUE
+      // A design that queued the new edge behind the edge it should have replaced shows a full queue now. The
+      // replaced edge goes back ahead of it, without the entries written since.
+      if (replace_open && replaced_head && unit_write_ready === 1'b0 && edges.size() == 1) begin
+        edge_record_t older;
+        fail(REPLACE, $sformatf(
+          "the edge at column %0d, %0d entries wide, was queued behind the edge of the same column and width",
+          edges[0].column, edges[0].units));
+        replacements_missed++;
+        older = replaced_edge;
+        older.unwritten = replaced_edge.unwritten & ~replace_late_mask & edges[0].unwritten;
+        edges[0].unwritten = all_entries(edges[0].units);
+        if (older.unwritten != '0)
+          edges.push_front(older);
+      end
+      if (queued_behind && unit_write_ready === 1'b1 && edges.size() == 2)
+        fail(REPLACE, $sformatf(
+          "the edge at column %0d, %0d entries wide, replaced the queued edge at column %0d, %0d entries wide",
+          queued_new.column, queued_new.units, queued_ahead.column, queued_ahead.units));
+      replace_open = 0;
+
       // B4
       // While both queue places hold an edge, no bin decodes and the queue takes no edge.
       queue_full = edges.size() >= 2;
-      if (unit_write_ready === queue_full)
+      if (unit_write_ready === queue_full && !(queued_behind && unit_write_ready === 1'b1 && edges.size() == 2))
         fail(B4, $sformatf("write queue %s with %0d edges waiting",
                            unit_write_ready ? string'("ready") : string'("full"), edges.size()));
+      queued_behind = 0;
       if (queue_full && bin_go)
         fail(B4, "a bin decodes while two edges wait for the line buffer");
       queue_full_run = queue_full ? queue_full_run + 1 : 0;
@@ -565,7 +652,15 @@ module avs3_core_checks (
       // CU BOTTOM EDGE HANDED OVER
       if (unit_write_valid) begin
         edge_record_t record;
-        if (!unit_write_ready)
+        bit           last_row;
+        last_row = 0;
+        if (!lcu_place_known)
+          fail(LINE, "a CU edge is handed before the first LCU of the slice starts");
+        else if (unit_write_column / 32 != lcu_column)
+          fail(LINE, $sformatf("a CU edge at column %0d is handed in LCU column %0d", unit_write_column, lcu_column));
+        else
+          last_row = unit_on_last_row();
+        if (!unit_write_ready && !last_row)
           fail(LINE, "a CU ended while the line-buffer write queue was full");
         record.column = int'(unit_write_column);
         record.units = 1 << (int'(unit_write_log2_width) - 2);
@@ -575,17 +670,37 @@ module avs3_core_checks (
         record.right_entry = {unit_write_flags[8:3], unit_write_dt ? unit_write_modes[23:18] : unit_write_modes[5:0],
                               unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
         record.unwritten = record.units >= 32 ? '1 : (32'd1 << record.units) - 32'd1;
-        for (int k = 0; k < record.units; k++) begin
-          line_copy[record.column + k] = edge_entry(record, record.column + k);
-          line_known[record.column + k] = 1;
+        if (last_row) begin
+          edges_last_row++;
+        end else begin
+          for (int k = 0; k < record.units; k++) begin
+            line_copy[record.column + k] = edge_entry(record, record.column + k);
+            line_known[record.column + k] = 1;
+          end
+          if (read_last_valid && edge_covers(record, read_last_column)) begin
+            from_incoming++;
+            read_last_sources.push_back(edge_entry(record, read_last_column));
+          end
+          if (edges.size() > 0 && edges[$].column == record.column && edges[$].units == record.units) begin
+            replace_open = 1;
+            replaced_head = edges.size() == 1;
+            replaced_edge = edges[$];
+            replace_late_mask = '0;
+            replacements++;
+            if (edges[$].unwritten != all_entries(edges[$].units))
+              replacements_started++;
+            edges[$] = record;
+          end else begin
+            if (edges.size() > 0) begin
+              queued_behind = 1;
+              queued_ahead = edges[$];
+              queued_new = record;
+            end
+            edges.push_back(record);
+            if (edges.size() > EDGE_MAX)
+              fail(LINE, "more than eight CU edges wait for the line buffer");
+          end
         end
-        if (read_last_valid && edge_covers(record, read_last_column)) begin
-          from_incoming++;
-          read_last_sources.push_back(edge_entry(record, read_last_column));
-        end
-        edges.push_back(record);
-        if (edges.size() > EDGE_MAX)
-          fail(LINE, "more than eight CU edges wait for the line buffer");
 
         // right edge into the left column, PU 1 above PU 3 in a DT CU
         for (int k = 0; k < 1 << (int'(unit_write_log2_height) - 2); k++) begin
@@ -650,9 +765,64 @@ module avs3_core_checks (
         end
       end
 
+      // WRITES IN THE CYCLE OF A REPLACEMENT
+      // When the replaced edge was being written, the new edge's first write cycle takes its place in this cycle. A
+      // write of the replaced edge's next entries instead is reported, and the new edge is then expected from its
+      // first entry in a later cycle. Where both edges would write the same entries with the same values, the write
+      // is the new edge's.
+      late_writes = 0;
+      if (replace_open && replaced_head) begin
+        logic [31:0] old_chunk;
+        logic [31:0] new_chunk;
+        logic [31:0] written;
+        bit          any;
+        bit          as_old;
+        bit          as_new;
+        old_chunk = next_chunk(replaced_edge);
+        new_chunk = next_chunk(edges[$]);
+        written = '0;
+        any = 0;
+        as_old = 1;
+        as_new = 1;
+        for (int bank = 0; bank < 8; bank++) begin
+          if (line_enable[bank] && line_write_enable[bank]) begin
+            int          offset;
+            logic [31:0] data;
+            offset = int'(line_address[bank*8 +: 8]) * 8 + bank - replaced_edge.column;
+            data = line_write_data[bank*32 +: 32];
+            any = 1;
+            if (offset < 0 || offset >= replaced_edge.units) begin
+              as_old = 0;
+              as_new = 0;
+            end else begin
+              written[offset] = 1'b1;
+              if (!old_chunk[offset] || data !== {11'd0, edge_entry(replaced_edge, replaced_edge.column + offset)})
+                as_old = 0;
+              if (!new_chunk[offset] || data !== {11'd0, edge_entry(edges[$], replaced_edge.column + offset)})
+                as_new = 0;
+            end
+          end
+        end
+        if (any && as_old && !as_new) begin
+          fail(REPLACE, $sformatf(
+            "the edge at column %0d, %0d entries wide, wrote its own entries in the cycle in which it was replaced",
+            replaced_edge.column, replaced_edge.units));
+          late_writes = 1;
+          replacements_late++;
+          replace_late_mask = written;
+          for (int bank = 0; bank < 8; bank++)
+            if (line_enable[bank] && line_write_enable[bank]) begin
+              int column;
+              column = int'(line_address[bank*8 +: 8]) * 8 + bank;
+              line_stored[column] = line_write_data[bank*32 +: 21];
+              line_stored_known[column] = 1;
+            end
+        end
+      end
+
       // LINE-BUFFER WRITES
       // Every entry of a handed edge is written once, in the order the edges were handed.
-      for (int bank = 0; bank < 8; bank++) begin
+      for (int bank = 0; bank < 8 && !late_writes; bank++) begin
         if (line_enable[bank] && line_write_enable[bank]) begin
           int          column;
           int          owner;
@@ -854,6 +1024,7 @@ module avs3_core_checks (
         lcu_index = 0;
         lcu_pending = 0;
         lcu_running = 0;
+        lcu_place_known = 0;
       end
 
       // BANK WRITES FROM THE COMMAND UNTIL INITIALIZATION IS DONE
@@ -1008,6 +1179,13 @@ module avs3_core_checks (
         lcu_pending = 0;
         lcu_running = 1;
         lcu_index++;
+        begin
+          int raster;
+          raster = int'(first_lcu_y) * int'(pic_width_lcu) + int'(first_lcu_x) + lcu_index - 1;
+          lcu_column = raster % int'(pic_width_lcu);
+          lcu_row = raster / int'(pic_width_lcu);
+          lcu_place_known = pic_width_lcu != 0;
+        end
         lcu_cycles = 0;
         lcu_units = 0;
         lcu_handoffs = 0;
@@ -1074,6 +1252,11 @@ module avs3_core_checks (
     $display("FIGURE units_4x4 %0d", units_4x4);
     $display("FIGURE class_checked_cycles %0d", class_checked);
     $display("FIGURE edge_queue_two_cycles %0d", edges_full);
+    $display("FIGURE edges_on_last_row %0d", edges_last_row);
+    $display("FIGURE edges_replaced %0d", replacements);
+    $display("FIGURE edges_replaced_while_written %0d", replacements_started);
+    $display("FIGURE edges_replaced_after_a_last_write %0d", replacements_late);
+    $display("FIGURE edges_not_replaced %0d", replacements_missed);
     $display("FIGURE edge_queue_full_run_max %0d", queue_full_run_max);
     $display("FIGURE above_reads_two_queued_edges %0d", queued_pairs);
     $display("FIGURE above_reads_two_queued_edges_different %0d", queued_pairs_different);
@@ -1101,6 +1284,10 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
   .slice_done             (slice_done),
   .slice_error            (slice_error),
   .lcu_start              (u_syntax_sequencer.events.lcu_start),
+  .first_lcu_x            (first_lcu_x),
+  .first_lcu_y            (first_lcu_y),
+  .pic_width_lcu          (pic_width_lcu),
+  .pic_height8            (pic_height8),
   .bin_go                 (bin_go),
   .bin_first              (bin_first),
   .current_kind           (current_kind),

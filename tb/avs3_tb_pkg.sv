@@ -244,7 +244,12 @@ package avs3_tb_pkg;
     bit handoffs_known;
     int last_count;
 
-    folder = {"tests/cases/", name, "/"};
+    // case folder, +cases=DIR for another one
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases/";
+    if (folder.len() > 0 && folder[folder.len() - 1] != "/")
+      folder = {folder, "/"};
+    folder = {folder, name, "/"};
     for (int i = 0; i <= 4 * SLICE_MAX; i++)
       slice_file[i] = '1;
     stream_file[0] = '1;
