@@ -289,7 +289,7 @@ then worked concrete cases through ECO 1 and found the faults from R34 on.
        first split in that row the block parses bins that the encoder did not code, and the rest of the slice
        decodes wrongly (R28 left this open)
      - serious
-     - ECO 1 takes the reference decoder's rule at the lower edge (specification, ECO 1)
+     - ECO 1 takes the reference decoder's rule at the lower edge (specification, The picture's lower edge)
      - ``test=lower_edge`` at picture heights of 4,320, 2,160 and 1,080 lines and last LCU rows of 8 to 64 lines,
        seen to fail on the release 1.0 RTL; the workload with an 8K picture's last LCU row
    * - R32
@@ -320,7 +320,7 @@ then worked concrete cases through ECO 1 and found the faults from R34 on.
        edges, and the CU gap reaches the limit of 3 or passes it
      - serious
      - A CU whose bottom edge reaches the picture's last row writes no line-buffer edge, and an edge with the same
-       first column and width as the newest queued edge replaces it (specification, ECO 1). The first rule alone left
+       first column and width as the newest queued edge replaces it (specification, The picture's lower edge). The first rule alone left
        the gap at 4 for the two inside CUs, so the second was added
      - ``test=lower_edge`` slices with UMVE and affine off, which hold ``cu_gap_max`` to 3; the core checks of
        ``make bench``
@@ -335,7 +335,7 @@ then worked concrete cases through ECO 1 and found the faults from R34 on.
      - After a crossing 128x64 node's ``split_dir_flag`` the next node depends on that bin through a chain of
        implicit splits, which release 1.0 never had behind a decoded bin
      - minor
-     - The specification states what the chain costs (ECO 1, Throughput)
+     - The specification states what the chain costs (specification, Measured)
      - ``test=lower_edge`` with both bin values at every crossing 128x64 node
    * - R38
      - Two statements of release 1.0 no longer hold (every child keeps an aspect ratio of 8 or less, the node at the

@@ -38,11 +38,10 @@ high (2x2 for a 4x4 CU), which the standard would code once for the parent node.
 them, as the Interface specification states (Coefficient decoder handoff).
 
 
-Known faults and ECO 1
-======================
+Known faults of release 1.0
+===========================
 
-The views are release 1.0's. Release 1.0 decodes two kinds of legal stream wrongly, and the chip must not rely on it
-for them:
+Release 1.0 decodes two kinds of legal stream wrongly, and a chip that carries it must not rely on it for them:
 
 - A picture whose height is not a multiple of 128 lines, from the first split in its last LCU row. An 8K picture
   (4,320 lines) and a 1080-line picture are such pictures. Release 1.0 splits a node that crosses the lower edge by
@@ -51,12 +50,12 @@ for them:
   ``skip_flag`` at once, when affine is off or that CU has a side under 16 pixels. Its ``cu_skip_idx`` takes the old
   size class's context.
 
-ECO 1 corrects both (specification, ECO 1), and its patch passes every bench run. As an ECO on the released layout it
-did not close: it adds 9,975 cells and removes 10,164, setup falls by 194 ps in the router's view, and detailed
-routing does not converge (run E1). The next respin folds the change into the RTL. ECO 1 changes nothing at the ports:
-the pins, their timing, the registers and the record formats stay as they are. What the records carry changes as the
-Interface specification lists (ECO 1): CUs of 128x64, 128x32 and 128x16 in the last LCU row, and in an I slice a
-128x128 CU, with its residual, that reaches below the picture.
+A functional ECO of both on release 1.0's routed database did not close (run E1): it added 9,975 cells and removed
+10,164, setup fell by 194 ps in the router's view, and detailed routing did not converge. Release 2.0 corrects both in
+its RTL. It changes nothing at the ports: the pins, their timing, the registers and the record formats stay as they
+are. What the records carry changes as the Interface specification lists (Changes against release 1.0): CUs of
+128x64, 128x32 and 128x16 in the last LCU row, and in an I slice a 128x128 CU, with its residual, that reaches below
+the picture.
 
 Every stream must use the split parameters that the block supports: LCUs of 128x128, a minimum CU of 4, an aspect
 ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64

@@ -783,11 +783,12 @@ Where requests meet
        the core
 
 
-ECO 1
-=====
+Changes against release 1.0
+===========================
 
-ECO 1 changes how a node that crosses the picture's lower edge is split (specification, ECO 1). The ports, their
-timing, the registers and the record formats are those of release 1.0. What the records carry changes as follows:
+Release 2.0 splits a node that crosses the picture's lower edge as the reference decoder does (specification, The
+picture's lower edge). The ports, their timing, the registers and the record formats are those of release 1.0. What
+the records carry changes as follows:
 
 - CUs of 128x64, 128x32 and 128x16 can occur in the last LCU row of a picture. Their records give log2 sizes of 7 and
   6, 5 or 4 in the fields that release 1.0 already has.

@@ -18,8 +18,7 @@ context selection and initial context values below follow the structure of the s
 splits, skip, direct, UMVE and affine modes, adaptive MV resolution, DT intra partitions, two-rate probability
 estimation), but the standard's text is not part of the project, so the values here are this block's own specification.
 The reference model and the testbench follow this document, not the standard. The split rules, down to CUs of 4x4
-pixels, are those of the standard's reference decoder, except for the implicit split at the picture's lower edge and the
-separate chroma tree of small CUs. Both differences are open and are described with the coding tree.
+pixels, are those of the standard's reference decoder, with the difference of the chroma tree described there.
 
 
 Units
@@ -46,7 +45,7 @@ Units
        next-bin candidates, slice initialization, neighbor storage and its updates at each CU end
    * - Partition walker
      - ``partition_walker``
-     - Quad, binary and extended-quad tree walk of a 128x128 LCU, implicit splits at the picture bottom
+     - Quad, binary and extended-quad tree walk of a 128x128 LCU, splits at the picture's lower edge
    * - Syntax sequencer
      - ``syntax_sequencer``
      - LCU-level elements (SAO and ALF controls), every CU element, binarizations, CU header records, handoff requests
@@ -153,7 +152,7 @@ Context storage
 Resident flops
 --------------
 
-The 43 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 44 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
@@ -182,6 +181,9 @@ each with a valid bit, under one class tag. Candidates read bank contexts only f
 - The update of a bin reaches its slot or resident flop in the cycle after the bin. A candidate read in that cycle whose
   index matches takes the written value directly, and a candidate that matches the bin being decoded takes the engine's
   updated value (the four-way select).
+- A bank context is forwarded only within one size class. When a CU ends with a ``cu_skip_idx`` bin and the next CU,
+  of another class, starts with ``skip_flag`` at once (UMVE off, and affine off or a CU under 16 pixels), the updated
+  slot belongs to the old class and is not forwarded to a candidate of the new one.
 
 There is exactly one live copy of each context. An element that repeats (the four PUs of a DT CU coded with
 ``mpm_flag`` and ``mpm_idx``, list 1 MVDs after list 0, a binary-split child using its parent's split context) reads
@@ -192,7 +194,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 43 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 44 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 
@@ -212,6 +214,13 @@ availability rule are given with the syntax above.
   entries, because only the intra modes of DT PUs differ along an edge), and it drains at one bank access per bank and
   cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read. While
   both places hold an edge no bin decodes (bubble B4), so a CU never ends with nowhere to put its edge.
+- A CU whose bottom edge reaches the picture's last row (``y + h >= pic_height``) writes no bottom edge into the line
+  buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it.
+- A CU edge with the same first column and the same width as the newest queued edge replaces that edge in the queue,
+  and the replaced edge is not written. The replaced edge belongs to the CU directly above, whose only reader, the CU
+  that ends, has finished its reads. If the replaced edge is the one being written, the new edge's first write cycle
+  takes its place in that same cycle. Without these two rules two 128-wide two-bin skip CUs one above the other at the
+  lower edge (UMVE and affine off) filled both places and gave a CU gap of 4 (finding R35).
 - A read of an entry that the current CU has not yet written is served from the CU's own fields, which the sequencer
   holds.
 - When the walker announces the next node, the neighbor unit reads the entries left of and above its top-left unit and
@@ -600,6 +609,9 @@ cycles (200 CUs) and 2,922 cycles (214 CUs), the mixed inter LCUs 3,020 and 2,81
 2,098, the consumer's pace. The core checks count 139 B1 cycles over the workload, at most two in any CU. At depth 8
 a CU's first bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a
 gap of 3, the limit. A CU two back with three records in the FIFO could make it 4, which no run has shown.
+The workload also holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at
+most 1,715 cycles with a gap of 2 at depth 8 and 1 at depth 14, because no quad split follows a boundary split and its
+LCUs hold fewer CUs. The lower-edge rule left the figures of the table unchanged (RTL of commit 4d34a41).
 Before the 4-pixel syntax (commit b423ba2) the figures were 2,934, 2 and 49 at both depths. ``test=coef_stall``
 holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
 
@@ -1049,150 +1061,3 @@ The macros' Liberty is typical only. Their read clock to output is 218 ps, or 25
 the kit's own cells slow by 1.30 to 1.39 from TT to SS. Every SRAM read path therefore keeps at least 75 ps of slack
 beyond the derated figure, and SRAM outputs go straight into flops. Every figure that rests on these models (SRAM read
 and write paths, the macros' hold, their power) is an estimate.
-
-
-ECO 1: split at the picture's lower edge
-=========================================
-
-Release 1.0 splits every node that crosses the picture's lower edge by an implicit quad split, which the coding tree
-above lists as an open difference. The standard's reference decoder splits such a node otherwise (AVS3 reference
-software HPM: the split-mode check of the common utilities, and the split-mode and coding-tree parsing of the
-decoder). An 8K picture is 4,320 lines high, so its last LCU row holds 96 lines and every LCU in that row crosses the
-edge. From the first split in that row release 1.0 parses bins of nodes that the encoder did not code, and the rest
-of the slice decodes wrongly.
-
-This section gives the rule of ECO 1. The text above stays as release 1.0 has it, and where the two disagree
-this section holds. The picture width stays a multiple of 128, so no node crosses the right edge, and the picture
-height stays a multiple of 8. The change was applied as a functional ECO to the routed database of release 1.0 and did not
-close there (run E1), so the next respin takes it into the RTL. The Integration notes say what it means for the chip.
-
-Rule
-----
-
-A node crosses the lower edge when ``y < pic_height`` and ``y + h > pic_height``. The lines of ``coding_tree`` that
-split such a node by a quad split are replaced by these:
-
-.. code-block:: text
-
-   coding_tree(x, y, w, h, qd, md, cons):
-     if y >= pic_height: return                   below the picture, not coded
-     if y + h > pic_height:                       the node crosses the lower edge
-         if w == 128 and h == 64:
-             split_dir_flag                       context SPLIT_DIR_LARGE; 0 BT hor, 1 BT ver
-         else if w == 128 and h == 128 and slice_type == I:
-             qt_split_flag                        context QT + n; 1 QT, 0 coding_unit(x, y, 128, 128, cons)
-         else:
-             implicit BT hor, no bins
-         the children that start inside the picture, each with cons; return
-     if w == 128 and h == 64:                     inside the picture
-         bet_split_flag                           context BET + n
-         if bet_split_flag:
-             split_dir_flag                       context SPLIT_DIR_LARGE; 0 BT hor, 1 BT ver
-         else: coding_unit(x, y, 128, 64, cons)
-     every other node inside the picture follows the rules above
-
-In a P or B slice the LCU at the edge is therefore split horizontally without a bin, and each 128x64 half that
-crosses the edge codes only the direction of its own binary split. In an I slice the LCU codes its quad split flag,
-and a 0 gives a 128x128 CU that crosses the edge. Every other node that crosses the edge is halved horizontally
-without a bin until its upper half lies inside the picture. The boundary splits count in ``md`` like any binary
-split, so no quad split follows them, and the depth limit ``qd + md < 6`` holds below them as elsewhere.
-
-The stream must use the split parameters that release 1.0 supports: LCUs of 128x128, a minimum CU of 4, an aspect
-ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64
-(``max_bt_size`` and ``max_eqt_size`` of 64). The sequence header carries these parameters, and the slice command does
-not, so a stream with a larger ``max_bt_size`` (128 is allowed by the standard) decodes wrongly, at the edge and
-inside the picture alike. The Interface specification and the integration notes state this requirement.
-
-Some consequences follow from the rules above and need no code of their own:
-
-- A 128x32 or 128x16 node inside the picture has no split option, so it is a CU without split bins.
-- A 128x8 node inside the picture has no outcome that the reference decoder allows (its aspect ratio is 16), so a
-  conforming encoder never writes one. The block takes it as a CU without split bins. A crossing 128x64 node can
-  lead to one only through a horizontal split when the node's rows inside the picture are not a multiple of 16.
-- Two statements of the coding tree above no longer hold: a 128x8 CU can occur, whose aspect ratio is 16, and the
-  node at the lower edge need not be square.
-- A crossing node is at least 16 lines high, because 8-line nodes lie on 8-line rows, and it is 64 or 128 pixels wide.
-  It has at least 1,024 pixels, so no ``cons_pred_mode_flag`` is coded at its split, and its ``cons`` is NONE.
-
-New context
------------
-
-``split_dir_flag`` of every 128x64 node, inside the picture or crossing its edge, takes a resident context of its own,
-as in the reference decoder. The block then keeps 44 resident contexts.
-
-=================  =======  =====  ======  ====
-Context            Count    Index  init_p  Rate
-=================  =======  =====  ======  ====
-SPLIT_DIR_LARGE    1        43     16384   1
-=================  =======  =====  ======  ====
-
-Records and neighbors at the edge
----------------------------------
-
-A CU that crosses the edge, which can only be the 128x128 CU of an I slice, is reported with its full size and
-position, and writes its right edge into the left column like any other CU. Nodes that lie wholly below the edge give
-no record and no neighbor entry, as in release 1.0. The LCU-level elements are unchanged.
-
-Two rules keep 128-wide CUs at the lower edge from filling the line-buffer write queue. A 128-pixel edge takes four
-write cycles in every bank, and in a P or B slice with UMVE and affine off, two 128-wide CUs one above the other
-(128x32 and 128x32, or 128x32 and 128x16) can each end after two bins, which in release 1.0's queue gave a CU gap of 4:
-
-- A CU whose bottom edge reaches the picture's last row (``y + h >= pic_height``) writes no bottom edge into the line
-  buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it.
-- A CU edge with the same first column and the same width as the newest queued edge replaces that edge in the queue,
-  and the replaced edge is not written. The replaced edge belongs to the CU directly above, whose only reader, the CU
-  that ends, has finished its reads. If the replaced edge is the one being written, the new edge's first write cycle
-  takes its place in that same cycle. The queue therefore holds at most one 128-pixel edge of the pair.
-
-Throughput
-----------
-
-Implicit splits at the edge cost no cycles, as in release 1.0: the split of a P or B slice's crossing LCU, the chain
-below a node found by a search, the chain below the first child of a coded split at the edge (both values of
-``split_dir_flag`` lead to one), and the step to the sibling of a 128-wide CU. The coded bins at the edge
-(``qt_split_flag``, ``bet_split_flag``, ``split_dir_flag``) are context bins of one cycle each. Nodes below the
-picture are skipped without a cycle. With the two queue rules above, ``test=lower_edge`` keeps ``cu_gap_max`` at 2
-or less in every slice, also in those with UMVE and affine off. The throughput run measured these figures on the
-patched copy (commit b3392ee):
-
-.. list-table::
-   :header-rows: 1
-
-   * - FIFO depth
-     - ``lcu_cycles_max``
-     - ``cu_gap_max``
-     - Last LCU row of the 8K picture: cycles / gap
-   * - 8
-     - 3,160
-     - 3
-     - 1,715 / 2
-   * - 14
-     - 3,164
-     - 2
-     - 1,715 / 1
-
-The maxima still come from the dense LCUs inside the picture. An LCU at the lower edge holds fewer CUs, because no
-quad split follows a boundary split.
-
-Context forwarding
-------------------
-
-ECO 1 also corrects a fault of release 1.0 that the stress runs of the lower-edge work found. When a CU ends with a
-``cu_skip_idx`` bin and the next CU, of another size class, starts with ``skip_flag`` at once, the context lookup
-forwarded a bank context updated in the old size class to a bin of the new one. It needs UMVE off, and affine off or
-a CU under 16 pixels, and the slice decodes wrongly from that bin. The lookup no longer forwards a bank context across
-a change of size class.
-
-Tests
------
-
-The run ``test=lower_edge`` decodes directed slices at picture heights of 4,320, 2,160 and 1,080 lines, whose last
-LCU rows hold 96, 112 and 56 lines, and at heights whose last LCU row holds 8, 16, 24, 32, 40, 64, 88 and 104 lines,
-each in I, P and B slices. Together they code both values of ``split_dir_flag`` at crossing and inside 128x64 nodes,
-both values of ``bet_split_flag`` at inside 128x64 nodes, and both values of ``qt_split_flag`` at the crossing LCU of
-an I slice. Slices with UMVE and affine off put two-bin skip CUs of 128 pixels one above the other (finding R35), and
-two slices meet the context forwarding fault of release 1.0. The stream generator writes only streams that a
-conforming encoder can write, so at a crossing 128x64 node it chooses the horizontal split only when the node's rows
-inside the picture are a multiple of 16. The workload adds the last LCU row of a 7,680x4,320 picture. The ECO's files
-are kept as patches that make applies to a copy of the frozen RTL, testbench, cases, reference model and stream
-generator.
