@@ -159,6 +159,7 @@ module avs3_syntax_decoder #(
   logic        next_lcu_start;
   logic [5:0]  next_lcu_x;
   logic [5:0]  next_lcu_y;
+  logic        next_lcu_last_row;
   logic [4:0]  next_x;
   logic [4:0]  next_y;
   logic [2:0]  next_log2_width;
@@ -320,6 +321,7 @@ module avs3_syntax_decoder #(
     .next_lcu_start       (next_lcu_start),
     .next_lcu_x           (next_lcu_x),
     .next_lcu_y           (next_lcu_y),
+    .next_lcu_last_row    (next_lcu_last_row),
     .next_x               (next_x),
     .next_y               (next_y),
     .next_log2_width      (next_log2_width),
@@ -418,6 +420,7 @@ module avs3_syntax_decoder #(
     .next_lcu_start         (next_lcu_start),
     .next_lcu_x             (next_lcu_x),
     .next_lcu_y             (next_lcu_y),
+    .next_lcu_last_row      (next_lcu_last_row),
     .next_x                 (next_x),
     .next_y                 (next_y),
     .next_log2_width        (next_log2_width),

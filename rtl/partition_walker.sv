@@ -25,6 +25,7 @@ module partition_walker (
   output logic        next_lcu_start,        // first node of an LCU
   output logic [5:0]  next_lcu_x,
   output logic [5:0]  next_lcu_y,
+  output logic        next_lcu_last_row,     // the LCU is in the picture's last LCU row
   output logic [4:0]  next_x,                // 4-pixel units within the LCU
   output logic [4:0]  next_y,
   output logic [2:0]  next_log2_width,
@@ -159,6 +160,7 @@ module partition_walker (
   logic [1:0]  candidate_cons;
   logic [5:0]  lcu_x;
   logic [5:0]  lcu_y;
+  logic        lcu_last_row;
   logic [10:0] lcu_index;
   logic [10:0] first_index;
   logic [10:0] picture_rows;
@@ -219,7 +221,7 @@ module partition_walker (
   level_t            push_entry [LEVELS];
 
   always_comb begin
-    bottom_root = (current.log2_width == 3'd7) & (current.log2_height == 3'd7) & (lcu_y == pic_height8[9:4]);
+    bottom_root = (current.log2_width == 3'd7) & (current.log2_height == 3'd7) & lcu_last_row;
     bottom_large = (current.log2_width == 3'd7) & (current.log2_height == 3'd6) & (current.y[4] | ~pic_height8[3]);
     bottom_fit = pic_height8[2] ? 3'd5 : pic_height8[1] ? 3'd4 : 3'd3;
     push_bottom = bottom_root | bottom_large;
@@ -397,6 +399,7 @@ module partition_walker (
       depth <= 3'd0;
       lcu_x <= first_lcu_x;
       lcu_y <= first_lcu_y;
+      lcu_last_row <= first_lcu_y == pic_height8[9:4];
       lcu_index <= 11'(first_lcu_y * pic_width_lcu) + {5'd0, first_lcu_x};
       first_index <= 11'(first_lcu_y * pic_width_lcu) + {5'd0, first_lcu_x};
       candidate_lcu_start <= 1'b1;
@@ -411,6 +414,7 @@ module partition_walker (
       if (search & ~found) begin
         lcu_x <= following_x;
         lcu_y <= following_y;
+        lcu_last_row <= following_y == pic_height8[9:4];
         lcu_index <= lcu_index + 11'd1;
         candidate_lcu_start <= 1'b1;
       end else if (search) begin
@@ -527,6 +531,7 @@ module partition_walker (
   assign next_lcu_start = candidate_lcu_start;
   assign next_lcu_x = lcu_x;
   assign next_lcu_y = lcu_y;
+  assign next_lcu_last_row = lcu_last_row;
   assign next_x = candidate.x;
   assign next_y = candidate.y;
   assign next_log2_width = candidate.log2_width;

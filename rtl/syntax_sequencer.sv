@@ -93,6 +93,7 @@ module syntax_sequencer (
   input  logic         next_lcu_start,
   input  logic [5:0]   next_lcu_x,
   input  logic [5:0]   next_lcu_y,
+  input  logic         next_lcu_last_row,
   input  logic [4:0]   next_x,
   input  logic [4:0]   next_y,
   input  logic [2:0]   next_log2_width,
@@ -359,7 +360,7 @@ module syntax_sequencer (
   logic [2:0] bottom_fit;
 
   assign bottom_root = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd7)
-                     & (next_lcu_y == pic_height8[9:4]);
+                     & next_lcu_last_row;
   assign bottom_large = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd6)
                       & (state.node.y[4] | ~pic_height8[3]);
   assign bottom_fit = pic_height8[2] ? 3'd5 : pic_height8[1] ? 3'd4 : 3'd3;
