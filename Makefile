@@ -32,7 +32,12 @@ grade-check:
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(DESIGN_JSON) $(FUNC_SDC) $(GRADE_SDC) tools/synth.tcl tools/tools.mk
+# Synthesis waits on a stamp of its inputs' content, like the layout stages,
+# so a checkout or a copy that only touches the files redoes nothing.
+$(SYNTH_DIR)/synth.inputs: $(RTL_SOURCES) $(DESIGN_JSON) $(FUNC_SDC) $(GRADE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(input_stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@test -n "$(SYNTH_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0

@@ -26,7 +26,7 @@ write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
 write_verilog $::env(RESULTS)/6_final.v
 # The constraints are written as the slow corner reads them, with the aged derate.
-set_mode func_slow
+set_mode [scene_name func slow]
 write_sdc $::env(RESULTS)/6_final.sdc
 
 # REPORTS
