@@ -79,6 +79,15 @@ set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# FUNCTIONAL DATA PINS
+# No hold check on the D pins of the registers in this mode. In every shift cycle scan_en is 1, so each scan
+# register loads SI and never samples D. The capture cycle (scan_en 0) samples D through the same cells and the
+# same clock tree as the functional mode, whose hold check covers these pins with the arc for SE at 0, because
+# scan_mode reaches only the reset synchronizer's bypass and rst_n has no hold check. Left timed, the D pins take
+# the Liberty's unconditional hold arc here, about 9 ps over the functional one at the fast corner, and hold
+# repair padded them for this mode alone. Setup stays timed, and SI, SE and every clock gate keep their hold checks.
+set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
+
 # CROSSINGS BETWEEN CLK AND HCLK
 # The clocks are asynchronous, and no chain crosses between them. Every functional path between them ends
 # in a synchronizer or in a register that loads a held word, so it is bounded to one shift period and has no hold check.

@@ -189,7 +189,15 @@ foreach tap $tap_nets {
 # The macro's buffer stands in parallel with a leaf buffer when it is fed from
 # the level above the leaves. Each level away from that counts as this much
 # more distance, since the macro would be clocked a buffer's delay off.
+# MACRO_CLOCK_LEAD names masters that are fed that many levels higher, and so
+# clocked about a buffer's delay earlier for each: the context banks need 50 ps
+# of hold at their inputs and have over 90 ps of setup slack into them.
 set level_distance [expr {15 * $dbu}]
+set leads {}
+foreach entry $::env(MACRO_CLOCK_LEAD) {
+    lassign [split $entry =] name levels
+    dict set leads $name $levels
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -208,6 +216,7 @@ foreach inst [$block getInsts] {
             continue
         }
         set feeds [dict get $tree_nets $clock]
+        set lead [expr {[dict exists $leads [[$inst getMaster] getName]] ? [dict get $leads [[$inst getMaster] getName]] : 0}]
         lassign [$iterm getAvgXY] found x y
         set best {}
         foreach entry $feeds {
@@ -216,7 +225,7 @@ foreach inst [$block getInsts] {
                 continue
             }
             lassign [[driver_of $feed] getAvgXY] found driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y) + abs($height - 1) * $level_distance}]
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y) + abs($height - 1 - $lead) * $level_distance}]
             if {$best eq {} || $distance < [lindex $best 0]} {
                 set best [list $distance $feed]
             }

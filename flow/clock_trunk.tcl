@@ -124,6 +124,8 @@ proc port_entry {port} {
 
 set trunk_buffers {}
 
+source $::env(FLOW_DIR)/clock_gate_clones.tcl
+
 # CLK H-TREE
 # The trunk enters at the south pin, where an entry buffer drives it up on M7
 # to a root buffer at the die centre. Two levels of H follow, each an

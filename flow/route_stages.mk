@@ -15,6 +15,10 @@ export CLOCK_BUFFER_CELLS SHIFT_SDC
 export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_LAYERS = M6-M7
 export CLOCK_MAX_SKEW = 25
+# A leaf buffer's load, so that a clone of a clock gate needs no tree below it
+export CLOCK_GATE_MAX_SINKS = 24
+# Macros clocked earlier than the registers around them, in tree levels
+export MACRO_CLOCK_LEAD = $(CONTEXT_BANK)=1
 export SETUP_MARGIN = 0
 # Each corner is timed with its own derates, as sign-off times it, so hold is
 # repaired to a margin of 5 ps, which covers what flat timing of the chip was
@@ -38,10 +42,10 @@ GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 # Each stage keeps the values of the settings that it reads in a file of its
 # own, so that it is redone when one of them changes, and not when a rule is
 # edited or another stage's setting moves.
-ROUTE_SETUP = flow/setup.tcl flow/corners.tcl tools/tools.mk $(PNR_SETUP_TCL) $(SDC_FILES) $(GRADE_SDC)
+ROUTE_SETUP = flow/setup.tcl flow/corners.tcl tools/tools.mk $(PNR_SETUP_TCL) $(SDC_FILES) $(SHIFT_SDC) $(GRADE_SDC)
 COMMON_SETTINGS = SLOW_PNR_LIBS FAST_PNR_LIBS DONT_USE_CELLS MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
-4_1_clock_trunk_SETTINGS = TRUNK_BUFFER_CELL TRUNK_LAYERS MACRO_HALO
-4_2_clock_tree_SETTINGS = CLOCK_BUFFER_CELLS CLOCK_MAX_SKEW
+4_1_clock_trunk_SETTINGS = TRUNK_BUFFER_CELL TRUNK_LAYERS MACRO_HALO CLOCK_GATE_MAX_SINKS
+4_2_clock_tree_SETTINGS = CLOCK_BUFFER_CELLS CLOCK_MAX_SKEW MACRO_CLOCK_LEAD
 4_3_post_tree_repair_SETTINGS = SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
 5_1_global_route_SETTINGS = TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS DETAIL_ROUTE_MIN_SLACK
 5_2_detail_route_SETTINGS = TRUNK_LAYERS RCX_RULES
@@ -66,7 +70,7 @@ endef
 
 # CLOCK TRUNK
 $(ROUTE_RESULTS)/4_1_clock_trunk.inputs: $(ROUTE_RESULTS)/4_1_clock_trunk.settings $(PLACED_ODB) \
-		flow/clock_trunk.tcl $(ROUTE_SETUP) FORCE
+		flow/clock_trunk.tcl flow/clock_gate_clones.tcl $(ROUTE_SETUP) FORCE
 	$(input_stamp)
 
 $(ROUTE_RESULTS)/4_1_clock_trunk.odb: $(ROUTE_RESULTS)/4_1_clock_trunk.inputs
