@@ -49,7 +49,19 @@ foreach net $tap_nets {
 }
 set gated_names [lsort -unique $gated_names]
 set tap_names [lmap net $tap_nets {$net getName}]
-puts "leaf trees: [llength $tap_names] taps, [llength $gated_names] gated nets"
+
+# A gate with no more registers than a leaf buffer takes drives them itself,
+# as the gate copies do (flow/clock_gate_clones.tcl). A tree there would put a
+# buffer below the gate, about 20 ps more insertion on every gated register and
+# one more stage that neighbouring leaves do not share.
+set own_gated {}
+foreach name $gated_names {
+    if {[llength [[$block findNet $name] getITerms]] - 1 > $::env(CLOCK_GATE_MAX_SINKS)} {
+        lappend own_gated $name
+    }
+}
+puts "leaf trees: [llength $tap_names] taps, [llength $gated_names] gated nets, [llength $own_gated] with a tree of their own"
+set gated_names $own_gated
 
 # LEAF TREES
 # The trees behind the clock gates are built first. The trees below the taps
@@ -57,7 +69,9 @@ puts "leaf trees: [llength $tap_names] taps, [llength $gated_names] gated nets"
 # single call over all nets does not do.
 set tree_options [list -buf_list $::env(CLOCK_BUFFER_CELLS) -no_inverters -max_skew $::env(CLOCK_MAX_SKEW) \
     -apply_ndr none]
-clock_tree_synthesis -clk_nets $gated_names {*}$tree_options
+if {[llength $gated_names] > 0} {
+    clock_tree_synthesis -clk_nets $gated_names {*}$tree_options
+}
 clock_tree_synthesis -clk_nets $tap_names {*}$tree_options
 
 # TAP BALANCE
