@@ -757,7 +757,11 @@ scan mode routes around the synchronizer.
 
 - ``func``: both clocks at speed, ``scan_mode`` and ``scan_en`` held at 0 by case analysis.
 - ``shift``: ``clk`` and ``hclk`` at 100 MHz, ``scan_mode`` held at 1, ``scan_en`` a timed input with its own buffer
-  tree to every scan flop and clock gate.
+  tree to every scan flop and clock gate. The registers' D pins have no hold check in this mode. While ``scan_en`` is
+  1 a scan flop loads SI and never samples D, and the capture cycle (``scan_en`` 0) samples D through the same cells
+  and clock tree as ``func``, whose hold check covers it with the Liberty's arc for SE at 0, because ``scan_mode``
+  reaches only the reset synchronizer's bypass. Timed in ``shift``, the D pins took the unconditional hold arc, about
+  9 ps more at FF, and hold repair padded about 1,760 of them for this mode alone in release 1.0.
 
 Clock gating covers the header FIFO entries, the left-column entries, the working set, the AHB registers and every
 internal pipeline stage with an enable. Every gate is a ``clock_gate`` instance (an ``ICG`` cell with its SE pin on
@@ -960,8 +964,43 @@ buffers, at the centers of a 4 x 4 array of regions of 41 x 29 um. The trunk use
 that lands on a macro moves to the nearest free site. The tree builder makes only the leaf trees below the taps, with
 every gated leaf net listed, and the macros' clock pins join the register tree after it is built.
 
+Clock gates are cloned before the tree is built. A gate that drives more than 24 registers, one leaf buffer's load,
+is copied once for each further group of 24, the registers are split among the copies by place, and each copy stands at
+the center of its group on the gate's own clock, enable and scan enable. A copy drives its registers itself, with no
+tree below it, and the tree builder balances the leaf trees to 15 ps. Without the copies, the trees below the large gates (the header FIFO entries, the sequencer's CU
+banks, the walker's levels and the working set, up to 229 registers a gate) took two buffer levels more than the
+ungated registers, and the early taps were padded to them: in release 1.0 the mean insertion at SS was 295 ps, 29% of
+the period, and the registers' latencies spread over 87 ps. On the respin's netlist the copies took the latest tap's
+mean latency at the clock tree stage from 336 to 256 ps and the spread between taps from 100 to 54 ps. Less insertion
+also means less clock path that two registers on different taps do not share, where the slow corner's late derate
+makes hold misses (see Hold repair).
+
+The macros' clock pins join the register tree after it is built, each through a buffer of its own fed from a near tree
+net. A line-buffer bank is fed from the level above the leaves, so it is clocked with the registers around it. A
+context bank is fed one level higher, about one buffer's delay earlier: its inputs need 50 ps of hold, and the paths
+into it have over 90 ps of setup slack, while the address paths into the line-buffer banks have 9 to 50 ps.
+
 ``hclk`` has a short trunk on M6 and M7 from its west pin to one tap in the AHB region. Both trunks, from root to last
 trunk buffer, are on M6 and M7 only, and a script on the routed database shows it.
+
+Hold repair
+-----------
+
+Hold buffers are held to a tenth of the instances. At SS the late derate of 1.134 on the capturing register's clock
+path and the early 0.95 on the launching one act on every part of the tree that the two do not share, about 18% of it,
+so two registers on different taps, with some 100 ps of unshared tree, lose about 18 ps of hold before any skew.
+Release 1.0 had 8,900 hold buffers (17.7%), and each class has its cause and its fix:
+
+- Register to register (6,997): mostly short paths into wide gated groups (the header FIFO entries, the working set,
+  the engine's context register), whose registers sat two buffer levels below their gate. The gate copies above take
+  those levels out of the unshared path.
+- Macro inputs (905): each bank input needs about 50 ps of hold. The context banks are clocked a level earlier.
+- Shift mode (about 1,760, counted in the classes above): the D pins, which ``shift`` no longer checks.
+- Port registers (548): an input's hold counts from the mean clock arrival with no shared path, so the late derate
+  acts on the register's whole insertion, and less insertion means less to pad.
+- Scan links (446): the chains are stitched again along the tree, so that a link stays within one leaf.
+
+``make hold_buffers`` counts the buffers of a layout by the class of the endpoint that each serves and fails over 10%.
 
 
 Long-life grade and constraints
