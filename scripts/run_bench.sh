@@ -108,9 +108,9 @@ if [ "$mode" = throughput ]; then
     fi
     build "$folder" -GHDR_FIFO_DEPTH="$depth" "${DESIGN_FILES[@]}" "${BENCH_FILES[@]:0:6}" "$folder/$TOP.sv"
     run_one "$folder/obj/sim" "$folder/workload.log" +test=workload || failed=1
-    lcu=$(awk '/^FIGURE lcu_cycles_max/ {print $3}' "$folder/workload.log")
-    gap=$(awk '/^FIGURE cu_gap_max/ {print $3}' "$folder/workload.log")
-    raw=$(awk '/^FIGURE cu_gap_raw_max/ {print $3}' "$folder/workload.log")
+    lcu=$(awk '$1 == "FIGURE" && $2 == "lcu_cycles_max" {print $3}' "$folder/workload.log")
+    gap=$(awk '$1 == "FIGURE" && $2 == "cu_gap_max" {print $3}' "$folder/workload.log")
+    raw=$(awk '$1 == "FIGURE" && $2 == "cu_gap_raw_max" {print $3}' "$folder/workload.log")
     echo "HDR_FIFO_DEPTH $depth"
     echo "FIGURE lcu_cycles_max ${lcu:-none}"
     echo "FIGURE cu_gap_max ${gap:-none}"
@@ -119,6 +119,11 @@ if [ "$mode" = throughput ]; then
       echo "depth $depth misses the throughput limits (lcu_cycles_max <= $LCU_CYCLES_LIMIT, cu_gap_max <= $CU_GAP_LIMIT)"
       failed=1
     fi
+
+    # CU gaps with the FIFO full behind each bi-predicted CU
+    run_one "$folder/obj/sim" "$folder/fifo_full.log" +test=fifo_full +hdr_fifo_depth="$depth" || failed=1
+    gap=$(awk '$1 == "FIGURE" && $2 == "cu_gap_max" {print $3}' "$folder/fifo_full.log")
+    echo "FIGURE fifo_full_cu_gap_max ${gap:-none}"
   done
   exit $failed
 fi

@@ -62,7 +62,17 @@ module avs3_core_checks (
   input logic [7:0]  line_enable,
   input logic [7:0]  line_write_enable,
   input logic [63:0] line_address,
-  input logic [255:0] line_write_data
+  input logic [255:0] line_write_data,
+
+  // CU gaps and header records
+  input logic        core_busy,
+  input logic [5:0]  phase,
+  input logic        unit_first,             // the bin in decode is a CU's first
+  input logic        unit_handoff,           // the CU that ends has a residual
+  input logic        record_push,
+  input logic [127:0] record_data,
+  input logic        fifo_full,
+  input logic [7:0]  gap_max_counted         // the core's own maximum of the slice
 );
 
   localparam logic [2:0] KIND_CONTEXT = 3'd1;
@@ -75,11 +85,11 @@ module avs3_core_checks (
   localparam int RESIDENT_COUNT = 44;
 
   typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CLASS, LEFT, ORDER, DRAIN, BANKS,
-                    DIRECTED, B4, QUEUE_ORDER, REPLACE, CHECK_COUNT} check_t;
+                    DIRECTED, B4, QUEUE_ORDER, REPLACE, GAP, CHECK_COUNT} check_t;
 
   string check_names [CHECK_COUNT] = '{"above", "line", "node", "writeback", "init", "first_bin", "context", "b1",
                                        "class", "left", "order", "drain", "banks", "directed", "b4", "queue_order",
-                                       "replace"};
+                                       "replace", "gap"};
   int    fails;
   int    check_fails [CHECK_COUNT];
 
@@ -1210,6 +1220,236 @@ module avs3_core_checks (
     end
   end
 
+  // CU GAPS
+  // Each gap of a CU without residual is measured here from the FIFO's fill level and held to the core's own count.
+  // A gap over the limit is printed cycle by cycle, with the records of the CU two back that a full FIFO holds back.
+  localparam int CU_GAP_LIMIT = 3;
+  localparam int GAP_TRACE_PRINTS = 4;
+  localparam int UNIT_RING = 16;
+  localparam logic [5:0] PHASE_EOS = 6'd6;
+  localparam logic [5:0] PHASE_CONS = 6'd16;      // phases up to this one decode partition and LCU-level bins
+
+  typedef struct {
+    int     lcu;                   // LCU of the slice, from 1
+    int     column;                // 4-pixel units in the picture
+    int     row;                   // 4-pixel units in the LCU
+    int     width;
+    int     height;
+    string  kind;
+    int     records;
+    int     pushed;
+  } gap_unit_t;
+
+  longint    trace_cycle;          // clk edges before this one, as the bench counts them
+  gap_unit_t gap_units [UNIT_RING];
+  int        units_ended;          // serial of the next CU to end in the slice
+  int        units_headed;         // serial of the next CU whose header enters the FIFO
+  bit        gap_open;
+  int        gap_count;            // counted cycles before the first bin
+  int        gap_full;
+  int        gap_partition;
+  int        gap_unit;
+  int        gap_waiting;          // records of the CU two back outside the FIFO when the gap began
+  bit        gap_began_full;
+  string     gap_lines [$];
+  bit        gap_run_full;         // the last line is a run of FIFO-full cycles
+  longint    gap_run_start;
+  int        gap_slice_max;
+  bit        gap_compare_due;
+  int        gaps_checked;
+  int        gaps_over;
+  int        gap_max_seen;
+  int        three_record_gaps;    // gaps that began with the FIFO full and all three records of the CU two back out
+  int        three_record_gap_max;
+
+  // CUs by slice of the case and place in it, over all runs of the slice
+  bit        positions [string];
+  bit        positions_full [string];       // the gap before the CU held a FIFO-full cycle
+  bit        three_record_positions [string];
+  bit        three_record_positions_full [string];
+
+  function automatic string unit_kind(input logic [8:0] flags);
+    if (flags[0])
+      return "skip";
+    if (flags[1])
+      return "intra";
+    case (flags[4:3])
+      2'd0:    return "direct";
+      2'd1:    return "AMVP L0";
+      2'd2:    return "AMVP L1";
+      default: return "AMVP bi";
+    endcase
+  endfunction
+
+  function automatic string unit_name(input int serial);
+    gap_unit_t unit;
+    unit = gap_units[serial % UNIT_RING];
+    return $sformatf("CU %0d (%0dx%0d %s at x %0d, y %0d of LCU %0d, %0d record%s)", serial, unit.width, unit.height,
+                     unit.kind, unit.column * 4 % 128, unit.row * 4, unit.lcu, unit.records,
+                     unit.records > 1 ? string'("s") : string'(""));
+  endfunction
+
+  function automatic string record_name(input logic [127:0] data);
+    int serial;
+    serial = units_headed - 1;
+    case (data[127:124])
+      4'd1:    return "LCU header";
+      4'd2:    return $sformatf("header of CU %0d", units_headed);
+      4'd3:    return $sformatf("MVD record %0d of CU %0d", gap_units[serial % UNIT_RING].pushed, serial);
+      default: return "slice end";
+    endcase
+  endfunction
+
+  initial begin
+    trace_cycle = 0;
+    units_ended = 0;
+    units_headed = 0;
+    gap_open = 0;
+    gap_slice_max = 0;
+    gap_compare_due = 0;
+    gaps_checked = 0;
+    gaps_over = 0;
+    gap_max_seen = 0;
+    three_record_gaps = 0;
+    three_record_gap_max = 0;
+  end
+
+  always @(posedge clk) begin
+    if (reset || context_init) begin
+      units_ended = 0;
+      units_headed = 0;
+      gap_open = 0;
+      gap_slice_max = 0;
+      gap_compare_due = 0;
+    end else begin
+      bit    first_bin;
+      bit    partition;
+      string line;
+
+      if (gap_compare_due && int'(gap_max_counted) != gap_slice_max)
+        fail(GAP, $sformatf("the core counts a CU gap maximum of %0d where the bench measures %0d", gap_max_counted,
+                            gap_slice_max));
+      gap_compare_due = 0;
+
+      first_bin = bin_go && unit_first;
+      partition = bin_go && (phase == PHASE_EOS || phase <= PHASE_CONS);
+
+      // CU end, in the cycle after its last bin
+      if (unit_write_valid) begin
+        gap_unit_t unit;
+        unit.lcu = lcu_index;
+        unit.column = int'(unit_write_column);
+        unit.row = int'(unit_write_row);
+        unit.width = 1 << int'(unit_write_log2_width);
+        unit.height = 1 << int'(unit_write_log2_height);
+        unit.kind = unit_kind(unit_write_flags);
+        unit.records = 1 + (unit_write_flags[4:3] == 2'd3 ? 2 : unit_write_flags[4:3] != 2'd0 ? 1 : 0);
+        unit.pushed = 0;
+        gap_units[units_ended % UNIT_RING] = unit;
+        if (core_busy && !unit_handoff) begin
+          gap_open = 1;
+          gap_count = 0;
+          gap_full = 0;
+          gap_partition = 0;
+          gap_unit = units_ended;
+          gap_waiting = 0;
+          if (units_ended > 0)
+            gap_waiting = gap_units[(units_ended - 1) % UNIT_RING].records
+                        - gap_units[(units_ended - 1) % UNIT_RING].pushed;
+          gap_began_full = fifo_full;
+          gap_lines.delete();
+          gap_run_full = 0;
+        end
+        units_ended++;
+      end
+
+      // records entering the FIFO, in CU order
+      line = "";
+      if (record_push) begin
+        line = record_name(record_data);
+        if (record_data[127:124] == 4'd2) begin
+          if (units_headed >= units_ended || int'(record_data[123:113]) != gap_units[units_headed % UNIT_RING].column)
+            fail(GAP, $sformatf("a CU header record at column %0d enters the FIFO out of CU order",
+                                record_data[123:113]));
+          else
+            gap_units[units_headed % UNIT_RING].pushed = 1;
+          units_headed++;
+        end else if (record_data[127:124] == 4'd3 && units_headed > 0) begin
+          gap_units[(units_headed - 1) % UNIT_RING].pushed++;
+        end
+      end
+
+      // one cycle of an open gap
+      if (gap_open && core_busy) begin
+        if (first_bin) begin
+          int gap;
+          gap = gap_count + 1;
+          gap_open = 0;
+          gaps_checked++;
+          gap_compare_due = 1;
+          if (gap > gap_slice_max)
+            gap_slice_max = gap;
+          if (gap > gap_max_seen)
+            gap_max_seen = gap;
+          begin
+            string key;
+            key = $sformatf("%0d.%0d", avs3_syntax_decoder_tb.u_consumer.slice_index, units_ended);
+            positions[key] = 1;
+            if (gap_full > 0 || gap_began_full)
+              positions_full[key] = 1;
+            if (gap_unit > 0 && gap_units[(gap_unit - 1) % UNIT_RING].records == 3) begin
+              three_record_positions[key] = 1;
+              if (gap_began_full && gap_waiting == 3)
+                three_record_positions_full[key] = 1;
+            end
+          end
+          if (gap_began_full && gap_waiting == 3) begin
+            three_record_gaps++;
+            if (gap > three_record_gap_max)
+              three_record_gap_max = gap;
+          end
+          if (gap > CU_GAP_LIMIT && test_name inside {"workload", "flags", "repeat", "lower_edge", "fifo_full"}) begin
+            gaps_over++;
+            if (gaps_over <= GAP_TRACE_PRINTS) begin
+              $display("core checks: CU gap %0d at cycle %0d (%0.3f ns), slice %0d of the case, after %s", gap,
+                       trace_cycle, $realtime, avs3_syntax_decoder_tb.u_consumer.slice_index, unit_name(gap_unit));
+              if (gap_unit > 0)
+                $display("  two back from CU %0d: %s, %0d of its records outside the FIFO%s", units_ended,
+                         unit_name(gap_unit - 1),
+                         gap_waiting, gap_began_full ? string'(", FIFO full") : string'(""));
+              foreach (gap_lines[i])
+                $display("  %s", gap_lines[i]);
+              $display("  cycle %0d: first bin of CU %0d, counted 1 (gap %0d, FIFO-full cycles %0d, partition bins %0d)",
+                       trace_cycle, units_ended, gap, gap_full, gap_partition);
+            end
+          end
+        end else begin
+          string what;
+          if (partition) begin
+            gap_partition++;
+            what = "partition bin";
+          end else if (fifo_full) begin
+            gap_full++;
+            what = "FIFO full";
+          end else begin
+            gap_count++;
+            what = "counted 1";
+          end
+          // runs of FIFO-full cycles take one line
+          if (line == "" && what == "FIFO full" && gap_lines.size() > 0 && gap_run_full) begin
+            gap_lines[gap_lines.size() - 1] = $sformatf("cycles %0d to %0d: FIFO full", gap_run_start, trace_cycle);
+          end else begin
+            gap_lines.push_back($sformatf("cycle %0d: %s%s", trace_cycle, what,
+                                          line == "" ? string'("") : {", ", line, " enters"}));
+            gap_run_start = trace_cycle;
+          end
+          gap_run_full = line == "" && what == "FIFO full";
+        end
+      end
+    end
+    trace_cycle++;
+  end
+
   final begin
     // RUN-LEVEL CHECKS
     // The workload must spread its neighbor reads over every line-buffer bank, and the directed small case must
@@ -1225,6 +1465,8 @@ module avs3_core_checks (
     if (test_name == "queue_order" && queued_pairs_newest == 0)
       fail(QUEUE_ORDER, $sformatf("no read took the newer of two queued edges (%0d met two, %0d of them different)",
                                   queued_pairs, queued_pairs_different));
+    if (test_name == "fifo_full" && three_record_gaps == 0)
+      fail(DIRECTED, "no CU gap began with the FIFO full and three records of the CU two back outside it");
 
     $display("FIGURE core_check_fails %0d", fails);
     for (int check = 0; check < CHECK_COUNT; check++)
@@ -1271,6 +1513,15 @@ module avs3_core_checks (
     $display("FIGURE b1_max_per_cu %0d", b1_unit_max);
     $display("FIGURE dense_intra_lcus %0d", dense_intra_count);
     $display("FIGURE dense_intra_lcu_cycles_max %0d", dense_intra_max);
+    $display("FIGURE gaps_checked %0d", gaps_checked);
+    $display("FIGURE gaps_measured_max %0d", gap_max_seen);
+    $display("FIGURE gaps_over_limit %0d", gaps_over);
+    $display("FIGURE gaps_three_records_waiting %0d", three_record_gaps);
+    $display("FIGURE gaps_three_records_waiting_max %0d", three_record_gap_max);
+    $display("FIGURE cu_places %0d", positions.num());
+    $display("FIGURE cu_places_behind_full_fifo %0d", positions_full.num());
+    $display("FIGURE cu_places_three_records_two_back %0d", three_record_positions.num());
+    $display("FIGURE cu_places_three_records_two_back_behind_full_fifo %0d", three_record_positions_full.num());
   end
 
 endmodule
@@ -1377,5 +1628,13 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
                             u_context_modeler.g_line[3].u_bank.write_data,
                             u_context_modeler.g_line[2].u_bank.write_data,
                             u_context_modeler.g_line[1].u_bank.write_data,
-                            u_context_modeler.g_line[0].u_bank.write_data})
+                            u_context_modeler.g_line[0].u_bank.write_data}),
+  .core_busy              (u_syntax_sequencer.core_busy),
+  .phase                  (u_syntax_sequencer.state.phase),
+  .unit_first             (u_syntax_sequencer.state.cu_first),
+  .unit_handoff           (u_syntax_sequencer.events.handoff),
+  .record_push            (record_valid & record_ready),
+  .record_data            (record_data),
+  .fifo_full              (u_header_fifo.entry_count == u_header_fifo.DEPTH),
+  .gap_max_counted        (u_syntax_sequencer.gap_max)
 );

@@ -621,6 +621,88 @@ module avs3_syntax_decoder_tb;
     all_handoffs_made();
   endtask
 
+  // CU GAPS BEHIND A FULL HEADER FIFO
+  // For each bi-predicted AMVP CU of the case (a header and two MVD records), the consumer holds hdr_ready low from
+  // the record that leaves exactly enough room for the records before it in the FIFO and the port register. The CU's
+  // records then wait while the next CU decodes, and the CU after that one waits for them at its first bin. Stalls
+  // closer than STALL_SPACING records run in different passes over the case.
+  localparam int STALL_SPACING = 32;
+  localparam int STALL_CYCLES = 400;
+
+  task automatic test_fifo_full();
+    int depth;
+    int targets;
+    int skipped;
+    int pass_last [$];
+    int target_pass [int];
+    int lcu_max;
+    int gap_max;
+    int raw_max;
+
+    // FIFO depth of the build, which the bench script passes
+    if (!$value$plusargs("hdr_fifo_depth=%d", depth))
+      bench_fail("test=fifo_full needs +hdr_fifo_depth=N");
+
+    // stall points, spread over passes
+    targets = 0;
+    skipped = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      int first;
+      int last;
+      first = slice_record_base[s];
+      last = first + slice_record_count[s] - 1;
+      for (int index = first; index + 2 <= last; index++) begin
+        int stall_point;
+        int pass;
+        if (record_file[index][127:124] != 4'd2 || record_file[index + 1][127:124] != 4'd3
+            || record_file[index + 2][127:124] != 4'd3)
+          continue;
+        stall_point = index - depth - 2;
+        if (stall_point < first) begin
+          skipped++;
+          continue;
+        end
+        pass = 0;
+        while (pass < pass_last.size() && stall_point - pass_last[pass] < STALL_SPACING)
+          pass++;
+        if (pass == pass_last.size())
+          pass_last.push_back(stall_point);
+        else
+          pass_last[pass] = stall_point;
+        target_pass[stall_point] = pass;
+        targets++;
+      end
+    end
+    $display("fifo_full: depth %0d, %0d bi-predicted CUs in %0d passes, %0d too close to their slice start", depth,
+             targets, pass_last.size(), skipped);
+
+    lcu_max = 0;
+    gap_max = 0;
+    raw_max = 0;
+    u_consumer.ready_one_in = 8;
+    u_consumer.stall_cycles = STALL_CYCLES;
+    for (int pass = 0; pass < pass_last.size(); pass++) begin
+      int pass_gap_max;
+      pass_gap_max = 0;
+      u_consumer.stall_after.delete();
+      foreach (target_pass[point])
+        if (target_pass[point] == pass)
+          u_consumer.stall_after[point] = 1;
+      for (int s = 0; s < slice_total; s++) begin
+        run_slice(s);
+        check_figures(s, lcu_max, pass_gap_max, raw_max);
+      end
+      $display("pass %0d: %0d stalls, cu_gap_max %0d", pass, u_consumer.stall_after.num(), pass_gap_max);
+      if (pass_gap_max > gap_max)
+        gap_max = pass_gap_max;
+    end
+    $display("FIGURE fifo_full_stalls %0d", targets);
+    $display("FIGURE cu_gap_max %0d", gap_max);
+    $display("FIGURE cu_gap_raw_max %0d", raw_max);
+    if (gap_max > CU_GAP_LIMIT)
+      bench_fail($sformatf("cu_gap_max %0d behind a full header FIFO is over %0d", gap_max, CU_GAP_LIMIT));
+  endtask
+
   // SOURCE HOLD AFTER AN ERROR SLICE
   // Once the armed slice's end record is taken, the source offers no word for 400 cycles.
   bit hold_armed;
@@ -1462,12 +1544,13 @@ module avs3_syntax_decoder_tb;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge": case_name = test_name;
       "queue_order": case_name = "small";
+      "fifo_full": case_name = "workload";
       "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
       default: bench_fail({"unknown test ", test_name});
     endcase
     $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period);
     load_case(case_name);
-    cycle_limit = test_name == "workload" ? 3_000_000 : 1_500_000;
+    cycle_limit = test_name inside {"workload", "fifo_full"} ? 3_000_000 : 1_500_000;
 
     power_up(seed);
     case (test_name)
@@ -1503,6 +1586,7 @@ module avs3_syntax_decoder_tb;
       end
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
       "queue_order": test_sequence(1'b0);
+      "fifo_full": test_fifo_full();
       "coef_stall": test_coef_stall();
       "registers": test_registers();
       "core_reset": begin

@@ -14,6 +14,9 @@ module header_consumer
 
   int          ready_one_in;      // hdr_ready is offered in one cycle of this many, at random
   bit          ready_hold;        // hold hdr_ready low
+  bit          stall_after [int]; // records of the case after whose transfer hdr_ready is held low
+  int          stall_cycles;      // for this many cycles
+  int          stall_left;
   int unsigned random_state;
 
   bit           slice_open;
@@ -34,6 +37,8 @@ module header_consumer
   initial begin
     ready_one_in = 1;
     ready_hold = 0;
+    stall_cycles = 0;
+    stall_left = 0;
     random_state = 32'h0b5e_0002;
     slice_open = 0;
     slice_index = 0;
@@ -93,6 +98,8 @@ module header_consumer
       show_record_mismatch(expected, actual);
       bench_fail($sformatf("header record mismatch in slice %0d", slice_index));
     end
+    if (stall_after.exists(record_next))
+      stall_left = stall_cycles;
     record_next++;
     if (actual[127:124] == 4'd4) begin
       if (forced_error == 0 && record_next != record_end)
@@ -121,7 +128,9 @@ module header_consumer
         take(hdr_data);
       was_waiting <= hdr_valid && !hdr_ready;
       waiting_data <= hdr_data;
-      hdr_ready <= !ready_hold && random_range(random_state, 1, ready_one_in) == 1;
+      hdr_ready <= !ready_hold && stall_left == 0 && random_range(random_state, 1, ready_one_in) == 1;
+      if (stall_left > 0)
+        stall_left--;
     end
   end
 
