@@ -355,3 +355,28 @@ then worked concrete cases through ECO 1 and found the faults from R34 on.
      - minor
      - Both describe what ECO 1 changes at the ports
      - ``test=lower_edge``
+
+Run E1 and the respin
+---------------------
+
+A read of run E1 and of release 1.0's specification found that the ECO route is closed and that the CU gap at the
+smallest FIFO depth rested on an argument that no run had tested. Release 2.0 is a respin with the RTL reopened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R43
+     - At FIFO depth 8 the workload's ``cu_gap_max`` is 3, the limit, and a CU two back with three records (a CU header
+       and two MVD records) in a full FIFO could make it 4. No run or proof settled it
+     - minor
+     - A directed run of that case. It gives 4 at depths 8 and 14, because each record of the CU two back that enters
+       the FIFO after the previous CU ends counts one cycle of the gap (specification, Measured). The change of the
+       record path is open
+     - ``test=fifo_full`` of ``scripts/run_bench.sh throughput``, which fills the FIFO behind each bi-predicted CU of
+       the workload at depths 8 and 14 and fails above 3 (it fails now); the workload at depths 8 and 14

@@ -608,12 +608,22 @@ The maximum comes from the dense intra LCUs of the I slice (3,066 to 3,164 cycle
 cycles (200 CUs) and 2,922 cycles (214 CUs), the mixed inter LCUs 3,020 and 2,814, and the dense skip LCUs 1,920 and
 2,098, the consumer's pace. The core checks count 139 B1 cycles over the workload, at most two in any CU. At depth 8
 a CU's first bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a
-gap of 3, the limit. A CU two back with three records in the FIFO could make it 4, which no run has shown.
+gap of 3, the limit. A CU two back with three records makes it 4, as the directed run below shows.
 The workload also holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at
 most 1,715 cycles with a gap of 2 at depth 8 and 1 at depth 14, because no quad split follows a boundary split and its
 LCUs hold fewer CUs. The lower-edge rule left the figures of the table unchanged (RTL of commit 4d34a41).
 Before the 4-pixel syntax (commit b423ba2) the figures were 2,934, 2 and 49 at both depths. ``test=coef_stall``
 holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
+
+The directed run ``test=fifo_full`` of the throughput mode fills the FIFO behind each bi-predicted AMVP CU of the
+workload. The header consumer holds ``hdr_ready`` low for 400 cycles from the record that leaves the FIFO and the port
+register exactly enough room for the records before that CU, and then takes entries at random, one cycle in 8 on
+average. The CU's header and two MVD records wait while the next CU decodes, and where that CU has no residual, the CU
+after it waits for them at its first bin (bubble B3). Each of the three records enters in a cycle in which the FIFO is
+not full, so each counts 1 in the gap, and the first bin adds 1. On the RTL of commit 413a59c, with the bench of commit
+55145cd, ``cu_gap_max`` is 4 at ``HDR_FIFO_DEPTH`` 8 (91 gaps of 4, at 86 of the workload's 87 places where a CU
+without residual follows a bi-predicted CU, the other being too close to its slice start for the stall) and also 4 at
+depth 14 (89 gaps). The limit of 3 is missed at both depths, and the run fails until the record path is changed.
 
 General formula
 ---------------
