@@ -66,7 +66,7 @@ module avs3_core_checks (
 
   // CU gaps and header records
   input logic        core_busy,
-  input logic [5:0]  phase,
+  input logic        partition_bin,          // a partition, LCU-level or terminating bin decodes
   input logic        unit_first,             // the bin in decode is a CU's first
   input logic        unit_handoff,           // the CU that ends has a residual
   input logic        record_push,
@@ -1226,8 +1226,6 @@ module avs3_core_checks (
   localparam int CU_GAP_LIMIT = 3;
   localparam int GAP_TRACE_PRINTS = 4;
   localparam int UNIT_RING = 16;
-  localparam logic [5:0] PHASE_EOS = 6'd6;
-  localparam logic [5:0] PHASE_CONS = 6'd16;      // phases up to this one decode partition and LCU-level bins
 
   typedef struct {
     int     lcu;                   // LCU of the slice, from 1
@@ -1323,7 +1321,6 @@ module avs3_core_checks (
       gap_compare_due = 0;
     end else begin
       bit    first_bin;
-      bit    partition;
       string line;
 
       if (gap_compare_due && int'(gap_max_counted) != gap_slice_max)
@@ -1332,7 +1329,6 @@ module avs3_core_checks (
       gap_compare_due = 0;
 
       first_bin = bin_go && unit_first;
-      partition = bin_go && (phase == PHASE_EOS || phase <= PHASE_CONS);
 
       // CU end, in the cycle after its last bin
       if (unit_write_valid) begin
@@ -1425,7 +1421,7 @@ module avs3_core_checks (
           end
         end else begin
           string what;
-          if (partition) begin
+          if (partition_bin) begin
             gap_partition++;
             what = "partition bin";
           end else if (fifo_full) begin
@@ -1630,7 +1626,7 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
                             u_context_modeler.g_line[1].u_bank.write_data,
                             u_context_modeler.g_line[0].u_bank.write_data}),
   .core_busy              (u_syntax_sequencer.core_busy),
-  .phase                  (u_syntax_sequencer.state.phase),
+  .partition_bin          (u_syntax_sequencer.partition_bin),
   .unit_first             (u_syntax_sequencer.state.cu_first),
   .unit_handoff           (u_syntax_sequencer.events.handoff),
   .record_push            (record_valid & record_ready),
