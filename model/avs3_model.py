@@ -19,6 +19,10 @@ CONS_NONE = 0
 CONS_INTRA = 1
 CONS_INTER = 2
 
+TREE_JOINT = 0
+TREE_LUMA = 1
+TREE_CHROMA = 2
+
 
 class SliceError(Exception):
     def __init__(self, code):
@@ -281,6 +285,21 @@ def decides_cons(split, width, height):
     return False
 
 
+def separate_tree(split, width, height):
+    # The reference decoder's test for a luma-only subtree with one chroma unit for the node
+    if split == 'QT':
+        return width == 8
+    if split == 'BT_HOR':
+        return height == 8
+    if split == 'BT_VER':
+        return width == 8
+    if split == 'EQT_HOR':
+        return height == 16 or width == 8
+    if split == 'EQT_VER':
+        return width == 16 or height == 8
+    return False
+
+
 def size_class(width, height):
     return max(0, log2(max(width, height)) - 3)
 
@@ -340,7 +359,8 @@ def cu_record(cu):
             | cu.dt << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
             | cu.merge_idx << 72 | cu.umve_step << 69 | cu.umve_dir << 67
             | modes[0] << 61 | modes[1] << 55 | modes[2] << 49 | modes[3] << 43 | cu.chroma << 40
-            | cu.cbf_y << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | (cu.qp_delta & 0x7F) << 30 | cu.tag << 22)
+            | cu.cbf_y << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | (cu.qp_delta & 0x7F) << 30 | cu.tag << 22
+            | cu.tree << 20)
 
 
 def mvd_record(list_index, mvd, tag):
@@ -373,6 +393,7 @@ class CodingUnit:
         self.qt_depth = qt_depth
         self.mtt_depth = mtt_depth
         self.tag = tag
+        self.tree = TREE_JOINT
         self.pred = PRED_INTRA
         self.umve = 0
         self.affine = 0
@@ -412,6 +433,7 @@ class SliceDecoder:
         self.records = []
         self.handoffs = []
         self.cu_count = 0
+        self.last_cu = None
         self.size_class = 0
         self.phase = 'lcu'
         self.lcu_stats = []
@@ -588,6 +610,7 @@ class SliceDecoder:
         self.stats['above_age_4wide'] = 0
         self.stats['above_two_recent'] = 0
         self.stats['cu_sizes'] = {}
+        self.stats['chroma_nodes'] = []
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
 
@@ -684,7 +707,7 @@ class SliceDecoder:
                 split = ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
         return split
 
-    def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons):
+    def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons, tree=TREE_JOINT):
         if y >= self.pic_height:
             return
 
@@ -704,22 +727,28 @@ class SliceDecoder:
             self.stats['cons_intra'] += cons == CONS_INTRA
 
         if split == 'NONE':
-            self.coding_unit(x, y, w, h, qt_depth, mtt_depth, cons)
-        elif split == 'QT':
-            for child in child_nodes(x, y, w, h, split):
-                self.coding_tree(*child, qt_depth + 1, mtt_depth, cons)
-        else:
-            for child in child_nodes(x, y, w, h, split):
-                self.coding_tree(*child, qt_depth, mtt_depth + 1, cons)
+            self.coding_unit(x, y, w, h, qt_depth, mtt_depth, cons, tree)
+            return
+
+        separate = tree == TREE_JOINT and separate_tree(split, w, h)
+        child_tree = TREE_LUMA if separate else tree
+        deeper = split == 'QT'
+        for child in child_nodes(x, y, w, h, split):
+            self.coding_tree(*child, qt_depth + deeper, mtt_depth + (not deeper), cons, child_tree)
+        if separate:
+            self.chroma_unit(x, y, w, h, qt_depth, mtt_depth)
+            self.stats['chroma_nodes'].append((split, w, h, cons, self.cu.pred, self.cu.cbf_u | self.cu.cbf_v, x, y))
 
     # CODING UNIT
 
-    def coding_unit(self, x, y, w, h, qt_depth, mtt_depth, cons):
+    def coding_unit(self, x, y, w, h, qt_depth, mtt_depth, cons, tree):
         self.phase = 'cu'
         cu = CodingUnit(x, y, w, h, qt_depth, mtt_depth, self.cu_count & 0xFF)
+        cu.tree = tree
         self.cu = cu
         self.size_class = size_class(w, h)
         self.stats['cus'] += 1
+        self.stats['luma_only_cus'] += tree == TREE_LUMA
         if min(w, h) == 4:
             self.stats['cus_4px'] += 1
         self.stats['cu_sizes'][(w, h)] = self.stats['cu_sizes'].get((w, h), 0) + 1
@@ -750,6 +779,29 @@ class SliceDecoder:
         if cu.cbf_y or cu.cbf_u or cu.cbf_v:
             self.residual_handoff(cu)
         self.store_neighbors(cu)
+        self.last_cu = cu
+        self.cu_count += 1
+
+    def chroma_unit(self, x, y, w, h, qt_depth, mtt_depth):
+        # Chroma of a node whose children are luma-only, after its last luma CU. Its prediction follows that CU, and
+        # its bank contexts keep that CU's size class. It writes no neighbor entry.
+        self.phase = 'cu'
+        cu = CodingUnit(x, y, w, h, qt_depth, mtt_depth, self.cu_count & 0xFF)
+        cu.tree = TREE_CHROMA
+        self.cu = cu
+        self.stats['chroma_units'] += 1
+        cu.pred = PRED_INTRA if self.last_cu.pred == PRED_INTRA else PRED_INTER
+        self.stats['chroma_intra'] += cu.pred == PRED_INTRA
+        if cu.pred == PRED_INTRA:
+            cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
+                                             [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
+        cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+        cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+        self.records.append(cu_record(cu))
+        self.stats['records'] += 1
+        if cu.cbf_u or cu.cbf_v:
+            self.stats['chroma_residuals'] += 1
+            self.residual_handoff(cu)
         self.cu_count += 1
 
     def merge_syntax(self, cu, left, above):
@@ -846,19 +898,24 @@ class SliceDecoder:
                 if mode >= max(mpm):
                     mode += 1
             cu.modes[pu] = mode
-        cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
-                                         [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
+        if cu.tree == TREE_JOINT:
+            cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
+                                             [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
         self.residual_syntax(cu, intra=True)
 
     def residual_syntax(self, cu, intra):
-        if not intra and self.flag('ctp_zero_flag', ('CTP', 0)):
-            return
-        cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
-        cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
-        if intra or cu.cbf_u or cu.cbf_v:
+        if cu.tree == TREE_LUMA:
+            # no ctp_zero_flag and no chroma cbf, so cbf_y is always coded
             cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0 if intra else 1))
+        elif not intra and self.flag('ctp_zero_flag', ('CTP', 0)):
+            return
         else:
-            cu.cbf_y = 1
+            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+            if intra or cu.cbf_u or cu.cbf_v:
+                cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0 if intra else 1))
+            else:
+                cu.cbf_y = 1
         if (cu.cbf_y or cu.cbf_u or cu.cbf_v) and self.command.qp_delta:
             keys = [('QP_DELTA', min(k, 2)) for k in range(26)]
             magnitude = self.truncated_unary('cu_qp_delta_abs', 26, keys)
@@ -890,7 +947,7 @@ STAT_KEYS = ['lcu_context', 'lcu_bypass', 'lcu_bypass_cycles', 'partition_contex
              'cu_context', 'cu_bypass', 'cu_bypass_cycles', 'end_terminate', 'cus', 'handoffs', 'records',
              'long_residuals', 'cons_flags', 'cus_4px', 'cons_intra', 'small_b_inter', 'split_left_4high',
              'split_above_4wide', 'root_whole', 'root_quad', 'crossing_hor', 'crossing_ver', 'large_whole',
-             'large_hor', 'large_ver']
+             'large_hor', 'large_ver', 'chroma_units', 'chroma_intra', 'chroma_residuals', 'luma_only_cus']
 
 
 def lcu_cycle_estimate(stats):

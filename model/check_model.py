@@ -8,9 +8,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
-    ArithmeticDecoder, Case, check_case, child_nodes, decides_cons, pack_context, split_options, LCU_SIZE, SLICE_I,
-    SLICE_P)
-from stream_generator import ArithmeticEncoder  # noqa: E402
+    ArithmeticDecoder, Case, check_case, child_nodes, decides_cons, pack_context, separate_tree, split_options,
+    LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
+from stream_generator import CHROMA_TARGETS, ArithmeticEncoder  # noqa: E402
 
 
 def random_context(rng):
@@ -68,9 +68,12 @@ def engine_round_trip(seed, bins):
 def partition_rules():
     # Every allowed split gives children of 4 pixels or more with an aspect ratio of at most 8, and
     # cons_pred_mode_flag goes with exactly the splits of nodes of 64 pixels or more whose children are below 64.
+    # A split of a node of 8 pixels or more a side that gives a 4-pixel side is a chroma-tree split, so no chroma
+    # block is 2 pixels wide, and the chroma-tree splits that the rules allow are exactly the directed list.
     names = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
     sizes = [4, 8, 16, 32, 64, 128]
     problems = []
+    separate = set()
     for w in sizes:
         for h in sizes:
             for qt_depth in range(5):
@@ -89,6 +92,14 @@ def partition_rules():
                         small = w * h >= 64 and min(cw * ch for _, _, cw, ch in children) < 64
                         if decides_cons(name, w, h) != small:
                             problems.append(f'{name} of {w}x{h}: cons flag {decides_cons(name, w, h)}')
+                        narrow = min(min(cw, ch) for _, _, cw, ch in children) == 4
+                        if narrow and min(w, h) >= 8 and not separate_tree(name, w, h):
+                            problems.append(f'{name} of {w}x{h} gives a 4-pixel side outside a chroma tree')
+                        # A node with a 4-pixel side lies in a luma-only tree already, so it starts none.
+                        if separate_tree(name, w, h) and min(w, h) >= 8:
+                            separate.add((name, w, h))
+    if separate != set(CHROMA_TARGETS):
+        problems.append(f'chroma-tree splits {sorted(separate ^ set(CHROMA_TARGETS))} differ from the directed list')
     return problems
 
 
@@ -142,6 +153,19 @@ def narrow_units(directory):
     return count
 
 
+def narrow_chroma(directory):
+    # Handoffs with a chroma block under 4 pixels, and records of units with chroma and a 4-pixel side
+    case = Case(directory)
+    count = 0
+    for tx, _ in case.handoffs:
+        if (tx >> 79 & 3) and min(tx >> 72 & 7, tx >> 75 & 7) < 3:
+            count += 1
+    for record in case.records:
+        if record >> 124 == 2 and record >> 20 & 3 != TREE_LUMA and min(record >> 99 & 7, record >> 96 & 7) < 3:
+            count += 1
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description='Self-test of the reference model and the written cases.')
     parser.add_argument('--cases', default='tests/cases')
@@ -183,6 +207,9 @@ def main():
         failures += not ok
         if ok and narrow_units(directory):
             print(f'{directory}: {narrow_units(directory)} CUs of 128x8 inside the picture')
+            failures += 1
+        if ok and narrow_chroma(directory):
+            print(f'{directory}: {narrow_chroma(directory)} handoffs or records with chroma 2 pixels wide')
             failures += 1
 
     print('check_model:', 'PASS' if failures == 0 else 'FAIL')

@@ -11,8 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
     ArithmeticDecoder, SliceCommand, SliceDecoder, SliceError, build_command, child_nodes, coef_rx_word,
-    coef_tx_word, lcu_cycle_estimate, pack_context, split_options, split_range, update_context, unpack_coef_rx,
-    SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END, TRAILING_DATA)
+    coef_tx_word, lcu_cycle_estimate, pack_context, separate_tree, split_options, split_range, update_context,
+    unpack_coef_rx, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END, TRAILING_DATA,
+    CONS_INTRA, CONS_INTER, PRED_INTRA)
 
 LCU_CYCLES_LIMIT = 3400
 
@@ -186,6 +187,17 @@ LEAF_CHANCE['skip'] = LEAF_CHANCE['small']
 LEAF_CHANCE['wide'] = {16384: 0.6, 8192: 0.8, 4096: 0.95, 2048: 0.9, 1024: 0.9, 512: 0.9, 256: 0.9, 128: 0.9}
 LEAF_CHANCE['intra'] = LEAF_CHANCE['small']
 LEAF_CHANCE['edge4'] = LEAF_CHANCE['small']
+# mostly below a chroma-tree split, where nodes are 512 pixels or less
+LEAF_CHANCE['chroma'] = {16384: 0.0, 8192: 0.1, 4096: 0.1, 2048: 0.2, 1024: 0.3, 512: 0.3, 256: 0.4, 128: 0.5,
+                         64: 0.5, 32: 0.5}
+
+# Every split after which the reference decoder codes chroma once for the node, within this block's split rules:
+# (split, width, height). A quad split of an 8x8 node is in the reference decoder's test but never allowed here.
+CHROMA_TARGETS = [('BT_HOR', 8, 8), ('BT_HOR', 16, 8), ('BT_HOR', 32, 8),
+                  ('BT_VER', 8, 8), ('BT_VER', 8, 16), ('BT_VER', 8, 32),
+                  ('EQT_HOR', 8, 16), ('EQT_HOR', 16, 16), ('EQT_HOR', 32, 16), ('EQT_HOR', 8, 32), ('EQT_HOR', 8, 64),
+                  ('EQT_VER', 16, 8), ('EQT_VER', 16, 16), ('EQT_VER', 16, 32),
+                  ('EQT_VER', 32, 8), ('EQT_VER', 64, 8)]
 
 # Kinds of the last LCU row that set the coded boundary choices: a 128x64 node kept whole or split horizontally or
 # vertically, and in an I slice the crossing LCU kept whole (lower_whole) or quad split (every other kind).
@@ -211,7 +223,12 @@ SMALL_SHARE_RANGE = (0.4, 0.6)
 EIGHT_PIXEL_KINDS = ('mixed', 'wide', 'intra8', 'skip8')
 
 # Directed kinds follow a pattern of their own and have no CU count range.
-DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4', 'class_skip') + LOWER_KINDS
+# A kind chroma:N aims every quarter of its LCU at chroma-tree split N of the list.
+FIXED_CHROMA_KINDS = tuple(f'chroma:{index}' for index in range(len(CHROMA_TARGETS)))
+for name in FIXED_CHROMA_KINDS:
+    LEAF_CHANCE[name] = LEAF_CHANCE['chroma']
+DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4', 'class_skip', 'chroma') + LOWER_KINDS \
+    + FIXED_CHROMA_KINDS
 
 
 def smallest_child_side(x, y, w, h, split):
@@ -229,6 +246,36 @@ def tiny_split(w, h, allowed, rng):
     if (w, h) == (4, 8) and 'BT_HOR' in allowed:
         return 'BT_HOR'
     return 'NONE'
+
+
+def chroma_split(rng, node, origin, allowed, turn, luma, fixed=None):
+    # Each 64x64 quarter of the LCU aims at one chroma-tree split and halves its nodes towards that split's size.
+    # Below a chroma-tree split the luma-only nodes split at random.
+    x, y, w, h = node
+    x0, y0 = origin
+    if luma:
+        return None
+    if w == LCU_SIZE and 'QT' in allowed:
+        return 'QT'
+    # A node smaller than its quarter's aim, at the picture's lower edge, aims at a split that fits it.
+    quarter = 2 * ((y - y0) // 64) + (x - x0) // 64
+    fitting = [entry for entry in CHROMA_TARGETS if entry[1] <= w and entry[2] <= h]
+    if not fitting:
+        return None
+    target, target_w, target_h = CHROMA_TARGETS[(4 * turn + quarter) % len(CHROMA_TARGETS) if fixed is None else fixed]
+    if target_w > w or target_h > h:
+        target, target_w, target_h = fitting[(4 * turn + quarter) % len(fitting)]
+    if (w, h) == (target_w, target_h):
+        if target in allowed and rng.random() < (0.5 if fixed is None else 0.25):
+            return target
+        return 'NONE'
+    if 'QT' in allowed and w == h and w // 2 >= target_w and h // 2 >= target_h:
+        return 'QT'
+    if w > target_w and 'BT_VER' in allowed:
+        return 'BT_VER'
+    if h > target_h and 'BT_HOR' in allowed:
+        return 'BT_HOR'
+    return None
 
 
 def directed_split(kind, rng, node, origin, pic_height, allowed):
@@ -331,13 +378,13 @@ def boundary_split(kind, rng, node, pic_height, slice_type):
     return 'BT_HOR'
 
 
-def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type):
+def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0):
     plan = {}
     leaves = []
     x0 = lcu_x * LCU_SIZE
     y0 = lcu_y * LCU_SIZE
 
-    def choose_split(x, y, w, h, qt_depth, mtt_depth):
+    def choose_split(x, y, w, h, qt_depth, mtt_depth, luma):
         if y + h > pic_height:
             return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type)
         if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
@@ -347,7 +394,12 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type):
             allowed = [name for name, ok in zip(SPLIT_NAMES, options) if ok]
         if kind in EIGHT_PIXEL_KINDS:
             allowed = [name for name in allowed if smallest_child_side(x, y, w, h, name) >= 8]
-        split = directed_split(kind, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
+        if kind == 'chroma':
+            split = chroma_split(rng, (x, y, w, h), (x0, y0), allowed, turn, luma)
+        elif kind in FIXED_CHROMA_KINDS:
+            split = chroma_split(rng, (x, y, w, h), (x0, y0), allowed, turn, luma, int(kind[7:]))
+        else:
+            split = directed_split(kind, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
         if split is None:
             if not allowed or rng.random() < LEAF_CHANCE[kind][w * h]:
                 split = 'NONE'
@@ -358,19 +410,18 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type):
             raise AssertionError(f'{kind}: {split} is not allowed at {w}x{h} depth {qt_depth}, {mtt_depth}')
         return split
 
-    def walk(x, y, w, h, qt_depth, mtt_depth):
+    def walk(x, y, w, h, qt_depth, mtt_depth, luma=False):
         if y >= pic_height:
             return
-        split = choose_split(x, y, w, h, qt_depth, mtt_depth)
+        split = choose_split(x, y, w, h, qt_depth, mtt_depth, luma)
         plan[(x, y, w, h)] = split
         if split == 'NONE':
             leaves.append((w, h))
-        elif split == 'QT':
-            for child in child_nodes(x, y, w, h, split):
-                walk(*child, qt_depth + 1, mtt_depth)
-        else:
-            for child in child_nodes(x, y, w, h, split):
-                walk(*child, qt_depth, mtt_depth + 1)
+            return
+        luma = luma or separate_tree(split, w, h)
+        deeper = split == 'QT'
+        for child in child_nodes(x, y, w, h, split):
+            walk(*child, qt_depth + deeper, mtt_depth + (not deeper), luma)
 
     whole = y0 + LCU_SIZE <= pic_height
     best = None
@@ -425,6 +476,10 @@ KIND_CHANCES['edge4'] = KIND_CHANCES['flags']
 for name in LOWER_KINDS:
     KIND_CHANCES[name] = KIND_CHANCES['small']
 KIND_CHANCES['lower_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
+KIND_CHANCES['chroma'] = dict(skip=0.3, direct=0.3, intra=0.4, umve=0.4, affine=0.4, bi=0.4, ctp_zero=0.2,
+                              cons_intra=0.5, dt=0.3, mpm=0.5, cbf_y=0.6, cbf_chroma=0.45, qp=0.3, sao=0.5, alf=0.5)
+for name in FIXED_CHROMA_KINDS:
+    KIND_CHANCES[name] = KIND_CHANCES['chroma']
 KIND_CHANCES['class_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
 
 
@@ -467,7 +522,7 @@ class SliceWriter(SliceDecoder):
     def lcu(self, index, lcu_x, lcu_y):
         self.lcu_index = index
         self.kind = self.kinds[index]
-        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height, self.command.slice_type)
+        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height, self.command.slice_type, index)
         super().lcu(index, lcu_x, lcu_y)
 
     # ELEMENT VALUES
@@ -905,6 +960,85 @@ def case_lower_edge(rng):
     return slices
 
 
+# Slices of the chroma-tree case: (slice type, picture width in LCUs, pic_height8, first LCU, LCU count, tools,
+# reference counts). Four LCUs aim at every chroma-tree split once, and one-LCU slices of every split follow. The pictures of 168 and 4,320 lines end in a
+# last LCU row of 40 and 96 lines, so that chroma-tree nodes reach the lower edge.
+CHROMA_SLICES = [(SLICE_I, 2, 32, (0, 0), 4, ALL_TOOLS, (1, 1)),
+                 (SLICE_P, 2, 32, (0, 0), 4, ALL_TOOLS, (2, 1)),
+                 (SLICE_B, 2, 32, (0, 0), 4, ALL_TOOLS, (2, 2)),
+                 (SLICE_I, 2, 21, (0, 0), 4, tools(dt=0), (1, 1)),
+                 (SLICE_P, 2, 21, (0, 0), 4, tools(umve=0, affine=0), (1, 1)),
+                 (SLICE_B, 2, 21, (0, 0), 4, tools(qp_delta=0, amvr=0), (3, 2)),
+                 (SLICE_I, 60, 540, (56, 33), 4, ALL_TOOLS, (1, 1)),
+                 (SLICE_B, 60, 540, (0, 33), 4, ALL_TOOLS, (2, 2)),
+                 (SLICE_P, 60, 540, (28, 33), 4, NO_TOOLS, (2, 1))]
+
+
+def chroma_coverage(slices):
+    # What the chroma-tree case must hold, counted over its slices
+    seen = set()
+    for generated in slices:
+        command = generated.command
+        pic_width = LCU_SIZE * command.pic_width_lcu
+        pic_height = 8 * command.pic_height8
+        slice_type = command.slice_type
+        for stats in generated.lcu_stats:
+            for split, w, h, cons, pred, residual, x, y in stats['chroma_nodes']:
+                seen.add(('split', slice_type, split, w, h))
+                seen.add(('cons', slice_type, split, w, h, cons))
+                seen.add(('prediction', slice_type, pred == PRED_INTRA))
+                seen.add(('residual', slice_type, residual))
+                if x % LCU_SIZE == 0 or y % LCU_SIZE == 0 or (x + w) % LCU_SIZE == 0 or (y + h) % LCU_SIZE == 0:
+                    seen.add(('lcu edge', slice_type))
+                if x == 0 or y == 0 or x + w == pic_width:
+                    seen.add(('picture edge', slice_type))
+                if y + h == pic_height and pic_height % LCU_SIZE:
+                    seen.add(('lower edge', slice_type))
+    missing = []
+    for slice_type in (SLICE_I, SLICE_P, SLICE_B):
+        for split, w, h in CHROMA_TARGETS:
+            if ('split', slice_type, split, w, h) not in seen:
+                missing.append(f'{split} of {w}x{h} in slice type {slice_type}')
+        for name in ('lcu edge', 'picture edge', 'lower edge'):
+            if (name, slice_type) not in seen:
+                missing.append(f'{name} in slice type {slice_type}')
+        for residual in (0, 1):
+            if ('residual', slice_type, residual) not in seen:
+                missing.append(f'chroma residual {residual} in slice type {slice_type}')
+        for intra in ((True,) if slice_type == SLICE_I else (False, True)):
+            if ('prediction', slice_type, intra) not in seen:
+                missing.append(f'chroma unit intra {intra} in slice type {slice_type}')
+        if slice_type == SLICE_I:
+            continue
+        # cons_pred_mode_flag is coded at the chroma-tree split itself where the node has 64 pixels (binary) or
+        # 128 (extended quad)
+        for split, w, h in CHROMA_TARGETS:
+            if w * h == (128 if split.startswith('EQT') else 64):
+                for cons in (CONS_INTRA, CONS_INTER):
+                    if ('cons', slice_type, split, w, h, cons) not in seen:
+                        missing.append(f'{split} of {w}x{h} with cons {cons} in slice type {slice_type}')
+    return missing
+
+
+def case_chroma_tree(rng):
+    slices = []
+    for slice_type, width, height8, first, count, slice_tools, num_ref in CHROMA_SLICES:
+        spec = SliceSpec(slice_type, ['chroma'] * count, width, height8, first, slice_tools, num_ref)
+        slices.append(generate_slice(spec, rng, len(slices)))
+    # One LCU per chroma-tree split and slice type, so that a run of one slice shows one split
+    for slice_type, num_ref in ((SLICE_I, (1, 1)), (SLICE_P, (2, 1)), (SLICE_B, (2, 2))):
+        for index, kind in enumerate(FIXED_CHROMA_KINDS):
+            spec = SliceSpec(slice_type, [kind], 1, 16, (0, 0), ALL_TOOLS, num_ref)
+            generated = generate_slice(spec, rng, len(slices))
+            if CHROMA_TARGETS[index] not in [node[:3] for node in generated.lcu_stats[0]['chroma_nodes']]:
+                raise AssertionError(f'chroma_tree: slice {len(slices)} has no {CHROMA_TARGETS[index]}')
+            slices.append(generated)
+    missing = chroma_coverage(slices)
+    if missing:
+        raise AssertionError('chroma_tree: no ' + '; no '.join(missing))
+    return slices
+
+
 CASES = {
     'workload': case_workload,
     'flags': case_flags,
@@ -914,6 +1048,7 @@ CASES = {
     'short': case_short,
     'small': case_small,
     'lower_edge': case_lower_edge,
+    'chroma_tree': case_chroma_tree,
 }
 
 

@@ -154,6 +154,7 @@ module avs3_syntax_decoder #(
   logic [1:0]  walk_push_kind;
   logic        walk_push_vertical;
   logic [1:0]  walk_push_cons;
+  logic [1:0]  walk_push_tree;
   logic        walk_leaf;
   logic        next_valid;
   logic        next_lcu_start;
@@ -166,6 +167,7 @@ module avs3_syntax_decoder #(
   logic [2:0]  next_qt_depth;
   logic [2:0]  next_mtt_depth;
   logic [1:0]  next_cons;
+  logic [1:0]  next_tree;
   logic [10:0] next_column;
   logic        next_left_available;
   logic        next_above_available;
@@ -315,6 +317,7 @@ module avs3_syntax_decoder #(
     .walk_push_kind       (walk_push_kind),
     .walk_push_vertical   (walk_push_vertical),
     .walk_push_cons       (walk_push_cons),
+    .walk_push_tree       (walk_push_tree),
     .walk_leaf            (walk_leaf),
     .next_valid           (next_valid),
     .next_lcu_start       (next_lcu_start),
@@ -327,6 +330,7 @@ module avs3_syntax_decoder #(
     .next_qt_depth        (next_qt_depth),
     .next_mtt_depth       (next_mtt_depth),
     .next_cons            (next_cons),
+    .next_tree            (next_tree),
     .next_column          (next_column),
     .next_left_available  (next_left_available),
     .next_above_available (next_above_available),
@@ -413,6 +417,7 @@ module avs3_syntax_decoder #(
     .walk_push_kind         (walk_push_kind),
     .walk_push_vertical     (walk_push_vertical),
     .walk_push_cons         (walk_push_cons),
+    .walk_push_tree         (walk_push_tree),
     .walk_leaf              (walk_leaf),
     .next_valid             (next_valid),
     .next_lcu_start         (next_lcu_start),
@@ -425,6 +430,7 @@ module avs3_syntax_decoder #(
     .next_qt_depth          (next_qt_depth),
     .next_mtt_depth         (next_mtt_depth),
     .next_cons              (next_cons),
+    .next_tree              (next_tree),
     .next_left_available    (next_left_available),
     .next_above_available   (next_above_available)
   );

@@ -18,6 +18,7 @@ module partition_walker (
   input  logic [1:0]  walk_push_kind,        // 0 quad, 1 binary, 2 extended quad
   input  logic        walk_push_vertical,
   input  logic [1:0]  walk_push_cons,        // prediction restriction of the children: {intra only, inter only}
+  input  logic [1:0]  walk_push_tree,        // {the split owns a chroma unit, the children are luma only}
   input  logic        walk_leaf,             // the current node is a CU
 
   // next node
@@ -32,6 +33,7 @@ module partition_walker (
   output logic [2:0]  next_qt_depth,
   output logic [2:0]  next_mtt_depth,
   output logic [1:0]  next_cons,
+  output logic [1:0]  next_tree,             // {chroma unit of the node, luma-only node}
   output logic [10:0] next_column,           // absolute x in 4-pixel units
   output logic        next_left_available,
   output logic        next_above_available,
@@ -59,6 +61,8 @@ module partition_walker (
     logic [1:0] kind;
     logic       vertical;
     logic [1:0] cons;           // restriction of the children
+    logic       luma;           // the children are luma only
+    logic       chroma;         // the node's chroma unit follows its last child
     logic [1:0] child;
   } level_t;
 
@@ -157,6 +161,7 @@ module partition_walker (
   node_t       candidate;
   logic        candidate_lcu_start;
   logic [1:0]  candidate_cons;
+  logic [1:0]  candidate_tree;
   logic [5:0]  lcu_x;
   logic [5:0]  lcu_y;
   logic [10:0] lcu_index;
@@ -241,9 +246,10 @@ module partition_walker (
       push_write[level] = push_split & (3'(level) >= depth) & (3'(level) <= depth + push_count);
       if (3'(level) == depth) begin
         push_entry[level] = '{parent: current, kind: walk_push_kind, vertical: walk_push_vertical, cons: walk_push_cons,
+                              luma: walk_push_tree[0], chroma: walk_push_tree[1],
                               child: (push_sibling | (walk_leaf & (push_count == 3'd0))) ? 2'd1 : 2'd0};
       end else begin
-        push_entry[level] = '{parent: push_child, kind: SPLIT_BT, vertical: 1'b0, cons: 2'd0,
+        push_entry[level] = '{parent: push_child, kind: SPLIT_BT, vertical: 1'b0, cons: 2'd0, luma: 1'b0, chroma: 1'b0,
                               child: (walk_leaf & (3'(level) == depth + push_count)) ? 2'd1 : 2'd0};
         push_entry[level].parent.log2_height = push_child.log2_height - (3'(level) - depth - 3'd1);
         push_entry[level].parent.mtt_depth = push_child.mtt_depth + (3'(level) - depth - 3'd1);
@@ -304,7 +310,8 @@ module partition_walker (
 
   // SUCCESSOR SEARCH
   // The deepest level with a child left gives the next node; all levels below it are finished. The level is
-  // selected one-hot, which keeps the encoded index out of the entry select.
+  // selected one-hot, which keeps the encoded index out of the entry select. A level that owns a chroma unit stays
+  // open after its last child until the unit is given out, with the level's own node as the unit.
   logic [LEVELS-1:0] open_level;
   logic [LEVELS-1:0] deepest;
   logic              found;
@@ -312,8 +319,10 @@ module partition_walker (
 
   always_comb begin
     for (int level = 0; level < LEVELS; level++) begin
-      open_level[level] = (3'(level) < depth) && (levels[level].child != last_child(levels[level].kind))
-                        && !(lower_next(levels[level]) && hint_lower_below[level]);
+      open_level[level] = (3'(level) < depth)
+                        && (((levels[level].child != last_child(levels[level].kind))
+                             && !(lower_next(levels[level]) && hint_lower_below[level]))
+                            || levels[level].chroma);
     end
     found = open_level != '0;
     found_level = 3'd0;
@@ -330,6 +339,7 @@ module partition_walker (
   logic [2:0] found_lower_count;
   node_t      found_child;
   logic [2:0] found_count;
+  logic       found_chroma;
 
   always_comb begin
     found_entry = '0;
@@ -346,6 +356,7 @@ module partition_walker (
 
   assign found_child = child_node(found_entry.parent, found_entry.kind, found_entry.vertical, found_entry.child + 2'd1);
   assign found_count = lower_next(found_entry) ? found_lower_count : found_upper_count;
+  assign found_chroma = found_entry.chroma & (found_entry.child == last_child(found_entry.kind));
 
 
   // STATE MACHINE
@@ -354,6 +365,7 @@ module partition_walker (
   logic       descending;
   node_t      descent_from;
   logic [1:0] descent_cons;
+  logic [1:0] descent_tree;
   logic [2:0] descent_base;
   logic [2:0] descent_count_now;
   node_t      descent_node;
@@ -369,16 +381,25 @@ module partition_walker (
     if ((state == WALK_START) | (search & ~found)) begin
       descent_from = root;
       descent_cons = 2'd0;
+      descent_tree = 2'd0;
       descent_base = 3'd0;
       descent_count_now = hint_root_count;
     end else if (~search) begin
       descent_from = sibling;
       descent_cons = 2'd0;
+      descent_tree = 2'd0;
       descent_base = depth + push_count + 3'd1;
       descent_count_now = sibling_count;
+    end else if (found_chroma) begin
+      descent_from = found_entry.parent;
+      descent_cons = 2'd0;
+      descent_tree = 2'b10;
+      descent_base = found_level + 3'd1;
+      descent_count_now = 3'd0;
     end else begin
       descent_from = found_child;
       descent_cons = found_entry.cons;
+      descent_tree = {1'b0, found_entry.luma};
       descent_base = found_level + 3'd1;
       descent_count_now = found_count;
     end
@@ -407,6 +428,7 @@ module partition_walker (
       depth <= descent_base + descent_count_now;
       candidate <= descent_node;
       candidate_cons <= descent_cons;
+      candidate_tree <= descent_tree;
       state <= WALK_READY;
       if (search & ~found) begin
         lcu_x <= following_x;
@@ -432,6 +454,7 @@ module partition_walker (
             if (push_sibling) begin
               candidate <= child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
               candidate_cons <= walk_push_cons;
+              candidate_tree <= {1'b0, walk_push_tree[0]};
               state <= WALK_READY;
             end else begin
               current <= push_node;
@@ -451,8 +474,8 @@ module partition_walker (
   end
 
   // LEVEL STORE
-  // A search moves one level's child index on and pushes the implicit splits below it; a split of the sequencer
-  // pushes its level and the implicit splits below it.
+  // A search moves one level's child index on, or gives out its chroma unit, and pushes the implicit splits below
+  // it; a split of the sequencer pushes its level and the implicit splits below it.
   logic [LEVELS-1:0] level_write;
   level_t            level_data [LEVELS];
 
@@ -468,10 +491,16 @@ module partition_walker (
         level_data[level].kind = SPLIT_BT;
         level_data[level].vertical = 1'b0;
         level_data[level].cons = 2'd0;
+        level_data[level].luma = 1'b0;
+        level_data[level].chroma = 1'b0;
         level_data[level].child = 2'd0;
       end else if (search & deepest[level]) begin
         level_write[level] = 1'b1;
-        level_data[level].child = found_entry.child + 2'd1;
+        if (found_chroma) begin
+          level_data[level].chroma = 1'b0;
+        end else begin
+          level_data[level].child = found_entry.child + 2'd1;
+        end
       end else if (push_write[level]) begin
         level_write[level] = 1'b1;
         level_data[level] = push_entry[level];
@@ -534,6 +563,7 @@ module partition_walker (
   assign next_qt_depth = candidate.qt_depth;
   assign next_mtt_depth = candidate.mtt_depth;
   assign next_cons = candidate_cons;
+  assign next_tree = candidate_tree;
   assign next_column = {lcu_x, 5'd0} + {6'd0, candidate.x};
   assign next_left_available = (candidate.x != 5'd0) | ((lcu_x != 6'd0) & (lcu_index > first_index));
   assign next_above_available = (candidate.y != 5'd0)

@@ -88,6 +88,7 @@ module syntax_sequencer (
   output logic [1:0]   walk_push_kind,
   output logic         walk_push_vertical,
   output logic [1:0]   walk_push_cons,
+  output logic [1:0]   walk_push_tree,
   output logic         walk_leaf,
   input  logic         next_valid,
   input  logic         next_lcu_start,
@@ -100,6 +101,7 @@ module syntax_sequencer (
   input  logic [2:0]   next_qt_depth,
   input  logic [2:0]   next_mtt_depth,
   input  logic [1:0]   next_cons,
+  input  logic [1:0]   next_tree,
   input  logic         next_left_available,
   input  logic         next_above_available
 );
@@ -196,6 +198,8 @@ module syntax_sequencer (
     logic       split_vertical;
     logic       intra_only;     // prediction restriction of the node's CUs
     logic       inter_only;
+    logic       luma_only;      // the node lies below a chroma-tree split
+    logic       chroma_unit;    // the open unit is the chroma of such a split's node
     logic       left_available;
     logic [2:0] left_log2_height;
     logic       left_skip;
@@ -224,6 +228,7 @@ module syntax_sequencer (
     logic [1:0] push_kind;
     logic       push_vertical;
     logic [1:0] push_cons;
+    logic [1:0] push_tree;
     logic       leaf;
     logic       unit_end;
     logic       handoff;
@@ -348,6 +353,20 @@ module syntax_sequencer (
       end
     end
     return child;
+  endfunction
+
+  // The reference decoder's test for a split whose children are luma only, with one chroma unit for the node.
+  // A node with a 4-pixel side never meets it outside a luma-only tree.
+  function automatic logic chroma_tree_split(input node_t node, input logic [1:0] kind, input logic vertical);
+    logic width8;
+    logic height8;
+    width8 = node.log2_width == 3'd3;
+    height8 = node.log2_height == 3'd3;
+    case (kind)
+      SPLIT_QT: return width8;
+      SPLIT_BT: return vertical ? width8 : height8;
+      default: return vertical ? ((node.log2_width == 3'd4) | height8) : ((node.log2_height == 3'd4) | width8);
+    endcase
   endfunction
 
   // PICTURE BOTTOM
@@ -514,6 +533,26 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // The chroma unit takes the prediction of the node's last luma CU, which is the CU that has just ended. It keeps
+  // that CU's working set and writes no neighbor entry, so it opens no unit for the class and neighbor logic.
+  function automatic move_t chroma_start(input move_t m);
+    m.e.leaf = 1'b1;
+    m.s.in_unit = 1'b0;
+    m.s.cu_first = 1'b1;
+    m.s.skip = 1'b0;
+    m.s.direct = 1'b0;
+    m.s.affine = 1'b0;
+    m.s.dt = 1'b0;
+    m.s.inter_dir = 2'd0;
+    m.s.cbf_u = 1'b0;
+    m.s.cbf_v = 1'b0;
+    m.s.cbf_y = 1'b0;
+    m.s.part = 2'd0;
+    m.s.count = 5'd0;
+    m.s.phase = m.s.intra ? P_CHROMA : P_CBF_U;
+    return m;
+  endfunction
+
   function automatic move_t enter_node(input move_t m);
     m.s.in_unit = 1'b0;
     if (m.s.allow[4]) begin
@@ -532,10 +571,14 @@ module syntax_sequencer (
 
   // Every split is of the node in decode, so the child's options are among those derived ahead.
   function automatic move_t split_node(input move_t m, input logic [1:0] kind, input logic vertical);
+    logic separate;
+    separate = ~m.s.luma_only & chroma_tree_split(m.s.node, kind, vertical);
     m.e.push = 1'b1;
     m.e.push_kind = kind;
     m.e.push_vertical = vertical;
     m.e.push_cons = {m.s.intra_only, m.s.inter_only};
+    m.e.push_tree = {separate, m.s.luma_only | separate};
+    m.s.luma_only = m.s.luma_only | separate;
     case (kind)
       SPLIT_QT: begin
         m.s.node = child_qt;
@@ -607,6 +650,8 @@ module syntax_sequencer (
     m.s.allow = next_allow;
     m.s.intra_only = next_cons[1];
     m.s.inter_only = next_cons[0];
+    m.s.luma_only = next_tree[0];
+    m.s.chroma_unit = next_tree[1];
     m.s.left_available = next_left_available;
     m.s.left_log2_height = resolved_left_log2_height;
     m.s.left_skip = resolved_left_skip;
@@ -625,6 +670,8 @@ module syntax_sequencer (
       end else begin
         m.s.phase = P_EOS;
       end
+    end else if (next_tree[1]) begin
+      m = chroma_start(m);
     end else begin
       m = enter_node(m);
     end
@@ -657,11 +704,17 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // A luma-only CU codes no ctp_zero_flag and no chroma cbf, only cbf_y.
+  function automatic move_t residual_start(input move_t m);
+    m.s.phase = m.s.luma_only ? P_CBF_Y : P_CTP;
+    return m;
+  endfunction
+
   function automatic move_t merge_tail(input move_t m);
     if (m.s.skip) begin
       m = unit_end(m);
     end else begin
-      m.s.phase = P_CTP;
+      m = residual_start(m);
     end
     return m;
   endfunction
@@ -750,7 +803,7 @@ module syntax_sequencer (
     end else if (!m.s.list & (m.s.inter_dir == 2'd3)) begin
       m = list_start(m, 1'b1);
     end else begin
-      m.s.phase = P_CTP;
+      m = residual_start(m);
     end
     return m;
   endfunction
@@ -760,7 +813,7 @@ module syntax_sequencer (
       m.s.part = m.s.part + 2'd1;
       m.s.phase = P_MPM_FLAG;
     end else begin
-      m.s.phase = P_CHROMA;
+      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CHROMA;
       m.s.count = 5'd0;
     end
     return m;
@@ -1050,7 +1103,16 @@ module syntax_sequencer (
       end
       P_CBF_V: begin
         m.s.cbf_v = bin;
-        if (m.s.intra | m.s.cbf_u | bin) begin
+        if (m.s.chroma_unit) begin
+          // no cbf_y and no QP element
+          if (m.s.cbf_u | bin) begin
+            m.e.unit_end = 1'b1;
+            m.e.handoff = 1'b1;
+            m.s.phase = P_NODE;
+          end else begin
+            m = unit_end(m);
+          end
+        end else if (m.s.intra | m.s.cbf_u | bin) begin
           m.s.phase = P_CBF_Y;
         end else begin
           m.s.cbf_y = 1'b1;
@@ -1255,6 +1317,7 @@ module syntax_sequencer (
   assign walk_push_kind = events.push_kind;
   assign walk_push_vertical = events.push_vertical;
   assign walk_push_cons = events.push_cons;
+  assign walk_push_tree = events.push_tree;
   assign walk_leaf = events.leaf;
   assign node_taken = events.take;
 
@@ -1304,6 +1367,7 @@ module syntax_sequencer (
     logic       intra;
     logic       inter_only;
     logic       cbf_u;
+    logic [1:0] tree;
     node_t      node;
   } retire_t;
 
@@ -1332,7 +1396,8 @@ module syntax_sequencer (
   always_ff @(posedge retire_clock) begin
     retire_state <= '{phase: state.phase, count: state.count, part: state.part, list: state.list, point: state.point,
                       component: state.component, cu_first: state.cu_first, intra: state.intra,
-                      inter_only: state.inter_only, cbf_u: state.cbf_u, node: state.node};
+                      inter_only: state.inter_only, cbf_u: state.cbf_u, tree: {state.chroma_unit, state.luma_only},
+                      node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
     retire_kind <= current_kind;
   end
@@ -1385,6 +1450,7 @@ module syntax_sequencer (
     logic [4:0]  qp_abs;
     logic        qp_negative;
     logic [7:0]  tag;
+    logic [1:0]  tree;            // 0 luma and chroma, 1 luma only, 2 chroma only
     logic [63:0] mvd_l0;          // {x CP0, y CP0, x CP1, y CP1}
     logic [63:0] mvd_l1;
   } unit_t;
@@ -1431,6 +1497,10 @@ module syntax_sequencer (
       retire_unit.qt_depth = retire_state.node.qt_depth;
       retire_unit.mtt_depth = retire_state.node.mtt_depth;
       retire_unit.tag = unit_count;
+      retire_unit.tree = retire_state.tree;
+      if (retire_state.tree[1] & ~retire_state.intra) begin
+        retire_unit.prediction = PRED_INTER;
+      end
     end
     case (retire_state.phase)
       P_SKIP: begin
@@ -1502,7 +1572,7 @@ module syntax_sequencer (
       end
       P_CBF_V: begin
         retire_unit.cbf_v = retire_bin;
-        if (!retire_state.intra & !retire_state.cbf_u & !retire_bin) begin
+        if (!retire_state.tree[1] & !retire_state.intra & !retire_state.cbf_u & !retire_bin) begin
           retire_unit.cbf_y = 1'b1;
         end
       end
@@ -1735,10 +1805,26 @@ module syntax_sequencer (
     endcase
   end
 
-  assign mode_write = mode_busy & pu_done[mode_next] & mode_inputs_ready;
+  // The first prediction unit's mode is derived in the cycle in which its last syntax bin retires, from the
+  // retiring bins. A luma-only CU can end and hand off one bin after its mode syntax, and its handoff, neighbor
+  // entries and the next node's take need the mode by then.
+  logic       first_mode_now;
+  logic [4:0] first_remainder;
+  logic [5:0] first_mode;
+
+  assign first_mode_now = mode_busy & (mode_next == 2'd0) & retire_valid & (retire_state.part == 2'd0)
+                        & ((retire_state.phase == P_MPM_IDX)
+                           | ((retire_state.phase == P_REM_MODE) & (retire_state.count <= 5'd2)));
+  assign first_remainder = (retire_width == 2'd2) ? {pu_remainder[0][2:0], syntax_pair}
+                                                  : {pu_remainder[0][3:0], syntax_bin};
+  assign first_mode = derive_mode(node_left_mode, node_above_mode, retire_state.phase == P_MPM_IDX, syntax_bin,
+                                  first_remainder);
+
+  assign mode_write = first_mode_now | (mode_busy & (mode_next != 2'd0) & pu_done[mode_next] & mode_inputs_ready);
   assign mode_bank = unit_bank;
   assign mode_unit = mode_next;
-  assign mode_value = derive_mode(mode_a, mode_b, pu_mpm_flag[mode_next], pu_mpm_index[mode_next],
+  assign mode_value = first_mode_now ? first_mode
+                    : derive_mode(mode_a, mode_b, pu_mpm_flag[mode_next], pu_mpm_index[mode_next],
                                   pu_remainder[mode_next]);
 
   // Operands of the derivation come from local registers, not from the CU bank: the modes derived so far, and the
@@ -1825,7 +1911,7 @@ module syntax_sequencer (
   logic unit_closing;
 
   assign unit_closing = events.unit_end;
-  assign unit_write_valid = unit_closing;
+  assign unit_write_valid = unit_closing & ~current_unit.tree[1];
   assign unit_write_column = current_unit.column;
   assign unit_write_row = current_unit.row[4:0];
   assign unit_write_log2_width = current_unit.log2_width;
@@ -1841,11 +1927,16 @@ module syntax_sequencer (
   assign unit_write_bottom = current_unit.row + 11'(12'(1) << (current_unit.log2_height - 3'd2))
                           >= {pic_height8, 1'b0};
 
-  assign handoff_unit = {current_unit.tag, current_unit.modes[5:0], 3'd0, current_unit.prediction == PRED_INTRA,
-                         current_unit.log2_height, current_unit.log2_width, current_unit.row, current_unit.column};
+  // A chroma unit of two bins hands off in the cycle in which its first bin retires, before its bank is current.
+  unit_t handoff_source;
+
+  assign handoff_source = (retire_valid & retire_state.cu_first) ? retire_unit : current_unit;
+  assign handoff_unit = {handoff_source.tag, first_mode_now ? first_mode : handoff_source.modes[5:0], 3'd0,
+                         handoff_source.prediction == PRED_INTRA, handoff_source.log2_height,
+                         handoff_source.log2_width, handoff_source.row, handoff_source.column};
 
   // Ready to leave the CU: the next node and its neighbors are known, and the CU's modes are final.
-  assign take_ready = next_valid & neighbor_ready & ~mode_busy;
+  assign take_ready = next_valid & neighbor_ready & (~mode_busy | (first_mode_now & ~current_unit.dt));
 
   // RECORD EMITTER
   // Items in order: 0 and 1 are the CU banks, 2 the LCU header, 3 the slice end.
@@ -1936,7 +2027,8 @@ module syntax_sequencer (
   end
 
   assign emitted_unit = units[items[0][0]];
-  assign mvd_records = (emitted_unit.prediction != PRED_INTER) ? 2'd0 : (emitted_unit.inter_dir == 2'd3) ? 2'd2 : 2'd1;
+  assign mvd_records = ((emitted_unit.prediction != PRED_INTER) | emitted_unit.tree[1]) ? 2'd0
+                     : (emitted_unit.inter_dir == 2'd3) ? 2'd2 : 2'd1;
   assign record_valid = item_count != 3'd0;
   assign item_pop = record_valid & record_ready & ((items[0][1]) | (item_part == mvd_records));
   assign emitter_idle = (item_count == 3'd0);
@@ -1988,7 +2080,7 @@ module syntax_sequencer (
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, qp, unit.tag, 22'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, qp, unit.tag, unit.tree, 20'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);

@@ -32,6 +32,7 @@ module avs3_core_checks (
   input logic [2:0]  unit_class,
   input logic [2:0]  unit_log2_width,        // node in decode
   input logic [2:0]  unit_log2_height,
+  input logic        chroma_unit_open,       // the unit in decode is the chroma of a chroma-tree node
   input logic [14:0] working_valid,
   input logic        working_loaded,
   input logic [3:0]  bank_read_enable,
@@ -1114,9 +1115,10 @@ module avs3_core_checks (
       if (bin_go && current_kind == KIND_CONTEXT) begin
         bin_epoch = epoch;
         if (current_index[6]) begin
-          if (!unit_class_valid)
+          // A chroma unit decodes in the class of its node's last luma CU, which is the working-set tag.
+          if (!unit_class_valid && !chroma_unit_open)
             fail(CONTEXT, $sformatf("bank context %0d decoded with no CU open", current_index));
-          bin_class = unit_size_class;
+          bin_class = chroma_unit_open ? tag : unit_size_class;
           if (first_unit_open && bin_class == first_unit_class)
             first_unit_words[working_bit(int'(current_index[5:4]), int'(current_index[3:1]))] = 1'b1;
         end
@@ -1303,6 +1305,7 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
   .unit_class             (unit_class),
   .unit_log2_width        (u_syntax_sequencer.state.node.log2_width),
   .unit_log2_height       (u_syntax_sequencer.state.node.log2_height),
+  .chroma_unit_open       (u_syntax_sequencer.state.chroma_unit),
   .working_valid          (u_context_modeler.working_valid),
   .working_loaded         (u_context_modeler.working_loaded),
   .bank_read_enable       ({u_context_modeler.g_bank[3].u_bank.read_enable,

@@ -158,6 +158,7 @@ module avs3_syntax_decoder_tb;
   int          ahb_slices;          // slices finished since the AHB reset
   logic [2:0]  irq_enable;          // last value written to IRQ_ENABLE
   int          next_slice;
+  int          only_slice;        // +slice: the one slice that test_sequence runs
   bit          traffic_expected;
   longint      idle_cycles;
   int          core_reset_edges;
@@ -602,7 +603,8 @@ module avs3_syntax_decoder_tb;
       bench_fail($sformatf("%0d of the case's %0d residual handoffs were made", u_coef.handoff_next, handoff_total));
   endtask
 
-  // Runs every slice of the case in order; gap_check holds cu_gap_max to its limit.
+  // Runs every slice of the case in order, or only the one that +slice names; gap_check holds cu_gap_max to its
+  // limit.
   task automatic test_sequence(input bit gap_check);
     int lcu_max;
     int gap_max;
@@ -611,6 +613,8 @@ module avs3_syntax_decoder_tb;
     gap_max = 0;
     raw_max = 0;
     for (int s = 0; s < slice_total; s++) begin
+      if (only_slice >= 0 && s != only_slice)
+        continue;
       run_slice(s);
       if (slice_error[s] == 0) begin
         check_figures(s, lcu_max, gap_max, raw_max);
@@ -618,7 +622,8 @@ module avs3_syntax_decoder_tb;
           bench_fail($sformatf("cu_gap_max %0d in slice %0d is over %0d", last_perf0[23:16], s, CU_GAP_LIMIT));
       end
     end
-    all_handoffs_made();
+    if (only_slice < 0)
+      all_handoffs_made();
   endtask
 
   // SOURCE HOLD AFTER AN ERROR SLICE
@@ -927,9 +932,11 @@ module avs3_syntax_decoder_tb;
     requests.push_back(ahb_access(1'b1, REG_CFG0, ~slice_cfg0[1]));
     requests.push_back(ahb_access(1'b1, REG_CFG1, ~slice_cfg1[1]));
     requests.push_back(ahb_access(1'b1, REG_CFG2, ~slice_cfg2[1]));
-    ahb_batch(requests, responses);
+    // START is the first transfer of the batch, so the slice's window opens before the batch, not after the three
+    // writes behind it, which can end after the core has captured the command.
     slice_start_cycle = clk_cycles;
     slice_start_residual = u_coef.residual_cycles;
+    ahb_batch(requests, responses);
     traffic_expected = 1;
     finish_slice(1, ends_before, 0);
 
@@ -1459,14 +1466,20 @@ module avs3_syntax_decoder_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("slice=%d", only_slice))
+      only_slice = -1;
     case (test_name)
-      "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge": case_name = test_name;
+      "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree": case_name = test_name;
       "queue_order": case_name = "small";
       "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
       default: bench_fail({"unknown test ", test_name});
     endcase
     $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period);
     load_case(case_name);
+    if (only_slice >= slice_total)
+      bench_fail($sformatf("slice %0d is beyond the case's %0d slices", only_slice, slice_total));
+    if (only_slice >= 0)
+      u_source.restart_word = slice_stream_base[only_slice];
     cycle_limit = test_name == "workload" ? 3_000_000 : 1_500_000;
 
     power_up(seed);
@@ -1497,6 +1510,12 @@ module avs3_syntax_decoder_tb;
       "small": test_sequence(1'b0);
       // Implicit splits at the lower edge cost no cycles, so the CU gap limit holds here.
       "lower_edge": begin
+        u_consumer.ready_one_in = 2;
+        u_coef.latency_max = 8;
+        test_sequence(1'b1);
+      end
+      // Chroma units follow their node's last luma CU with no split bin between, so the CU gap limit holds here.
+      "chroma_tree": begin
         u_consumer.ready_one_in = 2;
         u_coef.latency_max = 8;
         test_sequence(1'b1);

@@ -113,7 +113,7 @@ package avs3_tb_pkg;
   function automatic int record_field_count(input logic [3:0] kind);
     case (kind)
       4'd1:    return 9;
-      4'd2:    return 25;
+      4'd2:    return 26;
       4'd3:    return 6;
       4'd4:    return 2;
       default: return 0;
@@ -164,6 +164,7 @@ package avs3_tb_pkg;
         22: begin name = "cbf_yuv";     msb = 39;  lsb = 37;  end
         23: begin name = "qp_delta";    msb = 36;  lsb = 30;  end
         24: begin name = "cu_tag";      msb = 29;  lsb = 22;  end
+        25: begin name = "tree_type";   msb = 21;  lsb = 20;  end
         default: ;
       endcase
       4'd3: case (index)

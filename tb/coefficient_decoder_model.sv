@@ -92,6 +92,10 @@ module coefficient_decoder_model
     if (handoff_next >= handoff_total)
       bench_fail($sformatf("residual handoff %0d of slice %0d is beyond the case's list", slice_handoffs, slice_index));
     expected = handoff_file[handoff_next][191:96];
+    // A chroma block is half the unit's size, so a unit with a chroma cbf must be 8 pixels or more a side.
+    if ((actual[80] || actual[79]) && (actual[74:72] < 3'd3 || actual[77:75] < 3'd3))
+      bench_fail($sformatf("residual handoff %0d of slice %0d hands over a chroma block under 4 pixels",
+                           slice_handoffs, slice_index));
     if (actual !== expected) begin
       $display("residual handoff %0d of slice %0d differs:", slice_handoffs, slice_index);
       show_handoff_mismatch(expected, actual);
