@@ -355,3 +355,36 @@ then worked concrete cases through ECO 1 and found the faults from R34 on.
      - minor
      - Both describe what ECO 1 changes at the ports
      - ``test=lower_edge``
+
+Run E1 and the respin
+---------------------
+
+A read of run E1 and of release 1.0's specification found that the ECO route is closed and that parts of the syntax
+still differ from the reference decoder. Release 2.0 is a respin with the RTL reopened. The row below is the chroma
+tree, which R21 had left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R41
+     - An I-slice 8x8 node split into four 4x4 CUs codes chroma in each CU, so the block parses four chroma modes and
+       four pairs of chroma cbf where the reference decoder parses one of each for the node after the last luma CU.
+       From that node on, a conforming stream decodes wrongly, and the coefficient decoder is handed chroma blocks
+       2 pixels wide
+     - serious
+     - The chroma tree as the reference decoder codes it: luma-only CUs below the split, one chroma unit for the node
+       after them, with the tree type in the CU header record, the handoff order, and no neighbor entry from the
+       chroma unit (specification, Chroma tree; Interface specification, Changes against release 1.0). No port
+       changes
+     - ``test=chroma_tree``: every chroma-tree split of the split rules (binary splits across a side of 8,
+       extended-quad splits of nodes 16 high or wide or with a side of 8) in I, P and B slices, both values of
+       ``cons_pred_mode_flag`` where the split codes it, intra and inter chroma units, at LCU and picture edges
+       including the lower edge, with and without a chroma residual, each seen to fail on release 1.0's RTL (run C1).
+       The bench fails any handoff of a chroma block under 4 pixels in every run. The quad split of an 8x8 node that
+       the reference decoder's test names is never allowed here and has no case

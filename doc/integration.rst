@@ -33,15 +33,17 @@ Residual decoding starts at the ``coef_tx`` transfer, so every cycle in which ``
 ``coef_tx_ready`` counts as LCU time, and a coefficient decoder that stalls its input for long adds those cycles to the
 LCU. The conditions under which we measured the throughput are in the specification (Throughput, Measured).
 
-The block decodes CUs down to 4x4. In 4:2:0 a CU with a side of 4 pixels hands over chroma blocks 2 pixels wide or
-high (2x2 for a 4x4 CU), which the standard would code once for the parent node. The coefficient decoder must accept
-them, as the Interface specification states (Coefficient decoder handoff).
+The block decodes CUs down to 4x4. As in the standard, a CU with a side of 4 pixels is luma only, and the chroma of
+its node is coded once by a chroma unit after the node's last luma CU, with a record and a handoff of its own. The
+coefficient decoder therefore gets luma-only handoffs and, per such node, one chroma handoff of at least 4x4 pixels a
+block, in decoding order (Interface specification, Coefficient decoder handoff). The header consumer tells the three
+kinds apart by the tree-type field of the CU header record.
 
 
 Known faults of release 1.0
 ===========================
 
-Release 1.0 decodes two kinds of legal stream wrongly, and a chip that carries it must not rely on it for them:
+Release 1.0 decodes three kinds of legal stream wrongly, and a chip that carries it must not rely on it for them:
 
 - A picture whose height is not a multiple of 128 lines, from the first split in its last LCU row. An 8K picture
   (4,320 lines) and a 1080-line picture are such pictures. Release 1.0 splits a node that crosses the lower edge by
@@ -49,13 +51,17 @@ Release 1.0 decodes two kinds of legal stream wrongly, and a chip that carries i
 - A slice with UMVE off in which a CU ends with ``cu_skip_idx`` and the next CU, of another size class, starts with
   ``skip_flag`` at once, when affine is off or that CU has a side under 16 pixels. Its ``cu_skip_idx`` takes the old
   size class's context.
+- A slice with a chroma-tree split (a binary split across a side of 8, or an extended-quad split of a node 16 high or
+  wide or with a side of 8), from that split on. Release 1.0 codes chroma in every CU below it, where the reference
+  decoder codes it once for the node, and it hands over chroma blocks 2 pixels wide.
 
 A functional ECO of both on release 1.0's routed database did not close (run E1): it added 9,975 cells and removed
-10,164, setup fell by 194 ps in the router's view, and detailed routing did not converge. Release 2.0 corrects both in
-its RTL. It changes nothing at the ports: the pins, their timing, the registers and the record formats stay as they
-are. What the records carry changes as the Interface specification lists (Changes against release 1.0): CUs of
-128x64, 128x32 and 128x16 in the last LCU row, and in an I slice a 128x128 CU, with its residual, that reaches below
-the picture.
+10,164, setup fell by 194 ps in the router's view, and detailed routing did not converge. Release 2.0 corrects all
+three in its RTL. It changes no pin and no pin timing, and the registers stay as they are. What the records and
+handoffs carry changes as the Interface specification lists (Changes against release 1.0): CUs of 128x64, 128x32 and
+128x16 in the last LCU row, in an I slice a 128x128 CU, with its residual, that reaches below the picture, the
+tree-type field of the CU header record, luma-only CUs, and the chroma unit's record and handoff after the luma of
+its node.
 
 Every stream must use the split parameters that the block supports: LCUs of 128x128, a minimum CU of 4, an aspect
 ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64

@@ -214,7 +214,9 @@ CU header output
 ================
 
 The block writes records in decoding order: for each LCU its LCU header record, then for each CU its CU header record
-followed by its MVD records (list 0 first), and after the slice's last LCU one slice end record.
+followed by its MVD records (list 0 first), and after the slice's last LCU one slice end record. Below a chroma-tree
+split (specification, Chroma tree) the node's luma-only CUs come first, each with its MVD records, and then one CU
+header record of the node's chroma unit, which has no MVD record.
 
 - ``hdr_valid`` and ``hdr_data`` change only after a transfer or while ``hdr_valid`` is 0. Once ``hdr_valid`` is 1 it
   stays 1 with the same ``hdr_data`` until the consumer takes the record.
@@ -284,7 +286,9 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
    * - ``[36:30]``
      - ``cu_qp_delta``, 7-bit two's complement
    * - ``[29:22]``
-     - CU tag: CU count within the slice modulo 256, the slice's first CU is 0
+     - CU tag: count of CU header records within the slice modulo 256, the slice's first is 0
+   * - ``[21:20]``
+     - Tree type: 0 luma and chroma, 1 luma only, 2 chroma only (the chroma unit of a chroma-tree node)
 
 .. list-table:: Type 3, MVD record (one per used list of an AMVP inter CU, after its CU header)
    :header-rows: 1
@@ -376,10 +380,17 @@ returns the state after it on ``coef_rx``. At most one handoff is outstanding.
    * - other bits
      - Reserved, ignored
 
-The residual of a CU covers its luma block and, in 4:2:0, two chroma blocks of half its width and height. A CU with
-a side of 4 pixels therefore hands over chroma blocks 2 pixels wide or high (2x2 for a 4x4 CU, 2x8 for a 4x16 CU). The
-standard codes the chroma of such CUs once for their parent node, and this block does not (see the differences from the
-standard in the specification's syntax chapter), so the coefficient decoder must accept these blocks.
+The residual of a CU covers its luma block when ``cbf_y`` is 1 and, in 4:2:0, two chroma blocks of half its width and
+height where ``cbf_u`` or ``cbf_v`` is 1. Below a chroma-tree split the handoffs come in decoding order: each
+luma-only CU with ``cbf_y`` 1 hands off its luma block alone, and then the node's chroma unit, if a chroma cbf is 1,
+hands off the two chroma blocks of the node with ``cbf_y`` 0. Its intra bit follows the node's last luma CU, and its
+luma mode field is 0. Every CU with a side of 4 pixels is luma only, so no chroma block is under 4 pixels a side.
+
+A luma-only CU has ``cbf_u`` and ``cbf_v`` 0 and chroma intra mode 0, and codes its other fields as any CU. A chroma
+unit's record gives the node's position, size and depths, prediction 0 (intra) when the node's last luma CU is intra
+and 1 (inter) otherwise, the chroma intra mode (0 when inter), ``cbf_u`` and ``cbf_v``, and its own tag. Its
+``cbf_y``, ``cu_qp_delta``, luma modes and inter fields are 0. The chroma residual takes the QP of the node's last
+luma CU.
 
 The returned state is the bad-position error (code 2) when its tag differs from the sent tag, when P is less than the
 sent P, or when P lies past the end of the slice's last word. The block does not check R and V.
@@ -787,8 +798,9 @@ Changes against release 1.0
 ===========================
 
 Release 2.0 splits a node that crosses the picture's lower edge as the reference decoder does (specification, The
-picture's lower edge). The ports, their timing, the registers and the record formats are those of release 1.0. What
-the records carry changes as follows:
+picture's lower edge), and it codes the chroma of a chroma-tree node once, after the node's luma (specification,
+Chroma tree). The ports, their timing and the registers are those of release 1.0, and so are the record formats
+except for the tree-type field. What the records and handoffs carry changes as follows:
 
 - CUs of 128x64, 128x32 and 128x16 can occur in the last LCU row of a picture. Their records give log2 sizes of 7 and
   6, 5 or 4 in the fields that release 1.0 already has.
@@ -797,6 +809,14 @@ the records carry changes as follows:
   and the coefficient decoder take what lies inside the picture.
 - A 128x8 CU can occur only in a stream that no conforming encoder writes, and the block then reports it like any
   other CU.
+- CU header records carry the tree type in bits ``[21:20]``, which release 1.0 left 0. A record with 0 there is a CU
+  of release 1.0's kind.
+- Every CU with a side of 4 pixels, and every CU below a chroma-tree split, is luma only: its record has ``cbf_u``,
+  ``cbf_v`` and the chroma mode 0, and its handoff, if any, carries its luma block alone.
+- After the last luma-only CU of such a node comes one chroma-unit record (tree type 2) with its own tag, so tags
+  count these records too. Its handoff, if it has a chroma cbf, carries the node's two chroma blocks with ``cbf_y`` 0
+  after the luma handoffs of the node's CUs. A chroma block is never under 4 pixels a side, where release 1.0 handed
+  over 2x2 to 2x16 blocks.
 
 The stream must use the split parameters that release 1.0 supports: LCUs of 128x128, a minimum CU of 4, an aspect
 ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64

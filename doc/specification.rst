@@ -18,7 +18,7 @@ context selection and initial context values below follow the structure of the s
 splits, skip, direct, UMVE and affine modes, adaptive MV resolution, DT intra partitions, two-rate probability
 estimation), but the standard's text is not part of the project, so the values here are this block's own specification.
 The reference model and the testbench follow this document, not the standard. The split rules, down to CUs of 4x4
-pixels, are those of the standard's reference decoder, with the difference of the chroma tree described there.
+pixels, and the chroma tree below them are those of the standard's reference decoder.
 
 
 Units
@@ -259,8 +259,8 @@ cost no cycles.
    * - B2
      - Neighbor entries late
      - The next node's neighbor entries are not yet registered when a CU's last bin decodes. This happens only after
-       a two-bin CU (``skip_flag`` and ``cu_skip_idx`` 0, with no UMVE or affine flag coded) or after a DT CU whose
-       intra modes are resolved late
+       a two-bin CU (``skip_flag`` and ``cu_skip_idx`` 0, with no UMVE or affine flag coded, or the chroma unit of an
+       inter node, which codes ``cbf_u`` and ``cbf_v`` alone) or after a DT CU whose intra modes are resolved late
      - 1 cycle (gap 2)
      - LCU time, CU gap
    * - B3
@@ -297,8 +297,13 @@ cost no cycles.
 
 A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
 depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,
-``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), so back-to-back CUs have a gap of
-one cycle unless B2, B4 or B5 apply. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
+``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), and a chroma unit with
+``cbf_u`` or with ``intra_chroma_pred_mode`` in the class of the luma CU before it, whose bank 0 word is the first that
+the class loads, so back-to-back CUs have a gap of one cycle unless B2, B4 or B5 apply. The chroma unit's node is
+found only when its last luma CU becomes a leaf, and the node after the chroma unit only when the unit is taken, so the
+neighbor reads of the node after it see the luma CUs' entries in storage. The luma-only CU before a chroma unit can end
+one bin after its intra mode syntax. Its first PU's mode is therefore derived in the cycle in which that syntax's last
+bin retires, in time for its handoff, its neighbor entries and the next take. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
 ``test=repeat`` and ``test=workload``. It does not check the places of the table one by one. The core checks of
 ``make bench`` hold B1 to the cycles after a class change and to two cycles a CU, and hold that no bin decodes while
 two edges wait (B4). No natural run queues two edges, because an edge of 32 pixels or less drains in its first free
@@ -536,23 +541,23 @@ the engine takes them. The last column applies the general formula below to thes
      - Formula (cycles)
    * - Mixed inter (2)
      - 351
-     - 2,121
+     - 2,108
      - 145
      - 0
-     - 92
+     - 90
      - 224
-     - 2,689
+     - 2,669
    * - Small-CU inter (2)
-     - 464
-     - 2,039
-     - 207
-     - 111
-     - 79
-     - 265
-     - 2,685
+     - 459
+     - 1,890
+     - 215
+     - 117
+     - 81
+     - 301
+     - 2,535
    * - Dense skip (2)
      - 341
-     - 1,105
+     - 1,072
      - 256
      - 0
      - 0
@@ -560,27 +565,28 @@ the engine takes them. The last column applies the general formula below to thes
      - 2,056
    * - Dense intra (4)
      - 341
-     - 2,424
+     - 2,435
      - 256
      - 0
      - 256
      - 257
-     - 3,304
+     - 3,313
 
 The dense kinds match the budget's tree, and their CU bins lie within about 4% of the budget's assumptions. The mixed
 LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,773 (mixed inter),
-2,776 (small-CU inter) and 3,373 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
+2,728 (small-CU inter) and 3,356 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
 does not spend.
 
 The small-CU kind stands for detailed areas of B pictures. Its LCUs hold 200 to 280 CUs, and between 40% and 60% of
 them have a side of 4 pixels. Nodes of 16x16 and less split often, down to 16x4, 4x16, 8x4, 4x8 and 4x4, and at
 least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and it decodes ``cons_pred_mode_flag`` at
-30 to 35 nodes an LCU.
+30 to 35 nodes an LCU. Its two LCUs hold 27 and 35 chroma-tree nodes, with 125 and 132 luma-only CUs, and each
+chroma unit adds a header entry, which the CU count leaves out.
 
-The figures below were measured on the RTL of commit ea711e8, which decodes this syntax. We ran the testbench's
-``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench script, which repeats it at depths 8
-and 14. The header consumer takes an entry in one cycle of 8 on average, and the coefficient decoder model starts a
-``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
+The figures below were measured on the RTL of commit a30dea5, which decodes this syntax with the chroma tree. We ran
+the throughput run of the bench script, which repeats ``test=workload`` at ``HDR_FIFO_DEPTH`` 8 and 14. The header
+consumer takes an entry in one cycle of 8 on average, and the coefficient decoder model starts a ``coef_tx_ready``
+stall of 1 to 4 cycles in about 1% of its free cycles.
 
 .. list-table::
    :header-rows: 1
@@ -591,29 +597,32 @@ and 14. The header consumer takes an entry in one cycle of 8 on average, and the
      - Depth 8
      - Limit
    * - ``lcu_cycles_max``
-     - 3,164
-     - 3,160
+     - 3,149
+     - 3,149
      - 3,400
    * - ``cu_gap_max``
      - 2
      - 3
      - 3
    * - ``cu_gap_raw_max``
-     - 44
      - 46
+     - 45
      - none
 
-The maximum comes from the dense intra LCUs of the I slice (3,066 to 3,164 cycles, with no B1 cycle), close to the
-3,160 that the formula's 256 extra split bins predicted from the 2,905 of commit b423ba2. The small-CU LCUs took 2,817
-cycles (200 CUs) and 2,922 cycles (214 CUs), the mixed inter LCUs 3,020 and 2,814, and the dense skip LCUs 1,920 and
-2,098, the consumer's pace. The core checks count 139 B1 cycles over the workload, at most two in any CU. At depth 8
-a CU's first bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a
-gap of 3, the limit. A CU two back with three records in the FIFO could make it 4, which no run has shown.
-The workload also holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at
-most 1,715 cycles with a gap of 2 at depth 8 and 1 at depth 14, because no quad split follows a boundary split and its
-LCUs hold fewer CUs. The lower-edge rule left the figures of the table unchanged (RTL of commit 4d34a41).
-Before the 4-pixel syntax (commit b423ba2) the figures were 2,934, 2 and 49 at both depths. ``test=coef_stall``
-holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
+The maximum comes from the dense intra LCUs of the I slice (3,081 to 3,149 cycles, one B1 cycle in all four), whose
+8x8 CUs code chroma as before. The small-CU LCUs, which now hold chroma-tree nodes, took 2,533 cycles (200 CUs) and
+2,884 cycles (230 CUs), the mixed inter LCUs 3,020 and 2,769, and the dense skip LCUs 1,974 and 2,270, the
+consumer's pace. The core checks count 524 B1 cycles over the workload, at most two in any CU. At depth 8 a CU's first
+bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a gap of 3, the
+limit. A CU two back with three records in the FIFO could make it 4, which no run has shown. The workload also holds
+the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,239 cycles.
+
+Before the chroma tree (RTL of commit ea711e8, workload of that commit) the figures were 3,164, 2 and 44 at depth 14
+and 3,160, 3 and 46 at depth 8. The workload was regenerated with the new syntax, so the LCUs are not the same ones.
+``test=chroma_tree`` holds ``cu_gap_max`` to 3 in each of its slices (at most 2 was seen), but its LCUs are directed
+and denser than the sustained workload, and their times (up to 5,870 cycles) are not held to the limit. Before the
+4-pixel syntax (commit b423ba2) the figures were 2,934, 2 and 49 at both depths. ``test=coef_stall`` holds
+``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
 
 General formula
 ---------------
@@ -630,13 +639,18 @@ in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
 An LCU holds up to 1,024 CUs, all of them 4x4. The dense kinds go beyond 256 CUs when their 8x8 nodes split further.
 An 8x8 node split into four 4x4 CUs codes ``bet_split_flag``, ``split_dir_flag``, ``cons_pred_mode_flag`` (P and B
 slices only) and a ``bet_split_flag`` in each 8x4 half, so it has 4 partition bins in an I slice and 5 in a P or B
-slice, where an unsplit 8x8 node has 1. For *N* CUs from 256 to 1,024 the formula gives:
+slice, where an unsplit 8x8 node has 1. Its four CUs are luma only and its chroma unit follows them, which adds one
+header entry. A luma-only intra CU costs 7.4 cycles at the dense intra statistics (``mpm_flag``, 2 for the mode,
+``cbf_y``, 1.4 for the QP delta, 2 for the handoff), and the intra chroma unit 6 (2 for the mode, two cbf, 2 for a
+chroma handoff), so a split node costs 35.6 cycles of CU bins against 45.6 for four CUs that each coded chroma. An
+inter chroma unit codes its two cbf and waits one cycle of B2. With *k* = (*N* - 256) / 3 split nodes, for *N* CUs
+from 256 to 1,024 the formula gives:
 
-- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.4 *N* = 125 + 12.4 *N*. It passes 3,400 cycles from
-  265 CUs.
-- Dense skip kind (B slice): T(*N*) = max(40 + 85 + 256 + 4 (*N* - 256) / 3 + 4.5 *N*, 8 (*N* + 1)), about
-  max(40 + 5.83 *N*, 8 (*N* + 1)). The consumer's term passes 3,400 cycles from 425 CUs. The decoder's own term would
-  pass it from 577 CUs.
+- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.4 (256 - *k*) + 35.6 *k*, about 978 + 9.07 *N*. It
+  passes 3,400 cycles from 268 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
+- Dense skip kind (B slice), skip chroma units with no residual: T(*N*) = max(40 + 85 + 256 + 4 *k* + 4.5 *N* + 3 *k*,
+  8 (1 + *N* + *k*)), about max(6.83 *N* - 216, 10.67 *N* - 675). The consumer's term passes 3,400 cycles from 382
+  CUs. The decoder's own term would pass it from 530 CUs.
 
 The consumer sets a limit of its own. At one header per 8 cycles it takes 3,400 cycles for 425 entries, so an LCU of
 more than 425 entries (LCU header, CU headers and MVD records) passes 3,400 cycles in steady state however fast the

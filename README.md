@@ -88,12 +88,10 @@ What is open or not checked:
   under zero and spare buffers taken out reached 11.2% but cost 24 ps of setup and were not taken into
   the signed-off flow (`runs/r5_signed_off.rst`, `runs/h2_hold_margin.rst`). `make hold_buffers` fails
   for it.
-- Throughput: an LCU of more than 265 dense intra CUs or more than 425 header entries passes 3,400
+- Throughput: an LCU of more than 267 dense intra CUs or more than 425 header entries passes 3,400
   cycles by the specification's formula. Such LCUs are outside the sustained workload, and that part of
   the throughput requirement is open. At FIFO depth 8 `cu_gap_max` is 3, the limit, and a CU two back
   with three records in a full FIFO could make it 4, which no run has shown.
-- The chroma of CUs under 8x8 is coded in every CU, not once for their parent as in the standard (so the
-  coefficient decoder receives chroma blocks 2 pixels wide).
 - Bit-exact conformance with the AVS3 standard's tables (context initial values, binarizations) has
   not been checked, because the standard's text is not in the project.
 - Power and IR drop are estimates: the macros' views are typical only, and the macro power is the
