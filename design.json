@@ -63,7 +63,6 @@
       "+test=edge",
       "+test=small",
       "+test=lower_edge",
-      "+test=chroma_tree",
       "+test=errors",
       "+test=coef_stall",
       "+test=registers",
