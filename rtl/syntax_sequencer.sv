@@ -1807,7 +1807,8 @@ module syntax_sequencer (
 
   // The first prediction unit's mode is derived in the cycle in which its last syntax bin retires, from the
   // retiring bins. A luma-only CU can end and hand off one bin after its mode syntax, and its handoff, neighbor
-  // entries and the next node's take need the mode by then.
+  // entries and the next node's take need the mode by then. The retiring bins replace only the PU syntax operands,
+  // which join the derivation after the neighbor modes, so the select stays off the longer operand path.
   logic       first_mode_now;
   logic [4:0] first_remainder;
   logic [5:0] first_mode;
@@ -1817,15 +1818,15 @@ module syntax_sequencer (
                            | ((retire_state.phase == P_REM_MODE) & (retire_state.count <= 5'd2)));
   assign first_remainder = (retire_width == 2'd2) ? {pu_remainder[0][2:0], syntax_pair}
                                                   : {pu_remainder[0][3:0], syntax_bin};
-  assign first_mode = derive_mode(node_left_mode, node_above_mode, retire_state.phase == P_MPM_IDX, syntax_bin,
-                                  first_remainder);
 
   assign mode_write = first_mode_now | (mode_busy & (mode_next != 2'd0) & pu_done[mode_next] & mode_inputs_ready);
   assign mode_bank = unit_bank;
   assign mode_unit = mode_next;
-  assign mode_value = first_mode_now ? first_mode
-                    : derive_mode(mode_a, mode_b, pu_mpm_flag[mode_next], pu_mpm_index[mode_next],
-                                  pu_remainder[mode_next]);
+  assign mode_value = derive_mode(mode_a, mode_b,
+                                  first_mode_now ? (retire_state.phase == P_MPM_IDX) : pu_mpm_flag[mode_next],
+                                  first_mode_now ? syntax_bin : pu_mpm_index[mode_next],
+                                  first_mode_now ? first_remainder : pu_remainder[mode_next]);
+  assign first_mode = mode_value;
 
   // Operands of the derivation come from local registers, not from the CU bank: the modes derived so far, and the
   // left entry of the third prediction unit, which no CU changes while this one decodes.
