@@ -32,6 +32,7 @@ module avs3_core_checks (
   input logic [2:0]  unit_class,
   input logic [2:0]  unit_log2_width,        // node in decode
   input logic [2:0]  unit_log2_height,
+  input logic        chroma_unit_open,       // the unit in decode is the chroma of a chroma-tree node
   input logic [14:0] working_valid,
   input logic        working_loaded,
   input logic [3:0]  bank_read_enable,
@@ -68,6 +69,7 @@ module avs3_core_checks (
   input logic        core_busy,
   input logic        partition_bin,          // a partition, LCU-level or terminating bin decodes
   input logic        unit_first,             // the bin in decode is a CU's first
+  input logic        unit_end,               // a unit ends, the chroma unit of a chroma-tree node included
   input logic        unit_handoff,           // the CU that ends has a residual
   input logic        record_push,
   input logic [127:0] record_data,
@@ -1124,9 +1126,10 @@ module avs3_core_checks (
       if (bin_go && current_kind == KIND_CONTEXT) begin
         bin_epoch = epoch;
         if (current_index[6]) begin
-          if (!unit_class_valid)
+          // A chroma unit decodes in the class of its node's last luma CU, which is the working-set tag.
+          if (!unit_class_valid && !chroma_unit_open)
             fail(CONTEXT, $sformatf("bank context %0d decoded with no CU open", current_index));
-          bin_class = unit_size_class;
+          bin_class = chroma_unit_open ? tag : unit_size_class;
           if (first_unit_open && bin_class == first_unit_class)
             first_unit_words[working_bit(int'(current_index[5:4]), int'(current_index[3:1]))] = 1'b1;
         end
@@ -1342,6 +1345,11 @@ module avs3_core_checks (
         unit.records = 1 + (unit_write_flags[4:3] == 2'd3 ? 2 : unit_write_flags[4:3] != 2'd0 ? 1 : 0);
         unit.pushed = 0;
         gap_units[units_ended % UNIT_RING] = unit;
+      end
+
+      // A gap opens at the end of every unit without a residual, the chroma unit of a chroma-tree node included,
+      // which writes no neighbor entry
+      if (unit_end) begin
         if (core_busy && !unit_handoff) begin
           gap_open = 1;
           gap_count = 0;
@@ -1356,14 +1364,17 @@ module avs3_core_checks (
           gap_lines.delete();
           gap_run_full = 0;
         end
-        units_ended++;
       end
+      if (unit_write_valid)
+        units_ended++;
 
       // records entering the FIFO, in CU order
       line = "";
       if (record_push) begin
         line = record_name(record_data);
-        if (record_data[127:124] == 4'd2) begin
+        // The chroma unit of a chroma-tree node (tree type 2) writes no neighbor entry, so it has no place in the
+        // ring of ended units, and its record is left out of the order.
+        if (record_data[127:124] == 4'd2 && record_data[21:20] != 2'd2) begin
           if (units_headed >= units_ended || int'(record_data[123:113]) != gap_units[units_headed % UNIT_RING].column)
             fail(GAP, $sformatf("a CU header record at column %0d enters the FIFO out of CU order",
                                 record_data[123:113]));
@@ -1550,6 +1561,7 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
   .unit_class             (unit_class),
   .unit_log2_width        (u_syntax_sequencer.state.node.log2_width),
   .unit_log2_height       (u_syntax_sequencer.state.node.log2_height),
+  .chroma_unit_open       (u_syntax_sequencer.state.chroma_unit),
   .working_valid          (u_context_modeler.working_valid),
   .working_loaded         (u_context_modeler.working_loaded),
   .bank_read_enable       ({u_context_modeler.g_bank[3].u_bank.read_enable,
@@ -1628,6 +1640,7 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
   .core_busy              (u_syntax_sequencer.core_busy),
   .partition_bin          (u_syntax_sequencer.partition_bin),
   .unit_first             (u_syntax_sequencer.state.cu_first),
+  .unit_end               (u_syntax_sequencer.events.unit_end),
   .unit_handoff           (u_syntax_sequencer.events.handoff),
   .record_push            (record_valid & record_ready),
   .record_data            (record_data),
