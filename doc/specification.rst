@@ -152,7 +152,7 @@ Context storage
 Resident flops
 --------------
 
-The 44 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 50 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
@@ -194,7 +194,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 44 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 50 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 

@@ -124,9 +124,9 @@ class ArithmeticDecoder:
 # CONTEXT STORAGE
 
 RESIDENT_CONTEXTS = [
-    ('SAO_FLAG', 3), ('ALF_FLAG', 3), ('QT', 3), ('BET', 6), ('SPLIT_TYPE', 2), ('SPLIT_DIR', 3),
-    ('SKIP', 3), ('DIRECT', 2), ('INTRA', 3), ('UMVE', 1), ('AFFINE', 3), ('DT', 1),
-    ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 2), ('CTP', 1), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 2),
+    ('SAO_FLAG', 3), ('ALF_FLAG', 1), ('QT', 4), ('BET', 9), ('SPLIT_TYPE', 3), ('SPLIT_DIR', 3),
+    ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
+    ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
     ('CONS', 1), ('SPLIT_DIR_LARGE', 1),
 ]
 
@@ -148,24 +148,25 @@ WORDS_PER_CLASS = 8
 # (init_p, rate code) per context index
 INITIAL_CONTEXTS = {
     'SAO_FLAG': [(16384, 1)] * 3,
-    'ALF_FLAG': [(16384, 1)] * 3,
-    'QT': [(8192, 0), (16384, 0), (24576, 0)],
-    'BET': [(6144, 0), (12288, 0), (20480, 0), (8192, 0), (16384, 0), (24576, 0)],
-    'SPLIT_TYPE': [(12288, 1), (12288, 1)],
+    'ALF_FLAG': [(16384, 1)],
+    'QT': [(8192, 0), (16384, 0), (24576, 0), (24576, 0)],
+    'BET': [(6144, 0), (12288, 0), (20480, 0), (8192, 0), (16384, 0), (24576, 0), (10240, 0), (18432, 0),
+            (26624, 0)],
+    'SPLIT_TYPE': [(12288, 1)] * 3,
     'SPLIT_DIR': [(16384, 1), (8192, 1), (24576, 1)],
-    'SKIP': [(10240, 0), (16384, 0), (22528, 0)],
+    'SKIP': [(10240, 0), (16384, 0), (22528, 0), (16384, 0)],
     'DIRECT': [(12288, 1), (8192, 1)],
-    'INTRA': [(6144, 1), (12288, 1), (18432, 1)],
+    'INTRA': [(6144, 1), (12288, 1), (18432, 1), (8192, 1), (8192, 1), (4096, 1)],
     'UMVE': [(8192, 2)],
-    'AFFINE': [(8192, 2)] * 3,
+    'AFFINE': [(8192, 2)],
     'DT': [(8192, 2)],
     'MPM_FLAG': [(20480, 0)],
     'MPM_IDX': [(12288, 1)],
-    'INTER_DIR': [(10240, 1), (16384, 1)],
-    'CTP': [(16384, 0)],
+    'INTER_DIR': [(10240, 1), (16384, 1), (2048, 1)],
+    'CTP': [(16384, 0), (24576, 0)],
     'CBF_U': [(10240, 1)],
     'CBF_V': [(10240, 1)],
-    'CBF_Y': [(22528, 1), (14336, 1)],
+    'CBF_Y': [(22528, 1)],
     'CONS': [(16384, 1)],
     'SPLIT_DIR_LARGE': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
@@ -279,6 +280,22 @@ def decides_cons(split, width, height):
     if split in ('EQT_HOR', 'EQT_VER'):
         return width * height == 128
     return False
+
+
+def bet_context_offset(width, height):
+    # Offset of the context set of bet_split_flag by node area: above 1,024, above 256, and the rest
+    area = width * height
+    return 0 if area > 1024 else 3 if area > 256 else 6
+
+
+def intra_flag_context(width, height, left, above):
+    if max(width, height) > 64:
+        return 5
+    count = left.intra + above.intra
+    if count:
+        return count
+    area = width * height
+    return 0 if area > 256 else 3 if area > 64 else 4
 
 
 def size_class(width, height):
@@ -605,7 +622,7 @@ class SliceDecoder:
             sao.append((flag, sao_type, band_pos, offsets))
         alf = [0, 0, 0]
         if self.command.alf:
-            alf = [self.flag('alf_flag', ('ALF_FLAG', c)) for c in range(3)]
+            alf = [self.flag('alf_flag', ('ALF_FLAG', 0)) for c in range(3)]
         self.records.append(lcu_record(lcu_x, lcu_y, sao, alf))
         self.stats['records'] += 1
 
@@ -639,9 +656,8 @@ class SliceDecoder:
             return split
         if (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
             self.count_above_read(x, y)
-            n = self.split_neighbor_count(x, y, w, h)
             self.count_small_neighbors(x, y, w, h)
-            split = 'QT' if self.flag('qt_split_flag', ('QT', n)) else 'NONE'
+            split = 'QT' if self.flag('qt_split_flag', ('QT', 3)) else 'NONE'
             self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
             return split
         return 'BT_HOR'
@@ -663,14 +679,16 @@ class SliceDecoder:
             self.count_small_neighbors(x, y, w, h)
         split = 'NONE'
         if options.qt:
-            if self.flag('qt_split_flag', ('QT', n)):
+            # The 128x128 node of an I slice has a split context of its own.
+            qt_key = ('QT', 3) if self.command.slice_type == SLICE_I and w == LCU_SIZE else ('QT', n)
+            if self.flag('qt_split_flag', qt_key):
                 split = 'QT'
         bt_any = options.bt_hor or options.bt_ver
         eqt_any = options.eqt_hor or options.eqt_ver
         if split == 'NONE' and (bt_any or eqt_any):
-            if self.flag('bet_split_flag', ('BET', n + (0 if w * h >= 1024 else 3))):
+            if self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
                 if bt_any and eqt_any:
-                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', 0 if mtt_depth == 0 else 1))
+                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n))
                 else:
                     eqt = int(eqt_any)
                 if eqt:
@@ -729,14 +747,14 @@ class SliceDecoder:
         if self.command.slice_type == SLICE_I or cons == CONS_INTRA:
             cu.pred = PRED_INTRA
             self.intra_syntax(cu)
-        elif self.flag('skip_flag', ('SKIP', left.skip + above.skip)):
+        elif self.flag('skip_flag', ('SKIP', 3 if w * h < 64 else left.skip + above.skip)):
             cu.pred = PRED_SKIP
             self.merge_syntax(cu, left, above)
-        elif self.flag('direct_flag', ('DIRECT', 0 if w * h >= 256 else 1)):
+        elif self.flag('direct_flag', ('DIRECT', 1 if w * h < 64 or max(w, h) > 64 else 0)):
             cu.pred = PRED_DIRECT
             self.merge_syntax(cu, left, above)
-            self.residual_syntax(cu, intra=False)
-        elif cons == CONS_INTER or not self.flag('intra_flag', ('INTRA', left.intra + above.intra)):
+            self.residual_syntax(cu, intra=False, direct=True)
+        elif cons == CONS_INTER or not self.flag('intra_flag', ('INTRA', intra_flag_context(w, h, left, above))):
             cu.pred = PRED_INTER
             self.inter_syntax(cu, left, above)
         else:
@@ -761,7 +779,7 @@ class SliceDecoder:
             cu.umve_dir = self.bypass_value('umve_dir_idx', 2)
             return
         if self.command.affine and cu.w >= 16 and cu.h >= 16:
-            cu.affine = self.flag('affine_flag', ('AFFINE', left.affine + above.affine))
+            cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if cu.affine:
             cu.merge_idx = self.truncated_unary('affine_merge_idx', 4, [('AFF_MERGE', k) for k in range(4)])
         else:
@@ -770,19 +788,22 @@ class SliceDecoder:
 
     def inter_syntax(self, cu, left, above):
         if self.command.affine and cu.w >= 16 and cu.h >= 16:
-            cu.affine = self.flag('affine_flag', ('AFFINE', left.affine + above.affine))
-        if self.command.slice_type == SLICE_B:
-            # no bi-prediction below 64 pixels
-            self.stats['small_b_inter'] += cu.w * cu.h < 64
-            if cu.w * cu.h >= 64 and self.flag('inter_dir_bi', ('INTER_DIR', 0)):
-                cu.inter_dir = 3
-            else:
-                cu.inter_dir = 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
-        else:
-            cu.inter_dir = 1
+            cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if self.command.amvr:
             maximum = 2 if cu.affine else 4
             cu.amvr = self.truncated_unary('amvr_idx', maximum, [('AMVR', k) for k in range(maximum)])
+        if self.command.slice_type == SLICE_B:
+            # A CU under 64 pixels codes the bi-prediction bin in a context of its own, and a conforming stream
+            # gives it 0 there.
+            small = cu.w * cu.h < 64
+            self.stats['small_b_inter'] += small
+            if small:
+                bi = self.flag('inter_dir_bi_small', ('INTER_DIR', 2))
+            else:
+                bi = self.flag('inter_dir_bi', ('INTER_DIR', 0))
+            cu.inter_dir = 3 if bi else 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
+        else:
+            cu.inter_dir = 1
 
         num_ref = (self.command.num_ref_l0, self.command.num_ref_l1)
         for list_index in (0, 1):
@@ -833,7 +854,7 @@ class SliceDecoder:
                 mode_left = cu.modes[2]
                 mode_above = cu.modes[1]
             if mode_left == mode_above:
-                mpm = (mode_left, 1 if mode_left == 0 else 0)
+                mpm = (0, 2 if mode_left == 0 else mode_left)
             else:
                 mpm = (min(mode_left, mode_above), max(mode_left, mode_above))
 
@@ -850,15 +871,20 @@ class SliceDecoder:
                                          [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
         self.residual_syntax(cu, intra=True)
 
-    def residual_syntax(self, cu, intra):
-        if not intra and self.flag('ctp_zero_flag', ('CTP', 0)):
-            return
-        cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
-        cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
-        if intra or cu.cbf_u or cu.cbf_v:
-            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0 if intra else 1))
+    def residual_syntax(self, cu, intra, direct=False):
+        if intra:
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
+            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
         else:
-            cu.cbf_y = 1
+            if not direct and self.flag('ctp_zero_flag', ('CTP', 1 if max(cu.w, cu.h) > 64 else 0)):
+                return
+            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+            if cu.cbf_u or cu.cbf_v:
+                cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
+            else:
+                cu.cbf_y = 1
         if (cu.cbf_y or cu.cbf_u or cu.cbf_v) and self.command.qp_delta:
             keys = [('QP_DELTA', min(k, 2)) for k in range(26)]
             magnitude = self.truncated_unary('cu_qp_delta_abs', 26, keys)

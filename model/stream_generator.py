@@ -425,6 +425,21 @@ KIND_CHANCES['edge4'] = KIND_CHANCES['flags']
 for name in LOWER_KINDS:
     KIND_CHANCES[name] = KIND_CHANCES['small']
 KIND_CHANCES['lower_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
+
+# Kinds of the directed syntax case: the trees of the small and wide kinds with the CU kinds that reach the
+# elements compared with the reference decoder.
+SYNTAX_KINDS = {
+    'syntax_direct': ('small', dict(skip=0.1, direct=0.8, umve=0.3, affine=0.3, cbf_y=0.5, cbf_chroma=0.4, qp=0.3,
+                                    cons_intra=0.3, sao=0.5, alf=0.5)),
+    'syntax_amvp': ('small', dict(skip=0.0, direct=0.0, intra=0.1, affine=0.6, bi=0.5, ctp_zero=0.2, cons_intra=0.1,
+                                  index_more=0.6, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+    'syntax_wide': ('wide', dict(skip=0.05, direct=0.3, intra=0.4, affine=0.3, bi=0.5, ctp_zero=0.5, dt=0.3,
+                                 mpm=0.5, cbf_y=0.5, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+}
+for name, (tree, chances) in SYNTAX_KINDS.items():
+    KIND_CHANCES[name] = chances
+    LEAF_CHANCE[name] = LEAF_CHANCE[tree]
+    CU_COUNT_RANGE[name] = CU_COUNT_RANGE[tree]
 KIND_CHANCES['class_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
 
 
@@ -510,13 +525,16 @@ class SliceWriter(SliceDecoder):
         if element == 'mpm_flag':
             return int(self.chance('mpm'))
         if element == 'ctp_zero_flag':
-            return int(self.chance('ctp_zero'))
+            # The reference decoder takes no residual in a CU with a side over 64.
+            return int(max(self.cu.w, self.cu.h) > 64 or self.chance('ctp_zero'))
         if element in ('cbf_u', 'cbf_v'):
             return int(self.chance('cbf_chroma'))
         if element == 'cbf_y':
             return int(self.chance('cbf_y'))
         if element == 'inter_dir_bi':
             return int(self.chance('bi'))
+        if element == 'inter_dir_bi_small':
+            return 0
         if element == 'inter_dir_list':
             return rng.randint(0, 1)
         if element == 'cu_qp_delta_abs':
@@ -905,6 +923,22 @@ def case_lower_edge(rng):
     return slices
 
 
+# One slice for each difference from the reference decoder that release 2.0 fixed, named as in the specification's
+# comparison table.
+SYNTAX_SLICES = [
+    ('direct_residual', SliceSpec(SLICE_B, ['syntax_direct', 'syntax_direct'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
+    ('intra_residual', SliceSpec(SLICE_I, ['intra', 'intra'], 2, 16, (0, 0), ALL_TOOLS, (1, 1))),
+    ('amvr_order', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (3, 2))),
+    ('small_inter', SliceSpec(SLICE_B, ['inter4', 'skip4'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
+    ('split_contexts', SliceSpec(SLICE_P, ['small', 'flags', 'small'], 3, 16, (0, 0), ALL_TOOLS, (2, 1))),
+    ('wide_contexts', SliceSpec(SLICE_B, ['syntax_wide'] * 8, 4, 32, (0, 0), ALL_TOOLS, (2, 2))),
+]
+
+
+def case_syntax(rng):
+    return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
+
+
 CASES = {
     'workload': case_workload,
     'flags': case_flags,
@@ -914,6 +948,7 @@ CASES = {
     'short': case_short,
     'small': case_small,
     'lower_edge': case_lower_edge,
+    'syntax': case_syntax,
 }
 
 

@@ -69,38 +69,45 @@ module context_modeler (
 
   function automatic logic [31:0] resident_initial(input int index);
     case (index)
-      0, 1, 2, 3, 4, 5: return context_word(15'd16384, 2'd1);
-      6:  return context_word(15'd8192, 2'd0);
-      7:  return context_word(15'd16384, 2'd0);
-      8:  return context_word(15'd24576, 2'd0);
-      9:  return context_word(15'd6144, 2'd0);
-      10: return context_word(15'd12288, 2'd0);
-      11: return context_word(15'd20480, 2'd0);
-      12: return context_word(15'd8192, 2'd0);
-      13: return context_word(15'd16384, 2'd0);
-      14: return context_word(15'd24576, 2'd0);
-      15, 16: return context_word(15'd12288, 2'd1);
-      17: return context_word(15'd16384, 2'd1);
-      18: return context_word(15'd8192, 2'd1);
-      19: return context_word(15'd24576, 2'd1);
-      20: return context_word(15'd10240, 2'd0);
-      21: return context_word(15'd16384, 2'd0);
-      22: return context_word(15'd22528, 2'd0);
-      23: return context_word(15'd12288, 2'd1);
-      24: return context_word(15'd8192, 2'd1);
-      25: return context_word(15'd6144, 2'd1);
-      26: return context_word(15'd12288, 2'd1);
-      27: return context_word(15'd18432, 2'd1);
-      28, 29, 30, 31, 32: return context_word(15'd8192, 2'd2);
-      33: return context_word(15'd20480, 2'd0);
-      34: return context_word(15'd12288, 2'd1);
-      35: return context_word(15'd10240, 2'd1);
-      36: return context_word(15'd16384, 2'd1);
-      37: return context_word(15'd16384, 2'd0);
-      38, 39: return context_word(15'd10240, 2'd1);
-      40: return context_word(15'd22528, 2'd1);
-      41: return context_word(15'd14336, 2'd1);
-      42, 43: return context_word(15'd16384, 2'd1);
+      0, 1, 2, 3: return context_word(15'd16384, 2'd1);
+      4:   return context_word(15'd8192, 2'd0);
+      5:   return context_word(15'd16384, 2'd0);
+      6, 7: return context_word(15'd24576, 2'd0);
+      8:   return context_word(15'd6144, 2'd0);
+      9:   return context_word(15'd12288, 2'd0);
+      10:  return context_word(15'd20480, 2'd0);
+      11:  return context_word(15'd8192, 2'd0);
+      12:  return context_word(15'd16384, 2'd0);
+      13:  return context_word(15'd24576, 2'd0);
+      14:  return context_word(15'd10240, 2'd0);
+      15:  return context_word(15'd18432, 2'd0);
+      16:  return context_word(15'd26624, 2'd0);
+      17, 18, 19: return context_word(15'd12288, 2'd1);
+      20:  return context_word(15'd16384, 2'd1);
+      21:  return context_word(15'd8192, 2'd1);
+      22:  return context_word(15'd24576, 2'd1);
+      23:  return context_word(15'd10240, 2'd0);
+      24:  return context_word(15'd16384, 2'd0);
+      25:  return context_word(15'd22528, 2'd0);
+      26:  return context_word(15'd16384, 2'd0);
+      27:  return context_word(15'd12288, 2'd1);
+      28:  return context_word(15'd8192, 2'd1);
+      29:  return context_word(15'd6144, 2'd1);
+      30:  return context_word(15'd12288, 2'd1);
+      31:  return context_word(15'd18432, 2'd1);
+      32, 33: return context_word(15'd8192, 2'd1);
+      34:  return context_word(15'd4096, 2'd1);
+      35, 36, 37: return context_word(15'd8192, 2'd2);
+      38:  return context_word(15'd20480, 2'd0);
+      39:  return context_word(15'd12288, 2'd1);
+      40:  return context_word(15'd10240, 2'd1);
+      41:  return context_word(15'd16384, 2'd1);
+      42:  return context_word(15'd2048, 2'd1);
+      43:  return context_word(15'd16384, 2'd0);
+      44:  return context_word(15'd24576, 2'd0);
+      45, 46: return context_word(15'd10240, 2'd1);
+      47:  return context_word(15'd22528, 2'd1);
+      48, 49: return context_word(15'd16384, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -198,7 +205,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 44;
+  localparam int RESIDENT_COUNT = 50;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;

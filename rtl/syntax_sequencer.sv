@@ -422,38 +422,46 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..43, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
+  // Resident contexts are 0..49, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
   // direction is 128x64.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
-    logic       small_block;
+    logic [3:0] area;
+    logic       long_side;
+    logic       root;
+    logic [1:0] intra_count;
     count = 2'({1'b0, s.left_available & (s.left_log2_height < s.node.log2_height)}
              + {1'b0, s.above_available & (s.above_log2_width < s.node.log2_width)});
-    small_block = ({1'b0, s.node.log2_width} + {1'b0, s.node.log2_height}) < 4'd10;
+    area = {1'b0, s.node.log2_width} + {1'b0, s.node.log2_height};
+    long_side = (s.node.log2_width == 3'd7) | (s.node.log2_height == 3'd7);
+    root = (slice_type == 2'd0) & (s.node.log2_width == 3'd7) & (s.node.log2_height == 3'd7);
+    intra_count = 2'({1'b0, s.left_intra} + {1'b0, s.above_intra});
     case (s.phase)
       P_SAO_FLAG:   return 7'd0 + {5'd0, s.part};
-      P_ALF:        return 7'd3 + {5'd0, s.part};
-      P_QT:         return 7'd6 + {5'd0, count};
-      P_BET:        return 7'd9 + {5'd0, count} + (small_block ? 7'd3 : 7'd0);
-      P_SPLIT_TYPE: return (s.node.mtt_depth == 3'd0) ? 7'd15 : 7'd16;
-      P_SPLIT_DIR:  return (s.node.log2_width == 3'd7) ? 7'd43
-                         : (s.node.log2_width == s.node.log2_height) ? 7'd17
-                         : (s.node.log2_width > s.node.log2_height) ? 7'd18 : 7'd19;
-      P_CONS:       return 7'd42;
-      P_SKIP:       return 7'd20 + {6'd0, s.left_skip} + {6'd0, s.above_skip};
-      P_DIRECT:     return (({1'b0, s.node.log2_width} + {1'b0, s.node.log2_height}) >= 4'd8) ? 7'd23 : 7'd24;
-      P_INTRA:      return 7'd25 + {6'd0, s.left_intra} + {6'd0, s.above_intra};
-      P_UMVE:       return 7'd28;
-      P_AFFINE:     return 7'd29 + {6'd0, s.left_affine} + {6'd0, s.above_affine};
-      P_DT:         return 7'd32;
-      P_MPM_FLAG:   return 7'd33;
-      P_MPM_IDX:    return 7'd34;
-      P_INTER_DIR0: return 7'd35;
-      P_INTER_DIR1: return 7'd36;
-      P_CTP:        return 7'd37;
-      P_CBF_U:      return 7'd38;
-      P_CBF_V:      return 7'd39;
-      P_CBF_Y:      return s.intra ? 7'd40 : 7'd41;
+      P_ALF:        return 7'd3;
+      P_QT:         return root ? 7'd7 : 7'd4 + {5'd0, count};
+      P_BET:        return 7'd8 + {5'd0, count} + ((area > 4'd10) ? 7'd0 : (area > 4'd8) ? 7'd3 : 7'd6);
+      P_SPLIT_TYPE: return 7'd17 + {5'd0, count};
+      P_SPLIT_DIR:  return (s.node.log2_width == 3'd7) ? 7'd49
+                         : (s.node.log2_width == s.node.log2_height) ? 7'd20
+                         : (s.node.log2_width > s.node.log2_height) ? 7'd21 : 7'd22;
+      P_CONS:       return 7'd48;
+      P_SKIP:       return (area < 4'd6) ? 7'd26 : 7'd23 + {6'd0, s.left_skip} + {6'd0, s.above_skip};
+      P_DIRECT:     return ((area < 4'd6) | long_side) ? 7'd28 : 7'd27;
+      P_INTRA:      return long_side ? 7'd34
+                         : (intra_count != 2'd0) ? 7'd29 + {5'd0, intra_count}
+                         : (area > 4'd8) ? 7'd29 : (area > 4'd6) ? 7'd32 : 7'd33;
+      P_UMVE:       return 7'd35;
+      P_AFFINE:     return 7'd36;
+      P_DT:         return 7'd37;
+      P_MPM_FLAG:   return 7'd38;
+      P_MPM_IDX:    return 7'd39;
+      P_INTER_DIR0: return (area < 4'd6) ? 7'd42 : 7'd40;
+      P_INTER_DIR1: return 7'd41;
+      P_CTP:        return long_side ? 7'd44 : 7'd43;
+      P_CBF_U:      return 7'd45;
+      P_CBF_V:      return 7'd46;
+      P_CBF_Y:      return 7'd47;
       P_CHROMA:     return (s.count == 5'd0) ? 7'd64 : 7'd65;
       P_QP_ABS:     return (s.count == 5'd0) ? 7'd66 : (s.count == 5'd1) ? 7'd67 : 7'd68;
       P_REF:        return (s.count == 5'd0) ? 7'd80 : 7'd81;
@@ -657,11 +665,12 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // A direct CU codes no ctp_zero_flag.
   function automatic move_t merge_tail(input move_t m);
     if (m.s.skip) begin
       m = unit_end(m);
     end else begin
-      m.s.phase = P_CTP;
+      m.s.phase = P_CBF_U;
     end
     return m;
   endfunction
@@ -704,27 +713,23 @@ module syntax_sequencer (
     return m;
   endfunction
 
-  function automatic move_t after_inter_dir(input move_t m);
-    if (amvr_enable) begin
-      m.s.phase = P_AMVR;
-      m.s.count = 5'd0;
+  // A CU under 64 pixels codes the bi-prediction bin too, in a context of its own.
+  function automatic move_t after_amvr(input move_t m);
+    if (slice_type == 2'd2) begin
+      m.s.phase = P_INTER_DIR0;
     end else begin
+      m.s.inter_dir = 2'd1;
       m = lists_start(m);
     end
     return m;
   endfunction
 
-  // CUs under 64 pixels are never bi-predicted, so they code the list bin alone.
   function automatic move_t after_affine(input move_t m);
-    if (slice_type == 2'd2) begin
-      if (({1'b0, m.s.node.log2_width} + {1'b0, m.s.node.log2_height}) < 4'd6) begin
-        m.s.phase = P_INTER_DIR1;
-      end else begin
-        m.s.phase = P_INTER_DIR0;
-      end
+    if (amvr_enable) begin
+      m.s.phase = P_AMVR;
+      m.s.count = 5'd0;
     end else begin
-      m.s.inter_dir = 2'd1;
-      m = after_inter_dir(m);
+      m = after_amvr(m);
     end
     return m;
   endfunction
@@ -952,20 +957,20 @@ module syntax_sequencer (
       P_INTER_DIR0: begin
         if (bin) begin
           m.s.inter_dir = 2'd3;
-          m = after_inter_dir(m);
+          m = lists_start(m);
         end else begin
           m.s.phase = P_INTER_DIR1;
         end
       end
       P_INTER_DIR1: begin
         m.s.inter_dir = bin ? 2'd2 : 2'd1;
-        m = after_inter_dir(m);
+        m = lists_start(m);
       end
       P_AMVR: begin
         if (bin & (m.s.count != (m.s.affine ? 5'd1 : 5'd3))) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
-          m = lists_start(m);
+          m = after_amvr(m);
         end
       end
       P_REF: begin
@@ -1034,7 +1039,7 @@ module syntax_sequencer (
         if (bin & (m.s.count != 5'd3)) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
-          m.s.phase = P_CBF_U;
+          m.s.phase = P_CBF_Y;
         end
       end
       P_CTP: begin
@@ -1048,9 +1053,12 @@ module syntax_sequencer (
         m.s.cbf_u = bin;
         m.s.phase = P_CBF_V;
       end
+      // An intra CU codes cbf_y first. An inter CU codes it last, and only when a chroma cbf is 1.
       P_CBF_V: begin
         m.s.cbf_v = bin;
-        if (m.s.intra | m.s.cbf_u | bin) begin
+        if (m.s.intra) begin
+          m = residual_tail(m);
+        end else if (m.s.cbf_u | bin) begin
           m.s.phase = P_CBF_Y;
         end else begin
           m.s.cbf_y = 1'b1;
@@ -1059,7 +1067,11 @@ module syntax_sequencer (
       end
       P_CBF_Y: begin
         m.s.cbf_y = bin;
-        m = residual_tail(m);
+        if (m.s.intra) begin
+          m.s.phase = P_CBF_U;
+        end else begin
+          m = residual_tail(m);
+        end
       end
       P_QP_ABS: begin
         if (bin & (m.s.count != 5'd25)) begin
@@ -1684,8 +1696,8 @@ module syntax_sequencer (
     logic [5:0] high;
     logic [5:0] mode;
     if (a == b) begin
-      first = a;
-      second = (a == 6'd0) ? 6'd1 : 6'd0;
+      first = 6'd0;
+      second = (a == 6'd0) ? 6'd2 : a;
     end else begin
       first = (a < b) ? a : b;
       second = (a < b) ? b : a;

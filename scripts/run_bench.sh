@@ -8,7 +8,7 @@ CU_GAP_LIMIT=3
 BUILD=${BENCH_BUILD:-build/tb}
 TOP=avs3_syntax_decoder_tb
 
-RUNS=(workload flags repeat edge errors small lower_edge queue_order coef_stall registers core_reset ahb_reset crossing)
+RUNS=(workload flags repeat edge errors small lower_edge syntax queue_order coef_stall registers core_reset ahb_reset crossing)
 
 BENCH_FILES=(
   tb/avs3_tb_pkg.sv

@@ -1460,7 +1460,7 @@ module avs3_syntax_decoder_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     case (test_name)
-      "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge": case_name = test_name;
+      "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "syntax": case_name = test_name;
       "queue_order": case_name = "small";
       "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
       default: bench_fail({"unknown test ", test_name});
@@ -1500,6 +1500,12 @@ module avs3_syntax_decoder_tb;
         u_consumer.ready_one_in = 2;
         u_coef.latency_max = 8;
         test_sequence(1'b1);
+      end
+      // One slice for each difference from the reference decoder's parsing that release 2.0 fixed
+      "syntax": begin
+        u_consumer.ready_one_in = 2;
+        u_coef.latency_max = 8;
+        test_sequence(1'b0);
       end
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
       "queue_order": test_sequence(1'b0);
