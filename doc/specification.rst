@@ -162,12 +162,12 @@ The contexts of multi-bin elements live in the four context banks, grouped by sy
 word, one set of words per CU size class *s* = max(0, log2(max(w, h)) - 3). A bank word is usable only in the cycle
 after its address is sampled, and its read data goes straight into flops.
 
-The working set holds the bank words of one size class in flops: 15 slots (bank 0: 3, bank 1: 3, bank 2: 2, bank 3: 7),
+The working set holds the bank words of one size class in flops: 18 slots (bank 0: 3, bank 1: 5, bank 2: 3, bank 3: 7),
 each with a valid bit, under one class tag. Candidates read bank contexts only from the working set.
 
 - When a CU becomes the current CU and its class differs from the tag, the tag takes the new class, every slot is
   invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
-  reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2 for bank 1, and w0, w2, w5,
+  reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2, w3, w4 for bank 1, and w0, w2, w5,
   w1, w3, w6, w4 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
   either candidate needs, else one of the next two words after the current context's word along its element's run
   (in bank 3 the merge index w0 to w2, UMVE w2 to w4 and affine merge w5 and w6), else the next word of the fixed

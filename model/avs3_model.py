@@ -133,8 +133,9 @@ RESIDENT_CONTEXTS = [
 # bank -> words, each word (slot 0, slot 1)
 BANK_WORDS = [
     [(('CHROMA', 0), ('CHROMA', 1)), (('QP_DELTA', 0), ('QP_DELTA', 1)), (('QP_DELTA', 2), None)],
-    [(('REF', 0), ('REF', 1)), (('AMVR', 0), ('AMVR', 1)), (('AMVR', 2), ('AMVR', 3))],
-    [(('MVD_GT0', 0), ('MVD_GT0', 1)), (('MVD_GT1', 0), ('MVD_GT1', 1))],
+    [(('REF', 0), ('REF', 1)), (('AMVR', 0), ('AMVR', 1)), (('AMVR', 2), ('AMVR', 3)),
+     (('AFF_AMVR', 0), ('AFF_AMVR', 1)), (('REF', 2), None)],
+    [(('MVD_GT0', 0), ('MVD_GT0', 1)), (('MVD_GT1', 0), ('MVD_GT1', 1)), (('MVD_GT2', 0), ('MVD_GT2', 1))],
     [(('SKIP_IDX', 0), ('SKIP_IDX', 1)), (('SKIP_IDX', 2), ('SKIP_IDX', 3)), (('SKIP_IDX', 4), ('UMVE_BASE', 0)),
      (('UMVE_STEP', 0), ('UMVE_STEP', 1)), (('UMVE_STEP', 2), ('UMVE_STEP', 3)),
      (('AFF_MERGE', 0), ('AFF_MERGE', 1)), (('AFF_MERGE', 2), ('AFF_MERGE', 3))],
@@ -171,10 +172,12 @@ INITIAL_CONTEXTS = {
     'SPLIT_DIR_LARGE': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
     'QP_DELTA': [(8192, 3), (12288, 3), (16384, 3)],
-    'REF': [(14336, 1), (12288, 1)],
+    'REF': [(14336, 1), (12288, 1), (10240, 1)],
     'AMVR': [(12288, 1), (10240, 1), (8192, 1), (8192, 1)],
+    'AFF_AMVR': [(12288, 1), (10240, 1)],
     'MVD_GT0': [(18432, 0), (18432, 0)],
     'MVD_GT1': [(14336, 0), (14336, 0)],
+    'MVD_GT2': [(12288, 0), (12288, 0)],
     'SKIP_IDX': [(20480, 1), (16384, 1), (12288, 1), (12288, 1), (8192, 1)],
     'UMVE_BASE': [(16384, 1)],
     'UMVE_STEP': [(16384, 1), (14336, 1), (12288, 1), (10240, 1)],
@@ -534,9 +537,9 @@ class SliceDecoder:
         return value
 
     def exp_golomb(self, element):
-        # prefix capped at 15 ones, so a corrupt stream cannot run away
+        # prefix of zeros capped at 15, so a corrupt stream cannot run away
         prefix = 0
-        while prefix < 15 and self.bypass_bin(element):
+        while prefix < 15 and not self.bypass_bin(element):
             prefix += 1
         suffix = 0
         for _ in range(prefix):
@@ -790,8 +793,10 @@ class SliceDecoder:
         if self.command.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if self.command.amvr:
-            maximum = 2 if cu.affine else 4
-            cu.amvr = self.truncated_unary('amvr_idx', maximum, [('AMVR', k) for k in range(maximum)])
+            if cu.affine:
+                cu.amvr = self.truncated_unary('amvr_idx', 2, [('AFF_AMVR', k) for k in range(2)])
+            else:
+                cu.amvr = self.truncated_unary('amvr_idx', 4, [('AMVR', k) for k in range(4)])
         if self.command.slice_type == SLICE_B:
             # A CU under 64 pixels codes the bi-prediction bin in a context of its own, and a conforming stream
             # gives it 0 there.
@@ -810,7 +815,7 @@ class SliceDecoder:
             if not cu.inter_dir >> list_index & 1:
                 continue
             if num_ref[list_index] > 1:
-                keys = [('REF', 0), ('REF', 1), None]
+                keys = [('REF', min(k, 2)) for k in range(num_ref[list_index] - 1)]
                 cu.ref[list_index] = self.truncated_unary('ref_idx', num_ref[list_index] - 1, keys)
             first = self.mvd()
             second = self.mvd() if cu.affine else (0, 0)
@@ -824,7 +829,10 @@ class SliceDecoder:
             if self.flag('mvd_gt0', ('MVD_GT0', component)):
                 magnitude = 1
                 if self.flag('mvd_gt1', ('MVD_GT1', component)):
-                    magnitude = 2 + self.exp_golomb('mvd_abs_minus2')
+                    magnitude = 2
+                    if self.flag('mvd_gt2', ('MVD_GT2', component)):
+                        parity = self.bypass_value('mvd_parity', 1)
+                        magnitude = 3 + 2 * self.exp_golomb('mvd_abs_minus3_half') + parity
                 value = -magnitude if self.bypass_value('mvd_sign', 1) else magnitude
             values.append(value)
         return tuple(values)

@@ -550,8 +550,12 @@ class SliceWriter(SliceDecoder):
             return int(self.pending['mvd'] != 0)
         if element == 'mvd_gt1':
             return int(abs(self.pending['mvd']) > 1)
-        if element == 'mvd_abs_minus2':
-            return abs(self.pending['mvd']) - 2
+        if element == 'mvd_gt2':
+            return int(abs(self.pending['mvd']) > 2)
+        if element == 'mvd_parity':
+            return (abs(self.pending['mvd']) - 3) & 1
+        if element == 'mvd_abs_minus3_half':
+            return (abs(self.pending['mvd']) - 3) >> 1
         if element in ('cu_skip_idx', 'affine_merge_idx', 'umve_step_idx', 'amvr_idx', 'ref_idx',
                        'intra_chroma_pred_mode'):
             more = KIND_CHANCES[self.kind].get('index_more', 0.45)
@@ -598,8 +602,8 @@ class SliceWriter(SliceDecoder):
         if prefix >= 15:
             raise ValueError('Exp-Golomb value out of range')
         for _ in range(prefix):
-            self.encoder.encode_bypass(1)
-        self.encoder.encode_bypass(0)
+            self.encoder.encode_bypass(0)
+        self.encoder.encode_bypass(1)
         suffix = value - ((1 << prefix) - 1)
         for bit in range(prefix - 1, -1, -1):
             self.encoder.encode_bypass(suffix >> bit & 1)
@@ -929,6 +933,8 @@ SYNTAX_SLICES = [
     ('direct_residual', SliceSpec(SLICE_B, ['syntax_direct', 'syntax_direct'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('intra_residual', SliceSpec(SLICE_I, ['intra', 'intra'], 2, 16, (0, 0), ALL_TOOLS, (1, 1))),
     ('amvr_order', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (3, 2))),
+    ('mvd_ref', SliceSpec(SLICE_P, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), tools(affine=0), (5, 1))),
+    ('affine_amvr', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('small_inter', SliceSpec(SLICE_B, ['inter4', 'skip4'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('split_contexts', SliceSpec(SLICE_P, ['small', 'flags', 'small'], 3, 16, (0, 0), ALL_TOOLS, (2, 1))),
     ('wide_contexts', SliceSpec(SLICE_B, ['syntax_wide'] * 8, 4, 32, (0, 0), ALL_TOOLS, (2, 2))),

@@ -124,8 +124,11 @@ module context_modeler (
       {2'd1, 3'd0}: begin low = context_word(15'd14336, 2'd1); high = context_word(15'd12288, 2'd1); end
       {2'd1, 3'd1}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd10240, 2'd1); end
       {2'd1, 3'd2}: begin low = context_word(15'd8192, 2'd1);  high = context_word(15'd8192, 2'd1); end
+      {2'd1, 3'd3}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd10240, 2'd1); end
+      {2'd1, 3'd4}: begin low = context_word(15'd10240, 2'd1); end
       {2'd2, 3'd0}: begin low = context_word(15'd18432, 2'd0); high = context_word(15'd18432, 2'd0); end
       {2'd2, 3'd1}: begin low = context_word(15'd14336, 2'd0); high = context_word(15'd14336, 2'd0); end
+      {2'd2, 3'd2}: begin low = context_word(15'd12288, 2'd0); high = context_word(15'd12288, 2'd0); end
       {2'd3, 3'd0}: begin low = context_word(15'd20480, 2'd1); high = context_word(15'd16384, 2'd1); end
       {2'd3, 3'd1}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd12288, 2'd1); end
       {2'd3, 3'd2}: begin low = context_word(15'd8192, 2'd1);  high = context_word(15'd16384, 2'd1); end
@@ -165,8 +168,8 @@ module context_modeler (
   function automatic logic [2:0] bank_words(input logic [1:0] bank);
     case (bank)
       2'd0: return 3'd3;
-      2'd1: return 3'd3;
-      2'd2: return 3'd2;
+      2'd1: return 3'd5;
+      2'd2: return 3'd3;
       default: return 3'd7;
     endcase
   endfunction
@@ -236,15 +239,15 @@ module context_modeler (
   end
 
   // WORKING SET
-  // Word slots: bank 0 words 0-2, bank 1 words 0-2, bank 2 words 0-1, bank 3 words 0-6.
-  localparam int SLOT_COUNT = 15;
+  // Word slots: bank 0 words 0-2, bank 1 words 0-4, bank 2 words 0-2, bank 3 words 0-6.
+  localparam int SLOT_COUNT = 18;
 
   function automatic int slot_of(input logic [1:0] bank, input logic [2:0] word);
     case (bank)
       2'd0: return int'(word);
       2'd1: return 3 + int'(word);
-      2'd2: return 6 + int'(word);
-      default: return 8 + int'(word);
+      2'd2: return 8 + int'(word);
+      default: return 11 + int'(word);
     endcase
   endfunction
 
@@ -293,8 +296,8 @@ module context_modeler (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_slots
     for (genvar word = 0; word < 7; word++) begin : g_word
-      if (word < ((bank == 3) ? 7 : (bank == 2) ? 2 : 3)) begin : g_slot
-        localparam int SLOT = (bank == 0) ? word : (bank == 1) ? 3 + word : (bank == 2) ? 6 + word : 8 + word;
+      if (word < ((bank == 3) ? 7 : (bank == 1) ? 5 : 3)) begin : g_slot
+        localparam int SLOT = (bank == 0) ? word : (bank == 1) ? 3 + word : (bank == 2) ? 8 + word : 11 + word;
         logic load_hit;
         logic write_hit;
         logic gated_clock;

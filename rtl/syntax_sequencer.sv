@@ -159,6 +159,8 @@ module syntax_sequencer (
   localparam logic [5:0] P_CBF_Y = 6'd44;
   localparam logic [5:0] P_QP_ABS = 6'd45;
   localparam logic [5:0] P_QP_SIGN = 6'd46;
+  localparam logic [5:0] P_MVD_GT2 = 6'd47;
+  localparam logic [5:0] P_MVD_PARITY = 6'd48;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -464,10 +466,11 @@ module syntax_sequencer (
       P_CBF_Y:      return 7'd47;
       P_CHROMA:     return (s.count == 5'd0) ? 7'd64 : 7'd65;
       P_QP_ABS:     return (s.count == 5'd0) ? 7'd66 : (s.count == 5'd1) ? 7'd67 : 7'd68;
-      P_REF:        return (s.count == 5'd0) ? 7'd80 : 7'd81;
-      P_AMVR:       return 7'd82 + {5'd0, s.count[1:0]};
+      P_REF:        return (s.count == 5'd0) ? 7'd80 : (s.count == 5'd1) ? 7'd81 : 7'd88;
+      P_AMVR:       return s.affine ? 7'd86 + {6'd0, s.count[0]} : 7'd82 + {5'd0, s.count[1:0]};
       P_MVD_GT0:    return 7'd96 + {6'd0, s.component};
       P_MVD_GT1:    return 7'd98 + {6'd0, s.component};
+      P_MVD_GT2:    return 7'd100 + {6'd0, s.component};
       P_SKIP_IDX:   return 7'd112 + {4'd0, s.count[2:0]};
       P_UMVE_BASE:  return 7'd117;
       P_UMVE_STEP:  return 7'd118 + {5'd0, s.count[1:0]};
@@ -480,11 +483,10 @@ module syntax_sequencer (
     case (s.phase)
       P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END: return KIND_NONE;
       P_EOS: return KIND_TERMINATE;
-      P_SAO_TYPE, P_MVD_PREFIX, P_MVD_SIGN, P_QP_SIGN: return KIND_BYPASS;
+      P_SAO_TYPE, P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN, P_QP_SIGN: return KIND_BYPASS;
       P_SAO_BAND, P_MVD_SUFFIX, P_REM_MODE: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
       P_SAO_OFFSET, P_UMVE_DIR: return KIND_PAIR;
       P_SKIP_IDX: return (s.count >= 5'd5) ? KIND_BYPASS : KIND_CONTEXT;
-      P_REF: return (s.count >= 5'd2) ? KIND_BYPASS : KIND_CONTEXT;
       default: return KIND_CONTEXT;
     endcase
   endfunction
@@ -990,16 +992,22 @@ module syntax_sequencer (
         end
       end
       P_MVD_GT1: begin
-        m.s.phase = bin ? P_MVD_PREFIX : P_MVD_SIGN;
+        m.s.phase = bin ? P_MVD_GT2 : P_MVD_SIGN;
+      end
+      P_MVD_GT2: begin
+        m.s.phase = bin ? P_MVD_PARITY : P_MVD_SIGN;
+      end
+      P_MVD_PARITY: begin
+        m.s.phase = P_MVD_PREFIX;
         m.s.count = 5'd0;
       end
       P_MVD_PREFIX: begin
-        // The prefix is capped at 15 ones, as the model caps it.
-        if (bin & (m.s.count != 5'd14)) begin
+        // The prefix is zeros ended by a 1, and is capped at 15 zeros, as the model caps it.
+        if (!bin & (m.s.count != 5'd14)) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
-          m.s.count = m.s.count + {4'd0, bin};
-          m.s.phase = ((m.s.count + {4'd0, bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
+          m.s.count = m.s.count + {4'd0, ~bin};
+          m.s.phase = ((m.s.count + {4'd0, ~bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
         end
       end
       P_MVD_SUFFIX: begin
@@ -1411,13 +1419,17 @@ module syntax_sequencer (
   assign target_bank = retire_state.cu_first ? ~unit_bank : unit_bank;
   assign current_unit = units[unit_bank];
 
-  // MVD magnitude assembly
+  // MVD magnitude assembly: 1, 2, or 3 + 2 * Exp-Golomb value + parity
   logic [15:0] mvd_prefix;
   logic [15:0] mvd_suffix;
-  logic        mvd_large;
+  logic        mvd_two;
+  logic        mvd_escape;
+  logic        mvd_parity;
+  logic [15:0] mvd_halves;
   logic [15:0] mvd_magnitude;
 
-  assign mvd_magnitude = mvd_large ? (16'd2 + mvd_prefix + mvd_suffix) : 16'd1;
+  assign mvd_halves = mvd_prefix + mvd_suffix;
+  assign mvd_magnitude = mvd_escape ? ({mvd_halves[14:0], mvd_parity} + 16'd3) : mvd_two ? 16'd2 : 16'd1;
 
   logic [15:0] mvd_value;
 
@@ -1636,7 +1648,8 @@ module syntax_sequencer (
   logic vector_clock;
   logic vector_retire;
 
-  assign vector_retire = retire_valid & ((retire_state.phase == P_MVD_GT1) | (retire_state.phase == P_MVD_PREFIX)
+  assign vector_retire = retire_valid & ((retire_state.phase == P_MVD_GT1) | (retire_state.phase == P_MVD_GT2)
+                                       | (retire_state.phase == P_MVD_PARITY) | (retire_state.phase == P_MVD_PREFIX)
                                        | (retire_state.phase == P_MVD_SUFFIX));
 
   clock_gate u_vector_gate (
@@ -1650,12 +1663,20 @@ module syntax_sequencer (
     if (vector_retire) begin
       case (retire_state.phase)
         P_MVD_GT1: begin
-          mvd_large <= syntax_bin;
+          mvd_two <= syntax_bin;
+          mvd_escape <= 1'b0;
+          mvd_parity <= 1'b0;
           mvd_prefix <= 16'd0;
           mvd_suffix <= 16'd0;
         end
+        P_MVD_GT2: begin
+          mvd_escape <= syntax_bin;
+        end
+        P_MVD_PARITY: begin
+          mvd_parity <= syntax_bin;
+        end
         P_MVD_PREFIX: begin
-          if (syntax_bin) begin
+          if (!syntax_bin) begin
             mvd_prefix <= {mvd_prefix[14:0], 1'b1};
           end
         end

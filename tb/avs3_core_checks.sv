@@ -32,7 +32,7 @@ module avs3_core_checks (
   input logic [2:0]  unit_class,
   input logic [2:0]  unit_log2_width,        // node in decode
   input logic [2:0]  unit_log2_height,
-  input logic [14:0] working_valid,
+  input logic [17:0] working_valid,
   input logic        working_loaded,
   input logic [3:0]  bank_read_enable,
   input logic [23:0] bank_read_address,      // bank 3 to 0, six bits each
@@ -127,11 +127,14 @@ module avs3_core_checks (
            0: begin low = 14336; high = 12288; end
            1: begin low = 12288; high = 10240; end
            2: begin low = 8192; high = 8192; end
+           3: begin low = 12288; high = 10240; end
+           4: begin low = 10240; end
            default: ;
          endcase
       2: case (word)
            0: begin low = 18432; high = 18432; rate = 0; end
            1: begin low = 14336; high = 14336; rate = 0; end
+           2: begin low = 12288; high = 12288; rate = 0; end
            default: ;
          endcase
       default: case (word)
@@ -149,12 +152,12 @@ module avs3_core_checks (
   endfunction
 
   function automatic int bank_word_count(input int bank);
-    return bank == 3 ? 7 : bank == 2 ? 2 : 3;
+    return bank == 3 ? 7 : bank == 1 ? 5 : 3;
   endfunction
 
   // Bit of working_valid that holds a bank word
   function automatic int working_bit(input int bank, input int word);
-    return bank == 0 ? word : bank == 1 ? 3 + word : bank == 2 ? 6 + word : 8 + word;
+    return bank == 0 ? word : bank == 1 ? 3 + word : bank == 2 ? 8 + word : 11 + word;
   endfunction
 
   // CYCLE COUNT AND SLICE STATE
@@ -168,7 +171,7 @@ module avs3_core_checks (
   int     bin_epoch;
   bit     first_bin_pending;
   bit     loaded_since_command;
-  logic [14:0] read_since_command;
+  logic [17:0] read_since_command;
 
   // CONTEXT SHADOW
   logic [31:0] resident_shadow [64];
@@ -200,18 +203,18 @@ module avs3_core_checks (
   int     b1_unit_max;
 
   // SLICE TRANSITIONS
-  logic [14:0] adapted;                      // words of the tag class written back in this slice
+  logic [17:0] adapted;                      // words of the tag class written back in this slice
   bit          end_seen;
   bit          end_mid_unit;
   bit          end_writeback;
   int          end_class;
-  logic [14:0] end_adapted;
+  logic [17:0] end_adapted;
   int          end_error;
   bit          previous_known;
   bit          previous_mid_unit;
   bit          previous_writeback;
   int          previous_class;
-  logic [14:0] previous_adapted;
+  logic [17:0] previous_adapted;
   int          previous_error;
   int          first_unit_class;
   bit          first_unit_open;
@@ -1091,7 +1094,7 @@ module avs3_core_checks (
       if (bin_go && first_bin_pending) begin
         first_bin_pending = 0;
         if ((working_valid & ~read_since_command) != '0)
-          fail(FIRST_BIN, $sformatf("working-set slots %015b valid at the first bin of the slice, %015b loaded since",
+          fail(FIRST_BIN, $sformatf("working-set slots %018b valid at the first bin of the slice, %018b loaded since",
                                     working_valid, read_since_command));
         if (working_loaded && !loaded_since_command)
           fail(FIRST_BIN, "working-set class tag set at the first bin of the slice with no load since the command");
