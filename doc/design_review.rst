@@ -328,9 +328,9 @@ then worked concrete cases through ECO 1 and found the faults from R34 on.
      - The reference decoder gives the split flag of every 128x128 node in an I slice a context of its own, and the
        ECO uses ``QT + n`` at the crossing LCU
      - minor
-     - Not changed: the same context is release 1.0's at every I-slice LCU, and contexts are among the tables whose
-       conformance is unchecked. The ECO keeps the crossing LCU like the others
-     - none; conformance is listed open
+     - Release 2.0 gives the 128x128 node of an I slice the context ``QT + 3``, at the lower edge and inside the
+       picture, as the reference decoder does (specification, Comparison with the reference decoder)
+     - ``test=syntax``, slice ``intra_residual``, seen to fail on the release 1.0 RTL
    * - R37
      - After a crossing 128x64 node's ``split_dir_flag`` the next node depends on that bin through a chain of
        implicit splits, which release 1.0 never had behind a decoded bin

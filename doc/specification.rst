@@ -13,12 +13,11 @@ fabric clock ``hclk`` at 400 MHz, asynchronous to it. The timing closes on the l
 this document. What is seen at the ports and registers is specified in the Interface specification, and this document
 refers to it for port timing, register fields, record formats and error codes.
 
-We have not checked bit-exact conformance with the tables of the AVS3 standard. The arithmetic engine, binarizations,
-context selection and initial context values below follow the structure of the standard (quad, binary and extended-quad
-splits, skip, direct, UMVE and affine modes, adaptive MV resolution, DT intra partitions, two-rate probability
-estimation), but the standard's text is not part of the project, so the values here are this block's own specification.
-The reference model and the testbench follow this document, not the standard. The split rules, down to CUs of 4x4
-pixels, are those of the standard's reference decoder, with the difference of the chroma tree described there.
+The arithmetic engine and the initial context values below are this block's own, because the requirements fix a
+two-rate probability estimate. The presence, order, binarization and context selection of every element have been set
+beside the AVS3 reference decoder, and the syntax chapter lists the differences that remain, each with a failing case.
+The reference model and the testbench follow this document. The split rules, down to CUs of 4x4 pixels, are those of
+the standard's reference decoder, with the difference of the chroma tree described there.
 
 
 Units
