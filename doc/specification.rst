@@ -151,7 +151,7 @@ Context storage
 Resident flops
 --------------
 
-The 50 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 54 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
@@ -161,16 +161,16 @@ The contexts of multi-bin elements live in the four context banks, grouped by sy
 word, one set of words per CU size class *s* = max(0, log2(max(w, h)) - 3). A bank word is usable only in the cycle
 after its address is sampled, and its read data goes straight into flops.
 
-The working set holds the bank words of one size class in flops: 18 slots (bank 0: 3, bank 1: 5, bank 2: 3, bank 3: 7),
+The working set holds the bank words of one size class in flops: 19 slots (bank 0: 3, bank 1: 5, bank 2: 3, bank 3: 8),
 each with a valid bit, under one class tag. Candidates read bank contexts only from the working set.
 
 - When a CU becomes the current CU and its class differs from the tag, the tag takes the new class, every slot is
   invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
-  reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2, w3, w4 for bank 1, and w0, w2, w5,
-  w1, w3, w6, w4 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
+  reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2, w3, w4 for bank 1, and w0, w6, w1, w7,
+  w2, w3, w4, w5 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
   either candidate needs, else one of the next two words after the current context's word along its element's run
-  (in bank 3 the merge index w0 to w2, UMVE w2 to w4 and affine merge w5 and w6), else the next word of the fixed
-  order. A fixed order alone made UMVE and affine merge CUs wait up to four cycles. A CU of the same class as the tag
+  (in bank 3 the merge index w0 to w5 and affine merge w6 and w7), else the next word of the fixed order. A fixed
+  order alone made affine merge CUs wait for the merge index words. A CU of the same class as the tag
   reloads nothing.
 - A candidate that reads a slot not yet valid waits (bubble B1).
 - Every update of a bank context is written into its slot at the end of the bin and written through to the bank, so a
@@ -193,7 +193,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 50 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 54 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 
@@ -428,12 +428,12 @@ margin, the least of the kinds. The split flags of the 8x8 nodes cost it 256 cyc
      - 1
      - 1
    * - ``cu_skip_idx`` (non-UMVE CUs)
-     - TU max 11, bins 0 to 4 context, 5 to 10 bypass
-     - 1 to 8
+     - TU max 11, context
+     - 1 to 11
      - 2
    * - ``umve_base_idx``, ``umve_step_idx``, ``umve_dir_idx`` (UMVE CUs)
-     - 1 context, TU max 4 context, 2 bypass
-     - 3 to 6
+     - 1 context, 1 context and up to 3 bypass, 2 context
+     - 4 to 6
      - 4
    * - Merge syntax, weighted
      -

@@ -127,7 +127,7 @@ RESIDENT_CONTEXTS = [
     ('SAO_FLAG', 3), ('ALF_FLAG', 1), ('QT', 4), ('BET', 9), ('SPLIT_TYPE', 3), ('SPLIT_DIR', 3),
     ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
-    ('CONS', 1), ('SPLIT_DIR_LARGE', 1),
+    ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -136,8 +136,8 @@ BANK_WORDS = [
     [(('REF', 0), ('REF', 1)), (('AMVR', 0), ('AMVR', 1)), (('AMVR', 2), ('AMVR', 3)),
      (('AFF_AMVR', 0), ('AFF_AMVR', 1)), (('REF', 2), None)],
     [(('MVD_GT0', 0), ('MVD_GT0', 1)), (('MVD_GT1', 0), ('MVD_GT1', 1)), (('MVD_GT2', 0), ('MVD_GT2', 1))],
-    [(('SKIP_IDX', 0), ('SKIP_IDX', 1)), (('SKIP_IDX', 2), ('SKIP_IDX', 3)), (('SKIP_IDX', 4), ('UMVE_BASE', 0)),
-     (('UMVE_STEP', 0), ('UMVE_STEP', 1)), (('UMVE_STEP', 2), ('UMVE_STEP', 3)),
+    [(('SKIP_IDX', 0), ('SKIP_IDX', 1)), (('SKIP_IDX', 2), ('SKIP_IDX', 3)), (('SKIP_IDX', 4), ('SKIP_IDX', 5)),
+     (('SKIP_IDX', 6), ('SKIP_IDX', 7)), (('SKIP_IDX', 8), ('SKIP_IDX', 9)), (('SKIP_IDX', 10), None),
      (('AFF_MERGE', 0), ('AFF_MERGE', 1)), (('AFF_MERGE', 2), ('AFF_MERGE', 3))],
 ]
 
@@ -178,9 +178,11 @@ INITIAL_CONTEXTS = {
     'MVD_GT0': [(18432, 0), (18432, 0)],
     'MVD_GT1': [(14336, 0), (14336, 0)],
     'MVD_GT2': [(12288, 0), (12288, 0)],
-    'SKIP_IDX': [(20480, 1), (16384, 1), (12288, 1), (12288, 1), (8192, 1)],
+    'SKIP_IDX': [(20480, 1), (16384, 1), (12288, 1), (12288, 1), (8192, 1), (8192, 1), (6144, 1), (6144, 1),
+                 (6144, 1), (6144, 1), (6144, 1)],
     'UMVE_BASE': [(16384, 1)],
-    'UMVE_STEP': [(16384, 1), (14336, 1), (12288, 1), (10240, 1)],
+    'UMVE_STEP': [(16384, 1)],
+    'UMVE_DIR': [(16384, 1), (16384, 1)],
     'AFF_MERGE': [(16384, 1), (14336, 1), (12288, 1), (10240, 1)],
 }
 
@@ -778,16 +780,23 @@ class SliceDecoder:
             cu.umve = self.flag('umve_flag', ('UMVE', 0))
         if cu.umve:
             cu.merge_idx = self.truncated_unary('umve_base_idx', 1, [('UMVE_BASE', 0)])
-            cu.umve_step = self.truncated_unary('umve_step_idx', 4, [('UMVE_STEP', k) for k in range(4)])
-            cu.umve_dir = self.bypass_value('umve_dir_idx', 2)
+            # A 1 ends the step index: the first bin in context, the others bypass
+            cu.umve_step = 0
+            if not self.flag('umve_step_first', ('UMVE_STEP', 0)):
+                cu.umve_step = 1
+                while cu.umve_step < 4 and not self.bypass_value('umve_step_rest', 1):
+                    cu.umve_step += 1
+            first = self.flag('umve_dir_first', ('UMVE_DIR', 0))
+            cu.umve_dir = first << 1 | self.flag('umve_dir_second', ('UMVE_DIR', 1))
             return
         if self.command.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if cu.affine:
             cu.merge_idx = self.truncated_unary('affine_merge_idx', 4, [('AFF_MERGE', k) for k in range(4)])
         else:
-            keys = [('SKIP_IDX', k) for k in range(5)] + [None] * 6
-            cu.merge_idx = self.truncated_unary('cu_skip_idx', 11, keys)
+            # 2 candidates in a P slice and 4 in a B slice, each with 8 HMVP candidates
+            maximum = 9 if self.command.slice_type == SLICE_P else 11
+            cu.merge_idx = self.truncated_unary('cu_skip_idx', maximum, [('SKIP_IDX', k) for k in range(maximum)])
 
     def inter_syntax(self, cu, left, above):
         if self.command.affine and cu.w >= 16 and cu.h >= 16:

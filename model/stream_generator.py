@@ -433,6 +433,8 @@ SYNTAX_KINDS = {
                                     cons_intra=0.3, sao=0.5, alf=0.5)),
     'syntax_amvp': ('small', dict(skip=0.0, direct=0.0, intra=0.1, affine=0.6, bi=0.5, ctp_zero=0.2, cons_intra=0.1,
                                   index_more=0.6, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+    'syntax_merge': ('small', dict(skip=0.7, direct=0.5, umve=0.4, affine=0.3, index_more=0.85, cbf_y=0.5,
+                                   cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
     'syntax_wide': ('wide', dict(skip=0.05, direct=0.3, intra=0.4, affine=0.3, bi=0.5, ctp_zero=0.5, dt=0.3,
                                  mpm=0.5, cbf_y=0.5, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
 }
@@ -440,6 +442,8 @@ for name, (tree, chances) in SYNTAX_KINDS.items():
     KIND_CHANCES[name] = chances
     LEAF_CHANCE[name] = LEAF_CHANCE[tree]
     CU_COUNT_RANGE[name] = CU_COUNT_RANGE[tree]
+    if tree in EIGHT_PIXEL_KINDS:
+        EIGHT_PIXEL_KINDS += (name,)
 KIND_CHANCES['class_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
 
 
@@ -508,7 +512,19 @@ class SliceWriter(SliceDecoder):
             return int(self.lcu_index == len(self.kinds) - 1)
         if element in ('sao_flag', 'alf_flag'):
             return int(self.chance(element[:3]))
-        if element in ('sao_type', 'sao_band_pos', 'sao_offset', 'umve_dir_idx', 'rem_mode', 'mpm_idx'):
+        if element in ('umve_dir_first', 'umve_dir_second'):
+            return rng.randint(0, 1)
+        if element == 'umve_step_first':
+            value = 0
+            while value < 4 and rng.random() < KIND_CHANCES[self.kind].get('index_more', 0.45):
+                value += 1
+            self.pending['umve_step'] = [value, 1]
+            return int(value == 0)
+        if element == 'umve_step_rest':
+            value, seen = self.pending['umve_step']
+            self.pending['umve_step'][1] += 1
+            return int(value == seen)
+        if element in ('sao_type', 'sao_band_pos', 'sao_offset', 'rem_mode', 'mpm_idx'):
             return rng.randrange(1 << (maximum if maximum is not None else 1))
         if element == 'skip_flag':
             return int(self.chance('skip'))
@@ -556,7 +572,7 @@ class SliceWriter(SliceDecoder):
             return (abs(self.pending['mvd']) - 3) & 1
         if element == 'mvd_abs_minus3_half':
             return (abs(self.pending['mvd']) - 3) >> 1
-        if element in ('cu_skip_idx', 'affine_merge_idx', 'umve_step_idx', 'amvr_idx', 'ref_idx',
+        if element in ('cu_skip_idx', 'affine_merge_idx', 'amvr_idx', 'ref_idx',
                        'intra_chroma_pred_mode'):
             more = KIND_CHANCES[self.kind].get('index_more', 0.45)
             value = 0
@@ -936,6 +952,8 @@ SYNTAX_SLICES = [
     ('mvd_ref', SliceSpec(SLICE_P, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), tools(affine=0), (5, 1))),
     ('affine_amvr', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('small_inter', SliceSpec(SLICE_B, ['inter4', 'skip4'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
+    ('merge_p', SliceSpec(SLICE_P, ['syntax_merge'] * 2, 2, 16, (0, 0), tools(affine=0), (2, 1))),
+    ('merge_b', SliceSpec(SLICE_B, ['syntax_merge'] * 2, 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('split_contexts', SliceSpec(SLICE_P, ['small', 'flags', 'small'], 3, 16, (0, 0), ALL_TOOLS, (2, 1))),
     ('wide_contexts', SliceSpec(SLICE_B, ['syntax_wide'] * 8, 4, 32, (0, 0), ALL_TOOLS, (2, 2))),
 ]

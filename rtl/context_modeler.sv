@@ -107,7 +107,7 @@ module context_modeler (
       44:  return context_word(15'd24576, 2'd0);
       45, 46: return context_word(15'd10240, 2'd1);
       47:  return context_word(15'd22528, 2'd1);
-      48, 49: return context_word(15'd16384, 2'd1);
+      48, 49, 50, 51, 52, 53: return context_word(15'd16384, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -131,11 +131,12 @@ module context_modeler (
       {2'd2, 3'd2}: begin low = context_word(15'd12288, 2'd0); high = context_word(15'd12288, 2'd0); end
       {2'd3, 3'd0}: begin low = context_word(15'd20480, 2'd1); high = context_word(15'd16384, 2'd1); end
       {2'd3, 3'd1}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd12288, 2'd1); end
-      {2'd3, 3'd2}: begin low = context_word(15'd8192, 2'd1);  high = context_word(15'd16384, 2'd1); end
-      {2'd3, 3'd3}: begin low = context_word(15'd16384, 2'd1); high = context_word(15'd14336, 2'd1); end
-      {2'd3, 3'd4}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd10240, 2'd1); end
-      {2'd3, 3'd5}: begin low = context_word(15'd16384, 2'd1); high = context_word(15'd14336, 2'd1); end
-      {2'd3, 3'd6}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd10240, 2'd1); end
+      {2'd3, 3'd2}: begin low = context_word(15'd8192, 2'd1);  high = context_word(15'd8192, 2'd1); end
+      {2'd3, 3'd3}: begin low = context_word(15'd6144, 2'd1);  high = context_word(15'd6144, 2'd1); end
+      {2'd3, 3'd4}: begin low = context_word(15'd6144, 2'd1);  high = context_word(15'd6144, 2'd1); end
+      {2'd3, 3'd5}: begin low = context_word(15'd6144, 2'd1); end
+      {2'd3, 3'd6}: begin low = context_word(15'd16384, 2'd1); high = context_word(15'd14336, 2'd1); end
+      {2'd3, 3'd7}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd10240, 2'd1); end
       default: begin low = 32'd0; high = 32'd0; end
     endcase
     return {high, low};
@@ -154,35 +155,36 @@ module context_modeler (
     end else if (bank == 2'd3) begin
       case (step)
         3'd0: word = 3'd0;
-        3'd1: word = 3'd2;
-        3'd2: word = 3'd5;
-        3'd3: word = 3'd1;
-        3'd4: word = 3'd3;
-        3'd5: word = 3'd6;
-        default: word = 3'd4;
+        3'd1: word = 3'd6;
+        3'd2: word = 3'd1;
+        3'd3: word = 3'd7;
+        3'd4: word = 3'd2;
+        3'd5: word = 3'd3;
+        3'd6: word = 3'd4;
+        default: word = 3'd5;
       endcase
     end
     return word;
   endfunction
 
-  function automatic logic [2:0] bank_words(input logic [1:0] bank);
+  function automatic logic [3:0] bank_words(input logic [1:0] bank);
     case (bank)
-      2'd0: return 3'd3;
-      2'd1: return 3'd5;
-      2'd2: return 3'd3;
-      default: return 3'd7;
+      2'd0: return 4'd3;
+      2'd1: return 4'd5;
+      2'd2: return 4'd3;
+      default: return 4'd8;
     endcase
   endfunction
 
-  // Word that the syntax reads after a given word of the bank: the merge index, UMVE and affine merge runs of bank 3
+  // Word that the syntax reads after a given word of the bank: the merge index and affine merge runs of bank 3
   function automatic logic [3:0] chain_next(input logic [1:0] bank, input logic [2:0] word);
     if (bank == 2'd3) begin
       case (word)
-        3'd0, 3'd1, 3'd2, 3'd3, 3'd5: return {1'b1, word + 3'd1};
+        3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd6: return {1'b1, word + 3'd1};
         default: return 4'd0;
       endcase
     end
-    return ({1'b0, word} + 4'd1 < {1'b0, bank_words(bank)}) ? {1'b1, word + 3'd1} : 4'd0;
+    return (({1'b0, word} + 4'd1) < bank_words(bank)) ? {1'b1, word + 3'd1} : 4'd0;
   endfunction
 
   // INITIALIZATION SEQUENCE
@@ -208,7 +210,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 50;
+  localparam int RESIDENT_COUNT = 54;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;
@@ -239,8 +241,8 @@ module context_modeler (
   end
 
   // WORKING SET
-  // Word slots: bank 0 words 0-2, bank 1 words 0-4, bank 2 words 0-2, bank 3 words 0-6.
-  localparam int SLOT_COUNT = 18;
+  // Word slots: bank 0 words 0-2, bank 1 words 0-4, bank 2 words 0-2, bank 3 words 0-7.
+  localparam int SLOT_COUNT = 19;
 
   function automatic int slot_of(input logic [1:0] bank, input logic [2:0] word);
     case (bank)
@@ -277,7 +279,7 @@ module context_modeler (
       load_step <= 3'd1;
     end else if (loading) begin
       load_step <= load_step + 3'd1;
-      if (load_step == 3'd6) begin
+      if (load_step == 3'd7) begin
         loading <= 1'b0;
       end
     end
@@ -295,8 +297,8 @@ module context_modeler (
   assign writeback_slot = writeback_index[0];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_slots
-    for (genvar word = 0; word < 7; word++) begin : g_word
-      if (word < ((bank == 3) ? 7 : (bank == 1) ? 5 : 3)) begin : g_slot
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      if (word < ((bank == 3) ? 8 : (bank == 1) ? 5 : 3)) begin : g_slot
         localparam int SLOT = (bank == 0) ? word : (bank == 1) ? 3 + word : (bank == 2) ? 8 + word : 11 + word;
         logic load_hit;
         logic write_hit;
@@ -351,13 +353,13 @@ module context_modeler (
 
     // The first word of a new class is read in the cycle the class changes. Later words go in the order of need: a
     // word that a candidate or the waiting bin reads, then the two words after the one in decode, then the fixed
-    // order, so that the UMVE and affine merge paths of bank 3 do not wait behind the merge index words.
-    logic [6:0] requested;
-    logic [7:0] open_words;                 // word 7 never exists, so a 3-bit index stays in range
+    // order, so that the affine merge words of bank 3 do not wait behind the merge index words.
+    logic [7:0] requested;
+    logic [7:0] open_words;
     logic [2:0] fixed_word;
     logic [2:0] current_word;
 
-    assign open_words = {1'b0, 7'((8'd1 << bank_words(2'(bank))) - 8'd1) & (class_change ? 7'd0 : ~requested)};
+    assign open_words = 8'((9'd1 << bank_words(2'(bank))) - 9'd1) & (class_change ? 8'd0 : ~requested);
     assign current_word = current_index[3:1];
 
     logic [3:0] after_current;
@@ -367,8 +369,8 @@ module context_modeler (
     assign second_after = chain_next(2'(bank), after_current[2:0]);
 
     always_comb begin
-      fixed_word = load_word(2'(bank), 3'd6);
-      for (int step = 6; step >= 0; step--) begin
+      fixed_word = load_word(2'(bank), 3'd7);
+      for (int step = 7; step >= 0; step--) begin
         if (open_words[load_word(2'(bank), 3'(step))]) begin
           fixed_word = load_word(2'(bank), 3'(step));
         end
@@ -402,9 +404,9 @@ module context_modeler (
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        requested <= 7'd0;
+        requested <= 8'd0;
       end else if (read_enable) begin
-        requested <= (class_change ? 7'd0 : requested) | (7'd1 << word);
+        requested <= (class_change ? 8'd0 : requested) | (8'd1 << word);
       end
     end
 

@@ -424,7 +424,7 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..49, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
+  // Resident contexts are 0..53, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
   // direction is 128x64.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
@@ -471,10 +471,11 @@ module syntax_sequencer (
       P_MVD_GT0:    return 7'd96 + {6'd0, s.component};
       P_MVD_GT1:    return 7'd98 + {6'd0, s.component};
       P_MVD_GT2:    return 7'd100 + {6'd0, s.component};
-      P_SKIP_IDX:   return 7'd112 + {4'd0, s.count[2:0]};
-      P_UMVE_BASE:  return 7'd117;
-      P_UMVE_STEP:  return 7'd118 + {5'd0, s.count[1:0]};
-      P_AFF_MERGE:  return 7'd122 + {5'd0, s.count[1:0]};
+      P_SKIP_IDX:   return 7'd112 + {3'd0, s.count[3:0]};
+      P_UMVE_BASE:  return 7'd50;
+      P_UMVE_STEP:  return 7'd51;
+      P_UMVE_DIR:   return 7'd52 + {6'd0, s.count[0]};
+      P_AFF_MERGE:  return 7'd124 + {5'd0, s.count[1:0]};
       default:      return 7'd0;
     endcase
   endfunction
@@ -485,8 +486,8 @@ module syntax_sequencer (
       P_EOS: return KIND_TERMINATE;
       P_SAO_TYPE, P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN, P_QP_SIGN: return KIND_BYPASS;
       P_SAO_BAND, P_MVD_SUFFIX, P_REM_MODE: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
-      P_SAO_OFFSET, P_UMVE_DIR: return KIND_PAIR;
-      P_SKIP_IDX: return (s.count >= 5'd5) ? KIND_BYPASS : KIND_CONTEXT;
+      P_SAO_OFFSET: return KIND_PAIR;
+      P_UMVE_STEP: return (s.count == 5'd0) ? KIND_CONTEXT : KIND_BYPASS;
       default: return KIND_CONTEXT;
     endcase
   endfunction
@@ -923,15 +924,21 @@ module syntax_sequencer (
         m.s.phase = P_UMVE_STEP;
         m.s.count = 5'd0;
       end
+      // A 1 ends the step index, whose bins after the first are bypass.
       P_UMVE_STEP: begin
-        if (bin & (m.s.count != 5'd3)) begin
+        if (!bin & (m.s.count != 5'd3)) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
           m.s.phase = P_UMVE_DIR;
+          m.s.count = 5'd0;
         end
       end
       P_UMVE_DIR: begin
-        m = merge_tail(m);
+        if (m.s.count == 5'd0) begin
+          m.s.count = 5'd1;
+        end else begin
+          m = merge_tail(m);
+        end
       end
       P_AFFINE: begin
         m.s.affine = bin;
@@ -949,8 +956,9 @@ module syntax_sequencer (
           m = merge_tail(m);
         end
       end
+      // 9 is the largest index in a P slice and 11 in a B slice.
       P_SKIP_IDX: begin
-        if (bin & (m.s.count != 5'd10)) begin
+        if (bin & (m.s.count != ((slice_type == 2'd1) ? 5'd8 : 5'd10))) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
           m = merge_tail(m);
@@ -1486,10 +1494,10 @@ module syntax_sequencer (
         retire_unit.merge_index = {3'd0, retire_bin};
       end
       P_UMVE_STEP: begin
-        retire_unit.umve_step = retire_unit.umve_step + {2'd0, retire_bin};
+        retire_unit.umve_step = retire_unit.umve_step + {2'd0, ~retire_bin};
       end
       P_UMVE_DIR: begin
-        retire_unit.umve_dir = retire_pair;
+        retire_unit.umve_dir = {retire_unit.umve_dir[0], retire_bin};
       end
       P_AFFINE: begin
         retire_unit.affine = retire_bin;
