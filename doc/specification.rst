@@ -158,11 +158,14 @@ Context banks and the working set
 ---------------------------------
 
 The contexts of multi-bin elements live in the four context banks, grouped by syntax element, two contexts per 64-bit
-word, one set of words per CU size class *s* = max(0, log2(max(w, h)) - 3). A bank word is usable only in the cycle
-after its address is sampled, and its read data goes straight into flops.
+word. Every CU size uses the same words, which are those of class 0 (addresses 0 to 7), as the reference decoder keeps
+one set of contexts for all sizes. A bank word is usable only in the cycle after its address is sampled, and its read
+data goes straight into flops.
 
-The working set holds the bank words of one size class in flops: 19 slots (bank 0: 3, bank 1: 5, bank 2: 3, bank 3: 8),
-each with a valid bit, under one class tag. Candidates read bank contexts only from the working set.
+The working set holds the bank words of one class in flops: 19 slots (bank 0: 3, bank 1: 5, bank 2: 3, bank 3: 8),
+each with a valid bit, under one class tag. Candidates read bank contexts only from the working set. Release 1.0 kept
+one class per CU size. Since every CU is now of class 0, the tag changes only at the first CU of a slice, after the
+slice initialization has cleared it, and the rules below for a class change apply there alone.
 
 - When a CU becomes the current CU and its class differs from the tag, the tag takes the new class, every slot is
   invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
@@ -175,14 +178,10 @@ each with a valid bit, under one class tag. Candidates read bank contexts only f
 - A candidate that reads a slot not yet valid waits (bubble B1).
 - Every update of a bank context is written into its slot at the end of the bin and written through to the bank, so a
   slot can be dropped at any time without a write-back.
-- The bank wrapper forwards a write to a read of the same address sampled in the same cycle. A class change from A to B
-  and back to A therefore reads A's words with A's last update, even when that update is still being written.
+- The bank wrapper forwards a write to a read of the same address sampled in the same cycle.
 - The update of a bin reaches its slot or resident flop in the cycle after the bin. A candidate read in that cycle whose
   index matches takes the written value directly, and a candidate that matches the bin being decoded takes the engine's
   updated value (the four-way select).
-- A bank context is forwarded only within one size class. When a CU ends with a ``cu_skip_idx`` bin and the next CU,
-  of another class, starts with ``skip_flag`` at once (UMVE off, and affine off or a CU under 16 pixels), the updated
-  slot belongs to the old class and is not forwarded to a candidate of the new one.
 
 There is exactly one live copy of each context. An element that repeats (the four PUs of a DT CU coded with
 ``mpm_flag`` and ``mpm_idx``, list 1 MVDs after list 0, a binary-split child using its parent's split context) reads
@@ -251,8 +250,8 @@ cost no cycles.
      - Counted in
    * - B1
      - Working-set reload
-     - The CU's size class differs from the previous CU's. The first word of the new class is usable three cycles
-       after the CU's size is fixed, and a bank-context bin of the CU that comes earlier waits
+     - The first CU of a slice loads the working set. Its first word is usable three cycles after the CU's size is
+       fixed, and a bank-context bin of the CU that comes earlier waits
      - up to 2 cycles, inside the CU
      - LCU time
    * - B2
@@ -495,8 +494,7 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
      -
      - 100
    * - Listed bubbles
-     - B1 after a class change, mostly on skip and direct CUs, whose first bank-context bin comes early, and B2 after
-       DT CUs
+     - B1 at a slice's first CU, and B2 after DT CUs
      -
      - 60
    * - LCU start

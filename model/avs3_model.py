@@ -303,10 +303,6 @@ def intra_flag_context(width, height, left, above):
     return 0 if area > 256 else 3 if area > 64 else 4
 
 
-def size_class(width, height):
-    return max(0, log2(max(width, height)) - 3)
-
-
 def child_nodes(x, y, w, h, split):
     if split == 'QT':
         return [(x, y, w // 2, h // 2), (x + w // 2, y, w // 2, h // 2),
@@ -741,7 +737,8 @@ class SliceDecoder:
         self.phase = 'cu'
         cu = CodingUnit(x, y, w, h, qt_depth, mtt_depth, self.cu_count & 0xFF)
         self.cu = cu
-        self.size_class = size_class(w, h)
+        # one set of bank contexts for every CU size, as in the reference decoder
+        self.size_class = 0
         self.stats['cus'] += 1
         if min(w, h) == 4:
             self.stats['cus_4px'] += 1

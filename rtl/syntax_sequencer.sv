@@ -1310,12 +1310,9 @@ module syntax_sequencer (
                    & (next_abs_column >= unit_column) & (next_abs_column < unit_column + {5'd0, unit_width});
   end
 
-  // Working-set class of the node in decode
-  logic [2:0] larger_side;
-
-  assign larger_side = (state.node.log2_width > state.node.log2_height) ? state.node.log2_width
-                                                                        : state.node.log2_height;
-  assign unit_class = (larger_side > 3'd3) ? larger_side - 3'd3 : 3'd0;
+  // Every CU size shares one set of bank contexts, as in the reference decoder, so the working set loads class 0
+  // once a slice.
+  assign unit_class = 3'd0;
   assign unit_class_valid = state.in_unit;
 
   // RETIRE STAGE

@@ -181,11 +181,9 @@ module avs3_core_checks (
   int          bin_class;
   int          values_checked;
 
-  // Size class of a CU. Sides of 4 share class 0 with 8x8.
+  // Class of a CU's bank contexts. Every size shares class 0, as the Contexts chapter defines it.
   function automatic int size_class(input logic [2:0] log2_width, input logic [2:0] log2_height);
-    int larger;
-    larger = int'(log2_width > log2_height ? log2_width : log2_height);
-    return larger > 3 ? larger - 3 : 0;
+    return 0;
   endfunction
 
   function automatic int bank_slot(input int size_class, input logic [6:0] index);

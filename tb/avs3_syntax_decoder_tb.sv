@@ -927,9 +927,11 @@ module avs3_syntax_decoder_tb;
     requests.push_back(ahb_access(1'b1, REG_CFG0, ~slice_cfg0[1]));
     requests.push_back(ahb_access(1'b1, REG_CFG1, ~slice_cfg1[1]));
     requests.push_back(ahb_access(1'b1, REG_CFG2, ~slice_cfg2[1]));
-    ahb_batch(requests, responses);
+    // The core takes the START of the first write while the three CFG writes are still running, so the slice's
+    // window opens before the batch.
     slice_start_cycle = clk_cycles;
     slice_start_residual = u_coef.residual_cycles;
+    ahb_batch(requests, responses);
     traffic_expected = 1;
     finish_slice(1, ends_before, 0);
 
