@@ -246,6 +246,8 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
        ``offset2``, ``offset3``}. All 0 where ``sao_flag`` is 0, and ``band_pos`` 0 where the type is edge (0)
    * - ``[54:52]``
      - ``alf_flag`` of components 2, 1, 0 (bit 52 is component 0)
+   * - ``[51:45]``
+     - ``lcu_qp_delta``, 7-bit two's complement, 0 when ``qp_delta`` is 0 in CFG0
 
 .. list-table:: Type 2, CU header (one per CU)
    :header-rows: 1
@@ -282,7 +284,7 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
    * - ``[39:37]``
      - ``cbf_y``, ``cbf_u``, ``cbf_v`` (bit 39 is ``cbf_y``)
    * - ``[36:30]``
-     - ``cu_qp_delta``, 7-bit two's complement
+     - 0. Release 1.0 carried a CU QP delta here; the QP delta is now coded per LCU and carried in the LCU header
    * - ``[29:22]``
      - CU tag: CU count within the slice modulo 256, the slice's first CU is 0
 
@@ -587,7 +589,7 @@ register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycl
      - 1 enables the tool
    * - 10
      - ``qp_delta``
-     - 1 enables the tool
+     - 1 when the slice QP is not fixed, so that every LCU codes ``lcu_qp_delta``
    * - 11
      - ``affine``
      - 1 enables the tool

@@ -151,7 +151,7 @@ Context storage
 Resident flops
 --------------
 
-The 54 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 58 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
@@ -162,14 +162,14 @@ word. Every CU size uses the same words, which are those of class 0 (addresses 0
 one set of contexts for all sizes. A bank word is usable only in the cycle after its address is sampled, and its read
 data goes straight into flops.
 
-The working set holds the bank words of one class in flops: 19 slots (bank 0: 3, bank 1: 5, bank 2: 3, bank 3: 8),
+The working set holds the bank words of one class in flops: 20 slots (bank 0: 4, bank 1: 5, bank 2: 3, bank 3: 8),
 each with a valid bit, under one class tag. Candidates read bank contexts only from the working set. Release 1.0 kept
 one class per CU size. Since every CU is now of class 0, the tag changes only at the first CU of a slice, after the
 slice initialization has cleared it, and the rules below for a class change apply there alone.
 
 - When a CU becomes the current CU and its class differs from the tag, the tag takes the new class, every slot is
   invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
-  reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2, w3, w4 for bank 1, and w0, w6, w1, w7,
+  reads the first word of its fixed order: w1, w2, w3, w0 for bank 0, address order for bank 2, w1, w0, w2, w3, w4 for bank 1, and w0, w6, w1, w7,
   w2, w3, w4, w5 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
   either candidate needs, else one of the next two words after the current context's word along its element's run
   (in bank 3 the merge index w0 to w5 and affine merge w6 and w7), else the next word of the fixed order. A fixed
@@ -192,7 +192,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 54 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 58 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 
@@ -341,7 +341,7 @@ Handoff timing
 Outside residual decoding a handoff costs the import cycle and the cycles in which ``coef_tx_valid`` waits (bubble B6).
 The budget allows two cycles a handoff, the import and one cycle of wait.
 
-- The CU's last header bin (``cu_qp_delta`` included) is decoded in cycle *t*. At the end of that cycle the
+- The CU's last header bin (its last cbf flag) is decoded in cycle *t*. At the end of that cycle the
   ``coef_tx`` register takes the engine's next R and V and the position after the bin, and ``coef_tx_valid`` is high
   from cycle *t+1*. The register is placed beside the bin-loop group, and its outputs reach the east pins within the
   port budget (701 ps).
@@ -357,13 +357,13 @@ The budget counts cycles element by element from the syntax. Context bins take o
 takes ceil(*k*/2), a handoff takes 2, and back-to-back CUs add nothing. The "budget" columns assume the value
 statistics stated in each table. They are design assumptions, and the workload measures the real figure.
 
-The LCU start covers the SAO and ALF controls and the terminating bin: 3 SAO flags, up to 18 bypass bins (9 cycles) for
-each component with SAO, 3 ALF flags and 1 terminating bin, at most 34 cycles, plus 6 cycles for the LCU change. We
-budget 40. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85
+The LCU start covers the LCU QP delta, the SAO and ALF controls and the terminating bin: a QP delta of one bin in
+most LCUs, 3 SAO flags, up to 18 bypass bins (9 cycles) for each component with SAO, 3 ALF flags and 1 terminating
+bin, about 35 cycles, plus 6 cycles for the LCU change. We budget 40, and a large QP delta adds its bins. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85
 quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a ``bet_split_flag`` of 0 at each 8x8 node, which could
 still split into 8x4 or 4x8 CUs.
 
-.. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual, QP delta enabled
+.. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -376,9 +376,9 @@ still split into 8x4 or 4x8 CUs.
      - 1
      - 1
    * - ``mpm_idx`` or ``rem_mode``
-     - 1 context, or 5 bypass
-     - 1 or 3
-     - 2 (half MPM)
+     - 1 context, or 5 context
+     - 1 or 5
+     - 3 (half MPM)
    * - ``intra_chroma_pred_mode``
      - TU max 4, context
      - 1 to 4
@@ -387,14 +387,6 @@ still split into 8x4 or 4x8 CUs.
      - 3 context
      - 3
      - 3
-   * - ``cu_qp_delta_abs``
-     - TU max 26, context
-     - 1 to 26
-     - 1.2
-   * - ``cu_qp_delta`` sign
-     - 1 bypass when the value is not 0
-     - 0 or 1
-     - 0.2
    * - Handoff
      - 1 cycle out, 1 in
      - 2
@@ -402,13 +394,14 @@ still split into 8x4 or 4x8 CUs.
    * - CU total
      -
      -
-     - 11.4
+     - 11
 
-The dense intra LCU takes 40 + 341 + 256 x 11.4 = about 3,300 cycles, with no B1 (the class does not change) and no
+The dense intra LCU takes 40 + 341 + 256 x 11 = about 3,200 cycles, with no B1 (the class does not change) and no
 B2 (the handoffs leave time for the neighbor path). Its 257 header entries take the consumer 2,056 cycles, less than
 the decoder, so the FIFO does not fill. The LCU stays within 3,400 cycles while its CUs average at most 9.8 cycles of
-bins (3,400 - 381 = 3,019 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 3% of
-margin, the least of the kinds. The split flags of the 8x8 nodes cost it 256 cycles.
+bins (3,400 - 381 = 3,019 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 6% of
+margin. Five context bins of ``rem_mode`` would have taken it over the limit while every CU with a residual also coded
+a QP delta, so both follow the reference decoder together. The split flags of the 8x8 nodes cost it 256 cycles.
 
 .. list-table:: Dense skip LCU: B slice, 256 skip CUs of 8x8, UMVE enabled (no affine flag at 8x8), a quarter UMVE
    :header-rows: 1
@@ -466,20 +459,20 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
      - 4.8
      - 240
    * - Direct (10, all with residual)
-     - ``skip_flag``, ``direct_flag``, merge syntax 2.8, ``ctp_zero_flag``, three cbf flags, QP delta 1.4
-     - 10.2
-     - 102
+     - ``skip_flag``, ``direct_flag``, merge syntax 2.8, three cbf flags
+     - 7.8
+     - 78
    * - AMVP inter (80, 70 with residual)
      - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``affine_flag`` 0.5, ``inter_dir`` 1.5, ``amvr_idx`` 1.5,
        1.3 lists each with ``ref_idx`` 1 and MVDs of 5.85 cycles per control point (1.2 control points), ``ctp_zero_flag``,
-       cbf flags and QP delta on 7 of 8
-     - 21.8
-     - 1,742
+       cbf flags on 7 of 8
+     - 20.6
+     - 1,648
    * - Intra (20, all with residual)
-     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` 0.5, 1.75 PUs of 3 cycles, chroma 2, cbf
-       flags 3, QP delta 1.4
-     - 15.2
-     - 303
+     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` 0.5, 1.75 PUs of 4 cycles, chroma 2, cbf
+       flags 3
+     - 15.5
+     - 310
    * - Partition bins
      - About 2.4 per CU over a tree of 8x8 to 64x64 leaves, because every 8x8 leaf codes ``bet_split_flag`` and a
        16x8 or 8x16 node has three splits to choose from
@@ -504,12 +497,13 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
    * - Total
      -
      -
-     - about 3,175
+     - about 3,060
 
-An MVD component costs ``abs_gt0`` (1), then with probability 0.7 ``abs_gt1`` (1) and a bypass run, which is 2.5
-cycles when ``abs_gt1`` is 1 (half the time) and 1 cycle (the sign) otherwise, so 2.9 cycles on average. The mixed LCU
-writes about 265 entries (1 LCU header, 160 CU headers, 104 MVD records), 2,120 cycles of consumer time, so it is bound
-by the decoder. It keeps about 7% of margin and is the most sensitive to the statistics. Each
+An MVD component costs ``abs_gt0`` (1), then with probability 0.7 ``abs_gt1`` (1). When that is 1 (half the time) it
+codes ``abs_gt2`` (1) and a bypass run of the parity bin, the Exp-Golomb value and the sign of about 2.5 cycles, and
+otherwise the sign alone (1), so about 3 cycles on average. The mixed LCU writes about 265 entries (1 LCU header, 160
+CU headers, 104 MVD records), 2,120 cycles of consumer time, so it is bound by the decoder. It keeps about 10% of
+margin and is the most sensitive to the statistics. Each
 further bypass pair per MVD component adds about 2.2 cycles per AMVP CU, or about 175 cycles per LCU.
 
 Measured

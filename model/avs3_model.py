@@ -127,12 +127,13 @@ RESIDENT_CONTEXTS = [
     ('SAO_FLAG', 3), ('ALF_FLAG', 1), ('QT', 4), ('BET', 9), ('SPLIT_TYPE', 3), ('SPLIT_DIR', 3),
     ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
-    ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2),
+    ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2), ('QP_DELTA', 4),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
 BANK_WORDS = [
-    [(('CHROMA', 0), ('CHROMA', 1)), (('QP_DELTA', 0), ('QP_DELTA', 1)), (('QP_DELTA', 2), None)],
+    [(('CHROMA', 0), ('CHROMA', 1)), (('REM_MODE', 0), ('REM_MODE', 1)), (('REM_MODE', 2), ('REM_MODE', 3)),
+     (('REM_MODE', 4), None)],
     [(('REF', 0), ('REF', 1)), (('AMVR', 0), ('AMVR', 1)), (('AMVR', 2), ('AMVR', 3)),
      (('AFF_AMVR', 0), ('AFF_AMVR', 1)), (('REF', 2), None)],
     [(('MVD_GT0', 0), ('MVD_GT0', 1)), (('MVD_GT1', 0), ('MVD_GT1', 1)), (('MVD_GT2', 0), ('MVD_GT2', 1))],
@@ -171,7 +172,8 @@ INITIAL_CONTEXTS = {
     'CONS': [(16384, 1)],
     'SPLIT_DIR_LARGE': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
-    'QP_DELTA': [(8192, 3), (12288, 3), (16384, 3)],
+    'QP_DELTA': [(24576, 3), (16384, 3), (16384, 3), (16384, 3)],
+    'REM_MODE': [(16384, 1)] * 5,
     'REF': [(14336, 1), (12288, 1), (10240, 1)],
     'AMVR': [(12288, 1), (10240, 1), (8192, 1), (8192, 1)],
     'AFF_AMVR': [(12288, 1), (10240, 1)],
@@ -340,8 +342,8 @@ PRED_SKIP = 2
 PRED_DIRECT = 3
 
 
-def lcu_record(lcu_x, lcu_y, sao, alf):
-    record = 1 << 124 | lcu_x << 118 | lcu_y << 112
+def lcu_record(lcu_x, lcu_y, sao, alf, qp_delta):
+    record = 1 << 124 | lcu_x << 118 | lcu_y << 112 | (qp_delta & 0x7F) << 45
     for c in range(3):
         flag, sao_type, band_pos, offsets = sao[c]
         record |= flag << (109 + c)
@@ -431,6 +433,7 @@ class SliceDecoder:
         self.handoffs = []
         self.cu_count = 0
         self.size_class = 0
+        self.qp_delta = 0
         self.phase = 'lcu'
         self.lcu_stats = []
         self.stats = None
@@ -528,6 +531,20 @@ class SliceDecoder:
             value += 1
         return value
 
+    def context_value(self, element, keys):
+        # one context bin per bit, MSB first
+        value = 0
+        for key in keys:
+            value = value << 1 | self.context_bin(element, key)
+        return value
+
+    def zeros_before_one(self, element, maximum, keys):
+        # value = number of 0 bins before a 1, with no 1 after the maximum; bin k in context keys[min(k, last)]
+        value = 0
+        while value < maximum and not self.context_bin(element, keys[min(value, len(keys) - 1)]):
+            value += 1
+        return value
+
     def bypass_value(self, element, bits):
         value = 0
         for _ in range(bits):
@@ -609,6 +626,8 @@ class SliceDecoder:
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
 
+        if self.command.qp_delta:
+            self.lcu_qp_delta()
         sao = []
         for c in range(3):
             flag = sao_type = band_pos = 0
@@ -624,11 +643,18 @@ class SliceDecoder:
         alf = [0, 0, 0]
         if self.command.alf:
             alf = [self.flag('alf_flag', ('ALF_FLAG', 0)) for c in range(3)]
-        self.records.append(lcu_record(lcu_x, lcu_y, sao, alf))
+        self.records.append(lcu_record(lcu_x, lcu_y, sao, alf, self.qp_delta))
         self.stats['records'] += 1
 
         self.coding_tree(lcu_x * LCU_SIZE, lcu_y * LCU_SIZE, LCU_SIZE, LCU_SIZE, 0, 0, CONS_NONE)
 
+
+    def lcu_qp_delta(self):
+        # The code counts the 0s before a 1, capped at 126: an odd code is a positive delta of (code + 1) / 2 and an
+        # even one a negative delta of code / 2. Bin 0's context follows the previous LCU's delta in the slice.
+        keys = [('QP_DELTA', int(self.qp_delta != 0)), ('QP_DELTA', 2), ('QP_DELTA', 3)]
+        code = self.zeros_before_one('lcu_qp_delta', 126, keys)
+        self.qp_delta = (code + 1) >> 1 if code & 1 else -(code >> 1)
     # CODING TREE
 
     def split_neighbor_count(self, x, y, w, h):
@@ -875,7 +901,7 @@ class SliceDecoder:
             if self.flag('mpm_flag', ('MPM_FLAG', 0)):
                 mode = mpm[self.flag('mpm_idx', ('MPM_IDX', 0))]
             else:
-                mode = self.bypass_value('rem_mode', 5)
+                mode = self.context_value('rem_mode', [('REM_MODE', k) for k in range(5)])
                 if mode >= min(mpm):
                     mode += 1
                 if mode >= max(mpm):
@@ -899,11 +925,6 @@ class SliceDecoder:
                 cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
             else:
                 cu.cbf_y = 1
-        if (cu.cbf_y or cu.cbf_u or cu.cbf_v) and self.command.qp_delta:
-            keys = [('QP_DELTA', min(k, 2)) for k in range(26)]
-            magnitude = self.truncated_unary('cu_qp_delta_abs', 26, keys)
-            negative = self.bypass_value('cu_qp_delta_sign', 1) if magnitude else 0
-            cu.qp_delta = -magnitude if negative else magnitude
 
     # RESIDUAL HANDOFF
 

@@ -435,6 +435,7 @@ SYNTAX_KINDS = {
                                   index_more=0.6, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
     'syntax_merge': ('small', dict(skip=0.7, direct=0.5, umve=0.4, affine=0.3, index_more=0.85, cbf_y=0.5,
                                    cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+    'syntax_qp': ('small', dict(qp=0.9, mpm=0.3, dt=0.3, cbf_y=0.7, cbf_chroma=0.3, sao=0.5, alf=0.5)),
     'syntax_wide': ('wide', dict(skip=0.05, direct=0.3, intra=0.4, affine=0.3, bi=0.5, ctp_zero=0.5, dt=0.3,
                                  mpm=0.5, cbf_y=0.5, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
 }
@@ -553,14 +554,12 @@ class SliceWriter(SliceDecoder):
             return 0
         if element == 'inter_dir_list':
             return rng.randint(0, 1)
-        if element == 'cu_qp_delta_abs':
+        if element == 'lcu_qp_delta':
             if not self.chance('qp'):
                 return 0
-            return min(maximum, int(2 ** rng.uniform(0, 3.5)) if rng.random() < 0.9 else rng.randint(8, 26))
-        if element in ('cu_qp_delta_sign', 'mvd_sign'):
-            if element == 'mvd_sign':
-                return int(self.pending['mvd'] < 0)
-            return rng.randint(0, 1)
+            return min(maximum, int(2 ** rng.uniform(0, 3.5)) if rng.random() < 0.9 else rng.randint(8, 126))
+        if element == 'mvd_sign':
+            return int(self.pending['mvd'] < 0)
         if element == 'mvd_gt0':
             self.pending['mvd'] = random_mvd(rng)
             return int(self.pending['mvd'] != 0)
@@ -602,6 +601,18 @@ class SliceWriter(SliceDecoder):
                 self.encoder.encode_bypass(bin_value)
             else:
                 self.encode_context(keys[k], bin_value)
+        return value
+
+    def context_value(self, element, keys):
+        value = self.choose(element, len(keys))
+        for bit, key in zip(range(len(keys) - 1, -1, -1), keys):
+            self.encode_context(key, value >> bit & 1)
+        return value
+
+    def zeros_before_one(self, element, maximum, keys):
+        value = self.choose(element, maximum)
+        for k in range(min(value + 1, maximum)):
+            self.encode_context(keys[min(k, len(keys) - 1)], int(k == value))
         return value
 
     def bypass_value(self, element, bits):
@@ -948,8 +959,9 @@ def case_lower_edge(rng):
 SYNTAX_SLICES = [
     ('direct_residual', SliceSpec(SLICE_B, ['syntax_direct', 'syntax_direct'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('intra_residual', SliceSpec(SLICE_I, ['intra', 'intra'], 2, 16, (0, 0), ALL_TOOLS, (1, 1))),
+    ('lcu_qp', SliceSpec(SLICE_I, ['syntax_qp'] * 6, 3, 32, (0, 0), ALL_TOOLS, (1, 1))),
     ('amvr_order', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (3, 2))),
-    ('mvd_ref', SliceSpec(SLICE_P, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), tools(affine=0), (5, 1))),
+    ('mvd_ref', SliceSpec(SLICE_P, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), tools(affine=0), (4, 1))),
     ('affine_amvr', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('small_inter', SliceSpec(SLICE_B, ['inter4', 'skip4'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('merge_p', SliceSpec(SLICE_P, ['syntax_merge'] * 2, 2, 16, (0, 0), tools(affine=0), (2, 1))),

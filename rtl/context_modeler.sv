@@ -108,6 +108,8 @@ module context_modeler (
       45, 46: return context_word(15'd10240, 2'd1);
       47:  return context_word(15'd22528, 2'd1);
       48, 49, 50, 51, 52, 53: return context_word(15'd16384, 2'd1);
+      54:  return context_word(15'd24576, 2'd3);
+      55, 56, 57: return context_word(15'd16384, 2'd3);
       default: return 32'd0;
     endcase
   endfunction
@@ -119,8 +121,9 @@ module context_modeler (
     high = 32'd0;
     case ({bank, word})
       {2'd0, 3'd0}: begin low = context_word(15'd20480, 2'd1); high = context_word(15'd12288, 2'd1); end
-      {2'd0, 3'd1}: begin low = context_word(15'd8192, 2'd3);  high = context_word(15'd12288, 2'd3); end
-      {2'd0, 3'd2}: begin low = context_word(15'd16384, 2'd3); end
+      {2'd0, 3'd1}: begin low = context_word(15'd16384, 2'd1); high = context_word(15'd16384, 2'd1); end
+      {2'd0, 3'd2}: begin low = context_word(15'd16384, 2'd1); high = context_word(15'd16384, 2'd1); end
+      {2'd0, 3'd3}: begin low = context_word(15'd16384, 2'd1); end
       {2'd1, 3'd0}: begin low = context_word(15'd14336, 2'd1); high = context_word(15'd12288, 2'd1); end
       {2'd1, 3'd1}: begin low = context_word(15'd12288, 2'd1); high = context_word(15'd10240, 2'd1); end
       {2'd1, 3'd2}: begin low = context_word(15'd8192, 2'd1);  high = context_word(15'd8192, 2'd1); end
@@ -146,7 +149,16 @@ module context_modeler (
   function automatic logic [2:0] load_word(input logic [1:0] bank, input logic [2:0] step);
     logic [2:0] word;
     word = step;
-    if (bank == 2'd1) begin
+    if (bank == 2'd0) begin
+      // rem_mode words ahead of the chroma word, which an intra CU reads last
+      case (step)
+        3'd0: word = 3'd1;
+        3'd1: word = 3'd2;
+        3'd2: word = 3'd3;
+        3'd3: word = 3'd0;
+        default: word = step;
+      endcase
+    end else if (bank == 2'd1) begin
       case (step)
         3'd0: word = 3'd1;
         3'd1: word = 3'd0;
@@ -169,7 +181,7 @@ module context_modeler (
 
   function automatic logic [3:0] bank_words(input logic [1:0] bank);
     case (bank)
-      2'd0: return 4'd3;
+      2'd0: return 4'd4;
       2'd1: return 4'd5;
       2'd2: return 4'd3;
       default: return 4'd8;
@@ -210,7 +222,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 54;
+  localparam int RESIDENT_COUNT = 58;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;
@@ -241,15 +253,15 @@ module context_modeler (
   end
 
   // WORKING SET
-  // Word slots: bank 0 words 0-2, bank 1 words 0-4, bank 2 words 0-2, bank 3 words 0-7.
-  localparam int SLOT_COUNT = 19;
+  // Word slots: bank 0 words 0-3, bank 1 words 0-4, bank 2 words 0-2, bank 3 words 0-7.
+  localparam int SLOT_COUNT = 20;
 
   function automatic int slot_of(input logic [1:0] bank, input logic [2:0] word);
     case (bank)
       2'd0: return int'(word);
-      2'd1: return 3 + int'(word);
-      2'd2: return 8 + int'(word);
-      default: return 11 + int'(word);
+      2'd1: return 4 + int'(word);
+      2'd2: return 9 + int'(word);
+      default: return 12 + int'(word);
     endcase
   endfunction
 
@@ -298,8 +310,8 @@ module context_modeler (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_slots
     for (genvar word = 0; word < 8; word++) begin : g_word
-      if (word < ((bank == 3) ? 8 : (bank == 1) ? 5 : 3)) begin : g_slot
-        localparam int SLOT = (bank == 0) ? word : (bank == 1) ? 3 + word : (bank == 2) ? 8 + word : 11 + word;
+      if (word < ((bank == 3) ? 8 : (bank == 1) ? 5 : (bank == 0) ? 4 : 3)) begin : g_slot
+        localparam int SLOT = (bank == 0) ? word : (bank == 1) ? 4 + word : (bank == 2) ? 9 + word : 12 + word;
         logic load_hit;
         logic write_hit;
         logic gated_clock;

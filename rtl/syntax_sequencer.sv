@@ -157,10 +157,9 @@ module syntax_sequencer (
   localparam logic [5:0] P_CBF_U = 6'd42;
   localparam logic [5:0] P_CBF_V = 6'd43;
   localparam logic [5:0] P_CBF_Y = 6'd44;
-  localparam logic [5:0] P_QP_ABS = 6'd45;
-  localparam logic [5:0] P_QP_SIGN = 6'd46;
   localparam logic [5:0] P_MVD_GT2 = 6'd47;
   localparam logic [5:0] P_MVD_PARITY = 6'd48;
+  localparam logic [5:0] P_LCU_QP = 6'd49;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -217,6 +216,8 @@ module syntax_sequencer (
     logic       cbf_u;
     logic       cbf_v;
     logic       cbf_y;
+    logic [6:0] qp_code;        // 0s so far of lcu_qp_delta
+    logic       qp_nonzero;     // the previous LCU of the slice had a QP delta
   } state_t;
 
   typedef struct packed {
@@ -424,7 +425,7 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..53, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
+  // Resident contexts are 0..57, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
   // direction is 128x64.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
@@ -464,8 +465,9 @@ module syntax_sequencer (
       P_CBF_U:      return 7'd45;
       P_CBF_V:      return 7'd46;
       P_CBF_Y:      return 7'd47;
+      P_LCU_QP:     return (s.qp_code == 7'd0) ? 7'd54 + {6'd0, s.qp_nonzero} : (s.qp_code == 7'd1) ? 7'd56 : 7'd57;
       P_CHROMA:     return (s.count == 5'd0) ? 7'd64 : 7'd65;
-      P_QP_ABS:     return (s.count == 5'd0) ? 7'd66 : (s.count == 5'd1) ? 7'd67 : 7'd68;
+      P_REM_MODE:   return 7'd71 - {2'd0, s.count};
       P_REF:        return (s.count == 5'd0) ? 7'd80 : (s.count == 5'd1) ? 7'd81 : 7'd88;
       P_AMVR:       return s.affine ? 7'd86 + {6'd0, s.count[0]} : 7'd82 + {5'd0, s.count[1:0]};
       P_MVD_GT0:    return 7'd96 + {6'd0, s.component};
@@ -484,8 +486,8 @@ module syntax_sequencer (
     case (s.phase)
       P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END: return KIND_NONE;
       P_EOS: return KIND_TERMINATE;
-      P_SAO_TYPE, P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN, P_QP_SIGN: return KIND_BYPASS;
-      P_SAO_BAND, P_MVD_SUFFIX, P_REM_MODE: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
+      P_SAO_TYPE, P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN: return KIND_BYPASS;
+      P_SAO_BAND, P_MVD_SUFFIX: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
       P_SAO_OFFSET: return KIND_PAIR;
       P_UMVE_STEP: return (s.count == 5'd0) ? KIND_CONTEXT : KIND_BYPASS;
       default: return KIND_CONTEXT;
@@ -597,8 +599,7 @@ module syntax_sequencer (
     return m;
   endfunction
 
-  function automatic move_t lcu_begin(input move_t m);
-    m.e.lcu_start = 1'b1;
+  function automatic move_t lcu_controls(input move_t m);
     m.s.part = 2'd0;
     if (sao_enable) begin
       m.s.phase = P_SAO_FLAG;
@@ -606,6 +607,17 @@ module syntax_sequencer (
       m.s.phase = P_ALF;
     end else begin
       m = lcu_body(m);
+    end
+    return m;
+  endfunction
+
+  function automatic move_t lcu_begin(input move_t m);
+    m.e.lcu_start = 1'b1;
+    if (qp_delta_enable) begin
+      m.s.phase = P_LCU_QP;
+      m.s.qp_code = 7'd0;
+    end else begin
+      m = lcu_controls(m);
     end
     return m;
   endfunction
@@ -654,14 +666,9 @@ module syntax_sequencer (
 
   function automatic move_t residual_tail(input move_t m);
     if (m.s.cbf_y | m.s.cbf_u | m.s.cbf_v) begin
-      if (qp_delta_enable) begin
-        m.s.phase = P_QP_ABS;
-        m.s.count = 5'd0;
-      end else begin
-        m.e.unit_end = 1'b1;
-        m.e.handoff = 1'b1;
-        m.s.phase = P_NODE;
-      end
+      m.e.unit_end = 1'b1;
+      m.e.handoff = 1'b1;
+      m.s.phase = P_NODE;
     end else begin
       m = unit_end(m);
     end
@@ -790,6 +797,16 @@ module syntax_sequencer (
         if (engine_started) begin
           m.s.phase = P_NODE;
           m.s.first_lcu = 1'b1;
+          m.s.qp_nonzero = 1'b0;
+        end
+      end
+      // A 1 ends lcu_qp_delta, which stops after 126 0s.
+      P_LCU_QP: begin
+        if (!bin & (m.s.qp_code != 7'd125)) begin
+          m.s.qp_code = m.s.qp_code + 7'd1;
+        end else begin
+          m.s.qp_nonzero = (m.s.qp_code != 7'd0) | ~bin;
+          m = lcu_controls(m);
         end
       end
       P_NODE: begin
@@ -1045,10 +1062,10 @@ module syntax_sequencer (
         m = prediction_unit_done(m);
       end
       P_REM_MODE: begin
-        if (m.s.count <= 5'd2) begin
+        if (m.s.count == 5'd1) begin
           m = prediction_unit_done(m);
         end else begin
-          m.s.count = m.s.count - 5'd2;
+          m.s.count = m.s.count - 5'd1;
         end
       end
       P_CHROMA: begin
@@ -1088,22 +1105,6 @@ module syntax_sequencer (
         end else begin
           m = residual_tail(m);
         end
-      end
-      P_QP_ABS: begin
-        if (bin & (m.s.count != 5'd25)) begin
-          m.s.count = m.s.count + 5'd1;
-        end else if (bin | (m.s.count != 5'd0)) begin
-          m.s.phase = P_QP_SIGN;
-        end else begin
-          m.e.unit_end = 1'b1;
-          m.e.handoff = 1'b1;
-          m.s.phase = P_NODE;
-        end
-      end
-      P_QP_SIGN: begin
-        m.e.unit_end = 1'b1;
-        m.e.handoff = 1'b1;
-        m.s.phase = P_NODE;
       end
       default: begin
         m.s.phase = current.phase;
@@ -1407,8 +1408,6 @@ module syntax_sequencer (
     logic        cbf_y;
     logic        cbf_u;
     logic        cbf_v;
-    logic [4:0]  qp_abs;
-    logic        qp_negative;
     logic [7:0]  tag;
     logic [63:0] mvd_l0;          // {x CP0, y CP0, x CP1, y CP1}
     logic [63:0] mvd_l1;
@@ -1538,12 +1537,6 @@ module syntax_sequencer (
       P_CBF_Y: begin
         retire_unit.cbf_y = retire_bin;
       end
-      P_QP_ABS: begin
-        retire_unit.qp_abs = retire_unit.qp_abs + {4'd0, retire_bin};
-      end
-      P_QP_SIGN: begin
-        retire_unit.qp_negative = retire_bin;
-      end
       P_MVD_SIGN: begin
         // Value of one component, stored in two's complement. Fields are chosen by a case, not by an indexed part
         // select, because synthesis front ends disagree on variable part selects written into struct members.
@@ -1566,7 +1559,8 @@ module syntax_sequencer (
   // Bank registers, written by the retire stage and by the mode derivation
   logic  retire_unit_write;
 
-  assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP));
+  assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP))
+                           & (retire_state.phase != P_LCU_QP);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_unit
     logic  retire_here;
@@ -1634,12 +1628,8 @@ module syntax_sequencer (
           pu_done[retire_state.part] <= 1'b1;
         end
         P_REM_MODE: begin
-          if (retire_width == 2'd2) begin
-            pu_remainder[retire_state.part] <= {pu_remainder[retire_state.part][2:0], syntax_pair};
-          end else begin
-            pu_remainder[retire_state.part] <= {pu_remainder[retire_state.part][3:0], syntax_bin};
-          end
-          if (retire_state.count <= 5'd2) begin
+          pu_remainder[retire_state.part] <= {pu_remainder[retire_state.part][3:0], syntax_bin};
+          if (retire_state.count == 5'd1) begin
             pu_done[retire_state.part] <= 1'b1;
           end
         end
@@ -1903,13 +1893,15 @@ module syntax_sequencer (
   logic [4:0]  sao_band [3];
   logic [11:0] sao_offset [3];
   logic [2:0]  alf_flag;
+  logic [6:0]  lcu_qp_code;
   logic [5:0]  header_lcu_x;
   logic [5:0]  header_lcu_y;
 
   logic lcu_clock;
   logic lcu_retire;
 
-  assign lcu_retire = retire_valid & (retire_state.phase >= P_SAO_FLAG) & (retire_state.phase <= P_ALF);
+  assign lcu_retire = retire_valid & (((retire_state.phase >= P_SAO_FLAG) & (retire_state.phase <= P_ALF))
+                                     | (retire_state.phase == P_LCU_QP));
 
   clock_gate u_lcu_gate (
     .clk         (clk),
@@ -1923,6 +1915,7 @@ module syntax_sequencer (
       sao_flag <= 3'd0;
       sao_type <= 3'd0;
       alf_flag <= 3'd0;
+      lcu_qp_code <= 7'd0;
       header_lcu_x <= events.take_lcu ? next_lcu_x : lcu_x;
       header_lcu_y <= events.take_lcu ? next_lcu_y : lcu_y;
       for (int c = 0; c < 3; c++) begin
@@ -1952,6 +1945,7 @@ module syntax_sequencer (
           end
         end
         P_ALF: alf_flag[retire_state.part] <= lcu_bin;
+        P_LCU_QP: lcu_qp_code <= lcu_qp_code + {6'd0, ~lcu_bin};
         default: begin
         end
       endcase
@@ -2020,13 +2014,11 @@ module syntax_sequencer (
 
   // Record formats
   function automatic logic [127:0] unit_record(input unit_t unit);
-    logic [6:0] qp;
-    qp = unit.qp_negative ? (7'd0 - {2'd0, unit.qp_abs}) : {2'd0, unit.qp_abs};
     return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, unit.mtt_depth,
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, qp, unit.tag, 22'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, 7'd0, unit.tag, 22'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
@@ -2046,6 +2038,8 @@ module syntax_sequencer (
       lcu_record[108 - 18 * c -: 18] = {sao_type[c], sao_band[c], sao_offset[c]};
     end
     lcu_record[54:52] = alf_flag;
+    // An odd code is a positive delta of (code + 1) / 2, an even one a negative delta of code / 2.
+    lcu_record[51:45] = lcu_qp_code[0] ? 7'((lcu_qp_code + 7'd1) >> 1) : 7'd0 - (lcu_qp_code >> 1);
   end
 
   assign vector_list = (emitted_unit.inter_dir == 2'd2) | (item_part == 2'd2);
@@ -2071,8 +2065,8 @@ module syntax_sequencer (
   // end then.
   assign engine_hold = ~unit_write_ready
                      | (state.cu_first & bank_pending[~unit_bank])
-                     | (((state.phase == P_SAO_FLAG) | (state.phase == P_ALF) | (state.phase == P_EOS))
-                        & lcu_header_pending);
+                     | (((state.phase == P_LCU_QP) | (state.phase == P_SAO_FLAG) | (state.phase == P_ALF)
+                         | (state.phase == P_EOS)) & lcu_header_pending);
 
   // PERFORMANCE COUNTERS
   logic        partition_bin;
@@ -2087,7 +2081,7 @@ module syntax_sequencer (
   logic        gap_running;
   logic [31:0] slice_cycles;
 
-  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS));
+  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS) | (state.phase == P_LCU_QP));
 
   // A gap starts in the cycle after a CU's last bin and ends with the next CU's first bin, which counts.
   logic       gap_start;

@@ -32,7 +32,7 @@ module avs3_core_checks (
   input logic [2:0]  unit_class,
   input logic [2:0]  unit_log2_width,        // node in decode
   input logic [2:0]  unit_log2_height,
-  input logic [18:0] working_valid,
+  input logic [19:0] working_valid,
   input logic        working_loaded,
   input logic [3:0]  bank_read_enable,
   input logic [23:0] bank_read_address,      // bank 3 to 0, six bits each
@@ -72,7 +72,7 @@ module avs3_core_checks (
   localparam int RELOAD_CYCLES = 9;          // eight words of bank 3, each usable two cycles after its read
   localparam int B1_PER_CU = 2;
   localparam int FAIL_PRINTS = 3;            // per check
-  localparam int RESIDENT_COUNT = 54;
+  localparam int RESIDENT_COUNT = 58;
 
   typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CLASS, LEFT, ORDER, DRAIN, BANKS,
                     DIRECTED, B4, QUEUE_ORDER, REPLACE, CHECK_COUNT} check_t;
@@ -100,9 +100,10 @@ module avs3_core_checks (
     int values [RESIDENT_COUNT] = '{16384, 16384, 16384, 16384, 8192, 16384, 24576, 24576, 6144, 12288, 20480, 8192, 16384, 24576,
                                    10240, 18432, 26624, 12288, 12288, 12288, 16384, 8192, 24576, 10240, 16384, 22528, 16384, 12288,
                                    8192, 6144, 12288, 18432, 8192, 8192, 4096, 8192, 8192, 8192, 20480, 12288, 10240, 16384, 2048,
-                                   16384, 24576, 10240, 10240, 22528, 16384, 16384, 16384, 16384, 16384, 16384};
+                                   16384, 24576, 10240, 10240, 22528, 16384, 16384, 16384, 16384, 16384, 16384, 24576, 16384, 16384,
+                                   16384};
     int rates [RESIDENT_COUNT] = '{1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1,
-                                  1, 1, 2, 2, 2, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+                                  1, 1, 2, 2, 2, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 3, 3, 3};
     if (index >= RESIDENT_COUNT)
       return 32'd0;
     return context_value(values[index], rates[index]);
@@ -119,8 +120,9 @@ module avs3_core_checks (
     case (bank)
       0: case (word)
            0: begin low = 20480; high = 12288; end
-           1: begin low = 8192; high = 12288; rate = 3; end
-           2: begin low = 16384; rate = 3; end
+           1: begin low = 16384; high = 16384; end
+           2: begin low = 16384; high = 16384; end
+           3: begin low = 16384; end
            default: ;
          endcase
       1: case (word)
@@ -153,12 +155,12 @@ module avs3_core_checks (
   endfunction
 
   function automatic int bank_word_count(input int bank);
-    return bank == 3 ? 8 : bank == 1 ? 5 : 3;
+    return bank == 3 ? 8 : bank == 1 ? 5 : bank == 0 ? 4 : 3;
   endfunction
 
   // Bit of working_valid that holds a bank word
   function automatic int working_bit(input int bank, input int word);
-    return bank == 0 ? word : bank == 1 ? 3 + word : bank == 2 ? 8 + word : 11 + word;
+    return bank == 0 ? word : bank == 1 ? 4 + word : bank == 2 ? 9 + word : 12 + word;
   endfunction
 
   // CYCLE COUNT AND SLICE STATE
@@ -172,7 +174,7 @@ module avs3_core_checks (
   int     bin_epoch;
   bit     first_bin_pending;
   bit     loaded_since_command;
-  logic [18:0] read_since_command;
+  logic [19:0] read_since_command;
 
   // CONTEXT SHADOW
   logic [31:0] resident_shadow [64];
@@ -202,22 +204,22 @@ module avs3_core_checks (
   int     b1_unit_max;
 
   // SLICE TRANSITIONS
-  logic [18:0] adapted;                      // words of the tag class written back in this slice
+  logic [19:0] adapted;                      // words of the tag class written back in this slice
   bit          end_seen;
   bit          end_mid_unit;
   bit          end_writeback;
   int          end_class;
-  logic [18:0] end_adapted;
+  logic [19:0] end_adapted;
   int          end_error;
   bit          previous_known;
   bit          previous_mid_unit;
   bit          previous_writeback;
   int          previous_class;
-  logic [18:0] previous_adapted;
+  logic [19:0] previous_adapted;
   int          previous_error;
   int          first_unit_class;
   bit          first_unit_open;
-  logic [18:0] first_unit_words;
+  logic [19:0] first_unit_words;
   int          reuse_after_error;
   int          reuse_after_normal;
 
@@ -1093,7 +1095,7 @@ module avs3_core_checks (
       if (bin_go && first_bin_pending) begin
         first_bin_pending = 0;
         if ((working_valid & ~read_since_command) != '0)
-          fail(FIRST_BIN, $sformatf("working-set slots %019b valid at the first bin of the slice, %019b loaded since",
+          fail(FIRST_BIN, $sformatf("working-set slots %020b valid at the first bin of the slice, %020b loaded since",
                                     working_valid, read_since_command));
         if (working_loaded && !loaded_since_command)
           fail(FIRST_BIN, "working-set class tag set at the first bin of the slice with no load since the command");
