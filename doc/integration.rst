@@ -744,7 +744,11 @@ Estimates and open items
   and hold from its early one. On the block at SS they read the inputs 31 ps (setup) and 36 ps (hold) looser than
   sign-off, and the outputs tighter by as much (see Hand-off views).
 - No ATPG has been run on the block, so its pattern count and test time are not known.
-- Bit-exact conformance of the decoded syntax with the tables of the AVS3 standard has not been checked. The block
-  follows its own specification, which follows the structure of the standard.
+- The decoded syntax has been set beside the AVS3 reference decoder's parsing (specification, Comparison with the
+  reference decoder). The SAO controls, the DT partitions and a picture with ALF on some components only still
+  differ, and the arithmetic engine and initial context values are the block's own, so the block does not decode a
+  stream of a conforming encoder. The stream must also leave the tools off that the command cannot describe (listed
+  there), and the reconstruction adds 2 to a P slice's merge index above 0 and maps the chroma index past the luma
+  mode.
 
 The README gives the measured results against the targets and states whether the block is signed off.

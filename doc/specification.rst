@@ -526,24 +526,24 @@ the engine takes them. The last column applies the general formula below to thes
      - Header entries
      - Formula (cycles)
    * - Mixed inter (2)
-     - 351
-     - 2,121
+     - 365
+     - 2,087
      - 145
      - 0
-     - 92
-     - 224
-     - 2,689
+     - 97
+     - 238
+     - 2,676
    * - Small-CU inter (2)
-     - 464
-     - 2,039
-     - 207
-     - 111
-     - 79
-     - 265
-     - 2,685
+     - 453
+     - 1,967
+     - 209
+     - 120
+     - 85
+     - 264
+     - 2,627
    * - Dense skip (2)
      - 341
-     - 1,105
+     - 1,147
      - 256
      - 0
      - 0
@@ -551,16 +551,16 @@ the engine takes them. The last column applies the general formula below to thes
      - 2,056
    * - Dense intra (4)
      - 341
-     - 2,424
+     - 2,123
      - 256
      - 0
      - 256
      - 257
-     - 3,304
+     - 3,003
 
 The dense kinds match the budget's tree, and their CU bins lie within about 4% of the budget's assumptions. The mixed
-LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,773 (mixed inter),
-2,776 (small-CU inter) and 3,373 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
+LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,815 (mixed inter),
+2,731 (small-CU inter) and 3,030 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
 does not spend.
 
 The small-CU kind stands for detailed areas of B pictures. Its LCUs hold 200 to 280 CUs, and between 40% and 60% of
@@ -568,10 +568,10 @@ them have a side of 4 pixels. Nodes of 16x16 and less split often, down to 16x4,
 least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and it decodes ``cons_pred_mode_flag`` at
 30 to 35 nodes an LCU.
 
-The figures below were measured on the RTL of commit ea711e8, which decodes this syntax. We ran the testbench's
-``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench script, which repeats it at depths 8
-and 14. The header consumer takes an entry in one cycle of 8 on average, and the coefficient decoder model starts a
-``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
+The figures below were measured on the RTL of commit 2984d11, which decodes the syntax set beside the reference
+decoder. We ran the testbench's ``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench script,
+which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average, and the
+coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
 
 .. list-table::
    :header-rows: 1
@@ -582,29 +582,28 @@ and 14. The header consumer takes an entry in one cycle of 8 on average, and the
      - Depth 8
      - Limit
    * - ``lcu_cycles_max``
-     - 3,164
-     - 3,160
+     - 2,994
+     - 2,994
      - 3,400
    * - ``cu_gap_max``
      - 2
-     - 3
+     - 2
      - 3
    * - ``cu_gap_raw_max``
+     - 39
      - 44
-     - 46
      - none
 
-The maximum comes from the dense intra LCUs of the I slice (3,066 to 3,164 cycles, with no B1 cycle), close to the
-3,160 that the formula's 256 extra split bins predicted from the 2,905 of commit b423ba2. The small-CU LCUs took 2,817
-cycles (200 CUs) and 2,922 cycles (214 CUs), the mixed inter LCUs 3,020 and 2,814, and the dense skip LCUs 1,920 and
-2,098, the consumer's pace. The core checks count 139 B1 cycles over the workload, at most two in any CU. At depth 8
-a CU's first bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a
-gap of 3, the limit. A CU two back with three records in the FIFO could make it 4, which no run has shown.
-The workload also holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at
-most 1,715 cycles with a gap of 2 at depth 8 and 1 at depth 14, because no quad split follows a boundary split and its
-LCUs hold fewer CUs. The lower-edge rule left the figures of the table unchanged (RTL of commit 4d34a41).
-Before the 4-pixel syntax (commit b423ba2) the figures were 2,934, 2 and 49 at both depths. ``test=coef_stall``
-holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
+The maximum now comes from a mixed inter LCU (2,994 and 2,681 cycles). The dense intra LCUs took 2,715 to 2,844
+cycles, because the CU QP delta and its bins left them (release 1.0 took 3,066 to 3,164), the small-CU LCUs 2,552 to
+2,771 and the dense skip LCUs 1,943 to 2,242, the consumer's pace. The core checks count 2 B1 cycles over the
+workload, both at a slice's first CU, since every CU now uses one set of bank contexts. Release 1.0 gave 3,164,
+2 and 44 at depth 14 and 3,160, 3 and 46 at depth 8. At depth 8 a CU's first bin there once waited for the records of
+the CU two back to leave the full FIFO, and the resume cycles gave a gap of 3, the limit. A CU two back with three
+records in the FIFO could make it 4, which no run has shown. The workload also holds the last LCU row of a
+7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,659 cycles with a gap of 2 at both
+depths, because no quad split follows a boundary split and its LCUs hold fewer CUs. ``test=coef_stall`` holds
+``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
 
 General formula
 ---------------

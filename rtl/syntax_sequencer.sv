@@ -1364,7 +1364,6 @@ module syntax_sequencer (
   end
 
   logic       retire_bin;
-  logic [1:0] retire_pair;
   logic       syntax_bin;
   logic [1:0] syntax_pair;
   logic       lcu_bin;
@@ -1372,7 +1371,6 @@ module syntax_sequencer (
   logic [1:0] retire_width;
 
   assign retire_bin = retire_bins[1];
-  assign retire_pair = retire_bins[1:0];
   assign syntax_bin = retire_bins[3];
   assign syntax_pair = retire_bins[3:2];
   assign lcu_bin = retire_bins[5];
