@@ -245,7 +245,7 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
      - SAO fields of components 0, 1 and 2, each {``sao_type``, ``band_pos[4:0]``, ``offset0[2:0]``, ``offset1``,
        ``offset2``, ``offset3``}. All 0 where ``sao_flag`` is 0, and ``band_pos`` 0 where the type is edge (0)
    * - ``[54:52]``
-     - ``alf_flag`` of components 2, 1, 0 (bit 52 is component 0)
+     - ``alf_flag`` of components 2, 1, 0 (bit 52 is component 0), 0 for a component whose ALF is off
    * - ``[51:45]``
      - ``lcu_qp_delta``, 7-bit two's complement, 0 when ``qp_delta`` is 0 in CFG0
 
@@ -586,7 +586,7 @@ register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycl
      - 1 enables the tool
    * - 9
      - ``alf``
-     - 1 enables the tool
+     - 1 when the picture turns ALF on for luma, so that every LCU codes its luma ``alf_flag``
    * - 10
      - ``qp_delta``
      - 1 when the slice QP is not fixed, so that every LCU codes ``lcu_qp_delta``
@@ -602,6 +602,12 @@ register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycl
    * - 14
      - ``amvr``
      - 1 enables the tool
+   * - 15
+     - ``alf_cb``
+     - 1 when the picture turns ALF on for Cb
+   * - 16
+     - ``alf_cr``
+     - 1 when the picture turns ALF on for Cr
 
 .. list-table:: CFG1 and CFG2
    :header-rows: 1

@@ -243,14 +243,16 @@ class ContextStore:
 # SLICE COMMAND
 
 SliceCommand = namedtuple('SliceCommand', [
-    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr',
+    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr', 'alf_cb',
+    'alf_cr',
     'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8'])
 
 
 def parse_command(cfg0, cfg1, cfg2):
     return SliceCommand(
         slice_type=cfg0 & 3, num_ref_l0=cfg0 >> 2 & 7, num_ref_l1=cfg0 >> 5 & 7,
-        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
+        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
+        qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
         umve=cfg0 >> 12 & 1, dt=cfg0 >> 13 & 1, amvr=cfg0 >> 14 & 1,
         first_lcu_x=cfg1 & 0x3F, first_lcu_y=cfg1 >> 8 & 0x3F, pic_width_lcu=cfg1 >> 16 & 0x7F,
         lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF)
@@ -259,7 +261,7 @@ def parse_command(cfg0, cfg1, cfg2):
 def build_command(command):
     cfg0 = (command.slice_type | command.num_ref_l0 << 2 | command.num_ref_l1 << 5 | command.sao << 8
             | command.alf << 9 | command.qp_delta << 10 | command.affine << 11 | command.umve << 12
-            | command.dt << 13 | command.amvr << 14)
+            | command.dt << 13 | command.amvr << 14 | command.alf_cb << 15 | command.alf_cr << 16)
     cfg1 = command.first_lcu_x | command.first_lcu_y << 8 | command.pic_width_lcu << 16
     cfg2 = command.lcu_count | command.pic_height8 << 16
     return cfg0, cfg1, cfg2
@@ -640,9 +642,9 @@ class SliceDecoder:
                         band_pos = self.bypass_value('sao_band_pos', 5)
                     offsets = [self.bypass_value('sao_offset', 3) for _ in range(4)]
             sao.append((flag, sao_type, band_pos, offsets))
-        alf = [0, 0, 0]
-        if self.command.alf:
-            alf = [self.flag('alf_flag', ('ALF_FLAG', 0)) for c in range(3)]
+        # one flag for each component whose ALF the picture turns on
+        alf_on = (self.command.alf, self.command.alf_cb, self.command.alf_cr)
+        alf = [self.flag('alf_flag', ('ALF_FLAG', 0)) if alf_on[c] else 0 for c in range(3)]
         self.records.append(lcu_record(lcu_x, lcu_y, sao, alf, self.qp_delta))
         self.stats['records'] += 1
 

@@ -657,8 +657,8 @@ class SliceWriter(SliceDecoder):
 
 SliceSpec = namedtuple('SliceSpec', ['slice_type', 'kinds', 'pic_width_lcu', 'pic_height8', 'first_lcu',
                                      'tools', 'num_ref'])
-ALL_TOOLS = dict(sao=1, alf=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
-NO_TOOLS = dict(sao=0, alf=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
+ALL_TOOLS = dict(sao=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
+NO_TOOLS = dict(sao=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
 
 GeneratedSlice = namedtuple('GeneratedSlice', ['command', 'words', 'error', 'records', 'handoffs', 'lcu_stats',
                                                'kinds', 'residuals'])
@@ -854,7 +854,7 @@ def case_short(rng):
         SliceSpec(SLICE_P, ['small'], 2, 16, (1, 0), ALL_TOOLS, (2, 1)),
         SliceSpec(SLICE_B, ['small'], 1, 16, (0, 0), ALL_TOOLS, (2, 2)),
         SliceSpec(SLICE_I, ['intra', 'intra'], 2, 16, (0, 0), tools(dt=0, sao=0), (1, 1)),
-        SliceSpec(SLICE_P, ['small', 'small'], 2, 16, (0, 0), tools(qp_delta=0, alf=0), (1, 1)),
+        SliceSpec(SLICE_P, ['small', 'small'], 2, 16, (0, 0), tools(qp_delta=0, alf=0, alf_cb=0, alf_cr=0), (1, 1)),
         SliceSpec(SLICE_B, ['small', 'skip'], 2, 16, (0, 0), ALL_TOOLS, (3, 2)),
     ]
     return [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
@@ -949,8 +949,9 @@ def case_lower_edge(rng):
     for slice_type, width, height8, first, num_ref in LOWER_SAO_SLICES:
         kinds = LOWER_KINDS_INTER[8 * height8 % LCU_SIZE]
         kinds = (kinds * 3)[:3]
-        slices.append(generate_slice(SliceSpec(slice_type, kinds, width, height8, first, tools(alf=0), num_ref),
-                                     rng, len(slices)))
+        no_alf = tools(alf=0, alf_cb=0, alf_cr=0)
+        slices.append(generate_slice(SliceSpec(slice_type, kinds, width, height8, first, no_alf, num_ref), rng,
+                                     len(slices)))
     return slices
 
 
@@ -960,6 +961,8 @@ SYNTAX_SLICES = [
     ('direct_residual', SliceSpec(SLICE_B, ['syntax_direct', 'syntax_direct'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
     ('intra_residual', SliceSpec(SLICE_I, ['intra', 'intra'], 2, 16, (0, 0), ALL_TOOLS, (1, 1))),
     ('lcu_qp', SliceSpec(SLICE_I, ['syntax_qp'] * 6, 3, 32, (0, 0), ALL_TOOLS, (1, 1))),
+    ('alf_luma', SliceSpec(SLICE_P, ['small', 'small'], 2, 16, (0, 0), tools(alf_cb=0, alf_cr=0), (2, 1))),
+    ('alf_chroma', SliceSpec(SLICE_B, ['small', 'small'], 2, 16, (0, 0), tools(alf=0, alf_cr=0), (2, 2))),
     ('amvr_order', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (3, 2))),
     ('mvd_ref', SliceSpec(SLICE_P, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), tools(affine=0), (4, 1))),
     ('affine_amvr', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),

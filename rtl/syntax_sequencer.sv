@@ -6,7 +6,7 @@ module syntax_sequencer (
 
   // slice command and status
   input  logic         command_valid,
-  input  logic [14:0]  command_config0,
+  input  logic [16:0]  command_config0,
   input  logic [22:0]  command_config1,
   input  logic [25:0]  command_config2,
   output logic         core_busy,
@@ -252,7 +252,7 @@ module syntax_sequencer (
   logic [2:0]  num_ref_l0;
   logic [2:0]  num_ref_l1;
   logic        sao_enable;
-  logic        alf_enable;
+  logic [2:0]  alf_on;         // ALF of Cr, Cb, luma
   logic        qp_delta_enable;
   logic        affine_enable;
   logic        umve_enable;
@@ -275,7 +275,7 @@ module syntax_sequencer (
       num_ref_l0 <= command_config0[4:2];
       num_ref_l1 <= command_config0[7:5];
       sao_enable <= command_config0[8];
-      alf_enable <= command_config0[9];
+      alf_on <= {command_config0[16:15], command_config0[9]};
       qp_delta_enable <= command_config0[10];
       affine_enable <= command_config0[11];
       umve_enable <= command_config0[12];
@@ -599,14 +599,29 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // The ALF flag of each component whose ALF is on, from component first on, then the coding tree
+  function automatic move_t alf_from(input move_t m, input logic [1:0] first);
+    if (alf_on[0] & (first == 2'd0)) begin
+      m.s.phase = P_ALF;
+      m.s.part = 2'd0;
+    end else if (alf_on[1] & (first <= 2'd1)) begin
+      m.s.phase = P_ALF;
+      m.s.part = 2'd1;
+    end else if (alf_on[2] & (first <= 2'd2)) begin
+      m.s.phase = P_ALF;
+      m.s.part = 2'd2;
+    end else begin
+      m = lcu_body(m);
+    end
+    return m;
+  endfunction
+
   function automatic move_t lcu_controls(input move_t m);
     m.s.part = 2'd0;
     if (sao_enable) begin
       m.s.phase = P_SAO_FLAG;
-    end else if (alf_enable) begin
-      m.s.phase = P_ALF;
     end else begin
-      m = lcu_body(m);
+      m = alf_from(m, 2'd0);
     end
     return m;
   endfunction
@@ -829,11 +844,8 @@ module syntax_sequencer (
           m.s.phase = P_SAO_TYPE;
         end else if (m.s.part != 2'd2) begin
           m.s.part = m.s.part + 2'd1;
-        end else if (alf_enable) begin
-          m.s.phase = P_ALF;
-          m.s.part = 2'd0;
         end else begin
-          m = lcu_body(m);
+          m = alf_from(m, 2'd0);
         end
       end
       P_SAO_TYPE: begin
@@ -853,22 +865,15 @@ module syntax_sequencer (
           if (m.s.part != 2'd2) begin
             m.s.part = m.s.part + 2'd1;
             m.s.phase = P_SAO_FLAG;
-          end else if (alf_enable) begin
-            m.s.phase = P_ALF;
-            m.s.part = 2'd0;
           end else begin
-            m = lcu_body(m);
+            m = alf_from(m, 2'd0);
           end
         end else begin
           m.s.count = m.s.count - 5'd2;
         end
       end
       P_ALF: begin
-        if (m.s.part != 2'd2) begin
-          m.s.part = m.s.part + 2'd1;
-        end else begin
-          m = lcu_body(m);
-        end
+        m = alf_from(m, m.s.part + 2'd1);
       end
       P_QT: begin
         if (bin) begin
