@@ -745,7 +745,7 @@ Estimates and open items
   sign-off, and the outputs tighter by as much (see Hand-off views).
 - No ATPG has been run on the block, so its pattern count and test time are not known.
 - The decoded syntax has been set beside the AVS3 reference decoder's parsing (specification, Comparison with the
-  reference decoder). The SAO controls and the DT partitions still differ, and the arithmetic engine and initial context values are the block's own, so the block does not decode a
+  reference decoder). The DT partitions still differ, and the arithmetic engine and initial context values are the block's own, so the block does not decode a
   stream of a conforming encoder. The stream must also leave the tools off that the command cannot describe (listed
   there), and the reconstruction adds 2 to a P slice's merge index above 0 and maps the chroma index past the luma
   mode.

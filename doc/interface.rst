@@ -239,14 +239,18 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
      - ``lcu_x``
    * - ``[117:112]``
      - ``lcu_y``
-   * - ``[111:109]``
-     - ``sao_flag`` of components 2, 1, 0 (bit 109 is component 0)
-   * - ``[108:91]``, ``[90:73]``, ``[72:55]``
-     - SAO fields of components 0, 1 and 2, each {``sao_type``, ``band_pos[4:0]``, ``offset0[2:0]``, ``offset1``,
-       ``offset2``, ``offset3``}. All 0 where ``sao_flag`` is 0, and ``band_pos`` 0 where the type is edge (0)
-   * - ``[54:52]``
-     - ``alf_flag`` of components 2, 1, 0 (bit 52 is component 0), 0 for a component whose ALF is off
-   * - ``[51:45]``
+   * - ``[111:110]``
+     - SAO merge: 0 none, 1 with the above LCU, 2 with the left LCU. A merged LCU takes that LCU's SAO parameters,
+       and its own SAO fields are 0
+   * - ``[109:82]``, ``[81:54]``, ``[53:26]``
+     - SAO fields of components 0, 1 and 2, each {``mode[1:0]``, ``position[4:0]``, ``second_band[4:0]``,
+       ``offset0[3:0]``, ``offset1``, ``offset2``, ``offset3``}. The mode is 0 off, 1 band offset, 2 edge offset. The
+       position is the first band or the edge class, the second band is 0 for an edge offset, and the offsets are
+       4-bit two's complement, for the first band and the one after it, then the second band and the one after it,
+       or for the edge classes 0, 1, 3 and 4. All 0 for a component whose SAO is off
+   * - ``[25:23]``
+     - ``alf_flag`` of components 2, 1, 0 (bit 23 is component 0), 0 for a component whose ALF is off
+   * - ``[22:16]``
      - ``lcu_qp_delta``, 7-bit two's complement, 0 when ``qp_delta`` is 0 in CFG0
 
 .. list-table:: Type 2, CU header (one per CU)
@@ -583,7 +587,7 @@ register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycl
      - 1 to 4
    * - 8
      - ``sao``
-     - 1 enables the tool
+     - 1 when the slice turns SAO on for luma
    * - 9
      - ``alf``
      - 1 when the picture turns ALF on for luma, so that every LCU codes its luma ``alf_flag``
@@ -608,6 +612,12 @@ register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycl
    * - 16
      - ``alf_cr``
      - 1 when the picture turns ALF on for Cr
+   * - 17
+     - ``sao_cb``
+     - 1 when the slice turns SAO on for Cb
+   * - 18
+     - ``sao_cr``
+     - 1 when the slice turns SAO on for Cr
 
 .. list-table:: CFG1 and CFG2
    :header-rows: 1

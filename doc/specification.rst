@@ -151,7 +151,7 @@ Context storage
 Resident flops
 --------------
 
-The 58 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 60 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
@@ -192,7 +192,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 58 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 60 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 
@@ -358,8 +358,10 @@ takes ceil(*k*/2), a handoff takes 2, and back-to-back CUs add nothing. The "bud
 statistics stated in each table. They are design assumptions, and the workload measures the real figure.
 
 The LCU start covers the LCU QP delta, the SAO and ALF controls and the terminating bin: a QP delta of one bin in
-most LCUs, 3 SAO flags, up to 18 bypass bins (9 cycles) for each component with SAO, 3 ALF flags and 1 terminating
-bin, about 35 cycles, plus 6 cycles for the LCU change. We budget 40, and a large QP delta adds its bins. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85
+most LCUs, a merge bin or two, then for each component with SAO a mode bin and the offsets and band or class bins,
+about 15 cycles for a component with small offsets, 3 ALF flags and 1 terminating bin. An LCU that merges its SAO
+takes about 6 cycles, one with three components of small offsets about 50, plus 6 cycles for the LCU change. We budget
+40, and large SAO offsets or a large QP delta add their bins, up to about 130 cycles. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85
 quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a ``bet_split_flag`` of 0 at each 8x8 node, which could
 still split into 8x4 or 4x8 CUs.
 
@@ -526,24 +528,24 @@ the engine takes them. The last column applies the general formula below to thes
      - Header entries
      - Formula (cycles)
    * - Mixed inter (2)
-     - 365
-     - 2,087
-     - 145
+     - 351
+     - 2,098
+     - 144
      - 0
-     - 97
-     - 238
-     - 2,676
+     - 100
+     - 233
+     - 2,670
    * - Small-CU inter (2)
-     - 453
-     - 1,967
-     - 209
-     - 120
-     - 85
-     - 264
-     - 2,627
+     - 514
+     - 2,357
+     - 230
+     - 137
+     - 97
+     - 306
+     - 3,106
    * - Dense skip (2)
      - 341
-     - 1,147
+     - 1,162
      - 256
      - 0
      - 0
@@ -551,16 +553,16 @@ the engine takes them. The last column applies the general formula below to thes
      - 2,056
    * - Dense intra (4)
      - 341
-     - 2,123
+     - 2,126
      - 256
      - 0
      - 256
      - 257
-     - 3,003
+     - 3,022
 
 The dense kinds match the budget's tree, and their CU bins lie within about 4% of the budget's assumptions. The mixed
-LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,815 (mixed inter),
-2,731 (small-CU inter) and 3,030 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
+LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,732 (mixed inter),
+3,152 (small-CU inter) and 3,080 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
 does not spend.
 
 The small-CU kind stands for detailed areas of B pictures. Its LCUs hold 200 to 280 CUs, and between 40% and 60% of
@@ -582,28 +584,30 @@ coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in a
      - Depth 8
      - Limit
    * - ``lcu_cycles_max``
-     - 2,994
-     - 2,994
+     - 3,269
+     - 3,267
      - 3,400
    * - ``cu_gap_max``
      - 2
      - 2
      - 3
    * - ``cu_gap_raw_max``
-     - 39
-     - 44
+     - 36
+     - 46
      - none
 
-The maximum now comes from a mixed inter LCU (2,994 and 2,681 cycles). The dense intra LCUs took 2,715 to 2,844
-cycles, because the CU QP delta and its bins left them (release 1.0 took 3,066 to 3,164), the small-CU LCUs 2,552 to
-2,771 and the dense skip LCUs 1,943 to 2,242, the consumer's pace. The core checks count 2 B1 cycles over the
-workload, both at a slice's first CU, since every CU now uses one set of bank contexts. Release 1.0 gave 3,164,
-2 and 44 at depth 14 and 3,160, 3 and 46 at depth 8. At depth 8 a CU's first bin there once waited for the records of
-the CU two back to leave the full FIFO, and the resume cycles gave a gap of 3, the limit. A CU two back with three
-records in the FIFO could make it 4, which no run has shown. The workload also holds the last LCU row of a
-7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,659 cycles with a gap of 2 at both
-depths, because no quad split follows a boundary split and its LCUs hold fewer CUs. ``test=coef_stall`` holds
-``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
+The maximum now comes from a small-CU LCU of 222 CUs (3,269 cycles; the other took 3,125 cycles for 238 CUs). The
+mixed inter LCUs took 2,895 and 2,794 cycles, the dense intra LCUs 2,762 to 2,846, because the CU QP delta and its
+bins left them (release 1.0 took 3,066 to 3,164), and the dense skip LCUs 1,898 to 1,980, the consumer's pace. The
+SAO controls of the reference decoder cost more bins than release 1.0's, and their bypass runs take a cycle a bin.
+The core checks count 2 B1 cycles over the workload, both at a slice's first CU, since every CU now uses one set of
+bank contexts. Release 1.0 gave 3,164, 2 and 44 at depth 14 and 3,160, 3 and 46 at depth 8. At depth 8 a CU's first
+bin there once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a gap of
+3, the limit. A CU two back with three records in the FIFO could make it 4, which no run has shown. The workload also
+holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,540 cycles
+with a gap of 2 at both depths, because no quad split follows a boundary split and its LCUs hold fewer CUs.
+``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add
+to LCU time.
 
 General formula
 ---------------

@@ -124,10 +124,11 @@ class ArithmeticDecoder:
 # CONTEXT STORAGE
 
 RESIDENT_CONTEXTS = [
-    ('SAO_FLAG', 3), ('ALF_FLAG', 1), ('QT', 4), ('BET', 9), ('SPLIT_TYPE', 3), ('SPLIT_DIR', 3),
+    ('SAO_MERGE', 3), ('ALF_FLAG', 1), ('QT', 4), ('BET', 9), ('SPLIT_TYPE', 3), ('SPLIT_DIR', 3),
     ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
     ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2), ('QP_DELTA', 4),
+    ('SAO_MODE', 1), ('SAO_OFFSET', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -149,7 +150,9 @@ WORDS_PER_CLASS = 8
 
 # (init_p, rate code) per context index
 INITIAL_CONTEXTS = {
-    'SAO_FLAG': [(16384, 1)] * 3,
+    'SAO_MERGE': [(12288, 1)] * 3,
+    'SAO_MODE': [(16384, 1)],
+    'SAO_OFFSET': [(16384, 1)],
     'ALF_FLAG': [(16384, 1)],
     'QT': [(8192, 0), (16384, 0), (24576, 0), (24576, 0)],
     'BET': [(6144, 0), (12288, 0), (20480, 0), (8192, 0), (16384, 0), (24576, 0), (10240, 0), (18432, 0),
@@ -244,7 +247,7 @@ class ContextStore:
 
 SliceCommand = namedtuple('SliceCommand', [
     'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr', 'alf_cb',
-    'alf_cr',
+    'alf_cr', 'sao_cb', 'sao_cr',
     'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8'])
 
 
@@ -252,6 +255,7 @@ def parse_command(cfg0, cfg1, cfg2):
     return SliceCommand(
         slice_type=cfg0 & 3, num_ref_l0=cfg0 >> 2 & 7, num_ref_l1=cfg0 >> 5 & 7,
         sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
+        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1,
         qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
         umve=cfg0 >> 12 & 1, dt=cfg0 >> 13 & 1, amvr=cfg0 >> 14 & 1,
         first_lcu_x=cfg1 & 0x3F, first_lcu_y=cfg1 >> 8 & 0x3F, pic_width_lcu=cfg1 >> 16 & 0x7F,
@@ -261,7 +265,8 @@ def parse_command(cfg0, cfg1, cfg2):
 def build_command(command):
     cfg0 = (command.slice_type | command.num_ref_l0 << 2 | command.num_ref_l1 << 5 | command.sao << 8
             | command.alf << 9 | command.qp_delta << 10 | command.affine << 11 | command.umve << 12
-            | command.dt << 13 | command.amvr << 14 | command.alf_cb << 15 | command.alf_cr << 16)
+            | command.dt << 13 | command.amvr << 14 | command.alf_cb << 15 | command.alf_cr << 16
+            | command.sao_cb << 17 | command.sao_cr << 18)
     cfg1 = command.first_lcu_x | command.first_lcu_y << 8 | command.pic_width_lcu << 16
     cfg2 = command.lcu_count | command.pic_height8 << 16
     return cfg0, cfg1, cfg2
@@ -344,14 +349,23 @@ PRED_SKIP = 2
 PRED_DIRECT = 3
 
 
-def lcu_record(lcu_x, lcu_y, sao, alf, qp_delta):
-    record = 1 << 124 | lcu_x << 118 | lcu_y << 112 | (qp_delta & 0x7F) << 45
+MERGE_ABOVE = 1
+MERGE_LEFT = 2
+# edge offset classes coded, their largest code, and the values of the full valley class by code
+EDGE_CLASSES = (0, 1, 3, 4)
+EDGE_MAXIMA = (7, 1, 1, 7)
+EDGE_VALLEY = (1, 0, 2, -1, 3, 4, 5, 6)
+
+
+def lcu_record(lcu_x, lcu_y, merge, sao, alf, qp_delta):
+    record = 1 << 124 | lcu_x << 118 | lcu_y << 112 | merge << 110 | (qp_delta & 0x7F) << 16
     for c in range(3):
-        flag, sao_type, band_pos, offsets = sao[c]
-        record |= flag << (109 + c)
-        field = sao_type << 17 | band_pos << 12 | offsets[0] << 9 | offsets[1] << 6 | offsets[2] << 3 | offsets[3]
-        record |= field << (91 - 18 * c)
-        record |= alf[c] << (52 + c)
+        mode, position, second_band, offsets = sao[c]
+        field = mode << 26 | position << 21 | second_band << 16
+        for k in range(4):
+            field |= (offsets[k] & 0xF) << (12 - 4 * k)
+        record |= field << (82 - 28 * c)
+        record |= alf[c] << (23 + c)
     return record
 
 
@@ -547,6 +561,19 @@ class SliceDecoder:
             value += 1
         return value
 
+    def zeros_bypass(self, element, maximum):
+        # number of 0 bypass bins before a 1, with no 1 after the maximum
+        value = 0
+        while value < maximum and not self.bypass_bin(element):
+            value += 1
+        return value
+
+    def bypass_value_lsb(self, element, bits):
+        value = 0
+        for bit in range(bits):
+            value |= self.bypass_bin(element) << bit
+        return value
+
     def bypass_value(self, element, bits):
         value = 0
         for _ in range(bits):
@@ -630,26 +657,66 @@ class SliceDecoder:
 
         if self.command.qp_delta:
             self.lcu_qp_delta()
-        sao = []
-        for c in range(3):
-            flag = sao_type = band_pos = 0
-            offsets = [0, 0, 0, 0]
-            if self.command.sao:
-                flag = self.flag('sao_flag', ('SAO_FLAG', c))
-                if flag:
-                    sao_type = self.bypass_value('sao_type', 1)
-                    if sao_type == 1:
-                        band_pos = self.bypass_value('sao_band_pos', 5)
-                    offsets = [self.bypass_value('sao_offset', 3) for _ in range(4)]
-            sao.append((flag, sao_type, band_pos, offsets))
+        merge, sao = self.sao_controls(index, lcu_x, lcu_y)
         # one flag for each component whose ALF the picture turns on
         alf_on = (self.command.alf, self.command.alf_cb, self.command.alf_cr)
         alf = [self.flag('alf_flag', ('ALF_FLAG', 0)) if alf_on[c] else 0 for c in range(3)]
-        self.records.append(lcu_record(lcu_x, lcu_y, sao, alf, self.qp_delta))
+        self.records.append(lcu_record(lcu_x, lcu_y, merge, sao, alf, self.qp_delta))
         self.stats['records'] += 1
 
         self.coding_tree(lcu_x * LCU_SIZE, lcu_y * LCU_SIZE, LCU_SIZE, LCU_SIZE, 0, 0, CONS_NONE)
 
+
+    def sao_controls(self, index, lcu_x, lcu_y):
+        # Merge with the left or above LCU of the slice, else a mode, four offsets and a band or edge class for each
+        # component whose SAO the slice turns on. Fields per component: (mode, position, second band, offsets),
+        # mode 0 off, 1 band, 2 edge.
+        sao = [(0, 0, 0, (0, 0, 0, 0))] * 3
+        sao_on = (self.command.sao, self.command.sao_cb, self.command.sao_cr)
+        if not any(sao_on):
+            return 0, sao
+        raster = self.first_lcu + index
+        left_ok = lcu_x > 0 and raster - 1 >= self.first_lcu
+        above_ok = lcu_y > 0 and raster - self.command.pic_width_lcu >= self.first_lcu
+        merge = 0
+        if left_ok and above_ok:
+            if self.flag('sao_merge_left', ('SAO_MERGE', 1)):
+                merge = MERGE_LEFT
+            elif self.flag('sao_merge_above', ('SAO_MERGE', 2)):
+                merge = MERGE_ABOVE
+        elif left_ok or above_ok:
+            if self.flag('sao_merge_one', ('SAO_MERGE', 0)):
+                merge = MERGE_LEFT if left_ok else MERGE_ABOVE
+        if merge:
+            return merge, sao
+        for c in range(3):
+            if not sao_on[c] or self.flag('sao_off', ('SAO_MODE', 0)):
+                continue
+            if self.bypass_value('sao_band', 1):
+                offsets = []
+                for _ in range(4):
+                    value = 0
+                    if not self.flag('sao_offset_zero', ('SAO_OFFSET', 0)):
+                        value = 1 + self.zeros_bypass('sao_offset_abs', 6)
+                        if self.bypass_value('sao_offset_sign', 1):
+                            value = -value
+                    offsets.append(value)
+                start = self.bypass_value_lsb('sao_band_start', 5)
+                order = 1 + self.zeros_bypass('sao_band_order', 3)
+                distance = (1 << order) - 2 + self.bypass_value('sao_band_bits', order % 4)
+                sao[c] = (1, start, (start + 2 + distance) % 32, tuple(offsets))
+            else:
+                offsets = []
+                for edge_class, maximum in zip(EDGE_CLASSES, EDGE_MAXIMA):
+                    count = self.zeros_bypass('sao_edge_offset', maximum)
+                    if edge_class == 0:
+                        offsets.append(EDGE_VALLEY[count])
+                    elif edge_class == 4:
+                        offsets.append(-EDGE_VALLEY[count])
+                    else:
+                        offsets.append(-count if edge_class == 3 else count)
+                sao[c] = (2, self.bypass_value_lsb('sao_edge_type', 2), 0, tuple(offsets))
+        return 0, sao
 
     def lcu_qp_delta(self):
         # The code counts the 0s before a 1, capped at 126: an odd code is a positive delta of (code + 1) / 2 and an

@@ -435,6 +435,7 @@ SYNTAX_KINDS = {
                                   index_more=0.6, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
     'syntax_merge': ('small', dict(skip=0.7, direct=0.5, umve=0.4, affine=0.3, index_more=0.85, cbf_y=0.5,
                                    cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+    'syntax_sao': ('small', dict(sao=0.9, sao_more=0.75, mpm=0.5, cbf_y=0.5, cbf_chroma=0.3, qp=0.3, alf=0.5)),
     'syntax_qp': ('small', dict(qp=0.9, mpm=0.3, dt=0.3, cbf_y=0.7, cbf_chroma=0.3, sao=0.5, alf=0.5)),
     'syntax_wide': ('wide', dict(skip=0.05, direct=0.3, intra=0.4, affine=0.3, bi=0.5, ctp_zero=0.5, dt=0.3,
                                  mpm=0.5, cbf_y=0.5, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
@@ -511,8 +512,23 @@ class SliceWriter(SliceDecoder):
             return int(self.chance('cons_intra'))
         if element == 'end_of_slice_flag':
             return int(self.lcu_index == len(self.kinds) - 1)
-        if element in ('sao_flag', 'alf_flag'):
-            return int(self.chance(element[:3]))
+        if element == 'alf_flag':
+            return int(self.chance('alf'))
+        if element in ('sao_merge_one', 'sao_merge_left', 'sao_merge_above'):
+            return int(rng.random() < 0.3)
+        if element == 'sao_off':
+            return int(not self.chance('sao'))
+        if element in ('sao_band', 'sao_offset_sign'):
+            return rng.randint(0, 1)
+        if element == 'sao_offset_zero':
+            return int(rng.random() < 0.3)
+        if element in ('sao_offset_abs', 'sao_band_order', 'sao_edge_offset'):
+            value = 0
+            while value < maximum and rng.random() < KIND_CHANCES[self.kind].get('sao_more', 0.5):
+                value += 1
+            return value
+        if element in ('sao_band_start', 'sao_band_bits', 'sao_edge_type'):
+            return rng.randrange(1 << maximum)
         if element in ('umve_dir_first', 'umve_dir_second'):
             return rng.randint(0, 1)
         if element == 'umve_step_first':
@@ -525,7 +541,7 @@ class SliceWriter(SliceDecoder):
             value, seen = self.pending['umve_step']
             self.pending['umve_step'][1] += 1
             return int(value == seen)
-        if element in ('sao_type', 'sao_band_pos', 'sao_offset', 'rem_mode', 'mpm_idx'):
+        if element in ('rem_mode', 'mpm_idx'):
             return rng.randrange(1 << (maximum if maximum is not None else 1))
         if element == 'skip_flag':
             return int(self.chance('skip'))
@@ -615,6 +631,18 @@ class SliceWriter(SliceDecoder):
             self.encode_context(keys[min(k, len(keys) - 1)], int(k == value))
         return value
 
+    def zeros_bypass(self, element, maximum):
+        value = self.choose(element, maximum)
+        for k in range(min(value + 1, maximum)):
+            self.encoder.encode_bypass(int(k == value))
+        return value
+
+    def bypass_value_lsb(self, element, bits):
+        value = self.choose(element, bits)
+        for bit in range(bits):
+            self.encoder.encode_bypass(value >> bit & 1)
+        return value
+
     def bypass_value(self, element, bits):
         value = self.choose(element, bits)
         for bit in range(bits - 1, -1, -1):
@@ -657,8 +685,8 @@ class SliceWriter(SliceDecoder):
 
 SliceSpec = namedtuple('SliceSpec', ['slice_type', 'kinds', 'pic_width_lcu', 'pic_height8', 'first_lcu',
                                      'tools', 'num_ref'])
-ALL_TOOLS = dict(sao=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
-NO_TOOLS = dict(sao=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
+ALL_TOOLS = dict(sao=1, sao_cb=1, sao_cr=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
+NO_TOOLS = dict(sao=0, sao_cb=0, sao_cr=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
 
 GeneratedSlice = namedtuple('GeneratedSlice', ['command', 'words', 'error', 'records', 'handoffs', 'lcu_stats',
                                                'kinds', 'residuals'])
@@ -963,6 +991,8 @@ SYNTAX_SLICES = [
     ('lcu_qp', SliceSpec(SLICE_I, ['syntax_qp'] * 6, 3, 32, (0, 0), ALL_TOOLS, (1, 1))),
     ('alf_luma', SliceSpec(SLICE_P, ['small', 'small'], 2, 16, (0, 0), tools(alf_cb=0, alf_cr=0), (2, 1))),
     ('alf_chroma', SliceSpec(SLICE_B, ['small', 'small'], 2, 16, (0, 0), tools(alf=0, alf_cr=0), (2, 2))),
+    ('sao', SliceSpec(SLICE_B, ['syntax_sao'] * 9, 3, 48, (0, 0), tools(sao_cb=0), (2, 2))),
+    ('sao_edge', SliceSpec(SLICE_I, ['syntax_sao'] * 5, 3, 32, (1, 0), ALL_TOOLS, (1, 1))),
     ('amvr_order', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (3, 2))),
     ('mvd_ref', SliceSpec(SLICE_P, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), tools(affine=0), (4, 1))),
     ('affine_amvr', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),

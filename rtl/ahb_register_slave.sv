@@ -17,7 +17,7 @@ module ahb_register_slave (
   input  logic        reset,
   input  logic        scan_enable,
   output logic        command_valid,
-  output logic [16:0] command_config0,
+  output logic [18:0] command_config0,
   output logic [22:0] command_config1,
   output logic [25:0] command_config2,
   input  logic        core_busy,
@@ -149,7 +149,7 @@ module ahb_register_slave (
   logic [31:0] perf1_register;
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
-  logic [16:0] config0;
+  logic [18:0] config0;
   logic [5:0]  config1_first_x;
   logic [5:0]  config1_first_y;
   logic [6:0]  config1_width;
@@ -206,7 +206,7 @@ module ahb_register_slave (
   logic [31:0] perf1_next;
   logic [2:0]  irq_status_next;
   logic [2:0]  irq_enable_next;
-  logic [16:0] config0_next;
+  logic [18:0] config0_next;
   logic [5:0]  config1_first_x_next;
   logic [5:0]  config1_first_y_next;
   logic [6:0]  config1_width_next;
@@ -282,7 +282,7 @@ module ahb_register_slave (
   end
 
   assign irq_enable_next = commit_irq_enable ? write_data[2:0] : irq_enable;
-  assign config0_next = config0_write ? write_data[16:0] : config0;
+  assign config0_next = config0_write ? write_data[18:0] : config0;
   assign config1_first_x_next = config1_write ? write_data[5:0] : config1_first_x;
   assign config1_first_y_next = config1_write ? write_data[13:8] : config1_first_y;
   assign config1_width_next = config1_write ? write_data[22:16] : config1_width;
@@ -299,7 +299,7 @@ module ahb_register_slave (
                                       busy_next | (orphan_next & core_active_view)};
       INDEX_IRQ_STATUS: read_value = {29'd0, irq_status_next};
       INDEX_IRQ_ENABLE: read_value = {29'd0, irq_enable_next};
-      INDEX_CFG0:       read_value = {15'd0, config0_next};
+      INDEX_CFG0:       read_value = {13'd0, config0_next};
       INDEX_CFG1:       read_value = {9'd0, config1_width_next, 2'd0, config1_first_y_next, 2'd0, config1_first_x_next};
       INDEX_CFG2:       read_value = {6'd0, config2_next};
       INDEX_PERF0:      read_value = perf0_next;
@@ -537,7 +537,7 @@ module ahb_register_slave (
 
   always_ff @(posedge command_clock) begin
     if (reset) begin
-      command_config0 <= 17'd0;
+      command_config0 <= 19'd0;
       command_config1 <= 23'd0;
       command_config2 <= 26'd0;
     end else begin

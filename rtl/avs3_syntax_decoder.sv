@@ -59,7 +59,7 @@ module avs3_syntax_decoder #(
 
   // COMMAND AND STATUS
   logic        command_valid;
-  logic [16:0] command_config0;
+  logic [18:0] command_config0;
   logic [22:0] command_config1;
   logic [25:0] command_config2;
   logic        core_busy;

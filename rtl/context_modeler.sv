@@ -69,7 +69,8 @@ module context_modeler (
 
   function automatic logic [31:0] resident_initial(input int index);
     case (index)
-      0, 1, 2, 3: return context_word(15'd16384, 2'd1);
+      0, 1, 2: return context_word(15'd12288, 2'd1);
+      3:   return context_word(15'd16384, 2'd1);
       4:   return context_word(15'd8192, 2'd0);
       5:   return context_word(15'd16384, 2'd0);
       6, 7: return context_word(15'd24576, 2'd0);
@@ -110,6 +111,7 @@ module context_modeler (
       48, 49, 50, 51, 52, 53: return context_word(15'd16384, 2'd1);
       54:  return context_word(15'd24576, 2'd3);
       55, 56, 57: return context_word(15'd16384, 2'd3);
+      58, 59: return context_word(15'd16384, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -222,7 +224,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 58;
+  localparam int RESIDENT_COUNT = 60;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;

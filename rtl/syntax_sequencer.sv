@@ -6,7 +6,7 @@ module syntax_sequencer (
 
   // slice command and status
   input  logic         command_valid,
-  input  logic [16:0]  command_config0,
+  input  logic [18:0]  command_config0,
   input  logic [22:0]  command_config1,
   input  logic [25:0]  command_config2,
   output logic         core_busy,
@@ -119,10 +119,6 @@ module syntax_sequencer (
   localparam logic [5:0] P_FINISH = 6'd4;
   localparam logic [5:0] P_END = 6'd5;
   localparam logic [5:0] P_EOS = 6'd6;
-  localparam logic [5:0] P_SAO_FLAG = 6'd7;
-  localparam logic [5:0] P_SAO_TYPE = 6'd8;
-  localparam logic [5:0] P_SAO_BAND = 6'd9;
-  localparam logic [5:0] P_SAO_OFFSET = 6'd10;
   localparam logic [5:0] P_ALF = 6'd11;
   localparam logic [5:0] P_QT = 6'd12;
   localparam logic [5:0] P_BET = 6'd13;
@@ -160,6 +156,17 @@ module syntax_sequencer (
   localparam logic [5:0] P_MVD_GT2 = 6'd47;
   localparam logic [5:0] P_MVD_PARITY = 6'd48;
   localparam logic [5:0] P_LCU_QP = 6'd49;
+  localparam logic [5:0] P_SAO_MERGE = 6'd50;
+  localparam logic [5:0] P_SAO_MODE = 6'd51;
+  localparam logic [5:0] P_SAO_KIND = 6'd52;
+  localparam logic [5:0] P_SAO_BO_ZERO = 6'd53;
+  localparam logic [5:0] P_SAO_BO_ABS = 6'd54;
+  localparam logic [5:0] P_SAO_BO_SIGN = 6'd55;
+  localparam logic [5:0] P_SAO_START = 6'd56;
+  localparam logic [5:0] P_SAO_ORDER = 6'd57;
+  localparam logic [5:0] P_SAO_BITS = 6'd58;
+  localparam logic [5:0] P_SAO_EO = 6'd59;
+  localparam logic [5:0] P_SAO_CLASS = 6'd60;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -218,6 +225,8 @@ module syntax_sequencer (
     logic       cbf_y;
     logic [6:0] qp_code;        // 0s so far of lcu_qp_delta
     logic       qp_nonzero;     // the previous LCU of the slice had a QP delta
+    logic [1:0] sao_neighbors;  // left and above LCU of the slice that SAO can merge with
+    logic [1:0] sao_index;      // offset in decode
   } state_t;
 
   typedef struct packed {
@@ -251,7 +260,7 @@ module syntax_sequencer (
   logic [1:0]  slice_type;
   logic [2:0]  num_ref_l0;
   logic [2:0]  num_ref_l1;
-  logic        sao_enable;
+  logic [2:0]  sao_on;         // SAO of Cr, Cb, luma
   logic [2:0]  alf_on;         // ALF of Cr, Cb, luma
   logic        qp_delta_enable;
   logic        affine_enable;
@@ -274,7 +283,7 @@ module syntax_sequencer (
       slice_type <= command_config0[1:0];
       num_ref_l0 <= command_config0[4:2];
       num_ref_l1 <= command_config0[7:5];
-      sao_enable <= command_config0[8];
+      sao_on <= {command_config0[18:17], command_config0[8]};
       alf_on <= {command_config0[16:15], command_config0[9]};
       qp_delta_enable <= command_config0[10];
       affine_enable <= command_config0[11];
@@ -425,7 +434,7 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..57, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
+  // Resident contexts are 0..59, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
   // direction is 128x64.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
@@ -440,7 +449,9 @@ module syntax_sequencer (
     root = (slice_type == 2'd0) & (s.node.log2_width == 3'd7) & (s.node.log2_height == 3'd7);
     intra_count = 2'({1'b0, s.left_intra} + {1'b0, s.above_intra});
     case (s.phase)
-      P_SAO_FLAG:   return 7'd0 + {5'd0, s.part};
+      P_SAO_MERGE:  return (s.sao_neighbors == 2'b11) ? 7'd1 + {6'd0, s.count[0]} : 7'd0;
+      P_SAO_MODE:   return 7'd58;
+      P_SAO_BO_ZERO: return 7'd59;
       P_ALF:        return 7'd3;
       P_QT:         return root ? 7'd7 : 7'd4 + {5'd0, count};
       P_BET:        return 7'd8 + {5'd0, count} + ((area > 4'd10) ? 7'd0 : (area > 4'd8) ? 7'd3 : 7'd6);
@@ -486,9 +497,10 @@ module syntax_sequencer (
     case (s.phase)
       P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END: return KIND_NONE;
       P_EOS: return KIND_TERMINATE;
-      P_SAO_TYPE, P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN: return KIND_BYPASS;
-      P_SAO_BAND, P_MVD_SUFFIX: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
-      P_SAO_OFFSET: return KIND_PAIR;
+      P_SAO_KIND, P_SAO_BO_ABS, P_SAO_BO_SIGN, P_SAO_ORDER, P_SAO_BITS, P_SAO_EO: return KIND_BYPASS;
+      P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN: return KIND_BYPASS;
+      P_SAO_START, P_MVD_SUFFIX: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
+      P_SAO_CLASS: return KIND_PAIR;
       P_UMVE_STEP: return (s.count == 5'd0) ? KIND_CONTEXT : KIND_BYPASS;
       default: return KIND_CONTEXT;
     endcase
@@ -616,12 +628,59 @@ module syntax_sequencer (
     return m;
   endfunction
 
-  function automatic move_t lcu_controls(input move_t m);
-    m.s.part = 2'd0;
-    if (sao_enable) begin
-      m.s.phase = P_SAO_FLAG;
+  // The SAO controls of each component whose SAO is on, from component first on, then the ALF flags
+  function automatic move_t sao_from(input move_t m, input logic [1:0] first);
+    if (sao_on[0] & (first == 2'd0)) begin
+      m.s.phase = P_SAO_MODE;
+      m.s.part = 2'd0;
+    end else if (sao_on[1] & (first <= 2'd1)) begin
+      m.s.phase = P_SAO_MODE;
+      m.s.part = 2'd1;
+    end else if (sao_on[2] & (first <= 2'd2)) begin
+      m.s.phase = P_SAO_MODE;
+      m.s.part = 2'd2;
     end else begin
       m = alf_from(m, 2'd0);
+    end
+    return m;
+  endfunction
+
+  // The four offsets of a component, then its band position or edge class
+  function automatic move_t sao_offset_done(input move_t m, input logic band);
+    if (m.s.sao_index != 2'd3) begin
+      m.s.sao_index = m.s.sao_index + 2'd1;
+      m.s.phase = band ? P_SAO_BO_ZERO : P_SAO_EO;
+      m.s.count = 5'd0;
+    end else if (band) begin
+      m.s.phase = P_SAO_START;
+      m.s.count = 5'd5;
+    end else begin
+      m.s.phase = P_SAO_CLASS;
+      m.s.count = 5'd2;
+    end
+    return m;
+  endfunction
+
+  // A merge candidate is the left or the above LCU when it belongs to the slice. The LCU position registers follow a
+  // take one cycle late, so a take in this step or the last gives the walker's LCU.
+  function automatic move_t lcu_controls(input move_t m);
+    logic [5:0] x;
+    logic [5:0] y;
+    logic       left_ok;
+    logic       above_ok;
+    x = (m.e.take_lcu | events.take_lcu) ? next_lcu_x : lcu_x;
+    y = (m.e.take_lcu | events.take_lcu) ? next_lcu_y : lcu_y;
+    left_ok = (x != 6'd0) & ((y != first_lcu_y) | (x > first_lcu_x));
+    above_ok = (y != 6'd0) & (((y - 6'd1) != first_lcu_y) | (x >= first_lcu_x)) & ((y - 6'd1) >= first_lcu_y);
+    m.s.part = 2'd0;
+    m.s.count = 5'd0;
+    m.s.sao_neighbors = {left_ok, above_ok};
+    if (sao_on == 3'd0) begin
+      m = alf_from(m, 2'd0);
+    end else if (left_ok | above_ok) begin
+      m.s.phase = P_SAO_MERGE;
+    end else begin
+      m = sao_from(m, 2'd0);
     end
     return m;
   endfunction
@@ -839,38 +898,82 @@ module syntax_sequencer (
           m = lcu_begin(m);
         end
       end
-      P_SAO_FLAG: begin
+      P_SAO_MERGE: begin
         if (bin) begin
-          m.s.phase = P_SAO_TYPE;
-        end else if (m.s.part != 2'd2) begin
-          m.s.part = m.s.part + 2'd1;
-        end else begin
           m = alf_from(m, 2'd0);
+        end else if ((m.s.sao_neighbors == 2'b11) & (m.s.count == 5'd0)) begin
+          m.s.count = 5'd1;
+        end else begin
+          m = sao_from(m, 2'd0);
         end
       end
-      P_SAO_TYPE: begin
-        m.s.phase = bin ? P_SAO_BAND : P_SAO_OFFSET;
-        m.s.count = bin ? 5'd5 : 5'd12;
+      P_SAO_MODE: begin
+        if (bin) begin
+          m = sao_from(m, m.s.part + 2'd1);
+        end else begin
+          m.s.phase = P_SAO_KIND;
+        end
       end
-      P_SAO_BAND: begin
+      P_SAO_KIND: begin
+        m.s.sao_index = 2'd0;
+        m.s.count = 5'd0;
+        m.s.phase = bin ? P_SAO_BO_ZERO : P_SAO_EO;
+      end
+      P_SAO_BO_ZERO: begin
+        if (bin) begin
+          m = sao_offset_done(m, 1'b1);
+        end else begin
+          m.s.phase = P_SAO_BO_ABS;
+          m.s.count = 5'd0;
+        end
+      end
+      // magnitudes above 1 as 0s ended by a 1, at most six 0s
+      P_SAO_BO_ABS: begin
+        if (!bin & (m.s.count != 5'd5)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m.s.phase = P_SAO_BO_SIGN;
+        end
+      end
+      P_SAO_BO_SIGN: begin
+        m = sao_offset_done(m, 1'b1);
+      end
+      P_SAO_START: begin
         if (m.s.count <= 5'd2) begin
-          m.s.phase = P_SAO_OFFSET;
-          m.s.count = 5'd12;
+          m.s.phase = P_SAO_ORDER;
+          m.s.count = 5'd0;
         end else begin
           m.s.count = m.s.count - 5'd2;
         end
       end
-      P_SAO_OFFSET: begin
-        if (m.s.count == 5'd2) begin
-          if (m.s.part != 2'd2) begin
-            m.s.part = m.s.part + 2'd1;
-            m.s.phase = P_SAO_FLAG;
-          end else begin
-            m = alf_from(m, 2'd0);
-          end
+      // The band distance's order is 1 more than its 0s (at most three), with that many bits, or none after three 0s.
+      P_SAO_ORDER: begin
+        if (!bin & (m.s.count != 5'd2)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else if (!bin) begin
+          m = sao_from(m, m.s.part + 2'd1);
         end else begin
-          m.s.count = m.s.count - 5'd2;
+          m.s.phase = P_SAO_BITS;
+          m.s.count = m.s.count + 5'd1;
         end
+      end
+      P_SAO_BITS: begin
+        if (m.s.count == 5'd1) begin
+          m = sao_from(m, m.s.part + 2'd1);
+        end else begin
+          m.s.count = m.s.count - 5'd1;
+        end
+      end
+      // Edge offsets as 0s ended by a 1, at most 7, 1, 1 and 7 of them
+      P_SAO_EO: begin
+        if (!bin & (m.s.count != (((m.s.sao_index == 2'd1) | (m.s.sao_index == 2'd2)) ? 5'd0 : 5'd6))) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m = sao_offset_done(m, 1'b0);
+        end
+      end
+      P_SAO_CLASS: begin
+        m = sao_from(m, m.s.part + 2'd1);
       end
       P_ALF: begin
         m = alf_from(m, m.s.part + 2'd1);
@@ -1335,6 +1438,7 @@ module syntax_sequencer (
     logic       intra;
     logic       inter_only;
     logic       cbf_u;
+    logic [1:0] sao_index;
     node_t      node;
   } retire_t;
 
@@ -1363,7 +1467,8 @@ module syntax_sequencer (
   always_ff @(posedge retire_clock) begin
     retire_state <= '{phase: state.phase, count: state.count, part: state.part, list: state.list, point: state.point,
                       component: state.component, cu_first: state.cu_first, intra: state.intra,
-                      inter_only: state.inter_only, cbf_u: state.cbf_u, node: state.node};
+                      inter_only: state.inter_only, cbf_u: state.cbf_u, sao_index: state.sao_index,
+                      node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
     retire_kind <= current_kind;
   end
@@ -1563,7 +1668,7 @@ module syntax_sequencer (
   logic  retire_unit_write;
 
   assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP))
-                           & (retire_state.phase != P_LCU_QP);
+                           & (retire_state.phase < P_LCU_QP);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_unit
     logic  retire_here;
@@ -1891,10 +1996,13 @@ module syntax_sequencer (
   logic [1:0] mvd_records;
 
   // SAO and ALF values of the LCU
-  logic [2:0]  sao_flag;
-  logic [2:0]  sao_type;
-  logic [4:0]  sao_band [3];
-  logic [11:0] sao_offset [3];
+  logic [1:0]  sao_merge;                   // 0 none, 1 above, 2 left
+  logic [1:0]  sao_mode [3];                // 0 off, 1 band, 2 edge
+  logic [4:0]  sao_position [3];            // band start or edge class
+  logic [1:0]  sao_order [3];               // 0s of the band distance's order
+  logic [2:0]  sao_bits [3];                // bits of the band distance
+  logic [3:0]  sao_offsets [3][4];
+  logic [2:0]  sao_magnitude;               // 0s of the band offset in decode
   logic [2:0]  alf_flag;
   logic [6:0]  lcu_qp_code;
   logic [5:0]  header_lcu_x;
@@ -1903,8 +2011,8 @@ module syntax_sequencer (
   logic lcu_clock;
   logic lcu_retire;
 
-  assign lcu_retire = retire_valid & (((retire_state.phase >= P_SAO_FLAG) & (retire_state.phase <= P_ALF))
-                                     | (retire_state.phase == P_LCU_QP));
+  assign lcu_retire = retire_valid & ((retire_state.phase == P_LCU_QP) | (retire_state.phase == P_ALF)
+                                      | ((retire_state.phase >= P_SAO_MERGE) & (retire_state.phase <= P_SAO_CLASS)));
 
   clock_gate u_lcu_gate (
     .clk         (clk),
@@ -1913,40 +2021,96 @@ module syntax_sequencer (
     .gated_clock (lcu_clock)
   );
 
+  // Merge candidates of the LCU in the header registers, as the transition found them
+  logic lcu_left_ok;
+  logic lcu_above_ok;
+
+  assign lcu_left_ok = (header_lcu_x != 6'd0) & ((header_lcu_y != first_lcu_y) | (header_lcu_x > first_lcu_x));
+  assign lcu_above_ok = (header_lcu_y != 6'd0) & ((header_lcu_y - 6'd1) >= first_lcu_y)
+                      & (((header_lcu_y - 6'd1) != first_lcu_y) | (header_lcu_x >= first_lcu_x));
+
+  // Edge offset of a code: the full valley class maps 1, 0, 2, -1, 3, 4, 5, 6, the full peak class its negative
+  function automatic logic [3:0] edge_offset(input logic [1:0] index, input logic [2:0] code);
+    logic [3:0] valley;
+    case (code)
+      3'd0: valley = 4'd1;
+      3'd1: valley = 4'd0;
+      3'd2: valley = 4'd2;
+      3'd3: valley = 4'hF;
+      default: valley = {1'b0, code} - 4'd1;
+    endcase
+    case (index)
+      2'd0: return valley;
+      2'd1: return {1'b0, code};
+      2'd2: return 4'd0 - {1'b0, code};
+      default: return 4'd0 - valley;
+    endcase
+  endfunction
+
+  logic [2:0] sao_edge_code;
+
+  assign sao_edge_code = retire_state.count[2:0] + {2'd0, ~lcu_bin};
+
   always_ff @(posedge lcu_clock) begin
     if (events.lcu_start) begin
-      sao_flag <= 3'd0;
-      sao_type <= 3'd0;
+      sao_merge <= 2'd0;
+      sao_magnitude <= 3'd0;
       alf_flag <= 3'd0;
       lcu_qp_code <= 7'd0;
       header_lcu_x <= events.take_lcu ? next_lcu_x : lcu_x;
       header_lcu_y <= events.take_lcu ? next_lcu_y : lcu_y;
       for (int c = 0; c < 3; c++) begin
-        sao_band[c] <= 5'd0;
-        sao_offset[c] <= 12'd0;
+        sao_mode[c] <= 2'd0;
+        sao_position[c] <= 5'd0;
+        sao_order[c] <= 2'd0;
+        sao_bits[c] <= 3'd0;
+        for (int k = 0; k < 4; k++) begin
+          sao_offsets[c][k] <= 4'd0;
+        end
       end
     end else if (lcu_retire) begin
-      case (retire_state.phase)
-        P_SAO_FLAG: sao_flag[retire_state.part] <= lcu_bin;
-        P_SAO_TYPE: sao_type[retire_state.part] <= lcu_bin;
-        P_SAO_BAND: begin
-          for (int c = 0; c < 3; c++) begin
-            if (retire_state.part == 2'(c)) begin
+      for (int c = 0; c < 3; c++) begin
+        if (retire_state.part == 2'(c)) begin
+          case (retire_state.phase)
+            P_SAO_KIND: sao_mode[c] <= lcu_bin ? 2'd1 : 2'd2;
+            P_SAO_START: begin
               if (retire_width == 2'd2) begin
-                sao_band[c] <= {sao_band[c][2:0], lcu_pair};
+                sao_position[c] <= {lcu_pair[0], lcu_pair[1], sao_position[c][4:2]};
               end else begin
-                sao_band[c] <= {sao_band[c][3:0], lcu_bin};
+                sao_position[c] <= {lcu_bin, sao_position[c][4:1]};
               end
             end
-          end
-        end
-        P_SAO_OFFSET: begin
-          for (int c = 0; c < 3; c++) begin
-            if (retire_state.part == 2'(c)) begin
-              sao_offset[c] <= {sao_offset[c][9:0], lcu_pair};
+            P_SAO_ORDER: sao_order[c] <= sao_order[c] + {1'b0, ~lcu_bin};
+            P_SAO_BITS: sao_bits[c] <= {sao_bits[c][1:0], lcu_bin};
+            P_SAO_CLASS: sao_position[c] <= {3'd0, lcu_pair[0], lcu_pair[1]};
+            default: begin
+            end
+          endcase
+          for (int k = 0; k < 4; k++) begin
+            if (retire_state.sao_index == 2'(k)) begin
+              case (retire_state.phase)
+                P_SAO_BO_SIGN: sao_offsets[c][k] <= lcu_bin ? 4'd0 - {1'b0, sao_magnitude} - 4'd1
+                                                            : {1'b0, sao_magnitude} + 4'd1;
+                P_SAO_EO: begin
+                  if (lcu_bin | (retire_state.count == ((k == 1) | (k == 2) ? 5'd0 : 5'd6))) begin
+                    sao_offsets[c][k] <= edge_offset(2'(k), sao_edge_code);
+                  end
+                end
+                default: begin
+                end
+              endcase
             end
           end
         end
+      end
+      case (retire_state.phase)
+        P_SAO_MERGE: begin
+          if (lcu_bin) begin
+            sao_merge <= (lcu_left_ok & (retire_state.count == 5'd0)) ? 2'd2 : 2'd1;
+          end
+        end
+        P_SAO_BO_ZERO: sao_magnitude <= 3'd0;
+        P_SAO_BO_ABS: sao_magnitude <= sao_magnitude + {2'd0, ~lcu_bin};
         P_ALF: alf_flag[retire_state.part] <= lcu_bin;
         P_LCU_QP: lcu_qp_code <= lcu_qp_code + {6'd0, ~lcu_bin};
         default: begin
@@ -2036,13 +2200,17 @@ module syntax_sequencer (
     lcu_record[127:124] = 4'd1;
     lcu_record[123:118] = header_lcu_x;
     lcu_record[117:112] = header_lcu_y;
-    lcu_record[111:109] = sao_flag;
+    lcu_record[111:110] = sao_merge;
     for (int c = 0; c < 3; c++) begin
-      lcu_record[108 - 18 * c -: 18] = {sao_type[c], sao_band[c], sao_offset[c]};
+      // second band: start + 2 + the band distance, 2^order - 2 + bits, modulo 32
+      lcu_record[109 - 28 * c -: 28] = {sao_mode[c], sao_position[c],
+                                        (sao_mode[c] == 2'd1) ? sao_position[c] + (5'd2 << sao_order[c]) + {2'd0, sao_bits[c]}
+                                                              : 5'd0,
+                                        sao_offsets[c][0], sao_offsets[c][1], sao_offsets[c][2], sao_offsets[c][3]};
     end
-    lcu_record[54:52] = alf_flag;
+    lcu_record[25:23] = alf_flag;
     // An odd code is a positive delta of (code + 1) / 2, an even one a negative delta of code / 2.
-    lcu_record[51:45] = lcu_qp_code[0] ? 7'((lcu_qp_code + 7'd1) >> 1) : 7'd0 - (lcu_qp_code >> 1);
+    lcu_record[22:16] = lcu_qp_code[0] ? 7'((lcu_qp_code + 7'd1) >> 1) : 7'd0 - (lcu_qp_code >> 1);
   end
 
   assign vector_list = (emitted_unit.inter_dir == 2'd2) | (item_part == 2'd2);
@@ -2068,7 +2236,8 @@ module syntax_sequencer (
   // end then.
   assign engine_hold = ~unit_write_ready
                      | (state.cu_first & bank_pending[~unit_bank])
-                     | (((state.phase == P_LCU_QP) | (state.phase == P_SAO_FLAG) | (state.phase == P_ALF)
+                     | (((state.phase == P_LCU_QP) | (state.phase == P_SAO_MERGE) | (state.phase == P_SAO_MODE)
+                         | (state.phase == P_ALF)
                          | (state.phase == P_EOS)) & lcu_header_pending);
 
   // PERFORMANCE COUNTERS
@@ -2084,7 +2253,8 @@ module syntax_sequencer (
   logic        gap_running;
   logic [31:0] slice_cycles;
 
-  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS) | (state.phase == P_LCU_QP));
+  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS) | (state.phase == P_LCU_QP)
+                                  | ((state.phase >= P_SAO_MERGE) & (state.phase <= P_SAO_CLASS)));
 
   // A gap starts in the cycle after a CU's last bin and ends with the next CU's first bin, which counts.
   logic       gap_start;

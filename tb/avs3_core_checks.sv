@@ -72,7 +72,7 @@ module avs3_core_checks (
   localparam int RELOAD_CYCLES = 9;          // eight words of bank 3, each usable two cycles after its read
   localparam int B1_PER_CU = 2;
   localparam int FAIL_PRINTS = 3;            // per check
-  localparam int RESIDENT_COUNT = 58;
+  localparam int RESIDENT_COUNT = 60;
 
   typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CLASS, LEFT, ORDER, DRAIN, BANKS,
                     DIRECTED, B4, QUEUE_ORDER, REPLACE, CHECK_COUNT} check_t;
@@ -97,13 +97,13 @@ module avs3_core_checks (
   endfunction
 
   function automatic logic [31:0] resident_start(input int index);
-    int values [RESIDENT_COUNT] = '{16384, 16384, 16384, 16384, 8192, 16384, 24576, 24576, 6144, 12288, 20480, 8192, 16384, 24576,
+    int values [RESIDENT_COUNT] = '{12288, 12288, 12288, 16384, 8192, 16384, 24576, 24576, 6144, 12288, 20480, 8192, 16384, 24576,
                                    10240, 18432, 26624, 12288, 12288, 12288, 16384, 8192, 24576, 10240, 16384, 22528, 16384, 12288,
                                    8192, 6144, 12288, 18432, 8192, 8192, 4096, 8192, 8192, 8192, 20480, 12288, 10240, 16384, 2048,
                                    16384, 24576, 10240, 10240, 22528, 16384, 16384, 16384, 16384, 16384, 16384, 24576, 16384, 16384,
-                                   16384};
+                                   16384, 16384, 16384};
     int rates [RESIDENT_COUNT] = '{1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1,
-                                  1, 1, 2, 2, 2, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 3, 3, 3};
+                                  1, 1, 2, 2, 2, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 3, 3, 3, 1, 1};
     if (index >= RESIDENT_COUNT)
       return 32'd0;
     return context_value(values[index], rates[index]);

@@ -715,9 +715,9 @@ module avs3_syntax_decoder_tb;
 
     // read and write masks
     reg_write(REG_CFG0, 32'hFFFF_FFFF);
-    reg_expect(REG_CFG0, 32'h0001_FFFF, 32'h0001_FFFF, "CFG0 ones");
+    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0007_FFFF, "CFG0 ones");
     reg_write(REG_CFG0, 32'h0000_2A55);
-    reg_expect(REG_CFG0, 32'h0001_FFFF, 32'h0000_2A55, "CFG0 pattern");
+    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0000_2A55, "CFG0 pattern");
     reg_write(REG_CFG1, 32'hFFFF_FFFF);
     reg_expect(REG_CFG1, '1, 32'h007F_3F3F, "CFG1 ones");
     reg_write(REG_CFG1, 32'h0015_2A15);
@@ -774,7 +774,7 @@ module avs3_syntax_decoder_tb;
       if (responses[k].error || responses[k].waits != 0)
         bench_fail($sformatf("IDLE or BUSY transfer %0d: error %b after %0d waits", k, responses[k].error,
                              responses[k].waits));
-    reg_expect(REG_CFG0, 32'h0001_FFFF, 32'h0000_2A55, "CFG0 after IDLE and BUSY writes");
+    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0000_2A55, "CFG0 after IDLE and BUSY writes");
 
     // back to back, with a read right after a write to the same register
     requests = {};
@@ -794,7 +794,7 @@ module avs3_syntax_decoder_tb;
     foreach (responses[k])
       if (responses[k].error)
         bench_fail($sformatf("back-to-back transfer %0d got ERROR", k));
-    if ((responses[3].rdata & 32'h1_FFFF) != 32'h1234 || responses[4].rdata != 32'h0021_0304
+    if ((responses[3].rdata & 32'h7_FFFF) != 32'h1234 || responses[4].rdata != 32'h0021_0304
         || (responses[5].rdata & 32'h03FF_FFFF) != 32'h0010_0002)
       bench_fail($sformatf("back-to-back CFG reads gave 0x%08h 0x%08h 0x%08h", responses[3].rdata,
                            responses[4].rdata, responses[5].rdata));
@@ -824,7 +824,7 @@ module avs3_syntax_decoder_tb;
     irq_enable = 3'h6;
     if (responses[4].rdata !== ID_VALUE)
       bench_fail($sformatf("halfword read of ID gave 0x%08h", responses[4].rdata));
-    reg_expect(REG_CFG0, 32'h0001_FFFF, 32'h0000_0765, "CFG0 by NONSEQ");
+    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0000_0765, "CFG0 by NONSEQ");
     reg_expect(REG_CFG1, '1, 32'h0003_0201, "CFG1 by SEQ");
     reg_expect(REG_CFG2, 32'h03FF_FFFF, 32'h0020_0005, "CFG2 by SEQ");
     reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h6, "IRQ_ENABLE by byte write");
@@ -851,7 +851,7 @@ module avs3_syntax_decoder_tb;
     ahb_batch(requests, responses);
     if (responses[3].rdata !== 32'h0004_0506)
       bench_fail($sformatf("CFG1 read behind wait states gave 0x%08h, expected 0x00040506", responses[3].rdata));
-    if ((responses[5].rdata & 32'h1_FFFF) != 32'h0765)
+    if ((responses[5].rdata & 32'h7_FFFF) != 32'h0765)
       bench_fail($sformatf("CFG0 changed by a transfer to another slave: 0x%08h", responses[5].rdata));
     reg_expect(REG_CFG1, '1, 32'h0004_0506, "CFG1 after a write to another slave");
 
@@ -975,7 +975,7 @@ module avs3_syntax_decoder_tb;
     repeat (20) @(posedge hclk);
     reg_expect(REG_STATUS, 32'h1, 32'h0, "busy during core reset");
     reg_write(REG_CFG0, 32'h0000_1555);
-    reg_expect(REG_CFG0, 32'h1_FFFF, 32'h0000_1555, "CFG0 during core reset");
+    reg_expect(REG_CFG0, 32'h7_FFFF, 32'h0000_1555, "CFG0 during core reset");
     irq_clear();
     reg_write(REG_CFG0, slice_cfg0[index]);
     reg_write(REG_CTRL, 32'h1);
@@ -1261,7 +1261,7 @@ module avs3_syntax_decoder_tb;
 
     // the START batch may end at the first reset edge
     ahb_wait();
-    reg_expect(REG_CFG0, 32'h0001_FFFF, slice_cfg0[index], "CFG0 after an AHB reset with bus noise");
+    reg_expect(REG_CFG0, 32'h0007_FFFF, slice_cfg0[index], "CFG0 after an AHB reset with bus noise");
     reg_expect(REG_CFG1, 32'h007F_3F3F, slice_cfg1[index], "CFG1 after an AHB reset with bus noise");
     reg_expect(REG_CFG2, 32'h03FF_FFFF, slice_cfg2[index], "CFG2 after an AHB reset with bus noise");
     reg_write(REG_IRQ_ENABLE, 32'h7);
@@ -1335,7 +1335,7 @@ module avs3_syntax_decoder_tb;
                   "STATUS after CFG and START behind the AHB reset, old slice in flight");
     if (responses[delay + 7].rdata !== 32'h4)
       bench_fail($sformatf("IRQ_STATUS 0x%08h after a refused START, expected 0x4", responses[delay + 7].rdata));
-    if ((responses[delay + 8].rdata & 32'h0001_FFFF) !== slice_cfg0[second]
+    if ((responses[delay + 8].rdata & 32'h0007_FFFF) !== slice_cfg0[second]
         || (responses[delay + 9].rdata & 32'h007F_3F3F) !== slice_cfg1[second]
         || (responses[delay + 10].rdata & 32'h03FF_FFFF) !== slice_cfg2[second])
       bench_fail($sformatf("CFG written behind the AHB reset reads 0x%08h 0x%08h 0x%08h", responses[delay + 8].rdata,

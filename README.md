@@ -95,8 +95,8 @@ What is open or not checked:
 - The chroma of CUs under 8x8 is coded in every CU, not once for their parent as in the standard (so the
   coefficient decoder receives chroma blocks 2 pixels wide).
 - The syntax has been set beside the AVS3 reference decoder's parsing, element by element (specification,
-  Comparison with the reference decoder). The respin's RTL follows it except for the SAO controls and the DT
-  partitions, both listed there with their failing cases. The
+  Comparison with the reference decoder). The respin's RTL follows it except for the DT partitions, listed there
+  with their failing case. The
   arithmetic engine and the initial context values stay the block's own, as the requirements fix them, so a
   stream of a conforming encoder still does not decode. The respin's RTL gives `lcu_cycles_max` 2,994 and
   `cu_gap_max` 2 at FIFO depths 8 and 14 (commit 7e53f7a); the table below holds release 1.0's figures.
