@@ -169,8 +169,8 @@ slice initialization has cleared it, and the rules below for a class change appl
 
 - When a CU becomes the current CU and its class differs from the tag, the tag takes the new class, every slot is
   invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
-  reads the first word of its fixed order: w1, w2, w3, w0 for bank 0, address order for bank 2, w1, w0, w2, w3, w4 for bank 1, and w0, w6, w1, w7,
-  w2, w3, w4, w5 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
+  reads the first word of its fixed order: w1, w2, w3, w0 for bank 0, address order for bank 2, w1, w0, w2, w3, w4
+  for bank 1, and w0, w6, w1, w7, w2, w3, w4, w5 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
   either candidate needs, else one of the next two words after the current context's word along its element's run
   (in bank 3 the merge index w0 to w5 and affine merge w6 and w7), else the next word of the fixed order. A fixed
   order alone made affine merge CUs wait for the merge index words. A CU of the same class as the tag
@@ -357,13 +357,13 @@ The budget counts cycles element by element from the syntax. Context bins take o
 takes ceil(*k*/2), a handoff takes 2, and back-to-back CUs add nothing. The "budget" columns assume the value
 statistics stated in each table. They are design assumptions, and the workload measures the real figure.
 
-The LCU start covers the LCU QP delta, the SAO and ALF controls and the terminating bin: a QP delta of one bin in
-most LCUs, a merge bin or two, then for each component with SAO a mode bin and the offsets and band or class bins,
-about 15 cycles for a component with small offsets, 3 ALF flags and 1 terminating bin. An LCU that merges its SAO
-takes about 6 cycles, one with three components of small offsets about 50, plus 6 cycles for the LCU change. We budget
-40, and large SAO offsets or a large QP delta add their bins, up to about 130 cycles. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85
-quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a ``bet_split_flag`` of 0 at each 8x8 node, which could
-still split into 8x4 or 4x8 CUs.
+The LCU start covers the LCU QP delta, the SAO and ALF controls and the terminating bin: a QP delta of one bin in most
+LCUs, a merge bin or two, then for each component with SAO a mode bin and the offsets and band or class bins, about 15
+cycles for a component with small offsets, 3 ALF flags and 1 terminating bin. An LCU that merges its SAO takes about 6
+cycles, one with three components of small offsets about 50, plus 6 cycles for the LCU change. We budget 40, and large
+SAO offsets or a large QP delta add their bins, up to about 130 cycles. Partition bins follow from the tree: a 128x128
+LCU coded as 256 CUs of 8x8 has 341 split flags, the 85 quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a
+``bet_split_flag`` of 0 at each 8x8 node, which could still split into 8x4 or 4x8 CUs.
 
 .. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual
    :header-rows: 1
