@@ -2001,6 +2001,7 @@ module syntax_sequencer (
   logic [4:0]  sao_position [3];            // band start or edge class
   logic [1:0]  sao_order [3];               // 0s of the band distance's order
   logic [2:0]  sao_bits [3];                // bits of the band distance
+  logic [4:0]  sao_second [3];              // second band, kept in a register off the record path
   logic [3:0]  sao_offsets [3][4];
   logic [2:0]  sao_magnitude;               // 0s of the band offset in decode
   logic [2:0]  alf_flag;
@@ -2064,6 +2065,7 @@ module syntax_sequencer (
         sao_position[c] <= 5'd0;
         sao_order[c] <= 2'd0;
         sao_bits[c] <= 3'd0;
+        sao_second[c] <= 5'd0;
         for (int k = 0; k < 4; k++) begin
           sao_offsets[c][k] <= 4'd0;
         end
@@ -2080,8 +2082,15 @@ module syntax_sequencer (
                 sao_position[c] <= {lcu_bin, sao_position[c][4:1]};
               end
             end
-            P_SAO_ORDER: sao_order[c] <= sao_order[c] + {1'b0, ~lcu_bin};
-            P_SAO_BITS: sao_bits[c] <= {sao_bits[c][1:0], lcu_bin};
+            // second band: start + 2 + the band distance, 2^order - 2 + bits, modulo 32
+            P_SAO_ORDER: begin
+              sao_order[c] <= sao_order[c] + {1'b0, ~lcu_bin};
+              sao_second[c] <= sao_position[c] + (5'd2 << (sao_order[c] + {1'b0, ~lcu_bin}));
+            end
+            P_SAO_BITS: begin
+              sao_bits[c] <= {sao_bits[c][1:0], lcu_bin};
+              sao_second[c] <= sao_position[c] + (5'd2 << sao_order[c]) + {1'b0, sao_bits[c][1:0], lcu_bin};
+            end
             P_SAO_CLASS: sao_position[c] <= {3'd0, lcu_pair[0], lcu_pair[1]};
             default: begin
             end
@@ -2202,11 +2211,8 @@ module syntax_sequencer (
     lcu_record[117:112] = header_lcu_y;
     lcu_record[111:110] = sao_merge;
     for (int c = 0; c < 3; c++) begin
-      // second band: start + 2 + the band distance, 2^order - 2 + bits, modulo 32
-      lcu_record[109 - 28 * c -: 28] = {sao_mode[c], sao_position[c],
-                                        (sao_mode[c] == 2'd1) ? sao_position[c] + (5'd2 << sao_order[c]) + {2'd0, sao_bits[c]}
-                                                              : 5'd0,
-                                        sao_offsets[c][0], sao_offsets[c][1], sao_offsets[c][2], sao_offsets[c][3]};
+      lcu_record[109 - 28 * c -: 28] = {sao_mode[c], sao_position[c], sao_second[c], sao_offsets[c][0],
+                                        sao_offsets[c][1], sao_offsets[c][2], sao_offsets[c][3]};
     end
     lcu_record[25:23] = alf_flag;
     // An odd code is a positive delta of (code + 1) / 2, an even one a negative delta of code / 2.
