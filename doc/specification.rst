@@ -570,7 +570,7 @@ them have a side of 4 pixels. Nodes of 16x16 and less split often, down to 16x4,
 least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and it decodes ``cons_pred_mode_flag`` at
 30 to 35 nodes an LCU.
 
-The figures below were measured on the RTL of commit 817118a, which decodes the syntax set beside the reference
+The figures below were measured on the RTL of commit 789536d, which decodes the syntax set beside the reference
 decoder. We ran the testbench's ``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench script,
 which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average, and the
 coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.

@@ -98,7 +98,7 @@ What is open or not checked:
   Comparison with the reference decoder). The respin's RTL follows it except for the DT partitions, listed there
   with its failing case. The arithmetic engine and the initial context values stay the block's own, as the
   requirements fix them, so a stream of a conforming encoder still does not decode. The respin's RTL gives `lcu_cycles_max` 3,269 and
-  `cu_gap_max` 2 at FIFO depths 8 and 14 (commit 817118a); the table below holds release 1.0's figures.
+  `cu_gap_max` 2 at FIFO depths 8 and 14 (commit 789536d); the table below holds release 1.0's figures.
 - Power and IR drop are estimates: the macros' views are typical only, and the macro power is the
   specification's (2 mW per context bank, 1.5 mW per line-buffer bank). Sign-off reads copies of the
   kit's macro Liberty without power groups, because it adds the specification's figure to the Liberty's.
