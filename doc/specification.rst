@@ -68,7 +68,9 @@ but the first synthesis at 12 gave 32,928 cells, well under the planned 50,000, 
 comes nearest. At depth 14 synthesis gave 32,620 cells for the syntax without 4-pixel CUs (run R3) and 32,453 for
 the syntax with them. The new split rules, ``cons_pred_mode_flag`` and the constraint kept per tree level added
 little, and registering the split options of the current and next node took about as much logic out of the index
-path. The planned 50,000 stays the estimate that the limits were set from, and the block is about two thirds of it.
+path. The respin's syntax, which follows the reference decoder's parsing, synthesizes to 38,211 cells, against 34,181
+for release 1.0's RTL with the same script, mostly for 16 more resident contexts, 5 more working-set words and the SAO
+fields of the LCU header. The planned 50,000 stays the estimate that the limits were set from.
 
 A slice runs as follows. Software writes the slice parameters and START over AHB. The command crosses to the core,
 which initializes the contexts (64 cycles), fills the bit window and loads the engine with the first 9 bits. The
