@@ -13,12 +13,11 @@ fabric clock ``hclk`` at 400 MHz, asynchronous to it. The timing closes on the l
 this document. What is seen at the ports and registers is specified in the Interface specification, and this document
 refers to it for port timing, register fields, record formats and error codes.
 
-We have not checked bit-exact conformance with the tables of the AVS3 standard. The arithmetic engine, binarizations,
-context selection and initial context values below follow the structure of the standard (quad, binary and extended-quad
-splits, skip, direct, UMVE and affine modes, adaptive MV resolution, DT intra partitions, two-rate probability
-estimation), but the standard's text is not part of the project, so the values here are this block's own specification.
-The reference model and the testbench follow this document, not the standard. The split rules, down to CUs of 4x4
-pixels, and the chroma tree below them are those of the standard's reference decoder.
+The arithmetic engine and the initial context values below are this block's own, because the requirements fix a
+two-rate probability estimate. The presence, order, binarization and context selection of every element have been set
+beside the AVS3 reference decoder, and the syntax chapter lists the differences that remain, each with a failing case.
+The reference model and the testbench follow this document. The split rules, down to CUs of 4x4 pixels, and the
+chroma tree below them are those of the standard's reference decoder.
 
 
 Units
@@ -69,7 +68,9 @@ but the first synthesis at 12 gave 32,928 cells, well under the planned 50,000, 
 comes nearest. At depth 14 synthesis gave 32,620 cells for the syntax without 4-pixel CUs (run R3) and 32,453 for
 the syntax with them. The new split rules, ``cons_pred_mode_flag`` and the constraint kept per tree level added
 little, and registering the split options of the current and next node took about as much logic out of the index
-path. The planned 50,000 stays the estimate that the limits were set from, and the block is about two thirds of it.
+path. The respin's syntax, which follows the reference decoder's parsing, synthesizes to 38,211 cells, against 34,181
+for release 1.0's RTL with the same script, mostly for 16 more resident contexts, 5 more working-set words and the SAO
+fields of the LCU header. The planned 50,000 stays the estimate that the limits were set from.
 
 A slice runs as follows. Software writes the slice parameters and START over AHB. The command crosses to the core,
 which initializes the contexts (64 cycles), fills the bit window and loads the engine with the first 9 bits. The
@@ -152,38 +153,37 @@ Context storage
 Resident flops
 --------------
 
-The 44 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 60 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
 ---------------------------------
 
 The contexts of multi-bin elements live in the four context banks, grouped by syntax element, two contexts per 64-bit
-word, one set of words per CU size class *s* = max(0, log2(max(w, h)) - 3). A bank word is usable only in the cycle
-after its address is sampled, and its read data goes straight into flops.
+word. Every CU size uses the same words, which are those of class 0 (addresses 0 to 7), as the reference decoder keeps
+one set of contexts for all sizes. A bank word is usable only in the cycle after its address is sampled, and its read
+data goes straight into flops.
 
-The working set holds the bank words of one size class in flops: 15 slots (bank 0: 3, bank 1: 3, bank 2: 2, bank 3: 7),
-each with a valid bit, under one class tag. Candidates read bank contexts only from the working set.
+The working set holds the bank words of one class in flops: 20 slots (bank 0: 4, bank 1: 5, bank 2: 3, bank 3: 8),
+each with a valid bit, under one class tag. Candidates read bank contexts only from the working set. Release 1.0 kept
+one class per CU size. Since every CU is now of class 0, the tag changes only at the first CU of a slice, after the
+slice initialization has cleared it, and the rules below for a class change apply there alone.
 
 - When a CU becomes the current CU and its class differs from the tag, the tag takes the new class, every slot is
   invalidated, and the slots are refilled one word per bank per cycle, the four banks in parallel. Each bank first
-  reads the first word of its fixed order: address order for banks 0 and 2, w1, w0, w2 for bank 1, and w0, w2, w5,
-  w1, w3, w6, w4 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
+  reads the first word of its fixed order: w1, w2, w3, w0 for bank 0, address order for bank 2, w1, w0, w2, w3, w4
+  for bank 1, and w0, w6, w1, w7, w2, w3, w4, w5 for bank 3. In each later cycle it reads, of the words not yet read, one that the waiting bin or
   either candidate needs, else one of the next two words after the current context's word along its element's run
-  (in bank 3 the merge index w0 to w2, UMVE w2 to w4 and affine merge w5 and w6), else the next word of the fixed
-  order. A fixed order alone made UMVE and affine merge CUs wait up to four cycles. A CU of the same class as the tag
+  (in bank 3 the merge index w0 to w5 and affine merge w6 and w7), else the next word of the fixed order. A fixed
+  order alone made affine merge CUs wait for the merge index words. A CU of the same class as the tag
   reloads nothing.
 - A candidate that reads a slot not yet valid waits (bubble B1).
 - Every update of a bank context is written into its slot at the end of the bin and written through to the bank, so a
   slot can be dropped at any time without a write-back.
-- The bank wrapper forwards a write to a read of the same address sampled in the same cycle. A class change from A to B
-  and back to A therefore reads A's words with A's last update, even when that update is still being written.
+- The bank wrapper forwards a write to a read of the same address sampled in the same cycle.
 - The update of a bin reaches its slot or resident flop in the cycle after the bin. A candidate read in that cycle whose
   index matches takes the written value directly, and a candidate that matches the bin being decoded takes the engine's
   updated value (the four-way select).
-- A bank context is forwarded only within one size class. When a CU ends with a ``cu_skip_idx`` bin and the next CU,
-  of another class, starts with ``skip_flag`` at once (UMVE off, and affine off or a CU under 16 pixels), the updated
-  slot belongs to the old class and is not forwarded to a candidate of the new one.
 
 There is exactly one live copy of each context. An element that repeats (the four PUs of a DT CU coded with
 ``mpm_flag`` and ``mpm_idx``, list 1 MVDs after list 0, a binary-split child using its parent's split context) reads
@@ -194,7 +194,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 44 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 60 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 
@@ -252,8 +252,8 @@ cost no cycles.
      - Counted in
    * - B1
      - Working-set reload
-     - The CU's size class differs from the previous CU's. The first word of the new class is usable three cycles
-       after the CU's size is fixed, and a bank-context bin of the CU that comes earlier waits
+     - The first CU of a slice loads the working set. Its first word is usable three cycles after the CU's size is
+       fixed, and a bank-context bin of the CU that comes earlier waits
      - up to 2 cycles, inside the CU
      - LCU time
    * - B2
@@ -348,7 +348,7 @@ Handoff timing
 Outside residual decoding a handoff costs the import cycle and the cycles in which ``coef_tx_valid`` waits (bubble B6).
 The budget allows two cycles a handoff, the import and one cycle of wait.
 
-- The CU's last header bin (``cu_qp_delta`` included) is decoded in cycle *t*. At the end of that cycle the
+- The CU's last header bin (its last cbf flag) is decoded in cycle *t*. At the end of that cycle the
   ``coef_tx`` register takes the engine's next R and V and the position after the bin, and ``coef_tx_valid`` is high
   from cycle *t+1*. The register is placed beside the bin-loop group, and its outputs reach the east pins within the
   port budget (701 ps).
@@ -364,13 +364,15 @@ The budget counts cycles element by element from the syntax. Context bins take o
 takes ceil(*k*/2), a handoff takes 2, and back-to-back CUs add nothing. The "budget" columns assume the value
 statistics stated in each table. They are design assumptions, and the workload measures the real figure.
 
-The LCU start covers the SAO and ALF controls and the terminating bin: 3 SAO flags, up to 18 bypass bins (9 cycles) for
-each component with SAO, 3 ALF flags and 1 terminating bin, at most 34 cycles, plus 6 cycles for the LCU change. We
-budget 40. Partition bins follow from the tree: a 128x128 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85
-quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a ``bet_split_flag`` of 0 at each 8x8 node, which could
-still split into 8x4 or 4x8 CUs.
+The LCU start covers the LCU QP delta, the SAO and ALF controls and the terminating bin: a QP delta of one bin in most
+LCUs, a merge bin or two, then for each component with SAO a mode bin and the offsets and band or class bins, about 15
+cycles for a component with small offsets, 3 ALF flags and 1 terminating bin. An LCU that merges its SAO takes about 6
+cycles, one with three components of small offsets about 50, plus 6 cycles for the LCU change. We budget 40, and large
+SAO offsets or a large QP delta add their bins, up to about 130 cycles. Partition bins follow from the tree: a 128x128
+LCU coded as 256 CUs of 8x8 has 341 split flags, the 85 quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a
+``bet_split_flag`` of 0 at each 8x8 node, which could still split into 8x4 or 4x8 CUs.
 
-.. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual, QP delta enabled
+.. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -383,9 +385,9 @@ still split into 8x4 or 4x8 CUs.
      - 1
      - 1
    * - ``mpm_idx`` or ``rem_mode``
-     - 1 context, or 5 bypass
-     - 1 or 3
-     - 2 (half MPM)
+     - 1 context, or 5 context
+     - 1 or 5
+     - 3 (half MPM)
    * - ``intra_chroma_pred_mode``
      - TU max 4, context
      - 1 to 4
@@ -394,14 +396,6 @@ still split into 8x4 or 4x8 CUs.
      - 3 context
      - 3
      - 3
-   * - ``cu_qp_delta_abs``
-     - TU max 26, context
-     - 1 to 26
-     - 1.2
-   * - ``cu_qp_delta`` sign
-     - 1 bypass when the value is not 0
-     - 0 or 1
-     - 0.2
    * - Handoff
      - 1 cycle out, 1 in
      - 2
@@ -409,13 +403,14 @@ still split into 8x4 or 4x8 CUs.
    * - CU total
      -
      -
-     - 11.4
+     - 11
 
-The dense intra LCU takes 40 + 341 + 256 x 11.4 = about 3,300 cycles, with no B1 (the class does not change) and no
+The dense intra LCU takes 40 + 341 + 256 x 11 = about 3,200 cycles, with no B1 (the class does not change) and no
 B2 (the handoffs leave time for the neighbor path). Its 257 header entries take the consumer 2,056 cycles, less than
 the decoder, so the FIFO does not fill. The LCU stays within 3,400 cycles while its CUs average at most 9.8 cycles of
-bins (3,400 - 381 = 3,019 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 3% of
-margin, the least of the kinds. The split flags of the 8x8 nodes cost it 256 cycles.
+bins (3,400 - 381 = 3,019 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 6% of
+margin. Five context bins of ``rem_mode`` would have taken it over the limit while every CU with a residual also coded
+a QP delta, so both follow the reference decoder together. The split flags of the 8x8 nodes cost it 256 cycles.
 
 .. list-table:: Dense skip LCU: B slice, 256 skip CUs of 8x8, UMVE enabled (no affine flag at 8x8), a quarter UMVE
    :header-rows: 1
@@ -434,12 +429,12 @@ margin, the least of the kinds. The split flags of the 8x8 nodes cost it 256 cyc
      - 1
      - 1
    * - ``cu_skip_idx`` (non-UMVE CUs)
-     - TU max 11, bins 0 to 4 context, 5 to 10 bypass
-     - 1 to 8
+     - TU max 11, context
+     - 1 to 11
      - 2
    * - ``umve_base_idx``, ``umve_step_idx``, ``umve_dir_idx`` (UMVE CUs)
-     - 1 context, TU max 4 context, 2 bypass
-     - 3 to 6
+     - 1 context, 1 context and up to 3 bypass, 2 context
+     - 4 to 6
      - 4
    * - Merge syntax, weighted
      -
@@ -473,20 +468,20 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
      - 4.8
      - 240
    * - Direct (10, all with residual)
-     - ``skip_flag``, ``direct_flag``, merge syntax 2.8, ``ctp_zero_flag``, three cbf flags, QP delta 1.4
-     - 10.2
-     - 102
+     - ``skip_flag``, ``direct_flag``, merge syntax 2.8, three cbf flags
+     - 7.8
+     - 78
    * - AMVP inter (80, 70 with residual)
      - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``affine_flag`` 0.5, ``inter_dir`` 1.5, ``amvr_idx`` 1.5,
        1.3 lists each with ``ref_idx`` 1 and MVDs of 5.85 cycles per control point (1.2 control points), ``ctp_zero_flag``,
-       cbf flags and QP delta on 7 of 8
-     - 21.8
-     - 1,742
+       cbf flags on 7 of 8
+     - 20.6
+     - 1,648
    * - Intra (20, all with residual)
-     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` 0.5, 1.75 PUs of 3 cycles, chroma 2, cbf
-       flags 3, QP delta 1.4
-     - 15.2
-     - 303
+     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` 0.5, 1.75 PUs of 4 cycles, chroma 2, cbf
+       flags 3
+     - 15.5
+     - 310
    * - Partition bins
      - About 2.4 per CU over a tree of 8x8 to 64x64 leaves, because every 8x8 leaf codes ``bet_split_flag`` and a
        16x8 or 8x16 node has three splits to choose from
@@ -501,8 +496,7 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
      -
      - 100
    * - Listed bubbles
-     - B1 after a class change, mostly on skip and direct CUs, whose first bank-context bin comes early, and B2 after
-       DT CUs
+     - B1 at a slice's first CU, and B2 after DT CUs
      -
      - 60
    * - LCU start
@@ -512,12 +506,13 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
    * - Total
      -
      -
-     - about 3,175
+     - about 3,060
 
-An MVD component costs ``abs_gt0`` (1), then with probability 0.7 ``abs_gt1`` (1) and a bypass run, which is 2.5
-cycles when ``abs_gt1`` is 1 (half the time) and 1 cycle (the sign) otherwise, so 2.9 cycles on average. The mixed LCU
-writes about 265 entries (1 LCU header, 160 CU headers, 104 MVD records), 2,120 cycles of consumer time, so it is bound
-by the decoder. It keeps about 7% of margin and is the most sensitive to the statistics. Each
+An MVD component costs ``abs_gt0`` (1), then with probability 0.7 ``abs_gt1`` (1). When that is 1 (half the time) it
+codes ``abs_gt2`` (1) and a bypass run of the parity bin, the Exp-Golomb value and the sign of about 2.5 cycles, and
+otherwise the sign alone (1), so about 3 cycles on average. The mixed LCU writes about 265 entries (1 LCU header, 160
+CU headers, 104 MVD records), 2,120 cycles of consumer time, so it is bound by the decoder. It keeps about 10% of
+margin and is the most sensitive to the statistics. Each
 further bypass pair per MVD component adds about 2.2 cycles per AMVP CU, or about 175 cycles per LCU.
 
 Measured
@@ -541,23 +536,23 @@ the engine takes them. The last column applies the general formula below to thes
      - Formula (cycles)
    * - Mixed inter (2)
      - 351
-     - 2,108
-     - 145
+     - 2,098
+     - 144
      - 0
-     - 90
-     - 224
-     - 2,669
+     - 100
+     - 233
+     - 2,670
    * - Small-CU inter (2)
-     - 459
-     - 1,890
-     - 215
-     - 117
-     - 81
-     - 301
-     - 2,535
+     - 514
+     - 2,357
+     - 230
+     - 137
+     - 97
+     - 306
+     - 3,106
    * - Dense skip (2)
      - 341
-     - 1,072
+     - 1,162
      - 256
      - 0
      - 0
@@ -565,16 +560,16 @@ the engine takes them. The last column applies the general formula below to thes
      - 2,056
    * - Dense intra (4)
      - 341
-     - 2,435
+     - 2,126
      - 256
      - 0
      - 256
      - 257
-     - 3,313
+     - 3,022
 
 The dense kinds match the budget's tree, and their CU bins lie within about 4% of the budget's assumptions. The mixed
-LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,773 (mixed inter),
-2,728 (small-CU inter) and 3,356 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
+LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,732 (mixed inter),
+3,152 (small-CU inter) and 3,080 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
 does not spend.
 
 The small-CU kind stands for detailed areas of B pictures. Its LCUs hold 200 to 280 CUs, and between 40% and 60% of
@@ -583,10 +578,10 @@ least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and i
 30 to 35 nodes an LCU. Its two LCUs hold 27 and 35 chroma-tree nodes, with 125 and 132 luma-only CUs, and each
 chroma unit adds a header entry, which the CU count leaves out.
 
-The figures below were measured on the RTL of commit a30dea5, which decodes this syntax with the chroma tree. We ran
-the throughput run of the bench script, which repeats ``test=workload`` at ``HDR_FIFO_DEPTH`` 8 and 14. The header
-consumer takes an entry in one cycle of 8 on average, and the coefficient decoder model starts a ``coef_tx_ready``
-stall of 1 to 4 cycles in about 1% of its free cycles.
+The figures below were measured on the RTL of commit 789536d, which decodes the syntax set beside the reference
+decoder. We ran the testbench's ``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench script,
+which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average, and the
+coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
 
 .. list-table::
    :header-rows: 1
@@ -597,32 +592,31 @@ stall of 1 to 4 cycles in about 1% of its free cycles.
      - Depth 8
      - Limit
    * - ``lcu_cycles_max``
-     - 3,149
-     - 3,149
+     - 3,269
+     - 3,267
      - 3,400
    * - ``cu_gap_max``
      - 2
-     - 3
+     - 2
      - 3
    * - ``cu_gap_raw_max``
+     - 36
      - 46
      - 45
      - none
 
-The maximum comes from the dense intra LCUs of the I slice (3,081 to 3,149 cycles, one B1 cycle in all four), whose
-8x8 CUs code chroma as before. The small-CU LCUs, which now hold chroma-tree nodes, took 2,533 cycles (200 CUs) and
-2,884 cycles (230 CUs), the mixed inter LCUs 3,020 and 2,769, and the dense skip LCUs 1,974 and 2,270, the
-consumer's pace. The core checks count 524 B1 cycles over the workload, at most two in any CU. At depth 8 a CU's first
-bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a gap of 3, the
-limit. A CU two back with three records makes it 4, as the directed run below shows. The workload also holds
-the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,239 cycles.
-
-Before the chroma tree (RTL of commit ea711e8, workload of that commit) the figures were 3,164, 2 and 44 at depth 14
-and 3,160, 3 and 46 at depth 8. The workload was regenerated with the new syntax, so the LCUs are not the same ones.
-``test=chroma_tree`` holds ``cu_gap_max`` to 3 in each of its slices (at most 2 was seen), but its LCUs are directed
-and denser than the sustained workload, and their times (up to 5,870 cycles) are not held to the limit. Before the
-4-pixel syntax (commit b423ba2) the figures were 2,934, 2 and 49 at both depths. ``test=coef_stall`` holds
-``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add to LCU time.
+The maximum now comes from a small-CU LCU of 222 CUs (3,269 cycles; the other took 3,125 cycles for 238 CUs). The
+mixed inter LCUs took 2,895 and 2,794 cycles, the dense intra LCUs 2,762 to 2,846, because the CU QP delta and its
+bins left them (release 1.0 took 3,066 to 3,164), and the dense skip LCUs 1,898 to 1,980, the consumer's pace. The
+SAO controls of the reference decoder cost more bins than release 1.0's, and their bypass runs take a cycle a bin.
+The core checks count 2 B1 cycles over the workload, both at a slice's first CU, since every CU now uses one set of
+bank contexts. Release 1.0 gave 3,164, 2 and 44 at depth 14 and 3,160, 3 and 46 at depth 8. At depth 8 a CU's first
+bin there once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a gap of
+3, the limit. A CU two back with three records in the FIFO could make it 4, which no run has shown. The workload also
+holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,540 cycles
+with a gap of 2 at both depths, because no quad split follows a boundary split and its LCUs hold fewer CUs.
+``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add
+to LCU time.
 
 The directed run ``test=fifo_full`` of the throughput mode fills the FIFO behind each bi-predicted AMVP CU of the
 workload. The header consumer holds ``hdr_ready`` low for 400 cycles from the record that leaves the FIFO and the port

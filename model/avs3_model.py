@@ -128,19 +128,22 @@ class ArithmeticDecoder:
 # CONTEXT STORAGE
 
 RESIDENT_CONTEXTS = [
-    ('SAO_FLAG', 3), ('ALF_FLAG', 3), ('QT', 3), ('BET', 6), ('SPLIT_TYPE', 2), ('SPLIT_DIR', 3),
-    ('SKIP', 3), ('DIRECT', 2), ('INTRA', 3), ('UMVE', 1), ('AFFINE', 3), ('DT', 1),
-    ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 2), ('CTP', 1), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 2),
-    ('CONS', 1), ('SPLIT_DIR_LARGE', 1),
+    ('SAO_MERGE', 3), ('ALF_FLAG', 1), ('QT', 4), ('BET', 9), ('SPLIT_TYPE', 3), ('SPLIT_DIR', 3),
+    ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
+    ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
+    ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2), ('QP_DELTA', 4),
+    ('SAO_MODE', 1), ('SAO_OFFSET', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
 BANK_WORDS = [
-    [(('CHROMA', 0), ('CHROMA', 1)), (('QP_DELTA', 0), ('QP_DELTA', 1)), (('QP_DELTA', 2), None)],
-    [(('REF', 0), ('REF', 1)), (('AMVR', 0), ('AMVR', 1)), (('AMVR', 2), ('AMVR', 3))],
-    [(('MVD_GT0', 0), ('MVD_GT0', 1)), (('MVD_GT1', 0), ('MVD_GT1', 1))],
-    [(('SKIP_IDX', 0), ('SKIP_IDX', 1)), (('SKIP_IDX', 2), ('SKIP_IDX', 3)), (('SKIP_IDX', 4), ('UMVE_BASE', 0)),
-     (('UMVE_STEP', 0), ('UMVE_STEP', 1)), (('UMVE_STEP', 2), ('UMVE_STEP', 3)),
+    [(('CHROMA', 0), ('CHROMA', 1)), (('REM_MODE', 0), ('REM_MODE', 1)), (('REM_MODE', 2), ('REM_MODE', 3)),
+     (('REM_MODE', 4), None)],
+    [(('REF', 0), ('REF', 1)), (('AMVR', 0), ('AMVR', 1)), (('AMVR', 2), ('AMVR', 3)),
+     (('AFF_AMVR', 0), ('AFF_AMVR', 1)), (('REF', 2), None)],
+    [(('MVD_GT0', 0), ('MVD_GT0', 1)), (('MVD_GT1', 0), ('MVD_GT1', 1)), (('MVD_GT2', 0), ('MVD_GT2', 1))],
+    [(('SKIP_IDX', 0), ('SKIP_IDX', 1)), (('SKIP_IDX', 2), ('SKIP_IDX', 3)), (('SKIP_IDX', 4), ('SKIP_IDX', 5)),
+     (('SKIP_IDX', 6), ('SKIP_IDX', 7)), (('SKIP_IDX', 8), ('SKIP_IDX', 9)), (('SKIP_IDX', 10), None),
      (('AFF_MERGE', 0), ('AFF_MERGE', 1)), (('AFF_MERGE', 2), ('AFF_MERGE', 3))],
 ]
 
@@ -151,36 +154,44 @@ WORDS_PER_CLASS = 8
 
 # (init_p, rate code) per context index
 INITIAL_CONTEXTS = {
-    'SAO_FLAG': [(16384, 1)] * 3,
-    'ALF_FLAG': [(16384, 1)] * 3,
-    'QT': [(8192, 0), (16384, 0), (24576, 0)],
-    'BET': [(6144, 0), (12288, 0), (20480, 0), (8192, 0), (16384, 0), (24576, 0)],
-    'SPLIT_TYPE': [(12288, 1), (12288, 1)],
+    'SAO_MERGE': [(12288, 1)] * 3,
+    'SAO_MODE': [(16384, 1)],
+    'SAO_OFFSET': [(16384, 1)],
+    'ALF_FLAG': [(16384, 1)],
+    'QT': [(8192, 0), (16384, 0), (24576, 0), (24576, 0)],
+    'BET': [(6144, 0), (12288, 0), (20480, 0), (8192, 0), (16384, 0), (24576, 0), (10240, 0), (18432, 0),
+            (26624, 0)],
+    'SPLIT_TYPE': [(12288, 1)] * 3,
     'SPLIT_DIR': [(16384, 1), (8192, 1), (24576, 1)],
-    'SKIP': [(10240, 0), (16384, 0), (22528, 0)],
+    'SKIP': [(10240, 0), (16384, 0), (22528, 0), (16384, 0)],
     'DIRECT': [(12288, 1), (8192, 1)],
-    'INTRA': [(6144, 1), (12288, 1), (18432, 1)],
+    'INTRA': [(6144, 1), (12288, 1), (18432, 1), (8192, 1), (8192, 1), (4096, 1)],
     'UMVE': [(8192, 2)],
-    'AFFINE': [(8192, 2)] * 3,
+    'AFFINE': [(8192, 2)],
     'DT': [(8192, 2)],
     'MPM_FLAG': [(20480, 0)],
     'MPM_IDX': [(12288, 1)],
-    'INTER_DIR': [(10240, 1), (16384, 1)],
-    'CTP': [(16384, 0)],
+    'INTER_DIR': [(10240, 1), (16384, 1), (2048, 1)],
+    'CTP': [(16384, 0), (24576, 0)],
     'CBF_U': [(10240, 1)],
     'CBF_V': [(10240, 1)],
-    'CBF_Y': [(22528, 1), (14336, 1)],
+    'CBF_Y': [(22528, 1)],
     'CONS': [(16384, 1)],
     'SPLIT_DIR_LARGE': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
-    'QP_DELTA': [(8192, 3), (12288, 3), (16384, 3)],
-    'REF': [(14336, 1), (12288, 1)],
+    'QP_DELTA': [(24576, 3), (16384, 3), (16384, 3), (16384, 3)],
+    'REM_MODE': [(16384, 1)] * 5,
+    'REF': [(14336, 1), (12288, 1), (10240, 1)],
     'AMVR': [(12288, 1), (10240, 1), (8192, 1), (8192, 1)],
+    'AFF_AMVR': [(12288, 1), (10240, 1)],
     'MVD_GT0': [(18432, 0), (18432, 0)],
     'MVD_GT1': [(14336, 0), (14336, 0)],
-    'SKIP_IDX': [(20480, 1), (16384, 1), (12288, 1), (12288, 1), (8192, 1)],
+    'MVD_GT2': [(12288, 0), (12288, 0)],
+    'SKIP_IDX': [(20480, 1), (16384, 1), (12288, 1), (12288, 1), (8192, 1), (8192, 1), (6144, 1), (6144, 1),
+                 (6144, 1), (6144, 1), (6144, 1)],
     'UMVE_BASE': [(16384, 1)],
-    'UMVE_STEP': [(16384, 1), (14336, 1), (12288, 1), (10240, 1)],
+    'UMVE_STEP': [(16384, 1)],
+    'UMVE_DIR': [(16384, 1), (16384, 1)],
     'AFF_MERGE': [(16384, 1), (14336, 1), (12288, 1), (10240, 1)],
 }
 
@@ -239,14 +250,17 @@ class ContextStore:
 # SLICE COMMAND
 
 SliceCommand = namedtuple('SliceCommand', [
-    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr',
+    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr', 'alf_cb',
+    'alf_cr', 'sao_cb', 'sao_cr',
     'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8'])
 
 
 def parse_command(cfg0, cfg1, cfg2):
     return SliceCommand(
         slice_type=cfg0 & 3, num_ref_l0=cfg0 >> 2 & 7, num_ref_l1=cfg0 >> 5 & 7,
-        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
+        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
+        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1,
+        qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
         umve=cfg0 >> 12 & 1, dt=cfg0 >> 13 & 1, amvr=cfg0 >> 14 & 1,
         first_lcu_x=cfg1 & 0x3F, first_lcu_y=cfg1 >> 8 & 0x3F, pic_width_lcu=cfg1 >> 16 & 0x7F,
         lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF)
@@ -255,7 +269,8 @@ def parse_command(cfg0, cfg1, cfg2):
 def build_command(command):
     cfg0 = (command.slice_type | command.num_ref_l0 << 2 | command.num_ref_l1 << 5 | command.sao << 8
             | command.alf << 9 | command.qp_delta << 10 | command.affine << 11 | command.umve << 12
-            | command.dt << 13 | command.amvr << 14)
+            | command.dt << 13 | command.amvr << 14 | command.alf_cb << 15 | command.alf_cr << 16
+            | command.sao_cb << 17 | command.sao_cr << 18)
     cfg1 = command.first_lcu_x | command.first_lcu_y << 8 | command.pic_width_lcu << 16
     cfg2 = command.lcu_count | command.pic_height8 << 16
     return cfg0, cfg1, cfg2
@@ -300,8 +315,20 @@ def separate_tree(split, width, height):
     return False
 
 
-def size_class(width, height):
-    return max(0, log2(max(width, height)) - 3)
+def bet_context_offset(width, height):
+    # Offset of the context set of bet_split_flag by node area: above 1,024, above 256, and the rest
+    area = width * height
+    return 0 if area > 1024 else 3 if area > 256 else 6
+
+
+def intra_flag_context(width, height, left, above):
+    if max(width, height) > 64:
+        return 5
+    count = left.intra + above.intra
+    if count:
+        return count
+    area = width * height
+    return 0 if area > 256 else 3 if area > 64 else 4
 
 
 def child_nodes(x, y, w, h, split):
@@ -341,14 +368,23 @@ PRED_SKIP = 2
 PRED_DIRECT = 3
 
 
-def lcu_record(lcu_x, lcu_y, sao, alf):
-    record = 1 << 124 | lcu_x << 118 | lcu_y << 112
+MERGE_ABOVE = 1
+MERGE_LEFT = 2
+# edge offset classes coded, their largest code, and the values of the full valley class by code
+EDGE_CLASSES = (0, 1, 3, 4)
+EDGE_MAXIMA = (7, 1, 1, 7)
+EDGE_VALLEY = (1, 0, 2, -1, 3, 4, 5, 6)
+
+
+def lcu_record(lcu_x, lcu_y, merge, sao, alf, qp_delta):
+    record = 1 << 124 | lcu_x << 118 | lcu_y << 112 | merge << 110 | (qp_delta & 0x7F) << 16
     for c in range(3):
-        flag, sao_type, band_pos, offsets = sao[c]
-        record |= flag << (109 + c)
-        field = sao_type << 17 | band_pos << 12 | offsets[0] << 9 | offsets[1] << 6 | offsets[2] << 3 | offsets[3]
-        record |= field << (91 - 18 * c)
-        record |= alf[c] << (52 + c)
+        mode, position, second_band, offsets = sao[c]
+        field = mode << 26 | position << 21 | second_band << 16
+        for k in range(4):
+            field |= (offsets[k] & 0xF) << (12 - 4 * k)
+        record |= field << (82 - 28 * c)
+        record |= alf[c] << (23 + c)
     return record
 
 
@@ -435,6 +471,7 @@ class SliceDecoder:
         self.cu_count = 0
         self.last_cu = None
         self.size_class = 0
+        self.qp_delta = 0
         self.phase = 'lcu'
         self.lcu_stats = []
         self.stats = None
@@ -532,6 +569,33 @@ class SliceDecoder:
             value += 1
         return value
 
+    def context_value(self, element, keys):
+        # one context bin per bit, MSB first
+        value = 0
+        for key in keys:
+            value = value << 1 | self.context_bin(element, key)
+        return value
+
+    def zeros_before_one(self, element, maximum, keys):
+        # value = number of 0 bins before a 1, with no 1 after the maximum; bin k in context keys[min(k, last)]
+        value = 0
+        while value < maximum and not self.context_bin(element, keys[min(value, len(keys) - 1)]):
+            value += 1
+        return value
+
+    def zeros_bypass(self, element, maximum):
+        # number of 0 bypass bins before a 1, with no 1 after the maximum
+        value = 0
+        while value < maximum and not self.bypass_bin(element):
+            value += 1
+        return value
+
+    def bypass_value_lsb(self, element, bits):
+        value = 0
+        for bit in range(bits):
+            value |= self.bypass_bin(element) << bit
+        return value
+
     def bypass_value(self, element, bits):
         value = 0
         for _ in range(bits):
@@ -539,9 +603,9 @@ class SliceDecoder:
         return value
 
     def exp_golomb(self, element):
-        # prefix capped at 15 ones, so a corrupt stream cannot run away
+        # prefix of zeros capped at 15, so a corrupt stream cannot run away
         prefix = 0
-        while prefix < 15 and self.bypass_bin(element):
+        while prefix < 15 and not self.bypass_bin(element):
             prefix += 1
         suffix = 0
         for _ in range(prefix):
@@ -614,26 +678,75 @@ class SliceDecoder:
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
 
-        sao = []
-        for c in range(3):
-            flag = sao_type = band_pos = 0
-            offsets = [0, 0, 0, 0]
-            if self.command.sao:
-                flag = self.flag('sao_flag', ('SAO_FLAG', c))
-                if flag:
-                    sao_type = self.bypass_value('sao_type', 1)
-                    if sao_type == 1:
-                        band_pos = self.bypass_value('sao_band_pos', 5)
-                    offsets = [self.bypass_value('sao_offset', 3) for _ in range(4)]
-            sao.append((flag, sao_type, band_pos, offsets))
-        alf = [0, 0, 0]
-        if self.command.alf:
-            alf = [self.flag('alf_flag', ('ALF_FLAG', c)) for c in range(3)]
-        self.records.append(lcu_record(lcu_x, lcu_y, sao, alf))
+        if self.command.qp_delta:
+            self.lcu_qp_delta()
+        merge, sao = self.sao_controls(index, lcu_x, lcu_y)
+        # one flag for each component whose ALF the picture turns on
+        alf_on = (self.command.alf, self.command.alf_cb, self.command.alf_cr)
+        alf = [self.flag('alf_flag', ('ALF_FLAG', 0)) if alf_on[c] else 0 for c in range(3)]
+        self.records.append(lcu_record(lcu_x, lcu_y, merge, sao, alf, self.qp_delta))
         self.stats['records'] += 1
 
         self.coding_tree(lcu_x * LCU_SIZE, lcu_y * LCU_SIZE, LCU_SIZE, LCU_SIZE, 0, 0, CONS_NONE)
 
+
+    def sao_controls(self, index, lcu_x, lcu_y):
+        # Merge with the left or above LCU of the slice, else a mode, four offsets and a band or edge class for each
+        # component whose SAO the slice turns on. Fields per component: (mode, position, second band, offsets),
+        # mode 0 off, 1 band, 2 edge.
+        sao = [(0, 0, 0, (0, 0, 0, 0))] * 3
+        sao_on = (self.command.sao, self.command.sao_cb, self.command.sao_cr)
+        if not any(sao_on):
+            return 0, sao
+        raster = self.first_lcu + index
+        left_ok = lcu_x > 0 and raster - 1 >= self.first_lcu
+        above_ok = lcu_y > 0 and raster - self.command.pic_width_lcu >= self.first_lcu
+        merge = 0
+        if left_ok and above_ok:
+            if self.flag('sao_merge_left', ('SAO_MERGE', 1)):
+                merge = MERGE_LEFT
+            elif self.flag('sao_merge_above', ('SAO_MERGE', 2)):
+                merge = MERGE_ABOVE
+        elif left_ok or above_ok:
+            if self.flag('sao_merge_one', ('SAO_MERGE', 0)):
+                merge = MERGE_LEFT if left_ok else MERGE_ABOVE
+        if merge:
+            return merge, sao
+        for c in range(3):
+            if not sao_on[c] or self.flag('sao_off', ('SAO_MODE', 0)):
+                continue
+            if self.bypass_value('sao_band', 1):
+                offsets = []
+                for _ in range(4):
+                    value = 0
+                    if not self.flag('sao_offset_zero', ('SAO_OFFSET', 0)):
+                        value = 1 + self.zeros_bypass('sao_offset_abs', 6)
+                        if self.bypass_value('sao_offset_sign', 1):
+                            value = -value
+                    offsets.append(value)
+                start = self.bypass_value_lsb('sao_band_start', 5)
+                order = 1 + self.zeros_bypass('sao_band_order', 3)
+                distance = (1 << order) - 2 + self.bypass_value('sao_band_bits', order % 4)
+                sao[c] = (1, start, (start + 2 + distance) % 32, tuple(offsets))
+            else:
+                offsets = []
+                for edge_class, maximum in zip(EDGE_CLASSES, EDGE_MAXIMA):
+                    count = self.zeros_bypass('sao_edge_offset', maximum)
+                    if edge_class == 0:
+                        offsets.append(EDGE_VALLEY[count])
+                    elif edge_class == 4:
+                        offsets.append(-EDGE_VALLEY[count])
+                    else:
+                        offsets.append(-count if edge_class == 3 else count)
+                sao[c] = (2, self.bypass_value_lsb('sao_edge_type', 2), 0, tuple(offsets))
+        return 0, sao
+
+    def lcu_qp_delta(self):
+        # The code counts the 0s before a 1, capped at 126: an odd code is a positive delta of (code + 1) / 2 and an
+        # even one a negative delta of code / 2. Bin 0's context follows the previous LCU's delta in the slice.
+        keys = [('QP_DELTA', int(self.qp_delta != 0)), ('QP_DELTA', 2), ('QP_DELTA', 3)]
+        code = self.zeros_before_one('lcu_qp_delta', 126, keys)
+        self.qp_delta = (code + 1) >> 1 if code & 1 else -(code >> 1)
     # CODING TREE
 
     def split_neighbor_count(self, x, y, w, h):
@@ -662,9 +775,8 @@ class SliceDecoder:
             return split
         if (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
             self.count_above_read(x, y)
-            n = self.split_neighbor_count(x, y, w, h)
             self.count_small_neighbors(x, y, w, h)
-            split = 'QT' if self.flag('qt_split_flag', ('QT', n)) else 'NONE'
+            split = 'QT' if self.flag('qt_split_flag', ('QT', 3)) else 'NONE'
             self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
             return split
         return 'BT_HOR'
@@ -686,14 +798,16 @@ class SliceDecoder:
             self.count_small_neighbors(x, y, w, h)
         split = 'NONE'
         if options.qt:
-            if self.flag('qt_split_flag', ('QT', n)):
+            # The 128x128 node of an I slice has a split context of its own.
+            qt_key = ('QT', 3) if self.command.slice_type == SLICE_I and w == LCU_SIZE else ('QT', n)
+            if self.flag('qt_split_flag', qt_key):
                 split = 'QT'
         bt_any = options.bt_hor or options.bt_ver
         eqt_any = options.eqt_hor or options.eqt_ver
         if split == 'NONE' and (bt_any or eqt_any):
-            if self.flag('bet_split_flag', ('BET', n + (0 if w * h >= 1024 else 3))):
+            if self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
                 if bt_any and eqt_any:
-                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', 0 if mtt_depth == 0 else 1))
+                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n))
                 else:
                     eqt = int(eqt_any)
                 if eqt:
@@ -746,7 +860,8 @@ class SliceDecoder:
         cu = CodingUnit(x, y, w, h, qt_depth, mtt_depth, self.cu_count & 0xFF)
         cu.tree = tree
         self.cu = cu
-        self.size_class = size_class(w, h)
+        # one set of bank contexts for every CU size, as in the reference decoder
+        self.size_class = 0
         self.stats['cus'] += 1
         self.stats['luma_only_cus'] += tree == TREE_LUMA
         if min(w, h) == 4:
@@ -758,14 +873,14 @@ class SliceDecoder:
         if self.command.slice_type == SLICE_I or cons == CONS_INTRA:
             cu.pred = PRED_INTRA
             self.intra_syntax(cu)
-        elif self.flag('skip_flag', ('SKIP', left.skip + above.skip)):
+        elif self.flag('skip_flag', ('SKIP', 3 if w * h < 64 else left.skip + above.skip)):
             cu.pred = PRED_SKIP
             self.merge_syntax(cu, left, above)
-        elif self.flag('direct_flag', ('DIRECT', 0 if w * h >= 256 else 1)):
+        elif self.flag('direct_flag', ('DIRECT', 1 if w * h < 64 or max(w, h) > 64 else 0)):
             cu.pred = PRED_DIRECT
             self.merge_syntax(cu, left, above)
-            self.residual_syntax(cu, intra=False)
-        elif cons == CONS_INTER or not self.flag('intra_flag', ('INTRA', left.intra + above.intra)):
+            self.residual_syntax(cu, intra=False, direct=True)
+        elif cons == CONS_INTER or not self.flag('intra_flag', ('INTRA', intra_flag_context(w, h, left, above))):
             cu.pred = PRED_INTER
             self.inter_syntax(cu, left, above)
         else:
@@ -809,39 +924,51 @@ class SliceDecoder:
             cu.umve = self.flag('umve_flag', ('UMVE', 0))
         if cu.umve:
             cu.merge_idx = self.truncated_unary('umve_base_idx', 1, [('UMVE_BASE', 0)])
-            cu.umve_step = self.truncated_unary('umve_step_idx', 4, [('UMVE_STEP', k) for k in range(4)])
-            cu.umve_dir = self.bypass_value('umve_dir_idx', 2)
+            # A 1 ends the step index: the first bin in context, the others bypass
+            cu.umve_step = 0
+            if not self.flag('umve_step_first', ('UMVE_STEP', 0)):
+                cu.umve_step = 1
+                while cu.umve_step < 4 and not self.bypass_value('umve_step_rest', 1):
+                    cu.umve_step += 1
+            first = self.flag('umve_dir_first', ('UMVE_DIR', 0))
+            cu.umve_dir = first << 1 | self.flag('umve_dir_second', ('UMVE_DIR', 1))
             return
         if self.command.affine and cu.w >= 16 and cu.h >= 16:
-            cu.affine = self.flag('affine_flag', ('AFFINE', left.affine + above.affine))
+            cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if cu.affine:
             cu.merge_idx = self.truncated_unary('affine_merge_idx', 4, [('AFF_MERGE', k) for k in range(4)])
         else:
-            keys = [('SKIP_IDX', k) for k in range(5)] + [None] * 6
-            cu.merge_idx = self.truncated_unary('cu_skip_idx', 11, keys)
+            # 2 candidates in a P slice and 4 in a B slice, each with 8 HMVP candidates
+            maximum = 9 if self.command.slice_type == SLICE_P else 11
+            cu.merge_idx = self.truncated_unary('cu_skip_idx', maximum, [('SKIP_IDX', k) for k in range(maximum)])
 
     def inter_syntax(self, cu, left, above):
         if self.command.affine and cu.w >= 16 and cu.h >= 16:
-            cu.affine = self.flag('affine_flag', ('AFFINE', left.affine + above.affine))
-        if self.command.slice_type == SLICE_B:
-            # no bi-prediction below 64 pixels
-            self.stats['small_b_inter'] += cu.w * cu.h < 64
-            if cu.w * cu.h >= 64 and self.flag('inter_dir_bi', ('INTER_DIR', 0)):
-                cu.inter_dir = 3
+            cu.affine = self.flag('affine_flag', ('AFFINE', 0))
+        if self.command.amvr:
+            if cu.affine:
+                cu.amvr = self.truncated_unary('amvr_idx', 2, [('AFF_AMVR', k) for k in range(2)])
             else:
-                cu.inter_dir = 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
+                cu.amvr = self.truncated_unary('amvr_idx', 4, [('AMVR', k) for k in range(4)])
+        if self.command.slice_type == SLICE_B:
+            # A CU under 64 pixels codes the bi-prediction bin in a context of its own, and a conforming stream
+            # gives it 0 there.
+            small = cu.w * cu.h < 64
+            self.stats['small_b_inter'] += small
+            if small:
+                bi = self.flag('inter_dir_bi_small', ('INTER_DIR', 2))
+            else:
+                bi = self.flag('inter_dir_bi', ('INTER_DIR', 0))
+            cu.inter_dir = 3 if bi else 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
         else:
             cu.inter_dir = 1
-        if self.command.amvr:
-            maximum = 2 if cu.affine else 4
-            cu.amvr = self.truncated_unary('amvr_idx', maximum, [('AMVR', k) for k in range(maximum)])
 
         num_ref = (self.command.num_ref_l0, self.command.num_ref_l1)
         for list_index in (0, 1):
             if not cu.inter_dir >> list_index & 1:
                 continue
             if num_ref[list_index] > 1:
-                keys = [('REF', 0), ('REF', 1), None]
+                keys = [('REF', min(k, 2)) for k in range(num_ref[list_index] - 1)]
                 cu.ref[list_index] = self.truncated_unary('ref_idx', num_ref[list_index] - 1, keys)
             first = self.mvd()
             second = self.mvd() if cu.affine else (0, 0)
@@ -855,7 +982,10 @@ class SliceDecoder:
             if self.flag('mvd_gt0', ('MVD_GT0', component)):
                 magnitude = 1
                 if self.flag('mvd_gt1', ('MVD_GT1', component)):
-                    magnitude = 2 + self.exp_golomb('mvd_abs_minus2')
+                    magnitude = 2
+                    if self.flag('mvd_gt2', ('MVD_GT2', component)):
+                        parity = self.bypass_value('mvd_parity', 1)
+                        magnitude = 3 + 2 * self.exp_golomb('mvd_abs_minus3_half') + parity
                 value = -magnitude if self.bypass_value('mvd_sign', 1) else magnitude
             values.append(value)
         return tuple(values)
@@ -885,14 +1015,14 @@ class SliceDecoder:
                 mode_left = cu.modes[2]
                 mode_above = cu.modes[1]
             if mode_left == mode_above:
-                mpm = (mode_left, 1 if mode_left == 0 else 0)
+                mpm = (0, 2 if mode_left == 0 else mode_left)
             else:
                 mpm = (min(mode_left, mode_above), max(mode_left, mode_above))
 
             if self.flag('mpm_flag', ('MPM_FLAG', 0)):
                 mode = mpm[self.flag('mpm_idx', ('MPM_IDX', 0))]
             else:
-                mode = self.bypass_value('rem_mode', 5)
+                mode = self.context_value('rem_mode', [('REM_MODE', k) for k in range(5)])
                 if mode >= min(mpm):
                     mode += 1
                 if mode >= max(mpm):
@@ -903,24 +1033,23 @@ class SliceDecoder:
                                              [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
         self.residual_syntax(cu, intra=True)
 
-    def residual_syntax(self, cu, intra):
+    def residual_syntax(self, cu, intra, direct=False):
         if cu.tree == TREE_LUMA:
             # no ctp_zero_flag and no chroma cbf, so cbf_y is always coded
-            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0 if intra else 1))
-        elif not intra and self.flag('ctp_zero_flag', ('CTP', 0)):
-            return
-        else:
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
+        elif intra:
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
             cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
             cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
-            if intra or cu.cbf_u or cu.cbf_v:
-                cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0 if intra else 1))
+        else:
+            if not direct and self.flag('ctp_zero_flag', ('CTP', 1 if max(cu.w, cu.h) > 64 else 0)):
+                return
+            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+            if cu.cbf_u or cu.cbf_v:
+                cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
             else:
                 cu.cbf_y = 1
-        if (cu.cbf_y or cu.cbf_u or cu.cbf_v) and self.command.qp_delta:
-            keys = [('QP_DELTA', min(k, 2)) for k in range(26)]
-            magnitude = self.truncated_unary('cu_qp_delta_abs', 26, keys)
-            negative = self.bypass_value('cu_qp_delta_sign', 1) if magnitude else 0
-            cu.qp_delta = -magnitude if negative else magnitude
 
     # RESIDUAL HANDOFF
 

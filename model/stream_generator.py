@@ -480,6 +480,28 @@ KIND_CHANCES['chroma'] = dict(skip=0.3, direct=0.3, intra=0.4, umve=0.4, affine=
                               cons_intra=0.5, dt=0.3, mpm=0.5, cbf_y=0.6, cbf_chroma=0.45, qp=0.3, sao=0.5, alf=0.5)
 for name in FIXED_CHROMA_KINDS:
     KIND_CHANCES[name] = KIND_CHANCES['chroma']
+
+
+# Kinds of the directed syntax case: the trees of the small and wide kinds with the CU kinds that reach the
+# elements compared with the reference decoder.
+SYNTAX_KINDS = {
+    'syntax_direct': ('small', dict(skip=0.1, direct=0.8, umve=0.3, affine=0.3, cbf_y=0.5, cbf_chroma=0.4, qp=0.3,
+                                    cons_intra=0.3, sao=0.5, alf=0.5)),
+    'syntax_amvp': ('small', dict(skip=0.0, direct=0.0, intra=0.1, affine=0.6, bi=0.5, ctp_zero=0.2, cons_intra=0.1,
+                                  index_more=0.6, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+    'syntax_merge': ('small', dict(skip=0.7, direct=0.5, umve=0.4, affine=0.3, index_more=0.85, cbf_y=0.5,
+                                   cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+    'syntax_sao': ('small', dict(sao=0.9, sao_more=0.75, mpm=0.5, cbf_y=0.5, cbf_chroma=0.3, qp=0.3, alf=0.5)),
+    'syntax_qp': ('small', dict(qp=0.9, mpm=0.3, dt=0.3, cbf_y=0.7, cbf_chroma=0.3, sao=0.5, alf=0.5)),
+    'syntax_wide': ('wide', dict(skip=0.05, direct=0.3, intra=0.4, affine=0.3, bi=0.5, ctp_zero=0.5, dt=0.3,
+                                 mpm=0.5, cbf_y=0.5, cbf_chroma=0.3, qp=0.3, sao=0.5, alf=0.5)),
+}
+for name, (tree, chances) in SYNTAX_KINDS.items():
+    KIND_CHANCES[name] = chances
+    LEAF_CHANCE[name] = LEAF_CHANCE[tree]
+    CU_COUNT_RANGE[name] = CU_COUNT_RANGE[tree]
+    if tree in EIGHT_PIXEL_KINDS:
+        EIGHT_PIXEL_KINDS += (name,)
 KIND_CHANCES['class_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
 
 
@@ -546,9 +568,36 @@ class SliceWriter(SliceDecoder):
             return int(self.chance('cons_intra'))
         if element == 'end_of_slice_flag':
             return int(self.lcu_index == len(self.kinds) - 1)
-        if element in ('sao_flag', 'alf_flag'):
-            return int(self.chance(element[:3]))
-        if element in ('sao_type', 'sao_band_pos', 'sao_offset', 'umve_dir_idx', 'rem_mode', 'mpm_idx'):
+        if element == 'alf_flag':
+            return int(self.chance('alf'))
+        if element in ('sao_merge_one', 'sao_merge_left', 'sao_merge_above'):
+            return int(rng.random() < 0.3)
+        if element == 'sao_off':
+            return int(not self.chance('sao'))
+        if element in ('sao_band', 'sao_offset_sign'):
+            return rng.randint(0, 1)
+        if element == 'sao_offset_zero':
+            return int(rng.random() < 0.3)
+        if element in ('sao_offset_abs', 'sao_band_order', 'sao_edge_offset'):
+            value = 0
+            while value < maximum and rng.random() < KIND_CHANCES[self.kind].get('sao_more', 0.5):
+                value += 1
+            return value
+        if element in ('sao_band_start', 'sao_band_bits', 'sao_edge_type'):
+            return rng.randrange(1 << maximum)
+        if element in ('umve_dir_first', 'umve_dir_second'):
+            return rng.randint(0, 1)
+        if element == 'umve_step_first':
+            value = 0
+            while value < 4 and rng.random() < KIND_CHANCES[self.kind].get('index_more', 0.45):
+                value += 1
+            self.pending['umve_step'] = [value, 1]
+            return int(value == 0)
+        if element == 'umve_step_rest':
+            value, seen = self.pending['umve_step']
+            self.pending['umve_step'][1] += 1
+            return int(value == seen)
+        if element in ('rem_mode', 'mpm_idx'):
             return rng.randrange(1 << (maximum if maximum is not None else 1))
         if element == 'skip_flag':
             return int(self.chance('skip'))
@@ -565,31 +614,36 @@ class SliceWriter(SliceDecoder):
         if element == 'mpm_flag':
             return int(self.chance('mpm'))
         if element == 'ctp_zero_flag':
-            return int(self.chance('ctp_zero'))
+            # The reference decoder takes no residual in a CU with a side over 64.
+            return int(max(self.cu.w, self.cu.h) > 64 or self.chance('ctp_zero'))
         if element in ('cbf_u', 'cbf_v'):
             return int(self.chance('cbf_chroma'))
         if element == 'cbf_y':
             return int(self.chance('cbf_y'))
         if element == 'inter_dir_bi':
             return int(self.chance('bi'))
+        if element == 'inter_dir_bi_small':
+            return 0
         if element == 'inter_dir_list':
             return rng.randint(0, 1)
-        if element == 'cu_qp_delta_abs':
+        if element == 'lcu_qp_delta':
             if not self.chance('qp'):
                 return 0
-            return min(maximum, int(2 ** rng.uniform(0, 3.5)) if rng.random() < 0.9 else rng.randint(8, 26))
-        if element in ('cu_qp_delta_sign', 'mvd_sign'):
-            if element == 'mvd_sign':
-                return int(self.pending['mvd'] < 0)
-            return rng.randint(0, 1)
+            return min(maximum, int(2 ** rng.uniform(0, 3.5)) if rng.random() < 0.9 else rng.randint(8, 126))
+        if element == 'mvd_sign':
+            return int(self.pending['mvd'] < 0)
         if element == 'mvd_gt0':
             self.pending['mvd'] = random_mvd(rng)
             return int(self.pending['mvd'] != 0)
         if element == 'mvd_gt1':
             return int(abs(self.pending['mvd']) > 1)
-        if element == 'mvd_abs_minus2':
-            return abs(self.pending['mvd']) - 2
-        if element in ('cu_skip_idx', 'affine_merge_idx', 'umve_step_idx', 'amvr_idx', 'ref_idx',
+        if element == 'mvd_gt2':
+            return int(abs(self.pending['mvd']) > 2)
+        if element == 'mvd_parity':
+            return (abs(self.pending['mvd']) - 3) & 1
+        if element == 'mvd_abs_minus3_half':
+            return (abs(self.pending['mvd']) - 3) >> 1
+        if element in ('cu_skip_idx', 'affine_merge_idx', 'amvr_idx', 'ref_idx',
                        'intra_chroma_pred_mode'):
             more = KIND_CHANCES[self.kind].get('index_more', 0.45)
             value = 0
@@ -621,6 +675,30 @@ class SliceWriter(SliceDecoder):
                 self.encode_context(keys[k], bin_value)
         return value
 
+    def context_value(self, element, keys):
+        value = self.choose(element, len(keys))
+        for bit, key in zip(range(len(keys) - 1, -1, -1), keys):
+            self.encode_context(key, value >> bit & 1)
+        return value
+
+    def zeros_before_one(self, element, maximum, keys):
+        value = self.choose(element, maximum)
+        for k in range(min(value + 1, maximum)):
+            self.encode_context(keys[min(k, len(keys) - 1)], int(k == value))
+        return value
+
+    def zeros_bypass(self, element, maximum):
+        value = self.choose(element, maximum)
+        for k in range(min(value + 1, maximum)):
+            self.encoder.encode_bypass(int(k == value))
+        return value
+
+    def bypass_value_lsb(self, element, bits):
+        value = self.choose(element, bits)
+        for bit in range(bits):
+            self.encoder.encode_bypass(value >> bit & 1)
+        return value
+
     def bypass_value(self, element, bits):
         value = self.choose(element, bits)
         for bit in range(bits - 1, -1, -1):
@@ -635,8 +713,8 @@ class SliceWriter(SliceDecoder):
         if prefix >= 15:
             raise ValueError('Exp-Golomb value out of range')
         for _ in range(prefix):
-            self.encoder.encode_bypass(1)
-        self.encoder.encode_bypass(0)
+            self.encoder.encode_bypass(0)
+        self.encoder.encode_bypass(1)
         suffix = value - ((1 << prefix) - 1)
         for bit in range(prefix - 1, -1, -1):
             self.encoder.encode_bypass(suffix >> bit & 1)
@@ -663,8 +741,8 @@ class SliceWriter(SliceDecoder):
 
 SliceSpec = namedtuple('SliceSpec', ['slice_type', 'kinds', 'pic_width_lcu', 'pic_height8', 'first_lcu',
                                      'tools', 'num_ref'])
-ALL_TOOLS = dict(sao=1, alf=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
-NO_TOOLS = dict(sao=0, alf=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
+ALL_TOOLS = dict(sao=1, sao_cb=1, sao_cr=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
+NO_TOOLS = dict(sao=0, sao_cb=0, sao_cr=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
 
 GeneratedSlice = namedtuple('GeneratedSlice', ['command', 'words', 'error', 'records', 'handoffs', 'lcu_stats',
                                                'kinds', 'residuals'])
@@ -816,7 +894,13 @@ def case_errors(rng):
     ]
     slices = []
 
-    generated = generate_slice(SliceSpec(SLICE_P, ['small', 'skip'], 2, 16, (0, 0), ALL_TOOLS, (2, 1)), rng, 0)
+    # A truncated slice needs words after its last residual; a draw whose last residual ends in the last word is
+    # drawn again.
+    while True:
+        generated = generate_slice(SliceSpec(SLICE_P, ['small', 'skip'], 2, 16, (0, 0), ALL_TOOLS, (2, 1)), rng, 0)
+        returned = [rx for _, rx in generated.handoffs]
+        if max([unpack_coef_rx(rx)[2] >> 6 for rx in returned], default=0) + 1 < len(generated.words):
+            break
     slices.append(truncated(generated, 0))
     slices.append(generate_slice(good[0], rng, 1))
 
@@ -860,7 +944,7 @@ def case_short(rng):
         SliceSpec(SLICE_P, ['small'], 2, 16, (1, 0), ALL_TOOLS, (2, 1)),
         SliceSpec(SLICE_B, ['small'], 1, 16, (0, 0), ALL_TOOLS, (2, 2)),
         SliceSpec(SLICE_I, ['intra', 'intra'], 2, 16, (0, 0), tools(dt=0, sao=0), (1, 1)),
-        SliceSpec(SLICE_P, ['small', 'small'], 2, 16, (0, 0), tools(qp_delta=0, alf=0), (1, 1)),
+        SliceSpec(SLICE_P, ['small', 'small'], 2, 16, (0, 0), tools(qp_delta=0, alf=0, alf_cb=0, alf_cr=0), (1, 1)),
         SliceSpec(SLICE_B, ['small', 'skip'], 2, 16, (0, 0), ALL_TOOLS, (3, 2)),
     ]
     return [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
@@ -955,8 +1039,9 @@ def case_lower_edge(rng):
     for slice_type, width, height8, first, num_ref in LOWER_SAO_SLICES:
         kinds = LOWER_KINDS_INTER[8 * height8 % LCU_SIZE]
         kinds = (kinds * 3)[:3]
-        slices.append(generate_slice(SliceSpec(slice_type, kinds, width, height8, first, tools(alf=0), num_ref),
-                                     rng, len(slices)))
+        no_alf = tools(alf=0, alf_cb=0, alf_cr=0)
+        slices.append(generate_slice(SliceSpec(slice_type, kinds, width, height8, first, no_alf, num_ref), rng,
+                                     len(slices)))
     return slices
 
 
@@ -1038,6 +1123,30 @@ def case_chroma_tree(rng):
         raise AssertionError('chroma_tree: no ' + '; no '.join(missing))
     return slices
 
+# One slice for each difference from the reference decoder that release 2.0 fixed, named as in the specification's
+# comparison table.
+SYNTAX_SLICES = [
+    ('direct_residual', SliceSpec(SLICE_B, ['syntax_direct', 'syntax_direct'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
+    ('intra_residual', SliceSpec(SLICE_I, ['intra', 'intra'], 2, 16, (0, 0), ALL_TOOLS, (1, 1))),
+    ('lcu_qp', SliceSpec(SLICE_I, ['syntax_qp'] * 6, 3, 32, (0, 0), ALL_TOOLS, (1, 1))),
+    ('alf_luma', SliceSpec(SLICE_P, ['small', 'small'], 2, 16, (0, 0), tools(alf_cb=0, alf_cr=0), (2, 1))),
+    ('alf_chroma', SliceSpec(SLICE_B, ['small', 'small'], 2, 16, (0, 0), tools(alf=0, alf_cr=0), (2, 2))),
+    ('sao', SliceSpec(SLICE_B, ['syntax_sao'] * 9, 3, 48, (0, 0), tools(sao_cb=0), (2, 2))),
+    ('sao_edge', SliceSpec(SLICE_I, ['syntax_sao'] * 5, 3, 32, (1, 0), ALL_TOOLS, (1, 1))),
+    ('amvr_order', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (3, 2))),
+    ('mvd_ref', SliceSpec(SLICE_P, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), tools(affine=0), (4, 1))),
+    ('affine_amvr', SliceSpec(SLICE_B, ['syntax_amvp', 'syntax_amvp'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
+    ('small_inter', SliceSpec(SLICE_B, ['inter4', 'skip4'], 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
+    ('merge_p', SliceSpec(SLICE_P, ['syntax_merge'] * 2, 2, 16, (0, 0), tools(affine=0), (2, 1))),
+    ('merge_b', SliceSpec(SLICE_B, ['syntax_merge'] * 2, 2, 16, (0, 0), ALL_TOOLS, (2, 2))),
+    ('split_contexts', SliceSpec(SLICE_P, ['small', 'flags', 'small'], 3, 16, (0, 0), ALL_TOOLS, (2, 1))),
+    ('wide_contexts', SliceSpec(SLICE_B, ['syntax_wide'] * 8, 4, 32, (0, 0), ALL_TOOLS, (2, 2))),
+]
+
+
+def case_syntax(rng):
+    return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
+
 
 CASES = {
     'workload': case_workload,
@@ -1049,6 +1158,7 @@ CASES = {
     'small': case_small,
     'lower_edge': case_lower_edge,
     'chroma_tree': case_chroma_tree,
+    'syntax': case_syntax,
 }
 
 

@@ -6,7 +6,7 @@ module syntax_sequencer (
 
   // slice command and status
   input  logic         command_valid,
-  input  logic [14:0]  command_config0,
+  input  logic [18:0]  command_config0,
   input  logic [22:0]  command_config1,
   input  logic [25:0]  command_config2,
   output logic         core_busy,
@@ -122,10 +122,6 @@ module syntax_sequencer (
   localparam logic [5:0] P_FINISH = 6'd4;
   localparam logic [5:0] P_END = 6'd5;
   localparam logic [5:0] P_EOS = 6'd6;
-  localparam logic [5:0] P_SAO_FLAG = 6'd7;
-  localparam logic [5:0] P_SAO_TYPE = 6'd8;
-  localparam logic [5:0] P_SAO_BAND = 6'd9;
-  localparam logic [5:0] P_SAO_OFFSET = 6'd10;
   localparam logic [5:0] P_ALF = 6'd11;
   localparam logic [5:0] P_QT = 6'd12;
   localparam logic [5:0] P_BET = 6'd13;
@@ -160,8 +156,20 @@ module syntax_sequencer (
   localparam logic [5:0] P_CBF_U = 6'd42;
   localparam logic [5:0] P_CBF_V = 6'd43;
   localparam logic [5:0] P_CBF_Y = 6'd44;
-  localparam logic [5:0] P_QP_ABS = 6'd45;
-  localparam logic [5:0] P_QP_SIGN = 6'd46;
+  localparam logic [5:0] P_MVD_GT2 = 6'd47;
+  localparam logic [5:0] P_MVD_PARITY = 6'd48;
+  localparam logic [5:0] P_LCU_QP = 6'd49;
+  localparam logic [5:0] P_SAO_MERGE = 6'd50;
+  localparam logic [5:0] P_SAO_MODE = 6'd51;
+  localparam logic [5:0] P_SAO_KIND = 6'd52;
+  localparam logic [5:0] P_SAO_BO_ZERO = 6'd53;
+  localparam logic [5:0] P_SAO_BO_ABS = 6'd54;
+  localparam logic [5:0] P_SAO_BO_SIGN = 6'd55;
+  localparam logic [5:0] P_SAO_START = 6'd56;
+  localparam logic [5:0] P_SAO_ORDER = 6'd57;
+  localparam logic [5:0] P_SAO_BITS = 6'd58;
+  localparam logic [5:0] P_SAO_EO = 6'd59;
+  localparam logic [5:0] P_SAO_CLASS = 6'd60;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -220,6 +228,10 @@ module syntax_sequencer (
     logic       cbf_u;
     logic       cbf_v;
     logic       cbf_y;
+    logic [6:0] qp_code;        // 0s so far of lcu_qp_delta
+    logic       qp_nonzero;     // the previous LCU of the slice had a QP delta
+    logic [1:0] sao_neighbors;  // left and above LCU of the slice that SAO can merge with
+    logic [1:0] sao_index;      // offset in decode
   } state_t;
 
   typedef struct packed {
@@ -254,8 +266,8 @@ module syntax_sequencer (
   logic [1:0]  slice_type;
   logic [2:0]  num_ref_l0;
   logic [2:0]  num_ref_l1;
-  logic        sao_enable;
-  logic        alf_enable;
+  logic [2:0]  sao_on;         // SAO of Cr, Cb, luma
+  logic [2:0]  alf_on;         // ALF of Cr, Cb, luma
   logic        qp_delta_enable;
   logic        affine_enable;
   logic        umve_enable;
@@ -277,8 +289,8 @@ module syntax_sequencer (
       slice_type <= command_config0[1:0];
       num_ref_l0 <= command_config0[4:2];
       num_ref_l1 <= command_config0[7:5];
-      sao_enable <= command_config0[8];
-      alf_enable <= command_config0[9];
+      sao_on <= {command_config0[18:17], command_config0[8]};
+      alf_on <= {command_config0[16:15], command_config0[9]};
       qp_delta_enable <= command_config0[10];
       affine_enable <= command_config0[11];
       umve_enable <= command_config0[12];
@@ -442,48 +454,61 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..43, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
+  // Resident contexts are 0..59, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
   // direction is 128x64.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
-    logic       small_block;
+    logic [3:0] area;
+    logic       long_side;
+    logic       root;
+    logic [1:0] intra_count;
     count = 2'({1'b0, s.left_available & (s.left_log2_height < s.node.log2_height)}
              + {1'b0, s.above_available & (s.above_log2_width < s.node.log2_width)});
-    small_block = ({1'b0, s.node.log2_width} + {1'b0, s.node.log2_height}) < 4'd10;
+    area = {1'b0, s.node.log2_width} + {1'b0, s.node.log2_height};
+    long_side = (s.node.log2_width == 3'd7) | (s.node.log2_height == 3'd7);
+    root = (slice_type == 2'd0) & (s.node.log2_width == 3'd7) & (s.node.log2_height == 3'd7);
+    intra_count = 2'({1'b0, s.left_intra} + {1'b0, s.above_intra});
     case (s.phase)
-      P_SAO_FLAG:   return 7'd0 + {5'd0, s.part};
-      P_ALF:        return 7'd3 + {5'd0, s.part};
-      P_QT:         return 7'd6 + {5'd0, count};
-      P_BET:        return 7'd9 + {5'd0, count} + (small_block ? 7'd3 : 7'd0);
-      P_SPLIT_TYPE: return (s.node.mtt_depth == 3'd0) ? 7'd15 : 7'd16;
-      P_SPLIT_DIR:  return (s.node.log2_width == 3'd7) ? 7'd43
-                         : (s.node.log2_width == s.node.log2_height) ? 7'd17
-                         : (s.node.log2_width > s.node.log2_height) ? 7'd18 : 7'd19;
-      P_CONS:       return 7'd42;
-      P_SKIP:       return 7'd20 + {6'd0, s.left_skip} + {6'd0, s.above_skip};
-      P_DIRECT:     return (({1'b0, s.node.log2_width} + {1'b0, s.node.log2_height}) >= 4'd8) ? 7'd23 : 7'd24;
-      P_INTRA:      return 7'd25 + {6'd0, s.left_intra} + {6'd0, s.above_intra};
-      P_UMVE:       return 7'd28;
-      P_AFFINE:     return 7'd29 + {6'd0, s.left_affine} + {6'd0, s.above_affine};
-      P_DT:         return 7'd32;
-      P_MPM_FLAG:   return 7'd33;
-      P_MPM_IDX:    return 7'd34;
-      P_INTER_DIR0: return 7'd35;
-      P_INTER_DIR1: return 7'd36;
-      P_CTP:        return 7'd37;
-      P_CBF_U:      return 7'd38;
-      P_CBF_V:      return 7'd39;
-      P_CBF_Y:      return s.intra ? 7'd40 : 7'd41;
+      P_SAO_MERGE:  return (s.sao_neighbors == 2'b11) ? 7'd1 + {6'd0, s.count[0]} : 7'd0;
+      P_SAO_MODE:   return 7'd58;
+      P_SAO_BO_ZERO: return 7'd59;
+      P_ALF:        return 7'd3;
+      P_QT:         return root ? 7'd7 : 7'd4 + {5'd0, count};
+      P_BET:        return 7'd8 + {5'd0, count} + ((area > 4'd10) ? 7'd0 : (area > 4'd8) ? 7'd3 : 7'd6);
+      P_SPLIT_TYPE: return 7'd17 + {5'd0, count};
+      P_SPLIT_DIR:  return (s.node.log2_width == 3'd7) ? 7'd49
+                         : (s.node.log2_width == s.node.log2_height) ? 7'd20
+                         : (s.node.log2_width > s.node.log2_height) ? 7'd21 : 7'd22;
+      P_CONS:       return 7'd48;
+      P_SKIP:       return (area < 4'd6) ? 7'd26 : 7'd23 + {6'd0, s.left_skip} + {6'd0, s.above_skip};
+      P_DIRECT:     return ((area < 4'd6) | long_side) ? 7'd28 : 7'd27;
+      P_INTRA:      return long_side ? 7'd34
+                         : (intra_count != 2'd0) ? 7'd29 + {5'd0, intra_count}
+                         : (area > 4'd8) ? 7'd29 : (area > 4'd6) ? 7'd32 : 7'd33;
+      P_UMVE:       return 7'd35;
+      P_AFFINE:     return 7'd36;
+      P_DT:         return 7'd37;
+      P_MPM_FLAG:   return 7'd38;
+      P_MPM_IDX:    return 7'd39;
+      P_INTER_DIR0: return (area < 4'd6) ? 7'd42 : 7'd40;
+      P_INTER_DIR1: return 7'd41;
+      P_CTP:        return long_side ? 7'd44 : 7'd43;
+      P_CBF_U:      return 7'd45;
+      P_CBF_V:      return 7'd46;
+      P_CBF_Y:      return 7'd47;
+      P_LCU_QP:     return (s.qp_code == 7'd0) ? 7'd54 + {6'd0, s.qp_nonzero} : (s.qp_code == 7'd1) ? 7'd56 : 7'd57;
       P_CHROMA:     return (s.count == 5'd0) ? 7'd64 : 7'd65;
-      P_QP_ABS:     return (s.count == 5'd0) ? 7'd66 : (s.count == 5'd1) ? 7'd67 : 7'd68;
-      P_REF:        return (s.count == 5'd0) ? 7'd80 : 7'd81;
-      P_AMVR:       return 7'd82 + {5'd0, s.count[1:0]};
+      P_REM_MODE:   return 7'd71 - {2'd0, s.count};
+      P_REF:        return (s.count == 5'd0) ? 7'd80 : (s.count == 5'd1) ? 7'd81 : 7'd88;
+      P_AMVR:       return s.affine ? 7'd86 + {6'd0, s.count[0]} : 7'd82 + {5'd0, s.count[1:0]};
       P_MVD_GT0:    return 7'd96 + {6'd0, s.component};
       P_MVD_GT1:    return 7'd98 + {6'd0, s.component};
-      P_SKIP_IDX:   return 7'd112 + {4'd0, s.count[2:0]};
-      P_UMVE_BASE:  return 7'd117;
-      P_UMVE_STEP:  return 7'd118 + {5'd0, s.count[1:0]};
-      P_AFF_MERGE:  return 7'd122 + {5'd0, s.count[1:0]};
+      P_MVD_GT2:    return 7'd100 + {6'd0, s.component};
+      P_SKIP_IDX:   return 7'd112 + {3'd0, s.count[3:0]};
+      P_UMVE_BASE:  return 7'd50;
+      P_UMVE_STEP:  return 7'd51;
+      P_UMVE_DIR:   return 7'd52 + {6'd0, s.count[0]};
+      P_AFF_MERGE:  return 7'd124 + {5'd0, s.count[1:0]};
       default:      return 7'd0;
     endcase
   endfunction
@@ -492,11 +517,11 @@ module syntax_sequencer (
     case (s.phase)
       P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END: return KIND_NONE;
       P_EOS: return KIND_TERMINATE;
-      P_SAO_TYPE, P_MVD_PREFIX, P_MVD_SIGN, P_QP_SIGN: return KIND_BYPASS;
-      P_SAO_BAND, P_MVD_SUFFIX, P_REM_MODE: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
-      P_SAO_OFFSET, P_UMVE_DIR: return KIND_PAIR;
-      P_SKIP_IDX: return (s.count >= 5'd5) ? KIND_BYPASS : KIND_CONTEXT;
-      P_REF: return (s.count >= 5'd2) ? KIND_BYPASS : KIND_CONTEXT;
+      P_SAO_KIND, P_SAO_BO_ABS, P_SAO_BO_SIGN, P_SAO_ORDER, P_SAO_BITS, P_SAO_EO: return KIND_BYPASS;
+      P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN: return KIND_BYPASS;
+      P_SAO_START, P_MVD_SUFFIX: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
+      P_SAO_CLASS: return KIND_PAIR;
+      P_UMVE_STEP: return (s.count == 5'd0) ? KIND_CONTEXT : KIND_BYPASS;
       default: return KIND_CONTEXT;
     endcase
   endfunction
@@ -630,15 +655,87 @@ module syntax_sequencer (
     return m;
   endfunction
 
-  function automatic move_t lcu_begin(input move_t m);
-    m.e.lcu_start = 1'b1;
-    m.s.part = 2'd0;
-    if (sao_enable) begin
-      m.s.phase = P_SAO_FLAG;
-    end else if (alf_enable) begin
+  // The ALF flag of each component whose ALF is on, from component first on, then the coding tree
+  function automatic move_t alf_from(input move_t m, input logic [1:0] first);
+    if (alf_on[0] & (first == 2'd0)) begin
       m.s.phase = P_ALF;
+      m.s.part = 2'd0;
+    end else if (alf_on[1] & (first <= 2'd1)) begin
+      m.s.phase = P_ALF;
+      m.s.part = 2'd1;
+    end else if (alf_on[2] & (first <= 2'd2)) begin
+      m.s.phase = P_ALF;
+      m.s.part = 2'd2;
     end else begin
       m = lcu_body(m);
+    end
+    return m;
+  endfunction
+
+  // The SAO controls of each component whose SAO is on, from component first on, then the ALF flags
+  function automatic move_t sao_from(input move_t m, input logic [1:0] first);
+    if (sao_on[0] & (first == 2'd0)) begin
+      m.s.phase = P_SAO_MODE;
+      m.s.part = 2'd0;
+    end else if (sao_on[1] & (first <= 2'd1)) begin
+      m.s.phase = P_SAO_MODE;
+      m.s.part = 2'd1;
+    end else if (sao_on[2] & (first <= 2'd2)) begin
+      m.s.phase = P_SAO_MODE;
+      m.s.part = 2'd2;
+    end else begin
+      m = alf_from(m, 2'd0);
+    end
+    return m;
+  endfunction
+
+  // The four offsets of a component, then its band position or edge class
+  function automatic move_t sao_offset_done(input move_t m, input logic band);
+    if (m.s.sao_index != 2'd3) begin
+      m.s.sao_index = m.s.sao_index + 2'd1;
+      m.s.phase = band ? P_SAO_BO_ZERO : P_SAO_EO;
+      m.s.count = 5'd0;
+    end else if (band) begin
+      m.s.phase = P_SAO_START;
+      m.s.count = 5'd5;
+    end else begin
+      m.s.phase = P_SAO_CLASS;
+      m.s.count = 5'd2;
+    end
+    return m;
+  endfunction
+
+  // A merge candidate is the left or the above LCU when it belongs to the slice. The LCU position registers follow a
+  // take one cycle late, so a take in this step or the last gives the walker's LCU.
+  function automatic move_t lcu_controls(input move_t m);
+    logic [5:0] x;
+    logic [5:0] y;
+    logic       left_ok;
+    logic       above_ok;
+    x = (m.e.take_lcu | events.take_lcu) ? next_lcu_x : lcu_x;
+    y = (m.e.take_lcu | events.take_lcu) ? next_lcu_y : lcu_y;
+    left_ok = (x != 6'd0) & ((y != first_lcu_y) | (x > first_lcu_x));
+    above_ok = (y != 6'd0) & (((y - 6'd1) != first_lcu_y) | (x >= first_lcu_x)) & ((y - 6'd1) >= first_lcu_y);
+    m.s.part = 2'd0;
+    m.s.count = 5'd0;
+    m.s.sao_neighbors = {left_ok, above_ok};
+    if (sao_on == 3'd0) begin
+      m = alf_from(m, 2'd0);
+    end else if (left_ok | above_ok) begin
+      m.s.phase = P_SAO_MERGE;
+    end else begin
+      m = sao_from(m, 2'd0);
+    end
+    return m;
+  endfunction
+
+  function automatic move_t lcu_begin(input move_t m);
+    m.e.lcu_start = 1'b1;
+    if (qp_delta_enable) begin
+      m.s.phase = P_LCU_QP;
+      m.s.qp_code = 7'd0;
+    end else begin
+      m = lcu_controls(m);
     end
     return m;
   endfunction
@@ -691,31 +788,21 @@ module syntax_sequencer (
 
   function automatic move_t residual_tail(input move_t m);
     if (m.s.cbf_y | m.s.cbf_u | m.s.cbf_v) begin
-      if (qp_delta_enable) begin
-        m.s.phase = P_QP_ABS;
-        m.s.count = 5'd0;
-      end else begin
-        m.e.unit_end = 1'b1;
-        m.e.handoff = 1'b1;
-        m.s.phase = P_NODE;
-      end
+      m.e.unit_end = 1'b1;
+      m.e.handoff = 1'b1;
+      m.s.phase = P_NODE;
     end else begin
       m = unit_end(m);
     end
     return m;
   endfunction
 
-  // A luma-only CU codes no ctp_zero_flag and no chroma cbf, only cbf_y.
-  function automatic move_t residual_start(input move_t m);
-    m.s.phase = m.s.luma_only ? P_CBF_Y : P_CTP;
-    return m;
-  endfunction
-
+  // A direct CU codes no ctp_zero_flag, and a luma-only CU no chroma cbf: it codes cbf_y alone.
   function automatic move_t merge_tail(input move_t m);
     if (m.s.skip) begin
       m = unit_end(m);
     end else begin
-      m = residual_start(m);
+      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CBF_U;
     end
     return m;
   endfunction
@@ -758,27 +845,23 @@ module syntax_sequencer (
     return m;
   endfunction
 
-  function automatic move_t after_inter_dir(input move_t m);
-    if (amvr_enable) begin
-      m.s.phase = P_AMVR;
-      m.s.count = 5'd0;
+  // A CU under 64 pixels codes the bi-prediction bin too, in a context of its own.
+  function automatic move_t after_amvr(input move_t m);
+    if (slice_type == 2'd2) begin
+      m.s.phase = P_INTER_DIR0;
     end else begin
+      m.s.inter_dir = 2'd1;
       m = lists_start(m);
     end
     return m;
   endfunction
 
-  // CUs under 64 pixels are never bi-predicted, so they code the list bin alone.
   function automatic move_t after_affine(input move_t m);
-    if (slice_type == 2'd2) begin
-      if (({1'b0, m.s.node.log2_width} + {1'b0, m.s.node.log2_height}) < 4'd6) begin
-        m.s.phase = P_INTER_DIR1;
-      end else begin
-        m.s.phase = P_INTER_DIR0;
-      end
+    if (amvr_enable) begin
+      m.s.phase = P_AMVR;
+      m.s.count = 5'd0;
     end else begin
-      m.s.inter_dir = 2'd1;
-      m = after_inter_dir(m);
+      m = after_amvr(m);
     end
     return m;
   endfunction
@@ -804,7 +887,7 @@ module syntax_sequencer (
     end else if (!m.s.list & (m.s.inter_dir == 2'd3)) begin
       m = list_start(m, 1'b1);
     end else begin
-      m = residual_start(m);
+      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CTP;
     end
     return m;
   endfunction
@@ -836,6 +919,16 @@ module syntax_sequencer (
         if (engine_started) begin
           m.s.phase = P_NODE;
           m.s.first_lcu = 1'b1;
+          m.s.qp_nonzero = 1'b0;
+        end
+      end
+      // A 1 ends lcu_qp_delta, which stops after 126 0s.
+      P_LCU_QP: begin
+        if (!bin & (m.s.qp_code != 7'd125)) begin
+          m.s.qp_code = m.s.qp_code + 7'd1;
+        end else begin
+          m.s.qp_nonzero = (m.s.qp_code != 7'd0) | ~bin;
+          m = lcu_controls(m);
         end
       end
       P_NODE: begin
@@ -853,51 +946,85 @@ module syntax_sequencer (
           m = lcu_begin(m);
         end
       end
-      P_SAO_FLAG: begin
+      P_SAO_MERGE: begin
         if (bin) begin
-          m.s.phase = P_SAO_TYPE;
-        end else if (m.s.part != 2'd2) begin
-          m.s.part = m.s.part + 2'd1;
-        end else if (alf_enable) begin
-          m.s.phase = P_ALF;
-          m.s.part = 2'd0;
+          m = alf_from(m, 2'd0);
+        end else if ((m.s.sao_neighbors == 2'b11) & (m.s.count == 5'd0)) begin
+          m.s.count = 5'd1;
         end else begin
-          m = lcu_body(m);
+          m = sao_from(m, 2'd0);
         end
       end
-      P_SAO_TYPE: begin
-        m.s.phase = bin ? P_SAO_BAND : P_SAO_OFFSET;
-        m.s.count = bin ? 5'd5 : 5'd12;
+      P_SAO_MODE: begin
+        if (bin) begin
+          m = sao_from(m, m.s.part + 2'd1);
+        end else begin
+          m.s.phase = P_SAO_KIND;
+        end
       end
-      P_SAO_BAND: begin
+      P_SAO_KIND: begin
+        m.s.sao_index = 2'd0;
+        m.s.count = 5'd0;
+        m.s.phase = bin ? P_SAO_BO_ZERO : P_SAO_EO;
+      end
+      P_SAO_BO_ZERO: begin
+        if (bin) begin
+          m = sao_offset_done(m, 1'b1);
+        end else begin
+          m.s.phase = P_SAO_BO_ABS;
+          m.s.count = 5'd0;
+        end
+      end
+      // magnitudes above 1 as 0s ended by a 1, at most six 0s
+      P_SAO_BO_ABS: begin
+        if (!bin & (m.s.count != 5'd5)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m.s.phase = P_SAO_BO_SIGN;
+        end
+      end
+      P_SAO_BO_SIGN: begin
+        m = sao_offset_done(m, 1'b1);
+      end
+      P_SAO_START: begin
         if (m.s.count <= 5'd2) begin
-          m.s.phase = P_SAO_OFFSET;
-          m.s.count = 5'd12;
+          m.s.phase = P_SAO_ORDER;
+          m.s.count = 5'd0;
         end else begin
           m.s.count = m.s.count - 5'd2;
         end
       end
-      P_SAO_OFFSET: begin
-        if (m.s.count == 5'd2) begin
-          if (m.s.part != 2'd2) begin
-            m.s.part = m.s.part + 2'd1;
-            m.s.phase = P_SAO_FLAG;
-          end else if (alf_enable) begin
-            m.s.phase = P_ALF;
-            m.s.part = 2'd0;
-          end else begin
-            m = lcu_body(m);
-          end
+      // The band distance's order is 1 more than its 0s (at most three), with that many bits, or none after three 0s.
+      P_SAO_ORDER: begin
+        if (!bin & (m.s.count != 5'd2)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else if (!bin) begin
+          m = sao_from(m, m.s.part + 2'd1);
         end else begin
-          m.s.count = m.s.count - 5'd2;
+          m.s.phase = P_SAO_BITS;
+          m.s.count = m.s.count + 5'd1;
         end
+      end
+      P_SAO_BITS: begin
+        if (m.s.count == 5'd1) begin
+          m = sao_from(m, m.s.part + 2'd1);
+        end else begin
+          m.s.count = m.s.count - 5'd1;
+        end
+      end
+      // Edge offsets as 0s ended by a 1, at most 7, 1, 1 and 7 of them
+      P_SAO_EO: begin
+        if (!bin & (m.s.count != (((m.s.sao_index == 2'd1) | (m.s.sao_index == 2'd2)) ? 5'd0 : 5'd6))) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m = sao_offset_done(m, 1'b0);
+        end
+      end
+      P_SAO_CLASS: begin
+        m = sao_from(m, m.s.part + 2'd1);
       end
       P_ALF: begin
-        if (m.s.part != 2'd2) begin
-          m.s.part = m.s.part + 2'd1;
-        end else begin
-          m = lcu_body(m);
-        end
+        m = alf_from(m, m.s.part + 2'd1);
       end
       P_QT: begin
         if (bin) begin
@@ -970,15 +1097,21 @@ module syntax_sequencer (
         m.s.phase = P_UMVE_STEP;
         m.s.count = 5'd0;
       end
+      // A 1 ends the step index, whose bins after the first are bypass.
       P_UMVE_STEP: begin
-        if (bin & (m.s.count != 5'd3)) begin
+        if (!bin & (m.s.count != 5'd3)) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
           m.s.phase = P_UMVE_DIR;
+          m.s.count = 5'd0;
         end
       end
       P_UMVE_DIR: begin
-        m = merge_tail(m);
+        if (m.s.count == 5'd0) begin
+          m.s.count = 5'd1;
+        end else begin
+          m = merge_tail(m);
+        end
       end
       P_AFFINE: begin
         m.s.affine = bin;
@@ -996,8 +1129,9 @@ module syntax_sequencer (
           m = merge_tail(m);
         end
       end
+      // 9 is the largest index in a P slice and 11 in a B slice.
       P_SKIP_IDX: begin
-        if (bin & (m.s.count != 5'd10)) begin
+        if (bin & (m.s.count != ((slice_type == 2'd1) ? 5'd8 : 5'd10))) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
           m = merge_tail(m);
@@ -1006,20 +1140,20 @@ module syntax_sequencer (
       P_INTER_DIR0: begin
         if (bin) begin
           m.s.inter_dir = 2'd3;
-          m = after_inter_dir(m);
+          m = lists_start(m);
         end else begin
           m.s.phase = P_INTER_DIR1;
         end
       end
       P_INTER_DIR1: begin
         m.s.inter_dir = bin ? 2'd2 : 2'd1;
-        m = after_inter_dir(m);
+        m = lists_start(m);
       end
       P_AMVR: begin
         if (bin & (m.s.count != (m.s.affine ? 5'd1 : 5'd3))) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
-          m = lists_start(m);
+          m = after_amvr(m);
         end
       end
       P_REF: begin
@@ -1039,16 +1173,22 @@ module syntax_sequencer (
         end
       end
       P_MVD_GT1: begin
-        m.s.phase = bin ? P_MVD_PREFIX : P_MVD_SIGN;
+        m.s.phase = bin ? P_MVD_GT2 : P_MVD_SIGN;
+      end
+      P_MVD_GT2: begin
+        m.s.phase = bin ? P_MVD_PARITY : P_MVD_SIGN;
+      end
+      P_MVD_PARITY: begin
+        m.s.phase = P_MVD_PREFIX;
         m.s.count = 5'd0;
       end
       P_MVD_PREFIX: begin
-        // The prefix is capped at 15 ones, as the model caps it.
-        if (bin & (m.s.count != 5'd14)) begin
+        // The prefix is zeros ended by a 1, and is capped at 15 zeros, as the model caps it.
+        if (!bin & (m.s.count != 5'd14)) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
-          m.s.count = m.s.count + {4'd0, bin};
-          m.s.phase = ((m.s.count + {4'd0, bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
+          m.s.count = m.s.count + {4'd0, ~bin};
+          m.s.phase = ((m.s.count + {4'd0, ~bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
         end
       end
       P_MVD_SUFFIX: begin
@@ -1078,17 +1218,17 @@ module syntax_sequencer (
         m = prediction_unit_done(m);
       end
       P_REM_MODE: begin
-        if (m.s.count <= 5'd2) begin
+        if (m.s.count == 5'd1) begin
           m = prediction_unit_done(m);
         end else begin
-          m.s.count = m.s.count - 5'd2;
+          m.s.count = m.s.count - 5'd1;
         end
       end
       P_CHROMA: begin
         if (bin & (m.s.count != 5'd3)) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
-          m.s.phase = P_CBF_U;
+          m.s.phase = m.s.chroma_unit ? P_CBF_U : P_CBF_Y;
         end
       end
       P_CTP: begin
@@ -1102,10 +1242,11 @@ module syntax_sequencer (
         m.s.cbf_u = bin;
         m.s.phase = P_CBF_V;
       end
+      // An intra CU codes cbf_y first. An inter CU codes it last, and only when a chroma cbf is 1.
       P_CBF_V: begin
         m.s.cbf_v = bin;
         if (m.s.chroma_unit) begin
-          // no cbf_y and no QP element
+          // no cbf_y
           if (m.s.cbf_u | bin) begin
             m.e.unit_end = 1'b1;
             m.e.handoff = 1'b1;
@@ -1113,7 +1254,9 @@ module syntax_sequencer (
           end else begin
             m = unit_end(m);
           end
-        end else if (m.s.intra | m.s.cbf_u | bin) begin
+        end else if (m.s.intra) begin
+          m = residual_tail(m);
+        end else if (m.s.cbf_u | bin) begin
           m.s.phase = P_CBF_Y;
         end else begin
           m.s.cbf_y = 1'b1;
@@ -1122,23 +1265,11 @@ module syntax_sequencer (
       end
       P_CBF_Y: begin
         m.s.cbf_y = bin;
-        m = residual_tail(m);
-      end
-      P_QP_ABS: begin
-        if (bin & (m.s.count != 5'd25)) begin
-          m.s.count = m.s.count + 5'd1;
-        end else if (bin | (m.s.count != 5'd0)) begin
-          m.s.phase = P_QP_SIGN;
+        if (m.s.intra & ~m.s.luma_only) begin
+          m.s.phase = P_CBF_U;
         end else begin
-          m.e.unit_end = 1'b1;
-          m.e.handoff = 1'b1;
-          m.s.phase = P_NODE;
+          m = residual_tail(m);
         end
-      end
-      P_QP_SIGN: begin
-        m.e.unit_end = 1'b1;
-        m.e.handoff = 1'b1;
-        m.s.phase = P_NODE;
       end
       default: begin
         m.s.phase = current.phase;
@@ -1346,12 +1477,9 @@ module syntax_sequencer (
                    & (next_abs_column >= unit_column) & (next_abs_column < unit_column + {5'd0, unit_width});
   end
 
-  // Working-set class of the node in decode
-  logic [2:0] larger_side;
-
-  assign larger_side = (state.node.log2_width > state.node.log2_height) ? state.node.log2_width
-                                                                        : state.node.log2_height;
-  assign unit_class = (larger_side > 3'd3) ? larger_side - 3'd3 : 3'd0;
+  // Every CU size shares one set of bank contexts, as in the reference decoder, so the working set loads class 0
+  // once a slice.
+  assign unit_class = 3'd0;
   assign unit_class_valid = state.in_unit;
 
   // RETIRE STAGE
@@ -1369,6 +1497,7 @@ module syntax_sequencer (
     logic       inter_only;
     logic       cbf_u;
     logic [1:0] tree;
+    logic [1:0] sao_index;
     node_t      node;
   } retire_t;
 
@@ -1398,13 +1527,13 @@ module syntax_sequencer (
     retire_state <= '{phase: state.phase, count: state.count, part: state.part, list: state.list, point: state.point,
                       component: state.component, cu_first: state.cu_first, intra: state.intra,
                       inter_only: state.inter_only, cbf_u: state.cbf_u, tree: {state.chroma_unit, state.luma_only},
+                      sao_index: state.sao_index,
                       node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
     retire_kind <= current_kind;
   end
 
   logic       retire_bin;
-  logic [1:0] retire_pair;
   logic       syntax_bin;
   logic [1:0] syntax_pair;
   logic       lcu_bin;
@@ -1412,7 +1541,6 @@ module syntax_sequencer (
   logic [1:0] retire_width;
 
   assign retire_bin = retire_bins[1];
-  assign retire_pair = retire_bins[1:0];
   assign syntax_bin = retire_bins[3];
   assign syntax_pair = retire_bins[3:2];
   assign lcu_bin = retire_bins[5];
@@ -1448,8 +1576,6 @@ module syntax_sequencer (
     logic        cbf_y;
     logic        cbf_u;
     logic        cbf_v;
-    logic [4:0]  qp_abs;
-    logic        qp_negative;
     logic [7:0]  tag;
     logic [1:0]  tree;            // 0 luma and chroma, 1 luma only, 2 chroma only
     logic [63:0] mvd_l0;          // {x CP0, y CP0, x CP1, y CP1}
@@ -1466,13 +1592,17 @@ module syntax_sequencer (
   assign target_bank = retire_state.cu_first ? ~unit_bank : unit_bank;
   assign current_unit = units[unit_bank];
 
-  // MVD magnitude assembly
+  // MVD magnitude assembly: 1, 2, or 3 + 2 * Exp-Golomb value + parity
   logic [15:0] mvd_prefix;
   logic [15:0] mvd_suffix;
-  logic        mvd_large;
+  logic        mvd_two;
+  logic        mvd_escape;
+  logic        mvd_parity;
+  logic [15:0] mvd_halves;
   logic [15:0] mvd_magnitude;
 
-  assign mvd_magnitude = mvd_large ? (16'd2 + mvd_prefix + mvd_suffix) : 16'd1;
+  assign mvd_halves = mvd_prefix + mvd_suffix;
+  assign mvd_magnitude = mvd_escape ? ({mvd_halves[14:0], mvd_parity} + 16'd3) : mvd_two ? 16'd2 : 16'd1;
 
   logic [15:0] mvd_value;
 
@@ -1533,10 +1663,10 @@ module syntax_sequencer (
         retire_unit.merge_index = {3'd0, retire_bin};
       end
       P_UMVE_STEP: begin
-        retire_unit.umve_step = retire_unit.umve_step + {2'd0, retire_bin};
+        retire_unit.umve_step = retire_unit.umve_step + {2'd0, ~retire_bin};
       end
       P_UMVE_DIR: begin
-        retire_unit.umve_dir = retire_pair;
+        retire_unit.umve_dir = {retire_unit.umve_dir[0], retire_bin};
       end
       P_AFFINE: begin
         retire_unit.affine = retire_bin;
@@ -1580,12 +1710,6 @@ module syntax_sequencer (
       P_CBF_Y: begin
         retire_unit.cbf_y = retire_bin;
       end
-      P_QP_ABS: begin
-        retire_unit.qp_abs = retire_unit.qp_abs + {4'd0, retire_bin};
-      end
-      P_QP_SIGN: begin
-        retire_unit.qp_negative = retire_bin;
-      end
       P_MVD_SIGN: begin
         // Value of one component, stored in two's complement. Fields are chosen by a case, not by an indexed part
         // select, because synthesis front ends disagree on variable part selects written into struct members.
@@ -1608,7 +1732,8 @@ module syntax_sequencer (
   // Bank registers, written by the retire stage and by the mode derivation
   logic  retire_unit_write;
 
-  assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP));
+  assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP))
+                           & (retire_state.phase < P_LCU_QP);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_unit
     logic  retire_here;
@@ -1676,12 +1801,8 @@ module syntax_sequencer (
           pu_done[retire_state.part] <= 1'b1;
         end
         P_REM_MODE: begin
-          if (retire_width == 2'd2) begin
-            pu_remainder[retire_state.part] <= {pu_remainder[retire_state.part][2:0], syntax_pair};
-          end else begin
-            pu_remainder[retire_state.part] <= {pu_remainder[retire_state.part][3:0], syntax_bin};
-          end
-          if (retire_state.count <= 5'd2) begin
+          pu_remainder[retire_state.part] <= {pu_remainder[retire_state.part][3:0], syntax_bin};
+          if (retire_state.count == 5'd1) begin
             pu_done[retire_state.part] <= 1'b1;
           end
         end
@@ -1695,7 +1816,8 @@ module syntax_sequencer (
   logic vector_clock;
   logic vector_retire;
 
-  assign vector_retire = retire_valid & ((retire_state.phase == P_MVD_GT1) | (retire_state.phase == P_MVD_PREFIX)
+  assign vector_retire = retire_valid & ((retire_state.phase == P_MVD_GT1) | (retire_state.phase == P_MVD_GT2)
+                                       | (retire_state.phase == P_MVD_PARITY) | (retire_state.phase == P_MVD_PREFIX)
                                        | (retire_state.phase == P_MVD_SUFFIX));
 
   clock_gate u_vector_gate (
@@ -1709,12 +1831,20 @@ module syntax_sequencer (
     if (vector_retire) begin
       case (retire_state.phase)
         P_MVD_GT1: begin
-          mvd_large <= syntax_bin;
+          mvd_two <= syntax_bin;
+          mvd_escape <= 1'b0;
+          mvd_parity <= 1'b0;
           mvd_prefix <= 16'd0;
           mvd_suffix <= 16'd0;
         end
+        P_MVD_GT2: begin
+          mvd_escape <= syntax_bin;
+        end
+        P_MVD_PARITY: begin
+          mvd_parity <= syntax_bin;
+        end
         P_MVD_PREFIX: begin
-          if (syntax_bin) begin
+          if (!syntax_bin) begin
             mvd_prefix <= {mvd_prefix[14:0], 1'b1};
           end
         end
@@ -1755,8 +1885,8 @@ module syntax_sequencer (
     logic [5:0] high;
     logic [5:0] mode;
     if (a == b) begin
-      first = a;
-      second = (a == 6'd0) ? 6'd1 : 6'd0;
+      first = 6'd0;
+      second = (a == 6'd0) ? 6'd2 : a;
     end else begin
       first = (a < b) ? a : b;
       second = (a < b) ? b : a;
@@ -1816,9 +1946,8 @@ module syntax_sequencer (
 
   assign first_mode_now = mode_busy & (mode_next == 2'd0) & retire_valid & (retire_state.part == 2'd0)
                         & ((retire_state.phase == P_MPM_IDX)
-                           | ((retire_state.phase == P_REM_MODE) & (retire_state.count <= 5'd2)));
-  assign first_remainder = (retire_width == 2'd2) ? {pu_remainder[0][2:0], syntax_pair}
-                                                  : {pu_remainder[0][3:0], syntax_bin};
+                           | ((retire_state.phase == P_REM_MODE) & (retire_state.count == 5'd1)));
+  assign first_remainder = {pu_remainder[0][3:0], syntax_bin};
 
   assign mode_write = first_mode_now | (mode_busy & (mode_next != 2'd0) & pu_done[mode_next] & mode_inputs_ready);
   assign mode_bank = unit_bank;
@@ -1953,18 +2082,24 @@ module syntax_sequencer (
   logic [1:0] mvd_records;
 
   // SAO and ALF values of the LCU
-  logic [2:0]  sao_flag;
-  logic [2:0]  sao_type;
-  logic [4:0]  sao_band [3];
-  logic [11:0] sao_offset [3];
+  logic [1:0]  sao_merge;                   // 0 none, 1 above, 2 left
+  logic [1:0]  sao_mode [3];                // 0 off, 1 band, 2 edge
+  logic [4:0]  sao_position [3];            // band start or edge class
+  logic [1:0]  sao_order [3];               // 0s of the band distance's order
+  logic [2:0]  sao_bits [3];                // bits of the band distance
+  logic [4:0]  sao_second [3];              // second band, kept in a register off the record path
+  logic [3:0]  sao_offsets [3][4];
+  logic [2:0]  sao_magnitude;               // 0s of the band offset in decode
   logic [2:0]  alf_flag;
+  logic [6:0]  lcu_qp_code;
   logic [5:0]  header_lcu_x;
   logic [5:0]  header_lcu_y;
 
   logic lcu_clock;
   logic lcu_retire;
 
-  assign lcu_retire = retire_valid & (retire_state.phase >= P_SAO_FLAG) & (retire_state.phase <= P_ALF);
+  assign lcu_retire = retire_valid & ((retire_state.phase == P_LCU_QP) | (retire_state.phase == P_ALF)
+                                      | ((retire_state.phase >= P_SAO_MERGE) & (retire_state.phase <= P_SAO_CLASS)));
 
   clock_gate u_lcu_gate (
     .clk         (clk),
@@ -1973,40 +2108,106 @@ module syntax_sequencer (
     .gated_clock (lcu_clock)
   );
 
+  // Merge candidates of the LCU in the header registers, as the transition found them
+  logic lcu_left_ok;
+  logic lcu_above_ok;
+
+  assign lcu_left_ok = (header_lcu_x != 6'd0) & ((header_lcu_y != first_lcu_y) | (header_lcu_x > first_lcu_x));
+  assign lcu_above_ok = (header_lcu_y != 6'd0) & ((header_lcu_y - 6'd1) >= first_lcu_y)
+                      & (((header_lcu_y - 6'd1) != first_lcu_y) | (header_lcu_x >= first_lcu_x));
+
+  // Edge offset of a code: the full valley class maps 1, 0, 2, -1, 3, 4, 5, 6, the full peak class its negative
+  function automatic logic [3:0] edge_offset(input logic [1:0] index, input logic [2:0] code);
+    logic [3:0] valley;
+    case (code)
+      3'd0: valley = 4'd1;
+      3'd1: valley = 4'd0;
+      3'd2: valley = 4'd2;
+      3'd3: valley = 4'hF;
+      default: valley = {1'b0, code} - 4'd1;
+    endcase
+    case (index)
+      2'd0: return valley;
+      2'd1: return {1'b0, code};
+      2'd2: return 4'd0 - {1'b0, code};
+      default: return 4'd0 - valley;
+    endcase
+  endfunction
+
+  logic [2:0] sao_edge_code;
+
+  assign sao_edge_code = retire_state.count[2:0] + {2'd0, ~lcu_bin};
+
   always_ff @(posedge lcu_clock) begin
     if (events.lcu_start) begin
-      sao_flag <= 3'd0;
-      sao_type <= 3'd0;
+      sao_merge <= 2'd0;
+      sao_magnitude <= 3'd0;
       alf_flag <= 3'd0;
+      lcu_qp_code <= 7'd0;
       header_lcu_x <= events.take_lcu ? next_lcu_x : lcu_x;
       header_lcu_y <= events.take_lcu ? next_lcu_y : lcu_y;
       for (int c = 0; c < 3; c++) begin
-        sao_band[c] <= 5'd0;
-        sao_offset[c] <= 12'd0;
+        sao_mode[c] <= 2'd0;
+        sao_position[c] <= 5'd0;
+        sao_order[c] <= 2'd0;
+        sao_bits[c] <= 3'd0;
+        sao_second[c] <= 5'd0;
+        for (int k = 0; k < 4; k++) begin
+          sao_offsets[c][k] <= 4'd0;
+        end
       end
     end else if (lcu_retire) begin
-      case (retire_state.phase)
-        P_SAO_FLAG: sao_flag[retire_state.part] <= lcu_bin;
-        P_SAO_TYPE: sao_type[retire_state.part] <= lcu_bin;
-        P_SAO_BAND: begin
-          for (int c = 0; c < 3; c++) begin
-            if (retire_state.part == 2'(c)) begin
+      for (int c = 0; c < 3; c++) begin
+        if (retire_state.part == 2'(c)) begin
+          case (retire_state.phase)
+            P_SAO_KIND: sao_mode[c] <= lcu_bin ? 2'd1 : 2'd2;
+            P_SAO_START: begin
               if (retire_width == 2'd2) begin
-                sao_band[c] <= {sao_band[c][2:0], lcu_pair};
+                sao_position[c] <= {lcu_pair[0], lcu_pair[1], sao_position[c][4:2]};
               end else begin
-                sao_band[c] <= {sao_band[c][3:0], lcu_bin};
+                sao_position[c] <= {lcu_bin, sao_position[c][4:1]};
               end
             end
-          end
-        end
-        P_SAO_OFFSET: begin
-          for (int c = 0; c < 3; c++) begin
-            if (retire_state.part == 2'(c)) begin
-              sao_offset[c] <= {sao_offset[c][9:0], lcu_pair};
+            // second band: start + 2 + the band distance, 2^order - 2 + bits, modulo 32
+            P_SAO_ORDER: begin
+              sao_order[c] <= sao_order[c] + {1'b0, ~lcu_bin};
+              sao_second[c] <= sao_position[c] + (5'd2 << (sao_order[c] + {1'b0, ~lcu_bin}));
+            end
+            P_SAO_BITS: begin
+              sao_bits[c] <= {sao_bits[c][1:0], lcu_bin};
+              sao_second[c] <= sao_position[c] + (5'd2 << sao_order[c]) + {1'b0, sao_bits[c][1:0], lcu_bin};
+            end
+            P_SAO_CLASS: sao_position[c] <= {3'd0, lcu_pair[0], lcu_pair[1]};
+            default: begin
+            end
+          endcase
+          for (int k = 0; k < 4; k++) begin
+            if (retire_state.sao_index == 2'(k)) begin
+              case (retire_state.phase)
+                P_SAO_BO_SIGN: sao_offsets[c][k] <= lcu_bin ? 4'd0 - {1'b0, sao_magnitude} - 4'd1
+                                                            : {1'b0, sao_magnitude} + 4'd1;
+                P_SAO_EO: begin
+                  if (lcu_bin | (retire_state.count == ((k == 1) | (k == 2) ? 5'd0 : 5'd6))) begin
+                    sao_offsets[c][k] <= edge_offset(2'(k), sao_edge_code);
+                  end
+                end
+                default: begin
+                end
+              endcase
             end
           end
         end
+      end
+      case (retire_state.phase)
+        P_SAO_MERGE: begin
+          if (lcu_bin) begin
+            sao_merge <= (lcu_left_ok & (retire_state.count == 5'd0)) ? 2'd2 : 2'd1;
+          end
+        end
+        P_SAO_BO_ZERO: sao_magnitude <= 3'd0;
+        P_SAO_BO_ABS: sao_magnitude <= sao_magnitude + {2'd0, ~lcu_bin};
         P_ALF: alf_flag[retire_state.part] <= lcu_bin;
+        P_LCU_QP: lcu_qp_code <= lcu_qp_code + {6'd0, ~lcu_bin};
         default: begin
         end
       endcase
@@ -2076,13 +2277,11 @@ module syntax_sequencer (
 
   // Record formats
   function automatic logic [127:0] unit_record(input unit_t unit);
-    logic [6:0] qp;
-    qp = unit.qp_negative ? (7'd0 - {2'd0, unit.qp_abs}) : {2'd0, unit.qp_abs};
     return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, unit.mtt_depth,
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, qp, unit.tag, unit.tree, 20'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, 7'd0, unit.tag, unit.tree, 20'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
@@ -2097,11 +2296,14 @@ module syntax_sequencer (
     lcu_record[127:124] = 4'd1;
     lcu_record[123:118] = header_lcu_x;
     lcu_record[117:112] = header_lcu_y;
-    lcu_record[111:109] = sao_flag;
+    lcu_record[111:110] = sao_merge;
     for (int c = 0; c < 3; c++) begin
-      lcu_record[108 - 18 * c -: 18] = {sao_type[c], sao_band[c], sao_offset[c]};
+      lcu_record[109 - 28 * c -: 28] = {sao_mode[c], sao_position[c], sao_second[c], sao_offsets[c][0],
+                                        sao_offsets[c][1], sao_offsets[c][2], sao_offsets[c][3]};
     end
-    lcu_record[54:52] = alf_flag;
+    lcu_record[25:23] = alf_flag;
+    // An odd code is a positive delta of (code + 1) / 2, an even one a negative delta of code / 2.
+    lcu_record[22:16] = lcu_qp_code[0] ? 7'((lcu_qp_code + 7'd1) >> 1) : 7'd0 - (lcu_qp_code >> 1);
   end
 
   assign vector_list = (emitted_unit.inter_dir == 2'd2) | (item_part == 2'd2);
@@ -2127,8 +2329,9 @@ module syntax_sequencer (
   // end then.
   assign engine_hold = ~unit_write_ready
                      | (state.cu_first & bank_pending[~unit_bank])
-                     | (((state.phase == P_SAO_FLAG) | (state.phase == P_ALF) | (state.phase == P_EOS))
-                        & lcu_header_pending);
+                     | (((state.phase == P_LCU_QP) | (state.phase == P_SAO_MERGE) | (state.phase == P_SAO_MODE)
+                         | (state.phase == P_ALF)
+                         | (state.phase == P_EOS)) & lcu_header_pending);
 
   // PERFORMANCE COUNTERS
   logic        partition_bin;
@@ -2143,7 +2346,8 @@ module syntax_sequencer (
   logic        gap_running;
   logic [31:0] slice_cycles;
 
-  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS));
+  assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS) | (state.phase == P_LCU_QP)
+                                  | ((state.phase >= P_SAO_MERGE) & (state.phase <= P_SAO_CLASS)));
 
   // A gap starts in the cycle after a CU's last bin and ends with the next CU's first bin, which counts.
   logic       gap_start;

@@ -33,7 +33,7 @@ module avs3_core_checks (
   input logic [2:0]  unit_log2_width,        // node in decode
   input logic [2:0]  unit_log2_height,
   input logic        chroma_unit_open,       // the unit in decode is the chroma of a chroma-tree node
-  input logic [14:0] working_valid,
+  input logic [19:0] working_valid,
   input logic        working_loaded,
   input logic [3:0]  bank_read_enable,
   input logic [23:0] bank_read_address,      // bank 3 to 0, six bits each
@@ -81,10 +81,10 @@ module avs3_core_checks (
   localparam logic [2:0] KIND_TERMINATE = 3'd4;
   localparam int LINE_ENTRIES = 2048;
   localparam int EDGE_MAX = 8;
-  localparam int RELOAD_CYCLES = 8;          // seven words of bank 3, each usable two cycles after its read
+  localparam int RELOAD_CYCLES = 9;          // eight words of bank 3, each usable two cycles after its read
   localparam int B1_PER_CU = 2;
   localparam int FAIL_PRINTS = 3;            // per check
-  localparam int RESIDENT_COUNT = 44;
+  localparam int RESIDENT_COUNT = 60;
 
   typedef enum int {ABOVE, LINE, NODE, WRITEBACK, INIT, FIRST_BIN, CONTEXT, B1, CLASS, LEFT, ORDER, DRAIN, BANKS,
                     DIRECTED, B4, QUEUE_ORDER, REPLACE, GAP, CHECK_COUNT} check_t;
@@ -109,24 +109,13 @@ module avs3_core_checks (
   endfunction
 
   function automatic logic [31:0] resident_start(input int index);
-    int values [RESIDENT_COUNT] = '{16384, 16384, 16384, 16384, 16384, 16384,
-                                   8192, 16384, 24576,
-                                   6144, 12288, 20480, 8192, 16384, 24576,
-                                   12288, 12288,
-                                   16384, 8192, 24576,
-                                   10240, 16384, 22528,
-                                   12288, 8192,
-                                   6144, 12288, 18432,
-                                   8192, 8192, 8192, 8192, 8192,
-                                   20480, 12288,
-                                   10240, 16384,
-                                   16384,
-                                   10240, 10240,
-                                   22528, 14336,
-                                   16384,
-                                   16384};
-    int rates [RESIDENT_COUNT] = '{1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1, 1,
-                                   2, 2, 2, 2, 2, 0, 1, 1, 1, 0, 1, 1, 1, 1, 1, 1};
+    int values [RESIDENT_COUNT] = '{12288, 12288, 12288, 16384, 8192, 16384, 24576, 24576, 6144, 12288, 20480, 8192, 16384, 24576,
+                                   10240, 18432, 26624, 12288, 12288, 12288, 16384, 8192, 24576, 10240, 16384, 22528, 16384, 12288,
+                                   8192, 6144, 12288, 18432, 8192, 8192, 4096, 8192, 8192, 8192, 20480, 12288, 10240, 16384, 2048,
+                                   16384, 24576, 10240, 10240, 22528, 16384, 16384, 16384, 16384, 16384, 16384, 24576, 16384, 16384,
+                                   16384, 16384, 16384};
+    int rates [RESIDENT_COUNT] = '{1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1,
+                                  1, 1, 2, 2, 2, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 3, 3, 3, 1, 1};
     if (index >= RESIDENT_COUNT)
       return 32'd0;
     return context_value(values[index], rates[index]);
@@ -143,29 +132,34 @@ module avs3_core_checks (
     case (bank)
       0: case (word)
            0: begin low = 20480; high = 12288; end
-           1: begin low = 8192; high = 12288; rate = 3; end
-           2: begin low = 16384; rate = 3; end
+           1: begin low = 16384; high = 16384; end
+           2: begin low = 16384; high = 16384; end
+           3: begin low = 16384; end
            default: ;
          endcase
       1: case (word)
            0: begin low = 14336; high = 12288; end
            1: begin low = 12288; high = 10240; end
            2: begin low = 8192; high = 8192; end
+           3: begin low = 12288; high = 10240; end
+           4: begin low = 10240; end
            default: ;
          endcase
       2: case (word)
            0: begin low = 18432; high = 18432; rate = 0; end
            1: begin low = 14336; high = 14336; rate = 0; end
+           2: begin low = 12288; high = 12288; rate = 0; end
            default: ;
          endcase
       default: case (word)
            0: begin low = 20480; high = 16384; end
            1: begin low = 12288; high = 12288; end
-           2: begin low = 8192; high = 16384; end
-           3: begin low = 16384; high = 14336; end
-           4: begin low = 12288; high = 10240; end
-           5: begin low = 16384; high = 14336; end
-           6: begin low = 12288; high = 10240; end
+           2: begin low = 8192; high = 8192; end
+           3: begin low = 6144; high = 6144; end
+           4: begin low = 6144; high = 6144; end
+           5: begin low = 6144; end
+           6: begin low = 16384; high = 14336; end
+           7: begin low = 12288; high = 10240; end
            default: ;
          endcase
     endcase
@@ -173,12 +167,12 @@ module avs3_core_checks (
   endfunction
 
   function automatic int bank_word_count(input int bank);
-    return bank == 3 ? 7 : bank == 2 ? 2 : 3;
+    return bank == 3 ? 8 : bank == 1 ? 5 : bank == 0 ? 4 : 3;
   endfunction
 
   // Bit of working_valid that holds a bank word
   function automatic int working_bit(input int bank, input int word);
-    return bank == 0 ? word : bank == 1 ? 3 + word : bank == 2 ? 6 + word : 8 + word;
+    return bank == 0 ? word : bank == 1 ? 4 + word : bank == 2 ? 9 + word : 12 + word;
   endfunction
 
   // CYCLE COUNT AND SLICE STATE
@@ -192,7 +186,7 @@ module avs3_core_checks (
   int     bin_epoch;
   bit     first_bin_pending;
   bit     loaded_since_command;
-  logic [14:0] read_since_command;
+  logic [19:0] read_since_command;
 
   // CONTEXT SHADOW
   logic [31:0] resident_shadow [64];
@@ -201,11 +195,9 @@ module avs3_core_checks (
   int          bin_class;
   int          values_checked;
 
-  // Size class of a CU. Sides of 4 share class 0 with 8x8.
+  // Class of a CU's bank contexts. Every size shares class 0, as the Contexts chapter defines it.
   function automatic int size_class(input logic [2:0] log2_width, input logic [2:0] log2_height);
-    int larger;
-    larger = int'(log2_width > log2_height ? log2_width : log2_height);
-    return larger > 3 ? larger - 3 : 0;
+    return 0;
   endfunction
 
   function automatic int bank_slot(input int size_class, input logic [6:0] index);
@@ -224,22 +216,22 @@ module avs3_core_checks (
   int     b1_unit_max;
 
   // SLICE TRANSITIONS
-  logic [14:0] adapted;                      // words of the tag class written back in this slice
+  logic [19:0] adapted;                      // words of the tag class written back in this slice
   bit          end_seen;
   bit          end_mid_unit;
   bit          end_writeback;
   int          end_class;
-  logic [14:0] end_adapted;
+  logic [19:0] end_adapted;
   int          end_error;
   bit          previous_known;
   bit          previous_mid_unit;
   bit          previous_writeback;
   int          previous_class;
-  logic [14:0] previous_adapted;
+  logic [19:0] previous_adapted;
   int          previous_error;
   int          first_unit_class;
   bit          first_unit_open;
-  logic [14:0] first_unit_words;
+  logic [19:0] first_unit_words;
   int          reuse_after_error;
   int          reuse_after_normal;
 
@@ -1115,7 +1107,7 @@ module avs3_core_checks (
       if (bin_go && first_bin_pending) begin
         first_bin_pending = 0;
         if ((working_valid & ~read_since_command) != '0)
-          fail(FIRST_BIN, $sformatf("working-set slots %015b valid at the first bin of the slice, %015b loaded since",
+          fail(FIRST_BIN, $sformatf("working-set slots %020b valid at the first bin of the slice, %020b loaded since",
                                     working_valid, read_since_command));
         if (working_loaded && !loaded_since_command)
           fail(FIRST_BIN, "working-set class tag set at the first bin of the slice with no load since the command");

@@ -93,8 +93,10 @@ What is open or not checked:
   the throughput requirement is open. A CU two back with three records (a bi-predicted AMVP CU) whose records
   wait in a full FIFO gives a `cu_gap_max` of 4 against 3, at depths 8 and 14, in the directed run `fifo_full` of
   `scripts/run_bench.sh throughput`, which fails for it. The change of the record path is open (design review R43).
-- Bit-exact conformance with the AVS3 standard's tables (context initial values, binarizations) has
-  not been checked, because the standard's text is not in the project.
+- The syntax has been set beside the AVS3 reference decoder's parsing, element by element (specification,
+  Comparison with the reference decoder). The respin's RTL follows it except for the DT partitions, listed there
+  with its failing case. The arithmetic engine and the initial context values stay the block's own, as the
+  requirements fix them, so a stream of a conforming encoder still does not decode.
 - Power and IR drop are estimates: the macros' views are typical only, and the macro power is the
   specification's (2 mW per context bank, 1.5 mW per line-buffer bank). Sign-off reads copies of the
   kit's macro Liberty without power groups, because it adds the specification's figure to the Liberty's.
