@@ -388,6 +388,17 @@ run had tested. Release 2.0 is a respin with the RTL reopened.
        including the lower edge, with and without a chroma residual, each seen to fail on release 1.0's RTL (run C1).
        The bench fails any handoff of a chroma block under 4 pixels in every run. The quad split of an 8x8 node that
        the reference decoder's test names is never allowed here and has no case
+   * - R42
+     - The specification said that its syntax follows the structure of the standard, but it was never set beside the
+       reference decoder's parsing element by element. R31 and R41 were differences of that kind, found late, and each
+       desynchronizes every later bin of the slice
+     - serious
+     - A table in the specification (Comparison with the reference decoder) gives each element's presence condition,
+       order, binarization and context selection beside the reference decoder's. 25 differences were fixed in the
+       RTL, model and generator; the DT partitions stay open with their failing case, and the engine and the initial
+       context values stay the block's own, as the requirements fix them
+     - ``test=syntax``, one slice for each fixed difference, all seen to fail on release 1.0's RTL
+       (``runs/syntax_differences_before.txt``)
    * - R43
      - At FIFO depth 8 the workload's ``cu_gap_max`` is 3, the limit, and a CU two back with three records (a CU header
        and two MVD records) in a full FIFO could make it 4. No run or proof settled it
@@ -397,3 +408,65 @@ run had tested. Release 2.0 is a respin with the RTL reopened.
        record path is open
      - ``test=fifo_full`` of ``scripts/run_bench.sh throughput``, which fills the FIFO behind each bi-predicted CU of
        the workload at depths 8 and 14 and fails above 3 (it fails now); the workload at depths 8 and 14
+   * - R44
+     - ECO 1 on the routed database copies 7,924 gates and removes 10,164 cells of 50,342, into a layout at 66.8% with
+       no spare cells. Setup falls to -216.2 ps in the router's view and 56,833 router violations stay
+     - serious
+     - Release 2.0 is a respin: ECO 1 is in the RTL, its patches and ECO configuration are retired, and R31 is closed
+       there. The functional ECO stages stay as the block's ECO flow
+     - ``test=lower_edge`` and the workload with an 8K picture's last LCU row, on the respin's RTL and final netlist
+
+Review of the respin's specification
+------------------------------------
+
+A reader who had only the requirements, the specification and the Interface specification worked cases through the
+chroma tree and the fixed differences of the comparison table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R45
+     - R43 reached through a chroma unit: in a B slice a 64x8 node split by a vertical extended-quad split whose last
+       luma CU is a bi-predicted AMVP CU with a residual (three records), followed by an inter chroma unit with both
+       cbf 0, makes the next CU wait for three records, a gap of 4. The specification did not say whether a chroma unit
+       counts as a CU for the gap
+     - serious
+     - The record path of R43, which does not depend on the kind of unit. A gap opens at the end of every unit,
+       chroma units included (specification, Where the engine waits)
+     - ``test=fifo_full`` of ``scripts/run_bench.sh throughput``, whose core checks open a gap at the end of every unit
+   * - R46
+     - The general formula still charged 1.4 cycles of CU QP delta to each intra CU, which release 2.0 codes per LCU,
+       so its count of dense intra CUs at which an LCU passes 3,400 cycles (268) was wrong
+     - minor
+     - The formula without the term: from 316 CUs (specification, General formula)
+     - none; a figure of the specification
+   * - R47
+     - The chroma unit's bank contexts were said to come from the size class of the node's last luma CU, and the
+       wait section that its bank 0 word is the first that the class loads, though every CU now uses one set and the
+       fixed order loads w0 fourth
+     - minor
+     - Text corrected: one set, already in the working set when the unit starts
+     - ``test=chroma_tree`` with the core check of bank bins
+   * - R48
+     - A luma-only CU was said to code ``cu_qp_delta``, and the Interface specification gave the chroma residual the
+       QP of the node's last luma CU, though no CU codes a QP delta now
+     - minor
+     - Text corrected: every residual takes its LCU's QP
+     - ``test=syntax``, slice ``lcu_qp``
+   * - R49
+     - A row of the measured throughput table had five cells in a table of four columns
+     - minor
+     - Table corrected with the figures of the release's RTL
+     - The documents' build
+   * - R50
+     - The coding tree's lines for a node that crosses the lower edge pass no tree type, and the text did not say why
+       that is safe
+     - minor
+     - Stated: a crossing node is at least 16 lines high and 64 or 128 wide, so it never starts a chroma tree
+     - ``test=lower_edge`` and ``test=chroma_tree``

@@ -395,8 +395,8 @@ luma mode field is 0. Every CU with a side of 4 pixels is luma only, so no chrom
 A luma-only CU has ``cbf_u`` and ``cbf_v`` 0 and chroma intra mode 0, and codes its other fields as any CU. A chroma
 unit's record gives the node's position, size and depths, prediction 0 (intra) when the node's last luma CU is intra
 and 1 (inter) otherwise, the chroma intra mode (0 when inter), ``cbf_u`` and ``cbf_v``, and its own tag. Its
-``cbf_y``, ``cu_qp_delta``, luma modes and inter fields are 0. The chroma residual takes the QP of the node's last
-luma CU.
+``cbf_y``, the QP field, luma modes and inter fields are 0. The chroma residual takes the QP of its LCU, as every
+residual does.
 
 The returned state is the bad-position error (code 2) when its tag differs from the sent tag, when P is less than the
 sent P, or when P lies past the end of the slice's last word. The block does not check R and V.

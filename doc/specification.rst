@@ -298,8 +298,9 @@ cost no cycles.
 A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
 depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,
 ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), and a chroma unit with
-``cbf_u`` or with ``intra_chroma_pred_mode`` in the class of the luma CU before it, whose bank 0 word is the first that
-the class loads, so back-to-back CUs have a gap of one cycle unless B2, B4 or B5 apply. The chroma unit's node is
+``cbf_u`` or with ``intra_chroma_pred_mode``, whose bank 0 word the slice's first luma CU has already loaded into the
+working set (the fixed order reaches w0 in the fourth cycle, and every luma CU takes at least three), so back-to-back
+CUs have a gap of one cycle unless B2, B4 or B5 apply. The chroma unit's node is
 found only when its last luma CU becomes a leaf, and the node after the chroma unit only when the unit is taken, so the
 neighbor reads of the node after it see the luma CUs' entries in storage. The luma-only CU before a chroma unit can end
 one bin after its intra mode syntax. Its first PU's mode is therefore derived in the cycle in which that syntax's last
@@ -644,14 +645,15 @@ An LCU holds up to 1,024 CUs, all of them 4x4. The dense kinds go beyond 256 CUs
 An 8x8 node split into four 4x4 CUs codes ``bet_split_flag``, ``split_dir_flag``, ``cons_pred_mode_flag`` (P and B
 slices only) and a ``bet_split_flag`` in each 8x4 half, so it has 4 partition bins in an I slice and 5 in a P or B
 slice, where an unsplit 8x8 node has 1. Its four CUs are luma only and its chroma unit follows them, which adds one
-header entry. A luma-only intra CU costs 7.4 cycles at the dense intra statistics (``mpm_flag``, 2 for the mode,
-``cbf_y``, 1.4 for the QP delta, 2 for the handoff), and the intra chroma unit 6 (2 for the mode, two cbf, 2 for a
-chroma handoff), so a split node costs 35.6 cycles of CU bins against 45.6 for four CUs that each coded chroma. An
-inter chroma unit codes its two cbf and waits one cycle of B2. With *k* = (*N* - 256) / 3 split nodes, for *N* CUs
-from 256 to 1,024 the formula gives:
+header entry. No CU codes a QP delta, which the LCU carries. A luma-only intra CU costs 6.0 cycles at the dense
+intra statistics (``mpm_flag``, 2 for the mode, ``cbf_y``, 2 for the handoff), an intra CU that codes its chroma 10.0
+(the measured dense intra LCUs take 10.35 a CU), and the intra chroma unit 6 (2 for the mode, two cbf, 2 for a chroma
+handoff), so a split node costs 30 cycles of CU bins against 40 for four CUs that each coded chroma. An inter chroma
+unit codes its two cbf and waits one cycle of B2. With *k* = (*N* - 256) / 3 split nodes, for *N* CUs from 256 to
+1,024 the formula gives:
 
-- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.4 (256 - *k*) + 35.6 *k*, about 978 + 9.07 *N*. It
-  passes 3,400 cycles from 268 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
+- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 10.0 (256 - *k*) + 30 *k*, about 978 + 7.67 *N*. It
+  passes 3,400 cycles from 316 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
 - Dense skip kind (B slice), skip chroma units with no residual: T(*N*) = max(40 + 85 + 256 + 4 *k* + 4.5 *N* + 3 *k*,
   8 (1 + *N* + *k*)), about max(6.83 *N* - 216, 10.67 *N* - 675). The consumer's term passes 3,400 cycles from 382
   CUs. The decoder's own term would pass it from 530 CUs.

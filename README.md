@@ -88,7 +88,7 @@ What is open or not checked:
   under zero and spare buffers taken out reached 11.2% but cost 24 ps of setup and were not taken into
   the signed-off flow (`runs/r5_signed_off.rst`, `runs/h2_hold_margin.rst`). `make hold_buffers` fails
   for it.
-- Throughput: an LCU of more than 267 dense intra CUs or more than 425 header entries passes 3,400
+- Throughput: an LCU of more than 315 dense intra CUs or more than 425 header entries passes 3,400
   cycles by the specification's formula. Such LCUs are outside the sustained workload, and that part of
   the throughput requirement is open. A CU two back with three records (a bi-predicted AMVP CU) whose records
   wait in a full FIFO gives a `cu_gap_max` of 4 against 3, at depths 8 and 14, in the directed run `fifo_full` of
