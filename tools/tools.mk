@@ -58,7 +58,7 @@ GRADE_SDC ?= constraints/grade.sdc
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_CORNER ?= SS
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_FILES ?= $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(f for f in d["files"] if not f.startswith("rtl/models/")))' 2>/dev/null)
 SYNTH_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
 SYNTH_ENV = DESIGN_TOP='$(DESIGN_TOP)' SYNTH_DIR='$(SYNTH_DIR)' TOOL_THREADS='$(TOOL_THREADS)' \
