@@ -1,6 +1,6 @@
 // AVS3 coding-unit syntax decoder: front end, engine, context modeler, walker, sequencer, header FIFO and AHB slave.
 module avs3_syntax_decoder #(
-  parameter int HDR_FIFO_DEPTH = 14
+  parameter int HDR_FIFO_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@ coefficients, at one context bin per clock, for one 8K60 stream. Its coding tree
 of the standard's reference decoder, with CUs from 4x4 to 128x128 pixels, except at the picture's lower edge,
 which ECO 1 corrects in a patch that is not yet in the layout (see Status). It takes the bitstream on a
 64-bit valid/ready port, hands each residual's arithmetic decoder state to the neighboring coefficient
-decoder over two 96-bit ports, and writes 128-bit CU header records through a 14-entry FIFO. A 32-bit
+decoder over two 96-bit ports, and writes 128-bit CU header records through an 8-entry FIFO. A 32-bit
 AHB-Lite slave on its own clock carries the slice command, status and interrupt. The block is one flat
 level on ASAP7 with twelve SRAM macros (four context banks, eight above-line banks), built for 850 MHz on
 the long-life grade.
