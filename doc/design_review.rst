@@ -398,7 +398,7 @@ run had tested. Release 2.0 is a respin with the RTL reopened.
        RTL, model and generator; the DT partitions stay open with their failing case, and the engine and the initial
        context values stay the block's own, as the requirements fix them
      - ``test=syntax``, one slice for each fixed difference, all seen to fail on release 1.0's RTL
-       (``runs/syntax_differences_before.txt``)
+       (run S1, ``runs/s1_syntax_differences_before.rst``)
    * - R43
      - At FIFO depth 8 the workload's ``cu_gap_max`` is 3, the limit, and a CU two back with three records (a CU header
        and two MVD records) in a full FIFO could make it 4. No run or proof settled it

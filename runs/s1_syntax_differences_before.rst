@@ -1,5 +1,5 @@
-Syntax differences from the reference decoder: directed cases on the RTL before the fixes
-=========================================================================================
+S1: syntax differences from the reference decoder, directed cases on the RTL before the fixes
+=============================================================================================
 
 RTL before the fixes: commit 413a59c (release 1.0 with ECO 1 folded in), with its own testbench. The only change to
 that testbench maps test=syntax to a case folder, as the bench of the fixes does. Build and runs:
