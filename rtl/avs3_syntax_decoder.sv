@@ -177,9 +177,9 @@ module avs3_syntax_decoder #(
   logic [4:0]  early_row;
 
   // HEADER RECORDS
-  logic         record_valid;
-  logic [127:0] record_data;
-  logic         record_ready;
+  logic [1:0]        record_count;
+  logic [2:0][127:0] record_data;
+  logic              record_ready;
 
   // BITSTREAM FRONT END
   bitstream_frontend u_bitstream_frontend (
@@ -355,7 +355,7 @@ module avs3_syntax_decoder #(
     .slice_error            (slice_error),
     .perf0                  (perf0),
     .perf1                  (perf1),
-    .record_valid           (record_valid),
+    .record_count           (record_count),
     .record_data            (record_data),
     .record_ready           (record_ready),
     .slice_start            (slice_start),
@@ -445,7 +445,7 @@ module avs3_syntax_decoder #(
     .clk         (clk),
     .reset       (reset),
     .scan_enable (scan_en),
-    .push_valid  (record_valid),
+    .push_count  (record_count),
     .push_data   (record_data),
     .push_ready  (record_ready),
     .hdr_valid   (hdr_valid),

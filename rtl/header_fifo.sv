@@ -2,15 +2,15 @@
 module header_fifo #(
   parameter int DEPTH = 12
 ) (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_enable,
-  input  logic         push_valid,
-  input  logic [127:0] push_data,
-  output logic         push_ready,
-  output logic         hdr_valid,
-  output logic [127:0] hdr_data,
-  input  logic         hdr_ready
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               scan_enable,
+  input  logic [1:0]         push_count,  // records of the offered item, 0 for none
+  input  logic [2:0][127:0]  push_data,   // first record in element 0
+  output logic               push_ready,  // room for push_count records
+  output logic               hdr_valid,
+  output logic [127:0]       hdr_data,
+  input  logic               hdr_ready
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -20,29 +20,53 @@ module header_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   entry_count;
+  logic [3:1]              room;          // room for at least 1, 2 and 3 records
 
   // TRANSFERS
-  logic push;
-  logic output_free;
-  logic bypass;
-  logic store;
-  logic unload;
+  logic                  push;
+  logic                  output_free;
+  logic                  bypass;
+  logic                  unload;
+  logic [1:0]            store_count;
   logic [POINTER_BITS:0] entry_count_next;
 
-  assign push = push_valid & push_ready;
+  always_comb begin
+    case (push_count)
+      2'd1:    push_ready = room[1];
+      2'd2:    push_ready = room[2];
+      2'd3:    push_ready = room[3];
+      default: push_ready = 1'b1;
+    endcase
+  end
+
+  assign push = (push_count != 2'd0) & push_ready;
   assign output_free = ~hdr_valid | hdr_ready;
   assign unload = output_free & (entry_count != '0);
   assign bypass = push & output_free & (entry_count == '0);
-  assign store = push & ~bypass;
-  assign entry_count_next = entry_count + {{POINTER_BITS{1'b0}}, store} - {{POINTER_BITS{1'b0}}, unload};
+  assign store_count = push ? push_count - {1'b0, bypass} : 2'd0;
+  assign entry_count_next = entry_count + {{(POINTER_BITS - 1){1'b0}}, store_count}
+                          - {{POINTER_BITS{1'b0}}, unload};
 
   // ENTRIES
+  // An item's records are written at the write pointer and the entries after it, the bypassed first record
+  // included, so that neither the entry data nor the entry clock enables depend on hdr_ready. The read
+  // pointer then steps past a bypassed record.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clock;
     logic         entry_write;
+    logic [1:0]   entry_offset;
     logic [127:0] entry_register;
 
-    assign entry_write = store & (write_pointer == POINTER_BITS'(e));
+    always_comb begin
+      entry_offset = 2'd3;
+      for (int k = 0; k < 3; k++) begin
+        if (write_pointer == POINTER_BITS'((e - k + DEPTH) % DEPTH)) begin
+          entry_offset = 2'(k);
+        end
+      end
+    end
+
+    assign entry_write = push & (entry_offset < push_count);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -55,7 +79,7 @@ module header_fifo #(
       if (reset) begin
         entry_register <= '0;
       end else begin
-        entry_register <= push_data;
+        entry_register <= push_data[entry_offset];
       end
     end
 
@@ -63,21 +87,31 @@ module header_fifo #(
   end
 
   // POINTERS
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer,
+                                                      input logic [1:0] step);
+    logic [POINTER_BITS:0] sum;
+    sum = {1'b0, pointer} + {{(POINTER_BITS - 1){1'b0}}, step};
+    return (sum >= (POINTER_BITS + 1)'(DEPTH)) ? POINTER_BITS'(sum - (POINTER_BITS + 1)'(DEPTH))
+                                                : POINTER_BITS'(sum);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       entry_count <= '0;
-      push_ready <= 1'b0;
+      room <= '0;
     end else begin
-      if (store) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (push) begin
+        write_pointer <= advance(write_pointer, push_count);
       end
-      if (unload) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      if (unload | bypass) begin
+        read_pointer <= advance(read_pointer, 2'd1);
       end
       entry_count <= entry_count_next;
-      push_ready <= entry_count_next < (POINTER_BITS + 1)'(DEPTH);
+      for (int k = 1; k < 4; k++) begin
+        room[k] <= entry_count_next <= (POINTER_BITS + 1)'(DEPTH - k);
+      end
     end
   end
 
@@ -104,7 +138,7 @@ module header_fifo #(
       if (unload) begin
         hdr_data <= head_data;
       end else if (bypass) begin
-        hdr_data <= push_data;
+        hdr_data <= push_data[0];
       end
     end
   end

@@ -16,9 +16,9 @@ module syntax_sequencer (
   output logic [31:0]  perf1,
 
   // header records
-  output logic         record_valid,
-  output logic [127:0] record_data,
-  input  logic         record_ready,
+  output logic [1:0]         record_count,
+  output logic [2:0][127:0]  record_data,
+  input  logic               record_ready,
 
   // front end
   output logic         slice_start,
@@ -1944,11 +1944,11 @@ module syntax_sequencer (
   // Items in order: 0 and 1 are the CU banks, 2 the LCU header, 3 the slice end.
   logic [1:0] items [4];
   logic [2:0] item_count;
-  logic [1:0] item_part;
   logic       item_push;
   logic [1:0] item_value;
   logic       lcu_header_pending;
   logic       item_pop;
+  logic       record_valid;
   unit_t      emitted_unit;
   logic [1:0] mvd_records;
 
@@ -2032,13 +2032,13 @@ module syntax_sequencer (
   assign mvd_records = ((emitted_unit.prediction != PRED_INTER) | emitted_unit.tree[1]) ? 2'd0
                      : (emitted_unit.inter_dir == 2'd3) ? 2'd2 : 2'd1;
   assign record_valid = item_count != 3'd0;
-  assign item_pop = record_valid & record_ready & ((items[0][1]) | (item_part == mvd_records));
+  assign record_count = ~record_valid ? 2'd0 : items[0][1] ? 2'd1 : 2'd1 + mvd_records;
+  assign item_pop = record_valid & record_ready;
   assign emitter_idle = (item_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (reset | slice_start) begin
       item_count <= 3'd0;
-      item_part <= 2'd0;
       end_record_pushed <= 1'b0;
       lcu_header_pending <= 1'b0;
       bank_pending <= 2'd0;
@@ -2050,14 +2050,11 @@ module syntax_sequencer (
           items[entry] <= items[entry + 1];
         end
         count = count - 3'd1;
-        item_part <= 2'd0;
         if (items[0] == 2'd2) begin
           lcu_header_pending <= 1'b0;
         end else if (!items[0][1]) begin
           bank_pending[items[0][0]] <= 1'b0;
         end
-      end else if (record_valid & record_ready) begin
-        item_part <= item_part + 2'd1;
       end
       if (item_push) begin
         items[count[1:0]] <= item_value;
@@ -2104,22 +2101,20 @@ module syntax_sequencer (
     lcu_record[54:52] = alf_flag;
   end
 
-  assign vector_list = (emitted_unit.inter_dir == 2'd2) | (item_part == 2'd2);
+  // The first MVD record is of list 1 for an L1-only CU.
+  assign vector_list = emitted_unit.inter_dir == 2'd2;
 
   always_comb begin
     case (items[0])
-      2'd2: record_data = lcu_record;
-      2'd3: record_data = {4'd4, 1'b0, slice_code[2:0], slice_count, 112'd0};
-      default: begin
-        if (item_part == 2'd0) begin
-          record_data = unit_record(emitted_unit);
-        end else begin
-          record_data = vector_record(vector_list, vector_list ? emitted_unit.mvd_l1 : emitted_unit.mvd_l0,
-                                      emitted_unit.tag);
-        end
-      end
+      2'd2:    record_data[0] = lcu_record;
+      2'd3:    record_data[0] = {4'd4, 1'b0, slice_code[2:0], slice_count, 112'd0};
+      default: record_data[0] = unit_record(emitted_unit);
     endcase
   end
+
+  assign record_data[1] = vector_record(vector_list, vector_list ? emitted_unit.mvd_l1 : emitted_unit.mvd_l0,
+                                        emitted_unit.tag);
+  assign record_data[2] = vector_record(1'b1, emitted_unit.mvd_l1, emitted_unit.tag);
 
   // ENGINE HOLD
   // A CU's first bin waits until the records of the CU that used its bank before have left, and an LCU's
@@ -2145,7 +2140,8 @@ module syntax_sequencer (
 
   assign partition_bin = bin_go & ((state.phase == P_EOS) | (state.phase <= P_CONS));
 
-  // A gap starts in the cycle after a CU's last bin and ends with the next CU's first bin, which counts.
+  // A gap starts in the cycle after a CU's last bin and ends with the next CU's first bin, which counts. Cycles
+  // in which the FIFO has no room for the pending item are left out, because the consumer then holds the decoder.
   logic       gap_start;
   logic       gap_active;
   logic [7:0] gap_base;

@@ -71,9 +71,10 @@ module avs3_core_checks (
   input logic        unit_first,             // the bin in decode is a CU's first
   input logic        unit_end,               // a unit ends, the chroma unit of a chroma-tree node included
   input logic        unit_handoff,           // the CU that ends has a residual
-  input logic        record_push,
-  input logic [127:0] record_data,
+  input logic [1:0]  record_push,            // records entering the FIFO in the cycle, first in element 0
+  input logic [2:0][127:0] record_data,
   input logic        fifo_full,
+  input logic        fifo_blocked,           // the FIFO has no room for the emitter's pending item
   input logic [7:0]  gap_max_counted         // the core's own maximum of the slice
 );
 
@@ -1370,21 +1371,32 @@ module avs3_core_checks (
 
       // records entering the FIFO, in CU order
       line = "";
-      if (record_push) begin
-        line = record_name(record_data);
+      for (int r = 0; r < int'(record_push); r++) begin
+        logic [127:0] data;
+        data = record_data[r];
+        line = {line, line == "" ? string'("") : string'(", "), record_name(data)};
         // The chroma unit of a chroma-tree node (tree type 2) writes no neighbor entry, so it has no place in the
         // ring of ended units, and its record is left out of the order.
-        if (record_data[127:124] == 4'd2 && record_data[21:20] != 2'd2) begin
-          if (units_headed >= units_ended || int'(record_data[123:113]) != gap_units[units_headed % UNIT_RING].column)
-            fail(GAP, $sformatf("a CU header record at column %0d enters the FIFO out of CU order",
-                                record_data[123:113]));
+        if (data[127:124] == 4'd2 && data[21:20] != 2'd2) begin
+          if (r != 0)
+            fail(GAP, $sformatf("a CU header record at column %0d enters the FIFO behind another record of its cycle",
+                                data[123:113]));
+          if (units_headed >= units_ended || int'(data[123:113]) != gap_units[units_headed % UNIT_RING].column)
+            fail(GAP, $sformatf("a CU header record at column %0d enters the FIFO out of CU order", data[123:113]));
           else
             gap_units[units_headed % UNIT_RING].pushed = 1;
           units_headed++;
-        end else if (record_data[127:124] == 4'd3 && units_headed > 0) begin
+        end else if (data[127:124] == 4'd3 && units_headed > 0) begin
+          if (r == 0)
+            fail(GAP, $sformatf("an MVD record of CU %0d enters the FIFO in a later cycle than its header",
+                                units_headed - 1));
           gap_units[(units_headed - 1) % UNIT_RING].pushed++;
         end
       end
+      if (record_push != 2'd0 && record_data[0][127:124] == 4'd2 && record_data[0][21:20] != 2'd2
+          && gap_units[(units_headed - 1) % UNIT_RING].pushed != gap_units[(units_headed - 1) % UNIT_RING].records)
+        fail(GAP, $sformatf("%s enters the FIFO with %0d of its records", unit_name(units_headed - 1),
+                            gap_units[(units_headed - 1) % UNIT_RING].pushed));
 
       // one cycle of an open gap
       if (gap_open && core_busy) begin
@@ -1426,7 +1438,7 @@ module avs3_core_checks (
                          gap_waiting, gap_began_full ? string'(", FIFO full") : string'(""));
               foreach (gap_lines[i])
                 $display("  %s", gap_lines[i]);
-              $display("  cycle %0d: first bin of CU %0d, counted 1 (gap %0d, FIFO-full cycles %0d, partition bins %0d)",
+              $display("  cycle %0d: first bin of CU %0d, counted 1 (gap %0d, cycles without room %0d, partition bins %0d)",
                        trace_cycle, units_ended, gap, gap_full, gap_partition);
             end
           end
@@ -1435,22 +1447,22 @@ module avs3_core_checks (
           if (partition_bin) begin
             gap_partition++;
             what = "partition bin";
-          end else if (fifo_full) begin
+          end else if (fifo_blocked) begin
             gap_full++;
-            what = "FIFO full";
+            what = "no room for the item";
           end else begin
             gap_count++;
             what = "counted 1";
           end
           // runs of FIFO-full cycles take one line
-          if (line == "" && what == "FIFO full" && gap_lines.size() > 0 && gap_run_full) begin
-            gap_lines[gap_lines.size() - 1] = $sformatf("cycles %0d to %0d: FIFO full", gap_run_start, trace_cycle);
+          if (line == "" && what == "no room for the item" && gap_lines.size() > 0 && gap_run_full) begin
+            gap_lines[gap_lines.size() - 1] = $sformatf("cycles %0d to %0d: no room for the item", gap_run_start, trace_cycle);
           end else begin
             gap_lines.push_back($sformatf("cycle %0d: %s%s", trace_cycle, what,
                                           line == "" ? string'("") : {", ", line, " enters"}));
             gap_run_start = trace_cycle;
           end
-          gap_run_full = line == "" && what == "FIFO full";
+          gap_run_full = line == "" && what == "no room for the item";
         end
       end
     end
@@ -1642,8 +1654,10 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
   .unit_first             (u_syntax_sequencer.state.cu_first),
   .unit_end               (u_syntax_sequencer.events.unit_end),
   .unit_handoff           (u_syntax_sequencer.events.handoff),
-  .record_push            (record_valid & record_ready),
+  .record_push            (record_ready ? record_count : 2'd0),
   .record_data            (record_data),
   .fifo_full              (u_header_fifo.entry_count == u_header_fifo.DEPTH),
+  .fifo_blocked           (record_count != 2'd0
+                           && u_header_fifo.entry_count + record_count > u_header_fifo.DEPTH),
   .gap_max_counted        (u_syntax_sequencer.gap_max)
 );
