@@ -54,19 +54,17 @@ module header_fifo #(
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clock;
     logic         entry_write;
-    logic [1:0]   entry_offset;
+    logic [2:0]   entry_hit;      // the write pointer is this entry, one or two before it
+    logic [127:0] entry_input;
     logic [127:0] entry_register;
 
-    always_comb begin
-      entry_offset = 2'd3;
-      for (int k = 0; k < 3; k++) begin
-        if (write_pointer == POINTER_BITS'((e - k + DEPTH) % DEPTH)) begin
-          entry_offset = 2'(k);
-        end
-      end
+    for (genvar k = 0; k < 3; k++) begin : g_hit
+      assign entry_hit[k] = write_pointer == POINTER_BITS'((e - k + DEPTH) % DEPTH);
     end
 
-    assign entry_write = push & (entry_offset < push_count);
+    assign entry_write = push & (entry_hit[0] | (entry_hit[1] & push_count[1])
+                                 | (entry_hit[2] & (push_count == 2'd3)));
+    assign entry_input = entry_hit[0] ? push_data[0] : entry_hit[1] ? push_data[1] : push_data[2];
 
     clock_gate u_gate (
       .clk         (clk),
@@ -79,7 +77,7 @@ module header_fifo #(
       if (reset) begin
         entry_register <= '0;
       end else begin
-        entry_register <= push_data[entry_offset];
+        entry_register <= entry_input;
       end
     end
 
