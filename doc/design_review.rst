@@ -392,8 +392,11 @@ run had tested. Release 2.0 is a respin with the RTL reopened.
      - At FIFO depth 8 the workload's ``cu_gap_max`` is 3, the limit, and a CU two back with three records (a CU header
        and two MVD records) in a full FIFO could make it 4. No run or proof settled it
      - minor
-     - A directed run of that case. It gives 4 at depths 8 and 14, because each record of the CU two back that enters
-       the FIFO after the previous CU ends counts one cycle of the gap (specification, Measured). The change of the
-       record path is open
+     - A directed run of that case. It gave 4 at depths 8 and 14, because each record of the CU two back that entered
+       the FIFO after the previous CU ended counted one cycle of the gap (specification, Measured). The record path
+       was changed: the FIFO takes all records of a CU, an LCU header or a slice end in one cycle once it has room for
+       all of them, from registered room flags, and the cycles without that room are left out of the gap. The run
+       gives 3 at both depths, and at most 2 where the three records of the CU two back wait
      - ``test=fifo_full`` of ``scripts/run_bench.sh throughput``, which fills the FIFO behind each bi-predicted CU of
-       the workload at depths 8 and 14 and fails above 3 (it fails now); the workload at depths 8 and 14
+       the workload at depths 8 and 14 and fails above 3; the workload at depths 8 and 14; the core checks, which
+       fail when a CU's records enter the FIFO in more than one cycle

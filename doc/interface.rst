@@ -220,7 +220,8 @@ header record of the node's chroma unit, which has no MVD record.
 
 - ``hdr_valid`` and ``hdr_data`` change only after a transfer or while ``hdr_valid`` is 0. Once ``hdr_valid`` is 1 it
   stays 1 with the same ``hdr_data`` until the consumer takes the record.
-- ``hdr_ready`` may be 0 for any time. The block then holds decoding when its FIFO is full.
+- ``hdr_ready`` may be 0 for any time. The block then holds decoding when its FIFO cannot take the records that wait
+  for it. The records of one CU (up to three) enter the FIFO together.
 - ``hdr_valid`` is 0 while the core is in reset. A core reset discards every record in the FIFO.
 - For a slice that ends in error, only the slice end record is specified. The records before it may be partial.
 

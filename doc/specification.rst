@@ -71,6 +71,16 @@ the syntax with them. The new split rules, ``cons_pred_mode_flag`` and the const
 little, and registering the split options of the current and next node took about as much logic out of the index
 path. The planned 50,000 stays the estimate that the limits were set from, and the block is about two thirds of it.
 
+The sequencer hands the FIFO one item at a time: a CU with its MVD records (one to three records), an LCU header or a
+slice end record. All records of an item enter the FIFO in one cycle, at the write pointer and the entries after it,
+and only when the FIFO has room for all of them. The FIFO keeps registered flags for room for at least one, two and
+three records, so ``hdr_ready`` reaches only the FIFO's pointers, counter and port register. When the FIFO is empty
+and the port register is free, the first record also goes straight to the port register. It is written into its entry
+as well, and the read pointer steps past it, so that the entry data and the entry clock enables do not depend on
+``hdr_ready``. The item write adds a three-way select at every entry's input. At depth 14 synthesis gave 36,071 cells
+and 8,992.6 um2 of cell area on the RTL of commit afd685a, against 34,193 cells and 8,787.1 um2 on that of commit
+ae78ca1, which wrote one record a cycle.
+
 A slice runs as follows. Software writes the slice parameters and START over AHB. The command crosses to the core,
 which initializes the contexts (64 cycles), fills the bit window and loads the engine with the first 9 bits. The
 partition walker then walks each LCU in raster order, the sequencer decodes the LCU's SAO and ALF controls, the coding
@@ -264,11 +274,12 @@ cost no cycles.
      - 1 cycle (gap 2)
      - LCU time, CU gap
    * - B3
-     - Header FIFO full
-     - A CU's first bin waits until the records of the CU two back have entered the FIFO. A terminating, SAO or ALF
-       bin waits until the previous LCU header has entered it
-     - 1 per full cycle, plus 1 to resume
-     - LCU time, ``cu_gap_raw``, and the resume cycle also in ``cu_gap``
+     - Header FIFO without room
+     - A CU's first bin waits until the records of the CU two back have entered the FIFO, which takes them all in one
+       cycle once it has room for all of them. A terminating, SAO or ALF bin waits until the previous LCU header has
+       entered it
+     - 1 per cycle without room, plus 1 for the cycle in which the records enter
+     - LCU time, ``cu_gap_raw``, and the cycle in which the records enter also in ``cu_gap``
    * - B4
      - Line-buffer write queue full
      - Two CU bottom edges wait to be written to the line buffer, so no bin decodes until the older one drains. Reads
@@ -330,9 +341,11 @@ specification). The testbench reads them and prints ``FIGURE lcu_cycles_max``, `
   terminating bin, less residual cycles. Cycles in which the header FIFO is full are counted. ``lcu_cycles_max`` is
   the maximum over the slice, saturating at 65,535. The limit is 3,400 cycles.
 - The CU gap of a CU without residual counts the cycles from its last bin to the next CU's first bin, less cycles in
-  which a partition, LCU-level or terminating bin was decoded, less cycles in which the header FIFO was full. Back to
-  back is 1. ``cu_gap_max`` is the maximum over the slice, saturating at 255. The limit is 3.
-- ``cu_gap_raw`` is the same gap with the FIFO-full cycles counted. It is reported beside ``cu_gap_max`` and has no
+  which a partition, LCU-level or terminating bin was decoded, less cycles in which the header FIFO had no room for
+  the item waiting to enter it (``record_ready`` low in the sequencer). Those cycles are left out because in them the
+  consumer holds the decoder. Back to back is 1. ``cu_gap_max`` is the maximum over the slice, saturating at 255. The
+  limit is 3.
+- ``cu_gap_raw`` is the same gap with the cycles without room counted. It is reported beside ``cu_gap_max`` and has no
   limit, because a consumer that averages 8 cycles an entry must stall a decoder that writes an entry every 6 to 7
   cycles (the dense skip LCU), at any FIFO depth.
 - PERF1 counts the cycles from the cycle after the core captures the command to the cycle of the slice end, less
@@ -583,10 +596,11 @@ least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and i
 30 to 35 nodes an LCU. Its two LCUs hold 27 and 35 chroma-tree nodes, with 125 and 132 luma-only CUs, and each
 chroma unit adds a header entry, which the CU count leaves out.
 
-The figures below were measured on the RTL of commit a30dea5, which decodes this syntax with the chroma tree. We ran
-the throughput run of the bench script, which repeats ``test=workload`` at ``HDR_FIFO_DEPTH`` 8 and 14. The header
-consumer takes an entry in one cycle of 8 on average, and the coefficient decoder model starts a ``coef_tx_ready``
-stall of 1 to 4 cycles in about 1% of its free cycles.
+The figures below were measured on the RTL of commit a30dea5, which decodes this syntax with the chroma tree, and again
+on the RTL of commit afd685a, which writes each CU's records into the FIFO in one cycle. Both gave the same figures. We
+ran the throughput run of the bench script, which repeats ``test=workload`` at ``HDR_FIFO_DEPTH`` 8 and 14. The header
+consumer takes an entry in one cycle of 8 on average, and the coefficient decoder model starts a ``coef_tx_ready`` stall
+of 1 to 4 cycles in about 1% of its free cycles.
 
 .. list-table::
    :header-rows: 1
@@ -609,13 +623,13 @@ stall of 1 to 4 cycles in about 1% of its free cycles.
      - 45
      - none
 
-The maximum comes from the dense intra LCUs of the I slice (3,081 to 3,149 cycles, one B1 cycle in all four), whose
-8x8 CUs code chroma as before. The small-CU LCUs, which now hold chroma-tree nodes, took 2,533 cycles (200 CUs) and
-2,884 cycles (230 CUs), the mixed inter LCUs 3,020 and 2,769, and the dense skip LCUs 1,974 and 2,270, the
-consumer's pace. The core checks count 524 B1 cycles over the workload, at most two in any CU. At depth 8 a CU's first
-bin once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a gap of 3, the
-limit. A CU two back with three records makes it 4, as the directed run below shows. The workload also holds
-the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,239 cycles.
+The maximum comes from the dense intra LCUs of the I slice (3,081 to 3,149 cycles, one B1 cycle in all four), whose 8x8
+CUs code chroma as before. The small-CU LCUs, which now hold chroma-tree nodes, took 2,533 cycles (200 CUs) and 2,884
+cycles (230 CUs), the mixed inter LCUs 3,020 and 2,769, and the dense skip LCUs 1,974 and 2,270, the consumer's pace.
+The core checks count 524 B1 cycles over the workload, at most two in any CU. At depth 8 a CU's first bin once waited
+for the records of the CU two back to enter the FIFO, and the cycles after the FIFO had room gave a gap of 3, the limit.
+The workload also holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at
+most 1,239 cycles.
 
 Before the chroma tree (RTL of commit ea711e8, workload of that commit) the figures were 3,164, 2 and 44 at depth 14
 and 3,160, 3 and 46 at depth 8. The workload was regenerated with the new syntax, so the LCUs are not the same ones.
@@ -628,11 +642,37 @@ The directed run ``test=fifo_full`` of the throughput mode fills the FIFO behind
 workload. The header consumer holds ``hdr_ready`` low for 400 cycles from the record that leaves the FIFO and the port
 register exactly enough room for the records before that CU, and then takes entries at random, one cycle in 8 on
 average. The CU's header and two MVD records wait while the next CU decodes, and where that CU has no residual, the CU
-after it waits for them at its first bin (bubble B3). Each of the three records enters in a cycle in which the FIFO is
-not full, so each counts 1 in the gap, and the first bin adds 1. On the RTL of commit 413a59c, with the bench of commit
-55145cd, ``cu_gap_max`` is 4 at ``HDR_FIFO_DEPTH`` 8 (91 gaps of 4, at 86 of the workload's 87 places where a CU
-without residual follows a bi-predicted CU, the other being too close to its slice start for the stall) and also 4 at
-depth 14 (89 gaps). The limit of 3 is missed at both depths, and the run fails until the record path is changed.
+after it waits for them at its first bin (bubble B3).
+
+When the FIFO took one record a cycle, each of the three records entered in a cycle in which the FIFO was not full, so
+each counted 1 in the gap, and the first bin added 1. On the RTL of commit 413a59c, with the bench of commit 55145cd,
+``cu_gap_max`` was 4 at depths 8 and 14 (91 and 89 gaps of 4). The FIFO now takes the three records in one cycle once
+it has room for all three, and the cycles before are left out of the gap, so the wait adds 1 to the gap. On the RTL of
+commit afd685a:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ``test=fifo_full``
+     - Depth 8
+     - Depth 14
+     - Limit
+   * - ``cu_gap_max``, commit 413a59c
+     - 4
+     - 4
+     - 3
+   * - ``cu_gap_max``, commit afd685a
+     - 3
+     - 3
+     - 3
+   * - Largest gap with the three records of the CU two back waiting, commit afd685a (98 such gaps)
+     - 2
+     - 2
+     - 3
+
+The run's gaps of 3 are other gaps of the workload's CUs, none of them one in which the three records of the CU two
+back waited.
 
 General formula
 ---------------
@@ -641,10 +681,10 @@ For any LCU,
 
    T = C\ :sub:`start` + N\ :sub:`part` + sum over its CUs of (c\ :sub:`i` + 2 h\ :sub:`i` + b\ :sub:`i`) + D + F
 
-where c\ :sub:`i` is the CU's context bins plus its bypass cycles, h\ :sub:`i` is 1 for a CU with a residual, b\ :sub:`i`
-the listed bubbles B1, B2 and B4 of the CU, D the realignment cycles (B5) and F the FIFO-full cycles (B3). The term
-2 h\ :sub:`i` allows the import and one cycle of ``coef_tx`` wait (B6). Against a consumer at 8 cycles an entry, F is
-in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
+where c\ :sub:`i` is the CU's context bins plus its bypass cycles, h\ :sub:`i` is 1 for a CU with a residual, b\
+:sub:`i` the listed bubbles B1, B2 and B4 of the CU, D the realignment cycles (B5) and F the cycles without FIFO room
+(B3). The term 2 h\ :sub:`i` allows the import and one cycle of ``coef_tx`` wait (B6). Against a consumer at 8 cycles an
+entry, F is in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
 
 An LCU holds up to 1,024 CUs, all of them 4x4. The dense kinds go beyond 256 CUs when their 8x8 nodes split further.
 An 8x8 node split into four 4x4 CUs codes ``bet_split_flag``, ``split_dir_flag``, ``cons_pred_mode_flag`` (P and B

@@ -23,8 +23,8 @@ each run that decided something.
 SIGNOFF PASS with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable, and the
 project's own checks passed on the same layout (`runs/r5_signed_off.rst`). The figures below come from that run unless
 a row names another. `runs/signoff.csv` holds the run's recorded figures, written by `signoff run --record`, and a
-later whole run is held to them within 2%. `signoff/pending` was empty then, and now holds the CU gap of the
-respin's FIFO-full run (below). Release 1.0 is commit bc2fa18: a release run of that commit from a clean checkout
+later whole run is held to them within 2%. `signoff/pending` was empty then, and is empty again since the
+respin's FIFO-full run passes (below). Release 1.0 is commit bc2fa18: a release run of that commit from a clean checkout
 with an empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--release -j 10"`,
 51 minutes) rebuilt every result to GDS and views, gave the same netlist and final layout as R5 byte for byte, and ended in SIGNOFF PASS with 29 checks passed, the lock and all 21
 recorded figures among them. At commit 3dc469d `make signoff` passed again on the release database that make rebuilt, with
@@ -90,9 +90,7 @@ What is open or not checked:
   for it.
 - Throughput: an LCU of more than 267 dense intra CUs or more than 425 header entries passes 3,400
   cycles by the specification's formula. Such LCUs are outside the sustained workload, and that part of
-  the throughput requirement is open. A CU two back with three records (a bi-predicted AMVP CU) whose records
-  wait in a full FIFO gives a `cu_gap_max` of 4 against 3, at depths 8 and 14, in the directed run `fifo_full` of
-  `scripts/run_bench.sh throughput`, which fails for it. The change of the record path is open (design review R43).
+  the throughput requirement is open.
 - Bit-exact conformance with the AVS3 standard's tables (context initial values, binarizations) has
   not been checked, because the standard's text is not in the project.
 - Power and IR drop are estimates: the macros' views are typical only, and the macro power is the
@@ -125,7 +123,7 @@ What is open or not checked:
 | CU gap, FIFO-full cycles left out | 3 | 2 | bench test=workload |
 | CU gap, FIFO-full cycles counted | reported | 44 | bench test=workload |
 | Throughput at FIFO depth 8 and 14 | 3,400 / 3 | 3,160 / 3 at depth 8, 3,164 / 2 at depth 14 | `scripts/run_bench.sh throughput` |
-| CU gap, full FIFO behind each bi-predicted CU | 3 | 4 at depths 8 and 14, not met | `scripts/run_bench.sh throughput`, test=fifo_full, commit 55145cd |
+| CU gap, full FIFO behind each bi-predicted CU | 3 | 3 at depths 8 and 14 | `scripts/run_bench.sh throughput`, test=fifo_full, commit afd685a |
 | Cells | about 50,000 planned | 32,453 synthesized (first synthesis 32,928 at depth 12); 50,342 placed and routed | R5 |
 | Power at the workload | reported | 27.3 mW, of which 20.0 mW in the macros (estimate) | R5 sign-off |
 | DRC, LVS | clean | pass (the kit's deck; 27,425 markers in rules that stock blocks break too) | R5 sign-off |
