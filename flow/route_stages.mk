@@ -33,8 +33,11 @@ export ROUTING_ADJUSTMENT = 0.25
 # The router's timer reads setup 70 to 90 ps below sign-off on the same layout
 # in runs R3, H1 and P4, 100 ps in R5 and 146 ps on the first layout of the
 # respin (-95.0 ps against +51.5 ps), whose data paths it times about 15%
-# slower. A miss of 100 ps on global routes is therefore still met at sign-off.
-export DETAIL_ROUTE_MIN_SLACK = -100
+# slower. On global routes it reads lower still: a placed database of the
+# respin that read -123 ps there read +59 ps with placement parasitics, in the
+# router and in OpenROAD alike. Detailed routing therefore starts from -150 ps,
+# and sign-off's slack check judges the routed layout.
+export DETAIL_ROUTE_MIN_SLACK = -150
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Every Vt flavour in use needs fill cells of its own implant.
 export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
