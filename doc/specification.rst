@@ -549,24 +549,24 @@ the engine takes them. The last column applies the general formula below to thes
      - Header entries
      - Formula (cycles)
    * - Mixed inter (2)
-     - 351
-     - 2,098
-     - 144
+     - 365
+     - 1,941
+     - 145
      - 0
-     - 100
-     - 233
-     - 2,670
-   * - Small-CU inter (2)
-     - 514
-     - 2,357
-     - 230
-     - 137
      - 97
-     - 306
-     - 3,106
+     - 225
+     - 2,520
+   * - Small-CU inter (2)
+     - 497
+     - 1,994
+     - 217
+     - 129
+     - 89
+     - 319
+     - 2,713
    * - Dense skip (2)
      - 341
-     - 1,162
+     - 1,148
      - 256
      - 0
      - 0
@@ -574,7 +574,7 @@ the engine takes them. The last column applies the general formula below to thes
      - 2,056
    * - Dense intra (4)
      - 341
-     - 2,126
+     - 2,138
      - 256
      - 0
      - 256
@@ -583,8 +583,9 @@ the engine takes them. The last column applies the general formula below to thes
 
 The dense kinds match the budget's tree, and their CU bins lie within about 4% of the budget's assumptions. The mixed
 LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,732 (mixed inter),
-3,152 (small-CU inter) and 3,080 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
-does not spend.
+2,727 (small-CU inter) and 3,041 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
+does not spend. These counts come from ``build/model/workload_stats.txt``, which the stream generator writes with the
+cases of commit 0366a96.
 
 The small-CU kind stands for detailed areas of B pictures. Its LCUs hold 200 to 280 CUs, and between 40% and 60% of
 them have a side of 4 pixels. Nodes of 16x16 and less split often, down to 16x4, 4x16, 8x4, 4x8 and 4x4, and at
@@ -592,81 +593,57 @@ least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and i
 30 to 35 nodes an LCU. Its two LCUs hold 27 and 35 chroma-tree nodes, with 125 and 132 luma-only CUs, and each
 chroma unit adds a header entry, which the CU count leaves out.
 
-The figures below were measured on the RTL of commit 789536d, which decodes the syntax set beside the reference
-decoder. We ran the testbench's ``test=workload`` at ``HDR_FIFO_DEPTH`` 14, and the throughput run of the bench script,
-which repeats it at depths 8 and 14. The header consumer takes an entry in one cycle of 8 on average, and the
-coefficient decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
+The figures below were measured on the RTL of commit 0366a96, release 2.0's syntax with the record path of one write a
+CU. We ran the throughput run of the bench script, which repeats ``test=workload`` at ``HDR_FIFO_DEPTH`` 8 and 14 and
+runs ``test=fifo_full`` at both. The header consumer takes an entry in one cycle of 8 on average, and the coefficient
+decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - Depth 14
      - Depth 8
+     - Depth 14
      - Limit
    * - ``lcu_cycles_max``
-     - 3,269
-     - 3,267
+     - 2,895
+     - 2,895
      - 3,400
    * - ``cu_gap_max``
      - 2
      - 2
      - 3
    * - ``cu_gap_raw_max``
-     - 36
-     - 46
-     - 45
+     - 44
+     - 38
      - none
-
-The maximum now comes from a small-CU LCU of 222 CUs (3,269 cycles; the other took 3,125 cycles for 238 CUs). The
-mixed inter LCUs took 2,895 and 2,794 cycles, the dense intra LCUs 2,762 to 2,846, because the CU QP delta and its
-bins left them (release 1.0 took 3,066 to 3,164), and the dense skip LCUs 1,898 to 1,980, the consumer's pace. The
-SAO controls of the reference decoder cost more bins than release 1.0's, and their bypass runs take a cycle a bin.
-The core checks count 2 B1 cycles over the workload, both at a slice's first CU, since every CU now uses one set of
-bank contexts. Release 1.0 gave 3,164, 2 and 44 at depth 14 and 3,160, 3 and 46 at depth 8. At depth 8 a CU's first
-bin there once waited for the records of the CU two back to leave the full FIFO, and the resume cycles gave a gap of
-3, the limit. The workload also
-holds the last LCU row of a 7,680x4,320 picture, whose LCUs cross the lower edge. That row took at most 1,540 cycles
-with a gap of 2 at both depths, because no quad split follows a boundary split and its LCUs hold fewer CUs.
-``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since such stalls add
-to LCU time.
-
-The directed run ``test=fifo_full`` of the throughput mode fills the FIFO behind each bi-predicted AMVP CU of the
-workload. The header consumer holds ``hdr_ready`` low for 400 cycles from the record that leaves the FIFO and the port
-register exactly enough room for the records before that CU, and then takes entries at random, one cycle in 8 on
-average. The CU's header and two MVD records wait while the next CU decodes, and where that CU has no residual, the CU
-after it waits for them at its first bin (bubble B3).
-
-When the FIFO took one record a cycle, each of the three records entered in a cycle in which the FIFO was not full, so
-each counted 1 in the gap, and the first bin added 1. On the RTL of commit 413a59c, with the bench of commit 55145cd,
-``cu_gap_max`` was 4 at depths 8 and 14 (91 and 89 gaps of 4). The FIFO now takes the three records in one cycle once
-it has room for all three, and the cycles before are left out of the gap, so the wait adds 1 to the gap. On the RTL of
-commit afd685a:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - ``test=fifo_full``
-     - Depth 8
-     - Depth 14
-     - Limit
-   * - ``cu_gap_max``, commit 413a59c
-     - 4
-     - 4
-     - 3
-   * - ``cu_gap_max``, commit afd685a
+   * - ``cu_gap_max`` of ``test=fifo_full``
      - 3
      - 3
      - 3
-   * - Largest gap with the three records of the CU two back waiting, commit afd685a (98 such gaps)
-     - 2
-     - 2
-     - 3
 
-The run's gaps of 3 are other gaps of the workload's CUs, none of them one in which the three records of the CU two
-back waited.
+The maximum comes from a mixed inter LCU of 148 CUs (2,895 cycles; the other took 2,380). The small-CU LCUs took
+2,824 cycles (222 CUs) and 2,784 (212 CUs), the dense intra LCUs 2,781 to 2,843, and the dense skip LCUs 1,939 and
+2,234, the consumer's pace. The dense intra LCUs lost their CU QP deltas and release 1.0's 3,066 to 3,164 cycles with
+them, and the SAO controls of the reference decoder cost more bins than release 1.0's, whose bypass runs take a cycle a
+bin. The core checks count 4 B1 cycles over the workload, at slice starts, since every CU now uses one set of bank
+contexts. The workload also holds the last LCU row of a 7,680x4,320 picture, whose 60 LCUs cross the lower edge. That
+row took at most 1,900 cycles at depth 8 and 1,905 at depth 14, with a gap of 2, because no quad split follows a
+boundary split and its LCUs hold fewer CUs. Release 1.0 gave 3,160, 3 and 46 at depth 8 and 3,164, 2 and 44 at depth
+14, on a workload of its own syntax. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks
+function only, since such stalls add to LCU time.
+
+The directed run ``test=fifo_full`` fills the FIFO behind each bi-predicted AMVP CU of the workload. The header consumer
+holds ``hdr_ready`` low for 400 cycles from the record that leaves the FIFO and the port register exactly enough room
+for the records before that CU, and then takes entries at random, one cycle in 8 on average. The CU's header and two MVD
+records wait while the next CU decodes, and where that CU has no residual, the CU after it waits for them at its first
+bin (bubble B3). When the FIFO took one record a cycle, each of the three records entered in a cycle in which the FIFO
+was not full, so each counted 1 in the gap, and the first bin added 1: on the RTL of commit 413a59c, with the bench of
+commit 55145cd, ``cu_gap_max`` was 4 at depths 8 and 14 (91 and 89 gaps of 4). The FIFO now takes a CU's records in one
+cycle once it has room for all of them, and the cycles before are left out of the gap, so the wait adds 1 to it. At
+commit 0366a96 the 91 gaps in which the three records of the CU two back waited reached 2 at most, and the run's gaps
+of 3 are other gaps of the workload.
 
 General formula
 ---------------
