@@ -69,8 +69,9 @@ synthesis at the planned 12 gave 32,928 cells, well under the planned 50,000. Th
 reference decoder's parsing, added 16 resident contexts, 5 working-set words and the SAO fields of the LCU header:
 38,734 cells and 9,436 um2 at depth 14, whose outline at 56% (161.9 x 115.6 um, 18,708 um2) passes the die-area goal
 of 18,000 um2. The FIFO depth moves the area most, about 50 um2 of cells an entry, and every depth from 8 to 14 meets
-the throughput limits (see Measured), so the respin takes 8. The planned 50,000 cells stay the estimate that the
-limits were set from.
+the throughput limits (see Measured), so the respin takes 8. With the one-cycle item write below and synthesis at high
+effort, the frozen RTL (commit 0366a96) synthesizes to 36,950 cells and 9,073 um2, and its outline at 56% is 158.652 x
+113.130 um (17,948 um2). The planned 50,000 cells stay the estimate that the limits were set from.
 
 The sequencer hands the FIFO one item at a time: a CU with its MVD records (one to three records), an LCU header or a
 slice end record. All records of an item enter the FIFO in one cycle, at the write pointer and the entries after it,
