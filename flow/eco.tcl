@@ -68,6 +68,26 @@ foreach net [$block getNets] {
 set_net_routing -layers $::env(TRUNK_LAYERS) [get_nets $trunk_nets]
 detailed_route -output_drc $::env(RESULTS)/5_3_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
+
+# ELECTRICAL REPAIR ON THE ROUTED WIRES
+# The repair above reads global routes, and detailed routing can make a net
+# longer than its guide: in run R6 a BUFx2 into 18.8 fF of routed wire read
+# 152 ps at one pin. The routed layout is extracted, and where a slew,
+# capacitance or fanout limit is broken the repair and the route run once more.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set electrical [sta::max_slew_violation_count]
+incr electrical [sta::max_capacitance_violation_count]
+incr electrical [sta::max_fanout_violation_count]
+puts "electrical violations on the routed wires: $electrical"
+if {$electrical > 0} {
+    global_route -start_incremental
+    repair_design -case_ports -slew_margin 10
+    detailed_placement
+    global_route -end_incremental
+    set_net_routing -layers $::env(TRUNK_LAYERS) [get_nets $trunk_nets]
+    detailed_route -output_drc $::env(RESULTS)/5_3_route_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+}
 set antennas [check_antennas -report_file $::env(RESULTS)/5_3_antennas.rpt]
 write_db $::env(RESULTS)/5_3_eco.odb
 

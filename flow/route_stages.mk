@@ -35,9 +35,11 @@ export ROUTING_ADJUSTMENT = 0.25
 # respin (-95.0 ps against +51.5 ps), whose data paths it times about 15%
 # slower. On global routes it reads lower still: a placed database of the
 # respin that read -123 ps there read +59 ps with placement parasitics, in the
-# router and in OpenROAD alike. Detailed routing therefore starts from -150 ps,
-# and sign-off's slack check judges the routed layout.
-export DETAIL_ROUTE_MIN_SLACK = -150
+# router and in OpenROAD alike, and the frozen netlist, at -162.6 ps on global
+# routes and -140.2 ps after the ECO, passed sign-off's slack check with
+# +45.6 ps. Detailed routing therefore starts from -200 ps, and sign-off's
+# slack check judges the routed layout.
+export DETAIL_ROUTE_MIN_SLACK = -200
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Every Vt flavour in use needs fill cells of its own implant.
 export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
