@@ -73,13 +73,20 @@ set violations [detailed_route_num_drvs]
 # The repair above reads global routes, and detailed routing can make a net
 # longer than its guide: in run R6 a BUFx2 into 18.8 fF of routed wire read
 # 152 ps at one pin. The routed layout is extracted, and where a slew,
-# capacitance or fanout limit is broken the repair and the route run once more.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-set electrical [sta::max_slew_violation_count]
-incr electrical [sta::max_capacitance_violation_count]
-incr electrical [sta::max_fanout_violation_count]
-puts "electrical violations on the routed wires: $electrical"
-if {$electrical > 0} {
+# capacitance or fanout limit is broken the repair and the route run again, up
+# to three times, since a buffer that the repair adds has routed wires of its
+# own (R6: the second round left 122.6 ps at the new buffer's input).
+proc electrical_violations {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    set count [sta::max_slew_violation_count]
+    incr count [sta::max_capacitance_violation_count]
+    incr count [sta::max_fanout_violation_count]
+    puts "electrical violations on the routed wires: $count"
+    return $count
+}
+set round 0
+while {[electrical_violations] > 0 && $round < 3} {
+    incr round
     global_route -start_incremental
     repair_design -case_ports -slew_margin 10
     detailed_placement
