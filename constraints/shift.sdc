@@ -85,8 +85,10 @@ set_false_path -hold -from [get_ports rst_n]
 # same clock tree as the functional mode, whose hold check covers these pins with the arc for SE at 0, because
 # scan_mode reaches only the reset synchronizer's bypass and rst_n has no hold check. Left timed, the D pins take
 # the Liberty's unconditional hold arc here, about 9 ps over the functional one at the fast corner, and hold
-# repair padded them for this mode alone. Setup stays timed, and SI, SE and every clock gate keep their hold checks.
-set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
+# repair padded them for this mode alone. Setup stays timed, and SI, SE, every clock gate and every path from a
+# port keep their hold checks.
+set_false_path -hold -from [all_registers -edge_triggered] \
+    -to [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
 
 # CROSSINGS BETWEEN CLK AND HCLK
 # The clocks are asynchronous, and no chain crosses between them. Every functional path between them ends
