@@ -23,6 +23,9 @@ detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 
+set route_drc_report $::env(RESULTS)/5_2_route_drc.rpt
+source $::env(FLOW_DIR)/trunk_reroute.tcl
+
 # ANTENNAS
 # The kit has no antenna rules, so any finding here is a fault of the set-up.
 set antennas [check_antennas -report_file $::env(RESULTS)/5_2_antennas.rpt]

@@ -95,6 +95,8 @@ while {[electrical_violations] > 0 && $round < 3} {
     detailed_route -output_drc $::env(RESULTS)/5_3_route_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
 }
+set route_drc_report $::env(RESULTS)/5_3_route_drc.rpt
+source $::env(FLOW_DIR)/trunk_reroute.tcl
 set antennas [check_antennas -report_file $::env(RESULTS)/5_3_antennas.rpt]
 write_db $::env(RESULTS)/5_3_eco.odb
 

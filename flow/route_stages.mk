@@ -131,7 +131,7 @@ global_route: $(ROUTE_RESULTS)/5_1_global_route.odb
 
 # DETAILED ROUTE
 $(ROUTE_RESULTS)/5_2_detail_route.inputs: $(ROUTE_RESULTS)/5_2_detail_route.settings \
-		$(ROUTE_RESULTS)/5_1_global_route.odb flow/detail_route.tcl $(ROUTE_SETUP) FORCE
+		$(ROUTE_RESULTS)/5_1_global_route.odb flow/detail_route.tcl flow/trunk_reroute.tcl $(ROUTE_SETUP) FORCE
 	$(input_stamp)
 
 $(ROUTE_RESULTS)/5_2_detail_route.odb: $(ROUTE_RESULTS)/5_2_detail_route.inputs
@@ -152,7 +152,7 @@ endif
 export SIGNOFF_PARASITICS
 
 $(ROUTE_RESULTS)/5_3_eco.inputs: $(ROUTE_RESULTS)/5_3_eco.settings $(ECO_INPUT) $(SIGNOFF_PARASITICS) \
-		$(SHIFT_SDC) flow/eco.tcl $(ROUTE_SETUP) FORCE
+		$(SHIFT_SDC) flow/eco.tcl flow/trunk_reroute.tcl $(ROUTE_SETUP) FORCE
 	$(input_stamp)
 
 $(ROUTE_RESULTS)/5_3_eco.odb: $(ROUTE_RESULTS)/5_3_eco.inputs
