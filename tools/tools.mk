@@ -9,6 +9,8 @@ PNR_FLAGS ?= -no_init -no_splash -exit -threads $(TOOL_THREADS)
 PNR_RUN = $(PNR_TOOL) $(PNR_FLAGS)
 PNR_SETUP_TCL ?= tools/pnr_setup.tcl
 export PNR_SETUP_TCL
+PNR_VIEWS_TCL ?= tools/pnr_views.tcl
+export PNR_VIEWS_TCL
 
 # The router writes no picture and reads no OpenROAD database, so Python on the database and
 # pictures run in OpenROAD, on DEF.
