@@ -204,7 +204,7 @@ VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corne
 	$(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/constraints/func.sdc $(VIEWS_DIR)/constraints/shift.sdc \
 	$(VIEWS_DIR)/constraints/grade.sdc
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(ROUTE_RESULTS)/6_final.odb flow/views.tcl $(ROUTE_SETUP)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(ROUTE_RESULTS)/6_final.odb flow/views.tcl $(PNR_VIEWS_TCL) $(ROUTE_SETUP)
 	$(call route_stage,VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' $(VIEW_RUN) flow/views.tcl,6_views_$*)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_SPEF): $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib ;

@@ -79,6 +79,12 @@ rename set_driving_cell {}
 rename skipped_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
+# The models are read as sign-off reads the layout, with the tools' setting for
+# it, and not with the margins that the flow's repairs aim with.
+if {[info exists ::env(PNR_VIEWS_TCL)]} {
+    source $::env(PNR_VIEWS_TCL)
+}
+
 # TIMING MODEL
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_worst_slack -max
