@@ -2,15 +2,17 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 154.872 x 110.430 um, with twelve SRAM macros
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 158.652 x 113.130 um, with twelve SRAM macros
 inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
 ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
 in the block's specification.
 
-Every figure below names the run that made it. Run R5 (commit 33665c4) is the signed-off run, which passed sign-off
-with +78.3 ps of setup slack and +11.8 ps of hold slack. It carries the RTL with CUs of 4 pixels and the flow that
-stitches the scan chains a second time along the clock tree. A few figures were measured on the layout of the earlier
-signed-off run R3 (commit cbcd2a0) and not again on R5's. Those are marked as R3's, and they may differ on R5's layout.
+These notes are for release 2.0. Every figure below names the run that made it. Run R7 is release 2.0's sign-off run,
+rebuilt from a clean checkout (runs/r7_release_2_0.rst). Figures marked R5 were measured on release 1.0's layout (run
+R5, commit 33665c4, 154.872 x 110.430 um) and not again on release 2.0's, and figures marked R3 on the layout before
+it; they show the method and the order of magnitude, and may differ on release 2.0's layout. Release 2.0 has the same
+ports, pin rules, clocks, resets, modes and constraints as release 1.0. What changes in the records and the handoff is
+in the Interface specification (Changes against release 1.0).
 
 
 Instances

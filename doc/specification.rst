@@ -677,7 +677,7 @@ unit codes its two cbf and waits one cycle of B2. With *k* = (*N* - 256) / 3 spl
 
 The consumer sets a limit of its own. At one header per 8 cycles it takes 3,400 cycles for 425 entries, so an LCU of
 more than 425 entries (LCU header, CU headers and MVD records) passes 3,400 cycles in steady state however fast the
-decoder is. The FIFO holds at most 15 records, about 120 cycles of consumer time, which only moves that time between
+decoder is. The FIFO holds at most 9 records, about 72 cycles of consumer time, which only moves that time between
 LCUs.
 
 LCUs beyond these counts are outside the sustained workload. The workload holds LCUs with 4-pixel CUs in a

@@ -171,3 +171,53 @@ router's report.
      - 56,833 (router)
      - 9,975 cells added, 10,164 removed
      - ``e1_lower_edge_eco.rst``
+   * - C1
+     - a30dea5 bench on bc2fa18 RTL
+     - bench only: every slice of ``test=chroma_tree`` fails on release 1.0's RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``chroma_tree_release1.rst``
+   * - S1
+     - 817118a cases on 413a59c RTL
+     - bench only: every directed slice of a fixed syntax difference fails before the fixes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``s1_syntax_differences_before.rst``
+   * - H4
+     - 06ff6dc, netlist of 4d34a41
+     - ECO stage: clock gate copies, earlier context banks, no D-pin hold in shift
+     - -21.7 (router, SS)
+     - not recorded
+     - +6.6 (FF)
+     - not recorded
+     - 0
+     - not recorded; 4,416 hold buffers (9.5%)
+     - ``h4_clock_and_hold.rst``
+   * - H5
+     - 1d35b35 flow of H4
+     - final layout, sign-off's slack, electrical, equivalence and structure checks
+     - -95.0 (router), +51.5 (sign-off, SS)
+     - -26,861 (router)
+     - +6.8 (FF, router)
+     - not recorded
+     - 0
+     - 10,871 (65%); 4,996 hold buffers (10.7%)
+     - ``h4_clock_and_hold.rst``
+   * - H6
+     - fe18a6b, netlist of 1d35b35
+     - final layout: gates drive their registers, leaf skew 15 ps
+     - -90.4 (router)
+     - -20,569 (router)
+     - +6.8 (FF, router)
+     - not recorded
+     - 0
+     - 10,779 (64%); 4,000 hold buffers (8.8%)
+     - ``h4_clock_and_hold.rst``
