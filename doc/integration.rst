@@ -173,7 +173,8 @@ Trees
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, with double width and
 spacing. The ``clk`` trunk runs from the south pin to the core center on M7 and branches as an H-tree to sixteen tap
 buffers. The ``hclk`` trunk runs from the west pin to one tap in the AHB region. The tree builder made the leaf trees
-below the taps. The script on the routed database (``check_clock_trunk``) found all trunk wire on M6 and M7 in R5.
+below the taps. The script on the routed database (``check_clock_trunk``) found all trunk wire on M6 and M7 in R7
+(845.1 um on nine trunk nets).
 The lengths below were measured on R3's layout and not again on R5's.
 
 .. list-table:: Trunk wire, R3
@@ -200,7 +201,7 @@ The insertion delay is counted from the clock pin to the flops' clock pins, with
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
 is built, and the latest sink of ``clk`` in the timing model is a context bank.
 
-.. list-table:: Insertion delay and skew, R5 layout, ``make check-skew``
+.. list-table:: Insertion delay and skew, R7 layout, ``make check-skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -213,37 +214,42 @@ is built, and the latest sink of ``clk`` in the timing model is a context bank.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 7,507
-     - 316.3
-     - 337.7
-     - 366.5
-     - 50.3
+     - 7,652
+     - 271.9
+     - 294.7
+     - 318.2
+     - 46.3
    * - ``clk``
      - FF
-     - 7,507
-     - 182.5
-     - 204.5
-     - 231.7
-     - 49.2
+     - 7,652
+     - 162.5
+     - 175.6
+     - 192.4
+     - 29.8
    * - ``hclk``
      - SS
-     - 258
-     - 146.3
-     - 150.2
-     - 156.9
-     - 10.6
+     - 262
+     - 195.9
+     - 200.7
+     - 211.4
+     - 15.5
    * - ``hclk``
      - FF
-     - 258
-     - 85.3
-     - 88.6
-     - 94.3
-     - 9.1
+     - 262
+     - 116.9
+     - 121.4
+     - 131.8
+     - 14.9
+
+Release 1.0 (R5) had a mean ``clk`` insertion of 337.7 ps at SS with 50.3 ps of skew, and 204.5 ps with 49.2 ps at FF.
+The clock gate copies and the small gates that drive their registers took the ``clk`` figures down (specification,
+Clock). The ``hclk`` insertion grew from 150.2 ps (R5) to 200.7 ps at SS, because its tap stands at the centre of the
+AHB registers, which now lie farther from the west pin.
 
 Port registers sit within 21.3 ps of their clock's mean arrival in sign-off (R5, ``clk`` at SS), against a window of
 30 ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
-macros included. R5's slow model gives 248.0 and 348.3 ps for ``clk`` and 108.5 and 124.6 ps for ``hclk``. The fast
-model's figures were read on R3's views only: 150.4 and 198.7 ps for ``clk`` and 63.2 and 72.9 ps for ``hclk``. The
+macros included. R7's slow model gives 205.3 and 262.3 ps for ``clk`` and 151.1 and 169.8 ps for ``hclk``, and its
+fast model 130.9 and 164.3 ps and 96.9 and 111.6 ps (R5's slow model: 248.0 and 348.3 ps for ``clk``). The
 chip's tree must deliver each clock to the block's pin that much earlier than to the block's neighbors, so that the
 neighbors' registers and the block's port registers see the edge together. The port budgets below assume exactly that.
 
@@ -575,11 +581,11 @@ The trial sessions were not repeated on R5's views, so the model figures in this
   275.3 ps, and 206.3 ps without the derates.
 - The clock-to-output arcs carry neither (``bs_ready`` 465.0 ps, and 463.6 ps without the derates), and the clock tree
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
-- The arcs carry the router's margin on late data and on coupling, which sign-off does not apply. The slow session
-  read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps, and the model's minimum period was
-  1,173.6 ps. Without that margin the setup check at ``bs_valid`` was 182.2 ps. On R5 the router read the block's
-  worst setup slack after the ECO as -21.9 ps, where sign-off reads +78.3 ps. The models are therefore pessimistic for
-  setup, by the amounts in the next table (R5).
+- Release 1.0's models carried the router's margin on late data and on coupling, which sign-off does not apply. The
+  slow session read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps. Release 2.0's views'
+  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin; on R7 they
+  lie within 19 ps below and 59 ps above sign-off at the ports (next section). The flow's own stages keep the margin:
+  on R7's final layout the router read setup -98.3 ps where sign-off reads +56.3 ps.
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
@@ -601,7 +607,7 @@ plain copies of the flow's constraints the session stopped at ``invalid command 
 a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
 of the abstract is not in the timing model``).
 
-.. list-table:: Setup slack at SS (ps), R5 layout, clocks ideal
+.. list-table:: Setup slack at SS (ps), R7 layout, clocks ideal
    :header-rows: 1
    :widths: 30 8 14 14 14 20
 
@@ -613,60 +619,62 @@ of the abstract is not in the timing model``).
      - Hold, model / sign-off
    * - Bitstream inputs
      - 66
-     - +21.7
-     - +78.3
-     - -56.6
-     - +129.1 / +74.9
+     - +152.0
+     - +94.2
+     - +57.8
+     - +203.3 / +163.3
    * - ``bs_ready``
      - 1
-     - +392.6
-     - +438.9
-     - -46.3
-     - +108.7 / +172.3
+     - +363.5
+     - +376.1
+     - -12.6
+     - +236.8 / +226.1
    * - ``hdr_ready``
      - 1
-     - +24.9
-     - +79.9
-     - -55.0
-     - +141.4 / +45.9
+     - +124.2
+     - +65.6
+     - +58.6
+     - +137.2 / +79.4
    * - CU header outputs
      - 129
-     - +360.0
-     - +382.7
-     - -22.7
-     - +80.3 / +96.2
+     - +413.8
+     - +422.9
+     - -9.1
+     - +99.8 / +94.4
    * - Coefficient inputs
      - 98
-     - +125.4
-     - +177.3
-     - -51.9
-     - +131.7 / +59.5
+     - +169.5
+     - +114.8
+     - +54.8
+     - +114.0 / +56.2
    * - Coefficient outputs
      - 98
-     - +399.1
-     - +442.0
-     - -42.9
-     - +84.9 / +113.7
+     - +430.4
+     - +438.5
+     - -8.1
+     - +96.7 / +90.8
    * - AHB inputs
      - 53
-     - +559.1
-     - +666.1
-     - -107.0
-     - +59.5 / +53.5
+     - +541.9
+     - +523.3
+     - +18.6
+     - +114.4 / +84.1
    * - AHB outputs
      - 35
-     - +803.8
-     - +928.5
-     - -124.8
-     - +95.0 / +133.3
+     - +862.0
+     - +881.0
+     - -19.0
+     - +116.8 / +123.4
 
-The model is 23 to 125 ps more pessimistic than sign-off for setup on every group. Most of that is the router's
-margin. With ideal clocks the timer takes the model's clock tree delay off its arcs, so the top's edge stands at the
-block's registers as in the budgets, but it counts from the earliest or the latest sink rather than from the port
-register's own arrival. That is why hold at the inputs reads 6 to 96 ps better than sign-off. Hold at the block's
-inputs must not be judged with ideal clocks.
+The views' sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the model lies within 19 ps below
+and 59 ps above sign-off for setup. In release 1.0 the models were written with the flow's own timing aim, which puts
+a 15% margin on late data and couples neighbouring wires, and they read 23 to 125 ps below sign-off (R5); written so
+on R7's layout they read 96 to 192 ps below it, and the bitstream inputs missed by 2.3 ps with ideal clocks. With
+ideal clocks the timer takes the model's clock tree delay off its arcs, so the top's edge stands at the block's
+registers as in the budgets, but it counts from the earliest or the latest sink rather than from the port register's
+own arrival. Hold at the block's inputs must not be judged with ideal clocks.
 
-.. list-table:: Slack at SS (ps), R5 layout, clocks propagated
+.. list-table:: Slack at SS (ps), R7 layout, clocks propagated
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -676,58 +684,54 @@ inputs must not be judged with ideal clocks.
      - Hold, model
      - Hold, sign-off
    * - Bitstream inputs
-     - -9.4
-     - +78.3
-     - +54.5
-     - +74.9
-   * - ``bs_ready``
-     - +318.4
-     - +438.9
-     - +77.5
-     - +172.3
-   * - ``hdr_ready``
-     - -6.2
-     - +79.9
-     - +66.8
-     - +45.9
-   * - CU header outputs
-     - +285.8
-     - +382.7
-     - +49.1
-     - +96.2
-   * - Coefficient inputs
+     - +118.0
      - +94.2
-     - +177.3
-     - +57.1
-     - +59.5
+     - +174.9
+     - +163.3
+   * - ``bs_ready``
+     - +335.5
+     - +376.1
+     - +202.4
+     - +226.1
+   * - ``hdr_ready``
+     - +90.2
+     - +65.6
+     - +108.8
+     - +79.4
+   * - CU header outputs
+     - +385.7
+     - +422.9
+     - +65.7
+     - +94.4
+   * - Coefficient inputs
+     - +135.5
+     - +114.8
+     - +85.5
+     - +56.2
    * - Coefficient outputs
-     - +324.9
-     - +442.0
-     - +53.8
-     - +113.7
+     - +402.4
+     - +438.5
+     - +62.7
+     - +90.8
    * - AHB inputs
-     - +548.8
-     - +666.1
-     - +48.2
-     - +53.5
+     - +531.6
+     - +523.3
+     - +100.7
+     - +84.1
    * - AHB outputs
-     - +792.9
-     - +928.5
-     - +84.8
-     - +133.3
+     - +848.7
+     - +881.0
+     - +106.5
+     - +123.4
 
-With propagated clocks hold at the inputs lies between 21 ps below and 21 ps above sign-off's (``hdr_ready`` is the
-one above). That is far closer than with ideal clocks, and this is the reading to use for hold. Setup is 83 to 136 ps
-below sign-off. Beyond the router's margin, the grade's OCV now reaches the block's whole insertion delay (295 ps at
-SS), which the neighbours' registers do not share, while sign-off counts the budgets from the mean arrival with no OCV
-outside the block. The bitstream inputs then miss by 9.4 ps and ``hdr_ready`` by 6.2 ps. With the earlier
-constraints, which needed the helper, the trial put the neighbours at the middle of the model's clock tree delay
-(298.2 ps) instead of the measured mean, and read 12.5 ps and 9.2 ps. On R3's views ``hdr_ready`` alone missed, by
-11.5 ps.
+With propagated clocks every group meets. The grade's OCV reaches the block's whole insertion delay, which the
+neighbours' registers do not share, and release 2.0's tree is shorter: the slow model gives 205.3 to 262.3 ps from
+the ``clk`` pin to the earliest and latest sink, against 248.0 to 348.3 ps in R5, where the bitstream inputs missed by
+9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim.
 
-At the fast corner (``CHIP_CORNER=fast``) every group met both ways on R5's views, and hold at the inputs with
-propagated clocks lay between 21 ps below and 5 ps above sign-off's. The shift mode's constraints were read at the top
-with the slow model (``scripts/chip_level_timing.py --mode shift``), and every group met.
+At the fast corner (``CHIP_CORNER=fast``) every group met both ways on R7's views, and hold at the inputs with
+propagated clocks lay between 10 ps below and 12 ps above sign-off's (fast model: 130.9 to 164.3 ps of ``clk`` tree).
+The shift mode's constraints were read at the top with the slow model on R5's views only.
 
 The typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read but not placed
 in a chip or merged with one.
@@ -739,14 +743,12 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R5's layout, and three on R3's. The chip's real bump
+- The IR analysis used one alignment of an assumed bump pattern on R7's layout and on R5's, and three on R3's. The chip's real bump
   map must be checked against the block's grid.
-- The timing models carry the router's margin, which sign-off does not apply, so R5's read setup 23 to 125 ps worse
-  than sign-off with ideal clocks. Their clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R5's model reads -9.4 ps at the
-  bitstream inputs and -6.2 ps at ``hdr_ready`` at SS. The chip should branch the clocks of the block, its bitstream
-  source and its header consumer late from a common path, or budget these inputs with less than their 470 ps and
-  530 ps outside the block.
+- The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R7's slow model meets every port group,
+  the closest with +8.3 ps (AHB inputs) and +90.2 ps at ``hdr_ready``. Release 1.0's model read -9.4 ps at the
+  bitstream inputs and -6.2 ps at ``hdr_ready``.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
   and hold from its early one. On the block at SS they read the inputs 31 ps (setup) and 36 ps (hold) looser than

@@ -1038,6 +1038,9 @@ Release 1.0 had 8,900 hold buffers (17.7%), and each class has its cause and its
 - Scan links (446): the chains are stitched again along the tree, so that a link stays within one leaf.
 
 ``make hold_buffers`` counts the buffers of a layout by the class of the endpoint that each serves and fails over 10%.
+These fixes reached 8.8% on a netlist before the chroma tree and the syntax fixes (run H6). Release 2.0's netlist, with
+more resident contexts, working-set words and clock gates, has 5,711 hold buffers in 51,899 instances (11.0%, run R7),
+so the target is missed there; the run record gives the classes and the trials.
 
 
 Long-life grade and constraints

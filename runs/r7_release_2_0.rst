@@ -1,0 +1,121 @@
+R6 and R7: release 2.0
+======================
+
+Release 2.0 is the respin of release 1.0 (run R5) with the RTL frozen at commit 0366a96: the lower-edge rule, the
+separate chroma tree, the syntax set beside the reference decoder, the record path that writes a CU's records in one
+cycle, and a header FIFO of 8 entries. The flow is R5's with the changes of runs H4 to H6 (clock gate copies, earlier
+context banks, no D-pin hold in shift, no tree below a small gate, 15 ps of leaf skew), synthesis at high effort, and
+the changes below. R6 is the first whole sign-off of the frozen netlist, and R7 the release run.
+
+R6
+--
+
+R6 (commit 1962e17) ran the whole sign-off on the frozen netlist, built in the working folder. Every check that finished
+passed but one::
+
+    FAIL  constrained  18 of 19 items passed, 1854 s
+            fail port_hold: 167 ports are timed against a clock for setup, with hold cut (give an asynchronous one a
+            set_max_delay): bs_data[0], bs_data[10], bs_data[11], bs_data[12], bs_data[13] and 162 more
+
+The shift mode's false hold path to the registers' D pins (run H4) also cut the hold check of the input ports that
+feed port registers. The exception now starts from registers only (commit 3ea1b86). The run was stopped during its
+RTL comparison, which had not finished after 33 minutes; its other checks had passed, setup with +45.6 ps at SS on an
+earlier layout of the same netlist.
+
+Two more faults showed on the way:
+
+- The ECO's repair read global routes, and its own detailed route left a BUFx2 into 18.8 fF at 152 ps (sign-off:
+  141.8 ps against 120 ps). The ECO stage now extracts the routed wires and repeats the electrical repair and the
+  route up to three times (commits 96af1cc and 1962e17); the second round's new buffer had 122.6 ps at its input, and
+  the third left none.
+- On the first layout after the shift fix, the hclk trunk dropped to M3 to M5 for 0.3 um at a bend over a context
+  bank, and the trunk check stopped ``make signoff``. A trunk net that leaves M6 and M7 away from its pins now loses
+  its wire and is routed again from fresh guides, after the detailed route and after the ECO route (commit a83c83c).
+  In R7 the three rounds after the detailed route left the bend as it was, and the ECO's route took it off.
+
+R7
+--
+
+R7 is commit a83c83c cloned into a new folder beside the locked limits, with an empty build folder, built and signed
+off with ``make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8``, which wrote ``runs/signoff.csv``. The verdict::
+
+{VERDICT}
+
+The project's checks on the same layout (``make checks`` of that run)::
+
+{CHECKS}
+
+The hand-off views were then written again with the commits that read the timing models as sign-off reads the layout
+(1f48a7a and 31b24cd), on the same final database, and the chip-level trial read them (``make chip-level-timing``, slow
+corner, worst slack in ps)::
+
+{CHIP}
+
+With the flow's own timing aim in the views' sessions, the same trial had read the slow model 96 to 192 ps slower than
+sign-off on the port paths, and the bitstream inputs missed by 2.3 ps with ideal clocks and by 36.4 ps with
+propagated clocks. The router's aim puts a 15% margin on late data and couples neighbouring wires, which sign-off's
+timing does not; on the final layout it read setup -98.3 ps where sign-off read +56.3 ps.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R5 (release 1.0)
+     - R7 (release 2.0)
+{TABLE}
+
+Hold buffers by class (``make hold_buffers``, which fails over 10% and so fails here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - R5
+     - H6 (netlist of 1d35b35)
+     - R7
+   * - Scan link
+     - 446
+     - 1,417
+     - 977
+   * - Scan enable
+     - 4
+     - 5
+     - 5
+   * - Macro input
+     - 905
+     - 502
+     - 590
+   * - Port register
+     - 548
+     - 352
+     - 365
+   * - Register to register
+     - 6,997
+     - 1,724
+     - 3,774
+   * - All, share of instances
+     - 8,900 (17.7%)
+     - 4,000 (8.8%)
+     - 5,711 (11.0%)
+
+Notes
+-----
+
+- The hold-buffer target of a tenth of the instances is missed at 11.0%. The causes of R5's count were worked in runs
+  H4 to H6, which reached 8.8% on the netlist before the chroma tree and the syntax fixes; the frozen netlist has 16
+  more resident contexts and 5 more working-set words, 140 clock gates, and its register-to-register class doubled
+  (the front end's ``slot_data``, the working-set slots and the header FIFO entries lead it). A trial with gate
+  copies of at most 12 registers (``CLOCK_GATE_MAX_SINKS=12``) reached 4,911 of 52,218 (9.4%) on the frozen netlist
+  and router setup -88.0 ps, but left 13 slew violations on clock nets (the leaf trees of one tap at up to 77.3 ps
+  against 70 ps, and a trunk buffer's input), so it was not taken. Setting the router's aim to sign-off's reading for
+  the whole flow, as for the views, is the next step: its repairs now work against a view 150 to 190 ps more
+  pessimistic than sign-off's.
+- The routed utilization is 66% against the floorplan's 56%.
+- Six mutants survive sign-off's bench (README, open items): 93 is killed by the core check ``drain`` of ``make
+  bench``; 29, 95 and 98 cannot be seen at the ports; 23 needs an MVD prefix of 15 zeros, beyond the record's field;
+  103 needs an LCU that crosses the right and the lower edge at once, which a picture width of a multiple of 128 rules
+  out. Each was applied to a copy of the RTL by hand and run through all 15 bench runs.
+- Not run: the release bars (``--release``), which compare a second run with this one's record.
