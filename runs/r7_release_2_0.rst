@@ -36,20 +36,65 @@ Two more faults showed on the way:
 R7
 --
 
-R7 is commit a83c83c cloned into a new folder beside the locked limits, with an empty build folder, built and signed
-off with ``make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8``, which wrote ``runs/signoff.csv``. The verdict::
+R7 is commit a83c83c cloned into a new folder beside the locked limits, with an empty build folder, built and taken
+through the whole sign-off with ``make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8``. The checks that had
+ended when this record was written (the run writes ``runs/signoff.csv`` when it ends)::
 
-{VERDICT}
+    PASS clock trunk on M6 and M7 only, from each clock port to its taps
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  grid         7 of 7 items passed, 52 s
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  macros       11 of 11 items passed, 98 s
+    PASS  bench        16 of 16 items passed, 105 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  crossings    10 of 10 items passed, 206 s
+    PASS  electrical   19 of 19 items passed, 377 s
+    PASS  parasitics   3 of 3 items passed, 377 s
+    PASS  slack        42 of 42 items passed, 382 s
+    PASS  corners      11 of 11 items passed, 382 s
+    PASS  lvs          7 of 7 items passed, 430 s
+    PASS  routing      6 of 6 items passed, 763 s
+    PASS  gatesim      24 of 24 items passed, 873 s
+    PASS  drc          3 of 3 items passed, 879 s
+    PASS  power        4 of 4 items passed, 971 s
+    PASS  mutants      2 of 2 items passed, 1004 s
+    PASS  ir           2 of 2 items passed, 1056 s
+    PASS  exceptions   3 of 3 items passed, 1864 s
+    PASS  clocks       16 of 16 items passed, 1864 s
+    PASS  constrained  19 of 19 items passed, 1865 s
+    PASS  sdc          23 of 23 items passed, 1865 s
+    (the rtl check, the goals and the record follow the RTL comparison, which had not ended)
 
-The project's checks on the same layout (``make checks`` of that run)::
+``make signoff`` runs the project's checks after the sign-off command ends, so they had not run in R7 when this was
+written. Run by hand on R7's final layout::
 
-{CHECKS}
+    PASS clock trunk on M6 and M7 only, from each clock port to its taps
+    check-slvt PASS: SLVT 11155 of 51899 standard cells, 21.5% (limit 35%; LVT 40744, RVT 0) in build/pnr/6_final.def
+    check-skew PASS: 4 clock and corner pairs measured (figures only, no bar)
+    count_hold_buffers FAIL: hold buffers are 11.0% of the instances, over 10.0%
+
+The scan shift, the four-state reset check and the outline check passed on the placed design in CI.
 
 The hand-off views were then written again with the commits that read the timing models as sign-off reads the layout
 (1f48a7a and 31b24cd), on the same final database, and the chip-level trial read them (``make chip-level-timing``, slow
 corner, worst slack in ps)::
 
-{CHIP}
+    clocks propagated through the model's clock tree (slow model)
+    port group                  pins  setup, model  sign-off  gap    hold, model  sign-off  gap
+    bitstream in, inputs        66    +118.0        +94.2     +23.8  +174.9       +163.3    +11.6
+    CU header out, inputs       1     +90.2         +65.6     +24.5  +108.8       +79.4     +29.4
+    coefficient ports, inputs   98    +135.5        +114.8    +20.7  +85.5        +56.2     +29.3
+    AHB, inputs                 53    +531.6        +523.3    +8.3   +100.7       +84.1     +16.6
+    model clock tree delay at clk: 205.3 ps to the earliest sink, 262.3 ps to the latest
+    chip-level-timing PASS: 8 port groups met at the top with the slow model and ideal clocks
+    chip-level-timing PASS: 8 port groups met at the top with the fast model and ideal clocks
 
 With the flow's own timing aim in the views' sessions, the same trial had read the slow model 96 to 192 ps slower than
 sign-off on the port paths, and the bitstream inputs missed by 2.3 ps with ideal clocks and by 36.4 ps with
@@ -65,7 +110,51 @@ Results
    * - Figure
      - R5 (release 1.0)
      - R7 (release 2.0)
-{TABLE}
+   * - Setup slack, func, SS / TT / FF
+     - +78.3 / +264.1 / +331.0 ps
+     - +56.3 / +260.2 / +333.1 ps
+   * - Hold slack, both modes, FF / SS
+     - +11.8 / +33.2 ps
+     - +12.0 / +33.6 ps
+   * - Router's setup on the final layout
+     - -21.9 ps
+     - -98.3 ps
+   * - Cells from synthesis
+     - 32,453
+     - 36,950 (high effort, FIFO depth 8)
+   * - Die
+     - 154.872 x 110.430 um (17,102.5 um2)
+     - 158.652 x 113.130 um (17,948 um2)
+   * - Instances after routing (no fill)
+     - 50,342
+     - 51,899
+   * - Utilization after routing (floorplan 56%)
+     - 66.8%
+     - 66%
+   * - Hold buffers
+     - 8,900 (17.7%)
+     - 5,711 (11.0%)
+   * - Clock insertion, clk at SS: mean / skew (``make check-skew``)
+     - 337.7 / 50.3 ps
+     - 294.7 / 46.3 ps
+   * - Clock insertion, clk at FF: mean / skew
+     - 204.5 / 49.2 ps
+     - 175.6 / 29.8 ps
+   * - Clock gates
+     - 120
+     - 329 (140 from synthesis, 189 copies)
+   * - Static IR drop VDD / VSS (estimate)
+     - 1.67% / 1.69%
+     - 1.72% / 1.66%
+   * - SLVT share
+     - 30.0%
+     - 21.5%
+   * - Chip-level trial, worst setup with propagated clocks
+     - -9.4 ps (bitstream inputs)
+     - +8.3 ps (AHB inputs)
+   * - Workload ``lcu_cycles_max``, ``cu_gap_max`` (depth 8)
+     - 3,160, 3
+     - 2,895, 2
 
 Hold buffers by class (``make hold_buffers``, which fails over 10% and so fails here):
 

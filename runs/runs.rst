@@ -221,3 +221,24 @@ router's report.
      - 0
      - 10,779 (64%); 4,000 hold buffers (8.8%)
      - ``h4_clock_and_hold.rst``
+   * - R6
+     - 1962e17
+     - GDS, views, whole sign-off on the frozen netlist: constrained failed (port hold cut in shift), RTL comparison
+       stopped unfinished
+     - +45.6 (sign-off, SS, earlier layout of the same netlist)
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - 11,327 (65%); 5,542 hold buffers (10.8%)
+     - ``r7_release_2_0.rst``
+   * - R7
+     - a83c83c (clean clone)
+     - GDS, views, whole sign-off with ``--record``: every check that ended passed; the RTL comparison had not ended
+     - +56.3 (sign-off, SS)
+     - 0
+     - +12.0 (FF)
+     - 679 edges over the adjusted capacity by 686 tracks, all with free tracks
+     - 0
+     - 11,392 (66%); 5,711 hold buffers (11.0%)
+     - ``r7_release_2_0.rst``
