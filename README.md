@@ -55,7 +55,8 @@ change documents, the flow and its settings only. The outline comes from that ne
 What is closed:
 
 - RTL, reference model, stream generator and testbench at the frozen RTL: every bench run passes (15 runs of
-  `make bench`, 12 of them in sign-off's bench), the model's self-check passes, coverage 99.35% of lines and 98.71% of branches, mutants 28 of 30 (16 of 20 in control logic), gate
+  `make bench`, 12 of them in sign-off's bench), the model's self-check passes, coverage 99.35% of lines and 98.71% of branches and mutants 28 of 30 (16 of 20 in control logic) in CI on commit
+  0e8afc7, gate
   simulation of the synthesized and final netlists and equivalence (the RTL comparison of R7 had not ended). New runs of release 2.0:
   `chroma_tree` (57 slices, each split of the chroma tree in I, P and B slices; run C1 shows every slice failing on
   release 1.0's RTL), `syntax` (one slice for each of the 25 fixed differences; run S1 shows them failing before the
@@ -65,8 +66,9 @@ What is closed:
   3; the last LCU row of an 8K picture took at most 1,905 cycles.
 - Layout: placement, grid, routing (no router violation), DRC, LVS, static IR drop, setup and hold in both modes at
   every corner, clocks and port-register skew, slew, capacitance and fanout, constraints and exceptions.
-- The project's own checks on the same layout: scan shift through all eight chains, no unknown control output after
-  reset, SLVT share, outline, clock skew and insertion figures, all clock trunk wire on M6 and M7.
+- The project's own checks: on R7's final layout all clock trunk wire on M6 and M7, the SLVT share and the clock skew
+  and insertion figures; on the placed design (CI) the scan shift through all eight chains, no unknown control output
+  after reset, and the outline.
 - Clock insertion: the mean `clk` insertion at SS fell from 337.7 ps (R5) to 294.7 ps and its skew from 50.3 to
   46.3 ps (runs H4 to H6).
 - Hand-off: `make views` writes GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC by mode, whose port
