@@ -36,11 +36,10 @@ Two more faults showed on the way:
 R7
 --
 
-R7 is commit a83c83c cloned into a new folder beside the locked limits, with an empty build folder, built and taken
-through the whole sign-off with ``make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8``. The checks that had
-ended when this record was written (the run writes ``runs/signoff.csv`` when it ends)::
+R7 is commit a83c83c cloned into a new folder beside the locked limits, with an empty build folder, built and signed
+off with ``make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8``, which wrote ``runs/signoff.csv``. The whole
+run took 135 minutes, of which the RTL comparison took two hours. The verdict::
 
-    PASS clock trunk on M6 and M7 only, from each clock port to its taps
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
@@ -70,17 +69,27 @@ ended when this record was written (the run writes ``runs/signoff.csv`` when it 
     PASS  clocks       16 of 16 items passed, 1864 s
     PASS  constrained  19 of 19 items passed, 1865 s
     PASS  sdc          23 of 23 items passed, 1865 s
-    (the rtl check, the goals and the record follow the RTL comparison, which had not ended)
+    PASS  rtl          7 of 7 items passed, 7284 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS avs3_syntax_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``make signoff`` runs the project's checks after the sign-off command ends, so they had not run in R7 when this was
-written. Run by hand on R7's final layout::
+The RTL comparison proved 24,917 of 24,925 compare points and rested 8 (the walker's ``first_index``) on 20,000 random
+cycles. The project's checks on the same layout (``make checks`` of that run)::
 
     PASS clock trunk on M6 and M7 only, from each clock port to its taps
+    check-scan PASS: 8 chains, 7912 flops, each pattern out after its chain length (0:1094 1:1095i 2:1087i 3:1093i 4:1091i 5:1099i 6:1091i 7:262; i = inverted)
+    check-xreset PASS: 7 control outputs known from 8 cycles into reset to 64 cycles after it (bs_ready 1 hdr_valid 0 coef_tx_valid 0 coef_rx_ready 0 hreadyout 1 hresp 0 irq 0)
     check-slvt PASS: SLVT 11155 of 51899 standard cells, 21.5% (limit 35%; LVT 40744, RVT 0) in build/pnr/6_final.def
-    check-skew PASS: 4 clock and corner pairs measured (figures only, no bar)
-    count_hold_buffers FAIL: hold buffers are 11.0% of the instances, over 10.0%
+    check-outline PASS: die 158.652 x 113.130 um, aspect 1.4024 (1.4 +/- 0.0036), core utilization 56.008% (56 +/- 0.010 points; 56.68% with taps) in build/pnr/1_floorplan.def
+    check-skew PASS: 4 clock and corner pairs measured (figures only, no bar); clk FF insertion 176 ps mean 192 max, skew 30 ps; clk SS insertion 295 ps mean 318 max, skew 46 ps; hclk FF insertion 121 ps mean 132 max, skew 15 ps; hclk SS insertion 201 ps mean 211 max, skew 16 ps
 
-The scan shift, the four-state reset check and the outline check passed on the placed design in CI.
+``make hold_buffers`` on the same layout::
+
+    build/pnr/6_final.def: 5711 hold buffers of 51899 instances (11.0%); fill, decap, taps and macros are not counted
+    count_hold_buffers FAIL: hold buffers are 11.0% of the instances, over 10.0%
 
 The hand-off views were then written again with the commits that read the timing models as sign-off reads the layout
 (1f48a7a and 31b24cd), on the same final database, and the chip-level trial read them (``make chip-level-timing``, slow
@@ -208,3 +217,5 @@ Notes
   103 needs an LCU that crosses the right and the lower edge at once, which a picture width of a multiple of 128 rules
   out. Each was applied to a copy of the RTL by hand and run through all 15 bench runs.
 - Not run: the release bars (``--release``), which compare a second run with this one's record.
+- Power at the workload is 30.3 mW (R5: 27.3 mW), and the port registers lie within 17.4 ps of the mean clock arrival
+  (clk at SS; R5: 21.3 ps). Both are estimates where they rest on the macros' typical views.

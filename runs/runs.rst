@@ -234,7 +234,8 @@ router's report.
      - ``r7_release_2_0.rst``
    * - R7
      - a83c83c (clean clone)
-     - GDS, views, whole sign-off with ``--record``: every check that ended passed; the RTL comparison had not ended
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed; the project's checks pass but the
+       hold-buffer count
      - +56.3 (sign-off, SS)
      - 0
      - +12.0 (FF)

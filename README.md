@@ -19,21 +19,18 @@ each run that decided something.
 
 ## Status
 
-**Release 2.0 is not yet signed off.** It was built and taken through the whole sign-off in run R7 from a clean
-checkout of commit a83c83c,
-with an empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8`):
-every check of the whole sign-off that had ended passed (lock, design, bench, coverage, mutants, gatesim,
-size, structure, equivalence, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics,
-slack, clocks, electrical, SDC, constrained and exceptions), and the comparison of the final netlist with the RTL,
-whose random runs over the points that its proof leaves open take longest, had not ended when this landed, so the
-run has no verdict yet, and `make signoff` runs the project's own checks only after it. Of those, the trunk check,
-the SLVT share and the skew figures were run on R7's final layout and pass, the scan shift, the four-state reset
-check and the outline passed on the placed design in CI, and the hold-buffer count fails (below). The figures below
-come from that run unless a row names another (`runs/r7_release_2_0.rst`). `runs/signoff.csv` still holds release
-1.0's recorded figures, because R7 writes its own only when it ends. The hand-off views of the tables below were written
-again on R7's final database with commits 1f48a7a and 31b24cd, which read the timing models as sign-off reads the
-layout. The release bars (`--release`, a second whole run held to this record) have not been run. `signoff/pending`
-is empty. Release 1.0 stays buildable at commit bc2fa18 (run R5).
+**Release 2.0 is signed off.** It was built and signed off in run R7 from a clean checkout of commit a83c83c, with an
+empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8`,
+135 minutes, of which the comparison of the final netlist with the RTL took two hours): SIGNOFF PASS with 28 checks
+passed and frozen, antenna, rebuilt, levels, faults and record not applicable, the lock and the three goals among
+them (die 17,948 um2 against at most 18,000). The project's own checks passed on the same layout (scan shift through
+all eight chains of the final netlist, no unknown control output after reset, SLVT share, outline, skew figures, all
+clock trunk wire on M6 and M7), except the hold-buffer count (below). The figures below come from that run unless a
+row names another (`runs/r7_release_2_0.rst`), and `runs/signoff.csv` holds its recorded figures, to which a later
+whole run is held within 2%. The hand-off views of the tables below were written again on R7's final database with
+commits 1f48a7a and 31b24cd, which read the timing models as sign-off reads the layout. The release bars
+(`--release`, a second whole run held to this record) have not been run. `signoff/pending` is empty. Release 1.0
+stays buildable at commit bc2fa18 (run R5).
 
 Release 2.0 is a respin of release 1.0 (commit bc2fa18, run R5), whose RTL was reopened for three faults that each
 desynchronize every later bin of a slice, and two hand-off weaknesses:
@@ -57,7 +54,7 @@ What is closed:
 - RTL, reference model, stream generator and testbench at the frozen RTL: every bench run passes (15 runs of
   `make bench`, 12 of them in sign-off's bench), the model's self-check passes, coverage 99.35% of lines and 98.71% of branches and mutants 28 of 30 (16 of 20 in control logic) in CI on commit
   0e8afc7, gate
-  simulation of the synthesized and final netlists and equivalence (the RTL comparison of R7 had not ended). New runs of release 2.0:
+  simulation of the synthesized and final netlists, equivalence and the RTL comparison (R7). New runs of release 2.0:
   `chroma_tree` (57 slices, each split of the chroma tree in I, P and B slices; run C1 shows every slice failing on
   release 1.0's RTL), `syntax` (one slice for each of the 25 fixed differences; run S1 shows them failing before the
   fixes) and `fifo_full` of the throughput mode (a full FIFO behind each bi-predicted CU). `chroma_tree` and `syntax`
@@ -66,9 +63,9 @@ What is closed:
   3; the last LCU row of an 8K picture took at most 1,905 cycles.
 - Layout: placement, grid, routing (no router violation), DRC, LVS, static IR drop, setup and hold in both modes at
   every corner, clocks and port-register skew, slew, capacitance and fanout, constraints and exceptions.
-- The project's own checks: on R7's final layout all clock trunk wire on M6 and M7, the SLVT share and the clock skew
-  and insertion figures; on the placed design (CI) the scan shift through all eight chains, no unknown control output
-  after reset, and the outline.
+- The project's own checks on R7's layout: scan shift through all eight chains of the final netlist, no unknown
+  control output after reset, SLVT share, outline, clock skew and insertion figures, all clock trunk wire on M6 and
+  M7.
 - Clock insertion: the mean `clk` insertion at SS fell from 337.7 ps (R5) to 294.7 ps and its skew from 50.3 to
   46.3 ps (runs H4 to H6).
 - Hand-off: `make views` writes GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC by mode, whose port
@@ -78,8 +75,9 @@ What is closed:
 
 What is open or not checked:
 
-- Sign-off of release 2.0: R7's comparison of the final netlist with the RTL had not ended when this landed, and its
-  verdict, goals and record follow it; the release bars (`--release`) have not been run.
+- The release bars (`--release`, a second whole run from a clean checkout held to R7's record) have not been run.
+  R7's comparison of the final netlist with the RTL rests 8 of 24,925 compare points (the walker's `first_index`) on
+  20,000 random cycles rather than a proof.
 - Hold buffers: 5,711 of 51,899 instances (11.0%) against the target of 10% (R5: 17.7%). The causes of R5's count
   were worked in runs H4 to H6, which reached 8.8% on an earlier netlist; the frozen netlist's larger context storage
   and more clock gates doubled the register-to-register class, and gate copies of 12 registers (9.4%) broke the
@@ -112,7 +110,7 @@ Figures from run R7 (commit a83c83c, clean checkout) unless a row names another 
 | Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +56.3 ps (TT +260.2, FF +333.1); R5 +78.3 | R7 sign-off |
 | Hold at SS and FF, both modes | >= 0 | +12.0 ps (FF), +33.6 ps (SS) | R7 sign-off |
 | Transition 120 ps data / 70 ps clock, fanout 24 | limits | met (electrical 19 of 19) | R7 sign-off |
-| Port-register arrival | 30 ps of the mean | within the window (clocks check, 16 of 16 items) | R7 sign-off |
+| Port-register arrival | 30 ps of the mean | 17.4 ps (clk at SS; R5 21.3) | R7 sign-off |
 | Static IR drop per rail | 2.5% | 1.72% VDD, 1.66% VSS (estimate) | R7 sign-off |
 | Clock trunk on M6 and M7 only | all trunk wire | all on M6 and M7 (845.1 um) | R7, `check_clock_trunk` |
 | SLVT share of instances | 35% | 21.5% | R7, `make check-slvt` |
@@ -124,7 +122,7 @@ Figures from run R7 (commit a83c83c, clean checkout) unless a row names another 
 | CU gap, FIFO-full cycles left out | 3 | 2 at depths 8 and 14; 3 in `fifo_full` | `scripts/run_bench.sh throughput`, commit 0366a96 |
 | CU gap, FIFO-full cycles counted | reported | 44 (depth 8), 38 (depth 14) | `scripts/run_bench.sh throughput`, commit 0366a96 |
 | Cells | about 50,000 planned | 36,950 synthesized; 51,899 placed and routed | R7 |
-| Power at the workload | reported | not read yet (estimate) | R7 sign-off |
+| Power at the workload | reported | 30.3 mW (estimate; R5 27.3) | R7 sign-off |
 | DRC, LVS | clean | pass (the kit's deck; 32,784 markers in 16 rules that stock blocks break too) | R7 sign-off |
 
 ## Building and testing
