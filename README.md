@@ -121,7 +121,7 @@ Figures from run R7 (commit a83c83c, clean checkout) unless a row names another 
 | LCU cycles outside residual decoding | 3,400 | 2,895 at depths 8 and 14 | `scripts/run_bench.sh throughput`, commit 0366a96 |
 | CU gap, FIFO-full cycles left out | 3 | 2 at depths 8 and 14; 3 in `fifo_full` | `scripts/run_bench.sh throughput`, commit 0366a96 |
 | CU gap, FIFO-full cycles counted | reported | 44 (depth 8), 38 (depth 14) | `scripts/run_bench.sh throughput`, commit 0366a96 |
-| Cells | about 50,000 planned | 36,950 synthesized; 51,899 placed and routed | R7 |
+| Cells | about 50,000 planned | 36,938 standard cells synthesized (and 12 macros); 51,899 placed and routed | R7 |
 | Power at the workload | reported | 30.3 mW (estimate; R5 27.3) | R7 sign-off |
 | DRC, LVS | clean | pass (the kit's deck; 32,784 markers in 16 rules that stock blocks break too) | R7 sign-off |
 
