@@ -19,7 +19,7 @@ each run that decided something.
 
 ## Status
 
-**Release 2.0 is signed off.** It was built and signed off in run R7 from a clean checkout of commit a83c83c, with an
+**Release 2.0 is signed off, and is commit a83c83c.** It was built and signed off in run R7 from a clean checkout of that commit, with an
 empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8`,
 135 minutes, of which the comparison of the final netlist with the RTL took two hours): SIGNOFF PASS with 28 checks
 passed and frozen, antenna, rebuilt, levels, faults and record not applicable, the lock and the three goals among
