@@ -243,3 +243,14 @@ router's report.
      - 0
      - 11,392 (66%); 5,711 hold buffers (11.0%)
      - ``r7_release_2_0.rst``
+   * - R8
+     - 9241398 (clean clone)
+     - whole sign-off with ``--release``, held to R7's record: SIGNOFF PASS, 29 passed, every recorded figure equal
+       to R7's
+     - +56.3 (sign-off, SS)
+     - 0
+     - +12.0 (FF)
+     - as R7
+     - 0
+     - as R7
+     - ``r8_release_bars.rst``

@@ -29,7 +29,8 @@ clock trunk wire on M6 and M7), except the hold-buffer count (below). The figure
 row names another (`runs/r7_release_2_0.rst`), and `runs/signoff.csv` holds its recorded figures, to which a later
 whole run is held within 2%. The hand-off views of the tables below were written again on R7's final database with
 commits 1f48a7a and 31b24cd, which read the timing models as sign-off reads the layout. The release bars
-(`--release`, a second whole run held to this record) have not been run. `signoff/pending` is empty. Release 1.0
+were run in R8 (`--release`, a second whole run from a clean checkout of 9241398, 161 minutes): SIGNOFF PASS with 29
+checks passed, every recorded figure equal to R7's (`runs/r8_release_bars.rst`). `signoff/pending` is empty. Release 1.0
 stays buildable at commit bc2fa18 (run R5).
 
 Release 2.0 is a respin of release 1.0 (commit bc2fa18, run R5), whose RTL was reopened for three faults that each
@@ -75,8 +76,7 @@ What is closed:
 
 What is open or not checked:
 
-- The release bars (`--release`, a second whole run from a clean checkout held to R7's record) have not been run.
-  R7's comparison of the final netlist with the RTL rests 8 of 24,925 compare points (the walker's `first_index`) on
+- R7's comparison of the final netlist with the RTL rests 8 of 24,925 compare points (the walker's `first_index`) on
   20,000 random cycles rather than a proof.
 - Hold buffers: 5,711 of 51,899 instances (11.0%) against the target of 10% (R5: 17.7%). The causes of R5's count
   were worked in runs H4 to H6, which reached 8.8% on an earlier netlist; the frozen netlist's larger context storage
