@@ -86,8 +86,8 @@ figure = "bench_cu_gap_max"
 max = 3
 
 # OUTLINE
-# The die at 56% utilization. Release 1.0 needed 17,103 um2 (154.872 x 110.430 um); the respin may add about 9% of
-# standard-cell area for the lower-edge rule and the chroma tree.
+# The die at 56% utilization. Release 2.0 needed 17,948 um2 (158.652 x 113.130 um); release 3.0 may add about 8%
+# for the Main profile's coding tools.
 [[goal]]
 figure = "die_area_um2"
-max = 18000
+max = 19500
