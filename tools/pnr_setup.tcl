@@ -2,7 +2,7 @@
 
 # AIM AT SIGN-OFF
 set_effort normal
-set_signoff_aim
+set_signoff_aim -plain
 
 # KEEP THE NETLIST PROVABLE
 # Reset gates and rebuilt cones stay close to the synthesized netlist, so that equivalence with the RTL stays quick.
