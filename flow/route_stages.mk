@@ -22,7 +22,9 @@ export CLOCK_MAX_SKEW = 15
 export CLOCK_GATE_MAX_SINKS = 24
 # Macros clocked earlier than the registers around them, in tree levels
 export MACRO_CLOCK_LEAD = $(CONTEXT_BANK)=1
-export SETUP_MARGIN = 0
+# Setup is repaired 20 ps beyond sign-off's reading, for what detailed routing
+# adds to global routes.
+export SETUP_MARGIN = 20
 # Each corner is timed with its own derates, as sign-off times it, so hold is
 # repaired to a margin of 5 ps, which covers what flat timing of the chip was
 # seen to lose inside a block (4 to 6 ps).
@@ -30,16 +32,9 @@ export HOLD_MARGIN = 5
 # The kit's delay cells, for hold repair alone (see flow/corners.tcl)
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export ROUTING_ADJUSTMENT = 0.25
-# The router's timer reads setup 70 to 90 ps below sign-off on the same layout
-# in runs R3, H1 and P4, 100 ps in R5 and 146 ps on the first layout of the
-# respin (-95.0 ps against +51.5 ps), whose data paths it times about 15%
-# slower. On global routes it reads lower still: a placed database of the
-# respin that read -123 ps there read +59 ps with placement parasitics, in the
-# router and in OpenROAD alike, and the frozen netlist, at -162.6 ps on global
-# routes and -140.2 ps after the ECO, passed sign-off's slack check with
-# +45.6 ps. Detailed routing therefore starts from -200 ps, and sign-off's
-# slack check judges the routed layout.
-export DETAIL_ROUTE_MIN_SLACK = -200
+# The router reads the layout as sign-off does (no late margin, no coupling), so
+# detailed routing starts only when global routes are within 30 ps of meeting.
+export DETAIL_ROUTE_MIN_SLACK = -30
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Every Vt flavour in use needs fill cells of its own implant.
 export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
