@@ -42,7 +42,7 @@ def figure(value):
 
 parser = argparse.ArgumentParser(description="Time the block's hand-off views in a top of one instance.")
 parser.add_argument("views", help="folder of the hand-off views")
-parser.add_argument("--signoff", required=True, help="sign-off's output folder of the block")
+parser.add_argument("--signoff", default="", help="sign-off's output folder of the block, for the comparison")
 parser.add_argument("--corner", default="slow", help="corner of the timing model")
 parser.add_argument("--signoff-corner", default="SS", help="sign-off's name of that corner")
 parser.add_argument("--mode", default="func")
@@ -61,8 +61,8 @@ for path in [views / f"{top}.lef", views / f"{top}_{args.corner}.lib", views / "
              views / "constraints" / "grade.sdc"]:
     if not path.is_file():
         fail(f"no view {path}")
-facts = Path(args.signoff) / "timing" / args.mode / args.signoff_corner / "sta.tsv"
-if not facts.is_file() or facts.stat().st_size == 0:
+facts = Path(args.signoff) / "timing" / args.mode / args.signoff_corner / "sta.tsv" if args.signoff else None
+if facts and (not facts.is_file() or facts.stat().st_size == 0):
     fail(f"no sign-off timing {facts}")
 for path in os.environ["TECH_LEF"].split() + os.environ["CELL_LEFS"].split() + os.environ["CHIP_LIBS"].split():
     if not Path(path).is_file():
@@ -111,9 +111,12 @@ if not insertion:
 
 # SIGN-OFF FIGURES
 # One line an endpoint: worst slack, endpoint and startpoint, in ns. Inputs
-# count by their startpoint, outputs by their endpoint.
+# count by their startpoint, outputs by their endpoint. The table keeps each
+# endpoint's worst path only, so a port group whose registers have a worse path
+# from elsewhere has no figure there; its gap reads none, and the verdict rests
+# on the model's figures.
 signoff = {}
-for line in facts.read_text().splitlines():
+for line in (facts.read_text().splitlines() if facts else []):
     fields = line.split("\t")
     if len(fields) != 7 or fields[0] != "slack":
         continue
@@ -149,10 +152,10 @@ for clocks in ("ideal", "propagated"):
                          None if None in (model_setup, signoff_setup) else model_setup - signoff_setup,
                          model_hold, signoff_hold,
                          None if None in (model_hold, signoff_hold) else model_hold - signoff_hold))
-            if None in (model_setup, signoff_setup, model_hold, signoff_hold):
+            if None in (model_setup, model_hold):
                 misses.append(f"{group} {direction}s have no figure with {clocks} clocks")
-            elif clocks == "ideal" and min(model_setup, model_hold) < 0:
-                misses.append(f"{group} {direction}s miss at the top")
+            elif min(model_setup, model_hold) < 0:
+                misses.append(f"{group} {direction}s miss at the top with {clocks} clocks")
     tables[clocks] = rows
 missing_groups = [group for group, names in GROUPS if not any(base(pin) in names for pin in directions)]
 misses += [f"no pin of {group}" for group in missing_groups]
@@ -160,8 +163,8 @@ misses += [f"no pin of {group}" for group in missing_groups]
 titles = {"ideal": "clocks ideal, at the latency that the constraints give them",
           "propagated": "clocks propagated through the model's clock tree"}
 header = ("port group", "pins", "setup, model", "sign-off", "gap", "hold, model", "sign-off", "gap")
-print(f"Chip-level timing of {views}, mode {args.mode}, {args.corner} model against sign-off at "
-      f"{args.signoff_corner}; slack in ps")
+against = f"against sign-off at {args.signoff_corner}" if facts else "without sign-off's figures"
+print(f"Chip-level timing of {views}, mode {args.mode}, {args.corner} model {against}; slack in ps")
 for clocks, rows in tables.items():
     print(f"\n{titles[clocks]}")
     cells = [header] + [[row[0], str(row[1])] + [figure(value) for value in row[2:]] for row in rows]
@@ -174,6 +177,6 @@ for clock, (early, late) in sorted(insertion.items()):
 
 verdict = "FAIL" if misses else "PASS"
 summary = "; ".join(misses) if misses else (f"{len(tables['ideal'])} port groups met at the top with the "
-                                             f"{args.corner} model and ideal clocks")
+                                             f"{args.corner} model, with ideal and with propagated clocks")
 print(f"chip-level-timing {verdict}: {summary}")
 sys.exit(0 if verdict == "PASS" else 1)
