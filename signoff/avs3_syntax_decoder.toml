@@ -52,9 +52,18 @@ command = "make hold_buffers"
 says = "count_hold_buffers FAIL: hold buffers are"
 needs = ["build/pnr/6_final.def"]
 
+# The chip-level trial reads sign-off's timing of the layout, which sign-off's
+# copy of the build lacks, so this fault stands in signoff/pending.
 [[fault]]
 name = "views_without_arrival"
 patch = "tests/faults/views_without_arrival.patch"
 build = "python3 flow/view_constraints.py constraints/func.sdc --helper /opt/signoff/sdc.tcl -o build/pnr/views/constraints/func.sdc --arrival slow=build/pnr/6_arrival_func_slow.txt --arrival typical=build/pnr/6_arrival_func_typical.txt --arrival fast=build/pnr/6_arrival_func_fast.txt"
 command = "make chip-level-timing"
 says = "inputs miss at the top"
+
+[[fault]]
+name = "views_source_helper"
+patch = "tests/faults/views_source_helper.patch"
+build = "python3 flow/view_constraints.py constraints/func.sdc --helper /opt/signoff/sdc.tcl -o build/pnr/views/constraints/func.sdc --arrival slow=build/pnr/6_arrival_func_slow.txt --arrival typical=build/pnr/6_arrival_func_typical.txt --arrival fast=build/pnr/6_arrival_func_fast.txt"
+command = "python3 scripts/check_view_constraints.py build/pnr/views/constraints --modes func shift"
+says = "reads a file not named from"
