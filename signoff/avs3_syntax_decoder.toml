@@ -60,6 +60,7 @@ patch = "tests/faults/views_without_arrival.patch"
 build = "python3 flow/view_constraints.py constraints/func.sdc --helper /opt/signoff/sdc.tcl -o build/pnr/views/constraints/func.sdc --arrival slow=build/pnr/6_arrival_func_slow.txt --arrival typical=build/pnr/6_arrival_func_typical.txt --arrival fast=build/pnr/6_arrival_func_fast.txt"
 command = "make chip-level-timing"
 says = "inputs miss at the top"
+needs = ["build/pnr/views/avs3_syntax_decoder_slow.lib"]
 
 [[fault]]
 name = "views_source_helper"
