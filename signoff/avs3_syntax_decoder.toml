@@ -52,13 +52,13 @@ command = "make hold_buffers"
 says = "count_hold_buffers FAIL: hold buffers are"
 needs = ["build/pnr/6_final.def"]
 
-# The chip-level trial reads sign-off's timing of the layout, which sign-off's
-# copy of the build lacks, so this fault stands in signoff/pending.
+# Sign-off's copy of the build keeps none of its own run folder, so the trial
+# runs here without sign-off's figures beside the model's.
 [[fault]]
 name = "views_without_arrival"
 patch = "tests/faults/views_without_arrival.patch"
 build = "python3 flow/view_constraints.py constraints/func.sdc --helper /opt/signoff/sdc.tcl -o build/pnr/views/constraints/func.sdc --arrival slow=build/pnr/6_arrival_func_slow.txt --arrival typical=build/pnr/6_arrival_func_typical.txt --arrival fast=build/pnr/6_arrival_func_fast.txt"
-command = "make chip-level-timing"
+command = "make chip-level-timing CHIP_SIGNOFF="
 says = "inputs miss at the top"
 needs = ["build/pnr/views/avs3_syntax_decoder_slow.lib"]
 
