@@ -20,5 +20,5 @@ chip-level-timing:
 	python3 scripts/check_view_constraints.py $(CHIP_VIEWS)/constraints
 	DESIGN_TOP='$(DESIGN_TOP)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 		CHIP_LIBS='$(CHIP_LIBS_$(CHIP_CORNER)) $(MACRO_LIBS)' CHIP_TIMING_RUN='$(CHIP_TIMING_RUN)' \
-		python3 scripts/chip_level_timing.py $(CHIP_VIEWS) --signoff $(CHIP_SIGNOFF) \
+		python3 scripts/chip_level_timing.py $(CHIP_VIEWS) $(if $(CHIP_SIGNOFF),--signoff $(CHIP_SIGNOFF)) \
 		--corner $(CHIP_CORNER) --signoff-corner $(CHIP_SIGNOFF_CORNER_$(CHIP_CORNER)) --work $(CHECKS_DIR)/chip_level
