@@ -254,3 +254,14 @@ router's report.
      - 0
      - as R7
      - ``r8_release_bars.rst``
+   * - A1
+     - ec17dbd (release 2.0's RTL)
+     - hand-off views; sign-off's slack, electrical and clocks checks only: the whole flow aimed at sign-off's plain
+       reading
+     - +35.3 (sign-off, SS); router +22.2
+     - 0
+     - +9.5 (FF)
+     - 297 edges over the adjusted capacity by 298 tracks, all with free tracks
+     - 0
+     - 11,057 (64%); 1,208 hold buffers (2.6%)
+     - ``a1_signoff_aim.rst``
