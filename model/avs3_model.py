@@ -8,6 +8,7 @@ OVERRUN = 1
 BAD_POSITION = 2
 MISSING_END = 3
 TRAILING_DATA = 4
+UNSUPPORTED = 5
 
 SLICE_I = 0
 SLICE_P = 1
@@ -250,30 +251,65 @@ class ContextStore:
 # SLICE COMMAND
 
 SliceCommand = namedtuple('SliceCommand', [
-    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr', 'alf_cb',
-    'alf_cr', 'sao_cb', 'sao_cr',
-    'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8'])
+    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'alf_cb', 'alf_cr', 'sao_cb', 'sao_cr',
+    'smvd_slice', 'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8', 'seq'])
+
+Sequence = namedtuple('Sequence', [
+    'affine', 'umve', 'amvr', 'ext_amvr', 'smvd', 'ipcm', 'ipf', 'tscpm', 'dt', 'pbt', 'hmvp_count', 'max_dt_code',
+    'bit_depth', 'lcu_log2', 'min_qt_log2', 'max_bt_log2', 'max_eqt_log2', 'max_part_ratio_log2',
+    'max_split_times'])
+
+# Release 2.0's syntax: its three CFG0 tools on, the tools that it did not decode off, and its split constants
+RELEASE_2_SEQUENCE = Sequence(
+    affine=1, umve=1, amvr=1, ext_amvr=0, smvd=0, ipcm=0, ipf=0, tscpm=0, dt=0, pbt=0, hmvp_count=8, max_dt_code=2,
+    bit_depth=8, lcu_log2=7, min_qt_log2=3, max_bt_log2=6, max_eqt_log2=6, max_part_ratio_log2=3, max_split_times=6)
+
+# Legal range of each sequence field, as the standard's sequence header codes it; the LCU is 128 only
+SEQUENCE_RANGES = {
+    'hmvp_count': (0, 8), 'max_dt_code': (0, 2), 'lcu_log2': (7, 7), 'min_qt_log2': (2, 7), 'max_bt_log2': (2, 7),
+    'max_eqt_log2': (3, 6), 'max_part_ratio_log2': (2, 5), 'max_split_times': (6, 13)}
 
 
-def parse_command(cfg0, cfg1, cfg2):
+def parse_sequence(seq0, seq1):
+    return Sequence(
+        affine=seq0 & 1, umve=seq0 >> 1 & 1, amvr=seq0 >> 2 & 1, ext_amvr=seq0 >> 3 & 1, smvd=seq0 >> 4 & 1,
+        ipcm=seq0 >> 5 & 1, ipf=seq0 >> 6 & 1, tscpm=seq0 >> 7 & 1, dt=seq0 >> 8 & 1, pbt=seq0 >> 9 & 1,
+        hmvp_count=seq0 >> 12 & 0xF, max_dt_code=seq0 >> 16 & 3, bit_depth=seq0 >> 20 & 0xF,
+        lcu_log2=seq1 & 7, min_qt_log2=seq1 >> 4 & 7, max_bt_log2=seq1 >> 8 & 7, max_eqt_log2=seq1 >> 12 & 7,
+        max_part_ratio_log2=seq1 >> 16 & 7, max_split_times=seq1 >> 20 & 0xF)
+
+
+def build_sequence(seq):
+    seq0 = (seq.affine | seq.umve << 1 | seq.amvr << 2 | seq.ext_amvr << 3 | seq.smvd << 4 | seq.ipcm << 5
+            | seq.ipf << 6 | seq.tscpm << 7 | seq.dt << 8 | seq.pbt << 9 | seq.hmvp_count << 12
+            | seq.max_dt_code << 16 | seq.bit_depth << 20)
+    seq1 = (seq.lcu_log2 | seq.min_qt_log2 << 4 | seq.max_bt_log2 << 8 | seq.max_eqt_log2 << 12
+            | seq.max_part_ratio_log2 << 16 | seq.max_split_times << 20)
+    return seq0, seq1
+
+
+def sequence_refused(seq):
+    if seq.bit_depth not in (8, 10):
+        return True
+    return any(not low <= getattr(seq, name) <= high for name, (low, high) in SEQUENCE_RANGES.items())
+
+
+def parse_command(cfg0, cfg1, cfg2, seq0, seq1):
     return SliceCommand(
         slice_type=cfg0 & 3, num_ref_l0=cfg0 >> 2 & 7, num_ref_l1=cfg0 >> 5 & 7,
-        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
-        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1,
-        qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
-        umve=cfg0 >> 12 & 1, dt=cfg0 >> 13 & 1, amvr=cfg0 >> 14 & 1,
+        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, qp_delta=cfg0 >> 10 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
+        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1, smvd_slice=cfg0 >> 19 & 1,
         first_lcu_x=cfg1 & 0x3F, first_lcu_y=cfg1 >> 8 & 0x3F, pic_width_lcu=cfg1 >> 16 & 0x7F,
-        lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF)
+        lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF, seq=parse_sequence(seq0, seq1))
 
 
 def build_command(command):
     cfg0 = (command.slice_type | command.num_ref_l0 << 2 | command.num_ref_l1 << 5 | command.sao << 8
-            | command.alf << 9 | command.qp_delta << 10 | command.affine << 11 | command.umve << 12
-            | command.dt << 13 | command.amvr << 14 | command.alf_cb << 15 | command.alf_cr << 16
-            | command.sao_cb << 17 | command.sao_cr << 18)
+            | command.alf << 9 | command.qp_delta << 10 | command.alf_cb << 15 | command.alf_cr << 16
+            | command.sao_cb << 17 | command.sao_cr << 18 | command.smvd_slice << 19)
     cfg1 = command.first_lcu_x | command.first_lcu_y << 8 | command.pic_width_lcu << 16
     cfg2 = command.lcu_count | command.pic_height8 << 16
-    return cfg0, cfg1, cfg2
+    return (cfg0, cfg1, cfg2) + build_sequence(command.seq)
 
 
 # PARTITION GEOMETRY
@@ -360,6 +396,21 @@ Neighbor = namedtuple('Neighbor', ['log2_width', 'log2_height', 'skip', 'intra',
 UNAVAILABLE = Neighbor(0, 0, 0, 0, 0, 0, 0, 0, 0)
 
 
+# PREDICTION UNITS
+
+def prediction_units(cu):
+    # (x, y, width, height) of each unit in the standard's order
+    x, y, w, h = cu.x, cu.y, cu.w, cu.h
+    return [(x, y, w, h)]
+
+
+def pu_index(cu, x, y):
+    for index, (px, py, pw, ph) in enumerate(prediction_units(cu)):
+        if px <= x < px + pw and py <= y < py + ph:
+            return index
+    raise ValueError((cu.x, cu.y, x, y))
+
+
 # RECORDS
 
 PRED_INTRA = 0
@@ -388,15 +439,23 @@ def lcu_record(lcu_x, lcu_y, merge, sao, alf, qp_delta):
     return record
 
 
+def cbf_parts_field(cu):
+    field = 0
+    for part, value in enumerate(cu.cbf_parts or [cu.cbf_y]):
+        field |= value << part
+    return field
+
+
 def cu_record(cu):
     modes = cu.modes
     return (2 << 124 | (cu.x >> 2) << 113 | (cu.y >> 2) << 102 | log2(cu.w) << 99 | log2(cu.h) << 96
-            | cu.qt_depth << 93 | cu.mtt_depth << 90 | cu.pred << 88 | cu.umve << 87 | cu.affine << 86
-            | cu.dt << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
+            | cu.qt_depth << 93 | cu.pred << 88 | cu.umve << 87 | cu.affine << 86
+            | int(cu.shape != 0) << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
             | cu.merge_idx << 72 | cu.umve_step << 69 | cu.umve_dir << 67
             | modes[0] << 61 | modes[1] << 55 | modes[2] << 49 | modes[3] << 43 | cu.chroma << 40
-            | cu.cbf_y << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | (cu.qp_delta & 0x7F) << 30 | cu.tag << 22
-            | cu.tree << 20)
+            | int(cbf_parts_field(cu) != 0) << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | cu.mtt_depth << 33
+            | cu.shape << 30 | cu.tag << 22 | cu.tree << 20 | cbf_parts_field(cu) << 16 | cu.ipf << 15
+            | cu.pbt << 14 | cu.ext_amvr << 13 | cu.smvd << 12 | cu.raw << 10)
 
 
 def mvd_record(list_index, mvd, tag):
@@ -409,10 +468,15 @@ def slice_end_record(code, slice_count):
     return 4 << 124 | code << 120 | (slice_count & 0xFF) << 112
 
 
+def transform_split(cu):
+    return 7 if cu.pbt else cu.shape
+
+
 def coef_tx_word(range_, offset, position, cu):
-    return (range_ | offset << 9 | position << 18 | (cu.x >> 2) << 50 | (cu.y >> 2) << 61
-            | log2(cu.w) << 72 | log2(cu.h) << 75 | (cu.pred == PRED_INTRA) << 78
-            | cu.cbf_v << 79 | cu.cbf_u << 80 | cu.cbf_y << 81 | cu.modes[0] << 82 | cu.tag << 88)
+    return (range_ | offset << 9 | position << 18 | (cu.x % LCU_SIZE >> 2) << 50 | (cu.y % LCU_SIZE >> 2) << 55
+            | log2(cu.w) << 60 | log2(cu.h) << 63 | (cu.pred == PRED_INTRA) << 66 | cbf_parts_field(cu) << 67
+            | cu.cbf_u << 71 | cu.cbf_v << 72 | transform_split(cu) << 73 | cu.raw << 76 | cu.modes[0] << 78
+            | cu.tag << 88)
 
 
 def coef_rx_word(range_, offset, position, tag):
@@ -433,7 +497,6 @@ class CodingUnit:
         self.pred = PRED_INTRA
         self.umve = 0
         self.affine = 0
-        self.dt = 0
         self.inter_dir = 0
         self.ref = [0, 0]
         self.amvr = 0
@@ -445,7 +508,13 @@ class CodingUnit:
         self.cbf_y = 0
         self.cbf_u = 0
         self.cbf_v = 0
-        self.qp_delta = 0
+        self.shape = 0
+        self.cbf_parts = []
+        self.ipf = 0
+        self.pbt = 0
+        self.ext_amvr = 0
+        self.smvd = 0
+        self.raw = 0
         self.mvds = []
 
 
@@ -457,6 +526,7 @@ SliceResult = namedtuple('SliceResult', ['records', 'handoffs', 'error', 'lcu_st
 class SliceDecoder:
     def __init__(self, command, words, coefficient_decoder, slice_count=0, trace=None):
         self.command = command
+        self.seq = command.seq
         self.trace = trace
         self.words = words
         self.coefficient_decoder = coefficient_decoder
@@ -480,6 +550,9 @@ class SliceDecoder:
 
     def run(self):
         try:
+            # A refused command decodes no bin, and its words are dropped like those of any slice in error.
+            if sequence_refused(self.seq):
+                raise SliceError(UNSUPPORTED)
             self.slice_data()
             error = 0
         except SliceError as error_event:
@@ -653,9 +726,7 @@ class SliceDecoder:
         inter_dir = cu.inter_dir if cu.pred == PRED_INTER else 0
         for uy in range(cu.y >> 2, (cu.y + cu.h) >> 2):
             for ux in range(cu.x >> 2, (cu.x + cu.w) >> 2):
-                pu = 0
-                if cu.dt:
-                    pu = (2 if 4 * uy >= cu.y + cu.h // 2 else 0) + (1 if 4 * ux >= cu.x + cu.w // 2 else 0)
+                pu = pu_index(cu, 4 * ux, 4 * uy)
                 self.neighbors[(ux, uy)] = Neighbor(
                     log2_width=log2(cu.w), log2_height=log2(cu.h), skip=int(cu.pred == PRED_SKIP),
                     intra=int(cu.pred == PRED_INTRA), affine=cu.affine, intra_mode=cu.modes[pu],
@@ -920,7 +991,7 @@ class SliceDecoder:
         self.cu_count += 1
 
     def merge_syntax(self, cu, left, above):
-        if self.command.umve:
+        if self.seq.umve:
             cu.umve = self.flag('umve_flag', ('UMVE', 0))
         if cu.umve:
             cu.merge_idx = self.truncated_unary('umve_base_idx', 1, [('UMVE_BASE', 0)])
@@ -933,19 +1004,19 @@ class SliceDecoder:
             first = self.flag('umve_dir_first', ('UMVE_DIR', 0))
             cu.umve_dir = first << 1 | self.flag('umve_dir_second', ('UMVE_DIR', 1))
             return
-        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+        if self.seq.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if cu.affine:
             cu.merge_idx = self.truncated_unary('affine_merge_idx', 4, [('AFF_MERGE', k) for k in range(4)])
         else:
-            # 2 candidates in a P slice and 4 in a B slice, each with 8 HMVP candidates
-            maximum = 9 if self.command.slice_type == SLICE_P else 11
+            # 2 candidates in a P slice and 4 in a B slice, then the HMVP candidates
+            maximum = (1 if self.command.slice_type == SLICE_P else 3) + self.seq.hmvp_count
             cu.merge_idx = self.truncated_unary('cu_skip_idx', maximum, [('SKIP_IDX', k) for k in range(maximum)])
 
     def inter_syntax(self, cu, left, above):
-        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+        if self.seq.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
-        if self.command.amvr:
+        if self.seq.amvr:
             if cu.affine:
                 cu.amvr = self.truncated_unary('amvr_idx', 2, [('AFF_AMVR', k) for k in range(2)])
             else:
@@ -991,29 +1062,13 @@ class SliceDecoder:
         return tuple(values)
 
     def intra_syntax(self, cu):
-        if self.command.dt and 16 <= cu.w <= 64 and 16 <= cu.h <= 64:
-            cu.dt = self.flag('intra_dt_flag', ('DT', 0))
-        half_w = cu.w // 2
-        half_h = cu.h // 2
-        for pu in range(4 if cu.dt else 1):
-            if cu.dt:
-                px = cu.x + (pu & 1) * half_w
-                py = cu.y + (pu >> 1) * half_h
-            else:
-                px, py = cu.x, cu.y
+        for pu, (px, py, _, _) in enumerate(prediction_units(cu)):
             left = self.neighbor(px - 1, py)
             above = self.neighbor(px, py - 1)
             if pu == 1:
                 self.count_above_read(px, py)
-            mode_left = left.intra_mode if left.intra else 0
-            mode_above = above.intra_mode if above.intra else 0
-            if pu == 1:
-                mode_left = cu.modes[0]
-            elif pu == 2:
-                mode_above = cu.modes[0]
-            elif pu == 3:
-                mode_left = cu.modes[2]
-                mode_above = cu.modes[1]
+            mode_left = self.unit_mode(cu, left, px - 1, py)
+            mode_above = self.unit_mode(cu, above, px, py - 1)
             if mode_left == mode_above:
                 mpm = (0, 2 if mode_left == 0 else mode_left)
             else:
@@ -1032,6 +1087,12 @@ class SliceDecoder:
             cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
                                              [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
         self.residual_syntax(cu, intra=True)
+
+    def unit_mode(self, cu, entry, x, y):
+        # An earlier unit of the same CU is a neighbor with its own mode.
+        if cu.x <= x < cu.x + cu.w and cu.y <= y < cu.y + cu.h:
+            return cu.modes[pu_index(cu, x, y)]
+        return entry.intra_mode if entry.intra else 0
 
     def residual_syntax(self, cu, intra, direct=False):
         if cu.tree == TREE_LUMA:
@@ -1086,11 +1147,15 @@ def lcu_cycle_estimate(stats):
     return decoder, max(decoder, 8 * stats['records'])
 
 
-def decode_slice(cfg0, cfg1, cfg2, words, coefficient_decoder, slice_count=0, trace=None):
-    return SliceDecoder(parse_command(cfg0, cfg1, cfg2), words, coefficient_decoder, slice_count, trace).run()
+def decode_slice(command_words, words, coefficient_decoder, slice_count=0, trace=None):
+    return SliceDecoder(parse_command(*command_words), words, coefficient_decoder, slice_count, trace).run()
 
 
 # CASE FILES
+
+# CFG0, CFG1, CFG2, SEQ0 and SEQ1 of each slice. The expected error code is the one of the slice's end record.
+SLICE_WORDS = 5
+
 
 def read_hex(path):
     values = []
@@ -1107,10 +1172,12 @@ class Case:
         self.name = os.path.basename(os.path.normpath(directory))
         slice_words = [int(text, 16) for text in read_hex(os.path.join(directory, 'slices.hex'))]
         self.slices = []
-        for index in range(0, len(slice_words), 4):
+        for index in range(0, len(slice_words), SLICE_WORDS):
             if slice_words[index] == 0xFFFFFFFF:
                 break
-            self.slices.append(tuple(slice_words[index:index + 4]))
+            if index + SLICE_WORDS > len(slice_words):
+                raise ValueError('slices.hex is cut short')
+            self.slices.append(tuple(slice_words[index:index + SLICE_WORDS]))
 
         self.streams = []
         words = []
@@ -1147,7 +1214,7 @@ def check_case(directory, report=print, trace_path=None):
     failures = 0
     record_index = 0
     handoff_index = 0
-    for slice_index, (cfg0, cfg1, cfg2, expected) in enumerate(case.slices):
+    for slice_index, command_words in enumerate(case.slices):
         sent = []
 
         def coefficient_decoder(tx):
@@ -1160,20 +1227,20 @@ def check_case(directory, report=print, trace_path=None):
             return rx
 
         trace = [] if trace_path else None
-        result = decode_slice(cfg0, cfg1, cfg2, case.streams[slice_index], coefficient_decoder, slice_index, trace)
+        result = decode_slice(command_words, case.streams[slice_index], coefficient_decoder, slice_index, trace)
         if trace_path:
             with open(trace_path, 'a') as handle:
-                handle.write(f'slice {slice_index} {parse_command(cfg0, cfg1, cfg2)}\n' + '\n'.join(trace)
+                handle.write(f'slice {slice_index} {parse_command(*command_words)}\n' + '\n'.join(trace)
                              + f'\nslice {slice_index} error {result.error}\n')
-        expected_code = expected & 0xF
-        if result.error != expected_code:
-            report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
-            failures += 1
         for position, (tx, expected_tx) in enumerate(sent):
             if tx != expected_tx:
                 report(f'{case.name} slice {slice_index} handoff {position}: tx {tx:024x}, expected {expected_tx:024x}')
                 failures += 1
                 break
+        expected_code = next((record >> 120 & 0xF for record in case.records[record_index:] if record >> 124 == 4), None)
+        if result.error != expected_code:
+            report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
+            failures += 1
         records = result.records if result.error == 0 else result.records[-1:]
         expected_records = case.records[record_index:record_index + len(records)]
         record_index += len(records)

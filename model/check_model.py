@@ -158,7 +158,7 @@ def narrow_chroma(directory):
     case = Case(directory)
     count = 0
     for tx, _ in case.handoffs:
-        if (tx >> 79 & 3) and min(tx >> 72 & 7, tx >> 75 & 7) < 3:
+        if (tx >> 71 & 3) and min(tx >> 60 & 7, tx >> 63 & 7) < 3:
             count += 1
     for record in case.records:
         if record >> 124 == 2 and record >> 20 & 3 != TREE_LUMA and min(record >> 99 & 7, record >> 96 & 7) < 3:

@@ -10,10 +10,10 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
-    ArithmeticDecoder, SliceCommand, SliceDecoder, SliceError, build_command, child_nodes, coef_rx_word,
+    ArithmeticDecoder, Sequence, SliceCommand, SliceDecoder, SliceError, build_command, child_nodes, coef_rx_word,
     coef_tx_word, lcu_cycle_estimate, pack_context, separate_tree, split_options, split_range, update_context,
-    unpack_coef_rx, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END, TRAILING_DATA,
-    CONS_INTRA, CONS_INTER, PRED_INTRA)
+    unpack_coef_rx, RELEASE_2_SEQUENCE, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END,
+    TRAILING_DATA, UNSUPPORTED, CONS_INTRA, CONS_INTER, PRED_INTRA)
 
 LCU_CYCLES_LIMIT = 3400
 
@@ -741,8 +741,9 @@ class SliceWriter(SliceDecoder):
 
 SliceSpec = namedtuple('SliceSpec', ['slice_type', 'kinds', 'pic_width_lcu', 'pic_height8', 'first_lcu',
                                      'tools', 'num_ref'])
-ALL_TOOLS = dict(sao=1, sao_cb=1, sao_cr=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
-NO_TOOLS = dict(sao=0, sao_cb=0, sao_cr=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
+# Slice tools of the command and sequence fields; a spec's tools override the sequence of release 2.0's syntax.
+ALL_TOOLS = dict(sao=1, sao_cb=1, sao_cr=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, amvr=1)
+NO_TOOLS = dict(sao=0, sao_cb=0, sao_cr=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, amvr=0)
 
 GeneratedSlice = namedtuple('GeneratedSlice', ['command', 'words', 'error', 'records', 'handoffs', 'lcu_stats',
                                                'kinds', 'residuals'])
@@ -752,10 +753,14 @@ V_FIELD = 0x1FF << 9
 
 def make_command(spec, lcu_count=None):
     first_x, first_y = spec.first_lcu
+    slice_tools = dict(smvd_slice=0)
+    sequence = {}
+    for name, value in spec.tools.items():
+        (sequence if name in Sequence._fields else slice_tools)[name] = value
     return SliceCommand(slice_type=spec.slice_type, num_ref_l0=spec.num_ref[0], num_ref_l1=spec.num_ref[1],
                         first_lcu_x=first_x, first_lcu_y=first_y, pic_width_lcu=spec.pic_width_lcu,
                         lcu_count=len(spec.kinds) if lcu_count is None else lcu_count,
-                        pic_height8=spec.pic_height8, **spec.tools)
+                        pic_height8=spec.pic_height8, seq=RELEASE_2_SEQUENCE._replace(**sequence), **slice_tools)
 
 
 def generate_slice(spec, rng, slice_count):
@@ -920,6 +925,29 @@ def case_errors(rng):
     generated = generate_slice(SliceSpec(SLICE_I, ['intra'], 1, 16, (0, 0), ALL_TOOLS, (1, 1)), rng, 8)
     slices.append(wrong_tag(generated, 8, 0))
     slices.append(generate_slice(good[4], rng, 9))
+    return slices
+
+
+# Commands that the block refuses, each between two good slices: (field, value)
+REFUSED_FIELDS = [('lcu_log2', 6), ('hmvp_count', 9), ('bit_depth', 12), ('max_dt_code', 3), ('max_split_times', 14),
+                  ('max_bt_log2', 1), ('max_eqt_log2', 7), ('max_part_ratio_log2', 6), ('min_qt_log2', 1)]
+
+
+def refused(generated, slice_count, field, value):
+    command = generated.command._replace(seq=generated.command.seq._replace(**{field: value}))
+    return redecode(generated, command, generated.words, [], slice_count, UNSUPPORTED)
+
+
+def case_refused(rng):
+    good = [SliceSpec(SLICE_I, ['intra'], 1, 16, (0, 0), ALL_TOOLS, (1, 1)),
+            SliceSpec(SLICE_B, ['small'], 1, 16, (0, 0), ALL_TOOLS, (2, 2)),
+            SliceSpec(SLICE_P, ['small'], 1, 16, (0, 0), ALL_TOOLS, (2, 1))]
+    slices = [generate_slice(good[0], rng, 0)]
+    for index, (field, value) in enumerate(REFUSED_FIELDS):
+        # The refused slice carries the words of a good slice, which the block must drop.
+        words_of = generate_slice(good[index % 3], rng, len(slices))
+        slices.append(refused(words_of, len(slices), field, value))
+        slices.append(generate_slice(good[(index + 1) % 3], rng, len(slices)))
     return slices
 
 
@@ -1159,6 +1187,7 @@ CASES = {
     'lower_edge': case_lower_edge,
     'chroma_tree': case_chroma_tree,
     'syntax': case_syntax,
+    'refused': case_refused,
 }
 
 
@@ -1171,7 +1200,6 @@ def write_case(directory, slices):
         for generated in slices:
             for value in build_command(generated.command):
                 handle.write(f'{value:08x}\n')
-            handle.write(f'{generated.error & 0xF:08x}\n')
         handle.write('ffffffff\n')
     with open(os.path.join(directory, 'stream.hex'), 'w') as handle:
         handle.write(HEADER + '\n')
