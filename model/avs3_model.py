@@ -133,7 +133,7 @@ RESIDENT_CONTEXTS = [
     ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
     ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2), ('QP_DELTA', 4),
-    ('SAO_MODE', 1), ('SAO_OFFSET', 1),
+    ('SAO_MODE', 1), ('SAO_OFFSET', 1), ('SPLIT_DIR_TALL', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -179,6 +179,7 @@ INITIAL_CONTEXTS = {
     'CBF_Y': [(22528, 1)],
     'CONS': [(16384, 1)],
     'SPLIT_DIR_LARGE': [(16384, 1)],
+    'SPLIT_DIR_TALL': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
     'QP_DELTA': [(24576, 3), (16384, 3), (16384, 3), (16384, 3)],
     'REM_MODE': [(16384, 1)] * 5,
@@ -314,18 +315,43 @@ def build_command(command):
 
 # PARTITION GEOMETRY
 
-SplitOptions = namedtuple('SplitOptions', ['qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
+SplitOptions = namedtuple('SplitOptions', ['none', 'qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
+SPLIT_NAMES = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
+NO_OPTION = SplitOptions(True, False, False, False, False, False)
 
 
-def split_options(width, height, qt_depth, mtt_depth):
-    qt = width == height and width > 8 and mtt_depth == 0
-    mtt = max(width, height) <= 64 and qt_depth + mtt_depth < 6
+def split_options(width, height, qt_depth, mtt_depth, seq, slice_type=SLICE_P, crossing=False):
+    # The reference decoder's split check. Only the lower edge is crossed, because the picture width is a multiple
+    # of the LCU.
+    large = (width, height) in ((LCU_SIZE, LCU_SIZE // 2), (LCU_SIZE // 2, LCU_SIZE))
+    if width == 4 and height == 4:
+        return NO_OPTION
+    if crossing:
+        if large:
+            return SplitOptions(False, False, True, True, False, False)
+        if slice_type == SLICE_I and width == height == LCU_SIZE:
+            return SplitOptions(True, True, False, False, False, False)
+        return SplitOptions(False, False, True, False, False, False)
+    if large:
+        return SplitOptions(True, False, True, True, False, False)
+    if qt_depth + mtt_depth >= seq.max_split_times:
+        return NO_OPTION
+    if slice_type == SLICE_I and width == height == LCU_SIZE:
+        return SplitOptions(True, True, False, False, False, False)
+    ratio = 1 << seq.max_part_ratio_log2
+    bt = max(width, height) <= 1 << seq.max_bt_log2
+    eqt = max(width, height) <= 1 << seq.max_eqt_log2
     return SplitOptions(
-        qt=qt,
-        bt_hor=mtt and height > 4 and width <= 4 * height,
-        bt_ver=mtt and width > 4 and height <= 4 * width,
-        eqt_hor=mtt and height > 8 and width > 4 and width <= 2 * height,
-        eqt_ver=mtt and width > 8 and height > 4 and height <= 2 * width)
+        none=width <= height * ratio and height <= width * ratio,
+        qt=width > 1 << seq.min_qt_log2 and mtt_depth == 0,
+        bt_hor=bt and height > 4 and width < height * ratio,
+        bt_ver=bt and width > 4 and height < width * ratio,
+        eqt_hor=eqt and height > 8 and width > 4 and width < height * ratio // 2,
+        eqt_ver=eqt and width > 8 and height > 4 and height < width * ratio // 2)
+
+
+def allowed_splits(options):
+    return [name for name, ok in zip(SPLIT_NAMES, options[1:]) if ok]
 
 
 def decides_cons(split, width, height):
@@ -746,6 +772,8 @@ class SliceDecoder:
         self.stats['above_two_recent'] = 0
         self.stats['cu_sizes'] = {}
         self.stats['chroma_nodes'] = []
+        self.stats['splits'] = {}
+        self.stats['depth_max'] = (0, 0)
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
 
@@ -838,73 +866,64 @@ class SliceDecoder:
         if above.log2_width == 2 and log2(w) > 2:
             self.stats['split_above_4wide'] += 1
 
-    def boundary_split(self, x, y, w, h):
-        # Only the root's boundary split gives a 128x64 node that crosses the edge.
-        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
-            self.stats['crossing_' + split[3:].lower()] += 1
-            return split
-        if (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
+    def split_mode(self, x, y, w, h, options):
+        # Bins are coded only where more than one outcome is allowed, as the reference decoder parses them.
+        crossing = y + h > self.pic_height
+        coded = options.none + sum(options[1:]) > 1
+        if coded and not crossing:
             self.count_above_read(x, y)
+        if coded and (options.qt or not crossing):
             self.count_small_neighbors(x, y, w, h)
-            split = 'QT' if self.flag('qt_split_flag', ('QT', 3)) else 'NONE'
-            self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
-            return split
-        return 'BT_HOR'
-
-    def large_split(self, x, y, w, h):
-        self.count_above_read(x, y)
         n = self.split_neighbor_count(x, y, w, h)
-        self.count_small_neighbors(x, y, w, h)
-        split = 'NONE'
-        if self.flag('bet_split_flag', ('BET', n)):
-            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
-        self.stats['large_' + ('whole' if split == 'NONE' else split[3:].lower())] += 1
-        return split
-
-    def inside_split(self, x, y, w, h, mtt_depth, options):
-        self.count_above_read(x, y)
-        n = self.split_neighbor_count(x, y, w, h)
-        if any(options):
-            self.count_small_neighbors(x, y, w, h)
-        split = 'NONE'
+        non_qt = options.bt_hor or options.bt_ver or options.eqt_hor or options.eqt_ver
         if options.qt:
+            if not (non_qt or options.none):
+                return 'QT'
             # The 128x128 node of an I slice has a split context of its own.
             qt_key = ('QT', 3) if self.command.slice_type == SLICE_I and w == LCU_SIZE else ('QT', n)
             if self.flag('qt_split_flag', qt_key):
-                split = 'QT'
+                return 'QT'
+        if not non_qt:
+            return 'NONE'
+        if options.none and not self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
+            return 'NONE'
         bt_any = options.bt_hor or options.bt_ver
         eqt_any = options.eqt_hor or options.eqt_ver
-        if split == 'NONE' and (bt_any or eqt_any):
-            if self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
-                if bt_any and eqt_any:
-                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n))
-                else:
-                    eqt = int(eqt_any)
-                if eqt:
-                    hor_ok, ver_ok = options.eqt_hor, options.eqt_ver
-                else:
-                    hor_ok, ver_ok = options.bt_hor, options.bt_ver
-                if hor_ok and ver_ok:
-                    vertical = self.flag('split_dir_flag', ('SPLIT_DIR', 0 if w == h else (1 if w > h else 2)))
-                else:
-                    vertical = int(ver_ok)
-                split = ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
-        return split
+        eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n)) if bt_any and eqt_any else int(eqt_any)
+        hor_ok, ver_ok = (options.eqt_hor, options.eqt_ver) if eqt else (options.bt_hor, options.bt_ver)
+        if hor_ok and ver_ok:
+            if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+                key = ('SPLIT_DIR_LARGE', 0)
+            elif (w, h) == (LCU_SIZE // 2, LCU_SIZE):
+                key = ('SPLIT_DIR_TALL', 0)
+            else:
+                key = ('SPLIT_DIR', 0 if w == h else (1 if w > h else 2))
+            vertical = self.flag('split_dir_flag', key)
+        else:
+            vertical = int(ver_ok)
+        return ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
+
+    def count_boundary_choice(self, w, h, crossing, split):
+        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+            if crossing:
+                self.stats['crossing_' + split[3:].lower()] += 1
+            else:
+                self.stats['large_' + ('whole' if split == 'NONE' else split[3:].lower())] += 1
+        elif crossing and (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
+            self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
 
     def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons, tree=TREE_JOINT):
         if y >= self.pic_height:
             return
 
         self.phase = 'partition'
-        options = split_options(w, h, qt_depth, mtt_depth)
+        crossing = y + h > self.pic_height
+        options = split_options(w, h, qt_depth, mtt_depth, self.seq, self.command.slice_type, crossing)
         self.node = (x, y, w, h, qt_depth, mtt_depth, options)
-        if y + h > self.pic_height:
-            split = self.boundary_split(x, y, w, h)
-        elif (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            split = self.large_split(x, y, w, h)
-        else:
-            split = self.inside_split(x, y, w, h, mtt_depth, options)
+        split = self.split_mode(x, y, w, h, options)
+        self.count_boundary_choice(w, h, crossing, split)
+        key = (w, h, split, crossing)
+        self.stats['splits'][key] = self.stats['splits'].get(key, 0) + 1
 
         if self.command.slice_type != SLICE_I and cons == CONS_NONE and decides_cons(split, w, h):
             cons = CONS_INTRA if self.flag('cons_pred_mode_flag', ('CONS', 0)) else CONS_INTER
@@ -912,6 +931,7 @@ class SliceDecoder:
             self.stats['cons_intra'] += cons == CONS_INTRA
 
         if split == 'NONE':
+            self.stats['depth_max'] = max(self.stats['depth_max'], (mtt_depth, qt_depth))
             self.coding_unit(x, y, w, h, qt_depth, mtt_depth, cons, tree)
             return
 

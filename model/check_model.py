@@ -8,8 +8,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
-    ArithmeticDecoder, Case, check_case, child_nodes, decides_cons, pack_context, separate_tree, split_options,
-    LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
+    ArithmeticDecoder, Case, allowed_splits, check_case, child_nodes, decides_cons, pack_context, separate_tree,
+    split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
 from stream_generator import CHROMA_TARGETS, ArithmeticEncoder  # noqa: E402
 
 
@@ -65,40 +65,60 @@ def engine_round_trip(seed, bins):
     return None
 
 
-def partition_rules():
-    # Every allowed split gives children of 4 pixels or more with an aspect ratio of at most 8, and
+# Split parameter sets checked beside release 2.0's: the stock random-access set, the widest ratio with the
+# deepest split count, and the smallest sizes
+SPLIT_PARAMETER_SETS = [
+    RELEASE_2_SEQUENCE,
+    RELEASE_2_SEQUENCE._replace(max_bt_log2=7, min_qt_log2=3, max_eqt_log2=6, max_split_times=6),
+    RELEASE_2_SEQUENCE._replace(max_bt_log2=7, max_part_ratio_log2=5, max_split_times=13, min_qt_log2=2),
+    RELEASE_2_SEQUENCE._replace(max_bt_log2=3, max_eqt_log2=3, max_part_ratio_log2=2, min_qt_log2=7),
+]
+
+
+def partition_rules(seq):
+    # Every allowed split gives children of 4 pixels or more within the sequence's aspect ratio, and
     # cons_pred_mode_flag goes with exactly the splits of nodes of 64 pixels or more whose children are below 64.
     # A split of a node of 8 pixels or more a side that gives a 4-pixel side is a chroma-tree split, so no chroma
-    # block is 2 pixels wide, and the chroma-tree splits that the rules allow are exactly the directed list.
-    names = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
-    sizes = [4, 8, 16, 32, 64, 128]
+    # block is 2 pixels wide. With release 2.0's parameters the chroma-tree splits are exactly the directed list.
+    ratio = 1 << seq.max_part_ratio_log2
     problems = []
     separate = set()
-    for w in sizes:
-        for h in sizes:
-            for qt_depth in range(5):
-                for mtt_depth in range(6):
-                    options = split_options(w, h, qt_depth, mtt_depth)
-                    if (w, h) == (4, 4) and any(options):
-                        problems.append('4x4 node with a split option')
-                    if qt_depth + mtt_depth >= 6 and any(options):
-                        problems.append(f'{w}x{h} at depths {qt_depth}, {mtt_depth} with a split option')
-                    for name, allowed in zip(names, options):
-                        if not allowed:
-                            continue
-                        children = child_nodes(0, 0, w, h, name)
-                        if any(min(cw, ch) < 4 or max(cw, ch) > 8 * min(cw, ch) for _, _, cw, ch in children):
-                            problems.append(f'{name} of {w}x{h} gives {children}')
-                        small = w * h >= 64 and min(cw * ch for _, _, cw, ch in children) < 64
-                        if decides_cons(name, w, h) != small:
-                            problems.append(f'{name} of {w}x{h}: cons flag {decides_cons(name, w, h)}')
-                        narrow = min(min(cw, ch) for _, _, cw, ch in children) == 4
-                        if narrow and min(w, h) >= 8 and not separate_tree(name, w, h):
-                            problems.append(f'{name} of {w}x{h} gives a 4-pixel side outside a chroma tree')
-                        # A node with a 4-pixel side lies in a luma-only tree already, so it starts none.
-                        if separate_tree(name, w, h) and min(w, h) >= 8:
-                            separate.add((name, w, h))
-    if separate != set(CHROMA_TARGETS):
+    for slice_type in (SLICE_I, SLICE_P):
+        # every node that the allowed splits reach from the LCU
+        seen = set()
+        stack = [(LCU_SIZE, LCU_SIZE, 0, 0)]
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            w, h, qt_depth, mtt_depth = node
+            options = split_options(w, h, qt_depth, mtt_depth, seq, slice_type)
+            allowed = allowed_splits(options)
+            if (w, h) == (4, 4) and (allowed or not options.none):
+                problems.append('4x4 node with a split option')
+            large = max(w, h) == LCU_SIZE and min(w, h) == LCU_SIZE // 2
+            if qt_depth + mtt_depth >= seq.max_split_times and allowed and not large:
+                problems.append(f'{w}x{h} at depths {qt_depth}, {mtt_depth} with a split option')
+            if not options.none and not allowed:
+                problems.append(f'{w}x{h} at depths {qt_depth}, {mtt_depth} has no outcome')
+            for name in allowed:
+                children = child_nodes(0, 0, w, h, name)
+                if any(min(cw, ch) < 4 or max(cw, ch) > ratio * min(cw, ch) for _, _, cw, ch in children):
+                    problems.append(f'{name} of {w}x{h} gives {children}')
+                small = w * h >= 64 and min(cw * ch for _, _, cw, ch in children) < 64
+                if decides_cons(name, w, h) != small:
+                    problems.append(f'{name} of {w}x{h}: cons flag {decides_cons(name, w, h)}')
+                narrow = min(min(cw, ch) for _, _, cw, ch in children) == 4
+                if narrow and min(w, h) >= 8 and not separate_tree(name, w, h):
+                    problems.append(f'{name} of {w}x{h} gives a 4-pixel side outside a chroma tree')
+                # A node with a 4-pixel side lies in a luma-only tree already, so it starts none.
+                if separate_tree(name, w, h) and min(w, h) >= 8:
+                    separate.add((name, w, h))
+                deeper = name == 'QT'
+                for _, _, cw, ch in children:
+                    stack.append((cw, ch, qt_depth + deeper, mtt_depth + (not deeper)))
+    if seq == RELEASE_2_SEQUENCE and separate != set(CHROMA_TARGETS):
         problems.append(f'chroma-tree splits {sorted(separate ^ set(CHROMA_TARGETS))} differ from the directed list')
     return problems
 
@@ -132,7 +152,7 @@ def boundary_rules():
                         stack.append((*child, qt_depth + deeper, mtt_depth + (not deeper)))
                 where = f'height remainder {remainder}, slice type {slice_type}, {choice}'
                 for w, h, qt_depth, mtt_depth in inside:
-                    if mtt_depth and split_options(w, h, qt_depth, mtt_depth).qt:
+                    if mtt_depth and split_options(w, h, qt_depth, mtt_depth, RELEASE_2_SEQUENCE).qt:
                         problems.append(f'{where}: quad split allowed at {w}x{h} below a boundary split')
                 narrow = any((w, h) == (LCU_SIZE, 8) for w, h, _, _ in inside)
                 crossing_large = slice_type == SLICE_P and remainder != LCU_SIZE // 2
@@ -180,11 +200,14 @@ def main():
             failures += 1
     print(f'engine round trip: {arguments.rounds - failures} of {arguments.rounds} sequences pass')
 
-    problems = partition_rules()
-    for problem in problems[:10]:
-        print('partition rules FAIL:', problem)
-    print(f'partition rules: {len(problems)} problems')
-    failures += len(problems) > 0
+    for seq in SPLIT_PARAMETER_SETS:
+        problems = partition_rules(seq)
+        for problem in problems[:10]:
+            print('partition rules FAIL:', problem)
+        print(f'partition rules (min_qt_size {1 << seq.min_qt_log2}, max_bt_size {1 << seq.max_bt_log2}, max_eqt_size '
+              f'{1 << seq.max_eqt_log2}, max_part_ratio {1 << seq.max_part_ratio_log2}, max_split_times '
+              f'{seq.max_split_times}): {len(problems)} problems')
+        failures += len(problems) > 0
 
     problems = boundary_rules()
     for problem in problems[:10]:

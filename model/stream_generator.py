@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
     ArithmeticDecoder, Sequence, SliceCommand, SliceDecoder, SliceError, build_command, child_nodes, coef_rx_word,
-    coef_tx_word, lcu_cycle_estimate, pack_context, separate_tree, split_options, split_range, update_context,
+    allowed_splits, coef_tx_word, lcu_cycle_estimate, pack_context, separate_tree, split_options, split_range,
+    update_context,
     unpack_coef_rx, RELEASE_2_SEQUENCE, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END,
     TRAILING_DATA, UNSUPPORTED, CONS_INTRA, CONS_INTER, PRED_INTRA)
 
@@ -227,8 +228,11 @@ EIGHT_PIXEL_KINDS = ('mixed', 'wide', 'intra8', 'skip8')
 FIXED_CHROMA_KINDS = tuple(f'chroma:{index}' for index in range(len(CHROMA_TARGETS)))
 for name in FIXED_CHROMA_KINDS:
     LEAF_CHANCE[name] = LEAF_CHANCE['chroma']
-DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4', 'class_skip', 'chroma') + LOWER_KINDS \
-    + FIXED_CHROMA_KINDS
+DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4', 'class_skip', 'chroma', 'bt_root',
+                  'deep', 'quad4') + LOWER_KINDS + FIXED_CHROMA_KINDS
+LEAF_CHANCE['bt_root'] = LEAF_CHANCE['small']
+LEAF_CHANCE['deep'] = LEAF_CHANCE['wide']
+LEAF_CHANCE['quad4'] = LEAF_CHANCE['small']
 
 
 def smallest_child_side(x, y, w, h, split):
@@ -281,6 +285,24 @@ def chroma_split(rng, node, origin, allowed, turn, luma, fixed=None):
 def directed_split(kind, rng, node, origin, pic_height, allowed):
     x, y, w, h = node
     x0, y0 = origin
+    if kind == 'bt_root':
+        # binary splits of the LCU and of its 128x64 and 64x128 halves, then the small kind's tree
+        if w == h == LCU_SIZE:
+            return rng.choice([name for name in allowed if name.startswith('BT')] or ['NONE'])
+        if max(w, h) == LCU_SIZE:
+            return rng.choice(allowed + ['NONE'])
+        return None
+    if kind == 'quad4':
+        # quad splits in the upper right quarter as deep as min_qt_size lets them
+        if w == LCU_SIZE or (x >= x0 + LCU_SIZE // 2 and y + h <= y0 + LCU_SIZE // 2 and 'QT' in allowed):
+            return 'QT'
+        return None
+    if kind == 'deep':
+        # Binary splits in turn down the LCU's top-left corner give a 4x4 CU at the deepest multi-type level.
+        if (x, y) != (x0, y0):
+            return 'NONE' if rng.random() < 0.8 else None
+        choice = 'BT_HOR' if w == h else 'BT_VER'
+        return choice if choice in allowed else None
     if kind in ('intra8', 'skip8'):
         # Below a boundary split no quad split is left, so binary splits halve the longer side instead.
         if 'QT' in allowed:
@@ -378,7 +400,7 @@ def boundary_split(kind, rng, node, pic_height, slice_type):
     return 'BT_HOR'
 
 
-def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0):
+def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0, seq=RELEASE_2_SEQUENCE):
     plan = {}
     leaves = []
     x0 = lcu_x * LCU_SIZE
@@ -387,11 +409,8 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0):
     def choose_split(x, y, w, h, qt_depth, mtt_depth, luma):
         if y + h > pic_height:
             return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type)
-        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            allowed = ['BT_HOR', 'BT_VER']
-        else:
-            options = split_options(w, h, qt_depth, mtt_depth)
-            allowed = [name for name, ok in zip(SPLIT_NAMES, options) if ok]
+        options = split_options(w, h, qt_depth, mtt_depth, seq, slice_type)
+        allowed = allowed_splits(options)
         if kind in EIGHT_PIXEL_KINDS:
             allowed = [name for name in allowed if smallest_child_side(x, y, w, h, name) >= 8]
         if kind == 'chroma':
@@ -400,8 +419,10 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0):
             split = chroma_split(rng, (x, y, w, h), (x0, y0), allowed, turn, luma, int(kind[7:]))
         else:
             split = directed_split(kind, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
+        if split == 'NONE' and not options.none:
+            split = None
         if split is None:
-            if not allowed or rng.random() < LEAF_CHANCE[kind][w * h]:
+            if not allowed or (options.none and rng.random() < LEAF_CHANCE[kind].get(w * h, 1.0)):
                 split = 'NONE'
             else:
                 weights = SPLIT_WEIGHTS.get(kind, DEFAULT_SPLIT_WEIGHTS)
@@ -503,6 +524,9 @@ for name, (tree, chances) in SYNTAX_KINDS.items():
     if tree in EIGHT_PIXEL_KINDS:
         EIGHT_PIXEL_KINDS += (name,)
 KIND_CHANCES['class_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
+KIND_CHANCES['bt_root'] = KIND_CHANCES['small']
+KIND_CHANCES['deep'] = KIND_CHANCES['small']
+KIND_CHANCES['quad4'] = KIND_CHANCES['small']
 
 
 def random_mvd(rng):
@@ -544,7 +568,8 @@ class SliceWriter(SliceDecoder):
     def lcu(self, index, lcu_x, lcu_y):
         self.lcu_index = index
         self.kind = self.kinds[index]
-        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height, self.command.slice_type, index)
+        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height, self.command.slice_type, index,
+                              self.seq)
         super().lcu(index, lcu_x, lcu_y)
 
     # ELEMENT VALUES
@@ -951,6 +976,54 @@ def case_refused(rng):
     return slices
 
 
+# Slices of the split-parameter case: (slice type, kinds, picture width in LCUs, pic_height8, first LCU, sequence
+# fields, reference counts). Pictures of 224, 176 and 4,320 lines end in LCU rows of 96, 48 and 96 lines, where
+# the 128x32 and 128x16 nodes inside the picture split only with max_bt_size 128.
+STOCK_SPLITS = dict(max_bt_log2=7, max_eqt_log2=6, min_qt_log2=3, max_split_times=6, max_part_ratio_log2=3)
+SPLIT_SLICES = [
+    (SLICE_B, ['bt_root', 'bt_root'], 2, 16, (0, 0), STOCK_SPLITS, (2, 2)),
+    (SLICE_P, ['bt_root', 'small'], 2, 16, (0, 0), STOCK_SPLITS, (2, 1)),
+    (SLICE_I, ['small', 'small'], 2, 16, (0, 0), STOCK_SPLITS, (1, 1)),
+    (SLICE_B, ['small', 'bt_root', 'small', 'bt_root'], 2, 28, (0, 0), STOCK_SPLITS, (2, 2)),
+    (SLICE_P, ['bt_root', 'small', 'bt_root', 'small'], 2, 22, (0, 0), STOCK_SPLITS, (2, 1)),
+    (SLICE_B, ['bt_root', 'small', 'bt_root'], 60, 540, (20, 33), STOCK_SPLITS, (2, 2)),
+    (SLICE_P, ['deep', 'deep'], 2, 16, (0, 0), dict(STOCK_SPLITS, max_split_times=13), (2, 1)),
+    (SLICE_B, ['deep', 'quad4'], 2, 16, (0, 0), dict(STOCK_SPLITS, max_split_times=11, min_qt_log2=2), (2, 2)),
+    (SLICE_I, ['small', 'small'], 2, 16, (0, 0), dict(STOCK_SPLITS, min_qt_log2=2, max_split_times=9), (1, 1)),
+    (SLICE_B, ['small', 'bt_root'], 2, 16, (0, 0), dict(max_bt_log2=5, max_eqt_log2=4, min_qt_log2=4,
+                                                         max_split_times=7, max_part_ratio_log2=2), (2, 2)),
+    (SLICE_P, ['small', 'bt_root'], 2, 16, (0, 0), dict(max_bt_log2=7, max_eqt_log2=3, min_qt_log2=5,
+                                                         max_split_times=8, max_part_ratio_log2=4), (2, 1)),
+    (SLICE_B, ['bt_root', 'small'], 2, 22, (0, 0), dict(max_bt_log2=7, max_eqt_log2=5, min_qt_log2=6,
+                                                         max_split_times=10, max_part_ratio_log2=5), (2, 2)),
+]
+
+# Split outcomes that the case must take: (width, height, split, crossing the lower edge)
+SPLIT_COVERAGE = [(128, 128, 'BT_HOR', False), (128, 128, 'BT_VER', False), (128, 64, 'BT_HOR', False),
+                  (128, 64, 'BT_VER', False), (64, 128, 'BT_HOR', False), (64, 128, 'BT_VER', False),
+                  (64, 128, 'NONE', False), (128, 32, 'BT_HOR', False), (128, 32, 'BT_VER', False),
+                  (128, 16, 'BT_VER', False), (128, 64, 'BT_VER', True), (8, 8, 'QT', False)]
+
+
+def case_split_params(rng):
+    slices = []
+    for slice_type, kinds, width, height8, first, splits, num_ref in SPLIT_SLICES:
+        spec = SliceSpec(slice_type, kinds, width, height8, first, dict(ALL_TOOLS, **splits), num_ref)
+        slices.append(generate_slice(spec, rng, len(slices)))
+    seen = set()
+    deepest = 0
+    for generated in slices:
+        for stats in generated.lcu_stats:
+            seen.update(key for key, count in stats['splits'].items() if count)
+            deepest = max(deepest, stats['depth_max'][0])
+    missing = [entry for entry in SPLIT_COVERAGE if entry not in seen]
+    if missing:
+        raise AssertionError(f'split_params: no {missing}')
+    if deepest != 10:
+        raise AssertionError(f'split_params: deepest multi-type level {deepest}, not 10')
+    return slices
+
+
 def case_small(rng):
     # Heights of an odd number of 8-pixel rows end the second LCU row in a row of 8x8 nodes.
     slices = [
@@ -1188,6 +1261,7 @@ CASES = {
     'chroma_tree': case_chroma_tree,
     'syntax': case_syntax,
     'refused': case_refused,
+    'split_params': case_split_params,
 }
 
 
