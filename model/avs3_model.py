@@ -24,6 +24,11 @@ TREE_JOINT = 0
 TREE_LUMA = 1
 TREE_CHROMA = 2
 
+RAW_LUMA = 1
+RAW_CHROMA = 2
+IPCM_MODE = 33
+TSCPM_MODE = 5
+
 
 class SliceError(Exception):
     def __init__(self, code):
@@ -79,7 +84,11 @@ class ArithmeticDecoder:
 
     @classmethod
     def start(cls, words):
-        engine = cls(words)
+        return cls.start_at(words, 0)
+
+    @classmethod
+    def start_at(cls, words, position):
+        engine = cls(words, position=position)
         engine.offset = engine.read_bits(9)
         return engine
 
@@ -133,7 +142,8 @@ RESIDENT_CONTEXTS = [
     ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
     ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2), ('QP_DELTA', 4),
-    ('SAO_MODE', 1), ('SAO_OFFSET', 1), ('SPLIT_DIR_TALL', 1),
+    ('SAO_MODE', 1), ('SAO_OFFSET', 1), ('SPLIT_DIR_TALL', 1), ('PART_SIZE', 5), ('IPF', 1), ('TSCPM', 1),
+    ('EXT_AMVR', 1), ('SMVD', 1), ('TB_SPLIT', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -180,6 +190,12 @@ INITIAL_CONTEXTS = {
     'CONS': [(16384, 1)],
     'SPLIT_DIR_LARGE': [(16384, 1)],
     'SPLIT_DIR_TALL': [(16384, 1)],
+    'PART_SIZE': [(16384, 1)] * 5,
+    'IPF': [(20480, 1)],
+    'TSCPM': [(16384, 1)],
+    'EXT_AMVR': [(12288, 1)],
+    'SMVD': [(16384, 1)],
+    'TB_SPLIT': [(12288, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
     'QP_DELTA': [(24576, 3), (16384, 3), (16384, 3), (16384, 3)],
     'REM_MODE': [(16384, 1)] * 5,
@@ -424,10 +440,38 @@ UNAVAILABLE = Neighbor(0, 0, 0, 0, 0, 0, 0, 0, 0)
 
 # PREDICTION UNITS
 
+SHAPE_HOR_STRIPS = 1
+SHAPE_UP = 2
+SHAPE_DOWN = 3
+SHAPE_VER_STRIPS = 4
+SHAPE_LEFT = 5
+SHAPE_RIGHT = 6
+
+
 def prediction_units(cu):
-    # (x, y, width, height) of each unit in the standard's order
+    # (x, y, width, height) of each unit in the standard's order, by intra partition shape
     x, y, w, h = cu.x, cu.y, cu.w, cu.h
+    qw, qh = w // 4, h // 4
+    if cu.shape == SHAPE_HOR_STRIPS:
+        return [(x, y + k * qh, w, qh) for k in range(4)]
+    if cu.shape == SHAPE_UP:
+        return [(x, y, w, qh), (x, y + qh, w, 3 * qh)]
+    if cu.shape == SHAPE_DOWN:
+        return [(x, y, w, 3 * qh), (x, y + 3 * qh, w, qh)]
+    if cu.shape == SHAPE_VER_STRIPS:
+        return [(x + k * qw, y, qw, h) for k in range(4)]
+    if cu.shape == SHAPE_LEFT:
+        return [(x, y, qw, h), (x + qw, y, 3 * qw, h)]
+    if cu.shape == SHAPE_RIGHT:
+        return [(x, y, 3 * qw, h), (x + 3 * qw, y, qw, h)]
     return [(x, y, w, h)]
+
+
+def dt_directions(w, h, seq):
+    # The reference decoder's DT test: (horizontal strips allowed, vertical strips allowed)
+    largest = 1 << (seq.max_dt_code + 4)
+    fits = w <= largest and h <= largest
+    return fits and h >= 16 and w < 4 * h, fits and w >= 16 and h < 4 * w
 
 
 def pu_index(cu, x, y):
@@ -481,7 +525,7 @@ def cu_record(cu):
             | modes[0] << 61 | modes[1] << 55 | modes[2] << 49 | modes[3] << 43 | cu.chroma << 40
             | int(cbf_parts_field(cu) != 0) << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | cu.mtt_depth << 33
             | cu.shape << 30 | cu.tag << 22 | cu.tree << 20 | cbf_parts_field(cu) << 16 | cu.ipf << 15
-            | cu.pbt << 14 | cu.ext_amvr << 13 | cu.smvd << 12 | cu.raw << 10)
+            | cu.pbt << 14 | cu.ext_amvr << 13 | cu.smvd << 12 | (cu.raw & 1) << 11 | (cu.raw >> 1) << 10)
 
 
 def mvd_record(list_index, mvd, tag):
@@ -503,6 +547,16 @@ def coef_tx_word(range_, offset, position, cu):
             | log2(cu.w) << 60 | log2(cu.h) << 63 | (cu.pred == PRED_INTRA) << 66 | cbf_parts_field(cu) << 67
             | cu.cbf_u << 71 | cu.cbf_v << 72 | transform_split(cu) << 73 | cu.raw << 76 | cu.modes[0] << 78
             | cu.tag << 88)
+
+
+def raw_bits(width, height, planes, bit_depth):
+    # Raw IPCM samples that follow a handoff: the luma block and both 4:2:0 chroma blocks
+    bits = 0
+    if planes & RAW_LUMA:
+        bits += width * height * bit_depth
+    if planes & RAW_CHROMA:
+        bits += 2 * (width // 2) * (height // 2) * bit_depth
+    return bits
 
 
 def coef_rx_word(range_, offset, position, tag):
@@ -541,6 +595,7 @@ class CodingUnit:
         self.ext_amvr = 0
         self.smvd = 0
         self.raw = 0
+        self.ipcm = 0
         self.mvds = []
 
 
@@ -773,6 +828,7 @@ class SliceDecoder:
         self.stats['cu_sizes'] = {}
         self.stats['chroma_nodes'] = []
         self.stats['splits'] = {}
+        self.stats['intra_tools'] = set()
         self.stats['depth_max'] = (0, 0)
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
@@ -982,7 +1038,7 @@ class SliceDecoder:
         self.stats['records'] += 1 + len(cu.mvds)
         for list_index, mvd in cu.mvds:
             self.records.append(mvd_record(list_index, mvd, cu.tag))
-        if cu.cbf_y or cu.cbf_u or cu.cbf_v:
+        if cu.cbf_y or cu.cbf_u or cu.cbf_v or cu.raw:
             self.residual_handoff(cu)
         self.store_neighbors(cu)
         self.last_cu = cu
@@ -999,13 +1055,20 @@ class SliceDecoder:
         cu.pred = PRED_INTRA if self.last_cu.pred == PRED_INTRA else PRED_INTER
         self.stats['chroma_intra'] += cu.pred == PRED_INTRA
         if cu.pred == PRED_INTRA:
-            cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
-                                             [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
-        cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
-        cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+            cu.chroma = self.chroma_mode()
+        # The IPCM rule holds across the split: an IPCM last luma CU with DM chroma leaves the unit's chroma raw.
+        if self.last_cu.ipcm:
+            self.stats['intra_tools'].update([
+                ('ipcm chroma unit', cu.chroma == 0, self.command.slice_type),
+                ('ipcm', TREE_LUMA, cu.chroma == 0, self.command.slice_type, self.seq.bit_depth)])
+        if self.last_cu.ipcm and cu.chroma == 0:
+            cu.raw = RAW_CHROMA
+        else:
+            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
         self.records.append(cu_record(cu))
         self.stats['records'] += 1
-        if cu.cbf_u or cu.cbf_v:
+        if cu.cbf_u or cu.cbf_v or cu.raw:
             self.stats['chroma_residuals'] += 1
             self.residual_handoff(cu)
         self.cu_count += 1
@@ -1082,6 +1145,8 @@ class SliceDecoder:
         return tuple(values)
 
     def intra_syntax(self, cu):
+        if self.seq.dt:
+            cu.shape = self.dt_shape(cu)
         for pu, (px, py, _, _) in enumerate(prediction_units(cu)):
             left = self.neighbor(px - 1, py)
             above = self.neighbor(px, py - 1)
@@ -1093,6 +1158,7 @@ class SliceDecoder:
                 mpm = (0, 2 if mode_left == 0 else mode_left)
             else:
                 mpm = (min(mode_left, mode_above), max(mode_left, mode_above))
+            self.mpm = (pu, mpm)
 
             if self.flag('mpm_flag', ('MPM_FLAG', 0)):
                 mode = mpm[self.flag('mpm_idx', ('MPM_IDX', 0))]
@@ -1103,10 +1169,87 @@ class SliceDecoder:
                 if mode >= max(mpm):
                     mode += 1
             cu.modes[pu] = mode
+        cu.ipcm = int(self.seq.ipcm and cu.shape == 0 and cu.modes[0] == IPCM_MODE)
         if cu.tree == TREE_JOINT:
-            cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
-                                             [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
-        self.residual_syntax(cu, intra=True)
+            cu.chroma = self.chroma_mode()
+        ipf_coded = self.seq.ipf and not cu.ipcm and cu.shape == 0 and cu.w < LCU_SIZE and cu.h < LCU_SIZE
+        if ipf_coded:
+            cu.ipf = self.flag('ipf_flag', ('IPF', 0))
+        self.count_intra_tools(cu, ipf_coded)
+
+        # IPCM codes no luma cbf, and no chroma cbf with DM chroma; those planes are raw.
+        if cu.ipcm:
+            cu.raw = RAW_LUMA
+        elif cu.shape:
+            cu.cbf_parts = [self.flag('cbf_y', ('CBF_Y', 0)) for _ in range(4)]
+            cu.cbf_y = int(any(cu.cbf_parts))
+        else:
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
+        if cu.tree == TREE_JOINT:
+            if cu.ipcm and cu.chroma == 0:
+                cu.raw |= RAW_CHROMA
+            else:
+                cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+                cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+
+    def count_intra_tools(self, cu, ipf_coded):
+        seen = self.stats['intra_tools']
+        inter_slice = self.command.slice_type != SLICE_I
+        if cu.shape:
+            horizontal_ok, vertical_ok = dt_directions(cu.w, cu.h, self.seq)
+            seen.update([('dt shape', cu.shape), ('dt size', cu.w, cu.h),
+                         ('dt both directions' if horizontal_ok and vertical_ok else 'dt one direction',)])
+            if cu.tree == TREE_LUMA:
+                seen.add(('dt luma only',))
+            if any(value % LCU_SIZE == 0 for value in (cu.x, cu.y, cu.x + cu.w, cu.y + cu.h)):
+                seen.add(('dt lcu edge',))
+            if cu.x == 0 or cu.y == 0 or cu.y + cu.h == self.pic_height:
+                seen.add(('dt picture edge',))
+            if inter_slice:
+                seen.add(('dt in inter slice',))
+        elif self.seq.dt and any(dt_directions(cu.w, cu.h, self.seq._replace(max_dt_code=2))) \
+                and not any(dt_directions(cu.w, cu.h, self.seq)):
+            seen.add(('dt refused by size',))
+        if self.seq.ipf:
+            if ipf_coded:
+                seen.add(('ipf', cu.tree))
+                if inter_slice:
+                    seen.add(('ipf', 'inter slice'))
+            if cu.shape:
+                seen.add(('no ipf dt',))
+            if max(cu.w, cu.h) == LCU_SIZE:
+                seen.add(('no ipf large',))
+        if cu.ipcm and cu.tree == TREE_JOINT:
+            seen.add(('ipcm', TREE_JOINT, cu.chroma == 0, self.command.slice_type, self.seq.bit_depth))
+
+    def dt_shape(self, cu):
+        horizontal_ok, vertical_ok = dt_directions(cu.w, cu.h, self.seq)
+        if not (horizontal_ok or vertical_ok) or not self.flag('intra_dt_flag', ('DT', 0)):
+            return 0
+        if horizontal_ok and vertical_ok:
+            horizontal = self.flag('dt_direction', ('PART_SIZE', 0))
+        else:
+            horizontal = int(horizontal_ok)
+        if horizontal:
+            if self.flag('dt_even', ('PART_SIZE', 1)):
+                return SHAPE_HOR_STRIPS
+            return SHAPE_DOWN if self.flag('dt_position', ('PART_SIZE', 2)) else SHAPE_UP
+        if self.flag('dt_even', ('PART_SIZE', 3)):
+            return SHAPE_VER_STRIPS
+        return SHAPE_RIGHT if self.flag('dt_position', ('PART_SIZE', 4)) else SHAPE_LEFT
+
+    def chroma_mode(self):
+        keys = [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)]
+        if not self.seq.tscpm:
+            return self.truncated_unary('intra_chroma_pred_mode', 4, keys)
+        # The TSCPM bin follows the first bin when the mode is not DM.
+        if not self.flag('chroma_not_dm', keys[0]):
+            return 0
+        self.stats['intra_tools'].update([('tscpm', self.cu.tree)] + [('tscpm', 'inter slice')] * (
+            self.command.slice_type != SLICE_I))
+        if self.flag('chroma_tscpm', ('TSCPM', 0)):
+            return TSCPM_MODE
+        return 1 + self.truncated_unary('intra_chroma_pred_mode', 3, keys[1:])
 
     def unit_mode(self, cu, entry, x, y):
         # An earlier unit of the same CU is a neighbor with its own mode.

@@ -8,8 +8,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
-    ArithmeticDecoder, Case, allowed_splits, check_case, child_nodes, decides_cons, pack_context, separate_tree,
-    split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
+    ArithmeticDecoder, Case, CodingUnit, allowed_splits, check_case, child_nodes, decides_cons, pack_context,
+    prediction_units, pu_index, separate_tree, split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
 from stream_generator import CHROMA_TARGETS, ArithmeticEncoder  # noqa: E402
 
 
@@ -186,6 +186,47 @@ def narrow_chroma(directory):
     return count
 
 
+def unit_rules():
+    # The units of every DT shape tile their CU in the standard's order, with the strips of a quarter side.
+    problems = []
+    for w in (4, 8, 16, 32, 64):
+        for h in (4, 8, 16, 32, 64):
+            for shape in range(1, 7):
+                cu = CodingUnit(0, 0, w, h, 0, 0, 0)
+                cu.shape = shape
+                units = prediction_units(cu)
+                covered = [(x, y) for ux, uy, uw, uh in units for x in range(ux, ux + uw) for y in range(uy, uy + uh)]
+                if sorted(covered) != sorted((x, y) for x in range(w) for y in range(h)):
+                    problems.append(f'shape {shape} of {w}x{h}: units {units} do not tile the CU')
+                if [pu_index(cu, ux, uy) for ux, uy, _, _ in units] != list(range(len(units))):
+                    problems.append(f'shape {shape} of {w}x{h}: unit order')
+                if len(units) != (4 if shape in (1, 4) else 2):
+                    problems.append(f'shape {shape} of {w}x{h}: {len(units)} units')
+    return problems
+
+
+def record_rules(directory):
+    # CU records: the DT bit goes with the shape, cbf_y is the OR of the parts, only DT and PBT CUs use parts above
+    # 0, the retired depth bits are 0, and an IPCM luma plane has mode 33, no shape and no luma cbf.
+    problems = []
+    case = Case(directory)
+    for record in case.records:
+        if record >> 124 != 2:
+            continue
+        shape = record >> 30 & 7
+        parts = record >> 16 & 0xF
+        if (record >> 85 & 1) != (shape != 0) or (record >> 39 & 1) != (parts != 0) or record >> 90 & 7:
+            problems.append(f'{record:032x}: DT bit, cbf_y or retired depth bits')
+        if parts >> 1 and not shape and not record >> 14 & 1:
+            problems.append(f'{record:032x}: cbf_y parts without a transform split')
+        if record >> 11 & 1 and (record >> 61 & 0x3F != 33 or shape or parts):
+            problems.append(f'{record:032x}: raw luma of a CU that is not IPCM')
+    for tx, _ in case.handoffs:
+        if tx >> 84 & 0xF or (tx >> 73 & 7) == 7 and tx >> 66 & 1:
+            problems.append(f'handoff {tx:024x}: reserved bits or an intra PBT split')
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description='Self-test of the reference model and the written cases.')
     parser.add_argument('--cases', default='tests/cases')
@@ -209,6 +250,12 @@ def main():
               f'{seq.max_split_times}): {len(problems)} problems')
         failures += len(problems) > 0
 
+    problems = unit_rules()
+    for problem in problems[:10]:
+        print('unit rules FAIL:', problem)
+    print(f'prediction units: {len(problems)} problems')
+    failures += len(problems) > 0
+
     problems = boundary_rules()
     for problem in problems[:10]:
         print('boundary rules FAIL:', problem)
@@ -231,6 +278,10 @@ def main():
         if ok and narrow_units(directory):
             print(f'{directory}: {narrow_units(directory)} CUs of 128x8 inside the picture')
             failures += 1
+        if ok:
+            for problem in record_rules(directory)[:5]:
+                print(f'{directory}: record rules FAIL: {problem}')
+            failures += len(record_rules(directory)) > 0
         if ok and narrow_chroma(directory):
             print(f'{directory}: {narrow_chroma(directory)} handoffs or records with chroma 2 pixels wide')
             failures += 1

@@ -14,7 +14,8 @@ from avs3_model import (  # noqa: E402
     allowed_splits, coef_tx_word, lcu_cycle_estimate, pack_context, separate_tree, split_options, split_range,
     update_context,
     unpack_coef_rx, RELEASE_2_SEQUENCE, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END,
-    TRAILING_DATA, UNSUPPORTED, CONS_INTRA, CONS_INTER, PRED_INTRA)
+    TRAILING_DATA, UNSUPPORTED, CONS_INTRA, CONS_INTER, PRED_INTRA, IPCM_MODE, TREE_JOINT, TREE_LUMA,
+    TREE_CHROMA, dt_directions, raw_bits)
 
 LCU_CYCLES_LIMIT = 3400
 
@@ -28,6 +29,13 @@ class ArithmeticEncoder:
         self.low = 0
         self.range = 510
         self.bits = []
+        self.floor = 0
+
+    def restart(self):
+        # A new arithmetic code after raw samples; a carry never reaches the bits before it.
+        self.low = 0
+        self.range = 510
+        self.floor = len(self.bits)
 
     def position(self):
         # decoder bit position at the same point of the stream
@@ -38,11 +46,11 @@ class ArithmeticEncoder:
             return
         self.low -= 512
         index = len(self.bits) - 1
-        while self.bits[index] == 1:
+        while index >= self.floor and self.bits[index] == 1:
             self.bits[index] = 0
             index -= 1
-        if index < 0:
-            raise AssertionError('carry out of the first stream bit')
+        if index < self.floor:
+            raise AssertionError('carry out of the first bit of an arithmetic code')
         self.bits[index] = 1
 
     def shift(self):
@@ -135,15 +143,24 @@ def residual_bins(profile, rng):
 
 
 class CoefficientDecoderModel:
-    def __init__(self, words, residuals):
+    def __init__(self, words, residuals, bit_depth=8):
         self.words = words
         self.residuals = list(residuals)
         self.contexts = initial_residual_contexts()
         self.count = 0
+        self.bit_depth = bit_depth
 
     def __call__(self, tx):
         range_, offset, position = tx & 0x1FF, tx >> 9 & 0x1FF, tx >> 18 & 0xFFFFFFFF
         engine = ArithmeticDecoder(self.words, range_, offset, position)
+        planes = tx >> 76 & 3
+        if planes:
+            # terminating bin, raw samples from the next byte, then a new arithmetic code
+            if not engine.decode_terminate():
+                raise AssertionError(f'residual {self.count}: IPCM terminating bin is 0')
+            width, height = 1 << (tx >> 60 & 7), 1 << (tx >> 63 & 7)
+            start = -(-engine.position // 8) * 8
+            engine = ArithmeticDecoder.start_at(self.words, start + raw_bits(width, height, planes, self.bit_depth))
         for index, value in self.residuals[self.count]:
             if index is None:
                 decoded = engine.decode_bypass()
@@ -292,6 +309,16 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
         if max(w, h) == LCU_SIZE:
             return rng.choice(allowed + ['NONE'])
         return None
+    if kind == 'long':
+        # 4-pixel strips 64 long in the upper quarters, which need max_part_ratio 16
+        if w == LCU_SIZE:
+            return 'QT'
+        if y - y0 < LCU_SIZE // 2 and (x - x0 < LCU_SIZE // 2 and w > 4 or x - x0 >= LCU_SIZE // 2 and h > 4):
+            choice = 'BT_VER' if x - x0 < LCU_SIZE // 2 else 'BT_HOR'
+            if min(w, h) == 8 and rng.random() < 0.5:
+                return 'NONE'
+            return choice if choice in allowed else None
+        return None
     if kind == 'quad4':
         # quad splits in the upper right quarter as deep as min_qt_size lets them
         if w == LCU_SIZE or (x >= x0 + LCU_SIZE // 2 and y + h <= y0 + LCU_SIZE // 2 and 'QT' in allowed):
@@ -413,12 +440,13 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0, seq=RELEA
         allowed = allowed_splits(options)
         if kind in EIGHT_PIXEL_KINDS:
             allowed = [name for name in allowed if smallest_child_side(x, y, w, h, name) >= 8]
-        if kind == 'chroma':
+        tree = INTRA_TREES.get(kind, kind)
+        if tree == 'chroma':
             split = chroma_split(rng, (x, y, w, h), (x0, y0), allowed, turn, luma)
         elif kind in FIXED_CHROMA_KINDS:
             split = chroma_split(rng, (x, y, w, h), (x0, y0), allowed, turn, luma, int(kind[7:]))
         else:
-            split = directed_split(kind, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
+            split = directed_split(tree, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
         if split == 'NONE' and not options.none:
             split = None
         if split is None:
@@ -622,8 +650,16 @@ class SliceWriter(SliceDecoder):
             value, seen = self.pending['umve_step']
             self.pending['umve_step'][1] += 1
             return int(value == seen)
-        if element in ('rem_mode', 'mpm_idx'):
-            return rng.randrange(1 << (maximum if maximum is not None else 1))
+        if element in ('mpm_flag', 'mpm_idx', 'rem_mode'):
+            return self.choose_luma_mode(element, maximum)
+        if element in ('dt_direction', 'dt_even', 'dt_position'):
+            return rng.randint(0, 1)
+        if element == 'ipf_flag':
+            return int(self.chance('ipf'))
+        if element == 'chroma_not_dm':
+            return int(not self.chance('dm'))
+        if element == 'chroma_tscpm':
+            return int(self.chance('tscpm'))
         if element == 'skip_flag':
             return int(self.chance('skip'))
         if element == 'direct_flag':
@@ -636,8 +672,6 @@ class SliceWriter(SliceDecoder):
             return int(self.chance('affine'))
         if element == 'intra_dt_flag':
             return int(self.chance('dt'))
-        if element == 'mpm_flag':
-            return int(self.chance('mpm'))
         if element == 'ctp_zero_flag':
             # The reference decoder takes no residual in a CU with a side over 64.
             return int(max(self.cu.w, self.cu.h) > 64 or self.chance('ctp_zero'))
@@ -678,6 +712,26 @@ class SliceWriter(SliceDecoder):
         if maximum is not None:
             return rng.randint(0, maximum)
         raise ValueError(element)
+
+    def choose_luma_mode(self, element, maximum):
+        # Mode 33 is IPCM in a 2Nx2N CU when the sequence enables it, so it is coded only where an IPCM CU is meant
+        # and never in a unit of a DT CU.
+        pu, mpm = self.mpm
+        cu = self.cu
+        if element == 'mpm_flag':
+            self.want_ipcm = False
+            if self.seq.ipcm and pu == 0 and cu.shape == 0 and max(cu.w, cu.h) <= 32 and self.chance('ipcm'):
+                self.want_ipcm = True
+                return int(IPCM_MODE in mpm)
+            return int(self.chance('mpm'))
+        if self.want_ipcm:
+            return mpm.index(IPCM_MODE) if element == 'mpm_idx' else IPCM_MODE - 2
+        if element == 'mpm_idx':
+            index = self.rng.randint(0, 1)
+            if self.seq.ipcm and mpm[index] == IPCM_MODE:
+                index = 1 - index
+            return index
+        return self.rng.randrange((1 << maximum) - (1 if self.seq.ipcm else 0))
 
     # ENCODING OF THE SAME BINARIZATIONS
 
@@ -752,8 +806,17 @@ class SliceWriter(SliceDecoder):
 
     def residual_handoff(self, cu):
         self.sent.append(coef_tx_word(self.encoder.range, 0, self.encoder.position(), cu))
+        if cu.raw:
+            self.encoder.encode_terminate(1)
+            self.encoder.bits += [0] * (-len(self.encoder.bits) % 8)
+            count = raw_bits(cu.w, cu.h, cu.raw, self.seq.bit_depth)
+            self.encoder.bits += [self.rng.randint(0, 1) for _ in range(count)]
+            self.encoder.restart()
+            self.stats['raw_bits'] = self.stats.get('raw_bits', 0) + count
         profile = self.kind if self.kind in RESIDUAL_PROFILES else 'default'
-        bins = residual_bins(profile, self.rng)
+        # Only coded chroma follows raw samples.
+        coded = not cu.raw or cu.cbf_u or cu.cbf_v
+        bins = residual_bins(profile, self.rng) if coded else []
         for index, value in bins:
             if index is None:
                 self.encoder.encode_bypass(value)
@@ -796,7 +859,7 @@ def generate_slice(spec, rng, slice_count):
         raise AssertionError(f'writer ended with error {written.error}')
     words = writer.encoder.words()
 
-    coefficient = CoefficientDecoderModel(words, writer.residuals)
+    coefficient = CoefficientDecoderModel(words, writer.residuals, command.seq.bit_depth)
     result = SliceDecoder(command, words, coefficient, slice_count).run()
     if result.error:
         raise AssertionError(f'decoding the written slice gives error {result.error}')
@@ -1245,6 +1308,97 @@ SYNTAX_SLICES = [
 ]
 
 
+# Kinds of the intra tool cases: the small and chroma trees with intra CUs that use DT, IPF, TSCPM and IPCM often
+INTRA_TOOL_CHANCES = dict(skip=0.2, direct=0.2, intra=0.6, umve=0.3, affine=0.3, bi=0.4, ctp_zero=0.2,
+                          cons_intra=0.6, dt=0.7, mpm=0.5, cbf_y=0.6, cbf_chroma=0.35, qp=0.3, sao=0.5, alf=0.5,
+                          ipf=0.5, dm=0.4, tscpm=0.4, ipcm=0.0)
+for name, tree, changes in (('dt_small', 'small', {}), ('dt_chroma', 'chroma', {}), ('dt_edge', 'edge4', {}),
+                            ('dt_long', 'small', dict(dt=0.9)),
+                            ('ipcm_small', 'small', dict(ipcm=0.25, dt=0.3)),
+                            ('ipcm_chroma', 'chroma', dict(ipcm=0.3, dt=0.3))):
+    KIND_CHANCES[name] = dict(INTRA_TOOL_CHANCES, **changes)
+    LEAF_CHANCE[name] = LEAF_CHANCE[tree]
+    CU_COUNT_RANGE[name] = CU_COUNT_RANGE.get(tree, (6, 40))
+DIRECTED_KINDS += ('dt_chroma', 'dt_edge', 'ipcm_chroma', 'dt_long')
+INTRA_TREES = {'dt_chroma': 'chroma', 'dt_edge': 'edge4', 'ipcm_chroma': 'chroma', 'dt_long': 'long'}
+
+INTRA_TOOLS = dict(ALL_TOOLS, dt=1, ipf=1, tscpm=1)
+DT_SIZES = sorted((w, h) for w in (4, 8, 16, 32, 64) for h in (4, 8, 16, 32, 64)
+                  if max(w, h) <= 16 * min(w, h) and any(dt_directions(w, h, RELEASE_2_SEQUENCE)))
+
+
+def intra_coverage(slices):
+    # DT shapes by size, IPF and TSCPM by tree, IPCM by tree, chroma mode and slice type, counted by the model
+    seen = set()
+    for generated in slices:
+        for stats in generated.lcu_stats:
+            seen.update(stats['intra_tools'])
+    return seen
+
+
+def case_dt(rng):
+    slices = []
+    specs = [
+        SliceSpec(SLICE_I, ['dt_small'] * 4, 2, 32, (0, 0), INTRA_TOOLS, (1, 1)),
+        SliceSpec(SLICE_I, ['dt_chroma'] * 2 + ['dt_edge'] * 2, 2, 27, (0, 0), INTRA_TOOLS, (1, 1)),
+        SliceSpec(SLICE_B, ['dt_small', 'dt_chroma'], 2, 16, (0, 0), INTRA_TOOLS, (2, 2)),
+        SliceSpec(SLICE_P, ['dt_edge', 'dt_small'], 2, 21, (0, 1), INTRA_TOOLS, (2, 1)),
+        SliceSpec(SLICE_I, ['dt_small', 'dt_edge'], 2, 16, (0, 0), dict(INTRA_TOOLS, max_dt_code=0), (1, 1)),
+        SliceSpec(SLICE_B, ['dt_small', 'dt_small'], 2, 16, (0, 0), dict(INTRA_TOOLS, max_dt_code=1), (2, 2)),
+        SliceSpec(SLICE_I, ['dt_small'] * 2, 2, 16, (0, 0), dict(INTRA_TOOLS, max_bt_log2=7, ipf=0, tscpm=0),
+                  (1, 1)),
+        SliceSpec(SLICE_I, ['dt_long', 'dt_small'], 2, 16, (0, 0), dict(INTRA_TOOLS, max_part_ratio_log2=4), (1, 1)),
+    ]
+    for spec in specs:
+        slices.append(generate_slice(spec, rng, len(slices)))
+    seen = intra_coverage(slices)
+    missing = [f'DT at {w}x{h}' for w, h in DT_SIZES if ('dt size', w, h) not in seen]
+    missing += [f'shape {shape}' for shape in range(1, 7) if ('dt shape', shape) not in seen]
+    missing += [name for name in ('dt both directions', 'dt one direction', 'dt luma only', 'dt lcu edge',
+                                  'dt picture edge', 'dt in inter slice', 'dt refused by size') if (name,) not in seen]
+    if missing:
+        raise AssertionError('dt: no ' + ', '.join(missing))
+    return slices
+
+
+def case_ipf_tscpm(rng):
+    specs = [
+        SliceSpec(SLICE_I, ['dt_small', 'dt_chroma', 'dt_small', 'dt_chroma'], 2, 32, (0, 0), INTRA_TOOLS, (1, 1)),
+        SliceSpec(SLICE_B, ['dt_chroma', 'dt_small'], 2, 16, (0, 0), INTRA_TOOLS, (2, 2)),
+        SliceSpec(SLICE_I, ['dt_small', 'wide'], 2, 16, (0, 0), dict(INTRA_TOOLS, dt=0), (1, 1)),
+        SliceSpec(SLICE_P, ['dt_chroma', 'dt_edge'], 2, 21, (0, 0), dict(INTRA_TOOLS, tscpm=0), (2, 1)),
+        SliceSpec(SLICE_I, ['dt_chroma'], 1, 16, (0, 0), dict(INTRA_TOOLS, ipf=0), (1, 1)),
+    ]
+    slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
+    seen = intra_coverage(slices)
+    wanted = [('ipf', TREE_JOINT), ('ipf', TREE_LUMA), ('no ipf dt',), ('no ipf large',), ('tscpm', TREE_JOINT),
+              ('tscpm', TREE_CHROMA), ('ipf', 'inter slice'), ('tscpm', 'inter slice')]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'ipf_tscpm: no {missing}')
+    return slices
+
+
+def case_ipcm(rng):
+    tools_8 = dict(INTRA_TOOLS, ipcm=1)
+    tools_10 = dict(tools_8, bit_depth=10)
+    specs = [
+        SliceSpec(SLICE_I, ['ipcm_small', 'ipcm_chroma'], 2, 16, (0, 0), tools_8, (1, 1)),
+        SliceSpec(SLICE_I, ['ipcm_chroma', 'ipcm_small'], 2, 16, (0, 0), tools_10, (1, 1)),
+        SliceSpec(SLICE_B, ['ipcm_small', 'ipcm_chroma'], 2, 16, (0, 0), tools_8, (2, 2)),
+        SliceSpec(SLICE_B, ['ipcm_chroma', 'ipcm_chroma'], 2, 16, (0, 0), dict(tools_10, tscpm=0, dt=0), (2, 2)),
+    ]
+    slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
+    seen = intra_coverage(slices)
+    wanted = [('ipcm', tree, dm, slice_type, depth) for tree in (TREE_JOINT, TREE_LUMA) for dm in (True, False)
+              for slice_type in (SLICE_I, SLICE_B) for depth in (8, 10)]
+    wanted += [('ipcm chroma unit', dm, slice_type) for dm in (True, False) for slice_type in (SLICE_I, SLICE_B)]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'ipcm: no {missing}')
+    return slices
+
+
 def case_syntax(rng):
     return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
 
@@ -1262,6 +1416,9 @@ CASES = {
     'syntax': case_syntax,
     'refused': case_refused,
     'split_params': case_split_params,
+    'dt': case_dt,
+    'ipf_tscpm': case_ipf_tscpm,
+    'ipcm': case_ipcm,
 }
 
 
