@@ -467,6 +467,11 @@ def prediction_units(cu):
     return [(x, y, w, h)]
 
 
+def pbt_allowed(w, h):
+    # The reference decoder's size table of the position-based transform split: sides of 8 to 32, ratio 2 at most
+    return 8 <= w <= 32 and 8 <= h <= 32 and max(w, h) <= 2 * min(w, h)
+
+
 def dt_directions(w, h, seq):
     # The reference decoder's DT test: (horizontal strips allowed, vertical strips allowed)
     largest = 1 << (seq.max_dt_code + 4)
@@ -829,6 +834,7 @@ class SliceDecoder:
         self.stats['chroma_nodes'] = []
         self.stats['splits'] = {}
         self.stats['intra_tools'] = set()
+        self.stats['inter_tools'] = set()
         self.stats['depth_max'] = (0, 0)
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
@@ -1026,7 +1032,7 @@ class SliceDecoder:
         elif self.flag('direct_flag', ('DIRECT', 1 if w * h < 64 or max(w, h) > 64 else 0)):
             cu.pred = PRED_DIRECT
             self.merge_syntax(cu, left, above)
-            self.residual_syntax(cu, intra=False, direct=True)
+            self.residual_syntax(cu, direct=True)
         elif cons == CONS_INTER or not self.flag('intra_flag', ('INTRA', intra_flag_context(w, h, left, above))):
             cu.pred = PRED_INTER
             self.inter_syntax(cu, left, above)
@@ -1094,12 +1100,19 @@ class SliceDecoder:
         else:
             # 2 candidates in a P slice and 4 in a B slice, then the HMVP candidates
             maximum = (1 if self.command.slice_type == SLICE_P else 3) + self.seq.hmvp_count
+            self.stats['inter_tools'].add(('skip_idx max', self.command.slice_type, maximum - self.seq.hmvp_count,
+                                           self.seq.hmvp_count))
             cu.merge_idx = self.truncated_unary('cu_skip_idx', maximum, [('SKIP_IDX', k) for k in range(maximum)])
+            if cu.merge_idx == maximum:
+                self.stats['inter_tools'].add(('skip_idx at max', self.command.slice_type, self.seq.hmvp_count))
 
     def inter_syntax(self, cu, left, above):
         if self.seq.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if self.seq.amvr:
+            if self.seq.ext_amvr and not cu.affine:
+                cu.ext_amvr = self.flag('ext_amvr_flag', ('EXT_AMVR', 0))
+                self.stats['inter_tools'].add(('ext_amvr', cu.ext_amvr))
             if cu.affine:
                 cu.amvr = self.truncated_unary('amvr_idx', 2, [('AFF_AMVR', k) for k in range(2)])
             else:
@@ -1116,18 +1129,26 @@ class SliceDecoder:
             cu.inter_dir = 3 if bi else 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
         else:
             cu.inter_dir = 1
+        # SMVD codes list 0 only: both reference indices are 0 and list 1 mirrors its difference.
+        if (self.seq.smvd and self.command.smvd_slice and cu.inter_dir == 3 and not cu.affine
+                and not cu.ext_amvr):
+            cu.smvd = self.flag('smvd_flag', ('SMVD', 0))
+            self.stats['inter_tools'].add(('smvd', cu.smvd))
+        elif self.seq.smvd and cu.inter_dir == 3:
+            reason = 'slice' if not self.command.smvd_slice else 'affine' if cu.affine else 'ext_amvr'
+            self.stats['inter_tools'].add(('no smvd', reason))
 
         num_ref = (self.command.num_ref_l0, self.command.num_ref_l1)
         for list_index in (0, 1):
-            if not cu.inter_dir >> list_index & 1:
+            if not cu.inter_dir >> list_index & 1 or cu.smvd and list_index == 1:
                 continue
-            if num_ref[list_index] > 1:
+            if num_ref[list_index] > 1 and not cu.smvd:
                 keys = [('REF', min(k, 2)) for k in range(num_ref[list_index] - 1)]
                 cu.ref[list_index] = self.truncated_unary('ref_idx', num_ref[list_index] - 1, keys)
             first = self.mvd()
             second = self.mvd() if cu.affine else (0, 0)
             cu.mvds.append((list_index, (first, second)))
-        self.residual_syntax(cu, intra=False)
+        self.residual_syntax(cu)
 
     def mvd(self):
         values = []
@@ -1257,23 +1278,27 @@ class SliceDecoder:
             return cu.modes[pu_index(cu, x, y)]
         return entry.intra_mode if entry.intra else 0
 
-    def residual_syntax(self, cu, intra, direct=False):
-        if cu.tree == TREE_LUMA:
-            # no ctp_zero_flag and no chroma cbf, so cbf_y is always coded
-            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
-        elif intra:
-            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
+    def residual_syntax(self, cu, direct=False):
+        # Inter residual flags. A luma-only CU codes no ctp_zero_flag and no chroma cbf, so its cbf_y is coded.
+        joint = cu.tree == TREE_JOINT
+        if joint and not direct and self.flag('ctp_zero_flag', ('CTP', 1 if max(cu.w, cu.h) > 64 else 0)):
+            return
+        if self.seq.pbt and pbt_allowed(cu.w, cu.h):
+            cu.pbt = self.flag('tb_split', ('TB_SPLIT', 0))
+            self.stats['inter_tools'].update([('pbt', (cu.w, cu.h)), ('pbt parts', 4 * cu.pbt),
+                                              ('pbt', 'direct' if direct else 'AMVP' if joint else 'luma only')])
+        elif self.seq.pbt:
+            self.stats['inter_tools'].add(('no pbt', (cu.w, cu.h)))
+        if joint:
             cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
             cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+        if cu.pbt:
+            cu.cbf_parts = [self.flag('cbf_y', ('CBF_Y', 0)) for _ in range(4)]
+            cu.cbf_y = int(any(cu.cbf_parts))
+        elif cu.cbf_u or cu.cbf_v or not joint:
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
         else:
-            if not direct and self.flag('ctp_zero_flag', ('CTP', 1 if max(cu.w, cu.h) > 64 else 0)):
-                return
-            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
-            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
-            if cu.cbf_u or cu.cbf_v:
-                cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
-            else:
-                cu.cbf_y = 1
+            cu.cbf_y = 1
 
     # RESIDUAL HANDOFF
 

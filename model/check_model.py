@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
     ArithmeticDecoder, Case, CodingUnit, allowed_splits, check_case, child_nodes, decides_cons, pack_context,
-    prediction_units, pu_index, separate_tree, split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
+    pbt_allowed, prediction_units, pu_index, separate_tree, split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
 from stream_generator import CHROMA_TARGETS, ArithmeticEncoder  # noqa: E402
 
 
@@ -210,9 +210,16 @@ def record_rules(directory):
     # 0, the retired depth bits are 0, and an IPCM luma plane has mode 33, no shape and no luma cbf.
     problems = []
     case = Case(directory)
-    for record in case.records:
+    for index, record in enumerate(case.records):
         if record >> 124 != 2:
             continue
+        following = case.records[index + 1:index + 3] + [0, 0]
+        if record >> 12 & 1 and (record >> 83 & 3 != 3 or record >> 79 & 0xF or following[0] >> 123 != 6
+                                 or following[1] >> 123 == 7 and following[1] >> 51 & 0xFF == record >> 22 & 0xFF):
+            problems.append(f'{record:032x}: SMVD CU without bi-prediction, with a reference index or not one MVD')
+        if record >> 14 & 1 and (record >> 88 & 3 == 0 or record >> 30 & 7
+                                 or not pbt_allowed(1 << (record >> 99 & 7), 1 << (record >> 96 & 7))):
+            problems.append(f'{record:032x}: PBT split of an intra CU or of a size outside the table')
         shape = record >> 30 & 7
         parts = record >> 16 & 0xF
         if (record >> 85 & 1) != (shape != 0) or (record >> 39 & 1) != (parts != 0) or record >> 90 & 7:

@@ -654,6 +654,12 @@ class SliceWriter(SliceDecoder):
             return self.choose_luma_mode(element, maximum)
         if element in ('dt_direction', 'dt_even', 'dt_position'):
             return rng.randint(0, 1)
+        if element == 'ext_amvr_flag':
+            return int(self.chance('ext_amvr'))
+        if element == 'smvd_flag':
+            return int(self.chance('smvd'))
+        if element == 'tb_split':
+            return int(self.chance('pbt'))
         if element == 'ipf_flag':
             return int(self.chance('ipf'))
         if element == 'chroma_not_dm':
@@ -1399,6 +1405,70 @@ def case_ipcm(rng):
     return slices
 
 
+INTER_TOOL_CHANCES = dict(skip=0.15, direct=0.3, intra=0.15, umve=0.3, affine=0.3, bi=0.6, ctp_zero=0.15,
+                          cons_intra=0.2, index_more=0.5, dt=0.4, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5,
+                          alf=0.5, ipf=0.5, dm=0.4, tscpm=0.4, ext_amvr=0.4, smvd=0.5, pbt=0.5)
+for name, tree in (('inter_small', 'small'), ('inter_chroma', 'chroma'), ('inter_mixed', 'mixed')):
+    KIND_CHANCES[name] = dict(INTER_TOOL_CHANCES)
+    LEAF_CHANCE[name] = LEAF_CHANCE[tree]
+    CU_COUNT_RANGE[name] = CU_COUNT_RANGE.get(tree, (6, 40))
+    SPLIT_WEIGHTS[name] = SPLIT_WEIGHTS.get(tree, DEFAULT_SPLIT_WEIGHTS)
+KIND_CHANCES['merge_more'] = dict(KIND_CHANCES['syntax_merge'], index_more=0.9)
+LEAF_CHANCE['merge_more'] = LEAF_CHANCE['small']
+CU_COUNT_RANGE['merge_more'] = CU_COUNT_RANGE['small']
+DIRECTED_KINDS += ('inter_chroma',)
+INTRA_TREES['inter_chroma'] = 'chroma'
+
+INTER_TOOLS = dict(ALL_TOOLS, ext_amvr=1, smvd=1, pbt=1, smvd_slice=1)
+
+
+def inter_coverage(slices):
+    seen = set()
+    for generated in slices:
+        for stats in generated.lcu_stats:
+            seen.update(stats['inter_tools'])
+    return seen
+
+
+def case_inter_tools(rng):
+    specs = [
+        SliceSpec(SLICE_B, ['inter_small', 'inter_mixed', 'inter_chroma'], 2, 32, (0, 0), INTER_TOOLS, (2, 2)),
+        SliceSpec(SLICE_P, ['inter_small', 'inter_chroma'], 2, 16, (0, 0), INTER_TOOLS, (3, 1)),
+        SliceSpec(SLICE_B, ['inter_small', 'inter_small'], 2, 16, (0, 0), dict(INTER_TOOLS, smvd_slice=0), (2, 2)),
+        SliceSpec(SLICE_B, ['inter_chroma', 'inter_small'], 2, 21, (0, 0), dict(INTER_TOOLS, affine=0, umve=0),
+                  (3, 2)),
+        SliceSpec(SLICE_B, ['inter_small'], 1, 16, (0, 0), dict(INTER_TOOLS, ext_amvr=0, pbt=0), (2, 2)),
+    ]
+    slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
+    seen = inter_coverage(slices)
+    wanted = [('ext_amvr', value) for value in (0, 1)] + [('smvd', value) for value in (0, 1)]
+    wanted += [('no smvd', reason) for reason in ('ext_amvr', 'affine', 'slice')]
+    wanted += [('pbt', size) for size in ((8, 8), (8, 16), (16, 8), (16, 16), (16, 32), (32, 16), (32, 32))]
+    wanted += [('no pbt', size) for size in ((8, 32), (32, 8), (64, 64), (4, 8))]
+    wanted += [('pbt', 'direct'), ('pbt', 'luma only'), ('pbt', 'AMVP'), ('pbt parts', 0), ('pbt parts', 4)]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'inter_tools: no {missing}')
+    return slices
+
+
+def case_hmvp(rng):
+    slices = []
+    for count in (0, 1, 8):
+        for slice_type, num_ref in ((SLICE_P, (2, 1)), (SLICE_B, (2, 2))):
+            spec = SliceSpec(slice_type, ['merge_more'], 1, 16, (0, 0), dict(INTER_TOOLS, hmvp_count=count,
+                                                                              ext_amvr=int(count > 0)), num_ref)
+            slices.append(generate_slice(spec, rng, len(slices)))
+    seen = inter_coverage(slices)
+    wanted = [('skip_idx max', slice_type, 1 if slice_type == SLICE_P else 3, count) for count in (0, 1, 8)
+              for slice_type in (SLICE_P, SLICE_B)]
+    wanted += [('skip_idx at max', slice_type, count) for count in (0, 1, 8) for slice_type in (SLICE_P, SLICE_B)]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'hmvp: no {missing}')
+    return slices
+
+
 def case_syntax(rng):
     return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
 
@@ -1419,6 +1489,8 @@ CASES = {
     'dt': case_dt,
     'ipf_tscpm': case_ipf_tscpm,
     'ipcm': case_ipcm,
+    'inter_tools': case_inter_tools,
+    'hmvp': case_hmvp,
 }
 
 
