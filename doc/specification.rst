@@ -375,9 +375,18 @@ The budget allows two cycles a handoff, the import and one cycle of wait.
 Budget per LCU
 --------------
 
-The budget counts cycles element by element from the syntax. Context bins take one cycle each, a run of *k* bypass bins
-takes ceil(*k*/2), a handoff takes 2, and back-to-back CUs add nothing. The "budget" columns assume the value
-statistics stated in each table. They are design assumptions, and the workload measures the real figure.
+The budget counts cycles element by element from the syntax, with every tool of the stock random-access configuration
+on (the sequence fields of the sustained workload: every CU tool but IPCM, ``max_bt_size`` 128, ``max_eqt_size`` 64,
+``max_dt_size`` 64, ``min_qt_size`` 8, ``max_split_times`` 6, ``max_part_ratio`` 8 and 8 HMVP candidates). Context
+bins take one cycle each, a run of *k* bypass bins takes ceil(*k*/2), and back-to-back CUs add nothing. A handoff
+takes 1 cycle outside residual decoding, the import, under the integration requirement that the coefficient decoder
+holds ``coef_tx_ready`` at 1 whenever no handoff is outstanding. The transfer on ``coef_tx`` then happens in the
+cycle in which ``coef_tx_valid`` rises, and that cycle is a residual cycle. Release 2.0 budgeted 2 cycles a handoff,
+the import and one cycle of wait for ``coef_tx_ready`` (bubble B6). With every tool on, that wait alone takes the
+dense intra LCU over the limit (below), so the requirement is part of the budget. A coefficient decoder that holds
+``coef_tx_ready`` low anyway adds each cycle of wait to LCU time, and the block stays correct. The "budget" columns
+assume the value statistics stated in each table. They are design assumptions, and the workload measures the real
+figure.
 
 The LCU start covers the LCU QP delta, the SAO and ALF controls and the terminating bin: a QP delta of one bin in most
 LCUs, a merge bin or two, then for each component with SAO a mode bin and the offsets and band or class bins, about 15
@@ -385,7 +394,8 @@ cycles for a component with small offsets, 3 ALF flags and 1 terminating bin. An
 cycles, one with three components of small offsets about 50, plus 6 cycles for the LCU change. We budget 40, and large
 SAO offsets or a large QP delta add their bins, up to about 130 cycles. Partition bins follow from the tree: a 128x128
 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85 quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a
-``bet_split_flag`` of 0 at each 8x8 node, which could still split into 8x4 or 4x8 CUs.
+``bet_split_flag`` of 0 at each 8x8 node, which could still split into 8x4 or 4x8 CUs. A ``max_bt_size`` of 128 adds
+a ``bet_split_flag`` (and a direction bin after a 1) to the 128x128 node of a P or B slice that is not quad split.
 
 .. list-table:: Dense intra LCU: I slice, 256 CUs of 8x8, each with a residual
    :header-rows: 1
@@ -395,6 +405,10 @@ LCU coded as 256 CUs of 8x8 has 341 split flags, the 85 quad-split flags above t
      - Bins
      - Cycles
      - Budget per CU
+   * - DT bins
+     - none, because DT needs a side of 16 or more
+     - 0
+     - 0
    * - ``mpm_flag``
      - 1 context
      - 1
@@ -404,28 +418,34 @@ LCU coded as 256 CUs of 8x8 has 341 split flags, the 85 quad-split flags above t
      - 1 or 5
      - 3 (half MPM)
    * - ``intra_chroma_pred_mode``
-     - TU max 4, context
-     - 1 to 4
-     - 2
-   * - ``cbf_u``, ``cbf_v``, ``cbf_y``
+     - 1 context for DM, else 1 context, the TSCPM bin and TU max 3
+     - 1 to 5
+     - 2.5 (half DM)
+   * - ``ipf_flag``
+     - 1 context
+     - 1
+     - 1
+   * - ``cbf_y``, ``cbf_u``, ``cbf_v``
      - 3 context
      - 3
      - 3
    * - Handoff
-     - 1 cycle out, 1 in
-     - 2
-     - 2
+     - the import
+     - 1
+     - 1
    * - CU total
      -
      -
-     - 11
+     - 11.5
 
-The dense intra LCU takes 40 + 341 + 256 x 11 = about 3,200 cycles, with no B1 (the class does not change) and no
+The dense intra LCU takes 40 + 341 + 256 x 11.5 = about 3,330 cycles, with no B1 (the class does not change) and no
 B2 (the handoffs leave time for the neighbor path). Its 257 header entries take the consumer 2,056 cycles, less than
-the decoder, so the FIFO does not fill. The LCU stays within 3,400 cycles while its CUs average at most 9.8 cycles of
-bins (3,400 - 381 = 3,019 cycles over 256 CUs, less 2 for the handoff). At the stated statistics it keeps about 6% of
-margin. Five context bins of ``rem_mode`` would have taken it over the limit while every CU with a residual also coded
-a QP delta, so both follow the reference decoder together. The split flags of the 8x8 nodes cost it 256 cycles.
+the decoder, so the FIFO does not fill. With release 2.0's two cycles a handoff it would take 256 more, about 3,580,
+over the limit: the IPF bin of every CU and the TSCPM bin of every chroma mode that is not DM cost about 384 cycles,
+and the handoff's wait cycle is the only overhead large enough to pay for them. The LCU stays within 3,400 cycles
+while its CUs average at most 10.8 cycles of bins (3,400 - 381 = 3,019 cycles over 256 CUs, less 1 for the handoff).
+At the stated statistics it keeps about 2% of margin, and the model's statistics below leave about 9%. The split
+flags of the 8x8 nodes cost it 256 cycles.
 
 .. list-table:: Dense skip LCU: B slice, 256 skip CUs of 8x8, UMVE enabled (no affine flag at 8x8), a quarter UMVE
    :header-rows: 1
@@ -444,7 +464,7 @@ a QP delta, so both follow the reference decoder together. The split flags of th
      - 1
      - 1
    * - ``cu_skip_idx`` (non-UMVE CUs)
-     - TU max 11, context
+     - TU max 11 with 8 HMVP candidates, context
      - 1 to 11
      - 2
    * - ``umve_base_idx``, ``umve_step_idx``, ``umve_dir_idx`` (UMVE CUs)
@@ -465,9 +485,10 @@ a QP delta, so both follow the reference decoder together. The split flags of th
      -
      - 4.5
 
-The decoder needs 40 + 341 + 256 x 4.5 = about 1,530 cycles, but the LCU's 257 entries take the consumer 2,056 cycles.
-In steady state the FIFO is full for the difference (bubble B3) and the LCU takes about 2,060 cycles at any depth from
-8 to 14. ``cu_gap_max`` excludes those cycles, and ``cu_gap_raw_max`` shows them.
+No tool of release 3.0 adds a bin to a skip CU. The decoder needs 40 + 341 + 256 x 4.5 = about 1,530 cycles, but the
+LCU's 257 entries take the consumer 2,056 cycles. In steady state the FIFO is full for the difference (bubble B3) and
+the LCU takes about 2,060 cycles at any depth from 8 to 14. ``cu_gap_max`` excludes those cycles, and
+``cu_gap_raw_max`` shows them.
 
 .. list-table:: Mixed inter LCU: B slice, every tool enabled, 160 CUs from 8x8 to 64x64, 100 with a residual
    :header-rows: 1
@@ -483,29 +504,31 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
      - 4.8
      - 240
    * - Direct (10, all with residual)
-     - ``skip_flag``, ``direct_flag``, merge syntax 2.8, three cbf flags
-     - 7.8
-     - 78
+     - ``skip_flag``, ``direct_flag``, merge syntax 2.8, ``tb_split`` on half (0.5), three cbf flags, three more
+       ``cbf_y`` on the quarter that split (0.75)
+     - 9.0
+     - 90
    * - AMVP inter (80, 70 with residual)
-     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``affine_flag`` 0.5, ``inter_dir`` 1.5, ``amvr_idx`` 1.5,
-       1.3 lists each with ``ref_idx`` 1 and MVDs of 5.85 cycles per control point (1.2 control points), ``ctp_zero_flag``,
-       cbf flags on 7 of 8
-     - 20.6
-     - 1,648
+     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``affine_flag`` 0.5, the extended AMVR flag 0.75,
+       ``amvr_idx`` 1.5, ``inter_dir`` 1.5, the SMVD flag 0.3, 1.3 lists each with ``ref_idx`` 1 and MVDs of 5.85
+       cycles per control point (1.2 control points), ``ctp_zero_flag``, ``tb_split`` 0.5, cbf flags on 7 of 8 and
+       three more ``cbf_y`` on a fifth
+     - 22.6
+     - 1,808
    * - Intra (20, all with residual)
-     - ``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` 0.5, 1.75 PUs of 4 cycles, chroma 2, cbf
-       flags 3
-     - 15.5
-     - 310
+     - ``skip_flag``, ``direct_flag``, ``intra_flag``, DT flag 0.8, further DT bins 0.6, 1.6 PUs of 4 cycles, chroma
+       2.5, ``ipf_flag`` 0.7, cbf flags 3 and three more ``cbf_y`` on the DT CUs (0.9)
+     - 17.9
+     - 358
    * - Partition bins
      - About 2.4 per CU over a tree of 8x8 to 64x64 leaves, because every 8x8 leaf codes ``bet_split_flag`` and a
-       16x8 or 8x16 node has three splits to choose from
+       16x8 or 8x16 node has three splits to choose from, and the 128x128 node's binary split bins
      -
-     - 385
+     - 390
    * - Handoffs
-     - 100, 2 cycles each
+     - 100, 1 cycle each
      -
-     - 200
+     - 100
    * - Realignment beyond the buffer
      - Bubble B5 on the few residuals longer than the buffered bits
      -
@@ -521,14 +544,59 @@ In steady state the FIFO is full for the difference (bubble B3) and the LCU take
    * - Total
      -
      -
-     - about 3,060
+     - about 3,190
 
 An MVD component costs ``abs_gt0`` (1), then with probability 0.7 ``abs_gt1`` (1). When that is 1 (half the time) it
 codes ``abs_gt2`` (1) and a bypass run of the parity bin, the Exp-Golomb value and the sign of about 2.5 cycles, and
-otherwise the sign alone (1), so about 3 cycles on average. The mixed LCU writes about 265 entries (1 LCU header, 160
-CU headers, 104 MVD records), 2,120 cycles of consumer time, so it is bound by the decoder. It keeps about 10% of
-margin and is the most sensitive to the statistics. Each
-further bypass pair per MVD component adds about 2.2 cycles per AMVP CU, or about 175 cycles per LCU.
+otherwise the sign alone (1), so about 3 cycles on average. An SMVD CU saves the list 1 ``ref_idx`` and MVD, which the
+budget does not count. The mixed LCU writes about 265 entries (1 LCU header, 160 CU headers, 104 MVD records), 2,120
+cycles of consumer time, so it is bound by the decoder. It keeps about 6% of margin and is the most sensitive to the
+statistics. Each further bypass pair per MVD component adds about 2.2 cycles per AMVP CU, or about 175 cycles per
+LCU.
+
+An IPCM CU costs its mode bins and one handoff. Its raw samples are skipped by the bit window while the handoff is
+outstanding, so they count as residual cycles however long they are (a 32x32 CU at 10 bits holds 240 words).
+
+The reference model counts the bins of every LCU of the workload case, whose sequence fields are the stock set above,
+and applies the general formula below to them with no listed bubble and 8 cycles for each header entry at least
+(``build/model/workload_stats.txt``, written with the cases). The largest figures by LCU kind are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - LCU kind (LCUs in the workload)
+     - Mean CU bins
+     - Formula, 1 cycle a handoff
+     - Formula, 2 cycles a handoff
+   * - Mixed inter (32, 30 of them in an 8K picture's last row)
+     - 890
+     - 2,645
+     - 2,733
+   * - Small-CU inter (17)
+     - 1,004
+     - 2,982
+     - 3,089
+   * - Dense skip (17)
+     - 355
+     - 2,056
+     - 2,056
+   * - Dense intra (4)
+     - 2,407
+     - 3,109
+     - 3,365
+   * - Intra with DT units (2)
+     - 1,137
+     - 1,703
+     - 1,812
+   * - IPCM at 10 bits (1)
+     - 166
+     - 252
+     - 268
+
+The model's dense intra LCUs take 9.4 cycles of CU bins a CU against the budget's 10.5, because 60% of their PUs use
+an MPM. Their largest figure would still meet the limit with a cycle of wait at every handoff, but the budget's
+statistics would not, so the integration requirement stands.
 
 Measured
 --------
@@ -651,26 +719,28 @@ General formula
 
 For any LCU,
 
-   T = C\ :sub:`start` + N\ :sub:`part` + sum over its CUs of (c\ :sub:`i` + 2 h\ :sub:`i` + b\ :sub:`i`) + D + F
+   T = C\ :sub:`start` + N\ :sub:`part` + sum over its CUs of (c\ :sub:`i` + h\ :sub:`i` + w\ :sub:`i` + b\ :sub:`i`) + D + F
 
-where c\ :sub:`i` is the CU's context bins plus its bypass cycles, h\ :sub:`i` is 1 for a CU with a residual, b\
-:sub:`i` the listed bubbles B1, B2 and B4 of the CU, D the realignment cycles (B5) and F the cycles without FIFO room
-(B3). The term 2 h\ :sub:`i` allows the import and one cycle of ``coef_tx`` wait (B6). Against a consumer at 8 cycles an
-entry, F is in steady state about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
+where c\ :sub:`i` is the CU's context bins plus its bypass cycles, h\ :sub:`i` is 1 for a CU with a handoff (a
+residual or raw IPCM samples), w\ :sub:`i` the cycles in which its ``coef_tx_valid`` waits for ``coef_tx_ready``
+(B6, 0 under the integration requirement), b\ :sub:`i` the listed bubbles B1, B2 and B4 of the CU, D the realignment
+cycles (B5) and F the cycles without FIFO room (B3). Against a consumer at 8 cycles an entry, F is in steady state
+about max(0, 8E - T\ :sub:`decoder`) for an LCU of E entries.
 
 An LCU holds up to 1,024 CUs, all of them 4x4. The dense kinds go beyond 256 CUs when their 8x8 nodes split further.
 An 8x8 node split into four 4x4 CUs codes ``bet_split_flag``, ``split_dir_flag``, ``cons_pred_mode_flag`` (P and B
 slices only) and a ``bet_split_flag`` in each 8x4 half, so it has 4 partition bins in an I slice and 5 in a P or B
 slice, where an unsplit 8x8 node has 1. Its four CUs are luma only and its chroma unit follows them, which adds one
 header entry. No CU codes a QP delta, which the LCU carries. A luma-only intra CU costs 6.0 cycles at the dense
-intra statistics (``mpm_flag``, 2 for the mode, ``cbf_y``, 2 for the handoff), an intra CU that codes its chroma 10.0
-(the measured dense intra LCUs take 10.35 a CU), and the intra chroma unit 6 (2 for the mode, two cbf, 2 for a chroma
-handoff), so a split node costs 30 cycles of CU bins against 40 for four CUs that each coded chroma. An inter chroma
-unit codes its two cbf and waits one cycle of B2. With *k* = (*N* - 256) / 3 split nodes, for *N* CUs from 256 to
-1,024 the formula gives:
+intra statistics (``mpm_flag``, 2 for the mode, ``ipf_flag``, ``cbf_y``, 1 for the handoff), an intra CU that codes
+its chroma 11.5, and the intra chroma unit 5.5 (2.5 for the mode, two cbf, 1 for a chroma handoff), so a split node
+costs 29.5 cycles of CU bins against 46 for four CUs that each coded chroma. An inter chroma unit codes its two cbf
+and waits one cycle of B2. With *k* = (*N* - 256) / 3 split nodes, for *N* CUs from 256 to 1,024 the formula gives:
 
-- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 10.0 (256 - *k*) + 30 *k*, about 978 + 7.67 *N*. It
-  passes 3,400 cycles from 316 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
+- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.5 (256 - *k*) + 29.5 *k*, about 1,533 + 7 *N*. At the
+  budget's statistics it passes 3,400 cycles from 267 CUs, so the dense intra LCU has room for about 11 CUs of 4 pixels
+  a side. At the model's statistics (10.4 cycles a CU that codes its chroma, 6.6 a luma-only CU, 5.0 a chroma unit)
+  it is about 995 + 8 *N* and reaches the limit at 301 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
 - Dense skip kind (B slice), skip chroma units with no residual: T(*N*) = max(40 + 85 + 256 + 4 *k* + 4.5 *N* + 3 *k*,
   8 (1 + *N* + *k*)), about max(6.83 *N* - 216, 10.67 *N* - 675). The consumer's term passes 3,400 cycles from 382
   CUs. The decoder's own term would pass it from 530 CUs.

@@ -1308,6 +1308,7 @@ class SliceDecoder:
         rx = self.coefficient_decoder(tx)
         self.handoffs.append((tx, rx))
         self.stats['handoffs'] += 1
+        self.stats['raw_bits'] += raw_bits(cu.w, cu.h, cu.raw, self.seq.bit_depth)
         if self.trace is not None:
             self.trace.append(f'{self.cu_count:5d} handoff tx {tx:024x} rx {rx:024x}')
         self.bypass_half = False
@@ -1325,13 +1326,19 @@ STAT_KEYS = ['lcu_context', 'lcu_bypass', 'lcu_bypass_cycles', 'partition_contex
              'cu_context', 'cu_bypass', 'cu_bypass_cycles', 'end_terminate', 'cus', 'handoffs', 'records',
              'long_residuals', 'cons_flags', 'cus_4px', 'cons_intra', 'small_b_inter', 'split_left_4high',
              'split_above_4wide', 'root_whole', 'root_quad', 'crossing_hor', 'crossing_ver', 'large_whole',
-             'large_hor', 'large_ver', 'chroma_units', 'chroma_intra', 'chroma_residuals', 'luma_only_cus']
+             'large_hor', 'large_ver', 'chroma_units', 'chroma_intra', 'chroma_residuals', 'luma_only_cus', 'raw_bits']
 
 
-def lcu_cycle_estimate(stats):
+# Cycles of a handoff outside residual decoding: the import alone, with coef_tx_ready at 1 whenever no handoff is
+# outstanding (the integration requirement); release 2.0's budget allowed one more cycle of wait.
+HANDOFF_CYCLES = 1
+
+
+def lcu_cycle_estimate(stats, handoff_cycles=HANDOFF_CYCLES):
     # LCU-time formula of the specification with the model's bin counts, no listed bubbles and no realignment
     decoder = (6 + stats['lcu_context'] + stats['lcu_bypass_cycles'] + stats['end_terminate']
-               + stats['partition_context'] + stats['cu_context'] + stats['cu_bypass_cycles'] + 2 * stats['handoffs'])
+               + stats['partition_context'] + stats['cu_context'] + stats['cu_bypass_cycles']
+               + handoff_cycles * stats['handoffs'])
     return decoder, max(decoder, 8 * stats['records'])
 
 

@@ -319,6 +319,13 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
                 return 'NONE'
             return choice if choice in allowed else None
         return None
+    if kind == 'quad32':
+        # 32x32 CUs in the upper left quarter, the small kind's tree elsewhere
+        if w == LCU_SIZE or (x - x0 < LCU_SIZE // 2 and y - y0 < LCU_SIZE // 2 and w > 32):
+            return 'QT'
+        if x - x0 < LCU_SIZE // 2 and y - y0 < LCU_SIZE // 2:
+            return 'NONE'
+        return None
     if kind == 'quad4':
         # quad splits in the upper right quarter as deep as min_qt_size lets them
         if w == LCU_SIZE or (x >= x0 + LCU_SIZE // 2 and y + h <= y0 + LCU_SIZE // 2 and 'QT' in allowed):
@@ -818,7 +825,6 @@ class SliceWriter(SliceDecoder):
             count = raw_bits(cu.w, cu.h, cu.raw, self.seq.bit_depth)
             self.encoder.bits += [self.rng.randint(0, 1) for _ in range(count)]
             self.encoder.restart()
-            self.stats['raw_bits'] = self.stats.get('raw_bits', 0) + count
         profile = self.kind if self.kind in RESIDUAL_PROFILES else 'default'
         # Only coded chroma follows raw samples.
         coded = not cu.raw or cu.cbf_u or cu.cbf_v
@@ -929,13 +935,23 @@ def tools(**changes):
     return result
 
 
+# The stock random-access configuration of an AVS3 encoder: every tool but IPCM, max_bt_size 128, max_eqt_size 64,
+# max_dt_size 64, min_qt_size 8, max_split_times 6, max_part_ratio 8 and 8 HMVP candidates
+STOCK_TOOLS = dict(ALL_TOOLS, ext_amvr=1, smvd=1, smvd_slice=1, ipf=1, tscpm=1, dt=1, pbt=1, hmvp_count=8,
+                   max_dt_code=2, max_bt_log2=7, max_eqt_log2=6, min_qt_log2=3, max_split_times=6,
+                   max_part_ratio_log2=3)
+
+
 def case_workload(rng):
     slices = [
-        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'], 2, 32, (0, 0), ALL_TOOLS, (2, 2)),
-        SliceSpec(SLICE_I, ['intra8'] * 4, 2, 32, (0, 0), ALL_TOOLS, (1, 1)),
-        SliceSpec(SLICE_B, ['mixed4', 'skip8'], 2, 16, (0, 0), ALL_TOOLS, (2, 2)),
+        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'], 2, 32, (0, 0), STOCK_TOOLS, (2, 2)),
+        SliceSpec(SLICE_I, ['intra8', 'intra_dt', 'intra8', 'intra8', 'intra_dt', 'intra8'], 2, 48, (0, 0),
+                  STOCK_TOOLS, (1, 1)),
+        SliceSpec(SLICE_B, ['mixed4', 'skip8'], 2, 16, (0, 0), STOCK_TOOLS, (2, 2)),
         # last LCU row of a 7680x4320 picture, 96 lines high
-        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'] * 15, 60, 540, (0, 33), ALL_TOOLS, (2, 2)),
+        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'] * 15, 60, 540, (0, 33), STOCK_TOOLS, (2, 2)),
+        # one LCU of IPCM CUs at 10 bits, whose raw samples the window skips while their handoffs are outstanding
+        SliceSpec(SLICE_I, ['ipcm_lcu'], 1, 16, (0, 0), dict(STOCK_TOOLS, ipcm=1, bit_depth=10), (1, 1)),
     ]
     generated = [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
 
@@ -945,6 +961,9 @@ def case_workload(rng):
             estimate = lcu_cycle_estimate(stats)[1]
             if estimate > LCU_CYCLES_LIMIT:
                 raise AssertionError(f'workload slice {index}: {kind} LCU estimated at {estimate} cycles')
+    ipcm_units = sum(stats['raw_bits'] > 0 for stats in generated[-1].lcu_stats)
+    if not ipcm_units:
+        raise AssertionError('workload: the IPCM LCU holds no IPCM CU')
     return generated
 
 
@@ -1325,8 +1344,15 @@ for name, tree, changes in (('dt_small', 'small', {}), ('dt_chroma', 'chroma', {
     KIND_CHANCES[name] = dict(INTRA_TOOL_CHANCES, **changes)
     LEAF_CHANCE[name] = LEAF_CHANCE[tree]
     CU_COUNT_RANGE[name] = CU_COUNT_RANGE.get(tree, (6, 40))
-DIRECTED_KINDS += ('dt_chroma', 'dt_edge', 'ipcm_chroma', 'dt_long')
-INTRA_TREES = {'dt_chroma': 'chroma', 'dt_edge': 'edge4', 'ipcm_chroma': 'chroma', 'dt_long': 'long'}
+KIND_CHANCES['intra_dt'] = dict(INTRA_TOOL_CHANCES, dt=0.6, cbf_y=0.9, dm=0.55)
+LEAF_CHANCE['intra_dt'] = LEAF_CHANCE['small']
+CU_COUNT_RANGE['intra_dt'] = (60, 120)
+KIND_CHANCES['ipcm_lcu'] = dict(INTRA_TOOL_CHANCES, ipcm=0.7, dt=0.3)
+LEAF_CHANCE['ipcm_lcu'] = LEAF_CHANCE['small']
+KIND_CHANCES['intra8'] = dict(KIND_CHANCES['intra8'], dm=0.55)
+DIRECTED_KINDS += ('dt_chroma', 'dt_edge', 'ipcm_chroma', 'dt_long', 'ipcm_lcu')
+INTRA_TREES = {'dt_chroma': 'chroma', 'dt_edge': 'edge4', 'ipcm_chroma': 'chroma', 'dt_long': 'long',
+               'ipcm_lcu': 'quad32'}
 
 INTRA_TOOLS = dict(ALL_TOOLS, dt=1, ipf=1, tscpm=1)
 DT_SIZES = sorted((w, h) for w in (4, 8, 16, 32, 64) for h in (4, 8, 16, 32, 64)
@@ -1559,7 +1585,7 @@ def case_details(slices):
             both[0] += stats['cons_flags'] - stats['cons_intra']
             both[1] += stats['cons_intra']
             if generated.error == 0:
-                estimates.append((kind, lcu_cycle_estimate(stats)[1]))
+                estimates.append((kind, lcu_cycle_estimate(stats)[1], lcu_cycle_estimate(stats, 2)[1]))
     lines = [f'  CUs {totals["cus"]}, with a 4-pixel side {totals["cus_4px"]}, B-slice AMVP CUs below 64 pixels '
              f'{totals["small_b_inter"]}',
              '  cons_pred_mode_flag 0/1 by slice type '
@@ -1575,10 +1601,13 @@ def case_details(slices):
              f'hor/ver {totals["crossing_hor"]}/{totals["crossing_ver"]}, inside 128x64 whole/hor/ver '
              f'{totals["large_whole"]}/{totals["large_hor"]}/{totals["large_ver"]}']
     by_kind = {}
-    for kind, estimate in estimates:
-        by_kind.setdefault(kind, []).append(estimate)
-    lines.append('  LCU cycles by formula ' + ', '.join(f'{kind} {min(values)}..{max(values)}'
-                                                      for kind, values in by_kind.items()))
+    for kind, estimate, waiting in estimates:
+        by_kind.setdefault(kind, []).append((estimate, waiting))
+    lines.append('  LCU cycles by formula ' + ', '.join(
+        f'{kind} {min(values)[0]}..{max(values)[0]}' for kind, values in by_kind.items()))
+    lines.append('  the same with a cycle of wait at every handoff ' + ', '.join(
+        f'{kind} {min(value[1] for value in values)}..{max(value[1] for value in values)}'
+        for kind, values in by_kind.items()))
     return '\n'.join(lines)
 
 
