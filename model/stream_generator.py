@@ -15,7 +15,7 @@ from avs3_model import (  # noqa: E402
     update_context,
     unpack_coef_rx, RELEASE_2_SEQUENCE, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END,
     TRAILING_DATA, UNSUPPORTED, CONS_INTRA, CONS_INTER, PRED_INTRA, IPCM_MODE, TREE_JOINT, TREE_LUMA,
-    TREE_CHROMA, dt_directions, raw_bits)
+    TREE_CHROMA, dt_directions, raw_bits, slice_end_record)
 
 LCU_CYCLES_LIMIT = 3400
 
@@ -1495,6 +1495,20 @@ def case_hmvp(rng):
     return slices
 
 
+# The directed cases of release 3.0's tools, in one case, so that a single run can hold them all
+TOOL_CASES = ('split_params', 'dt', 'ipf_tscpm', 'ipcm', 'inter_tools', 'hmvp')
+
+
+def case_tools(rng, seed):
+    slices = []
+    for name in TOOL_CASES:
+        for generated in CASES[name](case_rng(seed, name)):
+            # Only the slice count in the slice-end record changes with the slice's place in the case.
+            records = generated.records[:-1] + [slice_end_record(generated.error, len(slices))]
+            slices.append(generated._replace(records=records))
+    return slices
+
+
 def case_syntax(rng):
     return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
 
@@ -1656,18 +1670,22 @@ def write_workload_stats(path, slices):
     return '\n'.join(lines)
 
 
+def case_rng(seed, name):
+    return random.Random(seed * 1000003 + zlib.crc32(name.encode()))
+
+
 def main():
     parser = argparse.ArgumentParser(description='Write the test cases of the syntax decoder.')
     parser.add_argument('--out', default='tests/cases')
     parser.add_argument('--seed', type=int, default=2024)
     parser.add_argument('--stats', default='build/model/workload_stats.txt')
     parser.add_argument('--details', action='store_true', help='print CU sizes, line-buffer reads and LCU cycles')
-    parser.add_argument('cases', nargs='*', default=list(CASES))
+    parser.add_argument('cases', nargs='*', default=list(CASES) + ['tools'])
     arguments = parser.parse_args()
 
     for name in arguments.cases:
-        rng = random.Random(arguments.seed * 1000003 + zlib.crc32(name.encode()))
-        slices = CASES[name](rng)
+        rng = case_rng(arguments.seed, name)
+        slices = case_tools(rng, arguments.seed) if name == 'tools' else CASES[name](rng)
         write_case(os.path.join(arguments.out, name), slices)
         print(case_summary(name, slices))
         if arguments.details:
