@@ -1432,7 +1432,8 @@ def check_case(directory, report=print, trace_path=None):
                 report(f'{case.name} slice {slice_index} handoff {position}: tx {tx:024x}, expected {expected_tx:024x}')
                 failures += 1
                 break
-        expected_code = next((record >> 120 & 0xF for record in case.records[record_index:] if record >> 124 == 4), None)
+        ends = (record >> 120 & 0xF for record in case.records[record_index:] if record >> 124 == 4)
+        expected_code = next(ends, None)
         if result.error != expected_code:
             report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
             failures += 1

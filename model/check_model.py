@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
     ArithmeticDecoder, Case, CodingUnit, allowed_splits, check_case, child_nodes, decides_cons, pack_context,
-    pbt_allowed, prediction_units, pu_index, separate_tree, split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
+    pbt_allowed, prediction_units, pu_index, separate_tree, split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I,
+    SLICE_P, TREE_LUMA)
 from stream_generator import CHROMA_TARGETS, ArithmeticEncoder  # noqa: E402
 
 
