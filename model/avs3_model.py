@@ -8,6 +8,7 @@ OVERRUN = 1
 BAD_POSITION = 2
 MISSING_END = 3
 TRAILING_DATA = 4
+UNSUPPORTED = 5
 
 SLICE_I = 0
 SLICE_P = 1
@@ -22,6 +23,11 @@ CONS_INTER = 2
 TREE_JOINT = 0
 TREE_LUMA = 1
 TREE_CHROMA = 2
+
+RAW_LUMA = 1
+RAW_CHROMA = 2
+IPCM_MODE = 33
+TSCPM_MODE = 5
 
 
 class SliceError(Exception):
@@ -78,7 +84,11 @@ class ArithmeticDecoder:
 
     @classmethod
     def start(cls, words):
-        engine = cls(words)
+        return cls.start_at(words, 0)
+
+    @classmethod
+    def start_at(cls, words, position):
+        engine = cls(words, position=position)
         engine.offset = engine.read_bits(9)
         return engine
 
@@ -132,7 +142,8 @@ RESIDENT_CONTEXTS = [
     ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
     ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2), ('QP_DELTA', 4),
-    ('SAO_MODE', 1), ('SAO_OFFSET', 1),
+    ('SAO_MODE', 1), ('SAO_OFFSET', 1), ('SPLIT_DIR_TALL', 1), ('PART_SIZE', 5), ('IPF', 1), ('TSCPM', 1),
+    ('EXT_AMVR', 1), ('SMVD', 1), ('TB_SPLIT', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -178,6 +189,13 @@ INITIAL_CONTEXTS = {
     'CBF_Y': [(22528, 1)],
     'CONS': [(16384, 1)],
     'SPLIT_DIR_LARGE': [(16384, 1)],
+    'SPLIT_DIR_TALL': [(16384, 1)],
+    'PART_SIZE': [(16384, 1)] * 5,
+    'IPF': [(20480, 1)],
+    'TSCPM': [(16384, 1)],
+    'EXT_AMVR': [(12288, 1)],
+    'SMVD': [(16384, 1)],
+    'TB_SPLIT': [(12288, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
     'QP_DELTA': [(24576, 3), (16384, 3), (16384, 3), (16384, 3)],
     'REM_MODE': [(16384, 1)] * 5,
@@ -250,46 +268,106 @@ class ContextStore:
 # SLICE COMMAND
 
 SliceCommand = namedtuple('SliceCommand', [
-    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr', 'alf_cb',
-    'alf_cr', 'sao_cb', 'sao_cr',
-    'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8'])
+    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'alf_cb', 'alf_cr', 'sao_cb', 'sao_cr',
+    'smvd_slice', 'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8', 'seq'])
+
+Sequence = namedtuple('Sequence', [
+    'affine', 'umve', 'amvr', 'ext_amvr', 'smvd', 'ipcm', 'ipf', 'tscpm', 'dt', 'pbt', 'hmvp_count', 'max_dt_code',
+    'bit_depth', 'lcu_log2', 'min_qt_log2', 'max_bt_log2', 'max_eqt_log2', 'max_part_ratio_log2',
+    'max_split_times'])
+
+# Release 2.0's syntax: its three CFG0 tools on, the tools that it did not decode off, and its split constants
+RELEASE_2_SEQUENCE = Sequence(
+    affine=1, umve=1, amvr=1, ext_amvr=0, smvd=0, ipcm=0, ipf=0, tscpm=0, dt=0, pbt=0, hmvp_count=8, max_dt_code=2,
+    bit_depth=8, lcu_log2=7, min_qt_log2=3, max_bt_log2=6, max_eqt_log2=6, max_part_ratio_log2=3, max_split_times=6)
+
+# Legal range of each sequence field, as the standard's sequence header codes it; the LCU is 128 only
+SEQUENCE_RANGES = {
+    'hmvp_count': (0, 8), 'max_dt_code': (0, 2), 'lcu_log2': (7, 7), 'min_qt_log2': (2, 7), 'max_bt_log2': (2, 7),
+    'max_eqt_log2': (3, 6), 'max_part_ratio_log2': (2, 5), 'max_split_times': (6, 13)}
 
 
-def parse_command(cfg0, cfg1, cfg2):
+def parse_sequence(seq0, seq1):
+    return Sequence(
+        affine=seq0 & 1, umve=seq0 >> 1 & 1, amvr=seq0 >> 2 & 1, ext_amvr=seq0 >> 3 & 1, smvd=seq0 >> 4 & 1,
+        ipcm=seq0 >> 5 & 1, ipf=seq0 >> 6 & 1, tscpm=seq0 >> 7 & 1, dt=seq0 >> 8 & 1, pbt=seq0 >> 9 & 1,
+        hmvp_count=seq0 >> 12 & 0xF, max_dt_code=seq0 >> 16 & 3, bit_depth=seq0 >> 20 & 0xF,
+        lcu_log2=seq1 & 7, min_qt_log2=seq1 >> 4 & 7, max_bt_log2=seq1 >> 8 & 7, max_eqt_log2=seq1 >> 12 & 7,
+        max_part_ratio_log2=seq1 >> 16 & 7, max_split_times=seq1 >> 20 & 0xF)
+
+
+def build_sequence(seq):
+    seq0 = (seq.affine | seq.umve << 1 | seq.amvr << 2 | seq.ext_amvr << 3 | seq.smvd << 4 | seq.ipcm << 5
+            | seq.ipf << 6 | seq.tscpm << 7 | seq.dt << 8 | seq.pbt << 9 | seq.hmvp_count << 12
+            | seq.max_dt_code << 16 | seq.bit_depth << 20)
+    seq1 = (seq.lcu_log2 | seq.min_qt_log2 << 4 | seq.max_bt_log2 << 8 | seq.max_eqt_log2 << 12
+            | seq.max_part_ratio_log2 << 16 | seq.max_split_times << 20)
+    return seq0, seq1
+
+
+def sequence_refused(seq):
+    if seq.bit_depth not in (8, 10):
+        return True
+    return any(not low <= getattr(seq, name) <= high for name, (low, high) in SEQUENCE_RANGES.items())
+
+
+def parse_command(cfg0, cfg1, cfg2, seq0, seq1):
     return SliceCommand(
         slice_type=cfg0 & 3, num_ref_l0=cfg0 >> 2 & 7, num_ref_l1=cfg0 >> 5 & 7,
-        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
-        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1,
-        qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
-        umve=cfg0 >> 12 & 1, dt=cfg0 >> 13 & 1, amvr=cfg0 >> 14 & 1,
+        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, qp_delta=cfg0 >> 10 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
+        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1, smvd_slice=cfg0 >> 19 & 1,
         first_lcu_x=cfg1 & 0x3F, first_lcu_y=cfg1 >> 8 & 0x3F, pic_width_lcu=cfg1 >> 16 & 0x7F,
-        lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF)
+        lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF, seq=parse_sequence(seq0, seq1))
 
 
 def build_command(command):
     cfg0 = (command.slice_type | command.num_ref_l0 << 2 | command.num_ref_l1 << 5 | command.sao << 8
-            | command.alf << 9 | command.qp_delta << 10 | command.affine << 11 | command.umve << 12
-            | command.dt << 13 | command.amvr << 14 | command.alf_cb << 15 | command.alf_cr << 16
-            | command.sao_cb << 17 | command.sao_cr << 18)
+            | command.alf << 9 | command.qp_delta << 10 | command.alf_cb << 15 | command.alf_cr << 16
+            | command.sao_cb << 17 | command.sao_cr << 18 | command.smvd_slice << 19)
     cfg1 = command.first_lcu_x | command.first_lcu_y << 8 | command.pic_width_lcu << 16
     cfg2 = command.lcu_count | command.pic_height8 << 16
-    return cfg0, cfg1, cfg2
+    return (cfg0, cfg1, cfg2) + build_sequence(command.seq)
 
 
 # PARTITION GEOMETRY
 
-SplitOptions = namedtuple('SplitOptions', ['qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
+SplitOptions = namedtuple('SplitOptions', ['none', 'qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
+SPLIT_NAMES = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
+NO_OPTION = SplitOptions(True, False, False, False, False, False)
 
 
-def split_options(width, height, qt_depth, mtt_depth):
-    qt = width == height and width > 8 and mtt_depth == 0
-    mtt = max(width, height) <= 64 and qt_depth + mtt_depth < 6
+def split_options(width, height, qt_depth, mtt_depth, seq, slice_type=SLICE_P, crossing=False):
+    # The reference decoder's split check. Only the lower edge is crossed, because the picture width is a multiple
+    # of the LCU.
+    large = (width, height) in ((LCU_SIZE, LCU_SIZE // 2), (LCU_SIZE // 2, LCU_SIZE))
+    if width == 4 and height == 4:
+        return NO_OPTION
+    if crossing:
+        if large:
+            return SplitOptions(False, False, True, True, False, False)
+        if slice_type == SLICE_I and width == height == LCU_SIZE:
+            return SplitOptions(True, True, False, False, False, False)
+        return SplitOptions(False, False, True, False, False, False)
+    if large:
+        return SplitOptions(True, False, True, True, False, False)
+    if qt_depth + mtt_depth >= seq.max_split_times:
+        return NO_OPTION
+    if slice_type == SLICE_I and width == height == LCU_SIZE:
+        return SplitOptions(True, True, False, False, False, False)
+    ratio = 1 << seq.max_part_ratio_log2
+    bt = max(width, height) <= 1 << seq.max_bt_log2
+    eqt = max(width, height) <= 1 << seq.max_eqt_log2
     return SplitOptions(
-        qt=qt,
-        bt_hor=mtt and height > 4 and width <= 4 * height,
-        bt_ver=mtt and width > 4 and height <= 4 * width,
-        eqt_hor=mtt and height > 8 and width > 4 and width <= 2 * height,
-        eqt_ver=mtt and width > 8 and height > 4 and height <= 2 * width)
+        none=width <= height * ratio and height <= width * ratio,
+        qt=width > 1 << seq.min_qt_log2 and mtt_depth == 0,
+        bt_hor=bt and height > 4 and width < height * ratio,
+        bt_ver=bt and width > 4 and height < width * ratio,
+        eqt_hor=eqt and height > 8 and width > 4 and width < height * ratio // 2,
+        eqt_ver=eqt and width > 8 and height > 4 and height < width * ratio // 2)
+
+
+def allowed_splits(options):
+    return [name for name, ok in zip(SPLIT_NAMES, options[1:]) if ok]
 
 
 def decides_cons(split, width, height):
@@ -360,6 +438,54 @@ Neighbor = namedtuple('Neighbor', ['log2_width', 'log2_height', 'skip', 'intra',
 UNAVAILABLE = Neighbor(0, 0, 0, 0, 0, 0, 0, 0, 0)
 
 
+# PREDICTION UNITS
+
+SHAPE_HOR_STRIPS = 1
+SHAPE_UP = 2
+SHAPE_DOWN = 3
+SHAPE_VER_STRIPS = 4
+SHAPE_LEFT = 5
+SHAPE_RIGHT = 6
+
+
+def prediction_units(cu):
+    # (x, y, width, height) of each unit in the standard's order, by intra partition shape
+    x, y, w, h = cu.x, cu.y, cu.w, cu.h
+    qw, qh = w // 4, h // 4
+    if cu.shape == SHAPE_HOR_STRIPS:
+        return [(x, y + k * qh, w, qh) for k in range(4)]
+    if cu.shape == SHAPE_UP:
+        return [(x, y, w, qh), (x, y + qh, w, 3 * qh)]
+    if cu.shape == SHAPE_DOWN:
+        return [(x, y, w, 3 * qh), (x, y + 3 * qh, w, qh)]
+    if cu.shape == SHAPE_VER_STRIPS:
+        return [(x + k * qw, y, qw, h) for k in range(4)]
+    if cu.shape == SHAPE_LEFT:
+        return [(x, y, qw, h), (x + qw, y, 3 * qw, h)]
+    if cu.shape == SHAPE_RIGHT:
+        return [(x, y, 3 * qw, h), (x + 3 * qw, y, qw, h)]
+    return [(x, y, w, h)]
+
+
+def pbt_allowed(w, h):
+    # The reference decoder's size table of the position-based transform split: sides of 8 to 32, ratio 2 at most
+    return 8 <= w <= 32 and 8 <= h <= 32 and max(w, h) <= 2 * min(w, h)
+
+
+def dt_directions(w, h, seq):
+    # The reference decoder's DT test: (horizontal strips allowed, vertical strips allowed)
+    largest = 1 << (seq.max_dt_code + 4)
+    fits = w <= largest and h <= largest
+    return fits and h >= 16 and w < 4 * h, fits and w >= 16 and h < 4 * w
+
+
+def pu_index(cu, x, y):
+    for index, (px, py, pw, ph) in enumerate(prediction_units(cu)):
+        if px <= x < px + pw and py <= y < py + ph:
+            return index
+    raise ValueError((cu.x, cu.y, x, y))
+
+
 # RECORDS
 
 PRED_INTRA = 0
@@ -388,15 +514,23 @@ def lcu_record(lcu_x, lcu_y, merge, sao, alf, qp_delta):
     return record
 
 
+def cbf_parts_field(cu):
+    field = 0
+    for part, value in enumerate(cu.cbf_parts or [cu.cbf_y]):
+        field |= value << part
+    return field
+
+
 def cu_record(cu):
     modes = cu.modes
     return (2 << 124 | (cu.x >> 2) << 113 | (cu.y >> 2) << 102 | log2(cu.w) << 99 | log2(cu.h) << 96
-            | cu.qt_depth << 93 | cu.mtt_depth << 90 | cu.pred << 88 | cu.umve << 87 | cu.affine << 86
-            | cu.dt << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
+            | cu.qt_depth << 93 | cu.pred << 88 | cu.umve << 87 | cu.affine << 86
+            | int(cu.shape != 0) << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
             | cu.merge_idx << 72 | cu.umve_step << 69 | cu.umve_dir << 67
             | modes[0] << 61 | modes[1] << 55 | modes[2] << 49 | modes[3] << 43 | cu.chroma << 40
-            | cu.cbf_y << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | (cu.qp_delta & 0x7F) << 30 | cu.tag << 22
-            | cu.tree << 20)
+            | int(cbf_parts_field(cu) != 0) << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | cu.mtt_depth << 33
+            | cu.shape << 30 | cu.tag << 22 | cu.tree << 20 | cbf_parts_field(cu) << 16 | cu.ipf << 15
+            | cu.pbt << 14 | cu.ext_amvr << 13 | cu.smvd << 12 | (cu.raw & 1) << 11 | (cu.raw >> 1) << 10)
 
 
 def mvd_record(list_index, mvd, tag):
@@ -409,10 +543,25 @@ def slice_end_record(code, slice_count):
     return 4 << 124 | code << 120 | (slice_count & 0xFF) << 112
 
 
+def transform_split(cu):
+    return 7 if cu.pbt else cu.shape
+
+
 def coef_tx_word(range_, offset, position, cu):
-    return (range_ | offset << 9 | position << 18 | (cu.x >> 2) << 50 | (cu.y >> 2) << 61
-            | log2(cu.w) << 72 | log2(cu.h) << 75 | (cu.pred == PRED_INTRA) << 78
-            | cu.cbf_v << 79 | cu.cbf_u << 80 | cu.cbf_y << 81 | cu.modes[0] << 82 | cu.tag << 88)
+    return (range_ | offset << 9 | position << 18 | (cu.x % LCU_SIZE >> 2) << 50 | (cu.y % LCU_SIZE >> 2) << 55
+            | log2(cu.w) << 60 | log2(cu.h) << 63 | (cu.pred == PRED_INTRA) << 66 | cbf_parts_field(cu) << 67
+            | cu.cbf_u << 71 | cu.cbf_v << 72 | transform_split(cu) << 73 | cu.raw << 76 | cu.modes[0] << 78
+            | cu.tag << 88)
+
+
+def raw_bits(width, height, planes, bit_depth):
+    # Raw IPCM samples that follow a handoff: the luma block and both 4:2:0 chroma blocks
+    bits = 0
+    if planes & RAW_LUMA:
+        bits += width * height * bit_depth
+    if planes & RAW_CHROMA:
+        bits += 2 * (width // 2) * (height // 2) * bit_depth
+    return bits
 
 
 def coef_rx_word(range_, offset, position, tag):
@@ -433,7 +582,6 @@ class CodingUnit:
         self.pred = PRED_INTRA
         self.umve = 0
         self.affine = 0
-        self.dt = 0
         self.inter_dir = 0
         self.ref = [0, 0]
         self.amvr = 0
@@ -445,7 +593,14 @@ class CodingUnit:
         self.cbf_y = 0
         self.cbf_u = 0
         self.cbf_v = 0
-        self.qp_delta = 0
+        self.shape = 0
+        self.cbf_parts = []
+        self.ipf = 0
+        self.pbt = 0
+        self.ext_amvr = 0
+        self.smvd = 0
+        self.raw = 0
+        self.ipcm = 0
         self.mvds = []
 
 
@@ -457,6 +612,7 @@ SliceResult = namedtuple('SliceResult', ['records', 'handoffs', 'error', 'lcu_st
 class SliceDecoder:
     def __init__(self, command, words, coefficient_decoder, slice_count=0, trace=None):
         self.command = command
+        self.seq = command.seq
         self.trace = trace
         self.words = words
         self.coefficient_decoder = coefficient_decoder
@@ -480,6 +636,9 @@ class SliceDecoder:
 
     def run(self):
         try:
+            # A refused command decodes no bin, and its words are dropped like those of any slice in error.
+            if sequence_refused(self.seq):
+                raise SliceError(UNSUPPORTED)
             self.slice_data()
             error = 0
         except SliceError as error_event:
@@ -653,9 +812,7 @@ class SliceDecoder:
         inter_dir = cu.inter_dir if cu.pred == PRED_INTER else 0
         for uy in range(cu.y >> 2, (cu.y + cu.h) >> 2):
             for ux in range(cu.x >> 2, (cu.x + cu.w) >> 2):
-                pu = 0
-                if cu.dt:
-                    pu = (2 if 4 * uy >= cu.y + cu.h // 2 else 0) + (1 if 4 * ux >= cu.x + cu.w // 2 else 0)
+                pu = pu_index(cu, 4 * ux, 4 * uy)
                 self.neighbors[(ux, uy)] = Neighbor(
                     log2_width=log2(cu.w), log2_height=log2(cu.h), skip=int(cu.pred == PRED_SKIP),
                     intra=int(cu.pred == PRED_INTRA), affine=cu.affine, intra_mode=cu.modes[pu],
@@ -675,6 +832,10 @@ class SliceDecoder:
         self.stats['above_two_recent'] = 0
         self.stats['cu_sizes'] = {}
         self.stats['chroma_nodes'] = []
+        self.stats['splits'] = {}
+        self.stats['intra_tools'] = set()
+        self.stats['inter_tools'] = set()
+        self.stats['depth_max'] = (0, 0)
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
 
@@ -767,73 +928,64 @@ class SliceDecoder:
         if above.log2_width == 2 and log2(w) > 2:
             self.stats['split_above_4wide'] += 1
 
-    def boundary_split(self, x, y, w, h):
-        # Only the root's boundary split gives a 128x64 node that crosses the edge.
-        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
-            self.stats['crossing_' + split[3:].lower()] += 1
-            return split
-        if (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
+    def split_mode(self, x, y, w, h, options):
+        # Bins are coded only where more than one outcome is allowed, as the reference decoder parses them.
+        crossing = y + h > self.pic_height
+        coded = options.none + sum(options[1:]) > 1
+        if coded and not crossing:
             self.count_above_read(x, y)
+        if coded and (options.qt or not crossing):
             self.count_small_neighbors(x, y, w, h)
-            split = 'QT' if self.flag('qt_split_flag', ('QT', 3)) else 'NONE'
-            self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
-            return split
-        return 'BT_HOR'
-
-    def large_split(self, x, y, w, h):
-        self.count_above_read(x, y)
         n = self.split_neighbor_count(x, y, w, h)
-        self.count_small_neighbors(x, y, w, h)
-        split = 'NONE'
-        if self.flag('bet_split_flag', ('BET', n)):
-            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
-        self.stats['large_' + ('whole' if split == 'NONE' else split[3:].lower())] += 1
-        return split
-
-    def inside_split(self, x, y, w, h, mtt_depth, options):
-        self.count_above_read(x, y)
-        n = self.split_neighbor_count(x, y, w, h)
-        if any(options):
-            self.count_small_neighbors(x, y, w, h)
-        split = 'NONE'
+        non_qt = options.bt_hor or options.bt_ver or options.eqt_hor or options.eqt_ver
         if options.qt:
+            if not (non_qt or options.none):
+                return 'QT'
             # The 128x128 node of an I slice has a split context of its own.
             qt_key = ('QT', 3) if self.command.slice_type == SLICE_I and w == LCU_SIZE else ('QT', n)
             if self.flag('qt_split_flag', qt_key):
-                split = 'QT'
+                return 'QT'
+        if not non_qt:
+            return 'NONE'
+        if options.none and not self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
+            return 'NONE'
         bt_any = options.bt_hor or options.bt_ver
         eqt_any = options.eqt_hor or options.eqt_ver
-        if split == 'NONE' and (bt_any or eqt_any):
-            if self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
-                if bt_any and eqt_any:
-                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n))
-                else:
-                    eqt = int(eqt_any)
-                if eqt:
-                    hor_ok, ver_ok = options.eqt_hor, options.eqt_ver
-                else:
-                    hor_ok, ver_ok = options.bt_hor, options.bt_ver
-                if hor_ok and ver_ok:
-                    vertical = self.flag('split_dir_flag', ('SPLIT_DIR', 0 if w == h else (1 if w > h else 2)))
-                else:
-                    vertical = int(ver_ok)
-                split = ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
-        return split
+        eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n)) if bt_any and eqt_any else int(eqt_any)
+        hor_ok, ver_ok = (options.eqt_hor, options.eqt_ver) if eqt else (options.bt_hor, options.bt_ver)
+        if hor_ok and ver_ok:
+            if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+                key = ('SPLIT_DIR_LARGE', 0)
+            elif (w, h) == (LCU_SIZE // 2, LCU_SIZE):
+                key = ('SPLIT_DIR_TALL', 0)
+            else:
+                key = ('SPLIT_DIR', 0 if w == h else (1 if w > h else 2))
+            vertical = self.flag('split_dir_flag', key)
+        else:
+            vertical = int(ver_ok)
+        return ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
+
+    def count_boundary_choice(self, w, h, crossing, split):
+        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+            if crossing:
+                self.stats['crossing_' + split[3:].lower()] += 1
+            else:
+                self.stats['large_' + ('whole' if split == 'NONE' else split[3:].lower())] += 1
+        elif crossing and (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
+            self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
 
     def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons, tree=TREE_JOINT):
         if y >= self.pic_height:
             return
 
         self.phase = 'partition'
-        options = split_options(w, h, qt_depth, mtt_depth)
+        crossing = y + h > self.pic_height
+        options = split_options(w, h, qt_depth, mtt_depth, self.seq, self.command.slice_type, crossing)
         self.node = (x, y, w, h, qt_depth, mtt_depth, options)
-        if y + h > self.pic_height:
-            split = self.boundary_split(x, y, w, h)
-        elif (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            split = self.large_split(x, y, w, h)
-        else:
-            split = self.inside_split(x, y, w, h, mtt_depth, options)
+        split = self.split_mode(x, y, w, h, options)
+        self.count_boundary_choice(w, h, crossing, split)
+        key = (w, h, split, crossing)
+        self.stats['splits'][key] = self.stats['splits'].get(key, 0) + 1
 
         if self.command.slice_type != SLICE_I and cons == CONS_NONE and decides_cons(split, w, h):
             cons = CONS_INTRA if self.flag('cons_pred_mode_flag', ('CONS', 0)) else CONS_INTER
@@ -841,6 +993,7 @@ class SliceDecoder:
             self.stats['cons_intra'] += cons == CONS_INTRA
 
         if split == 'NONE':
+            self.stats['depth_max'] = max(self.stats['depth_max'], (mtt_depth, qt_depth))
             self.coding_unit(x, y, w, h, qt_depth, mtt_depth, cons, tree)
             return
 
@@ -879,7 +1032,7 @@ class SliceDecoder:
         elif self.flag('direct_flag', ('DIRECT', 1 if w * h < 64 or max(w, h) > 64 else 0)):
             cu.pred = PRED_DIRECT
             self.merge_syntax(cu, left, above)
-            self.residual_syntax(cu, intra=False, direct=True)
+            self.residual_syntax(cu, direct=True)
         elif cons == CONS_INTER or not self.flag('intra_flag', ('INTRA', intra_flag_context(w, h, left, above))):
             cu.pred = PRED_INTER
             self.inter_syntax(cu, left, above)
@@ -891,7 +1044,7 @@ class SliceDecoder:
         self.stats['records'] += 1 + len(cu.mvds)
         for list_index, mvd in cu.mvds:
             self.records.append(mvd_record(list_index, mvd, cu.tag))
-        if cu.cbf_y or cu.cbf_u or cu.cbf_v:
+        if cu.cbf_y or cu.cbf_u or cu.cbf_v or cu.raw:
             self.residual_handoff(cu)
         self.store_neighbors(cu)
         self.last_cu = cu
@@ -908,19 +1061,26 @@ class SliceDecoder:
         cu.pred = PRED_INTRA if self.last_cu.pred == PRED_INTRA else PRED_INTER
         self.stats['chroma_intra'] += cu.pred == PRED_INTRA
         if cu.pred == PRED_INTRA:
-            cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
-                                             [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
-        cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
-        cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+            cu.chroma = self.chroma_mode()
+        # The IPCM rule holds across the split: an IPCM last luma CU with DM chroma leaves the unit's chroma raw.
+        if self.last_cu.ipcm:
+            self.stats['intra_tools'].update([
+                ('ipcm chroma unit', cu.chroma == 0, self.command.slice_type),
+                ('ipcm', TREE_LUMA, cu.chroma == 0, self.command.slice_type, self.seq.bit_depth)])
+        if self.last_cu.ipcm and cu.chroma == 0:
+            cu.raw = RAW_CHROMA
+        else:
+            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
         self.records.append(cu_record(cu))
         self.stats['records'] += 1
-        if cu.cbf_u or cu.cbf_v:
+        if cu.cbf_u or cu.cbf_v or cu.raw:
             self.stats['chroma_residuals'] += 1
             self.residual_handoff(cu)
         self.cu_count += 1
 
     def merge_syntax(self, cu, left, above):
-        if self.command.umve:
+        if self.seq.umve:
             cu.umve = self.flag('umve_flag', ('UMVE', 0))
         if cu.umve:
             cu.merge_idx = self.truncated_unary('umve_base_idx', 1, [('UMVE_BASE', 0)])
@@ -933,19 +1093,26 @@ class SliceDecoder:
             first = self.flag('umve_dir_first', ('UMVE_DIR', 0))
             cu.umve_dir = first << 1 | self.flag('umve_dir_second', ('UMVE_DIR', 1))
             return
-        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+        if self.seq.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if cu.affine:
             cu.merge_idx = self.truncated_unary('affine_merge_idx', 4, [('AFF_MERGE', k) for k in range(4)])
         else:
-            # 2 candidates in a P slice and 4 in a B slice, each with 8 HMVP candidates
-            maximum = 9 if self.command.slice_type == SLICE_P else 11
+            # 2 candidates in a P slice and 4 in a B slice, then the HMVP candidates
+            maximum = (1 if self.command.slice_type == SLICE_P else 3) + self.seq.hmvp_count
+            self.stats['inter_tools'].add(('skip_idx max', self.command.slice_type, maximum - self.seq.hmvp_count,
+                                           self.seq.hmvp_count))
             cu.merge_idx = self.truncated_unary('cu_skip_idx', maximum, [('SKIP_IDX', k) for k in range(maximum)])
+            if cu.merge_idx == maximum:
+                self.stats['inter_tools'].add(('skip_idx at max', self.command.slice_type, self.seq.hmvp_count))
 
     def inter_syntax(self, cu, left, above):
-        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+        if self.seq.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
-        if self.command.amvr:
+        if self.seq.amvr:
+            if self.seq.ext_amvr and not cu.affine:
+                cu.ext_amvr = self.flag('ext_amvr_flag', ('EXT_AMVR', 0))
+                self.stats['inter_tools'].add(('ext_amvr', cu.ext_amvr))
             if cu.affine:
                 cu.amvr = self.truncated_unary('amvr_idx', 2, [('AFF_AMVR', k) for k in range(2)])
             else:
@@ -962,18 +1129,26 @@ class SliceDecoder:
             cu.inter_dir = 3 if bi else 1 + self.flag('inter_dir_list', ('INTER_DIR', 1))
         else:
             cu.inter_dir = 1
+        # SMVD codes list 0 only: both reference indices are 0 and list 1 mirrors its difference.
+        if (self.seq.smvd and self.command.smvd_slice and cu.inter_dir == 3 and not cu.affine
+                and not cu.ext_amvr):
+            cu.smvd = self.flag('smvd_flag', ('SMVD', 0))
+            self.stats['inter_tools'].add(('smvd', cu.smvd))
+        elif self.seq.smvd and cu.inter_dir == 3:
+            reason = 'slice' if not self.command.smvd_slice else 'affine' if cu.affine else 'ext_amvr'
+            self.stats['inter_tools'].add(('no smvd', reason))
 
         num_ref = (self.command.num_ref_l0, self.command.num_ref_l1)
         for list_index in (0, 1):
-            if not cu.inter_dir >> list_index & 1:
+            if not cu.inter_dir >> list_index & 1 or cu.smvd and list_index == 1:
                 continue
-            if num_ref[list_index] > 1:
+            if num_ref[list_index] > 1 and not cu.smvd:
                 keys = [('REF', min(k, 2)) for k in range(num_ref[list_index] - 1)]
                 cu.ref[list_index] = self.truncated_unary('ref_idx', num_ref[list_index] - 1, keys)
             first = self.mvd()
             second = self.mvd() if cu.affine else (0, 0)
             cu.mvds.append((list_index, (first, second)))
-        self.residual_syntax(cu, intra=False)
+        self.residual_syntax(cu)
 
     def mvd(self):
         values = []
@@ -991,33 +1166,20 @@ class SliceDecoder:
         return tuple(values)
 
     def intra_syntax(self, cu):
-        if self.command.dt and 16 <= cu.w <= 64 and 16 <= cu.h <= 64:
-            cu.dt = self.flag('intra_dt_flag', ('DT', 0))
-        half_w = cu.w // 2
-        half_h = cu.h // 2
-        for pu in range(4 if cu.dt else 1):
-            if cu.dt:
-                px = cu.x + (pu & 1) * half_w
-                py = cu.y + (pu >> 1) * half_h
-            else:
-                px, py = cu.x, cu.y
+        if self.seq.dt:
+            cu.shape = self.dt_shape(cu)
+        for pu, (px, py, _, _) in enumerate(prediction_units(cu)):
             left = self.neighbor(px - 1, py)
             above = self.neighbor(px, py - 1)
             if pu == 1:
                 self.count_above_read(px, py)
-            mode_left = left.intra_mode if left.intra else 0
-            mode_above = above.intra_mode if above.intra else 0
-            if pu == 1:
-                mode_left = cu.modes[0]
-            elif pu == 2:
-                mode_above = cu.modes[0]
-            elif pu == 3:
-                mode_left = cu.modes[2]
-                mode_above = cu.modes[1]
+            mode_left = self.unit_mode(cu, left, px - 1, py)
+            mode_above = self.unit_mode(cu, above, px, py - 1)
             if mode_left == mode_above:
                 mpm = (0, 2 if mode_left == 0 else mode_left)
             else:
                 mpm = (min(mode_left, mode_above), max(mode_left, mode_above))
+            self.mpm = (pu, mpm)
 
             if self.flag('mpm_flag', ('MPM_FLAG', 0)):
                 mode = mpm[self.flag('mpm_idx', ('MPM_IDX', 0))]
@@ -1028,28 +1190,115 @@ class SliceDecoder:
                 if mode >= max(mpm):
                     mode += 1
             cu.modes[pu] = mode
+        cu.ipcm = int(self.seq.ipcm and cu.shape == 0 and cu.modes[0] == IPCM_MODE)
         if cu.tree == TREE_JOINT:
-            cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
-                                             [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
-        self.residual_syntax(cu, intra=True)
+            cu.chroma = self.chroma_mode()
+        ipf_coded = self.seq.ipf and not cu.ipcm and cu.shape == 0 and cu.w < LCU_SIZE and cu.h < LCU_SIZE
+        if ipf_coded:
+            cu.ipf = self.flag('ipf_flag', ('IPF', 0))
+        self.count_intra_tools(cu, ipf_coded)
 
-    def residual_syntax(self, cu, intra, direct=False):
-        if cu.tree == TREE_LUMA:
-            # no ctp_zero_flag and no chroma cbf, so cbf_y is always coded
-            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
-        elif intra:
-            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
-            cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
-            cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+        # IPCM codes no luma cbf, and no chroma cbf with DM chroma; those planes are raw.
+        if cu.ipcm:
+            cu.raw = RAW_LUMA
+        elif cu.shape:
+            cu.cbf_parts = [self.flag('cbf_y', ('CBF_Y', 0)) for _ in range(4)]
+            cu.cbf_y = int(any(cu.cbf_parts))
         else:
-            if not direct and self.flag('ctp_zero_flag', ('CTP', 1 if max(cu.w, cu.h) > 64 else 0)):
-                return
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
+        if cu.tree == TREE_JOINT:
+            if cu.ipcm and cu.chroma == 0:
+                cu.raw |= RAW_CHROMA
+            else:
+                cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
+                cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
+
+    def count_intra_tools(self, cu, ipf_coded):
+        seen = self.stats['intra_tools']
+        inter_slice = self.command.slice_type != SLICE_I
+        if cu.shape:
+            horizontal_ok, vertical_ok = dt_directions(cu.w, cu.h, self.seq)
+            seen.update([('dt shape', cu.shape), ('dt size', cu.w, cu.h),
+                         ('dt both directions' if horizontal_ok and vertical_ok else 'dt one direction',)])
+            if cu.tree == TREE_LUMA:
+                seen.add(('dt luma only',))
+            if any(value % LCU_SIZE == 0 for value in (cu.x, cu.y, cu.x + cu.w, cu.y + cu.h)):
+                seen.add(('dt lcu edge',))
+            if cu.x == 0 or cu.y == 0 or cu.y + cu.h == self.pic_height:
+                seen.add(('dt picture edge',))
+            if inter_slice:
+                seen.add(('dt in inter slice',))
+        elif self.seq.dt and any(dt_directions(cu.w, cu.h, self.seq._replace(max_dt_code=2))) \
+                and not any(dt_directions(cu.w, cu.h, self.seq)):
+            seen.add(('dt refused by size',))
+        if self.seq.ipf:
+            if ipf_coded:
+                seen.add(('ipf', cu.tree))
+                if inter_slice:
+                    seen.add(('ipf', 'inter slice'))
+            if cu.shape:
+                seen.add(('no ipf dt',))
+            if max(cu.w, cu.h) == LCU_SIZE:
+                seen.add(('no ipf large',))
+        if cu.ipcm and cu.tree == TREE_JOINT:
+            seen.add(('ipcm', TREE_JOINT, cu.chroma == 0, self.command.slice_type, self.seq.bit_depth))
+
+    def dt_shape(self, cu):
+        horizontal_ok, vertical_ok = dt_directions(cu.w, cu.h, self.seq)
+        if not (horizontal_ok or vertical_ok) or not self.flag('intra_dt_flag', ('DT', 0)):
+            return 0
+        if horizontal_ok and vertical_ok:
+            horizontal = self.flag('dt_direction', ('PART_SIZE', 0))
+        else:
+            horizontal = int(horizontal_ok)
+        if horizontal:
+            if self.flag('dt_even', ('PART_SIZE', 1)):
+                return SHAPE_HOR_STRIPS
+            return SHAPE_DOWN if self.flag('dt_position', ('PART_SIZE', 2)) else SHAPE_UP
+        if self.flag('dt_even', ('PART_SIZE', 3)):
+            return SHAPE_VER_STRIPS
+        return SHAPE_RIGHT if self.flag('dt_position', ('PART_SIZE', 4)) else SHAPE_LEFT
+
+    def chroma_mode(self):
+        keys = [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)]
+        if not self.seq.tscpm:
+            return self.truncated_unary('intra_chroma_pred_mode', 4, keys)
+        # The TSCPM bin follows the first bin when the mode is not DM.
+        if not self.flag('chroma_not_dm', keys[0]):
+            return 0
+        self.stats['intra_tools'].update([('tscpm', self.cu.tree)] + [('tscpm', 'inter slice')] * (
+            self.command.slice_type != SLICE_I))
+        if self.flag('chroma_tscpm', ('TSCPM', 0)):
+            return TSCPM_MODE
+        return 1 + self.truncated_unary('intra_chroma_pred_mode', 3, keys[1:])
+
+    def unit_mode(self, cu, entry, x, y):
+        # An earlier unit of the same CU is a neighbor with its own mode.
+        if cu.x <= x < cu.x + cu.w and cu.y <= y < cu.y + cu.h:
+            return cu.modes[pu_index(cu, x, y)]
+        return entry.intra_mode if entry.intra else 0
+
+    def residual_syntax(self, cu, direct=False):
+        # Inter residual flags. A luma-only CU codes no ctp_zero_flag and no chroma cbf, so its cbf_y is coded.
+        joint = cu.tree == TREE_JOINT
+        if joint and not direct and self.flag('ctp_zero_flag', ('CTP', 1 if max(cu.w, cu.h) > 64 else 0)):
+            return
+        if self.seq.pbt and pbt_allowed(cu.w, cu.h):
+            cu.pbt = self.flag('tb_split', ('TB_SPLIT', 0))
+            self.stats['inter_tools'].update([('pbt', (cu.w, cu.h)), ('pbt parts', 4 * cu.pbt),
+                                              ('pbt', 'direct' if direct else 'AMVP' if joint else 'luma only')])
+        elif self.seq.pbt:
+            self.stats['inter_tools'].add(('no pbt', (cu.w, cu.h)))
+        if joint:
             cu.cbf_u = self.flag('cbf_u', ('CBF_U', 0))
             cu.cbf_v = self.flag('cbf_v', ('CBF_V', 0))
-            if cu.cbf_u or cu.cbf_v:
-                cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
-            else:
-                cu.cbf_y = 1
+        if cu.pbt:
+            cu.cbf_parts = [self.flag('cbf_y', ('CBF_Y', 0)) for _ in range(4)]
+            cu.cbf_y = int(any(cu.cbf_parts))
+        elif cu.cbf_u or cu.cbf_v or not joint:
+            cu.cbf_y = self.flag('cbf_y', ('CBF_Y', 0))
+        else:
+            cu.cbf_y = 1
 
     # RESIDUAL HANDOFF
 
@@ -1059,6 +1308,7 @@ class SliceDecoder:
         rx = self.coefficient_decoder(tx)
         self.handoffs.append((tx, rx))
         self.stats['handoffs'] += 1
+        self.stats['raw_bits'] += raw_bits(cu.w, cu.h, cu.raw, self.seq.bit_depth)
         if self.trace is not None:
             self.trace.append(f'{self.cu_count:5d} handoff tx {tx:024x} rx {rx:024x}')
         self.bypass_half = False
@@ -1076,21 +1326,31 @@ STAT_KEYS = ['lcu_context', 'lcu_bypass', 'lcu_bypass_cycles', 'partition_contex
              'cu_context', 'cu_bypass', 'cu_bypass_cycles', 'end_terminate', 'cus', 'handoffs', 'records',
              'long_residuals', 'cons_flags', 'cus_4px', 'cons_intra', 'small_b_inter', 'split_left_4high',
              'split_above_4wide', 'root_whole', 'root_quad', 'crossing_hor', 'crossing_ver', 'large_whole',
-             'large_hor', 'large_ver', 'chroma_units', 'chroma_intra', 'chroma_residuals', 'luma_only_cus']
+             'large_hor', 'large_ver', 'chroma_units', 'chroma_intra', 'chroma_residuals', 'luma_only_cus', 'raw_bits']
 
 
-def lcu_cycle_estimate(stats):
+# Cycles of a handoff outside residual decoding: the import alone, with coef_tx_ready at 1 whenever no handoff is
+# outstanding (the integration requirement); release 2.0's budget allowed one more cycle of wait.
+HANDOFF_CYCLES = 1
+
+
+def lcu_cycle_estimate(stats, handoff_cycles=HANDOFF_CYCLES):
     # LCU-time formula of the specification with the model's bin counts, no listed bubbles and no realignment
     decoder = (6 + stats['lcu_context'] + stats['lcu_bypass_cycles'] + stats['end_terminate']
-               + stats['partition_context'] + stats['cu_context'] + stats['cu_bypass_cycles'] + 2 * stats['handoffs'])
+               + stats['partition_context'] + stats['cu_context'] + stats['cu_bypass_cycles']
+               + handoff_cycles * stats['handoffs'])
     return decoder, max(decoder, 8 * stats['records'])
 
 
-def decode_slice(cfg0, cfg1, cfg2, words, coefficient_decoder, slice_count=0, trace=None):
-    return SliceDecoder(parse_command(cfg0, cfg1, cfg2), words, coefficient_decoder, slice_count, trace).run()
+def decode_slice(command_words, words, coefficient_decoder, slice_count=0, trace=None):
+    return SliceDecoder(parse_command(*command_words), words, coefficient_decoder, slice_count, trace).run()
 
 
 # CASE FILES
+
+# CFG0, CFG1, CFG2, SEQ0 and SEQ1 of each slice. The expected error code is the one of the slice's end record.
+SLICE_WORDS = 5
+
 
 def read_hex(path):
     values = []
@@ -1107,10 +1367,12 @@ class Case:
         self.name = os.path.basename(os.path.normpath(directory))
         slice_words = [int(text, 16) for text in read_hex(os.path.join(directory, 'slices.hex'))]
         self.slices = []
-        for index in range(0, len(slice_words), 4):
+        for index in range(0, len(slice_words), SLICE_WORDS):
             if slice_words[index] == 0xFFFFFFFF:
                 break
-            self.slices.append(tuple(slice_words[index:index + 4]))
+            if index + SLICE_WORDS > len(slice_words):
+                raise ValueError('slices.hex is cut short')
+            self.slices.append(tuple(slice_words[index:index + SLICE_WORDS]))
 
         self.streams = []
         words = []
@@ -1147,7 +1409,7 @@ def check_case(directory, report=print, trace_path=None):
     failures = 0
     record_index = 0
     handoff_index = 0
-    for slice_index, (cfg0, cfg1, cfg2, expected) in enumerate(case.slices):
+    for slice_index, command_words in enumerate(case.slices):
         sent = []
 
         def coefficient_decoder(tx):
@@ -1160,20 +1422,21 @@ def check_case(directory, report=print, trace_path=None):
             return rx
 
         trace = [] if trace_path else None
-        result = decode_slice(cfg0, cfg1, cfg2, case.streams[slice_index], coefficient_decoder, slice_index, trace)
+        result = decode_slice(command_words, case.streams[slice_index], coefficient_decoder, slice_index, trace)
         if trace_path:
             with open(trace_path, 'a') as handle:
-                handle.write(f'slice {slice_index} {parse_command(cfg0, cfg1, cfg2)}\n' + '\n'.join(trace)
+                handle.write(f'slice {slice_index} {parse_command(*command_words)}\n' + '\n'.join(trace)
                              + f'\nslice {slice_index} error {result.error}\n')
-        expected_code = expected & 0xF
-        if result.error != expected_code:
-            report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
-            failures += 1
         for position, (tx, expected_tx) in enumerate(sent):
             if tx != expected_tx:
                 report(f'{case.name} slice {slice_index} handoff {position}: tx {tx:024x}, expected {expected_tx:024x}')
                 failures += 1
                 break
+        ends = (record >> 120 & 0xF for record in case.records[record_index:] if record >> 124 == 4)
+        expected_code = next(ends, None)
+        if result.error != expected_code:
+            report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
+            failures += 1
         records = result.records if result.error == 0 else result.records[-1:]
         expected_records = case.records[record_index:record_index + len(records)]
         record_index += len(records)

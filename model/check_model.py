@@ -8,8 +8,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
-    ArithmeticDecoder, Case, check_case, child_nodes, decides_cons, pack_context, separate_tree, split_options,
-    LCU_SIZE, SLICE_I, SLICE_P, TREE_LUMA)
+    ArithmeticDecoder, Case, CodingUnit, allowed_splits, check_case, child_nodes, decides_cons, pack_context,
+    pbt_allowed, prediction_units, pu_index, separate_tree, split_options, RELEASE_2_SEQUENCE, LCU_SIZE, SLICE_I,
+    SLICE_P, TREE_LUMA)
 from stream_generator import CHROMA_TARGETS, ArithmeticEncoder  # noqa: E402
 
 
@@ -65,40 +66,60 @@ def engine_round_trip(seed, bins):
     return None
 
 
-def partition_rules():
-    # Every allowed split gives children of 4 pixels or more with an aspect ratio of at most 8, and
+# Split parameter sets checked beside release 2.0's: the stock random-access set, the widest ratio with the
+# deepest split count, and the smallest sizes
+SPLIT_PARAMETER_SETS = [
+    RELEASE_2_SEQUENCE,
+    RELEASE_2_SEQUENCE._replace(max_bt_log2=7, min_qt_log2=3, max_eqt_log2=6, max_split_times=6),
+    RELEASE_2_SEQUENCE._replace(max_bt_log2=7, max_part_ratio_log2=5, max_split_times=13, min_qt_log2=2),
+    RELEASE_2_SEQUENCE._replace(max_bt_log2=3, max_eqt_log2=3, max_part_ratio_log2=2, min_qt_log2=7),
+]
+
+
+def partition_rules(seq):
+    # Every allowed split gives children of 4 pixels or more within the sequence's aspect ratio, and
     # cons_pred_mode_flag goes with exactly the splits of nodes of 64 pixels or more whose children are below 64.
     # A split of a node of 8 pixels or more a side that gives a 4-pixel side is a chroma-tree split, so no chroma
-    # block is 2 pixels wide, and the chroma-tree splits that the rules allow are exactly the directed list.
-    names = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
-    sizes = [4, 8, 16, 32, 64, 128]
+    # block is 2 pixels wide. With release 2.0's parameters the chroma-tree splits are exactly the directed list.
+    ratio = 1 << seq.max_part_ratio_log2
     problems = []
     separate = set()
-    for w in sizes:
-        for h in sizes:
-            for qt_depth in range(5):
-                for mtt_depth in range(6):
-                    options = split_options(w, h, qt_depth, mtt_depth)
-                    if (w, h) == (4, 4) and any(options):
-                        problems.append('4x4 node with a split option')
-                    if qt_depth + mtt_depth >= 6 and any(options):
-                        problems.append(f'{w}x{h} at depths {qt_depth}, {mtt_depth} with a split option')
-                    for name, allowed in zip(names, options):
-                        if not allowed:
-                            continue
-                        children = child_nodes(0, 0, w, h, name)
-                        if any(min(cw, ch) < 4 or max(cw, ch) > 8 * min(cw, ch) for _, _, cw, ch in children):
-                            problems.append(f'{name} of {w}x{h} gives {children}')
-                        small = w * h >= 64 and min(cw * ch for _, _, cw, ch in children) < 64
-                        if decides_cons(name, w, h) != small:
-                            problems.append(f'{name} of {w}x{h}: cons flag {decides_cons(name, w, h)}')
-                        narrow = min(min(cw, ch) for _, _, cw, ch in children) == 4
-                        if narrow and min(w, h) >= 8 and not separate_tree(name, w, h):
-                            problems.append(f'{name} of {w}x{h} gives a 4-pixel side outside a chroma tree')
-                        # A node with a 4-pixel side lies in a luma-only tree already, so it starts none.
-                        if separate_tree(name, w, h) and min(w, h) >= 8:
-                            separate.add((name, w, h))
-    if separate != set(CHROMA_TARGETS):
+    for slice_type in (SLICE_I, SLICE_P):
+        # every node that the allowed splits reach from the LCU
+        seen = set()
+        stack = [(LCU_SIZE, LCU_SIZE, 0, 0)]
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            w, h, qt_depth, mtt_depth = node
+            options = split_options(w, h, qt_depth, mtt_depth, seq, slice_type)
+            allowed = allowed_splits(options)
+            if (w, h) == (4, 4) and (allowed or not options.none):
+                problems.append('4x4 node with a split option')
+            large = max(w, h) == LCU_SIZE and min(w, h) == LCU_SIZE // 2
+            if qt_depth + mtt_depth >= seq.max_split_times and allowed and not large:
+                problems.append(f'{w}x{h} at depths {qt_depth}, {mtt_depth} with a split option')
+            if not options.none and not allowed:
+                problems.append(f'{w}x{h} at depths {qt_depth}, {mtt_depth} has no outcome')
+            for name in allowed:
+                children = child_nodes(0, 0, w, h, name)
+                if any(min(cw, ch) < 4 or max(cw, ch) > ratio * min(cw, ch) for _, _, cw, ch in children):
+                    problems.append(f'{name} of {w}x{h} gives {children}')
+                small = w * h >= 64 and min(cw * ch for _, _, cw, ch in children) < 64
+                if decides_cons(name, w, h) != small:
+                    problems.append(f'{name} of {w}x{h}: cons flag {decides_cons(name, w, h)}')
+                narrow = min(min(cw, ch) for _, _, cw, ch in children) == 4
+                if narrow and min(w, h) >= 8 and not separate_tree(name, w, h):
+                    problems.append(f'{name} of {w}x{h} gives a 4-pixel side outside a chroma tree')
+                # A node with a 4-pixel side lies in a luma-only tree already, so it starts none.
+                if separate_tree(name, w, h) and min(w, h) >= 8:
+                    separate.add((name, w, h))
+                deeper = name == 'QT'
+                for _, _, cw, ch in children:
+                    stack.append((cw, ch, qt_depth + deeper, mtt_depth + (not deeper)))
+    if seq == RELEASE_2_SEQUENCE and separate != set(CHROMA_TARGETS):
         problems.append(f'chroma-tree splits {sorted(separate ^ set(CHROMA_TARGETS))} differ from the directed list')
     return problems
 
@@ -132,7 +153,7 @@ def boundary_rules():
                         stack.append((*child, qt_depth + deeper, mtt_depth + (not deeper)))
                 where = f'height remainder {remainder}, slice type {slice_type}, {choice}'
                 for w, h, qt_depth, mtt_depth in inside:
-                    if mtt_depth and split_options(w, h, qt_depth, mtt_depth).qt:
+                    if mtt_depth and split_options(w, h, qt_depth, mtt_depth, RELEASE_2_SEQUENCE).qt:
                         problems.append(f'{where}: quad split allowed at {w}x{h} below a boundary split')
                 narrow = any((w, h) == (LCU_SIZE, 8) for w, h, _, _ in inside)
                 crossing_large = slice_type == SLICE_P and remainder != LCU_SIZE // 2
@@ -158,12 +179,60 @@ def narrow_chroma(directory):
     case = Case(directory)
     count = 0
     for tx, _ in case.handoffs:
-        if (tx >> 79 & 3) and min(tx >> 72 & 7, tx >> 75 & 7) < 3:
+        if (tx >> 71 & 3) and min(tx >> 60 & 7, tx >> 63 & 7) < 3:
             count += 1
     for record in case.records:
         if record >> 124 == 2 and record >> 20 & 3 != TREE_LUMA and min(record >> 99 & 7, record >> 96 & 7) < 3:
             count += 1
     return count
+
+
+def unit_rules():
+    # The units of every DT shape tile their CU in the standard's order, with the strips of a quarter side.
+    problems = []
+    for w in (4, 8, 16, 32, 64):
+        for h in (4, 8, 16, 32, 64):
+            for shape in range(1, 7):
+                cu = CodingUnit(0, 0, w, h, 0, 0, 0)
+                cu.shape = shape
+                units = prediction_units(cu)
+                covered = [(x, y) for ux, uy, uw, uh in units for x in range(ux, ux + uw) for y in range(uy, uy + uh)]
+                if sorted(covered) != sorted((x, y) for x in range(w) for y in range(h)):
+                    problems.append(f'shape {shape} of {w}x{h}: units {units} do not tile the CU')
+                if [pu_index(cu, ux, uy) for ux, uy, _, _ in units] != list(range(len(units))):
+                    problems.append(f'shape {shape} of {w}x{h}: unit order')
+                if len(units) != (4 if shape in (1, 4) else 2):
+                    problems.append(f'shape {shape} of {w}x{h}: {len(units)} units')
+    return problems
+
+
+def record_rules(directory):
+    # CU records: the DT bit goes with the shape, cbf_y is the OR of the parts, only DT and PBT CUs use parts above
+    # 0, the retired depth bits are 0, and an IPCM luma plane has mode 33, no shape and no luma cbf.
+    problems = []
+    case = Case(directory)
+    for index, record in enumerate(case.records):
+        if record >> 124 != 2:
+            continue
+        following = case.records[index + 1:index + 3] + [0, 0]
+        if record >> 12 & 1 and (record >> 83 & 3 != 3 or record >> 79 & 0xF or following[0] >> 123 != 6
+                                 or following[1] >> 123 == 7 and following[1] >> 51 & 0xFF == record >> 22 & 0xFF):
+            problems.append(f'{record:032x}: SMVD CU without bi-prediction, with a reference index or not one MVD')
+        if record >> 14 & 1 and (record >> 88 & 3 == 0 or record >> 30 & 7
+                                 or not pbt_allowed(1 << (record >> 99 & 7), 1 << (record >> 96 & 7))):
+            problems.append(f'{record:032x}: PBT split of an intra CU or of a size outside the table')
+        shape = record >> 30 & 7
+        parts = record >> 16 & 0xF
+        if (record >> 85 & 1) != (shape != 0) or (record >> 39 & 1) != (parts != 0) or record >> 90 & 7:
+            problems.append(f'{record:032x}: DT bit, cbf_y or retired depth bits')
+        if parts >> 1 and not shape and not record >> 14 & 1:
+            problems.append(f'{record:032x}: cbf_y parts without a transform split')
+        if record >> 11 & 1 and (record >> 61 & 0x3F != 33 or shape or parts):
+            problems.append(f'{record:032x}: raw luma of a CU that is not IPCM')
+    for tx, _ in case.handoffs:
+        if tx >> 84 & 0xF or (tx >> 73 & 7) == 7 and tx >> 66 & 1:
+            problems.append(f'handoff {tx:024x}: reserved bits or an intra PBT split')
+    return problems
 
 
 def main():
@@ -180,10 +249,19 @@ def main():
             failures += 1
     print(f'engine round trip: {arguments.rounds - failures} of {arguments.rounds} sequences pass')
 
-    problems = partition_rules()
+    for seq in SPLIT_PARAMETER_SETS:
+        problems = partition_rules(seq)
+        for problem in problems[:10]:
+            print('partition rules FAIL:', problem)
+        print(f'partition rules (min_qt_size {1 << seq.min_qt_log2}, max_bt_size {1 << seq.max_bt_log2}, max_eqt_size '
+              f'{1 << seq.max_eqt_log2}, max_part_ratio {1 << seq.max_part_ratio_log2}, max_split_times '
+              f'{seq.max_split_times}): {len(problems)} problems')
+        failures += len(problems) > 0
+
+    problems = unit_rules()
     for problem in problems[:10]:
-        print('partition rules FAIL:', problem)
-    print(f'partition rules: {len(problems)} problems')
+        print('unit rules FAIL:', problem)
+    print(f'prediction units: {len(problems)} problems')
     failures += len(problems) > 0
 
     problems = boundary_rules()
@@ -208,6 +286,10 @@ def main():
         if ok and narrow_units(directory):
             print(f'{directory}: {narrow_units(directory)} CUs of 128x8 inside the picture')
             failures += 1
+        if ok:
+            for problem in record_rules(directory)[:5]:
+                print(f'{directory}: record rules FAIL: {problem}')
+            failures += len(record_rules(directory)) > 0
         if ok and narrow_chroma(directory):
             print(f'{directory}: {narrow_chroma(directory)} handoffs or records with chroma 2 pixels wide')
             failures += 1

@@ -10,10 +10,12 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avs3_model import (  # noqa: E402
-    ArithmeticDecoder, SliceCommand, SliceDecoder, SliceError, build_command, child_nodes, coef_rx_word,
-    coef_tx_word, lcu_cycle_estimate, pack_context, separate_tree, split_options, split_range, update_context,
-    unpack_coef_rx, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END, TRAILING_DATA,
-    CONS_INTRA, CONS_INTER, PRED_INTRA)
+    ArithmeticDecoder, Sequence, SliceCommand, SliceDecoder, SliceError, build_command, child_nodes, coef_rx_word,
+    allowed_splits, coef_tx_word, lcu_cycle_estimate, pack_context, separate_tree, split_options, split_range,
+    update_context,
+    unpack_coef_rx, RELEASE_2_SEQUENCE, SLICE_I, SLICE_P, SLICE_B, LCU_SIZE, OVERRUN, BAD_POSITION, MISSING_END,
+    TRAILING_DATA, UNSUPPORTED, CONS_INTRA, CONS_INTER, PRED_INTRA, IPCM_MODE, TREE_JOINT, TREE_LUMA,
+    TREE_CHROMA, dt_directions, raw_bits, slice_end_record)
 
 LCU_CYCLES_LIMIT = 3400
 
@@ -27,6 +29,13 @@ class ArithmeticEncoder:
         self.low = 0
         self.range = 510
         self.bits = []
+        self.floor = 0
+
+    def restart(self):
+        # A new arithmetic code after raw samples; a carry never reaches the bits before it.
+        self.low = 0
+        self.range = 510
+        self.floor = len(self.bits)
 
     def position(self):
         # decoder bit position at the same point of the stream
@@ -37,11 +46,11 @@ class ArithmeticEncoder:
             return
         self.low -= 512
         index = len(self.bits) - 1
-        while self.bits[index] == 1:
+        while index >= self.floor and self.bits[index] == 1:
             self.bits[index] = 0
             index -= 1
-        if index < 0:
-            raise AssertionError('carry out of the first stream bit')
+        if index < self.floor:
+            raise AssertionError('carry out of the first bit of an arithmetic code')
         self.bits[index] = 1
 
     def shift(self):
@@ -134,15 +143,24 @@ def residual_bins(profile, rng):
 
 
 class CoefficientDecoderModel:
-    def __init__(self, words, residuals):
+    def __init__(self, words, residuals, bit_depth=8):
         self.words = words
         self.residuals = list(residuals)
         self.contexts = initial_residual_contexts()
         self.count = 0
+        self.bit_depth = bit_depth
 
     def __call__(self, tx):
         range_, offset, position = tx & 0x1FF, tx >> 9 & 0x1FF, tx >> 18 & 0xFFFFFFFF
         engine = ArithmeticDecoder(self.words, range_, offset, position)
+        planes = tx >> 76 & 3
+        if planes:
+            # terminating bin, raw samples from the next byte, then a new arithmetic code
+            if not engine.decode_terminate():
+                raise AssertionError(f'residual {self.count}: IPCM terminating bin is 0')
+            width, height = 1 << (tx >> 60 & 7), 1 << (tx >> 63 & 7)
+            start = -(-engine.position // 8) * 8
+            engine = ArithmeticDecoder.start_at(self.words, start + raw_bits(width, height, planes, self.bit_depth))
         for index, value in self.residuals[self.count]:
             if index is None:
                 decoded = engine.decode_bypass()
@@ -227,8 +245,11 @@ EIGHT_PIXEL_KINDS = ('mixed', 'wide', 'intra8', 'skip8')
 FIXED_CHROMA_KINDS = tuple(f'chroma:{index}' for index in range(len(CHROMA_TARGETS)))
 for name in FIXED_CHROMA_KINDS:
     LEAF_CHANCE[name] = LEAF_CHANCE['chroma']
-DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4', 'class_skip', 'chroma') + LOWER_KINDS \
-    + FIXED_CHROMA_KINDS
+DIRECTED_KINDS = ('intra8', 'skip8', 'skip4', 'inter4', 'wide4', 'edge4', 'class_skip', 'chroma', 'bt_root',
+                  'deep', 'quad4') + LOWER_KINDS + FIXED_CHROMA_KINDS
+LEAF_CHANCE['bt_root'] = LEAF_CHANCE['small']
+LEAF_CHANCE['deep'] = LEAF_CHANCE['wide']
+LEAF_CHANCE['quad4'] = LEAF_CHANCE['small']
 
 
 def smallest_child_side(x, y, w, h, split):
@@ -281,6 +302,41 @@ def chroma_split(rng, node, origin, allowed, turn, luma, fixed=None):
 def directed_split(kind, rng, node, origin, pic_height, allowed):
     x, y, w, h = node
     x0, y0 = origin
+    if kind == 'bt_root':
+        # binary splits of the LCU and of its 128x64 and 64x128 halves, then the small kind's tree
+        if w == h == LCU_SIZE:
+            return rng.choice([name for name in allowed if name.startswith('BT')] or ['NONE'])
+        if max(w, h) == LCU_SIZE:
+            return rng.choice(allowed + ['NONE'])
+        return None
+    if kind == 'long':
+        # 4-pixel strips 64 long in the upper quarters, which need max_part_ratio 16
+        if w == LCU_SIZE:
+            return 'QT'
+        if y - y0 < LCU_SIZE // 2 and (x - x0 < LCU_SIZE // 2 and w > 4 or x - x0 >= LCU_SIZE // 2 and h > 4):
+            choice = 'BT_VER' if x - x0 < LCU_SIZE // 2 else 'BT_HOR'
+            if min(w, h) == 8 and rng.random() < 0.5:
+                return 'NONE'
+            return choice if choice in allowed else None
+        return None
+    if kind == 'quad32':
+        # 32x32 CUs in the upper left quarter, the small kind's tree elsewhere
+        if w == LCU_SIZE or (x - x0 < LCU_SIZE // 2 and y - y0 < LCU_SIZE // 2 and w > 32):
+            return 'QT'
+        if x - x0 < LCU_SIZE // 2 and y - y0 < LCU_SIZE // 2:
+            return 'NONE'
+        return None
+    if kind == 'quad4':
+        # quad splits in the upper right quarter as deep as min_qt_size lets them
+        if w == LCU_SIZE or (x >= x0 + LCU_SIZE // 2 and y + h <= y0 + LCU_SIZE // 2 and 'QT' in allowed):
+            return 'QT'
+        return None
+    if kind == 'deep':
+        # Binary splits in turn down the LCU's top-left corner give a 4x4 CU at the deepest multi-type level.
+        if (x, y) != (x0, y0):
+            return 'NONE' if rng.random() < 0.8 else None
+        choice = 'BT_HOR' if w == h else 'BT_VER'
+        return choice if choice in allowed else None
     if kind in ('intra8', 'skip8'):
         # Below a boundary split no quad split is left, so binary splits halve the longer side instead.
         if 'QT' in allowed:
@@ -378,7 +434,7 @@ def boundary_split(kind, rng, node, pic_height, slice_type):
     return 'BT_HOR'
 
 
-def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0):
+def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0, seq=RELEASE_2_SEQUENCE):
     plan = {}
     leaves = []
     x0 = lcu_x * LCU_SIZE
@@ -387,21 +443,21 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0):
     def choose_split(x, y, w, h, qt_depth, mtt_depth, luma):
         if y + h > pic_height:
             return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type)
-        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            allowed = ['BT_HOR', 'BT_VER']
-        else:
-            options = split_options(w, h, qt_depth, mtt_depth)
-            allowed = [name for name, ok in zip(SPLIT_NAMES, options) if ok]
+        options = split_options(w, h, qt_depth, mtt_depth, seq, slice_type)
+        allowed = allowed_splits(options)
         if kind in EIGHT_PIXEL_KINDS:
             allowed = [name for name in allowed if smallest_child_side(x, y, w, h, name) >= 8]
-        if kind == 'chroma':
+        tree = INTRA_TREES.get(kind, kind)
+        if tree == 'chroma':
             split = chroma_split(rng, (x, y, w, h), (x0, y0), allowed, turn, luma)
         elif kind in FIXED_CHROMA_KINDS:
             split = chroma_split(rng, (x, y, w, h), (x0, y0), allowed, turn, luma, int(kind[7:]))
         else:
-            split = directed_split(kind, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
+            split = directed_split(tree, rng, (x, y, w, h), (x0, y0), pic_height, allowed)
+        if split == 'NONE' and not options.none:
+            split = None
         if split is None:
-            if not allowed or rng.random() < LEAF_CHANCE[kind][w * h]:
+            if not allowed or (options.none and rng.random() < LEAF_CHANCE[kind].get(w * h, 1.0)):
                 split = 'NONE'
             else:
                 weights = SPLIT_WEIGHTS.get(kind, DEFAULT_SPLIT_WEIGHTS)
@@ -503,6 +559,9 @@ for name, (tree, chances) in SYNTAX_KINDS.items():
     if tree in EIGHT_PIXEL_KINDS:
         EIGHT_PIXEL_KINDS += (name,)
 KIND_CHANCES['class_skip'] = dict(skip=1.0, index_more=0.0, sao=0.5, alf=0.5)
+KIND_CHANCES['bt_root'] = KIND_CHANCES['small']
+KIND_CHANCES['deep'] = KIND_CHANCES['small']
+KIND_CHANCES['quad4'] = KIND_CHANCES['small']
 
 
 def random_mvd(rng):
@@ -544,7 +603,8 @@ class SliceWriter(SliceDecoder):
     def lcu(self, index, lcu_x, lcu_y):
         self.lcu_index = index
         self.kind = self.kinds[index]
-        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height, self.command.slice_type, index)
+        self.plan = plan_tree(self.kind, self.rng, lcu_x, lcu_y, self.pic_height, self.command.slice_type, index,
+                              self.seq)
         super().lcu(index, lcu_x, lcu_y)
 
     # ELEMENT VALUES
@@ -597,8 +657,22 @@ class SliceWriter(SliceDecoder):
             value, seen = self.pending['umve_step']
             self.pending['umve_step'][1] += 1
             return int(value == seen)
-        if element in ('rem_mode', 'mpm_idx'):
-            return rng.randrange(1 << (maximum if maximum is not None else 1))
+        if element in ('mpm_flag', 'mpm_idx', 'rem_mode'):
+            return self.choose_luma_mode(element, maximum)
+        if element in ('dt_direction', 'dt_even', 'dt_position'):
+            return rng.randint(0, 1)
+        if element == 'ext_amvr_flag':
+            return int(self.chance('ext_amvr'))
+        if element == 'smvd_flag':
+            return int(self.chance('smvd'))
+        if element == 'tb_split':
+            return int(self.chance('pbt'))
+        if element == 'ipf_flag':
+            return int(self.chance('ipf'))
+        if element == 'chroma_not_dm':
+            return int(not self.chance('dm'))
+        if element == 'chroma_tscpm':
+            return int(self.chance('tscpm'))
         if element == 'skip_flag':
             return int(self.chance('skip'))
         if element == 'direct_flag':
@@ -611,8 +685,6 @@ class SliceWriter(SliceDecoder):
             return int(self.chance('affine'))
         if element == 'intra_dt_flag':
             return int(self.chance('dt'))
-        if element == 'mpm_flag':
-            return int(self.chance('mpm'))
         if element == 'ctp_zero_flag':
             # The reference decoder takes no residual in a CU with a side over 64.
             return int(max(self.cu.w, self.cu.h) > 64 or self.chance('ctp_zero'))
@@ -653,6 +725,26 @@ class SliceWriter(SliceDecoder):
         if maximum is not None:
             return rng.randint(0, maximum)
         raise ValueError(element)
+
+    def choose_luma_mode(self, element, maximum):
+        # Mode 33 is IPCM in a 2Nx2N CU when the sequence enables it, so it is coded only where an IPCM CU is meant
+        # and never in a unit of a DT CU.
+        pu, mpm = self.mpm
+        cu = self.cu
+        if element == 'mpm_flag':
+            self.want_ipcm = False
+            if self.seq.ipcm and pu == 0 and cu.shape == 0 and max(cu.w, cu.h) <= 32 and self.chance('ipcm'):
+                self.want_ipcm = True
+                return int(IPCM_MODE in mpm)
+            return int(self.chance('mpm'))
+        if self.want_ipcm:
+            return mpm.index(IPCM_MODE) if element == 'mpm_idx' else IPCM_MODE - 2
+        if element == 'mpm_idx':
+            index = self.rng.randint(0, 1)
+            if self.seq.ipcm and mpm[index] == IPCM_MODE:
+                index = 1 - index
+            return index
+        return self.rng.randrange((1 << maximum) - (1 if self.seq.ipcm else 0))
 
     # ENCODING OF THE SAME BINARIZATIONS
 
@@ -727,8 +819,16 @@ class SliceWriter(SliceDecoder):
 
     def residual_handoff(self, cu):
         self.sent.append(coef_tx_word(self.encoder.range, 0, self.encoder.position(), cu))
+        if cu.raw:
+            self.encoder.encode_terminate(1)
+            self.encoder.bits += [0] * (-len(self.encoder.bits) % 8)
+            count = raw_bits(cu.w, cu.h, cu.raw, self.seq.bit_depth)
+            self.encoder.bits += [self.rng.randint(0, 1) for _ in range(count)]
+            self.encoder.restart()
         profile = self.kind if self.kind in RESIDUAL_PROFILES else 'default'
-        bins = residual_bins(profile, self.rng)
+        # Only coded chroma follows raw samples.
+        coded = not cu.raw or cu.cbf_u or cu.cbf_v
+        bins = residual_bins(profile, self.rng) if coded else []
         for index, value in bins:
             if index is None:
                 self.encoder.encode_bypass(value)
@@ -741,8 +841,9 @@ class SliceWriter(SliceDecoder):
 
 SliceSpec = namedtuple('SliceSpec', ['slice_type', 'kinds', 'pic_width_lcu', 'pic_height8', 'first_lcu',
                                      'tools', 'num_ref'])
-ALL_TOOLS = dict(sao=1, sao_cb=1, sao_cr=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, dt=1, amvr=1)
-NO_TOOLS = dict(sao=0, sao_cb=0, sao_cr=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, dt=0, amvr=0)
+# Slice tools of the command and sequence fields; a spec's tools override the sequence of release 2.0's syntax.
+ALL_TOOLS = dict(sao=1, sao_cb=1, sao_cr=1, alf=1, alf_cb=1, alf_cr=1, qp_delta=1, affine=1, umve=1, amvr=1)
+NO_TOOLS = dict(sao=0, sao_cb=0, sao_cr=0, alf=0, alf_cb=0, alf_cr=0, qp_delta=0, affine=0, umve=0, amvr=0)
 
 GeneratedSlice = namedtuple('GeneratedSlice', ['command', 'words', 'error', 'records', 'handoffs', 'lcu_stats',
                                                'kinds', 'residuals'])
@@ -752,10 +853,14 @@ V_FIELD = 0x1FF << 9
 
 def make_command(spec, lcu_count=None):
     first_x, first_y = spec.first_lcu
+    slice_tools = dict(smvd_slice=0)
+    sequence = {}
+    for name, value in spec.tools.items():
+        (sequence if name in Sequence._fields else slice_tools)[name] = value
     return SliceCommand(slice_type=spec.slice_type, num_ref_l0=spec.num_ref[0], num_ref_l1=spec.num_ref[1],
                         first_lcu_x=first_x, first_lcu_y=first_y, pic_width_lcu=spec.pic_width_lcu,
                         lcu_count=len(spec.kinds) if lcu_count is None else lcu_count,
-                        pic_height8=spec.pic_height8, **spec.tools)
+                        pic_height8=spec.pic_height8, seq=RELEASE_2_SEQUENCE._replace(**sequence), **slice_tools)
 
 
 def generate_slice(spec, rng, slice_count):
@@ -766,7 +871,7 @@ def generate_slice(spec, rng, slice_count):
         raise AssertionError(f'writer ended with error {written.error}')
     words = writer.encoder.words()
 
-    coefficient = CoefficientDecoderModel(words, writer.residuals)
+    coefficient = CoefficientDecoderModel(words, writer.residuals, command.seq.bit_depth)
     result = SliceDecoder(command, words, coefficient, slice_count).run()
     if result.error:
         raise AssertionError(f'decoding the written slice gives error {result.error}')
@@ -830,13 +935,23 @@ def tools(**changes):
     return result
 
 
+# The stock random-access configuration of an AVS3 encoder: every tool but IPCM, max_bt_size 128, max_eqt_size 64,
+# max_dt_size 64, min_qt_size 8, max_split_times 6, max_part_ratio 8 and 8 HMVP candidates
+STOCK_TOOLS = dict(ALL_TOOLS, ext_amvr=1, smvd=1, smvd_slice=1, ipf=1, tscpm=1, dt=1, pbt=1, hmvp_count=8,
+                   max_dt_code=2, max_bt_log2=7, max_eqt_log2=6, min_qt_log2=3, max_split_times=6,
+                   max_part_ratio_log2=3)
+
+
 def case_workload(rng):
     slices = [
-        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'], 2, 32, (0, 0), ALL_TOOLS, (2, 2)),
-        SliceSpec(SLICE_I, ['intra8'] * 4, 2, 32, (0, 0), ALL_TOOLS, (1, 1)),
-        SliceSpec(SLICE_B, ['mixed4', 'skip8'], 2, 16, (0, 0), ALL_TOOLS, (2, 2)),
+        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'], 2, 32, (0, 0), STOCK_TOOLS, (2, 2)),
+        SliceSpec(SLICE_I, ['intra8', 'intra_dt', 'intra8', 'intra8', 'intra_dt', 'intra8'], 2, 48, (0, 0),
+                  STOCK_TOOLS, (1, 1)),
+        SliceSpec(SLICE_B, ['mixed4', 'skip8'], 2, 16, (0, 0), STOCK_TOOLS, (2, 2)),
         # last LCU row of a 7680x4320 picture, 96 lines high
-        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'] * 15, 60, 540, (0, 33), ALL_TOOLS, (2, 2)),
+        SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'] * 15, 60, 540, (0, 33), STOCK_TOOLS, (2, 2)),
+        # one LCU of IPCM CUs at 10 bits, whose raw samples the window skips while their handoffs are outstanding
+        SliceSpec(SLICE_I, ['ipcm_lcu'], 1, 16, (0, 0), dict(STOCK_TOOLS, ipcm=1, bit_depth=10), (1, 1)),
     ]
     generated = [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
 
@@ -846,6 +961,9 @@ def case_workload(rng):
             estimate = lcu_cycle_estimate(stats)[1]
             if estimate > LCU_CYCLES_LIMIT:
                 raise AssertionError(f'workload slice {index}: {kind} LCU estimated at {estimate} cycles')
+    ipcm_units = sum(stats['raw_bits'] > 0 for stats in generated[-1].lcu_stats)
+    if not ipcm_units:
+        raise AssertionError('workload: the IPCM LCU holds no IPCM CU')
     return generated
 
 
@@ -920,6 +1038,77 @@ def case_errors(rng):
     generated = generate_slice(SliceSpec(SLICE_I, ['intra'], 1, 16, (0, 0), ALL_TOOLS, (1, 1)), rng, 8)
     slices.append(wrong_tag(generated, 8, 0))
     slices.append(generate_slice(good[4], rng, 9))
+    return slices
+
+
+# Commands that the block refuses, each between two good slices: (field, value)
+REFUSED_FIELDS = [('lcu_log2', 6), ('hmvp_count', 9), ('bit_depth', 12), ('max_dt_code', 3), ('max_split_times', 14),
+                  ('max_bt_log2', 1), ('max_eqt_log2', 7), ('max_part_ratio_log2', 6), ('min_qt_log2', 1)]
+
+
+def refused(generated, slice_count, field, value):
+    command = generated.command._replace(seq=generated.command.seq._replace(**{field: value}))
+    return redecode(generated, command, generated.words, [], slice_count, UNSUPPORTED)
+
+
+def case_refused(rng):
+    good = [SliceSpec(SLICE_I, ['intra'], 1, 16, (0, 0), ALL_TOOLS, (1, 1)),
+            SliceSpec(SLICE_B, ['small'], 1, 16, (0, 0), ALL_TOOLS, (2, 2)),
+            SliceSpec(SLICE_P, ['small'], 1, 16, (0, 0), ALL_TOOLS, (2, 1))]
+    slices = [generate_slice(good[0], rng, 0)]
+    for index, (field, value) in enumerate(REFUSED_FIELDS):
+        # The refused slice carries the words of a good slice, which the block must drop.
+        words_of = generate_slice(good[index % 3], rng, len(slices))
+        slices.append(refused(words_of, len(slices), field, value))
+        slices.append(generate_slice(good[(index + 1) % 3], rng, len(slices)))
+    return slices
+
+
+# Slices of the split-parameter case: (slice type, kinds, picture width in LCUs, pic_height8, first LCU, sequence
+# fields, reference counts). Pictures of 224, 176 and 4,320 lines end in LCU rows of 96, 48 and 96 lines, where
+# the 128x32 and 128x16 nodes inside the picture split only with max_bt_size 128.
+STOCK_SPLITS = dict(max_bt_log2=7, max_eqt_log2=6, min_qt_log2=3, max_split_times=6, max_part_ratio_log2=3)
+SPLIT_SLICES = [
+    (SLICE_B, ['bt_root', 'bt_root'], 2, 16, (0, 0), STOCK_SPLITS, (2, 2)),
+    (SLICE_P, ['bt_root', 'small'], 2, 16, (0, 0), STOCK_SPLITS, (2, 1)),
+    (SLICE_I, ['small', 'small'], 2, 16, (0, 0), STOCK_SPLITS, (1, 1)),
+    (SLICE_B, ['small', 'bt_root', 'small', 'bt_root'], 2, 28, (0, 0), STOCK_SPLITS, (2, 2)),
+    (SLICE_P, ['bt_root', 'small', 'bt_root', 'small'], 2, 22, (0, 0), STOCK_SPLITS, (2, 1)),
+    (SLICE_B, ['bt_root', 'small', 'bt_root'], 60, 540, (20, 33), STOCK_SPLITS, (2, 2)),
+    (SLICE_P, ['deep', 'deep'], 2, 16, (0, 0), dict(STOCK_SPLITS, max_split_times=13), (2, 1)),
+    (SLICE_B, ['deep', 'quad4'], 2, 16, (0, 0), dict(STOCK_SPLITS, max_split_times=11, min_qt_log2=2), (2, 2)),
+    (SLICE_I, ['small', 'small'], 2, 16, (0, 0), dict(STOCK_SPLITS, min_qt_log2=2, max_split_times=9), (1, 1)),
+    (SLICE_B, ['small', 'bt_root'], 2, 16, (0, 0), dict(max_bt_log2=5, max_eqt_log2=4, min_qt_log2=4,
+                                                         max_split_times=7, max_part_ratio_log2=2), (2, 2)),
+    (SLICE_P, ['small', 'bt_root'], 2, 16, (0, 0), dict(max_bt_log2=7, max_eqt_log2=3, min_qt_log2=5,
+                                                         max_split_times=8, max_part_ratio_log2=4), (2, 1)),
+    (SLICE_B, ['bt_root', 'small'], 2, 22, (0, 0), dict(max_bt_log2=7, max_eqt_log2=5, min_qt_log2=6,
+                                                         max_split_times=10, max_part_ratio_log2=5), (2, 2)),
+]
+
+# Split outcomes that the case must take: (width, height, split, crossing the lower edge)
+SPLIT_COVERAGE = [(128, 128, 'BT_HOR', False), (128, 128, 'BT_VER', False), (128, 64, 'BT_HOR', False),
+                  (128, 64, 'BT_VER', False), (64, 128, 'BT_HOR', False), (64, 128, 'BT_VER', False),
+                  (64, 128, 'NONE', False), (128, 32, 'BT_HOR', False), (128, 32, 'BT_VER', False),
+                  (128, 16, 'BT_VER', False), (128, 64, 'BT_VER', True), (8, 8, 'QT', False)]
+
+
+def case_split_params(rng):
+    slices = []
+    for slice_type, kinds, width, height8, first, splits, num_ref in SPLIT_SLICES:
+        spec = SliceSpec(slice_type, kinds, width, height8, first, dict(ALL_TOOLS, **splits), num_ref)
+        slices.append(generate_slice(spec, rng, len(slices)))
+    seen = set()
+    deepest = 0
+    for generated in slices:
+        for stats in generated.lcu_stats:
+            seen.update(key for key, count in stats['splits'].items() if count)
+            deepest = max(deepest, stats['depth_max'][0])
+    missing = [entry for entry in SPLIT_COVERAGE if entry not in seen]
+    if missing:
+        raise AssertionError(f'split_params: no {missing}')
+    if deepest != 10:
+        raise AssertionError(f'split_params: deepest multi-type level {deepest}, not 10')
     return slices
 
 
@@ -1144,6 +1333,182 @@ SYNTAX_SLICES = [
 ]
 
 
+# Kinds of the intra tool cases: the small and chroma trees with intra CUs that use DT, IPF, TSCPM and IPCM often
+INTRA_TOOL_CHANCES = dict(skip=0.2, direct=0.2, intra=0.6, umve=0.3, affine=0.3, bi=0.4, ctp_zero=0.2,
+                          cons_intra=0.6, dt=0.7, mpm=0.5, cbf_y=0.6, cbf_chroma=0.35, qp=0.3, sao=0.5, alf=0.5,
+                          ipf=0.5, dm=0.4, tscpm=0.4, ipcm=0.0)
+for name, tree, changes in (('dt_small', 'small', {}), ('dt_chroma', 'chroma', {}), ('dt_edge', 'edge4', {}),
+                            ('dt_long', 'small', dict(dt=0.9)),
+                            ('ipcm_small', 'small', dict(ipcm=0.25, dt=0.3)),
+                            ('ipcm_chroma', 'chroma', dict(ipcm=0.3, dt=0.3))):
+    KIND_CHANCES[name] = dict(INTRA_TOOL_CHANCES, **changes)
+    LEAF_CHANCE[name] = LEAF_CHANCE[tree]
+    CU_COUNT_RANGE[name] = CU_COUNT_RANGE.get(tree, (6, 40))
+KIND_CHANCES['intra_dt'] = dict(INTRA_TOOL_CHANCES, dt=0.6, cbf_y=0.9, dm=0.55)
+LEAF_CHANCE['intra_dt'] = LEAF_CHANCE['small']
+CU_COUNT_RANGE['intra_dt'] = (60, 120)
+KIND_CHANCES['ipcm_lcu'] = dict(INTRA_TOOL_CHANCES, ipcm=0.7, dt=0.3)
+LEAF_CHANCE['ipcm_lcu'] = LEAF_CHANCE['small']
+KIND_CHANCES['intra8'] = dict(KIND_CHANCES['intra8'], dm=0.55)
+DIRECTED_KINDS += ('dt_chroma', 'dt_edge', 'ipcm_chroma', 'dt_long', 'ipcm_lcu')
+INTRA_TREES = {'dt_chroma': 'chroma', 'dt_edge': 'edge4', 'ipcm_chroma': 'chroma', 'dt_long': 'long',
+               'ipcm_lcu': 'quad32'}
+
+INTRA_TOOLS = dict(ALL_TOOLS, dt=1, ipf=1, tscpm=1)
+DT_SIZES = sorted((w, h) for w in (4, 8, 16, 32, 64) for h in (4, 8, 16, 32, 64)
+                  if max(w, h) <= 16 * min(w, h) and any(dt_directions(w, h, RELEASE_2_SEQUENCE)))
+
+
+def intra_coverage(slices):
+    # DT shapes by size, IPF and TSCPM by tree, IPCM by tree, chroma mode and slice type, counted by the model
+    seen = set()
+    for generated in slices:
+        for stats in generated.lcu_stats:
+            seen.update(stats['intra_tools'])
+    return seen
+
+
+def case_dt(rng):
+    slices = []
+    specs = [
+        SliceSpec(SLICE_I, ['dt_small'] * 4, 2, 32, (0, 0), INTRA_TOOLS, (1, 1)),
+        SliceSpec(SLICE_I, ['dt_chroma'] * 2 + ['dt_edge'] * 2, 2, 27, (0, 0), INTRA_TOOLS, (1, 1)),
+        SliceSpec(SLICE_B, ['dt_small', 'dt_chroma'], 2, 16, (0, 0), INTRA_TOOLS, (2, 2)),
+        SliceSpec(SLICE_P, ['dt_edge', 'dt_small'], 2, 21, (0, 1), INTRA_TOOLS, (2, 1)),
+        SliceSpec(SLICE_I, ['dt_small', 'dt_edge'], 2, 16, (0, 0), dict(INTRA_TOOLS, max_dt_code=0), (1, 1)),
+        SliceSpec(SLICE_B, ['dt_small', 'dt_small'], 2, 16, (0, 0), dict(INTRA_TOOLS, max_dt_code=1), (2, 2)),
+        SliceSpec(SLICE_I, ['dt_small'] * 2, 2, 16, (0, 0), dict(INTRA_TOOLS, max_bt_log2=7, ipf=0, tscpm=0),
+                  (1, 1)),
+        SliceSpec(SLICE_I, ['dt_long', 'dt_small'], 2, 16, (0, 0), dict(INTRA_TOOLS, max_part_ratio_log2=4), (1, 1)),
+    ]
+    for spec in specs:
+        slices.append(generate_slice(spec, rng, len(slices)))
+    seen = intra_coverage(slices)
+    missing = [f'DT at {w}x{h}' for w, h in DT_SIZES if ('dt size', w, h) not in seen]
+    missing += [f'shape {shape}' for shape in range(1, 7) if ('dt shape', shape) not in seen]
+    missing += [name for name in ('dt both directions', 'dt one direction', 'dt luma only', 'dt lcu edge',
+                                  'dt picture edge', 'dt in inter slice', 'dt refused by size') if (name,) not in seen]
+    if missing:
+        raise AssertionError('dt: no ' + ', '.join(missing))
+    return slices
+
+
+def case_ipf_tscpm(rng):
+    specs = [
+        SliceSpec(SLICE_I, ['dt_small', 'dt_chroma', 'dt_small', 'dt_chroma'], 2, 32, (0, 0), INTRA_TOOLS, (1, 1)),
+        SliceSpec(SLICE_B, ['dt_chroma', 'dt_small'], 2, 16, (0, 0), INTRA_TOOLS, (2, 2)),
+        SliceSpec(SLICE_I, ['dt_small', 'wide'], 2, 16, (0, 0), dict(INTRA_TOOLS, dt=0), (1, 1)),
+        SliceSpec(SLICE_P, ['dt_chroma', 'dt_edge'], 2, 21, (0, 0), dict(INTRA_TOOLS, tscpm=0), (2, 1)),
+        SliceSpec(SLICE_I, ['dt_chroma'], 1, 16, (0, 0), dict(INTRA_TOOLS, ipf=0), (1, 1)),
+    ]
+    slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
+    seen = intra_coverage(slices)
+    wanted = [('ipf', TREE_JOINT), ('ipf', TREE_LUMA), ('no ipf dt',), ('no ipf large',), ('tscpm', TREE_JOINT),
+              ('tscpm', TREE_CHROMA), ('ipf', 'inter slice'), ('tscpm', 'inter slice')]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'ipf_tscpm: no {missing}')
+    return slices
+
+
+def case_ipcm(rng):
+    tools_8 = dict(INTRA_TOOLS, ipcm=1)
+    tools_10 = dict(tools_8, bit_depth=10)
+    specs = [
+        SliceSpec(SLICE_I, ['ipcm_small', 'ipcm_chroma'], 2, 16, (0, 0), tools_8, (1, 1)),
+        SliceSpec(SLICE_I, ['ipcm_chroma', 'ipcm_small'], 2, 16, (0, 0), tools_10, (1, 1)),
+        SliceSpec(SLICE_B, ['ipcm_small', 'ipcm_chroma'], 2, 16, (0, 0), tools_8, (2, 2)),
+        SliceSpec(SLICE_B, ['ipcm_chroma', 'ipcm_chroma'], 2, 16, (0, 0), dict(tools_10, tscpm=0, dt=0), (2, 2)),
+    ]
+    slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
+    seen = intra_coverage(slices)
+    wanted = [('ipcm', tree, dm, slice_type, depth) for tree in (TREE_JOINT, TREE_LUMA) for dm in (True, False)
+              for slice_type in (SLICE_I, SLICE_B) for depth in (8, 10)]
+    wanted += [('ipcm chroma unit', dm, slice_type) for dm in (True, False) for slice_type in (SLICE_I, SLICE_B)]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'ipcm: no {missing}')
+    return slices
+
+
+INTER_TOOL_CHANCES = dict(skip=0.15, direct=0.3, intra=0.15, umve=0.3, affine=0.3, bi=0.6, ctp_zero=0.15,
+                          cons_intra=0.2, index_more=0.5, dt=0.4, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5,
+                          alf=0.5, ipf=0.5, dm=0.4, tscpm=0.4, ext_amvr=0.4, smvd=0.5, pbt=0.5)
+for name, tree in (('inter_small', 'small'), ('inter_chroma', 'chroma'), ('inter_mixed', 'mixed')):
+    KIND_CHANCES[name] = dict(INTER_TOOL_CHANCES)
+    LEAF_CHANCE[name] = LEAF_CHANCE[tree]
+    CU_COUNT_RANGE[name] = CU_COUNT_RANGE.get(tree, (6, 40))
+    SPLIT_WEIGHTS[name] = SPLIT_WEIGHTS.get(tree, DEFAULT_SPLIT_WEIGHTS)
+KIND_CHANCES['merge_more'] = dict(KIND_CHANCES['syntax_merge'], index_more=0.9)
+LEAF_CHANCE['merge_more'] = LEAF_CHANCE['small']
+CU_COUNT_RANGE['merge_more'] = CU_COUNT_RANGE['small']
+DIRECTED_KINDS += ('inter_chroma',)
+INTRA_TREES['inter_chroma'] = 'chroma'
+
+INTER_TOOLS = dict(ALL_TOOLS, ext_amvr=1, smvd=1, pbt=1, smvd_slice=1)
+
+
+def inter_coverage(slices):
+    seen = set()
+    for generated in slices:
+        for stats in generated.lcu_stats:
+            seen.update(stats['inter_tools'])
+    return seen
+
+
+def case_inter_tools(rng):
+    specs = [
+        SliceSpec(SLICE_B, ['inter_small', 'inter_mixed', 'inter_chroma'], 2, 32, (0, 0), INTER_TOOLS, (2, 2)),
+        SliceSpec(SLICE_P, ['inter_small', 'inter_chroma'], 2, 16, (0, 0), INTER_TOOLS, (3, 1)),
+        SliceSpec(SLICE_B, ['inter_small', 'inter_small'], 2, 16, (0, 0), dict(INTER_TOOLS, smvd_slice=0), (2, 2)),
+        SliceSpec(SLICE_B, ['inter_chroma', 'inter_small'], 2, 21, (0, 0), dict(INTER_TOOLS, affine=0, umve=0),
+                  (3, 2)),
+        SliceSpec(SLICE_B, ['inter_small'], 1, 16, (0, 0), dict(INTER_TOOLS, ext_amvr=0, pbt=0), (2, 2)),
+    ]
+    slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
+    seen = inter_coverage(slices)
+    wanted = [('ext_amvr', value) for value in (0, 1)] + [('smvd', value) for value in (0, 1)]
+    wanted += [('no smvd', reason) for reason in ('ext_amvr', 'affine', 'slice')]
+    wanted += [('pbt', size) for size in ((8, 8), (8, 16), (16, 8), (16, 16), (16, 32), (32, 16), (32, 32))]
+    wanted += [('no pbt', size) for size in ((8, 32), (32, 8), (64, 64), (4, 8))]
+    wanted += [('pbt', 'direct'), ('pbt', 'luma only'), ('pbt', 'AMVP'), ('pbt parts', 0), ('pbt parts', 4)]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'inter_tools: no {missing}')
+    return slices
+
+
+def case_hmvp(rng):
+    slices = []
+    for count in (0, 1, 8):
+        for slice_type, num_ref in ((SLICE_P, (2, 1)), (SLICE_B, (2, 2))):
+            spec = SliceSpec(slice_type, ['merge_more'], 1, 16, (0, 0), dict(INTER_TOOLS, hmvp_count=count,
+                                                                              ext_amvr=int(count > 0)), num_ref)
+            slices.append(generate_slice(spec, rng, len(slices)))
+    seen = inter_coverage(slices)
+    wanted = [('skip_idx max', slice_type, 1 if slice_type == SLICE_P else 3, count) for count in (0, 1, 8)
+              for slice_type in (SLICE_P, SLICE_B)]
+    wanted += [('skip_idx at max', slice_type, count) for count in (0, 1, 8) for slice_type in (SLICE_P, SLICE_B)]
+    missing = [entry for entry in wanted if entry not in seen]
+    if missing:
+        raise AssertionError(f'hmvp: no {missing}')
+    return slices
+
+
+# The directed cases of release 3.0's tools, in one case, so that a single run can hold them all
+TOOL_CASES = ('split_params', 'dt', 'ipf_tscpm', 'ipcm', 'inter_tools', 'hmvp')
+
+
+def case_tools(rng, seed):
+    slices = []
+    for name in TOOL_CASES:
+        for generated in CASES[name](case_rng(seed, name)):
+            # Only the slice count in the slice-end record changes with the slice's place in the case.
+            records = generated.records[:-1] + [slice_end_record(generated.error, len(slices))]
+            slices.append(generated._replace(records=records))
+    return slices
+
+
 def case_syntax(rng):
     return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
 
@@ -1159,6 +1524,13 @@ CASES = {
     'lower_edge': case_lower_edge,
     'chroma_tree': case_chroma_tree,
     'syntax': case_syntax,
+    'refused': case_refused,
+    'split_params': case_split_params,
+    'dt': case_dt,
+    'ipf_tscpm': case_ipf_tscpm,
+    'ipcm': case_ipcm,
+    'inter_tools': case_inter_tools,
+    'hmvp': case_hmvp,
 }
 
 
@@ -1171,7 +1543,6 @@ def write_case(directory, slices):
         for generated in slices:
             for value in build_command(generated.command):
                 handle.write(f'{value:08x}\n')
-            handle.write(f'{generated.error & 0xF:08x}\n')
         handle.write('ffffffff\n')
     with open(os.path.join(directory, 'stream.hex'), 'w') as handle:
         handle.write(HEADER + '\n')
@@ -1228,7 +1599,7 @@ def case_details(slices):
             both[0] += stats['cons_flags'] - stats['cons_intra']
             both[1] += stats['cons_intra']
             if generated.error == 0:
-                estimates.append((kind, lcu_cycle_estimate(stats)[1]))
+                estimates.append((kind, lcu_cycle_estimate(stats)[1], lcu_cycle_estimate(stats, 2)[1]))
     lines = [f'  CUs {totals["cus"]}, with a 4-pixel side {totals["cus_4px"]}, B-slice AMVP CUs below 64 pixels '
              f'{totals["small_b_inter"]}',
              '  cons_pred_mode_flag 0/1 by slice type '
@@ -1244,10 +1615,13 @@ def case_details(slices):
              f'hor/ver {totals["crossing_hor"]}/{totals["crossing_ver"]}, inside 128x64 whole/hor/ver '
              f'{totals["large_whole"]}/{totals["large_hor"]}/{totals["large_ver"]}']
     by_kind = {}
-    for kind, estimate in estimates:
-        by_kind.setdefault(kind, []).append(estimate)
-    lines.append('  LCU cycles by formula ' + ', '.join(f'{kind} {min(values)}..{max(values)}'
-                                                      for kind, values in by_kind.items()))
+    for kind, estimate, waiting in estimates:
+        by_kind.setdefault(kind, []).append((estimate, waiting))
+    lines.append('  LCU cycles by formula ' + ', '.join(
+        f'{kind} {min(values)[0]}..{max(values)[0]}' for kind, values in by_kind.items()))
+    lines.append('  the same with a cycle of wait at every handoff ' + ', '.join(
+        f'{kind} {min(value[1] for value in values)}..{max(value[1] for value in values)}'
+        for kind, values in by_kind.items()))
     return '\n'.join(lines)
 
 
@@ -1296,18 +1670,22 @@ def write_workload_stats(path, slices):
     return '\n'.join(lines)
 
 
+def case_rng(seed, name):
+    return random.Random(seed * 1000003 + zlib.crc32(name.encode()))
+
+
 def main():
     parser = argparse.ArgumentParser(description='Write the test cases of the syntax decoder.')
     parser.add_argument('--out', default='tests/cases')
     parser.add_argument('--seed', type=int, default=2024)
     parser.add_argument('--stats', default='build/model/workload_stats.txt')
     parser.add_argument('--details', action='store_true', help='print CU sizes, line-buffer reads and LCU cycles')
-    parser.add_argument('cases', nargs='*', default=list(CASES))
+    parser.add_argument('cases', nargs='*', default=list(CASES) + ['tools'])
     arguments = parser.parse_args()
 
     for name in arguments.cases:
-        rng = random.Random(arguments.seed * 1000003 + zlib.crc32(name.encode()))
-        slices = CASES[name](rng)
+        rng = case_rng(arguments.seed, name)
+        slices = case_tools(rng, arguments.seed) if name == 'tools' else CASES[name](rng)
         write_case(os.path.join(arguments.out, name), slices)
         print(case_summary(name, slices))
         if arguments.details:
