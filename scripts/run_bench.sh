@@ -9,7 +9,7 @@ BUILD=${BENCH_BUILD:-build/tb}
 TOP=avs3_syntax_decoder_tb
 
 RUNS=(workload flags repeat edge errors small lower_edge chroma_tree syntax queue_order coef_stall registers core_reset
-      ahb_reset crossing)
+      ahb_reset crossing refused sequence_write split_params dt ipf_tscpm ipcm inter_tools hmvp)
 
 BENCH_FILES=(
   tb/avs3_tb_pkg.sv

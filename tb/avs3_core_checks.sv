@@ -1373,10 +1373,13 @@ module avs3_core_checks (
           if (r != 0)
             fail(GAP, $sformatf("a CU header record at column %0d enters the FIFO behind another record of its cycle",
                                 data[123:113]));
-          if (units_headed >= units_ended || int'(data[123:113]) != gap_units[units_headed % UNIT_RING].column)
+          if (units_headed >= units_ended || int'(data[123:113]) != gap_units[units_headed % UNIT_RING].column) begin
             fail(GAP, $sformatf("a CU header record at column %0d enters the FIFO out of CU order", data[123:113]));
-          else
+          end else begin
+            // A SMVD CU is bi-predicted with one MVD record, which only its header shows.
+            gap_units[units_headed % UNIT_RING].records = 1 + avs3_tb_pkg::mvd_record_count(data);
             gap_units[units_headed % UNIT_RING].pushed = 1;
+          end
           units_headed++;
         end else if (data[127:124] == 4'd3 && units_headed > 0) begin
           if (r == 0)

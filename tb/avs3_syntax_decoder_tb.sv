@@ -167,6 +167,7 @@ module avs3_syntax_decoder_tb;
   longint      slice_start_residual;
   logic [31:0] last_perf0;
   logic [31:0] last_perf1;
+  bit          release_2_0;         // +release_2_0: release 2.0's register map
 
   initial begin
     armed = 0;
@@ -183,6 +184,7 @@ module avs3_syntax_decoder_tb;
     slice_start_residual = 0;
     last_perf0 = '0;
     last_perf1 = '0;
+    release_2_0 = $test$plusargs("release_2_0");
   end
 
   // MONITORS
@@ -355,10 +357,50 @@ module avs3_syntax_decoder_tb;
     return (index + 1) % slice_total;
   endfunction
 
+  // Release 2.0 has no sequence registers and takes four tool enables from CFG0 bits 11 to 14. With +release_2_0
+  // the bench writes them there, so that the cases of this release can be run on release 2.0's RTL.
+  function automatic logic [31:0] command_cfg0(input int index);
+    logic [31:0] value;
+    value = slice_cfg0[index];
+    if (release_2_0) begin
+      value[11] = slice_seq0[index][0];
+      value[12] = slice_seq0[index][1];
+      value[13] = slice_seq0[index][8];
+      value[14] = slice_seq0[index][2];
+      value[19] = 1'b0;
+    end
+    return value;
+  endfunction
+
+  task automatic push_configuration(inout ahb_request_t requests[$], input int index);
+    requests.push_back(ahb_access(1'b1, REG_CFG0, command_cfg0(index)));
+    requests.push_back(ahb_access(1'b1, REG_CFG1, slice_cfg1[index]));
+    requests.push_back(ahb_access(1'b1, REG_CFG2, slice_cfg2[index]));
+    if (!release_2_0) begin
+      requests.push_back(ahb_access(1'b1, REG_SEQ0, slice_seq0[index]));
+      requests.push_back(ahb_access(1'b1, REG_SEQ1, slice_seq1[index]));
+    end
+  endtask
+
   task automatic write_configuration(input int index);
-    reg_write(REG_CFG0, slice_cfg0[index]);
+    reg_write(REG_CFG0, command_cfg0(index));
     reg_write(REG_CFG1, slice_cfg1[index]);
     reg_write(REG_CFG2, slice_cfg2[index]);
+    if (!release_2_0) begin
+      reg_write(REG_SEQ0, slice_seq0[index]);
+      reg_write(REG_SEQ1, slice_seq1[index]);
+    end
+  endtask
+
+  // The five parameter registers read back a slice's values
+  task automatic expect_configuration(input int index, input string what);
+    reg_expect(REG_CFG0, CFG0_MASK, command_cfg0(index), {"CFG0 ", what});
+    reg_expect(REG_CFG1, CFG1_MASK, slice_cfg1[index], {"CFG1 ", what});
+    reg_expect(REG_CFG2, CFG2_MASK, slice_cfg2[index], {"CFG2 ", what});
+    if (!release_2_0) begin
+      reg_expect(REG_SEQ0, SEQ0_MASK, slice_seq0[index], {"SEQ0 ", what});
+      reg_expect(REG_SEQ1, SEQ1_MASK, slice_seq1[index], {"SEQ1 ", what});
+    end
   endtask
 
   task automatic issue_command(input int index, input bit configure = 1'b1);
@@ -573,11 +615,10 @@ module avs3_syntax_decoder_tb;
     lcu_max = 0;
     gap_max = 0;
     raw_max = 0;
-    // Cycles in which coef_tx_ready holds back a handoff count as LCU time, so
-    // the workload keeps those stalls short; coef_stall makes them long.
+    // The coefficient decoder meets the integration requirement: coef_tx_ready is 1 whenever no handoff is
+    // outstanding. The throughput limits hold only under it, and coef_stall shows the block correct without it.
     u_consumer.ready_one_in = 8;
-    u_coef.stall_percent = 1;
-    u_coef.stall_max = 4;
+    u_coef.ready_when_idle = 1;
     u_coef.immediate_percent = 25;
     u_coef.latency_max = 40;
     start_ns = longint'($realtime);
@@ -592,6 +633,10 @@ module avs3_syntax_decoder_tb;
     $display("FIGURE cycles %0d", clk_cycles);
     $display("FIGURE workload_start_ns %0d", start_ns);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("FIGURE coef_tx_wait_cycles %0d", u_coef.tx_held_cycles);
+    if (u_coef.tx_held_cycles != 0)
+      bench_fail($sformatf("coef_tx_valid waited %0d cycles for a coefficient decoder that is always ready",
+                           u_coef.tx_held_cycles));
     if (lcu_max > LCU_CYCLES_LIMIT)
       bench_fail($sformatf("lcu_cycles_max %0d is over %0d", lcu_max, LCU_CYCLES_LIMIT));
     if (gap_max > CU_GAP_LIMIT)
@@ -686,6 +731,7 @@ module avs3_syntax_decoder_tb;
     raw_max = 0;
     u_consumer.ready_one_in = 8;
     u_consumer.stall_cycles = STALL_CYCLES;
+    u_coef.ready_when_idle = 1;
     for (int pass = 0; pass < pass_last.size(); pass++) begin
       int pass_gap_max;
       pass_gap_max = 0;
@@ -773,6 +819,107 @@ module avs3_syntax_decoder_tb;
       bench_fail("the second pass over the error case sent too few padded slices or open drops");
   endtask
 
+  // REFUSED COMMANDS
+  // A command with a field that the block does not take ends at once with code 5 and drops its words through
+  // bs_last. A second pass stops the source after each refused slice's end record, so that the next START meets a
+  // drop that is not done.
+  task automatic test_refused();
+    int refused;
+    int followed;
+    refused = 0;
+    followed = 0;
+    for (int s = 0; s < slice_total; s++)
+      if (slice_error[s] == ERROR_REFUSED) begin
+        refused++;
+        if (s + 1 < slice_total && slice_error[s + 1] == 0)
+          followed++;
+      end
+    if (refused == 0 || followed == 0)
+      bench_fail($sformatf("the case has %0d refused commands, %0d of them followed by a good slice", refused,
+                           followed));
+
+    test_sequence(1'b0);
+    for (int s = 0; s < slice_total; s++) begin
+      if (slice_error[s] == ERROR_REFUSED) begin
+        hold_ends = u_consumer.ends_seen;
+        hold_last_word = (s + 1 < slice_total ? slice_stream_base[s + 1] : stream_total) - 1;
+        hold_armed = 1;
+      end
+      run_slice(s);
+    end
+    while (hold_armed || hold_running)
+      @(posedge clk);
+    all_handoffs_made();
+    $display("refused: %0d refused commands, %0d left words to drop when the source stopped", refused, drops_open);
+  endtask
+
+  // SEQUENCE REGISTERS WRITTEN WHILE A SLICE RUNS
+  // SEQ0 and SEQ1 are written with other values right behind an even slice's START and while an odd slice decodes.
+  // The writes complete with OKAY and are dropped, so each slice decodes on the values written before its START, and
+  // a slice whose sequence fields equal those of the slice before starts without writing them again.
+  task automatic test_sequence_write();
+    ahb_request_t  requests[$];
+    ahb_response_t responses[$];
+    int            ends_before;
+    int            kept;
+    kept = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      bit rewrite;
+      rewrite = s == 0 || slice_seq0[s] != slice_seq0[s - 1] || slice_seq1[s] != slice_seq1[s - 1];
+      ends_before = u_consumer.ends_seen;
+      u_consumer.begin_slice(s);
+      u_coef.begin_slice(s);
+      if (rewrite) begin
+        write_configuration(s);
+      end else begin
+        reg_write(REG_CFG0, command_cfg0(s));
+        reg_write(REG_CFG1, slice_cfg1[s]);
+        reg_write(REG_CFG2, slice_cfg2[s]);
+        kept++;
+      end
+
+      requests = {};
+      if (s % 2 == 0) begin
+        requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+        requests.push_back(ahb_access(1'b1, REG_SEQ0, ~slice_seq0[s]));
+        requests.push_back(ahb_access(1'b1, REG_SEQ1, ~slice_seq1[s]));
+        slice_start_cycle = clk_cycles;
+        slice_start_residual = u_coef.residual_cycles;
+        ahb_batch(requests, responses);
+        traffic_expected = 1;
+      end else begin
+        u_consumer.ready_hold = 1;
+        reg_write(REG_CTRL, 32'h1);
+        slice_start_cycle = clk_cycles;
+        slice_start_residual = u_coef.residual_cycles;
+        traffic_expected = 1;
+        while (!hdr_valid)
+          @(posedge clk);
+        requests.push_back(ahb_access(1'b1, REG_SEQ1, ~slice_seq1[s]));
+        requests.push_back(ahb_access(1'b1, REG_SEQ0, ~slice_seq0[s]));
+        requests.push_back(ahb_access(1'b0, REG_STATUS));
+        ahb_batch(requests, responses);
+        if (!responses[2].rdata[0])
+          bench_fail($sformatf("slice %0d not busy while SEQ0 and SEQ1 were written: %s", s,
+                               status_text(responses[2].rdata)));
+        u_consumer.ready_hold = 0;
+      end
+      foreach (responses[k])
+        if (responses[k].error || (responses[k].waits != 0 && requests[k].write))
+          bench_fail($sformatf("transfer %0d to 0x%03h while slice %0d was pending or in flight: error %b after %0d waits",
+                               k, requests[k].address, s, responses[k].error, responses[k].waits));
+      reg_expect(REG_SEQ0, SEQ0_MASK, slice_seq0[s], "SEQ0 after a write while busy");
+      reg_expect(REG_SEQ1, SEQ1_MASK, slice_seq1[s], "SEQ1 after a write while busy");
+      finish_slice(s, ends_before, 0);
+      expect_configuration(s, "after the slice");
+    end
+    all_handoffs_made();
+    $display("sequence_write: %0d slices, %0d of them started on the sequence registers of the slice before",
+             slice_total, kept);
+    if (kept == 0)
+      bench_fail("no slice of the case starts on the sequence registers of the slice before");
+  endtask
+
   task automatic test_coef_stall();
     for (int s = 0; s < slice_total; s++) begin
       if (s % 2 == 0) begin
@@ -793,18 +940,30 @@ module avs3_syntax_decoder_tb;
   endtask
 
   task automatic test_registers();
+    ahb_request_t  no_requests[$];
     ahb_request_t  requests[$];
     ahb_response_t responses[$];
     ahb_request_t  request;
     logic [31:0]   status;
-    logic [11:0]   unmapped [6] = '{12'h028, 12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0]   unmapped [6] = '{12'h030, 12'h034, 12'h03C, 12'h100, 12'h800, 12'hFFC};
     int            ends_before;
 
-    // read and write masks
+    // read and write masks; CFG0 bits 11 to 14 are retired
     reg_write(REG_CFG0, 32'hFFFF_FFFF);
-    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0007_FFFF, "CFG0 ones");
+    reg_expect(REG_CFG0, '1, CFG0_MASK, "CFG0 ones");
+    reg_write(REG_CFG0, 32'h0008_7A55);
+    reg_expect(REG_CFG0, '1, 32'h0008_0255, "CFG0 pattern");
     reg_write(REG_CFG0, 32'h0000_2A55);
-    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0000_2A55, "CFG0 pattern");
+    reg_expect(REG_CFG0, '1, 32'h0000_0255, "CFG0 pattern");
+    reg_write(REG_SEQ0, 32'hFFFF_FFFF);
+    reg_expect(REG_SEQ0, '1, SEQ0_MASK, "SEQ0 ones");
+    reg_write(REG_SEQ0, 32'h5A5A_A5A5);
+    reg_expect(REG_SEQ0, '1, 32'h5A5A_A5A5 & SEQ0_MASK, "SEQ0 pattern");
+    reg_write(REG_SEQ1, 32'hFFFF_FFFF);
+    reg_expect(REG_SEQ1, '1, SEQ1_MASK, "SEQ1 ones");
+    reg_write(REG_SEQ1, 32'hA5A5_5A5A);
+    reg_expect(REG_SEQ1, '1, 32'hA5A5_5A5A & SEQ1_MASK, "SEQ1 pattern");
+    reg_expect(REG_SEQ0, '1, 32'h5A5A_A5A5 & SEQ0_MASK, "SEQ0 after a SEQ1 write");
     reg_write(REG_CFG1, 32'hFFFF_FFFF);
     reg_expect(REG_CFG1, '1, 32'h007F_3F3F, "CFG1 ones");
     reg_write(REG_CFG1, 32'h0015_2A15);
@@ -861,7 +1020,7 @@ module avs3_syntax_decoder_tb;
       if (responses[k].error || responses[k].waits != 0)
         bench_fail($sformatf("IDLE or BUSY transfer %0d: error %b after %0d waits", k, responses[k].error,
                              responses[k].waits));
-    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0000_2A55, "CFG0 after IDLE and BUSY writes");
+    reg_expect(REG_CFG0, CFG0_MASK, 32'h0000_0255, "CFG0 after IDLE and BUSY writes");
 
     // back to back, with a read right after a write to the same register
     requests = {};
@@ -876,12 +1035,17 @@ module avs3_syntax_decoder_tb;
     requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h3));
     requests.push_back(ahb_access(1'b0, REG_IRQ_ENABLE));
     requests.push_back(ahb_access(1'b0, REG_ID));
+    requests.push_back(ahb_access(1'b1, REG_SEQ0, 32'h0083_1125));
+    requests.push_back(ahb_access(1'b0, REG_SEQ0));
+    requests.push_back(ahb_access(1'b1, REG_SEQ1, 32'h0061_5347));
+    requests.push_back(ahb_access(1'b0, REG_SEQ1));
+    requests.push_back(ahb_access(1'b0, REG_SEQ0));
     ahb_batch(requests, responses);
     irq_enable = 3'h3;
     foreach (responses[k])
       if (responses[k].error)
         bench_fail($sformatf("back-to-back transfer %0d got ERROR", k));
-    if ((responses[3].rdata & 32'h7_FFFF) != 32'h1234 || responses[4].rdata != 32'h0021_0304
+    if (responses[3].rdata != 32'h0000_0234 || responses[4].rdata != 32'h0021_0304
         || (responses[5].rdata & 32'h03FF_FFFF) != 32'h0010_0002)
       bench_fail($sformatf("back-to-back CFG reads gave 0x%08h 0x%08h 0x%08h", responses[3].rdata,
                            responses[4].rdata, responses[5].rdata));
@@ -890,6 +1054,10 @@ module avs3_syntax_decoder_tb;
                            responses[7].rdata[2:0], responses[9].rdata[2:0]));
     if (responses[10].rdata !== ID_VALUE)
       bench_fail("back-to-back ID read");
+    if (responses[12].rdata !== 32'h0083_1125 || responses[14].rdata !== 32'h0061_5347
+        || responses[15].rdata !== 32'h0083_1125)
+      bench_fail($sformatf("SEQ0 and SEQ1 read right after their writes gave 0x%08h 0x%08h 0x%08h", responses[12].rdata,
+                           responses[14].rdata, responses[15].rdata));
 
     // SEQ transfers, and sub-word sizes acting on the whole word
     requests = {};
@@ -911,9 +1079,9 @@ module avs3_syntax_decoder_tb;
     irq_enable = 3'h6;
     if (responses[4].rdata !== ID_VALUE)
       bench_fail($sformatf("halfword read of ID gave 0x%08h", responses[4].rdata));
-    reg_expect(REG_CFG0, 32'h0007_FFFF, 32'h0000_0765, "CFG0 by NONSEQ");
+    reg_expect(REG_CFG0, CFG0_MASK, 32'h0000_0765, "CFG0 by NONSEQ");
     reg_expect(REG_CFG1, '1, 32'h0003_0201, "CFG1 by SEQ");
-    reg_expect(REG_CFG2, 32'h03FF_FFFF, 32'h0020_0005, "CFG2 by SEQ");
+    reg_expect(REG_CFG2, CFG2_MASK, 32'h0020_0005, "CFG2 by SEQ");
     reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h6, "IRQ_ENABLE by byte write");
 
     // Transfers to another slave, whose data phases hold hready low, must not
@@ -938,7 +1106,7 @@ module avs3_syntax_decoder_tb;
     ahb_batch(requests, responses);
     if (responses[3].rdata !== 32'h0004_0506)
       bench_fail($sformatf("CFG1 read behind wait states gave 0x%08h, expected 0x00040506", responses[3].rdata));
-    if ((responses[5].rdata & 32'h7_FFFF) != 32'h0765)
+    if ((responses[5].rdata & CFG0_MASK) != 32'h0765)
       bench_fail($sformatf("CFG0 changed by a transfer to another slave: 0x%08h", responses[5].rdata));
     reg_expect(REG_CFG1, '1, 32'h0004_0506, "CFG1 after a write to another slave");
 
@@ -956,6 +1124,23 @@ module avs3_syntax_decoder_tb;
     reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "command interrupt after a refused START");
     if (irq !== 1'b0)
       bench_fail("irq set with IRQ_ENABLE 0");
+
+    // parameter writes while busy complete with OKAY and leave the registers as they were
+    requests = {};
+    requests.push_back(ahb_access(1'b1, REG_CFG0, ~slice_cfg0[0]));
+    requests.push_back(ahb_access(1'b1, REG_CFG1, ~slice_cfg1[0]));
+    requests.push_back(ahb_access(1'b1, REG_CFG2, ~slice_cfg2[0]));
+    requests.push_back(ahb_access(1'b1, REG_SEQ0, ~slice_seq0[0]));
+    requests.push_back(ahb_access(1'b1, REG_SEQ1, ~slice_seq1[0]));
+    ahb_batch(requests, responses);
+    foreach (responses[k])
+      if (responses[k].error || responses[k].waits != 0)
+        bench_fail($sformatf("parameter write %0d while busy: error %b after %0d waits", k, responses[k].error,
+                             responses[k].waits));
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      bench_fail($sformatf("slice 0 ended before the locked writes were checked: %s", status_text(status)));
+    expect_configuration(0, "after a write while busy");
     wait_slice_end(ends_before);
 
     begin
@@ -1003,7 +1188,7 @@ module avs3_syntax_decoder_tb;
       u_coef.end_slice();
     end
 
-    // CFG writes right behind an accepted START leave its command unchanged
+    // parameter writes right behind an accepted START leave its command and the registers unchanged
     reg_write(REG_IRQ_ENABLE, 32'h7);
     ends_before = u_consumer.ends_seen;
     u_consumer.begin_slice(1);
@@ -1011,20 +1196,28 @@ module avs3_syntax_decoder_tb;
     write_configuration(1);
     requests = {};
     requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    requests.push_back(ahb_access(1'b1, REG_SEQ0, ~slice_seq0[1]));
+    requests.push_back(ahb_access(1'b1, REG_SEQ1, ~slice_seq1[1]));
     requests.push_back(ahb_access(1'b1, REG_CFG0, ~slice_cfg0[1]));
     requests.push_back(ahb_access(1'b1, REG_CFG1, ~slice_cfg1[1]));
     requests.push_back(ahb_access(1'b1, REG_CFG2, ~slice_cfg2[1]));
-    // START is the first transfer of the batch, so the slice's window opens before the batch, not after the three
+    // START is the first transfer of the batch, so the slice's window opens before the batch, not after the
     // writes behind it, which can end after the core has captured the command.
     slice_start_cycle = clk_cycles;
     slice_start_residual = u_coef.residual_cycles;
     ahb_batch(requests, responses);
     traffic_expected = 1;
     finish_slice(1, ends_before, 0);
+    expect_configuration(1, "after writes right behind START");
 
     // the following slices with every interrupt enabled
     for (int s = 2; s < slice_total; s++)
       run_slice(s);
+
+    // The parameter registers have no reset and keep their values through an AHB reset.
+    @(posedge hclk);
+    ahb_reset_pulse(2, no_requests, responses);
+    expect_configuration(slice_total - 1, "after an AHB reset");
   endtask
 
   task automatic test_core_reset();
@@ -1062,9 +1255,13 @@ module avs3_syntax_decoder_tb;
     repeat (20) @(posedge hclk);
     reg_expect(REG_STATUS, 32'h1, 32'h0, "busy during core reset");
     reg_write(REG_CFG0, 32'h0000_1555);
-    reg_expect(REG_CFG0, 32'h7_FFFF, 32'h0000_1555, "CFG0 during core reset");
+    reg_expect(REG_CFG0, CFG0_MASK, 32'h0000_1555, "CFG0 during core reset");
+    if (!release_2_0) begin
+      reg_write(REG_SEQ1, ~slice_seq1[index]);
+      reg_expect(REG_SEQ1, SEQ1_MASK, ~slice_seq1[index], "SEQ1 during core reset");
+    end
     irq_clear();
-    reg_write(REG_CFG0, slice_cfg0[index]);
+    reg_write(REG_CFG0, command_cfg0(index));
     reg_write(REG_CTRL, 32'h1);
     reg_read(REG_STATUS, status);
     if (!status[4] || status[0])
@@ -1132,6 +1329,8 @@ module avs3_syntax_decoder_tb;
     requests.push_back(ahb_access(1'b0, REG_IRQ_ENABLE));
     requests.push_back(ahb_access(1'b1, REG_CFG0, ~slice_cfg0[index]));
     requests.push_back(ahb_access(1'b0, REG_STATUS));
+    if (!release_2_0)
+      requests.push_back(ahb_access(1'b1, REG_SEQ0, ~slice_seq0[index]));
     @(posedge hclk);
     ahb_reset_pulse(3, requests, responses);
     foreach (responses[k])
@@ -1144,6 +1343,8 @@ module avs3_syntax_decoder_tb;
       bench_fail($sformatf("STATUS after the AHB reset: %s", status_text(responses[3].rdata)));
     reg_write(REG_CFG1, ~slice_cfg1[index]);
     reg_write(REG_CFG2, ~slice_cfg2[index]);
+    if (!release_2_0)
+      reg_write(REG_SEQ1, ~slice_seq1[index]);
     repeat (50) @(posedge hclk);
     u_consumer.ready_hold = 0;
 
@@ -1157,9 +1358,7 @@ module avs3_syntax_decoder_tb;
     u_consumer.begin_slice(index);
     u_coef.begin_slice(index);
     requests = {};
-    requests.push_back(ahb_access(1'b1, REG_CFG0, slice_cfg0[index]));
-    requests.push_back(ahb_access(1'b1, REG_CFG1, slice_cfg1[index]));
-    requests.push_back(ahb_access(1'b1, REG_CFG2, slice_cfg2[index]));
+    push_configuration(requests, index);
     requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h7));
     requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
     @(posedge hclk);
@@ -1328,10 +1527,12 @@ module avs3_syntax_decoder_tb;
     for (int e = 0; e < edges; e++) begin
       if (e > 0)
         #(2 * DRIVE_SKEW);
-      case (e % 4)
+      case ((e + reset_edge) % 6)
         0:       begin address = REG_CFG0; noise = ~slice_cfg0[index]; end
         1:       begin address = REG_CFG1; noise = next_random(noise_state); end
-        2:       begin address = REG_CFG2; noise = ~slice_cfg2[index]; end
+        2:       begin address = REG_SEQ0; noise = ~slice_seq0[index]; end
+        3:       begin address = REG_CFG2; noise = ~slice_cfg2[index]; end
+        4:       begin address = REG_SEQ1; noise = next_random(noise_state); end
         default: begin address = REG_CTRL; noise = next_random(noise_state); end
       endcase
       u_ahb.hsel = 1'b1;
@@ -1348,9 +1549,7 @@ module avs3_syntax_decoder_tb;
 
     // the START batch may end at the first reset edge
     ahb_wait();
-    reg_expect(REG_CFG0, 32'h0007_FFFF, slice_cfg0[index], "CFG0 after an AHB reset with bus noise");
-    reg_expect(REG_CFG1, 32'h007F_3F3F, slice_cfg1[index], "CFG1 after an AHB reset with bus noise");
-    reg_expect(REG_CFG2, 32'h03FF_FFFF, slice_cfg2[index], "CFG2 after an AHB reset with bus noise");
+    expect_configuration(index, "after an AHB reset with bus noise");
     reg_write(REG_IRQ_ENABLE, 32'h7);
     repeat (1000) @(posedge clk);
     ran = u_consumer.records_taken > 0;
@@ -1382,6 +1581,8 @@ module avs3_syntax_decoder_tb;
     int            second;
     int            ends_before;
     int            polls;
+    int            first_status;
+    int            second_status;
 
     first = next_slice;
     second = following_slice(first);
@@ -1397,41 +1598,34 @@ module avs3_syntax_decoder_tb;
     filler.trans = HTRANS_IDLE;
     repeat (delay) requests.push_back(filler);
     requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    first_status = requests.size();
     requests.push_back(ahb_access(1'b0, REG_STATUS));
-    requests.push_back(ahb_access(1'b1, REG_CFG0, slice_cfg0[second]));
-    requests.push_back(ahb_access(1'b1, REG_CFG1, slice_cfg1[second]));
-    requests.push_back(ahb_access(1'b1, REG_CFG2, slice_cfg2[second]));
+    push_configuration(requests, second);
     requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    second_status = requests.size();
     requests.push_back(ahb_access(1'b0, REG_STATUS));
     requests.push_back(ahb_access(1'b0, REG_IRQ_STATUS));
-    requests.push_back(ahb_access(1'b0, REG_CFG0));
-    requests.push_back(ahb_access(1'b0, REG_CFG1));
-    requests.push_back(ahb_access(1'b0, REG_CFG2));
     requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h7));
     @(posedge hclk);
     ahb_reset_pulse(2, requests, responses);
     irq_enable = 3'h7;
 
-    // START refused while the old slice runs, CFG not locked by it
+    // START refused while the old slice runs, CFG and SEQ not locked by it
     foreach (responses[k])
       if (responses[k].error)
         bench_fail($sformatf("transfer %0d after the AHB reset got ERROR", k));
-    status_expect(responses[delay + 1].rdata, status_value(1, 0, 0, 1, 0, 0),
+    status_expect(responses[first_status].rdata, status_value(1, 0, 0, 1, 0, 0),
                   $sformatf("STATUS after a START %0d cycles after the AHB reset, old slice in flight", delay));
-    status_expect(responses[delay + 6].rdata, status_value(1, 0, 0, 1, 0, 0),
+    status_expect(responses[second_status].rdata, status_value(1, 0, 0, 1, 0, 0),
                   "STATUS after CFG and START behind the AHB reset, old slice in flight");
-    if (responses[delay + 7].rdata !== 32'h4)
-      bench_fail($sformatf("IRQ_STATUS 0x%08h after a refused START, expected 0x4", responses[delay + 7].rdata));
-    if ((responses[delay + 8].rdata & 32'h0007_FFFF) !== slice_cfg0[second]
-        || (responses[delay + 9].rdata & 32'h007F_3F3F) !== slice_cfg1[second]
-        || (responses[delay + 10].rdata & 32'h03FF_FFFF) !== slice_cfg2[second])
-      bench_fail($sformatf("CFG written behind the AHB reset reads 0x%08h 0x%08h 0x%08h", responses[delay + 8].rdata,
-                           responses[delay + 9].rdata, responses[delay + 10].rdata));
+    if (responses[second_status + 1].rdata !== 32'h4)
+      bench_fail($sformatf("IRQ_STATUS 0x%08h after a refused START, expected 0x4", responses[second_status + 1].rdata));
+    expect_configuration(second, "written behind the AHB reset");
     repeat (3) @(posedge hclk);
     if (irq !== 1'b1)
       bench_fail("irq clear with a refused START pending and enabled");
     $display("AHB reset with slice %0d in flight, START %0d cycles after it: %s, IRQ_STATUS 0x%0h", first, delay,
-             status_text(responses[delay + 1].rdata), responses[delay + 7].rdata[2:0]);
+             status_text(responses[first_status].rdata), responses[second_status + 1].rdata[2:0]);
 
     irq_clear();
 
@@ -1472,6 +1666,7 @@ module avs3_syntax_decoder_tb;
     int            first;
     int            second;
     int            ends_before;
+    int            second_status;
 
     first = next_slice;
     second = following_slice(first);
@@ -1497,10 +1692,9 @@ module avs3_syntax_decoder_tb;
     u_coef.begin_slice(second);
     requests = {};
     requests.push_back(ahb_access(1'b0, REG_STATUS));
-    requests.push_back(ahb_access(1'b1, REG_CFG0, slice_cfg0[second]));
-    requests.push_back(ahb_access(1'b1, REG_CFG1, slice_cfg1[second]));
-    requests.push_back(ahb_access(1'b1, REG_CFG2, slice_cfg2[second]));
+    push_configuration(requests, second);
     requests.push_back(ahb_access(1'b1, REG_CTRL, 32'h1));
+    second_status = requests.size();
     requests.push_back(ahb_access(1'b0, REG_STATUS));
     requests.push_back(ahb_access(1'b1, REG_IRQ_ENABLE, 32'h7));
     slice_start_cycle = clk_cycles;
@@ -1513,13 +1707,13 @@ module avs3_syntax_decoder_tb;
       if (responses[k].error)
         bench_fail($sformatf("transfer %0d after the AHB reset got ERROR", k));
     status_expect(responses[0].rdata, '0, "STATUS after a slice that ended in AHB reset");
-    status_expect(responses[5].rdata, status_value(1, 0, 0, 0, 0, 0), "STATUS after START behind the AHB reset");
+    status_expect(responses[second_status].rdata, status_value(1, 0, 0, 0, 0, 0), "STATUS after START behind the AHB reset");
     repeat (3) @(posedge hclk);
     if (irq !== 1'b0)
       bench_fail("irq set after START behind the AHB reset");
     reg_expect(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after START behind the AHB reset");
     $display("slice %0d ended in AHB reset: %s, then START of slice %0d: %s", first, status_text(responses[0].rdata),
-             second, status_text(responses[5].rdata));
+             second, status_text(responses[second_status].rdata));
     finish_slice(second, ends_before, 0);
     $display("  slice %0d ended, %0d finished since the AHB reset", second, ahb_slices);
     repeat (300) @(posedge clk);
@@ -1551,7 +1745,9 @@ module avs3_syntax_decoder_tb;
     if (!$value$plusargs("slice=%d", only_slice))
       only_slice = -1;
     case (test_name)
-      "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax": case_name = test_name;
+      "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
+      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp": case_name = test_name;
+      "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
       "fifo_full": case_name = "workload";
       "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
@@ -1609,6 +1805,18 @@ module avs3_syntax_decoder_tb;
         u_coef.latency_max = 8;
         test_sequence(1'b0);
       end
+      "refused": begin
+        u_source.valid_percent = 80;
+        u_consumer.ready_one_in = 2;
+        test_refused();
+      end
+      // One case for each group of coding tools and for the split parameters
+      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp": begin
+        u_consumer.ready_one_in = 2;
+        u_coef.latency_max = 8;
+        test_sequence(1'b1);
+      end
+      "sequence_write": test_sequence_write();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
       "queue_order": test_sequence(1'b0);
       "fifo_full": test_fifo_full();

@@ -14,6 +14,15 @@ package avs3_tb_pkg;
   localparam logic [11:0] REG_CFG2       = 12'h01C;
   localparam logic [11:0] REG_PERF0      = 12'h020;
   localparam logic [11:0] REG_PERF1      = 12'h024;
+  localparam logic [11:0] REG_SEQ0       = 12'h028;
+  localparam logic [11:0] REG_SEQ1       = 12'h02C;
+
+  // bits that read back as written
+  localparam logic [31:0] CFG0_MASK = 32'h000F_87FF;
+  localparam logic [31:0] CFG1_MASK = 32'h007F_3F3F;
+  localparam logic [31:0] CFG2_MASK = 32'h03FF_FFFF;
+  localparam logic [31:0] SEQ0_MASK = 32'h00F3_F3FF;
+  localparam logic [31:0] SEQ1_MASK = 32'h00F7_7777;
 
   localparam logic [31:0] ID_VALUE = 32'h4156_5333;
 
@@ -60,7 +69,10 @@ package avs3_tb_pkg;
   localparam int RECORD_MAX  = 1 << 15;
   localparam int HANDOFF_MAX = 1 << 14;
 
-  logic [31:0]  slice_file   [0:4*SLICE_MAX];
+  localparam int SLICE_WORDS_MAX = 6;
+  localparam int ERROR_REFUSED = 5;
+
+  logic [31:0]  slice_file   [0:SLICE_WORDS_MAX*SLICE_MAX];
   logic [67:0]  stream_file  [0:STREAM_MAX-1];
   logic [127:0] record_file  [0:RECORD_MAX-1];
   logic [191:0] handoff_file [0:HANDOFF_MAX-1];
@@ -75,6 +87,8 @@ package avs3_tb_pkg;
   logic [31:0] slice_cfg0 [SLICE_MAX];
   logic [31:0] slice_cfg1 [SLICE_MAX];
   logic [31:0] slice_cfg2 [SLICE_MAX];
+  logic [31:0] slice_seq0 [SLICE_MAX];
+  logic [31:0] slice_seq1 [SLICE_MAX];
   int slice_error         [SLICE_MAX];
   int slice_stream_base   [SLICE_MAX];
   int slice_record_base   [SLICE_MAX];
@@ -113,7 +127,7 @@ package avs3_tb_pkg;
   function automatic int record_field_count(input logic [3:0] kind);
     case (kind)
       4'd1:    return 9;
-      4'd2:    return 26;
+      4'd2:    return 35;
       4'd3:    return 6;
       4'd4:    return 2;
       default: return 0;
@@ -129,13 +143,13 @@ package avs3_tb_pkg;
       4'd1: case (index)
         0: begin name = "lcu_x";      msb = 123; lsb = 118; end
         1: begin name = "lcu_y";      msb = 117; lsb = 112; end
-        2: begin name = "sao_flag";   msb = 111; lsb = 109; end
-        3: begin name = "sao_y";      msb = 108; lsb = 91;  end
-        4: begin name = "sao_u";      msb = 90;  lsb = 73;  end
-        5: begin name = "sao_v";      msb = 72;  lsb = 55;  end
-        6: begin name = "alf_flag";   msb = 54;  lsb = 52;  end
-        7: begin name = "unused_hi";  msb = 51;  lsb = 26;  end
-        8: begin name = "unused_lo";  msb = 25;  lsb = 0;   end
+        2: begin name = "sao_merge";  msb = 111; lsb = 110; end
+        3: begin name = "sao_y";      msb = 109; lsb = 82;  end
+        4: begin name = "sao_u";      msb = 81;  lsb = 54;  end
+        5: begin name = "sao_v";      msb = 53;  lsb = 26;  end
+        6: begin name = "alf_flag";   msb = 25;  lsb = 23;  end
+        7: begin name = "qp_delta";   msb = 22;  lsb = 16;  end
+        8: begin name = "unused";     msb = 15;  lsb = 0;   end
         default: ;
       endcase
       4'd2: case (index)
@@ -144,7 +158,7 @@ package avs3_tb_pkg;
         2:  begin name = "log2_w";      msb = 101; lsb = 99;  end
         3:  begin name = "log2_h";      msb = 98;  lsb = 96;  end
         4:  begin name = "qt_depth";    msb = 95;  lsb = 93;  end
-        5:  begin name = "mtt_depth";   msb = 92;  lsb = 90;  end
+        5:  begin name = "unused_92";   msb = 92;  lsb = 90;  end
         6:  begin name = "prediction";  msb = 89;  lsb = 88;  end
         7:  begin name = "umve";        msb = 87;  lsb = 87;  end
         8:  begin name = "affine";      msb = 86;  lsb = 86;  end
@@ -162,9 +176,18 @@ package avs3_tb_pkg;
         20: begin name = "luma_mode3";  msb = 48;  lsb = 43;  end
         21: begin name = "chroma_mode"; msb = 42;  lsb = 40;  end
         22: begin name = "cbf_yuv";     msb = 39;  lsb = 37;  end
-        23: begin name = "qp_delta";    msb = 36;  lsb = 30;  end
-        24: begin name = "cu_tag";      msb = 29;  lsb = 22;  end
-        25: begin name = "tree_type";   msb = 21;  lsb = 20;  end
+        23: begin name = "mtt_depth";   msb = 36;  lsb = 33;  end
+        24: begin name = "part_shape";  msb = 32;  lsb = 30;  end
+        25: begin name = "cu_tag";      msb = 29;  lsb = 22;  end
+        26: begin name = "tree_type";   msb = 21;  lsb = 20;  end
+        27: begin name = "cbf_y_parts"; msb = 19;  lsb = 16;  end
+        28: begin name = "ipf";         msb = 15;  lsb = 15;  end
+        29: begin name = "pbt";         msb = 14;  lsb = 14;  end
+        30: begin name = "ext_amvr";    msb = 13;  lsb = 13;  end
+        31: begin name = "smvd";        msb = 12;  lsb = 12;  end
+        32: begin name = "ipcm_luma";   msb = 11;  lsb = 11;  end
+        33: begin name = "ipcm_chroma"; msb = 10;  lsb = 10;  end
+        34: begin name = "unused_9";    msb = 9;   lsb = 0;   end
         default: ;
       endcase
       4'd3: case (index)
@@ -183,6 +206,18 @@ package avs3_tb_pkg;
       endcase
       default: ;
     endcase
+  endfunction
+
+  // MVD records that follow a CU header record: one per list of an AMVP CU, one for a SMVD CU
+  function automatic int mvd_record_count(input logic [127:0] header);
+    if (header[84:83] == 2'd3 && !header[12])
+      return 2;
+    return header[84:83] != 2'd0 ? 1 : 0;
+  endfunction
+
+  // A CU header record that hands a residual or raw samples to the coefficient decoder
+  function automatic bit record_hands_off(input logic [127:0] header);
+    return header[127:124] == 4'd2 && (header[39:37] != 3'd0 || header[11:10] != 2'd0);
   endfunction
 
   function automatic logic [127:0] bit_range(input logic [191:0] value, input int msb, input int lsb);
@@ -225,13 +260,16 @@ package avs3_tb_pkg;
   endtask
 
   // HANDOFF FIELDS
+  localparam int HANDOFF_FIELDS = 16;
+
   task automatic show_handoff_mismatch(input logic [95:0] expected, input logic [95:0] actual);
-    string names [11] = '{"R", "V", "P", "x4", "y4", "log2_w", "log2_h", "intra", "cbf_yuv", "luma_mode0", "cu_tag"};
-    int msbs [11] = '{8, 17, 49, 60, 71, 74, 77, 78, 81, 87, 95};
-    int lsbs [11] = '{0, 9, 18, 50, 61, 72, 75, 78, 79, 82, 88};
+    string names [HANDOFF_FIELDS] = '{"R", "V", "P", "lcu_x4", "lcu_y4", "log2_w", "log2_h", "intra", "cbf_y_parts",
+                                      "cbf_u", "cbf_v", "split", "raw_planes", "luma_mode0", "unused_87", "cu_tag"};
+    int msbs [HANDOFF_FIELDS] = '{8, 17, 49, 54, 59, 62, 65, 66, 70, 71, 72, 75, 77, 83, 87, 95};
+    int lsbs [HANDOFF_FIELDS] = '{0, 9, 18, 50, 55, 60, 63, 66, 67, 71, 72, 73, 76, 78, 84, 88};
     $display("  expected %024h", expected);
     $display("  actual   %024h", actual);
-    for (int i = 0; i < 11; i++)
+    for (int i = 0; i < HANDOFF_FIELDS; i++)
       $display("  %-12s expected %0d actual %0d%s", names[i],
                bit_range(192'(expected), msbs[i], lsbs[i]), bit_range(192'(actual), msbs[i], lsbs[i]),
                bit_range(192'(expected), msbs[i], lsbs[i]) != bit_range(192'(actual), msbs[i], lsbs[i]) ? "  <-- differs" : "");
@@ -244,6 +282,7 @@ package avs3_tb_pkg;
     int handoff_index;
     bit handoffs_known;
     int last_count;
+    int slice_words;
 
     // case folder, +cases=DIR for another one
     if (!$value$plusargs("cases=%s", folder))
@@ -251,7 +290,7 @@ package avs3_tb_pkg;
     if (folder.len() > 0 && folder[folder.len() - 1] != "/")
       folder = {folder, "/"};
     folder = {folder, name, "/"};
-    for (int i = 0; i <= 4 * SLICE_MAX; i++)
+    for (int i = 0; i <= SLICE_WORDS_MAX * SLICE_MAX; i++)
       slice_file[i] = '1;
     stream_file[0] = '1;
     record_file[0] = '1;
@@ -260,22 +299,6 @@ package avs3_tb_pkg;
     $readmemh({folder, "stream.hex"}, stream_file);
     $readmemh({folder, "records.hex"}, record_file);
     $readmemh({folder, "handoffs.hex"}, handoff_file);
-
-    // slices
-    slice_total = 0;
-    while (slice_file[4*slice_total] !== 32'hFFFF_FFFF) begin
-      if (slice_total == SLICE_MAX)
-        bench_fail({folder, "slices.hex has no sentinel"});
-      slice_cfg0[slice_total] = slice_file[4*slice_total];
-      slice_cfg1[slice_total] = slice_file[4*slice_total+1];
-      slice_cfg2[slice_total] = slice_file[4*slice_total+2];
-      slice_error[slice_total] = int'(slice_file[4*slice_total+3][3:0]);
-      if ($isunknown(slice_file[4*slice_total+3]))
-        bench_fail({folder, "slices.hex is cut short"});
-      slice_total++;
-    end
-    if (slice_total == 0)
-      bench_fail({folder, "slices.hex holds no slice"});
 
     // stream: a slice starts after the previous bs_last word
     stream_total = 0;
@@ -286,13 +309,34 @@ package avs3_tb_pkg;
         bench_fail({folder, "stream.hex has no sentinel or is too long"});
       if (stream_file[stream_total][64]) begin
         last_count++;
-        if (last_count < slice_total)
+        if (last_count < SLICE_MAX)
           slice_stream_base[last_count] = stream_total + 1;
       end
       stream_total++;
     end
-    if (last_count != slice_total)
-      bench_fail($sformatf("%sstream.hex has %0d bs_last words for %0d slices", folder, last_count, slice_total));
+
+    // slices: CFG0, CFG1, CFG2, SEQ0 and SEQ1, and the error code where a sixth word gives it
+    slice_total = last_count;
+    if (slice_total == 0 || slice_total > SLICE_MAX)
+      bench_fail($sformatf("%sstream.hex has %0d bs_last words", folder, slice_total));
+    slice_words = 0;
+    while (slice_words <= SLICE_WORDS_MAX * slice_total && slice_file[slice_words] !== 32'hFFFF_FFFF)
+      slice_words++;
+    if (slice_words != 5 * slice_total && slice_words != 6 * slice_total)
+      bench_fail($sformatf("%sslices.hex holds %0d words for the %0d slices of stream.hex, not five or six a slice",
+                           folder, slice_words, slice_total));
+    slice_words /= slice_total;
+    for (int s = 0; s < slice_total; s++) begin
+      for (int k = 0; k < slice_words; k++)
+        if ($isunknown(slice_file[slice_words*s+k]))
+          bench_fail({folder, "slices.hex is cut short"});
+      slice_cfg0[s] = slice_file[slice_words*s];
+      slice_cfg1[s] = slice_file[slice_words*s+1];
+      slice_cfg2[s] = slice_file[slice_words*s+2];
+      slice_seq0[s] = slice_file[slice_words*s+3];
+      slice_seq1[s] = slice_file[slice_words*s+4];
+      slice_error[s] = slice_words == 6 ? int'(slice_file[slice_words*s+5][3:0]) : -1;
+    end
 
     // records: an error slice has only its slice end record
     record_index = 0;
@@ -305,21 +349,26 @@ package avs3_tb_pkg;
       forever begin
         if (record_index == RECORD_MAX - 1 || record_file[record_index] === '1 || $isunknown(record_file[record_index]))
           bench_fail($sformatf("%srecords.hex ends inside slice %0d", folder, s));
-        if (record_file[record_index][127:124] == 4'd2 && record_file[record_index][39:37] != 3'd0)
+        if (record_hands_off(record_file[record_index]))
           slice_handoff_count[s]++;
         record_index++;
         if (record_file[record_index-1][127:124] == 4'd4)
           break;
       end
       slice_record_count[s] = record_index - slice_record_base[s];
+      if (slice_error[s] < 0)
+        slice_error[s] = int'(record_file[record_index-1][123:120]);
       if (int'(record_file[record_index-1][123:120]) != slice_error[s])
         bench_fail($sformatf("%s: slice %0d expects error %0d in slices.hex but %0d in records.hex",
                              folder, s, slice_error[s], record_file[record_index-1][123:120]));
+      // A refused command decodes no bin, so the handoffs of later slices stay known.
       if (slice_error[s] != 0) begin
         if (slice_record_count[s] != 1)
           bench_fail($sformatf("%s: error slice %0d has more than its slice end record", folder, s));
-        slice_handoff_count[s] = -1;
-        handoffs_known = 0;
+        if (slice_error[s] != ERROR_REFUSED) begin
+          slice_handoff_count[s] = -1;
+          handoffs_known = 0;
+        end
       end else begin
         handoff_index += slice_handoff_count[s];
       end

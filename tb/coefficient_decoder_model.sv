@@ -21,6 +21,7 @@ module coefficient_decoder_model
   int          immediate_percent; // chance of returning in the cycle after coef_tx
   int          latency_max;       // otherwise the return waits 1 to this many cycles
   bit          hold_returns;      // keep every return until a reset
+  bit          ready_when_idle;   // coef_tx_ready is 1 in every cycle with no handoff outstanding
   int unsigned random_state;
 
   // CASE POSITION
@@ -49,6 +50,7 @@ module coefficient_decoder_model
     immediate_percent = 50;
     latency_max = 4;
     hold_returns = 0;
+    ready_when_idle = 0;
     random_state = 32'h0b5e_0003;
     handoff_next = 0;
     slice_index = 0;
@@ -92,8 +94,8 @@ module coefficient_decoder_model
     if (handoff_next >= handoff_total)
       bench_fail($sformatf("residual handoff %0d of slice %0d is beyond the case's list", slice_handoffs, slice_index));
     expected = handoff_file[handoff_next][191:96];
-    // A chroma block is half the unit's size, so a unit with a chroma cbf must be 8 pixels or more a side.
-    if ((actual[80] || actual[79]) && (actual[74:72] < 3'd3 || actual[77:75] < 3'd3))
+    // A chroma block is half the unit's size, so a unit with a chroma cbf or raw chroma must be 8 pixels or more a side.
+    if ((actual[72] || actual[71] || actual[77]) && (actual[62:60] < 3'd3 || actual[65:63] < 3'd3))
       bench_fail($sformatf("residual handoff %0d of slice %0d hands over a chroma block under 4 pixels",
                            slice_handoffs, slice_index));
     if (actual !== expected) begin
@@ -147,6 +149,8 @@ module coefficient_decoder_model
           countdown <= countdown - 1;
         if (countdown == 1)
           coef_rx_valid <= 1'b1;
+      end else if (ready_when_idle) begin
+        coef_tx_ready <= 1'b1;
       end else if (stall_left > 0) begin
         coef_tx_ready <= 1'b0;
         stall_left <= stall_left - 1;
@@ -163,6 +167,8 @@ module coefficient_decoder_model
       if (coef_rx_valid && coef_rx_ready) begin
         coef_rx_valid <= 1'b0;
         outstanding <= 1'b0;
+        if (ready_when_idle)
+          coef_tx_ready <= 1'b1;
         residual_cycles <= residual_cycles + (cycle - tx_cycle + 1);
       end
     end

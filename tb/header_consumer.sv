@@ -90,8 +90,13 @@ module header_consumer
       bench_fail("header record with no slice in flight");
     end
     records_taken++;
-    if (error_slice && actual[127:124] != 4'd4)
+    if (error_slice && actual[127:124] != 4'd4) begin
+      if (forced_error == 0 && slice_error[slice_index] == ERROR_REFUSED) begin
+        $display("  record %032h (%s)", actual, record_kind_name(actual[127:124]));
+        bench_fail($sformatf("refused slice %0d writes a record before its slice end record", slice_index));
+      end
       return;
+    end
     expected = forced_error != 0 ? {4'd4, 4'(forced_error), slice_count, 112'd0} : expected_record(record_next);
     if (actual !== expected) begin
       $display("record %0d of slice %0d differs:", records_taken - 1, slice_index);
