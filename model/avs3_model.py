@@ -8,6 +8,7 @@ OVERRUN = 1
 BAD_POSITION = 2
 MISSING_END = 3
 TRAILING_DATA = 4
+UNSUPPORTED = 5
 
 SLICE_I = 0
 SLICE_P = 1
@@ -132,7 +133,7 @@ RESIDENT_CONTEXTS = [
     ('SKIP', 4), ('DIRECT', 2), ('INTRA', 6), ('UMVE', 1), ('AFFINE', 1), ('DT', 1),
     ('MPM_FLAG', 1), ('MPM_IDX', 1), ('INTER_DIR', 3), ('CTP', 2), ('CBF_U', 1), ('CBF_V', 1), ('CBF_Y', 1),
     ('CONS', 1), ('SPLIT_DIR_LARGE', 1), ('UMVE_BASE', 1), ('UMVE_STEP', 1), ('UMVE_DIR', 2), ('QP_DELTA', 4),
-    ('SAO_MODE', 1), ('SAO_OFFSET', 1),
+    ('SAO_MODE', 1), ('SAO_OFFSET', 1), ('SPLIT_DIR_TALL', 1),
 ]
 
 # bank -> words, each word (slot 0, slot 1)
@@ -178,6 +179,7 @@ INITIAL_CONTEXTS = {
     'CBF_Y': [(22528, 1)],
     'CONS': [(16384, 1)],
     'SPLIT_DIR_LARGE': [(16384, 1)],
+    'SPLIT_DIR_TALL': [(16384, 1)],
     'CHROMA': [(20480, 1), (12288, 1)],
     'QP_DELTA': [(24576, 3), (16384, 3), (16384, 3), (16384, 3)],
     'REM_MODE': [(16384, 1)] * 5,
@@ -250,46 +252,106 @@ class ContextStore:
 # SLICE COMMAND
 
 SliceCommand = namedtuple('SliceCommand', [
-    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'affine', 'umve', 'dt', 'amvr', 'alf_cb',
-    'alf_cr', 'sao_cb', 'sao_cr',
-    'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8'])
+    'slice_type', 'num_ref_l0', 'num_ref_l1', 'sao', 'alf', 'qp_delta', 'alf_cb', 'alf_cr', 'sao_cb', 'sao_cr',
+    'smvd_slice', 'first_lcu_x', 'first_lcu_y', 'pic_width_lcu', 'lcu_count', 'pic_height8', 'seq'])
+
+Sequence = namedtuple('Sequence', [
+    'affine', 'umve', 'amvr', 'ext_amvr', 'smvd', 'ipcm', 'ipf', 'tscpm', 'dt', 'pbt', 'hmvp_count', 'max_dt_code',
+    'bit_depth', 'lcu_log2', 'min_qt_log2', 'max_bt_log2', 'max_eqt_log2', 'max_part_ratio_log2',
+    'max_split_times'])
+
+# Release 2.0's syntax: its three CFG0 tools on, the tools that it did not decode off, and its split constants
+RELEASE_2_SEQUENCE = Sequence(
+    affine=1, umve=1, amvr=1, ext_amvr=0, smvd=0, ipcm=0, ipf=0, tscpm=0, dt=0, pbt=0, hmvp_count=8, max_dt_code=2,
+    bit_depth=8, lcu_log2=7, min_qt_log2=3, max_bt_log2=6, max_eqt_log2=6, max_part_ratio_log2=3, max_split_times=6)
+
+# Legal range of each sequence field, as the standard's sequence header codes it; the LCU is 128 only
+SEQUENCE_RANGES = {
+    'hmvp_count': (0, 8), 'max_dt_code': (0, 2), 'lcu_log2': (7, 7), 'min_qt_log2': (2, 7), 'max_bt_log2': (2, 7),
+    'max_eqt_log2': (3, 6), 'max_part_ratio_log2': (2, 5), 'max_split_times': (6, 13)}
 
 
-def parse_command(cfg0, cfg1, cfg2):
+def parse_sequence(seq0, seq1):
+    return Sequence(
+        affine=seq0 & 1, umve=seq0 >> 1 & 1, amvr=seq0 >> 2 & 1, ext_amvr=seq0 >> 3 & 1, smvd=seq0 >> 4 & 1,
+        ipcm=seq0 >> 5 & 1, ipf=seq0 >> 6 & 1, tscpm=seq0 >> 7 & 1, dt=seq0 >> 8 & 1, pbt=seq0 >> 9 & 1,
+        hmvp_count=seq0 >> 12 & 0xF, max_dt_code=seq0 >> 16 & 3, bit_depth=seq0 >> 20 & 0xF,
+        lcu_log2=seq1 & 7, min_qt_log2=seq1 >> 4 & 7, max_bt_log2=seq1 >> 8 & 7, max_eqt_log2=seq1 >> 12 & 7,
+        max_part_ratio_log2=seq1 >> 16 & 7, max_split_times=seq1 >> 20 & 0xF)
+
+
+def build_sequence(seq):
+    seq0 = (seq.affine | seq.umve << 1 | seq.amvr << 2 | seq.ext_amvr << 3 | seq.smvd << 4 | seq.ipcm << 5
+            | seq.ipf << 6 | seq.tscpm << 7 | seq.dt << 8 | seq.pbt << 9 | seq.hmvp_count << 12
+            | seq.max_dt_code << 16 | seq.bit_depth << 20)
+    seq1 = (seq.lcu_log2 | seq.min_qt_log2 << 4 | seq.max_bt_log2 << 8 | seq.max_eqt_log2 << 12
+            | seq.max_part_ratio_log2 << 16 | seq.max_split_times << 20)
+    return seq0, seq1
+
+
+def sequence_refused(seq):
+    if seq.bit_depth not in (8, 10):
+        return True
+    return any(not low <= getattr(seq, name) <= high for name, (low, high) in SEQUENCE_RANGES.items())
+
+
+def parse_command(cfg0, cfg1, cfg2, seq0, seq1):
     return SliceCommand(
         slice_type=cfg0 & 3, num_ref_l0=cfg0 >> 2 & 7, num_ref_l1=cfg0 >> 5 & 7,
-        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
-        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1,
-        qp_delta=cfg0 >> 10 & 1, affine=cfg0 >> 11 & 1,
-        umve=cfg0 >> 12 & 1, dt=cfg0 >> 13 & 1, amvr=cfg0 >> 14 & 1,
+        sao=cfg0 >> 8 & 1, alf=cfg0 >> 9 & 1, qp_delta=cfg0 >> 10 & 1, alf_cb=cfg0 >> 15 & 1, alf_cr=cfg0 >> 16 & 1,
+        sao_cb=cfg0 >> 17 & 1, sao_cr=cfg0 >> 18 & 1, smvd_slice=cfg0 >> 19 & 1,
         first_lcu_x=cfg1 & 0x3F, first_lcu_y=cfg1 >> 8 & 0x3F, pic_width_lcu=cfg1 >> 16 & 0x7F,
-        lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF)
+        lcu_count=cfg2 & 0xFFFF, pic_height8=cfg2 >> 16 & 0x3FF, seq=parse_sequence(seq0, seq1))
 
 
 def build_command(command):
     cfg0 = (command.slice_type | command.num_ref_l0 << 2 | command.num_ref_l1 << 5 | command.sao << 8
-            | command.alf << 9 | command.qp_delta << 10 | command.affine << 11 | command.umve << 12
-            | command.dt << 13 | command.amvr << 14 | command.alf_cb << 15 | command.alf_cr << 16
-            | command.sao_cb << 17 | command.sao_cr << 18)
+            | command.alf << 9 | command.qp_delta << 10 | command.alf_cb << 15 | command.alf_cr << 16
+            | command.sao_cb << 17 | command.sao_cr << 18 | command.smvd_slice << 19)
     cfg1 = command.first_lcu_x | command.first_lcu_y << 8 | command.pic_width_lcu << 16
     cfg2 = command.lcu_count | command.pic_height8 << 16
-    return cfg0, cfg1, cfg2
+    return (cfg0, cfg1, cfg2) + build_sequence(command.seq)
 
 
 # PARTITION GEOMETRY
 
-SplitOptions = namedtuple('SplitOptions', ['qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
+SplitOptions = namedtuple('SplitOptions', ['none', 'qt', 'bt_hor', 'bt_ver', 'eqt_hor', 'eqt_ver'])
+SPLIT_NAMES = ('QT', 'BT_HOR', 'BT_VER', 'EQT_HOR', 'EQT_VER')
+NO_OPTION = SplitOptions(True, False, False, False, False, False)
 
 
-def split_options(width, height, qt_depth, mtt_depth):
-    qt = width == height and width > 8 and mtt_depth == 0
-    mtt = max(width, height) <= 64 and qt_depth + mtt_depth < 6
+def split_options(width, height, qt_depth, mtt_depth, seq, slice_type=SLICE_P, crossing=False):
+    # The reference decoder's split check. Only the lower edge is crossed, because the picture width is a multiple
+    # of the LCU.
+    large = (width, height) in ((LCU_SIZE, LCU_SIZE // 2), (LCU_SIZE // 2, LCU_SIZE))
+    if width == 4 and height == 4:
+        return NO_OPTION
+    if crossing:
+        if large:
+            return SplitOptions(False, False, True, True, False, False)
+        if slice_type == SLICE_I and width == height == LCU_SIZE:
+            return SplitOptions(True, True, False, False, False, False)
+        return SplitOptions(False, False, True, False, False, False)
+    if large:
+        return SplitOptions(True, False, True, True, False, False)
+    if qt_depth + mtt_depth >= seq.max_split_times:
+        return NO_OPTION
+    if slice_type == SLICE_I and width == height == LCU_SIZE:
+        return SplitOptions(True, True, False, False, False, False)
+    ratio = 1 << seq.max_part_ratio_log2
+    bt = max(width, height) <= 1 << seq.max_bt_log2
+    eqt = max(width, height) <= 1 << seq.max_eqt_log2
     return SplitOptions(
-        qt=qt,
-        bt_hor=mtt and height > 4 and width <= 4 * height,
-        bt_ver=mtt and width > 4 and height <= 4 * width,
-        eqt_hor=mtt and height > 8 and width > 4 and width <= 2 * height,
-        eqt_ver=mtt and width > 8 and height > 4 and height <= 2 * width)
+        none=width <= height * ratio and height <= width * ratio,
+        qt=width > 1 << seq.min_qt_log2 and mtt_depth == 0,
+        bt_hor=bt and height > 4 and width < height * ratio,
+        bt_ver=bt and width > 4 and height < width * ratio,
+        eqt_hor=eqt and height > 8 and width > 4 and width < height * ratio // 2,
+        eqt_ver=eqt and width > 8 and height > 4 and height < width * ratio // 2)
+
+
+def allowed_splits(options):
+    return [name for name, ok in zip(SPLIT_NAMES, options[1:]) if ok]
 
 
 def decides_cons(split, width, height):
@@ -360,6 +422,21 @@ Neighbor = namedtuple('Neighbor', ['log2_width', 'log2_height', 'skip', 'intra',
 UNAVAILABLE = Neighbor(0, 0, 0, 0, 0, 0, 0, 0, 0)
 
 
+# PREDICTION UNITS
+
+def prediction_units(cu):
+    # (x, y, width, height) of each unit in the standard's order
+    x, y, w, h = cu.x, cu.y, cu.w, cu.h
+    return [(x, y, w, h)]
+
+
+def pu_index(cu, x, y):
+    for index, (px, py, pw, ph) in enumerate(prediction_units(cu)):
+        if px <= x < px + pw and py <= y < py + ph:
+            return index
+    raise ValueError((cu.x, cu.y, x, y))
+
+
 # RECORDS
 
 PRED_INTRA = 0
@@ -388,15 +465,23 @@ def lcu_record(lcu_x, lcu_y, merge, sao, alf, qp_delta):
     return record
 
 
+def cbf_parts_field(cu):
+    field = 0
+    for part, value in enumerate(cu.cbf_parts or [cu.cbf_y]):
+        field |= value << part
+    return field
+
+
 def cu_record(cu):
     modes = cu.modes
     return (2 << 124 | (cu.x >> 2) << 113 | (cu.y >> 2) << 102 | log2(cu.w) << 99 | log2(cu.h) << 96
-            | cu.qt_depth << 93 | cu.mtt_depth << 90 | cu.pred << 88 | cu.umve << 87 | cu.affine << 86
-            | cu.dt << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
+            | cu.qt_depth << 93 | cu.pred << 88 | cu.umve << 87 | cu.affine << 86
+            | int(cu.shape != 0) << 85 | cu.inter_dir << 83 | cu.ref[0] << 81 | cu.ref[1] << 79 | cu.amvr << 76
             | cu.merge_idx << 72 | cu.umve_step << 69 | cu.umve_dir << 67
             | modes[0] << 61 | modes[1] << 55 | modes[2] << 49 | modes[3] << 43 | cu.chroma << 40
-            | cu.cbf_y << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | (cu.qp_delta & 0x7F) << 30 | cu.tag << 22
-            | cu.tree << 20)
+            | int(cbf_parts_field(cu) != 0) << 39 | cu.cbf_u << 38 | cu.cbf_v << 37 | cu.mtt_depth << 33
+            | cu.shape << 30 | cu.tag << 22 | cu.tree << 20 | cbf_parts_field(cu) << 16 | cu.ipf << 15
+            | cu.pbt << 14 | cu.ext_amvr << 13 | cu.smvd << 12 | cu.raw << 10)
 
 
 def mvd_record(list_index, mvd, tag):
@@ -409,10 +494,15 @@ def slice_end_record(code, slice_count):
     return 4 << 124 | code << 120 | (slice_count & 0xFF) << 112
 
 
+def transform_split(cu):
+    return 7 if cu.pbt else cu.shape
+
+
 def coef_tx_word(range_, offset, position, cu):
-    return (range_ | offset << 9 | position << 18 | (cu.x >> 2) << 50 | (cu.y >> 2) << 61
-            | log2(cu.w) << 72 | log2(cu.h) << 75 | (cu.pred == PRED_INTRA) << 78
-            | cu.cbf_v << 79 | cu.cbf_u << 80 | cu.cbf_y << 81 | cu.modes[0] << 82 | cu.tag << 88)
+    return (range_ | offset << 9 | position << 18 | (cu.x % LCU_SIZE >> 2) << 50 | (cu.y % LCU_SIZE >> 2) << 55
+            | log2(cu.w) << 60 | log2(cu.h) << 63 | (cu.pred == PRED_INTRA) << 66 | cbf_parts_field(cu) << 67
+            | cu.cbf_u << 71 | cu.cbf_v << 72 | transform_split(cu) << 73 | cu.raw << 76 | cu.modes[0] << 78
+            | cu.tag << 88)
 
 
 def coef_rx_word(range_, offset, position, tag):
@@ -433,7 +523,6 @@ class CodingUnit:
         self.pred = PRED_INTRA
         self.umve = 0
         self.affine = 0
-        self.dt = 0
         self.inter_dir = 0
         self.ref = [0, 0]
         self.amvr = 0
@@ -445,7 +534,13 @@ class CodingUnit:
         self.cbf_y = 0
         self.cbf_u = 0
         self.cbf_v = 0
-        self.qp_delta = 0
+        self.shape = 0
+        self.cbf_parts = []
+        self.ipf = 0
+        self.pbt = 0
+        self.ext_amvr = 0
+        self.smvd = 0
+        self.raw = 0
         self.mvds = []
 
 
@@ -457,6 +552,7 @@ SliceResult = namedtuple('SliceResult', ['records', 'handoffs', 'error', 'lcu_st
 class SliceDecoder:
     def __init__(self, command, words, coefficient_decoder, slice_count=0, trace=None):
         self.command = command
+        self.seq = command.seq
         self.trace = trace
         self.words = words
         self.coefficient_decoder = coefficient_decoder
@@ -480,6 +576,9 @@ class SliceDecoder:
 
     def run(self):
         try:
+            # A refused command decodes no bin, and its words are dropped like those of any slice in error.
+            if sequence_refused(self.seq):
+                raise SliceError(UNSUPPORTED)
             self.slice_data()
             error = 0
         except SliceError as error_event:
@@ -653,9 +752,7 @@ class SliceDecoder:
         inter_dir = cu.inter_dir if cu.pred == PRED_INTER else 0
         for uy in range(cu.y >> 2, (cu.y + cu.h) >> 2):
             for ux in range(cu.x >> 2, (cu.x + cu.w) >> 2):
-                pu = 0
-                if cu.dt:
-                    pu = (2 if 4 * uy >= cu.y + cu.h // 2 else 0) + (1 if 4 * ux >= cu.x + cu.w // 2 else 0)
+                pu = pu_index(cu, 4 * ux, 4 * uy)
                 self.neighbors[(ux, uy)] = Neighbor(
                     log2_width=log2(cu.w), log2_height=log2(cu.h), skip=int(cu.pred == PRED_SKIP),
                     intra=int(cu.pred == PRED_INTRA), affine=cu.affine, intra_mode=cu.modes[pu],
@@ -675,6 +772,8 @@ class SliceDecoder:
         self.stats['above_two_recent'] = 0
         self.stats['cu_sizes'] = {}
         self.stats['chroma_nodes'] = []
+        self.stats['splits'] = {}
+        self.stats['depth_max'] = (0, 0)
         self.lcu_stats.append(self.stats)
         self.bypass_half = False
 
@@ -767,73 +866,64 @@ class SliceDecoder:
         if above.log2_width == 2 and log2(w) > 2:
             self.stats['split_above_4wide'] += 1
 
-    def boundary_split(self, x, y, w, h):
-        # Only the root's boundary split gives a 128x64 node that crosses the edge.
-        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
-            self.stats['crossing_' + split[3:].lower()] += 1
-            return split
-        if (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
+    def split_mode(self, x, y, w, h, options):
+        # Bins are coded only where more than one outcome is allowed, as the reference decoder parses them.
+        crossing = y + h > self.pic_height
+        coded = options.none + sum(options[1:]) > 1
+        if coded and not crossing:
             self.count_above_read(x, y)
+        if coded and (options.qt or not crossing):
             self.count_small_neighbors(x, y, w, h)
-            split = 'QT' if self.flag('qt_split_flag', ('QT', 3)) else 'NONE'
-            self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
-            return split
-        return 'BT_HOR'
-
-    def large_split(self, x, y, w, h):
-        self.count_above_read(x, y)
         n = self.split_neighbor_count(x, y, w, h)
-        self.count_small_neighbors(x, y, w, h)
-        split = 'NONE'
-        if self.flag('bet_split_flag', ('BET', n)):
-            split = 'BT_VER' if self.flag('split_dir_flag', ('SPLIT_DIR_LARGE', 0)) else 'BT_HOR'
-        self.stats['large_' + ('whole' if split == 'NONE' else split[3:].lower())] += 1
-        return split
-
-    def inside_split(self, x, y, w, h, mtt_depth, options):
-        self.count_above_read(x, y)
-        n = self.split_neighbor_count(x, y, w, h)
-        if any(options):
-            self.count_small_neighbors(x, y, w, h)
-        split = 'NONE'
+        non_qt = options.bt_hor or options.bt_ver or options.eqt_hor or options.eqt_ver
         if options.qt:
+            if not (non_qt or options.none):
+                return 'QT'
             # The 128x128 node of an I slice has a split context of its own.
             qt_key = ('QT', 3) if self.command.slice_type == SLICE_I and w == LCU_SIZE else ('QT', n)
             if self.flag('qt_split_flag', qt_key):
-                split = 'QT'
+                return 'QT'
+        if not non_qt:
+            return 'NONE'
+        if options.none and not self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
+            return 'NONE'
         bt_any = options.bt_hor or options.bt_ver
         eqt_any = options.eqt_hor or options.eqt_ver
-        if split == 'NONE' and (bt_any or eqt_any):
-            if self.flag('bet_split_flag', ('BET', n + bet_context_offset(w, h))):
-                if bt_any and eqt_any:
-                    eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n))
-                else:
-                    eqt = int(eqt_any)
-                if eqt:
-                    hor_ok, ver_ok = options.eqt_hor, options.eqt_ver
-                else:
-                    hor_ok, ver_ok = options.bt_hor, options.bt_ver
-                if hor_ok and ver_ok:
-                    vertical = self.flag('split_dir_flag', ('SPLIT_DIR', 0 if w == h else (1 if w > h else 2)))
-                else:
-                    vertical = int(ver_ok)
-                split = ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
-        return split
+        eqt = self.flag('split_type_flag', ('SPLIT_TYPE', n)) if bt_any and eqt_any else int(eqt_any)
+        hor_ok, ver_ok = (options.eqt_hor, options.eqt_ver) if eqt else (options.bt_hor, options.bt_ver)
+        if hor_ok and ver_ok:
+            if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+                key = ('SPLIT_DIR_LARGE', 0)
+            elif (w, h) == (LCU_SIZE // 2, LCU_SIZE):
+                key = ('SPLIT_DIR_TALL', 0)
+            else:
+                key = ('SPLIT_DIR', 0 if w == h else (1 if w > h else 2))
+            vertical = self.flag('split_dir_flag', key)
+        else:
+            vertical = int(ver_ok)
+        return ('EQT_' if eqt else 'BT_') + ('VER' if vertical else 'HOR')
+
+    def count_boundary_choice(self, w, h, crossing, split):
+        if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
+            if crossing:
+                self.stats['crossing_' + split[3:].lower()] += 1
+            else:
+                self.stats['large_' + ('whole' if split == 'NONE' else split[3:].lower())] += 1
+        elif crossing and (w, h) == (LCU_SIZE, LCU_SIZE) and self.command.slice_type == SLICE_I:
+            self.stats['root_quad' if split == 'QT' else 'root_whole'] += 1
 
     def coding_tree(self, x, y, w, h, qt_depth, mtt_depth, cons, tree=TREE_JOINT):
         if y >= self.pic_height:
             return
 
         self.phase = 'partition'
-        options = split_options(w, h, qt_depth, mtt_depth)
+        crossing = y + h > self.pic_height
+        options = split_options(w, h, qt_depth, mtt_depth, self.seq, self.command.slice_type, crossing)
         self.node = (x, y, w, h, qt_depth, mtt_depth, options)
-        if y + h > self.pic_height:
-            split = self.boundary_split(x, y, w, h)
-        elif (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-            split = self.large_split(x, y, w, h)
-        else:
-            split = self.inside_split(x, y, w, h, mtt_depth, options)
+        split = self.split_mode(x, y, w, h, options)
+        self.count_boundary_choice(w, h, crossing, split)
+        key = (w, h, split, crossing)
+        self.stats['splits'][key] = self.stats['splits'].get(key, 0) + 1
 
         if self.command.slice_type != SLICE_I and cons == CONS_NONE and decides_cons(split, w, h):
             cons = CONS_INTRA if self.flag('cons_pred_mode_flag', ('CONS', 0)) else CONS_INTER
@@ -841,6 +931,7 @@ class SliceDecoder:
             self.stats['cons_intra'] += cons == CONS_INTRA
 
         if split == 'NONE':
+            self.stats['depth_max'] = max(self.stats['depth_max'], (mtt_depth, qt_depth))
             self.coding_unit(x, y, w, h, qt_depth, mtt_depth, cons, tree)
             return
 
@@ -920,7 +1011,7 @@ class SliceDecoder:
         self.cu_count += 1
 
     def merge_syntax(self, cu, left, above):
-        if self.command.umve:
+        if self.seq.umve:
             cu.umve = self.flag('umve_flag', ('UMVE', 0))
         if cu.umve:
             cu.merge_idx = self.truncated_unary('umve_base_idx', 1, [('UMVE_BASE', 0)])
@@ -933,19 +1024,19 @@ class SliceDecoder:
             first = self.flag('umve_dir_first', ('UMVE_DIR', 0))
             cu.umve_dir = first << 1 | self.flag('umve_dir_second', ('UMVE_DIR', 1))
             return
-        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+        if self.seq.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
         if cu.affine:
             cu.merge_idx = self.truncated_unary('affine_merge_idx', 4, [('AFF_MERGE', k) for k in range(4)])
         else:
-            # 2 candidates in a P slice and 4 in a B slice, each with 8 HMVP candidates
-            maximum = 9 if self.command.slice_type == SLICE_P else 11
+            # 2 candidates in a P slice and 4 in a B slice, then the HMVP candidates
+            maximum = (1 if self.command.slice_type == SLICE_P else 3) + self.seq.hmvp_count
             cu.merge_idx = self.truncated_unary('cu_skip_idx', maximum, [('SKIP_IDX', k) for k in range(maximum)])
 
     def inter_syntax(self, cu, left, above):
-        if self.command.affine and cu.w >= 16 and cu.h >= 16:
+        if self.seq.affine and cu.w >= 16 and cu.h >= 16:
             cu.affine = self.flag('affine_flag', ('AFFINE', 0))
-        if self.command.amvr:
+        if self.seq.amvr:
             if cu.affine:
                 cu.amvr = self.truncated_unary('amvr_idx', 2, [('AFF_AMVR', k) for k in range(2)])
             else:
@@ -991,29 +1082,13 @@ class SliceDecoder:
         return tuple(values)
 
     def intra_syntax(self, cu):
-        if self.command.dt and 16 <= cu.w <= 64 and 16 <= cu.h <= 64:
-            cu.dt = self.flag('intra_dt_flag', ('DT', 0))
-        half_w = cu.w // 2
-        half_h = cu.h // 2
-        for pu in range(4 if cu.dt else 1):
-            if cu.dt:
-                px = cu.x + (pu & 1) * half_w
-                py = cu.y + (pu >> 1) * half_h
-            else:
-                px, py = cu.x, cu.y
+        for pu, (px, py, _, _) in enumerate(prediction_units(cu)):
             left = self.neighbor(px - 1, py)
             above = self.neighbor(px, py - 1)
             if pu == 1:
                 self.count_above_read(px, py)
-            mode_left = left.intra_mode if left.intra else 0
-            mode_above = above.intra_mode if above.intra else 0
-            if pu == 1:
-                mode_left = cu.modes[0]
-            elif pu == 2:
-                mode_above = cu.modes[0]
-            elif pu == 3:
-                mode_left = cu.modes[2]
-                mode_above = cu.modes[1]
+            mode_left = self.unit_mode(cu, left, px - 1, py)
+            mode_above = self.unit_mode(cu, above, px, py - 1)
             if mode_left == mode_above:
                 mpm = (0, 2 if mode_left == 0 else mode_left)
             else:
@@ -1032,6 +1107,12 @@ class SliceDecoder:
             cu.chroma = self.truncated_unary('intra_chroma_pred_mode', 4,
                                              [('CHROMA', 0), ('CHROMA', 1), ('CHROMA', 1), ('CHROMA', 1)])
         self.residual_syntax(cu, intra=True)
+
+    def unit_mode(self, cu, entry, x, y):
+        # An earlier unit of the same CU is a neighbor with its own mode.
+        if cu.x <= x < cu.x + cu.w and cu.y <= y < cu.y + cu.h:
+            return cu.modes[pu_index(cu, x, y)]
+        return entry.intra_mode if entry.intra else 0
 
     def residual_syntax(self, cu, intra, direct=False):
         if cu.tree == TREE_LUMA:
@@ -1086,11 +1167,15 @@ def lcu_cycle_estimate(stats):
     return decoder, max(decoder, 8 * stats['records'])
 
 
-def decode_slice(cfg0, cfg1, cfg2, words, coefficient_decoder, slice_count=0, trace=None):
-    return SliceDecoder(parse_command(cfg0, cfg1, cfg2), words, coefficient_decoder, slice_count, trace).run()
+def decode_slice(command_words, words, coefficient_decoder, slice_count=0, trace=None):
+    return SliceDecoder(parse_command(*command_words), words, coefficient_decoder, slice_count, trace).run()
 
 
 # CASE FILES
+
+# CFG0, CFG1, CFG2, SEQ0 and SEQ1 of each slice. The expected error code is the one of the slice's end record.
+SLICE_WORDS = 5
+
 
 def read_hex(path):
     values = []
@@ -1107,10 +1192,12 @@ class Case:
         self.name = os.path.basename(os.path.normpath(directory))
         slice_words = [int(text, 16) for text in read_hex(os.path.join(directory, 'slices.hex'))]
         self.slices = []
-        for index in range(0, len(slice_words), 4):
+        for index in range(0, len(slice_words), SLICE_WORDS):
             if slice_words[index] == 0xFFFFFFFF:
                 break
-            self.slices.append(tuple(slice_words[index:index + 4]))
+            if index + SLICE_WORDS > len(slice_words):
+                raise ValueError('slices.hex is cut short')
+            self.slices.append(tuple(slice_words[index:index + SLICE_WORDS]))
 
         self.streams = []
         words = []
@@ -1147,7 +1234,7 @@ def check_case(directory, report=print, trace_path=None):
     failures = 0
     record_index = 0
     handoff_index = 0
-    for slice_index, (cfg0, cfg1, cfg2, expected) in enumerate(case.slices):
+    for slice_index, command_words in enumerate(case.slices):
         sent = []
 
         def coefficient_decoder(tx):
@@ -1160,20 +1247,20 @@ def check_case(directory, report=print, trace_path=None):
             return rx
 
         trace = [] if trace_path else None
-        result = decode_slice(cfg0, cfg1, cfg2, case.streams[slice_index], coefficient_decoder, slice_index, trace)
+        result = decode_slice(command_words, case.streams[slice_index], coefficient_decoder, slice_index, trace)
         if trace_path:
             with open(trace_path, 'a') as handle:
-                handle.write(f'slice {slice_index} {parse_command(cfg0, cfg1, cfg2)}\n' + '\n'.join(trace)
+                handle.write(f'slice {slice_index} {parse_command(*command_words)}\n' + '\n'.join(trace)
                              + f'\nslice {slice_index} error {result.error}\n')
-        expected_code = expected & 0xF
-        if result.error != expected_code:
-            report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
-            failures += 1
         for position, (tx, expected_tx) in enumerate(sent):
             if tx != expected_tx:
                 report(f'{case.name} slice {slice_index} handoff {position}: tx {tx:024x}, expected {expected_tx:024x}')
                 failures += 1
                 break
+        expected_code = next((record >> 120 & 0xF for record in case.records[record_index:] if record >> 124 == 4), None)
+        if result.error != expected_code:
+            report(f'{case.name} slice {slice_index}: error {result.error}, expected {expected_code}')
+            failures += 1
         records = result.records if result.error == 0 else result.records[-1:]
         expected_records = case.records[record_index:record_index + len(records)]
         record_index += len(records)
