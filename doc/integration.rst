@@ -14,6 +14,10 @@ it; they show the method and the order of magnitude, and may differ on release 2
 ports, pin rules, clocks, resets, modes and constraints as release 1.0. What changes in the records and the handoff is
 in the Interface specification (Changes against release 1.0).
 
+Release 3.0 keeps the ports, pins, clocks and resets of release 2.0 and changes what software and the neighbors see
+(Changes against release 2.0 below). Its layout has not been built yet, so the layout figures in these notes stay
+release 2.0's.
+
 
 Instances
 =========
@@ -30,10 +34,12 @@ alternate pictures (instance 0 the even pictures, instance 1 the odd ones).
 - Each instance has the full 8K60 budget of 6,944 cycles per LCU at 850 MHz, of which it uses at most 3,400 outside
   residual decoding.
 
-The 3,400-cycle budget assumes that the coefficient decoder takes the state on ``coef_tx`` within a few cycles.
-Residual decoding starts at the ``coef_tx`` transfer, so every cycle in which ``coef_tx_valid`` waits for
-``coef_tx_ready`` counts as LCU time, and a coefficient decoder that stalls its input for long adds those cycles to the
-LCU. The conditions under which we measured the throughput are in the specification (Throughput, Measured).
+The 3,400-cycle budget holds only if the coefficient decoder keeps ``coef_tx_ready`` at 1 in every cycle in which no
+handoff is outstanding, so that each transfer happens in the cycle in which ``coef_tx_valid`` rises. This is an
+integration requirement of release 3.0. Residual decoding starts at the ``coef_tx`` transfer, so every cycle in which
+``coef_tx_valid`` waits for ``coef_tx_ready`` counts as LCU time, and the dense intra LCU with every tool on has no
+margin for such waits. The block stays correct with any ready. The conditions under which we measured the throughput
+are in the specification (Throughput, Measured).
 
 The block decodes CUs down to 4x4. As in the standard, a CU with a side of 4 pixels is luma only, and the chroma of
 its node is coded once by a chroma unit after the node's last luma CU, with a record and a handoff of its own. The
@@ -41,6 +47,25 @@ coefficient decoder therefore gets luma-only handoffs and, per such node, one ch
 block, in decoding order (Interface specification, Coefficient decoder handoff). The header consumer tells the three
 kinds apart by the tree-type field of the CU header record.
 
+
+Changes against release 2.0
+===========================
+
+The Interface specification (Changes against release 2.0) gives each change in full. In short:
+
+- Software writes the sequence fields into SEQ0 (0x028) and SEQ1 (0x02C) from the sequence header before the first
+  slice. They have no reset and are locked, like CFG0 to CFG2, while a command is pending or in flight.
+- The tool enables of CFG0 bits 11 to 14 are retired and move to SEQ0. CFG0 bit 19 carries SMVD's per-slice condition.
+- A command with a sequence field that the block does not take (an LCU other than 128x128, for example) ends at once
+  with error code 5, drops its words through ``bs_last`` and writes its slice end record, so the next command starts
+  on its own words.
+- The CU header record has a new place for the multi-type-tree depth and new fields for DT, per-part ``cbf_y``, IPF,
+  PBT, extended AMVR, SMVD and IPCM. A SMVD CU writes one MVD record, which the consumer mirrors for list 1.
+- ``coef_tx_data`` has a new layout: the CU position within the LCU, per-part ``cbf_y``, the transform split and the
+  raw IPCM planes. ``coef_rx_data`` is unchanged.
+- The coefficient decoder reads the raw samples of an IPCM CU after its terminating bin and returns the position
+  after them. Such a CU hands off even when every cbf is 0.
+- The coefficient decoder must keep ``coef_tx_ready`` at 1 whenever no handoff is outstanding (above).
 
 Known faults of release 1.0
 ===========================
@@ -65,10 +90,9 @@ handoffs carry changes as the Interface specification lists (Changes against rel
 tree-type field of the CU header record, luma-only CUs, and the chroma unit's record and handoff after the luma of
 its node.
 
-Every stream must use the split parameters that the block supports: LCUs of 128x128, a minimum CU of 4, an aspect
-ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64
-(``max_bt_size`` and ``max_eqt_size`` of 64). These are fields of the sequence header, which the block does not see,
-so the encoder or the software that starts the slices must hold to them.
+Release 2.0 decodes only streams with the split parameters of release 1.0 (binary and extended-quad splits up to
+64x64, among others) and with IPF, TSCPM, intra DT, PBT, SMVD, extended AMVR and IPCM off, because it cannot see the
+sequence header. Release 3.0 takes these fields from SEQ0 and SEQ1 and refuses a value that it does not support.
 
 
 Pins

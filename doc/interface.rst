@@ -214,7 +214,8 @@ CU header output
 ================
 
 The block writes records in decoding order: for each LCU its LCU header record, then for each CU its CU header record
-followed by its MVD records (list 0 first), and after the slice's last LCU one slice end record. Below a chroma-tree
+followed by its MVD records (list 0 first), and after the slice's last LCU one slice end record. A SMVD CU is
+bi-predicted and writes one MVD record, of list 0. The consumer mirrors it for list 1. Below a chroma-tree
 split (specification, Chroma tree) the node's luma-only CUs come first, each with its MVD records, and then one CU
 header record of the node's chroma unit, which has no MVD record.
 
@@ -268,12 +269,14 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
      - CU x / 4, CU y / 4 within the picture
    * - ``[101:99]``, ``[98:96]``
      - log2 of width, log2 of height
-   * - ``[95:93]``, ``[92:90]``
-     - Quad-tree depth, multi-type-tree depth
+   * - ``[95:93]``
+     - Quad-tree depth
+   * - ``[92:90]``
+     - 0. Release 2.0 carried the multi-type-tree depth here
    * - ``[89:88]``
      - Prediction: 0 intra, 1 inter, 2 skip, 3 direct
    * - ``[87]``, ``[86]``, ``[85]``
-     - UMVE, affine, DT
+     - UMVE, affine, DT. DT is 1 exactly when the partition shape ``[32:30]`` is not 0
    * - ``[84:83]``
      - ``inter_dir``: 0 for intra, skip and direct, else 1 list 0, 2 list 1, 3 bi
    * - ``[82:81]``, ``[80:79]``
@@ -285,19 +288,36 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
    * - ``[71:69]``, ``[68:67]``
      - ``umve_step_idx``, ``umve_dir_idx``
    * - ``[66:61]``, ``[60:55]``, ``[54:49]``, ``[48:43]``
-     - Luma intra mode of PU 0, 1, 2, 3 (0 where absent)
+     - Luma intra mode of PU 0, 1, 2, 3 in the standard's PU order (0 where absent). An IPCM CU has mode 33
    * - ``[42:40]``
-     - Chroma intra mode
+     - Chroma intra mode, with TSCPM as the standard numbers it
    * - ``[39:37]``
-     - ``cbf_y``, ``cbf_u``, ``cbf_v`` (bit 39 is ``cbf_y``)
-   * - ``[36:30]``
-     - 0. Release 1.0 carried a CU QP delta here; the QP delta is now coded per LCU and carried in the LCU header
+     - ``cbf_y``, ``cbf_u``, ``cbf_v`` (bit 39 is ``cbf_y``, the OR of the part bits ``[19:16]``)
+   * - ``[36:33]``
+     - Multi-type-tree depth, 0 to 10
+   * - ``[32:30]``
+     - Intra partition shape: 0 2Nx2N, 1 2NxhN (four horizontal strips), 2 2NxnU, 3 2NxnD, 4 hNx2N (four vertical
+       strips), 5 nLx2N, 6 nRx2N
    * - ``[29:22]``
      - CU tag: count of CU header records within the slice modulo 256, the slice's first is 0
    * - ``[21:20]``
      - Tree type: 0 luma and chroma, 1 luma only, 2 chroma only (the chroma unit of a chroma-tree node)
+   * - ``[19:16]``
+     - ``cbf_y`` of transform parts 3 to 0 (bit 16 is part 0). A CU without a transform split has its ``cbf_y`` in bit
+       16 alone. An intra CU with DT has four transform parts (the strips that the standard gives its shape), and a
+       PBT CU its four quadrants
+   * - ``[15]``
+     - ``ipf_flag``
+   * - ``[14]``
+     - PBT transform split into four quadrants
+   * - ``[13]``
+     - Extended AMVR flag
+   * - ``[12]``
+     - SMVD flag
+   * - ``[11]``, ``[10]``
+     - IPCM raw planes: luma, chroma
 
-.. list-table:: Type 3, MVD record (one per used list of an AMVP inter CU, after its CU header)
+.. list-table:: Type 3, MVD record (one per used list of an AMVP inter CU, one for a SMVD CU, after its CU header)
    :header-rows: 1
    :widths: 20 80
 
@@ -331,12 +351,16 @@ Every record is 128 bits with its type in ``[127:124]``. Bits not listed are 0.
 Coefficient decoder handoff
 ===========================
 
-At each CU with a residual (any cbf is 1) the block sends the engine state after the CU's last header bin on
-``coef_tx`` and stops decoding. The coefficient decoder decodes the residual from the same arithmetic-coded stream and
-returns the state after it on ``coef_rx``. At most one handoff is outstanding.
+At each CU with a residual (any cbf is 1) or with raw IPCM planes the block sends the engine state after the CU's last
+header bin on ``coef_tx`` and stops decoding. The coefficient decoder decodes the residual from the same
+arithmetic-coded stream and returns the state after it on ``coef_rx``. At most one handoff is outstanding.
 
 - ``coef_tx_valid`` rises in the cycle after the CU's last header bin and stays 1 with the same data until the
   transfer.
+- Integration requirement: the coefficient decoder holds ``coef_tx_ready`` at 1 in every cycle in which no handoff is
+  outstanding, so the transfer happens in the cycle in which ``coef_tx_valid`` rises. The block stays correct with any
+  ``coef_tx_ready`` and waits for it, but the throughput limits of the specification hold only under this
+  requirement, because cycles in which ``coef_tx_valid`` waits count as LCU time.
 - A handoff is outstanding from the cycle after the ``coef_tx`` transfer up to and including the cycle of the
   ``coef_rx`` transfer. ``coef_rx_ready`` is 1 in exactly those cycles and 0 in every other cycle, so ``coef_rx_valid``
   before a handoff waits.
@@ -357,16 +381,24 @@ returns the state after it on ``coef_rx``. At most one handoff is outstanding.
      - V
    * - ``[49:18]``
      - P, the position of the next stream bit not yet read into V, counted from bit 63 of the slice's first word
-   * - ``[60:50]``, ``[71:61]``
-     - CU x / 4, CU y / 4 within the picture
-   * - ``[74:72]``, ``[77:75]``
+   * - ``[54:50]``, ``[59:55]``
+     - CU x / 4, CU y / 4 within the LCU
+   * - ``[62:60]``, ``[65:63]``
      - log2 of CU width, log2 of CU height (2 to 7)
-   * - ``[78]``
+   * - ``[66]``
      - Intra CU
-   * - ``[81:79]``
-     - ``cbf_y``, ``cbf_u``, ``cbf_v`` (bit 81 is ``cbf_y``)
-   * - ``[87:82]``
+   * - ``[70:67]``
+     - ``cbf_y`` of transform parts 3 to 0 (bit 67 is part 0), as in the CU header record's ``[19:16]``
+   * - ``[71]``, ``[72]``
+     - ``cbf_u``, ``cbf_v``
+   * - ``[75:73]``
+     - Transform split: 0 none, 1 to 6 the DT shapes of the CU header record's ``[32:30]``, 7 PBT quadrants
+   * - ``[77:76]``
+     - Raw IPCM planes: bit 76 luma, bit 77 chroma
+   * - ``[83:78]``
      - Luma intra mode of PU 0 (0 for inter)
+   * - ``[87:84]``
+     - 0
    * - ``[95:88]``
      - CU tag
 
@@ -387,8 +419,9 @@ returns the state after it on ``coef_rx``. At most one handoff is outstanding.
    * - other bits
      - Reserved, ignored
 
-The residual of a CU covers its luma block when ``cbf_y`` is 1 and, in 4:2:0, two chroma blocks of half its width and
-height where ``cbf_u`` or ``cbf_v`` is 1. Below a chroma-tree split the handoffs come in decoding order: each
+The picture position of a CU is in its CU header record, which carries the same tag. The residual of a CU covers its
+luma block when a ``cbf_y`` bit is 1 and, in 4:2:0, two chroma blocks of half its width and height where ``cbf_u`` or
+``cbf_v`` is 1. Below a chroma-tree split the handoffs come in decoding order: each
 luma-only CU with ``cbf_y`` 1 hands off its luma block alone, and then the node's chroma unit, if a chroma cbf is 1,
 hands off the two chroma blocks of the node with ``cbf_y`` 0. Its intra bit follows the node's last luma CU, and its
 luma mode field is 0. Every CU with a side of 4 pixels is luma only, so no chroma block is under 4 pixels a side.
@@ -396,8 +429,18 @@ luma mode field is 0. Every CU with a side of 4 pixels is luma only, so no chrom
 A luma-only CU has ``cbf_u`` and ``cbf_v`` 0 and chroma intra mode 0, and codes its other fields as any CU. A chroma
 unit's record gives the node's position, size and depths, prediction 0 (intra) when the node's last luma CU is intra
 and 1 (inter) otherwise, the chroma intra mode (0 when inter), ``cbf_u`` and ``cbf_v``, and its own tag. Its
-``cbf_y``, the QP field, luma modes and inter fields are 0. The chroma residual takes the QP of its LCU, as every
+``cbf_y`` bits, luma modes, inter fields and ``ipf_flag`` are 0. The chroma residual takes the QP of its LCU, as every
 residual does.
+
+An IPCM CU is a 2Nx2N intra CU with luma mode 33 (SEQ0.ipcm set). Its luma samples are raw, and so are its chroma
+samples when its chroma mode is DM. It codes no luma cbf, and no chroma cbf with DM chroma, and it always hands off:
+``coef_tx_data[77:76]`` (and the record's ``[11:10]``) name the raw planes, and a CU whose chroma is not DM may add a
+chroma residual. The coefficient decoder decodes the terminating bin, reads the raw samples from the next multiple of 8
+bits as the standard places them, at the sample bit depth of SEQ0, and restarts the arithmetic decoder after them. It
+returns that state, so P lies past the raw samples. Below a chroma-tree split the rule holds across the split: a chroma
+unit whose node's last luma CU is IPCM and whose chroma mode is DM codes no cbf and hands off the node's raw chroma.
+While such a handoff is outstanding the block moves its bit window past the raw samples, so that the return is a
+pointer move however large the CU.
 
 The returned state is the bad-position error (code 2) when its tag differs from the sent tag, when P is less than the
 sent P, or when P lies past the end of the slice's last word. The block does not check R and V.
@@ -429,11 +472,18 @@ Error codes
    * - 4
      - trailing data
      - ``end_of_slice_flag`` is 1, but the word that holds the slice's last bit did not come with ``bs_last``
+   * - 5
+     - unsupported
+     - The command holds a sequence field outside the range that SEQ0 and SEQ1 give (for example an LCU other than
+       128x128, a ``max_dt_size`` code of 3, a bit depth other than 8 or 10, or more than 8 HMVP candidates). The
+       slice ends at once and decodes no bin
 
 An error ends the slice at the first bin that meets it. The block discards stream words through the ``bs_last`` word,
 writes the slice end record with the code, and returns the status with the error. It is then ready for the next
-command. Parameters outside the ranges given for CFG0 to CFG2 are not checked. The slice then decodes wrongly and ends
-with some code, and the block stays responsive.
+command. A command with an unsupported field (code 5) is a slice like any other: its words up to its ``bs_last`` word are discarded, its
+slice end record is the only record it writes, it makes no handoff, and it counts in the slice counts of STATUS and of
+the slice end records, so the next command starts on its own words. Parameters outside the ranges given for CFG0 to
+CFG2 are not checked. The slice then decodes wrongly and ends with some code, and the block stays responsive.
 
 
 AHB register slave
@@ -465,7 +515,7 @@ is 1. While ``hready`` is 0 no address phase is taken.
 
 Registers are word aligned and decoded on ``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are ignored, so a sub-word
 access acts on the whole word, and a sub-word write writes all 32 bits of ``hwdata``. ``hrdata`` is specified only in
-the last data-phase cycle of a read. ``hresp`` is 0 outside an ERROR response. Mapped addresses are 0x000 to 0x024.
+the last data-phase cycle of a read. ``hresp`` is 0 outside an ERROR response. Mapped addresses are 0x000 to 0x02C.
 
 Register map
 ------------
@@ -488,7 +538,8 @@ Register map
      - CTRL
      - WO
      - reads 0
-     - Bit 0 START: writing 1 sends the slice command held in CFG0 to CFG2. Writing 0 and the other bits have no effect
+     - Bit 0 START: writing 1 sends the slice command held in CFG0 to CFG2, SEQ0 and SEQ1. Writing 0 and the other
+       bits have no effect
    * - 0x008
      - STATUS
      - RO
@@ -529,9 +580,19 @@ Register map
      - RO
      - 0x0000_0000
      - Cycles of the last finished slice outside residual decoding
+   * - 0x028
+     - SEQ0
+     - RW
+     - none
+     - Sequence tool enables, HMVP candidates, ``max_dt_size`` and sample bit depth
+   * - 0x02C
+     - SEQ1
+     - RW
+     - none
+     - LCU size and split parameters
 
-"Reset" is the value after ``hresetn``. CFG0 to CFG2 have no reset. They read unknown until written and keep their
-values through an AHB reset. Bits not listed in the field tables read 0 and ignore writes.
+"Reset" is the value after ``hresetn``. CFG0 to CFG2, SEQ0 and SEQ1 (the parameter registers) have no reset. They
+read unknown until written and keep their values through an AHB reset. Bits not listed in the field tables read 0 and ignore writes.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -606,18 +667,6 @@ register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycl
    * - 10
      - ``qp_delta``
      - 1 when the slice QP is not fixed, so that every LCU codes ``lcu_qp_delta``
-   * - 11
-     - ``affine``
-     - 1 enables the tool
-   * - 12
-     - ``umve``
-     - 1 enables the tool
-   * - 13
-     - ``dt``
-     - 1 enables the tool
-   * - 14
-     - ``amvr``
-     - 1 enables the tool
    * - 15
      - ``alf_cb``
      - 1 when the picture turns ALF on for Cb
@@ -630,6 +679,90 @@ register, set in each cycle to the OR of (IRQ_STATUS and IRQ_ENABLE) of the cycl
    * - 18
      - ``sao_cr``
      - 1 when the slice turns SAO on for Cr
+   * - 19
+     - ``smvd_slice``
+     - 1 when the slice's two references lie at opposite distances, the condition of SMVD that the block cannot derive.
+       Read only in B slices with SEQ0 ``smvd`` set
+
+Bits 11 to 14 of CFG0 (release 2.0's ``affine``, ``umve``, ``dt`` and ``amvr``) read 0 and ignore writes. These tools
+are enabled in SEQ0.
+
+SEQ0 and SEQ1 hold the fields of the sequence header that reach the CU syntax. Software writes them from the sequence
+header before the first slice of a sequence and may leave them unchanged between slices. A command with a field outside
+the range below is refused with error code 5.
+
+.. list-table:: SEQ0
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Bits
+     - Field
+     - Range
+   * - 0
+     - ``affine``
+     - 1 enables the tool
+   * - 1
+     - ``umve``
+     - 1 enables the tool
+   * - 2
+     - ``amvr``
+     - 1 enables the tool
+   * - 3
+     - ``ext_amvr``
+     - 1 enables the extended AMVR (EMVR) flag
+   * - 4
+     - ``smvd``
+     - 1 enables the tool
+   * - 5
+     - ``ipcm``
+     - 1 enables the tool
+   * - 6
+     - ``ipf``
+     - 1 enables the tool
+   * - 7
+     - ``tscpm``
+     - 1 enables the tool
+   * - 8
+     - ``dt``
+     - 1 enables intra DT
+   * - 9
+     - ``pbt``
+     - 1 enables the tool
+   * - 15:12
+     - ``num_of_hmvp_cand``
+     - 0 to 8
+   * - 17:16
+     - log2(``max_dt_size``) - 4
+     - 0 to 2 (16, 32, 64)
+   * - 23:20
+     - Sample bit depth
+     - 8 or 10
+
+.. list-table:: SEQ1
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Bits
+     - Field
+     - Range
+   * - 2:0
+     - log2 of the LCU size
+     - 7 only
+   * - 6:4
+     - log2(``min_qt_size``)
+     - 2 to 7
+   * - 10:8
+     - log2(``max_bt_size``)
+     - 2 to 7
+   * - 14:12
+     - log2(``max_eqt_size``)
+     - 3 to 6
+   * - 18:16
+     - log2(``max_part_ratio``)
+     - 2 to 5
+   * - 23:20
+     - ``max_split_times``
+     - 6 to 13
 
 .. list-table:: CFG1 and CFG2
    :header-rows: 1
@@ -683,7 +816,7 @@ Command and status
 Software runs a slice as follows:
 
 #. Read STATUS until busy is 0.
-#. Write CFG0, CFG1 and CFG2.
+#. Write CFG0, CFG1 and CFG2, and SEQ0 and SEQ1 where the sequence changes.
 #. Write CTRL with bit 0 set. The START is accepted when busy is 0 and the core is not in reset.
 #. From the next cycle STATUS reads busy 1 and done, error, aborted, refused and code 0. The slice count, PERF0, PERF1
    and IRQ_STATUS keep their values.
@@ -694,13 +827,14 @@ Software runs a slice as follows:
 A START while busy is 1, or while the core is in reset as seen from ``hclk``, is refused. Refused sets STATUS.refused
 and IRQ_STATUS bit 2 and changes nothing else, and the slice in flight is not affected.
 
-CFG0 to CFG2 are locked while a command accepted since the last AHB reset is pending or its slice is in flight. A write
-to them then completes with OKAY and has no effect. Two cases differ from STATUS.busy:
-
-- After an AHB reset, busy reads 1 while a slice started before the reset is still in flight, but the CFG registers are
-  not locked by it, because the core captured that slice's parameters long before. A START is still refused then.
-- The lock starts one cycle late. A CFG write whose data phase directly follows the START's data phase is taken, and
-  the command runs on the written value.
+The parameter registers (CFG0 to CFG2, SEQ0 and SEQ1) are locked while a command accepted since the last AHB reset is
+pending or its slice is in flight. A write to them then completes with OKAY and has no effect, and a read returns the
+value written before the START. The lock starts with the START itself, so a write whose data phase directly follows
+the START's data phase is dropped as well. A slice therefore always runs on the values written before its START, and
+a value written while it runs never reaches it nor any later slice. Software that needs another value writes it again
+after busy has fallen. One case differs from STATUS.busy: after an AHB reset, busy reads 1 while a slice started
+before the reset is still in flight, but the parameter registers are not locked by it, because the core captured that
+slice's parameters long before. A START is still refused then.
 
 The slice end record and STATUS.done are independent. STATUS may show done before the consumer has taken the slice end
 record, and the order between the two is free.
@@ -751,7 +885,7 @@ AHB reset alone
 ---------------
 
 - STATUS (every field, the slice count included), IRQ_STATUS, IRQ_ENABLE, PERF0 and PERF1 return to 0, and ``irq``
-  is 0. CFG0 to CFG2 keep their values. No transfer is taken while ``hresetn`` is 0, and a transfer in the first cycle
+  is 0. CFG0 to CFG2, SEQ0 and SEQ1 keep their values. No transfer is taken while ``hresetn`` is 0, and a transfer in the first cycle
   after it rises is taken normally.
 - A slice in flight completes on its captured parameters. If the AHB side is out of reset when its status returns, the
   status is written as usual (slices reads 1). If the AHB side is in reset then, the status is lost and the core does
@@ -783,11 +917,12 @@ Where requests meet
      - Refused, STATUS.refused and IRQ_STATUS bit 2 set, nothing else changes
    * - Status of a finished slice in the same cycle as a refused START
      - Both take effect (done and refused are set)
-   * - CFG0 to CFG2 write while busy, or at the edge where busy falls
-     - OKAY, no effect, except in the two cases under Command and status
-   * - CFG0 to CFG2 write with its data phase directly after a START's data phase
-     - Taken, and the started command runs on the written value
-   * - CFG write followed directly by START
+   * - CFG0 to CFG2, SEQ0 or SEQ1 write while busy, or at the edge where busy falls
+     - OKAY, no effect, except after an AHB reset (Command and status). The slice in flight and later slices run on
+       the old value until it is written again with busy 0, and a read returns the old value
+   * - CFG0 to CFG2, SEQ0 or SEQ1 write with its data phase directly after a START's data phase
+     - OKAY, no effect. The started command runs on the value written before it
+   * - Parameter write followed directly by START
      - The START uses the written value
    * - Read of a register directly after a write to it
      - Returns the value after the write (IRQ_STATUS after the clear, CTRL 0)
@@ -813,6 +948,34 @@ Where requests meet
        the core
 
 
+Changes against release 2.0
+===========================
+
+Release 3.0 decodes the whole CU syntax of the Main profile, with the coding tools that release 2.0 required off
+(specification, Syntax and binarization). The ports and their timing are those of release 2.0, and so are the LCU header, slice end and
+``coef_rx`` formats. The changes are:
+
+- SEQ0 (0x028) and SEQ1 (0x02C) carry the sequence fields, with no reset and the same lock as CFG0 to CFG2. Software
+  writes them from the sequence header. A command issued before they were ever written runs on unknown values and may
+  be refused.
+- CFG0 bits 11 to 14 are retired and read 0. Affine, UMVE, AMVR and DT are enabled in SEQ0 instead, so software that
+  wrote them into CFG0 must write SEQ0. CFG0 bit 19 is the new ``smvd_slice``.
+- Error code 5 ends a command with an unsupported sequence field at once.
+- CU header records move the multi-type-tree depth from ``[92:90]`` to ``[36:33]``, because ``max_split_times`` up to
+  13 allows a depth of 10. They gain the intra partition shape ``[32:30]``, ``cbf_y`` per transform part ``[19:16]``,
+  ``ipf_flag``, PBT, the extended AMVR and SMVD flags and the raw IPCM planes ``[15:10]``. The four luma mode fields
+  hold the modes of the DT units, mode 33 is IPCM, and the chroma mode includes TSCPM.
+- A SMVD CU writes one MVD record (list 0) where a bi-predicted CU writes two.
+- ``coef_tx_data`` carries the CU position within its LCU in place of the picture position, which the CU header
+  record with the same tag gives, and gains ``cbf_y`` per transform part, the transform split and the raw IPCM planes.
+  The fields that release 2.0 had above bit 49 all move.
+- A CU with raw IPCM planes hands off even when every cbf is 0, and its returned position lies past the raw samples.
+- The coefficient decoder must hold ``coef_tx_ready`` at 1 whenever no handoff is outstanding for the throughput limits
+  to hold.
+- CUs of 128x128 and 128x64 can split by binary splits where ``max_bt_size`` is 128, and intra CUs can use every DT
+  shape that the standard's DT test allows, so records of 64x128, 128x32 and DT units appear that release 2.0 never
+  wrote.
+
 Changes against release 1.0
 ===========================
 
@@ -837,7 +1000,6 @@ except for the tree-type field. What the records and handoffs carry changes as f
   after the luma handoffs of the node's CUs. A chroma block is never under 4 pixels a side, where release 1.0 handed
   over 2x2 to 2x16 blocks.
 
-The stream must use the split parameters that release 1.0 supports: LCUs of 128x128, a minimum CU of 4, an aspect
-ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits up to 64x64
-(``max_bt_size`` and ``max_eqt_size`` of 64). These are fields of the sequence header, which the slice command does not
-carry, so the block cannot see a stream that breaks them and decodes it wrongly without an error code.
+Release 2.0 took only streams with the split parameters that release 1.0 supports: LCUs of 128x128, a minimum CU of
+4, an aspect ratio of at most 8, six split levels, a minimum quad-split node of 8, and binary and extended-quad splits
+up to 64x64 (``max_bt_size`` and ``max_eqt_size`` of 64). Release 3.0 reads them from SEQ1.

@@ -1815,6 +1815,9 @@ module avs3_syntax_decoder_tb;
         u_consumer.ready_one_in = 2;
         u_coef.latency_max = 8;
         test_sequence(1'b1);
+        $display("%0d handoffs with raw IPCM planes", u_coef.raw_handoffs);
+        if (test_name == "ipcm" && u_coef.raw_handoffs == 0)
+          bench_fail("the ipcm case made no handoff with raw planes");
       end
       "sequence_write": test_sequence_write();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
