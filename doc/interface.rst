@@ -215,7 +215,8 @@ CU header output
 
 The block writes records in decoding order: for each LCU its LCU header record, then for each CU its CU header record
 followed by its MVD records (list 0 first), and after the slice's last LCU one slice end record. A SMVD CU is
-bi-predicted and writes one MVD record, of list 0. The consumer mirrors it for list 1. Below a chroma-tree
+bi-predicted (``inter_dir`` 3) with both ``ref_idx`` fields 0, and writes one MVD record, of list 0. The consumer
+mirrors it for list 1. Below a chroma-tree
 split (specification, Chroma tree) the node's luma-only CUs come first, each with its MVD records, and then one CU
 header record of the node's chroma unit, which has no MVD record.
 
