@@ -58,14 +58,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=flags",
-      "+test=repeat",
-      "+test=edge",
-      "+test=small",
-      "+test=lower_edge",
+      "+test=registers",
+      "+test=refused",
+      "+test=split_params",
+      "+test=dt",
+      "+test=ipcm",
+      "+test=inter_tools",
       "+test=errors",
       "+test=coef_stall",
-      "+test=registers",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=crossing"
