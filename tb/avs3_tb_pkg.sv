@@ -387,6 +387,27 @@ package avs3_tb_pkg;
       bench_fail($sformatf("%s: handoffs.hex has %0d entries, the records show %0d residuals",
                            folder, handoff_total, handoff_index));
 
+    // The coefficient decoder reads raw IPCM samples after the terminating bin, so a handoff with raw planes must
+    // return a position at least their length past the sent one, at the slice's bit depth.
+    for (int s = 0; s < slice_total; s++)
+      for (int h = slice_handoff_base[s]; h >= 0 && h < slice_handoff_base[s] + slice_handoff_count[s]; h++)
+        if (handoff_file[h][173:172] != 2'b00) begin
+          longint raw_bits;
+          longint returned;
+          int     log2_area;
+          log2_area = int'(handoff_file[h][158:156]) + int'(handoff_file[h][161:159]);
+          raw_bits = 0;
+          if (handoff_file[h][172])
+            raw_bits += longint'(1) << log2_area;
+          if (handoff_file[h][173])
+            raw_bits += longint'(1) << (log2_area - 1);
+          raw_bits *= longint'(slice_seq0[s][23:20]);
+          returned = longint'(handoff_file[h][49:18]) - longint'(handoff_file[h][145:114]);
+          if (returned < raw_bits)
+            bench_fail($sformatf("%s: handoff %0d of slice %0d returns %0d bits on for %0d raw bits", folder,
+                                 h - slice_handoff_base[s], s, returned, raw_bits));
+        end
+
     $display("case %s: %0d slices, %0d stream words, %0d records, %0d handoffs",
              name, slice_total, stream_total, record_total, handoff_total);
   endtask
