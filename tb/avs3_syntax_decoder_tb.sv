@@ -1746,7 +1746,7 @@ module avs3_syntax_decoder_tb;
       only_slice = -1;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
-      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp": case_name = test_name;
+      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools": case_name = test_name;
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
       "fifo_full": case_name = "workload";
@@ -1810,13 +1810,13 @@ module avs3_syntax_decoder_tb;
         u_consumer.ready_one_in = 2;
         test_refused();
       end
-      // One case for each group of coding tools and for the split parameters
-      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp": begin
+      // One case for each group of coding tools and for the split parameters, and tools with all six
+      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools": begin
         u_consumer.ready_one_in = 2;
         u_coef.latency_max = 8;
         test_sequence(1'b1);
         $display("%0d handoffs with raw IPCM planes", u_coef.raw_handoffs);
-        if (test_name == "ipcm" && u_coef.raw_handoffs == 0)
+        if (test_name inside {"ipcm", "tools"} && u_coef.raw_handoffs == 0)
           bench_fail("the ipcm case made no handoff with raw planes");
       end
       "sequence_write": test_sequence_write();
