@@ -67,10 +67,17 @@ build() {
   shift
   mkdir -p "$folder"
   echo "building $folder"
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wwarn-IMPLICIT \
       --top-module "$TOP" -Mdir "$folder/obj" -o sim "$@" > "$folder/build.log" 2>&1; then
     grep -m 20 '%Error' "$folder/build.log" || tail -20 "$folder/build.log"
     echo "build failed, see $folder/build.log"
+    exit 1
+  fi
+
+  # The core checks reach into the design by name. A name that the RTL no longer has would become an implicit net
+  # that reads 0, and the check behind it would pass unseen.
+  if grep '%Warning-IMPLICIT' "$folder/build.log"; then
+    echo "build failed: the bench names a signal that the design does not have"
     exit 1
   fi
 }

@@ -58,8 +58,8 @@ module avs3_core_checks (
   input logic [2:0]  unit_write_log2_width,
   input logic [2:0]  unit_write_log2_height,
   input logic [8:0]  unit_write_flags,
-  input logic        unit_write_dt,
-  input logic [23:0] unit_write_modes,
+  input logic [2:0]  unit_write_shape,       // intra partition shape, 0 for 2Nx2N
+  input logic [23:0] unit_write_modes,       // PU 3, 2, 1, 0
   input logic [7:0]  line_enable,
   input logic [7:0]  line_write_enable,
   input logic [63:0] line_address,
@@ -117,9 +117,26 @@ module avs3_core_checks (
                                    16384, 16384, 16384};
     int rates [RESIDENT_COUNT] = '{1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1,
                                   1, 1, 2, 2, 2, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 3, 3, 3, 1, 1};
+    case (index)
+      60:                 return context_value(16384, 1);   // split_dir_flag of a 64x128 node
+      72, 73, 74, 75, 76: return context_value(16384, 1);   // DT direction, even split and position
+      77:                 return context_value(20480, 1);   // ipf_flag
+      78:                 return context_value(16384, 1);   // TSCPM
+      default: ;
+    endcase
     if (index >= RESIDENT_COUNT)
       return 32'd0;
     return context_value(values[index], rates[index]);
+  endfunction
+
+  // Resident contexts beyond the first 60 take the indices that the sequencer gives them: 60, and the codes of bank
+  // 0's missing words (72 to 78).
+  function automatic bit resident_known(input logic [6:0] index);
+    return int'(index) <= 60 || (int'(index) >= 72 && int'(index) <= 78);
+  endfunction
+
+  function automatic bit bank_context(input logic [6:0] index);
+    return index[6] && int'(index[3:1]) < bank_word_count(int'(index[5:4]));
   endfunction
 
   // Slot 0 and slot 1 of each used word; 0 marks an unused slot.
@@ -190,7 +207,7 @@ module avs3_core_checks (
   logic [19:0] read_since_command;
 
   // CONTEXT SHADOW
-  logic [31:0] resident_shadow [64];
+  logic [31:0] resident_shadow [128];
   logic [31:0] bank_shadow [512];            // class, bank, word, slot
   bit          shadow_valid;
   int          bin_class;
@@ -281,18 +298,41 @@ module avs3_core_checks (
   bit          line_known [LINE_ENTRIES];
 
   typedef struct {
-    int          column;
-    int          units;
-    bit          dt;
-    logic [20:0] left_entry;
-    logic [20:0] right_entry;
-    logic [31:0] unwritten;
+    int           column;
+    int           units;
+    bit           mixed;                   // the entries are not all the same
+    logic [671:0] entries;                 // 21 bits for each 4-pixel column, first column lowest
+    logic [31:0]  unwritten;
   } edge_record_t;
 
   edge_record_t edges [$];
 
   function automatic logic [20:0] edge_entry(input edge_record_t record, input int column);
-    return (record.dt && column - record.column >= record.units / 2) ? record.right_entry : record.left_entry;
+    return record.entries[21 * (column - record.column) +: 21];
+  endfunction
+
+  // Prediction unit of a CU that holds the 4x4 block at (x4, y4), in 4-pixel units, in the standard's order for the
+  // intra partition shapes: four horizontal strips, 2NxnU, 2NxnD, four vertical strips, nLx2N, nRx2N
+  function automatic int unit_pu(input logic [2:0] shape, input int width4, input int height4, input int x4,
+                                 input int y4);
+    case (shape)
+      3'd1:    return y4 * 4 / height4;
+      3'd2:    return y4 * 4 < height4 ? 0 : 1;
+      3'd3:    return y4 * 4 < height4 * 3 ? 0 : 1;
+      3'd4:    return x4 * 4 / width4;
+      3'd5:    return x4 * 4 < width4 ? 0 : 1;
+      3'd6:    return x4 * 4 < width4 * 3 ? 0 : 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Neighbor entry of the 4x4 block at (x4, y4) of the CU that ends
+  function automatic logic [20:0] unit_entry(input int x4, input int y4);
+    int pu;
+    pu = unit_pu(unit_write_shape, 1 << (int'(unit_write_log2_width) - 2), 1 << (int'(unit_write_log2_height) - 2),
+                 x4, y4);
+    return {unit_write_flags[8:3], unit_write_modes[6 * pu +: 6], unit_write_flags[2:0], unit_write_log2_height,
+            unit_write_log2_width};
   endfunction
 
   function automatic bit edge_covers(input edge_record_t record, input int column);
@@ -669,11 +709,13 @@ module avs3_core_checks (
           fail(LINE, "a CU ended while the line-buffer write queue was full");
         record.column = int'(unit_write_column);
         record.units = 1 << (int'(unit_write_log2_width) - 2);
-        record.dt = unit_write_dt;
-        record.left_entry = {unit_write_flags[8:3], unit_write_dt ? unit_write_modes[17:12] : unit_write_modes[5:0],
-                             unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
-        record.right_entry = {unit_write_flags[8:3], unit_write_dt ? unit_write_modes[23:18] : unit_write_modes[5:0],
-                              unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
+        record.entries = '0;
+        record.mixed = 0;
+        for (int k = 0; k < record.units; k++) begin
+          record.entries[21 * k +: 21] = unit_entry(k, (1 << (int'(unit_write_log2_height) - 2)) - 1);
+          if (record.entries[21 * k +: 21] !== record.entries[20:0])
+            record.mixed = 1;
+        end
         record.unwritten = record.units >= 32 ? '1 : (32'd1 << record.units) - 32'd1;
         if (last_row) begin
           edges_last_row++;
@@ -707,16 +749,11 @@ module avs3_core_checks (
           end
         end
 
-        // right edge into the left column, PU 1 above PU 3 in a DT CU
+        // right edge into the left column
         for (int k = 0; k < 1 << (int'(unit_write_log2_height) - 2); k++) begin
           int row;
-          bit lower;
           row = (int'(unit_write_row) + k) % 32;
-          lower = k >= (1 << (int'(unit_write_log2_height) - 2)) / 2;
-          left_copy[row] = {unit_write_flags[8:3],
-                            unit_write_dt ? (lower ? unit_write_modes[23:18] : unit_write_modes[11:6])
-                                          : unit_write_modes[5:0],
-                            unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
+          left_copy[row] = unit_entry((1 << (int'(unit_write_log2_width) - 2)) - 1, k);
           left_known[row] = 1;
         end
 
@@ -939,7 +976,7 @@ module avs3_core_checks (
             read_sources.push_back(edge_entry(edges[i], read_column));
             read_queued = 1;
             read_queued_units = edges[i].units;
-            read_queued_dt = edges[i].dt && edges[i].left_entry != edges[i].right_entry;
+            read_queued_dt = edges[i].mixed;
           end
         end
         read_queued_overlap = covering >= 2;
@@ -979,7 +1016,7 @@ module avs3_core_checks (
           fail(WRITEBACK, $sformatf("write-back of context %0d from the slice before the command lands after it",
                                     writeback_index));
         if (shadow_valid && bin_epoch == epoch) begin
-          if (writeback_index[6]) begin
+          if (bank_context(writeback_index)) begin
             bank_shadow[bank_slot(bin_class, writeback_index)] = writeback_value;
             if (tag_valid && bin_class == tag)
               adapted[working_bit(int'(writeback_index[5:4]), int'(writeback_index[3:1]))] = 1'b1;
@@ -999,7 +1036,7 @@ module avs3_core_checks (
         first_bin_pending = 1;
         read_since_command = '0;
         loaded_since_command = 0;
-        for (int i = 0; i < 64; i++)
+        for (int i = 0; i < 128; i++)
           resident_shadow[i] = resident_start(i);
         for (int size_class = 0; size_class < 8; size_class++)
           for (int bank = 0; bank < 4; bank++)
@@ -1118,7 +1155,9 @@ module avs3_core_checks (
       // The engine must decode with the one live copy: the initial value, or the last write-back in this slice.
       if (bin_go && current_kind == KIND_CONTEXT) begin
         bin_epoch = epoch;
-        if (current_index[6]) begin
+        if (!bank_context(current_index) && !resident_known(current_index))
+          fail(CONTEXT, $sformatf("context %0d has no initial value in the core checks", current_index));
+        if (bank_context(current_index)) begin
           // A chroma unit decodes in the class of its node's last luma CU, which is the working-set tag.
           if (!unit_class_valid && !chroma_unit_open)
             fail(CONTEXT, $sformatf("bank context %0d decoded with no CU open", current_index));
@@ -1129,7 +1168,7 @@ module avs3_core_checks (
         if (shadow_valid) begin
           logic [31:0] expected;
           values_checked++;
-          expected = current_index[6] ? bank_shadow[bank_slot(bin_class, current_index)]
+          expected = bank_context(current_index) ? bank_shadow[bank_slot(bin_class, current_index)]
                                       : resident_shadow[current_index];
           if (current_context !== expected)
             fail(CONTEXT, $sformatf("context %0d (class %0d) decoded with %08h, its live copy is %08h", current_index,
@@ -1610,7 +1649,7 @@ bind avs3_syntax_decoder avs3_core_checks u_core_checks (
   .unit_write_log2_width  (unit_write_log2_width),
   .unit_write_log2_height (unit_write_log2_height),
   .unit_write_flags       (unit_write_flags),
-  .unit_write_dt          (unit_write_dt),
+  .unit_write_shape       (unit_write_shape),
   .unit_write_modes       (unit_write_modes),
   .line_enable            ({u_context_modeler.g_line[7].u_bank.enable,
                             u_context_modeler.g_line[6].u_bank.enable,
