@@ -119,6 +119,9 @@ module avs3_core_checks (
                                   1, 1, 2, 2, 2, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 3, 3, 3, 1, 1};
     case (index)
       60:                 return context_value(16384, 1);   // split_dir_flag of a 64x128 node
+      61:                 return context_value(12288, 1);   // extended AMVR flag
+      62:                 return context_value(16384, 1);   // smvd_flag
+      63:                 return context_value(12288, 1);   // tb_split
       72, 73, 74, 75, 76: return context_value(16384, 1);   // DT direction, even split and position
       77:                 return context_value(20480, 1);   // ipf_flag
       78:                 return context_value(16384, 1);   // TSCPM
@@ -129,10 +132,10 @@ module avs3_core_checks (
     return context_value(values[index], rates[index]);
   endfunction
 
-  // Resident contexts beyond the first 60 take the indices that the sequencer gives them: 60, and the codes of bank
-  // 0's missing words (72 to 78).
+  // Resident contexts beyond the first 60 take the indices that the sequencer gives them: 60 to 63, and the codes of
+  // bank 0's missing words (72 to 78).
   function automatic bit resident_known(input logic [6:0] index);
-    return int'(index) <= 60 || (int'(index) >= 72 && int'(index) <= 78);
+    return int'(index) <= 63 || (int'(index) >= 72 && int'(index) <= 78);
   endfunction
 
   function automatic bit bank_context(input logic [6:0] index);
