@@ -58,17 +58,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=tools",
       "+test=registers",
+      "+test=sequence_write",
       "+test=refused",
-      "+test=split_params",
-      "+test=dt",
-      "+test=ipcm",
-      "+test=inter_tools",
       "+test=errors",
       "+test=coef_stall",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=lower_edge",
+      "+test=syntax"
     ]
   },
   "spec": "doc/specification.rst",
