@@ -216,9 +216,8 @@ CU header output
 The block writes records in decoding order: for each LCU its LCU header record, then for each CU its CU header record
 followed by its MVD records (list 0 first), and after the slice's last LCU one slice end record. A SMVD CU is
 bi-predicted (``inter_dir`` 3) with both ``ref_idx`` fields 0, and writes one MVD record, of list 0. The consumer
-mirrors it for list 1. Below a chroma-tree
-split (specification, Chroma tree) the node's luma-only CUs come first, each with its MVD records, and then one CU
-header record of the node's chroma unit, which has no MVD record.
+mirrors it for list 1. Below a chroma-tree split (specification, Chroma tree) the node's luma-only CUs come first, each
+with its MVD records, and then one CU header record of the node's chroma unit, which has no MVD record.
 
 - ``hdr_valid`` and ``hdr_data`` change only after a transfer or while ``hdr_valid`` is 0. Once ``hdr_valid`` is 1 it
   stays 1 with the same ``hdr_data`` until the consumer takes the record.
@@ -422,10 +421,10 @@ arithmetic-coded stream and returns the state after it on ``coef_rx``. At most o
 
 The picture position of a CU is in its CU header record, which carries the same tag. The residual of a CU covers its
 luma block when a ``cbf_y`` bit is 1 and, in 4:2:0, two chroma blocks of half its width and height where ``cbf_u`` or
-``cbf_v`` is 1. Below a chroma-tree split the handoffs come in decoding order: each
-luma-only CU with ``cbf_y`` 1 hands off its luma block alone, and then the node's chroma unit, if a chroma cbf is 1,
-hands off the two chroma blocks of the node with ``cbf_y`` 0. Its intra bit follows the node's last luma CU, and its
-luma mode field is 0. Every CU with a side of 4 pixels is luma only, so no chroma block is under 4 pixels a side.
+``cbf_v`` is 1. Below a chroma-tree split the handoffs come in decoding order: each luma-only CU with ``cbf_y`` 1 hands
+off its luma block alone, and then the node's chroma unit, if a chroma cbf is 1, hands off the two chroma blocks of the
+node with ``cbf_y`` 0. Its intra bit follows the node's last luma CU, and its luma mode field is 0. Every CU with a side
+of 4 pixels is luma only, so no chroma block is under 4 pixels a side.
 
 A luma-only CU has ``cbf_u`` and ``cbf_v`` 0 and chroma intra mode 0, and codes its other fields as any CU. A chroma
 unit's record gives the node's position, size and depths, prediction 0 (intra) when the node's last luma CU is intra
@@ -480,11 +479,12 @@ Error codes
        slice ends at once and decodes no bin
 
 An error ends the slice at the first bin that meets it. The block discards stream words through the ``bs_last`` word,
-writes the slice end record with the code, and returns the status with the error. It is then ready for the next
-command. A command with an unsupported field (code 5) is a slice like any other: its words up to its ``bs_last`` word are discarded, its
-slice end record is the only record it writes, it makes no handoff, and it counts in the slice counts of STATUS and of
-the slice end records, so the next command starts on its own words. Parameters outside the ranges given for CFG0 to
-CFG2 are not checked. The slice then decodes wrongly and ends with some code, and the block stays responsive.
+writes the slice end record with the code, and returns the status with the error. It is then ready for the next command.
+A command with an unsupported field (code 5) is a slice like any other: its words up to its ``bs_last`` word are
+discarded, its slice end record is the only record it writes, it makes no handoff, and it counts in the slice counts of
+STATUS and of the slice end records, so the next command starts on its own words. Parameters outside the ranges given
+for CFG0 to CFG2 are not checked. The slice then decodes wrongly and ends with some code, and the block stays
+responsive.
 
 
 AHB register slave
@@ -592,8 +592,9 @@ Register map
      - none
      - LCU size and split parameters
 
-"Reset" is the value after ``hresetn``. CFG0 to CFG2, SEQ0 and SEQ1 (the parameter registers) have no reset. They
-read unknown until written and keep their values through an AHB reset. Bits not listed in the field tables read 0 and ignore writes.
+"Reset" is the value after ``hresetn``. CFG0 to CFG2, SEQ0 and SEQ1 (the parameter registers) have no reset. They read
+unknown until written and keep their values through an AHB reset. Bits not listed in the field tables read 0 and ignore
+writes.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -690,7 +691,7 @@ are enabled in SEQ0.
 
 SEQ0 and SEQ1 hold the fields of the sequence header that reach the CU syntax. Software writes them from the sequence
 header before the first slice of a sequence and may leave them unchanged between slices. A command with a field outside
-the range below is refused with error code 5.
+the range below ends at once with error code 5 (unsupported).
 
 .. list-table:: SEQ0
    :header-rows: 1
@@ -886,8 +887,8 @@ AHB reset alone
 ---------------
 
 - STATUS (every field, the slice count included), IRQ_STATUS, IRQ_ENABLE, PERF0 and PERF1 return to 0, and ``irq``
-  is 0. CFG0 to CFG2, SEQ0 and SEQ1 keep their values. No transfer is taken while ``hresetn`` is 0, and a transfer in the first cycle
-  after it rises is taken normally.
+  is 0. CFG0 to CFG2, SEQ0 and SEQ1 keep their values. No transfer is taken while ``hresetn`` is 0, and a transfer in
+  the first cycle after it rises is taken normally.
 - A slice in flight completes on its captured parameters. If the AHB side is out of reset when its status returns, the
   status is written as usual (slices reads 1). If the AHB side is in reset then, the status is lost and the core does
   not wait for it. If a START has been accepted since the AHB reset, the old slice's status is dropped, and STATUS
@@ -953,8 +954,8 @@ Changes against release 2.0
 ===========================
 
 Release 3.0 decodes the whole CU syntax of the Main profile, with the coding tools that release 2.0 required off
-(specification, Syntax and binarization). The ports and their timing are those of release 2.0, and so are the LCU header, slice end and
-``coef_rx`` formats. The changes are:
+(specification, Syntax and binarization). The ports and their timing are those of release 2.0, and so are the LCU
+header, slice end and ``coef_rx`` formats. The changes are:
 
 - SEQ0 (0x028) and SEQ1 (0x02C) carry the sequence fields, with no reset and the same lock as CFG0 to CFG2. Software
   writes them from the sequence header. A command issued before they were ever written runs on unknown values and may

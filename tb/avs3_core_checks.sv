@@ -624,7 +624,7 @@ module avs3_core_checks (
       if (unit_due) begin
         unit_checked++;
         if (unit_read_entry !== expected_entry)
-          fail(ABOVE, $sformatf("above entry %0d of the second PU returned as %06h, expected %06h", expected_column,
+          fail(ABOVE, $sformatf("above entry %0d of a later PU returned as %06h, expected %06h", expected_column,
                                 unit_read_entry, expected_entry));
       end
       if (order_due && (above_due || unit_due)) begin
