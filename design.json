@@ -58,17 +58,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=flags",
-      "+test=repeat",
-      "+test=edge",
-      "+test=small",
-      "+test=lower_edge",
+      "+test=tools",
+      "+test=registers",
+      "+test=sequence_write",
+      "+test=refused",
       "+test=errors",
       "+test=coef_stall",
-      "+test=registers",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=lower_edge",
+      "+test=syntax"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,8 +8,10 @@ CU_GAP_LIMIT=3
 BUILD=${BENCH_BUILD:-build/tb}
 TOP=avs3_syntax_decoder_tb
 
+# Sign-off's bench takes the twelve runs of design.json. flags, repeat, edge, small, chroma_tree, queue_order and the
+# six tool cases that tools holds run only here, and fifo_full only in the throughput mode.
 RUNS=(workload flags repeat edge errors small lower_edge chroma_tree syntax queue_order coef_stall registers core_reset
-      ahb_reset crossing)
+      ahb_reset crossing refused sequence_write split_params dt ipf_tscpm ipcm inter_tools hmvp tools)
 
 BENCH_FILES=(
   tb/avs3_tb_pkg.sv
@@ -65,10 +67,17 @@ build() {
   shift
   mkdir -p "$folder"
   echo "building $folder"
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wwarn-IMPLICIT \
       --top-module "$TOP" -Mdir "$folder/obj" -o sim "$@" > "$folder/build.log" 2>&1; then
     grep -m 20 '%Error' "$folder/build.log" || tail -20 "$folder/build.log"
     echo "build failed, see $folder/build.log"
+    exit 1
+  fi
+
+  # The core checks reach into the design by name. A name that the RTL no longer has would become an implicit net
+  # that reads 0, and the check behind it would pass unseen.
+  if grep '%Warning-IMPLICIT' "$folder/build.log"; then
+    echo "build failed: the bench names a signal that the design does not have"
     exit 1
   fi
 }
