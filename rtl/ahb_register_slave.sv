@@ -17,9 +17,11 @@ module ahb_register_slave (
   input  logic        reset,
   input  logic        scan_enable,
   output logic        command_valid,
-  output logic [18:0] command_config0,
+  output logic [19:0] command_config0,
   output logic [22:0] command_config1,
   output logic [25:0] command_config2,
+  output logic [31:0] command_sequence0,
+  output logic [31:0] command_sequence1,
   input  logic        core_busy,
   input  logic        slice_done,
   input  logic [3:0]  slice_error,
@@ -39,6 +41,8 @@ module ahb_register_slave (
   localparam logic [9:0] INDEX_CFG2       = 10'd7;
   localparam logic [9:0] INDEX_PERF0      = 10'd8;
   localparam logic [9:0] INDEX_PERF1      = 10'd9;
+  localparam logic [9:0] INDEX_SEQ0       = 10'd10;
+  localparam logic [9:0] INDEX_SEQ1       = 10'd11;
 
   typedef enum logic [2:0] {
     RESPONSE_IDLE        = 3'd0,
@@ -115,14 +119,14 @@ module ahb_register_slave (
   logic       data_phase_end;
 
   assign address_taken = hready & hsel & htrans[1];
-  assign address_mapped = (haddr[11:2] <= INDEX_PERF1);
+  assign address_mapped = (haddr[11:2] <= INDEX_SEQ1);
   assign data_phase_end = hready & (response_state != RESPONSE_READ_WAIT) & (response_state != RESPONSE_ERROR_FIRST);
 
   // WRITE PIPELINE
   // Write data is registered at the end of its data phase and reaches its register at the next edge. busy and the
   // core reset are sampled with the data, so that a START or CFG write is judged before the edge that ends its data
   // phase.
-  // CFG writes are locked only by a command accepted since the AHB reset: a slice left from before it captured its
+  // CFG and SEQ writes are locked only by a command accepted since the AHB reset: a slice left from before it captured its
   // parameters long ago, and a request cut by the reset is taken or dropped within three clk cycles of it, sooner than
   // any write after the reset can reach CFG.
   logic        write_pending;
@@ -149,11 +153,13 @@ module ahb_register_slave (
   logic [31:0] perf1_register;
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
-  logic [18:0] config0;
+  logic [15:0] config0;                     // CFG0 without the retired bits 14:11
   logic [5:0]  config1_first_x;
   logic [5:0]  config1_first_y;
   logic [6:0]  config1_width;
   logic [25:0] config2;
+  logic [19:0] sequence0;                   // SEQ0 fields, packed
+  logic [18:0] sequence1;                   // SEQ1 fields, packed
   logic        busy_reported;
 
   assign busy_reported = busy | (orphan & core_active_view);
@@ -206,18 +212,34 @@ module ahb_register_slave (
   logic [31:0] perf1_next;
   logic [2:0]  irq_status_next;
   logic [2:0]  irq_enable_next;
-  logic [18:0] config0_next;
+  logic [15:0] config0_next;
   logic [5:0]  config1_first_x_next;
   logic [5:0]  config1_first_y_next;
   logic [6:0]  config1_width_next;
   logic [25:0] config2_next;
+  logic [19:0] sequence0_next;
+  logic [18:0] sequence1_next;
   logic        config0_write;
   logic        config1_write;
   logic        config2_write;
+  logic        sequence0_write;
+  logic        sequence1_write;
 
   assign config0_write = commit_config & (write_index == INDEX_CFG0);
   assign config1_write = commit_config & (write_index == INDEX_CFG1);
   assign config2_write = commit_config & (write_index == INDEX_CFG2);
+  assign sequence0_write = commit_config & (write_index == INDEX_SEQ0);
+  assign sequence1_write = commit_config & (write_index == INDEX_SEQ1);
+
+  // REGISTER WORDS
+  function automatic logic [31:0] sequence0_word(input logic [19:0] fields);
+    return {8'd0, fields[19:16], 2'd0, fields[15:14], fields[13:10], 2'd0, fields[9:0]};
+  endfunction
+
+  function automatic logic [31:0] sequence1_word(input logic [18:0] fields);
+    return {8'd0, fields[18:15], 1'b0, fields[14:12], 1'b0, fields[11:9], 1'b0, fields[8:6], 1'b0, fields[5:3], 1'b0,
+            fields[2:0]};
+  endfunction
 
   always_comb begin
     busy_next = busy;
@@ -282,11 +304,16 @@ module ahb_register_slave (
   end
 
   assign irq_enable_next = commit_irq_enable ? write_data[2:0] : irq_enable;
-  assign config0_next = config0_write ? write_data[18:0] : config0;
+  assign config0_next = config0_write ? {write_data[19:15], write_data[10:0]} : config0;
   assign config1_first_x_next = config1_write ? write_data[5:0] : config1_first_x;
   assign config1_first_y_next = config1_write ? write_data[13:8] : config1_first_y;
   assign config1_width_next = config1_write ? write_data[22:16] : config1_width;
   assign config2_next = config2_write ? write_data[25:0] : config2;
+  assign sequence0_next = sequence0_write ? {write_data[23:20], write_data[17:16], write_data[15:12], write_data[9:0]}
+                                          : sequence0;
+  assign sequence1_next = sequence1_write ? {write_data[23:20], write_data[18:16], write_data[14:12], write_data[10:8],
+                                             write_data[6:4], write_data[2:0]}
+                                          : sequence1;
 
   // READ DATA
   logic [31:0] read_value;
@@ -299,11 +326,13 @@ module ahb_register_slave (
                                       busy_next | (orphan_next & core_active_view)};
       INDEX_IRQ_STATUS: read_value = {29'd0, irq_status_next};
       INDEX_IRQ_ENABLE: read_value = {29'd0, irq_enable_next};
-      INDEX_CFG0:       read_value = {13'd0, config0_next};
+      INDEX_CFG0:       read_value = {12'd0, config0_next[15:11], 4'd0, config0_next[10:0]};
       INDEX_CFG1:       read_value = {9'd0, config1_width_next, 2'd0, config1_first_y_next, 2'd0, config1_first_x_next};
       INDEX_CFG2:       read_value = {6'd0, config2_next};
       INDEX_PERF0:      read_value = perf0_next;
       INDEX_PERF1:      read_value = perf1_next;
+      INDEX_SEQ0:       read_value = sequence0_word(sequence0_next);
+      INDEX_SEQ1:       read_value = sequence1_word(sequence1_next);
       default:          read_value = 32'd0;
     endcase
   end
@@ -429,11 +458,13 @@ module ahb_register_slave (
   end
 
   // GATED AHB REGISTERS
-  // CFG0 to CFG2 have no reset, so that an AHB reset cannot change parameters that the core is capturing. Their gate
-  // enables therefore leave the reset out.
+  // CFG0 to CFG2, SEQ0 and SEQ1 have no reset, so that an AHB reset cannot change parameters that the core is
+  // capturing. Their gate enables therefore leave the reset out.
   logic config0_clock;
   logic config1_clock;
   logic config2_clock;
+  logic sequence0_clock;
+  logic sequence1_clock;
   logic perf_clock;
 
   clock_gate u_config0_gate (
@@ -457,6 +488,20 @@ module ahb_register_slave (
     .gated_clock (config2_clock)
   );
 
+  clock_gate u_sequence0_gate (
+    .clk         (hclk),
+    .enable      (sequence0_write),
+    .scan_enable (scan_enable),
+    .gated_clock (sequence0_clock)
+  );
+
+  clock_gate u_sequence1_gate (
+    .clk         (hclk),
+    .enable      (sequence1_write),
+    .scan_enable (scan_enable),
+    .gated_clock (sequence1_clock)
+  );
+
   clock_gate u_perf_gate (
     .clk         (hclk),
     .enable      (status_write | ~hresetn),
@@ -476,6 +521,14 @@ module ahb_register_slave (
 
   always_ff @(posedge config2_clock) begin
     config2 <= config2_next;
+  end
+
+  always_ff @(posedge sequence0_clock) begin
+    sequence0 <= sequence0_next;
+  end
+
+  always_ff @(posedge sequence1_clock) begin
+    sequence1 <= sequence1_next;
   end
 
   always_ff @(posedge perf_clock) begin
@@ -516,7 +569,8 @@ module ahb_register_slave (
   );
 
   // COMMAND CAPTURE
-  // CFG0 to CFG2 are stable from request to acknowledge, so the synchronized request qualifies their capture here.
+  // CFG0 to CFG2, SEQ0 and SEQ1 are stable from request to acknowledge, so the synchronized request qualifies their
+  // capture here. Only the defined fields are held, and the unused bits of the command words are constant 0.
   // No command is taken while either reset is still being exchanged or a slice is still reporting.
   logic capture;
   logic orphaned;
@@ -535,17 +589,29 @@ module ahb_register_slave (
     .gated_clock (command_clock)
   );
 
+  logic [15:0] command_fields0;
+  logic [19:0] command_sequence_fields0;
+  logic [18:0] command_sequence_fields1;
+
   always_ff @(posedge command_clock) begin
     if (reset) begin
-      command_config0 <= 19'd0;
+      command_fields0 <= 16'd0;
       command_config1 <= 23'd0;
       command_config2 <= 26'd0;
+      command_sequence_fields0 <= 20'd0;
+      command_sequence_fields1 <= 19'd0;
     end else begin
-      command_config0 <= config0;
+      command_fields0 <= config0;
       command_config1 <= {config1_width, 2'd0, config1_first_y, 2'd0, config1_first_x};
       command_config2 <= config2;
+      command_sequence_fields0 <= sequence0;
+      command_sequence_fields1 <= sequence1;
     end
   end
+
+  assign command_config0 = {command_fields0[15:11], 4'd0, command_fields0[10:0]};
+  assign command_sequence0 = sequence0_word(command_sequence_fields0);
+  assign command_sequence1 = sequence1_word(command_sequence_fields1);
 
   // STATUS SNAPSHOT
   // The snapshot has no reset: a core reset that meets its request must not change a status that the AHB side may

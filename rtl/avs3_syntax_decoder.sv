@@ -59,9 +59,11 @@ module avs3_syntax_decoder #(
 
   // COMMAND AND STATUS
   logic        command_valid;
-  logic [18:0] command_config0;
+  logic [19:0] command_config0;
   logic [22:0] command_config1;
   logic [25:0] command_config2;
+  logic [31:0] command_sequence0;
+  logic [31:0] command_sequence1;
   logic        core_busy;
   logic        slice_done;
   logic [3:0]  slice_error;
@@ -148,6 +150,11 @@ module avs3_syntax_decoder #(
   logic [6:0]  pic_width_lcu;
   logic [9:0]  pic_height8;
   logic        intra_slice;
+  logic [2:0]  seq_min_qt_log2;
+  logic [2:0]  seq_max_bt_log2;
+  logic [2:0]  seq_max_eqt_log2;
+  logic [2:0]  seq_max_part_ratio_log2;
+  logic [3:0]  seq_max_split_times;
   logic        walk_start;
   logic        walk_take;
   logic        walk_push;
@@ -312,6 +319,11 @@ module avs3_syntax_decoder #(
     .pic_width_lcu        (pic_width_lcu),
     .pic_height8          (pic_height8),
     .intra_slice          (intra_slice),
+    .seq_min_qt_log2      (seq_min_qt_log2),
+    .seq_max_bt_log2      (seq_max_bt_log2),
+    .seq_max_eqt_log2     (seq_max_eqt_log2),
+    .seq_max_part_ratio_log2 (seq_max_part_ratio_log2),
+    .seq_max_split_times  (seq_max_split_times),
     .walk_start           (walk_start),
     .walk_take            (walk_take),
     .walk_push            (walk_push),
@@ -350,6 +362,8 @@ module avs3_syntax_decoder #(
     .command_config0        (command_config0),
     .command_config1        (command_config1),
     .command_config2        (command_config2),
+    .command_sequence0      (command_sequence0),
+    .command_sequence1      (command_sequence1),
     .core_busy              (core_busy),
     .slice_done             (slice_done),
     .slice_error            (slice_error),
@@ -413,6 +427,11 @@ module avs3_syntax_decoder #(
     .pic_width_lcu          (pic_width_lcu),
     .pic_height8            (pic_height8),
     .intra_slice            (intra_slice),
+    .seq_min_qt_log2        (seq_min_qt_log2),
+    .seq_max_bt_log2        (seq_max_bt_log2),
+    .seq_max_eqt_log2       (seq_max_eqt_log2),
+    .seq_max_part_ratio_log2 (seq_max_part_ratio_log2),
+    .seq_max_split_times    (seq_max_split_times),
     .walk_start             (walk_start),
     .walk_take              (walk_take),
     .walk_push              (walk_push),
@@ -475,6 +494,8 @@ module avs3_syntax_decoder #(
     .command_config0 (command_config0),
     .command_config1 (command_config1),
     .command_config2 (command_config2),
+    .command_sequence0 (command_sequence0),
+    .command_sequence1 (command_sequence1),
     .core_busy       (core_busy),
     .slice_done      (slice_done),
     .slice_error     (slice_error),

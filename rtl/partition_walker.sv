@@ -10,6 +10,11 @@ module partition_walker (
   input  logic [6:0]  pic_width_lcu,
   input  logic [9:0]  pic_height8,
   input  logic        intra_slice,
+  input  logic [2:0]  seq_min_qt_log2,
+  input  logic [2:0]  seq_max_bt_log2,
+  input  logic [2:0]  seq_max_eqt_log2,
+  input  logic [2:0]  seq_max_part_ratio_log2,
+  input  logic [3:0]  seq_max_split_times,
   input  logic        walk_start,            // pulse: the slice starts at its first LCU
 
   // events of the sequencer, one cycle after the bin that caused them

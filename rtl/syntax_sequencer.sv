@@ -6,9 +6,11 @@ module syntax_sequencer (
 
   // slice command and status
   input  logic         command_valid,
-  input  logic [18:0]  command_config0,
+  input  logic [19:0]  command_config0,
   input  logic [22:0]  command_config1,
   input  logic [25:0]  command_config2,
+  input  logic [31:0]  command_sequence0,
+  input  logic [31:0]  command_sequence1,
   output logic         core_busy,
   output logic         slice_done,
   output logic [3:0]   slice_error,
@@ -82,6 +84,11 @@ module syntax_sequencer (
   output logic [6:0]   pic_width_lcu,
   output logic [9:0]   pic_height8,
   output logic         intra_slice,
+  output logic [2:0]   seq_min_qt_log2,
+  output logic [2:0]   seq_max_bt_log2,
+  output logic [2:0]   seq_max_eqt_log2,
+  output logic [2:0]   seq_max_part_ratio_log2,
+  output logic [3:0]   seq_max_split_times,
   output logic         walk_start,
   output logic         walk_take,
   output logic         walk_push,
@@ -269,11 +276,23 @@ module syntax_sequencer (
   logic [2:0]  sao_on;         // SAO of Cr, Cb, luma
   logic [2:0]  alf_on;         // ALF of Cr, Cb, luma
   logic        qp_delta_enable;
-  logic        affine_enable;
-  logic        umve_enable;
-  logic        dt_enable;
-  logic        amvr_enable;
+  logic        slice_smvd;     // the two references lie at opposite distances
   logic [15:0] lcu_count;
+
+  // SEQUENCE FIELDS
+  logic        seq_affine;
+  logic        seq_umve;
+  logic        seq_amvr;
+  logic        seq_ext_amvr;
+  logic        seq_smvd;
+  logic        seq_ipcm;
+  logic        seq_ipf;
+  logic        seq_tscpm;
+  logic        seq_dt;
+  logic        seq_pbt;
+  logic [3:0]  seq_hmvp_count;
+  logic [2:0]  seq_max_dt_log2;
+  logic [3:0]  seq_bit_depth;
 
   logic config_clock;
 
@@ -292,15 +311,30 @@ module syntax_sequencer (
       sao_on <= {command_config0[18:17], command_config0[8]};
       alf_on <= {command_config0[16:15], command_config0[9]};
       qp_delta_enable <= command_config0[10];
-      affine_enable <= command_config0[11];
-      umve_enable <= command_config0[12];
-      dt_enable <= command_config0[13];
-      amvr_enable <= command_config0[14];
+      slice_smvd <= command_config0[19];
       first_lcu_x <= command_config1[5:0];
       first_lcu_y <= command_config1[13:8];
       pic_width_lcu <= command_config1[22:16];
       lcu_count <= command_config2[15:0];
       pic_height8 <= command_config2[25:16];
+      seq_affine <= command_sequence0[0];
+      seq_umve <= command_sequence0[1];
+      seq_amvr <= command_sequence0[2];
+      seq_ext_amvr <= command_sequence0[3];
+      seq_smvd <= command_sequence0[4];
+      seq_ipcm <= command_sequence0[5];
+      seq_ipf <= command_sequence0[6];
+      seq_tscpm <= command_sequence0[7];
+      seq_dt <= command_sequence0[8];
+      seq_pbt <= command_sequence0[9];
+      seq_hmvp_count <= command_sequence0[15:12];
+      seq_max_dt_log2 <= {1'b0, command_sequence0[17:16]} + 3'd4;
+      seq_bit_depth <= command_sequence0[23:20];
+      seq_min_qt_log2 <= command_sequence1[6:4];
+      seq_max_bt_log2 <= command_sequence1[10:8];
+      seq_max_eqt_log2 <= command_sequence1[14:12];
+      seq_max_part_ratio_log2 <= command_sequence1[18:16];
+      seq_max_split_times <= command_sequence1[23:20];
     end
   end
 
@@ -529,7 +563,7 @@ module syntax_sequencer (
   // TRANSITIONS
   // The next state for one value of the bin in decode, as the syntax of the contract orders it.
   function automatic logic dt_allowed(input node_t node);
-    return dt_enable & (node.log2_width >= 3'd4) & (node.log2_width <= 3'd6)
+    return seq_dt & (node.log2_width >= 3'd4) & (node.log2_width <= 3'd6)
          & (node.log2_height >= 3'd4) & (node.log2_height <= 3'd6);
   endfunction
 
@@ -809,7 +843,7 @@ module syntax_sequencer (
 
   function automatic move_t merge_without_umve(input move_t m);
     m.s.count = 5'd0;
-    if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
+    if (seq_affine & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
       m.s.phase = P_AFFINE;
       m.s.merge = 1'b1;
     end else begin
@@ -819,7 +853,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t merge_start(input move_t m);
-    if (umve_enable) begin
+    if (seq_umve) begin
       m.s.phase = P_UMVE;
     end else begin
       m = merge_without_umve(m);
@@ -857,7 +891,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t after_affine(input move_t m);
-    if (amvr_enable) begin
+    if (seq_amvr) begin
       m.s.phase = P_AMVR;
       m.s.count = 5'd0;
     end else begin
@@ -867,7 +901,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t inter_start(input move_t m);
-    if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
+    if (seq_affine & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
       m.s.phase = P_AFFINE;
       m.s.merge = 1'b0;
     end else begin

@@ -91,8 +91,8 @@ reason = "AHB reset state, command request and status acknowledge enter clk thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_register_slave.config0", "u_ahb_register_slave.config1_first_x", "u_ahb_register_slave.config1_first_y", "u_ahb_register_slave.config1_width", "u_ahb_register_slave.config2"]
-reason = "CFG0 to CFG2 are held from request to acknowledge, and the core captures them on the synchronized request"
+from = ["u_ahb_register_slave.config0", "u_ahb_register_slave.config1_first_x", "u_ahb_register_slave.config1_first_y", "u_ahb_register_slave.config1_width", "u_ahb_register_slave.config2", "u_ahb_register_slave.sequence0", "u_ahb_register_slave.sequence1"]
+reason = "CFG0 to CFG2, SEQ0 and SEQ1 are held from request to acknowledge, and the core captures them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
