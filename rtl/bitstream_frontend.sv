@@ -8,6 +8,7 @@ module bitstream_frontend (
   output logic        bs_ready,
   input  logic        slice_start,
   input  logic        drop_to_end,
+  output logic        start_waiting,         // a slice start waits behind the drop of an earlier slice
   output logic [15:0] window_bits,
   output logic        window_valid,
   output logic [31:0] window_position,
@@ -306,6 +307,8 @@ module bitstream_frontend (
       window_bits_left_next = 5'd16;
     end
   end
+
+  assign start_waiting = start_pending;
 
   // SLICE END
   // The end stays known until the next slice starts, also while the rest of the slice is being dropped, so that a

@@ -26,6 +26,7 @@ module syntax_sequencer (
   output logic         slice_start,
   output logic         drop_to_end,
   input  logic [31:0]  window_position,
+  input  logic         start_waiting,
   input  logic         end_known,
   input  logic [31:0]  end_position,
 
@@ -337,6 +338,33 @@ module syntax_sequencer (
       seq_max_split_times <= command_sequence1[23:20];
     end
   end
+
+  // REFUSED COMMANDS
+  // A command with a sequence field outside the block's ranges becomes a slice that ends before its first bin with
+  // code 5, so that its stream words are still dropped through bs_last.
+  logic [3:0] command_bit_depth;
+  logic [2:0] command_min_qt_log2;
+  logic [2:0] command_max_bt_log2;
+  logic [2:0] command_max_eqt_log2;
+  logic [2:0] command_max_part_ratio_log2;
+  logic [3:0] command_max_split_times;
+  logic       command_refused;
+
+  assign command_bit_depth = command_sequence0[23:20];
+  assign command_min_qt_log2 = command_sequence1[6:4];
+  assign command_max_bt_log2 = command_sequence1[10:8];
+  assign command_max_eqt_log2 = command_sequence1[14:12];
+  assign command_max_part_ratio_log2 = command_sequence1[18:16];
+  assign command_max_split_times = command_sequence1[23:20];
+  assign command_refused = (command_sequence1[2:0] != 3'd7)
+                         | (command_sequence0[15:12] > 4'd8)
+                         | (command_sequence0[17:16] == 2'd3)
+                         | ((command_bit_depth != 4'd8) & (command_bit_depth != 4'd10))
+                         | (command_min_qt_log2 < 3'd2)
+                         | (command_max_bt_log2 < 3'd2)
+                         | (command_max_eqt_log2 < 3'd3) | (command_max_eqt_log2 > 3'd6)
+                         | (command_max_part_ratio_log2 < 3'd2) | (command_max_part_ratio_log2 > 3'd5)
+                         | (command_max_split_times < 4'd6) | (command_max_split_times > 4'd13);
 
   // REGISTERED STATE
   state_t      state;
@@ -1374,6 +1402,10 @@ module syntax_sequencer (
 
   logic       emitter_idle;
   logic       end_record_pushed;
+  logic       drop_issued;
+  logic       slice_closing;
+
+  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle & drop_issued;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1385,10 +1417,10 @@ module syntax_sequencer (
         state.phase <= P_END;
       end else if ((state.phase == P_IDLE) & command_valid) begin
         state <= '0;
-        state.phase <= P_INIT;
+        state.phase <= command_refused ? P_END : P_INIT;
       end else if (finish_check) begin
         state.phase <= P_END;
-      end else if ((state.phase == P_END) & end_record_pushed & emitter_idle) begin
+      end else if (slice_closing) begin
         state.phase <= P_IDLE;
       end else if (bin_go) begin
         state <= chosen.state;
@@ -1417,7 +1449,7 @@ module syntax_sequencer (
       slice_done <= 1'b0;
       if ((state.phase == P_IDLE) & command_valid) begin
         core_busy <= 1'b1;
-        slice_code <= 4'd0;
+        slice_code <= command_refused ? 4'd5 : 4'd0;
       end
       if (error_now) begin
         slice_code <= {1'b0, error_code};
@@ -1426,7 +1458,7 @@ module syntax_sequencer (
       end else if (finish_check & trailing_data) begin
         slice_code <= 4'd4;
       end
-      if ((state.phase == P_END) & end_record_pushed & emitter_idle) begin
+      if (slice_closing) begin
         core_busy <= 1'b0;
         slice_done <= 1'b1;
         slice_error <= slice_code;
@@ -1436,30 +1468,29 @@ module syntax_sequencer (
   end
 
   assign slice_start = (state.phase == P_IDLE) & command_valid;
-  assign context_init = slice_start;
+  assign context_init = slice_start & ~command_refused;
   // The walker starts a cycle later, once the slice parameters are captured
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_start <= 1'b0;
     end else begin
-      walk_start <= slice_start;
+      walk_start <= slice_start & ~command_refused;
     end
   end
   assign engine_start = (state.phase == P_START);
   assign engine_abort = (state.phase == P_END);
 
-  // The front end drops the rest of the slice in the first cycle of its end.
-  logic end_entered;
-
+  // The front end drops the rest of the slice in the first cycle of its end in which it holds the slice. A refused
+  // command ends at once, possibly while the front end still drops an earlier error slice, so its drop waits for that.
   always_ff @(posedge clk) begin
     if (reset) begin
-      end_entered <= 1'b0;
+      drop_issued <= 1'b0;
     end else begin
-      end_entered <= (state.phase == P_END);
+      drop_issued <= (state.phase == P_END) & (drop_issued | ~start_waiting);
     end
   end
 
-  assign drop_to_end = (state.phase == P_END) & ~end_entered;
+  assign drop_to_end = (state.phase == P_END) & ~drop_issued & ~start_waiting;
 
   // LCU position and count
   always_ff @(posedge clk) begin
@@ -2447,9 +2478,6 @@ module syntax_sequencer (
   end
 
   logic perf_clock;
-  logic slice_closing;
-
-  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle;
 
   clock_gate u_perf_gate (
     .clk         (clk),
