@@ -2339,11 +2339,12 @@ module syntax_sequencer (
 
   // Record formats
   function automatic logic [127:0] unit_record(input unit_t unit);
-    return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, unit.mtt_depth,
+    return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, 3'd0,
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, 7'd0, unit.tag, unit.tree, 20'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, {1'b0, unit.mtt_depth}, 3'd0, unit.tag,
+            unit.tree, 3'd0, unit.cbf_y, 16'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
