@@ -24,9 +24,9 @@ module arithmetic_decoder (
   input  logic [6:0]  next_index1,
   input  logic        next_handoff0,         // this bin ends a CU with a residual
   input  logic        next_handoff1,
-  input  logic [45:0] handoff_unit,          // CU fields of coef_tx_data[95:50], cbf bits ignored
-  input  logic [2:0]  handoff_cbf0,          // {cbf_y, cbf_u, cbf_v} when this bin is 0
-  input  logic [2:0]  handoff_cbf1,
+  input  logic [30:0] handoff_unit,          // coef_tx_data[95:88], [83:78] and [66:50]
+  input  logic [10:0] handoff_residual0,     // coef_tx_data[77:67] when this bin is 0
+  input  logic [10:0] handoff_residual1,
 
   // next-context candidates of the context modeler
   input  logic [31:0] candidate0,
@@ -393,7 +393,8 @@ module arithmetic_decoder (
   logic [31:0] export_position;
   logic        export_load;
   logic        export_valid;
-  logic [2:0]  export_cbf;
+  logic [10:0] export_residual;
+  logic [91:0] tx_data_q;
   logic        rx_ready_q;
 
   assign position_low = {1'b0, window_position[5:0]} + {3'b000, bin_consume};
@@ -402,7 +403,7 @@ module arithmetic_decoder (
   // The data register loads at every bin that may end a CU with a residual, and only valid waits for the decision.
   assign export_load = go & (next_handoff0 | next_handoff1);
   assign export_valid = go & (decide ? next_handoff1 : next_handoff0) & ~overrun_now;
-  assign export_cbf = decide ? handoff_cbf1 : handoff_cbf0;
+  assign export_residual = decide ? handoff_residual1 : handoff_residual0;
   assign handoff_busy = coef_tx_valid | rx_ready_q | import_q;
   assign handoff_wait = coef_tx_valid | rx_ready_q;
 
@@ -415,9 +416,11 @@ module arithmetic_decoder (
       coef_tx_valid <= 1'b0;
     end
     if (export_load) begin
-      coef_tx_data <= {handoff_unit[45:32], export_cbf, handoff_unit[28:0], export_position, next_offset, next_range};
+      tx_data_q <= {handoff_unit[30:17], export_residual, handoff_unit[16:0], export_position, next_offset, next_range};
     end
   end
+
+  assign coef_tx_data = {tx_data_q[91:84], 4'd0, tx_data_q[83:0]};
 
   // STATE IMPORT
   always_ff @(posedge clk) begin

@@ -95,9 +95,9 @@ module avs3_syntax_decoder #(
   logic [6:0]  next_index1;
   logic        next_handoff0;
   logic        next_handoff1;
-  logic [45:0] handoff_unit;
-  logic [2:0]  handoff_cbf0;
-  logic [2:0]  handoff_cbf1;
+  logic [30:0] handoff_unit;
+  logic [10:0] handoff_residual0;
+  logic [10:0] handoff_residual1;
   logic        bin_go;
   logic        bin_first;
   logic        bin_second;
@@ -235,8 +235,8 @@ module avs3_syntax_decoder #(
     .next_handoff0    (next_handoff0),
     .next_handoff1    (next_handoff1),
     .handoff_unit     (handoff_unit),
-    .handoff_cbf0     (handoff_cbf0),
-    .handoff_cbf1     (handoff_cbf1),
+    .handoff_residual0 (handoff_residual0),
+    .handoff_residual1 (handoff_residual1),
     .candidate0       (candidate0),
     .candidate1       (candidate1),
     .candidate_ready0 (candidate_ready0),
@@ -390,8 +390,8 @@ module avs3_syntax_decoder #(
     .next_handoff0          (next_handoff0),
     .next_handoff1          (next_handoff1),
     .handoff_unit           (handoff_unit),
-    .handoff_cbf0           (handoff_cbf0),
-    .handoff_cbf1           (handoff_cbf1),
+    .handoff_residual0      (handoff_residual0),
+    .handoff_residual1      (handoff_residual1),
     .bin_go                 (bin_go),
     .bin_first              (bin_first),
     .bin_second             (bin_second),

@@ -40,9 +40,9 @@ module syntax_sequencer (
   output logic [6:0]   next_index1,
   output logic         next_handoff0,
   output logic         next_handoff1,
-  output logic [45:0]  handoff_unit,
-  output logic [2:0]   handoff_cbf0,
-  output logic [2:0]   handoff_cbf1,
+  output logic [30:0]  handoff_unit,
+  output logic [10:0]  handoff_residual0,
+  output logic [10:0]  handoff_residual1,
   input  logic         bin_go,
   input  logic         bin_first,
   input  logic         bin_second,
@@ -1359,8 +1359,30 @@ module syntax_sequencer (
   assign next_index1 = step1.index;
   assign next_handoff0 = step0.events.handoff;
   assign next_handoff1 = step1.events.handoff;
-  assign handoff_cbf0 = {step0.state.cbf_y, step0.state.cbf_u, step0.state.cbf_v};
-  assign handoff_cbf1 = {step1.state.cbf_y, step1.state.cbf_u, step1.state.cbf_v};
+
+  // TRANSFORM SPLIT AND RAW PLANES OF THE HANDOFF
+  // The CU's residual fields as they stand after the bin in decode, one set for each value of that bin, since the
+  // last bin of a CU can decide them. These assignments give release 2.0's syntax: one transform part, no raw
+  // samples.
+  logic [2:0] cu_part_shape [2];            // DT shape, 0 for 2Nx2N
+  logic       cu_pbt [2];                   // PBT split into four quadrants
+  logic [3:0] cu_cbf_y_parts [2];           // bit 0 is part 0
+  logic [1:0] cu_raw_planes [2];            // bit 0 luma, bit 1 chroma
+
+  assign cu_part_shape[0] = 3'd0;
+  assign cu_part_shape[1] = 3'd0;
+  assign cu_pbt[0] = 1'b0;
+  assign cu_pbt[1] = 1'b0;
+  assign cu_cbf_y_parts[0] = {3'b0, step0.state.cbf_y};
+  assign cu_cbf_y_parts[1] = {3'b0, step1.state.cbf_y};
+  assign cu_raw_planes[0] = 2'd0;
+  assign cu_raw_planes[1] = 2'd0;
+
+  // coef_tx_data[77:67]
+  assign handoff_residual0 = {cu_raw_planes[0], cu_pbt[0] ? 3'd7 : cu_part_shape[0], step0.state.cbf_v,
+                              step0.state.cbf_u, cu_cbf_y_parts[0]};
+  assign handoff_residual1 = {cu_raw_planes[1], cu_pbt[1] ? 3'd7 : cu_part_shape[1], step1.state.cbf_v,
+                              step1.state.cbf_u, cu_cbf_y_parts[1]};
 
   // STATE UPDATE
   logic       idle_step;
@@ -2127,9 +2149,9 @@ module syntax_sequencer (
   unit_t handoff_source;
 
   assign handoff_source = (retire_valid & retire_state.cu_first) ? retire_unit : current_unit;
-  assign handoff_unit = {handoff_source.tag, first_mode_now ? first_mode : handoff_source.modes[5:0], 3'd0,
+  assign handoff_unit = {handoff_source.tag, first_mode_now ? first_mode : handoff_source.modes[5:0],
                          handoff_source.prediction == PRED_INTRA, handoff_source.log2_height,
-                         handoff_source.log2_width, handoff_source.row, handoff_source.column};
+                         handoff_source.log2_width, handoff_source.row[4:0], handoff_source.column[4:0]};
 
   // Ready to leave the CU: the next node and its neighbors are known, and the CU's modes are final.
   assign take_ready = next_valid & neighbor_ready & (~mode_busy | (first_mode_now & ~current_unit.dt));
