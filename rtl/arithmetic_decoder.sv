@@ -12,6 +12,8 @@ module arithmetic_decoder (
   output logic [3:0]  consume,
   output logic        realign_valid,
   output logic [31:0] realign_position,
+  output logic        skip_valid,
+  output logic [31:0] skip_position,
   input  logic        bad_position,
 
   // control from the syntax sequencer
@@ -27,6 +29,7 @@ module arithmetic_decoder (
   input  logic [30:0] handoff_unit,          // coef_tx_data[95:88], [83:78] and [66:50]
   input  logic [10:0] handoff_residual0,     // coef_tx_data[77:67] when this bin is 0
   input  logic [10:0] handoff_residual1,
+  input  logic [3:0]  seq_bit_depth,         // 8 or 10
 
   // next-context candidates of the context modeler
   input  logic [31:0] candidate0,
@@ -421,6 +424,32 @@ module arithmetic_decoder (
   end
 
   assign coef_tx_data = {tx_data_q[91:84], 4'd0, tx_data_q[83:0]};
+
+  // RAW SAMPLES
+  // An IPCM handoff is followed by raw samples that the coefficient decoder reads after a terminating bin and byte
+  // alignment, so its return lies at least their length beyond the sent position. The window drops the words before
+  // that point while the handoff is outstanding. The length comes from the sent state a cycle after the export.
+  logic        export_done;
+  logic [3:0]  raw_log2_area;
+  logic [14:0] raw_samples;
+  logic [17:0] raw_bits;
+
+  assign raw_log2_area = {1'b0, tx_data_q[62:60]} + {1'b0, tx_data_q[65:63]};
+  assign raw_samples = (tx_data_q[76] ? 15'(15'd1 << raw_log2_area) : 15'd0)
+                     + (tx_data_q[77] ? 15'(15'd1 << (raw_log2_area - 4'd1)) : 15'd0);
+  assign raw_bits = (seq_bit_depth == 4'd10) ? ({raw_samples, 3'd0} + {2'd0, raw_samples, 1'b0})
+                                             : {raw_samples, 3'd0};
+
+  always_ff @(posedge clk) begin
+    if (reset | engine_abort) begin
+      export_done <= 1'b0;
+      skip_valid <= 1'b0;
+    end else begin
+      export_done <= export_valid;
+      skip_valid <= export_done & (tx_data_q[77:76] != 2'd0);
+    end
+    skip_position <= tx_data_q[49:18] + {14'd0, raw_bits};
+  end
 
   // STATE IMPORT
   always_ff @(posedge clk) begin

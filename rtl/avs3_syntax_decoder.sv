@@ -83,6 +83,8 @@ module avs3_syntax_decoder #(
   logic [3:0]  consume;
   logic        realign_valid;
   logic [31:0] realign_position;
+  logic        skip_valid;
+  logic [31:0] skip_position;
   logic        bad_position;
 
   // ENGINE CONTROL
@@ -98,6 +100,7 @@ module avs3_syntax_decoder #(
   logic [30:0] handoff_unit;
   logic [10:0] handoff_residual0;
   logic [10:0] handoff_residual1;
+  logic [3:0]  seq_bit_depth;
   logic        bin_go;
   logic        bin_first;
   logic        bin_second;
@@ -209,6 +212,8 @@ module avs3_syntax_decoder #(
     .consume          (consume),
     .realign_valid    (realign_valid),
     .realign_position (realign_position),
+    .skip_valid       (skip_valid),
+    .skip_position    (skip_position),
     .bad_position     (bad_position)
   );
 
@@ -224,6 +229,8 @@ module avs3_syntax_decoder #(
     .consume          (consume),
     .realign_valid    (realign_valid),
     .realign_position (realign_position),
+    .skip_valid       (skip_valid),
+    .skip_position    (skip_position),
     .bad_position     (bad_position),
     .engine_start     (engine_start),
     .engine_hold      (engine_hold),
@@ -237,6 +244,7 @@ module avs3_syntax_decoder #(
     .handoff_unit     (handoff_unit),
     .handoff_residual0 (handoff_residual0),
     .handoff_residual1 (handoff_residual1),
+    .seq_bit_depth    (seq_bit_depth),
     .candidate0       (candidate0),
     .candidate1       (candidate1),
     .candidate_ready0 (candidate_ready0),
@@ -392,6 +400,7 @@ module avs3_syntax_decoder #(
     .handoff_unit           (handoff_unit),
     .handoff_residual0      (handoff_residual0),
     .handoff_residual1      (handoff_residual1),
+    .seq_bit_depth          (seq_bit_depth),
     .bin_go                 (bin_go),
     .bin_first              (bin_first),
     .bin_second             (bin_second),

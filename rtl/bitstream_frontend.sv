@@ -18,6 +18,8 @@ module bitstream_frontend (
   input  logic [3:0]  consume,
   input  logic        realign_valid,
   input  logic [31:0] realign_position,
+  input  logic        skip_valid,
+  input  logic [31:0] skip_position,
   output logic        bad_position
 );
 
@@ -37,6 +39,7 @@ module bitstream_frontend (
   state_t           state;
   logic             start_pending;
   logic             seeking;
+  logic             seek_quiet;             // the seek skips raw samples and leaves the checks to the realignment
   logic [25:0]      seek_words;             // words still to drop before the realign target
   logic [5:0]       seek_offset;
   logic [25:0]      base_word;              // slice word index of slot 0
@@ -49,6 +52,7 @@ module bitstream_frontend (
   state_t           state_next;
   logic             start_pending_next;
   logic             seeking_next;
+  logic             seek_quiet_next;
   logic [25:0]      seek_words_next;
   logic [5:0]       seek_offset_next;
   logic [25:0]      base_word_next;
@@ -139,11 +143,16 @@ module bitstream_frontend (
 
   // REALIGNMENT
   // A target inside the queued words of the slice is a pointer move. Beyond them the queue is emptied and arriving
-  // words are dropped until the target word is reached.
+  // words are dropped until the target word is reached. A skip over raw samples seeks the same way, but it never
+  // drops the slice's last word and flags nothing, so a skip past the slice end stops there and the realignment that
+  // follows finds the fault.
   logic        realign_taken;
+  logic        skip_taken;
+  logic        quiet;
   logic        target_active;
   logic [25:0] realign_distance;
   logic        realign_backward;
+  logic        target_beyond;
   logic [25:0] target_words;
   logic [5:0]  target_offset;
   logic        target_small;
@@ -159,15 +168,20 @@ module bitstream_frontend (
   logic        target_first_last;
 
   assign realign_taken = (state == ACTIVE) & realign_valid & ~drop_to_end & ~slice_start;
+  assign skip_taken = (state == ACTIVE) & skip_valid & ~realign_valid & ~drop_to_end & ~slice_start;
+  assign quiet = skip_taken | (seek_quiet & ~realign_taken);
   assign realign_distance = realign_position[31:6] - base_word;
   assign realign_backward = realign_position < window_position;
-  assign target_active = realign_taken | ((state == ACTIVE) & seeking & ~drop_to_end & ~slice_start);
-  assign target_words = realign_taken ? realign_distance : seek_words;
-  assign target_offset = realign_taken ? realign_position[5:0] : seek_offset;
+  assign target_active = realign_taken | skip_taken | ((state == ACTIVE) & seeking & ~drop_to_end & ~slice_start);
+  assign target_words = realign_taken ? realign_distance
+                      : skip_taken ? skip_position[31:6] - base_word
+                      : seek_words;
+  assign target_offset = realign_taken ? realign_position[5:0] : skip_taken ? skip_position[5:0] : seek_offset;
   assign target_small = (target_words[25:3] == 23'd0);
   assign target_reached = target_small & (target_words[2:0] <= droppable);
   assign target_at_end = has_last & target_small & (target_words[2:0] == last_slot + 3'd1) & (target_offset == 6'd0);
-  assign target_bad = (realign_taken & realign_backward) | (has_last & ~target_reached & ~target_at_end);
+  assign target_beyond = has_last & ~target_reached & ~target_at_end;
+  assign target_bad = (realign_taken & realign_backward) | (target_beyond & ~quiet);
   assign target_drop = target_reached ? target_words[2:0] : droppable;
   assign target_window_offset = (target_reached & ~target_bad) ? {1'b0, target_offset} : 7'd64;
   assign target_slots_left = slot_count - target_drop;
@@ -269,6 +283,7 @@ module bitstream_frontend (
   // POSITION AND WINDOW
   always_comb begin
     seeking_next = seeking;
+    seek_quiet_next = seek_quiet;
     seek_words_next = seek_words;
     seek_offset_next = seek_offset;
     base_word_next = base_word + {23'd0, drop};
@@ -285,21 +300,26 @@ module bitstream_frontend (
       window_valid_next = target_valid & (target_reached | target_bad | target_at_end);
       window_bits_left_next = target_left;
       bad_position_next = target_bad;
-      seeking_next = ~target_reached & ~target_at_end & ~target_bad;
+      seeking_next = ~target_reached & ~target_at_end & ~target_bad & ~(target_beyond & quiet);
+      seek_quiet_next = quiet;
       seek_words_next = target_words - {23'd0, target_drop};
       seek_offset_next = target_offset;
       if (realign_taken) begin
         window_position_next = realign_position;
+      end else if (skip_taken) begin
+        window_position_next = skip_position;
       end
     end
 
     if (state_next != ACTIVE) begin
       seeking_next = 1'b0;
+      seek_quiet_next = 1'b0;
       window_valid_next = 1'b0;
     end
 
     if (entering_active) begin
       seeking_next = 1'b0;
+      seek_quiet_next = 1'b0;
       base_word_next = 26'd0;
       offset_next = 7'd0;
       window_position_next = 32'd0;
@@ -323,6 +343,7 @@ module bitstream_frontend (
       state <= BETWEEN;
       start_pending <= 1'b0;
       seeking <= 1'b0;
+      seek_quiet <= 1'b0;
       slot_count <= 3'd0;
       bs_ready <= 1'b0;
       window_valid <= 1'b0;
@@ -336,6 +357,7 @@ module bitstream_frontend (
       state <= state_next;
       start_pending <= start_pending_next;
       seeking <= seeking_next;
+      seek_quiet <= seek_quiet_next;
       slot_count <= slot_count_next;
       bs_ready <= slot_count_next < 3'(SLOTS);
       window_valid <= window_valid_next;

@@ -43,6 +43,7 @@ module syntax_sequencer (
   output logic [30:0]  handoff_unit,
   output logic [10:0]  handoff_residual0,
   output logic [10:0]  handoff_residual1,
+  output logic [3:0]   seq_bit_depth,
   input  logic         bin_go,
   input  logic         bin_first,
   input  logic         bin_second,
@@ -293,7 +294,6 @@ module syntax_sequencer (
   logic        seq_pbt;
   logic [3:0]  seq_hmvp_count;
   logic [2:0]  seq_max_dt_log2;
-  logic [3:0]  seq_bit_depth;
 
   logic config_clock;
 
