@@ -312,12 +312,38 @@ module syntax_sequencer (
       sao_on <= {command_config0[18:17], command_config0[8]};
       alf_on <= {command_config0[16:15], command_config0[9]};
       qp_delta_enable <= command_config0[10];
-      slice_smvd <= command_config0[19];
       first_lcu_x <= command_config1[5:0];
       first_lcu_y <= command_config1[13:8];
       pic_width_lcu <= command_config1[22:16];
       lcu_count <= command_config2[15:0];
       pic_height8 <= command_config2[25:16];
+    end
+  end
+
+  // Sequence fields, reset with the core
+  always_ff @(posedge config_clock) begin
+    if (reset) begin
+      slice_smvd <= 1'b0;
+      seq_affine <= 1'b0;
+      seq_umve <= 1'b0;
+      seq_amvr <= 1'b0;
+      seq_ext_amvr <= 1'b0;
+      seq_smvd <= 1'b0;
+      seq_ipcm <= 1'b0;
+      seq_ipf <= 1'b0;
+      seq_tscpm <= 1'b0;
+      seq_dt <= 1'b0;
+      seq_pbt <= 1'b0;
+      seq_hmvp_count <= 4'd0;
+      seq_max_dt_log2 <= 3'd0;
+      seq_bit_depth <= 4'd0;
+      seq_min_qt_log2 <= 3'd0;
+      seq_max_bt_log2 <= 3'd0;
+      seq_max_eqt_log2 <= 3'd0;
+      seq_max_part_ratio_log2 <= 3'd0;
+      seq_max_split_times <= 4'd0;
+    end else if (slice_start) begin
+      slice_smvd <= command_config0[19];
       seq_affine <= command_sequence0[0];
       seq_umve <= command_sequence0[1];
       seq_amvr <= command_sequence0[2];
