@@ -59,9 +59,11 @@ module avs3_syntax_decoder #(
 
   // COMMAND AND STATUS
   logic        command_valid;
-  logic [18:0] command_config0;
+  logic [19:0] command_config0;
   logic [22:0] command_config1;
   logic [25:0] command_config2;
+  logic [31:0] command_sequence0;
+  logic [31:0] command_sequence1;
   logic        core_busy;
   logic        slice_done;
   logic [3:0]  slice_error;
@@ -71,6 +73,7 @@ module avs3_syntax_decoder #(
   // BIT WINDOW
   logic        slice_start;
   logic        drop_to_end;
+  logic        start_waiting;
   logic [15:0] window_bits;
   logic        window_valid;
   logic [31:0] window_position;
@@ -80,6 +83,8 @@ module avs3_syntax_decoder #(
   logic [3:0]  consume;
   logic        realign_valid;
   logic [31:0] realign_position;
+  logic        skip_valid;
+  logic [31:0] skip_position;
   logic        bad_position;
 
   // ENGINE CONTROL
@@ -92,9 +97,10 @@ module avs3_syntax_decoder #(
   logic [6:0]  next_index1;
   logic        next_handoff0;
   logic        next_handoff1;
-  logic [45:0] handoff_unit;
-  logic [2:0]  handoff_cbf0;
-  logic [2:0]  handoff_cbf1;
+  logic [30:0] handoff_unit;
+  logic [10:0] handoff_residual0;
+  logic [10:0] handoff_residual1;
+  logic [3:0]  seq_bit_depth;
   logic        bin_go;
   logic        bin_first;
   logic        bin_second;
@@ -148,6 +154,11 @@ module avs3_syntax_decoder #(
   logic [6:0]  pic_width_lcu;
   logic [9:0]  pic_height8;
   logic        intra_slice;
+  logic [2:0]  seq_min_qt_log2;
+  logic [2:0]  seq_max_bt_log2;
+  logic [2:0]  seq_max_eqt_log2;
+  logic [2:0]  seq_max_part_ratio_log2;
+  logic [3:0]  seq_max_split_times;
   logic        walk_start;
   logic        walk_take;
   logic        walk_push;
@@ -191,6 +202,7 @@ module avs3_syntax_decoder #(
     .bs_ready         (bs_ready),
     .slice_start      (slice_start),
     .drop_to_end      (drop_to_end),
+    .start_waiting    (start_waiting),
     .window_bits      (window_bits),
     .window_valid     (window_valid),
     .window_position  (window_position),
@@ -200,6 +212,8 @@ module avs3_syntax_decoder #(
     .consume          (consume),
     .realign_valid    (realign_valid),
     .realign_position (realign_position),
+    .skip_valid       (skip_valid),
+    .skip_position    (skip_position),
     .bad_position     (bad_position)
   );
 
@@ -215,6 +229,8 @@ module avs3_syntax_decoder #(
     .consume          (consume),
     .realign_valid    (realign_valid),
     .realign_position (realign_position),
+    .skip_valid       (skip_valid),
+    .skip_position    (skip_position),
     .bad_position     (bad_position),
     .engine_start     (engine_start),
     .engine_hold      (engine_hold),
@@ -226,8 +242,9 @@ module avs3_syntax_decoder #(
     .next_handoff0    (next_handoff0),
     .next_handoff1    (next_handoff1),
     .handoff_unit     (handoff_unit),
-    .handoff_cbf0     (handoff_cbf0),
-    .handoff_cbf1     (handoff_cbf1),
+    .handoff_residual0 (handoff_residual0),
+    .handoff_residual1 (handoff_residual1),
+    .seq_bit_depth    (seq_bit_depth),
     .candidate0       (candidate0),
     .candidate1       (candidate1),
     .candidate_ready0 (candidate_ready0),
@@ -312,6 +329,11 @@ module avs3_syntax_decoder #(
     .pic_width_lcu        (pic_width_lcu),
     .pic_height8          (pic_height8),
     .intra_slice          (intra_slice),
+    .seq_min_qt_log2      (seq_min_qt_log2),
+    .seq_max_bt_log2      (seq_max_bt_log2),
+    .seq_max_eqt_log2     (seq_max_eqt_log2),
+    .seq_max_part_ratio_log2 (seq_max_part_ratio_log2),
+    .seq_max_split_times  (seq_max_split_times),
     .walk_start           (walk_start),
     .walk_take            (walk_take),
     .walk_push            (walk_push),
@@ -350,6 +372,8 @@ module avs3_syntax_decoder #(
     .command_config0        (command_config0),
     .command_config1        (command_config1),
     .command_config2        (command_config2),
+    .command_sequence0      (command_sequence0),
+    .command_sequence1      (command_sequence1),
     .core_busy              (core_busy),
     .slice_done             (slice_done),
     .slice_error            (slice_error),
@@ -361,6 +385,7 @@ module avs3_syntax_decoder #(
     .slice_start            (slice_start),
     .drop_to_end            (drop_to_end),
     .window_position        (window_position),
+    .start_waiting          (start_waiting),
     .end_known              (end_known),
     .end_position           (end_position),
     .engine_start           (engine_start),
@@ -373,8 +398,9 @@ module avs3_syntax_decoder #(
     .next_handoff0          (next_handoff0),
     .next_handoff1          (next_handoff1),
     .handoff_unit           (handoff_unit),
-    .handoff_cbf0           (handoff_cbf0),
-    .handoff_cbf1           (handoff_cbf1),
+    .handoff_residual0      (handoff_residual0),
+    .handoff_residual1      (handoff_residual1),
+    .seq_bit_depth          (seq_bit_depth),
     .bin_go                 (bin_go),
     .bin_first              (bin_first),
     .bin_second             (bin_second),
@@ -413,6 +439,11 @@ module avs3_syntax_decoder #(
     .pic_width_lcu          (pic_width_lcu),
     .pic_height8            (pic_height8),
     .intra_slice            (intra_slice),
+    .seq_min_qt_log2        (seq_min_qt_log2),
+    .seq_max_bt_log2        (seq_max_bt_log2),
+    .seq_max_eqt_log2       (seq_max_eqt_log2),
+    .seq_max_part_ratio_log2 (seq_max_part_ratio_log2),
+    .seq_max_split_times    (seq_max_split_times),
     .walk_start             (walk_start),
     .walk_take              (walk_take),
     .walk_push              (walk_push),
@@ -475,6 +506,8 @@ module avs3_syntax_decoder #(
     .command_config0 (command_config0),
     .command_config1 (command_config1),
     .command_config2 (command_config2),
+    .command_sequence0 (command_sequence0),
+    .command_sequence1 (command_sequence1),
     .core_busy       (core_busy),
     .slice_done      (slice_done),
     .slice_error     (slice_error),

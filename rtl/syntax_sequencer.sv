@@ -6,9 +6,11 @@ module syntax_sequencer (
 
   // slice command and status
   input  logic         command_valid,
-  input  logic [18:0]  command_config0,
+  input  logic [19:0]  command_config0,
   input  logic [22:0]  command_config1,
   input  logic [25:0]  command_config2,
+  input  logic [31:0]  command_sequence0,
+  input  logic [31:0]  command_sequence1,
   output logic         core_busy,
   output logic         slice_done,
   output logic [3:0]   slice_error,
@@ -24,6 +26,7 @@ module syntax_sequencer (
   output logic         slice_start,
   output logic         drop_to_end,
   input  logic [31:0]  window_position,
+  input  logic         start_waiting,
   input  logic         end_known,
   input  logic [31:0]  end_position,
 
@@ -37,9 +40,10 @@ module syntax_sequencer (
   output logic [6:0]   next_index1,
   output logic         next_handoff0,
   output logic         next_handoff1,
-  output logic [45:0]  handoff_unit,
-  output logic [2:0]   handoff_cbf0,
-  output logic [2:0]   handoff_cbf1,
+  output logic [30:0]  handoff_unit,
+  output logic [10:0]  handoff_residual0,
+  output logic [10:0]  handoff_residual1,
+  output logic [3:0]   seq_bit_depth,
   input  logic         bin_go,
   input  logic         bin_first,
   input  logic         bin_second,
@@ -82,6 +86,11 @@ module syntax_sequencer (
   output logic [6:0]   pic_width_lcu,
   output logic [9:0]   pic_height8,
   output logic         intra_slice,
+  output logic [2:0]   seq_min_qt_log2,
+  output logic [2:0]   seq_max_bt_log2,
+  output logic [2:0]   seq_max_eqt_log2,
+  output logic [2:0]   seq_max_part_ratio_log2,
+  output logic [3:0]   seq_max_split_times,
   output logic         walk_start,
   output logic         walk_take,
   output logic         walk_push,
@@ -269,11 +278,22 @@ module syntax_sequencer (
   logic [2:0]  sao_on;         // SAO of Cr, Cb, luma
   logic [2:0]  alf_on;         // ALF of Cr, Cb, luma
   logic        qp_delta_enable;
-  logic        affine_enable;
-  logic        umve_enable;
-  logic        dt_enable;
-  logic        amvr_enable;
+  logic        slice_smvd;     // the two references lie at opposite distances
   logic [15:0] lcu_count;
+
+  // SEQUENCE FIELDS
+  logic        seq_affine;
+  logic        seq_umve;
+  logic        seq_amvr;
+  logic        seq_ext_amvr;
+  logic        seq_smvd;
+  logic        seq_ipcm;
+  logic        seq_ipf;
+  logic        seq_tscpm;
+  logic        seq_dt;
+  logic        seq_pbt;
+  logic [3:0]  seq_hmvp_count;
+  logic [2:0]  seq_max_dt_log2;
 
   logic config_clock;
 
@@ -292,10 +312,6 @@ module syntax_sequencer (
       sao_on <= {command_config0[18:17], command_config0[8]};
       alf_on <= {command_config0[16:15], command_config0[9]};
       qp_delta_enable <= command_config0[10];
-      affine_enable <= command_config0[11];
-      umve_enable <= command_config0[12];
-      dt_enable <= command_config0[13];
-      amvr_enable <= command_config0[14];
       first_lcu_x <= command_config1[5:0];
       first_lcu_y <= command_config1[13:8];
       pic_width_lcu <= command_config1[22:16];
@@ -303,6 +319,78 @@ module syntax_sequencer (
       pic_height8 <= command_config2[25:16];
     end
   end
+
+  // Sequence fields, reset with the core
+  always_ff @(posedge config_clock) begin
+    if (reset) begin
+      slice_smvd <= 1'b0;
+      seq_affine <= 1'b0;
+      seq_umve <= 1'b0;
+      seq_amvr <= 1'b0;
+      seq_ext_amvr <= 1'b0;
+      seq_smvd <= 1'b0;
+      seq_ipcm <= 1'b0;
+      seq_ipf <= 1'b0;
+      seq_tscpm <= 1'b0;
+      seq_dt <= 1'b0;
+      seq_pbt <= 1'b0;
+      seq_hmvp_count <= 4'd0;
+      seq_max_dt_log2 <= 3'd0;
+      seq_bit_depth <= 4'd0;
+      seq_min_qt_log2 <= 3'd0;
+      seq_max_bt_log2 <= 3'd0;
+      seq_max_eqt_log2 <= 3'd0;
+      seq_max_part_ratio_log2 <= 3'd0;
+      seq_max_split_times <= 4'd0;
+    end else if (slice_start) begin
+      slice_smvd <= command_config0[19];
+      seq_affine <= command_sequence0[0];
+      seq_umve <= command_sequence0[1];
+      seq_amvr <= command_sequence0[2];
+      seq_ext_amvr <= command_sequence0[3];
+      seq_smvd <= command_sequence0[4];
+      seq_ipcm <= command_sequence0[5];
+      seq_ipf <= command_sequence0[6];
+      seq_tscpm <= command_sequence0[7];
+      seq_dt <= command_sequence0[8];
+      seq_pbt <= command_sequence0[9];
+      seq_hmvp_count <= command_sequence0[15:12];
+      seq_max_dt_log2 <= {1'b0, command_sequence0[17:16]} + 3'd4;
+      seq_bit_depth <= command_sequence0[23:20];
+      seq_min_qt_log2 <= command_sequence1[6:4];
+      seq_max_bt_log2 <= command_sequence1[10:8];
+      seq_max_eqt_log2 <= command_sequence1[14:12];
+      seq_max_part_ratio_log2 <= command_sequence1[18:16];
+      seq_max_split_times <= command_sequence1[23:20];
+    end
+  end
+
+  // REFUSED COMMANDS
+  // A command with a sequence field outside the block's ranges becomes a slice that ends before its first bin with
+  // code 5, so that its stream words are still dropped through bs_last.
+  logic [3:0] command_bit_depth;
+  logic [2:0] command_min_qt_log2;
+  logic [2:0] command_max_bt_log2;
+  logic [2:0] command_max_eqt_log2;
+  logic [2:0] command_max_part_ratio_log2;
+  logic [3:0] command_max_split_times;
+  logic       command_refused;
+
+  assign command_bit_depth = command_sequence0[23:20];
+  assign command_min_qt_log2 = command_sequence1[6:4];
+  assign command_max_bt_log2 = command_sequence1[10:8];
+  assign command_max_eqt_log2 = command_sequence1[14:12];
+  assign command_max_part_ratio_log2 = command_sequence1[18:16];
+  assign command_max_split_times = command_sequence1[23:20];
+  assign command_refused = (command_sequence1[2:0] != 3'd7)
+                         | (command_sequence0[15:12] > 4'd8)
+                         | (command_sequence0[17:16] == 2'd3)
+                         | ((command_bit_depth != 4'd8) & (command_bit_depth != 4'd10))
+                         | (command_min_qt_log2 < 3'd2)
+                         | (command_max_bt_log2 < 3'd2)
+                         | (command_max_eqt_log2 < 3'd3) | (command_max_eqt_log2 > 3'd6)
+                         | (command_max_part_ratio_log2 < 3'd2) | (command_max_part_ratio_log2 > 3'd5)
+                         | (command_max_split_times < 4'd6) | (command_max_split_times > 4'd13);
 
   // REGISTERED STATE
   state_t      state;
@@ -529,7 +617,7 @@ module syntax_sequencer (
   // TRANSITIONS
   // The next state for one value of the bin in decode, as the syntax of the contract orders it.
   function automatic logic dt_allowed(input node_t node);
-    return dt_enable & (node.log2_width >= 3'd4) & (node.log2_width <= 3'd6)
+    return seq_dt & (node.log2_width >= 3'd4) & (node.log2_width <= 3'd6)
          & (node.log2_height >= 3'd4) & (node.log2_height <= 3'd6);
   endfunction
 
@@ -809,7 +897,7 @@ module syntax_sequencer (
 
   function automatic move_t merge_without_umve(input move_t m);
     m.s.count = 5'd0;
-    if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
+    if (seq_affine & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
       m.s.phase = P_AFFINE;
       m.s.merge = 1'b1;
     end else begin
@@ -819,7 +907,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t merge_start(input move_t m);
-    if (umve_enable) begin
+    if (seq_umve) begin
       m.s.phase = P_UMVE;
     end else begin
       m = merge_without_umve(m);
@@ -857,7 +945,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t after_affine(input move_t m);
-    if (amvr_enable) begin
+    if (seq_amvr) begin
       m.s.phase = P_AMVR;
       m.s.count = 5'd0;
     end else begin
@@ -867,7 +955,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t inter_start(input move_t m);
-    if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
+    if (seq_affine & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
       m.s.phase = P_AFFINE;
       m.s.merge = 1'b0;
     end else begin
@@ -1297,8 +1385,30 @@ module syntax_sequencer (
   assign next_index1 = step1.index;
   assign next_handoff0 = step0.events.handoff;
   assign next_handoff1 = step1.events.handoff;
-  assign handoff_cbf0 = {step0.state.cbf_y, step0.state.cbf_u, step0.state.cbf_v};
-  assign handoff_cbf1 = {step1.state.cbf_y, step1.state.cbf_u, step1.state.cbf_v};
+
+  // TRANSFORM SPLIT AND RAW PLANES OF THE HANDOFF
+  // The CU's residual fields as they stand after the bin in decode, one set for each value of that bin, since the
+  // last bin of a CU can decide them. These assignments give release 2.0's syntax: one transform part, no raw
+  // samples.
+  logic [2:0] cu_part_shape [2];            // DT shape, 0 for 2Nx2N
+  logic       cu_pbt [2];                   // PBT split into four quadrants
+  logic [3:0] cu_cbf_y_parts [2];           // bit 0 is part 0
+  logic [1:0] cu_raw_planes [2];            // bit 0 luma, bit 1 chroma
+
+  assign cu_part_shape[0] = 3'd0;
+  assign cu_part_shape[1] = 3'd0;
+  assign cu_pbt[0] = 1'b0;
+  assign cu_pbt[1] = 1'b0;
+  assign cu_cbf_y_parts[0] = {3'b0, step0.state.cbf_y};
+  assign cu_cbf_y_parts[1] = {3'b0, step1.state.cbf_y};
+  assign cu_raw_planes[0] = 2'd0;
+  assign cu_raw_planes[1] = 2'd0;
+
+  // coef_tx_data[77:67]
+  assign handoff_residual0 = {cu_raw_planes[0], cu_pbt[0] ? 3'd7 : cu_part_shape[0], step0.state.cbf_v,
+                              step0.state.cbf_u, cu_cbf_y_parts[0]};
+  assign handoff_residual1 = {cu_raw_planes[1], cu_pbt[1] ? 3'd7 : cu_part_shape[1], step1.state.cbf_v,
+                              step1.state.cbf_u, cu_cbf_y_parts[1]};
 
   // STATE UPDATE
   logic       idle_step;
@@ -1340,6 +1450,10 @@ module syntax_sequencer (
 
   logic       emitter_idle;
   logic       end_record_pushed;
+  logic       drop_issued;
+  logic       slice_closing;
+
+  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle & drop_issued;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1351,10 +1465,10 @@ module syntax_sequencer (
         state.phase <= P_END;
       end else if ((state.phase == P_IDLE) & command_valid) begin
         state <= '0;
-        state.phase <= P_INIT;
+        state.phase <= command_refused ? P_END : P_INIT;
       end else if (finish_check) begin
         state.phase <= P_END;
-      end else if ((state.phase == P_END) & end_record_pushed & emitter_idle) begin
+      end else if (slice_closing) begin
         state.phase <= P_IDLE;
       end else if (bin_go) begin
         state <= chosen.state;
@@ -1383,7 +1497,7 @@ module syntax_sequencer (
       slice_done <= 1'b0;
       if ((state.phase == P_IDLE) & command_valid) begin
         core_busy <= 1'b1;
-        slice_code <= 4'd0;
+        slice_code <= command_refused ? 4'd5 : 4'd0;
       end
       if (error_now) begin
         slice_code <= {1'b0, error_code};
@@ -1392,7 +1506,7 @@ module syntax_sequencer (
       end else if (finish_check & trailing_data) begin
         slice_code <= 4'd4;
       end
-      if ((state.phase == P_END) & end_record_pushed & emitter_idle) begin
+      if (slice_closing) begin
         core_busy <= 1'b0;
         slice_done <= 1'b1;
         slice_error <= slice_code;
@@ -1402,30 +1516,29 @@ module syntax_sequencer (
   end
 
   assign slice_start = (state.phase == P_IDLE) & command_valid;
-  assign context_init = slice_start;
+  assign context_init = slice_start & ~command_refused;
   // The walker starts a cycle later, once the slice parameters are captured
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_start <= 1'b0;
     end else begin
-      walk_start <= slice_start;
+      walk_start <= slice_start & ~command_refused;
     end
   end
   assign engine_start = (state.phase == P_START);
   assign engine_abort = (state.phase == P_END);
 
-  // The front end drops the rest of the slice in the first cycle of its end.
-  logic end_entered;
-
+  // The front end drops the rest of the slice in the first cycle of its end in which it holds the slice. A refused
+  // command ends at once, possibly while the front end still drops an earlier error slice, so its drop waits for that.
   always_ff @(posedge clk) begin
     if (reset) begin
-      end_entered <= 1'b0;
+      drop_issued <= 1'b0;
     end else begin
-      end_entered <= (state.phase == P_END);
+      drop_issued <= (state.phase == P_END) & (drop_issued | ~start_waiting);
     end
   end
 
-  assign drop_to_end = (state.phase == P_END) & ~end_entered;
+  assign drop_to_end = (state.phase == P_END) & ~drop_issued & ~start_waiting;
 
   // LCU position and count
   always_ff @(posedge clk) begin
@@ -2062,9 +2175,9 @@ module syntax_sequencer (
   unit_t handoff_source;
 
   assign handoff_source = (retire_valid & retire_state.cu_first) ? retire_unit : current_unit;
-  assign handoff_unit = {handoff_source.tag, first_mode_now ? first_mode : handoff_source.modes[5:0], 3'd0,
+  assign handoff_unit = {handoff_source.tag, first_mode_now ? first_mode : handoff_source.modes[5:0],
                          handoff_source.prediction == PRED_INTRA, handoff_source.log2_height,
-                         handoff_source.log2_width, handoff_source.row, handoff_source.column};
+                         handoff_source.log2_width, handoff_source.row[4:0], handoff_source.column[4:0]};
 
   // Ready to leave the CU: the next node and its neighbors are known, and the CU's modes are final.
   assign take_ready = next_valid & neighbor_ready & (~mode_busy | (first_mode_now & ~current_unit.dt));
@@ -2274,11 +2387,12 @@ module syntax_sequencer (
 
   // Record formats
   function automatic logic [127:0] unit_record(input unit_t unit);
-    return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, unit.mtt_depth,
+    return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, 3'd0,
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, 7'd0, unit.tag, unit.tree, 20'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, {1'b0, unit.mtt_depth}, 3'd0, unit.tag,
+            unit.tree, 3'd0, unit.cbf_y, 16'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
@@ -2413,9 +2527,6 @@ module syntax_sequencer (
   end
 
   logic perf_clock;
-  logic slice_closing;
-
-  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle;
 
   clock_gate u_perf_gate (
     .clk         (clk),
