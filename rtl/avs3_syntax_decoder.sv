@@ -137,7 +137,7 @@ module avs3_syntax_decoder #(
   logic [2:0]  unit_write_log2_width;
   logic [2:0]  unit_write_log2_height;
   logic [8:0]  unit_write_flags;
-  logic        unit_write_dt;
+  logic [2:0]  unit_write_shape;
   logic [23:0] unit_write_modes;
   logic        unit_write_bottom;
   logic        unit_write_ready;
@@ -296,7 +296,7 @@ module avs3_syntax_decoder #(
     .unit_write_log2_width  (unit_write_log2_width),
     .unit_write_log2_height (unit_write_log2_height),
     .unit_write_flags       (unit_write_flags),
-    .unit_write_dt          (unit_write_dt),
+    .unit_write_shape          (unit_write_shape),
     .unit_write_modes       (unit_write_modes),
     .unit_write_bottom      (unit_write_bottom),
     .unit_write_ready       (unit_write_ready)
@@ -404,7 +404,7 @@ module avs3_syntax_decoder #(
     .unit_write_log2_width  (unit_write_log2_width),
     .unit_write_log2_height (unit_write_log2_height),
     .unit_write_flags       (unit_write_flags),
-    .unit_write_dt          (unit_write_dt),
+    .unit_write_shape          (unit_write_shape),
     .unit_write_modes       (unit_write_modes),
     .unit_write_bottom      (unit_write_bottom),
     .unit_write_ready       (unit_write_ready),

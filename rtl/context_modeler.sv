@@ -39,13 +39,13 @@ module context_modeler (
   output logic [20:0] neighbor_left,
   output logic [20:0] neighbor_above,
 
-  // above entry of the second prediction unit of a DT CU
+  // above entries of the later prediction units of a DT CU
   input  logic        unit_read_request,
   input  logic [10:0] unit_read_column,
   output logic        unit_read_done,
   output logic [20:0] unit_read_entry,
 
-  // left column row read for the third prediction unit
+  // left column row read for the later prediction units of a DT CU
   input  logic [4:0]  left_read_row,
   output logic [20:0] left_read_entry,
 
@@ -56,7 +56,7 @@ module context_modeler (
   input  logic [2:0]  unit_write_log2_width,
   input  logic [2:0]  unit_write_log2_height,
   input  logic [8:0]  unit_write_flags,      // {ref_l1, ref_l0, inter_dir, affine, intra, skip}
-  input  logic        unit_write_dt,
+  input  logic [2:0]  unit_write_shape,      // intra partition shape
   input  logic [23:0] unit_write_modes,      // PU 3, 2, 1, 0
   input  logic        unit_write_bottom,     // no bottom edge: the CU reaches the picture's last row
   output logic        unit_write_ready
@@ -223,8 +223,23 @@ module context_modeler (
     end
   end
 
+  // Initial states of the resident contexts at indices 72 to 79, the codes of bank 0's missing words
+  function automatic logic [31:0] extra_initial(input int index);
+    case (index)
+      0, 1, 2, 3, 4: return context_word(15'd16384, 2'd1);
+      5:   return context_word(15'd16384, 2'd1);
+      6:   return context_word(15'd16384, 2'd1);
+      default: return 32'd0;
+    endcase
+  endfunction
+
   // RESIDENT CONTEXTS
   localparam int RESIDENT_COUNT = 60;
+  localparam int EXTRA_COUNT = 8;
+
+  function automatic logic extra_index(input logic [6:0] index);
+    return index[6:3] == 4'b1001;
+  endfunction
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;
@@ -252,6 +267,34 @@ module context_modeler (
     end
 
     assign resident[index] = value;
+  end
+
+  logic [31:0] extra [EXTRA_COUNT];
+
+  for (genvar index = 0; index < EXTRA_COUNT; index++) begin : g_extra
+    logic gated_clock;
+    logic write;
+
+    assign write = context_init | (writeback_valid & (writeback_index == 7'(72 + index)));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write | reset),
+      .scan_enable (scan_enable),
+      .gated_clock (gated_clock)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge gated_clock) begin
+      if (reset | context_init) begin
+        value <= extra_initial(index);
+      end else begin
+        value <= writeback_value;
+      end
+    end
+
+    assign extra[index] = value;
   end
 
   // WORKING SET
@@ -305,7 +348,7 @@ module context_modeler (
   logic [2:0]  writeback_word;
   logic        writeback_slot;
 
-  assign writeback_bank_hit = writeback_valid & writeback_index[6];
+  assign writeback_bank_hit = writeback_valid & writeback_index[6] & ~extra_index(writeback_index);
   assign writeback_bank = writeback_index[5:4];
   assign writeback_word = writeback_index[3:1];
   assign writeback_slot = writeback_index[0];
@@ -475,6 +518,8 @@ module context_modeler (
           value = resident[entry];
         end
       end
+    end else if (extra_index(index)) begin
+      value = extra[index[2:0]];
     end else begin
       slot = slot_of(index[5:4], index[3:1]);
       word = 64'd0;
@@ -487,7 +532,7 @@ module context_modeler (
       end
       value = index[0] ? word[63:32] : word[31:0];
     end
-    if (writeback_valid & (writeback_index == index) & ~(index[6] & class_change)) begin
+    if (writeback_valid & (writeback_index == index) & ~(index[6] & ~extra_index(index) & class_change)) begin
       value = writeback_value;
       ready = 1'b1;
     end
@@ -507,14 +552,36 @@ module context_modeler (
   // [18:17] ref_idx l0, [20:19] ref_idx l1. Bits 31:21 are always zero and are not stored in flops.
   logic [20:0] left_column [32];
 
+  // Modes along a CU edge by quarter, 3 to 0. A DT CU has up to four different modes along its bottom edge (vertical
+  // strips) or its right edge (horizontal strips).
+  function automatic logic [23:0] edge_modes(input logic [2:0] shape, input logic [23:0] modes, input logic bottom);
+    logic [5:0] first;
+    logic [5:0] second;
+    logic [5:0] last;
+    first = modes[5:0];
+    second = modes[11:6];
+    last = modes[23:18];
+    case ({bottom, shape})
+      {1'b0, 3'd1}, {1'b1, 3'd4}: return modes;
+      {1'b0, 3'd2}, {1'b1, 3'd5}: return {second, second, second, first};
+      {1'b0, 3'd3}, {1'b1, 3'd6}: return {second, first, first, first};
+      {1'b1, 3'd1}, {1'b0, 3'd4}: return {4{last}};
+      {1'b1, 3'd2}, {1'b1, 3'd3}, {1'b0, 3'd5}, {1'b0, 3'd6}: return {4{second}};
+      default: return {4{first}};
+    endcase
+  endfunction
+
+  // Quarter of an edge of 2^log2_size pixels that holds the 4-pixel unit at an offset
+  function automatic logic [1:0] edge_quarter(input logic [4:0] offset, input logic [2:0] log2_size);
+    return (log2_size < 3'd4) ? 2'd0 : 2'(offset >> (log2_size - 3'd4));
+  endfunction
+
   // Line-buffer write queue of CU bottom edges
   typedef struct packed {
     logic [10:0] column;
     logic [2:0]  log2_width;
     logic [14:0] base;      // entry without its mode: {ref_l1, ref_l0, inter_dir, affine, intra, skip, log2 h, log2 w}
-    logic        dt;
-    logic [5:0]  mode_left;
-    logic [5:0]  mode_right;
+    logic [23:0] modes;     // by quarter of the edge
   } edge_t;
 
   edge_t       edge_queue [2];
@@ -530,9 +597,7 @@ module context_modeler (
   assign incoming_edge.column = unit_write_column;
   assign incoming_edge.log2_width = unit_write_log2_width;
   assign incoming_edge.base = {unit_write_flags, unit_write_log2_height, unit_write_log2_width};
-  assign incoming_edge.dt = unit_write_dt;
-  assign incoming_edge.mode_left = unit_write_dt ? unit_write_modes[17:12] : unit_write_modes[5:0];
-  assign incoming_edge.mode_right = unit_write_dt ? unit_write_modes[23:18] : unit_write_modes[5:0];
+  assign incoming_edge.modes = edge_modes(unit_write_shape, unit_write_modes, 1'b1);
 
   logic        edge_valid;
   edge_t       newest_edge;
@@ -622,17 +687,21 @@ module context_modeler (
   end
 
   // Left column write
+  logic [23:0] right_modes;
+
+  assign right_modes = edge_modes(unit_write_shape, unit_write_modes, 1'b0);
+
   for (genvar row = 0; row < 32; row++) begin : g_left
     logic       hit;
     logic [4:0] offset;
     logic [5:0] height_units;
-    logic       lower;
+    logic [1:0] quarter;
     logic       gated_clock;
 
     assign offset = 5'(row) - unit_write_row;
     assign height_units = 6'(1 << (unit_write_log2_height - 3'd2));
     assign hit = unit_write_valid & (5'(row) >= unit_write_row) & ({1'b0, offset} < height_units);
-    assign lower = {1'b0, offset} >= (height_units >> 1);
+    assign quarter = edge_quarter(offset, unit_write_log2_height);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -649,10 +718,8 @@ module context_modeler (
       if (reset) begin
         value <= 21'd0;
       end else begin
-        value <= {unit_write_flags[8:3],
-                             unit_write_dt ? (lower ? unit_write_modes[23:18] : unit_write_modes[11:6])
-                                           : unit_write_modes[5:0],
-                             unit_write_flags[2:0], unit_write_log2_height, unit_write_log2_width};
+        value <= {unit_write_flags[8:3], right_modes[6 * quarter +: 6], unit_write_flags[2:0],
+                  unit_write_log2_height, unit_write_log2_width};
       end
     end
   end
@@ -704,9 +771,7 @@ module context_modeler (
     always_comb begin
       enable = write_enable;
       address = entry[10:3];
-      write_data = {11'd0, active_edge.base[14:9],
-                    (active_edge.dt & ({1'b0, offset} >= (width_units >> 1))) ? active_edge.mode_right
-                                                                               : active_edge.mode_left,
+      write_data = {11'd0, active_edge.base[14:9], active_edge.modes[6 * edge_quarter(offset, active_edge.log2_width) +: 6],
                     active_edge.base[8:0]};
       if (prefetch_issue & (prefetch_column[2:0] == 3'(bank))) begin
         enable = 1'b1;
@@ -761,7 +826,7 @@ module context_modeler (
     offset = column - queued.column;
     width_units = 6'd1 << (queued.log2_width - 3'd2);
     hit = (column >= queued.column) & (offset < {5'd0, width_units});
-    mode = (queued.dt & (offset >= {5'd0, width_units >> 1})) ? queued.mode_right : queued.mode_left;
+    mode = queued.modes[6 * edge_quarter(offset[4:0], queued.log2_width) +: 6];
     return {hit, queued.base[14:9], mode, queued.base[8:0]};
   endfunction
 
@@ -844,7 +909,7 @@ module context_modeler (
     end else begin
       unit_read_pending <= unit_read_issue;
       unit_read_done <= unit_read_pending;
-      if (!unit_read_request) begin
+      if (!unit_read_request | unit_read_done) begin
         unit_read_issued <= 1'b0;
       end else if (unit_read_issue) begin
         unit_read_issued <= 1'b1;

@@ -71,7 +71,7 @@ module syntax_sequencer (
   output logic [2:0]   unit_write_log2_width,
   output logic [2:0]   unit_write_log2_height,
   output logic [8:0]   unit_write_flags,
-  output logic         unit_write_dt,
+  output logic [2:0]   unit_write_shape,
   output logic [23:0]  unit_write_modes,
   output logic         unit_write_bottom,     // the CU reaches the picture's last row
   input  logic         unit_write_ready,
@@ -170,6 +170,7 @@ module syntax_sequencer (
   localparam logic [5:0] P_SAO_BITS = 6'd58;
   localparam logic [5:0] P_SAO_EO = 6'd59;
   localparam logic [5:0] P_SAO_CLASS = 6'd60;
+  localparam logic [5:0] P_IPF = 6'd63;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -223,11 +224,17 @@ module syntax_sequencer (
     logic       direct;
     logic       intra;
     logic       affine;
-    logic       dt;
+    logic [2:0] shape;          // intra partition, with its direction only while the DT bins decode
     logic [1:0] inter_dir;
     logic       cbf_u;
     logic       cbf_v;
     logic       cbf_y;
+    logic [3:0] cbf_parts;      // cbf_y of each transform part
+    logic [1:0] transform_part; // cbf_y in decode
+    logic       rem_ones;       // every rem_mode bin so far was 1
+    logic       ipcm;           // the CU, or a chroma unit's last luma CU, is IPCM
+    logic       raw_luma;
+    logic       raw_chroma;
     logic [6:0] qp_code;        // 0s so far of lcu_qp_delta
     logic       qp_nonzero;     // the previous LCU of the slice had a QP delta
     logic [1:0] sao_neighbors;  // left and above LCU of the slice that SAO can merge with
@@ -303,6 +310,43 @@ module syntax_sequencer (
       pic_height8 <= command_config2[25:16];
     end
   end
+
+  // INTRA TOOLS
+  logic       intra_dt_on;
+  logic [2:0] dt_max_log2;
+  logic       ipf_on;
+  logic       tscpm_on;
+  logic       ipcm_on;
+
+  assign intra_dt_on = dt_enable;
+  assign dt_max_log2 = 3'd6;
+  assign ipf_on = 1'b0;
+  assign tscpm_on = 1'b0;
+  assign ipcm_on = 1'b0;
+
+  // Resident contexts past the first 60 take the codes of bank 0's missing words 4 to 7 (indices 72 to 79).
+  localparam logic [6:0] CTX_DT_DIRECTION = 7'd72;
+  localparam logic [6:0] CTX_DT_EVEN_HORIZONTAL = 7'd73;
+  localparam logic [6:0] CTX_DT_POSITION_HORIZONTAL = 7'd74;
+  localparam logic [6:0] CTX_DT_EVEN_VERTICAL = 7'd75;
+  localparam logic [6:0] CTX_DT_POSITION_VERTICAL = 7'd76;
+  localparam logic [6:0] CTX_IPF = 7'd77;
+  localparam logic [6:0] CTX_TSCPM = 7'd78;
+
+  localparam logic [2:0] SHAPE_2NX2N = 3'd0;
+  localparam logic [2:0] SHAPE_HORIZONTAL = 3'd1;   // four horizontal strips
+  localparam logic [2:0] SHAPE_UP = 3'd2;
+  localparam logic [2:0] SHAPE_DOWN = 3'd3;
+  localparam logic [2:0] SHAPE_VERTICAL = 3'd4;     // four vertical strips
+  localparam logic [2:0] SHAPE_LEFT = 3'd5;
+  localparam logic [2:0] SHAPE_RIGHT = 3'd6;
+
+  localparam logic [5:0] MODE_IPCM = 6'd33;
+
+  // A 2Nx2N CU is IPCM when its luma mode is 33. Whether an MPM candidate or the largest remainder gives 33
+  // depends only on the neighbor modes, so it is registered when the node is taken.
+  logic [1:0] pcm_by_mpm;
+  logic       pcm_by_remainder;
 
   // REGISTERED STATE
   state_t      state;
@@ -487,7 +531,11 @@ module syntax_sequencer (
                          : (area > 4'd8) ? 7'd29 : (area > 4'd6) ? 7'd32 : 7'd33;
       P_UMVE:       return 7'd35;
       P_AFFINE:     return 7'd36;
-      P_DT:         return 7'd37;
+      P_DT:         return (s.count == 5'd0) ? 7'd37
+                         : (s.count == 5'd1) ? CTX_DT_DIRECTION
+                         : (s.count == 5'd2) ? (s.shape[2] ? CTX_DT_EVEN_VERTICAL : CTX_DT_EVEN_HORIZONTAL)
+                         : (s.shape[2] ? CTX_DT_POSITION_VERTICAL : CTX_DT_POSITION_HORIZONTAL);
+      P_IPF:        return CTX_IPF;
       P_MPM_FLAG:   return 7'd38;
       P_MPM_IDX:    return 7'd39;
       P_INTER_DIR0: return (area < 4'd6) ? 7'd42 : 7'd40;
@@ -497,7 +545,7 @@ module syntax_sequencer (
       P_CBF_V:      return 7'd46;
       P_CBF_Y:      return 7'd47;
       P_LCU_QP:     return (s.qp_code == 7'd0) ? 7'd54 + {6'd0, s.qp_nonzero} : (s.qp_code == 7'd1) ? 7'd56 : 7'd57;
-      P_CHROMA:     return (s.count == 5'd0) ? 7'd64 : 7'd65;
+      P_CHROMA:     return (s.count == 5'd0) ? 7'd64 : (s.count == 5'd4) ? CTX_TSCPM : 7'd65;
       P_REM_MODE:   return 7'd71 - {2'd0, s.count};
       P_REF:        return (s.count == 5'd0) ? 7'd80 : (s.count == 5'd1) ? 7'd81 : 7'd88;
       P_AMVR:       return s.affine ? 7'd86 + {6'd0, s.count[0]} : 7'd82 + {5'd0, s.count[1:0]};
@@ -528,9 +576,37 @@ module syntax_sequencer (
 
   // TRANSITIONS
   // The next state for one value of the bin in decode, as the syntax of the contract orders it.
-  function automatic logic dt_allowed(input node_t node);
-    return dt_enable & (node.log2_width >= 3'd4) & (node.log2_width <= 3'd6)
-         & (node.log2_height >= 3'd4) & (node.log2_height <= 3'd6);
+  // The reference decoder's DT test as {vertical strips, horizontal strips}
+  function automatic logic [1:0] dt_directions(input node_t node);
+    logic [3:0] width;
+    logic [3:0] height;
+    logic       size_ok;
+    width = {1'b0, node.log2_width};
+    height = {1'b0, node.log2_height};
+    size_ok = intra_dt_on & (node.log2_width <= dt_max_log2) & (node.log2_height <= dt_max_log2);
+    return {size_ok & (width >= 4'd4) & (height < width + 4'd2),
+            size_ok & (height >= 4'd4) & (width < height + 4'd2)};
+  endfunction
+
+  function automatic logic [1:0] last_unit(input logic [2:0] shape);
+    case (shape)
+      SHAPE_2NX2N: return 2'd0;
+      SHAPE_HORIZONTAL, SHAPE_VERTICAL: return 2'd3;
+      default: return 2'd1;
+    endcase
+  endfunction
+
+  function automatic logic ipf_allowed(input state_t s);
+    return ipf_on & s.intra & ~s.chroma_unit & (s.shape == SHAPE_2NX2N) & ~s.ipcm
+         & (s.node.log2_width != 3'd7) & (s.node.log2_height != 3'd7);
+  endfunction
+
+  function automatic move_t intra_start(input move_t m);
+    m.s.part = 2'd0;
+    m.s.count = 5'd0;
+    m.s.shape = SHAPE_2NX2N;
+    m.s.phase = (dt_directions(m.s.node) != 2'd0) ? P_DT : P_MPM_FLAG;
+    return m;
   endfunction
 
   function automatic move_t leaf_node(input move_t m);
@@ -542,25 +618,29 @@ module syntax_sequencer (
     m.s.direct = 1'b0;
     m.s.intra = (slice_type == 2'd0) | m.s.intra_only;
     m.s.affine = 1'b0;
-    m.s.dt = 1'b0;
+    m.s.shape = SHAPE_2NX2N;
     m.s.inter_dir = 2'd0;
     m.s.cbf_u = 1'b0;
     m.s.cbf_v = 1'b0;
     m.s.cbf_y = 1'b0;
+    m.s.cbf_parts = 4'd0;
+    m.s.transform_part = 2'd0;
+    m.s.ipcm = 1'b0;
+    m.s.raw_luma = 1'b0;
+    m.s.raw_chroma = 1'b0;
     m.s.part = 2'd0;
     m.s.count = 5'd0;
     if ((slice_type != 2'd0) & ~m.s.intra_only) begin
       m.s.phase = P_SKIP;
-    end else if (dt_allowed(m.s.node)) begin
-      m.s.phase = P_DT;
     end else begin
-      m.s.phase = P_MPM_FLAG;
+      m = intra_start(m);
     end
     return m;
   endfunction
 
   // The chroma unit takes the prediction of the node's last luma CU, which is the CU that has just ended. It keeps
-  // that CU's working set and writes no neighbor entry, so it opens no unit for the class and neighbor logic.
+  // that CU's working set and its IPCM mark and writes no neighbor entry, so it opens no unit for the class and
+  // neighbor logic.
   function automatic move_t chroma_start(input move_t m);
     m.e.leaf = 1'b1;
     m.s.in_unit = 1'b0;
@@ -568,11 +648,14 @@ module syntax_sequencer (
     m.s.skip = 1'b0;
     m.s.direct = 1'b0;
     m.s.affine = 1'b0;
-    m.s.dt = 1'b0;
+    m.s.shape = SHAPE_2NX2N;
     m.s.inter_dir = 2'd0;
     m.s.cbf_u = 1'b0;
     m.s.cbf_v = 1'b0;
     m.s.cbf_y = 1'b0;
+    m.s.cbf_parts = 4'd0;
+    m.s.raw_luma = 1'b0;
+    m.s.raw_chroma = 1'b0;
     m.s.part = 2'd0;
     m.s.count = 5'd0;
     m.s.phase = m.s.intra ? P_CHROMA : P_CBF_U;
@@ -787,7 +870,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t residual_tail(input move_t m);
-    if (m.s.cbf_y | m.s.cbf_u | m.s.cbf_v) begin
+    if (m.s.cbf_y | m.s.cbf_u | m.s.cbf_v | m.s.raw_luma | m.s.raw_chroma) begin
       m.e.unit_end = 1'b1;
       m.e.handoff = 1'b1;
       m.s.phase = P_NODE;
@@ -892,13 +975,54 @@ module syntax_sequencer (
     return m;
   endfunction
 
-  function automatic move_t prediction_unit_done(input move_t m);
-    if (m.s.dt & (m.s.part != 2'd3)) begin
+  function automatic move_t residual_end(input move_t m);
+    m.e.unit_end = 1'b1;
+    m.e.handoff = 1'b1;
+    m.s.phase = P_NODE;
+    return m;
+  endfunction
+
+  function automatic move_t luma_cbf_start(input move_t m);
+    m.s.phase = P_CBF_Y;
+    m.s.transform_part = 2'd0;
+    return m;
+  endfunction
+
+  // After the luma modes: the chroma mode where the CU codes chroma, else the IPF flag and cbf_y. A luma-only IPCM
+  // CU hands off its raw luma at once.
+  function automatic move_t prediction_unit_done(input move_t m, input logic pcm);
+    m.s.ipcm = pcm & (m.s.part == 2'd0) & (m.s.shape == SHAPE_2NX2N);
+    if (m.s.part != last_unit(m.s.shape)) begin
       m.s.part = m.s.part + 2'd1;
       m.s.phase = P_MPM_FLAG;
-    end else begin
-      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CHROMA;
+    end else if (!m.s.luma_only) begin
+      m.s.phase = P_CHROMA;
       m.s.count = 5'd0;
+    end else if (m.s.ipcm) begin
+      m.s.raw_luma = 1'b1;
+      m = residual_end(m);
+    end else if (ipf_allowed(m.s)) begin
+      m.s.phase = P_IPF;
+    end else begin
+      m = luma_cbf_start(m);
+    end
+    return m;
+  endfunction
+
+  // After the chroma mode. IPCM codes no cbf_y, and with the DM chroma mode no chroma cbf either, so both planes
+  // are raw.
+  function automatic move_t chroma_done(input move_t m, input logic derived);
+    if (m.s.ipcm & derived) begin
+      m.s.raw_luma = ~m.s.chroma_unit;
+      m.s.raw_chroma = 1'b1;
+      m = residual_end(m);
+    end else if (m.s.ipcm | m.s.chroma_unit) begin
+      m.s.raw_luma = m.s.ipcm & ~m.s.chroma_unit;
+      m.s.phase = P_CBF_U;
+    end else if (ipf_allowed(m.s)) begin
+      m.s.phase = P_IPF;
+    end else begin
+      m = luma_cbf_start(m);
     end
     return m;
   endfunction
@@ -1076,12 +1200,7 @@ module syntax_sequencer (
       P_INTRA: begin
         m.s.intra = bin;
         if (bin) begin
-          if (dt_allowed(m.s.node)) begin
-            m.s.phase = P_DT;
-          end else begin
-            m.s.phase = P_MPM_FLAG;
-            m.s.part = 2'd0;
-          end
+          m = intra_start(m);
         end else begin
           m = inter_start(m);
         end
@@ -1201,10 +1320,36 @@ module syntax_sequencer (
       P_MVD_SIGN: begin
         m = component_done(m);
       end
+      // DT bins by count: 0 the flag, 1 the direction, 2 the even split, 3 the position. The shape holds the
+      // direction (SHAPE_HORIZONTAL or SHAPE_VERTICAL) until the last bin.
       P_DT: begin
-        m.s.dt = bin;
-        m.s.phase = P_MPM_FLAG;
-        m.s.part = 2'd0;
+        case (m.s.count)
+          5'd0: begin
+            if (!bin) begin
+              m.s.phase = P_MPM_FLAG;
+            end else if (dt_directions(m.s.node) == 2'b11) begin
+              m.s.count = 5'd1;
+            end else begin
+              m.s.shape = dt_directions(m.s.node)[0] ? SHAPE_HORIZONTAL : SHAPE_VERTICAL;
+              m.s.count = 5'd2;
+            end
+          end
+          5'd1: begin
+            m.s.shape = bin ? SHAPE_HORIZONTAL : SHAPE_VERTICAL;
+            m.s.count = 5'd2;
+          end
+          5'd2: begin
+            if (bin) begin
+              m.s.phase = P_MPM_FLAG;
+            end else begin
+              m.s.count = 5'd3;
+            end
+          end
+          default: begin
+            m.s.shape = m.s.shape[2] ? (bin ? SHAPE_RIGHT : SHAPE_LEFT) : (bin ? SHAPE_DOWN : SHAPE_UP);
+            m.s.phase = P_MPM_FLAG;
+          end
+        endcase
       end
       P_MPM_FLAG: begin
         if (bin) begin
@@ -1212,24 +1357,42 @@ module syntax_sequencer (
         end else begin
           m.s.phase = P_REM_MODE;
           m.s.count = 5'd5;
+          m.s.rem_ones = 1'b1;
         end
       end
       P_MPM_IDX: begin
-        m = prediction_unit_done(m);
+        m = prediction_unit_done(m, bin ? pcm_by_mpm[1] : pcm_by_mpm[0]);
       end
       P_REM_MODE: begin
         if (m.s.count == 5'd1) begin
-          m = prediction_unit_done(m);
+          m = prediction_unit_done(m, m.s.rem_ones & bin & pcm_by_remainder);
         end else begin
           m.s.count = m.s.count - 5'd1;
+          m.s.rem_ones = m.s.rem_ones & bin;
         end
       end
+      // Chroma mode bins by count: 0 the DM bin, 4 the TSCPM bin, then 1 to 3 the rest of the truncated unary code
       P_CHROMA: begin
-        if (bin & (m.s.count != 5'd3)) begin
+        if (m.s.count == 5'd0) begin
+          if (!bin) begin
+            m = chroma_done(m, 1'b1);
+          end else begin
+            m.s.count = tscpm_on ? 5'd4 : 5'd1;
+          end
+        end else if (m.s.count == 5'd4) begin
+          if (bin) begin
+            m = chroma_done(m, 1'b0);
+          end else begin
+            m.s.count = 5'd1;
+          end
+        end else if (bin & (m.s.count != 5'd3)) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
-          m.s.phase = m.s.chroma_unit ? P_CBF_U : P_CBF_Y;
+          m = chroma_done(m, 1'b0);
         end
+      end
+      P_IPF: begin
+        m = luma_cbf_start(m);
       end
       P_CTP: begin
         if (bin) begin
@@ -1263,9 +1426,13 @@ module syntax_sequencer (
           m = residual_tail(m);
         end
       end
+      // A DT CU codes one cbf_y for each of its four transform parts.
       P_CBF_Y: begin
-        m.s.cbf_y = bin;
-        if (m.s.intra & ~m.s.luma_only) begin
+        m.s.cbf_y = m.s.cbf_y | bin;
+        m.s.cbf_parts[m.s.transform_part] = bin;
+        if (m.s.intra & (m.s.shape != SHAPE_2NX2N) & (m.s.transform_part != 2'd3)) begin
+          m.s.transform_part = m.s.transform_part + 2'd1;
+        end else if (m.s.intra & ~m.s.luma_only) begin
           m.s.phase = P_CBF_U;
         end else begin
           m = residual_tail(m);
@@ -1498,6 +1665,8 @@ module syntax_sequencer (
     logic       cbf_u;
     logic [1:0] tree;
     logic [1:0] sao_index;
+    logic [1:0] transform_part;
+    logic       ipcm;
     node_t      node;
   } retire_t;
 
@@ -1527,7 +1696,7 @@ module syntax_sequencer (
     retire_state <= '{phase: state.phase, count: state.count, part: state.part, list: state.list, point: state.point,
                       component: state.component, cu_first: state.cu_first, intra: state.intra,
                       inter_only: state.inter_only, cbf_u: state.cbf_u, tree: {state.chroma_unit, state.luma_only},
-                      sao_index: state.sao_index,
+                      sao_index: state.sao_index, transform_part: state.transform_part, ipcm: state.ipcm,
                       node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
     retire_kind <= current_kind;
@@ -1564,6 +1733,7 @@ module syntax_sequencer (
     logic        umve;
     logic        affine;
     logic        dt;
+    logic [2:0]  shape;
     logic [1:0]  inter_dir;
     logic [1:0]  ref_l0;
     logic [1:0]  ref_l1;
@@ -1576,6 +1746,10 @@ module syntax_sequencer (
     logic        cbf_y;
     logic        cbf_u;
     logic        cbf_v;
+    logic [3:0]  cbf_parts;
+    logic        ipf;
+    logic        raw_luma;
+    logic        raw_chroma;
     logic [7:0]  tag;
     logic [1:0]  tree;            // 0 luma and chroma, 1 luma only, 2 chroma only
     logic [63:0] mvd_l0;          // {x CP0, y CP0, x CP1, y CP1}
@@ -1616,6 +1790,9 @@ module syntax_sequencer (
 
   // Retire update of the CU in decode; its first bin starts it afresh in the other bank.
   unit_t retire_unit;
+  logic  rem_all_ones;
+
+  assign rem_all_ones = (&pu_remainder[0][3:0]) & retire_bin;
 
   always_comb begin
     retire_unit = units[target_bank];
@@ -1692,11 +1869,36 @@ module syntax_sequencer (
           retire_unit.ref_l0 = retire_unit.ref_l0 + {1'b0, retire_bin};
         end
       end
+      // The state after the bin holds the shape decoded so far. No DT bin ends a CU.
       P_DT: begin
-        retire_unit.dt = retire_bin;
+        retire_unit.shape = state.shape;
+        retire_unit.dt = state.shape != SHAPE_2NX2N;
       end
+      P_MPM_IDX: begin
+        if (retire_state.part == 2'd0) begin
+          retire_unit.raw_luma = ~retire_state.tree[1] & (retire_bin ? pcm_by_mpm[1] : pcm_by_mpm[0])
+                               & (retire_unit.shape == SHAPE_2NX2N);
+        end
+      end
+      P_REM_MODE: begin
+        if ((retire_state.part == 2'd0) & (retire_state.count == 5'd1)) begin
+          retire_unit.raw_luma = ~retire_state.tree[1] & rem_all_ones & pcm_by_remainder
+                               & (retire_unit.shape == SHAPE_2NX2N);
+        end
+      end
+      // The TSCPM bin of 1 gives mode 5.
       P_CHROMA: begin
-        retire_unit.chroma = retire_unit.chroma + {2'd0, retire_bin};
+        if (retire_state.count == 5'd4) begin
+          retire_unit.chroma = retire_bin ? 3'd5 : retire_unit.chroma;
+        end else begin
+          retire_unit.chroma = retire_unit.chroma + {2'd0, retire_bin};
+        end
+        if ((retire_state.count == 5'd0) & ~retire_bin & retire_state.ipcm) begin
+          retire_unit.raw_chroma = 1'b1;
+        end
+      end
+      P_IPF: begin
+        retire_unit.ipf = retire_bin;
       end
       P_CBF_U: begin
         retire_unit.cbf_u = retire_bin;
@@ -1705,10 +1907,12 @@ module syntax_sequencer (
         retire_unit.cbf_v = retire_bin;
         if (!retire_state.tree[1] & !retire_state.intra & !retire_state.cbf_u & !retire_bin) begin
           retire_unit.cbf_y = 1'b1;
+          retire_unit.cbf_parts = 4'b0001;
         end
       end
       P_CBF_Y: begin
-        retire_unit.cbf_y = retire_bin;
+        retire_unit.cbf_y = retire_unit.cbf_y | retire_bin;
+        retire_unit.cbf_parts[retire_state.transform_part] = retire_bin;
       end
       P_MVD_SIGN: begin
         // Value of one component, stored in two's complement. Fields are chosen by a case, not by an indexed part
@@ -1733,7 +1937,7 @@ module syntax_sequencer (
   logic  retire_unit_write;
 
   assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP))
-                           & (retire_state.phase < P_LCU_QP);
+                           & ((retire_state.phase < P_LCU_QP) | (retire_state.phase == P_IPF));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_unit
     logic  retire_here;
@@ -1869,8 +2073,6 @@ module syntax_sequencer (
   logic [5:0] node_above_mode;
   logic       node_left_available;
   logic       node_above_available;
-  logic [5:0] unit_above_mode;
-  logic       unit_above_ready;
   logic [5:0] mode_a;
   logic [5:0] mode_b;
   logic [5:0] derived_modes [3];
@@ -1911,35 +2113,72 @@ module syntax_sequencer (
     return (available & entry[7]) ? entry[14:9] : 6'd0;
   endfunction
 
-  always_comb begin
-    case (mode_next)
-      2'd0: begin
-        mode_a = node_left_mode;
-        mode_b = node_above_mode;
-        mode_inputs_ready = 1'b1;
-      end
-      2'd1: begin
-        mode_a = derived_modes[0];
-        mode_b = unit_above_mode;
-        mode_inputs_ready = unit_above_ready;
-      end
-      2'd2: begin
-        mode_a = unit_left_mode;
-        mode_b = derived_modes[0];
-        mode_inputs_ready = 1'b1;
-      end
-      default: begin
-        mode_a = derived_modes[2];
-        mode_b = derived_modes[1];
-        mode_inputs_ready = 1'b1;
-      end
+  // Modes of the CU in decode along its edges, by quarter of the edge. A vertical DT CU writes its units' modes
+  // along the bottom edge and its last unit's along the right edge, a horizontal one the reverse.
+  function automatic logic [5:0] edge_mode(input logic [2:0] shape, input logic [23:0] modes, input logic [1:0] quarter,
+                                           input logic bottom);
+    logic [1:0] unit;
+    unit = 2'd0;
+    case (shape)
+      SHAPE_HORIZONTAL: unit = bottom ? 2'd3 : quarter;
+      SHAPE_UP: unit = (bottom | (quarter != 2'd0)) ? 2'd1 : 2'd0;
+      SHAPE_DOWN: unit = (bottom | (quarter == 2'd3)) ? 2'd1 : 2'd0;
+      SHAPE_VERTICAL: unit = bottom ? quarter : 2'd3;
+      SHAPE_LEFT: unit = (~bottom | (quarter != 2'd0)) ? 2'd1 : 2'd0;
+      SHAPE_RIGHT: unit = (~bottom | (quarter == 2'd3)) ? 2'd1 : 2'd0;
+      default: unit = 2'd0;
     endcase
+    return modes[6 * unit +: 6];
+  endfunction
+
+  // Quarter of an edge of 2^log2_size pixels that holds the 4-pixel unit at an offset. Only DT CUs, 16 pixels a side
+  // or more, have different modes along an edge.
+  function automatic logic [1:0] edge_quarter(input logic [10:0] offset, input logic [2:0] log2_size);
+    return (log2_size < 3'd4) ? 2'd0 : 2'(offset >> (log2_size - 3'd4));
+  endfunction
+
+  // First 4-pixel unit of a prediction unit along the CU's side, in quarters of the side
+  function automatic logic [1:0] unit_quarter(input logic [2:0] shape, input logic [1:0] unit);
+    case (shape)
+      SHAPE_HORIZONTAL, SHAPE_VERTICAL: return unit;
+      SHAPE_DOWN, SHAPE_RIGHT: return (unit == 2'd0) ? 2'd0 : 2'd3;
+      default: return (unit == 2'd0) ? 2'd0 : 2'd1;
+    endcase
+  endfunction
+
+  // Operands of each unit: the first takes the node's neighbors. A later unit of horizontal strips has its left
+  // neighbor in the left column and the unit before it above. One of vertical strips has the unit before it to the
+  // left and its above neighbor in the line buffer.
+  logic       unit_vertical;
+  logic [1:0] left_unit_index;
+  logic [5:0] above_quarter_modes [4];
+  logic [3:0] above_quarter_ready;
+  logic [1:0] mode_quarter;
+
+  assign unit_vertical = current_unit.shape[2];
+  assign mode_quarter = unit_quarter(current_unit.shape, mode_next);
+
+  always_comb begin
+    if (mode_next == 2'd0) begin
+      mode_a = node_left_mode;
+      mode_b = node_above_mode;
+      mode_inputs_ready = 1'b1;
+    end else if (unit_vertical) begin
+      mode_a = derived_modes[mode_next - 2'd1];
+      mode_b = above_quarter_modes[mode_quarter];
+      mode_inputs_ready = above_quarter_ready[mode_quarter];
+    end else begin
+      mode_a = unit_left_mode;
+      mode_b = derived_modes[mode_next - 2'd1];
+      mode_inputs_ready = left_unit_index == mode_next;
+    end
   end
 
   // The first prediction unit's mode is derived in the cycle in which its last syntax bin retires, from the
-  // retiring bins. A luma-only CU can end and hand off one bin after its mode syntax, and its handoff, neighbor
-  // entries and the next node's take need the mode by then. The retiring bins replace only the PU syntax operands,
-  // which join the derivation after the neighbor modes, so the select stays off the longer operand path.
+  // retiring bins. A luma-only CU can end and hand off one bin after its mode syntax, or with its last mode bin when
+  // it is IPCM, and its handoff, neighbor entries and the next node's take need the mode by then. The retiring bins
+  // replace only the PU syntax operands, which join the derivation after the neighbor modes, so the select stays off
+  // the longer operand path.
   logic       first_mode_now;
   logic [4:0] first_remainder;
   logic [5:0] first_mode;
@@ -1958,13 +2197,20 @@ module syntax_sequencer (
                                   first_mode_now ? first_remainder : pu_remainder[mode_next]);
   assign first_mode = mode_value;
 
-  // Operands of the derivation come from local registers, not from the CU bank: the modes derived so far, and the
-  // left entry of the third prediction unit, which no CU changes while this one decodes.
+  // The left column row of the unit derived next, read a cycle ahead. No CU changes the column while this one
+  // decodes.
+  logic [1:0] left_unit_next;
+
+  assign left_unit_next = mode_next + {1'b0, mode_write};
+  assign left_read_row = current_unit.row[4:0]
+                       + 5'({3'd0, unit_quarter(current_unit.shape, left_unit_next)} << (current_unit.log2_height - 3'd4));
+
   always_ff @(posedge clk) begin
     if (mode_write & (mode_next != 2'd3)) begin
       derived_modes[mode_next] <= mode_value;
     end
     unit_left_mode <= entry_mode(left_read_entry, node_left_available);
+    left_unit_index <= left_unit_next;
   end
 
   always_ff @(posedge clk) begin
@@ -1975,7 +2221,7 @@ module syntax_sequencer (
       mode_busy <= 1'b1;
       mode_next <= 2'd0;
     end else if (mode_write) begin
-      if ((mode_next == 2'd3) | ~current_unit.dt) begin
+      if (mode_next == last_unit(current_unit.shape)) begin
         mode_busy <= 1'b0;
       end
       mode_next <= mode_next + 2'd1;
@@ -1983,66 +2229,99 @@ module syntax_sequencer (
   end
 
   // Neighbor modes of the node, resolved against the CU that was open when it was taken
-  logic [5:0] left_unit_mode;
-  logic [5:0] above_unit_mode;
-  logic [1:0] left_unit_part;
-  logic [1:0] above_unit_part;
-  logic       current_intra;
+  logic [5:0]  left_unit_mode;
+  logic [5:0]  above_unit_mode;
+  logic        current_intra;
   logic [10:0] taken_column;
   logic [10:0] taken_row;
-  logic [10:0] unit_half_width;
-  logic [10:0] unit_half_height;
+  logic [5:0]  taken_left_mode;
+  logic [5:0]  taken_above_mode;
 
   assign current_intra = current_unit.prediction == PRED_INTRA;
   assign taken_column = {next_lcu_x, 5'd0} + {6'd0, next_x};
   assign taken_row = {next_lcu_y, 5'd0} + {6'd0, next_y};
-  assign unit_half_width = 11'(12'(1) << (current_unit.log2_width - 3'd3));
-  assign unit_half_height = 11'(12'(1) << (current_unit.log2_height - 3'd3));
-  assign left_unit_part = current_unit.dt ? {taken_row >= current_unit.row + unit_half_height, 1'b1} : 2'd0;
-  assign above_unit_part = current_unit.dt ? {1'b1, taken_column >= current_unit.column + unit_half_width} : 2'd0;
-  assign left_unit_mode = current_intra ? current_unit.modes[{left_unit_part, 1'b0} * 3 +: 6] : 6'd0;
-  assign above_unit_mode = current_intra ? current_unit.modes[{above_unit_part, 1'b0} * 3 +: 6] : 6'd0;
+  assign left_unit_mode = current_intra ? edge_mode(current_unit.shape, current_unit.modes,
+                                                    edge_quarter(taken_row - current_unit.row, current_unit.log2_height),
+                                                    1'b0)
+                                        : 6'd0;
+  assign above_unit_mode = current_intra ? edge_mode(current_unit.shape, current_unit.modes,
+                                                     edge_quarter(taken_column - current_unit.column,
+                                                                  current_unit.log2_width), 1'b1)
+                                         : 6'd0;
+  assign taken_left_mode = ~next_left_available ? 6'd0 : left_in_unit ? left_unit_mode : entry_mode(neighbor_left, 1'b1);
+  assign taken_above_mode = ~next_above_available ? 6'd0
+                          : above_in_unit ? above_unit_mode : entry_mode(neighbor_above, 1'b1);
+
+  // IPCM by the MPM candidates or by the remainder 31, which gives 33 when neither candidate is above 32 and the
+  // smaller is at most 31
+  function automatic logic [2:0] pcm_terms(input logic [5:0] a, input logic [5:0] b);
+    logic [5:0] first;
+    logic [5:0] second;
+    if (a == b) begin
+      first = 6'd0;
+      second = (a == 6'd0) ? 6'd2 : a;
+    end else begin
+      first = (a < b) ? a : b;
+      second = (a < b) ? b : a;
+    end
+    return {(first <= 6'd31) & (second <= 6'd32), second == MODE_IPCM, first == MODE_IPCM};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (events.take) begin
       node_left_available <= next_left_available;
       node_above_available <= next_above_available;
-      node_left_mode <= ~next_left_available ? 6'd0 : left_in_unit ? left_unit_mode : entry_mode(neighbor_left, 1'b1);
-      node_above_mode <= ~next_above_available ? 6'd0
-                       : above_in_unit ? above_unit_mode : entry_mode(neighbor_above, 1'b1);
+      node_left_mode <= taken_left_mode;
+      node_above_mode <= taken_above_mode;
+      {pcm_by_remainder, pcm_by_mpm} <= {3{ipcm_on}} & pcm_terms(taken_left_mode, taken_above_mode);
     end
   end
 
-  // Above entry of the second prediction unit
-  logic unit_read_busy;
+  // Above entries of the later units of vertical strips, read from the line buffer once the shape is known, one
+  // quarter of the top edge after the other
+  logic       above_read_busy;
+  logic [1:0] above_read_quarter;
+  logic [1:0] above_read_last;
+  logic       shape_known;
+
+  assign shape_known = retire_valid & (retire_state.phase == P_DT) & (state.phase != P_DT) & state.shape[2];
 
   always_ff @(posedge clk) begin
     if (reset | slice_start) begin
-      unit_read_busy <= 1'b0;
-      unit_above_ready <= 1'b0;
-    end else if (retire_valid & (retire_state.phase == P_DT) & syntax_bin) begin
-      unit_read_busy <= 1'b1;
-      unit_above_ready <= 1'b0;
+      above_read_busy <= 1'b0;
+      above_quarter_ready <= 4'd0;
+    end else if (shape_known) begin
+      above_read_busy <= 1'b1;
+      above_read_quarter <= (state.shape == SHAPE_RIGHT) ? 2'd3 : 2'd1;
+      above_read_last <= (state.shape == SHAPE_LEFT) ? 2'd1 : 2'd3;
+      above_quarter_ready <= 4'd0;
     end else if (retire_valid & retire_state.cu_first) begin
-      unit_read_busy <= 1'b0;
-      unit_above_ready <= 1'b0;
-    end else if (unit_read_done & unit_read_busy) begin
-      unit_read_busy <= 1'b0;
-      unit_above_ready <= 1'b1;
-      unit_above_mode <= entry_mode(unit_read_entry, node_above_available);
+      above_read_busy <= 1'b0;
+      above_quarter_ready <= 4'd0;
+    end else if (unit_read_done & above_read_busy) begin
+      above_quarter_modes[above_read_quarter] <= entry_mode(unit_read_entry, node_above_available);
+      above_quarter_ready[above_read_quarter] <= 1'b1;
+      above_read_quarter <= above_read_quarter + 2'd1;
+      if (above_read_quarter == above_read_last) begin
+        above_read_busy <= 1'b0;
+      end
     end
   end
 
-  assign unit_read_request = unit_read_busy;
-  assign unit_read_column = current_unit.column + {5'd0, 6'd1 << (current_unit.log2_width - 3'd3)};
-  assign left_read_row = current_unit.row[4:0] + (5'd1 << (current_unit.log2_height - 3'd3));
+  assign unit_read_request = above_read_busy;
+  assign unit_read_column = current_unit.column
+                          + 11'({9'd0, above_read_quarter} << (current_unit.log2_width - 3'd4));
 
   // CU END
-  // The neighbor entries go out in the cycle after the last bin, and the records once the last bin has retired.
+  // The neighbor entries go out in the cycle after the last bin, and the records once the last bin has retired. A
+  // luma-only IPCM CU ends with its last mode bin, so its mode is the one derived in that cycle.
+  // A chroma unit of one bin ends in the cycle in which that bin retires into the other bank.
   logic unit_closing;
+  logic closing_bank;
 
   assign unit_closing = events.unit_end;
-  assign unit_write_valid = unit_closing & ~current_unit.tree[1];
+  assign closing_bank = (retire_valid & retire_state.cu_first) ? ~unit_bank : unit_bank;
+  assign unit_write_valid = unit_closing & ~current_unit.tree[1] & ~(retire_valid & retire_state.cu_first);
   assign unit_write_column = current_unit.column;
   assign unit_write_row = current_unit.row[4:0];
   assign unit_write_log2_width = current_unit.log2_width;
@@ -2051,23 +2330,41 @@ module syntax_sequencer (
                              (current_unit.prediction == PRED_INTER) ? current_unit.inter_dir : 2'd0,
                              current_unit.affine, current_unit.prediction == PRED_INTRA,
                              current_unit.prediction == PRED_SKIP};
-  assign unit_write_dt = current_unit.dt;
-  assign unit_write_modes = current_unit.modes;
+  assign unit_write_shape = current_unit.shape;
+  assign unit_write_modes = {current_unit.modes[23:6], first_mode_now ? first_mode : current_unit.modes[5:0]};
   // No coded node lies below a CU that reaches the picture's last row, so its bottom edge is not written. Such a
   // 128-wide edge would otherwise fill the write queue behind the edge of a short skip CU above it.
   assign unit_write_bottom = current_unit.row + 11'(12'(1) << (current_unit.log2_height - 3'd2))
                           >= {pic_height8, 1'b0};
 
-  // A chroma unit of two bins hands off in the cycle in which its first bin retires, before its bank is current.
-  unit_t handoff_source;
+  // A chroma unit of two bins hands off in the cycle in which its first bin retires, before its bank is current. A
+  // chroma unit of one bin (IPCM with the DM mode) hands off with its first bin, so its fields come from the state.
+  // A handoff with a luma mode bin is that of a luma-only IPCM CU, whose mode is 33.
+  unit_t      handoff_source;
+  unit_t      opening_unit;
+  logic [5:0] handoff_mode;
 
-  assign handoff_source = (retire_valid & retire_state.cu_first) ? retire_unit : current_unit;
-  assign handoff_unit = {handoff_source.tag, first_mode_now ? first_mode : handoff_source.modes[5:0], 3'd0,
+  always_comb begin
+    opening_unit = '0;
+    opening_unit.column = unit_column;
+    opening_unit.row = unit_row;
+    opening_unit.log2_width = state.node.log2_width;
+    opening_unit.log2_height = state.node.log2_height;
+    opening_unit.tag = unit_count;
+    opening_unit.prediction = state.intra ? PRED_INTRA : PRED_INTER;
+  end
+
+  assign handoff_source = state.cu_first ? opening_unit
+                        : (retire_valid & retire_state.cu_first) ? retire_unit : current_unit;
+  assign handoff_mode = ((state.phase == P_MPM_IDX) | (state.phase == P_REM_MODE)) ? MODE_IPCM
+                      : first_mode_now ? first_mode : handoff_source.modes[5:0];
+  assign handoff_unit = {handoff_source.tag, handoff_mode, 3'd0,
                          handoff_source.prediction == PRED_INTRA, handoff_source.log2_height,
                          handoff_source.log2_width, handoff_source.row, handoff_source.column};
 
   // Ready to leave the CU: the next node and its neighbors are known, and the CU's modes are final.
-  assign take_ready = next_valid & neighbor_ready & (~mode_busy | (first_mode_now & ~current_unit.dt));
+  assign take_ready = next_valid & neighbor_ready
+                    & (~mode_busy | (first_mode_now & (current_unit.shape == SHAPE_2NX2N)));
 
   // RECORD EMITTER
   // Items in order: 0 and 1 are the CU banks, 2 the LCU header, 3 the slice end.
@@ -2219,7 +2516,7 @@ module syntax_sequencer (
     item_value = 2'd0;
     if (events.unit_end) begin
       item_push = 1'b1;
-      item_value = {1'b0, unit_bank};
+      item_value = {1'b0, closing_bank};
     end else if (events.lcu_body) begin
       item_push = 1'b1;
       item_value = 2'd2;
@@ -2278,7 +2575,8 @@ module syntax_sequencer (
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, 7'd0, unit.tag, unit.tree, 20'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, 4'd0, unit.shape, unit.tag, unit.tree,
+            unit.cbf_parts, unit.ipf, 3'd0, unit.raw_luma, unit.raw_chroma, 10'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
@@ -2322,8 +2620,13 @@ module syntax_sequencer (
   // A CU's first bin waits until the records of the CU that used its bank before have left, and an LCU's
   // first bin until the previous LCU header has left. No bin decodes while the edge queue is full, so no CU can
   // end then.
+  // The bin that can end a DT CU also waits while its units' modes are derived, so that its neighbor entries are
+  // final (bubble B8).
   assign engine_hold = ~unit_write_ready
                      | (state.cu_first & bank_pending[~unit_bank])
+                     | (mode_busy & (state.shape != SHAPE_2NX2N)
+                        & ((state.phase == P_CBF_V)
+                           | ((state.phase == P_CBF_Y) & state.luma_only & (state.transform_part == 2'd3))))
                      | (((state.phase == P_LCU_QP) | (state.phase == P_SAO_MERGE) | (state.phase == P_SAO_MODE)
                          | (state.phase == P_ALF)
                          | (state.phase == P_EOS)) & lcu_header_pending);
