@@ -6,9 +6,11 @@ module syntax_sequencer (
 
   // slice command and status
   input  logic         command_valid,
-  input  logic [18:0]  command_config0,
+  input  logic [19:0]  command_config0,
   input  logic [22:0]  command_config1,
   input  logic [25:0]  command_config2,
+  input  logic [31:0]  command_sequence0,
+  input  logic [31:0]  command_sequence1,
   output logic         core_busy,
   output logic         slice_done,
   output logic [3:0]   slice_error,
@@ -24,6 +26,7 @@ module syntax_sequencer (
   output logic         slice_start,
   output logic         drop_to_end,
   input  logic [31:0]  window_position,
+  input  logic         start_waiting,
   input  logic         end_known,
   input  logic [31:0]  end_position,
 
@@ -82,6 +85,11 @@ module syntax_sequencer (
   output logic [6:0]   pic_width_lcu,
   output logic [9:0]   pic_height8,
   output logic         intra_slice,
+  output logic [2:0]   seq_min_qt_log2,
+  output logic [2:0]   seq_max_bt_log2,
+  output logic [2:0]   seq_max_eqt_log2,
+  output logic [2:0]   seq_max_part_ratio_log2,
+  output logic [3:0]   seq_max_split_times,
   output logic         walk_start,
   output logic         walk_take,
   output logic         walk_push,
@@ -276,11 +284,23 @@ module syntax_sequencer (
   logic [2:0]  sao_on;         // SAO of Cr, Cb, luma
   logic [2:0]  alf_on;         // ALF of Cr, Cb, luma
   logic        qp_delta_enable;
-  logic        affine_enable;
-  logic        umve_enable;
-  logic        dt_enable;
-  logic        amvr_enable;
+  logic        slice_smvd;     // the two references lie at opposite distances
   logic [15:0] lcu_count;
+
+  // SEQUENCE FIELDS
+  logic        seq_affine;
+  logic        seq_umve;
+  logic        seq_amvr;
+  logic        seq_ext_amvr;
+  logic        seq_smvd;
+  logic        seq_ipcm;
+  logic        seq_ipf;
+  logic        seq_tscpm;
+  logic        seq_dt;
+  logic        seq_pbt;
+  logic [3:0]  seq_hmvp_count;
+  logic [2:0]  seq_max_dt_log2;
+  logic [3:0]  seq_bit_depth;
 
   logic config_clock;
 
@@ -299,31 +319,61 @@ module syntax_sequencer (
       sao_on <= {command_config0[18:17], command_config0[8]};
       alf_on <= {command_config0[16:15], command_config0[9]};
       qp_delta_enable <= command_config0[10];
-      affine_enable <= command_config0[11];
-      umve_enable <= command_config0[12];
-      dt_enable <= command_config0[13];
-      amvr_enable <= command_config0[14];
+      slice_smvd <= command_config0[19];
       first_lcu_x <= command_config1[5:0];
       first_lcu_y <= command_config1[13:8];
       pic_width_lcu <= command_config1[22:16];
       lcu_count <= command_config2[15:0];
       pic_height8 <= command_config2[25:16];
+      seq_affine <= command_sequence0[0];
+      seq_umve <= command_sequence0[1];
+      seq_amvr <= command_sequence0[2];
+      seq_ext_amvr <= command_sequence0[3];
+      seq_smvd <= command_sequence0[4];
+      seq_ipcm <= command_sequence0[5];
+      seq_ipf <= command_sequence0[6];
+      seq_tscpm <= command_sequence0[7];
+      seq_dt <= command_sequence0[8];
+      seq_pbt <= command_sequence0[9];
+      seq_hmvp_count <= command_sequence0[15:12];
+      seq_max_dt_log2 <= {1'b0, command_sequence0[17:16]} + 3'd4;
+      seq_bit_depth <= command_sequence0[23:20];
+      seq_min_qt_log2 <= command_sequence1[6:4];
+      seq_max_bt_log2 <= command_sequence1[10:8];
+      seq_max_eqt_log2 <= command_sequence1[14:12];
+      seq_max_part_ratio_log2 <= command_sequence1[18:16];
+      seq_max_split_times <= command_sequence1[23:20];
     end
   end
 
+  // REFUSED COMMANDS
+  // A command with a sequence field outside the block's ranges becomes a slice that ends before its first bin with
+  // code 5, so that its stream words are still dropped through bs_last.
+  logic [3:0] command_bit_depth;
+  logic [2:0] command_min_qt_log2;
+  logic [2:0] command_max_bt_log2;
+  logic [2:0] command_max_eqt_log2;
+  logic [2:0] command_max_part_ratio_log2;
+  logic [3:0] command_max_split_times;
+  logic       command_refused;
+
+  assign command_bit_depth = command_sequence0[23:20];
+  assign command_min_qt_log2 = command_sequence1[6:4];
+  assign command_max_bt_log2 = command_sequence1[10:8];
+  assign command_max_eqt_log2 = command_sequence1[14:12];
+  assign command_max_part_ratio_log2 = command_sequence1[18:16];
+  assign command_max_split_times = command_sequence1[23:20];
+  assign command_refused = (command_sequence1[2:0] != 3'd7)
+                         | (command_sequence0[15:12] > 4'd8)
+                         | (command_sequence0[17:16] == 2'd3)
+                         | ((command_bit_depth != 4'd8) & (command_bit_depth != 4'd10))
+                         | (command_min_qt_log2 < 3'd2)
+                         | (command_max_bt_log2 < 3'd2)
+                         | (command_max_eqt_log2 < 3'd3) | (command_max_eqt_log2 > 3'd6)
+                         | (command_max_part_ratio_log2 < 3'd2) | (command_max_part_ratio_log2 > 3'd5)
+                         | (command_max_split_times < 4'd6) | (command_max_split_times > 4'd13);
+
   // INTRA TOOLS
-  logic       intra_dt_on;
-  logic [2:0] dt_max_log2;
-  logic       ipf_on;
-  logic       tscpm_on;
-  logic       ipcm_on;
-
-  assign intra_dt_on = dt_enable;
-  assign dt_max_log2 = 3'd6;
-  assign ipf_on = 1'b0;
-  assign tscpm_on = 1'b0;
-  assign ipcm_on = 1'b0;
-
   // Resident contexts past the first 60 take the codes of bank 0's missing words 4 to 7 (indices 72 to 79).
   localparam logic [6:0] CTX_DT_DIRECTION = 7'd72;
   localparam logic [6:0] CTX_DT_EVEN_HORIZONTAL = 7'd73;
@@ -583,7 +633,7 @@ module syntax_sequencer (
     logic       size_ok;
     width = {1'b0, node.log2_width};
     height = {1'b0, node.log2_height};
-    size_ok = intra_dt_on & (node.log2_width <= dt_max_log2) & (node.log2_height <= dt_max_log2);
+    size_ok = seq_dt & (node.log2_width <= seq_max_dt_log2) & (node.log2_height <= seq_max_dt_log2);
     return {size_ok & (width >= 4'd4) & (height < width + 4'd2),
             size_ok & (height >= 4'd4) & (width < height + 4'd2)};
   endfunction
@@ -597,7 +647,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic logic ipf_allowed(input state_t s);
-    return ipf_on & s.intra & ~s.chroma_unit & (s.shape == SHAPE_2NX2N) & ~s.ipcm
+    return seq_ipf & s.intra & ~s.chroma_unit & (s.shape == SHAPE_2NX2N) & ~s.ipcm
          & (s.node.log2_width != 3'd7) & (s.node.log2_height != 3'd7);
   endfunction
 
@@ -892,7 +942,7 @@ module syntax_sequencer (
 
   function automatic move_t merge_without_umve(input move_t m);
     m.s.count = 5'd0;
-    if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
+    if (seq_affine & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
       m.s.phase = P_AFFINE;
       m.s.merge = 1'b1;
     end else begin
@@ -902,7 +952,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t merge_start(input move_t m);
-    if (umve_enable) begin
+    if (seq_umve) begin
       m.s.phase = P_UMVE;
     end else begin
       m = merge_without_umve(m);
@@ -940,7 +990,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t after_affine(input move_t m);
-    if (amvr_enable) begin
+    if (seq_amvr) begin
       m.s.phase = P_AMVR;
       m.s.count = 5'd0;
     end else begin
@@ -950,7 +1000,7 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t inter_start(input move_t m);
-    if (affine_enable & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
+    if (seq_affine & (m.s.node.log2_width >= 3'd4) & (m.s.node.log2_height >= 3'd4)) begin
       m.s.phase = P_AFFINE;
       m.s.merge = 1'b0;
     end else begin
@@ -1377,7 +1427,7 @@ module syntax_sequencer (
           if (!bin) begin
             m = chroma_done(m, 1'b1);
           end else begin
-            m.s.count = tscpm_on ? 5'd4 : 5'd1;
+            m.s.count = seq_tscpm ? 5'd4 : 5'd1;
           end
         end else if (m.s.count == 5'd4) begin
           if (bin) begin
@@ -1507,6 +1557,10 @@ module syntax_sequencer (
 
   logic       emitter_idle;
   logic       end_record_pushed;
+  logic       drop_issued;
+  logic       slice_closing;
+
+  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle & drop_issued;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1518,10 +1572,10 @@ module syntax_sequencer (
         state.phase <= P_END;
       end else if ((state.phase == P_IDLE) & command_valid) begin
         state <= '0;
-        state.phase <= P_INIT;
+        state.phase <= command_refused ? P_END : P_INIT;
       end else if (finish_check) begin
         state.phase <= P_END;
-      end else if ((state.phase == P_END) & end_record_pushed & emitter_idle) begin
+      end else if (slice_closing) begin
         state.phase <= P_IDLE;
       end else if (bin_go) begin
         state <= chosen.state;
@@ -1550,7 +1604,7 @@ module syntax_sequencer (
       slice_done <= 1'b0;
       if ((state.phase == P_IDLE) & command_valid) begin
         core_busy <= 1'b1;
-        slice_code <= 4'd0;
+        slice_code <= command_refused ? 4'd5 : 4'd0;
       end
       if (error_now) begin
         slice_code <= {1'b0, error_code};
@@ -1559,7 +1613,7 @@ module syntax_sequencer (
       end else if (finish_check & trailing_data) begin
         slice_code <= 4'd4;
       end
-      if ((state.phase == P_END) & end_record_pushed & emitter_idle) begin
+      if (slice_closing) begin
         core_busy <= 1'b0;
         slice_done <= 1'b1;
         slice_error <= slice_code;
@@ -1569,30 +1623,29 @@ module syntax_sequencer (
   end
 
   assign slice_start = (state.phase == P_IDLE) & command_valid;
-  assign context_init = slice_start;
+  assign context_init = slice_start & ~command_refused;
   // The walker starts a cycle later, once the slice parameters are captured
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_start <= 1'b0;
     end else begin
-      walk_start <= slice_start;
+      walk_start <= slice_start & ~command_refused;
     end
   end
   assign engine_start = (state.phase == P_START);
   assign engine_abort = (state.phase == P_END);
 
-  // The front end drops the rest of the slice in the first cycle of its end.
-  logic end_entered;
-
+  // The front end drops the rest of the slice in the first cycle of its end in which it holds the slice. A refused
+  // command ends at once, possibly while the front end still drops an earlier error slice, so its drop waits for that.
   always_ff @(posedge clk) begin
     if (reset) begin
-      end_entered <= 1'b0;
+      drop_issued <= 1'b0;
     end else begin
-      end_entered <= (state.phase == P_END);
+      drop_issued <= (state.phase == P_END) & (drop_issued | ~start_waiting);
     end
   end
 
-  assign drop_to_end = (state.phase == P_END) & ~end_entered;
+  assign drop_to_end = (state.phase == P_END) & ~drop_issued & ~start_waiting;
 
   // LCU position and count
   always_ff @(posedge clk) begin
@@ -2273,7 +2326,7 @@ module syntax_sequencer (
       node_above_available <= next_above_available;
       node_left_mode <= taken_left_mode;
       node_above_mode <= taken_above_mode;
-      {pcm_by_remainder, pcm_by_mpm} <= {3{ipcm_on}} & pcm_terms(taken_left_mode, taken_above_mode);
+      {pcm_by_remainder, pcm_by_mpm} <= {3{seq_ipcm}} & pcm_terms(taken_left_mode, taken_above_mode);
     end
   end
 
@@ -2716,9 +2769,6 @@ module syntax_sequencer (
   end
 
   logic perf_clock;
-  logic slice_closing;
-
-  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle;
 
   clock_gate u_perf_gate (
     .clk         (clk),
