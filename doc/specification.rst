@@ -306,6 +306,14 @@ cost no cycles.
        after the terminating bin
      - outside LCU time
      - PERF1
+   * - B8
+     - DT modes late
+     - The last ``cbf_y`` of a luma-only CU of four vertical strips waits until the modes of all its units are
+       derived, so that its neighbor entries are final. Units 1 to 3 take their above neighbors from line-buffer reads
+       of the top edge's quarters, one read every three cycles from the bin that fixes the shape, and this happens
+       only when the next node's neighbor read delays one of them
+     - 1 cycle
+     - LCU time
 
 A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
 depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,
@@ -316,7 +324,10 @@ CUs have a gap of one cycle unless B2, B4 or B5 apply. The chroma unit's node is
 found only when its last luma CU becomes a leaf, and the node after the chroma unit only when the unit is taken, so the
 neighbor reads of the node after it see the luma CUs' entries in storage. The luma-only CU before a chroma unit can end
 one bin after its intra mode syntax. Its first PU's mode is therefore derived in the cycle in which that syntax's last
-bin retires, in time for its handoff, its neighbor entries and the next take. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
+bin retires, in time for its handoff, its neighbor entries and the next take. A luma-only IPCM CU ends with that
+last bin, so its neighbor entries take the mode derived in the same cycle, and its handoff carries mode 33. The
+DT bins, ``ipf_flag`` and the TSCPM bin use resident contexts, so none of them waits. The later units of a DT CU
+wait for their neighbor modes inside the CU, and the engine waits for them only in B8. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
 ``test=repeat`` and ``test=workload``. It does not check the places of the table one by one. The core checks of
 ``make bench`` hold B1 to the cycles after a class change and to two cycles a CU, and hold that no bin decodes while
 two edges wait (B4). No natural run queues two edges, because an edge of 32 pixels or less drains in its first free

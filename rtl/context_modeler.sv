@@ -223,12 +223,12 @@ module context_modeler (
     end
   end
 
-  // Initial states of the resident contexts at indices 72 to 79, the codes of bank 0's missing words
+  // Initial states of the resident contexts at indices 72 to 79, the codes of bank 0's missing words: PART_SIZE 0
+  // to 4, IPF and TSCPM
   function automatic logic [31:0] extra_initial(input int index);
     case (index)
-      0, 1, 2, 3, 4: return context_word(15'd16384, 2'd1);
-      5:   return context_word(15'd16384, 2'd1);
-      6:   return context_word(15'd16384, 2'd1);
+      0, 1, 2, 3, 4, 6: return context_word(15'd16384, 2'd1);
+      5:   return context_word(15'd20480, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
