@@ -238,7 +238,7 @@ module context_modeler (
   localparam int EXTRA_COUNT = 8;
 
   function automatic logic extra_index(input logic [6:0] index);
-    return index[6:3] == 4'b1001;
+    return (index >= 7'd72) & (index <= 7'd79);
   endfunction
 
   logic [31:0] resident [RESIDENT_COUNT];
