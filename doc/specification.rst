@@ -327,8 +327,8 @@ one bin after its intra mode syntax. Its first PU's mode is therefore derived in
 bin retires, in time for its handoff, its neighbor entries and the next take. A luma-only IPCM CU ends with that
 last bin, so its neighbor entries take the mode derived in the same cycle, and its handoff carries mode 33. The
 DT bins, ``ipf_flag`` and the TSCPM bin use resident contexts, so none of them waits. The later units of a DT CU
-wait for their neighbor modes inside the CU, and the engine waits for them only in B8. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
-``test=repeat`` and ``test=workload``. It does not check the places of the table one by one. The core checks of
+wait for their neighbor modes inside the CU, and the engine waits for them only in B8. The testbench holds
+``cu_gap_max`` to 3 in every slice of ``test=flags``, ``test=repeat`` and ``test=workload``. It does not check the places of the table one by one. The core checks of
 ``make bench`` hold B1 to the cycles after a class change and to two cycles a CU, and hold that no bin decodes while
 two edges wait (B4). No natural run queues two edges, because an edge of 32 pixels or less drains in its first free
 cycle. The run ``queue_order`` of ``make bench`` replays the directed set of 4-pixel CUs while the bound checker holds

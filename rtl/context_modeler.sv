@@ -552,8 +552,8 @@ module context_modeler (
   // [18:17] ref_idx l0, [20:19] ref_idx l1. Bits 31:21 are always zero and are not stored in flops.
   logic [20:0] left_column [32];
 
-  // Modes along a CU edge by quarter, 3 to 0. A DT CU has up to four different modes along its bottom edge (vertical
-  // strips) or its right edge (horizontal strips).
+  // Modes along a CU edge by quarter, 3 to 0, with the shapes of the record's [32:30]. A DT CU has up to four
+  // different modes along its bottom edge (vertical strips) or its right edge (horizontal strips).
   function automatic logic [23:0] edge_modes(input logic [2:0] shape, input logic [23:0] modes, input logic bottom);
     logic [5:0] first;
     logic [5:0] second;
@@ -771,8 +771,8 @@ module context_modeler (
     always_comb begin
       enable = write_enable;
       address = entry[10:3];
-      write_data = {11'd0, active_edge.base[14:9], active_edge.modes[6 * edge_quarter(offset, active_edge.log2_width) +: 6],
-                    active_edge.base[8:0]};
+      write_data = {11'd0, active_edge.base[14:9],
+                    active_edge.modes[6 * edge_quarter(offset, active_edge.log2_width) +: 6], active_edge.base[8:0]};
       if (prefetch_issue & (prefetch_column[2:0] == 3'(bank))) begin
         enable = 1'b1;
         address = prefetch_column[10:3];

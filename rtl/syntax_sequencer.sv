@@ -2279,7 +2279,8 @@ module syntax_sequencer (
 
   assign left_unit_next = mode_next + {1'b0, mode_write};
   assign left_read_row = current_unit.row[4:0]
-                       + 5'({3'd0, unit_quarter(current_unit.shape, left_unit_next)} << (current_unit.log2_height - 3'd4));
+                       + 5'({3'd0, unit_quarter(current_unit.shape, left_unit_next)}
+                            << (current_unit.log2_height - 3'd4));
 
   always_ff @(posedge clk) begin
     if (mode_write & (mode_next != 2'd3)) begin
@@ -2317,14 +2318,15 @@ module syntax_sequencer (
   assign taken_column = {next_lcu_x, 5'd0} + {6'd0, next_x};
   assign taken_row = {next_lcu_y, 5'd0} + {6'd0, next_y};
   assign left_unit_mode = current_intra ? edge_mode(current_unit.shape, current_unit.modes,
-                                                    edge_quarter(taken_row - current_unit.row, current_unit.log2_height),
-                                                    1'b0)
+                                                    edge_quarter(taken_row - current_unit.row,
+                                                                 current_unit.log2_height), 1'b0)
                                         : 6'd0;
   assign above_unit_mode = current_intra ? edge_mode(current_unit.shape, current_unit.modes,
                                                      edge_quarter(taken_column - current_unit.column,
                                                                   current_unit.log2_width), 1'b1)
                                          : 6'd0;
-  assign taken_left_mode = ~next_left_available ? 6'd0 : left_in_unit ? left_unit_mode : entry_mode(neighbor_left, 1'b1);
+  assign taken_left_mode = ~next_left_available ? 6'd0
+                         : left_in_unit ? left_unit_mode : entry_mode(neighbor_left, 1'b1);
   assign taken_above_mode = ~next_above_available ? 6'd0
                           : above_in_unit ? above_unit_mode : entry_mode(neighbor_above, 1'b1);
 
