@@ -306,6 +306,13 @@ cost no cycles.
        after the terminating bin
      - outside LCU time
      - PERF1
+   * - B8
+     - Split without a bin
+     - A node that may not stay whole and has exactly one split is split in a cycle of its own. Such nodes come only
+       from the implicit halving at the lower edge and from their own splits: a 128x8 node inside the picture when
+       ``max_bt_size`` is 128, and any node with an aspect ratio over ``max_part_ratio``
+     - 1 cycle a split
+     - LCU time, CU gap
 
 A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
 depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,

@@ -174,7 +174,7 @@ module avs3_syntax_decoder #(
   logic [2:0]  next_log2_width;
   logic [2:0]  next_log2_height;
   logic [2:0]  next_qt_depth;
-  logic [2:0]  next_mtt_depth;
+  logic [3:0]  next_mtt_depth;
   logic [1:0]  next_cons;
   logic [1:0]  next_tree;
   logic [10:0] next_column;

@@ -112,6 +112,7 @@ module context_modeler (
       54:  return context_word(15'd24576, 2'd3);
       55, 56, 57: return context_word(15'd16384, 2'd3);
       58, 59: return context_word(15'd16384, 2'd1);
+      60:  return context_word(15'd16384, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -224,7 +225,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 60;
+  localparam int RESIDENT_COUNT = 61;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;

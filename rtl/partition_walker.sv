@@ -37,7 +37,7 @@ module partition_walker (
   output logic [2:0]  next_log2_width,
   output logic [2:0]  next_log2_height,
   output logic [2:0]  next_qt_depth,
-  output logic [2:0]  next_mtt_depth,
+  output logic [3:0]  next_mtt_depth,
   output logic [1:0]  next_cons,
   output logic [1:0]  next_tree,             // {chroma unit of the node, luma-only node}
   output logic [10:0] next_column,           // absolute x in 4-pixel units
@@ -59,7 +59,7 @@ module partition_walker (
     logic [2:0] log2_width;
     logic [2:0] log2_height;
     logic [2:0] qt_depth;
-    logic [2:0] mtt_depth;
+    logic [3:0] mtt_depth;
   } node_t;
 
   typedef struct packed {
@@ -88,7 +88,7 @@ module partition_walker (
       child.y = parent.y + (index[1] ? 5'(height >> 1) : 5'd0);
       child.qt_depth = parent.qt_depth + 3'd1;
     end else if (kind == SPLIT_BT) begin
-      child.mtt_depth = parent.mtt_depth + 3'd1;
+      child.mtt_depth = parent.mtt_depth + 4'd1;
       if (vertical) begin
         child.log2_width = parent.log2_width - 3'd1;
         child.x = parent.x + (index[0] ? 5'(width >> 1) : 5'd0);
@@ -97,7 +97,7 @@ module partition_walker (
         child.y = parent.y + (index[0] ? 5'(height >> 1) : 5'd0);
       end
     end else begin
-      child.mtt_depth = parent.mtt_depth + 3'd1;
+      child.mtt_depth = parent.mtt_depth + 4'd1;
       if (vertical) begin
         case (index)
           2'd0: begin
@@ -157,12 +157,13 @@ module partition_walker (
     WALK_READY
   } walk_state_t;
 
-  // A node splits only below qd + md = 6, so a CU has at most six split ancestors.
-  localparam int LEVELS = 6;
+  // A 128x128 node halves its area at most ten times down to 4x4, so a CU has at most ten split ancestors
+  // whatever max_split_times allows.
+  localparam int LEVELS = 10;
 
   walk_state_t state;
   level_t      levels [LEVELS];
-  logic [2:0]  depth;
+  logic [3:0]  depth;
   node_t       current;
   node_t       candidate;
   logic        candidate_lcu_start;
@@ -232,7 +233,8 @@ module partition_walker (
 
   always_comb begin
     bottom_root = (current.log2_width == 3'd7) & (current.log2_height == 3'd7) & lcu_last_row;
-    bottom_large = (current.log2_width == 3'd7) & (current.log2_height == 3'd6) & (current.y[4] | ~pic_height8[3]);
+    bottom_large = (current.log2_width == 3'd7) & (current.log2_height == 3'd6) & lcu_last_row
+                 & (current.y[4] | ~pic_height8[3]);
     bottom_fit = pic_height8[2] ? 3'd5 : pic_height8[1] ? 3'd4 : 3'd3;
     push_bottom = bottom_root | bottom_large;
     push_child = child_node(current, walk_push_kind, walk_push_vertical, 2'd0);
@@ -242,7 +244,7 @@ module partition_walker (
     end
     push_node = push_child;
     push_node.log2_height = push_child.log2_height - push_count;
-    push_node.mtt_depth = push_child.mtt_depth + push_count;
+    push_node.mtt_depth = push_child.mtt_depth + {1'b0, push_count};
     push_sibling = walk_leaf & ~push_bottom;
     bottom_leaf = push_split & walk_leaf & push_bottom;
     sibling_rest = pic_height8[2:0] & ~(3'd1 << (push_node.log2_height - 3'd3));
@@ -250,16 +252,16 @@ module partition_walker (
     sibling.y = push_node.y + 5'(6'd1 << (push_node.log2_height - 3'd2));
     sibling_count = push_node.log2_height - (sibling_rest[1] ? 3'd4 : 3'd3);
     for (int level = 0; level < LEVELS; level++) begin
-      push_write[level] = push_split & (3'(level) >= depth) & (3'(level) <= depth + push_count);
-      if (3'(level) == depth) begin
+      push_write[level] = push_split & (4'(level) >= depth) & (4'(level) <= depth + {1'b0, push_count});
+      if (4'(level) == depth) begin
         push_entry[level] = '{parent: current, kind: walk_push_kind, vertical: walk_push_vertical, cons: walk_push_cons,
                               luma: walk_push_tree[0], chroma: walk_push_tree[1],
                               child: (push_sibling | (walk_leaf & (push_count == 3'd0))) ? 2'd1 : 2'd0};
       end else begin
         push_entry[level] = '{parent: push_child, kind: SPLIT_BT, vertical: 1'b0, cons: 2'd0, luma: 1'b0, chroma: 1'b0,
-                              child: (walk_leaf & (3'(level) == depth + push_count)) ? 2'd1 : 2'd0};
-        push_entry[level].parent.log2_height = push_child.log2_height - (3'(level) - depth - 3'd1);
-        push_entry[level].parent.mtt_depth = push_child.mtt_depth + (3'(level) - depth - 3'd1);
+                              child: (walk_leaf & (4'(level) == depth + {1'b0, push_count})) ? 2'd1 : 2'd0};
+        push_entry[level].parent.log2_height = push_child.log2_height - 3'(4'(level) - depth - 4'd1);
+        push_entry[level].parent.mtt_depth = push_child.mtt_depth + (4'(level) - depth - 4'd1);
       end
     end
   end
@@ -288,7 +290,7 @@ module partition_walker (
       following_x = lcu_x + 6'd1;
       following_y = lcu_y;
     end
-    root = '{x: 5'd0, y: 5'd0, log2_width: 3'd7, log2_height: 3'd7, qt_depth: 3'd0, mtt_depth: 3'd0};
+    root = '{x: 5'd0, y: 5'd0, log2_width: 3'd7, log2_height: 3'd7, qt_depth: 3'd0, mtt_depth: 4'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -297,14 +299,14 @@ module partition_walker (
       logic [10:0] upper_row;
       logic [10:0] lower_row;
       logic [2:0]  child_size;
-      entry = (push_split & (3'(level) >= depth)) ? push_entry[level] : levels[level];
+      entry = (push_split & (4'(level) >= depth)) ? push_entry[level] : levels[level];
       upper_row = {lcu_y, 5'd0} + {6'd0, entry.parent.y};
       lower_row = upper_row + 11'(12'(1) << (entry.parent.log2_height - 3'd3));
       child_size = entry.parent.log2_height - 3'd3;
       hint_lower_below[level] <= lower_row >= picture_rows;
       if (reset) begin
         hint_upper_count[level] <= 3'd0;
-      end else if (push_split & (3'(level) == depth)) begin
+      end else if (push_split & (4'(level) == depth)) begin
         hint_upper_count[level] <= push_count;
       end
       // The lower half of a root is a 128x64 node
@@ -322,21 +324,21 @@ module partition_walker (
   logic [LEVELS-1:0] open_level;
   logic [LEVELS-1:0] deepest;
   logic              found;
-  logic [2:0]        found_level;
+  logic [3:0]        found_level;
 
   always_comb begin
     for (int level = 0; level < LEVELS; level++) begin
-      open_level[level] = (3'(level) < depth)
+      open_level[level] = (4'(level) < depth)
                         && (((levels[level].child != last_child(levels[level].kind))
                              && !(lower_next(levels[level]) && hint_lower_below[level]))
                             || levels[level].chroma);
     end
     found = open_level != '0;
-    found_level = 3'd0;
+    found_level = 4'd0;
     for (int level = 0; level < LEVELS; level++) begin
       deepest[level] = open_level[level] & ((open_level >> (level + 1)) == '0);
       if (open_level[level]) begin
-        found_level = 3'(level);
+        found_level = 4'(level);
       end
     end
   end
@@ -373,7 +375,7 @@ module partition_walker (
   node_t      descent_from;
   logic [1:0] descent_cons;
   logic [1:0] descent_tree;
-  logic [2:0] descent_base;
+  logic [3:0] descent_base;
   logic [2:0] descent_count_now;
   node_t      descent_node;
 
@@ -389,40 +391,40 @@ module partition_walker (
       descent_from = root;
       descent_cons = 2'd0;
       descent_tree = 2'd0;
-      descent_base = 3'd0;
+      descent_base = 4'd0;
       descent_count_now = hint_root_count;
     end else if (~search) begin
       descent_from = sibling;
       descent_cons = 2'd0;
       descent_tree = 2'd0;
-      descent_base = depth + push_count + 3'd1;
+      descent_base = depth + {1'b0, push_count} + 4'd1;
       descent_count_now = sibling_count;
     end else if (found_chroma) begin
       descent_from = found_entry.parent;
       descent_cons = 2'd0;
       descent_tree = 2'b10;
-      descent_base = found_level + 3'd1;
+      descent_base = found_level + 4'd1;
       descent_count_now = 3'd0;
     end else begin
       descent_from = found_child;
       descent_cons = found_entry.cons;
       descent_tree = {1'b0, found_entry.luma};
-      descent_base = found_level + 3'd1;
+      descent_base = found_level + 4'd1;
       descent_count_now = found_count;
     end
     descent_node = descent_from;
     descent_node.log2_height = descent_from.log2_height - descent_count_now;
-    descent_node.mtt_depth = descent_from.mtt_depth + descent_count_now;
+    descent_node.mtt_depth = descent_from.mtt_depth + {1'b0, descent_count_now};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= WALK_IDLE;
-      depth <= 3'd0;
+      depth <= 4'd0;
       candidate_lcu_start <= 1'b0;
     end else if (walk_start) begin
       state <= WALK_ROOT;
-      depth <= 3'd0;
+      depth <= 4'd0;
       lcu_x <= first_lcu_x;
       lcu_y <= first_lcu_y;
       lcu_last_row <= first_lcu_y == pic_height8[9:4];
@@ -433,7 +435,7 @@ module partition_walker (
       if (state == WALK_READY) begin
         current <= candidate;
       end
-      depth <= descent_base + descent_count_now;
+      depth <= descent_base + {1'b0, descent_count_now};
       candidate <= descent_node;
       candidate_cons <= descent_cons;
       candidate_tree <= descent_tree;
@@ -459,7 +461,7 @@ module partition_walker (
 
         WALK_IDLE: begin
           if (walk_push) begin
-            depth <= depth + 3'd1 + push_count;
+            depth <= depth + 4'd1 + {1'b0, push_count};
             if (push_sibling) begin
               candidate <= child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
               candidate_cons <= walk_push_cons;
@@ -492,11 +494,11 @@ module partition_walker (
     for (int level = 0; level < LEVELS; level++) begin
       level_write[level] = 1'b0;
       level_data[level] = levels[level];
-      if (descending & (3'(level) >= descent_base) & (3'(level) < descent_base + descent_count_now)) begin
+      if (descending & (4'(level) >= descent_base) & (4'(level) < descent_base + {1'b0, descent_count_now})) begin
         level_write[level] = 1'b1;
         level_data[level].parent = descent_from;
-        level_data[level].parent.log2_height = descent_from.log2_height - (3'(level) - descent_base);
-        level_data[level].parent.mtt_depth = descent_from.mtt_depth + (3'(level) - descent_base);
+        level_data[level].parent.log2_height = descent_from.log2_height - 3'(4'(level) - descent_base);
+        level_data[level].parent.mtt_depth = descent_from.mtt_depth + (4'(level) - descent_base);
         level_data[level].kind = SPLIT_BT;
         level_data[level].vertical = 1'b0;
         level_data[level].cons = 2'd0;

@@ -108,7 +108,7 @@ module syntax_sequencer (
   input  logic [2:0]   next_log2_width,
   input  logic [2:0]   next_log2_height,
   input  logic [2:0]   next_qt_depth,
-  input  logic [2:0]   next_mtt_depth,
+  input  logic [3:0]   next_mtt_depth,
   input  logic [1:0]   next_cons,
   input  logic [1:0]   next_tree,
   input  logic         next_left_available,
@@ -135,6 +135,7 @@ module syntax_sequencer (
   localparam logic [5:0] P_BET = 6'd13;
   localparam logic [5:0] P_SPLIT_TYPE = 6'd14;
   localparam logic [5:0] P_SPLIT_DIR = 6'd15;
+  localparam logic [5:0] P_IMPLICIT = 6'd7;
   localparam logic [5:0] P_CONS = 6'd16;
   localparam logic [5:0] P_SKIP = 6'd17;
   localparam logic [5:0] P_DIRECT = 6'd18;
@@ -195,7 +196,7 @@ module syntax_sequencer (
     logic [2:0] log2_width;
     logic [2:0] log2_height;
     logic [2:0] qt_depth;
-    logic [2:0] mtt_depth;
+    logic [3:0] mtt_depth;
   } node_t;
 
   typedef struct packed {
@@ -210,7 +211,8 @@ module syntax_sequencer (
     logic       first_lcu;      // no end_of_slice_flag before the next LCU
     logic       in_unit;        // a CU is open
     node_t      node;
-    logic [4:0] allow;          // splits of the node: {qt, eqt ver, eqt hor, bt ver, bt hor}
+    logic [5:0] allow;          // options of the node: {no split, qt, eqt ver, eqt hor, bt ver, bt hor}
+    logic       split_quad;
     logic       split_eqt;
     logic       split_vertical;
     logic       intra_only;     // prediction restriction of the node's CUs
@@ -395,22 +397,40 @@ module syntax_sequencer (
   assign resolved_above_intra = next_above_available & (above_in_unit ? state.intra : neighbor_above[7]);
   assign resolved_above_affine = next_above_available & (above_in_unit ? state.affine : neighbor_above[8]);
 
-  // NODE GEOMETRY HELPERS
-  // Splits of a node as {qt, eqt vertical, eqt horizontal, bt vertical, bt horizontal}. The aspect terms keep every
-  // child at a ratio of 8 or less. A quad split never meets the depth limit, since it needs md 0 and a side of 16.
-  function automatic logic [4:0] split_allow(input node_t node);
+  // SPLIT RULES
+  // Options of a node as {no split, qt, eqt vertical, eqt horizontal, bt vertical, bt horizontal}, from the sequence's
+  // split parameters, all compared as log2. A 128x64 or 64x128 node takes only binary splits, at any depth, and has
+  // no leaf when it crosses the picture's lower edge. The root of an I slice takes the quad split or none. A node
+  // whose aspect ratio is over max_part_ratio has no leaf, which only a crossing node's implicit halving can give.
+  function automatic logic [5:0] split_allow(input node_t node, input logic crossing);
     logic [3:0] width;
     logic [3:0] height;
-    logic       mtt;
+    logic [3:0] ratio;
+    logic       bt_size;
+    logic       eqt_size;
     width = {1'b0, node.log2_width};
     height = {1'b0, node.log2_height};
-    mtt = (width <= 4'd6) & (height <= 4'd6) & (({1'b0, node.qt_depth} + {1'b0, node.mtt_depth}) < 4'd6);
-    return {(width == height) & (width >= 4'd4) & (node.mtt_depth == 3'd0),
-            mtt & (width >= 4'd4) & (height >= 4'd3) & (height <= width + 4'd1),
-            mtt & (height >= 4'd4) & (width >= 4'd3) & (width <= height + 4'd1),
-            mtt & (width >= 4'd3) & (height <= width + 4'd2),
-            mtt & (height >= 4'd3) & (width <= height + 4'd2)};
+    ratio = {1'b0, seq_max_part_ratio_log2};
+    bt_size = (width <= {1'b0, seq_max_bt_log2}) & (height <= {1'b0, seq_max_bt_log2});
+    eqt_size = (width <= {1'b0, seq_max_eqt_log2}) & (height <= {1'b0, seq_max_eqt_log2});
+    if (width + height == 4'd13) begin
+      return {~crossing, 5'b00011};
+    end
+    if (({1'b0, node.qt_depth} + node.mtt_depth) >= seq_max_split_times) begin
+      return 6'b100000;
+    end
+    if ((slice_type == 2'd0) & (width == 4'd7) & (height == 4'd7)) begin
+      return 6'b110000;
+    end
+    return {(width <= height + ratio) & (height <= width + ratio),
+            (width > {1'b0, seq_min_qt_log2}) & (node.mtt_depth == 4'd0),
+            eqt_size & (width >= 4'd4) & (height >= 4'd3) & (height + 4'd1 < width + ratio),
+            eqt_size & (height >= 4'd4) & (width >= 4'd3) & (width + 4'd1 < height + ratio),
+            bt_size & (width >= 4'd3) & (height < width + ratio),
+            bt_size & (height >= 4'd3) & (width < height + ratio)};
   endfunction
+
+  // NODE GEOMETRY HELPERS
 
   function automatic node_t first_child(input node_t node, input logic [1:0] kind, input logic vertical);
     node_t child;
@@ -420,7 +440,7 @@ module syntax_sequencer (
       child.log2_height = node.log2_height - 3'd1;
       child.qt_depth = node.qt_depth + 3'd1;
     end else begin
-      child.mtt_depth = node.mtt_depth + 3'd1;
+      child.mtt_depth = node.mtt_depth + 4'd1;
       if (vertical) begin
         child.log2_width = node.log2_width - ((kind == SPLIT_EQT) ? 3'd2 : 3'd1);
       end else begin
@@ -454,7 +474,7 @@ module syntax_sequencer (
 
   assign bottom_root = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd7)
                      & next_lcu_last_row;
-  assign bottom_large = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd6)
+  assign bottom_large = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd6) & next_lcu_last_row
                       & (state.node.y[4] | ~pic_height8[3]);
   assign bottom_fit = pic_height8[2] ? 3'd5 : pic_height8[1] ? 3'd4 : 3'd3;
 
@@ -462,7 +482,7 @@ module syntax_sequencer (
     node_t child;
     child = first_child(node, kind, vertical);
     if ((bottom_large | (bottom_root & ~pic_height8[3])) & (child.log2_height > bottom_fit)) begin
-      child.mtt_depth = child.mtt_depth + (child.log2_height - bottom_fit);
+      child.mtt_depth = child.mtt_depth + {1'b0, child.log2_height - bottom_fit};
       child.log2_height = bottom_fit;
     end
     return child;
@@ -474,33 +494,32 @@ module syntax_sequencer (
   // splits that can meet the picture bottom.
   node_t      child_qt;
   node_t      child_bt [2];
-  logic [4:0] child_allow_qt;
-  logic [4:0] child_allow_bt [2];           // horizontal, vertical
-  logic [4:0] child_allow_eqt [2];
+  logic [5:0] child_allow_qt;
+  logic [5:0] child_allow_bt [2];           // horizontal, vertical
+  logic [5:0] child_allow_eqt [2];
 
   always_comb begin
     child_qt = fitted_child(state.node, SPLIT_QT, 1'b0);
-    child_allow_qt = split_allow(child_qt);
+    child_allow_qt = split_allow(child_qt, 1'b0);
     for (int direction = 0; direction < 2; direction++) begin
       child_bt[direction] = fitted_child(state.node, SPLIT_BT, 1'(direction));
-      child_allow_bt[direction] = split_allow(child_bt[direction]);
-      child_allow_eqt[direction] = split_allow(first_child(state.node, SPLIT_EQT, 1'(direction)));
+      child_allow_bt[direction] = split_allow(child_bt[direction], 1'b0);
+      child_allow_eqt[direction] = split_allow(first_child(state.node, SPLIT_EQT, 1'(direction)), 1'b0);
     end
   end
 
   // Splits of the walker's node, registered. A take waits for that node's neighbor entries, which are ready two
-  // cycles after the node is written, so the register always holds the node that is taken. A 128x64 node codes
-  // bet_split_flag only inside the picture, which is when it is the upper one and the last LCU row has 64 lines or
-  // more; at the bottom it codes split_dir_flag alone, with no split option set.
-  logic [4:0] next_allow;
-  logic       next_large_inside;
+  // cycles after the node is written, so the register always holds the node that is taken. Of the 128x64 nodes only
+  // those of the last LCU row can cross the lower edge: the lower one always, the upper one when that row has fewer
+  // than 64 lines. A child of the node in decode never crosses as a 128x64 or 64x128 node.
+  logic [5:0] next_allow;
+  logic       next_crossing;
 
-  assign next_large_inside = (next_log2_width == 3'd7) & (next_log2_height == 3'd6) & ~next_y[4] & pic_height8[3];
+  assign next_crossing = next_lcu_last_row & (next_y[4] | ~pic_height8[3]);
 
   always_ff @(posedge clk) begin
     next_allow <= split_allow('{x: next_x, y: next_y, log2_width: next_log2_width, log2_height: next_log2_height,
-                                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth})
-                | {3'd0, next_large_inside, next_large_inside};
+                                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth}, next_crossing);
   end
 
   // cons_pred_mode_flag follows a binary split of 64 pixels or an extended-quad split of 128 outside I slices,
@@ -516,8 +535,8 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..59, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
-  // direction is 128x64.
+  // Resident contexts are 0..63, bank contexts 64 + 16 bank + 2 word + slot. The binary split direction of a 128x64
+  // and of a 64x128 node each has a context of its own, and a 128x128 node takes the square one.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
     logic [3:0] area;
@@ -538,7 +557,7 @@ module syntax_sequencer (
       P_QT:         return root ? 7'd7 : 7'd4 + {5'd0, count};
       P_BET:        return 7'd8 + {5'd0, count} + ((area > 4'd10) ? 7'd0 : (area > 4'd8) ? 7'd3 : 7'd6);
       P_SPLIT_TYPE: return 7'd17 + {5'd0, count};
-      P_SPLIT_DIR:  return (s.node.log2_width == 3'd7) ? 7'd49
+      P_SPLIT_DIR:  return (area == 4'd13) ? ((s.node.log2_width == 3'd7) ? 7'd49 : 7'd60)
                          : (s.node.log2_width == s.node.log2_height) ? 7'd20
                          : (s.node.log2_width > s.node.log2_height) ? 7'd21 : 7'd22;
       P_CONS:       return 7'd48;
@@ -577,7 +596,7 @@ module syntax_sequencer (
 
   function automatic logic [2:0] bin_kind(input state_t s);
     case (s.phase)
-      P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END: return KIND_NONE;
+      P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END, P_IMPLICIT: return KIND_NONE;
       P_EOS: return KIND_TERMINATE;
       P_SAO_KIND, P_SAO_BO_ABS, P_SAO_BO_SIGN, P_SAO_ORDER, P_SAO_BITS, P_SAO_EO: return KIND_BYPASS;
       P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN: return KIND_BYPASS;
@@ -641,18 +660,38 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // The binary and extended-quad options start with bet_split_flag, which is left out when the node may not stay
+  // whole. A split with no bin at all waits one cycle in P_IMPLICIT, so that one transition never pushes two splits.
+  // A node with no option at all is a CU, which a conforming stream never needs.
+  function automatic move_t without_quad(input move_t m);
+    logic eqt;
+    logic horizontal_ok;
+    logic vertical_ok;
+    eqt = m.s.allow[3:2] != 2'd0;
+    horizontal_ok = eqt ? m.s.allow[2] : m.s.allow[0];
+    vertical_ok = eqt ? m.s.allow[3] : m.s.allow[1];
+    m.s.split_eqt = eqt;
+    m.s.split_vertical = vertical_ok;
+    if (m.s.allow[3:0] == 4'd0) begin
+      m = leaf_node(m);
+    end else if (m.s.allow[5]) begin
+      m.s.phase = P_BET;
+    end else if ((m.s.allow[1:0] != 2'd0) & eqt) begin
+      m.s.phase = P_SPLIT_TYPE;
+    end else if (horizontal_ok & vertical_ok) begin
+      m.s.phase = P_SPLIT_DIR;
+    end else begin
+      m.s.phase = P_IMPLICIT;
+    end
+    return m;
+  endfunction
+
   function automatic move_t enter_node(input move_t m);
     m.s.in_unit = 1'b0;
     if (m.s.allow[4]) begin
       m.s.phase = P_QT;
-    end else if (m.s.allow[3:0] != 4'd0) begin
-      m.s.phase = P_BET;
-    end else if ((m.s.node.log2_width == 3'd7) & (m.s.node.log2_height == 3'd6)) begin
-      // 128x64 at the bottom
-      m.s.phase = P_SPLIT_DIR;
-      m.s.split_eqt = 1'b0;
     end else begin
-      m = leaf_node(m);
+      m = without_quad(m);
     end
     return m;
   endfunction
@@ -689,6 +728,7 @@ module syntax_sequencer (
   function automatic move_t split_decided(input move_t m, input logic eqt, input logic vertical);
     if (eqt ? cons_after_eqt : cons_after_bt) begin
       m.s.phase = P_CONS;
+      m.s.split_quad = 1'b0;
       m.s.split_eqt = eqt;
       m.s.split_vertical = vertical;
     end else begin
@@ -1088,13 +1128,15 @@ module syntax_sequencer (
       P_ALF: begin
         m = alf_from(m, m.s.part + 2'd1);
       end
+      // A quad split of an 8x8 node, which a min_qt_size of 4 allows, decides cons like a binary split of 64 pixels.
       P_QT: begin
-        if (bin) begin
+        if (bin & cons_after_bt) begin
+          m.s.phase = P_CONS;
+          m.s.split_quad = 1'b1;
+        end else if (bin) begin
           m = split_node(m, SPLIT_QT, 1'b0);
-        end else if (m.s.allow[3:0] != 4'd0) begin
-          m.s.phase = P_BET;
         end else begin
-          m = leaf_node(m);
+          m = without_quad(m);
         end
       end
       P_BET: begin
@@ -1112,10 +1154,13 @@ module syntax_sequencer (
       P_SPLIT_DIR: begin
         m = split_decided(m, m.s.split_eqt, bin);
       end
+      P_IMPLICIT: begin
+        m = split_decided(m, m.s.split_eqt, m.s.split_vertical);
+      end
       P_CONS: begin
         m.s.intra_only = bin;
         m.s.inter_only = ~bin;
-        m = split_node(m, m.s.split_eqt ? SPLIT_EQT : SPLIT_BT, m.s.split_vertical);
+        m = split_node(m, m.s.split_quad ? SPLIT_QT : m.s.split_eqt ? SPLIT_EQT : SPLIT_BT, m.s.split_vertical);
       end
       P_SKIP: begin
         if (bin) begin
@@ -1624,7 +1669,7 @@ module syntax_sequencer (
     logic [2:0]  log2_width;
     logic [2:0]  log2_height;
     logic [2:0]  qt_depth;
-    logic [2:0]  mtt_depth;
+    logic [3:0]  mtt_depth;
     logic [1:0]  prediction;
     logic        umve;
     logic        affine;
@@ -2339,11 +2384,12 @@ module syntax_sequencer (
 
   // Record formats
   function automatic logic [127:0] unit_record(input unit_t unit);
-    return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, unit.mtt_depth,
+    return {4'd2, unit.column, unit.row, unit.log2_width, unit.log2_height, unit.qt_depth, 3'd0,
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, 7'd0, unit.tag, unit.tree, 20'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, unit.mtt_depth, 3'd0, unit.tag,
+            unit.tree, 3'd0, unit.cbf_y, 16'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
