@@ -113,6 +113,9 @@ module context_modeler (
       55, 56, 57: return context_word(15'd16384, 2'd3);
       58, 59: return context_word(15'd16384, 2'd1);
       60:  return context_word(15'd16384, 2'd1);
+      61:  return context_word(15'd12288, 2'd1);
+      62:  return context_word(15'd16384, 2'd1);
+      63:  return context_word(15'd12288, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -225,7 +228,7 @@ module context_modeler (
   end
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 61;
+  localparam int RESIDENT_COUNT = 64;
 
   logic [31:0] resident [RESIDENT_COUNT];
   logic [RESIDENT_COUNT-1:0] resident_write;

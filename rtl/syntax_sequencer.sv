@@ -166,6 +166,8 @@ module syntax_sequencer (
   localparam logic [5:0] P_CBF_U = 6'd42;
   localparam logic [5:0] P_CBF_V = 6'd43;
   localparam logic [5:0] P_CBF_Y = 6'd44;
+  localparam logic [5:0] P_EXT_AMVR = 6'd45;
+  localparam logic [5:0] P_SMVD = 6'd46;
   localparam logic [5:0] P_MVD_GT2 = 6'd47;
   localparam logic [5:0] P_MVD_PARITY = 6'd48;
   localparam logic [5:0] P_LCU_QP = 6'd49;
@@ -180,6 +182,7 @@ module syntax_sequencer (
   localparam logic [5:0] P_SAO_BITS = 6'd58;
   localparam logic [5:0] P_SAO_EO = 6'd59;
   localparam logic [5:0] P_SAO_CLASS = 6'd60;
+  localparam logic [5:0] P_TB_SPLIT = 6'd62;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -239,6 +242,10 @@ module syntax_sequencer (
     logic       cbf_u;
     logic       cbf_v;
     logic       cbf_y;
+    logic [3:0] cbf_y_parts;    // cbf_y of each transform part, part 0 in bit 0
+    logic       ext_amvr;
+    logic       smvd;
+    logic       tb_split;       // PBT quadrants
     logic [6:0] qp_code;        // 0s so far of lcu_qp_delta
     logic       qp_nonzero;     // the previous LCU of the slice had a QP delta
     logic [1:0] sao_neighbors;  // left and above LCU of the slice that SAO can merge with
@@ -586,6 +593,9 @@ module syntax_sequencer (
       P_MVD_GT1:    return 7'd98 + {6'd0, s.component};
       P_MVD_GT2:    return 7'd100 + {6'd0, s.component};
       P_SKIP_IDX:   return 7'd112 + {3'd0, s.count[3:0]};
+      P_EXT_AMVR:   return 7'd61;
+      P_SMVD:       return 7'd62;
+      P_TB_SPLIT:   return 7'd63;
       P_UMVE_BASE:  return 7'd50;
       P_UMVE_STEP:  return 7'd51;
       P_UMVE_DIR:   return 7'd52 + {6'd0, s.count[0]};
@@ -628,6 +638,10 @@ module syntax_sequencer (
     m.s.cbf_u = 1'b0;
     m.s.cbf_v = 1'b0;
     m.s.cbf_y = 1'b0;
+    m.s.cbf_y_parts = 4'd0;
+    m.s.ext_amvr = 1'b0;
+    m.s.smvd = 1'b0;
+    m.s.tb_split = 1'b0;
     m.s.part = 2'd0;
     m.s.count = 5'd0;
     if ((slice_type != 2'd0) & ~m.s.intra_only) begin
@@ -654,6 +668,10 @@ module syntax_sequencer (
     m.s.cbf_u = 1'b0;
     m.s.cbf_v = 1'b0;
     m.s.cbf_y = 1'b0;
+    m.s.cbf_y_parts = 4'd0;
+    m.s.ext_amvr = 1'b0;
+    m.s.smvd = 1'b0;
+    m.s.tb_split = 1'b0;
     m.s.part = 2'd0;
     m.s.count = 5'd0;
     m.s.phase = m.s.intra ? P_CHROMA : P_CBF_U;
@@ -899,12 +917,30 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // PBT's transform split is coded in an inter CU of 8x8 to 32x32 whose sides differ by at most a factor of 2, as
+  // the reference decoder's size table allows. It comes before the cbf flags.
+  function automatic logic tb_split_allowed(input node_t node);
+    return seq_pbt & (node.log2_width >= 3'd3) & (node.log2_width <= 3'd5) & (node.log2_height >= 3'd3)
+         & (node.log2_height <= 3'd5) & (node.log2_width <= node.log2_height + 3'd1)
+         & (node.log2_height <= node.log2_width + 3'd1);
+  endfunction
+
+  function automatic move_t inter_residual(input move_t m);
+    m.s.count = 5'd0;
+    if (tb_split_allowed(m.s.node)) begin
+      m.s.phase = P_TB_SPLIT;
+    end else begin
+      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CBF_U;
+    end
+    return m;
+  endfunction
+
   // A direct CU codes no ctp_zero_flag, and a luma-only CU no chroma cbf: it codes cbf_y alone.
   function automatic move_t merge_tail(input move_t m);
     if (m.s.skip) begin
       m = unit_end(m);
     end else begin
-      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CBF_U;
+      m = inter_residual(m);
     end
     return m;
   endfunction
@@ -942,8 +978,14 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // SMVD is coded in a bi-predicted AMVP CU that is not affine and has no extended AMVR flag. With it neither
+  // reference index and no list 1 MVD is coded.
   function automatic move_t lists_start(input move_t m);
-    m = list_start(m, m.s.inter_dir == 2'd2);
+    if (seq_smvd & slice_smvd & (m.s.inter_dir == 2'd3) & ~m.s.affine & ~m.s.ext_amvr) begin
+      m.s.phase = P_SMVD;
+    end else begin
+      m = list_start(m, m.s.inter_dir == 2'd2);
+    end
     return m;
   endfunction
 
@@ -959,9 +1001,11 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t after_affine(input move_t m);
-    if (seq_amvr) begin
+    m.s.count = 5'd0;
+    if (seq_amvr & seq_ext_amvr & ~m.s.affine) begin
+      m.s.phase = P_EXT_AMVR;
+    end else if (seq_amvr) begin
       m.s.phase = P_AMVR;
-      m.s.count = 5'd0;
     end else begin
       m = after_amvr(m);
     end
@@ -986,10 +1030,12 @@ module syntax_sequencer (
       m.s.point = 1'b1;
       m.s.component = 1'b0;
       m.s.phase = P_MVD_GT0;
-    end else if (!m.s.list & (m.s.inter_dir == 2'd3)) begin
+    end else if (!m.s.list & (m.s.inter_dir == 2'd3) & ~m.s.smvd) begin
       m = list_start(m, 1'b1);
+    end else if (m.s.luma_only) begin
+      m = inter_residual(m);
     end else begin
-      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CTP;
+      m.s.phase = P_CTP;
     end
     return m;
   endfunction
@@ -1236,9 +1282,9 @@ module syntax_sequencer (
           m = merge_tail(m);
         end
       end
-      // 9 is the largest index in a P slice and 11 in a B slice.
+      // The largest index is 1 in a P slice and 3 in a B slice, plus the HMVP candidates.
       P_SKIP_IDX: begin
-        if (bin & (m.s.count != ((slice_type == 2'd1) ? 5'd8 : 5'd10))) begin
+        if (bin & (m.s.count != {1'b0, seq_hmvp_count} + ((slice_type == 2'd1) ? 5'd0 : 5'd2))) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
           m = merge_tail(m);
@@ -1255,6 +1301,21 @@ module syntax_sequencer (
       P_INTER_DIR1: begin
         m.s.inter_dir = bin ? 2'd2 : 2'd1;
         m = lists_start(m);
+      end
+      P_EXT_AMVR: begin
+        m.s.ext_amvr = bin;
+        m.s.phase = P_AMVR;
+      end
+      P_SMVD: begin
+        m.s.smvd = bin;
+        if (bin) begin
+          m.s.list = 1'b0;
+          m.s.point = 1'b0;
+          m.s.component = 1'b0;
+          m.s.phase = P_MVD_GT0;
+        end else begin
+          m = list_start(m, 1'b0);
+        end
       end
       P_AMVR: begin
         if (bin & (m.s.count != (m.s.affine ? 5'd1 : 5'd3))) begin
@@ -1342,8 +1403,12 @@ module syntax_sequencer (
         if (bin) begin
           m = unit_end(m);
         end else begin
-          m.s.phase = P_CBF_U;
+          m = inter_residual(m);
         end
+      end
+      P_TB_SPLIT: begin
+        m.s.tb_split = bin;
+        m.s.phase = m.s.luma_only ? P_CBF_Y : P_CBF_U;
       end
       P_CBF_U: begin
         m.s.cbf_u = bin;
@@ -1363,16 +1428,21 @@ module syntax_sequencer (
           end
         end else if (m.s.intra) begin
           m = residual_tail(m);
-        end else if (m.s.cbf_u | bin) begin
+        end else if (m.s.cbf_u | bin | m.s.tb_split) begin
           m.s.phase = P_CBF_Y;
         end else begin
           m.s.cbf_y = 1'b1;
+          m.s.cbf_y_parts = 4'd1;
           m = residual_tail(m);
         end
       end
+      // One cbf_y for each of the four parts of a PBT split, in count order
       P_CBF_Y: begin
-        m.s.cbf_y = bin;
-        if (m.s.intra & ~m.s.luma_only) begin
+        m.s.cbf_y = m.s.cbf_y | bin;
+        m.s.cbf_y_parts = m.s.cbf_y_parts | ({3'd0, bin} << (m.s.tb_split ? m.s.count[1:0] : 2'd0));
+        if (m.s.tb_split & (m.s.count[1:0] != 2'd3)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else if (m.s.intra & ~m.s.luma_only) begin
           m.s.phase = P_CBF_U;
         end else begin
           m = residual_tail(m);
@@ -1407,8 +1477,8 @@ module syntax_sequencer (
 
   // TRANSFORM SPLIT AND RAW PLANES OF THE HANDOFF
   // The CU's residual fields as they stand after the bin in decode, one set for each value of that bin, since the
-  // last bin of a CU can decide them. These assignments give release 2.0's syntax: one transform part, no raw
-  // samples.
+  // last bin of a CU can decide them. The PBT split and its parts come from the syntax state. The shape and raw
+  // planes give release 2.0's syntax: one transform part, no raw samples.
   logic [2:0] cu_part_shape [2];            // DT shape, 0 for 2Nx2N
   logic       cu_pbt [2];                   // PBT split into four quadrants
   logic [3:0] cu_cbf_y_parts [2];           // bit 0 is part 0
@@ -1416,10 +1486,10 @@ module syntax_sequencer (
 
   assign cu_part_shape[0] = 3'd0;
   assign cu_part_shape[1] = 3'd0;
-  assign cu_pbt[0] = 1'b0;
-  assign cu_pbt[1] = 1'b0;
-  assign cu_cbf_y_parts[0] = {3'b0, step0.state.cbf_y};
-  assign cu_cbf_y_parts[1] = {3'b0, step1.state.cbf_y};
+  assign cu_pbt[0] = step0.state.tb_split;
+  assign cu_pbt[1] = step1.state.tb_split;
+  assign cu_cbf_y_parts[0] = step0.state.tb_split ? step0.state.cbf_y_parts : {3'b0, step0.state.cbf_y};
+  assign cu_cbf_y_parts[1] = step1.state.tb_split ? step1.state.cbf_y_parts : {3'b0, step1.state.cbf_y};
   assign cu_raw_planes[0] = 2'd0;
   assign cu_raw_planes[1] = 2'd0;
 
@@ -1628,6 +1698,7 @@ module syntax_sequencer (
     logic       intra;
     logic       inter_only;
     logic       cbf_u;
+    logic       tb_split;
     logic [1:0] tree;
     logic [1:0] sao_index;
     node_t      node;
@@ -1658,7 +1729,8 @@ module syntax_sequencer (
   always_ff @(posedge retire_clock) begin
     retire_state <= '{phase: state.phase, count: state.count, part: state.part, list: state.list, point: state.point,
                       component: state.component, cu_first: state.cu_first, intra: state.intra,
-                      inter_only: state.inter_only, cbf_u: state.cbf_u, tree: {state.chroma_unit, state.luma_only},
+                      inter_only: state.inter_only, cbf_u: state.cbf_u, tb_split: state.tb_split,
+                      tree: {state.chroma_unit, state.luma_only},
                       sao_index: state.sao_index,
                       node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
@@ -1708,6 +1780,10 @@ module syntax_sequencer (
     logic        cbf_y;
     logic        cbf_u;
     logic        cbf_v;
+    logic [3:0]  cbf_y_parts;
+    logic        ext_amvr;
+    logic        smvd;
+    logic        tb_split;
     logic [7:0]  tag;
     logic [1:0]  tree;            // 0 luma and chroma, 1 luma only, 2 chroma only
     logic [63:0] mvd_l0;          // {x CP0, y CP0, x CP1, y CP1}
@@ -1835,12 +1911,25 @@ module syntax_sequencer (
       end
       P_CBF_V: begin
         retire_unit.cbf_v = retire_bin;
-        if (!retire_state.tree[1] & !retire_state.intra & !retire_state.cbf_u & !retire_bin) begin
+        if (!retire_state.tree[1] & !retire_state.intra & !retire_state.cbf_u & !retire_bin
+            & !retire_state.tb_split) begin
           retire_unit.cbf_y = 1'b1;
+          retire_unit.cbf_y_parts = 4'd1;
         end
       end
       P_CBF_Y: begin
-        retire_unit.cbf_y = retire_bin;
+        retire_unit.cbf_y = retire_unit.cbf_y | retire_bin;
+        retire_unit.cbf_y_parts = retire_unit.cbf_y_parts
+                                | ({3'd0, retire_bin} << (retire_state.tb_split ? retire_state.count[1:0] : 2'd0));
+      end
+      P_EXT_AMVR: begin
+        retire_unit.ext_amvr = retire_bin;
+      end
+      P_SMVD: begin
+        retire_unit.smvd = retire_bin;
+      end
+      P_TB_SPLIT: begin
+        retire_unit.tb_split = retire_bin;
       end
       P_MVD_SIGN: begin
         // Value of one component, stored in two's complement. Fields are chosen by a case, not by an indexed part
@@ -1865,7 +1954,7 @@ module syntax_sequencer (
   logic  retire_unit_write;
 
   assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP))
-                           & (retire_state.phase < P_LCU_QP);
+                           & ((retire_state.phase < P_LCU_QP) | (retire_state.phase == P_TB_SPLIT));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_unit
     logic  retire_here;
@@ -2363,7 +2452,7 @@ module syntax_sequencer (
 
   assign emitted_unit = units[items[0][0]];
   assign mvd_records = ((emitted_unit.prediction != PRED_INTER) | emitted_unit.tree[1]) ? 2'd0
-                     : (emitted_unit.inter_dir == 2'd3) ? 2'd2 : 2'd1;
+                     : ((emitted_unit.inter_dir == 2'd3) & ~emitted_unit.smvd) ? 2'd2 : 2'd1;
   assign record_valid = item_count != 3'd0;
   assign record_count = ~record_valid ? 2'd0 : items[0][1] ? 2'd1 : 2'd1 + mvd_records;
   assign item_pop = record_valid & record_ready;
@@ -2411,7 +2500,7 @@ module syntax_sequencer (
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
             unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, unit.mtt_depth, 3'd0, unit.tag,
-            unit.tree, 3'd0, unit.cbf_y, 16'd0};
+            unit.tree, unit.cbf_y_parts, 1'b0, unit.tb_split, unit.ext_amvr, unit.smvd, 12'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
