@@ -112,6 +112,10 @@ module context_modeler (
       54:  return context_word(15'd24576, 2'd3);
       55, 56, 57: return context_word(15'd16384, 2'd3);
       58, 59: return context_word(15'd16384, 2'd1);
+      60:  return context_word(15'd16384, 2'd1);
+      61:  return context_word(15'd12288, 2'd1);
+      62:  return context_word(15'd16384, 2'd1);
+      63:  return context_word(15'd12288, 2'd1);
       default: return 32'd0;
     endcase
   endfunction
@@ -234,7 +238,7 @@ module context_modeler (
   endfunction
 
   // RESIDENT CONTEXTS
-  localparam int RESIDENT_COUNT = 60;
+  localparam int RESIDENT_COUNT = 64;
   localparam int EXTRA_COUNT = 8;
 
   function automatic logic extra_index(input logic [6:0] index);

@@ -109,7 +109,7 @@ module syntax_sequencer (
   input  logic [2:0]   next_log2_width,
   input  logic [2:0]   next_log2_height,
   input  logic [2:0]   next_qt_depth,
-  input  logic [2:0]   next_mtt_depth,
+  input  logic [3:0]   next_mtt_depth,
   input  logic [1:0]   next_cons,
   input  logic [1:0]   next_tree,
   input  logic         next_left_available,
@@ -136,6 +136,7 @@ module syntax_sequencer (
   localparam logic [5:0] P_BET = 6'd13;
   localparam logic [5:0] P_SPLIT_TYPE = 6'd14;
   localparam logic [5:0] P_SPLIT_DIR = 6'd15;
+  localparam logic [5:0] P_IMPLICIT = 6'd7;
   localparam logic [5:0] P_CONS = 6'd16;
   localparam logic [5:0] P_SKIP = 6'd17;
   localparam logic [5:0] P_DIRECT = 6'd18;
@@ -165,6 +166,8 @@ module syntax_sequencer (
   localparam logic [5:0] P_CBF_U = 6'd42;
   localparam logic [5:0] P_CBF_V = 6'd43;
   localparam logic [5:0] P_CBF_Y = 6'd44;
+  localparam logic [5:0] P_EXT_AMVR = 6'd45;
+  localparam logic [5:0] P_SMVD = 6'd46;
   localparam logic [5:0] P_MVD_GT2 = 6'd47;
   localparam logic [5:0] P_MVD_PARITY = 6'd48;
   localparam logic [5:0] P_LCU_QP = 6'd49;
@@ -180,6 +183,7 @@ module syntax_sequencer (
   localparam logic [5:0] P_SAO_EO = 6'd59;
   localparam logic [5:0] P_SAO_CLASS = 6'd60;
   localparam logic [5:0] P_IPF = 6'd63;
+  localparam logic [5:0] P_TB_SPLIT = 6'd62;
 
   localparam logic [1:0] SPLIT_QT = 2'd0;
   localparam logic [1:0] SPLIT_BT = 2'd1;
@@ -197,7 +201,7 @@ module syntax_sequencer (
     logic [2:0] log2_width;
     logic [2:0] log2_height;
     logic [2:0] qt_depth;
-    logic [2:0] mtt_depth;
+    logic [3:0] mtt_depth;
   } node_t;
 
   typedef struct packed {
@@ -212,7 +216,8 @@ module syntax_sequencer (
     logic       first_lcu;      // no end_of_slice_flag before the next LCU
     logic       in_unit;        // a CU is open
     node_t      node;
-    logic [4:0] allow;          // splits of the node: {qt, eqt ver, eqt hor, bt ver, bt hor}
+    logic [5:0] allow;          // options of the node: {no split, qt, eqt ver, eqt hor, bt ver, bt hor}
+    logic       split_quad;
     logic       split_eqt;
     logic       split_vertical;
     logic       intra_only;     // prediction restriction of the node's CUs
@@ -244,6 +249,9 @@ module syntax_sequencer (
     logic       ipcm;           // the CU, or a chroma unit's last luma CU, is IPCM
     logic       raw_luma;
     logic       raw_chroma;
+    logic       ext_amvr;
+    logic       smvd;
+    logic       tb_split;       // PBT quadrants
     logic [6:0] qp_code;        // 0s so far of lcu_qp_delta
     logic       qp_nonzero;     // the previous LCU of the slice had a QP delta
     logic [1:0] sao_neighbors;  // left and above LCU of the slice that SAO can merge with
@@ -400,7 +408,7 @@ module syntax_sequencer (
                          | (command_max_split_times < 4'd6) | (command_max_split_times > 4'd13);
 
   // INTRA TOOLS
-  // Resident contexts past the first 60 take the codes of bank 0's missing words 4 to 7 (indices 72 to 79).
+  // The intra tools' resident contexts take the codes of bank 0's missing words 4 to 7 (indices 72 to 79).
   localparam logic [6:0] CTX_DT_DIRECTION = 7'd72;
   localparam logic [6:0] CTX_DT_EVEN_HORIZONTAL = 7'd73;
   localparam logic [6:0] CTX_DT_POSITION_HORIZONTAL = 7'd74;
@@ -453,22 +461,40 @@ module syntax_sequencer (
   assign resolved_above_intra = next_above_available & (above_in_unit ? state.intra : neighbor_above[7]);
   assign resolved_above_affine = next_above_available & (above_in_unit ? state.affine : neighbor_above[8]);
 
-  // NODE GEOMETRY HELPERS
-  // Splits of a node as {qt, eqt vertical, eqt horizontal, bt vertical, bt horizontal}. The aspect terms keep every
-  // child at a ratio of 8 or less. A quad split never meets the depth limit, since it needs md 0 and a side of 16.
-  function automatic logic [4:0] split_allow(input node_t node);
+  // SPLIT RULES
+  // Options of a node as {no split, qt, eqt vertical, eqt horizontal, bt vertical, bt horizontal}, from the sequence's
+  // split parameters, all compared as log2. A 128x64 or 64x128 node takes only binary splits, at any depth, and has
+  // no leaf when it crosses the picture's lower edge. The root of an I slice takes the quad split or none. A node
+  // whose aspect ratio is over max_part_ratio has no leaf, which only a crossing node's implicit halving can give.
+  function automatic logic [5:0] split_allow(input node_t node, input logic crossing);
     logic [3:0] width;
     logic [3:0] height;
-    logic       mtt;
+    logic [3:0] ratio;
+    logic       bt_size;
+    logic       eqt_size;
     width = {1'b0, node.log2_width};
     height = {1'b0, node.log2_height};
-    mtt = (width <= 4'd6) & (height <= 4'd6) & (({1'b0, node.qt_depth} + {1'b0, node.mtt_depth}) < 4'd6);
-    return {(width == height) & (width >= 4'd4) & (node.mtt_depth == 3'd0),
-            mtt & (width >= 4'd4) & (height >= 4'd3) & (height <= width + 4'd1),
-            mtt & (height >= 4'd4) & (width >= 4'd3) & (width <= height + 4'd1),
-            mtt & (width >= 4'd3) & (height <= width + 4'd2),
-            mtt & (height >= 4'd3) & (width <= height + 4'd2)};
+    ratio = {1'b0, seq_max_part_ratio_log2};
+    bt_size = (width <= {1'b0, seq_max_bt_log2}) & (height <= {1'b0, seq_max_bt_log2});
+    eqt_size = (width <= {1'b0, seq_max_eqt_log2}) & (height <= {1'b0, seq_max_eqt_log2});
+    if (width + height == 4'd13) begin
+      return {~crossing, 5'b00011};
+    end
+    if (({1'b0, node.qt_depth} + node.mtt_depth) >= seq_max_split_times) begin
+      return 6'b100000;
+    end
+    if ((slice_type == 2'd0) & (width == 4'd7) & (height == 4'd7)) begin
+      return 6'b110000;
+    end
+    return {(width <= height + ratio) & (height <= width + ratio),
+            (width > {1'b0, seq_min_qt_log2}) & (node.mtt_depth == 4'd0),
+            eqt_size & (width >= 4'd4) & (height >= 4'd3) & (height + 4'd1 < width + ratio),
+            eqt_size & (height >= 4'd4) & (width >= 4'd3) & (width + 4'd1 < height + ratio),
+            bt_size & (width >= 4'd3) & (height < width + ratio),
+            bt_size & (height >= 4'd3) & (width < height + ratio)};
   endfunction
+
+  // NODE GEOMETRY HELPERS
 
   function automatic node_t first_child(input node_t node, input logic [1:0] kind, input logic vertical);
     node_t child;
@@ -478,7 +504,7 @@ module syntax_sequencer (
       child.log2_height = node.log2_height - 3'd1;
       child.qt_depth = node.qt_depth + 3'd1;
     end else begin
-      child.mtt_depth = node.mtt_depth + 3'd1;
+      child.mtt_depth = node.mtt_depth + 4'd1;
       if (vertical) begin
         child.log2_width = node.log2_width - ((kind == SPLIT_EQT) ? 3'd2 : 3'd1);
       end else begin
@@ -512,7 +538,7 @@ module syntax_sequencer (
 
   assign bottom_root = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd7)
                      & next_lcu_last_row;
-  assign bottom_large = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd6)
+  assign bottom_large = (state.node.log2_width == 3'd7) & (state.node.log2_height == 3'd6) & next_lcu_last_row
                       & (state.node.y[4] | ~pic_height8[3]);
   assign bottom_fit = pic_height8[2] ? 3'd5 : pic_height8[1] ? 3'd4 : 3'd3;
 
@@ -520,7 +546,7 @@ module syntax_sequencer (
     node_t child;
     child = first_child(node, kind, vertical);
     if ((bottom_large | (bottom_root & ~pic_height8[3])) & (child.log2_height > bottom_fit)) begin
-      child.mtt_depth = child.mtt_depth + (child.log2_height - bottom_fit);
+      child.mtt_depth = child.mtt_depth + {1'b0, child.log2_height - bottom_fit};
       child.log2_height = bottom_fit;
     end
     return child;
@@ -532,33 +558,32 @@ module syntax_sequencer (
   // splits that can meet the picture bottom.
   node_t      child_qt;
   node_t      child_bt [2];
-  logic [4:0] child_allow_qt;
-  logic [4:0] child_allow_bt [2];           // horizontal, vertical
-  logic [4:0] child_allow_eqt [2];
+  logic [5:0] child_allow_qt;
+  logic [5:0] child_allow_bt [2];           // horizontal, vertical
+  logic [5:0] child_allow_eqt [2];
 
   always_comb begin
     child_qt = fitted_child(state.node, SPLIT_QT, 1'b0);
-    child_allow_qt = split_allow(child_qt);
+    child_allow_qt = split_allow(child_qt, 1'b0);
     for (int direction = 0; direction < 2; direction++) begin
       child_bt[direction] = fitted_child(state.node, SPLIT_BT, 1'(direction));
-      child_allow_bt[direction] = split_allow(child_bt[direction]);
-      child_allow_eqt[direction] = split_allow(first_child(state.node, SPLIT_EQT, 1'(direction)));
+      child_allow_bt[direction] = split_allow(child_bt[direction], 1'b0);
+      child_allow_eqt[direction] = split_allow(first_child(state.node, SPLIT_EQT, 1'(direction)), 1'b0);
     end
   end
 
   // Splits of the walker's node, registered. A take waits for that node's neighbor entries, which are ready two
-  // cycles after the node is written, so the register always holds the node that is taken. A 128x64 node codes
-  // bet_split_flag only inside the picture, which is when it is the upper one and the last LCU row has 64 lines or
-  // more; at the bottom it codes split_dir_flag alone, with no split option set.
-  logic [4:0] next_allow;
-  logic       next_large_inside;
+  // cycles after the node is written, so the register always holds the node that is taken. Of the 128x64 nodes only
+  // those of the last LCU row can cross the lower edge: the lower one always, the upper one when that row has fewer
+  // than 64 lines. A child of the node in decode never crosses as a 128x64 or 64x128 node.
+  logic [5:0] next_allow;
+  logic       next_crossing;
 
-  assign next_large_inside = (next_log2_width == 3'd7) & (next_log2_height == 3'd6) & ~next_y[4] & pic_height8[3];
+  assign next_crossing = next_lcu_last_row & (next_y[4] | ~pic_height8[3]);
 
   always_ff @(posedge clk) begin
     next_allow <= split_allow('{x: next_x, y: next_y, log2_width: next_log2_width, log2_height: next_log2_height,
-                                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth})
-                | {3'd0, next_large_inside, next_large_inside};
+                                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth}, next_crossing);
   end
 
   // cons_pred_mode_flag follows a binary split of 64 pixels or an extended-quad split of 128 outside I slices,
@@ -574,8 +599,8 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..59, bank contexts 64 + 16 bank + 2 word + slot. The only 128-wide node with a split
-  // direction is 128x64.
+  // Resident contexts are 0..63 and 72..79, bank contexts 64 + 16 bank + 2 word + slot. The binary split direction of
+  // a 128x64 and of a 64x128 node each has a context of its own, and a 128x128 node takes the square one.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
     logic [3:0] area;
@@ -596,7 +621,7 @@ module syntax_sequencer (
       P_QT:         return root ? 7'd7 : 7'd4 + {5'd0, count};
       P_BET:        return 7'd8 + {5'd0, count} + ((area > 4'd10) ? 7'd0 : (area > 4'd8) ? 7'd3 : 7'd6);
       P_SPLIT_TYPE: return 7'd17 + {5'd0, count};
-      P_SPLIT_DIR:  return (s.node.log2_width == 3'd7) ? 7'd49
+      P_SPLIT_DIR:  return (area == 4'd13) ? ((s.node.log2_width == 3'd7) ? 7'd49 : 7'd60)
                          : (s.node.log2_width == s.node.log2_height) ? 7'd20
                          : (s.node.log2_width > s.node.log2_height) ? 7'd21 : 7'd22;
       P_CONS:       return 7'd48;
@@ -629,6 +654,9 @@ module syntax_sequencer (
       P_MVD_GT1:    return 7'd98 + {6'd0, s.component};
       P_MVD_GT2:    return 7'd100 + {6'd0, s.component};
       P_SKIP_IDX:   return 7'd112 + {3'd0, s.count[3:0]};
+      P_EXT_AMVR:   return 7'd61;
+      P_SMVD:       return 7'd62;
+      P_TB_SPLIT:   return 7'd63;
       P_UMVE_BASE:  return 7'd50;
       P_UMVE_STEP:  return 7'd51;
       P_UMVE_DIR:   return 7'd52 + {6'd0, s.count[0]};
@@ -639,7 +667,7 @@ module syntax_sequencer (
 
   function automatic logic [2:0] bin_kind(input state_t s);
     case (s.phase)
-      P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END: return KIND_NONE;
+      P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END, P_IMPLICIT: return KIND_NONE;
       P_EOS: return KIND_TERMINATE;
       P_SAO_KIND, P_SAO_BO_ABS, P_SAO_BO_SIGN, P_SAO_ORDER, P_SAO_BITS, P_SAO_EO: return KIND_BYPASS;
       P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN: return KIND_BYPASS;
@@ -704,6 +732,9 @@ module syntax_sequencer (
     m.s.ipcm = 1'b0;
     m.s.raw_luma = 1'b0;
     m.s.raw_chroma = 1'b0;
+    m.s.ext_amvr = 1'b0;
+    m.s.smvd = 1'b0;
+    m.s.tb_split = 1'b0;
     m.s.part = 2'd0;
     m.s.count = 5'd0;
     if ((slice_type != 2'd0) & ~m.s.intra_only) begin
@@ -732,9 +763,38 @@ module syntax_sequencer (
     m.s.cbf_parts = 4'd0;
     m.s.raw_luma = 1'b0;
     m.s.raw_chroma = 1'b0;
+    m.s.ext_amvr = 1'b0;
+    m.s.smvd = 1'b0;
+    m.s.tb_split = 1'b0;
     m.s.part = 2'd0;
     m.s.count = 5'd0;
     m.s.phase = m.s.intra ? P_CHROMA : P_CBF_U;
+    return m;
+  endfunction
+
+  // The binary and extended-quad options start with bet_split_flag, which is left out when the node may not stay
+  // whole. A split with no bin at all waits one cycle in P_IMPLICIT, so that one transition never pushes two splits.
+  // A node with no option at all is a CU, which a conforming stream never needs.
+  function automatic move_t without_quad(input move_t m);
+    logic eqt;
+    logic horizontal_ok;
+    logic vertical_ok;
+    eqt = m.s.allow[3:2] != 2'd0;
+    horizontal_ok = eqt ? m.s.allow[2] : m.s.allow[0];
+    vertical_ok = eqt ? m.s.allow[3] : m.s.allow[1];
+    m.s.split_eqt = eqt;
+    m.s.split_vertical = vertical_ok;
+    if (m.s.allow[3:0] == 4'd0) begin
+      m = leaf_node(m);
+    end else if (m.s.allow[5]) begin
+      m.s.phase = P_BET;
+    end else if ((m.s.allow[1:0] != 2'd0) & eqt) begin
+      m.s.phase = P_SPLIT_TYPE;
+    end else if (horizontal_ok & vertical_ok) begin
+      m.s.phase = P_SPLIT_DIR;
+    end else begin
+      m.s.phase = P_IMPLICIT;
+    end
     return m;
   endfunction
 
@@ -742,14 +802,8 @@ module syntax_sequencer (
     m.s.in_unit = 1'b0;
     if (m.s.allow[4]) begin
       m.s.phase = P_QT;
-    end else if (m.s.allow[3:0] != 4'd0) begin
-      m.s.phase = P_BET;
-    end else if ((m.s.node.log2_width == 3'd7) & (m.s.node.log2_height == 3'd6)) begin
-      // 128x64 at the bottom
-      m.s.phase = P_SPLIT_DIR;
-      m.s.split_eqt = 1'b0;
     end else begin
-      m = leaf_node(m);
+      m = without_quad(m);
     end
     return m;
   endfunction
@@ -786,6 +840,7 @@ module syntax_sequencer (
   function automatic move_t split_decided(input move_t m, input logic eqt, input logic vertical);
     if (eqt ? cons_after_eqt : cons_after_bt) begin
       m.s.phase = P_CONS;
+      m.s.split_quad = 1'b0;
       m.s.split_eqt = eqt;
       m.s.split_vertical = vertical;
     end else begin
@@ -956,12 +1011,30 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // PBT's transform split is coded in an inter CU of 8x8 to 32x32 whose sides differ by at most a factor of 2, as
+  // the reference decoder's size table allows. It comes before the cbf flags.
+  function automatic logic tb_split_allowed(input node_t node);
+    return seq_pbt & (node.log2_width >= 3'd3) & (node.log2_width <= 3'd5) & (node.log2_height >= 3'd3)
+         & (node.log2_height <= 3'd5) & (node.log2_width <= node.log2_height + 3'd1)
+         & (node.log2_height <= node.log2_width + 3'd1);
+  endfunction
+
+  function automatic move_t inter_residual(input move_t m);
+    m.s.count = 5'd0;
+    if (tb_split_allowed(m.s.node)) begin
+      m.s.phase = P_TB_SPLIT;
+    end else begin
+      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CBF_U;
+    end
+    return m;
+  endfunction
+
   // A direct CU codes no ctp_zero_flag, and a luma-only CU no chroma cbf: it codes cbf_y alone.
   function automatic move_t merge_tail(input move_t m);
     if (m.s.skip) begin
       m = unit_end(m);
     end else begin
-      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CBF_U;
+      m = inter_residual(m);
     end
     return m;
   endfunction
@@ -999,8 +1072,14 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // SMVD is coded in a bi-predicted AMVP CU that is not affine and has no extended AMVR flag. With it neither
+  // reference index and no list 1 MVD is coded.
   function automatic move_t lists_start(input move_t m);
-    m = list_start(m, m.s.inter_dir == 2'd2);
+    if (seq_smvd & slice_smvd & (m.s.inter_dir == 2'd3) & ~m.s.affine & ~m.s.ext_amvr) begin
+      m.s.phase = P_SMVD;
+    end else begin
+      m = list_start(m, m.s.inter_dir == 2'd2);
+    end
     return m;
   endfunction
 
@@ -1016,9 +1095,11 @@ module syntax_sequencer (
   endfunction
 
   function automatic move_t after_affine(input move_t m);
-    if (seq_amvr) begin
+    m.s.count = 5'd0;
+    if (seq_amvr & seq_ext_amvr & ~m.s.affine) begin
+      m.s.phase = P_EXT_AMVR;
+    end else if (seq_amvr) begin
       m.s.phase = P_AMVR;
-      m.s.count = 5'd0;
     end else begin
       m = after_amvr(m);
     end
@@ -1043,10 +1124,12 @@ module syntax_sequencer (
       m.s.point = 1'b1;
       m.s.component = 1'b0;
       m.s.phase = P_MVD_GT0;
-    end else if (!m.s.list & (m.s.inter_dir == 2'd3)) begin
+    end else if (!m.s.list & (m.s.inter_dir == 2'd3) & ~m.s.smvd) begin
       m = list_start(m, 1'b1);
+    end else if (m.s.luma_only) begin
+      m = inter_residual(m);
     end else begin
-      m.s.phase = m.s.luma_only ? P_CBF_Y : P_CTP;
+      m.s.phase = P_CTP;
     end
     return m;
   endfunction
@@ -1226,13 +1309,15 @@ module syntax_sequencer (
       P_ALF: begin
         m = alf_from(m, m.s.part + 2'd1);
       end
+      // A quad split of an 8x8 node, which a min_qt_size of 4 allows, decides cons like a binary split of 64 pixels.
       P_QT: begin
-        if (bin) begin
+        if (bin & cons_after_bt) begin
+          m.s.phase = P_CONS;
+          m.s.split_quad = 1'b1;
+        end else if (bin) begin
           m = split_node(m, SPLIT_QT, 1'b0);
-        end else if (m.s.allow[3:0] != 4'd0) begin
-          m.s.phase = P_BET;
         end else begin
-          m = leaf_node(m);
+          m = without_quad(m);
         end
       end
       P_BET: begin
@@ -1250,10 +1335,13 @@ module syntax_sequencer (
       P_SPLIT_DIR: begin
         m = split_decided(m, m.s.split_eqt, bin);
       end
+      P_IMPLICIT: begin
+        m = split_decided(m, m.s.split_eqt, m.s.split_vertical);
+      end
       P_CONS: begin
         m.s.intra_only = bin;
         m.s.inter_only = ~bin;
-        m = split_node(m, m.s.split_eqt ? SPLIT_EQT : SPLIT_BT, m.s.split_vertical);
+        m = split_node(m, m.s.split_quad ? SPLIT_QT : m.s.split_eqt ? SPLIT_EQT : SPLIT_BT, m.s.split_vertical);
       end
       P_SKIP: begin
         if (bin) begin
@@ -1324,9 +1412,9 @@ module syntax_sequencer (
           m = merge_tail(m);
         end
       end
-      // 9 is the largest index in a P slice and 11 in a B slice.
+      // The largest index is 1 in a P slice and 3 in a B slice, plus the HMVP candidates.
       P_SKIP_IDX: begin
-        if (bin & (m.s.count != ((slice_type == 2'd1) ? 5'd8 : 5'd10))) begin
+        if (bin & (m.s.count != {1'b0, seq_hmvp_count} + ((slice_type == 2'd1) ? 5'd0 : 5'd2))) begin
           m.s.count = m.s.count + 5'd1;
         end else begin
           m = merge_tail(m);
@@ -1343,6 +1431,21 @@ module syntax_sequencer (
       P_INTER_DIR1: begin
         m.s.inter_dir = bin ? 2'd2 : 2'd1;
         m = lists_start(m);
+      end
+      P_EXT_AMVR: begin
+        m.s.ext_amvr = bin;
+        m.s.phase = P_AMVR;
+      end
+      P_SMVD: begin
+        m.s.smvd = bin;
+        if (bin) begin
+          m.s.list = 1'b0;
+          m.s.point = 1'b0;
+          m.s.component = 1'b0;
+          m.s.phase = P_MVD_GT0;
+        end else begin
+          m = list_start(m, 1'b0);
+        end
       end
       P_AMVR: begin
         if (bin & (m.s.count != (m.s.affine ? 5'd1 : 5'd3))) begin
@@ -1474,8 +1577,12 @@ module syntax_sequencer (
         if (bin) begin
           m = unit_end(m);
         end else begin
-          m.s.phase = P_CBF_U;
+          m = inter_residual(m);
         end
+      end
+      P_TB_SPLIT: begin
+        m.s.tb_split = bin;
+        m.s.phase = m.s.luma_only ? P_CBF_Y : P_CBF_U;
       end
       P_CBF_U: begin
         m.s.cbf_u = bin;
@@ -1495,18 +1602,18 @@ module syntax_sequencer (
           end
         end else if (m.s.intra) begin
           m = residual_tail(m);
-        end else if (m.s.cbf_u | bin) begin
+        end else if (m.s.cbf_u | bin | m.s.tb_split) begin
           m.s.phase = P_CBF_Y;
         end else begin
           m.s.cbf_y = 1'b1;
           m = residual_tail(m);
         end
       end
-      // A DT CU codes one cbf_y for each of its four transform parts.
+      // A DT CU and a PBT split code one cbf_y for each of the four transform parts.
       P_CBF_Y: begin
         m.s.cbf_y = m.s.cbf_y | bin;
         m.s.cbf_parts[m.s.transform_part] = bin;
-        if (m.s.intra & (m.s.shape != SHAPE_2NX2N) & (m.s.transform_part != 2'd3)) begin
+        if (((m.s.intra & (m.s.shape != SHAPE_2NX2N)) | m.s.tb_split) & (m.s.transform_part != 2'd3)) begin
           m.s.transform_part = m.s.transform_part + 2'd1;
         end else if (m.s.intra & ~m.s.luma_only) begin
           m.s.phase = P_CBF_U;
@@ -1551,8 +1658,8 @@ module syntax_sequencer (
 
   assign cu_part_shape[0] = step0.state.shape;
   assign cu_part_shape[1] = step1.state.shape;
-  assign cu_pbt[0] = 1'b0;
-  assign cu_pbt[1] = 1'b0;
+  assign cu_pbt[0] = step0.state.tb_split;
+  assign cu_pbt[1] = step1.state.tb_split;
   assign cu_cbf_y_parts[0] = step0.state.cbf_parts
                             | {3'b0, step0.state.cbf_y & (step0.state.cbf_parts == 4'd0)};
   assign cu_cbf_y_parts[1] = step1.state.cbf_parts
@@ -1765,6 +1872,7 @@ module syntax_sequencer (
     logic       intra;
     logic       inter_only;
     logic       cbf_u;
+    logic       tb_split;
     logic [1:0] tree;
     logic [1:0] sao_index;
     logic [1:0] transform_part;
@@ -1797,7 +1905,8 @@ module syntax_sequencer (
   always_ff @(posedge retire_clock) begin
     retire_state <= '{phase: state.phase, count: state.count, part: state.part, list: state.list, point: state.point,
                       component: state.component, cu_first: state.cu_first, intra: state.intra,
-                      inter_only: state.inter_only, cbf_u: state.cbf_u, tree: {state.chroma_unit, state.luma_only},
+                      inter_only: state.inter_only, cbf_u: state.cbf_u, tb_split: state.tb_split,
+                      tree: {state.chroma_unit, state.luma_only},
                       sao_index: state.sao_index, transform_part: state.transform_part, ipcm: state.ipcm,
                       node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
@@ -1830,7 +1939,7 @@ module syntax_sequencer (
     logic [2:0]  log2_width;
     logic [2:0]  log2_height;
     logic [2:0]  qt_depth;
-    logic [2:0]  mtt_depth;
+    logic [3:0]  mtt_depth;
     logic [1:0]  prediction;
     logic        umve;
     logic        affine;
@@ -1852,6 +1961,9 @@ module syntax_sequencer (
     logic        ipf;
     logic        raw_luma;
     logic        raw_chroma;
+    logic        ext_amvr;
+    logic        smvd;
+    logic        tb_split;
     logic [7:0]  tag;
     logic [1:0]  tree;            // 0 luma and chroma, 1 luma only, 2 chroma only
     logic [63:0] mvd_l0;          // {x CP0, y CP0, x CP1, y CP1}
@@ -2007,7 +2119,8 @@ module syntax_sequencer (
       end
       P_CBF_V: begin
         retire_unit.cbf_v = retire_bin;
-        if (!retire_state.tree[1] & !retire_state.intra & !retire_state.cbf_u & !retire_bin) begin
+        if (!retire_state.tree[1] & !retire_state.intra & !retire_state.cbf_u & !retire_bin
+            & !retire_state.tb_split) begin
           retire_unit.cbf_y = 1'b1;
           retire_unit.cbf_parts = 4'b0001;
         end
@@ -2015,6 +2128,15 @@ module syntax_sequencer (
       P_CBF_Y: begin
         retire_unit.cbf_y = retire_unit.cbf_y | retire_bin;
         retire_unit.cbf_parts[retire_state.transform_part] = retire_bin;
+      end
+      P_EXT_AMVR: begin
+        retire_unit.ext_amvr = retire_bin;
+      end
+      P_SMVD: begin
+        retire_unit.smvd = retire_bin;
+      end
+      P_TB_SPLIT: begin
+        retire_unit.tb_split = retire_bin;
       end
       P_MVD_SIGN: begin
         // Value of one component, stored in two's complement. Fields are chosen by a case, not by an indexed part
@@ -2039,7 +2161,8 @@ module syntax_sequencer (
   logic  retire_unit_write;
 
   assign retire_unit_write = retire_valid & (retire_state.cu_first | (retire_state.phase >= P_SKIP))
-                           & ((retire_state.phase < P_LCU_QP) | (retire_state.phase == P_IPF));
+                           & ((retire_state.phase < P_LCU_QP) | (retire_state.phase == P_IPF)
+                              | (retire_state.phase == P_TB_SPLIT));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_unit
     logic  retire_here;
@@ -2632,7 +2755,7 @@ module syntax_sequencer (
 
   assign emitted_unit = units[items[0][0]];
   assign mvd_records = ((emitted_unit.prediction != PRED_INTER) | emitted_unit.tree[1]) ? 2'd0
-                     : (emitted_unit.inter_dir == 2'd3) ? 2'd2 : 2'd1;
+                     : ((emitted_unit.inter_dir == 2'd3) & ~emitted_unit.smvd) ? 2'd2 : 2'd1;
   assign record_valid = item_count != 3'd0;
   assign record_count = ~record_valid ? 2'd0 : items[0][1] ? 2'd1 : 2'd1 + mvd_records;
   assign item_pop = record_valid & record_ready;
@@ -2679,8 +2802,9 @@ module syntax_sequencer (
             unit.prediction, unit.umve, unit.affine, unit.dt,
             (unit.prediction == PRED_INTER) ? unit.inter_dir : 2'd0, unit.ref_l0, unit.ref_l1, unit.amvr,
             unit.merge_index, unit.umve_step, unit.umve_dir, unit.modes[5:0], unit.modes[11:6], unit.modes[17:12],
-            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, {1'b0, unit.mtt_depth}, unit.shape,
-            unit.tag, unit.tree, unit.cbf_parts, unit.ipf, 3'd0, unit.raw_luma, unit.raw_chroma, 10'd0};
+            unit.modes[23:18], unit.chroma, unit.cbf_y, unit.cbf_u, unit.cbf_v, unit.mtt_depth, unit.shape, unit.tag,
+            unit.tree, unit.cbf_parts, unit.ipf, unit.tb_split, unit.ext_amvr, unit.smvd, unit.raw_luma, unit.raw_chroma,
+            10'd0};
   endfunction
 
   function automatic logic [127:0] vector_record(input logic list, input logic [63:0] mvd, input logic [7:0] tag);
