@@ -227,8 +227,8 @@ module context_modeler (
     end
   end
 
-  // Initial states of the resident contexts at indices 72 to 79, the codes of bank 0's missing words: PART_SIZE 0
-  // to 4, IPF and TSCPM
+  // Initial states of the resident contexts at indices 72 to 78, codes of bank 0's missing words: PART_SIZE 0 to
+  // 4, IPF and TSCPM
   function automatic logic [31:0] extra_initial(input int index);
     case (index)
       0, 1, 2, 3, 4, 6: return context_word(15'd16384, 2'd1);
@@ -239,10 +239,10 @@ module context_modeler (
 
   // RESIDENT CONTEXTS
   localparam int RESIDENT_COUNT = 64;
-  localparam int EXTRA_COUNT = 8;
+  localparam int EXTRA_COUNT = 7;
 
   function automatic logic extra_index(input logic [6:0] index);
-    return (index >= 7'd72) & (index <= 7'd79);
+    return (index >= 7'd72) & (index <= 7'd78);
   endfunction
 
   logic [31:0] resident [RESIDENT_COUNT];
@@ -260,17 +260,20 @@ module context_modeler (
       .gated_clock (gated_clock)
     );
 
-    logic [31:0] value;
+    // The rate code never changes, so only the two estimates are stored
+    localparam logic [31:0] INITIAL = resident_initial(index);
+
+    logic [29:0] value;
 
     always_ff @(posedge gated_clock) begin
       if (reset | context_init) begin
-        value <= resident_initial(index);
+        value <= INITIAL[29:0];
       end else begin
-        value <= writeback_value;
+        value <= writeback_value[29:0];
       end
     end
 
-    assign resident[index] = value;
+    assign resident[index] = {INITIAL[31:30], value};
   end
 
   logic [31:0] extra [EXTRA_COUNT];
@@ -288,17 +291,19 @@ module context_modeler (
       .gated_clock (gated_clock)
     );
 
-    logic [31:0] value;
+    localparam logic [31:0] INITIAL = extra_initial(index);
+
+    logic [29:0] value;
 
     always_ff @(posedge gated_clock) begin
       if (reset | context_init) begin
-        value <= extra_initial(index);
+        value <= INITIAL[29:0];
       end else begin
-        value <= writeback_value;
+        value <= writeback_value[29:0];
       end
     end
 
-    assign extra[index] = value;
+    assign extra[index] = {INITIAL[31:30], value};
   end
 
   // WORKING SET

@@ -408,7 +408,7 @@ module syntax_sequencer (
                          | (command_max_split_times < 4'd6) | (command_max_split_times > 4'd13);
 
   // INTRA TOOLS
-  // The intra tools' resident contexts take the codes of bank 0's missing words 4 to 7 (indices 72 to 79).
+  // The intra tools' resident contexts take codes of bank 0's missing words (indices 72 to 78).
   localparam logic [6:0] CTX_DT_DIRECTION = 7'd72;
   localparam logic [6:0] CTX_DT_EVEN_HORIZONTAL = 7'd73;
   localparam logic [6:0] CTX_DT_POSITION_HORIZONTAL = 7'd74;
@@ -599,7 +599,7 @@ module syntax_sequencer (
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
   // CONTEXT INDEX OF A STATE
-  // Resident contexts are 0..63 and 72..79, bank contexts 64 + 16 bank + 2 word + slot. The binary split direction of
+  // Resident contexts are 0..63 and 72..78, bank contexts 64 + 16 bank + 2 word + slot. The binary split direction of
   // a 128x64 and of a 64x128 node each has a context of its own, and a 128x128 node takes the square one.
   function automatic logic [6:0] context_index(input state_t s);
     logic [1:0] count;
