@@ -547,11 +547,11 @@ def transform_split(cu):
     return 7 if cu.pbt else cu.shape
 
 
-def coef_tx_word(range_, offset, position, cu):
+def coef_tx_word(range_, offset, position, cu, bit_depth):
     return (range_ | offset << 9 | position << 18 | (cu.x % LCU_SIZE >> 2) << 50 | (cu.y % LCU_SIZE >> 2) << 55
             | log2(cu.w) << 60 | log2(cu.h) << 63 | (cu.pred == PRED_INTRA) << 66 | cbf_parts_field(cu) << 67
             | cu.cbf_u << 71 | cu.cbf_v << 72 | transform_split(cu) << 73 | cu.raw << 76 | cu.modes[0] << 78
-            | cu.tag << 88)
+            | (bit_depth == 10) << 84 | cu.tag << 88)
 
 
 def raw_bits(width, height, planes, bit_depth):
@@ -1304,7 +1304,7 @@ class SliceDecoder:
 
     def residual_handoff(self, cu):
         engine = self.engine
-        tx = coef_tx_word(engine.range, engine.offset, engine.position, cu)
+        tx = coef_tx_word(engine.range, engine.offset, engine.position, cu, self.seq.bit_depth)
         rx = self.coefficient_decoder(tx)
         self.handoffs.append((tx, rx))
         self.stats['handoffs'] += 1

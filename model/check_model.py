@@ -230,7 +230,7 @@ def record_rules(directory):
         if record >> 11 & 1 and (record >> 61 & 0x3F != 33 or shape or parts):
             problems.append(f'{record:032x}: raw luma of a CU that is not IPCM')
     for tx, _ in case.handoffs:
-        if tx >> 84 & 0xF or (tx >> 73 & 7) == 7 and tx >> 66 & 1:
+        if tx >> 85 & 7 or (tx >> 73 & 7) == 7 and tx >> 66 & 1:
             problems.append(f'handoff {tx:024x}: reserved bits or an intra PBT split')
     return problems
 

@@ -818,7 +818,7 @@ class SliceWriter(SliceDecoder):
         return value
 
     def residual_handoff(self, cu):
-        self.sent.append(coef_tx_word(self.encoder.range, 0, self.encoder.position(), cu))
+        self.sent.append(coef_tx_word(self.encoder.range, 0, self.encoder.position(), cu, self.seq.bit_depth))
         if cu.raw:
             self.encoder.encode_terminate(1)
             self.encoder.bits += [0] * (-len(self.encoder.bits) % 8)

@@ -397,7 +397,7 @@ module arithmetic_decoder (
   logic        export_load;
   logic        export_valid;
   logic [10:0] export_residual;
-  logic [91:0] tx_data_q;
+  logic [92:0] tx_data_q;
   logic        rx_ready_q;
 
   assign position_low = {1'b0, window_position[5:0]} + {3'b000, bin_consume};
@@ -419,11 +419,12 @@ module arithmetic_decoder (
       coef_tx_valid <= 1'b0;
     end
     if (export_load) begin
-      tx_data_q <= {handoff_unit[30:17], export_residual, handoff_unit[16:0], export_position, next_offset, next_range};
+      tx_data_q <= {handoff_unit[30:23], seq_bit_depth == 4'd10, handoff_unit[22:17], export_residual, handoff_unit[16:0],
+                    export_position, next_offset, next_range};
     end
   end
 
-  assign coef_tx_data = {tx_data_q[91:84], 4'd0, tx_data_q[83:0]};
+  assign coef_tx_data = {tx_data_q[92:85], 3'd0, tx_data_q[84:0]};
 
   // RAW SAMPLES
   // An IPCM handoff is followed by raw samples that the coefficient decoder reads after a terminating bin and byte
