@@ -164,7 +164,7 @@ Context storage
 Resident flops
 --------------
 
-The 60 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
+The 71 resident contexts (listed in the Contexts chapter) stay in flops for the whole slice. They are written at slice
 start and never need a bank read, so a run of one-bin flags decodes at one bin a cycle in any order the syntax allows.
 
 Context banks and the working set
@@ -205,7 +205,7 @@ Slice initialization
 --------------------
 
 On a slice command the context modeler writes the initial state of every context into all 64 words of the four banks in
-parallel (64 cycles), into the 60 resident contexts, and invalidates the working set. The window fills and the above
+parallel (64 cycles), into the 71 resident contexts, and invalidates the working set. The window fills and the above
 line of the slice's first LCU is read in the same cycles. These cycles come before the slice's first bin, so they are
 not part of any LCU time, but they are part of PERF1.
 
@@ -221,9 +221,11 @@ availability rule are given with the syntax above.
 
 - The line buffer is written in place with each CU's bottom edge as the CU ends, so it serves both the LCU row above
   and CUs above within the current LCU. The left column is written in place with each CU's right edge.
-- Bottom edges wait in a queue of two CU edges, and the left column is written in place without waiting. A CU edge is stored compactly (position, length and at most two distinct
-  entries, because only the intra modes of DT PUs differ along an edge), and it drains at one bank access per bank and
-  cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read. While
+- Bottom edges wait in a queue of two CU edges, and the left column is written in place without waiting. A queued
+  edge holds its first column, its width, the fields that are equal along the edge and one luma mode for each quarter
+  of the edge. Only the units of a DT CU differ along an edge, and a CU of four vertical strips has four different
+  modes along its bottom edge, so every quarter keeps its own. The left column takes the modes of a CU's right edge by
+  quarter in the same way. A queued edge drains at one bank access per bank and cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read. While
   both places hold an edge no bin decodes (bubble B4), so a CU never ends with nowhere to put its edge.
 - A CU whose bottom edge reaches the picture's last row (``y + h >= pic_height``) writes no bottom edge into the line
   buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it.
@@ -296,9 +298,9 @@ cost no cycles.
      - LCU time, CU gap
    * - B6
      - Residual handoff
-     - ``coef_tx_valid`` waits for ``coef_tx_ready``, and the returned state is imported in the cycle after the
-       ``coef_rx`` transfer
-     - 1 plus the wait
+     - The returned state is imported in the cycle after the ``coef_rx`` transfer, and ``coef_tx_valid`` waits for
+       ``coef_tx_ready`` when the coefficient decoder holds it low
+     - 1, plus each cycle of wait (none under the integration requirement)
      - LCU time
    * - B7
      - Slice start and end
@@ -308,17 +310,19 @@ cost no cycles.
      - PERF1
    * - B8
      - DT modes late
-     - The last ``cbf_y`` of a luma-only CU of four vertical strips waits until the modes of all its units are
-       derived, so that its neighbor entries are final. Units 1 to 3 take their above neighbors from line-buffer reads
-       of the top edge's quarters, one read every three cycles from the bin that fixes the shape, and this happens
-       only when the next node's neighbor read delays one of them
+     - The bin that can end a DT CU (``cbf_v`` of a CU that codes its chroma, the fourth ``cbf_y`` of a luma-only
+       CU) waits until the modes of all its units are derived, so that its neighbor entries are final. The units are
+       derived one a cycle in order. The later units of vertical strips take their above neighbors from line-buffer
+       reads of the top edge's quarters, one quarter after the other from the bin that fixes the shape, so the wait
+       comes when the next node's neighbor read delays one of those reads
      - 1 cycle
      - LCU time
    * - B9
      - Split without a bin
      - A node that may not stay whole and has exactly one split is split in a cycle of its own. Such nodes come only
        from the implicit halving at the lower edge and from their own splits: a 128x8 node inside the picture when
-       ``max_bt_size`` is 128, and any node with an aspect ratio over ``max_part_ratio``
+       ``max_bt_size`` is 128 and ``max_part_ratio`` under 16 (its only outcome is the vertical binary split), and any
+       other node with an aspect ratio over ``max_part_ratio`` that has one split left
      - 1 cycle a split
      - LCU time, CU gap
 
@@ -379,7 +383,9 @@ Handoff timing
 --------------
 
 Outside residual decoding a handoff costs the import cycle and the cycles in which ``coef_tx_valid`` waits (bubble B6).
-The budget allows two cycles a handoff, the import and one cycle of wait.
+The coefficient decoder must hold ``coef_tx_ready`` at 1 whenever no handoff is outstanding (an integration
+requirement), so the transfer is in the cycle in which ``coef_tx_valid`` rises, and the budget allows one cycle a
+handoff, the import.
 
 - The CU's last header bin (its last cbf flag) is decoded in cycle *t*. At the end of that cycle the
   ``coef_tx`` register takes the engine's next R and V and the position after the bin, and ``coef_tx_valid`` is high
@@ -573,7 +579,9 @@ statistics. Each further bypass pair per MVD component adds about 2.2 cycles per
 LCU.
 
 An IPCM CU costs its mode bins and one handoff. Its raw samples are skipped by the bit window while the handoff is
-outstanding, so they count as residual cycles however long they are (a 32x32 CU at 10 bits holds 240 words).
+outstanding, one 64-bit word a cycle (a 32x32 CU at 10 bits holds 240 words). They count as residual cycles only when
+the coefficient decoder returns no sooner than the window has dropped them. A return that comes sooner is taken, and
+the words still to be dropped then cost a cycle each in LCU time (bubble B5).
 
 The reference model counts the bins of every LCU of the workload case, whose sequence fields are the stock set above,
 and applies the general formula below to them with no listed bubble and 8 cycles for each header entry at least
@@ -619,71 +627,12 @@ statistics would not, so the integration requirement stands.
 Measured
 --------
 
-The reference model counts the bins of each LCU of the workload case. CU bins are context bins plus bypass pairs, as
-the engine takes them. The last column applies the general formula below to these counts, with no listed bubble and
-8 cycles for each header entry at least. The means per LCU are:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 12 11 8 11 11 11 12
-
-   * - LCU kind (LCUs in the workload)
-     - Partition bins
-     - CU bins
-     - CUs
-     - CUs with a 4-pixel side
-     - Handoffs
-     - Header entries
-     - Formula (cycles)
-   * - Mixed inter (2)
-     - 365
-     - 1,941
-     - 145
-     - 0
-     - 97
-     - 225
-     - 2,520
-   * - Small-CU inter (2)
-     - 497
-     - 1,994
-     - 217
-     - 129
-     - 89
-     - 319
-     - 2,713
-   * - Dense skip (2)
-     - 341
-     - 1,148
-     - 256
-     - 0
-     - 0
-     - 257
-     - 2,056
-   * - Dense intra (4)
-     - 341
-     - 2,138
-     - 256
-     - 0
-     - 256
-     - 257
-     - 3,022
-
-The dense kinds match the budget's tree, and their CU bins lie within about 4% of the budget's assumptions. The mixed
-LCUs have fewer CUs and CU bins than the budget assumes. The formula's largest LCU figures are 2,732 (mixed inter),
-2,727 (small-CU inter) and 3,041 (dense intra). The formula counts 2 cycles for every handoff, which the RTL mostly
-does not spend. These counts come from ``build/model/workload_stats.txt``, which the stream generator writes with the
-cases of commit 0366a96.
-
-The small-CU kind stands for detailed areas of B pictures. Its LCUs hold 200 to 280 CUs, and between 40% and 60% of
-them have a side of 4 pixels. Nodes of 16x16 and less split often, down to 16x4, 4x16, 8x4, 4x8 and 4x4, and at
-least one CU of 32x32 or more is kept. About half of its CUs are skip CUs, and it decodes ``cons_pred_mode_flag`` at
-30 to 35 nodes an LCU. Its two LCUs hold 27 and 35 chroma-tree nodes, with 125 and 132 luma-only CUs, and each
-chroma unit adds a header entry, which the CU count leaves out.
-
-The figures below were measured on the RTL of commit 0366a96, release 2.0's syntax with the record path of one write a
-CU. We ran the throughput run of the bench script, which repeats ``test=workload`` at ``HDR_FIFO_DEPTH`` 8 and 14 and
-runs ``test=fifo_full`` at both. The header consumer takes an entry in one cycle of 8 on average, and the coefficient
-decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of its free cycles.
+The figures below were measured on the RTL of commit 732f55d, release 3.0 with every tool of the stock random-access
+configuration on, with ``make bench`` and the throughput run of the bench script, which repeats ``test=workload`` at
+``HDR_FIFO_DEPTH`` 8 and 14 and runs ``test=fifo_full`` at both. The header consumer takes an entry in one cycle of 8
+on average. The coefficient decoder model holds ``coef_tx_ready`` at 1 whenever no handoff is outstanding, as the
+integration requirement asks (no cycle of B6 wait was counted), and returns each residual 1 to 4 cycles after its
+transfer.
 
 .. list-table::
    :header-rows: 1
@@ -694,32 +643,41 @@ decoder model starts a ``coef_tx_ready`` stall of 1 to 4 cycles in about 1% of i
      - Depth 14
      - Limit
    * - ``lcu_cycles_max``
-     - 2,895
-     - 2,895
+     - 3,162
+     - 3,162
      - 3,400
    * - ``cu_gap_max``
      - 2
      - 2
      - 3
    * - ``cu_gap_raw_max``
-     - 44
-     - 38
+     - 29
+     - 31
      - none
    * - ``cu_gap_max`` of ``test=fifo_full``
      - 3
+     - 2
      - 3
-     - 3
+   * - Largest dense intra LCU
+     - 3,125
+     - 3,125
+     - 3,400
 
-The maximum comes from a mixed inter LCU of 148 CUs (2,895 cycles; the other took 2,380). The small-CU LCUs took
-2,824 cycles (222 CUs) and 2,784 (212 CUs), the dense intra LCUs 2,781 to 2,843, and the dense skip LCUs 1,939 and
-2,234, the consumer's pace. The dense intra LCUs lost their CU QP deltas and release 1.0's 3,066 to 3,164 cycles with
-them, and the SAO controls of the reference decoder cost more bins than release 1.0's, whose bypass runs take a cycle a
-bin. The core checks count 4 B1 cycles over the workload, at slice starts, since every CU now uses one set of bank
-contexts. The workload also holds the last LCU row of a 7,680x4,320 picture, whose 60 LCUs cross the lower edge. That
-row took at most 1,900 cycles at depth 8 and 1,905 at depth 14, with a gap of 2, because no quad split follows a
-boundary split and its LCUs hold fewer CUs. Release 1.0 gave 3,160, 3 and 46 at depth 8 and 3,164, 2 and 44 at depth
-14, on a workload of its own syntax. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks
-function only, since such stalls add to LCU time.
+The maximum comes from a small-CU inter LCU of 225 CUs (3,162 cycles; the other took 2,849 with 202 CUs). The mixed
+inter LCUs took 2,752 and 2,868 cycles, the four dense intra LCUs 3,020 to 3,125, the two intra LCUs with DT units
+1,231 and 1,768, and the dense skip LCUs 2,030 and 1,902 at depth 8 (1,983 and 1,874 at depth 14), the consumer's
+pace. The dense intra LCUs keep about 8% of margin, against the 2% that the budget's statistics leave, because 60% of
+their PUs use an MPM. The last LCU row of a 7,680x4,320 picture, whose 60 LCUs cross the lower edge, took at most
+1,812 cycles at both depths. The IPCM LCU took 751 cycles against the formula's 252, because the coefficient decoder
+model returns sooner than the window drops the raw words, and those cycles count as B5 (Budget per LCU). The core
+checks count 3 B1 cycles over the workload, at most 2 in a CU. ``test=coef_stall`` holds ``coef_tx_ready`` low for up
+to 300 cycles and checks function only, since such stalls add to LCU time.
+
+The model's counts of the same workload are given under Budget per LCU. The small-CU kind stands for detailed areas of
+B pictures: nodes of 16x16 and less split often, down to 16x4, 4x16, 8x4, 4x8 and 4x4, at least one CU of 32x32 or
+more is kept, and about half of the CUs are skip CUs. Its two whole LCUs hold 225 and 202 CUs, of which 117 and 110
+have a side of 4 pixels, and decode ``cons_pred_mode_flag`` at 35 and 31 nodes. Each chroma unit adds a header entry,
+which the CU count leaves out.
 
 The directed run ``test=fifo_full`` fills the FIFO behind each bi-predicted AMVP CU of the workload. The header consumer
 holds ``hdr_ready`` low for 400 cycles from the record that leaves the FIFO and the port register exactly enough room
@@ -729,8 +687,11 @@ bin (bubble B3). When the FIFO took one record a cycle, each of the three record
 was not full, so each counted 1 in the gap, and the first bin added 1: on the RTL of commit 413a59c, with the bench of
 commit 55145cd, ``cu_gap_max`` was 4 at depths 8 and 14 (91 and 89 gaps of 4). The FIFO now takes a CU's records in one
 cycle once it has room for all of them, and the cycles before are left out of the gap, so the wait adds 1 to it. At
-commit 0366a96 the 91 gaps in which the three records of the CU two back waited reached 2 at most, and the run's gaps
-of 3 are other gaps of the workload.
+commit 732f55d the 120 and 122 gaps in which the three records of the CU two back waited reached 2 at most, and the
+run's gap of 3 at depth 8 is another gap of the workload.
+
+Release 2.0 (commit 0366a96, its own workload with the tools of release 3.0 off) gave ``lcu_cycles_max`` 2,895,
+``cu_gap_max`` 2 and ``cu_gap_raw_max`` 44 and 38 at depths 8 and 14.
 
 General formula
 ---------------
@@ -749,15 +710,15 @@ An LCU holds up to 1,024 CUs, all of them 4x4. The dense kinds go beyond 256 CUs
 An 8x8 node split into four 4x4 CUs codes ``bet_split_flag``, ``split_dir_flag``, ``cons_pred_mode_flag`` (P and B
 slices only) and a ``bet_split_flag`` in each 8x4 half, so it has 4 partition bins in an I slice and 5 in a P or B
 slice, where an unsplit 8x8 node has 1. Its four CUs are luma only and its chroma unit follows them, which adds one
-header entry. No CU codes a QP delta, which the LCU carries. A luma-only intra CU costs 6.0 cycles at the dense
-intra statistics (``mpm_flag``, 2 for the mode, ``ipf_flag``, ``cbf_y``, 1 for the handoff), an intra CU that codes
+header entry. No CU codes a QP delta, which the LCU carries. A luma-only intra CU costs 7.0 cycles at the dense
+intra statistics (``mpm_flag``, 3 for the mode, ``ipf_flag``, ``cbf_y``, 1 for the handoff), an intra CU that codes
 its chroma 11.5, and the intra chroma unit 5.5 (2.5 for the mode, two cbf, 1 for a chroma handoff), so a split node
-costs 29.5 cycles of CU bins against 46 for four CUs that each coded chroma. An inter chroma unit codes its two cbf
+costs 33.5 cycles of CU bins against 46 for four CUs that each coded chroma. An inter chroma unit codes its two cbf
 and waits one cycle of B2. With *k* = (*N* - 256) / 3 split nodes, for *N* CUs from 256 to 1,024 the formula gives:
 
-- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.5 (256 - *k*) + 29.5 *k*, about 1,533 + 7 *N*. At the
-  budget's statistics it passes 3,400 cycles from 267 CUs, so the dense intra LCU has room for about 11 CUs of 4 pixels
-  a side. At the model's statistics (10.4 cycles a CU that codes its chroma, 6.6 a luma-only CU, 5.0 a chroma unit)
+- Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.5 (256 - *k*) + 33.5 *k* = 3,325 + 25 *k*, about
+  1,192 + 8.33 *N*. At the budget's statistics it reaches 3,400 cycles at 265 CUs (three split nodes) and passes it
+  from 268 (3,425 cycles), so the dense intra LCU has room for three 8x8 nodes split into 4x4 CUs. At the model's statistics (10.4 cycles a CU that codes its chroma, 6.6 a luma-only CU, 5.0 a chroma unit)
   it is about 995 + 8 *N* and reaches the limit at 301 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
 - Dense skip kind (B slice), skip chroma units with no residual: T(*N*) = max(40 + 85 + 256 + 4 *k* + 4.5 *N* + 3 *k*,
   8 (1 + *N* + *k*)), about max(6.83 *N* - 216, 10.67 *N* - 675). The consumer's term passes 3,400 cycles from 382
@@ -767,6 +728,31 @@ The consumer sets a limit of its own. At one header per 8 cycles it takes 3,400 
 more than 425 entries (LCU header, CU headers and MVD records) passes 3,400 cycles in steady state however fast the
 decoder is. The FIFO holds at most 9 records, about 72 cycles of consumer time, which only moves that time between
 LCUs.
+
+Two more kinds of intra LCU pass 3,400 cycles, because their intra syntax alone takes more bins than the limit leaves
+at one context bin a cycle:
+
+- Intra LCU of a P or B slice: 256 intra CUs of 8x8. Each CU codes ``skip_flag``, ``direct_flag`` and ``intra_flag``
+  before its intra syntax, 3 context bins more than in an I slice, so it costs 14.5 cycles at the dense intra
+  statistics. No 8x8 node splits, so the 341 partition bins stay. T = 40 + 341 + 256 x 14.5 = 4,093, and 3,811 at the
+  model's 13.4 cycles a CU. With *n* intra CUs among 256 CUs of 8x8 whose others are skip CUs of 4.5 cycles,
+  T(*n*) = 381 + 4.5 (256 - *n*) + 14.5 *n* = 1,533 + 10 *n*, which passes 3,400 cycles from 187 intra CUs (73% of
+  the LCU). At the model's statistics T(*n*) = 1,533 + 8.9 *n*, which passes it from 210 (82%).
+- DT-dense intra LCU: in an I slice, 64 nodes of 16x16 each split by a horizontal binary split into two CUs of 16x8,
+  with 405 partition bins (21 quad-split flags above the 16x16 nodes, 4 bins at each 16x16 node and a
+  ``bet_split_flag`` of 0 at each CU). A CU of four vertical strips codes the DT flag, ``dt_even``, four units of
+  ``mpm_flag`` and 3 for the mode, 2.5 for the chroma mode, four ``cbf_y``, ``cbf_u``, ``cbf_v`` and the handoff,
+  27.5 cycles, where a 2Nx2N CU of 16x8 costs 12.5 (the DT flag, 4 for the mode, 2.5 for the chroma mode,
+  ``ipf_flag``, three cbf and the handoff). With *d* DT CUs among the 128, T(*d*) = 40 + 405 + 12.5 (128 - *d*) +
+  27.5 *d* = 2,045 + 15 *d*. It is 3,965 with every CU DT and passes 3,400 cycles from 91 DT CUs (71% of the CUs).
+  With 60% of the units on an MPM (3.6 cycles a unit), T(*d*) = 1,994 + 13.8 *d*, 3,760 with every CU DT, and it
+  passes 3,400 from 102 DT CUs (80%). In a P or B slice each CU adds 3 cycles (4,349 with every CU DT). Luma-only DT
+  CUs of 16x4 go further: 128 nodes of 16x8, each split into two such CUs and a chroma unit, take 40 + 917 + 256 x 23
+  + 128 x 5.5 = about 7,550 cycles.
+
+No design that decodes one context bin a cycle, as the requirements fix the engine, decodes these LCUs within 3,400
+cycles, so this part of the throughput requirement is open for them. They lie beyond the representative workload,
+which keeps its kinds and is not changed for them.
 
 LCUs beyond these counts are outside the sustained workload. The workload holds LCUs with 4-pixel CUs in a
 representative share beside the three kinds above (see Measured).
@@ -783,6 +769,9 @@ The slice ends in one of these ways, and each ends with a slice end record and t
   ``bs_last``. The slice ends without error, and nothing is dropped.
 - An error (codes in the Interface specification): overrun, a bad returned position or tag, a missing end (the
   terminating bin is 0 after the last LCU, or 1 before it), or trailing data after the terminating bin.
+- A command with a sequence field outside the ranges of the Sequence fields section ends before its first bin with
+  code 5 (unsupported). It is a finished slice with an error like the others, and it is not a refused START: it sets
+  neither STATUS.refused nor IRQ_STATUS bit 2.
 
 After the final terminating bin the sequencer waits at most three cycles for the ``bs_last`` flag of the word that
 holds the last bit read. That word is already in the window, so its flag is known by then. If the word did not come
@@ -796,7 +785,9 @@ core returns the status. The block is then ready for the next command. The recor
 end record are not specified, and the handoffs it makes before the error are the ones of a correct decoder up to that
 bin.
 
-A returned position behind the sent one is also the bad-position error. The block does not check a returned R or V. A
+A returned position behind the sent one is also the bad-position error, and so is, after a handoff with raw IPCM
+planes, a returned position behind the sent position plus the raw samples' length, which the window has already
+skipped. The block does not check a returned R or V. A
 corrupt state decodes wrongly, and the slice then ends with whatever error the stream meets, or without one. The block
 stays responsive as long as the source delivers the slice's ``bs_last`` word.
 
@@ -837,9 +828,9 @@ asynchronous reset, and the crossing synchronizers have no reset.
 Crossings
 ---------
 
-- Slice command, ``hclk`` to ``clk``: four-phase request and acknowledge. CFG0 to CFG2 are held stable from request to
-  acknowledge and captured in the core on the synchronized request. The holding registers have no reset, so an AHB
-  reset cannot change parameters that the core is capturing.
+- Slice command, ``hclk`` to ``clk``: four-phase request and acknowledge. The parameter registers (CFG0 to CFG2,
+  SEQ0 and SEQ1) are held stable from request to acknowledge and captured in the core together on the synchronized
+  request. They have no reset, so an AHB reset cannot change parameters that the core is capturing.
 - Slice status, ``clk`` to ``hclk``: four-phase request and acknowledge with the snapshot (error code, PERF0, PERF1)
   held by the core from request to acknowledge. The AHB side writes all of it into STATUS, PERF0, PERF1 and IRQ_STATUS
   in one ``hclk`` cycle.
@@ -862,8 +853,8 @@ The outcomes that software and the neighbors see are given in the Interface spec
   ``coef_rx_ready`` low). The AHB side keeps its registers, completes every access normally, marks a pending command or
   a slice in flight as aborted, and refuses a START until the core is out of reset. The slice count in slice end records
   restarts at 0.
-- An AHB reset alone returns the registers to their reset values, except CFG0 to CFG2, which have no reset. A slice in
-  flight completes on its captured parameters, and its status reaches the registers if the AHB side is out of reset by
+- An AHB reset alone returns the registers to their reset values, except CFG0 to CFG2, SEQ0 and SEQ1, which have no
+  reset and keep their values. A slice in flight completes on its captured parameters, and its status reaches the registers if the AHB side is out of reset by
   then. A command whose request is pending runs once or not at all, never twice and never on changed parameters.
 
 
@@ -891,8 +882,9 @@ scan mode routes around the synchronizer.
 Clock gating covers the header FIFO entries, the left-column entries, the working set, the AHB registers and every
 internal pipeline stage with an enable. Every gate is a ``clock_gate`` instance (an ``ICG`` cell with its SE pin on
 ``scan_en``). A gate's enable includes its domain's reset, so gated registers take their synchronous reset. The
-exceptions are the gates of registers that have no reset by design: the CFG0 to CFG2 holding registers on ``hclk`` and
-the status snapshot on ``clk``, whose gates open only on a write and on a slice end.
+exceptions are the gates of registers that have no reset by design: the parameter registers CFG0 to CFG2, SEQ0 and SEQ1
+on ``hclk`` and the status snapshot on ``clk``. A parameter register's gate opens only for a committed write to it,
+from registered write state that the AHB reset clears, and the snapshot's gate only on a slice end.
 Port registers are never gated. They use enables on the D side, so that they stay within the port-skew window of 30 ps
 around the mean clock arrival.
 
