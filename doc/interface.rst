@@ -397,7 +397,9 @@ arithmetic-coded stream and returns the state after it on ``coef_rx``. At most o
      - Raw IPCM planes: bit 76 luma, bit 77 chroma
    * - ``[83:78]``
      - Luma intra mode of PU 0 (0 for inter)
-   * - ``[87:84]``
+   * - ``[84]``
+     - Sample precision of the raw IPCM samples: 1 for 10 bits, 0 for 8 bits (SEQ0's bit depth, in every handoff)
+   * - ``[87:85]``
      - 0
    * - ``[95:88]``
      - CU tag
@@ -429,21 +431,26 @@ of 4 pixels is luma only, so no chroma block is under 4 pixels a side.
 A luma-only CU has ``cbf_u`` and ``cbf_v`` 0 and chroma intra mode 0, and codes its other fields as any CU. A chroma
 unit's record gives the node's position, size and depths, prediction 0 (intra) when the node's last luma CU is intra
 and 1 (inter) otherwise, the chroma intra mode (0 when inter), ``cbf_u`` and ``cbf_v``, and its own tag. Its
-``cbf_y`` bits, luma modes, inter fields and ``ipf_flag`` are 0. The chroma residual takes the QP of its LCU, as every
+``cbf_y`` bits, luma modes, inter fields and ``ipf_flag`` are 0. For a DM chroma mode, reconstruction takes the luma
+mode of the last prediction unit of the node's last luma CU (the unit that covers the node's bottom-right 4x4 unit)
+from that CU's record. The chroma residual takes the QP of its LCU, as every
 residual does.
 
 An IPCM CU is a 2Nx2N intra CU with luma mode 33 (SEQ0.ipcm set). Its luma samples are raw, and so are its chroma
 samples when its chroma mode is DM. It codes no luma cbf, and no chroma cbf with DM chroma, and it always hands off:
 ``coef_tx_data[77:76]`` (and the record's ``[11:10]``) name the raw planes, and a CU whose chroma is not DM may add a
 chroma residual. The coefficient decoder decodes the terminating bin, reads the raw samples from the next multiple of 8
-bits as the standard places them, at the sample bit depth of SEQ0, and restarts the arithmetic decoder after them. It
+bits as the standard places them, at the sample precision that ``coef_tx_data[84]`` gives, and restarts the
+arithmetic decoder after them. It
 returns that state, so P lies past the raw samples. Below a chroma-tree split the rule holds across the split: a chroma
 unit whose node's last luma CU is IPCM and whose chroma mode is DM codes no cbf and hands off the node's raw chroma.
-While such a handoff is outstanding the block moves its bit window past the raw samples, so that the return is a
-pointer move however large the CU.
+While such a handoff is outstanding the block moves its bit window past the raw samples, one word a cycle, so that
+the return is a pointer move however large the CU. The raw length that it skips is the CU's luma area for raw luma
+plus half that area for raw chroma, times 8 or 10 bits, counted from the sent P.
 
 The returned state is the bad-position error (code 2) when its tag differs from the sent tag, when P is less than the
-sent P, or when P lies past the end of the slice's last word. The block does not check R and V.
+sent P (for a handoff with raw planes, less than the sent P plus the raw length), or when P lies past the end of the
+slice's last word. The block does not check R and V.
 
 
 Error codes
@@ -465,7 +472,8 @@ Error codes
        first renormalization or bypass read that takes such a bit, and no bin is decoded after it
    * - 2
      - bad position
-     - A returned ``coef_rx`` state has a wrong tag, or a position behind the sent one or past the slice's last word
+     - A returned ``coef_rx`` state has a wrong tag, or a position behind the sent one (behind the end of the raw
+       samples after a handoff with raw IPCM planes) or past the slice's last word
    * - 3
      - missing end
      - ``end_of_slice_flag`` is 0 after the slice's last LCU (by ``lcu_count``), or 1 before it
@@ -482,7 +490,9 @@ An error ends the slice at the first bin that meets it. The block discards strea
 writes the slice end record with the code, and returns the status with the error. It is then ready for the next command.
 A command with an unsupported field (code 5) is a slice like any other: its words up to its ``bs_last`` word are
 discarded, its slice end record is the only record it writes, it makes no handoff, and it counts in the slice counts of
-STATUS and of the slice end records, so the next command starts on its own words. Parameters outside the ranges given
+STATUS and of the slice end records, so the next command starts on its own words. Its START was accepted, so it is
+not refused: it sets neither STATUS.refused nor IRQ_STATUS bit 2. It finishes like any error slice, with STATUS done,
+error and code 5 and IRQ_STATUS bits 0 and 1. Parameters outside the ranges given
 for CFG0 to CFG2 are not checked. The slice then decodes wrongly and ends with some code, and the block stays
 responsive.
 
@@ -691,7 +701,9 @@ are enabled in SEQ0.
 
 SEQ0 and SEQ1 hold the fields of the sequence header that reach the CU syntax. Software writes them from the sequence
 header before the first slice of a sequence and may leave them unchanged between slices. A command with a field outside
-the range below ends at once with error code 5 (unsupported).
+the range below ends at once with error code 5 (unsupported). Tool enables are the header's flags, the HMVP count,
+``max_split_times`` and the bit depth are values, and the sizes and the ratio are log2 of the value (``max_dt_size``
+less 4), as the tables give.
 
 .. list-table:: SEQ0
    :header-rows: 1
@@ -738,7 +750,7 @@ the range below ends at once with error code 5 (unsupported).
      - 0 to 2 (16, 32, 64)
    * - 23:20
      - Sample bit depth
-     - 8 or 10
+     - 8 or 10: the sample precision of the sequence header, not the encoding precision
 
 .. list-table:: SEQ1
    :header-rows: 1
@@ -957,26 +969,34 @@ Release 3.0 decodes the whole CU syntax of the Main profile, with the coding too
 (specification, Syntax and binarization). The ports and their timing are those of release 2.0, and so are the LCU
 header, slice end and ``coef_rx`` formats. The changes are:
 
-- SEQ0 (0x028) and SEQ1 (0x02C) carry the sequence fields, with no reset and the same lock as CFG0 to CFG2. Software
+- SEQ0 (0x028) and SEQ1 (0x02C) carry the sequence fields. Like CFG0 to CFG2 they have no reset, keep their values
+  through an AHB reset, are captured with the command and are locked while it is pending or in flight. Software
   writes them from the sequence header. A command issued before they were ever written runs on unknown values and may
-  be refused.
+  end with code 5 (unsupported).
 - CFG0 bits 11 to 14 are retired and read 0. Affine, UMVE, AMVR and DT are enabled in SEQ0 instead, so software that
   wrote them into CFG0 must write SEQ0. CFG0 bit 19 is the new ``smvd_slice``.
-- Error code 5 ends a command with an unsupported sequence field at once.
+- Error code 5 (unsupported) ends a command with an unsupported sequence field at once. It is a finished slice with an
+  error, not a refused START.
+- The ID register keeps its value (0x4156_5333). Software tells the releases apart by a read of SEQ0 (0x028), which
+  release 2.0 answers with ERROR, since its map ends at 0x024, and release 3.0 with OKAY. A driver of release 2.0 that
+  writes the tool enables into CFG0 bits 11 to 14 gets every tool off on release 3.0, and its commands run on whatever
+  SEQ0 and SEQ1 hold.
 - CU header records move the multi-type-tree depth from ``[92:90]`` to ``[36:33]``, because ``max_split_times`` up to
   13 allows a depth of 10. They gain the intra partition shape ``[32:30]``, ``cbf_y`` per transform part ``[19:16]``,
   ``ipf_flag``, PBT, the extended AMVR and SMVD flags and the raw IPCM planes ``[15:10]``. The four luma mode fields
   hold the modes of the DT units, mode 33 is IPCM, and the chroma mode includes TSCPM.
 - A SMVD CU writes one MVD record (list 0) where a bi-predicted CU writes two.
 - ``coef_tx_data`` carries the CU position within its LCU in place of the picture position, which the CU header
-  record with the same tag gives, and gains ``cbf_y`` per transform part, the transform split and the raw IPCM planes.
-  The fields that release 2.0 had above bit 49 all move.
+  record with the same tag gives, and gains ``cbf_y`` per transform part, the transform split, the raw IPCM planes and
+  the sample precision of the raw samples (bit 84). The fields that release 2.0 had above bit 49 all move.
 - A CU with raw IPCM planes hands off even when every cbf is 0, and its returned position lies past the raw samples.
+  A position behind their end is the bad-position error.
 - The coefficient decoder must hold ``coef_tx_ready`` at 1 whenever no handoff is outstanding for the throughput limits
   to hold.
-- CUs of 128x128 and 128x64 can split by binary splits where ``max_bt_size`` is 128, and intra CUs can use every DT
-  shape that the standard's DT test allows, so records of 64x128, 128x32 and DT units appear that release 2.0 never
-  wrote.
+- A 128x128 node of a P or B slice can split by a binary split where ``max_bt_size`` is 128. Its 64x128 halves, like
+  every 128x64 node, split by binary splits at any ``max_bt_size``, as the standard's split check allows, and nodes of
+  128x32 and 128x16 split where ``max_bt_size`` is 128. Intra CUs can use every DT shape that the standard's DT test
+  allows. Records of 64x128 CUs and of DT units therefore appear that release 2.0 never wrote.
 
 Changes against release 1.0
 ===========================
@@ -991,8 +1011,9 @@ except for the tree-type field. What the records and handoffs carry changes as f
 - In an I slice the LCU that crosses the lower edge can be one 128x128 CU. Its record gives its full size, and its
   residual handoff covers the whole 128x128 block, part of which lies below the picture. The reconstruction pipeline
   and the coefficient decoder take what lies inside the picture.
-- A 128x8 CU can occur only in a stream that no conforming encoder writes, and the block then reports it like any
-  other CU.
+- A 128x8 CU can occur only in a stream that no conforming encoder writes while ``max_part_ratio`` is under 16 and
+  ``max_bt_size`` under 128, and the block then reports it like any other CU. With a ``max_bt_size`` of 128 a 128x8
+  node is split vertically without a bin, and with a ``max_part_ratio`` of 16 or more it can be a CU.
 - CU header records carry the tree type in bits ``[21:20]``, which release 1.0 left 0. A record with 0 there is a CU
   of release 1.0's kind.
 - Every CU with a side of 4 pixels, and every CU below a chroma-tree split, is luma only: its record has ``cbf_u``,
