@@ -54,17 +54,27 @@ Changes against release 2.0
 The Interface specification (Changes against release 2.0) gives each change in full. In short:
 
 - Software writes the sequence fields into SEQ0 (0x028) and SEQ1 (0x02C) from the sequence header before the first
-  slice. They have no reset and are locked, like CFG0 to CFG2, while a command is pending or in flight.
+  slice. Like CFG0 to CFG2 they have no reset, keep their values through an AHB reset, are captured with the command
+  and are locked while it is pending or in flight. The bit depth is the header's sample precision, not its encoding
+  precision.
+- The ID register is unchanged. A driver tells release 3.0 from release 2.0 by reading SEQ0, which release 2.0
+  answers with ERROR.
 - The tool enables of CFG0 bits 11 to 14 are retired and move to SEQ0. CFG0 bit 19 carries SMVD's per-slice condition.
 - A command with a sequence field that the block does not take (an LCU other than 128x128, for example) ends at once
-  with error code 5, drops its words through ``bs_last`` and writes its slice end record, so the next command starts
-  on its own words.
+  with error code 5 (unsupported), drops its words through ``bs_last`` and writes its slice end record, so the next
+  command starts on its own words. It counts as a finished slice with an error, not as a refused START.
 - The CU header record has a new place for the multi-type-tree depth and new fields for DT, per-part ``cbf_y``, IPF,
   PBT, extended AMVR, SMVD and IPCM. A SMVD CU writes one MVD record, which the consumer mirrors for list 1.
-- ``coef_tx_data`` has a new layout: the CU position within the LCU, per-part ``cbf_y``, the transform split and the
-  raw IPCM planes. ``coef_rx_data`` is unchanged.
-- The coefficient decoder reads the raw samples of an IPCM CU after its terminating bin and returns the position
-  after them. Such a CU hands off even when every cbf is 0.
+- ``coef_tx_data`` has a new layout: the CU position within the LCU, per-part ``cbf_y``, the transform split, the
+  raw IPCM planes and their sample precision (bit 84). ``coef_rx_data`` is unchanged.
+- The coefficient decoder reads the raw samples of an IPCM CU after its terminating bin, at the precision of bit 84,
+  and returns the position after them. Such a CU hands off even when every cbf is 0. A returned position behind the
+  end of the raw samples is the bad-position error, and a return that comes before the block has dropped the raw
+  words costs LCU time.
+- Two kinds of intra LCU take more than 3,400 cycles at one context bin a cycle: 256 intra CUs of 8x8 in a P or B
+  slice (about 4,090 cycles), and LCUs dense in intra DT units (about 3,760 to 3,965 cycles at 128 CUs). The
+  specification (Throughput, General formula) gives the share at which each passes the limit. They are open, and
+  they lie beyond the sustained workload.
 - The coefficient decoder must keep ``coef_tx_ready`` at 1 whenever no handoff is outstanding (above).
 
 Known faults of release 1.0
@@ -92,7 +102,8 @@ its node.
 
 Release 2.0 decodes only streams with the split parameters of release 1.0 (binary and extended-quad splits up to
 64x64, among others) and with IPF, TSCPM, intra DT, PBT, SMVD, extended AMVR and IPCM off, because it cannot see the
-sequence header. Release 3.0 takes these fields from SEQ0 and SEQ1 and refuses a value that it does not support.
+sequence header. Release 3.0 takes these fields from SEQ0 and SEQ1 and ends a command with a value that it does not
+support with code 5 (unsupported).
 
 
 Pins
