@@ -473,3 +473,155 @@ chroma tree and the fixed differences of the comparison table.
      - minor
      - Stated: a crossing node is at least 16 lines high and 64 or 128 wide, so it never starts a chroma tree
      - ``test=lower_edge`` and ``test=chroma_tree``
+
+Release 3.0
+-----------
+
+A read of release 2.0 found that streams of a stock encoder configuration do not decode, and that the project's own
+checks had never been seen to fail. A reader who had only the requirements and the plan of release 3.0 then worked
+concrete cases through it against the reference decoder's parsing. The plan was fixed for each fault before the RTL
+was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R51
+     - A stream of a stock random-access configuration (IPF, TSCPM, intra DT, PBT, SMVD and extended AMVR on,
+       ``max_bt_size`` 128) loses its bins at the first CU that uses one of those tools, because release 2.0 requires
+       them off (R34)
+     - serious
+     - Release 3.0 decodes the whole CU syntax of the Main profile, with the sequence fields written into SEQ0 and SEQ1
+       (specification, Sequence fields)
+     - ``test=split_params``, ``test=dt``, ``test=ipf_tscpm``, ``test=ipcm``, ``test=inter_tools`` and ``test=hmvp``,
+       each seen to fail on release 2.0's RTL, ``test=tools`` with every tool, and ``test=workload`` with every tool
+       of the stock configuration on
+   * - R52
+     - The project's own checks (scan shift, unknown outputs after reset, clock trunk, outline, SLVT share, hold
+       buffers, chip-level timing) were never seen to fail on a bad input, and sign-off's fault check had nothing to
+       run
+     - minor
+     - A planted fault for each of the project's own checks
+     - Sign-off's fault check, which caught eight of the eight planted faults
+   * - R53
+     - A 16x16 node of an I slice splits into two 16x8 intra CUs. The reference decoder's DT test allows vertical
+       strips for 16x8 and codes the DT flag and, after a 1, the even-split bin. A rule that codes DT only for sides of
+       16 and more reads that bin as ``mpm_flag``. 8x16, 64x8, 16x4 and 4x16 fail alike, and 64x16 and 16x64 code no
+       direction bin
+     - serious
+     - The reference decoder's DT test is the rule, with the direction bin only where both directions are allowed
+     - ``test=dt``: every shape that the test allows, the luma-only sizes among them
+   * - R54
+     - A 16x16 DT CU codes no ``ipf_flag``, and two 8x4 luma-only CUs each code one after the luma mode while their
+       chroma unit codes none. A rule that ties the flag to the chroma mode of a 2Nx2N CU adds a bin in the first case
+       and misplaces it in the second
+     - serious
+     - ``ipf_flag`` follows the luma modes and any chroma mode, in every intra CU that is not a chroma unit, not DT,
+       not IPCM and under 128 pixels a side
+     - ``test=ipf_tscpm``: IPF in DT CUs, luma-only CUs and chroma units
+   * - R55
+     - The dense intra LCU of 256 CUs of 8x8 gains an IPF bin a CU and a TSCPM bin for each chroma mode that is not
+       DM, which takes it from 3,213 cycles to about 3,520 to 3,600, over 3,400
+     - serious
+     - A handoff costs one cycle, the import, under an integration requirement that the coefficient decoder holds
+       ``coef_tx_ready`` at 1 whenever no handoff is outstanding (specification, Handoff timing)
+     - ``test=workload`` with every tool on at FIFO depths 8 and 14: at most 3,125 cycles in a dense intra LCU and
+       3,162 in any LCU
+   * - R56
+     - A command with a field that the block does not take was to be refused, so its slice's words stay at the
+       input and no slice end record is written. The next command decodes them, and every later slice stays one slice
+       out of step
+     - serious
+     - Such a command is a slice that ends at once with error code 5 (unsupported), drops its words through
+       ``bs_last`` and writes its slice end record
+     - ``test=refused``: unsupported commands between good slices, each followed by a good slice
+   * - R57
+     - With IPCM on, an 8x8 node splits into two 8x4 luma-only CUs and the second is IPCM. Its chroma unit with DM
+       chroma codes no chroma cbf and its chroma is raw, so a chroma unit that decodes two cbf bins reads the raw
+       samples as bins
+     - serious
+     - The IPCM rule holds across the chroma-tree split, and the handoff names the raw planes
+     - ``test=ipcm``: IPCM in and out of the chroma tree, with DM and other chroma modes
+   * - R58
+     - Raw IPCM samples skipped after the handoff cost a word a cycle, and a 32x32 IPCM CU at 10 bits is 240 cycles of
+       LCU time
+     - minor
+     - The bit window skips the raw words while the handoff is outstanding. The skip is residual time only when the
+       coefficient decoder returns after it (R63)
+     - ``test=ipcm``, and the workload's IPCM LCU, which took 751 cycles because the bench's coefficient decoder
+       returns 1 to 4 cycles after each transfer
+   * - R59
+     - ``max_split_times`` up to 13 allows a multi-type depth of 10 below a 128x128 binary split, which a 3-bit depth
+       field cannot hold
+     - minor
+     - The multi-type depth moves to the record's bits ``[36:33]``
+     - ``test=split_params``, whose generator fails unless the case reaches depth 10
+
+The changed specification was then reviewed on the same terms, by a reader who had only the requirements and the
+specification. The specification was fixed for each fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R60
+     - A queued CU edge held at most two distinct entries, but a CU of four vertical strips has four modes along its
+       bottom edge. A 16x16 CU of strip modes 12, 24, 2 and 30 above an 8x16 CU at (8, 16) would give it the above
+       mode 12 or 30 in place of 2, and a wrong MPM list
+     - serious
+     - The text was stale. The queued edge, the line-buffer writes and the left column keep one mode for each quarter
+       of an edge, up to four distinct (specification, Neighbor storage)
+     - ``test=dt``: every DT shape with neighbors below and to the right
+   * - R61
+     - An intra LCU of 256 CUs of 8x8 in a P or B slice codes ``skip_flag``, ``direct_flag`` and ``intra_flag`` before
+       each CU's intra syntax: 40 + 341 + 256 x 14.5 = about 4,090 cycles (3,811 at the model's statistics)
+     - serious
+     - None is possible: its bins alone pass 3,400 cycles at the one context bin a cycle that the requirements fix.
+       The general formula gives the share at which the kind passes the limit (187 intra CUs of 256 among skip CUs),
+       and the kind is listed open, beyond the representative workload, which is not changed for it
+     - none; a figure of the specification, listed open
+   * - R62
+     - An I-slice LCU of 64 nodes of 16x16, each split into two 16x8 CUs of four vertical strips, takes 40 + 405 +
+       128 x 27.5 = about 3,965 cycles (3,760 with 60% of the units on an MPM, 4,349 in a B slice)
+     - serious
+     - None is possible, as for R61. The general formula gives the share of DT CUs at which the kind passes 3,400
+       cycles (91 of 128, or 102 at 60% MPM), and the kind is listed open
+     - none; a figure of the specification, listed open
+   * - R63
+     - The sample bit depth of IPCM never reached the coefficient decoder, and the text did not say which bit depth is
+       meant. A coefficient decoder that assumes 8 bits returns a position inside the raw samples that the block has
+       already skipped
+     - serious
+     - SEQ0's bit depth is the sequence header's sample precision, ``coef_tx_data[84]`` carries it (1 for 10 bits),
+       and a returned position behind the sent position plus the raw length is the bad-position error (code 2)
+     - ``test=ipcm``, seen to fail with the bit held at 0
+   * - R64
+     - SEQ0 and SEQ1 were missing from the text's crossing, AHB-reset and clock-gating rules. Built to the text, an AHB
+       reset alone could change them under a capture, or reset them so that every later command ended with code 5
+     - serious
+     - The text was stale. SEQ0 and SEQ1 are captured with the command, have no reset, and their gates open only for
+       a write, like CFG0 to CFG2 (specification, Clocks, resets and crossings)
+     - ``test=registers`` (SEQ0 and SEQ1 read back after an AHB reset), ``test=ahb_reset`` (SEQ0 and SEQ1 written
+       after an AHB reset while a slice runs, which ends on its captured fields) and ``test=sequence_write``
+   * - R65
+     - Ten minor faults of the text: 60 resident contexts where the Contexts chapter lists 71, two cycles a handoff
+       and release 2.0's measured figures, the 128x8 node with ``max_bt_size`` 128, "refused" for code 5, the IPCM
+       residual condition, the source of the luma mode for a chroma unit's DM, 2 cycles for the mode in the general
+       formula, the form of the SEQ fields, how software tells the releases apart, and the binary split of a 128x64
+       node "where ``max_bt_size`` is 128"
+     - minor
+     - Each corrected. Code 5 sets neither STATUS.refused nor IRQ_STATUS bit 2 and counts as a finished slice. The
+       measured figures are release 3.0's. The dense intra kind reaches the limit at 265 CUs. Software reads SEQ0,
+       which release 2.0 answers with ERROR
+     - ``test=refused`` (code 5, the error bit, the slice count and IRQ_STATUS bit 2 clear), ``test=split_params``,
+       ``test=ipcm``, ``test=workload`` and the throughput run at depths 8 and 14
