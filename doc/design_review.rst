@@ -552,7 +552,7 @@ was changed.
        LCU time
      - minor
      - The bit window skips the raw words while the handoff is outstanding. The skip is residual time only when the
-       coefficient decoder returns after it (R63)
+       coefficient decoder returns after it (R65)
      - ``test=ipcm``, and the workload's IPCM LCU, which took 751 cycles because the bench's coefficient decoder
        returns 1 to 4 cycles after each transfer
    * - R59
