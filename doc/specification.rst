@@ -225,8 +225,9 @@ availability rule are given with the syntax above.
   edge holds its first column, its width, the fields that are equal along the edge and one luma mode for each quarter
   of the edge. Only the units of a DT CU differ along an edge, and a CU of four vertical strips has four different
   modes along its bottom edge, so every quarter keeps its own. The left column takes the modes of a CU's right edge by
-  quarter in the same way. A queued edge drains at one bank access per bank and cycle. A read that matches a queued write takes the queued value, and a queued write never delays a read. While
-  both places hold an edge no bin decodes (bubble B4), so a CU never ends with nowhere to put its edge.
+  quarter in the same way. A queued edge drains at one bank access per bank and cycle. A read that matches a queued
+  write takes the queued value, and a queued write never delays a read. While both places hold an edge no bin decodes
+  (bubble B4), so a CU never ends with nowhere to put its edge.
 - A CU whose bottom edge reaches the picture's last row (``y + h >= pic_height``) writes no bottom edge into the line
   buffer. No coded node lies below that edge, in this LCU or in the LCU row below, so nothing would read it.
 - A CU edge with the same first column and the same width as the newest queued edge replaces that edge in the queue,
@@ -718,8 +719,9 @@ and waits one cycle of B2. With *k* = (*N* - 256) / 3 split nodes, for *N* CUs f
 
 - Dense intra kind (I slice): T(*N*) = 40 + (85 + *N*) + 11.5 (256 - *k*) + 33.5 *k* = 3,325 + 25 *k*, about
   1,192 + 8.33 *N*. At the budget's statistics it reaches 3,400 cycles at 265 CUs (three split nodes) and passes it
-  from 268 (3,425 cycles), so the dense intra LCU has room for three 8x8 nodes split into 4x4 CUs. At the model's statistics (10.4 cycles a CU that codes its chroma, 6.6 a luma-only CU, 5.0 a chroma unit)
-  it is about 995 + 8 *N* and reaches the limit at 301 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
+  from 268 (3,425 cycles), so the dense intra LCU has room for three 8x8 nodes split into 4x4 CUs. At the model's
+  statistics (10.4 cycles a CU that codes its chroma, 6.6 a luma-only CU, 5.0 a chroma unit) it is about
+  995 + 8 *N* and reaches the limit at 301 CUs. Its entries, 1 + *N* + *k*, stay under 425 there.
 - Dense skip kind (B slice), skip chroma units with no residual: T(*N*) = max(40 + 85 + 256 + 4 *k* + 4.5 *N* + 3 *k*,
   8 (1 + *N* + *k*)), about max(6.83 *N* - 216, 10.67 *N* - 675). The consumer's term passes 3,400 cycles from 382
   CUs. The decoder's own term would pass it from 530 CUs.
@@ -787,9 +789,9 @@ bin.
 
 A returned position behind the sent one is also the bad-position error, and so is, after a handoff with raw IPCM
 planes, a returned position behind the sent position plus the raw samples' length, which the window has already
-skipped. The block does not check a returned R or V. A
-corrupt state decodes wrongly, and the slice then ends with whatever error the stream meets, or without one. The block
-stays responsive as long as the source delivers the slice's ``bs_last`` word.
+skipped. The block does not check a returned R or V. A corrupt state decodes wrongly, and the slice then ends with
+whatever error the stream meets, or without one. The block stays responsive as long as the source delivers the
+slice's ``bs_last`` word.
 
 
 Clocks, resets and crossings
@@ -854,8 +856,9 @@ The outcomes that software and the neighbors see are given in the Interface spec
   a slice in flight as aborted, and refuses a START until the core is out of reset. The slice count in slice end records
   restarts at 0.
 - An AHB reset alone returns the registers to their reset values, except CFG0 to CFG2, SEQ0 and SEQ1, which have no
-  reset and keep their values. A slice in flight completes on its captured parameters, and its status reaches the registers if the AHB side is out of reset by
-  then. A command whose request is pending runs once or not at all, never twice and never on changed parameters.
+  reset and keep their values. A slice in flight completes on its captured parameters, and its status reaches the
+  registers if the AHB side is out of reset by then. A command whose request is pending runs once or not at all,
+  never twice and never on changed parameters.
 
 
 Scan and clock gating
