@@ -70,7 +70,9 @@ early: $(PLACED_STAGE) $(MACRO_POWER_LIBS)
 early-synth: $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
-# The whole sign-off, then the project's own checks on the same layout.
+# The whole sign-off, then the project's own checks on the same layout, the
+# hold-buffer count and the chip-level trial of the views at the slow and the
+# fast corner.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
 # chains are stitched again along the clock tree, so the scan check reads the
 # final netlist with that chain list.
@@ -79,6 +81,9 @@ SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_STAGE) views check_clock_trunk $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks SCAN_NETLIST=$(dir $(FINAL_DEF))6_final.v SCAN_CHAIN_LIST=$(dir $(FINAL_DEF))4_2_scan_chains.tcl
+	$(MAKE) hold_buffers
+	$(MAKE) chip-level-timing CHIP_CORNER=slow
+	$(MAKE) chip-level-timing CHIP_CORNER=fast
 
 # FUNCTIONAL ECO CHECK
 # A functional ECO keeps the released LEF pins and the power grid's special
