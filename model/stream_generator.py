@@ -1061,6 +1061,13 @@ def case_refused(rng):
         words_of = generate_slice(good[index % 3], rng, len(slices))
         slices.append(refused(words_of, len(slices), field, value))
         slices.append(generate_slice(good[(index + 1) % 3], rng, len(slices)))
+
+    # A refused command right behind an error slice that still has most of its words to drop
+    generated = generate_slice(SliceSpec(SLICE_I, ['intra'], 1, 16, (0, 0), ALL_TOOLS, (1, 1)), rng, len(slices))
+    slices.append(wrong_tag(generated, len(slices), 0))
+    words_of = generate_slice(good[1], rng, len(slices))
+    slices.append(refused(words_of, len(slices), 'bit_depth', 9))
+    slices.append(generate_slice(SliceSpec(SLICE_P, ['small'], 1, 16, (0, 0), NO_TOOLS, (2, 1)), rng, len(slices)))
     return slices
 
 

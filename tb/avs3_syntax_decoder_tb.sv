@@ -819,10 +819,31 @@ module avs3_syntax_decoder_tb;
       bench_fail("the second pass over the error case sent too few padded slices or open drops");
   endtask
 
+  // A refused slice behind an error slice writes its end record at once, but it drops its words and shows done in
+  // STATUS only once the error slice's drop has taken its bs_last word.
+  int refused_wait_word;          // last word of the error slice, -1 while nothing is watched
+  int refused_wait_served;
+  int refused_behind_drop;
+
+  initial begin
+    refused_wait_word = -1;
+    refused_behind_drop = 0;
+    forever begin
+      @(posedge clk);
+      if (refused_wait_word >= 0 && slices_served != refused_wait_served) begin
+        if (u_source.next_word <= refused_wait_word)
+          bench_fail($sformatf("a refused slice was done before the error slice's drop reached word %0d (at word %0d)",
+                               refused_wait_word, u_source.next_word));
+        refused_wait_word = -1;
+      end
+    end
+  end
+
   // REFUSED COMMANDS
   // A command with a field that the block does not take ends at once with code 5 and drops its words through
-  // bs_last. A second pass stops the source after each refused slice's end record, so that the next START meets a
-  // drop that is not done.
+  // bs_last, which the first pass sees done before the next START. A second pass stops the source after each refused
+  // slice's end record, and after an error slice that a refused command follows, so that the next START meets a drop
+  // that is not done.
   task automatic test_refused();
     int refused;
     int followed;
@@ -838,19 +859,47 @@ module avs3_syntax_decoder_tb;
       bench_fail($sformatf("the case has %0d refused commands, %0d of them followed by a good slice", refused,
                            followed));
 
-    test_sequence(1'b0);
+    // First pass: each slice in error drops its words through bs_last with no further START.
     for (int s = 0; s < slice_total; s++) begin
-      if (slice_error[s] == ERROR_REFUSED) begin
+      run_slice(s);
+      if (slice_error[s] != 0 && s + 1 < slice_total) begin
+        int waited;
+        waited = 0;
+        while (u_source.next_word < slice_stream_base[s + 1] && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (u_source.next_word < slice_stream_base[s + 1])
+          bench_fail($sformatf("slice %0d in error took words only up to %0d of %0d before the next START", s,
+                               u_source.next_word, slice_stream_base[s + 1]));
+      end
+    end
+    all_handoffs_made();
+
+    for (int s = 0; s < slice_total; s++) begin
+      bit refused_next;
+      refused_next = s + 1 < slice_total && slice_error[s + 1] == ERROR_REFUSED;
+      if (slice_error[s] == ERROR_REFUSED || (slice_error[s] != 0 && refused_next)) begin
         hold_ends = u_consumer.ends_seen;
         hold_last_word = (s + 1 < slice_total ? slice_stream_base[s + 1] : stream_total) - 1;
         hold_armed = 1;
+      end
+      if (slice_error[s] == ERROR_REFUSED && s > 0 && slice_error[s - 1] != 0
+          && slice_error[s - 1] != ERROR_REFUSED) begin
+        refused_wait_served = slices_served;
+        refused_wait_word = slice_stream_base[s] - 1;
+        if (u_source.next_word <= refused_wait_word)
+          refused_behind_drop++;
       end
       run_slice(s);
     end
     while (hold_armed || hold_running)
       @(posedge clk);
     all_handoffs_made();
-    $display("refused: %0d refused commands, %0d left words to drop when the source stopped", refused, drops_open);
+    $display("refused: %0d refused commands, %0d left words to drop when the source stopped, %0d met an error drop",
+             refused, drops_open, refused_behind_drop);
+    if (refused_behind_drop == 0)
+      bench_fail("no refused command met the drop of an error slice");
   endtask
 
   // SEQUENCE REGISTERS WRITTEN WHILE A SLICE RUNS
