@@ -412,11 +412,11 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
     return None
 
 
-def boundary_split(kind, rng, node, pic_height, slice_type):
+def boundary_split(kind, rng, node, pic_height, slice_type, seq=RELEASE_2_SEQUENCE):
     x, y, w, h = node
     if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-        # A conforming encoder never leaves a 128x8 node inside the picture.
-        if (pic_height - y) % 16:
+        # Below max_bt_size 128 a 128x8 node inside the picture could not split, so an encoder never leaves one.
+        if (pic_height - y) % 16 and seq.max_bt_log2 < 7:
             return 'BT_VER'
         if kind in ('lower_hor', 'lower_ver'):
             return 'BT_' + kind[-3:].upper()
@@ -442,7 +442,7 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0, seq=RELEA
 
     def choose_split(x, y, w, h, qt_depth, mtt_depth, luma):
         if y + h > pic_height:
-            return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type)
+            return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type, seq)
         options = split_options(w, h, qt_depth, mtt_depth, seq, slice_type)
         allowed = allowed_splits(options)
         if kind in EIGHT_PIXEL_KINDS:
@@ -1091,7 +1091,21 @@ SPLIT_SLICES = [
                                                          max_split_times=8, max_part_ratio_log2=4), (2, 1)),
     (SLICE_B, ['bt_root', 'small'], 2, 22, (0, 0), dict(max_bt_log2=7, max_eqt_log2=5, min_qt_log2=6,
                                                          max_split_times=10, max_part_ratio_log2=5), (2, 2)),
+    # last LCU rows of 56 lines (1,080-line picture) and 72 lines, whose crossing nodes end in a 128x8 node inside
+    # the picture; at max_part_ratio 4 the 128x16 and 64x8 nodes beside it have no leaf either
+    (SLICE_P, ['lower_hor', 'lower_ver'], 2, 135, (0, 8), STOCK_SPLITS, (2, 1)),
+    (SLICE_B, ['lower_hor', 'lower_ver'], 2, 25, (0, 1), dict(STOCK_SPLITS, max_part_ratio_log2=2, max_eqt_log2=5),
+     (2, 2)),
+    (SLICE_B, ['lower_ver', 'lower_hor'], 2, 135, (0, 8), dict(STOCK_SPLITS, max_part_ratio_log2=2), (2, 2)),
 ]
+
+# Slices of the list above whose nodes split without a bin: (slice, splits that each must hold). Each of these
+# nodes may not stay whole and has exactly one split.
+FORCED_SPLITS = [(12, [(128, 8, 'BT_VER', False)]),
+                 (13, [(128, 8, 'BT_VER', False), (64, 8, 'BT_VER', False)]),
+                 (14, [(128, 8, 'BT_VER', False), (128, 16, 'BT_VER', False)])]
+# A 64x8 node at max_part_ratio 4 and max_eqt_size 64 may not stay whole and codes only the split type.
+SPLIT_TYPE_ONLY = (14, (64, 8))
 
 # Split outcomes that the case must take: (width, height, split, crossing the lower edge)
 SPLIT_COVERAGE = [(128, 128, 'BT_HOR', False), (128, 128, 'BT_VER', False), (128, 64, 'BT_HOR', False),
@@ -1112,6 +1126,13 @@ def case_split_params(rng):
             seen.update(key for key, count in stats['splits'].items() if count)
             deepest = max(deepest, stats['depth_max'][0])
     missing = [entry for entry in SPLIT_COVERAGE if entry not in seen]
+    for index, wanted in FORCED_SPLITS:
+        held = set(key for stats in slices[index].lcu_stats for key, count in stats['splits'].items() if count)
+        missing += [(index, entry) for entry in wanted if entry not in held]
+    index, size = SPLIT_TYPE_ONLY
+    if not any(key[:2] == size and key[2] != 'NONE' and not key[3] for stats in slices[index].lcu_stats
+               for key in stats['splits']):
+        missing.append((index, size, 'split'))
     if missing:
         raise AssertionError(f'split_params: no {missing}')
     if deepest != 10:
