@@ -705,7 +705,12 @@ class SliceWriter(SliceDecoder):
         if element == 'mvd_sign':
             return int(self.pending['mvd'] < 0)
         if element == 'mvd_gt0':
-            self.pending['mvd'] = random_mvd(rng)
+            if KIND_CHANCES[self.kind].get('mvd_capped') and self.chance('mvd_capped'):
+                # past the range of a conforming stream: a prefix of 15 zeros, which the decoder takes without its 1
+                magnitude = 3 + 2 * ((1 << 15) - 1 + rng.randint(0, 200)) + rng.randint(0, 1)
+                self.pending['mvd'] = magnitude if rng.random() < 0.5 else -magnitude
+            else:
+                self.pending['mvd'] = random_mvd(rng)
             return int(self.pending['mvd'] != 0)
         if element == 'mvd_gt1':
             return int(abs(self.pending['mvd']) > 1)
@@ -800,13 +805,14 @@ class SliceWriter(SliceDecoder):
     def exp_golomb(self, element):
         value = self.choose(element)
         prefix = 0
-        while value >= (1 << (prefix + 1)) - 1:
+        while value >= (1 << (prefix + 1)) - 1 and prefix < 15:
             prefix += 1
-        if prefix >= 15:
+        if value - ((1 << prefix) - 1) >= 1 << prefix:
             raise ValueError('Exp-Golomb value out of range')
         for _ in range(prefix):
             self.encoder.encode_bypass(0)
-        self.encoder.encode_bypass(1)
+        if prefix < 15:
+            self.encoder.encode_bypass(1)
         suffix = value - ((1 << prefix) - 1)
         for bit in range(prefix - 1, -1, -1):
             self.encoder.encode_bypass(suffix >> bit & 1)
@@ -1468,6 +1474,9 @@ for name, tree in (('inter_small', 'small'), ('inter_chroma', 'chroma'), ('inter
     CU_COUNT_RANGE[name] = CU_COUNT_RANGE.get(tree, (6, 40))
     SPLIT_WEIGHTS[name] = SPLIT_WEIGHTS.get(tree, DEFAULT_SPLIT_WEIGHTS)
 KIND_CHANCES['merge_more'] = dict(KIND_CHANCES['syntax_merge'], index_more=0.9)
+KIND_CHANCES['inter_capped'] = dict(INTER_TOOL_CHANCES, skip=0.05, direct=0.05, intra=0.05, mvd_capped=0.3)
+LEAF_CHANCE['inter_capped'] = LEAF_CHANCE['small']
+CU_COUNT_RANGE['inter_capped'] = CU_COUNT_RANGE['small']
 LEAF_CHANCE['merge_more'] = LEAF_CHANCE['small']
 CU_COUNT_RANGE['merge_more'] = CU_COUNT_RANGE['small']
 DIRECTED_KINDS += ('inter_chroma',)
@@ -1492,6 +1501,8 @@ def case_inter_tools(rng):
         SliceSpec(SLICE_B, ['inter_chroma', 'inter_small'], 2, 21, (0, 0), dict(INTER_TOOLS, affine=0, umve=0),
                   (3, 2)),
         SliceSpec(SLICE_B, ['inter_small'], 1, 16, (0, 0), dict(INTER_TOOLS, ext_amvr=0, pbt=0), (2, 2)),
+        # MVDs whose Exp-Golomb prefix reaches the cap of 15 zeros
+        SliceSpec(SLICE_P, ['inter_capped'], 1, 16, (0, 0), dict(INTER_TOOLS, amvr=0), (1, 1)),
     ]
     slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
     seen = inter_coverage(slices)
