@@ -265,3 +265,14 @@ router's report.
      - 0
      - 11,057 (64%); 1,208 hold buffers (2.6%)
      - ``a1_signoff_aim.rst``
+   * - M1
+     - 070d4c0 cases on d0419bd RTL
+     - sign-off's coverage and mutants only: 99.43% of lines, 98.78% of branches, 29 of 30 mutants caught (17 of 20
+       in control logic)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``m1_mutants.rst``
