@@ -412,11 +412,11 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
     return None
 
 
-def boundary_split(kind, rng, node, pic_height, slice_type):
+def boundary_split(kind, rng, node, pic_height, slice_type, seq=RELEASE_2_SEQUENCE):
     x, y, w, h = node
     if (w, h) == (LCU_SIZE, LCU_SIZE // 2):
-        # A conforming encoder never leaves a 128x8 node inside the picture.
-        if (pic_height - y) % 16:
+        # Below max_bt_size 128 a 128x8 node inside the picture could not split, so an encoder never leaves one.
+        if (pic_height - y) % 16 and seq.max_bt_log2 < 7:
             return 'BT_VER'
         if kind in ('lower_hor', 'lower_ver'):
             return 'BT_' + kind[-3:].upper()
@@ -442,7 +442,7 @@ def plan_tree(kind, rng, lcu_x, lcu_y, pic_height, slice_type, turn=0, seq=RELEA
 
     def choose_split(x, y, w, h, qt_depth, mtt_depth, luma):
         if y + h > pic_height:
-            return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type)
+            return boundary_split(kind, rng, (x, y, w, h), pic_height, slice_type, seq)
         options = split_options(w, h, qt_depth, mtt_depth, seq, slice_type)
         allowed = allowed_splits(options)
         if kind in EIGHT_PIXEL_KINDS:
@@ -705,7 +705,12 @@ class SliceWriter(SliceDecoder):
         if element == 'mvd_sign':
             return int(self.pending['mvd'] < 0)
         if element == 'mvd_gt0':
-            self.pending['mvd'] = random_mvd(rng)
+            if KIND_CHANCES[self.kind].get('mvd_capped') and self.chance('mvd_capped'):
+                # past the range of a conforming stream: a prefix of 15 zeros, which the decoder takes without its 1
+                magnitude = 3 + 2 * ((1 << 15) - 1 + rng.randint(0, 200)) + rng.randint(0, 1)
+                self.pending['mvd'] = magnitude if rng.random() < 0.5 else -magnitude
+            else:
+                self.pending['mvd'] = random_mvd(rng)
             return int(self.pending['mvd'] != 0)
         if element == 'mvd_gt1':
             return int(abs(self.pending['mvd']) > 1)
@@ -800,13 +805,14 @@ class SliceWriter(SliceDecoder):
     def exp_golomb(self, element):
         value = self.choose(element)
         prefix = 0
-        while value >= (1 << (prefix + 1)) - 1:
+        while value >= (1 << (prefix + 1)) - 1 and prefix < 15:
             prefix += 1
-        if prefix >= 15:
+        if value - ((1 << prefix) - 1) >= 1 << prefix:
             raise ValueError('Exp-Golomb value out of range')
         for _ in range(prefix):
             self.encoder.encode_bypass(0)
-        self.encoder.encode_bypass(1)
+        if prefix < 15:
+            self.encoder.encode_bypass(1)
         suffix = value - ((1 << prefix) - 1)
         for bit in range(prefix - 1, -1, -1):
             self.encoder.encode_bypass(suffix >> bit & 1)
@@ -1061,6 +1067,13 @@ def case_refused(rng):
         words_of = generate_slice(good[index % 3], rng, len(slices))
         slices.append(refused(words_of, len(slices), field, value))
         slices.append(generate_slice(good[(index + 1) % 3], rng, len(slices)))
+
+    # A refused command right behind an error slice that still has most of its words to drop
+    generated = generate_slice(SliceSpec(SLICE_I, ['intra'], 1, 16, (0, 0), ALL_TOOLS, (1, 1)), rng, len(slices))
+    slices.append(wrong_tag(generated, len(slices), 0))
+    words_of = generate_slice(good[1], rng, len(slices))
+    slices.append(refused(words_of, len(slices), 'bit_depth', 9))
+    slices.append(generate_slice(SliceSpec(SLICE_P, ['small'], 1, 16, (0, 0), NO_TOOLS, (2, 1)), rng, len(slices)))
     return slices
 
 
@@ -1084,7 +1097,21 @@ SPLIT_SLICES = [
                                                          max_split_times=8, max_part_ratio_log2=4), (2, 1)),
     (SLICE_B, ['bt_root', 'small'], 2, 22, (0, 0), dict(max_bt_log2=7, max_eqt_log2=5, min_qt_log2=6,
                                                          max_split_times=10, max_part_ratio_log2=5), (2, 2)),
+    # last LCU rows of 56 lines (1,080-line picture) and 72 lines, whose crossing nodes end in a 128x8 node inside
+    # the picture; at max_part_ratio 4 the 128x16 and 64x8 nodes beside it have no leaf either
+    (SLICE_P, ['lower_hor', 'lower_ver'], 2, 135, (0, 8), STOCK_SPLITS, (2, 1)),
+    (SLICE_B, ['lower_hor', 'lower_ver'], 2, 25, (0, 1), dict(STOCK_SPLITS, max_part_ratio_log2=2, max_eqt_log2=5),
+     (2, 2)),
+    (SLICE_B, ['lower_ver', 'lower_hor'], 2, 135, (0, 8), dict(STOCK_SPLITS, max_part_ratio_log2=2), (2, 2)),
 ]
+
+# Slices of the list above whose nodes split without a bin: (slice, splits that each must hold). Each of these
+# nodes may not stay whole and has exactly one split.
+FORCED_SPLITS = [(12, [(128, 8, 'BT_VER', False)]),
+                 (13, [(128, 8, 'BT_VER', False), (64, 8, 'BT_VER', False)]),
+                 (14, [(128, 8, 'BT_VER', False), (128, 16, 'BT_VER', False)])]
+# A 64x8 node at max_part_ratio 4 and max_eqt_size 64 may not stay whole and codes only the split type.
+SPLIT_TYPE_ONLY = (14, (64, 8))
 
 # Split outcomes that the case must take: (width, height, split, crossing the lower edge)
 SPLIT_COVERAGE = [(128, 128, 'BT_HOR', False), (128, 128, 'BT_VER', False), (128, 64, 'BT_HOR', False),
@@ -1105,6 +1132,13 @@ def case_split_params(rng):
             seen.update(key for key, count in stats['splits'].items() if count)
             deepest = max(deepest, stats['depth_max'][0])
     missing = [entry for entry in SPLIT_COVERAGE if entry not in seen]
+    for index, wanted in FORCED_SPLITS:
+        held = set(key for stats in slices[index].lcu_stats for key, count in stats['splits'].items() if count)
+        missing += [(index, entry) for entry in wanted if entry not in held]
+    index, size = SPLIT_TYPE_ONLY
+    if not any(key[:2] == size and key[2] != 'NONE' and not key[3] for stats in slices[index].lcu_stats
+               for key in stats['splits']):
+        missing.append((index, size, 'split'))
     if missing:
         raise AssertionError(f'split_params: no {missing}')
     if deepest != 10:
@@ -1440,6 +1474,9 @@ for name, tree in (('inter_small', 'small'), ('inter_chroma', 'chroma'), ('inter
     CU_COUNT_RANGE[name] = CU_COUNT_RANGE.get(tree, (6, 40))
     SPLIT_WEIGHTS[name] = SPLIT_WEIGHTS.get(tree, DEFAULT_SPLIT_WEIGHTS)
 KIND_CHANCES['merge_more'] = dict(KIND_CHANCES['syntax_merge'], index_more=0.9)
+KIND_CHANCES['inter_capped'] = dict(INTER_TOOL_CHANCES, skip=0.05, direct=0.05, intra=0.05, mvd_capped=0.3)
+LEAF_CHANCE['inter_capped'] = LEAF_CHANCE['small']
+CU_COUNT_RANGE['inter_capped'] = CU_COUNT_RANGE['small']
 LEAF_CHANCE['merge_more'] = LEAF_CHANCE['small']
 CU_COUNT_RANGE['merge_more'] = CU_COUNT_RANGE['small']
 DIRECTED_KINDS += ('inter_chroma',)
@@ -1464,6 +1501,8 @@ def case_inter_tools(rng):
         SliceSpec(SLICE_B, ['inter_chroma', 'inter_small'], 2, 21, (0, 0), dict(INTER_TOOLS, affine=0, umve=0),
                   (3, 2)),
         SliceSpec(SLICE_B, ['inter_small'], 1, 16, (0, 0), dict(INTER_TOOLS, ext_amvr=0, pbt=0), (2, 2)),
+        # MVDs whose Exp-Golomb prefix reaches the cap of 15 zeros
+        SliceSpec(SLICE_P, ['inter_capped'], 1, 16, (0, 0), dict(INTER_TOOLS, amvr=0), (1, 1)),
     ]
     slices = [generate_slice(spec, rng, index) for index, spec in enumerate(specs)]
     seen = inter_coverage(slices)
