@@ -276,3 +276,23 @@ router's report.
      - not routed
      - not placed
      - ``m1_mutants.rst``
+   * - R9
+     - 732f55d (clean clone)
+     - global routing: stopped at the gate before detailed routing (release run of release 3.0)
+     - -40.7 (router, global routes)
+     - not recorded
+     - +7.8 (FF, router, global routes)
+     - not recorded
+     - not routed
+     - not recorded
+     - ``r9_bin_loop_setup.rst``
+   * - T1
+     - 732f55d, tools of edd2dc6
+     - global routing: stopped at the gate; repairs at a higher price in area
+     - -35.0 (router, global routes)
+     - not recorded
+     - +7.6 (FF, router, global routes)
+     - not recorded
+     - not routed
+     - not recorded
+     - ``r9_bin_loop_setup.rst``
