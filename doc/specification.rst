@@ -63,7 +63,7 @@ The macros are four ``fakeregfile_64x64`` (context banks, one read and one write
 units use only the wrappers.
 
 The header FIFO holds ``HDR_FIFO_DEPTH`` gated entries plus its output register, which is the ``hdr_*`` port register
-and is never gated, so it holds up to ``HDR_FIFO_DEPTH`` + 1 records. ``HDR_FIFO_DEPTH`` is 8 as built in release
+and is never gated, so it holds up to ``HDR_FIFO_DEPTH`` + 1 records. ``HDR_FIFO_DEPTH`` is 8 as built since release
 2.0, the smallest depth that the requirements accept. Release 1.0 was built at 14, the largest, because the first
 synthesis at the planned 12 gave 32,928 cells, well under the planned 50,000. The respin's syntax, which follows the
 reference decoder's parsing, added 16 resident contexts, 5 working-set words and the SAO fields of the LCU header:
@@ -71,7 +71,11 @@ reference decoder's parsing, added 16 resident contexts, 5 working-set words and
 of 18,000 um2. The FIFO depth moves the area most, about 50 um2 of cells an entry, and every depth from 8 to 14 meets
 the throughput limits (see Measured), so the respin takes 8. With the one-cycle item write below and synthesis at high
 effort, the frozen RTL (commit 0366a96) synthesizes to 36,950 cells and 9,073 um2, and its outline at 56% is 158.652 x
-113.130 um (17,948 um2). The planned 50,000 cells stay the estimate that the limits were set from.
+113.130 um (17,948 um2). Release 3.0's coding tools add 11 resident contexts, the sequence fields, the split tables
+and the per-quarter edge entries; storing only the two estimates of each resident context (its rate code never
+changes) took 310 um2 back. Its frozen RTL (commit 95479c8) synthesizes to 41,952 cells and 9,700 um2 with the macros,
+and its outline at 56% is 163.674 x 117.180 um (19,179 um2, against the release's goal of at most 19,500). The planned
+50,000 cells stay the estimate that the limits were set from.
 
 The sequencer hands the FIFO one item at a time: a CU with its MVD records (one to three records), an LCU header or a
 slice end record. All records of an item enter the FIFO in one cycle, at the write pointer and the entries after it,
