@@ -114,3 +114,9 @@ reason = "every register is a word: sub-word sizes act on the whole word, and NO
 what = "unread_input"
 names = ["hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register has a field above bit 25"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["coef_tx_data[85]", "coef_tx_data[86]", "coef_tx_data[87]"]
+reason = "bits 85 to 87 of the handoff to the coefficient decoder are reserved in the handoff format and sent as 0"
