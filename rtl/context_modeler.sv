@@ -276,7 +276,10 @@ module context_modeler (
     assign resident[index] = {INITIAL[31:30], value};
   end
 
-  logic [31:0] extra [EXTRA_COUNT];
+  // Code 79 has no context, so its entry reads 0 rather than past the array's end
+  logic [31:0] extra [8];
+
+  assign extra[7] = 32'd0;
 
   for (genvar index = 0; index < EXTRA_COUNT; index++) begin : g_extra
     logic gated_clock;

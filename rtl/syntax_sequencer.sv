@@ -216,8 +216,6 @@ module syntax_sequencer (
     logic       first_lcu;      // no end_of_slice_flag before the next LCU
     logic       in_unit;        // a CU is open
     node_t      node;
-    logic [3:0] split_depth;    // qt_depth + mtt_depth of the node
-    logic [3:0] aspect;         // log2_width - log2_height of the node
     logic [5:0] allow;          // options of the node: {no split, qt, eqt ver, eqt hor, bt ver, bt hor}
     logic       split_quad;
     logic       split_eqt;
@@ -409,45 +407,6 @@ module syntax_sequencer (
                          | (command_max_part_ratio_log2 < 3'd2) | (command_max_part_ratio_log2 > 3'd5)
                          | (command_max_split_times < 4'd6) | (command_max_split_times > 4'd13);
 
-  // SPLIT TABLES
-  // The split rules of a child are on the next-context path of the bin loop, so their comparisons against the
-  // sequence fields are made once per slice into tables, which the parent's registered fields index.
-  logic [7:0]  bt_fits;           // log2 side within max_bt_size
-  logic [7:0]  eqt_fits;          // log2 side within max_eqt_size
-  logic [7:0]  qt_fits;           // log2 side over min_qt_size
-  logic [15:0] ratio_within;      // signed log2 aspect at most max_part_ratio
-  logic [15:0] child_depth_full;  // a child of this split depth reaches max_split_times
-  logic [15:0] fitted_depth_full; // this split depth plus the bottom fit's gap reaches max_split_times
-  logic [15:0] fitted_mtt_wrap;   // this mtt_depth plus the bottom fit's gap is 0 in 4 bits
-  logic [3:0]  command_fit_gap;
-
-  // 6 - bottom_fit, of the command's picture height
-  assign command_fit_gap = command_config2[18] ? 4'd1 : command_config2[17] ? 4'd2 : 4'd3;
-
-  always_ff @(posedge config_clock) begin
-    if (reset) begin
-      bt_fits <= '0;
-      eqt_fits <= '0;
-      qt_fits <= '0;
-      ratio_within <= '0;
-      child_depth_full <= '0;
-      fitted_depth_full <= '0;
-      fitted_mtt_wrap <= '0;
-    end else if (slice_start) begin
-      for (int size = 0; size < 8; size++) begin
-        bt_fits[size] <= 3'(size) <= command_max_bt_log2;
-        eqt_fits[size] <= 3'(size) <= command_max_eqt_log2;
-        qt_fits[size] <= 3'(size) > command_min_qt_log2;
-      end
-      for (int value = 0; value < 16; value++) begin
-        ratio_within[value] <= $signed(4'(value)) <= $signed({1'b0, command_max_part_ratio_log2});
-        child_depth_full[value] <= 4'(value + 1) >= command_max_split_times;
-        fitted_depth_full[value] <= 4'(value + command_fit_gap) >= command_max_split_times;
-        fitted_mtt_wrap[value] <= 4'(value + command_fit_gap) == 4'd0;
-      end
-    end
-  end
-
   // INTRA TOOLS
   // The intra tools' resident contexts take codes of bank 0's missing words (indices 72 to 78).
   localparam logic [6:0] CTX_DT_DIRECTION = 7'd72;
@@ -596,135 +555,20 @@ module syntax_sequencer (
   // SPLIT OPTIONS AHEAD OF THE INDEX PATH
   // The splits of the node in decode live in its state. Those of each possible first child are derived from the
   // registered node beside the transition, so that a split only selects them. So are the first children of the
-  // splits that can meet the picture bottom. A child's options equal split_allow's, read from the split tables with
-  // the parent's aspect and split depth, which the state keeps beside the node.
-
-  // Entry at a constant offset from the index, read through a rotated table so that no adder precedes the read
-  function automatic logic table_read(input logic [15:0] entries, input logic [3:0] index, input int offset,
-                                      input logic negate);
-    logic [15:0] rotated;
-    for (int value = 0; value < 16; value++) begin
-      rotated[value] = entries[4'((negate ? -value : value) + offset)];
-    end
-    return rotated[index];
-  endfunction
-
-  function automatic logic size_read(input logic [7:0] entries, input logic [2:0] index, input int offset);
-    logic [7:0] rotated;
-    for (int value = 0; value < 8; value++) begin
-      rotated[value] = entries[3'(value + offset)];
-    end
-    return rotated[index];
-  endfunction
-
-  // split_allow of the first child of the node in decode whose sides are smaller by width_step and height_step (as
-  // log2), from the node's registered fields and the split tables
-  function automatic logic [5:0] child_split_allow(input logic [1:0] width_step, input logic [1:0] height_step,
-                                                   input logic mtt_zero, input logic depth_reached);
-    logic [2:0] width;
-    logic [2:0] height;
-    logic [3:0] aspect;
-    int         offset;
-    logic       bt_size;
-    logic       eqt_size;
-    width = state.node.log2_width;
-    height = state.node.log2_height;
-    aspect = state.aspect;
-    offset = int'(height_step) - int'(width_step);
-    bt_size = size_read(bt_fits, width, -int'(width_step)) & size_read(bt_fits, height, -int'(height_step));
-    eqt_size = size_read(eqt_fits, width, -int'(width_step)) & size_read(eqt_fits, height, -int'(height_step));
-    if (((3'(width - width_step) == 3'd7) & (3'(height - height_step) == 3'd6))
-        | ((3'(width - width_step) == 3'd6) & (3'(height - height_step) == 3'd7))) begin
-      return 6'b100011;
-    end
-    if (depth_reached) begin
-      return 6'b100000;
-    end
-    if ((slice_type == 2'd0) & (3'(width - width_step) == 3'd7) & (3'(height - height_step) == 3'd7)) begin
-      return 6'b110000;
-    end
-    return {table_read(ratio_within, aspect, offset, 1'b0) & table_read(ratio_within, aspect, -offset, 1'b1),
-            size_read(qt_fits, width, -int'(width_step)) & mtt_zero,
-            eqt_size & (3'(width - width_step) >= 3'd4) & (3'(height - height_step) >= 3'd3)
-              & table_read(ratio_within, aspect, 2 - offset, 1'b1),
-            eqt_size & (3'(height - height_step) >= 3'd4) & (3'(width - width_step) >= 3'd3)
-              & table_read(ratio_within, aspect, offset + 2, 1'b0),
-            bt_size & (3'(width - width_step) >= 3'd3) & table_read(ratio_within, aspect, 1 - offset, 1'b1),
-            bt_size & (3'(height - height_step) >= 3'd3) & table_read(ratio_within, aspect, offset + 1, 1'b0)};
-  endfunction
-
-  // split_allow of a fitted child. Only the first child of a 128x128 or 128x64 node is fitted, so its width is 64 or
-  // 128, its height is bottom_fit, and the depth that fitting adds is the gap of bottom_fit below the node's height.
-  function automatic logic [5:0] fitted_split_allow(input logic [2:0] width, input logic mtt_zero,
-                                                    input logic depth_reached);
-    logic [3:0] aspect;
-    aspect = {1'b0, width} - {1'b0, bottom_fit};
-    if (depth_reached) begin
-      return 6'b100000;
-    end
-    return {ratio_within[aspect],
-            qt_fits[width] & mtt_zero,
-            eqt_fits[width] & eqt_fits[bottom_fit] & (bottom_fit >= 3'd3) & ratio_within[4'd2 - aspect],
-            eqt_fits[width] & eqt_fits[bottom_fit] & (bottom_fit >= 3'd4) & ratio_within[aspect + 4'd2],
-            bt_fits[width] & bt_fits[bottom_fit] & ratio_within[4'd1 - aspect],
-            bt_fits[width] & bt_fits[bottom_fit] & (bottom_fit >= 3'd3) & ratio_within[aspect + 4'd1]};
-  endfunction
-
-  logic       fit_active;
-
-  assign fit_active = bottom_large | (bottom_root & ~pic_height8[3]);
-
+  // splits that can meet the picture bottom.
   node_t      child_qt;
   node_t      child_bt [2];
   logic [5:0] child_allow_qt;
   logic [5:0] child_allow_bt [2];           // horizontal, vertical
   logic [5:0] child_allow_eqt [2];
-  logic [3:0] child_aspect_qt;
-  logic [3:0] child_aspect_bt [2];
-  logic [3:0] child_aspect_eqt [2];
-  logic [3:0] child_depth_qt;
-  logic [3:0] child_depth_bt [2];
-  logic [3:0] child_depth_eqt;
 
-  // A fitted child's depth and mtt_depth grow by the parent's height less bottom_fit, less 1 where the split halves
-  // the height. The parent's height is 6 or 7, so its lowest bit selects between two offsets.
   always_comb begin
-    logic depth_reached;
-    logic fitted;
-    logic fitted_depth_reached;
-    logic fitted_mtt_zero;
-    logic odd_height;
-    depth_reached = child_depth_full[state.split_depth];
-    odd_height = state.node.log2_height[0];
-
     child_qt = fitted_child(state.node, SPLIT_QT, 1'b0);
-    fitted = fit_active & (3'(state.node.log2_height - 3'd1) > bottom_fit);
-    fitted_depth_reached = odd_height ? table_read(fitted_depth_full, state.split_depth, 1, 1'b0)
-                                      : fitted_depth_full[state.split_depth];
-    fitted_mtt_zero = odd_height ? fitted_mtt_wrap[state.node.mtt_depth]
-                                 : table_read(fitted_mtt_wrap, state.node.mtt_depth, -1, 1'b0);
-    child_allow_qt = fitted ? fitted_split_allow(3'd6, fitted_mtt_zero, fitted_depth_reached)
-                            : child_split_allow(2'd1, 2'd1, state.node.mtt_depth == 4'd0, depth_reached);
-    child_aspect_qt = {1'b0, child_qt.log2_width} - {1'b0, child_qt.log2_height};
-    child_depth_qt = {1'b0, child_qt.qt_depth} + child_qt.mtt_depth;
-    child_depth_eqt = state.split_depth + 4'd1;
-
+    child_allow_qt = split_allow(child_qt, 1'b0);
     for (int direction = 0; direction < 2; direction++) begin
       child_bt[direction] = fitted_child(state.node, SPLIT_BT, 1'(direction));
-      fitted = fit_active & (3'(state.node.log2_height - 3'(1 - direction)) > bottom_fit);
-      fitted_depth_reached = odd_height ? table_read(fitted_depth_full, state.split_depth, 1 + direction, 1'b0)
-                                        : table_read(fitted_depth_full, state.split_depth, direction, 1'b0);
-      fitted_mtt_zero = odd_height ? table_read(fitted_mtt_wrap, state.node.mtt_depth, 1 + direction, 1'b0)
-                                   : table_read(fitted_mtt_wrap, state.node.mtt_depth, direction, 1'b0);
-      child_allow_bt[direction] = fitted
-        ? fitted_split_allow(3'(7 - direction), fitted_mtt_zero, fitted_depth_reached)
-        : child_split_allow(2'(direction), 2'(1 - direction), state.node.mtt_depth == 4'd15, depth_reached);
-      child_aspect_bt[direction] = {1'b0, child_bt[direction].log2_width} - {1'b0, child_bt[direction].log2_height};
-      child_depth_bt[direction] = {1'b0, child_bt[direction].qt_depth} + child_bt[direction].mtt_depth;
-
-      child_aspect_eqt[direction] = state.aspect + ((direction == 1) ? 4'd14 : 4'd2);
-      child_allow_eqt[direction] = child_split_allow(2'(2 * direction), 2'(2 - 2 * direction),
-                                                     state.node.mtt_depth == 4'd15, depth_reached);
+      child_allow_bt[direction] = split_allow(child_bt[direction], 1'b0);
+      child_allow_eqt[direction] = split_allow(first_child(state.node, SPLIT_EQT, 1'(direction)), 1'b0);
     end
   end
 
@@ -977,20 +821,14 @@ module syntax_sequencer (
     case (kind)
       SPLIT_QT: begin
         m.s.node = child_qt;
-        m.s.split_depth = child_depth_qt;
-        m.s.aspect = child_aspect_qt;
         m.s.allow = child_allow_qt;
       end
       SPLIT_BT: begin
         m.s.node = child_bt[vertical];
-        m.s.split_depth = child_depth_bt[vertical];
-        m.s.aspect = child_aspect_bt[vertical];
         m.s.allow = child_allow_bt[vertical];
       end
       default: begin
         m.s.node = first_child(m.s.node, kind, vertical);
-        m.s.split_depth = child_depth_eqt;
-        m.s.aspect = child_aspect_eqt[vertical];
         m.s.allow = child_allow_eqt[vertical];
       end
     endcase
@@ -1121,8 +959,6 @@ module syntax_sequencer (
     m.s.in_unit = 1'b0;
     m.s.node = '{x: next_x, y: next_y, log2_width: next_log2_width, log2_height: next_log2_height,
                qt_depth: next_qt_depth, mtt_depth: next_mtt_depth};
-    m.s.split_depth = {1'b0, next_qt_depth} + next_mtt_depth;
-    m.s.aspect = {1'b0, next_log2_width} - {1'b0, next_log2_height};
     m.s.allow = next_allow;
     m.s.intra_only = next_cons[1];
     m.s.inter_only = next_cons[0];
@@ -2464,7 +2300,7 @@ module syntax_sequencer (
   logic       node_above_available;
   logic [5:0] mode_a;
   logic [5:0] mode_b;
-  logic [5:0] derived_modes [3];
+  logic [5:0] derived_modes [4];     // entry 3 is written by the last unit and never read
   logic [5:0] unit_left_mode;
   logic       mode_inputs_ready;
 
