@@ -64,3 +64,29 @@ The loop closes through the other arc, from the context register through the bin
 register, which had +24.8 ps at the same stage. Both arcs together had +9.3 ps, so no skew between the two registers
 gives either arc a margin that survives routing. The logic of the split options has to leave the path; the fix
 follows in the RTL.
+
+T2: split tables, and why they were taken out
+---------------------------------------------
+
+Commit 95479c8 read each child's split options from tables made at slice start, indexed by the parent's registered
+fields through rotated tables, so that no adder stood in the next-context path. Synthesis read the path 10 ps shorter,
+and T2, the flow of that netlist, went through as no run before it::
+
+    detailed placement +39.9 ps, after the tree +2.7 ps, global routes -0.4 ps, final +7.5 ps (router, SS)
+
+Sign-off's gate simulation of the same netlists then failed every run in slice 0, from every start state::
+
+    fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: header record mismatch in slice 0
+
+The first record showed a 64x64 skip CU where the RTL decodes an 8x8 intra CU at quad-tree depth 4: the child of the
+root's quad split had lost its split options. Synthesis had warned of the cause::
+
+    Warning: [SV-003/6.24.1] rtl/syntax_sequencer.sv:607: this size cast keeps the sign of its operand: below 0 the
+    index names no place, where some simulators take it as unsigned
+
+The rotated tables' positions were signed casts, which the simulator wrapped and synthesis read as out of range, so
+T2's timing came from a netlist that had lost part of the split rules. The equivalence proof of that netlist against
+the RTL passed, because it takes an out-of-range read as free. With the casts made exact the tables cost 290 um2 of
+cells, and the outline at 56% grew to 165.672 x 118.260 um (19,592 um2), over the die goal of 19,500. Commit d20450f
+took the tables out and also made two reads that could pass an array's end exact (the unused context code 79, and
+the last DT unit's mode entry).

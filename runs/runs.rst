@@ -296,3 +296,13 @@ router's report.
      - not routed
      - not recorded
      - ``r9_bin_loop_setup.rst``
+   * - T2
+     - 95479c8 (split tables)
+     - hand-off views; its netlists failed sign-off's gate simulation (inexact index casts), so its figures are void
+     - +7.5 (router, final)
+     - 0
+     - +9.3 (FF, router)
+     - none recorded
+     - 0
+     - 12,041 (65%); 1,627 hold buffers (3.0%)
+     - ``r9_bin_loop_setup.rst``
