@@ -306,3 +306,13 @@ router's report.
      - 0
      - 12,041 (65%); 1,627 hold buffers (3.0%)
      - ``r9_bin_loop_setup.rst``
+   * - C2
+     - bd9fc56's RTL, cases of c644db6
+     - bench only: every new run of release 3.0 fails on release 2.0's RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``c2_tools_release2.rst``
