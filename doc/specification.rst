@@ -73,9 +73,9 @@ the throughput limits (see Measured), so the respin takes 8. With the one-cycle 
 effort, the frozen RTL (commit 0366a96) synthesizes to 36,950 cells and 9,073 um2, and its outline at 56% is 158.652 x
 113.130 um (17,948 um2). Release 3.0's coding tools add 11 resident contexts, the sequence fields, the split tables
 and the per-quarter edge entries; storing only the two estimates of each resident context (its rate code never
-changes) took 310 um2 back. Its frozen RTL (commit 95479c8) synthesizes to 41,952 cells and 9,700 um2 with the macros,
-and its outline at 56% is 163.674 x 117.180 um (19,179 um2, against the release's goal of at most 19,500). The planned
-50,000 cells stay the estimate that the limits were set from.
+changes) took 310 um2 back. Its frozen RTL (commit d20450f) synthesizes to 41,437 standard cells and 9,612 um2 with the
+macros, and its outline at 56% is 162.972 x 116.640 um (19,009 um2, against the release's goal of at most 19,500). The
+planned 50,000 cells stay the estimate that the limits were set from.
 
 The sequencer hands the FIFO one item at a time: a CU with its MVD records (one to three records), an LCU header or a
 slice end record. All records of an item enter the FIFO in one cycle, at the write pointer and the entries after it,
