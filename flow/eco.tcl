@@ -42,6 +42,40 @@ proc report_scenes {when} {
     }
 }
 report_scenes before
+
+# PORT BUFFERS
+# Every signal port must meet a buffer of its own, which the placement stage
+# gives, but the router's sign-off aim leaves out a buffer that buys nothing
+# (run R10: bs_data[31] met six gates). A port whose net reaches logic directly
+# gets a buffer at its pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
+    # Buffers and delay cells alone, or the tie cell of a constant output, serve
+    set logic 0
+    foreach iterm $iterms {
+        if {![regexp {^(BUF|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set name [$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ safe
+    insert_buffer -net [$net getName] -buffer_cell [$port_buffer_master getName] -buffer_name port_buffer_$safe \
+        -net_name port_buffer_${safe}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "port buffer added at $name"
+}
 report_check_types -max_slew -max_fanout -max_capacitance -violators
 
 # REPAIR
