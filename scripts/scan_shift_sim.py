@@ -58,18 +58,30 @@ def name(token):
 
 cells = {}
 loads = {}
+assigns = []
 keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 for statement in text.split(";"):
     found = re.match(r"\s*([A-Za-z_][\w$]*)\s+([A-Za-z_][\w$]*)\s*\((.*)\)\s*$", statement, re.S)
     if not found or found.group(1) in keywords:
         if re.match(r"\s*assign\b", statement):
-            fail(f"{netlist_path} has assign statements, which this check does not follow")
+            sides = re.fullmatch(r"\s*assign\s+(\S+)\s*=\s*(\S+)\s*", statement)
+            if not sides:
+                fail(f"{netlist_path}: an assign statement that this check does not read: {statement.strip()}")
+            assigns.append((name(sides.group(1)), name(sides.group(2))))
         continue
     master, instance = found.group(1), name(found.group(2))
     pins = {pin: name(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", found.group(3))}
     cells[instance] = (master, pins)
     for pin, net in pins.items():
         loads.setdefault(net, []).append((instance, pin))
+
+# The placed netlist ties constant outputs together by assign statements. The
+# chains are followed through cells alone, so an assign may touch no scan port
+# and no net that reaches a scan input.
+for left, right in assigns:
+    for net in (left, right):
+        if net.startswith("scan_") or any(pin in ("SI", "SE") for _, pin in loads.get(net, [])):
+            fail(f"{netlist_path}: assign {left} = {right} touches the scan path, which this check does not follow")
 
 scan_flops = {instance for instance, (master, _) in cells.items() if master.startswith("SDF")}
 if not scan_flops:
