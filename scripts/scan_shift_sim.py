@@ -89,7 +89,8 @@ if not scan_flops:
 
 
 # CHAINS
-# A chain is followed from its scan input through buffers and inverters to
+# A chain is followed from its scan input through buffers and inverters (the
+# repairs also use the kit's clock inverters on data) to
 # the next scan input pin, and ends at its scan output port. Each scan flop
 # inverts, since it has only QN.
 def follow(net, inverted, seen):
@@ -100,9 +101,9 @@ def follow(net, inverted, seen):
         master, pins = cells[instance]
         if pin == "SI" and master.startswith("SDF"):
             ends.append(("flop", instance, inverted))
-        elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and "Y" in pins and instance not in seen:
+        elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and "Y" in pins and instance not in seen:
             seen.add(instance)
-            ends += follow(pins["Y"], inverted ^ master.startswith("INV"), seen)
+            ends += follow(pins["Y"], inverted ^ bool(re.match(r"(INV|CKINV)", master)), seen)
     return ends
 
 
