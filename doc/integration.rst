@@ -2,21 +2,20 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 158.652 x 113.130 um, with twelve SRAM macros
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 162.972 x 116.640 um, with twelve SRAM macros
 inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
 ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
 in the block's specification.
 
-These notes are for release 2.0. Every figure below names the run that made it. Run R7 is release 2.0's sign-off run,
-rebuilt from a clean checkout (runs/r7_release_2_0.rst). Figures marked R5 were measured on release 1.0's layout (run
-R5, commit 33665c4, 154.872 x 110.430 um) and not again on release 2.0's, and figures marked R3 on the layout before
-it; they show the method and the order of magnitude, and may differ on release 2.0's layout. Release 2.0 has the same
-ports, pin rules, clocks, resets, modes and constraints as release 1.0. What changes in the records and the handoff is
-in the Interface specification (Changes against release 1.0).
-
-Release 3.0 keeps the ports, pins, clocks and resets of release 2.0 and changes what software and the neighbors see
-(Changes against release 2.0 below). Its layout has not been built yet, so the layout figures in these notes stay
-release 2.0's.
+These notes are for release 3.0. Its ports, pins, clocks and resets are those of release 2.0, and what changes for
+software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
+made it. Run R10 is release 3.0's release run, which rebuilds the frozen netlist (the RTL of commit d20450f) from a
+clean checkout. The figures marked R10 were read from the layout that R10 rebuilt: the die, the pin spans, the clock
+trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The
+port-register skew, the power and the IR drop marked R10 come from R10's sign-off. Figures marked R7 come from release
+2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from release 1.0's layout (run R5, commit 33665c4,
+154.872 x 110.430 um) and figures marked R3 from the layout before it. None of these was measured again on release
+3.0's layout. They show the method and the order of magnitude, and may differ on it.
 
 
 Instances
@@ -111,11 +110,11 @@ Pins
 
 The floorplan script gives each interface half of its edge, and the reset and scan ports the middle 24 um of the south
 edge. It places the two clock pins at fixed points, and the pin placer spreads the other pins within their regions.
-The regions below are those rules on R5's die. The spans that the pins took are from R3's abstract. R5's pins were
-placed by the same scripts, but their spans were not read again from R5's abstract, which gives every pin's position.
+The regions below are those rules on R10's die, and the spans are the pin centres that R10's abstract gives, which the
+final DEF confirms.
 
-In R3's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6 and
-M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
+In R10's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
+and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
 
 .. list-table:: Pins (positions in um from the die's lower left corner)
    :header-rows: 1
@@ -125,50 +124,50 @@ M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the
      - Ports
      - Pins
      - Layer
-     - Region, floorplan script's rule on R5's die
-     - Span in R3's abstract
+     - Region, floorplan script's rule on R10's die
+     - Span in R10's abstract
    * - West
      - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
      - 67
      - M4
-     - Upper half, y = 55.2 to 110.4
-     - y = 86.2 to 107.9
+     - Upper half, y = 58.32 to 116.64
+     - y = 95.8 to 113.4
    * - West
      - AHB ports, ``irq``
      - 88
      - M4
-     - Lower half, y = 0 to 55.2
-     - y = 0.7 to 55.3
+     - Lower half, y = 0 to 58.32
+     - y = 0.7 to 58.2
    * - West
      - ``hclk``
      - 1
      - M6
-     - A quarter of the die height, y = 27.6
-     - y = 27.66
+     - A quarter of the die height, y = 29.16
+     - y = 29.14
    * - East
      - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 130
      - M4
-     - Upper half, y = 55.2 to 110.4
-     - y = 55.4 to 99.3
+     - Upper half, y = 58.32 to 116.64
+     - y = 58.3 to 90.5
    * - East
      - ``coef_tx_*``, ``coef_rx_*``
      - 196
      - M4
-     - Lower half, y = 0 to 55.2
-     - y = 0.7 to 55.3
+     - Lower half, y = 0 to 58.32
+     - y = 0.7 to 58.2
    * - South
      - ``clk``
      - 1
      - M7
-     - The center, x = 77.44
-     - x = 77.33
+     - The centre, x = 81.49
+     - x = 81.49
    * - South
      - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - M5
-     - The middle 24 um, x = 65.4 to 89.4
-     - x = 65.3 to 89.2
+     - The middle 24 um, x = 69.49 to 93.49
+     - x = 69.6 to 93.5
    * - Top
      - ``VDD``, ``VSS``
      -
