@@ -205,37 +205,75 @@ Trees
 -----
 
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, with double width and
-spacing. The ``clk`` trunk runs from the south pin to the core center on M7 and branches as an H-tree to sixteen tap
-buffers. The ``hclk`` trunk runs from the west pin to one tap in the AHB region. The tree builder made the leaf trees
-below the taps. The script on the routed database (``check_clock_trunk``) found all trunk wire on M6 and M7 in R7
-(845.1 um on nine trunk nets).
-The lengths below were measured on R3's layout and not again on R5's.
+spacing. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
+buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R10 stands
+at x = 30.1 um, y = 80.7 um. The tree builder made the leaf trees below the taps. The script on the routed database
+(``check_clock_trunk``) found all trunk wire on M6 and M7 in R10, 790.5 um on nine trunk nets (R7: 845.1 um). Other
+layers carry only the via stacks within 0.5 um of a pin, which the last column gives.
 
-.. list-table:: Trunk wire, R3
+.. list-table:: Trunk wire by net, R10
    :header-rows: 1
-   :widths: 16 16 22 22 24
+   :widths: 12 36 14 14 24
 
    * - Clock
-     - Trunk nets
+     - Net
      - M6 (um)
      - M7 (um)
-     - Other layers
+     - Via access (um)
    * - ``clk``
-     - 7
-     - 264.4
-     - 410.7
-     - Via access only
+     - ``clk`` (pin to entry buffer)
+     - 4.44
+     - 1.22
+     - 0.08
+   * - ``clk``
+     - ``clk_trunk_entry_net``
+     - 5.98
+     - 56.96
+     - 0.31
+   * - ``clk``
+     - ``clk_trunk_root_net``
+     - 83.07
+     - 120.70
+     - 0.67
+   * - ``clk``
+     - ``clk_trunk_0_0_net``
+     - 48.79
+     - 60.70
+     - 0.68
+   * - ``clk``
+     - ``clk_trunk_0_1_net``
+     - 43.86
+     - 59.14
+     - 0.66
+   * - ``clk``
+     - ``clk_trunk_1_0_net``
+     - 46.21
+     - 62.82
+     - 0.56
+   * - ``clk``
+     - ``clk_trunk_1_1_net``
+     - 47.11
+     - 60.51
+     - 0.50
    * - ``hclk``
-     - 2
-     - 3.6
-     - 43.4
-     - Via access only
+     - ``hclk`` (pin to entry buffer)
+     - 1.60
+     - 0.74
+     - 0.12
+   * - ``hclk``
+     - ``hclk_trunk_entry_net``
+     - 27.70
+     - 58.98
+     - 0.22
+
+In all, the ``clk`` trunk has 279.5 um on M6 and 422.1 um on M7, and the ``hclk`` trunk 29.3 um and 59.7 um.
 
 The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
-is built, and the latest sink of ``clk`` in the timing model is a context bank.
+is built, and the latest sink of ``clk`` in the timing model is a context bank. We ran the skew check's script on R10's
+routed DEF, with the wires extracted by the kit's rules.
 
-.. list-table:: Insertion delay and skew, R7 layout, ``make check-skew``
+.. list-table:: Insertion delay and skew, R10 layout, ``check_clock_skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -248,43 +286,43 @@ is built, and the latest sink of ``clk`` in the timing model is a context bank.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 7,652
-     - 271.9
-     - 294.7
-     - 318.2
-     - 46.3
+     - 8,226
+     - 256.9
+     - 279.9
+     - 306.8
+     - 49.8
    * - ``clk``
      - FF
-     - 7,652
-     - 162.5
-     - 175.6
-     - 192.4
-     - 29.8
+     - 8,226
+     - 149.9
+     - 166.7
+     - 188.1
+     - 38.2
    * - ``hclk``
      - SS
-     - 262
-     - 195.9
-     - 200.7
-     - 211.4
-     - 15.5
+     - 298
+     - 184.9
+     - 188.5
+     - 193.1
+     - 8.2
    * - ``hclk``
      - FF
-     - 262
-     - 116.9
-     - 121.4
-     - 131.8
-     - 14.9
+     - 298
+     - 109.1
+     - 111.1
+     - 114.1
+     - 5.0
 
-Release 1.0 (R5) had a mean ``clk`` insertion of 337.7 ps at SS with 50.3 ps of skew, and 204.5 ps with 49.2 ps at FF.
-The clock gate copies and the small gates that drive their registers took the ``clk`` figures down (specification,
-Clock). The ``hclk`` insertion grew from 150.2 ps (R5) to 200.7 ps at SS, because its tap stands at the centre of the
-AHB registers, which now lie farther from the west pin.
+Release 2.0 (R7) had a mean ``clk`` insertion of 294.7 ps at SS with 46.3 ps of skew and 175.6 ps with 29.8 ps at FF,
+and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 9 to 15 ps shorter on
+average, and the ``clk`` skew is 3.5 ps wider at SS and 8.4 ps wider at FF. The latest ``clk`` flop at both corners is
+a context slot of the context modeler.
 
 Port registers sit within 21.3 ps of their clock's mean arrival in sign-off (R5, ``clk`` at SS), against a window of
 30 ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
-macros included. R7's slow model gives 205.3 and 262.3 ps for ``clk`` and 151.1 and 169.8 ps for ``hclk``, and its
-fast model 130.9 and 164.3 ps and 96.9 and 111.6 ps (R5's slow model: 248.0 and 348.3 ps for ``clk``). The
-chip's tree must deliver each clock to the block's pin that much earlier than to the block's neighbors, so that the
+macros included, at the fastest input transition of the model's table. R10's slow model gives 198.4 and 249.8 ps for
+``clk`` and 140.9 and 155.2 ps for ``hclk``, and its fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow
+model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's neighbors, so that the
 neighbors' registers and the block's port registers see the edge together. The port budgets below assume exactly that.
 
 
