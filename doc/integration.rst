@@ -618,7 +618,7 @@ Notes on the views:
 
     check-view-constraints FAIL: .../views/constraints/func.sdc:25: source /opt/signoff/sdc.tcl reads a file not named from .../views/constraints
 
-.. list-table:: Mean clock arrival at the registers, R5 (ps)
+.. list-table:: Mean clock arrival at the registers, R10 (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -627,20 +627,22 @@ Notes on the views:
      - TT
      - FF
    * - ``clk``
-     - 295.1
-     - 218.0
-     - 181.0
+     - 243.7
+     - 178.4
+     - 146.6
    * - ``hclk``
-     - 132.9
-     - 97.8
-     - 80.7
+     - 165.6
+     - 121.3
+     - 99.5
 
-The two modes give the same figures, and each is within 0.05 ps of the mean that sign-off read. Timed on the block
-with sign-off's SPEF at SS, the numbers read the inputs about 31 ps better for setup and 36 ps better for hold than
-sign-off's constraints, and the outputs worse by the same amounts. The helper counts from one register near the mean,
-taking its late arrival for setup and its early arrival for hold, while the numbers take the mean, which lies midway.
-The block's worst slack at SS stays positive with the numbers (setup +104.3 ps, hold +33.3 ps, against +80.9 ps and
-+33.3 ps with the flow's constraints in the same session).
+R10's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
+the same figures. The comparison with sign-off was made on R5's views (``clk`` 295.1 ps at SS), where each arrival
+lay within 0.05 ps of the mean that sign-off read. Timed on the block with sign-off's SPEF at SS, R5's numbers read
+the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints, and the outputs worse by
+the same amounts. The helper counts from one register near the mean, taking its late arrival for setup and its early
+arrival for hold, while the numbers take the mean, which lies midway. R5's worst slack at SS stayed positive with the
+numbers (setup +104.3 ps, hold +33.3 ps, against +80.9 ps and +33.3 ps with the flow's constraints in the same
+session).
 
 Timing models
 -------------
