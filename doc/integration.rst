@@ -676,136 +676,150 @@ leave them, and with the clocks propagated through the model's clock tree. In bo
 neighbours' edges at the block's mean arrival. Beside each it puts sign-off's worst slack of the same ports at the same
 corner. It first checks that the constraints read no file outside the views, and it fails on a missing view, a pin
 that the abstract and the model do not share, a missing sign-off timing report, a port group without figures, or a
-negative slack with ideal clocks. With the sign-off helper made unreadable it gave the same tables as below. On R5's
+negative slack with ideal clocks. Without a sign-off folder (``CHIP_SIGNOFF=``) it leaves the comparison out. With the
+sign-off helper made unreadable it gave the same tables on R7's views as with it. On R5's
 plain copies of the flow's constraints the session stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on
 a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
 of the abstract is not in the timing model``).
 
-.. list-table:: Setup slack at SS (ps), R7 layout, clocks ideal
+.. list-table:: Slack at SS (ps), R10 views, slow model
    :header-rows: 1
-   :widths: 30 8 14 14 14 20
+   :widths: 28 8 16 16 16 16
 
    * - Port group
      - Pins
-     - Model
-     - Sign-off
-     - Gap
-     - Hold, model / sign-off
+     - Setup, ideal
+     - Hold, ideal
+     - Setup, propagated
+     - Hold, propagated
    * - Bitstream inputs
      - 66
-     - +152.0
-     - +94.2
-     - +57.8
-     - +203.3 / +163.3
+     - +286.8
+     - +95.0
+     - +258.2
+     - +66.6
    * - ``bs_ready``
      - 1
-     - +363.5
-     - +376.1
-     - -12.6
-     - +236.8 / +226.1
+     - +503.2
+     - +120.8
+     - +474.8
+     - +92.2
    * - ``hdr_ready``
      - 1
-     - +124.2
-     - +65.6
-     - +58.6
-     - +137.2 / +79.4
+     - +110.1
+     - +111.3
+     - +81.6
+     - +82.9
    * - CU header outputs
      - 129
-     - +413.8
-     - +422.9
-     - -9.1
-     - +99.8 / +94.4
+     - +386.1
+     - +93.9
+     - +358.1
+     - +65.3
    * - Coefficient inputs
      - 98
-     - +169.5
-     - +114.8
-     - +54.8
-     - +114.0 / +56.2
+     - +204.8
+     - +96.8
+     - +176.2
+     - +68.4
    * - Coefficient outputs
      - 98
-     - +430.4
-     - +438.5
-     - -8.1
-     - +96.7 / +90.8
+     - +450.7
+     - +89.3
+     - +422.8
+     - +60.7
    * - AHB inputs
      - 53
-     - +541.9
-     - +523.3
-     - +18.6
-     - +114.4 / +84.1
+     - +798.2
+     - +53.0
+     - +788.2
+     - +43.3
    * - AHB outputs
      - 35
-     - +862.0
-     - +881.0
-     - -19.0
-     - +116.8 / +123.4
+     - +932.9
+     - +90.4
+     - +923.2
+     - +80.4
 
-The views' sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the model lies within 19 ps below
-and 59 ps above sign-off for setup. In release 1.0 the models were written with the flow's own timing aim, which puts
-a 15% margin on late data and couples neighbouring wires, and they read 23 to 125 ps below sign-off (R5); written so
-on R7's layout they read 96 to 192 ps below it, and the bitstream inputs missed by 2.3 ps with ideal clocks. With
-ideal clocks the timer takes the model's clock tree delay off its arcs, so the top's edge stands at the block's
-registers as in the budgets, but it counts from the earliest or the latest sink rather than from the port register's
-own arrival. Hold at the block's inputs must not be judged with ideal clocks.
+Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+110.1 ps ideal, +81.6 ps
+propagated), and the closest hold at the AHB inputs (+43.3 ps propagated). With ideal clocks the timer takes the
+model's clock tree delay off its arcs, so the top's edge stands at the block's registers as in the budgets, but it
+counts from the earliest or the latest sink rather than from the port register's own arrival. Hold at the block's
+inputs must not be judged with ideal clocks.
 
-.. list-table:: Slack at SS (ps), R7 layout, clocks propagated
+With propagated clocks the grade's OCV reaches the block's whole insertion delay, which the neighbours' registers do
+not share, so every group loses 10 to 29 ps of setup and as much of hold against the ideal reading. The slow model
+gives 198.4 to 249.8 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
+348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
+
+.. list-table:: Slack at FF (ps), R10 views, fast model
    :header-rows: 1
-   :widths: 30 14 14 14 14
+   :widths: 28 8 16 16 16 16
 
    * - Port group
-     - Setup, model
-     - Setup, sign-off
-     - Hold, model
-     - Hold, sign-off
+     - Pins
+     - Setup, ideal
+     - Hold, ideal
+     - Setup, propagated
+     - Hold, propagated
    * - Bitstream inputs
-     - +118.0
-     - +94.2
-     - +174.9
-     - +163.3
+     - 66
+     - +476.1
+     - +53.1
+     - +461.8
+     - +28.4
    * - ``bs_ready``
-     - +335.5
-     - +376.1
-     - +202.4
-     - +226.1
+     - 1
+     - +603.3
+     - +62.6
+     - +578.6
+     - +48.3
    * - ``hdr_ready``
-     - +90.2
-     - +65.6
-     - +108.8
-     - +79.4
+     - 1
+     - +343.4
+     - +69.3
+     - +329.1
+     - +44.6
    * - CU header outputs
-     - +385.7
-     - +422.9
-     - +65.7
-     - +94.4
+     - 129
+     - +521.7
+     - +45.6
+     - +497.2
+     - +31.3
    * - Coefficient inputs
-     - +135.5
-     - +114.8
-     - +85.5
-     - +56.2
+     - 98
+     - +440.5
+     - +57.8
+     - +426.2
+     - +33.1
    * - Coefficient outputs
-     - +402.4
-     - +438.5
-     - +62.7
-     - +90.8
+     - 98
+     - +600.1
+     - +43.1
+     - +575.6
+     - +28.8
    * - AHB inputs
-     - +531.6
-     - +523.3
-     - +100.7
-     - +84.1
+     - 53
+     - +977.6
+     - +26.0
+     - +975.0
+     - +17.8
    * - AHB outputs
-     - +848.7
-     - +881.0
-     - +106.5
-     - +123.4
+     - 35
+     - +1,064.7
+     - +41.4
+     - +1,056.5
+     - +38.8
 
-With propagated clocks every group meets. The grade's OCV reaches the block's whole insertion delay, which the
-neighbours' registers do not share, and release 2.0's tree is shorter: the slow model gives 205.3 to 262.3 ps from
-the ``clk`` pin to the earliest and latest sink, against 248.0 to 348.3 ps in R5, where the bitstream inputs missed by
-9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim.
+At the fast corner every group meets both ways as well, and the closest hold is +17.8 ps at the AHB inputs with
+propagated clocks (fast model: 123.9 to 160.8 ps of ``clk`` tree).
 
-At the fast corner (``CHIP_CORNER=fast``) every group met both ways on R7's views, and hold at the inputs with
-propagated clocks lay between 10 ps below and 12 ps above sign-off's (fast model: 130.9 to 164.3 ps of ``clk`` tree).
-The shift mode's constraints were read at the top with the slow model on R5's views only.
+R10's sign-off figures were not set beside these tables. On R7's views, with the same sessions, the slow model lay
+within 19 ps below and 59 ps above sign-off for setup at the ports, and hold at the inputs with propagated clocks lay
+between 10 ps below and 12 ps above sign-off's at the fast corner. In release 1.0 the models were written with the
+flow's own timing aim, which puts a 15% margin on late data and couples neighbouring wires, and they read 23 to 125 ps
+below sign-off (R5). Written so on R7's layout they read 96 to 192 ps below it. The shift mode's constraints were read
+at the top with the slow model on R5's views only.
 
 The typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read but not placed
 in a chip or merged with one.
