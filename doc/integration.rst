@@ -318,12 +318,13 @@ and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.
 average, and the ``clk`` skew is 3.5 ps wider at SS and 8.4 ps wider at FF. The latest ``clk`` flop at both corners is
 a context slot of the context modeler.
 
-Port registers sit within 21.3 ps of their clock's mean arrival in sign-off (R5, ``clk`` at SS), against a window of
-30 ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
-macros included, at the fastest input transition of the model's table. R10's slow model gives 198.4 and 249.8 ps for
-``clk`` and 140.9 and 155.2 ps for ``hclk``, and its fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow
-model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's neighbors, so that the
-neighbors' registers and the block's port registers see the edge together. The port budgets below assume exactly that.
+Port registers sit within 21.3 ps of their clock's mean arrival in sign-off (R5, ``clk`` at SS), against a window of 30
+ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
+macros included, for a rising clock edge at zero input transition. R10's slow model gives 198.4 and 249.8 ps for ``clk``
+and 140.9 and 155.2 ps for ``hclk``, and its fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow model: 205.3
+and 262.3 ps for ``clk``, 151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin
+that much earlier than to the block's neighbors, so that the neighbors' registers and the block's port registers see the
+edge together. The port budgets below assume exactly that.
 
 
 Resets
