@@ -835,9 +835,9 @@ Estimates and open items
 - The IR analysis used one alignment of an assumed bump pattern on R7's layout and on R5's, and three on R3's. The chip's real bump
   map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R7's slow model meets every port group,
-  the closest with +8.3 ps (AHB inputs) and +90.2 ps at ``hdr_ready``. Release 1.0's model read -9.4 ps at the
-  bitstream inputs and -6.2 ps at ``hdr_ready``.
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R10's slow model meets every port
+  group, the closest with +81.6 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
+  inputs and -6.2 ps at ``hdr_ready``. R10's models were not set beside R10's sign-off.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
   and hold from its early one. On the block at SS they read the inputs 31 ps (setup) and 36 ps (hold) looser than
