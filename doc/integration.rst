@@ -318,7 +318,7 @@ and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.
 average, and the ``clk`` skew is 3.5 ps wider at SS and 8.4 ps wider at FF. The latest ``clk`` flop at both corners is
 a context slot of the context modeler.
 
-Port registers sit within 21.3 ps of their clock's mean arrival in sign-off (R5, ``clk`` at SS), against a window of 30
+Port registers sit within 17.4 ps of their clock's mean arrival in sign-off (R7, ``clk`` at SS), against a window of 30
 ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
 macros included, for a rising clock edge at zero input transition. R10's slow model gives 198.4 and 249.8 ps for ``clk``
 and 140.9 and 155.2 ps for ``hclk``, and its fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow model: 205.3
@@ -500,8 +500,8 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R5's static drop at the
-workload was 1.67% on VDD (11.7 mV) and 1.69% on VSS (11.8 mV), at the alignment above.
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R7's static drop at the
+workload was 1.72% on VDD and 1.66% on VSS, at the alignment above (R5: 1.67% and 1.69%).
 
 We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
 directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
@@ -510,15 +510,16 @@ and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignmen
 analysed again on R5's layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R5's figures the block needs 1.7% of it, which leaves 0.8% for the
-chip's level at this bump alignment.
+be shared out between that level and the block. At R7's figures the block needs 1.72% of it, which leaves 0.78% for
+the chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R5 draws 27.3 mW per instance, of which 20.0 mW are the macros, 2.9 mW the
-clock and 0.28 mW leakage. The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer
-bank), not their views', because those state more and are typical only. The two instances draw 54.6 mW.
+At the signoff workload (one 8K60 stream) R7 draws 30.3 mW per instance, and the two instances draw 60.7 mW. R5 drew
+27.3 mW, of which 20.0 mW were the macros, 2.9 mW the clock and 0.28 mW leakage. The macros' power is the
+specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views', because those state more and
+are typical only.
 
 
 Grade constraints
@@ -832,8 +833,8 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R7's layout and on R5's, and three on R3's. The chip's real bump
-  map must be checked against the block's grid.
+- The IR analysis used one alignment of an assumed bump pattern on R7's layout and on R5's, and three on R3's. The
+  chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
 - With propagated clocks and the chip's OCV on the block's unshared insertion, R10's slow model meets every port
   group, the closest with +81.6 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
