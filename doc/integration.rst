@@ -418,6 +418,10 @@ inverter, so a chain's polarity does not follow from its length alone. The table
 The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
 each chain is the one in the routed netlist.
 
+R10's chain list, which the flow writes when it stitches along the tree, has 1,167 to 1,180 flops on each ``clk``
+chain and 298 on chain 7, 8,522 in all, so a pattern takes 1,180 shift cycles. The chain check has not passed on R10's
+routed netlist, so the table and the figures that follow it are R5's, and R10's polarities are not known.
+
 .. list-table:: Chains, R5 (``make check-scan``)
    :header-rows: 1
    :widths: 16 16 16 52
@@ -455,7 +459,7 @@ each chain is the one in the routed netlist.
      - 258
      - Not inverted
 
-That makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7 is
+In R5 that makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7 is
 padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971 shift
 cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000 patterns,
 with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so balancing
@@ -465,7 +469,7 @@ count is not known yet, because no ATPG has been run on the block.
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
 - One chain would carry the 258 ``hclk`` flops and about 713 ``clk`` flops, joined by a lockup latch. The two trees are
-  far apart (their mean insertion delays differ by 188 ps at SS and 116 ps at FF in R5, see Trees), so the hop between
+  far apart (their mean insertion delays differ by 91 ps at SS and 56 ps at FF in R10, see Trees), so the hop between
   the segments is a hold hazard that the latch has to cover.
 - The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
   between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
