@@ -11,11 +11,12 @@ These notes are for release 3.0. Its ports, pins, clocks and resets are those of
 software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
 made it. Run R10 is release 3.0's release run, which rebuilds the frozen netlist (the RTL of commit d20450f) from a
 clean checkout. The figures marked R10 were read from the layout that R10 rebuilt: the die, the pin spans, the clock
-trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The
-port-register skew, the power and the IR drop marked R10 come from R10's sign-off. Figures marked R7 come from release
-2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from release 1.0's layout (run R5, commit 33665c4,
-154.872 x 110.430 um) and figures marked R3 from the layout before it. None of these was measured again on release
-3.0's layout. They show the method and the order of magnitude, and may differ on it.
+trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The sign-off
+columns of the chip-level trial come from R10's sign-off, and so do the port-register skew, the power and the IR drop
+where they are marked R10. Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures
+marked R5 from release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout
+before it. None of these was measured again on release 3.0's layout. They show the method and the order of magnitude,
+and may differ on it.
 
 
 Instances
@@ -418,9 +419,9 @@ inverter, so a chain's polarity does not follow from its length alone. The table
 The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
 each chain is the one in the routed netlist.
 
-R10's chain list, which the flow writes when it stitches along the tree, has 1,167 to 1,180 flops on each ``clk``
-chain and 298 on chain 7, 8,522 in all, so a pattern takes 1,180 shift cycles. The chain check has not passed on R10's
-routed netlist, so the table and the figures that follow it are R5's, and R10's polarities are not known.
+R10's chain list, which the flow writes when it stitches along the tree, has 1,167 to 1,180 flops on each ``clk`` chain
+and 298 on chain 7, 8,522 in all, so a pattern takes 1,180 shift cycles. The chain check has not passed on R10's routed
+netlist, so the table and the figures that follow it are R5's, and R10's polarities are not known.
 
 .. list-table:: Chains, R5 (``make check-scan``)
    :header-rows: 1
@@ -663,9 +664,10 @@ The trial sessions were not repeated on R5's views, so the model figures in this
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
 - Release 1.0's models carried the router's margin on late data and on coupling, which sign-off does not apply. The
   slow session read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps. Release 2.0's views'
-  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin; on R7 they
-  lie within 19 ps below and 59 ps above sign-off at the ports (next section). The flow's own stages keep the margin:
-  on R7's final layout the router read setup -98.3 ps where sign-off reads +56.3 ps.
+  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R10 the
+  slow model's setup lies within 14.8 ps below and 52.0 ps above sign-off's at the ports with ideal clocks (next
+  section). Release 3.0's flow aims every stage at the same reading, and on R10's final layout the router read setup
+  +14.2 ps where sign-off reads +26.3 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
@@ -688,9 +690,9 @@ plain copies of the flow's constraints the session stopped at ``invalid command 
 a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
 of the abstract is not in the timing model``).
 
-.. list-table:: Slack at SS (ps), R10 views, slow model
+.. list-table:: Slack at SS (ps), R10 views, slow model, and R10's sign-off
    :header-rows: 1
-   :widths: 28 8 16 16 16 16
+   :widths: 24 6 12 12 12 12 11 11
 
    * - Port group
      - Pins
@@ -698,54 +700,72 @@ of the abstract is not in the timing model``).
      - Hold, ideal
      - Setup, propagated
      - Hold, propagated
+     - Setup, sign-off
+     - Hold, sign-off
    * - Bitstream inputs
      - 66
      - +286.8
      - +95.0
      - +258.2
      - +66.6
+     - none
+     - +36.2
    * - ``bs_ready``
      - 1
      - +503.2
      - +120.8
      - +474.8
      - +92.2
+     - +507.1
+     - +119.3
    * - ``hdr_ready``
      - 1
      - +110.1
      - +111.3
      - +81.6
      - +82.9
+     - +58.1
+     - +56.1
    * - CU header outputs
      - 129
      - +386.1
      - +93.9
      - +358.1
      - +65.3
+     - +390.6
+     - +91.7
    * - Coefficient inputs
      - 98
      - +204.8
      - +96.8
      - +176.2
      - +68.4
+     - +166.0
+     - +40.6
    * - Coefficient outputs
      - 98
      - +450.7
      - +89.3
      - +422.8
      - +60.7
+     - +460.1
+     - +87.4
    * - AHB inputs
      - 53
      - +798.2
      - +53.0
      - +788.2
      - +43.3
+     - +789.7
+     - +23.2
    * - AHB outputs
      - 35
      - +932.9
      - +90.4
      - +923.2
      - +80.4
+     - +947.7
+     - +97.9
 
 Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+110.1 ps ideal, +81.6 ps
 propagated), and the closest hold at the AHB inputs (+43.3 ps propagated). With ideal clocks the timer takes the
@@ -758,9 +778,15 @@ not share, so every group loses 10 to 29 ps of setup and as much of hold against
 gives 198.4 to 249.8 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
 348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
 
-.. list-table:: Slack at FF (ps), R10 views, fast model
+The last two columns are R10's sign-off of the same ports at the same corner, which the trial printed when given
+sign-off's folder. With ideal clocks the slow model's setup lies between 14.8 ps below and 52.0 ps above sign-off's
+(R7: 19 ps below and 59 ps above), and its hold between 7.5 ps below and 58.8 ps above. Sign-off lists no setup path
+from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
+path is worse.
+
+.. list-table:: Slack at FF (ps), R10 views, fast model, and R10's sign-off
    :header-rows: 1
-   :widths: 28 8 16 16 16 16
+   :widths: 24 6 12 12 12 12 11 11
 
    * - Port group
      - Pins
@@ -768,64 +794,81 @@ gives 198.4 to 249.8 ps from the ``clk`` pin to the earliest and the latest sink
      - Hold, ideal
      - Setup, propagated
      - Hold, propagated
+     - Setup, sign-off
+     - Hold, sign-off
    * - Bitstream inputs
      - 66
      - +476.1
      - +53.1
      - +461.8
      - +28.4
+     - +453.4
+     - +15.8
    * - ``bs_ready``
      - 1
      - +603.3
      - +62.6
      - +578.6
      - +48.3
+     - +590.7
+     - +59.3
    * - ``hdr_ready``
      - 1
      - +343.4
      - +69.3
      - +329.1
      - +44.6
+     - +319.6
+     - +33.5
    * - CU header outputs
      - 129
      - +521.7
      - +45.6
      - +497.2
      - +31.3
+     - +509.6
+     - +42.1
    * - Coefficient inputs
      - 98
      - +440.5
      - +57.8
      - +426.2
      - +33.1
+     - +423.0
+     - +21.8
    * - Coefficient outputs
      - 98
      - +600.1
      - +43.1
      - +575.6
      - +28.8
+     - +588.6
+     - +39.8
    * - AHB inputs
      - 53
      - +977.6
      - +26.0
      - +975.0
      - +17.8
+     - +977.1
+     - +9.4
    * - AHB outputs
      - 35
      - +1,064.7
      - +41.4
      - +1,056.5
      - +38.8
+     - +1,066.6
+     - +46.0
 
-At the fast corner every group meets both ways as well, and the closest hold is +17.8 ps at the AHB inputs with
-propagated clocks (fast model: 123.9 to 160.8 ps of ``clk`` tree).
+At the fast corner every group meets both ways as well. The closest hold is +17.8 ps at the AHB inputs with propagated
+clocks, where sign-off reads +9.4 ps (fast model: 123.9 to 160.8 ps of ``clk`` tree). With propagated clocks the
+model's hold lies 8.4 to 12.6 ps above sign-off's at the inputs and 7.2 to 11.1 ps below it at the outputs (R7: between
+10 ps below and 12 ps above at the inputs).
 
-R10's sign-off figures were not set beside these tables. On R7's views, with the same sessions, the slow model lay
-within 19 ps below and 59 ps above sign-off for setup at the ports, and hold at the inputs with propagated clocks lay
-between 10 ps below and 12 ps above sign-off's at the fast corner. In release 1.0 the models were written with the
-flow's own timing aim, which puts a 15% margin on late data and couples neighbouring wires, and they read 23 to 125 ps
-below sign-off (R5). Written so on R7's layout they read 96 to 192 ps below it. The shift mode's constraints were read
-at the top with the slow model on R5's views only.
+In release 1.0 the models were written with the flow's own timing aim, which puts a 15% margin on late data and
+couples neighbouring wires, and they read 23 to 125 ps below sign-off (R5). Written so on R7's layout they read 96 to
+192 ps below it. The shift mode's constraints were read at the top with the slow model on R5's views only.
 
 The typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read but not placed
 in a chip or merged with one.
@@ -842,7 +885,7 @@ Estimates and open items
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
 - With propagated clocks and the chip's OCV on the block's unshared insertion, R10's slow model meets every port
   group, the closest with +81.6 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
-  inputs and -6.2 ps at ``hdr_ready``. R10's models were not set beside R10's sign-off.
+  inputs and -6.2 ps at ``hdr_ready``.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
   and hold from its early one. On the block at SS they read the inputs 31 ps (setup) and 36 ps (hold) looser than
