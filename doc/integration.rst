@@ -460,12 +460,12 @@ netlist, so the table and the figures that follow it are R5's, and R10's polarit
      - 258
      - Not inverted
 
-In R5 that makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7 is
-padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971 shift
-cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000 patterns,
-with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so balancing
-saves about 1 ms per 1,000 patterns and instance. Capture cycles are the same in both and are not counted. The pattern
-count is not known yet, because no ATPG has been run on the block.
+In R5 that makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7
+is padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971
+shift cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000
+patterns, with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so
+balancing saves about 1 ms per 1,000 patterns and instance. Capture cycles are the same in both and are not counted. The
+pattern count is not known yet, because no ATPG has been run on the block.
 
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
