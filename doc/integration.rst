@@ -505,8 +505,8 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R7's static drop at the
-workload was 1.72% on VDD and 1.66% on VSS, at the alignment above (R5: 1.67% and 1.69%).
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R10's static drop at the
+workload is 1.84% on VDD (12.9 mV) and 1.83% on VSS (12.8 mV), at the alignment above (R7: 1.72% and 1.66%).
 
 We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
 directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
@@ -515,16 +515,16 @@ and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignmen
 analysed again on R5's layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R7's figures the block needs 1.72% of it, which leaves 0.78% for
+be shared out between that level and the block. At R10's figures the block needs 1.84% of it, which leaves 0.66% for
 the chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R7 draws 30.3 mW per instance, and the two instances draw 60.7 mW. R5 drew
-27.3 mW, of which 20.0 mW were the macros, 2.9 mW the clock and 0.28 mW leakage. The macros' power is the
-specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views', because those state more and
-are typical only.
+At the signoff workload (one 8K60 stream) R10 draws 30.5 mW per instance, and the two instances draw 61.1 mW. Of the
+30.5 mW, 20.0 mW are the macros, 5.4 mW the buffers and gates of the clock trees and 0.24 mW leakage (R7: 30.3 mW in
+all). The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
+because those state more and are typical only.
 
 
 Grade constraints
