@@ -319,13 +319,14 @@ and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.
 average, and the ``clk`` skew is 3.5 ps wider at SS and 8.4 ps wider at FF. The latest ``clk`` flop at both corners is
 a context slot of the context modeler.
 
-Port registers sit within 17.4 ps of their clock's mean arrival in sign-off (R7, ``clk`` at SS), against a window of 30
-ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
-macros included, for a rising clock edge at zero input transition. R10's slow model gives 198.4 and 249.8 ps for ``clk``
-and 140.9 and 155.2 ps for ``hclk``, and its fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow model: 205.3
-and 262.3 ps for ``clk``, 151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin
-that much earlier than to the block's neighbors, so that the neighbors' registers and the block's port registers see the
-edge together. The port budgets below assume exactly that.
+Port registers sit within 14.2 ps of their clock's mean arrival in sign-off (R10, ``clk`` at SS, R7: 17.4 ps), against a
+window of 30 ps. The ``hclk`` port registers sit within 3.9 ps of theirs. The timing models give the clock tree delay
+without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock edge at zero
+input transition. R10's slow model gives 198.4 and 249.8 ps for ``clk`` and 140.9 and 155.2 ps for ``hclk``, and its
+fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
+for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's
+neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port budgets below
+assume exactly that.
 
 
 Resets
@@ -643,13 +644,13 @@ Notes on the views:
      - 99.5
 
 R10's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
-the same figures. The comparison with sign-off was made on R5's views (``clk`` 295.1 ps at SS), where each arrival
-lay within 0.05 ps of the mean that sign-off read. Timed on the block with sign-off's SPEF at SS, R5's numbers read
-the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints, and the outputs worse by
-the same amounts. The helper counts from one register near the mean, taking its late arrival for setup and its early
-arrival for hold, while the numbers take the mean, which lies midway. R5's worst slack at SS stayed positive with the
-numbers (setup +104.3 ps, hold +33.3 ps, against +80.9 ps and +33.3 ps with the flow's constraints in the same
-session).
+the same figures, and at SS they lie within 0.3 ps of the mean that R10's sign-off read (243.4 ps for ``clk``, 165.8 ps
+for ``hclk``). On R5's views (``clk`` 295.1 ps at SS) they lay within 0.05 ps. Timed on the block with sign-off's SPEF
+at SS, R5's numbers read the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints,
+and the outputs worse by the same amounts. The helper counts from one register near the mean, taking its late arrival
+for setup and its early arrival for hold, while the numbers take the mean, which lies midway. R5's worst slack at SS
+stayed positive with the numbers (setup +104.3 ps, hold +33.3 ps, against +80.9 ps and +33.3 ps with the flow's
+constraints in the same session).
 
 Timing models
 -------------
