@@ -11,12 +11,12 @@ These notes are for release 3.0. Its ports, pins, clocks and resets are those of
 software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
 made it. Run R10 is release 3.0's release run, which rebuilds the frozen netlist (the RTL of commit d20450f) from a
 clean checkout. The figures marked R10 were read from the layout that R10 rebuilt: the die, the pin spans, the clock
-trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The sign-off
-columns of the chip-level trial come from R10's sign-off, and so do the port-register skew, the power and the IR drop
-where they are marked R10. Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures
-marked R5 from release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout
-before it. None of these was measured again on release 3.0's layout. They show the method and the order of magnitude,
-and may differ on it.
+trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The
+port-register offsets, the static IR drop, the power and the sign-off columns of the chip-level trial come from R10's
+sign-off. Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from
+release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout before it.
+None of these was measured again on release 3.0's layout. They show the method and the order of magnitude, and may
+differ on it.
 
 
 Instances
@@ -513,7 +513,7 @@ We also analysed two other alignments, on R3's layout only. The pattern moved by
 directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
 row. R3's worst static drop was 1.46% (VDD) and 1.38% (VSS) at the half-pitch alignment and 1.67% and 1.69% at rows 49
 and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignments.rst``). Neither of the two was
-analysed again on R5's layout. Other row positions, another pitch and dynamic drop were not analysed.
+analysed again on a later layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
 be shared out between that level and the block. At R10's figures the block needs 1.84% of it, which leaves 0.66% for
@@ -881,8 +881,8 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R7's layout and on R5's, and three on R3's. The
-  chip's real bump map must be checked against the block's grid.
+- The IR analysis used one alignment of an assumed bump pattern on R10's, R7's and R5's layouts, and three on R3's.
+  The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
 - With propagated clocks and the chip's OCV on the block's unshared insertion, R10's slow model meets every port
   group, the closest with +81.6 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
