@@ -657,7 +657,7 @@ Timing models
 
 The router writes the models with its own timer, as the flow sets it for sign-off. We compared R3's slow model with
 models written in trial sessions, one with the grade's derates removed and one without the router's sign-off margin.
-The trial sessions were not repeated on R5's views, so the model figures in this list are R3's.
+The trial sessions were not repeated on later views, so the trial figures below are R3's.
 
 - The setup and hold checks at the inputs carry the grade's OCV and aged derate. The setup check at ``bs_valid`` is
   275.3 ps, and 206.3 ps without the derates.
