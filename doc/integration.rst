@@ -675,21 +675,21 @@ The trial sessions were not repeated on later views, so the trial figures below 
 Chip-level trial
 ----------------
 
-``make chip-level-timing`` tries the views as a new user would. A fresh OpenROAD session reads the kit's technology
-and cell LEF, the kit's Liberty at one corner (slow unless ``CHIP_CORNER`` names another) and the views alone. It
-checks that every signal pin of the abstract is a pin of the model with the same direction and the other way round,
-writes a top with one instance of the block, each pin on a top port of its own name, and reads the functional
-constraints of the views at the top. Drivers, loads, external delays, clocks and the grade then apply as the block's
-constraints state them. It reports the worst slack of each port group twice: with the clocks ideal, as the constraints
-leave them, and with the clocks propagated through the model's clock tree. In both readings the constraints place the
-neighbours' edges at the block's mean arrival. Beside each it puts sign-off's worst slack of the same ports at the same
-corner. It first checks that the constraints read no file outside the views, and it fails on a missing view, a pin
-that the abstract and the model do not share, a missing sign-off timing report, a port group without figures, or a
-negative slack with ideal clocks. Without a sign-off folder (``CHIP_SIGNOFF=``) it leaves the comparison out. With the
-sign-off helper made unreadable it gave the same tables on R7's views as with it. On R5's
-plain copies of the flow's constraints the session stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on
-a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
-of the abstract is not in the timing model``).
+``make chip-level-timing`` tries the views as a new user would. A fresh OpenROAD session reads the kit's technology and
+cell LEF, the kit's Liberty at one corner (slow unless ``CHIP_CORNER`` names another) and the views alone. It checks
+that every signal pin of the abstract is a pin of the model with the same direction and the other way round, writes a
+top with one instance of the block, each pin on a top port of its own name, and reads the functional constraints of the
+views at the top. Drivers, loads, external delays, clocks and the grade then apply as the block's constraints state
+them. It reports the worst slack of each port group twice: with the clocks ideal, as the constraints leave them, and
+with the clocks propagated through the model's clock tree. In both readings the constraints place the neighbours' edges
+at the block's mean arrival. Beside each it puts sign-off's worst slack of the same ports at the same corner. It first
+checks that the constraints read no file outside the views, and it fails on a missing view, a pin that the abstract and
+the model do not share, a missing sign-off timing report, a port group without figures, or a negative slack with ideal
+clocks. Without a sign-off folder (``CHIP_SIGNOFF=``) it leaves the comparison out. With the sign-off helper made
+unreadable it gave the same tables on R7's views as with it. On R5's plain copies of the flow's constraints the session
+stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views folder without the LEF (``no view
+.../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
+model``).
 
 .. list-table:: Slack at SS (ps), R10 views, slow model, and R10's sign-off
    :header-rows: 1
