@@ -2,21 +2,21 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 158.652 x 113.130 um, with twelve SRAM macros
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 162.972 x 116.640 um, with twelve SRAM macros
 inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
 ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
 in the block's specification.
 
-These notes are for release 2.0. Every figure below names the run that made it. Run R7 is release 2.0's sign-off run,
-rebuilt from a clean checkout (runs/r7_release_2_0.rst). Figures marked R5 were measured on release 1.0's layout (run
-R5, commit 33665c4, 154.872 x 110.430 um) and not again on release 2.0's, and figures marked R3 on the layout before
-it; they show the method and the order of magnitude, and may differ on release 2.0's layout. Release 2.0 has the same
-ports, pin rules, clocks, resets, modes and constraints as release 1.0. What changes in the records and the handoff is
-in the Interface specification (Changes against release 1.0).
-
-Release 3.0 keeps the ports, pins, clocks and resets of release 2.0 and changes what software and the neighbors see
-(Changes against release 2.0 below). Its layout has not been built yet, so the layout figures in these notes stay
-release 2.0's.
+These notes are for release 3.0. Its ports, pins, clocks and resets are those of release 2.0, and what changes for
+software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
+made it. Run R10 is release 3.0's release run, which rebuilds the frozen netlist (the RTL of commit d20450f) from a
+clean checkout. The figures marked R10 were read from the layout that R10 rebuilt: the die, the pin spans, the clock
+trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The
+port-register offsets, the static IR drop, the power and the sign-off columns of the chip-level trial come from R10's
+sign-off. Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from
+release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout before it.
+None of these was measured again on release 3.0's layout. They show the method and the order of magnitude, and may
+differ on it.
 
 
 Instances
@@ -111,11 +111,11 @@ Pins
 
 The floorplan script gives each interface half of its edge, and the reset and scan ports the middle 24 um of the south
 edge. It places the two clock pins at fixed points, and the pin placer spreads the other pins within their regions.
-The regions below are those rules on R5's die. The spans that the pins took are from R3's abstract. R5's pins were
-placed by the same scripts, but their spans were not read again from R5's abstract, which gives every pin's position.
+The regions below are those rules on R10's die, and the spans are the pin centres that R10's abstract gives, which the
+final DEF confirms.
 
-In R3's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6 and
-M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
+In R10's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
+and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
 
 .. list-table:: Pins (positions in um from the die's lower left corner)
    :header-rows: 1
@@ -125,50 +125,50 @@ M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the
      - Ports
      - Pins
      - Layer
-     - Region, floorplan script's rule on R5's die
-     - Span in R3's abstract
+     - Region, floorplan script's rule on R10's die
+     - Span in R10's abstract
    * - West
      - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
      - 67
      - M4
-     - Upper half, y = 55.2 to 110.4
-     - y = 86.2 to 107.9
+     - Upper half, y = 58.32 to 116.64
+     - y = 95.8 to 113.4
    * - West
      - AHB ports, ``irq``
      - 88
      - M4
-     - Lower half, y = 0 to 55.2
-     - y = 0.7 to 55.3
+     - Lower half, y = 0 to 58.32
+     - y = 0.7 to 58.2
    * - West
      - ``hclk``
      - 1
      - M6
-     - A quarter of the die height, y = 27.6
-     - y = 27.66
+     - A quarter of the die height, y = 29.16
+     - y = 29.14
    * - East
      - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 130
      - M4
-     - Upper half, y = 55.2 to 110.4
-     - y = 55.4 to 99.3
+     - Upper half, y = 58.32 to 116.64
+     - y = 58.3 to 90.5
    * - East
      - ``coef_tx_*``, ``coef_rx_*``
      - 196
      - M4
-     - Lower half, y = 0 to 55.2
-     - y = 0.7 to 55.3
+     - Lower half, y = 0 to 58.32
+     - y = 0.7 to 58.2
    * - South
      - ``clk``
      - 1
      - M7
-     - The center, x = 77.44
-     - x = 77.33
+     - The centre, x = 81.49
+     - x = 81.49
    * - South
      - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - M5
-     - The middle 24 um, x = 65.4 to 89.4
-     - x = 65.3 to 89.2
+     - The middle 24 um, x = 69.49 to 93.49
+     - x = 69.6 to 93.5
    * - Top
      - ``VDD``, ``VSS``
      -
@@ -206,37 +206,75 @@ Trees
 -----
 
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, with double width and
-spacing. The ``clk`` trunk runs from the south pin to the core center on M7 and branches as an H-tree to sixteen tap
-buffers. The ``hclk`` trunk runs from the west pin to one tap in the AHB region. The tree builder made the leaf trees
-below the taps. The script on the routed database (``check_clock_trunk``) found all trunk wire on M6 and M7 in R7
-(845.1 um on nine trunk nets).
-The lengths below were measured on R3's layout and not again on R5's.
+spacing. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
+buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R10 stands
+at x = 30.1 um, y = 80.7 um. The tree builder made the leaf trees below the taps. The script on the routed database
+(``check_clock_trunk``) found all trunk wire on M6 and M7 in R10, 790.5 um on nine trunk nets (R7: 845.1 um). Other
+layers carry only the via stacks within 0.5 um of a pin, which the last column gives.
 
-.. list-table:: Trunk wire, R3
+.. list-table:: Trunk wire by net, R10
    :header-rows: 1
-   :widths: 16 16 22 22 24
+   :widths: 12 36 14 14 24
 
    * - Clock
-     - Trunk nets
+     - Net
      - M6 (um)
      - M7 (um)
-     - Other layers
+     - Via access (um)
    * - ``clk``
-     - 7
-     - 264.4
-     - 410.7
-     - Via access only
+     - ``clk`` (pin to entry buffer)
+     - 4.44
+     - 1.22
+     - 0.08
+   * - ``clk``
+     - ``clk_trunk_entry_net``
+     - 5.98
+     - 56.96
+     - 0.31
+   * - ``clk``
+     - ``clk_trunk_root_net``
+     - 83.07
+     - 120.70
+     - 0.67
+   * - ``clk``
+     - ``clk_trunk_0_0_net``
+     - 48.79
+     - 60.70
+     - 0.68
+   * - ``clk``
+     - ``clk_trunk_0_1_net``
+     - 43.86
+     - 59.14
+     - 0.66
+   * - ``clk``
+     - ``clk_trunk_1_0_net``
+     - 46.21
+     - 62.82
+     - 0.56
+   * - ``clk``
+     - ``clk_trunk_1_1_net``
+     - 47.11
+     - 60.51
+     - 0.50
    * - ``hclk``
-     - 2
-     - 3.6
-     - 43.4
-     - Via access only
+     - ``hclk`` (pin to entry buffer)
+     - 1.60
+     - 0.74
+     - 0.12
+   * - ``hclk``
+     - ``hclk_trunk_entry_net``
+     - 27.70
+     - 58.98
+     - 0.22
+
+In all, the ``clk`` trunk has 279.5 um on M6 and 422.1 um on M7, and the ``hclk`` trunk 29.3 um and 59.7 um.
 
 The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
-is built, and the latest sink of ``clk`` in the timing model is a context bank.
+is built, and the latest sink of ``clk`` in the timing model is a context bank. We ran the skew check's script on R10's
+routed DEF, with the wires extracted by the kit's rules.
 
-.. list-table:: Insertion delay and skew, R7 layout, ``make check-skew``
+.. list-table:: Insertion delay and skew, R10 layout, ``check_clock_skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -249,44 +287,46 @@ is built, and the latest sink of ``clk`` in the timing model is a context bank.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 7,652
-     - 271.9
-     - 294.7
-     - 318.2
-     - 46.3
+     - 8,226
+     - 256.9
+     - 279.9
+     - 306.8
+     - 49.8
    * - ``clk``
      - FF
-     - 7,652
-     - 162.5
-     - 175.6
-     - 192.4
-     - 29.8
+     - 8,226
+     - 149.9
+     - 166.7
+     - 188.1
+     - 38.2
    * - ``hclk``
      - SS
-     - 262
-     - 195.9
-     - 200.7
-     - 211.4
-     - 15.5
+     - 298
+     - 184.9
+     - 188.5
+     - 193.1
+     - 8.2
    * - ``hclk``
      - FF
-     - 262
-     - 116.9
-     - 121.4
-     - 131.8
-     - 14.9
+     - 298
+     - 109.1
+     - 111.1
+     - 114.1
+     - 5.0
 
-Release 1.0 (R5) had a mean ``clk`` insertion of 337.7 ps at SS with 50.3 ps of skew, and 204.5 ps with 49.2 ps at FF.
-The clock gate copies and the small gates that drive their registers took the ``clk`` figures down (specification,
-Clock). The ``hclk`` insertion grew from 150.2 ps (R5) to 200.7 ps at SS, because its tap stands at the centre of the
-AHB registers, which now lie farther from the west pin.
+Release 2.0 (R7) had a mean ``clk`` insertion of 294.7 ps at SS with 46.3 ps of skew and 175.6 ps with 29.8 ps at FF,
+and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 9 to 15 ps shorter on
+average, and the ``clk`` skew is 3.5 ps wider at SS and 8.4 ps wider at FF. The latest ``clk`` flop at both corners is
+a context slot of the context modeler.
 
-Port registers sit within 21.3 ps of their clock's mean arrival in sign-off (R5, ``clk`` at SS), against a window of
-30 ps. The timing models give the clock tree delay without derates, from the pin to the earliest and the latest sink,
-macros included. R7's slow model gives 205.3 and 262.3 ps for ``clk`` and 151.1 and 169.8 ps for ``hclk``, and its
-fast model 130.9 and 164.3 ps and 96.9 and 111.6 ps (R5's slow model: 248.0 and 348.3 ps for ``clk``). The
-chip's tree must deliver each clock to the block's pin that much earlier than to the block's neighbors, so that the
-neighbors' registers and the block's port registers see the edge together. The port budgets below assume exactly that.
+Port registers sit within 14.2 ps of their clock's mean arrival in sign-off (R10, ``clk`` at SS, R7: 17.4 ps), against a
+window of 30 ps. The ``hclk`` port registers sit within 3.9 ps of theirs. The timing models give the clock tree delay
+without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock edge at zero
+input transition. R10's slow model gives 198.4 and 249.8 ps for ``clk`` and 140.9 and 155.2 ps for ``hclk``, and its
+fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
+for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's
+neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port budgets below
+assume exactly that.
 
 
 Resets
@@ -380,6 +420,10 @@ inverter, so a chain's polarity does not follow from its length alone. The table
 The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
 each chain is the one in the routed netlist.
 
+R10's chain list, which the flow writes when it stitches along the tree, has 1,167 to 1,180 flops on each ``clk`` chain
+and 298 on chain 7, 8,522 in all, so a pattern takes 1,180 shift cycles. The chain check has not passed on R10's routed
+netlist, so the table and the figures that follow it are R5's, and R10's polarities are not known.
+
 .. list-table:: Chains, R5 (``make check-scan``)
    :header-rows: 1
    :widths: 16 16 16 52
@@ -417,17 +461,17 @@ each chain is the one in the routed netlist.
      - 258
      - Not inverted
 
-That makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7 is
-padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971 shift
-cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000 patterns,
-with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so balancing
-saves about 1 ms per 1,000 patterns and instance. Capture cycles are the same in both and are not counted. The pattern
-count is not known yet, because no ATPG has been run on the block.
+In R5 that makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7
+is padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971
+shift cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000
+patterns, with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so
+balancing saves about 1 ms per 1,000 patterns and instance. Capture cycles are the same in both and are not counted. The
+pattern count is not known yet, because no ATPG has been run on the block.
 
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
 - One chain would carry the 258 ``hclk`` flops and about 713 ``clk`` flops, joined by a lockup latch. The two trees are
-  far apart (their mean insertion delays differ by 188 ps at SS and 116 ps at FF in R5, see Trees), so the hop between
+  far apart (their mean insertion delays differ by 91 ps at SS and 56 ps at FF in R10, see Trees), so the hop between
   the segments is a hold hazard that the latch has to cover.
 - The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
   between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
@@ -462,25 +506,26 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R5's static drop at the
-workload was 1.67% on VDD (11.7 mV) and 1.69% on VSS (11.8 mV), at the alignment above.
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R10's static drop at the
+workload is 1.84% on VDD (12.9 mV) and 1.83% on VSS (12.8 mV), at the alignment above (R7: 1.72% and 1.66%).
 
 We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
 directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
 row. R3's worst static drop was 1.46% (VDD) and 1.38% (VSS) at the half-pitch alignment and 1.67% and 1.69% at rows 49
 and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignments.rst``). Neither of the two was
-analysed again on R5's layout. Other row positions, another pitch and dynamic drop were not analysed.
+analysed again on a later layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R5's figures the block needs 1.7% of it, which leaves 0.8% for the
-chip's level at this bump alignment.
+be shared out between that level and the block. At R10's figures the block needs 1.84% of it, which leaves 0.66% for
+the chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R5 draws 27.3 mW per instance, of which 20.0 mW are the macros, 2.9 mW the
-clock and 0.28 mW leakage. The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer
-bank), not their views', because those state more and are typical only. The two instances draw 54.6 mW.
+At the signoff workload (one 8K60 stream) R10 draws 30.5 mW per instance, and the two instances draw 61.1 mW. Of the
+30.5 mW, 20.0 mW are the macros, 5.4 mW the buffers and gates of the clock trees and 0.24 mW leakage (R7: 30.3 mW in
+all). The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
+because those state more and are typical only.
 
 
 Grade constraints
@@ -581,7 +626,7 @@ Notes on the views:
 
     check-view-constraints FAIL: .../views/constraints/func.sdc:25: source /opt/signoff/sdc.tcl reads a file not named from .../views/constraints
 
-.. list-table:: Mean clock arrival at the registers, R5 (ps)
+.. list-table:: Mean clock arrival at the registers, R10 (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -590,27 +635,29 @@ Notes on the views:
      - TT
      - FF
    * - ``clk``
-     - 295.1
-     - 218.0
-     - 181.0
+     - 243.7
+     - 178.4
+     - 146.6
    * - ``hclk``
-     - 132.9
-     - 97.8
-     - 80.7
+     - 165.6
+     - 121.3
+     - 99.5
 
-The two modes give the same figures, and each is within 0.05 ps of the mean that sign-off read. Timed on the block
-with sign-off's SPEF at SS, the numbers read the inputs about 31 ps better for setup and 36 ps better for hold than
-sign-off's constraints, and the outputs worse by the same amounts. The helper counts from one register near the mean,
-taking its late arrival for setup and its early arrival for hold, while the numbers take the mean, which lies midway.
-The block's worst slack at SS stays positive with the numbers (setup +104.3 ps, hold +33.3 ps, against +80.9 ps and
-+33.3 ps with the flow's constraints in the same session).
+R10's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
+the same figures, and at SS they lie within 0.3 ps of the mean that R10's sign-off read (243.4 ps for ``clk``, 165.8 ps
+for ``hclk``). On R5's views (``clk`` 295.1 ps at SS) they lay within 0.05 ps. Timed on the block with sign-off's SPEF
+at SS, R5's numbers read the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints,
+and the outputs worse by the same amounts. The helper counts from one register near the mean, taking its late arrival
+for setup and its early arrival for hold, while the numbers take the mean, which lies midway. R5's worst slack at SS
+stayed positive with the numbers (setup +104.3 ps, hold +33.3 ps, against +80.9 ps and +33.3 ps with the flow's
+constraints in the same session).
 
 Timing models
 -------------
 
 The router writes the models with its own timer, as the flow sets it for sign-off. We compared R3's slow model with
 models written in trial sessions, one with the grade's derates removed and one without the router's sign-off margin.
-The trial sessions were not repeated on R5's views, so the model figures in this list are R3's.
+The trial sessions were not repeated on later views, so the trial figures below are R3's.
 
 - The setup and hold checks at the inputs carry the grade's OCV and aged derate. The setup check at ``bs_valid`` is
   275.3 ps, and 206.3 ps without the derates.
@@ -618,155 +665,211 @@ The trial sessions were not repeated on R5's views, so the model figures in this
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
 - Release 1.0's models carried the router's margin on late data and on coupling, which sign-off does not apply. The
   slow session read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps. Release 2.0's views'
-  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin; on R7 they
-  lie within 19 ps below and 59 ps above sign-off at the ports (next section). The flow's own stages keep the margin:
-  on R7's final layout the router read setup -98.3 ps where sign-off reads +56.3 ps.
+  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R10 the
+  slow model's setup lies within 14.8 ps below and 52.0 ps above sign-off's at the ports with ideal clocks (next
+  section). Release 3.0's flow aims every stage at the same reading, and on R10's final layout the router read setup
+  +14.2 ps where sign-off reads +26.3 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
 Chip-level trial
 ----------------
 
-``make chip-level-timing`` tries the views as a new user would. A fresh OpenROAD session reads the kit's technology
-and cell LEF, the kit's Liberty at one corner (slow unless ``CHIP_CORNER`` names another) and the views alone. It
-checks that every signal pin of the abstract is a pin of the model with the same direction and the other way round,
-writes a top with one instance of the block, each pin on a top port of its own name, and reads the functional
-constraints of the views at the top. Drivers, loads, external delays, clocks and the grade then apply as the block's
-constraints state them. It reports the worst slack of each port group twice: with the clocks ideal, as the constraints
-leave them, and with the clocks propagated through the model's clock tree. In both readings the constraints place the
-neighbours' edges at the block's mean arrival. Beside each it puts sign-off's worst slack of the same ports at the same
-corner. It first checks that the constraints read no file outside the views, and it fails on a missing view, a pin
-that the abstract and the model do not share, a missing sign-off timing report, a port group without figures, or a
-negative slack with ideal clocks. With the sign-off helper made unreadable it gave the same tables as below. On R5's
-plain copies of the flow's constraints the session stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on
-a views folder without the LEF (``no view .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq
-of the abstract is not in the timing model``).
+``make chip-level-timing`` tries the views as a new user would. A fresh OpenROAD session reads the kit's technology and
+cell LEF, the kit's Liberty at one corner (slow unless ``CHIP_CORNER`` names another) and the views alone. It checks
+that every signal pin of the abstract is a pin of the model with the same direction and the other way round, writes a
+top with one instance of the block, each pin on a top port of its own name, and reads the functional constraints of the
+views at the top. Drivers, loads, external delays, clocks and the grade then apply as the block's constraints state
+them. It reports the worst slack of each port group twice: with the clocks ideal, as the constraints leave them, and
+with the clocks propagated through the model's clock tree. In both readings the constraints place the neighbours' edges
+at the block's mean arrival. Beside each it puts sign-off's worst slack of the same ports at the same corner. It first
+checks that the constraints read no file outside the views, and it fails on a missing view, a pin that the abstract and
+the model do not share, a missing sign-off timing report, a port group without figures, or a negative slack with ideal
+clocks. Without a sign-off folder (``CHIP_SIGNOFF=``) it leaves the comparison out. With the sign-off helper made
+unreadable it gave the same tables on R7's views as with it. On R5's plain copies of the flow's constraints the session
+stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views folder without the LEF (``no view
+.../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
+model``).
 
-.. list-table:: Setup slack at SS (ps), R7 layout, clocks ideal
+.. list-table:: Slack at SS (ps), R10 views, slow model, and R10's sign-off
    :header-rows: 1
-   :widths: 30 8 14 14 14 20
+   :widths: 24 6 12 12 12 12 11 11
 
    * - Port group
      - Pins
-     - Model
-     - Sign-off
-     - Gap
-     - Hold, model / sign-off
-   * - Bitstream inputs
-     - 66
-     - +152.0
-     - +94.2
-     - +57.8
-     - +203.3 / +163.3
-   * - ``bs_ready``
-     - 1
-     - +363.5
-     - +376.1
-     - -12.6
-     - +236.8 / +226.1
-   * - ``hdr_ready``
-     - 1
-     - +124.2
-     - +65.6
-     - +58.6
-     - +137.2 / +79.4
-   * - CU header outputs
-     - 129
-     - +413.8
-     - +422.9
-     - -9.1
-     - +99.8 / +94.4
-   * - Coefficient inputs
-     - 98
-     - +169.5
-     - +114.8
-     - +54.8
-     - +114.0 / +56.2
-   * - Coefficient outputs
-     - 98
-     - +430.4
-     - +438.5
-     - -8.1
-     - +96.7 / +90.8
-   * - AHB inputs
-     - 53
-     - +541.9
-     - +523.3
-     - +18.6
-     - +114.4 / +84.1
-   * - AHB outputs
-     - 35
-     - +862.0
-     - +881.0
-     - -19.0
-     - +116.8 / +123.4
-
-The views' sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the model lies within 19 ps below
-and 59 ps above sign-off for setup. In release 1.0 the models were written with the flow's own timing aim, which puts
-a 15% margin on late data and couples neighbouring wires, and they read 23 to 125 ps below sign-off (R5); written so
-on R7's layout they read 96 to 192 ps below it, and the bitstream inputs missed by 2.3 ps with ideal clocks. With
-ideal clocks the timer takes the model's clock tree delay off its arcs, so the top's edge stands at the block's
-registers as in the budgets, but it counts from the earliest or the latest sink rather than from the port register's
-own arrival. Hold at the block's inputs must not be judged with ideal clocks.
-
-.. list-table:: Slack at SS (ps), R7 layout, clocks propagated
-   :header-rows: 1
-   :widths: 30 14 14 14 14
-
-   * - Port group
-     - Setup, model
+     - Setup, ideal
+     - Hold, ideal
+     - Setup, propagated
+     - Hold, propagated
      - Setup, sign-off
-     - Hold, model
      - Hold, sign-off
    * - Bitstream inputs
-     - +118.0
-     - +94.2
-     - +174.9
-     - +163.3
+     - 66
+     - +286.8
+     - +95.0
+     - +258.2
+     - +66.6
+     - none
+     - +36.2
    * - ``bs_ready``
-     - +335.5
-     - +376.1
-     - +202.4
-     - +226.1
+     - 1
+     - +503.2
+     - +120.8
+     - +474.8
+     - +92.2
+     - +507.1
+     - +119.3
    * - ``hdr_ready``
-     - +90.2
-     - +65.6
-     - +108.8
-     - +79.4
+     - 1
+     - +110.1
+     - +111.3
+     - +81.6
+     - +82.9
+     - +58.1
+     - +56.1
    * - CU header outputs
-     - +385.7
-     - +422.9
-     - +65.7
-     - +94.4
+     - 129
+     - +386.1
+     - +93.9
+     - +358.1
+     - +65.3
+     - +390.6
+     - +91.7
    * - Coefficient inputs
-     - +135.5
-     - +114.8
-     - +85.5
-     - +56.2
+     - 98
+     - +204.8
+     - +96.8
+     - +176.2
+     - +68.4
+     - +166.0
+     - +40.6
    * - Coefficient outputs
-     - +402.4
-     - +438.5
-     - +62.7
-     - +90.8
+     - 98
+     - +450.7
+     - +89.3
+     - +422.8
+     - +60.7
+     - +460.1
+     - +87.4
    * - AHB inputs
-     - +531.6
-     - +523.3
-     - +100.7
-     - +84.1
+     - 53
+     - +798.2
+     - +53.0
+     - +788.2
+     - +43.3
+     - +789.7
+     - +23.2
    * - AHB outputs
-     - +848.7
-     - +881.0
-     - +106.5
-     - +123.4
+     - 35
+     - +932.9
+     - +90.4
+     - +923.2
+     - +80.4
+     - +947.7
+     - +97.9
 
-With propagated clocks every group meets. The grade's OCV reaches the block's whole insertion delay, which the
-neighbours' registers do not share, and release 2.0's tree is shorter: the slow model gives 205.3 to 262.3 ps from
-the ``clk`` pin to the earliest and latest sink, against 248.0 to 348.3 ps in R5, where the bitstream inputs missed by
-9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim.
+Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+110.1 ps ideal, +81.6 ps
+propagated), and the closest hold at the AHB inputs (+43.3 ps propagated). With ideal clocks the timer takes the
+model's clock tree delay off its arcs, so the top's edge stands at the block's registers as in the budgets, but it
+counts from the earliest or the latest sink rather than from the port register's own arrival. Hold at the block's
+inputs must not be judged with ideal clocks.
 
-At the fast corner (``CHIP_CORNER=fast``) every group met both ways on R7's views, and hold at the inputs with
-propagated clocks lay between 10 ps below and 12 ps above sign-off's (fast model: 130.9 to 164.3 ps of ``clk`` tree).
-The shift mode's constraints were read at the top with the slow model on R5's views only.
+With propagated clocks the grade's OCV reaches the block's whole insertion delay, which the neighbours' registers do
+not share, so every group loses 10 to 29 ps of setup and as much of hold against the ideal reading. The slow model
+gives 198.4 to 249.8 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
+348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
+
+The last two columns are R10's sign-off of the same ports at the same corner, which the trial printed when given
+sign-off's folder. With ideal clocks the slow model's setup lies between 14.8 ps below and 52.0 ps above sign-off's
+(R7: 19 ps below and 59 ps above), and its hold between 7.5 ps below and 58.8 ps above. Sign-off lists no setup path
+from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
+path is worse.
+
+.. list-table:: Slack at FF (ps), R10 views, fast model, and R10's sign-off
+   :header-rows: 1
+   :widths: 24 6 12 12 12 12 11 11
+
+   * - Port group
+     - Pins
+     - Setup, ideal
+     - Hold, ideal
+     - Setup, propagated
+     - Hold, propagated
+     - Setup, sign-off
+     - Hold, sign-off
+   * - Bitstream inputs
+     - 66
+     - +476.1
+     - +53.1
+     - +461.8
+     - +28.4
+     - +453.4
+     - +15.8
+   * - ``bs_ready``
+     - 1
+     - +603.3
+     - +62.6
+     - +578.6
+     - +48.3
+     - +590.7
+     - +59.3
+   * - ``hdr_ready``
+     - 1
+     - +343.4
+     - +69.3
+     - +329.1
+     - +44.6
+     - +319.6
+     - +33.5
+   * - CU header outputs
+     - 129
+     - +521.7
+     - +45.6
+     - +497.2
+     - +31.3
+     - +509.6
+     - +42.1
+   * - Coefficient inputs
+     - 98
+     - +440.5
+     - +57.8
+     - +426.2
+     - +33.1
+     - +423.0
+     - +21.8
+   * - Coefficient outputs
+     - 98
+     - +600.1
+     - +43.1
+     - +575.6
+     - +28.8
+     - +588.6
+     - +39.8
+   * - AHB inputs
+     - 53
+     - +977.6
+     - +26.0
+     - +975.0
+     - +17.8
+     - +977.1
+     - +9.4
+   * - AHB outputs
+     - 35
+     - +1,064.7
+     - +41.4
+     - +1,056.5
+     - +38.8
+     - +1,066.6
+     - +46.0
+
+At the fast corner every group meets both ways as well. The closest hold is +17.8 ps at the AHB inputs with propagated
+clocks, where sign-off reads +9.4 ps (fast model: 123.9 to 160.8 ps of ``clk`` tree). With propagated clocks the
+model's hold lies 8.4 to 12.6 ps above sign-off's at the inputs and 7.2 to 11.1 ps below it at the outputs (R7: between
+10 ps below and 12 ps above at the inputs).
+
+In release 1.0 the models were written with the flow's own timing aim, which puts a 15% margin on late data and
+couples neighbouring wires, and they read 23 to 125 ps below sign-off (R5). Written so on R7's layout they read 96 to
+192 ps below it. The shift mode's constraints were read at the top with the slow model on R5's views only.
 
 The typical model, the netlist and the SPEF were not tried at chip level, and the LEF and GDS were read but not placed
 in a chip or merged with one.
@@ -778,12 +881,12 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R7's layout and on R5's, and three on R3's. The chip's real bump
-  map must be checked against the block's grid.
+- The IR analysis used one alignment of an assumed bump pattern on R10's, R7's and R5's layouts, and three on R3's.
+  The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R7's slow model meets every port group,
-  the closest with +8.3 ps (AHB inputs) and +90.2 ps at ``hdr_ready``. Release 1.0's model read -9.4 ps at the
-  bitstream inputs and -6.2 ps at ``hdr_ready``.
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R10's slow model meets every port
+  group, the closest with +81.6 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
+  inputs and -6.2 ps at ``hdr_ready``.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
   and hold from its early one. On the block at SS they read the inputs 31 ps (setup) and 36 ps (hold) looser than
