@@ -9,8 +9,10 @@ in the block's specification.
 
 These notes are for release 3.0. Its ports, pins, clocks and resets are those of release 2.0, and what changes for
 software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
-made it. Run R10 is release 3.0's release run, which rebuilds the frozen netlist (the RTL of commit d20450f) from a
-clean checkout. The figures marked R10 were read from the layout that R10 rebuilt: the die, the pin spans, the clock
+made it. Run R10 rebuilt the frozen netlist (the RTL of commit d20450f) from a clean checkout; its sign-off failed one
+item, a bitstream input without a port buffer, and run R11, the release run, rebuilt the same layout with that one
+buffer added by the ECO stage (runs/r10_release_3_0.rst). The figures marked R10 were read from the layout that R10
+rebuilt: the die, the pin spans, the clock
 trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The
 port-register offsets, the static IR drop, the power and the sign-off columns of the chip-level trial come from R10's
 sign-off. Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from
@@ -893,9 +895,8 @@ Estimates and open items
   sign-off, and the outputs tighter by as much (see Hand-off views).
 - No ATPG has been run on the block, so its pattern count and test time are not known.
 - The decoded syntax has been set beside the AVS3 reference decoder's parsing (specification, Comparison with the
-  reference decoder). The DT partitions still differ, and the arithmetic engine and initial context values are the block's own, so the block does not decode a
-  stream of a conforming encoder. The stream must also leave the tools off that the command cannot describe (listed
-  there), and the reconstruction adds 2 to a P slice's merge index above 0 and maps the chroma index past the luma
-  mode.
+  reference decoder), and every element agrees but the arithmetic engine and the initial context values, which are
+  the block's own as the requirements fix them. So the block does not decode a stream of a conforming encoder bit for
+  bit.
 
 The README gives the measured results against the targets and states whether the block is signed off.
