@@ -316,3 +316,34 @@ router's report.
      - not routed
      - not placed
      - ``c2_tools_release2.rst``
+   * - T3
+     - d20450f (frozen RTL)
+     - hand-off views in the working folder: the frozen netlist's layout, which R10 rebuilt
+     - +14.2 (router, final)
+     - 0
+     - +9.5 (FF, router)
+     - 89 edges over the adjusted capacity by 90 tracks, all with free tracks
+     - 0
+     - 11,692 (64%); 728 hold buffers (1.4%)
+     - ``r10_release_3_0.rst``
+   * - R10
+     - c822ba7 (clean clone)
+     - whole sign-off with ``--record``, stopped in the RTL comparison: 25 checks passed, electrical failed
+       (``bs_data[31]`` without a port buffer)
+     - +26.3 (sign-off, SS)
+     - 0
+     - +9.1 (FF)
+     - as T3
+     - 0
+     - 11,692 (64%); 728 hold buffers (1.4%)
+     - ``r10_release_3_0.rst``
+   * - R11
+     - 8d058c0 (clean clone)
+     - release run of release 3.0: running when this table was written
+     - not known
+     - not known
+     - not known
+     - not known
+     - not known
+     - not known
+     - ``r10_release_3_0.rst``
