@@ -54,7 +54,7 @@ buffers on release 2.0; the same flow on release 2.0's netlist left 2.6%.
 RTL freeze is declared at commit d20450f: the RTL, reference model, stream generator, testbench and cases of that
 commit pass every bench run, the model's self-check and the throughput run at FIFO depths 8 and 14. Later commits
 change documents and run records, the ECO stage (a buffer for a port without one, commit 22b5efc) and the scan shift
-check (commits 8d058c0 and 349d734), and leave the RTL and the netlist as they were. The outline comes from that netlist at 56%: 162.972 x 116.640 um
+check (commits 8d058c0 and 349d734), and leave the RTL and the synthesized netlist as they were. The outline comes from that netlist at 56%: 162.972 x 116.640 um
 (19,009 um2, goal at most 19,500).
 
 What is closed:
