@@ -207,8 +207,9 @@ there, so the chip treats the two clocks as asynchronous with no path between th
 Trees
 -----
 
-Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, with double width and
-spacing. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
+Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, at single width with
+double spacing. The kit has no double width on M6 and M7, and the next width up (0.16 um) cannot pass between the
+power grid's via stacks on M6. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
 buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R10 stands
 at x = 30.1 um, y = 80.7 um. The tree builder made the leaf trees below the taps. The script on the routed database
 (``check_clock_trunk``) found all trunk wire on M6 and M7 in R10, 790.5 um on nine trunk nets (R7: 845.1 um). Other

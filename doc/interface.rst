@@ -197,10 +197,12 @@ The source sends the slices' data as 64-bit words, bit 63 first, each slice star
 zeros after its last bit to a word boundary. ``bs_last`` is 1 on the word that holds the slice's last bit (the bit
 before the decoder's final bit position, as defined in the Arithmetic decoding chapter of the specification).
 
-``bs_ready`` is 0 while the core is in reset and in the first cycle after it, and while the four-word skid buffer is
-full. It is 1 otherwise, and it does not depend on ``bs_valid``.
+``bs_ready`` is 0 while the core is in reset and in the first cycle after it, and while the six-word input queue (the
+four-word skid buffer and the two words of the bit window) is full. It is 1 otherwise, and it does not depend on
+``bs_valid``. While no slice runs, after power-up and after a slice, the front end takes six words of the next slice,
+and ``bs_ready`` falls only when all six are held. No word is read early or lost.
 
-Words after a slice's ``bs_last`` word are taken into the skid buffer while it has room, but they wait there until the
+Words after a slice's ``bs_last`` word are taken into that queue while it has room, but they wait there until the
 next slice command. The bit window never holds them while the slice before is decoded. Words may therefore be presented
 before START, and the order between a START and the next slice's words is free.
 
@@ -513,10 +515,11 @@ is 1. While ``hready`` is 0 no address phase is taken.
    * - Transfer
      - Response
    * - Write to a mapped address
-     - No wait state, OKAY. The register takes ``hwdata`` at the edge that ends the data phase
+     - No wait state, OKAY. The register takes ``hwdata`` at the ``hclk`` edge after the one that ends the data phase
    * - Read of a mapped address
      - One wait state. ``hreadyout`` is 0 in the first data-phase cycle and 1 with ``hrdata`` and OKAY in the second.
-       ``hrdata`` holds the register's value at the edge that ends the first data-phase cycle
+       ``hrdata`` holds the value that the register takes at the edge that ends the first data-phase cycle, so a read
+       directly after a write returns the new value
    * - Any access to an unmapped address
      - Two-cycle ERROR: ``hreadyout`` 0 and ``hresp`` 1, then ``hreadyout`` 1 and ``hresp`` 1. No effect
    * - IDLE or BUSY
@@ -885,9 +888,14 @@ Core reset alone
 - The AHB side sees the core reset two or three ``hclk`` edges after it begins, and for at least two ``hclk`` cycles
   however short it is. If a command is pending or a slice is in flight, in one cycle busy falls, STATUS.aborted is set
   and IRQ_STATUS bit 2 is set.
-- A START is refused from then until the AHB side sees the core out of reset. The core clears its reset flag once the
-  reset has ended, the AHB side's copy of the flag has come back to ``clk`` and no command request is in view, and the
-  AHB side sees it clear two or three ``hclk`` edges later.
+- A START is refused from then until the AHB side sees the core out of reset. The core clears its reset flag at the
+  first ``clk`` edge at which the reset has ended, the AHB side's copy of the flag has come back to ``clk`` and no
+  command request is in view, and the AHB side sees it clear two or three ``hclk`` edges later. With ``clk`` at
+  850 MHz and ``hclk`` at 400 MHz, after a core reset of at least 13 ns that met no pending command, that first
+  ``clk`` edge comes at most four ``clk`` periods (4.7 ns) after ``rst_n`` rises, before the third ``hclk`` edge. A
+  START whose data phase ends at the sixth ``hclk`` edge after ``rst_n`` rises, or later, is therefore accepted. After a
+  shorter reset the flag clears once its copy has come back, at most four ``clk`` periods and three ``hclk`` periods
+  (12.2 ns) after ``rst_n`` falls, and the AHB side sees it clear two or three ``hclk`` edges after that.
 - A START whose data phase falls in the synchronizer's uncertain cycle at the start of a core reset is either refused or
   accepted and then aborted. At the end of a core reset it is either refused or accepted and run. It is never lost,
   repeated or run on other parameters.
@@ -919,11 +927,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - IRQ_STATUS write of 1 to a bit in the same cycle as a new event on that bit
+   * - IRQ_STATUS write of 1 to a bit, and a new event on that bit at the edge at which the write takes effect
      - The bit stays set
-   * - IRQ_STATUS write and an event on another bit in the same cycle
+   * - IRQ_STATUS write, and an event on another bit at the edge at which the write takes effect
      - Both take effect
-   * - IRQ_ENABLE write and an event in the same cycle
+   * - IRQ_ENABLE write, and an event at the edge at which the write takes effect
      - Both take effect, ``irq`` follows one cycle later
    * - START whose data phase ends at the edge where busy falls
      - Refused (busy is judged before the edge)
@@ -954,7 +962,7 @@ Where requests meet
    * - ``coef_rx_valid`` before a handoff is outstanding
      - Waits until ``coef_rx_ready`` is 1
    * - Next slice's words and its START
-     - Order free. Words after ``bs_last`` wait in the skid buffer until the command is captured
+     - Order free. Words after ``bs_last`` wait in the six-word input queue until the command is captured
    * - Slice end record leaving the FIFO and STATUS.done
      - Order free
    * - Core reset with ``hdr_valid``, ``coef_tx_valid`` or ``bs_valid`` high

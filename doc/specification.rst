@@ -32,8 +32,8 @@ Units
      - Function
    * - Bitstream front end
      - ``bitstream_frontend``
-     - Four-word input skid buffer, 128-bit bit window with an absolute bit position, up to 9 bits a cycle to the
-       engine, realignment to a returned bit position, slice end at ``bs_last``
+     - Six-word input queue (a four-word skid buffer and the two words of the 128-bit bit window), an absolute bit
+       position, up to 9 bits a cycle to the engine, realignment to a returned bit position, slice end at ``bs_last``
    * - Arithmetic decoding engine
      - ``arithmetic_decoder``
      - Range and offset, one context bin or two bypass bins a cycle, terminating bin, update of both probability
@@ -277,7 +277,8 @@ cost no cycles.
    * - B2
      - Neighbor entries late
      - The next node's neighbor entries are not yet registered when a CU's last bin decodes. This happens only after
-       a two-bin CU (``skip_flag`` and ``cu_skip_idx`` 0, with no UMVE or affine flag coded, or the chroma unit of an
+       a two-bin CU (``skip_flag`` and a one-bin ``cu_skip_idx`` (0, or 1 where its maximum is 1), with no UMVE or
+       affine flag coded, or the chroma unit of an
        inter node, which codes ``cbf_u`` and ``cbf_v`` alone) or after a DT CU whose intra modes are resolved late
      - 1 cycle (gap 2)
      - LCU time, CU gap
@@ -420,7 +421,8 @@ figure.
 The LCU start covers the LCU QP delta, the SAO and ALF controls and the terminating bin: a QP delta of one bin in most
 LCUs, a merge bin or two, then for each component with SAO a mode bin and the offsets and band or class bins, about 15
 cycles for a component with small offsets, 3 ALF flags and 1 terminating bin. An LCU that merges its SAO takes about 6
-cycles, one with three components of small offsets about 50, plus 6 cycles for the LCU change. We budget 40, and large
+cycles, one with three components of small offsets about 50. The LCU change costs no cycle, because the next LCU's
+first bin decodes in the cycle after the terminating bin. We budget 40, and large
 SAO offsets or a large QP delta add their bins, up to about 130 cycles. Partition bins follow from the tree: a 128x128
 LCU coded as 256 CUs of 8x8 has 341 split flags, the 85 quad-split flags above the 8x8 nodes (1 + 4 + 16 + 64) and a
 ``bet_split_flag`` of 0 at each 8x8 node, which could still split into 8x4 or 4x8 CUs. A ``max_bt_size`` of 128 adds
@@ -781,7 +783,7 @@ The slice ends in one of these ways, and each ends with a slice end record and t
 
 After the final terminating bin the sequencer waits at most three cycles for the ``bs_last`` flag of the word that
 holds the last bit read. That word is already in the window, so its flag is known by then. If the word did not come
-with ``bs_last``, or the slice's end position is not that word's end, the slice ends with trailing data. The front end
+with ``bs_last``, the slice ends with trailing data. The front end
 then drops words through the next ``bs_last``, so any number of trailing words is handled, however many more than the
 skid buffer holds.
 
@@ -1084,7 +1086,7 @@ Clock
 -----
 
 The ``clk`` trunk runs from the south pin to the core center on M7 and branches as an H-tree on M6 and M7 to sixteen tap
-buffers, at the centers of a 4 x 4 array of regions of 41 x 29 um. The trunk uses double width and double spacing. A tap
+buffers, at the centers of a 4 x 4 array of regions of 41 x 29 um. The trunk uses single width with double spacing. The kit's width table has no double width on M6 and M7, and the next width up (0.16 um) cannot pass between the power grid's via stacks on M6. A tap
 that lands on a macro moves to the nearest free site. The tree builder makes only the leaf trees below the taps, with
 every gated leaf net listed, and the macros' clock pins join the register tree after it is built.
 
