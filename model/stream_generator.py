@@ -1211,6 +1211,19 @@ LOWER_SKIP_SLICES = [(SLICE_P, 60, 540, (40, 33), ['lower_skip', 'lower_ver', 'l
 LOWER_SAO_SLICES = [(SLICE_P, 15, 135, (12, 8), (2, 1)), (SLICE_B, 15, 135, (12, 8), (2, 2)),
                     (SLICE_P, 3, 21, (0, 1), (2, 1)), (SLICE_B, 3, 18, (0, 1), (2, 2))]
 
+# Split parameters that leave a 64x32 node and, in the I slices, a 64x64 quadrant no split, so that the first child
+# of a coded split at the lower edge is a CU in the same event as the split: (slice type, kinds, picture width in
+# LCUs, pic_height8, first LCU, sequence fields, reference counts). Rows of 32 and 88 lines leave no rows below that
+# child, so its right-hand sibling follows; rows of 48 and 56 lines have rows below it first.
+LEAF_SPLITS = dict(min_qt_log2=2, max_bt_log2=2, max_eqt_log2=3, max_part_ratio_log2=3, max_split_times=9)
+LEAF_SPLITS_I = dict(LEAF_SPLITS, min_qt_log2=6)
+LOWER_LEAF_SLICES = [(SLICE_P, ['lower_ver'] * 4, 4, 36, (0, 2), LEAF_SPLITS, (2, 1)),
+                     (SLICE_B, ['lower_ver', 'lower_hor', 'lower_ver'], 3, 22, (0, 1), LEAF_SPLITS, (2, 2)),
+                     (SLICE_P, ['lower_hor', 'lower_ver'], 2, 23, (0, 1), LEAF_SPLITS, (2, 1)),
+                     (SLICE_I, ['lower_split'] * 2, 2, 27, (0, 1), LEAF_SPLITS_I, (1, 1)),
+                     (SLICE_I, ['lower_split'] * 2, 2, 20, (0, 1), LEAF_SPLITS_I, (1, 1)),
+                     (SLICE_I, ['lower_split'] * 2, 2, 22, (0, 1), LEAF_SPLITS_I, (1, 1))]
+
 
 def case_lower_edge(rng):
     slices = []
@@ -1265,6 +1278,10 @@ def case_lower_edge(rng):
         no_alf = tools(alf=0, alf_cb=0, alf_cr=0)
         slices.append(generate_slice(SliceSpec(slice_type, kinds, width, height8, first, no_alf, num_ref), rng,
                                      len(slices)))
+
+    for slice_type, kinds, width, height8, first, splits, num_ref in LOWER_LEAF_SLICES:
+        spec = SliceSpec(slice_type, kinds, width, height8, first, dict(ALL_TOOLS, **splits), num_ref)
+        slices.append(generate_slice(spec, rng, len(slices)))
     return slices
 
 

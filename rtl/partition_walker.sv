@@ -212,9 +212,11 @@ module partition_walker (
   // that is a CU is followed by its sibling at once.
   // A coded split at the bottom is of an I slice's root or of a 128x64 node, both in the last LCU row, so a first
   // child that crosses always has the rows of pic_height8[2:0] left. This keeps the count off the row adders.
-  // There a first child that is a CU is 128 wide, the upper half of the deepest level pushed, and the top set bit
-  // of those rows is its height. Its sibling below gets the rest; with none left, the levels before the split give
-  // the successor.
+  // There the top set bit of those rows is the height of a first child that was halved, the upper half of the
+  // deepest level pushed. A first child that is a CU is followed by the node below it, which gets the rest of the
+  // rows. With no rows left the levels before the split give the successor, except after a vertical or quad split,
+  // which is followed by its right-hand sibling with the same implicit splits as the first child. So is such a
+  // split whose first child fits whole.
   logic              push_split;
   logic              bottom_root;
   logic              bottom_large;
@@ -224,7 +226,10 @@ module partition_walker (
   logic [2:0]        push_count;
   node_t             push_node;
   logic              push_sibling;
-  logic              bottom_leaf;
+  logic              right_next;
+  logic              leaf_right;
+  logic              bottom_right;
+  logic              bottom_below;
   logic [2:0]        sibling_rest;
   node_t             sibling;
   logic [2:0]        sibling_count;
@@ -246,8 +251,11 @@ module partition_walker (
     push_node.log2_height = push_child.log2_height - push_count;
     push_node.mtt_depth = push_child.mtt_depth + {1'b0, push_count};
     push_sibling = walk_leaf & ~push_bottom;
-    bottom_leaf = push_split & walk_leaf & push_bottom;
     sibling_rest = pic_height8[2:0] & ~(3'd1 << (push_node.log2_height - 3'd3));
+    right_next = (walk_push_kind == SPLIT_QT) | walk_push_vertical;
+    leaf_right = walk_leaf & push_bottom & right_next & ((push_count == 3'd0) | (sibling_rest == 3'd0));
+    bottom_right = push_split & leaf_right;
+    bottom_below = push_split & walk_leaf & push_bottom & ~leaf_right;
     sibling = push_node;
     sibling.y = push_node.y + 5'(6'd1 << (push_node.log2_height - 3'd2));
     sibling_count = push_node.log2_height - (sibling_rest[1] ? 3'd4 : 3'd3);
@@ -256,7 +264,7 @@ module partition_walker (
       if (4'(level) == depth) begin
         push_entry[level] = '{parent: current, kind: walk_push_kind, vertical: walk_push_vertical, cons: walk_push_cons,
                               luma: walk_push_tree[0], chroma: walk_push_tree[1],
-                              child: (push_sibling | (walk_leaf & (push_count == 3'd0))) ? 2'd1 : 2'd0};
+                              child: (push_sibling | leaf_right | (walk_leaf & (push_count == 3'd0))) ? 2'd1 : 2'd0};
       end else begin
         push_entry[level] = '{parent: push_child, kind: SPLIT_BT, vertical: 1'b0, cons: 2'd0, luma: 1'b0, chroma: 1'b0,
                               child: (walk_leaf & (4'(level) == depth + {1'b0, push_count})) ? 2'd1 : 2'd0};
@@ -381,18 +389,25 @@ module partition_walker (
 
   assign search = ~walk_start & (((state == WALK_READY) & walk_take & walk_leaf)
                                 | ((state == WALK_IDLE) & walk_leaf & ~walk_push)
-                                | (bottom_leaf & (sibling_rest == 3'd0)));
+                                | (bottom_below & (sibling_rest == 3'd0)));
   assign push_split = ~walk_start & (state == WALK_IDLE) & walk_push;
 
   // The node found, or the root of an LCU, with the implicit splits it needs
   always_comb begin
-    descending = ~walk_start & (search | (state == WALK_START) | (bottom_leaf & (sibling_rest != 3'd0)));
+    descending = ~walk_start & (search | (state == WALK_START) | (bottom_below & (sibling_rest != 3'd0))
+                                | bottom_right);
     if ((state == WALK_START) | (search & ~found)) begin
       descent_from = root;
       descent_cons = 2'd0;
       descent_tree = 2'd0;
       descent_base = 4'd0;
       descent_count_now = hint_root_count;
+    end else if (bottom_right) begin
+      descent_from = child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
+      descent_cons = 2'd0;
+      descent_tree = 2'd0;
+      descent_base = depth + 4'd1;
+      descent_count_now = push_count;
     end else if (~search) begin
       descent_from = sibling;
       descent_cons = 2'd0;
