@@ -327,8 +327,9 @@ cost no cycles.
      - A node that may not stay whole and has exactly one split is split in a cycle of its own. Such nodes come only
        from the implicit halving at the lower edge and from their own splits: a 128x8 node inside the picture when
        ``max_bt_size`` is 128 and ``max_part_ratio`` under 16 (its only outcome is the vertical binary split), and any
-       other node with an aspect ratio over ``max_part_ratio`` that has one split left
-     - 1 cycle a split
+       other node with an aspect ratio over ``max_part_ratio`` that has one split left. Under a ``max_part_ratio`` of
+       4 the first 64x8 half of such a 128x8 node splits the same way, and it is split in the same cycle
+     - 1 cycle a node (gap 3 after B2)
      - LCU time, CU gap
 
 A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
@@ -344,7 +345,9 @@ bin retires, in time for its handoff, its neighbor entries and the next take. A 
 last bin, so its neighbor entries take the mode derived in the same cycle, and its handoff carries mode 33. The
 DT bins, ``ipf_flag`` and the TSCPM bin use resident contexts, so none of them waits. The later units of a DT CU
 wait for their neighbor modes inside the CU, and the engine waits for them only in B8. The testbench holds
-``cu_gap_max`` to 3 in every slice of ``test=flags``, ``test=repeat`` and ``test=workload``. It does not check the places of the table one by one. The core checks of
+``cu_gap_max`` to 3 in every slice of ``test=flags``, ``test=repeat`` and ``test=workload``, and in
+``test=forced_split``, where a two-bin skip CU comes before every 128x8 node of B9. It does not check the other places
+of the table one by one. The core checks of
 ``make bench`` hold B1 to the cycles after a class change and to two cycles a CU, and hold that no bin decodes while
 two edges wait (B4). No natural run queues two edges, because an edge of 32 pixels or less drains in its first free
 cycle. The run ``queue_order`` of ``make bench`` replays the directed set of 4-pixel CUs while the bound checker holds

@@ -1146,6 +1146,36 @@ def case_split_params(rng):
     return slices
 
 
+# Slices of 1,080-line pictures, 15 LCUs wide, whose last LCU row of 56 lines ends every LCU in a 128x8 node. Under
+# max_bt_size 128 and max_part_ratio 4 that node and its 64x8 halves split vertically without a bin, right after a
+# skip CU of two bins (skip_flag and cu_skip_idx 0, with UMVE, affine and HMVP off): (slice type, first LCU, kinds,
+# reference counts, max_split_times). At 6 split levels the 32x8 quarters are CUs at once, at 9 they code a split
+# flag.
+FORCED_CHAIN_TOOLS = tools(umve=0, affine=0, hmvp_count=0, max_bt_log2=7, max_part_ratio_log2=2, max_eqt_log2=3)
+FORCED_CHAIN_SLICES = [(SLICE_B, (0, 8), ['lower_skip'] * 3, (2, 2), 6),
+                       (SLICE_B, (6, 8), ['lower_skip'] * 2, (2, 2), 6),
+                       (SLICE_B, (12, 8), ['lower_skip'] * 3, (3, 2), 6),
+                       (SLICE_P, (3, 8), ['lower_skip'] * 2, (2, 1), 6),
+                       (SLICE_P, (9, 8), ['lower_skip'] * 3, (1, 1), 6),
+                       (SLICE_B, (13, 7), ['small', 'skip', 'lower_skip', 'lower_skip'], (2, 2), 6),
+                       (SLICE_B, (4, 8), ['lower_skip'] * 3, (2, 2), 9),
+                       (SLICE_P, (10, 8), ['lower_skip'] * 3, (2, 1), 9)]
+FORCED_CHAIN = [(128, 8, 'BT_VER', False), (64, 8, 'BT_VER', False)]
+
+
+def case_forced_split(rng):
+    slices = []
+    for slice_type, first, kinds, num_ref, split_times in FORCED_CHAIN_SLICES:
+        spec = SliceSpec(slice_type, kinds, 15, 135, first, dict(FORCED_CHAIN_TOOLS, max_split_times=split_times),
+                         num_ref)
+        generated = generate_slice(spec, rng, len(slices))
+        for kind, stats in zip(kinds, generated.lcu_stats):
+            if kind == 'lower_skip' and any(not stats['splits'].get(entry) for entry in FORCED_CHAIN):
+                raise AssertionError(f'forced_split: an LCU of slice {len(slices)} has no chain of forced splits')
+        slices.append(generated)
+    return slices
+
+
 def case_small(rng):
     # Heights of an odd number of 8-pixel rows end the second LCU row in a row of 8x8 nodes.
     slices = [
@@ -1582,6 +1612,7 @@ CASES = {
     'syntax': case_syntax,
     'refused': case_refused,
     'split_params': case_split_params,
+    'forced_split': case_forced_split,
     'dt': case_dt,
     'ipf_tscpm': case_ipf_tscpm,
     'ipcm': case_ipcm,

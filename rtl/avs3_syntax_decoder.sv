@@ -164,6 +164,7 @@ module avs3_syntax_decoder #(
   logic        walk_push;
   logic [1:0]  walk_push_kind;
   logic        walk_push_vertical;
+  logic        walk_push_twice;
   logic [1:0]  walk_push_cons;
   logic [1:0]  walk_push_tree;
   logic        walk_leaf;
@@ -339,6 +340,7 @@ module avs3_syntax_decoder #(
     .walk_push            (walk_push),
     .walk_push_kind       (walk_push_kind),
     .walk_push_vertical   (walk_push_vertical),
+    .walk_push_twice      (walk_push_twice),
     .walk_push_cons       (walk_push_cons),
     .walk_push_tree       (walk_push_tree),
     .walk_leaf            (walk_leaf),
@@ -449,6 +451,7 @@ module avs3_syntax_decoder #(
     .walk_push              (walk_push),
     .walk_push_kind         (walk_push_kind),
     .walk_push_vertical     (walk_push_vertical),
+    .walk_push_twice        (walk_push_twice),
     .walk_push_cons         (walk_push_cons),
     .walk_push_tree         (walk_push_tree),
     .walk_leaf              (walk_leaf),

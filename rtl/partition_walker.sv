@@ -22,6 +22,7 @@ module partition_walker (
   input  logic        walk_push,             // the current node splits
   input  logic [1:0]  walk_push_kind,        // 0 quad, 1 binary, 2 extended quad
   input  logic        walk_push_vertical,
+  input  logic        walk_push_twice,       // the first child splits the same way at once
   input  logic [1:0]  walk_push_cons,        // prediction restriction of the children: {intra only, inter only}
   input  logic [1:0]  walk_push_tree,        // {the split owns a chroma unit, the children are luma only}
   input  logic        walk_leaf,             // the current node is a CU
@@ -208,8 +209,8 @@ module partition_walker (
     return (entry.kind == SPLIT_QT) ? (entry.child != 2'd0) : ((entry.kind == SPLIT_BT) & ~entry.vertical);
   endfunction
 
-  // Split of the sequencer: its level, and below it the implicit splits that its first child needs. A first child
-  // that is a CU is followed by its sibling at once.
+  // Split of the sequencer: its level, and below it the implicit splits that its first child needs, or for a double
+  // split the level of that child. A first child that is a CU is followed by its sibling at once.
   // A coded split at the bottom is of an I slice's root or of a 128x64 node, both in the last LCU row, so a first
   // child that crosses always has the rows of pic_height8[2:0] left. This keeps the count off the row adders.
   // There the top set bit of those rows is the height of a first child that was halved, the upper half of the
@@ -224,6 +225,8 @@ module partition_walker (
   logic              push_bottom;
   node_t             push_child;
   logic [2:0]        push_count;
+  logic [2:0]        push_extra;
+  node_t             push_parent;
   node_t             push_node;
   logic              push_sibling;
   logic              right_next;
@@ -247,9 +250,14 @@ module partition_walker (
     if ((bottom_large | (bottom_root & ~pic_height8[3])) & (push_child.log2_height > bottom_fit)) begin
       push_count = push_child.log2_height - bottom_fit;
     end
+    push_extra = push_count | {2'd0, walk_push_twice};
+    push_parent = walk_push_twice ? push_child : current;
     push_node = push_child;
     push_node.log2_height = push_child.log2_height - push_count;
     push_node.mtt_depth = push_child.mtt_depth + {1'b0, push_count};
+    if (walk_push_twice) begin
+      push_node = child_node(push_child, walk_push_kind, walk_push_vertical, 2'd0);
+    end
     push_sibling = walk_leaf & ~push_bottom;
     sibling_rest = pic_height8[2:0] & ~(3'd1 << (push_node.log2_height - 3'd3));
     right_next = (walk_push_kind == SPLIT_QT) | walk_push_vertical;
@@ -260,11 +268,15 @@ module partition_walker (
     sibling.y = push_node.y + 5'(6'd1 << (push_node.log2_height - 3'd2));
     sibling_count = push_node.log2_height - (sibling_rest[1] ? 3'd4 : 3'd3);
     for (int level = 0; level < LEVELS; level++) begin
-      push_write[level] = push_split & (4'(level) >= depth) & (4'(level) <= depth + {1'b0, push_count});
+      push_write[level] = push_split & (4'(level) >= depth) & (4'(level) <= depth + {1'b0, push_extra});
       if (4'(level) == depth) begin
         push_entry[level] = '{parent: current, kind: walk_push_kind, vertical: walk_push_vertical, cons: walk_push_cons,
                               luma: walk_push_tree[0], chroma: walk_push_tree[1],
-                              child: (push_sibling | leaf_right | (walk_leaf & (push_count == 3'd0))) ? 2'd1 : 2'd0};
+                              child: (walk_leaf & ((push_extra == 3'd0) | leaf_right)) ? 2'd1 : 2'd0};
+      end else if (walk_push_twice) begin
+        push_entry[level] = '{parent: push_child, kind: walk_push_kind, vertical: walk_push_vertical,
+                              cons: walk_push_cons, luma: walk_push_tree[0], chroma: 1'b0,
+                              child: walk_leaf ? 2'd1 : 2'd0};
       end else begin
         push_entry[level] = '{parent: push_child, kind: SPLIT_BT, vertical: 1'b0, cons: 2'd0, luma: 1'b0, chroma: 1'b0,
                               child: (walk_leaf & (4'(level) == depth + {1'b0, push_count})) ? 2'd1 : 2'd0};
@@ -278,8 +290,9 @@ module partition_walker (
   // level written by a search is searched two cycles later at the earliest, so its hints come from the level. A
   // level written by a split of the sequencer may be searched in the next cycle, so its hints come from the split.
   // The other levels at or past the split's take hints from it too, which are replaced before they are used.
-  // Only a coded split has an upper child to find, level with its first child, so it needs the same splits. That
-  // count is held until the next split of the level, and cleared by reset so that no unknown reaches the search.
+  // Only a split of the sequencer has an upper child to find, level with its first child, so it needs the same
+  // splits. The second level of a double split needs none. That count is held until the next split of the level,
+  // and cleared by reset so that no unknown reaches the search.
   logic [LEVELS-1:0] hint_lower_below;
   logic [2:0]        hint_upper_count [LEVELS];
   logic [2:0]        hint_lower_count [LEVELS];
@@ -314,8 +327,8 @@ module partition_walker (
       hint_lower_below[level] <= lower_row >= picture_rows;
       if (reset) begin
         hint_upper_count[level] <= 3'd0;
-      end else if (push_split & (4'(level) == depth)) begin
-        hint_upper_count[level] <= push_count;
+      end else if (push_split & (4'(level) >= depth)) begin
+        hint_upper_count[level] <= (4'(level) == depth) ? push_count : 3'd0;
       end
       // The lower half of a root is a 128x64 node
       hint_lower_count[level] <= ((entry.parent.log2_height == 3'd7) & (entry.kind == SPLIT_BT)) ? 3'd0
@@ -476,9 +489,9 @@ module partition_walker (
 
         WALK_IDLE: begin
           if (walk_push) begin
-            depth <= depth + 4'd1 + {1'b0, push_count};
+            depth <= depth + 4'd1 + {1'b0, push_extra};
             if (push_sibling) begin
-              candidate <= child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
+              candidate <= child_node(push_parent, walk_push_kind, walk_push_vertical, 2'd1);
               candidate_cons <= walk_push_cons;
               candidate_tree <= {1'b0, walk_push_tree[0]};
               state <= WALK_READY;
@@ -570,7 +583,7 @@ module partition_walker (
       early_valid = 1'b1;
     end else if (push_split & push_sibling) begin
       early_valid = 1'b1;
-      early_node = child_node(current, walk_push_kind, walk_push_vertical, 2'd1);
+      early_node = child_node(push_parent, walk_push_kind, walk_push_vertical, 2'd1);
     end
   end
 

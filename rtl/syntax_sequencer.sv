@@ -96,6 +96,7 @@ module syntax_sequencer (
   output logic         walk_push,
   output logic [1:0]   walk_push_kind,
   output logic         walk_push_vertical,
+  output logic         walk_push_twice,
   output logic [1:0]   walk_push_cons,
   output logic [1:0]   walk_push_tree,
   output logic         walk_leaf,
@@ -264,6 +265,7 @@ module syntax_sequencer (
     logic       push;
     logic [1:0] push_kind;
     logic       push_vertical;
+    logic       push_twice;     // the first child splits the same way at once
     logic [1:0] push_cons;
     logic [1:0] push_tree;
     logic       leaf;
@@ -572,6 +574,20 @@ module syntax_sequencer (
     end
   end
 
+  // A split without a bin is of a node wider than max_part_ratio allows. When its first child has one too, that
+  // child is at least 32x4, so neither split decides cons or starts a chroma tree, and only a 128x8 node splits
+  // twice in this way. The second split is derived here from the registered node, so that both leave P_IMPLICIT in
+  // one step.
+  node_t      grandchild;
+  logic [5:0] grandchild_allow;
+  logic       implicit_twice;
+
+  always_comb begin
+    grandchild = first_child(child_bt[1], SPLIT_BT, 1'b1);
+    grandchild_allow = split_allow(grandchild, 1'b0);
+    implicit_twice = ~state.split_eqt & state.split_vertical & (child_allow_bt[1] == 6'b000010);
+  end
+
   // Splits of the walker's node, registered. A take waits for that node's neighbor entries, which are ready two
   // cycles after the node is written, so the register always holds the node that is taken. Of the 128x64 nodes only
   // those of the last LCU row can cross the lower edge: the lower one always, the upper one when that row has fewer
@@ -773,7 +789,8 @@ module syntax_sequencer (
   endfunction
 
   // The binary and extended-quad options start with bet_split_flag, which is left out when the node may not stay
-  // whole. A split with no bin at all waits one cycle in P_IMPLICIT, so that one transition never pushes two splits.
+  // whole. A split with no bin at all waits one cycle in P_IMPLICIT, where a forced split of its first child is
+  // taken with it.
   // A node with no option at all is a CU, which a conforming stream never needs.
   function automatic move_t without_quad(input move_t m);
     logic eqt;
@@ -832,6 +849,20 @@ module syntax_sequencer (
         m.s.allow = child_allow_eqt[vertical];
       end
     endcase
+    m = enter_node(m);
+    return m;
+  endfunction
+
+  // Two forced vertical binary splits at once, with the walker told to push both levels
+  function automatic move_t split_twice(input move_t m);
+    m.e.push = 1'b1;
+    m.e.push_kind = SPLIT_BT;
+    m.e.push_vertical = 1'b1;
+    m.e.push_twice = 1'b1;
+    m.e.push_cons = {m.s.intra_only, m.s.inter_only};
+    m.e.push_tree = {1'b0, m.s.luma_only};
+    m.s.node = grandchild;
+    m.s.allow = grandchild_allow;
     m = enter_node(m);
     return m;
   endfunction
@@ -1336,7 +1367,11 @@ module syntax_sequencer (
         m = split_decided(m, m.s.split_eqt, bin);
       end
       P_IMPLICIT: begin
-        m = split_decided(m, m.s.split_eqt, m.s.split_vertical);
+        if (implicit_twice) begin
+          m = split_twice(m);
+        end else begin
+          m = split_decided(m, m.s.split_eqt, m.s.split_vertical);
+        end
       end
       P_CONS: begin
         m.s.intra_only = bin;
@@ -1824,6 +1859,7 @@ module syntax_sequencer (
   assign walk_push = events.push;
   assign walk_push_kind = events.push_kind;
   assign walk_push_vertical = events.push_vertical;
+  assign walk_push_twice = events.push_twice;
   assign walk_push_cons = events.push_cons;
   assign walk_push_tree = events.push_tree;
   assign walk_leaf = events.leaf;

@@ -1795,7 +1795,7 @@ module avs3_syntax_decoder_tb;
       only_slice = -1;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
-      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools": case_name = test_name;
+      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools", "forced_split": case_name = test_name;
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
       "fifo_full": case_name = "workload";
@@ -1867,6 +1867,13 @@ module avs3_syntax_decoder_tb;
         $display("%0d handoffs with raw IPCM planes", u_coef.raw_handoffs);
         if (test_name inside {"ipcm", "tools"} && u_coef.raw_handoffs == 0)
           bench_fail("the ipcm case made no handoff with raw planes");
+      end
+      // Two-bin skip CUs, each followed by a 128x8 node that splits twice without a bin. Neither the consumer nor the
+      // coefficient decoder stalls, so PERF0's cu_gap_max is the gap of the splits and of bubble B2 alone.
+      "forced_split": begin
+        u_coef.ready_when_idle = 1;
+        u_coef.latency_max = 1;
+        test_sequence(1'b1);
       end
       "sequence_write": test_sequence_write();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
