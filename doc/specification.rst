@@ -793,9 +793,11 @@ bin.
 
 A returned position behind the sent one is also the bad-position error, and so is, after a handoff with raw IPCM
 planes, a returned position behind the sent position plus the raw samples' length, which the window has already
-skipped. The block does not check a returned R or V. A corrupt state decodes wrongly, and the slice then ends with
-whatever error the stream meets, or without one. The block stays responsive as long as the source delivers the
-slice's ``bs_last`` word.
+skipped. The window finds this case, and a position past the slice's last word, when it realigns at the import, and
+reports it a cycle later. The engine decodes no bin in the cycle of that report, so this error also takes effect
+before the next bin. The block does not check a returned R or V. A corrupt state decodes wrongly, and the slice then
+ends with whatever error the stream meets, or without one. The block stays responsive as long as the source delivers
+the slice's ``bs_last`` word.
 
 
 Clocks, resets and crossings

@@ -262,13 +262,15 @@ module arithmetic_decoder (
   logic overrun_now;
 
   assign go = (kind_q != KIND_NONE) & context_valid_q & window_valid & ~engine_hold & ~engine_abort & ~handoff_busy
-            & ~overrun;
+            & ~overrun & ~bad_position;
   assign bin_go = go;
   assign starting = engine_start & window_valid & ~engine_abort & ~overrun;
   assign engine_started = starting & (window_bits_left >= 5'd9);
   assign overrun_now = (go & ({1'b0, bin_consume} > window_bits_left)) | (starting & (window_bits_left < 5'd9));
 
   // The overrun is reported a cycle later and no bin decodes in between. This keeps the slice end off the decision.
+  // A bad position from the front end arrives a cycle after the import, which frees the engine, so it holds the bin
+  // of that cycle as well.
   always_ff @(posedge clk) begin
     if (reset | engine_abort) begin
       overrun <= 1'b0;

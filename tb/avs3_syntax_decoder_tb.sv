@@ -902,6 +902,71 @@ module avs3_syntax_decoder_tb;
       bench_fail("no refused command met the drop of an error slice");
   endtask
 
+  // RETURN SHORT OF THE RAW SAMPLES
+  // The coefficient decoder returns P one bit short of the raw samples of a handoff, after 0, 40 and 200 cycles. The
+  // block must decode no further bin and make no further handoff, and end the slice with code 2. The handoff taken is
+  // a raw luma one that the next handoff follows with raw chroma, where a late check shows at once.
+  task automatic test_short_return();
+    int chosen_slice;
+    int chosen_handoff;
+    int latencies [3] = '{0, 40, 200};
+
+    chosen_slice = -1;
+    chosen_handoff = -1;
+    for (int s = 0; s < slice_total && chosen_handoff < 0; s++) begin
+      if (slice_error[s] != 0)
+        continue;
+      for (int h = slice_handoff_base[s]; h + 1 < slice_handoff_base[s] + slice_handoff_count[s]; h++)
+        if (handoff_file[h][172] && handoff_file[h + 1][173:172] == 2'b10) begin
+          chosen_slice = s;
+          chosen_handoff = h;
+          break;
+        end
+    end
+    if (chosen_handoff < 0)
+      bench_fail("the case has no raw luma handoff followed by a raw chroma one");
+    $display("short return on handoff %0d of slice %0d", chosen_handoff - slice_handoff_base[chosen_slice],
+             chosen_slice);
+
+    u_coef.ready_when_idle = 1;
+    foreach (latencies[i]) begin
+      int handoff_count;
+      while (next_slice != chosen_slice)
+        run_slice(next_slice);
+      handoff_count = slice_handoff_count[chosen_slice];
+      slice_handoff_count[chosen_slice] = -1;
+      u_coef.short_return = chosen_handoff;
+      u_coef.short_latency = latencies[i];
+      u_coef.short_returned = 0;
+      bins_after_short = 0;
+      u_consumer.forced_error = 2;
+      run_slice(chosen_slice);
+      u_consumer.forced_error = 0;
+      slice_handoff_count[chosen_slice] = handoff_count;
+      u_coef.short_return = -1;
+      if (!u_coef.short_returned)
+        bench_fail($sformatf("the short return after %0d cycles was not taken", latencies[i]));
+      u_coef.short_returned = 0;
+      if (bins_after_short != 0)
+        bench_fail($sformatf("%0d bins decoded after a return short of the raw samples (return after %0d cycles)",
+                             bins_after_short, latencies[i]));
+      if (u_coef.slice_handoffs != chosen_handoff - slice_handoff_base[chosen_slice] + 1)
+        bench_fail($sformatf("%0d handoffs in the slice, expected %0d", u_coef.slice_handoffs,
+                             chosen_handoff - slice_handoff_base[chosen_slice] + 1));
+    end
+    run_slice(next_slice);
+  endtask
+
+  // Bins in the engine after the short return, up to the slice end
+  int bins_after_short;
+
+  initial
+    bins_after_short = 0;
+
+  always @(posedge clk)
+    if (u_coef.short_returned && u_consumer.slice_open && dut.u_arithmetic_decoder.bin_go)
+      bins_after_short <= bins_after_short + 1;
+
   // SEQUENCE REGISTERS WRITTEN WHILE A SLICE RUNS
   // SEQ0 and SEQ1 are written with other values right behind an even slice's START and while an odd slice decodes.
   // The writes complete with OKAY and are dropped, so each slice decodes on the values written before its START, and
@@ -1796,6 +1861,7 @@ module avs3_syntax_decoder_tb;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
       "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools": case_name = test_name;
+      "short_return": case_name = "ipcm";
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
       "fifo_full": case_name = "workload";
@@ -1869,6 +1935,7 @@ module avs3_syntax_decoder_tb;
           bench_fail("the ipcm case made no handoff with raw planes");
       end
       "sequence_write": test_sequence_write();
+      "short_return": test_short_return();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
       "queue_order": test_sequence(1'b0);
       "fifo_full": test_fifo_full();

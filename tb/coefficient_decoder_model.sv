@@ -22,6 +22,9 @@ module coefficient_decoder_model
   int          latency_max;       // otherwise the return waits 1 to this many cycles
   bit          hold_returns;      // keep every return until a reset
   bit          ready_when_idle;   // coef_tx_ready is 1 in every cycle with no handoff outstanding
+  int          short_return;      // handoff of the case that returns one bit short of its raw samples, -1 for none
+  int          short_latency;     // its return waits this many cycles, 0 for the cycle after coef_tx
+  bit          short_returned;    // the short return has been taken
   int unsigned random_state;
 
   // CASE POSITION
@@ -52,6 +55,9 @@ module coefficient_decoder_model
     latency_max = 4;
     hold_returns = 0;
     ready_when_idle = 0;
+    short_return = -1;
+    short_latency = 0;
+    short_returned = 0;
     random_state = 32'h0b5e_0003;
     handoff_next = 0;
     slice_index = 0;
@@ -91,6 +97,19 @@ module coefficient_decoder_model
                            slice_handoffs, slice_handoff_count[slice_index]));
   endtask
 
+  // Raw IPCM samples after a handoff, in bits
+  function automatic logic [31:0] raw_length(input logic [95:0] state);
+    logic [31:0] samples;
+    int          log2_area;
+    log2_area = int'(state[62:60]) + int'(state[65:63]);
+    samples = 0;
+    if (state[76])
+      samples += 32'd1 << log2_area;
+    if (state[77])
+      samples += 32'd1 << (log2_area - 1);
+    return state[84] ? samples * 10 : samples * 8;
+  endfunction
+
   task automatic accept(input logic [95:0] actual);
     logic [95:0] expected;
     if (handoff_next >= handoff_total)
@@ -108,6 +127,8 @@ module coefficient_decoder_model
     if (expected[77:76] != 2'b00)
       raw_handoffs++;
     coef_rx_data <= handoff_file[handoff_next][95:0];
+    if (handoff_next == short_return)
+      coef_rx_data[49:18] <= actual[49:18] + raw_length(actual) - 32'd1;
     handoff_next++;
     slice_handoffs++;
     handoffs_total++;
@@ -136,17 +157,25 @@ module coefficient_decoder_model
       if (coef_tx_valid && !coef_tx_ready)
         tx_held_cycles <= tx_held_cycles + 1;
 
+      if (coef_tx_valid && short_returned)
+        bench_fail($sformatf("coef_tx_valid raised in slice %0d after a return short of the raw samples", slice_index));
+
       if (coef_tx_valid && coef_tx_ready) begin
-        accept(coef_tx_data);
         outstanding <= 1'b1;
         tx_cycle <= cycle;
         coef_tx_ready <= 1'b0;
-        if (!hold_returns && random_percent(random_state, immediate_percent)) begin
+        if (handoff_next == short_return) begin
+          if (short_latency == 0)
+            coef_rx_valid <= 1'b1;
+          else
+            countdown <= short_latency;
+        end else if (!hold_returns && random_percent(random_state, immediate_percent)) begin
           coef_rx_valid <= 1'b1;
           immediate_returns <= immediate_returns + 1;
         end else begin
           countdown <= hold_returns ? -1 : random_range(random_state, 1, latency_max);
         end
+        accept(coef_tx_data);
       end else if (outstanding) begin
         coef_tx_ready <= 1'b0;
         if (countdown > 0)
@@ -169,6 +198,8 @@ module coefficient_decoder_model
       if (coef_rx_valid && !coef_rx_ready)
         rx_held_cycles <= rx_held_cycles + 1;
       if (coef_rx_valid && coef_rx_ready) begin
+        if (handoff_next - 1 == short_return)
+          short_returned <= 1'b1;
         coef_rx_valid <= 1'b0;
         outstanding <= 1'b0;
         if (ready_when_idle)
