@@ -821,7 +821,8 @@ less 4), as the tables give.
      - Slice cycles
      - Saturates at 2\ :sup:`32` - 1
 
-The figures are defined in the specification (Throughput, Definitions). They belong to the same snapshot as STATUS.
+The figures are defined in the specification (Throughput, Definitions). They belong to the same snapshot as STATUS. A
+maximum reads its top value once any interval of the slice reaches it.
 
 
 Command and status

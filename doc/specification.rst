@@ -367,15 +367,15 @@ specification). The testbench reads them and prints ``FIGURE lcu_cycles_max``, `
   ``coef_tx_valid`` waits for ``coef_tx_ready`` are not residual cycles, and a coefficient decoder that stalls its input
   adds them to LCU time.
 - LCU time counts the cycles from the LCU's first bin to the next LCU's first bin, or for the slice's last LCU to its
-  terminating bin, less residual cycles. Cycles in which the header FIFO is full are counted. ``lcu_cycles_max`` is
-  the maximum over the slice, saturating at 65,535. The limit is 3,400 cycles.
+  terminating bin, less residual cycles. Cycles in which the header FIFO is full are counted. An LCU time stops at
+  65,535, and ``lcu_cycles_max``, the maximum over the slice, then reads 65,535. The limit is 3,400 cycles.
 - The CU gap of a CU without residual counts the cycles from its last bin to the next CU's first bin, less cycles in
   which a partition, LCU-level or terminating bin was decoded, less cycles in which the header FIFO had no room for
   the item waiting to enter it (``record_ready`` low in the sequencer). Those cycles are left out because in them the
-  consumer holds the decoder. Back to back is 1. ``cu_gap_max`` is the maximum over the slice, saturating at 255. The
-  limit is 3.
-- ``cu_gap_raw`` is the same gap with the cycles without room counted. It is reported beside ``cu_gap_max`` and has no
-  limit, because a consumer that averages 8 cycles an entry must stall a decoder that writes an entry every 6 to 7
+  consumer holds the decoder. Back to back is 1. A gap stops at 255, and ``cu_gap_max``, the maximum over the slice,
+  then reads 255. The limit is 3.
+- ``cu_gap_raw`` is the same gap with the cycles without room counted, and it stops at 255 in the same way. It is
+  reported beside ``cu_gap_max`` and has no limit, because a consumer that averages 8 cycles an entry must stall a decoder that writes an entry every 6 to 7
   cycles (the dense skip LCU), at any FIFO depth.
 - PERF1 counts the cycles from the cycle after the core captures the command to the cycle of the slice end, less
   residual cycles.

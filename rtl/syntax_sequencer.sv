@@ -2887,6 +2887,15 @@ module syntax_sequencer (
   assign gap_base = gap_start ? 8'd0 : gap_cycles;
   assign gap_raw_base = gap_start ? 8'd0 : gap_raw_cycles;
 
+  // Closing counts, held at the top value
+  logic [15:0] lcu_closed;
+  logic [7:0]  gap_closed;
+  logic [7:0]  gap_raw_closed;
+
+  assign lcu_closed = lcu_cycles + {15'd0, lcu_cycles != 16'hFFFF};
+  assign gap_closed = gap_base + {7'd0, gap_base != 8'hFF};
+  assign gap_raw_closed = gap_raw_base + {7'd0, gap_raw_base != 8'hFF};
+
   always_ff @(posedge clk) begin
     if (reset | slice_start) begin
       lcu_cycles <= 16'd0;
@@ -2917,8 +2926,8 @@ module syntax_sequencer (
         end
       end else if (lcu_running & bin_go & (state.phase == P_EOS) & bin_first) begin
         lcu_running <= 1'b0;
-        if (lcu_cycles + 16'd1 > lcu_cycles_max) begin
-          lcu_cycles_max <= lcu_cycles + 16'd1;
+        if (lcu_closed > lcu_cycles_max) begin
+          lcu_cycles_max <= lcu_closed;
         end
       end else if (lcu_running & ~residual_cycle & (lcu_cycles != 16'hFFFF)) begin
         lcu_cycles <= lcu_cycles + 16'd1;
@@ -2928,11 +2937,11 @@ module syntax_sequencer (
       if (gap_active) begin
         if (bin_go & state.cu_first) begin
           gap_running <= 1'b0;
-          if (gap_base + 8'd1 > gap_max) begin
-            gap_max <= gap_base + 8'd1;
+          if (gap_closed > gap_max) begin
+            gap_max <= gap_closed;
           end
-          if (gap_raw_base + 8'd1 > gap_raw_max) begin
-            gap_raw_max <= gap_raw_base + 8'd1;
+          if (gap_raw_closed > gap_raw_max) begin
+            gap_raw_max <= gap_raw_closed;
           end
         end else begin
           gap_running <= 1'b1;

@@ -1361,7 +1361,7 @@ module avs3_core_checks (
       bit    first_bin;
       string line;
 
-      if (gap_compare_due && int'(gap_max_counted) != gap_slice_max)
+      if (gap_compare_due && int'(gap_max_counted) != (gap_slice_max > 255 ? 255 : gap_slice_max))
         fail(GAP, $sformatf("the core counts a CU gap maximum of %0d where the bench measures %0d", gap_max_counted,
                             gap_slice_max));
       gap_compare_due = 0;

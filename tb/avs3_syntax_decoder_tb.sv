@@ -168,6 +168,7 @@ module avs3_syntax_decoder_tb;
   logic [31:0] last_perf0;
   logic [31:0] last_perf1;
   bit          release_2_0;         // +release_2_0: release 2.0's register map
+  longint      stall_limit;
 
   initial begin
     armed = 0;
@@ -185,6 +186,7 @@ module avs3_syntax_decoder_tb;
     last_perf0 = '0;
     last_perf1 = '0;
     release_2_0 = $test$plusargs("release_2_0");
+    stall_limit = STALL_LIMIT;
   end
 
   // MONITORS
@@ -224,8 +226,8 @@ module avs3_syntax_decoder_tb;
       idle_cycles <= 0;
     else
       idle_cycles <= idle_cycles + 1;
-    if (idle_cycles > STALL_LIMIT)
-      bench_fail($sformatf("no transfer on any core port for %0d cycles during slice %0d", STALL_LIMIT,
+    if (idle_cycles > stall_limit)
+      bench_fail($sformatf("no transfer on any core port for %0d cycles during slice %0d", stall_limit,
                            u_consumer.slice_index));
   end
 
@@ -900,6 +902,77 @@ module avs3_syntax_decoder_tb;
              refused, drops_open, refused_behind_drop);
     if (refused_behind_drop == 0)
       bench_fail("no refused command met the drop of an error slice");
+  endtask
+
+  // SATURATED PERFORMANCE FIGURES
+  // The slice is the good one with the longest run of records without residual in its last LCU, whose time ends at the
+  // terminating bin. The consumer stops for 70,000 cycles after the second record of that run, which holds the LCU
+  // time past 65,535 and the CU gap with cycles without room past 255. The slice then runs again with the source
+  // leaving 1,200 cycles after each word, which holds a CU gap past 255. Each maximum must read its top value.
+  localparam int PERF_CONSUMER_STALL = 70000;
+  localparam int PERF_WORD_GAP = 1200;
+
+  task automatic test_perf_saturation();
+    int chosen_slice;
+    int stall_point;
+    int longest;
+
+    chosen_slice = -1;
+    stall_point = 0;
+    longest = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      int end_record;
+      int last_lcu;
+      int run;
+      if (slice_error[s] != 0)
+        continue;
+      end_record = slice_record_base[s] + slice_record_count[s] - 1;
+      last_lcu = slice_record_base[s];
+      for (int r = slice_record_base[s]; r < end_record; r++)
+        if (record_file[r][127:124] == 4'd1)
+          last_lcu = r;
+      run = 0;
+      for (int r = last_lcu + 1; r < end_record; r++) begin
+        if (record_hands_off(record_file[r]))
+          run = 0;
+        else
+          run++;
+        if (run > longest) begin
+          chosen_slice = s;
+          longest = run;
+          stall_point = r - run + 2;
+        end
+      end
+    end
+    if (longest < 40)
+      bench_fail("the case has no good slice with 40 records without residual in a row in its last LCU");
+
+    // consumer stall
+    while (next_slice != chosen_slice)
+      run_slice(next_slice);
+    stall_limit = PERF_CONSUMER_STALL + 1000;
+    u_consumer.stall_cycles = PERF_CONSUMER_STALL;
+    u_consumer.stall_after[stall_point] = 1;
+    run_slice(chosen_slice);
+    u_consumer.stall_after.delete();
+    stall_limit = STALL_LIMIT;
+    $display("consumer stall of %0d cycles in slice %0d: lcu_cycles_max %0d cu_gap_max %0d cu_gap_raw_max %0d",
+             PERF_CONSUMER_STALL, chosen_slice, last_perf0[15:0], last_perf0[23:16], last_perf0[31:24]);
+    if (last_perf0[15:0] != 16'hFFFF)
+      bench_fail($sformatf("lcu_cycles_max %0d after a stall of %0d cycles", last_perf0[15:0], PERF_CONSUMER_STALL));
+    if (last_perf0[31:24] != 8'hFF)
+      bench_fail($sformatf("cu_gap_raw_max %0d after a stall of %0d cycles", last_perf0[31:24], PERF_CONSUMER_STALL));
+
+    // source stall
+    while (next_slice != chosen_slice)
+      run_slice(next_slice);
+    u_source.word_gap = PERF_WORD_GAP;
+    run_slice(chosen_slice);
+    u_source.word_gap = 0;
+    $display("source gap of %0d cycles in slice %0d: lcu_cycles_max %0d cu_gap_max %0d cu_gap_raw_max %0d",
+             PERF_WORD_GAP, chosen_slice, last_perf0[15:0], last_perf0[23:16], last_perf0[31:24]);
+    if (last_perf0[23:16] != 8'hFF)
+      bench_fail($sformatf("cu_gap_max %0d with %0d cycles after each word", last_perf0[23:16], PERF_WORD_GAP));
   endtask
 
   // RETURN SHORT OF THE RAW SAMPLES
@@ -1861,6 +1934,7 @@ module avs3_syntax_decoder_tb;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
       "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools": case_name = test_name;
+      "perf_saturation": case_name = "edge";
       "short_return": case_name = "ipcm";
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
@@ -1935,6 +2009,7 @@ module avs3_syntax_decoder_tb;
           bench_fail("the ipcm case made no handoff with raw planes");
       end
       "sequence_write": test_sequence_write();
+      "perf_saturation": test_perf_saturation();
       "short_return": test_short_return();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
       "queue_order": test_sequence(1'b0);

@@ -23,6 +23,8 @@ module bitstream_source
   int          pad_after;         // -1 for none
   int          pad_words;
   int          pad_next;          // extra word due next, 0 for a stream word
+  int          word_gap;          // cycles without an offer after each word taken
+  int          gap_left;
 
   initial begin
     valid_percent = 100;
@@ -33,6 +35,8 @@ module bitstream_source
     pad_after = -1;
     pad_words = 0;
     pad_next = 0;
+    word_gap = 0;
+    gap_left = 0;
   end
 
   task automatic seed(input int unsigned value);
@@ -52,11 +56,15 @@ module bitstream_source
       bs_last <= 1'b0;
       next_word <= restart_word;
       pad_next = 0;
+      gap_left = 0;
     end else if (armed) begin
       int word;
       word = next_word;
+      if (gap_left > 0)
+        gap_left--;
       if (bs_valid && bs_ready) begin
         words_sent <= words_sent + 1;
+        gap_left = word_gap;
         if (pad_next == 0 && word == pad_after && pad_words > 0) begin
           pad_next = 1;
         end else if (pad_next > 0 && pad_next < pad_words) begin
@@ -70,7 +78,11 @@ module bitstream_source
           next_word <= word;
         end
       end
-      if ((bs_valid && !bs_ready) || random_percent(random_state, valid_percent)) begin
+      if (bs_valid && !bs_ready) begin
+        bs_valid <= 1'b1;
+      end else if (gap_left > 0) begin
+        bs_valid <= 1'b0;
+      end else if (random_percent(random_state, valid_percent)) begin
         bs_valid <= 1'b1;
         if (pad_next > 0) begin
           bs_data <= {32'h5A5A_0000 + 32'(pad_next), 32'hA5A5_A5A5};
