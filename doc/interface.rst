@@ -206,8 +206,8 @@ before START, and the order between a START and the next slice's words is free.
 
 After an error the block takes and discards words up to and including the one with ``bs_last``, so the next slice's
 first word is the word after it. For trailing data (code 4) this is the first ``bs_last`` word after the slice's last
-bit, however many words lie between. The block waits for that word. A source that never sends it leaves the block busy
-until a core reset.
+bit, however many words lie between. The block waits for that word, and STATUS shows the slice busy until it has been
+taken (Command and status). A source that never sends it leaves the block busy until a core reset.
 
 
 CU header output
@@ -486,13 +486,18 @@ Error codes
        128x128, a ``max_dt_size`` code of 3, a bit depth other than 8 or 10, or more than 8 HMVP candidates). The
        slice ends at once and decodes no bin
 
-An error ends the slice at the first bin that meets it. The block discards stream words through the ``bs_last`` word,
-writes the slice end record with the code, and returns the status with the error. It is then ready for the next command.
+An error ends the slice at the first bin that meets it. The block writes the slice end record with the code and
+discards stream words through the ``bs_last`` word. It returns the status with the error once the record has entered
+the header FIFO and the ``bs_last`` word has been discarded. The consumer can therefore take the slice end record while
+words of the slice are still to come, but STATUS shows the slice busy until its ``bs_last`` word has been taken. The
+block is then ready for the next command.
+
 A command with an unsupported field (code 5) is a slice like any other: its words up to its ``bs_last`` word are
 discarded, its slice end record is the only record it writes, it makes no handoff, and it counts in the slice counts of
 STATUS and of the slice end records, so the next command starts on its own words. Its START was accepted, so it is
-not refused: it sets neither STATUS.refused nor IRQ_STATUS bit 2. It finishes like any error slice, with STATUS done,
-error and code 5 and IRQ_STATUS bits 0 and 1. Parameters outside the ranges given
+not refused: it sets neither STATUS.refused nor IRQ_STATUS bit 2. It finishes like any error slice, once its
+``bs_last`` word has been taken, with STATUS done, error and code 5 and IRQ_STATUS bits 0 and 1. Parameters outside the
+ranges given
 for CFG0 to CFG2 are not checked. The slice then decodes wrongly and ends with some code, and the block stays
 responsive.
 
@@ -835,7 +840,7 @@ Software runs a slice as follows:
 #. Write CTRL with bit 0 set. The START is accepted when busy is 0 and the core is not in reset.
 #. From the next cycle STATUS reads busy 1 and done, error, aborted, refused and code 0. The slice count, PERF0, PERF1
    and IRQ_STATUS keep their values.
-#. When the slice ends, in one ``hclk`` cycle busy falls, done and slices are updated, error and code are set from the
+#. When the slice ends, and for an error slice once its ``bs_last`` word has been taken, in one ``hclk`` cycle busy falls, done and slices are updated, error and code are set from the
    slice, PERF0 and PERF1 are written, and IRQ_STATUS bit 0 (and bit 1 for an error) is set. ``irq`` follows in the
    next cycle if enabled.
 

@@ -309,8 +309,8 @@ cost no cycles.
      - LCU time
    * - B7
      - Slice start and end
-     - Bank initialization and window fill before the first bin, and the wait for the ``bs_last`` flag
-       after the terminating bin
+     - Bank initialization and window fill before the first bin, the wait for the ``bs_last`` flag
+       after the terminating bin, and after an error the drop through the ``bs_last`` word
      - outside LCU time
      - PERF1
    * - B8
@@ -378,7 +378,8 @@ specification). The testbench reads them and prints ``FIGURE lcu_cycles_max``, `
   reported beside ``cu_gap_max`` and has no limit, because a consumer that averages 8 cycles an entry must stall a decoder that writes an entry every 6 to 7
   cycles (the dense skip LCU), at any FIFO depth.
 - PERF1 counts the cycles from the cycle after the core captures the command to the cycle of the slice end, less
-  residual cycles.
+  residual cycles. An error slice ends once its ``bs_last`` word has been dropped, so its wait for that word counts in
+  its own PERF1 and not in that of the next slice.
 
 At 850 MHz an 8K60 stream leaves 6,944 cycles per LCU (122,400 LCUs per second), of which the block may spend 3,400
 outside residual decoding. The budget must hold against a header consumer that averages one entry per 8 cycles, at every
@@ -785,11 +786,13 @@ with ``bs_last``, or the slice's end position is not that word's end, the slice 
 then drops words through the next ``bs_last``, so any number of trailing words is handled, however many more than the
 skid buffer holds.
 
-An error ends the slice at the first bin that meets it, with no further bin decoded. The front end then drops stream
-words up to and including the one with ``bs_last``, the sequencer writes the slice end record with the code, and the
-core returns the status. The block is then ready for the next command. The records of an error slice before its slice
-end record are not specified, and the handoffs it makes before the error are the ones of a correct decoder up to that
-bin.
+An error ends the slice at the first bin that meets it, with no further bin decoded. The sequencer writes the slice
+end record with the code, and the front end drops stream words up to and including the one with ``bs_last``. The slice
+ends, and the core returns the status, once the record has entered the header FIFO and the ``bs_last`` word has been
+dropped. The slice end record can thus leave the block while the source has not yet sent the rest of the slice, but
+the status cannot. The block is then ready for the next command, and its front end is always between slices when that
+command starts. The records of an error slice before its slice end record are not specified, and the handoffs it makes
+before the error are the ones of a correct decoder up to that bin.
 
 A returned position behind the sent one is also the bad-position error, and so is, after a handoff with raw IPCM
 planes, a returned position behind the sent position plus the raw samples' length, which the window has already

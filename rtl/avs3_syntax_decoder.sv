@@ -73,7 +73,7 @@ module avs3_syntax_decoder #(
   // BIT WINDOW
   logic        slice_start;
   logic        drop_to_end;
-  logic        start_waiting;
+  logic        drop_waiting;
   logic [15:0] window_bits;
   logic        window_valid;
   logic [31:0] window_position;
@@ -202,7 +202,7 @@ module avs3_syntax_decoder #(
     .bs_ready         (bs_ready),
     .slice_start      (slice_start),
     .drop_to_end      (drop_to_end),
-    .start_waiting    (start_waiting),
+    .drop_waiting     (drop_waiting),
     .window_bits      (window_bits),
     .window_valid     (window_valid),
     .window_position  (window_position),
@@ -385,7 +385,7 @@ module avs3_syntax_decoder #(
     .slice_start            (slice_start),
     .drop_to_end            (drop_to_end),
     .window_position        (window_position),
-    .start_waiting          (start_waiting),
+    .drop_waiting           (drop_waiting),
     .end_known              (end_known),
     .end_position           (end_position),
     .engine_start           (engine_start),

@@ -8,7 +8,7 @@ module bitstream_frontend (
   output logic        bs_ready,
   input  logic        slice_start,
   input  logic        drop_to_end,
-  output logic        start_waiting,         // a slice start waits behind the drop of an earlier slice
+  output logic        drop_waiting,          // the ended slice's bs_last word is not yet dropped
   output logic [15:0] window_bits,
   output logic        window_valid,
   output logic [31:0] window_position,
@@ -37,7 +37,6 @@ module bitstream_frontend (
   logic [SLOTS-1:0] slot_last;
   logic [2:0]       slot_count;
   state_t           state;
-  logic             start_pending;
   logic             seeking;
   logic             seek_quiet;             // the seek skips raw samples and leaves the checks to the realignment
   logic [25:0]      seek_words;             // words still to drop before the realign target
@@ -50,7 +49,6 @@ module bitstream_frontend (
   logic             push;
   logic [2:0]       slot_count_next;
   state_t           state_next;
-  logic             start_pending_next;
   logic             seeking_next;
   logic             seek_quiet_next;
   logic [25:0]      seek_words_next;
@@ -230,7 +228,6 @@ module bitstream_frontend (
   always_comb begin
     drop = 3'd0;
     state_next = state;
-    start_pending_next = start_pending | slice_start;
     entering_active = 1'b0;
     case (state)
       BETWEEN: begin
@@ -240,7 +237,7 @@ module bitstream_frontend (
         end
       end
       ACTIVE: begin
-        if (slice_start || drop_to_end) begin
+        if (drop_to_end) begin
           state_next = DROPPING;
         end else if (target_active) begin
           drop = target_drop;
@@ -251,14 +248,10 @@ module bitstream_frontend (
       default: begin
         drop = has_last ? last_slot + 3'd1 : slot_count;
         if (has_last) begin
-          state_next = start_pending_next ? ACTIVE : BETWEEN;
-          entering_active = start_pending_next;
+          state_next = BETWEEN;
         end
       end
     endcase
-    if (state_next != DROPPING) begin
-      start_pending_next = 1'b0;
-    end
   end
 
   assign slot_count_next = slot_count - drop + {2'd0, push};
@@ -328,20 +321,18 @@ module bitstream_frontend (
     end
   end
 
-  assign start_waiting = start_pending;
-
   // SLICE END
   // The end stays known until the next slice starts, also while the rest of the slice is being dropped, so that a
   // slice with more trailing words than the queue holds still sees its bs_last word.
   logic end_found;
 
-  assign end_found = has_last & ((state == ACTIVE) | ((state == DROPPING) & ~start_pending));
+  assign end_found = has_last & (state != BETWEEN);
+  assign drop_waiting = (state == DROPPING) & ~has_last;
 
   // STATE REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= BETWEEN;
-      start_pending <= 1'b0;
       seeking <= 1'b0;
       seek_quiet <= 1'b0;
       slot_count <= 3'd0;
@@ -355,7 +346,6 @@ module bitstream_frontend (
       window_bits_left <= 5'd16;
     end else begin
       state <= state_next;
-      start_pending <= start_pending_next;
       seeking <= seeking_next;
       seek_quiet <= seek_quiet_next;
       slot_count <= slot_count_next;

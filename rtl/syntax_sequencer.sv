@@ -26,7 +26,7 @@ module syntax_sequencer (
   output logic         slice_start,
   output logic         drop_to_end,
   input  logic [31:0]  window_position,
-  input  logic         start_waiting,
+  input  logic         drop_waiting,
   input  logic         end_known,
   input  logic [31:0]  end_position,
 
@@ -1716,7 +1716,7 @@ module syntax_sequencer (
   logic       drop_issued;
   logic       slice_closing;
 
-  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle & drop_issued;
+  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle & drop_issued & ~drop_waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1791,17 +1791,18 @@ module syntax_sequencer (
   assign engine_start = (state.phase == P_START);
   assign engine_abort = (state.phase == P_END);
 
-  // The front end drops the rest of the slice in the first cycle of its end in which it holds the slice. A refused
-  // command ends at once, possibly while the front end still drops an earlier error slice, so its drop waits for that.
+  // The front end drops the rest of the slice from the first cycle of its end. The slice closes only once the
+  // bs_last word has left the queue, so that the status never comes before the drop and the next command always
+  // finds the front end between slices.
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_issued <= 1'b0;
     end else begin
-      drop_issued <= (state.phase == P_END) & (drop_issued | ~start_waiting);
+      drop_issued <= (state.phase == P_END);
     end
   end
 
-  assign drop_to_end = (state.phase == P_END) & ~drop_issued & ~start_waiting;
+  assign drop_to_end = (state.phase == P_END) & ~drop_issued;
 
   // LCU position and count
   always_ff @(posedge clk) begin

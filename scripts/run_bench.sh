@@ -9,11 +9,11 @@ BUILD=${BENCH_BUILD:-build/tb}
 TOP=avs3_syntax_decoder_tb
 
 # Sign-off's bench takes the twelve runs of design.json. flags, repeat, edge, small, chroma_tree, queue_order, the
-# six tool cases that tools holds, short_return and perf_saturation run only here, and fifo_full only in the
-# throughput mode.
+# six tool cases that tools holds, short_return, perf_saturation and error_drop run only here, and fifo_full only in
+# the throughput mode.
 RUNS=(workload flags repeat edge errors small lower_edge chroma_tree syntax queue_order coef_stall registers core_reset
       ahb_reset crossing refused sequence_write split_params dt ipf_tscpm ipcm inter_tools hmvp tools short_return
-      perf_saturation)
+      perf_saturation error_drop)
 
 BENCH_FILES=(
   tb/avs3_tb_pkg.sv

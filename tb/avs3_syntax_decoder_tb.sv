@@ -169,6 +169,8 @@ module avs3_syntax_decoder_tb;
   logic [31:0] last_perf1;
   bit          release_2_0;         // +release_2_0: release 2.0's register map
   longint      stall_limit;
+  longint      lasts_taken;         // bs_last words taken at the input since power-up
+  longint      done_needs_lasts;    // bs_last words that STATUS done must follow, 0 for no check
 
   initial begin
     armed = 0;
@@ -187,6 +189,8 @@ module avs3_syntax_decoder_tb;
     last_perf1 = '0;
     release_2_0 = $test$plusargs("release_2_0");
     stall_limit = STALL_LIMIT;
+    lasts_taken = 0;
+    done_needs_lasts = 0;
   end
 
   // MONITORS
@@ -230,6 +234,10 @@ module avs3_syntax_decoder_tb;
       bench_fail($sformatf("no transfer on any core port for %0d cycles during slice %0d", stall_limit,
                            u_consumer.slice_index));
   end
+
+  always @(posedge clk)
+    if (rst_n && bs_valid && bs_ready && bs_last)
+      lasts_taken <= lasts_taken + 1;
 
   // REGISTER ACCESS
   task automatic ahb_wait();
@@ -459,6 +467,9 @@ module avs3_syntax_decoder_tb;
                              index, status_text(status), expected_count));
     end
     ahb_slices = expected_count;
+    if (lasts_taken < done_needs_lasts)
+      bench_fail($sformatf("STATUS shows slice %0d done after %0d bs_last words, before its own, the %0dth", index,
+                           lasts_taken, done_needs_lasts));
     if (!status[1])
       bench_fail($sformatf("done clear after slice %0d: %s", index, status_text(status)));
     if (int'(status[11:8]) != expected_code(index))
@@ -821,31 +832,11 @@ module avs3_syntax_decoder_tb;
       bench_fail("the second pass over the error case sent too few padded slices or open drops");
   endtask
 
-  // A refused slice behind an error slice writes its end record at once, but it drops its words and shows done in
-  // STATUS only once the error slice's drop has taken its bs_last word.
-  int refused_wait_word;          // last word of the error slice, -1 while nothing is watched
-  int refused_wait_served;
-  int refused_behind_drop;
-
-  initial begin
-    refused_wait_word = -1;
-    refused_behind_drop = 0;
-    forever begin
-      @(posedge clk);
-      if (refused_wait_word >= 0 && slices_served != refused_wait_served) begin
-        if (u_source.next_word <= refused_wait_word)
-          bench_fail($sformatf("a refused slice was done before the error slice's drop reached word %0d (at word %0d)",
-                               refused_wait_word, u_source.next_word));
-        refused_wait_word = -1;
-      end
-    end
-  end
-
   // REFUSED COMMANDS
   // A command with a field that the block does not take ends at once with code 5 and drops its words through
   // bs_last, which the first pass sees done before the next START. A second pass stops the source after each refused
-  // slice's end record, and after an error slice that a refused command follows, so that the next START meets a drop
-  // that is not done.
+  // slice's end record, and after an error slice that a refused command follows, so that the drop is not done when
+  // the end record is taken. STATUS may then show the slice done only once its bs_last word has been taken.
   task automatic test_refused();
     int refused;
     int followed;
@@ -886,22 +877,146 @@ module avs3_syntax_decoder_tb;
         hold_last_word = (s + 1 < slice_total ? slice_stream_base[s + 1] : stream_total) - 1;
         hold_armed = 1;
       end
-      if (slice_error[s] == ERROR_REFUSED && s > 0 && slice_error[s - 1] != 0
-          && slice_error[s - 1] != ERROR_REFUSED) begin
-        refused_wait_served = slices_served;
-        refused_wait_word = slice_stream_base[s] - 1;
-        if (u_source.next_word <= refused_wait_word)
-          refused_behind_drop++;
-      end
+      done_needs_lasts = slice_total + s + 1;
       run_slice(s);
     end
+    done_needs_lasts = 0;
     while (hold_armed || hold_running)
       @(posedge clk);
     all_handoffs_made();
-    $display("refused: %0d refused commands, %0d left words to drop when the source stopped, %0d met an error drop",
-             refused, drops_open, refused_behind_drop);
-    if (refused_behind_drop == 0)
-      bench_fail("no refused command met the drop of an error slice");
+    $display("refused: %0d refused commands, %0d slices left words to drop when the source stopped", refused,
+             drops_open);
+    if (drops_open == 0)
+      bench_fail("no slice of the second pass had words left to drop when the source stopped");
+  endtask
+
+  // ERROR SLICES WAITING FOR THEIR BS_LAST WORD
+  // A first pass over the case keeps each slice's PERF1. Two more passes end every other slice, the odd ones and then
+  // the even ones, while words through its bs_last word are still to come. A good slice, or one with a missing end or
+  // trailing data, is sent with 40 extra words, the last of them with bs_last, and the source stops after the second,
+  // so the slice ends with its own code or trailing data. Any other error slice stops the source when its end record
+  // is taken, if its bs_last word is still to come. The source then waits DROP_WAIT cycles, and STATUS must read
+  // busy until the bs_last word has been taken. The slices in between run as in the first pass and must show the same
+  // PERF1, so that none of a drop is counted in the slice after it.
+  localparam int DROP_WAIT = 3000;
+  localparam int DROP_PAD_WORDS = 40;
+  localparam int DROP_PAD_SENT = 2;
+
+  task automatic test_error_drop();
+    logic [31:0] reference [SLICE_MAX];
+    int          issued;
+    int          held;
+    int          early;
+    int          compared;
+    int          differed;
+    bit          released;
+
+    u_source.valid_percent = 100;
+    u_consumer.ready_one_in = 1;
+    u_coef.immediate_percent = 100;
+    for (int s = 0; s < slice_total; s++) begin
+      run_slice(s);
+      reference[s] = last_perf1;
+    end
+    issued = slice_total;
+
+    held = 0;
+    early = 0;
+    compared = 0;
+    differed = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < slice_total; s++) begin
+        int          ends_before;
+        int          last_word;
+        int          polls;
+        bit          padded;
+        logic [31:0] status;
+
+        // slice between held ones
+        if (s % 2 == pass) begin
+          run_slice(s);
+          issued++;
+          compared++;
+          if (last_perf1 != reference[s]) begin
+            differed++;
+            $display("slice %0d: PERF1 %0d, %0d in the first pass", s, last_perf1, reference[s]);
+          end
+          continue;
+        end
+
+        // held slice
+        last_word = (s + 1 < slice_total ? slice_stream_base[s + 1] : stream_total) - 1;
+        padded = slice_error[s] == 0 || slice_error[s] == 3 || slice_error[s] == 4;
+        if (padded) begin
+          u_source.pad_after = last_word;
+          u_source.pad_words = DROP_PAD_WORDS;
+          u_source.pad_hold = DROP_PAD_SENT;
+          u_consumer.forced_error = slice_error[s] == 0 ? 4 : 0;
+        end
+        ends_before = u_consumer.ends_seen;
+        issue_command(s);
+        issued++;
+        expect_busy(s);
+        wait_slice_end(ends_before);
+        released = 1;
+        if (lasts_taken < issued) begin
+          held++;
+          u_source.valid_percent = 0;
+          released = 0;
+          fork
+            begin
+              repeat (DROP_WAIT) @(posedge clk);
+              u_source.pad_hold = -1;
+              u_source.valid_percent = 100;
+              released = 1;
+            end
+          join_none
+        end
+
+        polls = 0;
+        forever begin
+          reg_read(REG_STATUS, status);
+          if (!status[0])
+            break;
+          if (released)
+            polls++;
+          if (polls > 200)
+            bench_fail($sformatf("STATUS still busy after slice %0d took its bs_last word", s));
+        end
+        if (lasts_taken < issued) begin
+          early++;
+          $display("slice %0d: STATUS %s with %0d of its words still to come", s, status_text(status),
+                   padded ? DROP_PAD_WORDS - DROP_PAD_SENT : last_word + 1 - u_source.next_word);
+        end
+        collect_status(s, 0);
+        u_consumer.forced_error = 0;
+        u_source.pad_hold = -1;
+
+        // The next slice may start while the source still waits, on a block that shows done too early.
+        if (s + 1 < slice_total) begin
+          run_slice(s + 1);
+          issued++;
+          compared++;
+          if (last_perf1 != reference[s + 1]) begin
+            differed++;
+            $display("slice %0d: PERF1 %0d after a held slice, %0d in the first pass", s + 1, last_perf1,
+                     reference[s + 1]);
+          end
+          s++;
+        end
+        while (!released)
+          @(posedge clk);
+      end
+    end
+
+    $display("error_drop: %0d slices held with words to drop, %0d showed done early, %0d of %0d PERF1 values differed",
+             held, early, differed, compared);
+    if (early != 0)
+      bench_fail($sformatf("%0d slices showed done in STATUS before their bs_last word was taken", early));
+    if (differed != 0)
+      bench_fail($sformatf("%0d slices counted other cycles in PERF1 than in the first pass", differed));
+    if (held < slice_total / 2 + 2)
+      bench_fail($sformatf("only %0d slices were held with words to drop", held));
   endtask
 
   // SATURATED PERFORMANCE FIGURES
@@ -1934,6 +2049,7 @@ module avs3_syntax_decoder_tb;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
       "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools": case_name = test_name;
+      "error_drop": case_name = "errors";
       "perf_saturation": case_name = "edge";
       "short_return": case_name = "ipcm";
       "sequence_write": case_name = "short";
@@ -2009,6 +2125,7 @@ module avs3_syntax_decoder_tb;
           bench_fail("the ipcm case made no handoff with raw planes");
       end
       "sequence_write": test_sequence_write();
+      "error_drop": test_error_drop();
       "perf_saturation": test_perf_saturation();
       "short_return": test_short_return();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.

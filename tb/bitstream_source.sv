@@ -23,6 +23,7 @@ module bitstream_source
   int          pad_after;         // -1 for none
   int          pad_words;
   int          pad_next;          // extra word due next, 0 for a stream word
+  int          pad_hold;          // extra words offered before the source waits, -1 for no wait
   int          word_gap;          // cycles without an offer after each word taken
   int          gap_left;
 
@@ -35,6 +36,7 @@ module bitstream_source
     pad_after = -1;
     pad_words = 0;
     pad_next = 0;
+    pad_hold = -1;
     word_gap = 0;
     gap_left = 0;
   end
@@ -80,7 +82,7 @@ module bitstream_source
       end
       if (bs_valid && !bs_ready) begin
         bs_valid <= 1'b1;
-      end else if (gap_left > 0) begin
+      end else if (gap_left > 0 || (pad_hold >= 0 && pad_next > pad_hold)) begin
         bs_valid <= 1'b0;
       end else if (random_percent(random_state, valid_percent)) begin
         bs_valid <= 1'b1;
