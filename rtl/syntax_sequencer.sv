@@ -26,7 +26,7 @@ module syntax_sequencer (
   output logic         slice_start,
   output logic         drop_to_end,
   input  logic [31:0]  window_position,
-  input  logic         start_waiting,
+  input  logic         drop_waiting,
   input  logic         end_known,
   input  logic [31:0]  end_position,
 
@@ -1751,7 +1751,7 @@ module syntax_sequencer (
   logic       drop_issued;
   logic       slice_closing;
 
-  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle & drop_issued;
+  assign slice_closing = (state.phase == P_END) & end_record_pushed & emitter_idle & drop_issued & ~drop_waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1826,17 +1826,18 @@ module syntax_sequencer (
   assign engine_start = (state.phase == P_START);
   assign engine_abort = (state.phase == P_END);
 
-  // The front end drops the rest of the slice in the first cycle of its end in which it holds the slice. A refused
-  // command ends at once, possibly while the front end still drops an earlier error slice, so its drop waits for that.
+  // The front end drops the rest of the slice from the first cycle of its end. The slice closes only once the
+  // bs_last word has left the queue, so that the status never comes before the drop and the next command always
+  // finds the front end between slices.
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_issued <= 1'b0;
     end else begin
-      drop_issued <= (state.phase == P_END) & (drop_issued | ~start_waiting);
+      drop_issued <= (state.phase == P_END);
     end
   end
 
-  assign drop_to_end = (state.phase == P_END) & ~drop_issued & ~start_waiting;
+  assign drop_to_end = (state.phase == P_END) & ~drop_issued;
 
   // LCU position and count
   always_ff @(posedge clk) begin
@@ -2923,6 +2924,15 @@ module syntax_sequencer (
   assign gap_base = gap_start ? 8'd0 : gap_cycles;
   assign gap_raw_base = gap_start ? 8'd0 : gap_raw_cycles;
 
+  // Closing counts, held at the top value
+  logic [15:0] lcu_closed;
+  logic [7:0]  gap_closed;
+  logic [7:0]  gap_raw_closed;
+
+  assign lcu_closed = lcu_cycles + {15'd0, lcu_cycles != 16'hFFFF};
+  assign gap_closed = gap_base + {7'd0, gap_base != 8'hFF};
+  assign gap_raw_closed = gap_raw_base + {7'd0, gap_raw_base != 8'hFF};
+
   always_ff @(posedge clk) begin
     if (reset | slice_start) begin
       lcu_cycles <= 16'd0;
@@ -2953,8 +2963,8 @@ module syntax_sequencer (
         end
       end else if (lcu_running & bin_go & (state.phase == P_EOS) & bin_first) begin
         lcu_running <= 1'b0;
-        if (lcu_cycles + 16'd1 > lcu_cycles_max) begin
-          lcu_cycles_max <= lcu_cycles + 16'd1;
+        if (lcu_closed > lcu_cycles_max) begin
+          lcu_cycles_max <= lcu_closed;
         end
       end else if (lcu_running & ~residual_cycle & (lcu_cycles != 16'hFFFF)) begin
         lcu_cycles <= lcu_cycles + 16'd1;
@@ -2964,11 +2974,11 @@ module syntax_sequencer (
       if (gap_active) begin
         if (bin_go & state.cu_first) begin
           gap_running <= 1'b0;
-          if (gap_base + 8'd1 > gap_max) begin
-            gap_max <= gap_base + 8'd1;
+          if (gap_closed > gap_max) begin
+            gap_max <= gap_closed;
           end
-          if (gap_raw_base + 8'd1 > gap_raw_max) begin
-            gap_raw_max <= gap_raw_base + 8'd1;
+          if (gap_raw_closed > gap_raw_max) begin
+            gap_raw_max <= gap_raw_closed;
           end
         end else begin
           gap_running <= 1'b1;
