@@ -577,15 +577,25 @@ module syntax_sequencer (
   // A split without a bin is of a node wider than max_part_ratio allows. When its first child has one too, that
   // child is at least 32x4, so neither split decides cons or starts a chroma tree, and only a 128x8 node splits
   // twice in this way. The second split is derived here from the registered node, so that both leave P_IMPLICIT in
-  // one step.
+  // one step. Such a node is never a 128x64 or 128x128 node, whose children alone are fitted to the lower edge, so
+  // these terms take the plain children and keep the picture height off the path to the next context.
+  node_t      implicit_child;
+  logic [5:0] implicit_child_allow;
   node_t      grandchild;
   logic [5:0] grandchild_allow;
+  logic       implicit_large;
   logic       implicit_twice;
 
   always_comb begin
-    grandchild = first_child(child_bt[1], SPLIT_BT, 1'b1);
+    implicit_child = first_child(state.node, SPLIT_BT, 1'b1);
+    implicit_child_allow = split_allow(implicit_child, 1'b0);
+    grandchild = state.node;
+    grandchild.log2_width = state.node.log2_width - 3'd2;
+    grandchild.mtt_depth = state.node.mtt_depth + 4'd2;
     grandchild_allow = split_allow(grandchild, 1'b0);
-    implicit_twice = ~state.split_eqt & state.split_vertical & (child_allow_bt[1] == 6'b000010);
+    implicit_large = (state.node.log2_width == 3'd7) & (state.node.log2_height[2:1] == 2'b11);
+    implicit_twice = ~state.split_eqt & state.split_vertical & ~implicit_large
+                   & (implicit_child_allow == 6'b000010);
   end
 
   // Splits of the walker's node, registered. A take waits for that node's neighbor entries, which are ready two
