@@ -843,9 +843,17 @@ Software runs a slice as follows:
 #. Write CTRL with bit 0 set. The START is accepted when busy is 0 and the core is not in reset.
 #. From the next cycle STATUS reads busy 1 and done, error, aborted, refused and code 0. The slice count, PERF0, PERF1
    and IRQ_STATUS keep their values.
-#. When the slice ends, and for an error slice once its ``bs_last`` word has been taken, in one ``hclk`` cycle busy falls, done and slices are updated, error and code are set from the
-   slice, PERF0 and PERF1 are written, and IRQ_STATUS bit 0 (and bit 1 for an error) is set. ``irq`` follows in the
-   next cycle if enabled.
+#. When the slice ends, and for an error slice once its ``bs_last`` word has been taken, in one ``hclk`` cycle busy
+   falls, done and slices are updated, error and code are set from the slice, PERF0 and PERF1 are written, and
+   IRQ_STATUS bit 0 (and bit 1 for an error) is set. ``irq`` follows in the next cycle if enabled.
+
+With ``clk`` at 850 MHz and ``hclk`` at 400 MHz, STATUS is written at the fourth ``hclk`` edge after the ``clk`` edge
+at which the slice end record enters the header FIFO, at the latest. For an error slice the count starts at the later
+of that edge and the edge at which its ``bs_last`` word is taken. The core sends the status two ``clk`` edges after
+that edge, and the request crosses to ``hclk`` through a two-stage synchronizer. A status request also waits until
+the acknowledge of the previous slice's status has been withdrawn, which is at most 19 ns after that status was
+written. Only a code 5 command started at once behind the previous slice ends that soon. A status that has not come
+within these bounds is lost, which only an AHB reset does (AHB reset alone).
 
 A START while busy is 1, or while the core is in reset as seen from ``hclk``, is refused. Refused sets STATUS.refused
 and IRQ_STATUS bit 2 and changes nothing else, and the slice in flight is not affected.

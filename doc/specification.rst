@@ -312,7 +312,9 @@ cost no cycles.
      - Slice start and end
      - Bank initialization and window fill before the first bin, the wait for the ``bs_last`` flag
        after the terminating bin, and after an error the drop through the ``bs_last`` word
-     - outside LCU time
+     - 68 cycles from the capture of the command to the first bin when the slice's first words wait in the front
+       end, 64 of them bank initialization. A slice without error ends 3 or 4 cycles after its final terminating
+       bin. Both are outside LCU time
      - PERF1
    * - B8
      - DT modes late
