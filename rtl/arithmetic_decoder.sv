@@ -24,6 +24,10 @@ module arithmetic_decoder (
   input  logic [2:0]  next_kind1,
   input  logic [6:0]  next_index0,
   input  logic [6:0]  next_index1,
+  input  logic [2:0]  pair_kind0,            // kind of the next bin after a pair whose second bin is 1
+  input  logic [2:0]  pair_kind1,
+  input  logic        pair_keep0,            // a pair takes its second bin when its first bin is 0
+  input  logic        pair_keep1,
   input  logic        next_handoff0,         // this bin ends a CU with a residual
   input  logic        next_handoff1,
   input  logic [30:0] handoff_unit,          // coef_tx_data[95:88], [83:78] and [66:50]
@@ -207,6 +211,11 @@ module arithmetic_decoder (
   assign terminate_range = range_q - 9'd2;
   assign terminate_bin = offset_q >= terminate_range;
 
+  // A pair whose first bin ends the bypass run drops its second bin
+  logic pair_keep;
+
+  assign pair_keep = bypass_first_bin ? pair_keep1 : pair_keep0;
+
   // Selection by the kind of the bin in decode
   logic [8:0] next_range;
   logic [8:0] next_offset;
@@ -232,9 +241,14 @@ module arithmetic_decoder (
       end
       KIND_PAIR: begin
         decide = bypass_first_bin;
-        bin_second = bypass_second_bin;
-        next_offset = bypass_second_offset;
-        bin_consume = 4'd2;
+        if (pair_keep) begin
+          bin_second = bypass_second_bin;
+          next_offset = bypass_second_offset;
+          bin_consume = 4'd2;
+        end else begin
+          next_offset = bypass_first_offset;
+          bin_consume = 4'd1;
+        end
       end
       KIND_TERMINATE: begin
         decide = terminate_bin;
@@ -301,6 +315,14 @@ module arithmetic_decoder (
   assign current_index = index_q;
   assign current_refetch = refetch;
 
+  // The kind after a pair also depends on its second bin. That bin comes from the bypass compare, which settles well
+  // before a context decision, so it selects ahead of the final select.
+  logic [2:0] kind_after0;
+  logic [2:0] kind_after1;
+
+  assign kind_after0 = bin_second ? pair_kind0 : next_kind0;
+  assign kind_after1 = bin_second ? pair_kind1 : next_kind1;
+
   always_ff @(posedge clk) begin
     if (reset | engine_abort) begin
       kind_q <= KIND_NONE;
@@ -308,12 +330,12 @@ module arithmetic_decoder (
       index_q <= 7'd0;
     end else if (go) begin
       if (decide) begin
-        kind_q <= next_kind1;
+        kind_q <= kind_after1;
         index_q <= next_index1;
         context_q <= same1 ? update1 : candidate1;
         context_valid_q <= same1 | candidate_ready1;
       end else begin
-        kind_q <= next_kind0;
+        kind_q <= kind_after0;
         index_q <= next_index0;
         context_q <= same0 ? update0 : candidate0;
         context_valid_q <= same0 | candidate_ready0;

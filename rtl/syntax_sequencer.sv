@@ -38,6 +38,10 @@ module syntax_sequencer (
   output logic [2:0]   next_kind1,
   output logic [6:0]   next_index0,
   output logic [6:0]   next_index1,
+  output logic [2:0]   pair_kind0,
+  output logic [2:0]   pair_kind1,
+  output logic         pair_keep0,
+  output logic         pair_keep1,
   output logic         next_handoff0,
   output logic         next_handoff1,
   output logic [30:0]  handoff_unit,
@@ -669,11 +673,14 @@ module syntax_sequencer (
     case (s.phase)
       P_IDLE, P_INIT, P_START, P_NODE, P_FINISH, P_END, P_IMPLICIT: return KIND_NONE;
       P_EOS: return KIND_TERMINATE;
-      P_SAO_KIND, P_SAO_BO_ABS, P_SAO_BO_SIGN, P_SAO_ORDER, P_SAO_BITS, P_SAO_EO: return KIND_BYPASS;
-      P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SIGN: return KIND_BYPASS;
-      P_SAO_START, P_MVD_SUFFIX: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
-      P_SAO_CLASS: return KIND_PAIR;
-      P_UMVE_STEP: return (s.count == 5'd0) ? KIND_CONTEXT : KIND_BYPASS;
+      // A bypass bin is paired with the next one unless it is known to end its run. A pair whose first bin may end
+      // the run drops its second bin when it does (pair_keep0 and pair_keep1).
+      P_SAO_KIND, P_SAO_BO_ABS, P_SAO_START, P_SAO_ORDER, P_SAO_EO: return KIND_PAIR;
+      P_MVD_PARITY, P_MVD_PREFIX: return KIND_PAIR;
+      P_SAO_BO_SIGN: return (s.sao_index == 2'd3) ? KIND_PAIR : KIND_BYPASS;
+      P_SAO_BITS, P_SAO_CLASS, P_MVD_SUFFIX: return (s.count >= 5'd2) ? KIND_PAIR : KIND_BYPASS;
+      P_MVD_SIGN: return KIND_BYPASS;
+      P_UMVE_STEP: return (s.count == 5'd0) ? KIND_CONTEXT : (s.count == 5'd3) ? KIND_BYPASS : KIND_PAIR;
       default: return KIND_CONTEXT;
     endcase
   endfunction
@@ -1186,6 +1193,112 @@ module syntax_sequencer (
     return m;
   endfunction
 
+  // BYPASS RUNS
+  // The elements of a bypass run advance one bin at a time here, for a single bin and for each bin of a pair. A run
+  // that ends in the SAO controls leaves to the next component, whose move is derived once from the registered state.
+  move_t sao_exit;
+
+  always_comb begin
+    sao_exit = sao_from('{s: state, e: '0}, state.part + 2'd1);
+  end
+
+  function automatic move_t bypass_bin(input move_t m, input logic bin);
+    case (m.s.phase)
+      P_SAO_KIND: begin
+        m.s.sao_index = 2'd0;
+        m.s.count = 5'd0;
+        m.s.phase = bin ? P_SAO_BO_ZERO : P_SAO_EO;
+      end
+      // magnitudes above 1 as 0s ended by a 1, at most six 0s
+      P_SAO_BO_ABS: begin
+        if (!bin & (m.s.count != 5'd5)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m.s.phase = P_SAO_BO_SIGN;
+        end
+      end
+      P_SAO_BO_SIGN: begin
+        m = sao_offset_done(m, 1'b1);
+      end
+      // five bits of the band start, counted down
+      P_SAO_START: begin
+        if (m.s.count == 5'd1) begin
+          m.s.phase = P_SAO_ORDER;
+          m.s.count = 5'd0;
+        end else begin
+          m.s.count = m.s.count - 5'd1;
+        end
+      end
+      // The band distance's order is 1 more than its 0s (at most three), with that many bits, or none after three 0s.
+      P_SAO_ORDER: begin
+        if (!bin & (m.s.count != 5'd2)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else if (!bin) begin
+          m = sao_exit;
+        end else begin
+          m.s.phase = P_SAO_BITS;
+          m.s.count = m.s.count + 5'd1;
+        end
+      end
+      P_SAO_BITS: begin
+        if (m.s.count == 5'd1) begin
+          m = sao_exit;
+        end else begin
+          m.s.count = m.s.count - 5'd1;
+        end
+      end
+      // Edge offsets as 0s ended by a 1, at most 7, 1, 1 and 7 of them
+      P_SAO_EO: begin
+        if (!bin & (m.s.count != (((m.s.sao_index == 2'd1) | (m.s.sao_index == 2'd2)) ? 5'd0 : 5'd6))) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m = sao_offset_done(m, 1'b0);
+        end
+      end
+      // two bits of the edge class, counted down
+      P_SAO_CLASS: begin
+        if (m.s.count == 5'd1) begin
+          m = sao_exit;
+        end else begin
+          m.s.count = m.s.count - 5'd1;
+        end
+      end
+      // A 1 ends the step index, whose bins after the first are bypass.
+      P_UMVE_STEP: begin
+        if (!bin & (m.s.count != 5'd3)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m.s.phase = P_UMVE_DIR;
+          m.s.count = 5'd0;
+        end
+      end
+      P_MVD_PARITY: begin
+        m.s.phase = P_MVD_PREFIX;
+        m.s.count = 5'd0;
+      end
+      // The prefix is zeros ended by a 1, and is capped at 15 zeros, as the model caps it.
+      P_MVD_PREFIX: begin
+        if (!bin & (m.s.count != 5'd14)) begin
+          m.s.count = m.s.count + 5'd1;
+        end else begin
+          m.s.count = m.s.count + {4'd0, ~bin};
+          m.s.phase = ((m.s.count + {4'd0, ~bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
+        end
+      end
+      // suffix bits, counted down
+      P_MVD_SUFFIX: begin
+        if (m.s.count == 5'd1) begin
+          m.s.phase = P_MVD_SIGN;
+        end else begin
+          m.s.count = m.s.count - 5'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+    return m;
+  endfunction
+
   function automatic step_t transition(input state_t current, input logic bin);
     move_t   m;
     step_t   result;
@@ -1245,11 +1358,6 @@ module syntax_sequencer (
           m.s.phase = P_SAO_KIND;
         end
       end
-      P_SAO_KIND: begin
-        m.s.sao_index = 2'd0;
-        m.s.count = 5'd0;
-        m.s.phase = bin ? P_SAO_BO_ZERO : P_SAO_EO;
-      end
       P_SAO_BO_ZERO: begin
         if (bin) begin
           m = sao_offset_done(m, 1'b1);
@@ -1258,53 +1366,9 @@ module syntax_sequencer (
           m.s.count = 5'd0;
         end
       end
-      // magnitudes above 1 as 0s ended by a 1, at most six 0s
-      P_SAO_BO_ABS: begin
-        if (!bin & (m.s.count != 5'd5)) begin
-          m.s.count = m.s.count + 5'd1;
-        end else begin
-          m.s.phase = P_SAO_BO_SIGN;
-        end
-      end
-      P_SAO_BO_SIGN: begin
-        m = sao_offset_done(m, 1'b1);
-      end
-      P_SAO_START: begin
-        if (m.s.count <= 5'd2) begin
-          m.s.phase = P_SAO_ORDER;
-          m.s.count = 5'd0;
-        end else begin
-          m.s.count = m.s.count - 5'd2;
-        end
-      end
-      // The band distance's order is 1 more than its 0s (at most three), with that many bits, or none after three 0s.
-      P_SAO_ORDER: begin
-        if (!bin & (m.s.count != 5'd2)) begin
-          m.s.count = m.s.count + 5'd1;
-        end else if (!bin) begin
-          m = sao_from(m, m.s.part + 2'd1);
-        end else begin
-          m.s.phase = P_SAO_BITS;
-          m.s.count = m.s.count + 5'd1;
-        end
-      end
-      P_SAO_BITS: begin
-        if (m.s.count == 5'd1) begin
-          m = sao_from(m, m.s.part + 2'd1);
-        end else begin
-          m.s.count = m.s.count - 5'd1;
-        end
-      end
-      // Edge offsets as 0s ended by a 1, at most 7, 1, 1 and 7 of them
-      P_SAO_EO: begin
-        if (!bin & (m.s.count != (((m.s.sao_index == 2'd1) | (m.s.sao_index == 2'd2)) ? 5'd0 : 5'd6))) begin
-          m.s.count = m.s.count + 5'd1;
-        end else begin
-          m = sao_offset_done(m, 1'b0);
-        end
-      end
-      P_SAO_CLASS: begin
-        m = sao_from(m, m.s.part + 2'd1);
+      P_SAO_KIND, P_SAO_BO_ABS, P_SAO_BO_SIGN, P_SAO_START, P_SAO_ORDER, P_SAO_BITS, P_SAO_EO, P_SAO_CLASS,
+      P_UMVE_STEP, P_MVD_PARITY, P_MVD_PREFIX, P_MVD_SUFFIX: begin
+        m = bypass_bin(m, bin);
       end
       P_ALF: begin
         m = alf_from(m, m.s.part + 2'd1);
@@ -1379,15 +1443,6 @@ module syntax_sequencer (
       P_UMVE_BASE: begin
         m.s.phase = P_UMVE_STEP;
         m.s.count = 5'd0;
-      end
-      // A 1 ends the step index, whose bins after the first are bypass.
-      P_UMVE_STEP: begin
-        if (!bin & (m.s.count != 5'd3)) begin
-          m.s.count = m.s.count + 5'd1;
-        end else begin
-          m.s.phase = P_UMVE_DIR;
-          m.s.count = 5'd0;
-        end
       end
       P_UMVE_DIR: begin
         if (m.s.count == 5'd0) begin
@@ -1475,26 +1530,6 @@ module syntax_sequencer (
       end
       P_MVD_GT2: begin
         m.s.phase = bin ? P_MVD_PARITY : P_MVD_SIGN;
-      end
-      P_MVD_PARITY: begin
-        m.s.phase = P_MVD_PREFIX;
-        m.s.count = 5'd0;
-      end
-      P_MVD_PREFIX: begin
-        // The prefix is zeros ended by a 1, and is capped at 15 zeros, as the model caps it.
-        if (!bin & (m.s.count != 5'd14)) begin
-          m.s.count = m.s.count + 5'd1;
-        end else begin
-          m.s.count = m.s.count + {4'd0, ~bin};
-          m.s.phase = ((m.s.count + {4'd0, ~bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
-        end
-      end
-      P_MVD_SUFFIX: begin
-        if (m.s.count <= 5'd2) begin
-          m.s.phase = P_MVD_SIGN;
-        end else begin
-          m.s.count = m.s.count - 5'd2;
-        end
       end
       P_MVD_SIGN: begin
         m = component_done(m);
@@ -1641,10 +1676,53 @@ module syntax_sequencer (
     step1 = transition(state, 1'b1);
   end
 
-  assign next_kind0 = step0.kind;
-  assign next_kind1 = step1.kind;
-  assign next_index0 = step0.index;
-  assign next_index1 = step1.index;
+  // PAIR LOOKAHEAD
+  // A pair's second bin is decoded in the state after its first. The pair is kept only where that state is still a
+  // bypass bin other than an MVD sign, so a pair never ends an MVD or hands off. The next context of a pair does not
+  // depend on its second bin, because a run ends in at most one context element, so the candidate read waits for the
+  // first bin alone.
+  logic       pair_step;
+  move_t      pair_middle [2];
+  step_t      pair_after [2][2];
+  logic [6:0] pair_index [2];
+  logic       pair_keep [2];
+  logic [2:0] middle_kind [2];
+  move_t      pair_last [2][2];
+
+  assign pair_step = (current_kind == KIND_PAIR);
+
+  always_comb begin
+    for (int first = 0; first < 2; first++) begin
+      pair_middle[first] = bypass_bin('{s: state, e: '0}, 1'(first));
+      pair_middle[first].s.cu_first = 1'b0;
+      middle_kind[first] = bin_kind(pair_middle[first].s);
+      pair_keep[first] = ((middle_kind[first] == KIND_BYPASS) | (middle_kind[first] == KIND_PAIR))
+                       & (pair_middle[first].s.phase != P_MVD_SIGN);
+      for (int second = 0; second < 2; second++) begin
+        pair_last[first][second] = bypass_bin(pair_middle[first], 1'(second));
+        pair_after[first][second].state = pair_last[first][second].s;
+        pair_after[first][second].events = pair_last[first][second].e;
+        pair_after[first][second].kind = bin_kind(pair_last[first][second].s);
+        pair_after[first][second].index = context_index(pair_last[first][second].s);
+      end
+      pair_index[first] = (pair_after[first][0].kind == KIND_CONTEXT) ? pair_after[first][0].index
+                                                                       : pair_after[first][1].index;
+      if (!pair_keep[first]) begin
+        pair_after[first][0] = first ? step1 : step0;
+        pair_after[first][1] = first ? step1 : step0;
+        pair_index[first] = first ? step1.index : step0.index;
+      end
+    end
+  end
+
+  assign next_kind0 = pair_step ? pair_after[0][0].kind : step0.kind;
+  assign next_kind1 = pair_step ? pair_after[1][0].kind : step1.kind;
+  assign next_index0 = pair_step ? pair_index[0] : step0.index;
+  assign next_index1 = pair_step ? pair_index[1] : step1.index;
+  assign pair_kind0 = pair_after[0][1].kind;
+  assign pair_kind1 = pair_after[1][1].kind;
+  assign pair_keep0 = pair_keep[0];
+  assign pair_keep1 = pair_keep[1];
   assign next_handoff0 = step0.events.handoff;
   assign next_handoff1 = step1.events.handoff;
 
@@ -1680,7 +1758,13 @@ module syntax_sequencer (
   step_t      chosen;
 
   assign idle_step = (current_kind == KIND_NONE);
-  assign chosen = (bin_go & bin_first) ? step1 : step0;
+  step_t      chosen0;
+  step_t      chosen1;
+
+  // The pair's second bin selects ahead of the decision, as in the engine
+  assign chosen0 = ~pair_step ? step0 : bin_second ? pair_after[0][1] : pair_after[0][0];
+  assign chosen1 = ~pair_step ? step1 : bin_second ? pair_after[1][1] : pair_after[1][0];
+  assign chosen = (bin_go & bin_first) ? chosen1 : chosen0;
   // Engine errors arrive registered. A missing end is a transition of the terminating bin itself.
   assign error_now = (state.phase != P_IDLE) & (state.phase != P_END) & (overrun | bad_return);
   assign error_code = bad_return ? 3'd2 : 3'd1;
@@ -1885,6 +1969,16 @@ module syntax_sequencer (
   logic [5:0] retire_bins;      // three copies of the bins: CU fields, prediction units and MVDs, LCU controls
   logic [2:0] retire_kind;
 
+  // State of a pair's second bin, for each value of its first bin
+  typedef struct packed {
+    logic [5:0] phase;
+    logic [4:0] count;
+    logic [1:0] sao_index;
+  } middle_t;
+
+  middle_t    retire_middle [2];
+  logic       retire_keep [2];
+
   logic       retire_clock;
 
   always_ff @(posedge clk) begin
@@ -1911,6 +2005,11 @@ module syntax_sequencer (
                       node: state.node};
     retire_bins <= {3{bin_first, bin_second}};
     retire_kind <= current_kind;
+    for (int first = 0; first < 2; first++) begin
+      retire_middle[first] <= '{phase: pair_middle[first].s.phase, count: pair_middle[first].s.count,
+                                sao_index: pair_middle[first].s.sao_index};
+      retire_keep[first] <= pair_keep[first];
+    end
   end
 
   logic       retire_bin;
@@ -1925,7 +2024,17 @@ module syntax_sequencer (
   assign syntax_pair = retire_bins[3:2];
   assign lcu_bin = retire_bins[5];
   assign lcu_pair = retire_bins[5:4];
-  assign retire_width = (retire_kind == KIND_PAIR) ? 2'd2 : 2'd1;
+  assign retire_width = ((retire_kind == KIND_PAIR) & retire_keep[retire_bins[1]]) ? 2'd2 : 2'd1;
+
+  middle_t    syntax_middle;
+  middle_t    lcu_middle;
+  logic       syntax_second;
+  logic       lcu_second;
+
+  assign syntax_middle = retire_middle[syntax_bin];
+  assign lcu_middle = retire_middle[lcu_bin];
+  assign syntax_second = (retire_width == 2'd2);
+  assign lcu_second = (retire_width == 2'd2);
 
   // CU DATA, TWO BANKS
   logic       mode_write;
@@ -2054,7 +2163,8 @@ module syntax_sequencer (
         retire_unit.merge_index = {3'd0, retire_bin};
       end
       P_UMVE_STEP: begin
-        retire_unit.umve_step = retire_unit.umve_step + {2'd0, ~retire_bin};
+        retire_unit.umve_step = retire_unit.umve_step + {2'd0, ~retire_bin}
+                              + {2'd0, (retire_width == 2'd2) & ~retire_bins[0]};
       end
       P_UMVE_DIR: begin
         retire_unit.umve_dir = {retire_unit.umve_dir[0], retire_bin};
@@ -2256,37 +2366,50 @@ module syntax_sequencer (
     .gated_clock (vector_clock)
   );
 
+  typedef struct packed {
+    logic [15:0] prefix;
+    logic [15:0] suffix;
+    logic        two;
+    logic        escape;
+    logic        parity;
+  } vector_t;
+
+  function automatic vector_t vector_bin(input vector_t v, input logic [5:0] phase, input logic bin);
+    case (phase)
+      P_MVD_GT1: begin
+        v = '0;
+        v.two = bin;
+      end
+      P_MVD_GT2: v.escape = bin;
+      P_MVD_PARITY: v.parity = bin;
+      P_MVD_PREFIX: begin
+        if (!bin) begin
+          v.prefix = {v.prefix[14:0], 1'b1};
+        end
+      end
+      P_MVD_SUFFIX: v.suffix = {v.suffix[14:0], bin};
+      default: begin
+      end
+    endcase
+    return v;
+  endfunction
+
+  vector_t vector_first;
+  vector_t vector_next;
+
+  always_comb begin
+    vector_first = vector_bin('{prefix: mvd_prefix, suffix: mvd_suffix, two: mvd_two, escape: mvd_escape,
+                                parity: mvd_parity}, retire_state.phase, syntax_bin);
+    vector_next = syntax_second ? vector_bin(vector_first, syntax_middle.phase, syntax_pair[0]) : vector_first;
+  end
+
   always_ff @(posedge vector_clock) begin
     if (vector_retire) begin
-      case (retire_state.phase)
-        P_MVD_GT1: begin
-          mvd_two <= syntax_bin;
-          mvd_escape <= 1'b0;
-          mvd_parity <= 1'b0;
-          mvd_prefix <= 16'd0;
-          mvd_suffix <= 16'd0;
-        end
-        P_MVD_GT2: begin
-          mvd_escape <= syntax_bin;
-        end
-        P_MVD_PARITY: begin
-          mvd_parity <= syntax_bin;
-        end
-        P_MVD_PREFIX: begin
-          if (!syntax_bin) begin
-            mvd_prefix <= {mvd_prefix[14:0], 1'b1};
-          end
-        end
-        P_MVD_SUFFIX: begin
-          if (retire_width == 2'd2) begin
-            mvd_suffix <= {mvd_suffix[13:0], syntax_pair};
-          end else begin
-            mvd_suffix <= {mvd_suffix[14:0], syntax_bin};
-          end
-        end
-        default: begin
-        end
-      endcase
+      mvd_prefix <= vector_next.prefix;
+      mvd_suffix <= vector_next.suffix;
+      mvd_two <= vector_next.two;
+      mvd_escape <= vector_next.escape;
+      mvd_parity <= vector_next.parity;
     end
   end
 
@@ -2658,9 +2781,69 @@ module syntax_sequencer (
     endcase
   endfunction
 
-  logic [2:0] sao_edge_code;
+  // SAO fields of the component in decode, updated by one bin
+  typedef struct packed {
+    logic [1:0]      mode;
+    logic [4:0]      position;
+    logic [1:0]      order;
+    logic [2:0]      bits;
+    logic [4:0]      second;
+    logic [3:0][3:0] offsets;
+    logic [2:0]      magnitude;
+  } sao_work_t;
 
-  assign sao_edge_code = retire_state.count[2:0] + {2'd0, ~lcu_bin};
+  function automatic sao_work_t sao_bin(input sao_work_t w, input middle_t at, input logic bin);
+    logic [2:0] code;
+    code = at.count[2:0] + {2'd0, ~bin};
+    case (at.phase)
+      P_SAO_KIND: w.mode = bin ? 2'd1 : 2'd2;
+      P_SAO_BO_ZERO: w.magnitude = 3'd0;
+      P_SAO_BO_ABS: w.magnitude = w.magnitude + {2'd0, ~bin};
+      P_SAO_START: w.position = {bin, w.position[4:1]};
+      // second band: start + 2 + the band distance, 2^order - 2 + bits, modulo 32
+      P_SAO_ORDER: begin
+        w.second = w.position + (5'd2 << (w.order + {1'b0, ~bin}));
+        w.order = w.order + {1'b0, ~bin};
+      end
+      P_SAO_BITS: begin
+        w.second = w.position + (5'd2 << w.order) + {1'b0, w.bits[1:0], bin};
+        w.bits = {w.bits[1:0], bin};
+      end
+      P_SAO_CLASS: w.position = (at.count == 5'd2) ? {4'd0, bin} : {3'd0, bin, w.position[0]};
+      default: begin
+      end
+    endcase
+    for (int k = 0; k < 4; k++) begin
+      if (at.sao_index == 2'(k)) begin
+        if (at.phase == P_SAO_BO_SIGN) begin
+          w.offsets[k] = bin ? 4'd0 - {1'b0, w.magnitude} - 4'd1 : {1'b0, w.magnitude} + 4'd1;
+        end
+        if ((at.phase == P_SAO_EO) & (bin | (at.count == ((k == 1) | (k == 2) ? 5'd0 : 5'd6)))) begin
+          w.offsets[k] = edge_offset(2'(k), code);
+        end
+      end
+    end
+    return w;
+  endfunction
+
+  sao_work_t sao_now;
+  sao_work_t sao_first;
+  sao_work_t sao_next;
+
+  always_comb begin
+    sao_now.mode = sao_mode[retire_state.part];
+    sao_now.position = sao_position[retire_state.part];
+    sao_now.order = sao_order[retire_state.part];
+    sao_now.bits = sao_bits[retire_state.part];
+    sao_now.second = sao_second[retire_state.part];
+    for (int k = 0; k < 4; k++) begin
+      sao_now.offsets[k] = sao_offsets[retire_state.part][k];
+    end
+    sao_now.magnitude = sao_magnitude;
+    sao_first = sao_bin(sao_now, '{phase: retire_state.phase, count: retire_state.count,
+                                   sao_index: retire_state.sao_index}, lcu_bin);
+    sao_next = lcu_second ? sao_bin(sao_first, lcu_middle, lcu_pair[0]) : sao_first;
+  end
 
   always_ff @(posedge lcu_clock) begin
     if (events.lcu_start) begin
@@ -2682,54 +2865,25 @@ module syntax_sequencer (
       end
     end else if (lcu_retire) begin
       for (int c = 0; c < 3; c++) begin
-        if (retire_state.part == 2'(c)) begin
-          case (retire_state.phase)
-            P_SAO_KIND: sao_mode[c] <= lcu_bin ? 2'd1 : 2'd2;
-            P_SAO_START: begin
-              if (retire_width == 2'd2) begin
-                sao_position[c] <= {lcu_pair[0], lcu_pair[1], sao_position[c][4:2]};
-              end else begin
-                sao_position[c] <= {lcu_bin, sao_position[c][4:1]};
-              end
-            end
-            // second band: start + 2 + the band distance, 2^order - 2 + bits, modulo 32
-            P_SAO_ORDER: begin
-              sao_order[c] <= sao_order[c] + {1'b0, ~lcu_bin};
-              sao_second[c] <= sao_position[c] + (5'd2 << (sao_order[c] + {1'b0, ~lcu_bin}));
-            end
-            P_SAO_BITS: begin
-              sao_bits[c] <= {sao_bits[c][1:0], lcu_bin};
-              sao_second[c] <= sao_position[c] + (5'd2 << sao_order[c]) + {1'b0, sao_bits[c][1:0], lcu_bin};
-            end
-            P_SAO_CLASS: sao_position[c] <= {3'd0, lcu_pair[0], lcu_pair[1]};
-            default: begin
-            end
-          endcase
+        if ((retire_state.part == 2'(c)) & (retire_state.phase >= P_SAO_KIND) & (retire_state.phase <= P_SAO_CLASS))
+        begin
+          sao_mode[c] <= sao_next.mode;
+          sao_position[c] <= sao_next.position;
+          sao_order[c] <= sao_next.order;
+          sao_bits[c] <= sao_next.bits;
+          sao_second[c] <= sao_next.second;
           for (int k = 0; k < 4; k++) begin
-            if (retire_state.sao_index == 2'(k)) begin
-              case (retire_state.phase)
-                P_SAO_BO_SIGN: sao_offsets[c][k] <= lcu_bin ? 4'd0 - {1'b0, sao_magnitude} - 4'd1
-                                                            : {1'b0, sao_magnitude} + 4'd1;
-                P_SAO_EO: begin
-                  if (lcu_bin | (retire_state.count == ((k == 1) | (k == 2) ? 5'd0 : 5'd6))) begin
-                    sao_offsets[c][k] <= edge_offset(2'(k), sao_edge_code);
-                  end
-                end
-                default: begin
-                end
-              endcase
-            end
+            sao_offsets[c][k] <= sao_next.offsets[k];
           end
         end
       end
+      sao_magnitude <= sao_next.magnitude;
       case (retire_state.phase)
         P_SAO_MERGE: begin
           if (lcu_bin) begin
             sao_merge <= (lcu_left_ok & (retire_state.count == 5'd0)) ? 2'd2 : 2'd1;
           end
         end
-        P_SAO_BO_ZERO: sao_magnitude <= 3'd0;
-        P_SAO_BO_ABS: sao_magnitude <= sao_magnitude + {2'd0, ~lcu_bin};
         P_ALF: alf_flag[retire_state.part] <= lcu_bin;
         P_LCU_QP: lcu_qp_code <= lcu_qp_code + {6'd0, ~lcu_bin};
         default: begin
