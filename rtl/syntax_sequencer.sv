@@ -2831,13 +2831,18 @@ module syntax_sequencer (
   sao_work_t sao_next;
 
   always_comb begin
-    sao_now.mode = sao_mode[retire_state.part];
-    sao_now.position = sao_position[retire_state.part];
-    sao_now.order = sao_order[retire_state.part];
-    sao_now.bits = sao_bits[retire_state.part];
-    sao_now.second = sao_second[retire_state.part];
-    for (int k = 0; k < 4; k++) begin
-      sao_now.offsets[k] = sao_offsets[retire_state.part][k];
+    sao_now = '0;
+    for (int c = 0; c < 3; c++) begin
+      if (retire_state.part == 2'(c)) begin
+        sao_now.mode = sao_mode[c];
+        sao_now.position = sao_position[c];
+        sao_now.order = sao_order[c];
+        sao_now.bits = sao_bits[c];
+        sao_now.second = sao_second[c];
+        for (int k = 0; k < 4; k++) begin
+          sao_now.offsets[k] = sao_offsets[c][k];
+        end
+      end
     end
     sao_now.magnitude = sao_magnitude;
     sao_first = sao_bin(sao_now, '{phase: retire_state.phase, count: retire_state.count,
