@@ -319,6 +319,9 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
                 return 'NONE'
             return choice if choice in allowed else None
         return None
+    if kind == 'quad64':
+        # four 64x64 CUs
+        return 'QT' if w == LCU_SIZE else 'NONE'
     if kind == 'quad32':
         # 32x32 CUs in the upper left quarter, the small kind's tree elsewhere
         if w == LCU_SIZE or (x - x0 < LCU_SIZE // 2 and y - y0 < LCU_SIZE // 2 and w > 32):
@@ -630,6 +633,9 @@ class SliceWriter(SliceDecoder):
             return int(self.lcu_index == len(self.kinds) - 1)
         if element == 'alf_flag':
             return int(self.chance('alf'))
+        fixed = self.fixed_choice(element)
+        if fixed is not None:
+            return fixed
         if element in ('sao_merge_one', 'sao_merge_left', 'sao_merge_above'):
             return int(rng.random() < 0.3)
         if element == 'sao_off':
@@ -730,6 +736,27 @@ class SliceWriter(SliceDecoder):
         if maximum is not None:
             return rng.randint(0, maximum)
         raise ValueError(element)
+
+    def fixed_choice(self, element):
+        # The bypass kinds fix the values of one element group; see BYPASS_SLICES.
+        name, _, value = self.kind.partition(':')
+        if name == 'amvp64' and element == 'mvd_gt0':
+            self.pending['mvd'] = int(value)
+            return 1
+        if name == 'umve64' and element == 'umve_step_first':
+            self.pending['umve_step'] = [int(value), 1]
+            return int(value == '0')
+        if name == 'edge64' and element == 'sao_band':
+            self.pending['sao'] = [int(count) for count in value.split('.')]
+            return 0
+        if name == 'band64' and element == 'sao_band':
+            self.pending['sao'] = [int(count) for count in value.split('.')]
+            return 1
+        if name == 'band64' and element == 'sao_offset_zero':
+            return 0
+        if name in ('edge64', 'band64') and element in ('sao_edge_offset', 'sao_offset_abs', 'sao_band_order'):
+            return self.pending['sao'].pop(0)
+        return None
 
     def choose_luma_mode(self, element, maximum):
         # Mode 33 is IPCM in a 2Nx2N CU when the sequence enables it, so it is coded only where an IPCM CU is meant
@@ -1552,8 +1579,70 @@ def case_syntax(rng):
     return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
 
 
+# BYPASS RUNS
+# One-LCU P slices of four 64x64 CUs with the stock sequence fields. Each group varies one bypass run and keeps every
+# other bin, so the LCU time of a slice differs from its group's first slice by the bypass cycles alone. A kind names
+# the fixed values: the MVD magnitude of AMVP CUs (both components), umve_step_idx of UMVE skip CUs, or for skip CUs
+# with SAO on in every component the edge offset codes, or the band offset magnitudes less 1 and the band order code.
+BYPASS_KINDS = dict(
+    amvp64=dict(skip=0.0, direct=0.0, intra=0.0, affine=0.0, ext_amvr=0.0, smvd=0.0, ctp_zero=1.0, index_more=0.0,
+                sao=0.0, alf=0.0, qp=0.0),
+    umve64=dict(skip=1.0, umve=1.0, sao=0.0, alf=0.0, qp=0.0),
+    edge64=dict(skip=1.0, umve=0.0, affine=0.0, index_more=0.0, sao=1.0, alf=0.0, qp=0.0),
+    band64=dict(skip=1.0, umve=0.0, affine=0.0, index_more=0.0, sao=1.0, alf=0.0, qp=0.0),
+)
+BYPASS_GROUPS = [
+    ['amvp64:2', 'amvp64:3', 'amvp64:4', 'amvp64:5', 'amvp64:6', 'amvp64:17', 'amvp64:100', 'amvp64:1000',
+     'amvp64:32767'],
+    ['umve64:0', 'umve64:1', 'umve64:2', 'umve64:3', 'umve64:4'],
+    ['edge64:0.0.0.0', 'edge64:7.1.1.7', 'edge64:3.0.1.2', 'edge64:1.1.0.0', 'edge64:6.0.0.5'],
+    ['band64:0.0.0.0.0', 'band64:5.5.5.5.3', 'band64:1.4.0.2.2', 'band64:3.0.2.1.1'],
+]
+for group in BYPASS_GROUPS:
+    for name in group:
+        KIND_CHANCES[name] = BYPASS_KINDS[name.partition(':')[0]]
+        LEAF_CHANCE[name] = {}
+        INTRA_TREES[name] = 'quad64'
+        DIRECTED_KINDS += (name,)
+
+
+def bypass_cycles(stats):
+    return stats['lcu_bypass_cycles'] + stats['cu_bypass_cycles']
+
+
+def case_bypass(rng):
+    slices = []
+    for group in BYPASS_GROUPS:
+        for name in group:
+            spec = SliceSpec(SLICE_P, [name], 1, 16, (0, 0), STOCK_TOOLS, (1, 1))
+            slices.append(generate_slice(spec, rng, len(slices)))
+        # every bin but the bypass ones alike within the group
+        first = slices[-len(group)].lcu_stats[0]
+        for generated in slices[-len(group):]:
+            stats = generated.lcu_stats[0]
+            for key in ('lcu_context', 'partition_context', 'cu_context', 'handoffs', 'records'):
+                if stats[key] != first[key]:
+                    raise AssertionError(f'bypass: {generated.kinds[0]} differs from {group[0]} in {key}')
+    return slices
+
+
+def bypass_table(slices):
+    # Bypass cycles of each slice over its group's first, at ceil(k/2) a run, which the bypass run expects
+    lines = []
+    index = 0
+    for group in BYPASS_GROUPS:
+        base = bypass_cycles(slices[index].lcu_stats[0])
+        for name in group:
+            stats = slices[index].lcu_stats[0]
+            lines.append(f'{index:2d} {name:18s} bypass bins {stats["lcu_bypass"] + stats["cu_bypass"]:4d} '
+                         f'cycles {bypass_cycles(stats):4d} over the first {bypass_cycles(stats) - base:4d}')
+            index += 1
+    return '\n'.join(lines)
+
+
 CASES = {
     'workload': case_workload,
+    'bypass': case_bypass,
     'flags': case_flags,
     'repeat': case_repeat,
     'edge': case_edge,
@@ -1729,6 +1818,8 @@ def main():
         print(case_summary(name, slices))
         if arguments.details:
             print(case_details(slices))
+        if name == 'bypass':
+            print(bypass_table(slices))
         if name == 'workload' and arguments.stats:
             os.makedirs(os.path.dirname(arguments.stats) or '.', exist_ok=True)
             print(write_workload_stats(arguments.stats, slices))

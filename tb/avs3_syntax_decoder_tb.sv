@@ -643,6 +643,50 @@ module avs3_syntax_decoder_tb;
       bench_fail($sformatf("cu_gap_max %0d is over %0d", gap_max, CU_GAP_LIMIT));
   endtask
 
+  // BYPASS RUNS
+  // Each group of the bypass case varies one bypass run and keeps every other bin, with a consumer and a coefficient
+  // decoder that never stall, so a slice's LCU time over its group's first slice is the bypass cycles alone. The
+  // expected figures count ceil(k/2) cycles for a run of k bypass bins (the generator prints them): MVD magnitudes
+  // 2, 3, 4, 5, 6, 17, 100, 1000 and 32767 in eight components, umve_step_idx 0 to 4 in four CUs, and edge and band
+  // offsets in three components.
+  localparam int BYPASS_GROUP_FIRST [4] = '{0, 9, 14, 19};
+  localparam int BYPASS_EXTRA [23] = '{0, 8, 8, 16, 16, 32, 48, 72, 112,
+                                       0, 4, 4, 8, 8,
+                                       0, 18, 6, 0, 15,
+                                       0, 36, 18, 12};
+
+  task automatic test_bypass();
+    int lcu_cycles [23];
+    int first;
+    int extra;
+    int misses;
+    if (slice_total != 23)
+      bench_fail($sformatf("the bypass case has %0d slices, the run expects 23", slice_total));
+    u_consumer.ready_one_in = 1;
+    u_coef.ready_when_idle = 1;
+    for (int s = 0; s < slice_total; s++) begin
+      run_slice(s);
+      lcu_cycles[s] = int'(last_perf0[15:0]);
+    end
+    misses = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      first = 0;
+      for (int g = 0; g < 4; g++)
+        if (s >= BYPASS_GROUP_FIRST[g])
+          first = BYPASS_GROUP_FIRST[g];
+      extra = lcu_cycles[s] - lcu_cycles[first];
+      $display("slice %0d: lcu_cycles %0d, %0d over slice %0d, expected %0d", s, lcu_cycles[s], extra, first,
+               BYPASS_EXTRA[s]);
+      if (extra != BYPASS_EXTRA[s])
+        misses++;
+      if (lcu_cycles[s] > LCU_CYCLES_LIMIT)
+        bench_fail($sformatf("lcu_cycles %0d in slice %0d is over %0d", lcu_cycles[s], s, LCU_CYCLES_LIMIT));
+    end
+    if (misses != 0)
+      bench_fail($sformatf("%0d slices take other bypass cycles than ceil(k/2) a run", misses));
+    all_handoffs_made();
+  endtask
+
   task automatic all_handoffs_made();
     if (u_coef.handoff_next != handoff_total)
       bench_fail($sformatf("%0d of the case's %0d residual handoffs were made", u_coef.handoff_next, handoff_total));
@@ -1795,7 +1839,7 @@ module avs3_syntax_decoder_tb;
       only_slice = -1;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
-      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools": case_name = test_name;
+      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools", "bypass": case_name = test_name;
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
       "fifo_full": case_name = "workload";
@@ -1872,6 +1916,7 @@ module avs3_syntax_decoder_tb;
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
       "queue_order": test_sequence(1'b0);
       "fifo_full": test_fifo_full();
+      "bypass": test_bypass();
       "coef_stall": test_coef_stall();
       "registers": test_registers();
       "core_reset": begin
