@@ -3040,11 +3040,19 @@ module syntax_sequencer (
   logic       gap_active;
   logic [7:0] gap_base;
   logic [7:0] gap_raw_base;
+  logic [7:0] gap_end;
+  logic [7:0] gap_raw_end;
+  logic [15:0] lcu_end;
 
   assign gap_start = events.unit_end & ~events.handoff;
   assign gap_active = gap_running | gap_start;
   assign gap_base = gap_start ? 8'd0 : gap_cycles;
   assign gap_raw_base = gap_start ? 8'd0 : gap_raw_cycles;
+
+  // The bin that ends a gap or an LCU counts too, but not beyond the saturated value, which would wrap to 0
+  assign gap_end = gap_base + {7'd0, gap_base != 8'hFF};
+  assign gap_raw_end = gap_raw_base + {7'd0, gap_raw_base != 8'hFF};
+  assign lcu_end = lcu_cycles + {15'd0, lcu_cycles != 16'hFFFF};
 
   always_ff @(posedge clk) begin
     if (reset | slice_start) begin
@@ -3076,8 +3084,8 @@ module syntax_sequencer (
         end
       end else if (lcu_running & bin_go & (state.phase == P_EOS) & bin_first) begin
         lcu_running <= 1'b0;
-        if (lcu_cycles + 16'd1 > lcu_cycles_max) begin
-          lcu_cycles_max <= lcu_cycles + 16'd1;
+        if (lcu_end > lcu_cycles_max) begin
+          lcu_cycles_max <= lcu_end;
         end
       end else if (lcu_running & ~residual_cycle & (lcu_cycles != 16'hFFFF)) begin
         lcu_cycles <= lcu_cycles + 16'd1;
@@ -3087,11 +3095,11 @@ module syntax_sequencer (
       if (gap_active) begin
         if (bin_go & state.cu_first) begin
           gap_running <= 1'b0;
-          if (gap_base + 8'd1 > gap_max) begin
-            gap_max <= gap_base + 8'd1;
+          if (gap_end > gap_max) begin
+            gap_max <= gap_end;
           end
-          if (gap_raw_base + 8'd1 > gap_raw_max) begin
-            gap_raw_max <= gap_raw_base + 8'd1;
+          if (gap_raw_end > gap_raw_max) begin
+            gap_raw_max <= gap_raw_end;
           end
         end else begin
           gap_running <= 1'b1;

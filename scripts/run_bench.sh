@@ -12,7 +12,7 @@ TOP=avs3_syntax_decoder_tb
 # six tool cases that tools holds run only here, and fifo_full only in the throughput mode.
 RUNS=(workload flags repeat edge errors small lower_edge chroma_tree syntax queue_order coef_stall registers core_reset
       ahb_reset crossing refused sequence_write split_params dt ipf_tscpm ipcm inter_tools hmvp tools
-      bypass)
+      bypass gap_saturation)
 
 BENCH_FILES=(
   tb/avs3_tb_pkg.sv

@@ -687,6 +687,31 @@ module avs3_syntax_decoder_tb;
     all_handoffs_made();
   endtask
 
+  // SATURATED GAP
+  // The consumer holds hdr_ready low for 600 cycles from a record 40 before the end of the workload's third slice,
+  // whose second LCU holds only skip CUs. The decoder then waits at a CU's first bin with a full FIFO, so that CU's
+  // gap counts more than 255 cycles raw and few without the FIFO-full cycles.
+  task automatic test_gap_saturation();
+    int stall_point;
+    u_consumer.ready_one_in = 8;
+    u_consumer.stall_cycles = 600;
+    u_coef.ready_when_idle = 1;
+    stall_point = slice_record_base[2] + slice_record_count[2] - 40;
+    u_consumer.stall_after[stall_point] = 1;
+    for (int s = 0; s < slice_total; s++) begin
+      run_slice(s);
+      if (s == 2) begin
+        $display("slice 2: cu_gap_max %0d cu_gap_raw_max %0d", last_perf0[23:16], last_perf0[31:24]);
+        if (last_perf0[31:24] != 8'd255)
+          bench_fail($sformatf("cu_gap_raw_max %0d after a 600-cycle stall, not saturated at 255",
+                               last_perf0[31:24]));
+        if (int'(last_perf0[23:16]) > CU_GAP_LIMIT)
+          bench_fail($sformatf("cu_gap_max %0d behind the stall is over %0d", last_perf0[23:16], CU_GAP_LIMIT));
+      end
+    end
+    all_handoffs_made();
+  endtask
+
   task automatic all_handoffs_made();
     if (u_coef.handoff_next != handoff_total)
       bench_fail($sformatf("%0d of the case's %0d residual handoffs were made", u_coef.handoff_next, handoff_total));
@@ -1842,7 +1867,7 @@ module avs3_syntax_decoder_tb;
       "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools", "bypass": case_name = test_name;
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
-      "fifo_full": case_name = "workload";
+      "fifo_full", "gap_saturation": case_name = "workload";
       "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
       default: bench_fail({"unknown test ", test_name});
     endcase
@@ -1917,6 +1942,7 @@ module avs3_syntax_decoder_tb;
       "queue_order": test_sequence(1'b0);
       "fifo_full": test_fifo_full();
       "bypass": test_bypass();
+      "gap_saturation": test_gap_saturation();
       "coef_stall": test_coef_stall();
       "registers": test_registers();
       "core_reset": begin
