@@ -238,7 +238,7 @@ CU_COUNT_RANGE = {'mixed': (150, 170), 'flags': (30, 70), 'repeat': (30, 70), 's
 SMALL_SHARE_RANGE = (0.4, 0.6)
 
 # These kinds keep every CU side at 8 pixels or more.
-EIGHT_PIXEL_KINDS = ('mixed', 'wide', 'intra8', 'skip8')
+EIGHT_PIXEL_KINDS = ('mixed', 'mixed_mvd', 'wide', 'intra8', 'skip8')
 
 # Directed kinds follow a pattern of their own and have no CU count range.
 # A kind chroma:N aims every quarter of its LCU at chroma-tree split N of the list.
@@ -529,6 +529,12 @@ KIND_CHANCES = {
                    mpm=0.6, cbf_y=0.6, cbf_chroma=0.3, qp=0.2, sao=0.5, alf=0.5),
 }
 KIND_CHANCES['intra'] = KIND_CHANCES['small']
+# mixed inter LCUs with more AMVP CUs and larger MVDs, whose bypass runs take about a sixth of the LCU time
+KIND_CHANCES['mixed_mvd'] = dict(KIND_CHANCES['mixed'], skip=0.22, direct=0.22, intra=0.1, bi=0.45, affine=0.3,
+                                 mvd_large=0.2)
+LEAF_CHANCE['mixed_mvd'] = LEAF_CHANCE['mixed']
+SPLIT_WEIGHTS['mixed_mvd'] = SPLIT_WEIGHTS['mixed']
+CU_COUNT_RANGE['mixed_mvd'] = CU_COUNT_RANGE['mixed']
 KIND_CHANCES['wide'] = KIND_CHANCES['skip']
 KIND_CHANCES['wide4'] = KIND_CHANCES['skip4']
 KIND_CHANCES['edge4'] = KIND_CHANCES['flags']
@@ -717,6 +723,9 @@ class SliceWriter(SliceDecoder):
                 self.pending['mvd'] = magnitude if rng.random() < 0.5 else -magnitude
             else:
                 self.pending['mvd'] = random_mvd(rng)
+            if KIND_CHANCES[self.kind].get('mvd_large') and self.pending['mvd'] and self.chance('mvd_large'):
+                magnitude = int(2 ** rng.uniform(2, 8))
+                self.pending['mvd'] = magnitude if rng.random() < 0.5 else -magnitude
             return int(self.pending['mvd'] != 0)
         if element == 'mvd_gt1':
             return int(abs(self.pending['mvd']) > 1)
@@ -975,6 +984,21 @@ STOCK_TOOLS = dict(ALL_TOOLS, ext_amvr=1, smvd=1, smvd_slice=1, ipf=1, tscpm=1, 
                    max_part_ratio_log2=3)
 
 
+# The heavy mixed inter LCUs of the workload lie this close to the LCU limit by the specification's formula.
+HEAVY_INTER_LOW = 3250
+
+
+def heavy_inter_slice(rng, index):
+    # Two MVD-heavy mixed inter LCUs, drawn again until both lie between HEAVY_INTER_LOW and the limit
+    spec = SliceSpec(SLICE_B, ['mixed_mvd'] * 2, 2, 16, (0, 0), STOCK_TOOLS, (2, 2))
+    for _ in range(200):
+        generated = generate_slice(spec, random.Random(rng.randrange(1 << 30)), index)
+        estimates = [lcu_cycle_estimate(stats)[1] for stats in generated.lcu_stats]
+        if all(HEAVY_INTER_LOW <= estimate <= LCU_CYCLES_LIMIT for estimate in estimates):
+            return generated
+    raise AssertionError('workload: no pair of heavy mixed inter LCUs within the limits')
+
+
 def case_workload(rng):
     slices = [
         SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'], 2, 32, (0, 0), STOCK_TOOLS, (2, 2)),
@@ -987,6 +1011,7 @@ def case_workload(rng):
         SliceSpec(SLICE_I, ['ipcm_lcu'], 1, 16, (0, 0), dict(STOCK_TOOLS, ipcm=1, bit_depth=10), (1, 1)),
     ]
     generated = [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
+    generated.append(heavy_inter_slice(rng, len(generated)))
 
     # The sustained workload must stay within the specification's LCU time by its own formula.
     for index, written in enumerate(generated):
@@ -994,7 +1019,7 @@ def case_workload(rng):
             estimate = lcu_cycle_estimate(stats)[1]
             if estimate > LCU_CYCLES_LIMIT:
                 raise AssertionError(f'workload slice {index}: {kind} LCU estimated at {estimate} cycles')
-    ipcm_units = sum(stats['raw_bits'] > 0 for stats in generated[-1].lcu_stats)
+    ipcm_units = sum(stats['raw_bits'] > 0 for stats in generated[4].lcu_stats)
     if not ipcm_units:
         raise AssertionError('workload: the IPCM LCU holds no IPCM CU')
     return generated
