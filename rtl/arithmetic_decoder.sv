@@ -24,8 +24,10 @@ module arithmetic_decoder (
   input  logic [2:0]  next_kind1,
   input  logic [6:0]  next_index0,
   input  logic [6:0]  next_index1,
-  input  logic [2:0]  pair_kind0,            // kind of the next bin after a pair whose second bin is 1
-  input  logic [2:0]  pair_kind1,
+  input  logic [2:0]  pair_zero_kind0,       // kind of the next bin after a kept pair whose second bin is 0
+  input  logic [2:0]  pair_zero_kind1,
+  input  logic [2:0]  pair_one_kind0,        // and whose second bin is 1
+  input  logic [2:0]  pair_one_kind1,
   input  logic        pair_keep0,            // a pair takes its second bin when its first bin is 0
   input  logic        pair_keep1,
   input  logic        next_handoff0,         // this bin ends a CU with a residual
@@ -315,13 +317,15 @@ module arithmetic_decoder (
   assign current_index = index_q;
   assign current_refetch = refetch;
 
-  // The kind after a pair also depends on its second bin. That bin comes from the bypass compare, which settles well
-  // before a context decision, so it selects ahead of the final select.
+  // The kind after a kept pair also depends on its second bin. That bin comes from the bypass compare, which settles
+  // well before a context decision, so it selects ahead of the final select.
   logic [2:0] kind_after0;
   logic [2:0] kind_after1;
 
-  assign kind_after0 = bin_second ? pair_kind0 : next_kind0;
-  assign kind_after1 = bin_second ? pair_kind1 : next_kind1;
+  assign kind_after0 = ~((kind_q == KIND_PAIR) & pair_keep0) ? next_kind0
+                     : bypass_second_bin ? pair_one_kind0 : pair_zero_kind0;
+  assign kind_after1 = ~((kind_q == KIND_PAIR) & pair_keep1) ? next_kind1
+                     : bypass_second_bin ? pair_one_kind1 : pair_zero_kind1;
 
   always_ff @(posedge clk) begin
     if (reset | engine_abort) begin

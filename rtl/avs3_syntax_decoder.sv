@@ -93,8 +93,10 @@ module avs3_syntax_decoder #(
   logic        engine_abort;
   logic [2:0]  next_kind0;
   logic [2:0]  next_kind1;
-  logic [2:0]  pair_kind0;
-  logic [2:0]  pair_kind1;
+  logic [2:0]  pair_zero_kind0;
+  logic [2:0]  pair_zero_kind1;
+  logic [2:0]  pair_one_kind0;
+  logic [2:0]  pair_one_kind1;
   logic        pair_keep0;
   logic        pair_keep1;
   logic [6:0]  next_index0;
@@ -243,8 +245,10 @@ module avs3_syntax_decoder #(
     .next_kind1       (next_kind1),
     .next_index0      (next_index0),
     .next_index1      (next_index1),
-    .pair_kind0       (pair_kind0),
-    .pair_kind1       (pair_kind1),
+    .pair_zero_kind0  (pair_zero_kind0),
+    .pair_zero_kind1  (pair_zero_kind1),
+    .pair_one_kind0   (pair_one_kind0),
+    .pair_one_kind1   (pair_one_kind1),
     .pair_keep0       (pair_keep0),
     .pair_keep1       (pair_keep1),
     .next_handoff0    (next_handoff0),
@@ -403,8 +407,10 @@ module avs3_syntax_decoder #(
     .next_kind1             (next_kind1),
     .next_index0            (next_index0),
     .next_index1            (next_index1),
-    .pair_kind0             (pair_kind0),
-    .pair_kind1             (pair_kind1),
+    .pair_zero_kind0        (pair_zero_kind0),
+    .pair_zero_kind1        (pair_zero_kind1),
+    .pair_one_kind0         (pair_one_kind0),
+    .pair_one_kind1         (pair_one_kind1),
     .pair_keep0             (pair_keep0),
     .pair_keep1             (pair_keep1),
     .next_handoff0          (next_handoff0),

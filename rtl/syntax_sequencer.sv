@@ -38,8 +38,10 @@ module syntax_sequencer (
   output logic [2:0]   next_kind1,
   output logic [6:0]   next_index0,
   output logic [6:0]   next_index1,
-  output logic [2:0]   pair_kind0,
-  output logic [2:0]   pair_kind1,
+  output logic [2:0]   pair_zero_kind0,
+  output logic [2:0]   pair_zero_kind1,
+  output logic [2:0]   pair_one_kind0,
+  output logic [2:0]   pair_one_kind1,
   output logic         pair_keep0,
   output logic         pair_keep1,
   output logic         next_handoff0,
@@ -602,6 +604,25 @@ module syntax_sequencer (
   assign cons_after_bt = cons_open & (node_area == 4'd6);
   assign cons_after_eqt = cons_open & (node_area == 4'd7);
 
+  // Position in a bypass run. Only the phase, the count and the SAO offset index change along a run.
+  typedef struct packed {
+    logic [5:0] phase;
+    logic [4:0] count;
+    logic [1:0] sao_index;
+    logic       leave;          // the run has left to the next SAO component
+  } run_t;
+
+  function automatic run_t run_of(input state_t s);
+    return '{phase: s.phase, count: s.count, sao_index: s.sao_index, leave: 1'b0};
+  endfunction
+
+  function automatic state_t with_run(input state_t s, input run_t b);
+    s.phase = b.phase;
+    s.count = b.count;
+    s.sao_index = b.sao_index;
+    return s;
+  endfunction
+
   // CONTEXT INDEX OF A STATE
   // Resident contexts are 0..63 and 72..78, bank contexts 64 + 16 bank + 2 word + slot. The binary split direction of
   // a 128x64 and of a 64x128 node each has a context of its own, and a 128x128 node takes the square one.
@@ -911,18 +932,23 @@ module syntax_sequencer (
   endfunction
 
   // The four offsets of a component, then its band position or edge class
-  function automatic move_t sao_offset_done(input move_t m, input logic band);
-    if (m.s.sao_index != 2'd3) begin
-      m.s.sao_index = m.s.sao_index + 2'd1;
-      m.s.phase = band ? P_SAO_BO_ZERO : P_SAO_EO;
-      m.s.count = 5'd0;
+  function automatic run_t offset_done(input run_t b, input logic band);
+    if (b.sao_index != 2'd3) begin
+      b.sao_index = b.sao_index + 2'd1;
+      b.phase = band ? P_SAO_BO_ZERO : P_SAO_EO;
+      b.count = 5'd0;
     end else if (band) begin
-      m.s.phase = P_SAO_START;
-      m.s.count = 5'd5;
+      b.phase = P_SAO_START;
+      b.count = 5'd5;
     end else begin
-      m.s.phase = P_SAO_CLASS;
-      m.s.count = 5'd2;
+      b.phase = P_SAO_CLASS;
+      b.count = 5'd2;
     end
+    return b;
+  endfunction
+
+  function automatic move_t sao_offset_done(input move_t m, input logic band);
+    m.s = with_run(m.s, offset_done(run_of(m.s), band));
     return m;
   endfunction
 
@@ -1202,100 +1228,111 @@ module syntax_sequencer (
     sao_exit = sao_from('{s: state, e: '0}, state.part + 2'd1);
   end
 
-  function automatic move_t bypass_bin(input move_t m, input logic bin);
-    case (m.s.phase)
+  function automatic run_t run_bin(input run_t b, input logic bin);
+    case (b.phase)
       P_SAO_KIND: begin
-        m.s.sao_index = 2'd0;
-        m.s.count = 5'd0;
-        m.s.phase = bin ? P_SAO_BO_ZERO : P_SAO_EO;
+        b.sao_index = 2'd0;
+        b.count = 5'd0;
+        b.phase = bin ? P_SAO_BO_ZERO : P_SAO_EO;
       end
       // magnitudes above 1 as 0s ended by a 1, at most six 0s
       P_SAO_BO_ABS: begin
-        if (!bin & (m.s.count != 5'd5)) begin
-          m.s.count = m.s.count + 5'd1;
+        if (!bin & (b.count != 5'd5)) begin
+          b.count = b.count + 5'd1;
         end else begin
-          m.s.phase = P_SAO_BO_SIGN;
+          b.phase = P_SAO_BO_SIGN;
         end
       end
       P_SAO_BO_SIGN: begin
-        m = sao_offset_done(m, 1'b1);
+        b = offset_done(b, 1'b1);
       end
       // five bits of the band start, counted down
       P_SAO_START: begin
-        if (m.s.count == 5'd1) begin
-          m.s.phase = P_SAO_ORDER;
-          m.s.count = 5'd0;
+        if (b.count == 5'd1) begin
+          b.phase = P_SAO_ORDER;
+          b.count = 5'd0;
         end else begin
-          m.s.count = m.s.count - 5'd1;
+          b.count = b.count - 5'd1;
         end
       end
       // The band distance's order is 1 more than its 0s (at most three), with that many bits, or none after three 0s.
       P_SAO_ORDER: begin
-        if (!bin & (m.s.count != 5'd2)) begin
-          m.s.count = m.s.count + 5'd1;
+        if (!bin & (b.count != 5'd2)) begin
+          b.count = b.count + 5'd1;
         end else if (!bin) begin
-          m = sao_exit;
+          b.leave = 1'b1;
         end else begin
-          m.s.phase = P_SAO_BITS;
-          m.s.count = m.s.count + 5'd1;
+          b.phase = P_SAO_BITS;
+          b.count = b.count + 5'd1;
         end
       end
       P_SAO_BITS: begin
-        if (m.s.count == 5'd1) begin
-          m = sao_exit;
+        if (b.count == 5'd1) begin
+          b.leave = 1'b1;
         end else begin
-          m.s.count = m.s.count - 5'd1;
+          b.count = b.count - 5'd1;
         end
       end
       // Edge offsets as 0s ended by a 1, at most 7, 1, 1 and 7 of them
       P_SAO_EO: begin
-        if (!bin & (m.s.count != (((m.s.sao_index == 2'd1) | (m.s.sao_index == 2'd2)) ? 5'd0 : 5'd6))) begin
-          m.s.count = m.s.count + 5'd1;
+        if (!bin & (b.count != (((b.sao_index == 2'd1) | (b.sao_index == 2'd2)) ? 5'd0 : 5'd6))) begin
+          b.count = b.count + 5'd1;
         end else begin
-          m = sao_offset_done(m, 1'b0);
+          b = offset_done(b, 1'b0);
         end
       end
       // two bits of the edge class, counted down
       P_SAO_CLASS: begin
-        if (m.s.count == 5'd1) begin
-          m = sao_exit;
+        if (b.count == 5'd1) begin
+          b.leave = 1'b1;
         end else begin
-          m.s.count = m.s.count - 5'd1;
+          b.count = b.count - 5'd1;
         end
       end
       // A 1 ends the step index, whose bins after the first are bypass.
       P_UMVE_STEP: begin
-        if (!bin & (m.s.count != 5'd3)) begin
-          m.s.count = m.s.count + 5'd1;
+        if (!bin & (b.count != 5'd3)) begin
+          b.count = b.count + 5'd1;
         end else begin
-          m.s.phase = P_UMVE_DIR;
-          m.s.count = 5'd0;
+          b.phase = P_UMVE_DIR;
+          b.count = 5'd0;
         end
       end
       P_MVD_PARITY: begin
-        m.s.phase = P_MVD_PREFIX;
-        m.s.count = 5'd0;
+        b.phase = P_MVD_PREFIX;
+        b.count = 5'd0;
       end
       // The prefix is zeros ended by a 1, and is capped at 15 zeros, as the model caps it.
       P_MVD_PREFIX: begin
-        if (!bin & (m.s.count != 5'd14)) begin
-          m.s.count = m.s.count + 5'd1;
+        if (!bin & (b.count != 5'd14)) begin
+          b.count = b.count + 5'd1;
         end else begin
-          m.s.count = m.s.count + {4'd0, ~bin};
-          m.s.phase = ((m.s.count + {4'd0, ~bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
+          b.count = b.count + {4'd0, ~bin};
+          b.phase = ((b.count + {4'd0, ~bin}) == 5'd0) ? P_MVD_SIGN : P_MVD_SUFFIX;
         end
       end
       // suffix bits, counted down
       P_MVD_SUFFIX: begin
-        if (m.s.count == 5'd1) begin
-          m.s.phase = P_MVD_SIGN;
+        if (b.count == 5'd1) begin
+          b.phase = P_MVD_SIGN;
         end else begin
-          m.s.count = m.s.count - 5'd1;
+          b.count = b.count - 5'd1;
         end
       end
       default: begin
       end
     endcase
+    return b;
+  endfunction
+
+  function automatic move_t bypass_bin(input move_t m, input logic bin);
+    run_t b;
+    b = run_bin(run_of(m.s), bin);
+    if (b.leave) begin
+      m = sao_exit;
+    end else begin
+      m.s = with_run(m.s, b);
+    end
     return m;
   endfunction
 
@@ -1678,49 +1715,63 @@ module syntax_sequencer (
 
   // PAIR LOOKAHEAD
   // A pair's second bin is decoded in the state after its first. The pair is kept only where that state is still a
-  // bypass bin other than an MVD sign, so a pair never ends an MVD or hands off. The next context of a pair does not
-  // depend on its second bin, because a run ends in at most one context element, so the candidate read waits for the
-  // first bin alone.
+  // bypass bin other than an MVD sign, so a pair never ends an MVD or hands off. The engine takes the kind after a
+  // kept pair for both values of its second bin.
   logic       pair_step;
-  move_t      pair_middle [2];
-  step_t      pair_after [2][2];
+  logic [2:0] exit_kind;
+  logic [6:0] exit_index;
+  logic [6:0] umve_dir_index;
+  logic [6:0] band_zero_index;
+  logic [6:0] pair_last_index [2][2];
   logic [6:0] pair_index [2];
+  run_t       pair_middle [2];
   logic       pair_keep [2];
+  run_t       pair_last [2][2];
+  logic [2:0] pair_last_kind [2][2];
   logic [2:0] middle_kind [2];
-  move_t      pair_last [2][2];
 
   assign pair_step = (current_kind == KIND_PAIR);
+  assign exit_kind = bin_kind(sao_exit.s);
+  assign exit_index = context_index(sao_exit.s);
+
+  // Within its element group a bypass run ends only before umve_dir_idx or the next band offset. Their indices are
+  // taken for fixed phases, so that the index logic is not repeated for every outcome of a pair.
+  assign umve_dir_index = context_index(with_run(state, '{phase: P_UMVE_DIR, count: 5'd0, sao_index: 2'd0,
+                                                          leave: 1'b0}));
+  assign band_zero_index = context_index(with_run(state, '{phase: P_SAO_BO_ZERO, count: 5'd0, sao_index: 2'd0,
+                                                           leave: 1'b0}));
 
   always_comb begin
     for (int first = 0; first < 2; first++) begin
-      pair_middle[first] = bypass_bin('{s: state, e: '0}, 1'(first));
-      pair_middle[first].s.cu_first = 1'b0;
-      middle_kind[first] = bin_kind(pair_middle[first].s);
+      pair_middle[first] = run_bin(run_of(state), 1'(first));
+      middle_kind[first] = bin_kind(with_run(state, pair_middle[first]));
       pair_keep[first] = ((middle_kind[first] == KIND_BYPASS) | (middle_kind[first] == KIND_PAIR))
-                       & (pair_middle[first].s.phase != P_MVD_SIGN);
+                       & ~pair_middle[first].leave
+                       & (pair_middle[first].phase != P_MVD_SIGN);
       for (int second = 0; second < 2; second++) begin
-        pair_last[first][second] = bypass_bin(pair_middle[first], 1'(second));
-        pair_after[first][second].state = pair_last[first][second].s;
-        pair_after[first][second].events = pair_last[first][second].e;
-        pair_after[first][second].kind = bin_kind(pair_last[first][second].s);
-        pair_after[first][second].index = context_index(pair_last[first][second].s);
+        pair_last[first][second] = run_bin(pair_middle[first], 1'(second));
+        pair_last_kind[first][second] = pair_last[first][second].leave ? exit_kind
+                                      : bin_kind(with_run(state, pair_last[first][second]));
+        pair_last_index[first][second] = pair_last[first][second].leave ? exit_index
+                                       : (pair_last[first][second].phase == P_UMVE_DIR) ? umve_dir_index
+                                       : (pair_last[first][second].phase == P_SAO_BO_ZERO) ? band_zero_index
+                                       : 7'd0;
       end
-      pair_index[first] = (pair_after[first][0].kind == KIND_CONTEXT) ? pair_after[first][0].index
-                                                                       : pair_after[first][1].index;
-      if (!pair_keep[first]) begin
-        pair_after[first][0] = first ? step1 : step0;
-        pair_after[first][1] = first ? step1 : step0;
-        pair_index[first] = first ? step1.index : step0.index;
-      end
+      // At most one outcome of the second bin is a context bin, so the index does not wait for that bin.
+      pair_index[first] = ~pair_keep[first] ? (first ? step1.index : step0.index)
+                        : (pair_last_kind[first][0] == KIND_CONTEXT) ? pair_last_index[first][0]
+                        : pair_last_index[first][1];
     end
   end
 
-  assign next_kind0 = pair_step ? pair_after[0][0].kind : step0.kind;
-  assign next_kind1 = pair_step ? pair_after[1][0].kind : step1.kind;
+  assign next_kind0 = step0.kind;
+  assign next_kind1 = step1.kind;
   assign next_index0 = pair_step ? pair_index[0] : step0.index;
   assign next_index1 = pair_step ? pair_index[1] : step1.index;
-  assign pair_kind0 = pair_after[0][1].kind;
-  assign pair_kind1 = pair_after[1][1].kind;
+  assign pair_zero_kind0 = pair_last_kind[0][0];
+  assign pair_zero_kind1 = pair_last_kind[1][0];
+  assign pair_one_kind0 = pair_last_kind[0][1];
+  assign pair_one_kind1 = pair_last_kind[1][1];
   assign pair_keep0 = pair_keep[0];
   assign pair_keep1 = pair_keep[1];
   assign next_handoff0 = step0.events.handoff;
@@ -1761,9 +1812,24 @@ module syntax_sequencer (
   step_t      chosen0;
   step_t      chosen1;
 
-  // The pair's second bin selects ahead of the decision, as in the engine
-  assign chosen0 = ~pair_step ? step0 : bin_second ? pair_after[0][1] : pair_after[0][0];
-  assign chosen1 = ~pair_step ? step1 : bin_second ? pair_after[1][1] : pair_after[1][0];
+  // A kept pair leaves the state but its run fields as they are, or leaves the SAO component. The pair's second bin
+  // selects ahead of the decision, as in the engine.
+  run_t       pair_taken [2];
+  step_t      pair_move [2];
+
+  always_comb begin
+    for (int first = 0; first < 2; first++) begin
+      pair_taken[first] = bin_second ? pair_last[first][1] : pair_last[first][0];
+      pair_move[first].state = pair_taken[first].leave ? sao_exit.s : with_run(state, pair_taken[first]);
+      pair_move[first].events = pair_taken[first].leave ? sao_exit.e : '0;
+      pair_move[first].kind = KIND_NONE;
+      pair_move[first].index = 7'd0;
+    end
+  end
+
+  assign chosen0 = (pair_step & pair_keep[0]) ? pair_move[0] : step0;
+  assign chosen1 = (pair_step & pair_keep[1]) ? pair_move[1] : step1;
+
   assign chosen = (bin_go & bin_first) ? chosen1 : chosen0;
   // Engine errors arrive registered. A missing end is a transition of the terminating bin itself.
   assign error_now = (state.phase != P_IDLE) & (state.phase != P_END) & (overrun | bad_return);
@@ -1970,13 +2036,7 @@ module syntax_sequencer (
   logic [2:0] retire_kind;
 
   // State of a pair's second bin, for each value of its first bin
-  typedef struct packed {
-    logic [5:0] phase;
-    logic [4:0] count;
-    logic [1:0] sao_index;
-  } middle_t;
-
-  middle_t    retire_middle [2];
+  run_t       retire_middle [2];
   logic       retire_keep [2];
 
   logic       retire_clock;
@@ -2006,8 +2066,7 @@ module syntax_sequencer (
     retire_bins <= {3{bin_first, bin_second}};
     retire_kind <= current_kind;
     for (int first = 0; first < 2; first++) begin
-      retire_middle[first] <= '{phase: pair_middle[first].s.phase, count: pair_middle[first].s.count,
-                                sao_index: pair_middle[first].s.sao_index};
+      retire_middle[first] <= pair_middle[first];
       retire_keep[first] <= pair_keep[first];
     end
   end
@@ -2026,8 +2085,8 @@ module syntax_sequencer (
   assign lcu_pair = retire_bins[5:4];
   assign retire_width = ((retire_kind == KIND_PAIR) & retire_keep[retire_bins[1]]) ? 2'd2 : 2'd1;
 
-  middle_t    syntax_middle;
-  middle_t    lcu_middle;
+  run_t       syntax_middle;
+  run_t       lcu_middle;
   logic       syntax_second;
   logic       lcu_second;
 
@@ -2792,7 +2851,7 @@ module syntax_sequencer (
     logic [2:0]      magnitude;
   } sao_work_t;
 
-  function automatic sao_work_t sao_bin(input sao_work_t w, input middle_t at, input logic bin);
+  function automatic sao_work_t sao_bin(input sao_work_t w, input run_t at, input logic bin);
     logic [2:0] code;
     code = at.count[2:0] + {2'd0, ~bin};
     case (at.phase)
@@ -2846,7 +2905,7 @@ module syntax_sequencer (
     end
     sao_now.magnitude = sao_magnitude;
     sao_first = sao_bin(sao_now, '{phase: retire_state.phase, count: retire_state.count,
-                                   sao_index: retire_state.sao_index}, lcu_bin);
+                                   sao_index: retire_state.sao_index, leave: 1'b0}, lcu_bin);
     sao_next = lcu_second ? sao_bin(sao_first, lcu_middle, lcu_pair[0]) : sao_first;
   end
 
