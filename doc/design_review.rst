@@ -531,7 +531,7 @@ was changed.
      - A handoff costs one cycle, the import, under an integration requirement that the coefficient decoder holds
        ``coef_tx_ready`` at 1 whenever no handoff is outstanding (specification, Handoff timing)
      - ``test=workload`` with every tool on at FIFO depths 8 and 14: at most 3,125 cycles in a dense intra LCU and
-       3,162 in any LCU
+       3,377 in any LCU
    * - R56
      - A command with a field that the block does not take was to be refused, so its slice's words stay at the
        input and no slice end record is written. The next command decodes them, and every later slice stays one slice

@@ -161,6 +161,26 @@ Two bypass bins take one cycle when they are consecutive bins of one element or 
 bypass bins therefore takes ceil(*k*/2) cycles, and a context bin after an odd run starts in the next cycle. The
 terminating bin takes one cycle.
 
+The sequencer pairs a bypass bin with the next one unless the registered state shows that the bin ends its run: the
+MVD sign, the last bit of the MVD suffix, of the band distance and of the edge class, the sign of one of the first
+three band offsets, and bin 3 of ``umve_step_idx``. Where the first bin of a pair can end the run (``sao_band``, a
+bin of ``umve_step_idx``, the third bin of the band order), the sequencer tells the engine for each value of that bin
+whether the second bin is kept. A pair whose second bin is dropped consumes one bit and counts as a single bin. In a
+kept pair:
+
+- the second bin is decoded in the syntax state after the first, and the retire stage applies both bins to the
+  header fields in that order,
+- at most one outcome of the second bin is a context bin (``umve_dir_idx``, the next band offset's zero flag, or the
+  first element after the SAO component), and the sequencer presents that bin's index for each value of the first
+  bin, so the candidate read waits for the first bin alone,
+- the kind of the next bin depends on both bins. The sequencer gives the engine both kinds for each value of the
+  first bin. The second bin comes from the bypass compare, which settles well before a context decision, and selects
+  between them ahead of the final select. The sequencer's next state is selected the same way.
+
+The bypass run of an MVD component (parity, Exp-Golomb prefix and suffix, sign) has 2\ *n* + 3 bins for a prefix of
+*n* 0s, an odd count, so the sign is decoded alone and no pair ends an MVD. A prefix capped at 15 0s, beyond the range
+of a conforming stream, takes one cycle more than ceil(*k*/2).
+
 
 Context storage
 ===============
@@ -624,6 +644,10 @@ and applies the general formula below to them with no listed bubble and 8 cycles
      - 166
      - 252
      - 268
+   * - Mixed inter, MVD-heavy (2)
+     - 2,777
+     - 3,343
+     - 3,447
 
 The model's dense intra LCUs take 9.4 cycles of CU bins a CU against the budget's 10.5, because 60% of their PUs use
 an MPM. Their largest figure would still meet the limit with a cycle of wait at every handoff, but the budget's
@@ -632,7 +656,7 @@ statistics would not, so the integration requirement stands.
 Measured
 --------
 
-The figures below were measured on the RTL of commit 732f55d, release 3.0 with every tool of the stock random-access
+The figures below were measured on the RTL of commit c03e5ec, release 3.0 with every tool of the stock random-access
 configuration on, with ``make bench`` and the throughput run of the bench script, which repeats ``test=workload`` at
 ``HDR_FIFO_DEPTH`` 8 and 14 and runs ``test=fifo_full`` at both. The header consumer takes an entry in one cycle of 8
 on average. The coefficient decoder model holds ``coef_tx_ready`` at 1 whenever no handoff is outstanding, as the
@@ -648,35 +672,37 @@ transfer.
      - Depth 14
      - Limit
    * - ``lcu_cycles_max``
-     - 3,162
-     - 3,162
+     - 3,377
+     - 3,377
      - 3,400
    * - ``cu_gap_max``
      - 2
      - 2
      - 3
    * - ``cu_gap_raw_max``
-     - 29
      - 31
+     - 30
      - none
    * - ``cu_gap_max`` of ``test=fifo_full``
      - 3
-     - 2
+     - 3
      - 3
    * - Largest dense intra LCU
      - 3,125
      - 3,125
      - 3,400
 
-The maximum comes from a small-CU inter LCU of 225 CUs (3,162 cycles; the other took 2,849 with 202 CUs). The mixed
-inter LCUs took 2,752 and 2,868 cycles, the four dense intra LCUs 3,020 to 3,125, the two intra LCUs with DT units
-1,231 and 1,768, and the dense skip LCUs 2,030 and 1,902 at depth 8 (1,983 and 1,874 at depth 14), the consumer's
-pace. The dense intra LCUs keep about 8% of margin, against the 2% that the budget's statistics leave, because 60% of
-their PUs use an MPM. The last LCU row of a 7,680x4,320 picture, whose 60 LCUs cross the lower edge, took at most
-1,812 cycles at both depths. The IPCM LCU took 751 cycles against the formula's 252, because the coefficient decoder
-model returns sooner than the window drops the raw words, and those cycles count as B5 (Budget per LCU). The core
-checks count 3 B1 cycles over the workload, at most 2 in a CU. ``test=coef_stall`` holds ``coef_tx_ready`` low for up
-to 300 cycles and checks function only, since such stalls add to LCU time.
+The maximum comes from the first of the two MVD-heavy mixed inter LCUs, 3,377 cycles against the formula's 3,343
+(the other took 3,309). They hold 140 and 148 CUs with 1,082 and 925 bypass bins. The small-CU inter LCUs took 3,008
+and 2,704 cycles, the other mixed inter LCUs 2,594 and 2,687, the four dense intra LCUs 3,014 to 3,125, the two intra
+LCUs with DT units 1,226 and 1,758, and the dense skip LCUs 2,052 and 1,904 at depth 8 (2,017 and 1,842 at depth 14),
+the consumer's pace. The dense intra LCUs keep about 8%
+of margin, against the 2% that the budget's statistics leave, because 60% of their PUs use an MPM. The last LCU row of
+a 7,680x4,320 picture, whose 60 LCUs cross the lower edge, took at most 1,702 cycles at both depths. The IPCM LCU took
+743 cycles against the formula's 252, because the coefficient decoder model returns sooner than the window drops the
+raw words, and those cycles count as B5 (Budget per LCU). The core checks count 4 B1 cycles over the workload, at
+most 2 in an LCU. ``test=coef_stall`` holds ``coef_tx_ready`` low for up to 300 cycles and checks function only, since
+such stalls add to LCU time.
 
 The model's counts of the same workload are given under Budget per LCU. The small-CU kind stands for detailed areas of
 B pictures: nodes of 16x16 and less split often, down to 16x4, 4x16, 8x4, 4x8 and 4x4, at least one CU of 32x32 or
