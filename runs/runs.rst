@@ -347,3 +347,13 @@ router's report.
      - not known
      - not known
      - ``r10_release_3_0.rst``
+   * - B1
+     - c03e5ec (worktree)
+     - global routing, to time the bin loop with bypass pairs
+     - +16.6 (router, global routes)
+     - 0
+     - +7.6 (FF, router, global routes)
+     - 217 gcell edges over capacity, all with free tracks
+     - not routed
+     - 12,264 (64%); die 19,785 um2, over the 19,500 goal
+     - ``b1_bypass_pairs.rst``
