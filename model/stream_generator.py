@@ -238,7 +238,7 @@ CU_COUNT_RANGE = {'mixed': (150, 170), 'flags': (30, 70), 'repeat': (30, 70), 's
 SMALL_SHARE_RANGE = (0.4, 0.6)
 
 # These kinds keep every CU side at 8 pixels or more.
-EIGHT_PIXEL_KINDS = ('mixed', 'wide', 'intra8', 'skip8')
+EIGHT_PIXEL_KINDS = ('mixed', 'mixed_mvd', 'wide', 'intra8', 'skip8')
 
 # Directed kinds follow a pattern of their own and have no CU count range.
 # A kind chroma:N aims every quarter of its LCU at chroma-tree split N of the list.
@@ -319,6 +319,9 @@ def directed_split(kind, rng, node, origin, pic_height, allowed):
                 return 'NONE'
             return choice if choice in allowed else None
         return None
+    if kind == 'quad64':
+        # four 64x64 CUs
+        return 'QT' if w == LCU_SIZE else 'NONE'
     if kind == 'quad32':
         # 32x32 CUs in the upper left quarter, the small kind's tree elsewhere
         if w == LCU_SIZE or (x - x0 < LCU_SIZE // 2 and y - y0 < LCU_SIZE // 2 and w > 32):
@@ -526,6 +529,12 @@ KIND_CHANCES = {
                    mpm=0.6, cbf_y=0.6, cbf_chroma=0.3, qp=0.2, sao=0.5, alf=0.5),
 }
 KIND_CHANCES['intra'] = KIND_CHANCES['small']
+# mixed inter LCUs with more AMVP CUs and larger MVDs, whose bypass runs take about a sixth of the LCU time
+KIND_CHANCES['mixed_mvd'] = dict(KIND_CHANCES['mixed'], skip=0.22, direct=0.22, intra=0.1, bi=0.45, affine=0.3,
+                                 mvd_large=0.2)
+LEAF_CHANCE['mixed_mvd'] = LEAF_CHANCE['mixed']
+SPLIT_WEIGHTS['mixed_mvd'] = SPLIT_WEIGHTS['mixed']
+CU_COUNT_RANGE['mixed_mvd'] = CU_COUNT_RANGE['mixed']
 KIND_CHANCES['wide'] = KIND_CHANCES['skip']
 KIND_CHANCES['wide4'] = KIND_CHANCES['skip4']
 KIND_CHANCES['edge4'] = KIND_CHANCES['flags']
@@ -630,6 +639,9 @@ class SliceWriter(SliceDecoder):
             return int(self.lcu_index == len(self.kinds) - 1)
         if element == 'alf_flag':
             return int(self.chance('alf'))
+        fixed = self.fixed_choice(element)
+        if fixed is not None:
+            return fixed
         if element in ('sao_merge_one', 'sao_merge_left', 'sao_merge_above'):
             return int(rng.random() < 0.3)
         if element == 'sao_off':
@@ -711,6 +723,9 @@ class SliceWriter(SliceDecoder):
                 self.pending['mvd'] = magnitude if rng.random() < 0.5 else -magnitude
             else:
                 self.pending['mvd'] = random_mvd(rng)
+            if KIND_CHANCES[self.kind].get('mvd_large') and self.pending['mvd'] and self.chance('mvd_large'):
+                magnitude = int(2 ** rng.uniform(2, 8))
+                self.pending['mvd'] = magnitude if rng.random() < 0.5 else -magnitude
             return int(self.pending['mvd'] != 0)
         if element == 'mvd_gt1':
             return int(abs(self.pending['mvd']) > 1)
@@ -730,6 +745,27 @@ class SliceWriter(SliceDecoder):
         if maximum is not None:
             return rng.randint(0, maximum)
         raise ValueError(element)
+
+    def fixed_choice(self, element):
+        # The bypass kinds fix the values of one element group; see BYPASS_SLICES.
+        name, _, value = self.kind.partition(':')
+        if name == 'amvp64' and element == 'mvd_gt0':
+            self.pending['mvd'] = int(value)
+            return 1
+        if name == 'umve64' and element == 'umve_step_first':
+            self.pending['umve_step'] = [int(value), 1]
+            return int(value == '0')
+        if name == 'edge64' and element == 'sao_band':
+            self.pending['sao'] = [int(count) for count in value.split('.')]
+            return 0
+        if name == 'band64' and element == 'sao_band':
+            self.pending['sao'] = [int(count) for count in value.split('.')]
+            return 1
+        if name == 'band64' and element == 'sao_offset_zero':
+            return 0
+        if name in ('edge64', 'band64') and element in ('sao_edge_offset', 'sao_offset_abs', 'sao_band_order'):
+            return self.pending['sao'].pop(0)
+        return None
 
     def choose_luma_mode(self, element, maximum):
         # Mode 33 is IPCM in a 2Nx2N CU when the sequence enables it, so it is coded only where an IPCM CU is meant
@@ -948,6 +984,21 @@ STOCK_TOOLS = dict(ALL_TOOLS, ext_amvr=1, smvd=1, smvd_slice=1, ipf=1, tscpm=1, 
                    max_part_ratio_log2=3)
 
 
+# The heavy mixed inter LCUs of the workload lie this close to the LCU limit by the specification's formula.
+HEAVY_INTER_LOW = 3250
+
+
+def heavy_inter_slice(rng, index):
+    # Two MVD-heavy mixed inter LCUs, drawn again until both lie between HEAVY_INTER_LOW and the limit
+    spec = SliceSpec(SLICE_B, ['mixed_mvd'] * 2, 2, 16, (0, 0), STOCK_TOOLS, (2, 2))
+    for _ in range(200):
+        generated = generate_slice(spec, random.Random(rng.randrange(1 << 30)), index)
+        estimates = [lcu_cycle_estimate(stats)[1] for stats in generated.lcu_stats]
+        if all(HEAVY_INTER_LOW <= estimate <= LCU_CYCLES_LIMIT for estimate in estimates):
+            return generated
+    raise AssertionError('workload: no pair of heavy mixed inter LCUs within the limits')
+
+
 def case_workload(rng):
     slices = [
         SliceSpec(SLICE_B, ['mixed', 'skip8', 'mixed4', 'mixed'], 2, 32, (0, 0), STOCK_TOOLS, (2, 2)),
@@ -960,6 +1011,7 @@ def case_workload(rng):
         SliceSpec(SLICE_I, ['ipcm_lcu'], 1, 16, (0, 0), dict(STOCK_TOOLS, ipcm=1, bit_depth=10), (1, 1)),
     ]
     generated = [generate_slice(spec, rng, index) for index, spec in enumerate(slices)]
+    generated.append(heavy_inter_slice(rng, len(generated)))
 
     # The sustained workload must stay within the specification's LCU time by its own formula.
     for index, written in enumerate(generated):
@@ -967,7 +1019,7 @@ def case_workload(rng):
             estimate = lcu_cycle_estimate(stats)[1]
             if estimate > LCU_CYCLES_LIMIT:
                 raise AssertionError(f'workload slice {index}: {kind} LCU estimated at {estimate} cycles')
-    ipcm_units = sum(stats['raw_bits'] > 0 for stats in generated[-1].lcu_stats)
+    ipcm_units = sum(stats['raw_bits'] > 0 for stats in generated[4].lcu_stats)
     if not ipcm_units:
         raise AssertionError('workload: the IPCM LCU holds no IPCM CU')
     return generated
@@ -1599,8 +1651,70 @@ def case_syntax(rng):
     return [generate_slice(spec, rng, index) for index, (_, spec) in enumerate(SYNTAX_SLICES)]
 
 
+# BYPASS RUNS
+# One-LCU P slices of four 64x64 CUs with the stock sequence fields. Each group varies one bypass run and keeps every
+# other bin, so the LCU time of a slice differs from its group's first slice by the bypass cycles alone. A kind names
+# the fixed values: the MVD magnitude of AMVP CUs (both components), umve_step_idx of UMVE skip CUs, or for skip CUs
+# with SAO on in every component the edge offset codes, or the band offset magnitudes less 1 and the band order code.
+BYPASS_KINDS = dict(
+    amvp64=dict(skip=0.0, direct=0.0, intra=0.0, affine=0.0, ext_amvr=0.0, smvd=0.0, ctp_zero=1.0, index_more=0.0,
+                sao=0.0, alf=0.0, qp=0.0),
+    umve64=dict(skip=1.0, umve=1.0, sao=0.0, alf=0.0, qp=0.0),
+    edge64=dict(skip=1.0, umve=0.0, affine=0.0, index_more=0.0, sao=1.0, alf=0.0, qp=0.0),
+    band64=dict(skip=1.0, umve=0.0, affine=0.0, index_more=0.0, sao=1.0, alf=0.0, qp=0.0),
+)
+BYPASS_GROUPS = [
+    ['amvp64:2', 'amvp64:3', 'amvp64:4', 'amvp64:5', 'amvp64:6', 'amvp64:17', 'amvp64:100', 'amvp64:1000',
+     'amvp64:32767'],
+    ['umve64:0', 'umve64:1', 'umve64:2', 'umve64:3', 'umve64:4'],
+    ['edge64:0.0.0.0', 'edge64:7.1.1.7', 'edge64:3.0.1.2', 'edge64:1.1.0.0', 'edge64:6.0.0.5'],
+    ['band64:0.0.0.0.0', 'band64:5.5.5.5.3', 'band64:1.4.0.2.2', 'band64:3.0.2.1.1'],
+]
+for group in BYPASS_GROUPS:
+    for name in group:
+        KIND_CHANCES[name] = BYPASS_KINDS[name.partition(':')[0]]
+        LEAF_CHANCE[name] = {}
+        INTRA_TREES[name] = 'quad64'
+        DIRECTED_KINDS += (name,)
+
+
+def bypass_cycles(stats):
+    return stats['lcu_bypass_cycles'] + stats['cu_bypass_cycles']
+
+
+def case_bypass(rng):
+    slices = []
+    for group in BYPASS_GROUPS:
+        for name in group:
+            spec = SliceSpec(SLICE_P, [name], 1, 16, (0, 0), STOCK_TOOLS, (1, 1))
+            slices.append(generate_slice(spec, rng, len(slices)))
+        # every bin but the bypass ones alike within the group
+        first = slices[-len(group)].lcu_stats[0]
+        for generated in slices[-len(group):]:
+            stats = generated.lcu_stats[0]
+            for key in ('lcu_context', 'partition_context', 'cu_context', 'handoffs', 'records'):
+                if stats[key] != first[key]:
+                    raise AssertionError(f'bypass: {generated.kinds[0]} differs from {group[0]} in {key}')
+    return slices
+
+
+def bypass_table(slices):
+    # Bypass cycles of each slice over its group's first, at ceil(k/2) a run, which the bypass run expects
+    lines = []
+    index = 0
+    for group in BYPASS_GROUPS:
+        base = bypass_cycles(slices[index].lcu_stats[0])
+        for name in group:
+            stats = slices[index].lcu_stats[0]
+            lines.append(f'{index:2d} {name:18s} bypass bins {stats["lcu_bypass"] + stats["cu_bypass"]:4d} '
+                         f'cycles {bypass_cycles(stats):4d} over the first {bypass_cycles(stats) - base:4d}')
+            index += 1
+    return '\n'.join(lines)
+
+
 CASES = {
     'workload': case_workload,
+    'bypass': case_bypass,
     'flags': case_flags,
     'repeat': case_repeat,
     'edge': case_edge,
@@ -1777,6 +1891,8 @@ def main():
         print(case_summary(name, slices))
         if arguments.details:
             print(case_details(slices))
+        if name == 'bypass':
+            print(bypass_table(slices))
         if name == 'workload' and arguments.stats:
             os.makedirs(os.path.dirname(arguments.stats) or '.', exist_ok=True)
             print(write_workload_stats(arguments.stats, slices))
