@@ -59,4 +59,13 @@ stage's second bin (the MVD and SAO fields updated twice in a cycle) it took 10,
 the sequencer's next state for a kept pair 9,915.2 um2. That select is as wide as the state because a pair whose second
 bin ends the run leaves to the next SAO component. Until that area is recovered the goal is missed.
 
+A third version (commit 1bcf1f2) moved the pair's select of the next state after the decision's select. Synthesis
+gave 43,967 cells and 9,938.6 um2 and the die 165.780 x 118.260 um (19,605 um2), still over the goal, and global
+routing stopped at the flow's gate::
+
+    Error: global_route.tcl, 66 setup slack on global routes is -36.7 ps, under the -30 ps that detailed routing needs
+
+Its worst path ran from the sequencer's ``first_lcu_x[1]`` to the engine's ``context_q[24]``, arc 1 again, with a TNS
+of -409.1 ps. The select went back ahead of the decision (commit 22f688c), which is the RTL of commit c03e5ec.
+
 Not run: detailed routing, sign-off and the equivalence check of these netlists.

@@ -357,3 +357,13 @@ router's report.
      - not routed
      - 12,264 (64%); die 19,785 um2, over the 19,500 goal
      - ``b1_bypass_pairs.rst``
+   * - B2
+     - 1bcf1f2 (worktree)
+     - global routing: stopped at the gate before detailed routing
+     - -36.7 (router, global routes)
+     - -409.1
+     - +7.6 (FF, router, global routes)
+     - not recorded
+     - not routed
+     - 12,338 (65%); die 19,605 um2, over the 19,500 goal
+     - ``b1_bypass_pairs.rst``
