@@ -1854,8 +1854,11 @@ module syntax_sequencer (
   step_t      chosen;
 
   assign idle_step = (current_kind == KIND_NONE);
-  // A kept pair leaves the state but its run fields as they are, or leaves the SAO component. The pair's own select
-  // follows the decision's, whose bins come from the bypass compare in a pair.
+  step_t      chosen0;
+  step_t      chosen1;
+
+  // A kept pair leaves the state but its run fields as they are, or leaves the SAO component. The pair's second bin
+  // selects ahead of the decision, as in the engine.
   run_t       pair_taken [2];
   step_t      pair_move [2];
 
@@ -1869,13 +1872,10 @@ module syntax_sequencer (
     end
   end
 
-  logic  pair_used;
-  step_t chosen_step;
+  assign chosen0 = (pair_step & pair_keep[0]) ? pair_move[0] : step0;
+  assign chosen1 = (pair_step & pair_keep[1]) ? pair_move[1] : step1;
 
-  assign chosen_step = (bin_go & bin_first) ? step1 : step0;
-  assign pair_used = pair_step & (bin_first ? pair_keep[1] : pair_keep[0]);
-
-  assign chosen = pair_used ? (bin_first ? pair_move[1] : pair_move[0]) : chosen_step;
+  assign chosen = (bin_go & bin_first) ? chosen1 : chosen0;
   // Engine errors arrive registered. A missing end is a transition of the terminating bin itself.
   assign error_now = (state.phase != P_IDLE) & (state.phase != P_END) & (overrun | bad_return);
   assign error_code = bad_return ? 3'd2 : 3'd1;
