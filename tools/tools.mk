@@ -41,9 +41,12 @@ TECH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(VT_FLAVOURS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # CELL CHOICE
-# The kit's stock exclusions, scan flops (swapped in after the floorplan), DFFHQx4 (no scan twin)
-# and SLVT registers, latches and clock gates.
-DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* *DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+# The kit's x1p cells, the xp33 cells, the delay cells (hold repair alone takes them), scan flops
+# (swapped in after the floorplan), DFFHQx4 (no scan twin) and SLVT registers, latches and clock
+# gates. The other cells of fractional drive (xp25, xp5, xp67) are allowed: they take 6% off the
+# synthesized area, which the die goal needs. The xp33 cells stay out because with them the bin
+# loop's own arc lost 26 ps after the clock tree.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp33*_ASAP7* HB*_ASAP7* SDF* DFFHQx4* *DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 CLOCK_BUFFER_CELLS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 SLVT_MAX_PCT ?= 35
 
