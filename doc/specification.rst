@@ -73,9 +73,11 @@ the throughput limits (see Measured), so the respin takes 8. With the one-cycle 
 effort, the frozen RTL (commit 0366a96) synthesizes to 36,950 cells and 9,073 um2, and its outline at 56% is 158.652 x
 113.130 um (17,948 um2). Release 3.0's coding tools add 11 resident contexts, the sequence fields, the split tables
 and the per-quarter edge entries; storing only the two estimates of each resident context (its rate code never
-changes) took 310 um2 back. Its frozen RTL (commit d20450f) synthesizes to 41,437 standard cells and 9,612 um2 with the
-macros, and its outline at 56% is 162.972 x 116.640 um (19,009 um2, against the release's goal of at most 19,500). The
-planned 50,000 cells stay the estimate that the limits were set from.
+changes) took 310 um2 back. The respin's bypass pairs cost about 420 um2 of cells. Its RTL (commit 607759c)
+synthesizes to 47,847 standard cells and 9,457 um2 with the macros, because synthesis and layout may use the kit's
+cells of fractional drive but the weakest (xp33); without them it took 10,083 um2 and a die of 19,868 um2. Its
+outline at 56% is 162.108 x 115.560 um (18,733 um2, against the release's goal of at most 19,500). The planned 50,000
+cells stay the estimate that the limits were set from.
 
 The sequencer hands the FIFO one item at a time: a CU with its MVD records (one to three records), an LCU header or a
 slice end record. All records of an item enter the FIFO in one cycle, at the write pointer and the entries after it,
@@ -664,7 +666,7 @@ statistics would not, so the integration requirement stands.
 Measured
 --------
 
-The figures below were measured on the RTL of commit c03e5ec, release 3.0 with every tool of the stock random-access
+The figures below were measured on the RTL of commit 607759c, release 3.0 with every tool of the stock random-access
 configuration on, with ``make bench`` and the throughput run of the bench script, which repeats ``test=workload`` at
 ``HDR_FIFO_DEPTH`` 8 and 14 and runs ``test=fifo_full`` at both. The header consumer takes an entry in one cycle of 8
 on average. The coefficient decoder model holds ``coef_tx_ready`` at 1 whenever no handoff is outstanding, as the
@@ -727,7 +729,7 @@ was not full, so each counted 1 in the gap, and the first bin added 1: on the RT
 commit 55145cd, ``cu_gap_max`` was 4 at depths 8 and 14 (91 and 89 gaps of 4). The FIFO now takes a CU's records in one
 cycle once it has room for all of them, and the cycles before are left out of the gap, so the wait adds 1 to it. At
 commit 732f55d the 120 and 122 gaps in which the three records of the CU two back waited reached 2 at most, and the
-run's gap of 3 at depth 8 is another gap of the workload.
+run's gap of 3 is another gap of the workload.
 
 Release 2.0 (commit 0366a96, its own workload with the tools of release 3.0 off) gave ``lcu_cycles_max`` 2,895,
 ``cu_gap_max`` 2 and ``cu_gap_raw_max`` 44 and 38 at depths 8 and 14.

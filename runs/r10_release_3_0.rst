@@ -41,7 +41,12 @@ R11
 ---
 
 R11 is a clean checkout of commit 8d058c0 beside the locked limits, with an empty build folder and the same command.
-It was started at 08:15 UTC and was running when this record was written, so its verdict is not given here.
+Every check that had finished passed (lock, placement, grid, size, structure, design, bench, macros, equiv, crossings,
+coverage, parasitics, electrical 19 of 19, slack, corners, lvs, routing, gatesim, drc, power, mutants, ir, exceptions,
+clocks, constrained, sdc), with setup and hold equal to R10's. The run ended with the session before the RTL
+comparison, the goals and the fault check printed, so it gave no verdict and wrote no ``runs/signoff.csv``. Its commit
+also predates the scan check's handling of clock inverters (349d734), so its project checks could not have passed on
+chain 3. Release 3.0's respin (run R12, ``r12_release_3_0_respin.rst``) replaces it.
 
 Results
 -------

@@ -339,13 +339,14 @@ router's report.
      - ``r10_release_3_0.rst``
    * - R11
      - 8d058c0 (clean clone)
-     - release run of release 3.0: running when this table was written
-     - not known
-     - not known
-     - not known
-     - not known
-     - not known
-     - not known
+     - whole sign-off: every check that finished passed; stopped with the session before the RTL comparison, goals
+       and faults printed, so no verdict
+     - +26.3 (sign-off, SS)
+     - 0
+     - +9.1 (FF)
+     - as R10
+     - as R10
+     - as R10
      - ``r10_release_3_0.rst``
    * - B1
      - c03e5ec (worktree)
@@ -367,3 +368,43 @@ router's report.
      - not routed
      - 12,338 (65%); die 19,605 um2, over the 19,500 goal
      - ``b1_bypass_pairs.rst``
+   * - C3
+     - 607759c bench on d20450f RTL
+     - bench only: each directed run of the respin fails on the frozen RTL and passes after
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``c3_respin_faults.rst``
+   * - X1
+     - 607759c (worktree), merged respin RTL
+     - global routing: stopped at the gate (-40.1 ps); die 19,868 um2, over the goal
+     - -40.1 (router, global routes)
+     - not recorded
+     - +8.0 (FF, router, global routes)
+     - not recorded
+     - not routed
+     - die 19,868 um2
+     - ``r12_release_3_0_respin.rst``
+   * - X2
+     - 607759c with every xp cell allowed (worktree)
+     - global routing: stopped at the gate (-30.6 ps)
+     - -30.6 (router, global routes)
+     - not recorded
+     - +7.0 (FF, router, global routes)
+     - 165 tracks on 156 gcell edges
+     - not routed
+     - die 18,200 um2
+     - ``r12_release_3_0_respin.rst``
+   * - X3
+     - 607759c with xp cells but xp33 (worktree)
+     - GDS
+     - +39.4 (router, final)
+     - 0
+     - +9.3 (FF, router)
+     - not recorded
+     - 0 (router)
+     - 11,957 (66%); die 18,733 um2
+     - ``r12_release_3_0_respin.rst``
