@@ -336,7 +336,8 @@ cost no cycles.
        after the terminating bin, and after an error the drop through the ``bs_last`` word
      - 68 cycles from the capture of the command to the first bin when the slice's first words wait in the front
        end, 64 of them bank initialization. A slice without error ends 3 or 4 cycles after its final terminating
-       bin. Both are outside LCU time
+       bin (4 in every such slice of the bench's ``workload``, ``errors`` and ``flags`` runs at commit fbe232f).
+       Both are outside LCU time
      - PERF1
    * - B8
      - DT modes late
