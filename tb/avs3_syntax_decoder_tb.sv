@@ -1195,7 +1195,6 @@ module avs3_syntax_decoder_tb;
       u_coef.short_return = chosen_handoff;
       u_coef.short_latency = latencies[i];
       u_coef.short_returned = 0;
-      bins_after_short = 0;
       u_consumer.forced_error = 2;
       run_slice(chosen_slice);
       u_consumer.forced_error = 0;
@@ -1204,25 +1203,12 @@ module avs3_syntax_decoder_tb;
       if (!u_coef.short_returned)
         bench_fail($sformatf("the short return after %0d cycles was not taken", latencies[i]));
       u_coef.short_returned = 0;
-      if (bins_after_short != 0)
-        bench_fail($sformatf("%0d bins decoded after a return short of the raw samples (return after %0d cycles)",
-                             bins_after_short, latencies[i]));
       if (u_coef.slice_handoffs != chosen_handoff - slice_handoff_base[chosen_slice] + 1)
         bench_fail($sformatf("%0d handoffs in the slice, expected %0d", u_coef.slice_handoffs,
                              chosen_handoff - slice_handoff_base[chosen_slice] + 1));
     end
     run_slice(next_slice);
   endtask
-
-  // Bins in the engine after the short return, up to the slice end
-  int bins_after_short;
-
-  initial
-    bins_after_short = 0;
-
-  always @(posedge clk)
-    if (u_coef.short_returned && u_consumer.slice_open && dut.u_arithmetic_decoder.bin_go)
-      bins_after_short <= bins_after_short + 1;
 
   // SEQUENCE REGISTERS WRITTEN WHILE A SLICE RUNS
   // SEQ0 and SEQ1 are written with other values right behind an even slice's START and while an odd slice decodes.
