@@ -969,6 +969,11 @@ def missing_end(generated, slice_count):
     return redecode(generated, command, generated.words, returned, slice_count, MISSING_END)
 
 
+def raw_past_end(generated, slice_count, keep):
+    returned = [rx for _, rx in generated.handoffs]
+    return redecode(generated, generated.command, generated.words[:keep], returned, slice_count, BAD_POSITION)
+
+
 # CASES
 
 def tools(**changes):
@@ -1564,6 +1569,45 @@ def case_ipcm(rng):
     return slices
 
 
+# Words that the front end holds, the two of the window included
+QUEUE_WORDS = 6
+
+
+def cut_in_raw_samples(generated, slice_count, far):
+    # The slice is cut inside the raw samples of its first handoff whose raw samples run far enough past its queued
+    # words. A far cut leaves the return at least eight words past the last word; a near cut puts it in the next word.
+    for tx, rx in generated.handoffs:
+        if not tx >> 76 & 3:
+            continue
+        sent = tx >> 18 & 0xFFFFFFFF
+        returned = unpack_coef_rx(rx)[2]
+        fewest = sent // 64 + QUEUE_WORDS + 3
+        keep = fewest if far else (returned - 1) // 64
+        if keep < fewest or keep >= len(generated.words):
+            continue
+        if returned > 64 * (keep + (8 if far else 0)):
+            return raw_past_end(generated, slice_count, keep)
+    return None
+
+
+def case_raw_past_end(rng):
+    specs = [
+        SliceSpec(SLICE_I, ['ipcm_lcu'], 1, 16, (0, 0), dict(STOCK_TOOLS, ipcm=1, bit_depth=10), (1, 1)),
+        SliceSpec(SLICE_I, ['ipcm_lcu'], 1, 16, (0, 0), dict(INTRA_TOOLS, ipcm=1), (1, 1)),
+    ]
+    slices = []
+    for spec, far in ((specs[0], True), (specs[1], False)):
+        for _ in range(50):
+            cut = cut_in_raw_samples(generate_slice(spec, rng, len(slices)), len(slices), far)
+            if cut:
+                break
+        else:
+            raise AssertionError('raw_past_end: no handoff with raw samples to cut inside')
+        slices.append(cut)
+        slices.append(generate_slice(spec, rng, len(slices)))
+    return slices
+
+
 INTER_TOOL_CHANCES = dict(skip=0.15, direct=0.3, intra=0.15, umve=0.3, affine=0.3, bi=0.6, ctp_zero=0.15,
                           cons_intra=0.2, index_more=0.5, dt=0.4, mpm=0.5, cbf_y=0.6, cbf_chroma=0.3, qp=0.3, sao=0.5,
                           alf=0.5, ipf=0.5, dm=0.4, tscpm=0.4, ext_amvr=0.4, smvd=0.5, pbt=0.5)
@@ -1730,6 +1774,7 @@ CASES = {
     'dt': case_dt,
     'ipf_tscpm': case_ipf_tscpm,
     'ipcm': case_ipcm,
+    'raw_past_end': case_raw_past_end,
     'inter_tools': case_inter_tools,
     'hmvp': case_hmvp,
 }

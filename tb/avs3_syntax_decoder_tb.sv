@@ -171,6 +171,7 @@ module avs3_syntax_decoder_tb;
   longint      stall_limit;
   longint      lasts_taken;         // bs_last words taken at the input since power-up
   longint      done_needs_lasts;    // bs_last words that STATUS done must follow, 0 for no check
+  longint      last_return_cycle;   // clk cycle of the last coef_rx transfer
 
   initial begin
     armed = 0;
@@ -191,6 +192,7 @@ module avs3_syntax_decoder_tb;
     stall_limit = STALL_LIMIT;
     lasts_taken = 0;
     done_needs_lasts = 0;
+    last_return_cycle = 0;
   end
 
   // MONITORS
@@ -238,6 +240,10 @@ module avs3_syntax_decoder_tb;
   always @(posedge clk)
     if (rst_n && bs_valid && bs_ready && bs_last)
       lasts_taken <= lasts_taken + 1;
+
+  always @(posedge clk)
+    if (rst_n && coef_rx_valid && coef_rx_ready)
+      last_return_cycle <= clk_cycles;
 
   // REGISTER ACCESS
   task automatic ahb_wait();
@@ -1210,6 +1216,44 @@ module avs3_syntax_decoder_tb;
     run_slice(next_slice);
   endtask
 
+  // RETURN PAST THE SLICE END
+  // Each error slice of the case ends inside the raw samples of a handoff, so its return lies past the slice's last
+  // word. Raw handoffs return after 0, 40 and 200 cycles, the later ones after the window has skipped onto that word.
+  // The block must keep coef_rx_ready at 1 until the return, end the slice with code 2 only after it, and decode the
+  // good slice behind it.
+  task automatic test_raw_past_end();
+    int latencies [3] = '{0, 40, 200};
+    int error_slices;
+
+    error_slices = 0;
+    for (int s = 0; s < slice_total; s++)
+      if (slice_error[s] == ERROR_BAD_POSITION)
+        error_slices++;
+    if (error_slices == 0)
+      bench_fail("the case has no slice that ends inside raw samples");
+
+    u_coef.ready_when_idle = 1;
+    foreach (latencies[i]) begin
+      u_coef.raw_latency = latencies[i];
+      for (int s = 0; s < slice_total; s++) begin
+        longint returns_before;
+        returns_before = last_return_cycle;
+        run_slice(s);
+        if (slice_error[s] != ERROR_BAD_POSITION)
+          continue;
+        if (last_return_cycle == returns_before)
+          bench_fail($sformatf("slice %0d ended without the return of its last handoff (raw returns after %0d cycles)",
+                               s, latencies[i]));
+        if (u_consumer.last_end_cycle <= last_return_cycle)
+          bench_fail($sformatf("slice end record of slice %0d in cycle %0d, not after the return in cycle %0d",
+                               s, u_consumer.last_end_cycle, last_return_cycle));
+      end
+    end
+    u_coef.raw_latency = -1;
+    $display("%0d slices ended inside raw samples at each of 3 return delays, %0d handoffs with raw planes",
+             error_slices, u_coef.raw_handoffs);
+  endtask
+
   // SEQUENCE REGISTERS WRITTEN WHILE A SLICE RUNS
   // SEQ0 and SEQ1 are written with other values right behind an even slice's START and while an odd slice decodes.
   // The writes complete with OKAY and are dropped, so each slice decodes on the values written before its START, and
@@ -2108,6 +2152,7 @@ module avs3_syntax_decoder_tb;
       "error_drop": case_name = "errors";
       "perf_saturation": case_name = "edge";
       "short_return": case_name = "ipcm";
+      "raw_past_end": case_name = "raw_past_end";
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
       "fifo_full", "gap_saturation": case_name = "workload";
@@ -2191,6 +2236,7 @@ module avs3_syntax_decoder_tb;
       "error_drop": test_error_drop();
       "perf_saturation": test_perf_saturation();
       "short_return": test_short_return();
+      "raw_past_end": test_raw_past_end();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
       "queue_order": test_sequence(1'b0);
       "fifo_full": test_fifo_full();

@@ -70,6 +70,7 @@ package avs3_tb_pkg;
   localparam int HANDOFF_MAX = 1 << 14;
 
   localparam int SLICE_WORDS_MAX = 6;
+  localparam int ERROR_BAD_POSITION = 2;
   localparam int ERROR_REFUSED = 5;
 
   logic [31:0]  slice_file   [0:SLICE_WORDS_MAX*SLICE_MAX];

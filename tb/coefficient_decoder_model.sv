@@ -24,6 +24,7 @@ module coefficient_decoder_model
   bit          ready_when_idle;   // coef_tx_ready is 1 in every cycle with no handoff outstanding
   int          short_return;      // handoff of the case that returns one bit short of its raw samples, -1 for none
   int          short_latency;     // its return waits this many cycles, 0 for the cycle after coef_tx
+  int          raw_latency;       // every handoff with raw planes returns after this many cycles, -1 for at random
   bit          short_returned;    // the short return has been taken
   int unsigned random_state;
 
@@ -57,6 +58,7 @@ module coefficient_decoder_model
     ready_when_idle = 0;
     short_return = -1;
     short_latency = 0;
+    raw_latency = -1;
     short_returned = 0;
     random_state = 32'h0b5e_0003;
     handoff_next = 0;
@@ -169,6 +171,11 @@ module coefficient_decoder_model
             coef_rx_valid <= 1'b1;
           else
             countdown <= short_latency;
+        end else if (raw_latency >= 0 && coef_tx_data[77:76] != 2'b00) begin
+          if (raw_latency == 0)
+            coef_rx_valid <= 1'b1;
+          else
+            countdown <= raw_latency;
         end else if (!hold_returns && random_percent(random_state, immediate_percent)) begin
           coef_rx_valid <= 1'b1;
           immediate_returns <= immediate_returns + 1;
@@ -195,6 +202,8 @@ module coefficient_decoder_model
       end
 
       // state back from the coefficient decoder
+      if (outstanding && !coef_rx_ready)
+        bench_fail($sformatf("coef_rx_ready low in slice %0d while a residual handoff is outstanding", slice_index));
       if (coef_rx_valid && !coef_rx_ready)
         rx_held_cycles <= rx_held_cycles + 1;
       if (coef_rx_valid && coef_rx_ready) begin
