@@ -68,7 +68,8 @@
       "+test=ahb_reset",
       "+test=crossing",
       "+test=lower_edge",
-      "+test=syntax"
+      "+test=syntax",
+      "+test=raw_past_end"
     ]
   },
   "spec": "doc/specification.rst",
