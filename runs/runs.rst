@@ -408,3 +408,13 @@ router's report.
      - 0 (router)
      - 11,957 (66%); die 18,733 um2
      - ``r12_release_3_0_respin.rst``
+   * - M2
+     - 59b14b2 bench on c0f94eb RTL
+     - bench and proofs only: mutant 21 caught by ``raw_past_end``, mutants 27 and 108 proved equivalent
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``m2_mutants.rst``
