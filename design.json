@@ -68,8 +68,7 @@
       "+test=ahb_reset",
       "+test=crossing",
       "+test=lower_edge",
-      "+test=syntax",
-      "+test=raw_past_end"
+      "+test=syntax"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,9 @@ The run ``raw_past_end`` plays the four slices three times, with every raw hando
 after ``coef_tx``. At 0 cycles the return realigns the window before the skip meets the ``bs_last`` word, and both
 designs behave alike. At 40 and 200 the skip has reached that word before the return. The run checks that the return is taken and that the slice end
 record with code 2 follows it, and the coefficient decoder model now fails any run in which ``coef_rx_ready`` falls
-while a handoff is outstanding. The run is in sign-off's bench (``design.json``).
+while a handoff is outstanding. The run is in ``make bench`` and CI's bench, but not in sign-off's bench
+(``design.json``), which takes twelve runs at most and holds twelve; sign-off's mutant check therefore still draws
+mutant 21 as a survivor.
 
 The mutant was applied to a copy of the repository outside it::
 
