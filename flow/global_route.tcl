@@ -34,6 +34,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+source $::env(FLOW_DIR)/vt_limit.tcl
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_congestion.rpt

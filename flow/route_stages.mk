@@ -25,6 +25,11 @@ export MACRO_CLOCK_LEAD = $(CONTEXT_BANK)=1
 # Setup is repaired 20 ps beyond sign-off's reading, for what detailed routing
 # adds to global routes.
 export SETUP_MARGIN = 20
+# SLVT share after the setup repair on global routes, under the 35% limit to
+# leave room for the cells that later repairs add, and the setup slack that a
+# cell keeps before it may go back to LVT
+export VT_SLVT_TARGET_PCT = 33
+export VT_SWAP_MIN_SLACK = 60
 # Each corner is timed with its own derates, as sign-off times it, so hold is
 # repaired to a margin of 5 ps, which covers what flat timing of the chip was
 # seen to lose inside a block (4 to 6 ps).
@@ -51,7 +56,8 @@ COMMON_SETTINGS = SLOW_PNR_LIBS FAST_PNR_LIBS DONT_USE_CELLS MIN_SIGNAL_LAYER MA
 4_1_clock_trunk_SETTINGS = TRUNK_BUFFER_CELL TRUNK_LAYERS MACRO_HALO CLOCK_GATE_MAX_SINKS
 4_2_clock_tree_SETTINGS = CLOCK_BUFFER_CELLS CLOCK_MAX_SKEW MACRO_CLOCK_LEAD CLOCK_GATE_MAX_SINKS
 4_3_post_tree_repair_SETTINGS = SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
-5_1_global_route_SETTINGS = TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS DETAIL_ROUTE_MIN_SLACK
+5_1_global_route_SETTINGS = TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS DETAIL_ROUTE_MIN_SLACK \
+	VT_SLVT_TARGET_PCT VT_SWAP_MIN_SLACK
 5_2_detail_route_SETTINGS = TRUNK_LAYERS RCX_RULES
 5_3_eco_SETTINGS = TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS RCX_RULES
 6_final_SETTINGS = FILL_CELLS RCX_RULES
@@ -116,7 +122,7 @@ post_tree_repair: $(ROUTE_RESULTS)/4_3_post_tree_repair.odb
 
 # GLOBAL ROUTE
 $(ROUTE_RESULTS)/5_1_global_route.inputs: $(ROUTE_RESULTS)/5_1_global_route.settings \
-		$(ROUTE_RESULTS)/4_3_post_tree_repair.odb flow/global_route.tcl $(ROUTE_SETUP) FORCE
+		$(ROUTE_RESULTS)/4_3_post_tree_repair.odb flow/global_route.tcl flow/vt_limit.tcl $(ROUTE_SETUP) FORCE
 	$(input_stamp)
 
 $(ROUTE_RESULTS)/5_1_global_route.odb: $(ROUTE_RESULTS)/5_1_global_route.inputs
