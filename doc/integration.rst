@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 162.972 x 116.640 um, with twelve SRAM macros
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 162.108 x 115.560 um, with twelve SRAM macros
 inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
 ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
 in the block's specification.
@@ -113,10 +113,10 @@ Pins
 
 The floorplan script gives each interface half of its edge, and the reset and scan ports the middle 24 um of the south
 edge. It places the two clock pins at fixed points, and the pin placer spreads the other pins within their regions.
-The regions below are those rules on R10's die, and the spans are the pin centres that R10's abstract gives, which the
+The regions below are those rules on R12's die, and the spans are the pin centres that R12's abstract gives, which the
 final DEF confirms.
 
-In R10's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
+In R12's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
 and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
 
 .. list-table:: Pins (positions in um from the die's lower left corner)
@@ -127,50 +127,50 @@ and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over
      - Ports
      - Pins
      - Layer
-     - Region, floorplan script's rule on R10's die
-     - Span in R10's abstract
+     - Region, floorplan script's rule on R12's die
+     - Span in R12's abstract
    * - West
      - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
      - 67
      - M4
-     - Upper half, y = 58.32 to 116.64
-     - y = 95.8 to 113.4
+     - Upper half, y = 57.78 to 115.56
+     - y = 57.9 to 64.2
    * - West
      - AHB ports, ``irq``
      - 88
      - M4
-     - Lower half, y = 0 to 58.32
-     - y = 0.7 to 58.2
+     - Lower half, y = 0 to 57.78
+     - y = 0.7 to 57.8
    * - West
      - ``hclk``
      - 1
      - M6
-     - A quarter of the die height, y = 29.16
-     - y = 29.14
+     - A quarter of the die height, y = 28.89
+     - y = 28.88
    * - East
      - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 130
      - M4
-     - Upper half, y = 58.32 to 116.64
-     - y = 58.3 to 90.5
+     - Upper half, y = 57.78 to 115.56
+     - y = 57.9 to 99.1
    * - East
      - ``coef_tx_*``, ``coef_rx_*``
      - 196
      - M4
-     - Lower half, y = 0 to 58.32
-     - y = 0.7 to 58.2
+     - Lower half, y = 0 to 57.78
+     - y = 0.7 to 57.8
    * - South
      - ``clk``
      - 1
      - M7
-     - The centre, x = 81.49
-     - x = 81.49
+     - The centre, x = 81.05
+     - x = 81.04
    * - South
      - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - M5
-     - The middle 24 um, x = 69.49 to 93.49
-     - x = 69.6 to 93.5
+     - The middle 24 um, x = 69.05 to 93.05
+     - x = 69.1 to 93.0
    * - Top
      - ``VDD``, ``VSS``
      -
