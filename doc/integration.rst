@@ -210,12 +210,12 @@ Trees
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, at single width with
 double spacing. The kit has no double width on M6 and M7, and the next width up (0.16 um) cannot pass between the
 power grid's via stacks on M6. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
-buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R10 stands
-at x = 30.1 um, y = 80.7 um. The tree builder made the leaf trees below the taps. The script on the routed database
-(``check_clock_trunk``) found all trunk wire on M6 and M7 in R10, 790.5 um on nine trunk nets (R7: 845.1 um). Other
+buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R12 stands
+at x = 36.8 um, y = 93.2 um. The tree builder made the leaf trees below the taps. The script on the routed database
+(``check_clock_trunk``) found all trunk wire on M6 and M7 in R12, 797.7 um on nine trunk nets (R7: 845.1 um). Other
 layers carry only the via stacks within 0.5 um of a pin, which the last column gives.
 
-.. list-table:: Trunk wire by net, R10
+.. list-table:: Trunk wire by net, R12
    :header-rows: 1
    :widths: 12 36 14 14 24
 
@@ -226,58 +226,59 @@ layers carry only the via stacks within 0.5 um of a pin, which the last column g
      - Via access (um)
    * - ``clk``
      - ``clk`` (pin to entry buffer)
-     - 4.44
+     - 4.32
      - 1.22
-     - 0.08
+     - 0.11
    * - ``clk``
      - ``clk_trunk_entry_net``
-     - 5.98
-     - 56.96
-     - 0.31
+     - 5.63
+     - 56.22
+     - 0.26
    * - ``clk``
      - ``clk_trunk_root_net``
-     - 83.07
-     - 120.70
-     - 0.67
+     - 83.29
+     - 118.66
+     - 0.73
    * - ``clk``
      - ``clk_trunk_0_0_net``
-     - 48.79
-     - 60.70
-     - 0.68
+     - 45.82
+     - 65.02
+     - 0.82
    * - ``clk``
      - ``clk_trunk_0_1_net``
-     - 43.86
-     - 59.14
+     - 43.46
+     - 58.78
      - 0.66
    * - ``clk``
      - ``clk_trunk_1_0_net``
-     - 46.21
-     - 62.82
-     - 0.56
+     - 46.37
+     - 60.67
+     - 0.65
    * - ``clk``
      - ``clk_trunk_1_1_net``
-     - 47.11
-     - 60.51
-     - 0.50
+     - 45.87
+     - 59.78
+     - 0.66
    * - ``hclk``
      - ``hclk`` (pin to entry buffer)
-     - 1.60
-     - 0.74
-     - 0.12
+     - 1.64
+     - 0.00
+     - 0.10
    * - ``hclk``
      - ``hclk_trunk_entry_net``
-     - 27.70
-     - 58.98
-     - 0.22
+     - 34.51
+     - 66.46
+     - 0.24
 
-In all, the ``clk`` trunk has 279.5 um on M6 and 422.1 um on M7, and the ``hclk`` trunk 29.3 um and 59.7 um.
+In all, the ``clk`` trunk has 274.8 um on M6 and 420.4 um on M7, and the ``hclk`` trunk 36.2 um and 66.5 um.
 
 The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
-is built, and the latest sink of ``clk`` in the timing model is a context bank. We ran the skew check's script on R10's
-routed DEF, with the wires extracted by the kit's rules.
+is built. In R12's timing model the latest sink of ``clk`` is a context slot of the context modeler, and the latest
+macro, a context bank, is reached 16 ps before it. We ran the skew check's script on R12's routed DEF, with the wires
+extracted by the kit's rules.
 
-.. list-table:: Insertion delay and skew, R10 layout, ``check_clock_skew``
+.. list-table:: Insertion delay and skew, R12 layout, ``check_clock_skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -290,43 +291,43 @@ routed DEF, with the wires extracted by the kit's rules.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 8,226
-     - 256.9
-     - 279.9
-     - 306.8
-     - 49.8
+     - 8,255
+     - 258.2
+     - 279.2
+     - 308.0
+     - 49.7
    * - ``clk``
      - FF
-     - 8,226
-     - 149.9
-     - 166.7
-     - 188.1
-     - 38.2
+     - 8,255
+     - 152.5
+     - 165.8
+     - 182.6
+     - 30.1
    * - ``hclk``
      - SS
      - 298
-     - 184.9
-     - 188.5
-     - 193.1
-     - 8.2
+     - 167.4
+     - 172.0
+     - 176.7
+     - 9.4
    * - ``hclk``
      - FF
      - 298
-     - 109.1
-     - 111.1
-     - 114.1
-     - 5.0
+     - 97.2
+     - 102.0
+     - 105.7
+     - 8.5
 
 Release 2.0 (R7) had a mean ``clk`` insertion of 294.7 ps at SS with 46.3 ps of skew and 175.6 ps with 29.8 ps at FF,
-and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 9 to 15 ps shorter on
-average, and the ``clk`` skew is 3.5 ps wider at SS and 8.4 ps wider at FF. The latest ``clk`` flop at both corners is
-a context slot of the context modeler.
+and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 10 to 29 ps shorter on
+average, and the ``clk`` skew is 3.4 ps wider at SS and 0.3 ps wider at FF. The latest ``clk`` flop is a context slot
+of the context modeler at SS and a resident context at FF.
 
 Port registers sit within 14.2 ps of their clock's mean arrival in sign-off (R10, ``clk`` at SS, R7: 17.4 ps), against a
 window of 30 ps. The ``hclk`` port registers sit within 3.9 ps of theirs. The timing models give the clock tree delay
 without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock edge at zero
-input transition. R10's slow model gives 198.4 and 249.8 ps for ``clk`` and 140.9 and 155.2 ps for ``hclk``, and its
-fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
+input transition. R12's slow model gives 199.3 and 253.1 ps for ``clk`` and 126.2 and 141.9 ps for ``hclk``, and its
+fast model 125.5 and 157.4 ps and 80.0 and 90.0 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
 for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's
 neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port budgets below
 assume exactly that.
