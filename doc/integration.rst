@@ -424,11 +424,11 @@ inverter, so a chain's polarity does not follow from its length alone. The table
 The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
 each chain is the one in the routed netlist.
 
-R10's chain list, which the flow writes when it stitches along the tree, has 1,167 to 1,180 flops on each ``clk`` chain
-and 298 on chain 7, 8,522 in all, so a pattern takes 1,180 shift cycles. The chain check has not passed on R10's routed
-netlist, so the table and the figures that follow it are R5's, and R10's polarities are not known.
+R12's chain list, which the flow writes when it stitches along the tree, has 1,171 to 1,188 flops on each ``clk`` chain
+and 298 on chain 7, 8,551 in all, so a pattern takes 1,188 shift cycles. The chain check passed on R12's routed netlist
+with the same lengths, and the table gives what it found.
 
-.. list-table:: Chains, R5 (``make check-scan``)
+.. list-table:: Chains, R12 (``make check-scan``)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -436,46 +436,46 @@ netlist, so the table and the figures that follow it are R5's, and R10's polarit
      - Clock
      - Flops
      - Output
-   * - 0, 1
+   * - 0
      - ``clk``
-     - 1,074 each
+     - 1,176
+     - Not inverted
+   * - 1
+     - ``clk``
+     - 1,188
      - Not inverted
    * - 2
      - ``clk``
-     - 1,066
-     - Not inverted
-   * - 3
+     - 1,171
+     - Inverted
+   * - 3, 6
      - ``clk``
-     - 1,071
+     - 1,184 each
      - Not inverted
    * - 4
      - ``clk``
-     - 1,078
+     - 1,172
      - Not inverted
    * - 5
      - ``clk``
-     - 1,075
-     - Inverted
-   * - 6
-     - ``clk``
-     - 1,067
-     - Inverted
+     - 1,178
+     - Not inverted
    * - 7
      - ``hclk``
-     - 258
+     - 298
      - Not inverted
 
-In R5 that makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7
-is padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971
-shift cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000
-patterns, with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so
-balancing saves about 1 ms per 1,000 patterns and instance. Capture cycles are the same in both and are not counted. The
-pattern count is not known yet, because no ATPG has been run on the block.
+In R12 that makes 8,551 scan flops. The longest chain sets the shift, so a pattern takes 1,188 shift cycles, and chain
+7 is padded for the other 890. Balanced over the same eight chains, the flops would give chains of 1,068 and 1,069 and
+1,069 shift cycles a pattern, which saves 119 cycles (10.0%), or 1.19 us a pattern at the 100 MHz shift clock. For
+1,000 patterns, with load and unload overlapped, that is 1,189,188 shift cycles (11.89 ms) against 1,070,069
+(10.70 ms), so balancing saves about 1.2 ms per 1,000 patterns and instance. Capture cycles are the same in both and
+are not counted. The pattern count is not known yet, because no ATPG has been run on the block.
 
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
-- One chain would carry the 258 ``hclk`` flops and about 713 ``clk`` flops, joined by a lockup latch. The two trees are
-  far apart (their mean insertion delays differ by 91 ps at SS and 56 ps at FF in R10, see Trees), so the hop between
+- One chain would carry the 298 ``hclk`` flops and about 771 ``clk`` flops, joined by a lockup latch. The two trees are
+  far apart (their mean insertion delays differ by 107 ps at SS and 64 ps at FF in R12, see Trees), so the hop between
   the segments is a hold hazard that the latch has to cover.
 - The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
   between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
@@ -483,7 +483,7 @@ We did not balance, because the saving does not pay for what a mixed chain needs
 - The chain stitching, the chain checks and a routed, signed-off layout would all have to be redone.
 
 If the chip concatenates the chains of both instances on one set of scan pins, the shift length doubles in either
-arrangement (2,156 against 1,942 cycles a pattern). A ninth scan port pair for ``clk`` would give 939 cycles a pattern
+arrangement (2,376 against 2,138 cycles a pattern). A ninth scan port pair for ``clk`` would give 1,032 cycles a pattern
 with chains on one clock each, but it changes the port list and the pin plan, so we have not taken it either.
 
 
