@@ -695,7 +695,7 @@ stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views
 .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
 model``).
 
-.. list-table:: Slack at SS (ps), R10 views, slow model, and R10's sign-off
+.. list-table:: Slack at SS (ps), R12 views, slow model, and R10's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -709,78 +709,78 @@ model``).
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +286.8
-     - +95.0
-     - +258.2
-     - +66.6
+     - +231.7
+     - +114.5
+     - +204.0
+     - +82.8
      - none
      - +36.2
    * - ``bs_ready``
      - 1
-     - +503.2
-     - +120.8
-     - +474.8
-     - +92.2
+     - +485.0
+     - +138.0
+     - +453.3
+     - +110.4
      - +507.1
      - +119.3
    * - ``hdr_ready``
      - 1
-     - +110.1
-     - +111.3
-     - +81.6
-     - +82.9
+     - +147.7
+     - +130.1
+     - +120.0
+     - +98.5
      - +58.1
      - +56.1
    * - CU header outputs
      - 129
-     - +386.1
-     - +93.9
-     - +358.1
-     - +65.3
+     - +371.1
+     - +83.8
+     - +339.9
+     - +56.1
      - +390.6
      - +91.7
    * - Coefficient inputs
      - 98
-     - +204.8
-     - +96.8
-     - +176.2
-     - +68.4
+     - +194.2
+     - +120.6
+     - +166.5
+     - +89.0
      - +166.0
      - +40.6
    * - Coefficient outputs
      - 98
-     - +450.7
-     - +89.3
-     - +422.8
-     - +60.7
+     - +421.0
+     - +99.0
+     - +389.7
+     - +71.3
      - +460.1
      - +87.4
    * - AHB inputs
      - 53
-     - +798.2
-     - +53.0
-     - +788.2
-     - +43.3
+     - +816.8
+     - +66.3
+     - +806.4
+     - +55.6
      - +789.7
      - +23.2
    * - AHB outputs
      - 35
-     - +932.9
-     - +90.4
-     - +923.2
-     - +80.4
+     - +905.3
+     - +120.3
+     - +894.6
+     - +109.9
      - +947.7
      - +97.9
 
-Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+110.1 ps ideal, +81.6 ps
-propagated), and the closest hold at the AHB inputs (+43.3 ps propagated). With ideal clocks the timer takes the
+Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+147.7 ps ideal, +120.0 ps
+propagated), and the closest hold at the AHB inputs (+55.6 ps propagated). With ideal clocks the timer takes the
 model's clock tree delay off its arcs, so the top's edge stands at the block's registers as in the budgets, but it
 counts from the earliest or the latest sink rather than from the port register's own arrival. Hold at the block's
 inputs must not be judged with ideal clocks.
 
 With propagated clocks the grade's OCV reaches the block's whole insertion delay, which the neighbours' registers do
-not share, so every group loses 10 to 29 ps of setup and as much of hold against the ideal reading. The slow model
-gives 198.4 to 249.8 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
+not share, so every group loses 10 to 32 ps of setup and as much of hold against the ideal reading. The slow model
+gives 199.3 to 253.1 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
 348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
 
 The last two columns are R10's sign-off of the same ports at the same corner, which the trial printed when given
@@ -789,7 +789,7 @@ sign-off's folder. With ideal clocks the slow model's setup lies between 14.8 ps
 from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
 path is worse.
 
-.. list-table:: Slack at FF (ps), R10 views, fast model, and R10's sign-off
+.. list-table:: Slack at FF (ps), R12 views, fast model, and R10's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -803,71 +803,71 @@ path is worse.
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +476.1
-     - +53.1
-     - +461.8
-     - +28.4
+     - +448.7
+     - +64.1
+     - +436.4
+     - +42.4
      - +453.4
      - +15.8
    * - ``bs_ready``
      - 1
-     - +603.3
-     - +62.6
-     - +578.6
-     - +48.3
+     - +591.0
+     - +69.2
+     - +569.5
+     - +56.9
      - +590.7
      - +59.3
    * - ``hdr_ready``
      - 1
-     - +343.4
-     - +69.3
-     - +329.1
-     - +44.6
+     - +366.7
+     - +71.4
+     - +354.4
+     - +49.6
      - +319.6
      - +33.5
    * - CU header outputs
      - 129
-     - +521.7
-     - +45.6
-     - +497.2
-     - +31.3
+     - +510.5
+     - +40.1
+     - +488.9
+     - +27.8
      - +509.6
      - +42.1
    * - Coefficient inputs
      - 98
-     - +440.5
-     - +57.8
-     - +426.2
-     - +33.1
+     - +435.8
+     - +62.9
+     - +423.5
+     - +41.2
      - +423.0
      - +21.8
    * - Coefficient outputs
      - 98
-     - +600.1
-     - +43.1
-     - +575.6
-     - +28.8
+     - +574.0
+     - +48.3
+     - +552.4
+     - +36.0
      - +588.6
      - +39.8
    * - AHB inputs
      - 53
-     - +977.6
-     - +26.0
-     - +975.0
-     - +17.8
+     - +989.0
+     - +34.0
+     - +985.2
+     - +25.6
      - +977.1
      - +9.4
    * - AHB outputs
      - 35
-     - +1,064.7
-     - +41.4
-     - +1,056.5
-     - +38.8
+     - +1,052.2
+     - +57.5
+     - +1,043.8
+     - +53.7
      - +1,066.6
      - +46.0
 
-At the fast corner every group meets both ways as well. The closest hold is +17.8 ps at the AHB inputs with propagated
-clocks, where sign-off reads +9.4 ps (fast model: 123.9 to 160.8 ps of ``clk`` tree). With propagated clocks the
+At the fast corner every group meets both ways as well. The closest hold is +25.6 ps at the AHB inputs with propagated
+clocks, where sign-off reads +9.4 ps (fast model: 125.5 to 157.4 ps of ``clk`` tree). With propagated clocks the
 model's hold lies 8.4 to 12.6 ps above sign-off's at the inputs and 7.2 to 11.1 ps below it at the outputs (R7: between
 10 ps below and 12 ps above at the inputs).
 
@@ -888,8 +888,8 @@ Estimates and open items
 - The IR analysis used one alignment of an assumed bump pattern on R10's, R7's and R5's layouts, and three on R3's.
   The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R10's slow model meets every port
-  group, the closest with +81.6 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R12's slow model meets every port
+  group, the closest with +120.0 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
   inputs and -6.2 ps at ``hdr_ready``.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
