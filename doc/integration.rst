@@ -9,15 +9,16 @@ in the block's specification.
 
 These notes are for release 3.0. Its ports, pins, clocks and resets are those of release 2.0, and what changes for
 software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
-made it. Run R10 rebuilt the frozen netlist (the RTL of commit d20450f) from a clean checkout; its sign-off failed one
-item, a bitstream input without a port buffer, and run R11, the release run, rebuilt the same layout with that one
-buffer added by the ECO stage (runs/r10_release_3_0.rst). The figures marked R10 were read from the layout that R10
-rebuilt: the die, the pin spans, the clock
-trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The
-port-register offsets, the static IR drop, the power and the sign-off columns of the chip-level trial come from R10's
-sign-off. Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from
+made it. Run R12 is the release run of release 3.0's respin, which mends six faults of the frozen RTL (commit 607759c)
+and lets synthesis and layout use the kit's cells of fractional drive except xp33. It rebuilt the block from a clean
+checkout (runs/r12_release_3_0_respin.rst). The figures marked R12 were read from its layout: the die, the pin spans,
+the clock trunks, the insertion delay and skew, the mean clock arrivals, the timing models, the chip-level trial and the
+scan chains. The port-register offsets, the static IR drop, the power and the sign-off columns of the chip-level trial
+come from R12's sign-off. Runs R10 and R11 built the previous layout, of the frozen netlist (the RTL of commit
+d20450f), and R11 added to it one port buffer by the ECO stage (runs/r10_release_3_0.rst). Figures marked R10 come from
+that layout, figures marked R7 from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from
 release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout before it.
-None of these was measured again on release 3.0's layout. They show the method and the order of magnitude, and may
+None of these was measured again on R12's layout. They show the method and the order of magnitude, and may
 differ on it.
 
 
