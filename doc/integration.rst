@@ -670,10 +670,10 @@ The trial sessions were not repeated on later views, so the trial figures below 
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
 - Release 1.0's models carried the router's margin on late data and on coupling, which sign-off does not apply. The
   slow session read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps. Release 2.0's views'
-  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R10 the
-  slow model's setup lies within 14.8 ps below and 52.0 ps above sign-off's at the ports with ideal clocks (next
-  section). Release 3.0's flow aims every stage at the same reading, and on R10's final layout the router read setup
-  +14.2 ps where sign-off reads +26.3 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
+  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R12 the
+  slow model's setup lies within 13.8 ps below and 58.0 ps above sign-off's at the ports with ideal clocks (next
+  section). Release 3.0's flow aims every stage at the same reading, and on R12's final layout the router read setup
+  +39.4 ps where sign-off reads +45.2 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
@@ -696,7 +696,7 @@ stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views
 .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
 model``).
 
-.. list-table:: Slack at SS (ps), R12 views, slow model, and R10's sign-off
+.. list-table:: Slack at SS (ps), R12 views, slow model, and R12's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -715,63 +715,63 @@ model``).
      - +204.0
      - +82.8
      - none
-     - +36.2
+     - +51.8
    * - ``bs_ready``
      - 1
      - +485.0
      - +138.0
      - +453.3
      - +110.4
-     - +507.1
-     - +119.3
+     - +489.2
+     - +136.4
    * - ``hdr_ready``
      - 1
      - +147.7
      - +130.1
      - +120.0
      - +98.5
-     - +58.1
-     - +56.1
+     - +89.7
+     - +67.8
    * - CU header outputs
      - 129
      - +371.1
      - +83.8
      - +339.9
      - +56.1
-     - +390.6
-     - +91.7
+     - +378.1
+     - +84.2
    * - Coefficient inputs
      - 98
      - +194.2
      - +120.6
      - +166.5
      - +89.0
-     - +166.0
-     - +40.6
+     - +145.4
+     - +58.1
    * - Coefficient outputs
      - 98
      - +421.0
      - +99.0
      - +389.7
      - +71.3
-     - +460.1
-     - +87.4
+     - +426.9
+     - +99.2
    * - AHB inputs
      - 53
      - +816.8
      - +66.3
      - +806.4
      - +55.6
-     - +789.7
-     - +23.2
+     - +792.0
+     - +35.0
    * - AHB outputs
      - 35
      - +905.3
      - +120.3
      - +894.6
      - +109.9
-     - +947.7
-     - +97.9
+     - +919.0
+     - +127.5
 
 Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+147.7 ps ideal, +120.0 ps
 propagated), and the closest hold at the AHB inputs (+55.6 ps propagated). With ideal clocks the timer takes the
@@ -784,13 +784,13 @@ not share, so every group loses 10 to 32 ps of setup and as much of hold against
 gives 199.3 to 253.1 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
 348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
 
-The last two columns are R10's sign-off of the same ports at the same corner, which the trial printed when given
-sign-off's folder. With ideal clocks the slow model's setup lies between 14.8 ps below and 52.0 ps above sign-off's
-(R7: 19 ps below and 59 ps above), and its hold between 7.5 ps below and 58.8 ps above. Sign-off lists no setup path
+The last two columns are R12's sign-off of the same ports at the same corner, which the trial printed when given
+sign-off's folder. With ideal clocks the slow model's setup lies between 13.8 ps below and 58.0 ps above sign-off's
+(R7: 19 ps below and 59 ps above), and its hold between 7.2 ps below and 62.7 ps above. Sign-off lists no setup path
 from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
 path is worse.
 
-.. list-table:: Slack at FF (ps), R12 views, fast model, and R10's sign-off
+.. list-table:: Slack at FF (ps), R12 views, fast model, and R12's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -808,68 +808,68 @@ path is worse.
      - +64.1
      - +436.4
      - +42.4
-     - +453.4
-     - +15.8
+     - +425.8
+     - +30.7
    * - ``bs_ready``
      - 1
      - +591.0
      - +69.2
      - +569.5
      - +56.9
-     - +590.7
-     - +59.3
+     - +583.0
+     - +67.3
    * - ``hdr_ready``
      - 1
      - +366.7
      - +71.4
      - +354.4
      - +49.6
-     - +319.6
-     - +33.5
+     - +342.8
+     - +39.0
    * - CU header outputs
      - 129
      - +510.5
      - +40.1
      - +488.9
      - +27.8
-     - +509.6
-     - +42.1
+     - +504.0
+     - +39.2
    * - Coefficient inputs
      - 98
      - +435.8
      - +62.9
      - +423.5
      - +41.2
-     - +423.0
-     - +21.8
+     - +415.5
+     - +29.0
    * - Coefficient outputs
      - 98
      - +574.0
      - +48.3
      - +552.4
      - +36.0
-     - +588.6
-     - +39.8
+     - +566.5
+     - +47.4
    * - AHB inputs
      - 53
      - +989.0
      - +34.0
      - +985.2
      - +25.6
-     - +977.1
-     - +9.4
+     - +979.4
+     - +17.5
    * - AHB outputs
      - 35
      - +1,052.2
      - +57.5
      - +1,043.8
      - +53.7
-     - +1,066.6
-     - +46.0
+     - +1,052.7
+     - +60.7
 
 At the fast corner every group meets both ways as well. The closest hold is +25.6 ps at the AHB inputs with propagated
-clocks, where sign-off reads +9.4 ps (fast model: 125.5 to 157.4 ps of ``clk`` tree). With propagated clocks the
-model's hold lies 8.4 to 12.6 ps above sign-off's at the inputs and 7.2 to 11.1 ps below it at the outputs (R7: between
+clocks, where sign-off reads +17.5 ps (fast model: 125.5 to 157.4 ps of ``clk`` tree). With propagated clocks the
+model's hold lies 8.1 to 12.2 ps above sign-off's at the inputs and 7.0 to 11.4 ps below it at the outputs (R7: between
 10 ps below and 12 ps above at the inputs).
 
 In release 1.0 the models were written with the flow's own timing aim, which puts a 15% margin on late data and
