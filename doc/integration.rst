@@ -324,8 +324,8 @@ and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.
 average, and the ``clk`` skew is 3.4 ps wider at SS and 0.3 ps wider at FF. The latest ``clk`` flop is a context slot
 of the context modeler at SS and a resident context at FF.
 
-Port registers sit within 14.2 ps of their clock's mean arrival in sign-off (R10, ``clk`` at SS, R7: 17.4 ps), against a
-window of 30 ps. The ``hclk`` port registers sit within 3.9 ps of theirs. The timing models give the clock tree delay
+Port registers sit within 24.1 ps of their clock's mean arrival in sign-off (R12, ``clk`` at SS, R7: 17.4 ps), against a
+window of 30 ps. The ``hclk`` port registers sit within 4.2 ps of theirs. The timing models give the clock tree delay
 without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock edge at zero
 input transition. R12's slow model gives 199.3 and 253.1 ps for ``clk`` and 126.2 and 141.9 ps for ``hclk``, and its
 fast model 125.5 and 157.4 ps and 80.0 and 90.0 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
@@ -511,8 +511,8 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R10's static drop at the
-workload is 1.84% on VDD (12.9 mV) and 1.83% on VSS (12.8 mV), at the alignment above (R7: 1.72% and 1.66%).
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R12's static drop at the
+workload is 1.62% on VDD (11.3 mV) and 1.87% on VSS (13.1 mV), at the alignment above (R7: 1.72% and 1.66%).
 
 We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
 directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
@@ -521,14 +521,14 @@ and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignmen
 analysed again on a later layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R10's figures the block needs 1.84% of it, which leaves 0.66% for
+be shared out between that level and the block. At R12's figures the block needs 1.87% of it, which leaves 0.63% for
 the chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R10 draws 30.5 mW per instance, and the two instances draw 61.1 mW. Of the
-30.5 mW, 20.0 mW are the macros, 5.4 mW the buffers and gates of the clock trees and 0.24 mW leakage (R7: 30.3 mW in
+At the signoff workload (one 8K60 stream) R12 draws 31.5 mW per instance, and the two instances draw 62.9 mW. Of the
+31.5 mW, 20.0 mW are the macros, 5.9 mW the buffers and gates of the clock trees and 0.27 mW leakage (R7: 30.3 mW in
 all). The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
 because those state more and are typical only.
 
@@ -649,7 +649,7 @@ Notes on the views:
      - 91.1
 
 R12's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
-the same figures, and at SS they lie within 0.3 ps of the mean that R10's sign-off read (243.4 ps for ``clk``, 165.8 ps
+the same figures, and at SS they lie within 1.4 ps of the mean that R12's sign-off read (243.8 ps for ``clk``, 152.2 ps
 for ``hclk``). On R5's views (``clk`` 295.1 ps at SS) they lay within 0.05 ps. Timed on the block with sign-off's SPEF
 at SS, R5's numbers read the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints,
 and the outputs worse by the same amounts. The helper counts from one register near the mean, taking its late arrival
@@ -886,7 +886,8 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R10's, R7's and R5's layouts, and three on R3's.
+- The IR analysis used one alignment of an assumed bump pattern on R12's, R10's, R7's and R5's layouts, and three on
+  R3's.
   The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
 - With propagated clocks and the chip's OCV on the block's unshared insertion, R12's slow model meets every port
