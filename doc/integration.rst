@@ -15,11 +15,10 @@ checkout (runs/r12_release_3_0_respin.rst). The figures marked R12 were read fro
 the clock trunks, the insertion delay and skew, the mean clock arrivals, the timing models, the chip-level trial and the
 scan chains. The port-register offsets, the static IR drop, the power and the sign-off columns of the chip-level trial
 come from R12's sign-off. Runs R10 and R11 built the previous layout, of the frozen netlist (the RTL of commit
-d20450f), and R11 added to it one port buffer by the ECO stage (runs/r10_release_3_0.rst). Figures marked R10 come from
-that layout, figures marked R7 from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from
-release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout before it.
-None of these was measured again on R12's layout. They show the method and the order of magnitude, and may
-differ on it.
+d20450f), and R11 added one port buffer to it by the ECO stage (runs/r10_release_3_0.rst). Figures marked R7 come from
+release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from release 1.0's layout (run R5, commit
+33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout before it. None of these was measured again on
+R12's layout. They show the method and the order of magnitude, and may differ on it.
 
 
 Instances
