@@ -117,10 +117,10 @@ Pins
 
 The floorplan script gives each interface half of its edge, and the reset and scan ports the middle 24 um of the south
 edge. It places the two clock pins at fixed points, and the pin placer spreads the other pins within their regions.
-The regions below are those rules on R12's die, and the spans are the pin centres that R12's abstract gives, which the
+The regions below are those rules on R13's die, and the spans are the pin centres that R13's abstract gives, which the
 final DEF confirms.
 
-In R12's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
+In R13's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
 and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
 
 .. list-table:: Pins (positions in um from the die's lower left corner)
@@ -131,8 +131,8 @@ and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over
      - Ports
      - Pins
      - Layer
-     - Region, floorplan script's rule on R12's die
-     - Span in R12's abstract
+     - Region, floorplan script's rule on R13's die
+     - Span in R13's abstract
    * - West
      - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
      - 67
