@@ -214,12 +214,12 @@ Trees
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, at single width with
 double spacing. The kit has no double width on M6 and M7, and the next width up (0.16 um) cannot pass between the
 power grid's via stacks on M6. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
-buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R12 stands
+buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R13 stands
 at x = 36.8 um, y = 93.2 um. The tree builder made the leaf trees below the taps. The script on the routed database
-(``check_clock_trunk``) found all trunk wire on M6 and M7 in R12, 797.7 um on nine trunk nets (R7: 845.1 um). Other
+(``check_clock_trunk``) found all trunk wire on M6 and M7 in R13, 803.4 um on nine trunk nets (R7: 845.1 um). Other
 layers carry only the via stacks within 0.5 um of a pin, which the last column gives.
 
-.. list-table:: Trunk wire by net, R12
+.. list-table:: Trunk wire by net, R13
    :header-rows: 1
    :widths: 12 36 14 14 24
 
@@ -240,28 +240,28 @@ layers carry only the via stacks within 0.5 um of a pin, which the last column g
      - 0.26
    * - ``clk``
      - ``clk_trunk_root_net``
-     - 83.29
-     - 118.66
-     - 0.73
-   * - ``clk``
-     - ``clk_trunk_0_0_net``
-     - 45.82
-     - 65.02
+     - 83.38
+     - 121.79
      - 0.82
    * - ``clk``
+     - ``clk_trunk_0_0_net``
+     - 50.03
+     - 63.52
+     - 0.80
+   * - ``clk``
      - ``clk_trunk_0_1_net``
-     - 43.46
-     - 58.78
-     - 0.66
+     - 43.34
+     - 58.62
+     - 0.59
    * - ``clk``
      - ``clk_trunk_1_0_net``
-     - 46.37
-     - 60.67
-     - 0.65
+     - 46.42
+     - 60.74
+     - 0.72
    * - ``clk``
      - ``clk_trunk_1_1_net``
      - 45.87
-     - 59.78
+     - 59.71
      - 0.66
    * - ``hclk``
      - ``hclk`` (pin to entry buffer)
@@ -274,7 +274,7 @@ layers carry only the via stacks within 0.5 um of a pin, which the last column g
      - 66.46
      - 0.24
 
-In all, the ``clk`` trunk has 274.8 um on M6 and 420.4 um on M7, and the ``hclk`` trunk 36.2 um and 66.5 um.
+In all, the ``clk`` trunk has 279.0 um on M6 and 421.8 um on M7, and the ``hclk`` trunk 36.2 um and 66.5 um.
 
 The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
