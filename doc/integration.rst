@@ -278,11 +278,11 @@ In all, the ``clk`` trunk has 279.0 um on M6 and 421.8 um on M7, and the ``hclk`
 
 The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
-is built. In R12's timing model the latest sink of ``clk`` is a context slot of the context modeler, and the latest
-macro, a context bank, is reached 16 ps before it. We ran the skew check's script on R12's routed DEF, with the wires
+is built. In R13's timing model the latest sink of ``clk`` is a context slot of the context modeler, and the latest
+macro, a context bank, is reached 17 ps before it. We ran the skew check's script on R13's routed DEF, with the wires
 extracted by the kit's rules.
 
-.. list-table:: Insertion delay and skew, R12 layout, ``check_clock_skew``
+.. list-table:: Insertion delay and skew, R13 layout, ``check_clock_skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -296,42 +296,42 @@ extracted by the kit's rules.
    * - ``clk``
      - SS
      - 8,255
-     - 258.2
-     - 279.2
-     - 308.0
-     - 49.7
+     - 257.9
+     - 281.0
+     - 315.0
+     - 57.1
    * - ``clk``
      - FF
      - 8,255
-     - 152.5
-     - 165.8
-     - 182.6
-     - 30.1
+     - 152.3
+     - 167.2
+     - 184.9
+     - 32.6
    * - ``hclk``
      - SS
      - 298
-     - 167.4
-     - 172.0
-     - 176.7
-     - 9.4
+     - 166.8
+     - 171.6
+     - 176.6
+     - 9.8
    * - ``hclk``
      - FF
      - 298
-     - 97.2
-     - 102.0
-     - 105.7
-     - 8.5
+     - 97.0
+     - 101.7
+     - 105.6
+     - 8.6
 
 Release 2.0 (R7) had a mean ``clk`` insertion of 294.7 ps at SS with 46.3 ps of skew and 175.6 ps with 29.8 ps at FF,
-and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 10 to 29 ps shorter on
-average, and the ``clk`` skew is 3.4 ps wider at SS and 0.3 ps wider at FF. The latest ``clk`` flop is a context slot
-of the context modeler at SS and a resident context at FF.
+and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 8 to 29 ps shorter on
+average, and the ``clk`` skew is 10.8 ps wider at SS and 2.8 ps wider at FF. The latest ``clk`` flop is a context slot
+of the context modeler at both corners.
 
 Port registers sit within 24.1 ps of their clock's mean arrival in sign-off (R12, ``clk`` at SS, R7: 17.4 ps), against a
 window of 30 ps. The ``hclk`` port registers sit within 4.2 ps of theirs. The timing models give the clock tree delay
 without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock edge at zero
-input transition. R12's slow model gives 199.3 and 253.1 ps for ``clk`` and 126.2 and 141.9 ps for ``hclk``, and its
-fast model 125.5 and 157.4 ps and 80.0 and 90.0 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
+input transition. R13's slow model gives 199.1 and 257.7 ps for ``clk`` and 126.1 and 141.8 ps for ``hclk``, and its
+fast model 125.4 and 158.4 ps and 79.9 and 89.9 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
 for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's
 neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port budgets below
 assume exactly that.
