@@ -634,7 +634,7 @@ Notes on the views:
 
     check-view-constraints FAIL: .../views/constraints/func.sdc:25: source /opt/signoff/sdc.tcl reads a file not named from .../views/constraints
 
-.. list-table:: Mean clock arrival at the registers, R12 (ps)
+.. list-table:: Mean clock arrival at the registers, R13 (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -643,16 +643,16 @@ Notes on the views:
      - TT
      - FF
    * - ``clk``
-     - 243.8
-     - 178.1
-     - 146.2
+     - 245.0
+     - 179.1
+     - 147.2
    * - ``hclk``
-     - 150.8
-     - 110.8
-     - 91.1
+     - 150.5
+     - 110.5
+     - 90.8
 
-R12's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
-the same figures, and at SS they lie within 1.4 ps of the mean that R12's sign-off read (243.8 ps for ``clk``, 152.2 ps
+R13's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
+the same figures, and at SS they lie within 1.3 ps of the mean that R13's sign-off read (244.8 ps for ``clk``, 151.8 ps
 for ``hclk``). On R5's views (``clk`` 295.1 ps at SS) they lay within 0.05 ps. Timed on the block with sign-off's SPEF
 at SS, R5's numbers read the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints,
 and the outputs worse by the same amounts. The helper counts from one register near the mean, taking its late arrival
