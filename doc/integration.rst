@@ -428,11 +428,11 @@ inverter, so a chain's polarity does not follow from its length alone. The table
 The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
 each chain is the one in the routed netlist.
 
-R12's chain list, which the flow writes when it stitches along the tree, has 1,171 to 1,188 flops on each ``clk`` chain
-and 298 on chain 7, 8,551 in all, so a pattern takes 1,188 shift cycles. The chain check passed on R12's routed netlist
+R13's chain list, which the flow writes when it stitches along the tree, has 1,171 to 1,188 flops on each ``clk`` chain
+and 298 on chain 7, 8,551 in all, so a pattern takes 1,188 shift cycles. The chain check passed on R13's routed netlist
 with the same lengths, and the table gives what it found.
 
-.. list-table:: Chains, R12 (``make check-scan``)
+.. list-table:: Chains, R13 (``make check-scan``)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -469,7 +469,7 @@ with the same lengths, and the table gives what it found.
      - 298
      - Not inverted
 
-In R12 that makes 8,551 scan flops. The longest chain sets the shift, so a pattern takes 1,188 shift cycles, and chain
+In R13 that makes 8,551 scan flops. The longest chain sets the shift, so a pattern takes 1,188 shift cycles, and chain
 7 is padded for the other 890. Balanced over the same eight chains, the flops would give chains of 1,068 and 1,069 and
 1,069 shift cycles a pattern, which saves 119 cycles (10.0%), or 1.19 us a pattern at the 100 MHz shift clock. For
 1,000 patterns, with load and unload overlapped, that is 1,189,188 shift cycles (11.89 ms) against 1,070,069
@@ -479,7 +479,7 @@ are not counted. The pattern count is not known yet, because no ATPG has been ru
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
 - One chain would carry the 298 ``hclk`` flops and about 771 ``clk`` flops, joined by a lockup latch. The two trees are
-  far apart (their mean insertion delays differ by 107 ps at SS and 64 ps at FF in R12, see Trees), so the hop between
+  far apart (their mean insertion delays differ by 109 ps at SS and 66 ps at FF in R13, see Trees), so the hop between
   the segments is a hold hazard that the latch has to cover.
 - The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
   between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
