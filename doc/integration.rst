@@ -699,7 +699,7 @@ stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views
 .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
 model``).
 
-.. list-table:: Slack at SS (ps), R12 views, slow model, and R12's sign-off
+.. list-table:: Slack at SS (ps), R13 views, slow model, and R12's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -713,78 +713,78 @@ model``).
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +231.7
-     - +114.5
-     - +204.0
-     - +82.8
+     - +236.1
+     - +121.9
+     - +207.0
+     - +86.9
      - none
      - +51.8
    * - ``bs_ready``
      - 1
-     - +485.0
-     - +138.0
-     - +453.3
-     - +110.4
+     - +486.0
+     - +140.9
+     - +451.0
+     - +111.7
      - +489.2
      - +136.4
    * - ``hdr_ready``
      - 1
-     - +147.7
-     - +130.1
-     - +120.0
-     - +98.5
+     - +138.6
+     - +134.4
+     - +109.4
+     - +99.4
      - +89.7
      - +67.8
    * - CU header outputs
      - 129
-     - +371.1
-     - +83.8
-     - +339.9
-     - +56.1
+     - +376.0
+     - +83.3
+     - +341.4
+     - +54.2
      - +378.1
      - +84.2
    * - Coefficient inputs
      - 98
-     - +194.2
-     - +120.6
-     - +166.5
-     - +89.0
+     - +139.5
+     - +125.2
+     - +110.4
+     - +90.2
      - +145.4
      - +58.1
    * - Coefficient outputs
      - 98
-     - +421.0
-     - +99.0
-     - +389.7
-     - +71.3
+     - +422.7
+     - +100.0
+     - +388.2
+     - +70.9
      - +426.9
      - +99.2
    * - AHB inputs
      - 53
-     - +816.8
-     - +66.3
-     - +806.4
-     - +55.6
+     - +815.5
+     - +65.4
+     - +805.3
+     - +54.5
      - +792.0
      - +35.0
    * - AHB outputs
      - 35
-     - +905.3
-     - +120.3
-     - +894.6
-     - +109.9
+     - +905.4
+     - +119.4
+     - +894.5
+     - +109.2
      - +919.0
      - +127.5
 
-Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+147.7 ps ideal, +120.0 ps
-propagated), and the closest hold at the AHB inputs (+55.6 ps propagated). With ideal clocks the timer takes the
+Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+138.6 ps ideal, +109.4 ps
+propagated), and the closest hold at the CU header outputs (+54.2 ps propagated). With ideal clocks the timer takes the
 model's clock tree delay off its arcs, so the top's edge stands at the block's registers as in the budgets, but it
 counts from the earliest or the latest sink rather than from the port register's own arrival. Hold at the block's
 inputs must not be judged with ideal clocks.
 
 With propagated clocks the grade's OCV reaches the block's whole insertion delay, which the neighbours' registers do
-not share, so every group loses 10 to 32 ps of setup and as much of hold against the ideal reading. The slow model
-gives 199.3 to 253.1 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
+not share, so every group loses 10 to 35 ps of setup and as much of hold against the ideal reading. The slow model
+gives 199.1 to 257.7 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
 348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
 
 The last two columns are R12's sign-off of the same ports at the same corner, which the trial printed when given
@@ -793,7 +793,7 @@ sign-off's folder. With ideal clocks the slow model's setup lies between 13.8 ps
 from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
 path is worse.
 
-.. list-table:: Slack at FF (ps), R12 views, fast model, and R12's sign-off
+.. list-table:: Slack at FF (ps), R13 views, fast model, and R12's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -807,71 +807,71 @@ path is worse.
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +448.7
-     - +64.1
-     - +436.4
-     - +42.4
+     - +451.3
+     - +65.1
+     - +437.9
+     - +43.5
      - +425.8
      - +30.7
    * - ``bs_ready``
      - 1
-     - +591.0
-     - +69.2
-     - +569.5
-     - +56.9
+     - +589.4
+     - +71.5
+     - +568.0
+     - +57.9
      - +583.0
      - +67.3
    * - ``hdr_ready``
      - 1
-     - +366.7
-     - +71.4
-     - +354.4
-     - +49.6
+     - +365.9
+     - +71.8
+     - +352.5
+     - +50.1
      - +342.8
      - +39.0
    * - CU header outputs
      - 129
-     - +510.5
-     - +40.1
-     - +488.9
-     - +27.8
+     - +512.0
+     - +39.8
+     - +490.6
+     - +26.4
      - +504.0
      - +39.2
    * - Coefficient inputs
      - 98
-     - +435.8
-     - +62.9
-     - +423.5
-     - +41.2
+     - +422.7
+     - +64.4
+     - +409.3
+     - +42.7
      - +415.5
      - +29.0
    * - Coefficient outputs
      - 98
-     - +574.0
-     - +48.3
-     - +552.4
-     - +36.0
+     - +573.2
+     - +48.8
+     - +551.8
+     - +35.4
      - +566.5
      - +47.4
    * - AHB inputs
      - 53
-     - +989.0
-     - +34.0
-     - +985.2
-     - +25.6
+     - +988.2
+     - +33.5
+     - +984.6
+     - +25.0
      - +979.4
      - +17.5
    * - AHB outputs
      - 35
-     - +1,052.2
-     - +57.5
-     - +1,043.8
-     - +53.7
+     - +1,052.5
+     - +57.2
+     - +1,043.9
+     - +53.5
      - +1,052.7
      - +60.7
 
-At the fast corner every group meets both ways as well. The closest hold is +25.6 ps at the AHB inputs with propagated
-clocks, where sign-off reads +17.5 ps (fast model: 125.5 to 157.4 ps of ``clk`` tree). With propagated clocks the
+At the fast corner every group meets both ways as well. The closest hold is +25.0 ps at the AHB inputs with propagated
+clocks, where sign-off reads +17.5 ps (fast model: 125.4 to 158.4 ps of ``clk`` tree). With propagated clocks the
 model's hold lies 8.1 to 12.2 ps above sign-off's at the inputs and 7.0 to 11.4 ps below it at the outputs (R7: between
 10 ps below and 12 ps above at the inputs).
 
@@ -893,8 +893,8 @@ Estimates and open items
   R3's.
   The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R12's slow model meets every port
-  group, the closest with +120.0 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R13's slow model meets every port
+  group, the closest with +109.4 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
   inputs and -6.2 ps at ``hdr_ready``.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
