@@ -673,10 +673,10 @@ The trial sessions were not repeated on later views, so the trial figures below 
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
 - Release 1.0's models carried the router's margin on late data and on coupling, which sign-off does not apply. The
   slow session read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps. Release 2.0's views'
-  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R12 the
-  slow model's setup lies within 13.8 ps below and 58.0 ps above sign-off's at the ports with ideal clocks (next
-  section). Release 3.0's flow aims every stage at the same reading, and on R12's final layout the router read setup
-  +39.4 ps where sign-off reads +45.2 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
+  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R13 the
+  slow model's setup lies within 12.5 ps below and 48.6 ps above sign-off's at the ports with ideal clocks (next
+  section). Release 3.0's flow aims every stage at the same reading, and on R13's final layout the router read setup
+  +37.6 ps where sign-off reads +47.0 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
@@ -699,7 +699,7 @@ stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views
 .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
 model``).
 
-.. list-table:: Slack at SS (ps), R13 views, slow model, and R12's sign-off
+.. list-table:: Slack at SS (ps), R13 views, slow model, and R13's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -718,63 +718,63 @@ model``).
      - +207.0
      - +86.9
      - none
-     - +51.8
+     - +57.4
    * - ``bs_ready``
      - 1
      - +486.0
      - +140.9
      - +451.0
      - +111.7
-     - +489.2
-     - +136.4
+     - +485.3
+     - +136.3
    * - ``hdr_ready``
      - 1
      - +138.6
      - +134.4
      - +109.4
      - +99.4
-     - +89.7
-     - +67.8
+     - +90.0
+     - +70.4
    * - CU header outputs
      - 129
      - +376.0
      - +83.3
      - +341.4
      - +54.2
-     - +378.1
-     - +84.2
+     - +376.8
+     - +80.8
    * - Coefficient inputs
      - 98
      - +139.5
      - +125.2
      - +110.4
      - +90.2
-     - +145.4
-     - +58.1
+     - +91.6
+     - +60.8
    * - Coefficient outputs
      - 98
      - +422.7
      - +100.0
      - +388.2
      - +70.9
-     - +426.9
-     - +99.2
+     - +423.6
+     - +97.1
    * - AHB inputs
      - 53
      - +815.5
      - +65.4
      - +805.3
      - +54.5
-     - +792.0
-     - +35.0
+     - +791.5
+     - +34.3
    * - AHB outputs
      - 35
      - +905.4
      - +119.4
      - +894.5
      - +109.2
-     - +919.0
-     - +127.5
+     - +917.9
+     - +126.6
 
 Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+138.6 ps ideal, +109.4 ps
 propagated), and the closest hold at the CU header outputs (+54.2 ps propagated). With ideal clocks the timer takes the
@@ -787,13 +787,13 @@ not share, so every group loses 10 to 35 ps of setup and as much of hold against
 gives 199.1 to 257.7 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
 348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
 
-The last two columns are R12's sign-off of the same ports at the same corner, which the trial printed when given
-sign-off's folder. With ideal clocks the slow model's setup lies between 13.8 ps below and 58.0 ps above sign-off's
-(R7: 19 ps below and 59 ps above), and its hold between 7.2 ps below and 62.7 ps above. Sign-off lists no setup path
+The last two columns are R13's sign-off of the same ports at the same corner, which the trial printed when given
+sign-off's folder. With ideal clocks the slow model's setup lies between 12.5 ps below and 48.6 ps above sign-off's
+(R7: 19 ps below and 59 ps above), and its hold between 7.1 ps below and 64.6 ps above. Sign-off lists no setup path
 from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
 path is worse.
 
-.. list-table:: Slack at FF (ps), R13 views, fast model, and R12's sign-off
+.. list-table:: Slack at FF (ps), R13 views, fast model, and R13's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -811,68 +811,68 @@ path is worse.
      - +65.1
      - +437.9
      - +43.5
-     - +425.8
-     - +30.7
+     - +428.5
+     - +30.9
    * - ``bs_ready``
      - 1
      - +589.4
      - +71.5
      - +568.0
      - +57.9
-     - +583.0
-     - +67.3
+     - +581.6
+     - +68.6
    * - ``hdr_ready``
      - 1
      - +365.9
      - +71.8
      - +352.5
      - +50.1
-     - +342.8
-     - +39.0
+     - +342.0
+     - +39.8
    * - CU header outputs
      - 129
      - +512.0
      - +39.8
      - +490.6
      - +26.4
-     - +504.0
-     - +39.2
+     - +504.7
+     - +38.0
    * - Coefficient inputs
      - 98
      - +422.7
      - +64.4
      - +409.3
      - +42.7
-     - +415.5
-     - +29.0
+     - +401.1
+     - +29.9
    * - Coefficient outputs
      - 98
      - +573.2
      - +48.8
      - +551.8
      - +35.4
-     - +566.5
-     - +47.4
+     - +565.9
+     - +46.9
    * - AHB inputs
      - 53
      - +988.2
      - +33.5
      - +984.6
      - +25.0
-     - +979.4
-     - +17.5
+     - +979.0
+     - +16.9
    * - AHB outputs
      - 35
      - +1,052.5
      - +57.2
      - +1,043.9
      - +53.5
-     - +1,052.7
-     - +60.7
+     - +1,052.0
+     - +60.3
 
 At the fast corner every group meets both ways as well. The closest hold is +25.0 ps at the AHB inputs with propagated
-clocks, where sign-off reads +17.5 ps (fast model: 125.4 to 158.4 ps of ``clk`` tree). With propagated clocks the
-model's hold lies 8.1 to 12.2 ps above sign-off's at the inputs and 7.0 to 11.4 ps below it at the outputs (R7: between
+clocks, where sign-off reads +16.9 ps (fast model: 125.4 to 158.4 ps of ``clk`` tree). With propagated clocks the
+model's hold lies 8.1 to 12.8 ps above sign-off's at the inputs and 6.8 to 11.6 ps below it at the outputs (R7: between
 10 ps below and 12 ps above at the inputs).
 
 In release 1.0 the models were written with the flow's own timing aim, which puts a 15% margin on late data and
