@@ -327,14 +327,15 @@ and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.
 average, and the ``clk`` skew is 10.8 ps wider at SS and 2.8 ps wider at FF. The latest ``clk`` flop is a context slot
 of the context modeler at both corners.
 
-Port registers sit within 24.1 ps of their clock's mean arrival in sign-off (R12, ``clk`` at SS, R7: 17.4 ps), against a
-window of 30 ps. The ``hclk`` port registers sit within 4.2 ps of theirs. The timing models give the clock tree delay
-without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock edge at zero
-input transition. R13's slow model gives 199.1 and 257.7 ps for ``clk`` and 126.1 and 141.8 ps for ``hclk``, and its
-fast model 125.4 and 158.4 ps and 79.9 and 89.9 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
-for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's
-neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port budgets below
-assume exactly that.
+Port registers sit within 27.2 ps of their clock's mean arrival in sign-off (R13, ``clk`` at SS, R7: 17.4 ps), inside
+the specification's window of 30 ps. The ``hclk`` port registers sit within 4.1 ps of theirs. Sign-off's own bar is the
+larger of 5% of the period and 30 ps, which is 58.8 ps for ``clk`` and 125 ps for ``hclk``. The timing models give the
+clock tree delay without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock
+edge at zero input transition. R13's slow model gives 199.1 and 257.7 ps for ``clk`` and 126.1 and 141.8 ps for
+``hclk``, and its fast model 125.4 and 158.4 ps and 79.9 and 89.9 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``,
+151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to
+the block's neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port
+budgets below assume exactly that.
 
 
 Resets
@@ -514,7 +515,7 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R12's static drop at the
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R13's static drop at the
 workload is 1.62% on VDD (11.3 mV) and 1.87% on VSS (13.1 mV), at the alignment above (R7: 1.72% and 1.66%).
 
 We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
@@ -524,14 +525,14 @@ and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignmen
 analysed again on a later layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R12's figures the block needs 1.87% of it, which leaves 0.63% for
+be shared out between that level and the block. At R13's figures the block needs 1.87% of it, which leaves 0.63% for
 the chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R12 draws 31.5 mW per instance, and the two instances draw 62.9 mW. Of the
-31.5 mW, 20.0 mW are the macros, 5.9 mW the buffers and gates of the clock trees and 0.27 mW leakage (R7: 30.3 mW in
+At the signoff workload (one 8K60 stream) R13 draws 31.5 mW per instance, and the two instances draw 62.9 mW. Of the
+31.5 mW, 20.0 mW are the macros, 5.9 mW the buffers and gates of the clock trees and 0.26 mW leakage (R7: 30.3 mW in
 all). The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
 because those state more and are typical only.
 
@@ -889,8 +890,8 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R12's, R10's, R7's and R5's layouts, and three on
-  R3's.
+- The IR analysis used one alignment of an assumed bump pattern on R13's, R12's, R10's, R7's and R5's layouts, and
+  three on R3's.
   The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
 - With propagated clocks and the chip's OCV on the block's unshared insertion, R13's slow model meets every port
