@@ -14,11 +14,11 @@ and lets synthesis and layout use the kit's cells of fractional drive except xp3
 checkout of commit 426879a. The run before it, R12, failed sign-off on one item, an SLVT share of 35.4% on its final
 layout against the specification's 35% (runs/r12_release_3_0_respin.rst). The flow now swaps SLVT cells with setup slack
 to spare back to LVT after the setup repair on global routes, and R13's final layout has 32.7% SLVT. R12 and R13 have
-the same layout up to the clock tree and differ from global routing on. The figures marked R13 were read from its
-layout: the die, the pin spans, the clock trunks, the insertion delay and skew, the mean clock arrivals, the timing
-models, the chip-level trial and the scan chains. The port-register offsets, the static IR drop, the power and the
-sign-off columns of the chip-level trial come from R13's sign-off. Runs R10 and R11 built the previous layout, of the
-frozen netlist (the RTL of commit d20450f), and R11 added one port buffer to it by the ECO stage
+the same layout up to the repair after the clock tree and differ from global routing on. The figures marked R13 were
+read from its layout: the die, the pin spans, the clock trunks, the insertion delay and skew, the mean clock arrivals,
+the timing models, the chip-level trial and the scan chains. The port-register offsets, the static IR drop, the power
+and the sign-off columns of the chip-level trial come from R13's sign-off. Runs R10 and R11 built the previous layout,
+of the frozen netlist (the RTL of commit d20450f), and R11 added one port buffer to it by the ECO stage
 (runs/r10_release_3_0.rst). Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures
 marked R5 from release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout
 before it. None of these was measured again on R13's layout. They show the method and the order of magnitude, and may
