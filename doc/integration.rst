@@ -2,22 +2,26 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 162.972 x 116.640 um, with twelve SRAM macros
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 162.108 x 115.560 um, with twelve SRAM macros
 inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
 ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
 in the block's specification.
 
 These notes are for release 3.0. Its ports, pins, clocks and resets are those of release 2.0, and what changes for
 software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
-made it. Run R10 rebuilt the frozen netlist (the RTL of commit d20450f) from a clean checkout; its sign-off failed one
-item, a bitstream input without a port buffer, and run R11, the release run, rebuilt the same layout with that one
-buffer added by the ECO stage (runs/r10_release_3_0.rst). The figures marked R10 were read from the layout that R10
-rebuilt: the die, the pin spans, the clock
-trunks, the insertion delay and skew, the mean clock arrivals, the timing models and the chip-level trial. The
-port-register offsets, the static IR drop, the power and the sign-off columns of the chip-level trial come from R10's
-sign-off. Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures marked R5 from
-release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout before it.
-None of these was measured again on release 3.0's layout. They show the method and the order of magnitude, and may
+made it. Run R13 is the release run of release 3.0's respin, which mends six faults of the frozen RTL (commit 607759c)
+and lets synthesis and layout use the kit's cells of fractional drive except xp33. It rebuilt the block from a clean
+checkout of commit 426879a. The run before it, R12, failed sign-off on one item, an SLVT share of 35.4% on its final
+layout against the specification's 35% (runs/r12_release_3_0_respin.rst). The flow now swaps SLVT cells with setup slack
+to spare back to LVT after the setup repair on global routes, and R13's final layout has 32.7% SLVT. R12 and R13 have
+the same layout up to the repair after the clock tree and differ from global routing on. The figures marked R13 were
+read from its layout: the die, the pin spans, the clock trunks, the insertion delay and skew, the mean clock arrivals,
+the timing models, the chip-level trial and the scan chains. The port-register offsets, the static IR drop, the power
+and the sign-off columns of the chip-level trial come from R13's sign-off. Runs R10 and R11 built the previous layout,
+of the frozen netlist (the RTL of commit d20450f), and R11 added one port buffer to it by the ECO stage
+(runs/r10_release_3_0.rst). Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures
+marked R5 from release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout
+before it. None of these was measured again on R13's layout. They show the method and the order of magnitude, and may
 differ on it.
 
 
@@ -113,10 +117,10 @@ Pins
 
 The floorplan script gives each interface half of its edge, and the reset and scan ports the middle 24 um of the south
 edge. It places the two clock pins at fixed points, and the pin placer spreads the other pins within their regions.
-The regions below are those rules on R10's die, and the spans are the pin centres that R10's abstract gives, which the
+The regions below are those rules on R13's die, and the spans are the pin centres that R13's abstract gives, which the
 final DEF confirms.
 
-In R10's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
+In R13's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
 and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
 
 .. list-table:: Pins (positions in um from the die's lower left corner)
@@ -127,50 +131,50 @@ and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over
      - Ports
      - Pins
      - Layer
-     - Region, floorplan script's rule on R10's die
-     - Span in R10's abstract
+     - Region, floorplan script's rule on R13's die
+     - Span in R13's abstract
    * - West
      - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
      - 67
      - M4
-     - Upper half, y = 58.32 to 116.64
-     - y = 95.8 to 113.4
+     - Upper half, y = 57.78 to 115.56
+     - y = 57.9 to 64.2
    * - West
      - AHB ports, ``irq``
      - 88
      - M4
-     - Lower half, y = 0 to 58.32
-     - y = 0.7 to 58.2
+     - Lower half, y = 0 to 57.78
+     - y = 0.7 to 57.8
    * - West
      - ``hclk``
      - 1
      - M6
-     - A quarter of the die height, y = 29.16
-     - y = 29.14
+     - A quarter of the die height, y = 28.89
+     - y = 28.88
    * - East
      - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 130
      - M4
-     - Upper half, y = 58.32 to 116.64
-     - y = 58.3 to 90.5
+     - Upper half, y = 57.78 to 115.56
+     - y = 57.9 to 99.1
    * - East
      - ``coef_tx_*``, ``coef_rx_*``
      - 196
      - M4
-     - Lower half, y = 0 to 58.32
-     - y = 0.7 to 58.2
+     - Lower half, y = 0 to 57.78
+     - y = 0.7 to 57.8
    * - South
      - ``clk``
      - 1
      - M7
-     - The centre, x = 81.49
-     - x = 81.49
+     - The centre, x = 81.05
+     - x = 81.04
    * - South
      - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - M5
-     - The middle 24 um, x = 69.49 to 93.49
-     - x = 69.6 to 93.5
+     - The middle 24 um, x = 69.05 to 93.05
+     - x = 69.1 to 93.0
    * - Top
      - ``VDD``, ``VSS``
      -
@@ -210,12 +214,12 @@ Trees
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, at single width with
 double spacing. The kit has no double width on M6 and M7, and the next width up (0.16 um) cannot pass between the
 power grid's via stacks on M6. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
-buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R10 stands
-at x = 30.1 um, y = 80.7 um. The tree builder made the leaf trees below the taps. The script on the routed database
-(``check_clock_trunk``) found all trunk wire on M6 and M7 in R10, 790.5 um on nine trunk nets (R7: 845.1 um). Other
+buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R13 stands
+at x = 36.8 um, y = 93.2 um. The tree builder made the leaf trees below the taps. The script on the routed database
+(``check_clock_trunk``) found all trunk wire on M6 and M7 in R13, 803.4 um on nine trunk nets (R7: 845.1 um). Other
 layers carry only the via stacks within 0.5 um of a pin, which the last column gives.
 
-.. list-table:: Trunk wire by net, R10
+.. list-table:: Trunk wire by net, R13
    :header-rows: 1
    :widths: 12 36 14 14 24
 
@@ -226,58 +230,59 @@ layers carry only the via stacks within 0.5 um of a pin, which the last column g
      - Via access (um)
    * - ``clk``
      - ``clk`` (pin to entry buffer)
-     - 4.44
+     - 4.32
      - 1.22
-     - 0.08
+     - 0.11
    * - ``clk``
      - ``clk_trunk_entry_net``
-     - 5.98
-     - 56.96
-     - 0.31
+     - 5.63
+     - 56.22
+     - 0.26
    * - ``clk``
      - ``clk_trunk_root_net``
-     - 83.07
-     - 120.70
-     - 0.67
+     - 83.38
+     - 121.79
+     - 0.82
    * - ``clk``
      - ``clk_trunk_0_0_net``
-     - 48.79
-     - 60.70
-     - 0.68
+     - 50.03
+     - 63.52
+     - 0.80
    * - ``clk``
      - ``clk_trunk_0_1_net``
-     - 43.86
-     - 59.14
-     - 0.66
+     - 43.34
+     - 58.62
+     - 0.59
    * - ``clk``
      - ``clk_trunk_1_0_net``
-     - 46.21
-     - 62.82
-     - 0.56
+     - 46.42
+     - 60.74
+     - 0.72
    * - ``clk``
      - ``clk_trunk_1_1_net``
-     - 47.11
-     - 60.51
-     - 0.50
+     - 45.87
+     - 59.71
+     - 0.66
    * - ``hclk``
      - ``hclk`` (pin to entry buffer)
-     - 1.60
-     - 0.74
-     - 0.12
+     - 1.64
+     - 0.00
+     - 0.10
    * - ``hclk``
      - ``hclk_trunk_entry_net``
-     - 27.70
-     - 58.98
-     - 0.22
+     - 34.51
+     - 66.46
+     - 0.24
 
-In all, the ``clk`` trunk has 279.5 um on M6 and 422.1 um on M7, and the ``hclk`` trunk 29.3 um and 59.7 um.
+In all, the ``clk`` trunk has 279.0 um on M6 and 421.8 um on M7, and the ``hclk`` trunk 36.2 um and 66.5 um.
 
 The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
 skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
-is built, and the latest sink of ``clk`` in the timing model is a context bank. We ran the skew check's script on R10's
-routed DEF, with the wires extracted by the kit's rules.
+is built. In R13's timing model the latest sink of ``clk`` is a context slot of the context modeler, and the latest
+macro, a context bank, is reached 17 ps before it. We ran the skew check's script on R13's routed DEF, with the wires
+extracted by the kit's rules.
 
-.. list-table:: Insertion delay and skew, R10 layout, ``check_clock_skew``
+.. list-table:: Insertion delay and skew, R13 layout, ``check_clock_skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -290,46 +295,47 @@ routed DEF, with the wires extracted by the kit's rules.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 8,226
-     - 256.9
-     - 279.9
-     - 306.8
-     - 49.8
+     - 8,255
+     - 257.9
+     - 281.0
+     - 315.0
+     - 57.1
    * - ``clk``
      - FF
-     - 8,226
-     - 149.9
-     - 166.7
-     - 188.1
-     - 38.2
+     - 8,255
+     - 152.3
+     - 167.2
+     - 184.9
+     - 32.6
    * - ``hclk``
      - SS
      - 298
-     - 184.9
-     - 188.5
-     - 193.1
-     - 8.2
+     - 166.8
+     - 171.6
+     - 176.6
+     - 9.8
    * - ``hclk``
      - FF
      - 298
-     - 109.1
-     - 111.1
-     - 114.1
-     - 5.0
+     - 97.0
+     - 101.7
+     - 105.6
+     - 8.6
 
 Release 2.0 (R7) had a mean ``clk`` insertion of 294.7 ps at SS with 46.3 ps of skew and 175.6 ps with 29.8 ps at FF,
-and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 9 to 15 ps shorter on
-average, and the ``clk`` skew is 3.5 ps wider at SS and 8.4 ps wider at FF. The latest ``clk`` flop at both corners is
-a context slot of the context modeler.
+and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 8 to 29 ps shorter on
+average, and the ``clk`` skew is 10.8 ps wider at SS and 2.8 ps wider at FF. The latest ``clk`` flop is a context slot
+of the context modeler at both corners.
 
-Port registers sit within 14.2 ps of their clock's mean arrival in sign-off (R10, ``clk`` at SS, R7: 17.4 ps), against a
-window of 30 ps. The ``hclk`` port registers sit within 3.9 ps of theirs. The timing models give the clock tree delay
-without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock edge at zero
-input transition. R10's slow model gives 198.4 and 249.8 ps for ``clk`` and 140.9 and 155.2 ps for ``hclk``, and its
-fast model 123.9 and 160.8 ps and 89.4 and 98.1 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``, 151.1 and 169.8 ps
-for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to the block's
-neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port budgets below
-assume exactly that.
+Port registers sit within 27.2 ps of their clock's mean arrival in sign-off (R13, ``clk`` at SS, R7: 17.4 ps), inside
+the specification's window of 30 ps. The ``hclk`` port registers sit within 4.1 ps of theirs. Sign-off's own bar is the
+larger of 5% of the period and 30 ps, which is 58.8 ps for ``clk`` and 125 ps for ``hclk``. The timing models give the
+clock tree delay without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock
+edge at zero input transition. R13's slow model gives 199.1 and 257.7 ps for ``clk`` and 126.1 and 141.8 ps for
+``hclk``, and its fast model 125.4 and 158.4 ps and 79.9 and 89.9 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``,
+151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to
+the block's neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port
+budgets below assume exactly that.
 
 
 Resets
@@ -423,11 +429,11 @@ inverter, so a chain's polarity does not follow from its length alone. The table
 The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
 each chain is the one in the routed netlist.
 
-R10's chain list, which the flow writes when it stitches along the tree, has 1,167 to 1,180 flops on each ``clk`` chain
-and 298 on chain 7, 8,522 in all, so a pattern takes 1,180 shift cycles. The chain check has not passed on R10's routed
-netlist, so the table and the figures that follow it are R5's, and R10's polarities are not known.
+R13's chain list, which the flow writes when it stitches along the tree, has 1,171 to 1,188 flops on each ``clk`` chain
+and 298 on chain 7, 8,551 in all, so a pattern takes 1,188 shift cycles. The chain check passed on R13's routed netlist
+with the same lengths, and the table gives what it found.
 
-.. list-table:: Chains, R5 (``make check-scan``)
+.. list-table:: Chains, R13 (``make check-scan``)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -435,46 +441,46 @@ netlist, so the table and the figures that follow it are R5's, and R10's polarit
      - Clock
      - Flops
      - Output
-   * - 0, 1
+   * - 0
      - ``clk``
-     - 1,074 each
+     - 1,176
+     - Not inverted
+   * - 1
+     - ``clk``
+     - 1,188
      - Not inverted
    * - 2
      - ``clk``
-     - 1,066
-     - Not inverted
-   * - 3
+     - 1,171
+     - Inverted
+   * - 3, 6
      - ``clk``
-     - 1,071
+     - 1,184 each
      - Not inverted
    * - 4
      - ``clk``
-     - 1,078
+     - 1,172
      - Not inverted
    * - 5
      - ``clk``
-     - 1,075
-     - Inverted
-   * - 6
-     - ``clk``
-     - 1,067
-     - Inverted
+     - 1,178
+     - Not inverted
    * - 7
      - ``hclk``
-     - 258
+     - 298
      - Not inverted
 
-In R5 that makes 7,763 scan flops. The longest chain sets the shift, so a pattern takes 1,078 shift cycles, and chain 7
-is padded for the other 820. Balanced over the same eight chains, the flops would give chains of 970 and 971 and 971
-shift cycles a pattern, which saves 107 cycles (9.9%), or 1.07 us a pattern at the 100 MHz shift clock. For 1,000
-patterns, with load and unload overlapped, that is 1,079,078 shift cycles (10.79 ms) against 971,971 (9.72 ms), so
-balancing saves about 1 ms per 1,000 patterns and instance. Capture cycles are the same in both and are not counted. The
-pattern count is not known yet, because no ATPG has been run on the block.
+In R13 that makes 8,551 scan flops. The longest chain sets the shift, so a pattern takes 1,188 shift cycles, and chain
+7 is padded for the other 890. Balanced over the same eight chains, the flops would give chains of 1,068 and 1,069 and
+1,069 shift cycles a pattern, which saves 119 cycles (10.0%), or 1.19 us a pattern at the 100 MHz shift clock. For
+1,000 patterns, with load and unload overlapped, that is 1,189,188 shift cycles (11.89 ms) against 1,070,069
+(10.70 ms), so balancing saves about 1.2 ms per 1,000 patterns and instance. Capture cycles are the same in both and
+are not counted. The pattern count is not known yet, because no ATPG has been run on the block.
 
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
-- One chain would carry the 258 ``hclk`` flops and about 713 ``clk`` flops, joined by a lockup latch. The two trees are
-  far apart (their mean insertion delays differ by 91 ps at SS and 56 ps at FF in R10, see Trees), so the hop between
+- One chain would carry the 298 ``hclk`` flops and about 771 ``clk`` flops, joined by a lockup latch. The two trees are
+  far apart (their mean insertion delays differ by 109 ps at SS and 66 ps at FF in R13, see Trees), so the hop between
   the segments is a hold hazard that the latch has to cover.
 - The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
   between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
@@ -482,7 +488,7 @@ We did not balance, because the saving does not pay for what a mixed chain needs
 - The chain stitching, the chain checks and a routed, signed-off layout would all have to be redone.
 
 If the chip concatenates the chains of both instances on one set of scan pins, the shift length doubles in either
-arrangement (2,156 against 1,942 cycles a pattern). A ninth scan port pair for ``clk`` would give 939 cycles a pattern
+arrangement (2,376 against 2,138 cycles a pattern). A ninth scan port pair for ``clk`` would give 1,032 cycles a pattern
 with chains on one clock each, but it changes the port list and the pin plan, so we have not taken it either.
 
 
@@ -509,8 +515,8 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R10's static drop at the
-workload is 1.84% on VDD (12.9 mV) and 1.83% on VSS (12.8 mV), at the alignment above (R7: 1.72% and 1.66%).
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R13's static drop at the
+workload is 1.62% on VDD (11.3 mV) and 1.87% on VSS (13.1 mV), at the alignment above (R7: 1.72% and 1.66%).
 
 We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
 directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
@@ -519,14 +525,14 @@ and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignmen
 analysed again on a later layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R10's figures the block needs 1.84% of it, which leaves 0.66% for
+be shared out between that level and the block. At R13's figures the block needs 1.87% of it, which leaves 0.63% for
 the chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R10 draws 30.5 mW per instance, and the two instances draw 61.1 mW. Of the
-30.5 mW, 20.0 mW are the macros, 5.4 mW the buffers and gates of the clock trees and 0.24 mW leakage (R7: 30.3 mW in
+At the signoff workload (one 8K60 stream) R13 draws 31.5 mW per instance, and the two instances draw 62.9 mW. Of the
+31.5 mW, 20.0 mW are the macros, 5.9 mW the buffers and gates of the clock trees and 0.26 mW leakage (R7: 30.3 mW in
 all). The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
 because those state more and are typical only.
 
@@ -629,7 +635,7 @@ Notes on the views:
 
     check-view-constraints FAIL: .../views/constraints/func.sdc:25: source /opt/signoff/sdc.tcl reads a file not named from .../views/constraints
 
-.. list-table:: Mean clock arrival at the registers, R10 (ps)
+.. list-table:: Mean clock arrival at the registers, R13 (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -638,16 +644,16 @@ Notes on the views:
      - TT
      - FF
    * - ``clk``
-     - 243.7
-     - 178.4
-     - 146.6
+     - 245.0
+     - 179.1
+     - 147.2
    * - ``hclk``
-     - 165.6
-     - 121.3
-     - 99.5
+     - 150.5
+     - 110.5
+     - 90.8
 
-R10's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
-the same figures, and at SS they lie within 0.3 ps of the mean that R10's sign-off read (243.4 ps for ``clk``, 165.8 ps
+R13's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
+the same figures, and at SS they lie within 1.3 ps of the mean that R13's sign-off read (244.8 ps for ``clk``, 151.8 ps
 for ``hclk``). On R5's views (``clk`` 295.1 ps at SS) they lay within 0.05 ps. Timed on the block with sign-off's SPEF
 at SS, R5's numbers read the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints,
 and the outputs worse by the same amounts. The helper counts from one register near the mean, taking its late arrival
@@ -668,10 +674,10 @@ The trial sessions were not repeated on later views, so the trial figures below 
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
 - Release 1.0's models carried the router's margin on late data and on coupling, which sign-off does not apply. The
   slow session read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps. Release 2.0's views'
-  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R10 the
-  slow model's setup lies within 14.8 ps below and 52.0 ps above sign-off's at the ports with ideal clocks (next
-  section). Release 3.0's flow aims every stage at the same reading, and on R10's final layout the router read setup
-  +14.2 ps where sign-off reads +26.3 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
+  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R13 the
+  slow model's setup lies within 12.5 ps below and 48.6 ps above sign-off's at the ports with ideal clocks (next
+  section). Release 3.0's flow aims every stage at the same reading, and on R13's final layout the router read setup
+  +37.6 ps where sign-off reads +47.0 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
@@ -694,7 +700,7 @@ stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views
 .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
 model``).
 
-.. list-table:: Slack at SS (ps), R10 views, slow model, and R10's sign-off
+.. list-table:: Slack at SS (ps), R13 views, slow model, and R13's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -708,87 +714,87 @@ model``).
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +286.8
-     - +95.0
-     - +258.2
-     - +66.6
+     - +236.1
+     - +121.9
+     - +207.0
+     - +86.9
      - none
-     - +36.2
+     - +57.4
    * - ``bs_ready``
      - 1
-     - +503.2
-     - +120.8
-     - +474.8
-     - +92.2
-     - +507.1
-     - +119.3
+     - +486.0
+     - +140.9
+     - +451.0
+     - +111.7
+     - +485.3
+     - +136.3
    * - ``hdr_ready``
      - 1
-     - +110.1
-     - +111.3
-     - +81.6
-     - +82.9
-     - +58.1
-     - +56.1
+     - +138.6
+     - +134.4
+     - +109.4
+     - +99.4
+     - +90.0
+     - +70.4
    * - CU header outputs
      - 129
-     - +386.1
-     - +93.9
-     - +358.1
-     - +65.3
-     - +390.6
-     - +91.7
+     - +376.0
+     - +83.3
+     - +341.4
+     - +54.2
+     - +376.8
+     - +80.8
    * - Coefficient inputs
      - 98
-     - +204.8
-     - +96.8
-     - +176.2
-     - +68.4
-     - +166.0
-     - +40.6
+     - +139.5
+     - +125.2
+     - +110.4
+     - +90.2
+     - +91.6
+     - +60.8
    * - Coefficient outputs
      - 98
-     - +450.7
-     - +89.3
-     - +422.8
-     - +60.7
-     - +460.1
-     - +87.4
+     - +422.7
+     - +100.0
+     - +388.2
+     - +70.9
+     - +423.6
+     - +97.1
    * - AHB inputs
      - 53
-     - +798.2
-     - +53.0
-     - +788.2
-     - +43.3
-     - +789.7
-     - +23.2
+     - +815.5
+     - +65.4
+     - +805.3
+     - +54.5
+     - +791.5
+     - +34.3
    * - AHB outputs
      - 35
-     - +932.9
-     - +90.4
-     - +923.2
-     - +80.4
-     - +947.7
-     - +97.9
+     - +905.4
+     - +119.4
+     - +894.5
+     - +109.2
+     - +917.9
+     - +126.6
 
-Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+110.1 ps ideal, +81.6 ps
-propagated), and the closest hold at the AHB inputs (+43.3 ps propagated). With ideal clocks the timer takes the
+Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+138.6 ps ideal, +109.4 ps
+propagated), and the closest hold at the CU header outputs (+54.2 ps propagated). With ideal clocks the timer takes the
 model's clock tree delay off its arcs, so the top's edge stands at the block's registers as in the budgets, but it
 counts from the earliest or the latest sink rather than from the port register's own arrival. Hold at the block's
 inputs must not be judged with ideal clocks.
 
 With propagated clocks the grade's OCV reaches the block's whole insertion delay, which the neighbours' registers do
-not share, so every group loses 10 to 29 ps of setup and as much of hold against the ideal reading. The slow model
-gives 198.4 to 249.8 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
+not share, so every group loses 10 to 35 ps of setup and as much of hold against the ideal reading. The slow model
+gives 199.1 to 257.7 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
 348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
 
-The last two columns are R10's sign-off of the same ports at the same corner, which the trial printed when given
-sign-off's folder. With ideal clocks the slow model's setup lies between 14.8 ps below and 52.0 ps above sign-off's
-(R7: 19 ps below and 59 ps above), and its hold between 7.5 ps below and 58.8 ps above. Sign-off lists no setup path
+The last two columns are R13's sign-off of the same ports at the same corner, which the trial printed when given
+sign-off's folder. With ideal clocks the slow model's setup lies between 12.5 ps below and 48.6 ps above sign-off's
+(R7: 19 ps below and 59 ps above), and its hold between 7.1 ps below and 64.6 ps above. Sign-off lists no setup path
 from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
 path is worse.
 
-.. list-table:: Slack at FF (ps), R10 views, fast model, and R10's sign-off
+.. list-table:: Slack at FF (ps), R13 views, fast model, and R13's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -802,72 +808,72 @@ path is worse.
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +476.1
-     - +53.1
-     - +461.8
-     - +28.4
-     - +453.4
-     - +15.8
+     - +451.3
+     - +65.1
+     - +437.9
+     - +43.5
+     - +428.5
+     - +30.9
    * - ``bs_ready``
      - 1
-     - +603.3
-     - +62.6
-     - +578.6
-     - +48.3
-     - +590.7
-     - +59.3
+     - +589.4
+     - +71.5
+     - +568.0
+     - +57.9
+     - +581.6
+     - +68.6
    * - ``hdr_ready``
      - 1
-     - +343.4
-     - +69.3
-     - +329.1
-     - +44.6
-     - +319.6
-     - +33.5
+     - +365.9
+     - +71.8
+     - +352.5
+     - +50.1
+     - +342.0
+     - +39.8
    * - CU header outputs
      - 129
-     - +521.7
-     - +45.6
-     - +497.2
-     - +31.3
-     - +509.6
-     - +42.1
+     - +512.0
+     - +39.8
+     - +490.6
+     - +26.4
+     - +504.7
+     - +38.0
    * - Coefficient inputs
      - 98
-     - +440.5
-     - +57.8
-     - +426.2
-     - +33.1
-     - +423.0
-     - +21.8
+     - +422.7
+     - +64.4
+     - +409.3
+     - +42.7
+     - +401.1
+     - +29.9
    * - Coefficient outputs
      - 98
-     - +600.1
-     - +43.1
-     - +575.6
-     - +28.8
-     - +588.6
-     - +39.8
+     - +573.2
+     - +48.8
+     - +551.8
+     - +35.4
+     - +565.9
+     - +46.9
    * - AHB inputs
      - 53
-     - +977.6
-     - +26.0
-     - +975.0
-     - +17.8
-     - +977.1
-     - +9.4
+     - +988.2
+     - +33.5
+     - +984.6
+     - +25.0
+     - +979.0
+     - +16.9
    * - AHB outputs
      - 35
-     - +1,064.7
-     - +41.4
-     - +1,056.5
-     - +38.8
-     - +1,066.6
-     - +46.0
+     - +1,052.5
+     - +57.2
+     - +1,043.9
+     - +53.5
+     - +1,052.0
+     - +60.3
 
-At the fast corner every group meets both ways as well. The closest hold is +17.8 ps at the AHB inputs with propagated
-clocks, where sign-off reads +9.4 ps (fast model: 123.9 to 160.8 ps of ``clk`` tree). With propagated clocks the
-model's hold lies 8.4 to 12.6 ps above sign-off's at the inputs and 7.2 to 11.1 ps below it at the outputs (R7: between
+At the fast corner every group meets both ways as well. The closest hold is +25.0 ps at the AHB inputs with propagated
+clocks, where sign-off reads +16.9 ps (fast model: 125.4 to 158.4 ps of ``clk`` tree). With propagated clocks the
+model's hold lies 8.1 to 12.8 ps above sign-off's at the inputs and 6.8 to 11.6 ps below it at the outputs (R7: between
 10 ps below and 12 ps above at the inputs).
 
 In release 1.0 the models were written with the flow's own timing aim, which puts a 15% margin on late data and
@@ -884,11 +890,12 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R10's, R7's and R5's layouts, and three on R3's.
+- The IR analysis used one alignment of an assumed bump pattern on R13's, R12's, R10's, R7's and R5's layouts, and
+  three on R3's.
   The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R10's slow model meets every port
-  group, the closest with +81.6 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R13's slow model meets every port
+  group, the closest with +109.4 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
   inputs and -6.2 ps at ``hdr_ready``.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
