@@ -154,8 +154,8 @@ runs the workload and the FIFO-full run at depths 8 and 14), `make synth`, `make
 endpoint class), `make early`, `make equiv`, `make checks`. `make signoff` rebuilds every result from a clean checkout
 to GDS and views, then runs the whole sign-off, the project's own checks, the hold-buffer count and the chip-level trial
 at the slow and the fast corner. `SIGNOFF_FLAGS="--release -j 10"` applies
-the release bars (nothing may be pending, and the figures must lie within 2% of `runs/signoff.csv`, which still holds
-release 2.0's run R7); `--record` rewrites that file from a run of its own. The functional ECO stage of run E1 stays as the block's ECO flow
+the release bars (nothing may be pending, and the figures must lie within 2% of `runs/signoff.csv`, which holds
+run R13's figures); `--record` rewrites that file from a run of its own. The functional ECO stage of run E1 stays as the block's ECO flow
 (`flow/eco_stages.mk`, `make functional_eco ECO_DESIGN_JSON=...` on a copy of the changed RTL), outside `make signoff`,
 and `make check-eco-frozen` holds an ECO's LEF pins and supply wiring to the release's.
 
