@@ -418,3 +418,23 @@ router's report.
      - not routed
      - not placed
      - ``m2_mutants.rst``
+   * - R12
+     - c0f94eb (clean clone)
+     - whole sign-off: SIGNOFF FAIL, 28 passed; the fault check found the project's SLVT check failing (35.4%)
+     - +45.2 (sign-off, SS)
+     - 0
+     - +9.1 (FF)
+     - 0 (router)
+     - 0 (30,803 stock markers)
+     - 8,094 (cells); die 18,733 um2
+     - ``r12_release_3_0_respin.rst``
+   * - R13
+     - 426879a (clean clone)
+     - whole sign-off: SIGNOFF PASS, 29 passed; project checks, hold buffers and chip-level trial passed
+     - +47.0 (sign-off, SS)
+     - 0
+     - +9.1 (FF)
+     - 0 (router)
+     - 0 (30,879 stock markers)
+     - 8,094 (cells); die 18,733 um2
+     - ``r12_release_3_0_respin.rst``

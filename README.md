@@ -11,7 +11,7 @@ A 32-bit AHB-Lite slave on its own clock carries the sequence fields, the slice 
 block is one flat level on ASAP7 with twelve SRAM macros (four context banks, eight above-line banks), built for
 850 MHz on the long-life grade.
 
-![Routed layout of run R10](runs/routed_r10.png)
+![Routed layout of run R13](runs/routed_r13.png)
 
 The design is described in `doc/specification.rst` (the plan, with floorplan and clocking) and
 `doc/interface.rst` (ports, registers, records and handoff); `doc/integration.rst` has the notes for the
@@ -20,24 +20,23 @@ each run that decided something.
 
 ## Status
 
-**Release 3.0 is not signed off yet.** Its release run, R11, was started from a clean checkout of commit 8d058c0 with
-an empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--record -j 12" TOOL_THREADS=8`)
-and was running when this README was written; its verdict is not known here. The run before it, R10 (commit c822ba7,
-the same frozen netlist), failed one item of sign-off's electrical check, a bitstream input port without a buffer, and
-passed every other check that finished (25 of them, among them slack, clocks, electrical's 18 other items, gate
-simulation, equivalence, crossings, DRC, LVS, power, IR, coverage and mutants); it was stopped during the RTL
-comparison. The ECO stage now buffers such a port, and R11 rebuilds R10's layout with that one buffer
-(`runs/r10_release_3_0.rst`). The figures below come from R10's layout and sign-off unless a row names another run.
-`signoff/pending` is empty. Release 2.0 stays signed off at commit a83c83c (run R7, release bars R8), and release 1.0
-at bc2fa18 (run R5).
+**Release 3.0 is signed off at commit 426879a.** Its release run, R13, rebuilt every result from a clean checkout of
+that commit with an empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--record -j 12"
+TOOL_THREADS=8`) and gave **SIGNOFF PASS with 29 checks passed**, among them the goals (3 of 3), the RTL
+comparison and the fault check; the project's own checks, the hold-buffer count and the chip-level trial passed after
+it (`runs/r12_release_3_0_respin.rst`). `runs/signoff.csv` holds R13's figures. The figures below come from R13
+unless a row names another run. `signoff/pending` is empty. The release bars (`--release`, a second whole run held to
+that record within 2%) have not been run. Release 2.0 stays signed off at commit a83c83c (run R7, release bars R8),
+and release 1.0 at bc2fa18 (run R5). Commits after 426879a change documents, run records and `runs/signoff.csv`
+only.
 
 Release 3.0 reopened release 2.0's RTL (commit a83c83c, run R7, signed off; its release bars passed in run R8) for
 the coding tools that a stock random-access configuration of an AVS3 encoder turns on, which release 2.0 required off
 (design review R51 to R59):
 
 - sequence registers SEQ0 and SEQ1 with the tool enables, the HMVP count, `max_dt_size`, the sample precision and the
-  split parameters, carried with each slice command; a command with a field that the block does not take ends at once
-  with error code 5 and drops its words;
+  split parameters, carried with each slice command; a command with a field that the block does not take ends with
+  error code 5 and drops its words;
 - the split rules from `max_bt_size` (up to 128), `max_eqt_size`, `min_qt_size`, `max_part_ratio` and
   `max_split_times`, with a 4-bit multi-type depth in the record;
 - intra DT by the reference decoder's test, with each prediction unit's MPMs from its own neighbors and four entries
@@ -47,90 +46,116 @@ the coding tools that a stock random-access configuration of an AVS3 encoder tur
 - a handoff of one cycle, under the integration requirement that the coefficient decoder holds `coef_tx_ready` at 1
   while no handoff is outstanding.
 
-The flow now aims every stage at sign-off's own reading of the layout (run A1): the router had read setup 155 to
-211 ps and hold 38 to 58 ps more pessimistically than sign-off, and its repairs put 11.0% of the instances into hold
-buffers on release 2.0; the same flow on release 2.0's netlist left 2.6%.
+The first layout of release 3.0 (RTL frozen at commit d20450f, run R10) had six faults that show at the ports. The
+respin mends them in the RTL of commit 607759c:
 
-RTL freeze is declared at commit d20450f: the RTL, reference model, stream generator, testbench and cases of that
-commit pass every bench run, the model's self-check and the throughput run at FIFO depths 8 and 14. Later commits
-change documents and run records, the ECO stage (a buffer for a port without one, commit 22b5efc) and the scan shift
-check (commits 8d058c0 and 349d734), and leave the RTL and the synthesized netlist as they were. The outline comes from that netlist at 56%: 162.972 x 116.640 um
-(19,009 um2, goal at most 19,500).
+- a split at the picture's lower edge now visits its right-hand children after a vertical split or an I slice's quad
+  split;
+- bypass bins pair along every bypass run and across adjacent elements, so a run of *k* bypass bins takes ceil(*k*/2)
+  cycles;
+- an error slice returns its status only after its words through the `bs_last` word have been taken and dropped (code
+  5 alike);
+- PERF0's maxima saturate at 65,535 and 255;
+- a return behind the end of the raw IPCM samples stops the next bin;
+- a 128x8 node's two forced splits take one cycle, so the CU gap after them is 3.
+
+Each has a directed run in `make bench` that fails on the frozen RTL and passes after (run C3). The bypass pairs cost
+about 420 um2 of cells, which took the die over its goal, so synthesis and layout now may use the kit's cells of fractional
+drive except xp33 (runs X1 to X3, `runs/r12_release_3_0_respin.rst`, tools commit ea0e1c8). The flow aims every stage
+at sign-off's own reading of the layout (run A1).
+
+The respin's RTL is that of commit 607759c. Later commits leave the RTL as it is and change the bench (`short_return`
+checks the ports alone, `raw_past_end` and a check of `coef_rx_ready` in the coefficient decoder model), the flow
+(SLVT held under its limit after the setup repair on global routes, commit 426879a, after run R12 failed on it),
+documents and run records. The outline comes from its netlist at 56%: 162.108 x 115.560 um
+(18,733 um2, goal at most 19,500).
 
 What is closed:
 
-- RTL, reference model, stream generator and testbench at the frozen RTL: all 24 runs of `make bench` pass (12 of them
-  in sign-off's bench), and the model's self-check passes. New runs of release 3.0, each seen to fail on release 2.0's
-  RTL (run C2): `split_params`, `dt`, `ipf_tscpm`, `ipcm`,
-  `inter_tools`, `hmvp`, `tools` (the six in one run), `refused` and `sequence_write`.
-- Throughput at FIFO depths 8 and 14 with every tool of the stock configuration on: `lcu_cycles_max` 3,162 (the dense
-  intra LCU 3,125, an IPCM LCU at 10 bits 751), `cu_gap_max` 2, and 3 (depth 8) and 2 (depth 14) in `fifo_full`,
-  against 3,400 and 3 (`scripts/run_bench.sh throughput`, commit d20450f).
-- Coverage and mutants at or above release 2.0's (run M1, cases of 070d4c0): 99.43% of lines, 98.78% of branches,
-  29 of 30 mutants (17 of 20 in control logic); mutant 18 is proved equivalent.
+- RTL, reference model, stream generator and testbench at the respin's RTL: all 31 runs of `make bench` pass (12 of
+  them in sign-off's bench), and the model's self-check passes. Each run that the respin added fails on the frozen
+  RTL of d20450f and passes after (run C3): `lower_edge` (six new slices), `forced_split`, `bypass`,
+  `gap_saturation`, `short_return`, `perf_saturation`, `error_drop` and `refused` (changed). `raw_past_end` (run M2)
+  answers a surviving mutant and passes on the frozen RTL too. Release 3.0's own runs
+  each fail on release 2.0's RTL (run C2).
+- Throughput at FIFO depths 8 and 14 with every tool of the stock configuration on: `lcu_cycles_max` 3,377 (an
+  MVD-heavy mixed inter LCU; 3,713 on the frozen RTL), `cu_gap_max` 2, and 3 in `fifo_full` at both depths, against
+  3,400 and 3 (`scripts/run_bench.sh throughput`, commit 607759c).
+- Coverage and mutants in R13's sign-off: 99.49% of lines and 98.84% of branches, 27 of 30 mutants (17 of 20
+  in control logic). Of the survivors, 18 (run M1), 27 and 108 (run M2) are proved equivalent, 92 and 96 keep their
+  reasons from run M1, and 21 is caught by `raw_past_end` in `make bench`, which sign-off's bench of twelve runs
+  does not hold.
 - The plan's review of release 3.0 (F1 to F9) and a fresh review of the changed specification (five serious faults
   and ten minor ones) are in the review table, R51 to R65, each fixed in the text or the RTL or listed below.
-- The project's own checks each have a planted fault in sign-off's configuration, and sign-off's fault check shows all
-  eight caught (finding F2).
-- Hold buffers at their cause: the flow aims at sign-off's reading (run A1), and the frozen netlist's layout has 728
-  hold buffers of 51,456 instances (1.4%; release 2.0 11.0%).
-- Layout of the frozen netlist (R10): sign-off's slack (setup +26.3 ps at SS, hold +9.1 ps at FF, both modes),
+- The project's own checks each have a planted fault in sign-off's configuration, and sign-off's fault check shows all eight caught (R13).
+- Layout of the respin (R13): sign-off's slack (setup +47.0 ps at SS, hold +9.1 ps at FF, both modes),
   clocks and port-register skew, corners, parasitics, placement, grid, routing, DRC, LVS, power, IR, structure,
-  crossings, equivalence, gate simulation of the synthesized and final netlists, and the constraint checks passed.
+  crossings, equivalence, the RTL comparison, gate simulation of the synthesized and final netlists, the constraint
+  checks and the goals passed.
 - The project's own checks on that layout: scan shift through all eight chains of the final netlist, no unknown
-  control output after reset, SLVT share, outline, all clock trunk wire on M6 and M7, hold buffers, and the chip-level
-  trial on `make views`: every port group meets at the slow and fast models with ideal and with propagated clocks
-  (closest +81.6 ps at `hdr_ready` with propagated clocks, slow; hold +17.8 ps at the AHB inputs, fast).
-- The flow reads the layout as sign-off does: on R10's layout the router read setup +14.2 ps and hold +9.5 ps where
-  sign-off read +26.3 ps and +9.1 ps (its old default aim reads -183.3 ps and -31.1 ps there).
+  control output after reset, SLVT share (32.7%), outline, all clock trunk wire on M6 and M7, hold buffers, and the
+  chip-level trial on `make views`: every port group meets at the slow and fast models with ideal and with propagated
+  clocks (closest +109.4 ps at `hdr_ready` with propagated clocks, slow; hold +25.0 ps at the AHB inputs, fast).
+- The flow reads the layout as sign-off does: on R12's layout the router read setup +39.4 ps and hold +9.3 ps where
+  sign-off read +45.2 ps and +9.1 ps.
+- CI (`make ci`) passed on a clean clone of commit c0f94eb with an empty HOME in about 16 minutes.
 
 What is open or not checked:
 
-- Sign-off of release 3.0: R11's verdict, the RTL comparison of the frozen netlist (R10 was stopped in it), sign-off's
-  fault check on this release and the goals check were not seen when this README was written. The release bars
-  (`--release`) have not been run.
+- The release bars (`--release`) have not been run.
 - Two kinds of intra LCU pass 3,400 cycles at the one context bin a cycle that the requirements fix (review R61 and
   R62): 256 intra 8x8 CUs in a P or B slice (about 3,810 to 4,090 cycles; the kind passes the limit from 187 intra CUs
   among skip CUs) and LCUs dense with DT CUs (3,760 to 3,965 cycles at 128 CUs; from 91 DT CUs). The specification's
   general formula gives both; the sustained workload, a representative mix, does not hold them, and that part of the
-  requirement is open. So, as in release 2.0, is an LCU of more than 267 dense intra CUs.
+  requirement is open. So, as in release 2.0, is an LCU of more than 267 dense intra CUs. The workload's maximum,
+  3,377 cycles, leaves 23 cycles to the limit.
 - The 3,400-cycle budget holds only if the coefficient decoder keeps `coef_tx_ready` at 1 while no handoff is
   outstanding (integration notes), and IPCM's raw samples count as residual time only if it returns after the block
   has dropped the raw words.
 - The arithmetic engine and the initial context values stay the block's own, as the requirements fix them, so a
   stream of a conforming encoder does not decode bit for bit; every other row of the specification's comparison with
   the reference decoder reads "none" or "fixed".
-- The bin loop's two arcs (sequencer state to the engine's context register, and back through the bin decision)
-  together leave about 10 ps after the clock tree, so the setup slack moves by tens of picoseconds between nearly
-  equal netlists (runs R9, T1 to T3). A change of the RTL must expect to rework this path.
-- Mutants 93, 96 and 103 survive without a proof (run M1); 15 branches are not reached.
+- The bin loop's arcs (sequencer state to the engine's context register, the register to itself, and back through
+  the bin decision) move by tens of picoseconds between nearly equal netlists: the respin's RTL read -40.1 ps on
+  global routes with the stock cell choice and +29.3 ps with the fractional-drive cells (runs X1 to X3). A change of
+  the RTL must expect to rework this path.
+- Synthesis with the fractional-drive cells leaves weak cells on nets of up to 58 loads, which placement buffers; its
+  own timing report reads up to -377 ps on such nets and is not a measure of the design.
+- The port registers sit within 27.2 ps of the mean clk arrival (30 ps in the specification, 58.8 ps in sign-off's
+  bar), and the clk skew at SS is 57.1 ps (R10 49.8 ps).
+- PERF1 does not saturate at 2^32 - 1 as the Interface specification says; a slice would need over five seconds to
+  reach it, and no bench run does.
+- A prefix of 15 zeros in an MVD's Exp-Golomb code (outside a conforming stream) takes one cycle more than ceil(k/2).
+- The bounds of the START after a core reset and of the status latency (Interface specification) are derived from
+  the RTL's synchronizers and are not held by a bench run.
+- 15 lines and branch arms are not reached (sign-off's coverage list).
 - Power and IR drop are estimates (typical-only macro views, the specification's macro power).
 - The hclk scan chain holds fewer flops than the clk chains.
 
 ## Targets against results
 
-Figures from run R10 (commit c822ba7, clean checkout; RTL of d20450f), its sign-off and the project's checks on the
-layout that it rebuilt, unless a row names another run.
+Figures from run R13 (commit 426879a, clean checkout; the respin's RTL of 607759c), its sign-off and the project's
+checks on the layout that it built, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +26.3 ps (TT +245.9, FF +319.6); R7 +56.3; router +14.2 | R10 sign-off |
-| Hold at SS and FF, both modes | >= 0 | +9.1 ps (FF), +23.2 ps (SS); router +9.5 (FF) | R10 sign-off |
-| Transition 120 ps data / 70 ps clock, fanout 24 | limits | slew, capacitance and fanout met; one port without a buffer in R10 (`bs_data[31]`), buffered by the ECO stage for R11 | R10 sign-off |
-| Port-register arrival | 30 ps of the mean | 14.2 ps (clk at SS; R7 17.4) | R10 sign-off |
-| Static IR drop per rail | 2.5% | 1.84% VDD, 1.83% VSS (estimate) | R10 sign-off |
-| Clock trunk on M6 and M7 only | all trunk wire | all on M6 and M7 (790.5 um) | R10, `check_clock_trunk` |
-| SLVT share of instances | 35% | 26.1% | R10, `make check-slvt` |
-| Outline, utilization | 1.4:1 at 56%, die at most 19,500 um2 | 162.972 x 116.640 um (1.397:1, 19,009 um2), 56.0%; 64% after routing | R10 |
-| Hold buffers | 10% of instances (target) | 1.4% (728 of 51,456); release 2.0 11.0% | R10, `make hold_buffers` |
-| Clock insertion, clk at SS | reported | mean 279.9 ps, skew 49.8 ps (R7: 294.7, 46.3) | R10, `make check-skew` |
-| Chip-level trial, propagated clocks | every port group met | met at the slow and fast models; closest +81.6 ps at `hdr_ready` (propagated, slow) | R10 views, `make chip-level-timing` |
-| LCU cycles outside residual decoding | 3,400 | 3,162 at depths 8 and 14 (dense intra 3,125) | `scripts/run_bench.sh throughput`, commit d20450f |
-| CU gap, FIFO-full cycles left out | 3 | 2 at depths 8 and 14; 3 (depth 8) and 2 (depth 14) in `fifo_full` | `scripts/run_bench.sh throughput`, commit d20450f |
-| CU gap, FIFO-full cycles counted | reported | 29 (depth 8), 31 (depth 14) | `scripts/run_bench.sh throughput`, commit d20450f |
-| Cells | about 50,000 planned | 41,437 standard cells synthesized (and 12 macros); 51,456 placed and routed | R10 |
-| Power at the workload | reported | 30.5 mW (estimate) | R10 sign-off |
-| DRC, LVS | clean | pass (the kit's deck; 30,227 markers in 16 rules that stock blocks break too) | R10 sign-off |
+| Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +47.0 ps (TT +271.2, FF +342.0); router +37.6; R10 +26.3 | R13 sign-off |
+| Hold at SS and FF, both modes | >= 0 | +9.1 ps (FF), +27.7 ps (SS); router +9.3 (FF) | R13 sign-off |
+| Transition 120 ps data / 70 ps clock, fanout 24 | limits | slew, capacitance and fanout met | R13 sign-off |
+| Port-register arrival | 30 ps of the mean | 27.2 ps (clk at SS; R10 14.2) | R13 sign-off |
+| Static IR drop per rail | 2.5% | 1.62% VDD, 1.87% VSS (estimate) | R13 sign-off |
+| Clock trunk on M6 and M7 only | all trunk wire | all on M6 and M7 (803.4 um) | R13, `check_clock_trunk` |
+| SLVT share of instances | 35% | 32.7% (R12 35.4%, failed) | R13, `make check-slvt` |
+| Outline, utilization | 1.4:1 at 56%, die at most 19,500 um2 | 162.108 x 115.560 um (1.403:1, 18,733 um2), 56.0%; 66% after routing | R13 |
+| Hold buffers | 10% of instances (target) | 1.5% (969 of 62,554) | R13, `make hold_buffers` |
+| Clock insertion, clk at SS | reported | mean 281.0 ps, skew 57.1 ps (R10: 279.9, 49.8) | R13, `make check-skew` |
+| Chip-level trial, propagated clocks | every port group met | met at the slow and fast models; closest +109.4 ps at `hdr_ready` (propagated, slow) | R13 views, `make chip-level-timing` |
+| LCU cycles outside residual decoding | 3,400 | 3,377 at depths 8 and 14 (an MVD-heavy mixed inter LCU; dense intra 3,125) | `scripts/run_bench.sh throughput`, commit 607759c |
+| CU gap, FIFO-full cycles left out | 3 | 2 at depths 8 and 14; 3 at both depths in `fifo_full` | `scripts/run_bench.sh throughput`, commit 607759c |
+| CU gap, FIFO-full cycles counted | reported | 31 (depth 8), 30 (depth 14) | `scripts/run_bench.sh throughput`, commit 607759c |
+| Cells | about 50,000 planned | 47,847 standard cells synthesized (and 12 macros); 62,554 placed and routed | R13 |
+| Power at the workload | reported | 31.5 mW (estimate) | R13 sign-off |
+| DRC, LVS | clean | pass (the kit's deck; 30,879 markers in 17 rules that stock blocks break too) | R13 sign-off |
 
 
 ## Building and testing
