@@ -87,7 +87,8 @@ What is closed:
   does not hold.
 - The plan's review of release 3.0 (F1 to F9) and a fresh review of the changed specification (five serious faults
   and ten minor ones) are in the review table, R51 to R65, each fixed in the text or the RTL or listed below.
-- The project's own checks each have a planted fault in sign-off's configuration, and sign-off's fault check shows all eight caught (R13).
+- The project's own checks each have a planted fault in sign-off's configuration, and sign-off's fault check shows all
+  eight caught (R13).
 - Layout of the respin (R13): sign-off's slack (setup +47.0 ps at SS, hold +9.1 ps at FF, both modes),
   clocks and port-register skew, corners, parasitics, placement, grid, routing, DRC, LVS, power, IR, structure,
   crossings, equivalence, the RTL comparison, gate simulation of the synthesized and final netlists, the constraint
@@ -96,9 +97,10 @@ What is closed:
   control output after reset, SLVT share (32.7%), outline, all clock trunk wire on M6 and M7, hold buffers, and the
   chip-level trial on `make views`: every port group meets at the slow and fast models with ideal and with propagated
   clocks (closest +109.4 ps at `hdr_ready` with propagated clocks, slow; hold +25.0 ps at the AHB inputs, fast).
-- The flow reads the layout as sign-off does: on R12's layout the router read setup +39.4 ps and hold +9.3 ps where
-  sign-off read +45.2 ps and +9.1 ps.
-- CI (`make ci`) passed on a clean clone of commit c0f94eb with an empty HOME in about 16 minutes.
+- The flow reads the layout as sign-off does: on R13's layout the router read setup +37.6 ps and hold +9.3 ps where
+  sign-off read +47.0 ps and +9.1 ps.
+- CI (`make ci`) passed on a clean clone of commit 90943ff with an empty HOME in about 18 minutes; the commits after
+  it change the README, run records and `runs/signoff.csv`.
 
 What is open or not checked:
 
