@@ -373,12 +373,10 @@ DT bins, ``ipf_flag`` and the TSCPM bin use resident contexts, so none of them w
 wait for their neighbor modes inside the CU, and the engine waits for them only in B8. The testbench holds
 ``cu_gap_max`` to 3 in every slice of ``test=flags``, ``test=repeat`` and ``test=workload``, and in
 ``test=forced_split``, where a two-bin skip CU comes before every 128x8 node of B9. It does not check the other places
-of the table one by one. The core checks of
-``make bench`` hold B1 to the cycles after a class change and to two cycles a CU, and hold that no bin decodes while
-two edges wait (B4). No natural run queues two edges, because an edge of 32 pixels or less drains in its first free
-cycle. The run ``queue_order`` of ``make bench`` replays the directed set of 4-pixel CUs while the bound checker holds
-line-buffer writes 9 cycles in 16, so that B4 and the youngest-first compare of two queued edges are exercised. Its
-cycle counts are not held to any limit.
+of the table one by one. The core checks of ``make bench`` hold B1 to the cycles after a class change and to two
+cycles a CU, and hold that no bin decodes while two edges wait (B4). The run ``queue_order`` of ``make bench`` replays
+the directed set of 4-pixel CUs while the bound checker holds line-buffer writes 9 cycles in 16, so that B4 and the
+youngest-first compare of two queued edges are exercised. Its cycle counts are not held to any limit.
 
 
 Throughput
