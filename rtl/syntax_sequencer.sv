@@ -3174,7 +3174,7 @@ module syntax_sequencer (
       gap_running <= 1'b0;
       slice_cycles <= 32'd0;
     end else if (core_busy) begin
-      if (!residual_cycle) begin
+      if (!residual_cycle & (slice_cycles != 32'hFFFF_FFFF)) begin
         slice_cycles <= slice_cycles + 32'd1;
       end
 
