@@ -575,6 +575,23 @@ module avs3_core_checks (
     end
   end
 
+  // SLICE COUNTER PRESET
+  // test=perf1_saturation names a start value for the slice counter in the bench's perf1_preset. The counter is
+  // placed in the low phase after the slice start clears it, and released at once, so that it counts on from there.
+  bit preset_due;
+
+  initial preset_due = 0;
+
+  always @(posedge clk)
+    preset_due <= u_syntax_sequencer.slice_start & (avs3_syntax_decoder_tb.perf1_preset >= 0);
+
+  always @(negedge clk) begin
+    if (preset_due) begin
+      force u_syntax_sequencer.slice_cycles = avs3_syntax_decoder_tb.perf1_preset[31:0];
+      release u_syntax_sequencer.slice_cycles;
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
 

@@ -167,6 +167,7 @@ module avs3_syntax_decoder_tb;
   longint      slice_start_residual;
   logic [31:0] last_perf0;
   logic [31:0] last_perf1;
+  longint      perf1_preset;        // start value of the slice counter that make bench's core checks place, or -1
   bit          release_2_0;         // +release_2_0: release 2.0's register map
   longint      stall_limit;
   longint      lasts_taken;         // bs_last words taken at the input since power-up
@@ -188,6 +189,7 @@ module avs3_syntax_decoder_tb;
     slice_start_residual = 0;
     last_perf0 = '0;
     last_perf1 = '0;
+    perf1_preset = -1;
     release_2_0 = $test$plusargs("release_2_0");
     stall_limit = STALL_LIMIT;
     lasts_taken = 0;
@@ -515,7 +517,7 @@ module avs3_syntax_decoder_tb;
         bench_fail($sformatf("PERF1 %0d below lcu_cycles_max %0d after slice %0d", last_perf1,
                              last_perf0[15:0], index));
       // the slice lies between the START write and its end record, less residual decoding
-      if (longint'(last_perf1) + residual > window)
+      if (perf1_preset < 0 && longint'(last_perf1) + residual > window)
         bench_fail($sformatf("PERF1 %0d with %0d residual cycles exceeds the %0d cycles from START to the slice end record",
                              last_perf1, residual, window));
     end
@@ -1163,6 +1165,52 @@ module avs3_syntax_decoder_tb;
              PERF_WORD_GAP, chosen_slice, last_perf0[15:0], last_perf0[23:16], last_perf0[31:24]);
     if (last_perf0[23:16] != 8'hFF)
       bench_fail($sformatf("cu_gap_max %0d with %0d cycles after each word", last_perf0[23:16], PERF_WORD_GAP));
+  endtask
+
+  // SATURATED SLICE COUNT
+  // No run lasts 2^32 cycles, so in this run the core checks of make bench place the slice counter at the start value
+  // that perf1_preset names, in the cycle after the slice start. Sign-off's bench has no core checks and does not take
+  // this run. Every slice of the case runs four times: as it is, then from 2^32 - 256, 2^32 - 1 - N and 2^32 - 2 - N,
+  // where N is the slice's PERF1 in the first pass. PERF1 must read 2^32 - 1 when the count passes the top, exactly
+  // 2^32 - 1 when it ends on it and exactly 2^32 - 2 one below it.
+  task automatic test_perf1_saturation();
+    logic [31:0] reference [SLICE_MAX];
+    longint      preset;
+    longint      expected;
+    int          passed_top;
+
+    for (int s = 0; s < slice_total; s++) begin
+      run_slice(s);
+      reference[s] = last_perf1;
+    end
+
+    passed_top = 0;
+    for (int pass = 1; pass <= 3; pass++) begin
+      for (int s = 0; s < slice_total; s++) begin
+        case (pass)
+          1: preset = 64'hFFFF_FF00;
+          2: preset = 64'hFFFF_FFFF - longint'(reference[s]);
+          default: preset = 64'hFFFF_FFFE - longint'(reference[s]);
+        endcase
+        expected = preset + longint'(reference[s]);
+        if (expected > 64'hFFFF_FFFF) begin
+          expected = 64'hFFFF_FFFF;
+          passed_top++;
+        end
+        perf1_preset = slice_error[s] == 0 ? preset : -1;
+        run_slice(s);
+        perf1_preset = -1;
+        if (slice_error[s] != 0)
+          continue;
+        $display("slice %0d pass %0d: PERF1 %0d from 0x%08h after %0d cycles, expected %0d", s, pass, last_perf1,
+                 preset, reference[s], expected);
+        if (longint'(last_perf1) != expected)
+          bench_fail($sformatf("PERF1 %0d in slice %0d from a start of 0x%08h, expected %0d", last_perf1, s, preset,
+                               expected));
+      end
+    end
+    if (passed_top == 0)
+      bench_fail("no slice of the case counts past 255 cycles, so the count never passes the top");
   endtask
 
   // RETURN SHORT OF THE RAW SAMPLES
@@ -2156,7 +2204,7 @@ module avs3_syntax_decoder_tb;
       "sequence_write": case_name = "short";
       "queue_order": case_name = "small";
       "fifo_full", "gap_saturation": case_name = "workload";
-      "coef_stall", "registers", "core_reset", "ahb_reset", "crossing": case_name = "short";
+      "coef_stall", "registers", "core_reset", "ahb_reset", "crossing", "perf1_saturation": case_name = "short";
       default: bench_fail({"unknown test ", test_name});
     endcase
     $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period);
@@ -2235,6 +2283,7 @@ module avs3_syntax_decoder_tb;
       "sequence_write": test_sequence_write();
       "error_drop": test_error_drop();
       "perf_saturation": test_perf_saturation();
+      "perf1_saturation": test_perf1_saturation();
       "short_return": test_short_return();
       "raw_past_end": test_raw_past_end();
       // The core checks hold line-buffer writes in this run, so its cycle counts are not checked.
