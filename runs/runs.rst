@@ -438,3 +438,13 @@ router's report.
      - 0 (30,879 stock markers)
      - 8,094 (cells); die 18,733 um2
      - ``r12_release_3_0_respin.rst``
+   * - C4
+     - f82b8cd bench on the sequencer of 607759c
+     - bench only: ``perf1_saturation`` fails on the sequencer of 607759c and passes on 264c9d6
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``c4_perf1_saturation.rst``
