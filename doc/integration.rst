@@ -2,27 +2,25 @@
 Integration notes
 =================
 
-``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 162.108 x 115.560 um, with twelve SRAM macros
+``avs3_syntax_decoder`` is a hard block with one flat level on ASAP7, 161.622 x 115.560 um, with twelve SRAM macros
 inside. These notes give what the chip needs to place it, clock it, reset it, time its ports and feed its supply. The
 ports, registers and records are specified in the Interface specification, and the plan with its floorplan and clocking
 in the block's specification.
 
 These notes are for release 3.0. Its ports, pins, clocks and resets are those of release 2.0, and what changes for
 software and the neighbours is listed under Changes against release 2.0 below. Every figure below names the run that
-made it. Run R13 is the release run of release 3.0's respin, which mends six faults of the frozen RTL (commit 607759c)
-and lets synthesis and layout use the kit's cells of fractional drive except xp33. It rebuilt the block from a clean
-checkout of commit 426879a. The run before it, R12, failed sign-off on one item, an SLVT share of 35.4% on its final
-layout against the specification's 35% (runs/r12_release_3_0_respin.rst). The flow now swaps SLVT cells with setup slack
-to spare back to LVT after the setup repair on global routes, and R13's final layout has 32.7% SLVT. R12 and R13 have
-the same layout up to the repair after the clock tree and differ from global routing on. The figures marked R13 were
-read from its layout: the die, the pin spans, the clock trunks, the insertion delay and skew, the mean clock arrivals,
-the timing models, the chip-level trial and the scan chains. The port-register offsets, the static IR drop, the power
-and the sign-off columns of the chip-level trial come from R13's sign-off. Runs R10 and R11 built the previous layout,
-of the frozen netlist (the RTL of commit d20450f), and R11 added one port buffer to it by the ECO stage
-(runs/r10_release_3_0.rst). Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst), figures
-marked R5 from release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from the layout
-before it. None of these was measured again on R13's layout. They show the method and the order of magnitude, and may
-differ on it.
+made it. Run R14 is the release run of release 3.0. It rebuilt the block from a clean checkout of commit 8e4ad83,
+whose RTL is that of commit 264c9d6, and its layout is release 3.0's (runs/r14_release_3_0_perf1.rst). Synthesis and
+layout may use the kit's cells of fractional drive except xp33, and the flow swaps SLVT cells with setup slack to spare
+back to LVT after the setup repair on global routes, which leaves 32.8% SLVT on R14's final layout. The figures marked
+R14 were read from its layout: the die, the pin spans, the clock trunks, the insertion delay and skew, the mean clock
+arrivals, the timing models, the chip-level trial and the scan chains. The port-register offsets, the static IR drop,
+the power and the sign-off columns of the chip-level trial come from R14's sign-off. Figures marked R13 come from the
+release run before it, on the RTL of commit 607759c, which differs only in PERF1's saturation
+(runs/r12_release_3_0_respin.rst). Figures marked R7 come from release 2.0's sign-off run (runs/r7_release_2_0.rst),
+figures marked R5 from release 1.0's layout (run R5, commit 33665c4, 154.872 x 110.430 um) and figures marked R3 from
+the layout before it. None of these was measured again on R14's layout. They show the method and the order of
+magnitude, and may differ on it.
 
 
 Instances
@@ -117,10 +115,10 @@ Pins
 
 The floorplan script gives each interface half of its edge, and the reset and scan ports the middle 24 um of the south
 edge. It places the two clock pins at fixed points, and the pin placer spreads the other pins within their regions.
-The regions below are those rules on R13's die, and the spans are the pin centres that R13's abstract gives, which the
+The regions below are those rules on R14's die, and the spans are the pin centres that R14's abstract gives, which the
 final DEF confirms.
 
-In R13's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
+In R14's abstract the pins on M4 and M5 are 0.024 um wide and reach 0.084 um into the die, and the clock pins on M6
 and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over the block.
 
 .. list-table:: Pins (positions in um from the die's lower left corner)
@@ -131,8 +129,8 @@ and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over
      - Ports
      - Pins
      - Layer
-     - Region, floorplan script's rule on R13's die
-     - Span in R13's abstract
+     - Region, floorplan script's rule on R14's die
+     - Span in R14's abstract
    * - West
      - ``bs_valid``, ``bs_data``, ``bs_last``, ``bs_ready``
      - 67
@@ -156,7 +154,7 @@ and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over
      - 130
      - M4
      - Upper half, y = 57.78 to 115.56
-     - y = 57.9 to 99.1
+     - y = 57.9 to 96.0
    * - East
      - ``coef_tx_*``, ``coef_rx_*``
      - 196
@@ -167,14 +165,14 @@ and M7 are 0.032 um wide and reach 0.07 um. The chip must not route signals over
      - ``clk``
      - 1
      - M7
-     - The centre, x = 81.05
-     - x = 81.04
+     - The centre, x = 80.81
+     - x = 80.78
    * - South
      - ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - M5
-     - The middle 24 um, x = 69.05 to 93.05
-     - x = 69.1 to 93.0
+     - The middle 24 um, x = 68.81 to 92.81
+     - x = 68.9 to 92.8
    * - Top
      - ``VDD``, ``VSS``
      -
@@ -214,12 +212,12 @@ Trees
 Each clock enters through a trunk on M6 and M7 only, from the pin to the last trunk buffer, at single width with
 double spacing. The kit has no double width on M6 and M7, and the next width up (0.16 um) cannot pass between the
 power grid's via stacks on M6. The ``clk`` trunk runs from the south pin to the core centre on M7 and branches as an H-tree to sixteen tap
-buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R13 stands
-at x = 36.8 um, y = 93.2 um. The tree builder made the leaf trees below the taps. The script on the routed database
-(``check_clock_trunk``) found all trunk wire on M6 and M7 in R13, 803.4 um on nine trunk nets (R7: 845.1 um). Other
+buffers. The ``hclk`` trunk runs from the west pin to one tap at the centre of the AHB registers, which in R14 stands
+at x = 54.5 um, y = 87.5 um. The tree builder made the leaf trees below the taps. The script on the routed database
+(``check_clock_trunk``) found all trunk wire on M6 and M7 in R14, 806.0 um on nine trunk nets (R7: 845.1 um). Other
 layers carry only the via stacks within 0.5 um of a pin, which the last column gives.
 
-.. list-table:: Trunk wire by net, R13
+.. list-table:: Trunk wire by net, R14
    :header-rows: 1
    :widths: 12 36 14 14 24
 
@@ -230,59 +228,59 @@ layers carry only the via stacks within 0.5 um of a pin, which the last column g
      - Via access (um)
    * - ``clk``
      - ``clk`` (pin to entry buffer)
-     - 4.32
+     - 4.24
      - 1.22
-     - 0.11
+     - 0.12
    * - ``clk``
      - ``clk_trunk_entry_net``
-     - 5.63
-     - 56.22
-     - 0.26
+     - 6.18
+     - 56.35
+     - 0.21
    * - ``clk``
      - ``clk_trunk_root_net``
-     - 83.38
-     - 121.79
-     - 0.82
+     - 81.88
+     - 117.25
+     - 0.71
    * - ``clk``
      - ``clk_trunk_0_0_net``
-     - 50.03
-     - 63.52
-     - 0.80
+     - 43.98
+     - 62.18
+     - 0.64
    * - ``clk``
      - ``clk_trunk_0_1_net``
-     - 43.34
-     - 58.62
-     - 0.59
+     - 43.67
+     - 58.72
+     - 0.62
    * - ``clk``
      - ``clk_trunk_1_0_net``
-     - 46.42
-     - 60.74
-     - 0.72
+     - 46.32
+     - 61.63
+     - 0.63
    * - ``clk``
      - ``clk_trunk_1_1_net``
-     - 45.87
-     - 59.71
-     - 0.66
+     - 46.66
+     - 60.38
+     - 0.57
    * - ``hclk``
      - ``hclk`` (pin to entry buffer)
-     - 1.64
-     - 0.00
-     - 0.10
+     - 1.29
+     - 0.16
+     - 0.14
    * - ``hclk``
      - ``hclk_trunk_entry_net``
-     - 34.51
-     - 66.46
+     - 53.09
+     - 60.83
      - 0.24
 
-In all, the ``clk`` trunk has 279.0 um on M6 and 421.8 um on M7, and the ``hclk`` trunk 36.2 um and 66.5 um.
+In all, the ``clk`` trunk has 272.9 um on M6 and 417.7 um on M7, and the ``hclk`` trunk 54.4 um and 61.0 um.
 
 The insertion delay is counted from the clock pin to the flops' clock pins, with the grade's derates, late edge. The
-skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it
-is built. In R13's timing model the latest sink of ``clk`` is a context slot of the context modeler, and the latest
-macro, a context bank, is reached 17 ps before it. We ran the skew check's script on R13's routed DEF, with the wires
+skew is the spread of those arrivals. The macros' clock pins are left out here. They join the register tree after it is
+built. On R14's layout at SS the latest sink of ``clk`` is a register of the arithmetic decoder, and the latest macro, a
+line-buffer bank, is reached 6 ps before it. We ran the skew check's script on R14's routed DEF, with the wires
 extracted by the kit's rules.
 
-.. list-table:: Insertion delay and skew, R13 layout, ``check_clock_skew``
+.. list-table:: Insertion delay and skew, R14 layout, ``check_clock_skew``
    :header-rows: 1
    :widths: 12 10 12 14 14 14 12
 
@@ -296,46 +294,46 @@ extracted by the kit's rules.
    * - ``clk``
      - SS
      - 8,255
-     - 257.9
-     - 281.0
-     - 315.0
-     - 57.1
+     - 264.1
+     - 280.9
+     - 304.3
+     - 40.3
    * - ``clk``
      - FF
      - 8,255
-     - 152.3
-     - 167.2
-     - 184.9
-     - 32.6
+     - 154.1
+     - 164.7
+     - 183.8
+     - 29.7
    * - ``hclk``
      - SS
      - 298
-     - 166.8
-     - 171.6
-     - 176.6
-     - 9.8
+     - 192.6
+     - 197.4
+     - 204.5
+     - 11.9
    * - ``hclk``
      - FF
      - 298
-     - 97.0
-     - 101.7
-     - 105.6
-     - 8.6
+     - 112.7
+     - 117.3
+     - 123.4
+     - 10.8
 
 Release 2.0 (R7) had a mean ``clk`` insertion of 294.7 ps at SS with 46.3 ps of skew and 175.6 ps with 29.8 ps at FF,
-and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 8 to 29 ps shorter on
-average, and the ``clk`` skew is 10.8 ps wider at SS and 2.8 ps wider at FF. The latest ``clk`` flop is a context slot
-of the context modeler at both corners.
+and a mean ``hclk`` insertion of 200.7 ps at SS with 15.5 ps of skew. Release 3.0's trees are 3 to 14 ps shorter on
+average, and the ``clk`` skew is 6.0 ps narrower at SS and 0.1 ps narrower at FF. The latest ``clk`` flop is a register
+of the arithmetic decoder at SS and one of the AHB slave's ``clk`` registers at FF.
 
-Port registers sit within 27.2 ps of their clock's mean arrival in sign-off (R13, ``clk`` at SS, R7: 17.4 ps), inside
-the specification's window of 30 ps. The ``hclk`` port registers sit within 4.1 ps of theirs. Sign-off's own bar is the
-larger of 5% of the period and 30 ps, which is 58.8 ps for ``clk`` and 125 ps for ``hclk``. The timing models give the
-clock tree delay without derates, from the pin to the earliest and the latest sink, macros included, for a rising clock
-edge at zero input transition. R13's slow model gives 199.1 and 257.7 ps for ``clk`` and 126.1 and 141.8 ps for
-``hclk``, and its fast model 125.4 and 158.4 ps and 79.9 and 89.9 ps (R7's slow model: 205.3 and 262.3 ps for ``clk``,
-151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier than to
-the block's neighbors, so that the neighbors' registers and the block's port registers see the edge together. The port
-budgets below assume exactly that.
+Port registers sit within 18.9 ps of their clock's mean arrival in sign-off (R14, ``clk`` at SS, R13: 27.2 ps, R7: 17.4
+ps), inside the specification's window of 30 ps. The ``hclk`` port registers sit within 5.6 ps of theirs. Sign-off's own
+bar is the larger of 5% of the period and 30 ps, which is 58.8 ps for ``clk`` and 125 ps for ``hclk``. The timing models
+give the clock tree delay without derates, from the pin to the earliest and the latest sink, macros included, for a
+rising clock edge at zero input transition. R14's slow model gives 202.4 and 250.3 ps for ``clk`` and 148.8 and 165.6 ps
+for ``hclk``, and its fast model 126.9 and 159.8 ps and 94.4 and 105.8 ps (R7's slow model: 205.3 and 262.3 ps for
+``clk``, 151.1 and 169.8 ps for ``hclk``). The chip's tree must deliver each clock to the block's pin that much earlier
+than to the block's neighbors, so that the neighbors' registers and the block's port registers see the edge together.
+The port budgets below assume exactly that.
 
 
 Resets
@@ -429,11 +427,11 @@ inverter, so a chain's polarity does not follow from its length alone. The table
 The flow stitches the chains a second time after the clock tree is built, in an order along the tree, so the order of
 each chain is the one in the routed netlist.
 
-R13's chain list, which the flow writes when it stitches along the tree, has 1,171 to 1,188 flops on each ``clk`` chain
-and 298 on chain 7, 8,551 in all, so a pattern takes 1,188 shift cycles. The chain check passed on R13's routed netlist
+R14's chain list, which the flow writes when it stitches along the tree, has 1,160 to 1,192 flops on each ``clk`` chain
+and 298 on chain 7, 8,551 in all, so a pattern takes 1,192 shift cycles. The chain check passed on R14's routed netlist
 with the same lengths, and the table gives what it found.
 
-.. list-table:: Chains, R13 (``make check-scan``)
+.. list-table:: Chains, R14 (``make check-scan``)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -443,44 +441,48 @@ with the same lengths, and the table gives what it found.
      - Output
    * - 0
      - ``clk``
-     - 1,176
+     - 1,182
      - Not inverted
    * - 1
      - ``clk``
-     - 1,188
-     - Not inverted
+     - 1,181
+     - Inverted
    * - 2
      - ``clk``
-     - 1,171
+     - 1,169
      - Inverted
-   * - 3, 6
+   * - 3
      - ``clk``
-     - 1,184 each
+     - 1,192
      - Not inverted
    * - 4
      - ``clk``
-     - 1,172
+     - 1,160
      - Not inverted
    * - 5
      - ``clk``
-     - 1,178
+     - 1,184
      - Not inverted
+   * - 6
+     - ``clk``
+     - 1,185
+     - Inverted
    * - 7
      - ``hclk``
      - 298
      - Not inverted
 
-In R13 that makes 8,551 scan flops. The longest chain sets the shift, so a pattern takes 1,188 shift cycles, and chain
-7 is padded for the other 890. Balanced over the same eight chains, the flops would give chains of 1,068 and 1,069 and
-1,069 shift cycles a pattern, which saves 119 cycles (10.0%), or 1.19 us a pattern at the 100 MHz shift clock. For
-1,000 patterns, with load and unload overlapped, that is 1,189,188 shift cycles (11.89 ms) against 1,070,069
+In R14 that makes 8,551 scan flops. The longest chain sets the shift, so a pattern takes 1,192 shift cycles, and chain
+7 is padded for the other 894. Balanced over the same eight chains, the flops would give chains of 1,068 and 1,069 and
+1,069 shift cycles a pattern, which saves 123 cycles (10.3%), or 1.23 us a pattern at the 100 MHz shift clock. For
+1,000 patterns, with load and unload overlapped, that is 1,193,192 shift cycles (11.93 ms) against 1,070,069
 (10.70 ms), so balancing saves about 1.2 ms per 1,000 patterns and instance. Capture cycles are the same in both and
 are not counted. The pattern count is not known yet, because no ATPG has been run on the block.
 
 We did not balance, because the saving does not pay for what a mixed chain needs:
 
 - One chain would carry the 298 ``hclk`` flops and about 771 ``clk`` flops, joined by a lockup latch. The two trees are
-  far apart (their mean insertion delays differ by 109 ps at SS and 66 ps at FF in R13, see Trees), so the hop between
+  far apart (their mean insertion delays differ by 84 ps at SS and 47 ps at FF in R14, see Trees), so the hop between
   the segments is a hold hazard that the latch has to cover.
 - The tester must then pulse ``clk`` and ``hclk`` in phase during shift, and the shift constraints must time that hop
   between the two clocks. They treat the clocks as asynchronous in shift too, with a one-period bound and no hold check
@@ -488,7 +490,7 @@ We did not balance, because the saving does not pay for what a mixed chain needs
 - The chain stitching, the chain checks and a routed, signed-off layout would all have to be redone.
 
 If the chip concatenates the chains of both instances on one set of scan pins, the shift length doubles in either
-arrangement (2,376 against 2,138 cycles a pattern). A ninth scan port pair for ``clk`` would give 1,032 cycles a pattern
+arrangement (2,384 against 2,138 cycles a pattern). A ninth scan port pair for ``clk`` would give 1,032 cycles a pattern
 with chains on one clock each, but it changes the port list and the pin plan, so we have not taken it either.
 
 
@@ -515,8 +517,8 @@ IR budget
 
 The IR limit is 2.5% of the supply per rail. The block takes the whole 2.5%, because M9 is the chip's top metal and no
 other level lies between the bumps and the block's grid. It is split as 1.0% from a bump along the M9 straps to the
-farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R13's static drop at the
-workload is 1.62% on VDD (11.3 mV) and 1.87% on VSS (13.1 mV), at the alignment above (R7: 1.72% and 1.66%).
+farthest rail crossing and 1.5% through the stacked vias and the rails to the cell pins. R14's static drop at the
+workload is 1.55% on VDD (10.9 mV) and 1.86% on VSS (13.0 mV), at the alignment above (R7: 1.72% and 1.66%).
 
 We also analysed two other alignments, on R3's layout only. The pattern moved by half its pitch (25 um) in both
 directions puts three rows on the die. Rows at y = 49 um and 99 um leave the lower line-buffer banks up to 48 um from a
@@ -525,14 +527,14 @@ and 99, so on R3 the grid held its 2.5% at each of the three (``runs/ir_alignmen
 analysed again on a later layout. Other row positions, another pitch and dynamic drop were not analysed.
 
 If the chip adds a redistribution level or feeds the block through a grid of its own, the drops add, and the 2.5% must
-be shared out between that level and the block. At R13's figures the block needs 1.87% of it, which leaves 0.63% for
+be shared out between that level and the block. At R14's figures the block needs 1.86% of it, which leaves 0.64% for
 the chip's level at this bump alignment.
 
 Power at the workload
 ---------------------
 
-At the signoff workload (one 8K60 stream) R13 draws 31.5 mW per instance, and the two instances draw 62.9 mW. Of the
-31.5 mW, 20.0 mW are the macros, 5.9 mW the buffers and gates of the clock trees and 0.26 mW leakage (R7: 30.3 mW in
+At the signoff workload (one 8K60 stream) R14 draws 31.2 mW per instance, and the two instances draw 62.4 mW. Of the
+31.2 mW, 20.0 mW are the macros, 5.6 mW the buffers and gates of the clock trees and 0.26 mW leakage (R7: 30.3 mW in
 all). The macros' power is the specification's (2 mW per context bank, 1.5 mW per line-buffer bank), not their views',
 because those state more and are typical only.
 
@@ -635,7 +637,7 @@ Notes on the views:
 
     check-view-constraints FAIL: .../views/constraints/func.sdc:25: source /opt/signoff/sdc.tcl reads a file not named from .../views/constraints
 
-.. list-table:: Mean clock arrival at the registers, R13 (ps)
+.. list-table:: Mean clock arrival at the registers, R14 (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -644,16 +646,16 @@ Notes on the views:
      - TT
      - FF
    * - ``clk``
-     - 245.0
-     - 179.1
-     - 147.2
+     - 246.5
+     - 179.3
+     - 146.7
    * - ``hclk``
-     - 150.5
-     - 110.5
-     - 90.8
+     - 173.7
+     - 128.0
+     - 105.4
 
-R13's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
-the same figures, and at SS they lie within 1.3 ps of the mean that R13's sign-off read (244.8 ps for ``clk``, 151.8 ps
+R14's views were written before its sign-off, so these arrivals rest on the flow's own extraction. The two modes give
+the same figures, and at SS they lie within 0.9 ps of the mean that R14's sign-off read (247.4 ps for ``clk``, 173.5 ps
 for ``hclk``). On R5's views (``clk`` 295.1 ps at SS) they lay within 0.05 ps. Timed on the block with sign-off's SPEF
 at SS, R5's numbers read the inputs about 31 ps better for setup and 36 ps better for hold than sign-off's constraints,
 and the outputs worse by the same amounts. The helper counts from one register near the mean, taking its late arrival
@@ -674,10 +676,10 @@ The trial sessions were not repeated on later views, so the trial figures below 
   arcs neither (235.4 and 332.8 ps in both). The chip's grade file derates them at the top.
 - Release 1.0's models carried the router's margin on late data and on coupling, which sign-off does not apply. The
   slow session read the block's worst setup slack as +4.8 ps where R3's sign-off read +82.3 ps. Release 2.0's views'
-  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R13 the
-  slow model's setup lies within 12.5 ps below and 48.6 ps above sign-off's at the ports with ideal clocks (next
-  section). Release 3.0's flow aims every stage at the same reading, and on R13's final layout the router read setup
-  +37.6 ps where sign-off reads +47.0 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
+  sessions read the layout as sign-off does (``tools/pnr_views.tcl``), so the models carry no such margin. On R14 the
+  slow model's setup lies within 15.1 ps below and 47.2 ps above sign-off's at the ports with ideal clocks (next
+  section). Release 3.0's flow aims every stage at the same reading, and on R14's final layout the router read setup
+  +20.1 ps where sign-off reads +31.9 ps (R7, whose stages kept the margin: -98.3 ps against +56.3 ps).
 - The macros have typical Liberty only, with the grade's 10% and ageing on top. Every model figure that passes a macro
   (internal paths, the minimum period, the clock tree delay to the banks) is an estimate.
 
@@ -700,7 +702,7 @@ stopped at ``invalid command name "at_mean_arrival"``. We saw it fail on a views
 .../avs3_syntax_decoder.lef``) and on a model with ``irq`` renamed (``pin irq of the abstract is not in the timing
 model``).
 
-.. list-table:: Slack at SS (ps), R13 views, slow model, and R13's sign-off
+.. list-table:: Slack at SS (ps), R14 views, slow model, and R14's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -714,87 +716,85 @@ model``).
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +236.1
-     - +121.9
-     - +207.0
-     - +86.9
-     - none
-     - +57.4
+     - +146.8
+     - +92.8
+     - +120.1
+     - +66.2
+     - +99.6
+     - +39.5
    * - ``bs_ready``
      - 1
-     - +486.0
-     - +140.9
-     - +451.0
-     - +111.7
-     - +485.3
-     - +136.3
+     - +380.5
+     - +217.8
+     - +354.2
+     - +190.8
+     - +393.3
+     - +214.8
    * - ``hdr_ready``
      - 1
-     - +138.6
-     - +134.4
-     - +109.4
-     - +99.4
-     - +90.0
-     - +70.4
+     - +84.8
+     - +137.6
+     - +58.1
+     - +110.9
+     - +38.4
+     - +78.6
    * - CU header outputs
      - 129
-     - +376.0
-     - +83.3
-     - +341.4
-     - +54.2
-     - +376.8
-     - +80.8
+     - +378.5
+     - +84.3
+     - +352.3
+     - +57.6
+     - +389.4
+     - +84.7
    * - Coefficient inputs
      - 98
-     - +139.5
-     - +125.2
-     - +110.4
-     - +90.2
-     - +91.6
-     - +60.8
+     - +167.4
+     - +96.6
+     - +140.7
+     - +70.0
+     - +128.6
+     - +44.9
    * - Coefficient outputs
      - 98
-     - +422.7
-     - +100.0
-     - +388.2
-     - +70.9
-     - +423.6
-     - +97.1
+     - +452.1
+     - +96.7
+     - +425.9
+     - +70.0
+     - +463.3
+     - +97.4
    * - AHB inputs
      - 53
-     - +815.5
-     - +65.4
-     - +805.3
-     - +54.5
-     - +791.5
-     - +34.3
+     - +794.5
+     - +60.4
+     - +783.7
+     - +49.0
+     - +780.0
+     - +30.3
    * - AHB outputs
      - 35
-     - +905.4
-     - +119.4
-     - +894.5
-     - +109.2
-     - +917.9
-     - +126.6
+     - +915.9
+     - +92.2
+     - +904.5
+     - +81.4
+     - +931.0
+     - +99.4
 
-Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+138.6 ps ideal, +109.4 ps
-propagated), and the closest hold at the CU header outputs (+54.2 ps propagated). With ideal clocks the timer takes the
+Every group meets with both readings of the clocks. The closest setup is at ``hdr_ready`` (+84.8 ps ideal, +58.1 ps
+propagated), and the closest hold at the AHB inputs (+49.0 ps propagated). With ideal clocks the timer takes the
 model's clock tree delay off its arcs, so the top's edge stands at the block's registers as in the budgets, but it
 counts from the earliest or the latest sink rather than from the port register's own arrival. Hold at the block's
 inputs must not be judged with ideal clocks.
 
 With propagated clocks the grade's OCV reaches the block's whole insertion delay, which the neighbours' registers do
-not share, so every group loses 10 to 35 ps of setup and as much of hold against the ideal reading. The slow model
-gives 199.1 to 257.7 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
+not share, so every group loses 11 to 27 ps of setup and as much of hold against the ideal reading. The slow model
+gives 202.4 to 250.3 ps from the ``clk`` pin to the earliest and the latest sink (R7: 205.3 to 262.3 ps, R5: 248.0 to
 348.3 ps, where the bitstream inputs missed by 9.4 ps and ``hdr_ready`` by 6.2 ps with the flow's aim).
 
-The last two columns are R13's sign-off of the same ports at the same corner, which the trial printed when given
-sign-off's folder. With ideal clocks the slow model's setup lies between 12.5 ps below and 48.6 ps above sign-off's
-(R7: 19 ps below and 59 ps above), and its hold between 7.1 ps below and 64.6 ps above. Sign-off lists no setup path
-from the bitstream inputs at SS, because it keeps the worst path of each endpoint, and at each of theirs an internal
-path is worse.
+The last two columns are R14's sign-off of the same ports at the same corner, which the trial printed when given
+sign-off's folder. With ideal clocks the slow model's setup lies between 15.1 ps below and 47.2 ps above sign-off's
+(R7: 19 ps below and 59 ps above), and its hold between 7.3 ps below and 59.0 ps above.
 
-.. list-table:: Slack at FF (ps), R13 views, fast model, and R13's sign-off
+.. list-table:: Slack at FF (ps), R14 views, fast model, and R14's sign-off
    :header-rows: 1
    :widths: 24 6 12 12 12 12 11 11
 
@@ -808,73 +808,74 @@ path is worse.
      - Hold, sign-off
    * - Bitstream inputs
      - 66
-     - +451.3
-     - +65.1
-     - +437.9
-     - +43.5
-     - +428.5
-     - +30.9
+     - +409.1
+     - +58.7
+     - +398.0
+     - +34.9
+     - +390.4
+     - +26.1
    * - ``bs_ready``
      - 1
-     - +589.4
-     - +71.5
-     - +568.0
-     - +57.9
-     - +581.6
-     - +68.6
+     - +537.8
+     - +116.5
+     - +514.2
+     - +105.2
+     - +528.7
+     - +114.1
    * - ``hdr_ready``
      - 1
-     - +365.9
-     - +71.8
-     - +352.5
-     - +50.1
-     - +342.0
-     - +39.8
+     - +340.4
+     - +82.4
+     - +329.3
+     - +58.6
+     - +321.4
+     - +62.4
    * - CU header outputs
      - 129
-     - +512.0
-     - +39.8
-     - +490.6
-     - +26.4
-     - +504.7
-     - +38.0
+     - +520.3
+     - +40.0
+     - +496.7
+     - +28.9
+     - +510.7
+     - +39.4
    * - Coefficient inputs
      - 98
-     - +422.7
-     - +64.4
-     - +409.3
-     - +42.7
-     - +401.1
-     - +29.9
+     - +436.7
+     - +57.5
+     - +425.6
+     - +33.7
+     - +422.3
+     - +22.9
    * - Coefficient outputs
      - 98
-     - +573.2
-     - +48.8
-     - +551.8
-     - +35.4
-     - +565.9
-     - +46.9
+     - +591.4
+     - +45.2
+     - +567.8
+     - +34.0
+     - +581.8
+     - +44.7
    * - AHB inputs
      - 53
-     - +988.2
-     - +33.5
-     - +984.6
-     - +25.0
-     - +979.0
-     - +16.9
+     - +965.7
+     - +40.0
+     - +962.0
+     - +30.3
+     - +964.5
+     - +22.0
    * - AHB outputs
      - 35
-     - +1,052.5
-     - +57.2
+     - +1,053.6
+     - +43.7
      - +1,043.9
-     - +53.5
-     - +1,052.0
-     - +60.3
+     - +39.9
+     - +1,054.5
+     - +47.3
 
-At the fast corner every group meets both ways as well. The closest hold is +25.0 ps at the AHB inputs with propagated
-clocks, where sign-off reads +16.9 ps (fast model: 125.4 to 158.4 ps of ``clk`` tree). With propagated clocks the
-model's hold lies 8.1 to 12.8 ps above sign-off's at the inputs and 6.8 to 11.6 ps below it at the outputs (R7: between
-10 ps below and 12 ps above at the inputs).
+At the fast corner every group meets both ways as well. The closest hold is +28.9 ps at the CU header outputs with
+propagated clocks, where sign-off reads +39.4 ps, and sign-off's closest is +22.0 ps at the AHB inputs, where the model
+reads +30.3 ps (fast model: 126.9 to 159.8 ps of ``clk`` tree). With propagated clocks the model's hold lies 8.3 to
+10.9 ps above sign-off's at the inputs, except 3.8 ps below it at ``hdr_ready``, and 7.3 to 10.7 ps below it at the
+outputs (R7: between 10 ps below and 12 ps above at the inputs).
 
 In release 1.0 the models were written with the flow's own timing aim, which puts a 15% margin on late data and
 couples neighbouring wires, and they read 23 to 125 ps below sign-off (R5). Written so on R7's layout they read 96 to
@@ -890,13 +891,12 @@ Estimates and open items
 - Every timing figure on an SRAM path, the macros' hold and the clock tree delay to the banks rest on the macros'
   typical-only Liberty with the grade's derates. These figures are estimates, also in the timing models.
 - The macros' power (2 mW and 1.5 mW each), and so the whole power and IR analysis, are estimates.
-- The IR analysis used one alignment of an assumed bump pattern on R13's, R12's, R10's, R7's and R5's layouts, and
-  three on R3's.
-  The chip's real bump map must be checked against the block's grid.
+- The IR analysis used one alignment of an assumed bump pattern on R14's, R13's, R12's, R10's, R7's and R5's layouts,
+  and three on R3's. The chip's real bump map must be checked against the block's grid.
 - The timing models' clock-to-output arcs need the grade file at the top to carry the derates.
-- With propagated clocks and the chip's OCV on the block's unshared insertion, R13's slow model meets every port
-  group, the closest with +109.4 ps at ``hdr_ready`` (R7: +90.2 ps). Release 1.0's model read -9.4 ps at the bitstream
-  inputs and -6.2 ps at ``hdr_ready``.
+- With propagated clocks and the chip's OCV on the block's unshared insertion, R14's slow model meets every port group,
+  the closest with +58.1 ps at ``hdr_ready`` (R13: +109.4 ps, R7: +90.2 ps). Release 1.0's model read -9.4 ps at the
+  bitstream inputs and -6.2 ps at ``hdr_ready``.
 - The GDS holds the macros as empty cells, since the kit has no layout for them.
 - The views' port delays count from the mean arrival, where sign-off counts setup from a register's late arrival
   and hold from its early one. On the block at SS they read the inputs 31 ps (setup) and 36 ps (hold) looser than

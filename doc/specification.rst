@@ -73,11 +73,11 @@ the throughput limits (see Measured), so the respin takes 8. With the one-cycle 
 effort, the frozen RTL (commit 0366a96) synthesizes to 36,950 cells and 9,073 um2, and its outline at 56% is 158.652 x
 113.130 um (17,948 um2). Release 3.0's coding tools add 11 resident contexts, the sequence fields, the split tables
 and the per-quarter edge entries; storing only the two estimates of each resident context (its rate code never
-changes) took 310 um2 back. The respin's bypass pairs cost about 420 um2 of cells. Its RTL (commit 607759c)
-synthesizes to 47,847 standard cells and 9,457 um2 with the macros, because synthesis and layout may use the kit's
-cells of fractional drive but the weakest (xp33); without them it took 10,083 um2 and a die of 19,868 um2. Its
-outline at 56% is 162.108 x 115.560 um (18,733 um2, against the release's goal of at most 19,500). The planned 50,000
-cells stay the estimate that the limits were set from.
+changes) took 310 um2 back. The respin's bypass pairs cost about 420 um2 of cells. Release 3.0's RTL (commit 264c9d6)
+synthesizes to 47,460 standard cells and 9,426 um2 with the macros, because synthesis and layout may use the kit's
+cells of fractional drive but the weakest (xp33); without them the respin's RTL took 10,083 um2 and a die of 19,868
+um2. The outline at 56% is 161.622 x 115.560 um (18,677 um2, against the release's goal of at most 19,500). The
+planned 50,000 cells stay the estimate that the limits were set from.
 
 The sequencer hands the FIFO one item at a time: a CU with its MVD records (one to three records), an LCU header or a
 slice end record. All records of an item enter the FIFO in one cycle, at the write pointer and the entries after it,
@@ -665,7 +665,7 @@ statistics would not, so the integration requirement stands.
 Measured
 --------
 
-The figures below were measured on the RTL of commit 607759c, release 3.0 with every tool of the stock random-access
+The figures below were measured on the RTL of commit 264c9d6, release 3.0 with every tool of the stock random-access
 configuration on, with ``make bench`` and the throughput run of the bench script, which repeats ``test=workload`` at
 ``HDR_FIFO_DEPTH`` 8 and 14 and runs ``test=fifo_full`` at both. The header consumer takes an entry in one cycle of 8
 on average. The coefficient decoder model holds ``coef_tx_ready`` at 1 whenever no handoff is outstanding, as the

@@ -448,3 +448,23 @@ router's report.
      - not routed
      - not placed
      - ``c4_perf1_saturation.rst``
+   * - X4
+     - 264c9d6 (working folder)
+     - GDS; sign-off's timing, layout and function groups passed on it
+     - +20.1 (router, final); -9.5 on global routes
+     - 0
+     - +9.2 (FF, router)
+     - 284 gcell edges on global routes; 0 after detailed routing
+     - 0 (router)
+     - 11,885 (66%); die 18,677 um2
+     - ``r14_release_3_0_perf1.rst``
+   * - R14
+     - 8e4ad83 (clean clone)
+     - whole sign-off: SIGNOFF PASS, 29 passed; project checks, hold buffers and chip-level trial passed
+     - +31.9 (sign-off, SS)
+     - 0
+     - +9.1 (FF)
+     - 0 (router)
+     - 0 (32,376 stock markers)
+     - 8,022 (cells); die 18,677 um2
+     - ``r14_release_3_0_perf1.rst``

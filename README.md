@@ -11,7 +11,7 @@ A 32-bit AHB-Lite slave on its own clock carries the sequence fields, the slice 
 block is one flat level on ASAP7 with twelve SRAM macros (four context banks, eight above-line banks), built for
 850 MHz on the long-life grade.
 
-![Routed layout of run R13](runs/routed_r13.png)
+![Routed layout of run R14](runs/routed_r14.png)
 
 The design is described in `doc/specification.rst` (the plan, with floorplan and clocking) and
 `doc/interface.rst` (ports, registers, records and handoff); `doc/integration.rst` has the notes for the
@@ -20,14 +20,14 @@ each run that decided something.
 
 ## Status
 
-**Release 3.0 is signed off at commit 426879a.** Its release run, R13, rebuilt every result from a clean checkout of
+**Release 3.0 is signed off at commit 8e4ad83.** Its release run, R14, rebuilt every result from a clean checkout of
 that commit with an empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--record -j 12"
 TOOL_THREADS=8`) and gave **SIGNOFF PASS with 29 checks passed**, among them the goals (3 of 3), the RTL
 comparison and the fault check; the project's own checks, the hold-buffer count and the chip-level trial passed after
-it (`runs/r12_release_3_0_respin.rst`). `runs/signoff.csv` holds R13's figures. The figures below come from R13
+it (`runs/r14_release_3_0_perf1.rst`). `runs/signoff.csv` holds R14's figures. The figures below come from R14
 unless a row names another run. `signoff/pending` is empty. The release bars (`--release`, a second whole run held to
 that record within 2%) have not been run. Release 2.0 stays signed off at commit a83c83c (run R7, release bars R8),
-and release 1.0 at bc2fa18 (run R5). Commits after 426879a change documents, run records and `runs/signoff.csv`
+and release 1.0 at bc2fa18 (run R5). Commits after 8e4ad83 change documents, run records and `runs/signoff.csv`
 only.
 
 Release 3.0 reopened release 2.0's RTL (commit a83c83c, run R7, signed off; its release bars passed in run R8) for
@@ -64,43 +64,43 @@ about 420 um2 of cells, which took the die over its goal, so synthesis and layou
 drive except xp33 (runs X1 to X3, `runs/r12_release_3_0_respin.rst`, tools commit ea0e1c8). The flow aims every stage
 at sign-off's own reading of the layout (run A1).
 
-The respin's RTL is that of commit 607759c. Later commits leave the RTL as it is and change the bench (`short_return`
-checks the ports alone, `raw_past_end` and a check of `coef_rx_ready` in the coefficient decoder model), the flow
-(SLVT held under its limit after the setup repair on global routes, commit 426879a, after run R12 failed on it),
-documents and run records. The outline comes from its netlist at 56%: 162.108 x 115.560 um
-(18,733 um2, goal at most 19,500).
+Release 3.0's RTL is that of commit 264c9d6: the respin's RTL (commit 607759c, signed off in run R13) with PERF1's
+slice cycle count held at 2^32 - 1, as the Interface specification says, where it wrapped before. The directed run
+`perf1_saturation` of `make bench` places the counter near its top through the core checks and fails on the respin's
+RTL (run C4). The flow holds SLVT under its limit after the setup repair on global routes (commit 426879a, after run R12
+failed on it). The outline comes from the netlist at 56%: 161.622 x 115.560 um (18,677 um2, goal at most 19,500).
 
 What is closed:
 
-- RTL, reference model, stream generator and testbench at the respin's RTL: all 31 runs of `make bench` pass (12 of
+- RTL, reference model, stream generator and testbench at release 3.0's RTL: all 32 runs of `make bench` pass (12 of
   them in sign-off's bench), and the model's self-check passes. Each run that the respin added fails on the frozen
   RTL of d20450f and passes after (run C3): `lower_edge` (six new slices), `forced_split`, `bypass`,
-  `gap_saturation`, `short_return`, `perf_saturation`, `error_drop` and `refused` (changed). `raw_past_end` (run M2)
-  answers a surviving mutant and passes on the frozen RTL too. Release 3.0's own runs
-  each fail on release 2.0's RTL (run C2).
+  `gap_saturation`, `short_return`, `perf_saturation`, `error_drop` and `refused` (changed). `perf1_saturation`
+  fails on the respin's RTL of 607759c and passes on 264c9d6 (run C4). `raw_past_end` (run M2) answers a surviving
+  mutant and passes on the frozen RTL too. Release 3.0's own runs each fail on release 2.0's RTL (run C2).
 - Throughput at FIFO depths 8 and 14 with every tool of the stock configuration on: `lcu_cycles_max` 3,377 (an
   MVD-heavy mixed inter LCU; 3,713 on the frozen RTL), `cu_gap_max` 2, and 3 in `fifo_full` at both depths, against
-  3,400 and 3 (`scripts/run_bench.sh throughput`, commit 607759c).
-- Coverage and mutants in R13's sign-off: 99.49% of lines and 98.84% of branches, 27 of 30 mutants (17 of 20
+  3,400 and 3 (`scripts/run_bench.sh throughput`, commit 264c9d6; the same figures as on 607759c).
+- Coverage and mutants in R14's sign-off: 99.49% of lines and 98.84% of branches, 27 of 30 mutants (17 of 20
   in control logic). Of the survivors, 18 (run M1), 27 and 108 (run M2) are proved equivalent, 92 and 96 keep their
   reasons from run M1, and 21 is caught by `raw_past_end` in `make bench`, which sign-off's bench of twelve runs
   does not hold.
 - The plan's review of release 3.0 (F1 to F9) and a fresh review of the changed specification (five serious faults
   and ten minor ones) are in the review table, R51 to R65, each fixed in the text or the RTL or listed below.
 - The project's own checks each have a planted fault in sign-off's configuration, and sign-off's fault check shows all
-  eight caught (R13).
-- Layout of the respin (R13): sign-off's slack (setup +47.0 ps at SS, hold +9.1 ps at FF, both modes),
+  eight caught (R14).
+- Layout of release 3.0 (R14): sign-off's slack (setup +31.9 ps at SS, hold +9.1 ps at FF, both modes),
   clocks and port-register skew, corners, parasitics, placement, grid, routing, DRC, LVS, power, IR, structure,
   crossings, equivalence, the RTL comparison, gate simulation of the synthesized and final netlists, the constraint
   checks and the goals passed.
 - The project's own checks on that layout: scan shift through all eight chains of the final netlist, no unknown
-  control output after reset, SLVT share (32.7%), outline, all clock trunk wire on M6 and M7, hold buffers, and the
+  control output after reset, SLVT share (32.8%), outline, all clock trunk wire on M6 and M7, hold buffers, and the
   chip-level trial on `make views`: every port group meets at the slow and fast models with ideal and with propagated
-  clocks (closest +109.4 ps at `hdr_ready` with propagated clocks, slow; hold +25.0 ps at the AHB inputs, fast).
-- The flow reads the layout as sign-off does: on R13's layout the router read setup +37.6 ps and hold +9.3 ps where
-  sign-off read +47.0 ps and +9.1 ps.
-- CI (`make ci`) passed on a clean clone of commit 90943ff with an empty HOME in about 18 minutes; the commits after
-  it change the README, run records and `runs/signoff.csv`.
+  clocks (closest +58.1 ps at `hdr_ready` with propagated clocks, slow; hold +28.9 ps at the CU header outputs, fast).
+- The flow reads the layout much as sign-off does: on R14's layout the router read setup +20.1 ps and
+  hold +9.2 ps where sign-off read +31.9 ps and +9.1 ps.
+- CI (`make ci`) passed on a clean clone of commit 8e4ad83 with an empty HOME in about 8 minutes; the commits after
+  it change the README, documents, run records and `runs/signoff.csv`.
 
 What is open or not checked:
 
@@ -119,14 +119,18 @@ What is open or not checked:
   the reference decoder reads "none" or "fixed".
 - The bin loop's arcs (sequencer state to the engine's context register, the register to itself, and back through
   the bin decision) move by tens of picoseconds between nearly equal netlists: the respin's RTL read -40.1 ps on
-  global routes with the stock cell choice and +29.3 ps with the fractional-drive cells (runs X1 to X3). A change of
-  the RTL must expect to rework this path.
-- Synthesis with the fractional-drive cells leaves weak cells on nets of up to 58 loads, which placement buffers; its
-  own timing report reads up to -377 ps on such nets and is not a measure of the design.
-- The port registers sit within 27.2 ps of the mean clk arrival (30 ps in the specification, 58.8 ps in sign-off's
-  bar), and the clk skew at SS is 57.1 ps (R10 49.8 ps).
-- PERF1 does not saturate at 2^32 - 1 as the Interface specification says; a slice would need over five seconds to
-  reach it, and no bench run does.
+  global routes with the stock cell choice and +29.3 ps with the fractional-drive cells (runs X1 to X3), and release
+  3.0's RTL, which adds only PERF1's stop, read -9.5 ps there and +20.1 ps after routing (R14), where R13's worst
+  slack was +29.7 ps and +37.6 ps. A change of the RTL must expect to rework this path.
+- Synthesis with the fractional-drive cells leaves weak cells on nets of many loads (up to 58 in R13's netlist), which
+  placement buffers; its own timing report reads -321 ps on such nets in R14 (-377 ps in R13) and is not a measure of
+  the design.
+- The port registers' offset from the mean clk arrival and the clk skew at SS move between layouts of nearly equal
+  netlists: 18.9 ps and 40.3 ps in R14, 27.2 ps and 57.1 ps in R13 (30 ps in the specification, 58.8 ps in
+  sign-off's bar). The cause was not looked for.
+- PERF1's stop at 2^32 - 1 is checked only by `perf1_saturation` in `make bench`, through the core checks, because no
+  run reaches the top from the ports; sign-off's bench cannot see it, so a mutant of it would survive sign-off's
+  draw.
 - A prefix of 15 zeros in an MVD's Exp-Golomb code (outside a conforming stream) takes one cycle more than ceil(k/2).
 - The bounds of the START after a core reset and of the status latency (Interface specification) are derived from
   the RTL's synchronizers and are not held by a bench run.
@@ -136,29 +140,28 @@ What is open or not checked:
 
 ## Targets against results
 
-Figures from run R13 (commit 426879a, clean checkout; the respin's RTL of 607759c), its sign-off and the project's
+Figures from run R14 (commit 8e4ad83, clean checkout; release 3.0's RTL of 264c9d6), its sign-off and the project's
 checks on the layout that it built, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +47.0 ps (TT +271.2, FF +342.0); router +37.6; R10 +26.3 | R13 sign-off |
-| Hold at SS and FF, both modes | >= 0 | +9.1 ps (FF), +27.7 ps (SS); router +9.3 (FF) | R13 sign-off |
-| Transition 120 ps data / 70 ps clock, fanout 24 | limits | slew, capacitance and fanout met | R13 sign-off |
-| Port-register arrival | 30 ps of the mean | 27.2 ps (clk at SS; R10 14.2) | R13 sign-off |
-| Static IR drop per rail | 2.5% | 1.62% VDD, 1.87% VSS (estimate) | R13 sign-off |
-| Clock trunk on M6 and M7 only | all trunk wire | all on M6 and M7 (803.4 um) | R13, `check_clock_trunk` |
-| SLVT share of instances | 35% | 32.7% (R12 35.4%, failed) | R13, `make check-slvt` |
-| Outline, utilization | 1.4:1 at 56%, die at most 19,500 um2 | 162.108 x 115.560 um (1.403:1, 18,733 um2), 56.0%; 66% after routing | R13 |
-| Hold buffers | 10% of instances (target) | 1.5% (969 of 62,554) | R13, `make hold_buffers` |
-| Clock insertion, clk at SS | reported | mean 281.0 ps, skew 57.1 ps (R10: 279.9, 49.8) | R13, `make check-skew` |
-| Chip-level trial, propagated clocks | every port group met | met at the slow and fast models; closest +109.4 ps at `hdr_ready` (propagated, slow) | R13 views, `make chip-level-timing` |
-| LCU cycles outside residual decoding | 3,400 | 3,377 at depths 8 and 14 (an MVD-heavy mixed inter LCU; dense intra 3,125) | `scripts/run_bench.sh throughput`, commit 607759c |
-| CU gap, FIFO-full cycles left out | 3 | 2 at depths 8 and 14; 3 at both depths in `fifo_full` | `scripts/run_bench.sh throughput`, commit 607759c |
-| CU gap, FIFO-full cycles counted | reported | 31 (depth 8), 30 (depth 14) | `scripts/run_bench.sh throughput`, commit 607759c |
-| Cells | about 50,000 planned | 47,847 standard cells synthesized (and 12 macros); 62,554 placed and routed | R13 |
-| Power at the workload | reported | 31.5 mW (estimate) | R13 sign-off |
-| DRC, LVS | clean | pass (the kit's deck; 30,879 markers in 17 rules that stock blocks break too) | R13 sign-off |
-
+| Clock, setup at SS aged with OCV | 1,176 ps, slack >= 0 | +31.9 ps (TT +243.2, FF +321.4); router +20.1; R13 +47.0 | R14 sign-off |
+| Hold at SS and FF, both modes | >= 0 | +9.1 ps (FF), +26.4 ps (SS); router +9.2 (FF) | R14 sign-off |
+| Transition 120 ps data / 70 ps clock, fanout 24 | limits | slew, capacitance and fanout met | R14 sign-off |
+| Port-register arrival | 30 ps of the mean | 18.9 ps (clk at SS; R13 27.2) | R14 sign-off |
+| Static IR drop per rail | 2.5% | 1.55% VDD, 1.86% VSS (estimate) | R14 sign-off |
+| Clock trunk on M6 and M7 only | all trunk wire | all on M6 and M7 (806.0 um) | R14, `check_clock_trunk` |
+| SLVT share of instances | 35% | 32.8% (R12 35.4%, failed) | R14, `make check-slvt` |
+| Outline, utilization | 1.4:1 at 56%, die at most 19,500 um2 | 161.622 x 115.560 um (1.399:1, 18,677 um2), 56.0%; 66% after routing | R14 |
+| Hold buffers | 10% of instances (target) | 1.3% (786 of 61,822) | R14, `make hold_buffers` |
+| Clock insertion, clk at SS | reported | mean 280.9 ps, skew 40.3 ps (R13: 281.0, 57.1) | R14, `make check-skew` |
+| Chip-level trial, propagated clocks | every port group met | met at the slow and fast models; closest +58.1 ps at `hdr_ready` (propagated, slow) | R14 views, `make chip-level-timing` |
+| LCU cycles outside residual decoding | 3,400 | 3,377 at depths 8 and 14 (an MVD-heavy mixed inter LCU; dense intra 3,125) | `scripts/run_bench.sh throughput`, commit 264c9d6 |
+| CU gap, FIFO-full cycles left out | 3 | 2 at depths 8 and 14; 3 at both depths in `fifo_full` | `scripts/run_bench.sh throughput`, commit 264c9d6 |
+| CU gap, FIFO-full cycles counted | reported | 31 (depth 8), 30 (depth 14) | `scripts/run_bench.sh throughput`, commit 264c9d6 |
+| Cells | about 50,000 planned | 47,460 standard cells synthesized (and 12 macros); 61,822 placed and routed | R14 |
+| Power at the workload | reported | 31.2 mW (estimate) | R14 sign-off |
+| DRC, LVS | clean | pass (the kit's deck; 32,376 markers in 16 rules that stock blocks break too, on 41 of 204 windows) | R14 sign-off |
 
 ## Building and testing
 
@@ -182,7 +185,7 @@ endpoint class), `make early`, `make equiv`, `make checks`. `make signoff` rebui
 to GDS and views, then runs the whole sign-off, the project's own checks, the hold-buffer count and the chip-level trial
 at the slow and the fast corner. `SIGNOFF_FLAGS="--release -j 10"` applies
 the release bars (nothing may be pending, and the figures must lie within 2% of `runs/signoff.csv`, which holds
-run R13's figures); `--record` rewrites that file from a run of its own. The functional ECO stage of run E1 stays as the block's ECO flow
+run R14's figures); `--record` rewrites that file from a run of its own. The functional ECO stage of run E1 stays as the block's ECO flow
 (`flow/eco_stages.mk`, `make functional_eco ECO_DESIGN_JSON=...` on a copy of the changed RTL), outside `make signoff`,
 and `make check-eco-frozen` holds an ECO's LEF pins and supply wiring to the release's.
 
