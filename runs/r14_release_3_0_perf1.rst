@@ -119,5 +119,6 @@ The same arc moved by tens of picoseconds between the respin's trials (runs X1 t
 RTL change must expect to rework. Sign-off's draw of mutants did not fall on PERF1's stop. A mutant there would
 survive it, since only ``perf1_saturation`` in ``make bench`` reaches the stop.
 
-Not run: the release bars (``--release``). The cause of the lower port-register offset and clk skew than R13's was not
-looked for, as the cause of their rise in R13 was not.
+The release bars (``--release``) were not applied: run R15 (``r15_release_bars.rst``) was stopped in its RTL
+comparison. The cause of the lower port-register offset and clk skew than R13's was not looked for, as the cause of
+their rise in R13 was not.

@@ -468,3 +468,13 @@ router's report.
      - 0 (32,376 stock markers)
      - 8,022 (cells); die 18,677 um2
      - ``r14_release_3_0_perf1.rst``
+   * - R15
+     - 4a397dd (clean clone)
+     - release bars: stopped in the RTL comparison after about 200 minutes; 26 checks passed before, no verdict
+     - equal to R14 (same DEF)
+     - 0
+     - equal to R14
+     - 0 (router)
+     - 0
+     - same as R14
+     - ``r15_release_bars.rst``

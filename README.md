@@ -26,7 +26,8 @@ TOOL_THREADS=8`) and gave **SIGNOFF PASS with 29 checks passed**, among them the
 comparison and the fault check; the project's own checks, the hold-buffer count and the chip-level trial passed after
 it (`runs/r14_release_3_0_perf1.rst`). `runs/signoff.csv` holds R14's figures. The figures below come from R14
 unless a row names another run. `signoff/pending` is empty. The release bars (`--release`, a second whole run held to
-that record within 2%) have not been run. Release 2.0 stays signed off at commit a83c83c (run R7, release bars R8),
+that record within 2%) have not been applied: run R15 rebuilt the same layout from a clean checkout, but was stopped
+after its RTL comparison had run for about 200 minutes (`runs/r15_release_bars.rst`). Release 2.0 stays signed off at commit a83c83c (run R7, release bars R8),
 and release 1.0 at bc2fa18 (run R5). Commits after 8e4ad83 change documents, run records and `runs/signoff.csv`
 only.
 
@@ -99,12 +100,13 @@ What is closed:
   clocks (closest +58.1 ps at `hdr_ready` with propagated clocks, slow; hold +28.9 ps at the CU header outputs, fast).
 - The flow reads the layout much as sign-off does: on R14's layout the router read setup +20.1 ps and
   hold +9.2 ps where sign-off read +31.9 ps and +9.1 ps.
-- CI (`make ci`) passed on a clean clone of commit 8e4ad83 with an empty HOME in about 8 minutes; the commits after
-  it change the README, documents, run records and `runs/signoff.csv`.
+- CI (`make ci`) passed on clean clones of commits 8e4ad83 and 4a397dd with an empty HOME in 8 and 12 minutes; the
+  commits after 4a397dd change the README and run records only.
 
 What is open or not checked:
 
-- The release bars (`--release`) have not been run.
+- The release bars (`--release`) have not been applied: R15 was stopped in its RTL comparison (about 200 minutes,
+  against 64 in R14); the cause of the long run was not looked into.
 - Two kinds of intra LCU pass 3,400 cycles at the one context bin a cycle that the requirements fix (review R61 and
   R62): 256 intra 8x8 CUs in a P or B slice (about 3,810 to 4,090 cycles; the kind passes the limit from 187 intra CUs
   among skip CUs) and LCUs dense with DT CUs (3,760 to 3,965 cycles at 128 CUs; from 91 DT CUs). The specification's
