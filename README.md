@@ -22,14 +22,14 @@ each run that decided something.
 
 **Release 3.0 is signed off at commit 8e4ad83.** Its release run, R14, rebuilt every result from a clean checkout of
 that commit with an empty build folder and the locked limits beside it (`make signoff SIGNOFF_FLAGS="--record -j 12"
-TOOL_THREADS=8`) and gave **SIGNOFF PASS with 29 checks passed**, among them the goals (3 of 3), the RTL
-comparison and the fault check; the project's own checks, the hold-buffer count and the chip-level trial passed after
-it (`runs/r14_release_3_0_perf1.rst`). `runs/signoff.csv` holds R14's figures. The figures below come from R14
-unless a row names another run. `signoff/pending` is empty. The release bars (`--release`, a second whole run held to
-that record within 2%) have not been applied: run R15 rebuilt the same layout from a clean checkout, but was stopped
-after its RTL comparison had run for about 200 minutes (`runs/r15_release_bars.rst`). Release 2.0 stays signed off at commit a83c83c (run R7, release bars R8),
-and release 1.0 at bc2fa18 (run R5). Commits after 8e4ad83 change documents, run records and `runs/signoff.csv`
-only.
+TOOL_THREADS=8`) and gave **SIGNOFF PASS with 29 checks passed**, among them the goals (3 of 3), the RTL comparison
+and the fault check; the project's own checks, the hold-buffer count and the chip-level trial passed after it
+(`runs/r14_release_3_0_perf1.rst`). `runs/signoff.csv` holds R14's figures. The figures below come from R14 unless a
+row names another run. `signoff/pending` is empty. The release bars (`--release`, a second whole run held to that
+record within 2%) have not been applied: run R15 rebuilt the same layout from a clean checkout, but was stopped after
+its RTL comparison had run for about 200 minutes (`runs/r15_release_bars.rst`). Release 2.0 stays signed off at commit
+a83c83c (run R7, release bars R8), and release 1.0 at bc2fa18 (run R5). Commits after 8e4ad83 change documents, run
+records and `runs/signoff.csv` only.
 
 Release 3.0 reopened release 2.0's RTL (commit a83c83c, run R7, signed off; its release bars passed in run R8) for
 the coding tools that a stock random-access configuration of an AVS3 encoder turns on, which release 2.0 required off
