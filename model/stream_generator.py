@@ -1756,9 +1756,55 @@ def bypass_table(slices):
     return '\n'.join(lines)
 
 
+# LCU CHANGES
+# Slices of several LCUs of four 64x64 CUs each, in which no listed bubble of the specification can apply: no residual
+# (so no handoff, realignment or B6 wait; the inter CUs are skip CUs or AMVP CUs with ctp_zero_flag 1, since a direct
+# CU always has one), no DT, IPCM or lower edge, no two-bin CU (UMVE and affine are on, so every skip CU codes at least
+# three bins) and no CU under 64 pixels. With a consumer and a source that never stall, every CU gap of such a slice is
+# one cycle, the gaps across each LCU change among them. The slices differ in the LCU's first element after the
+# terminating bin: the QP delta, an SAO merge or mode bin, an ALF flag, or with all three off a split flag.
+LCU_CHANGE_KINDS = dict(
+    change_inter=dict(skip=0.4, direct=0.0, intra=0.0, umve=0.5, affine=0.5, bi=0.5, ctp_zero=1.0, qp=0.4,
+                      sao=0.6, alf=0.5),
+    change_intra=dict(mpm=0.5, cbf_y=0.0, cbf_chroma=0.0, qp=0.4, sao=0.6, alf=0.5),
+)
+for name, chances in LCU_CHANGE_KINDS.items():
+    KIND_CHANCES[name] = chances
+    LEAF_CHANCE[name] = {}
+    INTRA_TREES[name] = 'quad64'
+    DIRECTED_KINDS += (name,)
+NO_SAO = dict(sao=0, sao_cb=0, sao_cr=0)
+NO_ALF = dict(alf=0, alf_cb=0, alf_cr=0)
+# (slice type, kind, picture width in LCUs, first LCU, LCU count, tools)
+LCU_CHANGE_SLICES = [
+    (SLICE_I, 'change_intra', 3, (0, 0), 6, ALL_TOOLS),
+    (SLICE_P, 'change_inter', 3, (1, 0), 5, tools(qp_delta=0)),
+    (SLICE_B, 'change_inter', 2, (0, 0), 4, tools(qp_delta=0, **NO_SAO)),
+    (SLICE_P, 'change_inter', 2, (0, 0), 4, tools(qp_delta=0, **NO_SAO, **NO_ALF)),
+    (SLICE_B, 'change_inter', 3, (2, 0), 4, ALL_TOOLS),
+    (SLICE_I, 'change_intra', 2, (1, 0), 3, tools(qp_delta=0, **NO_SAO)),
+    (SLICE_I, 'change_intra', 2, (0, 0), 4, tools(qp_delta=0, **NO_SAO, **NO_ALF)),
+]
+
+
+def case_lcu_change(rng):
+    slices = []
+    for slice_type, kind, width, first, count, slice_tools in LCU_CHANGE_SLICES:
+        spec = SliceSpec(slice_type, [kind] * count, width, 32, first, slice_tools, (2, 2 if slice_type == SLICE_B
+                                                                                    else 1))
+        generated = generate_slice(spec, rng, len(slices))
+        for stats in generated.lcu_stats:
+            if stats['handoffs'] or stats['cus'] != 4:
+                raise AssertionError(f'lcu_change: an LCU of slice {len(slices)} has {stats["cus"]} CUs and '
+                                     f'{stats["handoffs"]} handoffs, not 4 and 0')
+        slices.append(generated)
+    return slices
+
+
 CASES = {
     'workload': case_workload,
     'bypass': case_bypass,
+    'lcu_change': case_lcu_change,
     'flags': case_flags,
     'repeat': case_repeat,
     'edge': case_edge,

@@ -10,10 +10,11 @@ TOP=avs3_syntax_decoder_tb
 
 # Sign-off's bench takes the twelve runs of design.json, its most. flags, repeat, edge, small, chroma_tree,
 # queue_order, the six tool cases that tools holds, forced_split, short_return, perf_saturation, error_drop, bypass,
-# gap_saturation, raw_past_end and perf1_saturation run only here, and fifo_full only in the throughput mode.
+# gap_saturation, raw_past_end, perf1_saturation and lcu_change run only here, and fifo_full only in the throughput
+# mode.
 RUNS=(workload flags repeat edge errors small lower_edge chroma_tree syntax queue_order coef_stall registers core_reset
       ahb_reset crossing refused sequence_write split_params dt ipf_tscpm ipcm inter_tools hmvp tools forced_split
-      short_return raw_past_end perf_saturation error_drop bypass gap_saturation perf1_saturation)
+      short_return raw_past_end perf_saturation error_drop bypass gap_saturation perf1_saturation lcu_change)
 
 BENCH_FILES=(
   tb/avs3_tb_pkg.sv

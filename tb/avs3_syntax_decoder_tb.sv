@@ -708,6 +708,32 @@ module avs3_syntax_decoder_tb;
     all_handoffs_made();
   endtask
 
+  // LCU CHANGES
+  // The lcu_change case has no residual, no DT, IPCM or lower edge, no two-bin CU and only 64x64 CUs, so none of the
+  // listed bubbles of the specification (Where the engine waits) can apply in it. With a consumer and a source that
+  // never stall, back-to-back CUs then have a gap of one cycle, also across an LCU change, which costs no cycle. Each
+  // slice's PERF0 must read cu_gap_max 1 and cu_gap_raw_max 1. The slices differ in the first element of each LCU
+  // after the terminating bin: the QP delta, an SAO merge or mode bin, an ALF flag, or a split flag.
+  task automatic test_lcu_change();
+    int misses;
+    if (slice_total != 7)
+      bench_fail($sformatf("the lcu_change case has %0d slices, the run expects 7", slice_total));
+    u_consumer.ready_one_in = 1;
+    u_coef.ready_when_idle = 1;
+    misses = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      run_slice(s);
+      $display("slice %0d: lcu_cycles_max %0d cu_gap_max %0d cu_gap_raw_max %0d cycles %0d, expected gaps 1 and 1", s,
+               last_perf0[15:0], last_perf0[23:16], last_perf0[31:24], last_perf1);
+      if (last_perf0[23:16] != 8'd1 || last_perf0[31:24] != 8'd1)
+        misses++;
+    end
+    if (u_coef.handoffs_total != 0)
+      bench_fail($sformatf("the lcu_change case made %0d handoffs, the run expects none", u_coef.handoffs_total));
+    if (misses != 0)
+      bench_fail($sformatf("%0d slices have a CU gap other than one cycle where no listed bubble applies", misses));
+  endtask
+
   // SATURATED GAP
   // The consumer holds hdr_ready low for 600 cycles from a record 40 before the end of the workload's third slice,
   // whose second LCU holds only skip CUs. The decoder then waits at a CU's first bin with a full FIFO, so that CU's
@@ -2195,7 +2221,8 @@ module avs3_syntax_decoder_tb;
       only_slice = -1;
     case (test_name)
       "workload", "flags", "repeat", "edge", "errors", "small", "lower_edge", "chroma_tree", "syntax", "refused",
-      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools", "forced_split", "bypass":
+      "split_params", "dt", "ipf_tscpm", "ipcm", "inter_tools", "hmvp", "tools", "forced_split", "bypass",
+      "lcu_change":
         case_name = test_name;
       "error_drop": case_name = "errors";
       "perf_saturation": case_name = "edge";
@@ -2290,6 +2317,7 @@ module avs3_syntax_decoder_tb;
       "queue_order": test_sequence(1'b0);
       "fifo_full": test_fifo_full();
       "bypass": test_bypass();
+      "lcu_change": test_lcu_change();
       "gap_saturation": test_gap_saturation();
       "coef_stall": test_coef_stall();
       "registers": test_registers();
