@@ -307,8 +307,8 @@ cost no cycles.
    * - B3
      - Header FIFO without room
      - A CU's first bin waits until the records of the CU two back have entered the FIFO, which takes them all in one
-       cycle once it has room for all of them. A terminating, SAO or ALF bin waits until the previous LCU header has
-       entered it
+       cycle once it has room for all of them. A terminating, QP delta, SAO or ALF bin waits until the previous LCU
+       header has entered it; no bin of the coding tree waits for that header
      - 1 per cycle without room, plus 1 for the cycle in which the records enter
      - LCU time, ``cu_gap_raw``, and the cycle in which the records enter also in ``cu_gap``
    * - B4
@@ -360,23 +360,26 @@ cost no cycles.
 
 A context that depends on the value of the last bin is always one of the two candidates, so no table lookup that
 depends on a decoded value causes a bubble in this syntax. Every CU starts with a resident context (a split flag,
-``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), and a chroma unit with
-``cbf_u`` or with ``intra_chroma_pred_mode``, whose bank 0 word the slice's first luma CU has already loaded into the
-working set (the fixed order reaches w0 in the fourth cycle, and every luma CU takes at least three), so back-to-back
-CUs have a gap of one cycle unless B2, B4 or B5 apply. The chroma unit's node is
-found only when its last luma CU becomes a leaf, and the node after the chroma unit only when the unit is taken, so the
-neighbor reads of the node after it see the luma CUs' entries in storage. The luma-only CU before a chroma unit can end
-one bin after its intra mode syntax. Its first PU's mode is therefore derived in the cycle in which that syntax's last
-bin retires, in time for its handoff, its neighbor entries and the next take. A luma-only IPCM CU ends with that
-last bin, so its neighbor entries take the mode derived in the same cycle, and its handoff carries mode 33. The
-DT bins, ``ipf_flag`` and the TSCPM bin use resident contexts, so none of them waits. The later units of a DT CU
-wait for their neighbor modes inside the CU, and the engine waits for them only in B8. The testbench holds
-``cu_gap_max`` to 3 in every slice of ``test=flags``, ``test=repeat`` and ``test=workload``, and in
-``test=forced_split``, where a two-bin skip CU comes before every 128x8 node of B9. It does not check the other places
-of the table one by one. The core checks of ``make bench`` hold B1 to the cycles after a class change and to two
-cycles a CU, and hold that no bin decodes while two edges wait (B4). The run ``queue_order`` of ``make bench`` replays
-the directed set of 4-pixel CUs while the bound checker holds line-buffer writes 9 cycles in 16, so that B4 and the
-youngest-first compare of two queued edges are exercised. Its cycle counts are not held to any limit.
+``skip_flag``, ``direct_flag``, ``intra_flag``, ``intra_dt_flag`` or ``mpm_flag``), and a chroma unit with ``cbf_u``
+or with ``intra_chroma_pred_mode``, whose bank 0 word the slice's first luma CU has already loaded into the working
+set (the fixed order reaches w0 in the fourth cycle, and every luma CU takes at least three), so back-to-back CUs have
+a gap of one cycle unless B2, B4 or B5 apply. The chroma unit's node is found only when its last luma CU becomes a
+leaf, and the node after the chroma unit only when the unit is taken, so the neighbor reads of the node after it see
+the luma CUs' entries in storage. The luma-only CU before a chroma unit can end one bin after its intra mode syntax.
+Its first PU's mode is therefore derived in the cycle in which that syntax's last bin retires, in time for its
+handoff, its neighbor entries and the next take. A luma-only IPCM CU ends with that last bin, so its neighbor entries
+take the mode derived in the same cycle, and its handoff carries mode 33. The DT bins, ``ipf_flag`` and the TSCPM bin
+use resident contexts, so none of them waits. The later units of a DT CU wait for their neighbor modes inside the CU,
+and the engine waits for them only in B8. The testbench holds ``cu_gap_max`` to 3 in every slice of ``test=flags``,
+``test=repeat`` and ``test=workload``, and in ``test=forced_split``, where a two-bin skip CU comes before every 128x8
+node of B9. ``test=lcu_change`` holds ``cu_gap_max`` and ``cu_gap_raw_max`` to exactly 1 in seven slices of three to
+six LCUs of four 64x64 CUs, with a consumer and a source that never stall, no residual, no DT, IPCM or lower edge and
+no two-bin CU, so that no listed bubble applies. Their LCUs begin after the terminating bin with the QP delta, an SAO
+merge or mode bin, an ALF flag or a split flag, and each LCU change must cost no cycle. The bench does not check the
+other places of the table one by one. The core checks of ``make bench`` hold B1 to the cycles after a class change and
+to two cycles a CU, and hold that no bin decodes while two edges wait (B4). The run ``queue_order`` of ``make bench``
+replays the directed set of 4-pixel CUs while the bound checker holds line-buffer writes 9 cycles in 16, so that B4
+and the youngest-first compare of two queued edges are exercised. Its cycle counts are not held to any limit.
 
 
 Throughput

@@ -478,3 +478,14 @@ router's report.
      - 0
      - same as R14
      - ``r15_release_bars.rst``
+   * - C5
+     - a7027a2 bench on b78207f's RTL, with and without a one-line change of the engine hold
+     - bench only: ``lcu_change`` fails on the changed RTL (CU gap 2 in all seven slices) and passes on b78207f's;
+       all 33 runs of ``make bench`` pass there
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - ``c5_lcu_change.rst``

@@ -28,8 +28,9 @@ and the fault check; the project's own checks, the hold-buffer count and the chi
 row names another run. `signoff/pending` is empty. The release bars (`--release`, a second whole run held to that
 record within 2%) have not been applied: run R15 rebuilt the same layout from a clean checkout, but was stopped after
 its RTL comparison had run for about 200 minutes (`runs/r15_release_bars.rst`). Release 2.0 stays signed off at commit
-a83c83c (run R7, release bars R8), and release 1.0 at bc2fa18 (run R5). Commits after 8e4ad83 change documents, run
-records and `runs/signoff.csv` only.
+a83c83c (run R7, release bars R8), and release 1.0 at bc2fa18 (run R5). Commits after 8e4ad83 change no RTL,
+constraint or layout file: they change documents, run records and `runs/signoff.csv`, and add the bench run
+`lcu_change` with its case (run C5).
 
 Release 3.0 reopened release 2.0's RTL (commit a83c83c, run R7, signed off; its release bars passed in run R8) for
 the coding tools that a stock random-access configuration of an AVS3 encoder turns on, which release 2.0 required off
@@ -73,12 +74,16 @@ failed on it). The outline comes from the netlist at 56%: 161.622 x 115.560 um (
 
 What is closed:
 
-- RTL, reference model, stream generator and testbench at release 3.0's RTL: all 32 runs of `make bench` pass (12 of
+- RTL, reference model, stream generator and testbench at release 3.0's RTL: all 33 runs of `make bench` pass (12 of
   them in sign-off's bench), and the model's self-check passes. Each run that the respin added fails on the frozen
   RTL of d20450f and passes after (run C3): `lower_edge` (six new slices), `forced_split`, `bypass`,
   `gap_saturation`, `short_return`, `perf_saturation`, `error_drop` and `refused` (changed). `perf1_saturation`
   fails on the respin's RTL of 607759c and passes on 264c9d6 (run C4). `raw_past_end` (run M2) answers a surviving
   mutant and passes on the frozen RTL too. Release 3.0's own runs each fail on release 2.0's RTL (run C2).
+- `lcu_change` (run C5) holds `cu_gap_max` and `cu_gap_raw_max` to exactly 1 in seven slices in which no listed
+  bubble of the specification applies, so that each LCU change, after a QP delta, SAO, ALF or split bin, costs no
+  cycle. It fails on the RTL with a one-line change of the engine hold that makes the coding tree's first bin wait
+  for the LCU header, which all 32 runs before it passed, and passes on release 3.0's RTL.
 - Throughput at FIFO depths 8 and 14 with every tool of the stock configuration on: `lcu_cycles_max` 3,377 (an
   MVD-heavy mixed inter LCU; 3,713 on the frozen RTL), `cu_gap_max` 2, and 3 in `fifo_full` at both depths, against
   3,400 and 3 (`scripts/run_bench.sh throughput`, commit 264c9d6; the same figures as on 607759c).
@@ -133,6 +138,8 @@ What is open or not checked:
 - PERF1's stop at 2^32 - 1 is checked only by `perf1_saturation` in `make bench`, through the core checks, because no
   run reaches the top from the ports; sign-off's bench cannot see it, so a mutant of it would survive sign-off's
   draw.
+- The LCU change's cost is held only by `lcu_change` in `make bench`: sign-off's bench, at its twelve runs, does not
+  take it, so the engine-hold change of run C5 would likely survive sign-off's draw (not run there).
 - A prefix of 15 zeros in an MVD's Exp-Golomb code (outside a conforming stream) takes one cycle more than ceil(k/2).
 - The bounds of the START after a core reset and of the status latency (Interface specification) are derived from
   the RTL's synchronizers and are not held by a bench run.
