@@ -908,8 +908,9 @@ Core reset alone
   850 MHz and ``hclk`` at 400 MHz, after a core reset of at least 13 ns that met no pending command, that first
   ``clk`` edge comes at most four ``clk`` periods (4.7 ns) after ``rst_n`` rises, before the third ``hclk`` edge. A
   START whose data phase ends at the sixth ``hclk`` edge after ``rst_n`` rises, or later, is therefore accepted. After a
-  shorter reset the flag clears once its copy has come back, at most four ``clk`` periods and three ``hclk`` periods
-  (12.2 ns) after ``rst_n`` falls, and the AHB side sees it clear two or three ``hclk`` edges after that.
+  shorter reset the flag clears at the first ``clk`` edge at which the core runs and its copy has come back: at most
+  the later of four ``clk`` periods (4.7 ns) after ``rst_n`` rises and four ``clk`` periods and three ``hclk`` periods
+  (12.2 ns) after ``rst_n`` falls. The AHB side sees it clear two or three ``hclk`` edges after that.
 - A START whose data phase falls in the synchronizer's uncertain cycle at the start of a core reset is either refused or
   accepted and then aborted. At the end of a core reset it is either refused or accepted and run. It is never lost,
   repeated or run on other parameters.
