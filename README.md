@@ -105,8 +105,8 @@ What is closed:
   clocks (closest +58.1 ps at `hdr_ready` with propagated clocks, slow; hold +28.9 ps at the CU header outputs, fast).
 - The flow reads the layout much as sign-off does: on R14's layout the router read setup +20.1 ps and
   hold +9.2 ps where sign-off read +31.9 ps and +9.1 ps.
-- CI (`make ci`) passed on clean clones of commits 8e4ad83, 4a397dd and 900c96a with an empty HOME in 8, 12 and 17
-  minutes; the commits after 900c96a change the README only.
+- CI (`make ci`) passed on clean clones of commits 8e4ad83, 4a397dd, 900c96a and d8cd169 with an empty HOME in 8,
+  12, 17 and 22 minutes; the commits after d8cd169 change the README only.
 
 What is open or not checked:
 
